@@ -1,0 +1,496 @@
+Write-encryption and flush engine: specification
+=================================================
+
+The write engine takes RDMA write lines from the adjacent write engine, encrypts each 64-byte line with
+AES-128-XTS under its domain's keys, binds the ciphertext and the line address into a 56-bit MAC, writes
+the ciphertext to host memory over a 512-bit AXI4 master, and merges the MAC into a write-back cache of MAC
+lines. A FLUSH completes once every earlier write and its domain's dirty MAC lines are acknowledged by
+memory. The transmit bus of the packet buffer (576 bits on its own clock) passes through the block.
+
+The NIC has six engines behind 400 Gb/s of ports. Each engine must sustain four lines every 30 cycles of
+``clk_core`` at 1.0 GHz. The block is built in ASAP7 as three levels:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Planned cells
+     - SRAMs
+   * - top
+     - ``write_engine``
+     - 1
+     - 10,000 of its own
+     - 2 x ``fakeram7_64x256`` (staging)
+   * - lane
+     - ``crypto_lane``
+     - ``u_lane0`` to ``u_lane3``
+     - 27,000 each
+     - 2 x ``fakeram_256x128`` (round keys)
+   * - MAC partition
+     - ``mac_partition``
+     - ``u_mac``
+     - 18,000
+     - 1 x ``fakeram7_64x256`` (tags), 4 x ``fakeram_256x128`` (MAC data)
+
+The lane is hardened once and placed four times. Lane and MAC partition route on M1 to M6 with supply pins
+on M6. The top routes up to M7.
+
+Packets and opcodes
+-------------------
+
+Every ingress transfer is one packet of 512 data bits and a 64-bit header (``in_addr[55:0]``,
+``in_domain[3:0]``, ``in_opcode[3:0]``). Byte *i* of ``in_data`` is ``in_data[8i+7:8i]``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Opcode
+     - Name
+     - Fields used
+   * - 1
+     - WRITE
+     - ``in_addr`` is the line address *L* (byte address bits 61:6), ``in_domain``, ``in_data`` the plaintext
+   * - 2
+     - FLUSH
+     - ``in_domain``
+   * - 3
+     - KEY_LOAD
+     - ``in_domain``; bytes 0 to 15 K_data, 16 to 31 K_tweak, 32 to 47 K_mac, 48 to 55 the hash key H
+   * - 4
+     - REG_WRITE
+     - ``in_domain``; ``in_addr[7:0]`` register index; ``in_data[63:0]`` value
+
+Any other opcode is dropped with a request error. Packets are processed in acceptance order at the head of
+the staging queue, so a KEY_LOAD or REG_WRITE takes effect for every later packet and for no earlier one.
+
+Domains
+~~~~~~~
+
+Domain 0 is keyless: its writes pass plaintext to memory and make no MAC. Domains 1 to 11 are keyed and use
+the keys of their last KEY_LOAD. Domains 12 to 15 are invalid. A WRITE to an invalid domain, or to a keyed
+domain that has had no KEY_LOAD since the core reset, is dropped with a request error. A KEY_LOAD or
+REG_WRITE names a keyed domain, else it is dropped with a request error. A FLUSH of domain 0 to 11 is valid.
+
+Registers
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Index
+     - Name
+     - Reset
+     - Meaning
+   * - 0x00
+     - MAC_BASE
+     - 0
+     - Byte address of the domain's MAC region; bits 5:0 are ignored and read as zero
+
+A REG_WRITE to any other index is dropped with a request error.
+
+Completions
+~~~~~~~~~~~
+
+Every FLUSH, KEY_LOAD and REG_WRITE gets exactly one completion. A WRITE gets one only when it is dropped.
+``cpl_tag`` is the packet number: the number of packets accepted since the core reset before this one,
+modulo 65,536. ``cpl_opcode`` and ``cpl_domain`` repeat the packet's fields.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Status
+     - Name
+     - Given when
+   * - 0
+     - OK
+     - the request was carried out
+   * - 1
+     - REQUEST_ERROR
+     - bad opcode, invalid or unkeyed domain, bad register index
+   * - 2
+     - MEMORY_ERROR
+     - a FLUSH whose domain saw an AXI error response (see Ordering)
+
+FLUSH completions leave in FLUSH acceptance order. All other completions leave in acceptance order among
+themselves. The order between a FLUSH completion and another completion is free. A KEY_LOAD completes once
+its round keys are written in every lane. A REG_WRITE completes when it is processed.
+
+Cryptography
+------------
+
+AES-128 is as in AES (FIPS-197). A 128-bit block is handled as 16 bytes in the standard's order; in RTL
+byte *k* of a block sits at bits ``[8k+7:8k]``.
+
+Encryption
+~~~~~~~~~~
+
+The line is encrypted as one XTS data unit of four blocks (XTS-AES, IEEE 1619, section 5.3):
+
+- the tweak input is the line address *L* as a 16-byte little-endian integer (byte 0 holds bits 7:0);
+- T = AES(K_tweak, tweak input);
+- T_0 = T and T_(j+1) = T_j times alpha in GF(2^128), with the little-endian convention of the standard: shift
+  the 128-bit little-endian value left by one and, if bit 127 fell out, XOR 0x87 into byte 0;
+- block *j* is line bytes 16j to 16j+15, and C_j = AES(K_data, P_j xor T_j) xor T_j.
+
+Hash
+~~~~
+
+The hash works in GF(2^64) with the field polynomial x^64 + x^4 + x^3 + x + 1. An element is a 64-bit
+integer whose bit *k* is the coefficient of x^k. The words are the line address A (56 bits, zero extended)
+and the ciphertext words C_0 to C_7, where C_i is ciphertext bytes 8i to 8i+7 read as a little-endian
+integer. The hash is
+
+    h = A H^9 + C_0 H^8 + C_1 H^7 + ... + C_7 H
+
+computed by Horner's rule: start with A, then for each C_i multiply by H and add C_i, and multiply by H once
+more at the end (nine multiplications).
+
+MAC
+~~~
+
+The MAC block is 16 bytes: bytes 0 to 7 are h in little-endian order, byte 8 is zero, bytes 9 to 15 are the
+line address in little-endian order. The MAC is the first seven bytes of AES(K_mac, MAC block), read as a
+56-bit little-endian integer. Binding the address into both the hash and the MAC block stops a spliced
+line from verifying at another address (Architectural Support for Copy and Tamper Resistant Software,
+section 2.2).
+
+MAC storage
+~~~~~~~~~~~
+
+The MAC of data line *L* of domain *d* sits in slot *s* = *L* mod 8 of the MAC line at byte address
+MAC_BASE[d] + (*L* div 8) x 64, taken modulo 2^64. Slot *s* is bytes 8s to 8s+7 of the MAC line: the MAC
+in bytes 8s to 8s+6 (little-endian) and zero in byte 8s+7. The MAC line address is fixed when the WRITE is
+processed, so a later REG_WRITE never moves an earlier line's MAC. A MAC line that no slot was written to
+since it was fetched keeps the contents read from memory in its other slots.
+
+Memory writes
+~~~~~~~~~~~~~
+
+A data line goes to byte address *L* x 64 (``AWADDR = {2'b00, L, 6'b0}``) as one 64-byte transfer with ID 0.
+A domain-0 line carries the plaintext. MAC lines are written back with ID 1 and fetched with ID 2.
+
+Keys
+----
+
+A KEY_LOAD waits at the head of the staging queue until every earlier line has left every lane, then the
+top's key expander computes round keys 0 to 9 of K_data, K_tweak and K_mac, one a cycle, and broadcasts
+them to the four lanes. The top keeps H and MAC_BASE for each domain and sends H with each line's header.
+Round key 10 is never stored: each round unit derives it from round key 9 by one step of the key schedule
+with Rcon 0x36. Each operation so reads ten words, which fit the ten read cycles its slot owns in 20
+cycles.
+
+.. list-table:: Key SRAM word address = (d - 1) x 20 + k x 10 + r, for domain d, key index k, round r = 0 to 9
+   :header-rows: 1
+
+   * - SRAM
+     - Owner
+     - k = 0
+     - k = 1
+   * - key SRAM 0
+     - round unit 0
+     - K_data
+     - K_tweak
+   * - key SRAM 1
+     - round unit 1
+     - K_data
+     - K_mac
+
+Addresses 220 to 255 are unused.
+
+Lane
+----
+
+The lane is strictly in order. Each round unit has two slots (A and B) on a two-stage round pipeline: stage 1
+is SubBytes, stage 2 is ShiftRows, MixColumns (left out in round 10) and AddRoundKey. Slot A is in stage 1
+on even cycles, slot B on odd cycles, so an operation holds its slot for 20 cycles. Round unit 0 runs the
+tweak and data blocks 0 and 1, round unit 1 runs data blocks 2 and 3 and the MAC, six operations a line and
+three for each unit. Each unit's scheduler takes the oldest ready operation and never leaves a slot idle
+while an operation is ready. Slot A reads its key SRAM on even cycles and slot B on odd cycles, one cycle
+ahead into a key register, so a read never stalls a slot.
+
+A lane holds the headers of up to ``LANE_LINES`` (6) lines and the plaintext of up to ``LANE_DATA`` (2)
+lines. Header and data slots are freed in line order. A header slot is freed once the line's last output
+(the second ciphertext beat for domain 0, the MAC update for a keyed line) has been accepted; a data slot
+once its four blocks have entered AES (domain 0: once its ciphertext beats are accepted).
+
+Domain-0 lines use no round unit. Their plaintext passes to the ciphertext output in line order.
+
+Partition interfaces
+--------------------
+
+Every partition port is registered inside the partition, except ``rst_n``, ``scan_en``, ``scan_in`` and
+``scan_out``. All links run on ``clk_core``.
+
+Line link (top to each lane)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Direction at lane
+     - Meaning
+   * - ``line_valid``
+     - in
+     - a beat is on ``line_kind`` and ``line_data``
+   * - ``line_kind[1:0]``
+     - in
+     - 0 header, 1 data, 2 key word
+   * - ``line_data[63:0]``
+     - in
+     - beat contents
+   * - ``line_hdr_credit``
+     - out
+     - one-cycle pulse: a header slot was freed
+   * - ``line_data_credit``
+     - out
+     - one-cycle pulse: a data slot was freed
+
+The link has no ready. The top holds six header credits and two data credits for each lane after reset,
+spends one when it sends a header or the data of a line, and gets it back with each pulse. The beats of one
+header, one line's data or one key word are sent on consecutive cycles. Headers go in line order and data go
+in line order; the header of a later line may come before the data of an earlier one, but a line's data
+never come before its header. The lane uses no SRAM read or round unit for a line before its header.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Beat
+     - Contents
+   * - header
+     - 0
+     - ``[55:0]`` line address, ``[59:56]`` domain
+   * - header
+     - 1
+     - ``[63:0]`` H of the domain (zero for domain 0)
+   * - header
+     - 2
+     - ``[57:0]`` MAC line address (byte address bits 63:6; zero for domain 0)
+   * - data
+     - 0 to 7
+     - plaintext bits ``[64k+63:64k]`` in beat *k*
+   * - key
+     - 0
+     - ``[0]`` write key SRAM 0, ``[1]`` write key SRAM 1, ``[15:8]`` word address
+   * - key
+     - 1, 2
+     - word bits ``[63:0]``, then ``[127:64]``
+
+Key beats reach a lane only while it holds no line.
+
+Ciphertext link (each lane to ``u_mac``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Valid and ready, two beats a line in line order: beat 0 is bytes 0 to 31 of the line, beat 1 bytes 32 to 63
+(``ct_last`` high). ``ct_addr[55:0]`` and ``ct_domain[3:0]`` are valid on both beats. ``ct_ready`` is a
+register in ``u_mac``, which must take two more beats after it lowers ``ct_ready``.
+
+MAC update link (each lane to ``u_mac``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Valid and ready, one update per keyed line in line order: ``mac_line_addr[57:0]``, ``mac_slot[2:0]``,
+``mac_value[55:0]``, ``mac_domain[3:0]``. ``mac_ready`` is a register in ``u_mac``, which must take two
+more updates after lowering it.
+
+At ``u_mac`` the four lanes' links are packed vectors, lane *i* in the *i*-th slice (for example
+``ct_data[256i+255:256i]``).
+
+Hint link (top to ``u_mac``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Valid and ready: ``hint_line_addr[57:0]``, ``hint_domain[3:0]``, ``hint_lane[1:0]``. The top sends one hint
+for each keyed WRITE when it is processed, before the line's header, so hints reach ``u_mac`` in acceptance
+order and ahead of the line's update.
+
+Flush link (top to ``u_mac``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Valid and ready: ``flush_domain[3:0]``, ``flush_tag[15:0]``, ``flush_counts[31:0]``. Byte *i* of the counts is
+the number of WRITEs sent to lane *i* before the FLUSH, modulo 256. A lane's writes reach ``u_mac`` in that
+same order, so ``u_mac`` numbers them by arrival on the ciphertext link.
+
+Completion link (``u_mac`` to top)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Valid and ready: ``cpl_tag[15:0]``, ``cpl_domain[3:0]``, ``cpl_status[1:0]``, one for each FLUSH.
+
+MAC partition
+-------------
+
+The MAC cache, the ordering tracker and the AXI master follow the plan of the architecture. The rules that
+other levels and the testbench rely on:
+
+- Updates to one MAC line merge in their arrival order at ``u_mac``. Two WRITEs to one data line reach
+  ``u_mac`` in acceptance order because the top sends a line to the lane of any earlier line with the same
+  address that the lane still holds, and a lane frees a header only after its MAC update is accepted.
+- Hints allocate in acceptance order. A hint that finds every way of its set pinned by pending updates waits
+  outside the set pipeline and retries after each merge. An update that finds no allocated line waits in
+  its own lane's queue and never blocks other lanes.
+- A fill with an error response installs nothing, and the updates waiting on it are dropped.
+
+Ordering
+--------
+
+1. Two WRITEs to one line address are written to memory in acceptance order (same lane, ID 0), and the later
+   MAC is the one left in the slot.
+2. A KEY_LOAD waits until every earlier line has left the lanes, then writes the keys; later lines wait for
+   it.
+3. A FLUSH of domain *d* completes after every earlier WRITE of any domain has its data acknowledged and, if
+   keyed, its MAC merged, and after every MAC line that is dirty once those merges are done and belongs to
+   *d* or is shared has been written back and acknowledged, together with every MAC writeback issued before
+   the walk ended. Later packets may proceed meanwhile.
+4. No port accepts a transfer while its logic is in reset.
+5. Two domains may share a MAC line. The line is cached once, its entry is marked shared when a second
+   domain updates it, and a FLUSH of either domain writes it back.
+
+A FLUSH reports MEMORY_ERROR if, since the previous FLUSH of its domain completed, an AXI error response was
+seen on a data write of its domain, on a writeback or fill of one of its domain's lines, or on a writeback
+of a shared line (recorded against every domain). A fill error is recorded against the domain of each
+update it drops. An error that arrives after a FLUSH has started may be reported by that FLUSH or by the
+next one of its domain.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Drives
+   * - ``clk_core``
+     - 1.000 ns
+     - everything but the transmit pipeline
+   * - ``clk_pt``
+     - 0.833 ns
+     - the transmit pipeline only; asynchronous to ``clk_core``
+
+In scan shift both clocks run at 10 ns. No functional signal crosses between the clocks.
+
+Each reset input (``rst_core_n``, ``rst_pt_n``, active low) is sampled by a two-flop synchronizer of its
+clock with no asynchronous clear, so both its assertion and its release take effect on clock edges. Every
+other flop of the domain is reset synchronously from the synchronizer output, or not at all (datapath).
+The partitions take the synchronized core reset as ``rst_n``, buffered but not registered again. Every port
+handshake is gated by the synchronizer output.
+
+- Minimum reset length: four edges of its clock with the input low. Both clocks must run during reset.
+- A core reset clears all state of the core domain, including valid and dirty bits of the MAC cache, and
+  leaves the transmit pipeline running. The engine's AXI partner must be reset with it (integration rule).
+- A transmit reset clears ``pt_out_valid`` and the pipeline's valid bits and leaves the core running.
+
+Edges are counted at the clock of the reset: r1 is the first edge that samples the reset input low, e1 the
+first edge that samples it high again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Edge
+   * - last handshake that can complete before the reset
+     - r2
+   * - port valids and readies (``in_ready``, ``cpl_valid``, AXI, ``pt_out_valid``) low
+     - from after r2 until after e2
+   * - first edge at which ``in_valid``, ``pt_in_valid`` and AXI responses are taken
+     - e3
+
+A packet accepted at r2 or earlier is discarded by the reset. The testbench must not send an AXI response
+for a transfer that was issued before the reset.
+
+Latency budget
+--------------
+
+Cycle 0 is the acceptance cycle of the WRITE on an idle engine with two round units.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Write data
+     - MAC
+   * - ingress register, first header beat on the lane port at cycle 2, in the lane at 3
+     - 3
+     - 3
+   * - round key read and register
+     - 2
+     - 2
+   * - tweak AES in unit 0, ten rounds of two stages
+     - 20
+     - 20
+   * - tweak times alpha^j, whitening
+     - 1
+     - 1
+   * - data AES, blocks 0 and 1 in unit 0, 2 and 3 in unit 1
+     - 20
+     - 20
+   * - ciphertext out, link, AXI arbitration, AW and W register
+     - 5
+     -
+   * - hash over eight words
+     -
+     - 10
+   * - MAC key read and AES in unit 1
+     -
+     - 22
+   * - link and cache read, compare, merge, write
+     -
+     - 6
+   * - total, against the target
+     - 51 of 52
+     - 84 of 88
+
+The budget is split between the levels as follows. The top drives header beat 0 on the lane port in cycle 2.
+The lane drives ciphertext beat 1 at most 46 cycles after header beat 0 is on its port, and the MAC update at
+most 78 cycles after. ``u_mac`` raises ``m_axi_wvalid`` at most 3 cycles after ciphertext beat 1 is on its
+port, and on a cache hit writes the merged slot into the MAC data SRAM at most 6 cycles after the update is
+on its port.
+
+The MAC merge is not visible at the ports, so the testbench measures it through a FLUSH. When a FLUSH is
+waiting only for one write's MAC merge (its data already acknowledged) and its domain has no other dirty
+line, ``u_mac`` raises ``m_axi_awvalid`` for that line's writeback exactly 8 cycles after the cycle in which it
+writes the merged slot. The MAC latency is then the cycle of that ``m_axi_awvalid`` less 8, counted from the
+acceptance of the WRITE.
+
+Top ports
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Edge
+     - Ports
+   * - ingress
+     - north
+     - ``in_valid``, ``in_ready``, ``in_data[511:0]``, ``in_addr[55:0]``, ``in_domain[3:0]``, ``in_opcode[3:0]``
+   * - completion
+     - north
+     - ``cpl_valid``, ``cpl_ready``, ``cpl_opcode[3:0]``, ``cpl_domain[3:0]``, ``cpl_status[1:0]``, ``cpl_tag[15:0]``
+   * - AXI4 master
+     - south
+     - ``m_axi_awid[3:0]``, ``m_axi_awaddr[63:0]``, ``m_axi_awlen[7:0]``, ``m_axi_awsize[2:0]``,
+       ``m_axi_awburst[1:0]``, ``m_axi_awvalid``, ``m_axi_awready``, ``m_axi_wdata[511:0]``,
+       ``m_axi_wstrb[63:0]``, ``m_axi_wlast``, ``m_axi_wvalid``, ``m_axi_wready``, ``m_axi_bid[3:0]``,
+       ``m_axi_bresp[1:0]``, ``m_axi_bvalid``, ``m_axi_bready``, ``m_axi_arid[3:0]``, ``m_axi_araddr[63:0]``,
+       ``m_axi_arlen[7:0]``, ``m_axi_arsize[2:0]``, ``m_axi_arburst[1:0]``, ``m_axi_arvalid``,
+       ``m_axi_arready``, ``m_axi_rid[3:0]``, ``m_axi_rdata[511:0]``, ``m_axi_rresp[1:0]``, ``m_axi_rlast``,
+       ``m_axi_rvalid``, ``m_axi_rready``
+   * - transmit in
+     - west
+     - ``pt_in_valid``, ``pt_in_data[575:0]``
+   * - transmit out
+     - east
+     - ``pt_out_valid``, ``pt_out_data[575:0]``
+   * - clocks, resets, test
+     - north (``clk_pt`` west)
+     - ``clk_core``, ``clk_pt``, ``rst_core_n``, ``rst_pt_n``, ``scan_en``, ``scan_in[103:0]``, ``scan_out[103:0]``
+
+Every AXI transfer is a single beat: ``AWLEN`` and ``ARLEN`` are 0, ``AWSIZE`` and ``ARSIZE`` are 6 (64
+bytes), ``AWBURST`` and ``ARBURST`` are 1 (INCR), ``WSTRB`` is all ones and ``WLAST`` is 1. Responses with
+one ID return in issue order. Responses with different IDs may return in any order.
+
+Scan chains: each lane has 16, ``u_mac`` 16 and the top's own logic 24 (20 on ``clk_core``, 4 on
+``clk_pt``). Top scan ports 0 to 63 belong to lanes 0 to 3 (16 each), 64 to 79 to ``u_mac`` and 80 to 103 to
+the top.
