@@ -208,7 +208,8 @@ on even cycles, slot B on odd cycles, so an operation holds its slot for 20 cycl
 tweak and data blocks 0 and 1, round unit 1 runs data blocks 2 and 3 and the MAC, six operations a line and
 three for each unit. Each unit's scheduler takes the oldest ready operation and never leaves a slot idle
 while an operation is ready. Slot A reads its key SRAM on even cycles and slot B on odd cycles, one cycle
-ahead into a key register, so a read never stalls a slot.
+ahead of its stage 2, and the round key is taken straight from the SRAM output, so a read never stalls a
+slot.
 
 A lane holds the headers of up to ``LANE_LINES`` (6) lines and the plaintext of up to ``LANE_DATA`` (2)
 lines. Header and data slots are freed in line order. A header slot is freed once the line's last output
@@ -222,6 +223,12 @@ Partition interfaces
 
 Every partition port is registered inside the partition, except ``rst_n``, ``scan_en``, ``scan_in`` and
 ``scan_out``. All links run on ``clk_core``.
+
+Because both ends register the port, the links with a ready (``ct_``, ``mac_``, ``hint_``, ``flush_``,
+``cpl_``) do not use the AXI handshake. Every cycle with valid high is one transfer, whatever ready is in that
+cycle, and ready is a stop signal: the sender raises valid in cycle *c* only if ready was high in cycle
+*c* - 2. A receiver that lowers ready in cycle *r* must still take the transfers of cycles *r* and *r* + 1.
+The top follows the same rule on its side of the ``hint_``, ``flush_`` and ``cpl_`` links.
 
 Line link (top to each lane)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -284,16 +291,15 @@ Key beats reach a lane only while it holds no line.
 Ciphertext link (each lane to ``u_mac``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Valid and ready, two beats a line in line order: beat 0 is bytes 0 to 31 of the line, beat 1 bytes 32 to 63
-(``ct_last`` high). ``ct_addr[55:0]`` and ``ct_domain[3:0]`` are valid on both beats. ``ct_ready`` is a
-register in ``u_mac``, which must take two more beats after it lowers ``ct_ready``.
+Two beats a line in line order: beat 0 is bytes 0 to 31 of the line, beat 1 bytes 32 to 63
+(``ct_last`` high). ``ct_addr[55:0]`` and ``ct_domain[3:0]`` are valid on both beats. A line's MAC update is
+never sent before its ciphertext beat 1.
 
 MAC update link (each lane to ``u_mac``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Valid and ready, one update per keyed line in line order: ``mac_line_addr[57:0]``, ``mac_slot[2:0]``,
-``mac_value[55:0]``, ``mac_domain[3:0]``. ``mac_ready`` is a register in ``u_mac``, which must take two
-more updates after lowering it.
+One update per keyed line in line order: ``mac_line_addr[57:0]``, ``mac_slot[2:0]``, ``mac_value[55:0]``,
+``mac_domain[3:0]``.
 
 At ``u_mac`` the four lanes' links are packed vectors, lane *i* in the *i*-th slice (for example
 ``ct_data[256i+255:256i]``).
@@ -301,21 +307,21 @@ At ``u_mac`` the four lanes' links are packed vectors, lane *i* in the *i*-th sl
 Hint link (top to ``u_mac``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Valid and ready: ``hint_line_addr[57:0]``, ``hint_domain[3:0]``, ``hint_lane[1:0]``. The top sends one hint
+One transfer per hint: ``hint_line_addr[57:0]``, ``hint_domain[3:0]``, ``hint_lane[1:0]``. The top sends one hint
 for each keyed WRITE when it is processed, before the line's header, so hints reach ``u_mac`` in acceptance
 order and ahead of the line's update.
 
 Flush link (top to ``u_mac``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Valid and ready: ``flush_domain[3:0]``, ``flush_tag[15:0]``, ``flush_counts[31:0]``. Byte *i* of the counts is
+One transfer per FLUSH: ``flush_domain[3:0]``, ``flush_tag[15:0]``, ``flush_counts[31:0]``. Byte *i* of the counts is
 the number of WRITEs sent to lane *i* before the FLUSH, modulo 256. A lane's writes reach ``u_mac`` in that
 same order, so ``u_mac`` numbers them by arrival on the ciphertext link.
 
 Completion link (``u_mac`` to top)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Valid and ready: ``cpl_tag[15:0]``, ``cpl_domain[3:0]``, ``cpl_status[1:0]``, one for each FLUSH.
+One transfer per FLUSH: ``cpl_tag[15:0]``, ``cpl_domain[3:0]``, ``cpl_status[1:0]``.
 
 MAC partition
 -------------
