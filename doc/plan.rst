@@ -380,7 +380,9 @@ Each reset input (``rst_core_n``, ``rst_pt_n``, active low) is sampled by a two-
 clock with no asynchronous clear, so both its assertion and its release take effect on clock edges. Every
 other flop of the domain is reset synchronously from the synchronizer output, or not at all (datapath).
 The partitions take the synchronized core reset as ``rst_n``, buffered but not registered again. Every port
-handshake is gated by the synchronizer output.
+handshake of the engine (``in_ready``, ``cpl_valid``, the AXI valids and readies, ``pt_out_valid``) is gated
+by the synchronizer output, so it drops in the cycle the reset takes hold. Links between partitions are not
+gated: both ends are reset at the same edge, and a receiver in reset discards what arrives.
 
 - Minimum reset length: four edges of its clock with the input low. Both clocks must run during reset.
 - A core reset clears all state of the core domain, including valid and dirty bits of the MAC cache, and
