@@ -329,9 +329,11 @@ MAC partition
 The MAC cache, the ordering tracker and the AXI master follow the plan of the architecture. The rules that
 other levels and the testbench rely on:
 
-- Updates to one MAC line merge in their arrival order at ``u_mac``. Two WRITEs to one data line reach
-  ``u_mac`` in acceptance order because the top sends a line to the lane of any earlier line with the same
-  address that the lane still holds, and a lane frees a header only after its MAC update is accepted.
+- Updates to one MAC line merge in the acceptance order of their WRITEs. Arrival order at ``u_mac`` is not
+  enough: a WRITE's update can wait for a fill in one lane's queue while a later WRITE to the same line,
+  sent to another lane once the first lane freed the line, arrives too. Each hint therefore takes a ticket
+  of its way, and an update merges only when the way has served every earlier ticket (the protocol models'
+  rules for the RTL, which are part of this specification).
 - Hints allocate in acceptance order. A hint that finds every way of its set pinned by pending updates waits
   outside the set pipeline and retries after each merge. An update that finds no allocated line waits in
   its own lane's queue and never blocks other lanes.
