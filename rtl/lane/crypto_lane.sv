@@ -86,6 +86,7 @@ module crypto_lane (
   logic [4:0]       front_done_tag;
   logic [127:0]     front_result;
   logic [1:0]       front_ending;
+  logic [1:0]       front_stored;
   logic [1:0][4:0]  front_slot_tag;
   logic [1:0]       back_ready;
   logic [1:0][7:0]  back_address;
@@ -141,6 +142,7 @@ module crypto_lane (
     .front_done          (front_done),
     .front_done_tag      (front_done_tag),
     .front_ending        (front_ending),
+    .front_stored        (front_stored),
     .front_slot_tag      (front_slot_tag),
     .back_ready          (back_ready),
     .back_address        (back_address),
@@ -171,47 +173,49 @@ module crypto_lane (
     .data_credit         (data_credit)
   );
 
-  assign line_hdr_credit = header_credit && rst_n;
-  assign line_data_credit = data_credit && rst_n;
+  assign line_hdr_credit = header_credit;
+  assign line_data_credit = data_credit;
 
   // TWEAKS
-  logic         front_tweak_done;
+  logic         front_prepare;
+  logic [4:0]   front_prepare_tag;
+  logic         back_prepare;
+  logic [4:0]   back_prepare_tag;
   logic [127:0] front_tweak;
   logic [127:0] back_tweak;
-
-  assign front_tweak_done = front_done && front_done_tag[4];
 
   tweak_unit #(
     .ENTRIES (TWEAK_ENTRIES)
   ) u_tweak (
-    .clk          (clk_core),
-    .scan_en      (scan_en),
-    .write        (front_tweak_done),
-    .write_entry  (tweak_entry[front_done_tag[2:0]]),
-    .write_value  (front_result),
-    .front_entry  (tweak_entry[front_load_tag[2:0]]),
-    .front_block  (front_load_tag[3]),
-    .front_bypass (front_tweak_done && front_done_tag[2:0] == front_load_tag[2:0]),
-    .front_tweak  (front_tweak),
-    .back_entry   (tweak_entry[back_load_tag[2:0]]),
-    .back_block   (back_load_tag[3]),
-    .back_bypass  (front_tweak_done && front_done_tag[2:0] == back_load_tag[2:0]),
-    .back_tweak   (back_tweak)
+    .clk           (clk_core),
+    .scan_en       (scan_en),
+    .write         (front_done && front_done_tag[4]),
+    .write_entry   (tweak_entry[front_done_tag[2:0]]),
+    .write_value   (front_result),
+    .front_prepare (front_prepare),
+    .front_data    (!front_prepare_tag[4]),
+    .front_entry   (tweak_entry[front_prepare_tag[2:0]]),
+    .front_block   (front_prepare_tag[3]),
+    .front_tweak   (front_tweak),
+    .back_prepare  (back_prepare),
+    .back_data     (!back_prepare_tag[4]),
+    .back_entry    (tweak_entry[back_prepare_tag[2:0]]),
+    .back_block    (back_prepare_tag[3]),
+    .back_tweak    (back_tweak)
   );
 
   // ROUND UNIT 0
   // Tweak and data blocks 0 and 1, keys K_data and K_tweak.
   logic [2:0]   front_line;
-  logic [127:0] front_plaintext;
-  logic [127:0] front_load_block;
-  logic [127:0] front_load_whitening;
+  logic [127:0] front_block;
 
-  assign front_line = front_load_tag[2:0];
-  assign front_plaintext = plaintext[front_line[0]][128*front_load_tag[3]+:128];
-  assign front_load_block = front_load_tag[4] ? {72'h0, line_address[front_line]} : front_plaintext ^ front_tweak;
-  assign front_load_whitening = front_load_tag[4] ? 128'h0 : front_tweak;
+  assign front_line = front_prepare_tag[2:0];
+  assign front_block = front_prepare_tag[4] ? {72'h0, line_address[front_line]}
+                                            : plaintext[front_line[0]][128*front_prepare_tag[3]+:128];
 
-  round_unit u_round0 (
+  round_unit #(
+    .OWN_TWEAK (1'b1)
+  ) u_round0 (
     .clk               (clk_core),
     .rst_n             (rst_n),
     .scan_en           (scan_en),
@@ -222,30 +226,32 @@ module crypto_lane (
     .candidate_address (front_address),
     .candidate_tag     (front_tag),
     .candidate_take    (front_take),
+    .prepare           (front_prepare),
+    .prepare_tag       (front_prepare_tag),
+    .prepare_block     (front_block),
     .load              (front_load),
     .load_tag          (front_load_tag),
-    .load_block        (front_load_block),
-    .load_whitening    (front_load_whitening),
+    .load_tweak        (front_tweak),
     .done              (front_done),
     .done_tag          (front_done_tag),
     .result            (front_result),
     .slot_ending       (front_ending),
+    .slot_stored       (front_stored),
     .slot_tag          (front_slot_tag)
   );
 
   // ROUND UNIT 1
   // MAC and data blocks 2 and 3, keys K_data and K_mac.
   logic [2:0]   back_line;
-  logic [127:0] back_plaintext;
-  logic [127:0] back_load_block;
-  logic [127:0] back_load_whitening;
+  logic [127:0] back_block;
 
-  assign back_line = back_load_tag[2:0];
-  assign back_plaintext = plaintext[back_line[0]][256+128*back_load_tag[3]+:128];
-  assign back_load_block = back_load_tag[4] ? {line_address[back_line], 8'h00, hash_result} : back_plaintext ^ back_tweak;
-  assign back_load_whitening = back_load_tag[4] ? 128'h0 : back_tweak;
+  assign back_line = back_prepare_tag[2:0];
+  assign back_block = back_prepare_tag[4] ? {line_address[back_line], 8'h00, hash_result}
+                                          : plaintext[back_line[0]][256+128*back_prepare_tag[3]+:128];
 
-  round_unit u_round1 (
+  round_unit #(
+    .OWN_TWEAK (1'b0)
+  ) u_round1 (
     .clk               (clk_core),
     .rst_n             (rst_n),
     .scan_en           (scan_en),
@@ -256,14 +262,17 @@ module crypto_lane (
     .candidate_address (back_address),
     .candidate_tag     (back_tag),
     .candidate_take    (back_take),
+    .prepare           (back_prepare),
+    .prepare_tag       (back_prepare_tag),
+    .prepare_block     (back_block),
     .load              (back_load),
     .load_tag          (back_load_tag),
-    .load_block        (back_load_block),
-    .load_whitening    (back_load_whitening),
+    .load_tweak        (back_tweak),
     .done              (back_done),
     .done_tag          (back_done_tag),
     .result            (back_result),
     .slot_ending       (),
+    .slot_stored       (),
     .slot_tag          ()
   );
 
@@ -276,10 +285,10 @@ module crypto_lane (
     .scan_en            (scan_en),
     .candidate_ready    (hash_ready),
     .candidate_line     (hash_next_line),
-    .candidate_address  (line_address[hash_next_line]),
     .candidate_hash_key (line_hash_key[hash_next_line]),
     .start              (hash_start),
     .line               (hash_line),
+    .address            (line_address[hash_line]),
     .blocks             (hash_blocks),
     .ciphertext         (ciphertext),
     .finish             (hash_finish),

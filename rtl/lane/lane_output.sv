@@ -88,7 +88,6 @@ module lane_output #(
   logic [127:0] beat_result;
   logic [1:0]   beat_bypass;
   logic [255:0] beat;
-  logic         ct_valid_register;
 
   always_comb begin
     case ({ct_issue_keyed, ct_issue_line[0], ct_issue_beat})
@@ -111,9 +110,9 @@ module lane_output #(
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      ct_valid_register <= 1'b0;
+      ct_valid <= 1'b0;
     end else begin
-      ct_valid_register <= ct_issue;
+      ct_valid <= ct_issue;
     end
   end
 
@@ -125,8 +124,6 @@ module lane_output #(
       ct_domain <= line_domain[ct_issue_line];
     end
   end
-
-  assign ct_valid = ct_valid_register && rst_n;
 
   // MAC QUEUE
   localparam int COUNT_BITS = $clog2(MAC_ENTRIES + 1);
@@ -141,7 +138,6 @@ module lane_output #(
   logic                          queue_empty;
   logic                          queue_pop;
   logic                          queue_push;
-  logic                          mac_valid_register;
 
   assign mac_write = back_write && back_write_tag[4];
   assign mac_write_line = back_write_tag[2:0];
@@ -159,10 +155,10 @@ module lane_output #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       queue_count <= '0;
-      mac_valid_register <= 1'b0;
+      mac_valid <= 1'b0;
     end else begin
       queue_count <= queue_count + COUNT_BITS'(queue_push) - COUNT_BITS'(queue_pop);
-      mac_valid_register <= mac_issue;
+      mac_valid <= mac_issue;
     end
   end
 
@@ -188,7 +184,5 @@ module lane_output #(
       mac_domain <= line_domain[mac_issue_line];
     end
   end
-
-  assign mac_valid = mac_valid_register && rst_n;
 
 endmodule

@@ -23,6 +23,7 @@ module line_tracker #(
   input  logic                  front_done,
   input  logic [4:0]            front_done_tag,
   input  logic [1:0]            front_ending,
+  input  logic [1:0]            front_stored,
   input  logic [1:0][4:0]       front_slot_tag,
   output logic [1:0]            back_ready,       // round unit 1: the MAC, then data blocks 2 and 3
   output logic [1:0][7:0]       back_address,
@@ -115,7 +116,9 @@ module line_tracker #(
   assign back_done_data = back_done && !back_done_tag[4];
 
   // TWEAK READINESS
-  // A data block may be chosen while its tweak is in its last two cycles, because it loads two cycles later.
+  // A data block loads two cycles after it is chosen. Round unit 0 may choose it while its tweak is in the last
+  // two cycles, since it takes a tweak that leaves its own slot in the load cycle from the result. Round unit 1
+  // reads the tweak from the store only, so it waits until the tweak is stored by its load cycle.
   function automatic logic tweak_available(input logic [2:0] line, input logic [5:0] done_flags,
                                            input logic [1:0] ending, input logic [1:0][4:0] slot_tags);
     logic available;
@@ -165,7 +168,7 @@ module line_tracker #(
 
   assign back_index = {1'b1, back_block};
   assign back_ready[1] = line_valid[back_line] && keyed[back_line] && !back_taken[back_line]
-                         && tweak_available(back_line, tweak_done, front_ending, front_slot_tag)
+                         && tweak_available(back_line, tweak_done, front_stored, front_slot_tag)
                          && present[back_index][back_line]
                          && entry_free(back_line, entry_busy, entry_owner);
   assign back_address[1] = line_key_base[back_line];
