@@ -1,0 +1,92 @@
+// Queue behind a link whose sender sees the ready one cycle late.
+module input_queue #(
+  parameter int WIDTH = 64,
+  parameter int DEPTH = 4
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             scan_en,
+
+  // LINK
+  input  logic             link_valid,
+  input  logic [WIDTH-1:0] link_data,
+  output logic             link_ready,
+
+  // QUEUE HEAD
+  output logic             head_valid,
+  output logic [WIDTH-1:0] head_data,
+  input  logic             pop,
+  input  logic             hold                 // keep the ready low
+);
+
+  localparam int POINTER_BITS = $clog2(DEPTH);
+
+  // ENTRIES
+  logic [WIDTH-1:0]        entry_data [DEPTH];
+  logic [POINTER_BITS-1:0] write_pointer_q;
+  logic [POINTER_BITS-1:0] read_pointer_q;
+  logic [POINTER_BITS:0]   count_q;
+
+  // A transfer is written from the port straight into its entry
+  for (genvar e = 0; e < DEPTH; e++) begin : g_entry
+    logic [WIDTH-1:0] data_q;
+    logic             entry_clock;
+
+    clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (link_valid & (write_pointer_q == POINTER_BITS'(e))),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      data_q <= link_data;
+    end
+
+    assign entry_data[e] = data_q;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_pointer_q <= '0;
+      read_pointer_q <= '0;
+      count_q <= '0;
+    end else begin
+      if (link_valid) begin
+        write_pointer_q <= (write_pointer_q == POINTER_BITS'(DEPTH - 1)) ? '0 : write_pointer_q + 1'b1;
+      end
+      if (pop) begin
+        read_pointer_q <= (read_pointer_q == POINTER_BITS'(DEPTH - 1)) ? '0 : read_pointer_q + 1'b1;
+      end
+      count_q <= count_q + link_valid - pop;
+    end
+  end
+
+  assign head_valid = count_q != '0;
+  assign head_data = entry_data[read_pointer_q];
+
+  // FLOW CONTROL
+  // A transfer may arrive two cycles after each cycle with the ready high,
+  // so the transfers already permitted are counted against the free entries.
+  logic       ready_q;
+  logic [2:1] ready_history_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ready_q <= 1'b0;
+      ready_history_q <= '0;
+    end else begin
+      ready_q <= ~hold & ((int'(count_q) + int'(ready_q) + int'(ready_history_q[1]) + int'(ready_history_q[2])) < DEPTH);
+      ready_history_q <= {ready_history_q[1], ready_q};
+    end
+  end
+
+  assign link_ready = ready_q & rst_n;
+
+  // PROTOCOL CHECKS
+  property p_no_overflow;
+    @(posedge clk) disable iff (!rst_n) link_valid |-> (count_q < (POINTER_BITS + 1)'(DEPTH)) || pop;
+  endproperty
+  assert property (p_no_overflow);
+
+endmodule

@@ -1,0 +1,1346 @@
+// Four-way MAC line cache with one interlocked set pipeline for every writer.
+module mac_cache
+  import we_pkg::*;
+#(
+  parameter int ENTRIES      = 32,          // ways with pending updates
+  parameter int TICKET_BITS  = 6,
+  parameter int TICKET_DEPTH = 16,          // hint results per lane
+  parameter int FILLS        = 16,          // allocated lines waiting for or reading a fill
+  parameter int WRITEBACKS   = 16           // ID 1 writes in flight
+) (
+  input  logic                 clk,
+  input  logic                 rst_n,
+  input  logic                 scan_en,
+
+  // MAC UPDATE LINKS
+  input  logic [LANES-1:0]     mac_valid,
+  output logic [LANES-1:0]     mac_ready,
+  input  logic [LANES*58-1:0]  mac_line_addr,
+  input  logic [LANES*3-1:0]   mac_slot,
+  input  logic [LANES*56-1:0]  mac_value,
+  input  logic [LANES*4-1:0]   mac_domain,
+
+  // HINT LINK
+  input  logic                 hint_valid,
+  output logic                 hint_ready,
+  input  logic [57:0]          hint_line_addr,
+  input  logic [3:0]           hint_domain,
+  input  logic [1:0]           hint_lane,
+
+  // ORDERING TRACKER
+  output logic                 merge_valid,
+  output logic [1:0]           merge_lane,
+  output logic [DOMAINS-1:0]   error_domains,
+  input  logic                 walk_start,
+  input  logic [3:0]           walk_domain,
+  output logic                 walk_done,
+  output logic                 writeback_commit,
+
+  // AXI MASTER
+  output logic                 writeback_valid,
+  output logic [511:0]         writeback_data,
+  output logic [57:0]          writeback_address,
+  input  logic                 writeback_grant,
+  input  logic                 writeback_done_valid,
+  input  logic                 writeback_done_error,
+  output logic                 fill_valid,
+  output logic [57:0]          fill_address,
+  input  logic                 fill_grant,
+  input  logic                 fill_data_valid,
+  input  logic [511:0]         fill_data,
+  input  logic                 fill_error,
+  output logic                 fill_data_taken,
+
+  // SRAMS
+  output logic                 tag_ce,
+  output logic                 tag_we,
+  output logic [5:0]           tag_addr,
+  output logic [255:0]         tag_wdata,
+  input  logic [255:0]         tag_rdata,
+  output logic [3:0]           data_ce,
+  output logic [3:0]           data_we,
+  output logic [31:0]          data_addr,
+  output logic [511:0]         data_wdata,
+  input  logic [511:0]         data_rdata
+);
+
+  localparam int ENTRY_BITS = $clog2(ENTRIES);
+  localparam int RESOURCES  = 5;            // tag SRAM, then data SRAM of way 0 to 3
+  localparam int HORIZON    = 8;            // reservation cycles ahead
+
+  localparam logic [1:0] KIND_UPDATE = 2'd0;
+  localparam logic [1:0] KIND_HINT   = 2'd1;
+  localparam logic [1:0] KIND_FILL   = 2'd2;
+  localparam logic [1:0] KIND_WALK   = 2'd3;
+
+  // Tag word entry of way w: bits 64w+51:64w tag, +55:+52 domain, +56 shared.
+  // Bits 61:59 of way 0 hold the pseudo-LRU tree.
+  localparam int DOMAIN_BIT = 52;
+  localparam int SHARED_BIT = 56;
+  localparam int LRU_BIT    = 59;
+
+  genvar l;
+
+  // ============================================================ INPUT QUEUES
+
+  logic [LANES-1:0]     update_head_valid;
+  logic [LANES*121-1:0] update_head;
+  logic [LANES-1:0]     update_pop;
+
+  for (l = 0; l < LANES; l++) begin : g_update_queue
+    input_queue #(
+      .WIDTH (121),
+      .DEPTH (4)
+    ) u_update_queue (
+      .clk        (clk),
+      .rst_n      (rst_n),
+      .scan_en    (scan_en),
+      .link_valid (mac_valid[l]),
+      .link_data  ({mac_domain[4*l +: 4], mac_value[56*l +: 56], mac_slot[3*l +: 3], mac_line_addr[58*l +: 58]}),
+      .link_ready (mac_ready[l]),
+      .head_valid (update_head_valid[l]),
+      .head_data  (update_head[121*l +: 121]),
+      .pop        (update_pop[l]),
+      .hold       (1'b0)
+    );
+  end
+
+  logic        hint_head_valid;
+  logic [63:0] hint_head;
+  logic        hint_pop;
+
+  input_queue #(
+    .WIDTH (64),
+    .DEPTH (6)
+  ) u_hint_queue (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .scan_en    (scan_en),
+    .link_valid (hint_valid),
+    .link_data  ({hint_lane, hint_domain, hint_line_addr}),
+    .link_ready (hint_ready),
+    .head_valid (hint_head_valid),
+    .head_data  (hint_head),
+    .pop        (hint_pop),
+    .hold       (1'b0)
+  );
+
+  logic [57:0] hint_line;
+  logic [3:0]  hint_head_domain;
+  logic [1:0]  hint_head_lane;
+
+  assign hint_line = hint_head[57:0];
+  assign hint_head_domain = hint_head[61:58];
+  assign hint_head_lane = hint_head[63:62];
+
+  // ============================================================ WAY STATE FLOPS
+
+  logic [255:0] way_valid_q;
+  logic [255:0] way_filled_q;
+  logic [255:0] way_failed_q;
+  logic [255:0] way_dirty_q;
+  logic [63:0]  set_dirty;
+
+  for (genvar s = 0; s < 64; s++) begin : g_set_dirty
+    assign set_dirty[s] = |way_dirty_q[4*s +: 4];
+  end
+
+  // ============================================================ TICKET TABLE
+  // A way with pending updates holds an entry with its issued and served
+  // ticket counts. A way without one has equal counts, so only pinned ways
+  // need storage.
+
+  logic [ENTRIES-1:0]     entry_valid_q;
+  logic [5:0]             entry_set_q    [ENTRIES];
+  logic [1:0]             entry_way_q    [ENTRIES];
+  logic [TICKET_BITS-1:0] entry_issued_q [ENTRIES];
+  logic [TICKET_BITS-1:0] entry_served_q [ENTRIES];
+  logic                   entry_free_any;
+  logic [ENTRY_BITS-1:0]  entry_free_index;
+
+  always_comb begin
+    entry_free_any = 1'b0;
+    entry_free_index = '0;
+    for (int e = ENTRIES - 1; e >= 0; e--) begin
+      if (!entry_valid_q[e]) begin
+        entry_free_any = 1'b1;
+        entry_free_index = ENTRY_BITS'(e);
+      end
+    end
+  end
+
+  // ============================================================ TICKET FIFOS
+
+  logic [LANES-1:0]                ticket_push;
+  logic [ENTRY_BITS+TICKET_BITS-1:0] ticket_push_data;
+  logic [LANES-1:0]                ticket_head_valid;
+  logic [ENTRY_BITS+TICKET_BITS-1:0] ticket_head [LANES];
+  logic [$clog2(TICKET_DEPTH):0]   ticket_count [LANES];
+
+  for (l = 0; l < LANES; l++) begin : g_ticket_fifo
+    small_fifo #(
+      .WIDTH (ENTRY_BITS + TICKET_BITS),
+      .DEPTH (TICKET_DEPTH)
+    ) u_ticket_fifo (
+      .clk        (clk),
+      .rst_n      (rst_n),
+      .push       (ticket_push[l]),
+      .push_data  (ticket_push_data),
+      .pop        (update_pop[l]),
+      .head_valid (ticket_head_valid[l]),
+      .head_data  (ticket_head[l]),
+      .count      (ticket_count[l])
+    );
+  end
+
+  // ============================================================ FILL QUEUE
+  // Allocated lines in allocation order: issue pointer for AR, head for R.
+
+  localparam int FILL_BITS = $clog2(FILLS);
+
+  logic [5:0]           fill_set_q  [FILLS];
+  logic [1:0]           fill_way_q  [FILLS];
+  logic [57:0]          fill_line_q [FILLS];
+  logic [FILL_BITS:0]   fill_tail_q;
+  logic [FILL_BITS:0]   fill_issue_q;
+  logic [FILL_BITS:0]   fill_head_q;
+  logic                 fill_space;
+  logic                 fill_outstanding;
+  logic [5:0]           fill_head_set;
+  logic [1:0]           fill_head_way;
+
+  assign fill_space = (fill_tail_q - fill_head_q) != (FILL_BITS + 1)'(FILLS);
+  assign fill_outstanding = fill_issue_q != fill_head_q;
+  assign fill_head_set = fill_set_q[fill_head_q[FILL_BITS-1:0]];
+  assign fill_head_way = fill_way_q[fill_head_q[FILL_BITS-1:0]];
+
+  // ============================================================ WRITEBACKS IN FLIGHT
+  // Low line bits of every ID 1 write not yet answered. A fill waits while
+  // one matches, which is conservative for lines that share those bits.
+
+  localparam int WRITEBACK_BITS = $clog2(WRITEBACKS);
+  localparam int MATCH_BITS = 22;
+
+  logic [MATCH_BITS-1:0]   pending_line_q   [WRITEBACKS];
+  logic [3:0]              pending_domain_q [WRITEBACKS];
+  logic [WRITEBACKS-1:0]   pending_shared_q;
+  logic [WRITEBACKS-1:0]   pending_valid_q;
+  logic [WRITEBACK_BITS:0] pending_tail_q;
+  logic [WRITEBACK_BITS:0] pending_head_q;
+  logic                    pending_space;
+
+  assign pending_space = (pending_tail_q - pending_head_q) != (WRITEBACK_BITS + 1)'(WRITEBACKS);
+
+  // ============================================================ WRITEBACK BUFFERS
+
+  logic [1:0] buffer_free;
+  logic [1:0] buffer_read_now;
+  logic [1:0] buffer_read_way  [2];
+  logic [5:0] buffer_read_set  [2];
+  logic [1:0] buffer_read_step [2];
+  logic       buffer_any_free;
+  logic       buffer_pick;                  // free buffer for the next owner
+
+  assign buffer_any_free = |buffer_free;
+  assign buffer_pick = ~buffer_free[0];
+
+  // ============================================================ PIPELINE REGISTERS
+  // Stage 0 reads the SRAMs, stage 1 registers their outputs, stage 2
+  // compares and merges, stage 3 writes the tag word, the merged data word
+  // and the flops. A set stays locked until its operation's last SRAM access.
+
+  typedef struct packed {
+    logic [1:0]             kind;
+    logic [5:0]             set;
+    logic [1:0]             way;
+    logic [51:0]            tag;
+    logic [3:0]             domain;
+    logic [1:0]             lane;
+    logic [1:0]             quarter;
+    logic                   slot_high;
+    logic [55:0]            value;
+    logic [ENTRY_BITS-1:0]  entry;
+    logic                   drop;           // update for a failed fill
+    logic                   may_evict;      // hint in a set with a dirty way
+    logic                   error;          // fill response error
+    logic                   buffer;         // writeback buffer owned
+  } operation_t;
+
+  operation_t stage1_q;
+  operation_t stage2_q;
+  operation_t issue_op;
+  logic       stage1_valid_q;
+  logic       stage2_valid_q;
+  logic       issue_valid;
+
+  // ============================================================ RESERVATIONS AND LOCKS
+  // Each operation reserves its SRAM cycles at issue, so no stage ever
+  // stalls: bit j of a resource is its use j cycles from now.
+
+  logic [HORIZON-1:0] reserved_q [RESOURCES];
+  logic [HORIZON-1:0] release_mask [RESOURCES];
+
+  logic [5:0] lock_set_q  [1:6];
+  logic [2:0] lock_last_q [1:6];           // last stage that holds the lock
+  logic [6:1] lock_valid_q;
+
+  function automatic logic set_locked(input logic [5:0] set);
+    logic locked;
+    locked = 1'b0;
+    for (int k = 1; k <= 6; k++) begin
+      if (lock_valid_q[k] && lock_set_q[k] == set && lock_last_q[k] >= 3'(k)) begin
+        locked = 1'b1;
+      end
+    end
+    return locked;
+  endfunction
+
+  function automatic logic [HORIZON-1:0] cycles(input int first, input int last);
+    logic [HORIZON-1:0] mask;
+    mask = '0;
+    for (int j = first; j <= last; j++) begin
+      mask[j] = 1'b1;
+    end
+    return mask;
+  endfunction
+
+  function automatic logic fits(input logic [HORIZON-1:0] pattern [RESOURCES],
+                                input logic [HORIZON-1:0] reserved [RESOURCES]);
+    logic clash;
+    clash = 1'b0;
+    for (int r = 0; r < RESOURCES; r++) begin
+      clash = clash | (|(pattern[r] & reserved[r]));
+    end
+    return ~clash;
+  endfunction
+
+  // ============================================================ CANDIDATES
+
+  // FILL
+  logic                   fill_busy_q;
+  logic                   fill_candidate;
+  logic [HORIZON-1:0]     fill_pattern [RESOURCES];
+
+  always_comb begin
+    for (int r = 0; r < RESOURCES; r++) begin
+      fill_pattern[r] = '0;
+    end
+    fill_pattern[1 + fill_head_way] = cycles(0, 3);
+  end
+
+  assign fill_candidate = fill_data_valid & fill_outstanding & ~fill_busy_q
+                          & ~set_locked(fill_head_set) & fits(fill_pattern, reserved_q);
+
+  // WALK
+  logic                   walk_active_q;
+  logic [3:0]             walk_domain_q;
+  logic [8:0]             walk_pointer_q;
+  logic [7:0]             walk_next_q;
+  logic                   walk_next_valid_q;
+  logic                   walk_fresh_q;
+  logic                   walk_candidate;
+  logic [HORIZON-1:0]     walk_pattern [RESOURCES];
+
+  always_comb begin
+    for (int r = 0; r < RESOURCES; r++) begin
+      walk_pattern[r] = '0;
+    end
+    walk_pattern[0] = cycles(0, 0) | cycles(3, 3);
+    walk_pattern[1 + walk_next_q[1:0]] = cycles(1, 4);
+  end
+
+  assign walk_candidate = (walk_active_q | walk_start) & walk_fresh_q & walk_next_valid_q
+                          & buffer_any_free & pending_space
+                          & ~set_locked(walk_next_q[7:2]) & fits(walk_pattern, reserved_q);
+
+  // UPDATES
+  logic [LANES-1:0]       update_candidate;
+  logic [ENTRY_BITS-1:0]  update_entry [LANES];
+  logic [5:0]             update_set   [LANES];
+  logic [1:0]             update_way   [LANES];
+  logic [HORIZON-1:0]     update_pattern [LANES][RESOURCES];
+
+  for (l = 0; l < LANES; l++) begin : g_update_candidate
+    logic [TICKET_BITS-1:0] ticket;
+    logic [7:0]             way_index;
+    logic                   line_ready;
+
+    assign update_entry[l] = ticket_head[l][TICKET_BITS +: ENTRY_BITS];
+    assign ticket = ticket_head[l][TICKET_BITS-1:0];
+    assign update_set[l] = entry_set_q[update_entry[l]];
+    assign update_way[l] = entry_way_q[update_entry[l]];
+    assign way_index = {update_set[l], update_way[l]};
+    assign line_ready = way_filled_q[way_index] | way_failed_q[way_index];
+
+    always_comb begin
+      for (int r = 0; r < RESOURCES; r++) begin
+        update_pattern[l][r] = '0;
+      end
+      update_pattern[l][0] = cycles(0, 0) | cycles(3, 3);
+      update_pattern[l][1 + update_way[l]] = cycles(0, 0) | cycles(3, 3);
+    end
+
+    // An update waits in its queue until its hint has run, every earlier
+    // ticket of its way has merged and the fill has answered.
+    assign update_candidate[l] = update_head_valid[l] & ticket_head_valid[l]
+                                 & (entry_served_q[update_entry[l]] == ticket) & line_ready
+                                 & ~set_locked(update_set[l]) & fits(update_pattern[l], reserved_q);
+  end
+
+  // HINT
+  logic                   hint_busy_q;
+  logic                   hint_wait_q;
+  logic [5:0]             hint_wait_set_q;
+  logic                   hint_may_evict;
+  logic                   hint_candidate;
+  logic [HORIZON-1:0]     hint_pattern [RESOURCES];
+  logic [1:0]             hint_lane_index;
+
+  assign hint_lane_index = hint_head_lane;
+  assign hint_may_evict = set_dirty[hint_line[5:0]];
+
+  always_comb begin
+    for (int r = 0; r < RESOURCES; r++) begin
+      hint_pattern[r] = '0;
+    end
+    hint_pattern[0] = cycles(0, 0) | cycles(3, 3);
+    for (int w = 0; w < 4; w++) begin
+      if (way_dirty_q[{hint_line[5:0], 2'(w)}]) begin
+        hint_pattern[1 + w] = cycles(3, 6);
+      end
+    end
+  end
+
+  assign hint_candidate = hint_head_valid & ~hint_busy_q & ~hint_wait_q
+                          & entry_free_any & fill_space
+                          & (int'(ticket_count[hint_lane_index]) < TICKET_DEPTH)
+                          & (~hint_may_evict | (buffer_any_free & pending_space))
+                          & ~set_locked(hint_line[5:0]) & fits(hint_pattern, reserved_q);
+
+  // ============================================================ ARBITER
+  // Fill, then walk, then the lanes' updates in turn, then the hint.
+
+  logic [1:0]       update_last_q;
+  logic [LANES-1:0] update_grant;
+  logic             issue_fill;
+  logic             issue_walk;
+  logic             issue_update;
+  logic             issue_hint;
+  logic [1:0]       issue_lane;
+
+  always_comb begin
+    update_grant = '0;
+    for (int k = LANES; k >= 1; k--) begin
+      if (update_candidate[(int'(update_last_q) + k) % LANES]) begin
+        update_grant = '0;
+        update_grant[(int'(update_last_q) + k) % LANES] = 1'b1;
+      end
+    end
+  end
+
+  always_comb begin
+    issue_lane = '0;
+    for (int k = 0; k < LANES; k++) begin
+      if (update_grant[k]) begin
+        issue_lane = 2'(k);
+      end
+    end
+  end
+
+  assign issue_fill = fill_candidate;
+  assign issue_walk = ~issue_fill & walk_candidate;
+  assign issue_update = ~issue_fill & ~issue_walk & (|update_candidate);
+  assign issue_hint = ~issue_fill & ~issue_walk & ~issue_update & hint_candidate;
+
+  assign update_pop = update_grant & {LANES{issue_update}};
+  assign issue_valid = issue_fill | issue_walk | issue_update | issue_hint;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      update_last_q <= '0;
+    end else if (issue_update) begin
+      update_last_q <= issue_lane;
+    end
+  end
+
+  // Operation entering stage 0
+  logic [120:0] granted_update;
+
+  assign granted_update = update_head[121*issue_lane +: 121];
+
+  always_comb begin
+    issue_op = '0;
+    if (issue_fill) begin
+      issue_op.kind = KIND_FILL;
+      issue_op.set = fill_head_set;
+      issue_op.way = fill_head_way;
+      issue_op.error = fill_error;
+    end else if (issue_walk) begin
+      issue_op.kind = KIND_WALK;
+      issue_op.set = walk_next_q[7:2];
+      issue_op.way = walk_next_q[1:0];
+      issue_op.domain = walk_active_q ? walk_domain_q : walk_domain;
+      issue_op.buffer = buffer_pick;
+    end else if (issue_update) begin
+      issue_op.kind = KIND_UPDATE;
+      issue_op.set = update_set[issue_lane];
+      issue_op.way = update_way[issue_lane];
+      issue_op.tag = granted_update[57:6];
+      issue_op.quarter = granted_update[60:59];
+      issue_op.slot_high = granted_update[58];
+      issue_op.value = granted_update[116:61];
+      issue_op.domain = granted_update[120:117];
+      issue_op.lane = issue_lane;
+      issue_op.entry = update_entry[issue_lane];
+      issue_op.drop = way_failed_q[{update_set[issue_lane], update_way[issue_lane]}];
+    end else begin
+      issue_op.kind = KIND_HINT;
+      issue_op.set = hint_line[5:0];
+      issue_op.tag = hint_line[57:6];
+      issue_op.domain = hint_head_domain;
+      issue_op.lane = hint_head_lane;
+      issue_op.may_evict = hint_may_evict;
+      issue_op.buffer = buffer_pick;
+    end
+  end
+
+  logic [HORIZON-1:0] issue_pattern [RESOURCES];
+  logic [2:0]         issue_lock_last;
+
+  always_comb begin
+    for (int r = 0; r < RESOURCES; r++) begin
+      issue_pattern[r] = '0;
+      if (issue_fill) begin
+        issue_pattern[r] = fill_pattern[r];
+      end else if (issue_walk) begin
+        issue_pattern[r] = walk_pattern[r];
+      end else if (issue_update) begin
+        issue_pattern[r] = update_pattern[issue_lane][r];
+      end else if (issue_hint) begin
+        issue_pattern[r] = hint_pattern[r];
+      end
+    end
+  end
+
+  always_comb begin
+    issue_lock_last = 3'd3;
+    if (issue_walk) begin
+      issue_lock_last = 3'd4;
+    end else if (issue_hint && hint_may_evict) begin
+      issue_lock_last = 3'd6;
+    end
+  end
+
+  // ============================================================ STAGE 2 DECISIONS
+
+  logic [255:0] tag_q;
+  logic [127:0] data_q;
+  logic [51:0]  entry_tag    [4];
+  logic [3:0]   entry_domain [4];
+  logic [3:0]   entry_shared;
+  logic [2:0]   lru;
+  logic [3:0]   valid4;
+  logic [3:0]   filled4;
+  logic [3:0]   failed4;
+  logic [3:0]   dirty4;
+  logic [3:0]   pinned4;
+  logic [ENTRY_BITS-1:0] pinned_entry [4];
+
+  for (genvar w = 0; w < 4; w++) begin : g_entry_fields
+    assign entry_tag[w] = tag_q[64*w +: 52];
+    assign entry_domain[w] = tag_q[64*w + DOMAIN_BIT +: 4];
+    assign entry_shared[w] = tag_q[64*w + SHARED_BIT];
+  end
+
+  assign lru = tag_q[LRU_BIT +: 3];
+  assign valid4 = way_valid_q[4*stage2_q.set +: 4];
+  assign filled4 = way_filled_q[4*stage2_q.set +: 4];
+  assign failed4 = way_failed_q[4*stage2_q.set +: 4];
+  assign dirty4 = way_dirty_q[4*stage2_q.set +: 4];
+
+  always_comb begin
+    pinned4 = '0;
+    for (int w = 0; w < 4; w++) begin
+      pinned_entry[w] = '0;
+    end
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (entry_valid_q[e] && entry_set_q[e] == stage2_q.set) begin
+        pinned4[entry_way_q[e]] = 1'b1;
+        pinned_entry[entry_way_q[e]] = ENTRY_BITS'(e);
+      end
+    end
+  end
+
+  // Hint: hit, victim or wait
+  logic [3:0] match4;
+  logic       hint_hit;
+  logic [1:0] hit_way;
+  logic [3:0] victim_choices;
+  logic       victim_found;
+  logic [1:0] victim_way;
+  logic [1:0] lru_way;
+  logic       hint_waits;
+  logic [1:0] chosen_way;
+
+  for (genvar w = 0; w < 4; w++) begin : g_match
+    assign match4[w] = valid4[w] & (entry_tag[w] == stage2_q.tag);
+  end
+
+  assign hint_hit = |match4;
+
+  always_comb begin
+    hit_way = '0;
+    for (int w = 3; w >= 0; w--) begin
+      if (match4[w]) begin
+        hit_way = 2'(w);
+      end
+    end
+  end
+
+  // Pseudo-LRU tree: bit 0 picks the pair, bits 1 and 2 the way in each pair
+  assign lru_way = lru[0] ? {1'b1, lru[2]} : {1'b0, lru[1]};
+  assign victim_choices = (|(~valid4)) ? ~valid4 : (valid4 & filled4 & ~pinned4);
+  assign victim_found = |victim_choices;
+
+  always_comb begin
+    victim_way = '0;
+    for (int w = 3; w >= 0; w--) begin
+      if (victim_choices[w]) begin
+        victim_way = 2'(w);
+      end
+    end
+    if (valid4 == 4'hf && victim_choices[lru_way]) begin
+      victim_way = lru_way;
+    end
+  end
+
+  assign hint_waits = hint_hit ? failed4[hit_way] : ~victim_found;
+  assign chosen_way = hint_hit ? hit_way : victim_way;
+
+  // Walk: the line qualifies when dirty and of the FLUSH's domain or shared
+  logic walk_qualifies;
+
+  assign walk_qualifies = valid4[stage2_q.way] & filled4[stage2_q.way] & dirty4[stage2_q.way]
+                          & ((entry_domain[stage2_q.way] == stage2_q.domain) | entry_shared[stage2_q.way]);
+
+  // Update: the shared bit is set by another domain
+  logic update_sets_shared;
+
+  assign update_sets_shared = ~stage2_q.drop & ~entry_shared[stage2_q.way]
+                              & (entry_domain[stage2_q.way] != stage2_q.domain);
+
+  // New tag word
+  logic [255:0] tag_next;
+  logic         tag_write_next;
+  logic [2:0]   lru_next;
+  logic [1:0]   touched_way;
+
+  assign touched_way = chosen_way;
+
+  always_comb begin
+    lru_next = lru;
+    if (touched_way[1]) begin
+      lru_next[0] = 1'b0;
+      lru_next[2] = ~touched_way[0];
+    end else begin
+      lru_next[0] = 1'b1;
+      lru_next[1] = ~touched_way[0];
+    end
+  end
+
+  always_comb begin
+    tag_next = tag_q;
+    tag_write_next = 1'b0;
+    case (stage2_q.kind)
+      KIND_HINT: begin
+        if (!hint_waits) begin
+          tag_write_next = 1'b1;
+          tag_next[LRU_BIT +: 3] = lru_next;
+          if (!hint_hit) begin
+            tag_next[64*victim_way +: 52] = stage2_q.tag;
+            tag_next[64*victim_way + DOMAIN_BIT +: 4] = stage2_q.domain;
+            tag_next[64*victim_way + SHARED_BIT] = 1'b0;
+          end
+        end
+      end
+      KIND_UPDATE: begin
+        if (update_sets_shared) begin
+          tag_write_next = 1'b1;
+          tag_next[64*stage2_q.way + SHARED_BIT] = 1'b1;
+        end
+      end
+      KIND_WALK: begin
+        if (walk_qualifies && entry_shared[stage2_q.way]) begin
+          tag_write_next = 1'b1;
+          tag_next[64*stage2_q.way + SHARED_BIT] = 1'b0;
+        end
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  // ============================================================ STAGE 3 REGISTERS
+
+  logic                   stage3_valid_q;
+  logic [1:0]             stage3_kind_q;
+  logic [5:0]             stage3_set_q;
+  logic [1:0]             stage3_way_q;
+  logic [51:0]            stage3_tag_q;
+  logic [1:0]             stage3_lane_q;
+  logic [1:0]             stage3_quarter_q;
+  logic [ENTRY_BITS-1:0]  stage3_entry_q;
+  logic                   stage3_drop_q;
+  logic                   stage3_error_q;
+  logic                   stage3_waits_q;
+  logic                   stage3_hit_q;
+  logic                   stage3_pinned_q;
+  logic                   stage3_evict_q;
+  logic                   stage3_qualifies_q;
+  logic                   stage3_tag_write_q;
+  logic                   stage3_buffer_q;
+  logic [255:0]           tag_write_q;
+  logic [127:0]           merged_q;
+  logic [MATCH_BITS-1:0] stage3_old_line_q;
+  logic [3:0]             stage3_old_domain_q;
+  logic                   stage3_old_shared_q;
+  logic [TICKET_BITS-1:0] stage3_issued_q;
+  logic [TICKET_BITS-1:0] stage3_served_q;
+
+  logic [1:0] stage2_target_way;
+
+  assign stage2_target_way = (stage2_q.kind == KIND_HINT) ? chosen_way : stage2_q.way;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage3_valid_q <= 1'b0;
+    end else begin
+      stage3_valid_q <= stage2_valid_q;
+    end
+  end
+
+  logic stage3_clock;
+
+  clock_gate u_stage3_gate (
+    .clk         (clk),
+    .enable      (stage2_valid_q),
+    .test_enable (scan_en),
+    .gated_clk   (stage3_clock)
+  );
+
+  always_ff @(posedge stage3_clock) begin
+    stage3_kind_q <= stage2_q.kind;
+    stage3_set_q <= stage2_q.set;
+    stage3_way_q <= stage2_target_way;
+    stage3_tag_q <= stage2_q.tag;
+    stage3_lane_q <= stage2_q.lane;
+    stage3_quarter_q <= stage2_q.quarter;
+    stage3_entry_q <= (stage2_q.kind == KIND_HINT) ? pinned_entry[chosen_way] : stage2_q.entry;
+    stage3_drop_q <= stage2_q.drop;
+    stage3_error_q <= stage2_q.error;
+    stage3_waits_q <= hint_waits;
+    stage3_hit_q <= hint_hit;
+    stage3_pinned_q <= pinned4[chosen_way];
+    stage3_evict_q <= ~hint_hit & valid4[victim_way] & dirty4[victim_way];
+    stage3_qualifies_q <= walk_qualifies;
+    stage3_tag_write_q <= tag_write_next;
+    stage3_buffer_q <= stage2_q.buffer;
+    tag_write_q <= tag_next;
+    merged_q <= stage2_q.slot_high ? {8'h00, stage2_q.value, data_q[63:0]} : {data_q[127:64], 8'h00, stage2_q.value};
+    stage3_old_line_q <= MATCH_BITS'({entry_tag[stage2_target_way], stage2_q.set});
+    stage3_old_domain_q <= entry_domain[stage2_target_way];
+    stage3_old_shared_q <= entry_shared[stage2_target_way];
+    stage3_issued_q <= entry_issued_q[(stage2_q.kind == KIND_HINT) ? pinned_entry[chosen_way] : stage2_q.entry];
+    stage3_served_q <= entry_served_q[stage2_q.entry];
+  end
+
+  // Stage 3 outcomes
+  logic commit_hint;
+  logic commit_hint_allocate;
+  logic commit_hint_new_entry;
+  logic commit_update;
+  logic commit_update_last;
+  logic commit_fill;
+  logic commit_walk;
+  logic commit_evict;
+  logic [7:0] stage3_index;
+
+  assign stage3_index = {stage3_set_q, stage3_way_q};
+  assign commit_hint = stage3_valid_q & (stage3_kind_q == KIND_HINT) & ~stage3_waits_q;
+  assign commit_hint_allocate = commit_hint & ~stage3_hit_q;
+  assign commit_hint_new_entry = commit_hint & ~stage3_pinned_q;
+  assign commit_evict = commit_hint_allocate & stage3_evict_q;
+  assign commit_update = stage3_valid_q & (stage3_kind_q == KIND_UPDATE);
+  assign commit_update_last = commit_update & ((stage3_served_q + 1'b1) == stage3_issued_q);
+  assign commit_fill = stage3_valid_q & (stage3_kind_q == KIND_FILL);
+  assign commit_walk = stage3_valid_q & (stage3_kind_q == KIND_WALK) & stage3_qualifies_q;
+
+  // ============================================================ STAGES 0 TO 2
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage1_valid_q <= 1'b0;
+      stage2_valid_q <= 1'b0;
+    end else begin
+      stage1_valid_q <= issue_valid;
+      stage2_valid_q <= stage1_valid_q;
+    end
+  end
+
+  logic stage1_clock;
+  logic stage2_clock;
+
+  clock_gate u_stage1_gate (
+    .clk         (clk),
+    .enable      (issue_valid),
+    .test_enable (scan_en),
+    .gated_clk   (stage1_clock)
+  );
+
+  clock_gate u_stage2_gate (
+    .clk         (clk),
+    .enable      (stage1_valid_q),
+    .test_enable (scan_en),
+    .gated_clk   (stage2_clock)
+  );
+
+  always_ff @(posedge stage1_clock) begin
+    stage1_q <= issue_op;
+  end
+
+  // SRAM outputs are registered before the compare
+  always_ff @(posedge stage2_clock) begin
+    stage2_q <= stage1_q;
+    tag_q <= tag_rdata;
+    data_q <= data_rdata[128*stage1_q.way +: 128];
+  end
+
+  // ============================================================ RESERVATION AND LOCK UPDATE
+
+  // A hint that evicts nothing gives back the data SRAM cycles it held
+  always_comb begin
+    for (int r = 0; r < RESOURCES; r++) begin
+      release_mask[r] = '0;
+    end
+    if (stage2_valid_q && stage2_q.kind == KIND_HINT) begin
+      for (int w = 0; w < 4; w++) begin
+        if (dirty4[w] && (hint_hit || hint_waits || victim_way != 2'(w))) begin
+          release_mask[1 + w] = cycles(1, 4);
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int r = 0; r < RESOURCES; r++) begin
+        reserved_q[r] <= '0;
+      end
+    end else begin
+      for (int r = 0; r < RESOURCES; r++) begin
+        reserved_q[r] <= ((reserved_q[r] | issue_pattern[r]) & ~release_mask[r]) >> 1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lock_valid_q <= '0;
+    end else begin
+      lock_valid_q <= {lock_valid_q[5:1], issue_valid};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    lock_set_q[1] <= issue_op.set;
+    lock_last_q[1] <= issue_lock_last;
+    for (int k = 2; k <= 6; k++) begin
+      lock_set_q[k] <= lock_set_q[k-1];
+      lock_last_q[k] <= lock_last_q[k-1];
+    end
+  end
+
+  // ============================================================ SOURCE STATE
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fill_busy_q <= 1'b0;
+      hint_busy_q <= 1'b0;
+      hint_wait_q <= 1'b0;
+      hint_wait_set_q <= '0;
+    end else begin
+      if (issue_fill) begin
+        fill_busy_q <= 1'b1;
+      end else if (fill_data_taken) begin
+        fill_busy_q <= 1'b0;
+      end
+      if (issue_hint) begin
+        hint_busy_q <= 1'b1;
+      end else if (stage3_valid_q && stage3_kind_q == KIND_HINT) begin
+        hint_busy_q <= 1'b0;
+      end
+      // A waiting hint retries after the next merge or drop in its set
+      if (stage3_valid_q && stage3_kind_q == KIND_HINT && stage3_waits_q) begin
+        hint_wait_q <= 1'b1;
+        hint_wait_set_q <= stage3_set_q;
+      end else if (commit_update && stage3_set_q == hint_wait_set_q) begin
+        hint_wait_q <= 1'b0;
+      end
+    end
+  end
+
+  assign hint_pop = commit_hint;
+
+  // ============================================================ TICKET TABLE UPDATE
+
+  logic [ENTRY_BITS-1:0] hint_entry;
+
+  assign hint_entry = stage3_pinned_q ? stage3_entry_q : entry_free_index;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      entry_valid_q <= '0;
+    end else begin
+      if (commit_hint_new_entry) begin
+        entry_valid_q[entry_free_index] <= 1'b1;
+      end
+      if (commit_update_last) begin
+        entry_valid_q[stage3_entry_q] <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (commit_hint_new_entry) begin
+      entry_set_q[entry_free_index] <= stage3_set_q;
+      entry_way_q[entry_free_index] <= stage3_way_q;
+      entry_issued_q[entry_free_index] <= TICKET_BITS'(1);
+      entry_served_q[entry_free_index] <= '0;
+    end else if (commit_hint) begin
+      entry_issued_q[stage3_entry_q] <= stage3_issued_q + 1'b1;
+    end
+    if (commit_update) begin
+      entry_served_q[stage3_entry_q] <= stage3_served_q + 1'b1;
+    end
+  end
+
+  always_comb begin
+    ticket_push = '0;
+    ticket_push[stage3_lane_q] = commit_hint;
+  end
+
+  assign ticket_push_data = {hint_entry, stage3_pinned_q ? stage3_issued_q : TICKET_BITS'(0)};
+
+  // ============================================================ WAY STATE UPDATE
+
+  logic stage1_merges;
+
+  assign stage1_merges = stage1_valid_q & (stage1_q.kind == KIND_UPDATE) & ~stage1_q.drop;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      way_valid_q <= '0;
+      way_filled_q <= '0;
+      way_failed_q <= '0;
+      way_dirty_q <= '0;
+    end else begin
+      if (commit_hint_allocate) begin
+        way_valid_q[stage3_index] <= 1'b1;
+        way_filled_q[stage3_index] <= 1'b0;
+        way_failed_q[stage3_index] <= 1'b0;
+        way_dirty_q[stage3_index] <= 1'b0;
+      end
+      if (commit_fill) begin
+        way_filled_q[stage3_index] <= ~stage3_error_q;
+        way_failed_q[stage3_index] <= stage3_error_q;
+      end
+      // The last dropped update of a failed fill frees its way
+      if (commit_update_last && stage3_drop_q) begin
+        way_valid_q[stage3_index] <= 1'b0;
+        way_failed_q[stage3_index] <= 1'b0;
+      end
+      if (commit_walk) begin
+        way_dirty_q[stage3_index] <= 1'b0;
+      end
+      // Dirty as soon as the merge is certain, which the set lock allows
+      if (stage1_merges) begin
+        way_dirty_q[{stage1_q.set, stage1_q.way}] <= 1'b1;
+      end
+    end
+  end
+
+  // ============================================================ MERGE EVENTS
+
+  assign merge_valid = stage1_valid_q & (stage1_q.kind == KIND_UPDATE);
+  assign merge_lane = stage1_q.lane;
+
+  logic [DOMAINS-1:0] drop_error;
+  logic [DOMAINS-1:0] writeback_error;
+
+  always_comb begin
+    drop_error = '0;
+    if (merge_valid && stage1_q.drop && stage1_q.domain < 4'(DOMAINS)) begin
+      drop_error[stage1_q.domain] = 1'b1;
+    end
+  end
+
+  assign error_domains = drop_error | writeback_error;
+
+  // ============================================================ FILL QUEUE UPDATE
+
+  always_ff @(posedge clk) begin
+    if (commit_hint_allocate) begin
+      fill_set_q[fill_tail_q[FILL_BITS-1:0]] <= stage3_set_q;
+      fill_way_q[fill_tail_q[FILL_BITS-1:0]] <= stage3_way_q;
+      fill_line_q[fill_tail_q[FILL_BITS-1:0]] <= {stage3_tag_q, stage3_set_q};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fill_tail_q <= '0;
+      fill_issue_q <= '0;
+      fill_head_q <= '0;
+    end else begin
+      if (commit_hint_allocate) begin
+        fill_tail_q <= fill_tail_q + 1'b1;
+      end
+      if (fill_grant) begin
+        fill_issue_q <= fill_issue_q + 1'b1;
+      end
+      if (commit_fill) begin
+        fill_head_q <= fill_head_q + 1'b1;
+      end
+    end
+  end
+
+  // A fill read waits for the answer to every earlier writeback of its line
+  logic [57:0] fill_issue_line;
+  logic        fill_blocked;
+
+  assign fill_issue_line = fill_line_q[fill_issue_q[FILL_BITS-1:0]];
+
+  always_comb begin
+    fill_blocked = 1'b0;
+    for (int k = 0; k < WRITEBACKS; k++) begin
+      if (pending_valid_q[k] && pending_line_q[k] == fill_issue_line[MATCH_BITS-1:0]) begin
+        fill_blocked = 1'b1;
+      end
+    end
+  end
+
+  assign fill_valid = (fill_issue_q != fill_tail_q) & ~fill_blocked;
+  assign fill_address = fill_issue_line;
+
+  // ============================================================ WRITEBACKS IN FLIGHT UPDATE
+
+  logic                  writeback_push;
+  logic [MATCH_BITS-1:0] writeback_push_line;
+  logic [3:0]            writeback_push_domain;
+  logic                  writeback_push_shared;
+
+  assign writeback_push = commit_evict | commit_walk;
+  assign writeback_push_line = stage3_old_line_q;
+  assign writeback_push_domain = stage3_old_domain_q;
+  assign writeback_push_shared = stage3_old_shared_q;
+  assign writeback_commit = writeback_push;
+
+  always_ff @(posedge clk) begin
+    if (writeback_push) begin
+      pending_line_q[pending_tail_q[WRITEBACK_BITS-1:0]] <= writeback_push_line;
+      pending_domain_q[pending_tail_q[WRITEBACK_BITS-1:0]] <= writeback_push_domain;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pending_tail_q <= '0;
+      pending_head_q <= '0;
+      pending_valid_q <= '0;
+      pending_shared_q <= '0;
+    end else begin
+      if (writeback_push) begin
+        pending_tail_q <= pending_tail_q + 1'b1;
+        pending_valid_q[pending_tail_q[WRITEBACK_BITS-1:0]] <= 1'b1;
+        pending_shared_q[pending_tail_q[WRITEBACK_BITS-1:0]] <= writeback_push_shared;
+      end
+      if (writeback_done_valid) begin
+        pending_head_q <= pending_head_q + 1'b1;
+        pending_valid_q[pending_head_q[WRITEBACK_BITS-1:0]] <= 1'b0;
+      end
+    end
+  end
+
+  // A failed writeback of a shared line counts against every domain
+  always_comb begin
+    writeback_error = '0;
+    if (writeback_done_valid && writeback_done_error) begin
+      if (pending_shared_q[pending_head_q[WRITEBACK_BITS-1:0]]) begin
+        writeback_error = '1;
+      end else if (pending_domain_q[pending_head_q[WRITEBACK_BITS-1:0]] < 4'(DOMAINS)) begin
+        writeback_error[pending_domain_q[pending_head_q[WRITEBACK_BITS-1:0]]] = 1'b1;
+      end
+    end
+  end
+
+  // ============================================================ DATA SEQUENCERS
+  // A four-quarter read into a writeback buffer starts at stage 1 for the
+  // walk and at stage 3 for an eviction. A fill writes its four quarters
+  // from stage 3.
+
+  logic       write_active_q;
+  logic [1:0] write_way_q;
+  logic [5:0] write_set_q;
+  logic [1:0] write_step_q;
+
+
+  // A fill writes its quarters from stage 0, so its response register is
+  // free again after four cycles.
+  logic fill_writes_start;
+
+  assign fill_writes_start = issue_fill & ~fill_error;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_active_q <= 1'b0;
+      write_step_q <= '0;
+    end else begin
+      if (fill_writes_start) begin
+        write_active_q <= 1'b1;
+        write_step_q <= 2'd1;
+      end else if (write_active_q) begin
+        write_active_q <= write_step_q != 2'd3;
+        write_step_q <= write_step_q + 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fill_writes_start) begin
+      write_way_q <= fill_head_way;
+      write_set_q <= fill_head_set;
+    end
+  end
+
+  logic       fill_write_now;
+  logic [1:0] fill_write_way;
+  logic [5:0] fill_write_set;
+  logic [1:0] fill_write_step;
+
+  assign fill_write_now = fill_writes_start | write_active_q;
+  assign fill_write_way = write_active_q ? write_way_q : fill_head_way;
+  assign fill_write_set = write_active_q ? write_set_q : fill_head_set;
+  assign fill_write_step = write_active_q ? write_step_q : 2'd0;
+
+  assign fill_data_taken = (write_active_q & (write_step_q == 2'd3)) | (commit_fill & stage3_error_q);
+
+  logic [127:0] fill_quarter;
+
+  assign fill_quarter = fill_data[128*fill_write_step +: 128];
+
+  // ============================================================ SRAM PORTS
+
+  logic update_read_now;
+  logic update_write_now;
+
+  assign update_read_now = issue_update;
+  assign update_write_now = commit_update & ~stage3_drop_q;
+
+  assign tag_ce = (issue_valid & (issue_op.kind != KIND_FILL)) | (stage3_valid_q & stage3_tag_write_q);
+  assign tag_we = stage3_valid_q & stage3_tag_write_q;
+  assign tag_addr = tag_we ? stage3_set_q : issue_op.set;
+  assign tag_wdata = tag_write_q;
+
+  logic [3:0] data_write_merge;             // merged slot written this cycle
+
+  for (genvar w = 0; w < 4; w++) begin : g_data_port
+    logic read_update;
+    logic read_line;
+    logic write_merge;
+    logic write_fill;
+
+    assign read_update = update_read_now & (issue_op.way == 2'(w));
+    assign read_line = (buffer_read_now[0] & (buffer_read_way[0] == 2'(w)))
+                       | (buffer_read_now[1] & (buffer_read_way[1] == 2'(w)));
+    assign write_merge = update_write_now & (stage3_way_q == 2'(w));
+    assign write_fill = fill_write_now & (fill_write_way == 2'(w));
+    assign data_write_merge[w] = write_merge;
+
+    assign data_ce[w] = read_update | read_line | data_write_merge[w] | write_fill;
+    assign data_we[w] = data_write_merge[w] | write_fill;
+
+    always_comb begin
+      data_addr[8*w +: 8] = (buffer_read_now[1] && buffer_read_way[1] == 2'(w))
+                            ? {buffer_read_set[1], buffer_read_step[1]} : {buffer_read_set[0], buffer_read_step[0]};
+      if (read_update) begin
+        data_addr[8*w +: 8] = {issue_op.set, issue_op.quarter};
+      end else if (write_merge) begin
+        data_addr[8*w +: 8] = {stage3_set_q, stage3_quarter_q};
+      end else if (write_fill) begin
+        data_addr[8*w +: 8] = {fill_write_set, fill_write_step};
+      end
+    end
+
+    assign data_wdata[128*w +: 128] = write_fill ? fill_quarter : merged_q;
+
+    // PROTOCOL CHECKS
+    property p_one_access;
+      @(posedge clk) disable iff (!rst_n) $onehot0({read_update, read_line, write_merge, write_fill});
+    endproperty
+    assert property (p_one_access);
+  end
+
+  // ============================================================ WRITEBACK BUFFER UPDATE
+
+  logic         walk_stage2;
+  logic         hint_stage2;
+  logic         walk_read_start;
+  logic         evict_read_start;
+  logic [1:0]   buffer_ready;
+  logic [511:0] buffer_data    [2];
+  logic [57:0]  buffer_address [2];
+  logic [1:0]   buffer_grant;
+
+  assign walk_stage2 = stage2_valid_q & (stage2_q.kind == KIND_WALK);
+  assign hint_stage2 = stage2_valid_q & (stage2_q.kind == KIND_HINT) & stage2_q.may_evict;
+  assign walk_read_start = stage1_valid_q & (stage1_q.kind == KIND_WALK);
+  assign evict_read_start = commit_evict;
+
+  for (genvar k = 0; k < 2; k++) begin : g_buffer
+    writeback_buffer u_writeback_buffer (
+      .clk            (clk),
+      .rst_n          (rst_n),
+      .scan_en        (scan_en),
+      .reserve        ((issue_walk | (issue_hint & hint_may_evict)) & (buffer_pick == k[0])),
+      .decide         ((walk_stage2 | hint_stage2) & (stage2_q.buffer == k[0])),
+      .release_now    (hint_stage2 & (hint_hit | hint_waits | ~dirty4[victim_way])),
+      .skip           (walk_stage2 & ~walk_qualifies),
+      .decide_line    ({entry_tag[stage2_target_way], stage2_q.set}),
+      .read_start     ((walk_read_start & (stage1_q.buffer == k[0])) | (evict_read_start & (stage3_buffer_q == k[0]))),
+      .read_start_way ((walk_read_start && stage1_q.buffer == k[0]) ? stage1_q.way : stage3_way_q),
+      .read_start_set ((walk_read_start && stage1_q.buffer == k[0]) ? stage1_q.set : stage3_set_q),
+      .read_now       (buffer_read_now[k]),
+      .read_way       (buffer_read_way[k]),
+      .read_set       (buffer_read_set[k]),
+      .read_step      (buffer_read_step[k]),
+      .data_rdata     (data_rdata),
+      .free           (buffer_free[k]),
+      .ready          (buffer_ready[k]),
+      .line_data      (buffer_data[k]),
+      .line_address   (buffer_address[k]),
+      .grant          (buffer_grant[k])
+    );
+  end
+
+  // Writebacks leave in commit order, the order of their ID 1 responses
+  logic [1:0] order_q;
+  logic [1:0] order_count_q;
+  logic       order_head;
+
+  assign order_head = order_q[0];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      order_count_q <= '0;
+    end else begin
+      order_count_q <= order_count_q + writeback_push - writeback_grant;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (writeback_grant) begin
+      order_q[0] <= (order_count_q == 2'd2) ? order_q[1] : stage3_buffer_q;
+    end else if (writeback_push && order_count_q == 2'd0) begin
+      order_q[0] <= stage3_buffer_q;
+    end
+    if (writeback_push) begin
+      order_q[1] <= stage3_buffer_q;
+    end
+  end
+
+  assign writeback_valid = (order_count_q != 2'd0) & buffer_ready[order_head];
+  assign writeback_data = buffer_data[order_head];
+  assign writeback_address = buffer_address[order_head];
+  assign buffer_grant = {writeback_grant & order_head, writeback_grant & ~order_head};
+
+  // ============================================================ WALK CONTROL
+
+  logic [255:0] walk_remaining;
+  logic [7:0]   walk_first;
+  logic         walk_any;
+  logic [2:0]   walk_in_flight_q;
+  logic         walk_pass_done;
+
+  always_comb begin
+    for (int i = 0; i < 256; i++) begin
+      walk_remaining[i] = way_dirty_q[i] & (9'(i) >= walk_pointer_q);
+    end
+  end
+
+  always_comb begin
+    walk_first = '0;
+    walk_any = |walk_remaining;
+    for (int i = 255; i >= 0; i--) begin
+      if (walk_remaining[i]) begin
+        walk_first = 8'(i);
+      end
+    end
+  end
+
+  assign walk_pass_done = stage3_valid_q & (stage3_kind_q == KIND_WALK);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      walk_active_q <= 1'b0;
+      walk_domain_q <= '0;
+      walk_pointer_q <= '0;
+      walk_next_q <= '0;
+      walk_next_valid_q <= 1'b0;
+      walk_fresh_q <= 1'b0;
+      walk_in_flight_q <= '0;
+    end else begin
+      walk_next_q <= walk_first;
+      walk_next_valid_q <= walk_any;
+      walk_fresh_q <= ~issue_walk;
+      walk_in_flight_q <= walk_in_flight_q + issue_walk - walk_pass_done;
+      if (walk_start) begin
+        walk_active_q <= 1'b1;
+        walk_domain_q <= walk_domain;
+      end else if (walk_done) begin
+        walk_active_q <= 1'b0;
+      end
+      if (issue_walk) begin
+        walk_pointer_q <= {1'b0, walk_next_q} + 1'b1;
+      end else if (walk_done) begin
+        walk_pointer_q <= '0;
+      end
+    end
+  end
+
+  assign walk_done = walk_active_q & walk_fresh_q & ~walk_next_valid_q & (walk_in_flight_q == '0);
+
+  // ============================================================ PROTOCOL CHECKS
+
+  property p_update_set_matches_ticket;
+    @(posedge clk) disable iff (!rst_n) issue_update |-> granted_update[5:0] == update_set[issue_lane];
+  endproperty
+  assert property (p_update_set_matches_ticket);
+
+  property p_update_hits_its_line;
+    @(posedge clk) disable iff (!rst_n)
+      (stage2_valid_q && stage2_q.kind == KIND_UPDATE) |-> valid4[stage2_q.way] && entry_tag[stage2_q.way] == stage2_q.tag;
+  endproperty
+  assert property (p_update_hits_its_line);
+
+  property p_fill_for_waiting_way;
+    @(posedge clk) disable iff (!rst_n)
+      (stage2_valid_q && stage2_q.kind == KIND_FILL) |-> valid4[stage2_q.way] && !filled4[stage2_q.way] && !failed4[stage2_q.way];
+  endproperty
+  assert property (p_fill_for_waiting_way);
+
+  property p_one_tag_access;
+    @(posedge clk) disable iff (!rst_n) !(issue_valid && issue_op.kind != KIND_FILL && stage3_valid_q && stage3_tag_write_q);
+  endproperty
+  assert property (p_one_tag_access);
+
+endmodule
