@@ -164,9 +164,10 @@ goes on AW or later, and the engine never has more W beats than AW transfers ahe
      - MAC line fills
 
 Memory must return the responses of one ID in issue order. Responses of different IDs may come in any order.
-A response of 2 or 3 (SLVERR, DECERR) is an error. A failed data write is still counted as written for
-ordering. A failed fill installs nothing and drops the MAC updates that waited for it. A failed writeback
-leaves the line clean in the cache.
+A response of 2 or 3 (SLVERR, DECERR) is an error, and memory must leave its contents unchanged for a write
+that gets one. A failed data write is still counted as written for ordering. A failed fill installs nothing
+and drops the MAC updates that waited for it. A failed writeback leaves the line clean in the cache. A MAC
+line is cached in set (line address modulo 64), four ways.
 
 Flush
 -----
@@ -198,9 +199,10 @@ Where requests meet
    * - Two WRITEs to data lines of one MAC line
      - both slots updated, in the MAC line's single cache entry
    * - Two domains whose MAC regions overlap on one MAC line
-     - the line is cached once; while cached it is marked shared once a second domain updates it, and a FLUSH
-       of either domain then writes it back with the slots of both. After a FLUSH of *d*, memory holds the
-       MAC of every earlier WRITE of *d*, whichever domain's entry carried it
+     - the line is cached once. It is marked shared when a domain other than the entry's own updates it, and
+       every writeback clears the mark. A FLUSH of either domain writes a dirty shared line back with the
+       slots of both. After a FLUSH of *d*, memory holds the last MAC of every earlier WRITE of *d*; a slot of
+       *d*'s region last written by another domain is covered only while the line is marked shared
    * - KEY_LOAD or REG_WRITE behind WRITEs in flight
      - earlier lines use the old keys and MAC_BASE, later lines the new ones
    * - FLUSH behind WRITEs still waiting for a fill
@@ -220,8 +222,9 @@ Where requests meet
 Transmit bus
 ------------
 
-Every ``clk_pt`` edge out of reset samples ``pt_in_valid`` and ``pt_in_data``, and the same values appear on
-``pt_out_valid`` and ``pt_out_data`` after the second following edge. There is no flow control.
+Every ``clk_pt`` edge out of reset samples ``pt_in_valid`` and ``pt_in_data`` into the first of two register
+stages. A beat sampled at edge *k* appears on ``pt_out_valid`` and ``pt_out_data`` just after edge *k* + 1
+and stays there until edge *k* + 2. There is no flow control.
 
 Resets
 ------

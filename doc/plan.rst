@@ -338,6 +338,10 @@ other levels and the testbench rely on:
   outside the set pipeline and retries after each merge. An update that finds no allocated line waits in
   its own lane's queue and never blocks other lanes.
 - A fill with an error response installs nothing, and the updates waiting on it are dropped.
+- The cache set of a MAC line is its line address modulo 64. A fill of a line is issued only after the
+  responses of the earlier writebacks of that line (it may also wait for other writebacks).
+- A failed writeback leaves the line clean in the cache. The AXI slave must leave memory unchanged for a
+  write that gets an error response (integration rule).
 
 Ordering
 --------
@@ -351,8 +355,10 @@ Ordering
    *d* or is shared has been written back and acknowledged, together with every MAC writeback issued before
    the walk ended. Later packets may proceed meanwhile.
 4. No port accepts a transfer while its logic is in reset.
-5. Two domains may share a MAC line. The line is cached once, its entry is marked shared when a second
-   domain updates it, and a FLUSH of either domain writes it back.
+5. Two domains may share a MAC line. The line is cached once, and its entry is marked shared when a domain
+   other than the entry's own updates it. A FLUSH of either domain writes a dirty shared line back, and every
+   writeback clears the mark. A FLUSH of domain *d* so guarantees that memory holds *d*'s own MACs; a slot of
+   *d*'s region last written by another domain is covered only while the line is marked shared.
 
 A FLUSH reports MEMORY_ERROR if, since the previous FLUSH of its domain completed, an AXI error response was
 seen on a data write of its domain, on a writeback or fill of one of its domain's lines, or on a writeback

@@ -1,0 +1,211 @@
+Timing constraints
+==================
+
+Each level has one SDC for each mode: ``constraints/LEVEL.func.sdc`` and ``constraints/LEVEL.shift.sdc``. They
+are written in ps and fF for ASAP7 and read by OpenROAD in the flow and by the sign-off timer. Both modes
+share the derates and transition limits in ``constraints/common/margins.tcl``. Port delays count from the
+mean clock arrival at the registers (``at_mean_arrival``), so they mean the same before and after the clock
+tree is built.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Functional period
+     - Shift period
+     - Setup uncertainty (func, shift)
+     - Hold uncertainty
+   * - ``clk_core``
+     - 1000 ps
+     - 10000 ps
+     - 30 ps, 300 ps
+     - 6 ps
+   * - ``clk_pt``
+     - 833.3 ps
+     - 10000 ps
+     - 25 ps, 300 ps
+     - 6 ps
+
+The two clocks are asynchronous, and no path crosses between them: ``clk_pt`` clocks only the transmit
+pipeline and its four scan chains, and each chain keeps to one clock. The SDCs therefore carry no clock
+groups and no false path between the clocks. Should a crossing ever appear, the timer will report it as a
+path between the clocks and it must be removed from the design, not excepted.
+
+``scan_en`` is held at 0 by case analysis in functional mode and at 1 in shift mode.
+
+Margins
+-------
+
+- OCV is a 5% derate, early and late, on cell and net delays.
+- The fakeram views exist at the typical corner alone, so their cell delays are derated by 10% early and
+  late, set on the library cells (``fakeram7_64x256`` at the top, ``fakeram_256x128`` in the lane, both in the
+  MAC partition).
+- Maximum transition is 100 ps on the design.
+- Clock paths are held to 75 ps (``set_max_transition 75 -clock_path``).
+
+The 75 ps clock limit is there for revision B. That revision cuts the maximum transition to 75 ps and
+raises hold uncertainty to 10 ps by an ECO on the routed databases, with the clock tree frozen. A tree
+built to 100 ps could not be brought to 75 ps then, so revision A already builds it to the tighter limit.
+The locked limits of revision A are unchanged by this, and the data paths stay at 100 ps until the ECO.
+
+Top-level port budgets
+----------------------
+
+The budgets, drivers and loads are those of the specification's limits. All ports are driven by
+``BUFx4_ASAP7_75t_R``. Minimum delays are 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Clock
+     - Input and output delay (func)
+     - Load
+   * - ingress
+     - ``in_*``
+     - ``clk_core``
+     - 400 ps
+     - 5 fF
+   * - completion
+     - ``cpl_*``
+     - ``clk_core``
+     - 400 ps
+     - 5 fF
+   * - AXI4 master
+     - ``m_axi_*``
+     - ``clk_core``
+     - 550 ps
+     - 10 fF
+   * - transmit bus
+     - ``pt_in_*``, ``pt_out_*``
+     - ``clk_pt``
+     - 450 ps
+     - 5 fF
+   * - test
+     - ``scan_en``, ``scan_in[99:0]``, ``scan_out[99:0]``
+     - ``clk_core``
+     - 500 ps
+     - 5 fF
+   * - test
+     - ``scan_in[103:100]``, ``scan_out[103:100]``
+     - ``clk_pt``
+     - 500 ps
+     - 5 fF
+
+In shift mode every port has 4000 ps on its clock. The four chains 100 to 103 are the top's ``clk_pt``
+chains, following the scan port numbering of the specification.
+
+Partition port budgets
+----------------------
+
+Every partition port is registered inside the partition except ``rst_n``, ``scan_en``, ``scan_in`` and
+``scan_out``. A link between two levels is therefore one register-to-register path made of three parts:
+the launching partition from its register to its pin, the top-level wire, and the capturing partition from
+its pin to its register. The budgets split the 970 ps left after setup uncertainty between these parts.
+
+We estimate each part at the slow corner (SS, RVT) with the kit's Liberty and the platform's wire RC:
+
+- A flop's clock to output into 16 fF is 140 ps (``DFFHQNx2``).
+- A ``BUFx4`` into 16 fF takes 80 to 100 ps. An 83 um segment of M4 (1.7 kOhm, 15.7 fF) adds about 13 ps.
+- The longest top-level link wire, about 250 um between a lane and ``u_mac``, needs three such segments:
+  about 310 ps.
+- Inside the launching partition, register to pin is the clock to output and one buffer: about 200 ps.
+- Inside the capturing partition, pin to register is one buffer and the setup time: about 70 ps.
+
+The longest link thus needs about 580 ps of the 970 ps. We set the partition link budgets to an input delay
+of 800 ps and an output delay of 600 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Budget
+     - Estimate
+     - Margin
+   * - launch, register to pin
+     - 970 - 600 = 370 ps
+     - 200 ps
+     - 170 ps
+   * - top-level wire
+     - 800 + 600 - 970 = 430 ps
+     - 310 ps
+     - 120 ps
+   * - capture, pin to register
+     - 970 - 800 = 170 ps
+     - 70 ps
+     - 100 ps
+
+The AXI ports of ``u_mac`` face the south strip, so only the top's port buffer and about 20 um of wire lie
+between them and the top's pins. We allow 80 ps for that on top of the top's 550 ps, which gives 630 ps in
+both directions and leaves 340 ps inside ``u_mac``.
+
+``rst_n`` comes from the top's core reset synchronizer, buffered but not registered again, and is an
+ordinary synchronous input at 250 ps: the synchronizer's 140 ps clock to output and about 110 ps of top-level
+buffering. The top must deliver it within that time, so its synchronizer is placed near ``u_mac`` and the
+lanes get their own branches. Inside a partition the reset then has 720 ps to fan out to every register.
+Where ``rst_n`` gates a handshake output in the same cycle (``m_axi_bready``, the AXI valids, ``ct_ready``),
+the gate has 970 - 250 - 630 = 90 ps on an AXI port and 970 - 250 - 600 = 120 ps on a link. Such a gate must
+sit next to the output pin, with the reset taken from an early branch of its tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Ports
+     - Input delay
+     - Output delay
+   * - both partitions
+     - ``line_*``, ``ct_*``, ``mac_*``, ``hint_*``, ``flush_*``, ``cpl_*``
+     - 800 ps
+     - 600 ps
+   * - ``mac_partition``
+     - ``m_axi_*``
+     - 630 ps
+     - 630 ps
+   * - both partitions
+     - ``rst_n``
+     - 250 ps
+     -
+   * - both partitions
+     - ``scan_en``, ``scan_in``, ``scan_out``
+     - 750 ps
+     - 750 ps
+
+The test ports carry the top's 500 ps and 250 ps of wire. In shift mode every partition port has the top's
+4000 ps and the same 250 ps, 4250 ps in all. Minimum delays are 0, so each partition fixes hold at its inputs
+as if the outside path had no delay. Inputs are driven by ``BUFx4_ASAP7_75t_R`` as at the top, and outputs
+carry 10 fF (a top-level repeater and about 25 um of wire). These budgets stand in the partitions' own
+sign-off configurations as ``[[timing.port]]`` entries.
+
+The partition SDCs skip the input drivers when the Tcl variable ``writing_views`` exists. The block's
+Liberty views are written that way, because ``write_timing_model`` would otherwise count the driver into
+every arc of the view (25 ps on ASAP7), and the top would see the block faster than it is.
+
+Exceptions
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Exception
+     - Levels and modes
+     - Reason
+   * - ``set_case_analysis 0`` on ``scan_en``
+     - all, func
+     - functional mode never shifts, and the shift paths are timed in the shift mode
+   * - ``set_case_analysis 1`` on ``scan_en``
+     - all, shift
+     - every scan flop takes its scan input while shifting
+   * - ``set_max_delay 800 -ignore_clock_latency -from rst_core_n`` and ``rst_pt_n``
+     - top, both modes
+     - the resets are asynchronous inputs that reach only the first stage of their two-flop synchronizers, so
+       they get a bound instead of a clocked budget
+   * - ``set_false_path -hold -from rst_core_n`` and ``rst_pt_n``
+     - top, both modes
+     - the synchronizer accepts the reset at any time, so no hold relation exists
+
+There are no false paths between clocks, no multicycle paths and no clock groups.

@@ -1,0 +1,194 @@
+Verification
+============
+
+The top-level testbench ``write_engine_tb`` drives ``write_engine`` through its ports only and predicts every
+outcome from the specification, never from the RTL.
+
+Structure
+---------
+
+The bench has five parts around the single instance ``dut``:
+
+- a packet driver with a queue of packets and optional random gaps on ``in_valid``;
+- a scoreboard that replays each accepted packet, in acceptance order, against its own state of keys, MAC
+  bases and packet numbers, and records the data write, the MAC and the completion that the packet must
+  produce;
+- ``axi_memory``, the AXI partner, with random latency (20 to 100 cycles by default), responses in issue order
+  within an ID and in random order across IDs, per-address error responses and extra read latency, and random
+  or long low stretches of ``awready``, ``wready`` and ``arready``;
+- a monitor of every port on ``clk_core``, which pairs W beats with AW transfers, matches responses to
+  transfers and checks completions;
+- a reference pipeline of the transmit bus on ``clk_pt``, two register stages behind a two-flop model of the
+  reset synchronizer.
+
+Expected values come from the package ``we_reference``: AES-128, XTS line encryption, the tweak, the GF(2^64)
+multiply and line hash, the MAC, and MAC line addressing, each written from the specification's
+"Cryptography" section. At the start of every run the package is checked against the reference model's
+vectors in tests/cases (64 vectors with keys, address, plaintext, tweak, ciphertext, hash and MAC). A missing
+or short vector file, or any difference, fails the run.
+
+Memory lines that were never written read as a pattern of their own address, so a fill that loses a slot or a
+writeback of the wrong line shows. The memory changes when a write response is taken. It forgets every
+transfer it has seen when ``rst_core_n`` is sampled low, so it never answers a transfer issued before a core
+reset.
+
+Checks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Check
+     - Rule
+   * - data lines
+     - each ID 0 write goes to ``L x 64`` and carries the expected ciphertext (plaintext in domain 0); writes
+       to one address come in acceptance order; no write appears that no WRITE expects
+   * - MAC lines at the end
+     - after a FLUSH of every domain, each MAC line touched since the reset equals its memory contents before
+       the first write with every written slot replaced by the last MAC for it (byte 7 of the slot zero)
+   * - FLUSH completion
+     - every earlier WRITE has had its data acknowledged; every writeback issued before the FLUSH was
+       accepted has been acknowledged; the last MAC before the FLUSH in each slot written by its domain is in
+       memory, unless a later MAC for that slot is
+   * - writebacks and fills
+     - a writeback or fill targets a MAC line that a WRITE since the reset maps to; each slot of a writeback
+       holds the memory contents or a MAC written to that slot; no fill is issued while a writeback of the
+       same line is outstanding
+   * - completions
+     - exactly one per FLUSH, KEY_LOAD, REG_WRITE and dropped packet, with tag, opcode, domain and status;
+       FLUSHes of domains 0 to 11 in order, all others in order among themselves, nothing extra
+   * - AXI fields
+     - ``AWLEN`` and ``ARLEN`` 0, size 6, burst 1, ``WSTRB`` all ones, ``WLAST`` 1, line-aligned addresses,
+       AW IDs 0 and 1, AR ID 2, no W beat ahead of its AW
+   * - handshakes
+     - AW, W, AR and completion valids stay high with their payload until ready
+   * - reset
+     - ``in_ready``, ``cpl_valid``, AXI valids and readies are low from after r2 until after e2 of each core
+       reset; a packet offered through the reset is taken at e3; packets taken at r2 or earlier are forgotten
+       with the rest of the scoreboard
+   * - transmit bus
+     - at every ``clk_pt`` edge after the first reset, ``pt_out_valid`` and (when valid) ``pt_out_data``
+       equal the reference pipeline, which takes a beat at each edge out of reset and shows it after the
+       second edge; a beat held at e3 of a transmit reset must come out
+
+A status is expected exactly, except where the specification leaves a choice: a FLUSH that starts while a
+writeback error of its domain is in flight may report it or leave it to the next FLUSH of the domain, and the
+bench then accepts either if the pair reports it exactly once.
+
+Runs
+----
+
+Each run is one plusargs entry ``+test=NAME`` (``+seed=N`` changes the random streams). ``+period_ns`` sets
+the period of ``clk_core``; ``clk_pt`` runs at 0.8333 ns. A watchdog ends a run at 40,000 core cycles. Runs
+are kept to a few thousand cycles because gate-level and mutant runs repeat them; the workload needs about
+4,500 cycles at the target rate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Run
+     - Covers
+   * - workload
+     - 600 random WRITEs over domains 0 to 4 and 4,096 line addresses with random AXI latency and response
+       order, transmit traffic; prints ``cycles_per_line``
+   * - latency
+     - one WRITE on an idle engine with memory answering in 2 cycles, then a WRITE to the same MAC line and a
+       FLUSH; prints ``write_latency_cycles`` and ``mac_latency_cycles``
+   * - flush_order
+     - FLUSH after domain-0 writes only; FLUSH behind a keyed WRITE whose fill takes 400 more cycles with a
+       domain-0 WRITE to the same line behind it; slow writebacks (300 more cycles on ID 1) with an eviction
+       right before a FLUSH; FLUSHes between WRITEs to one MAC line; five WRITEs to one cache set with a 32 KB
+       stride then FLUSH; two WRITEs to one line whose first MAC waits for a slow fill
+   * - config
+     - KEY_LOAD and REG_WRITE among WRITEs of the same and other domains, key reload, MAC_BASE moved while
+       earlier lines are in flight, rewrites of one line across a key change
+   * - errors
+     - every request error (opcodes 0, 5 and 15, domains 11 unkeyed and 12 to 15, FLUSH of domain 13,
+       KEY_LOAD and REG_WRITE to domains 0, 12 and 14, register indexes 1 and 0xff); error responses on
+       data writes (keyed and domain 0), on a fill, on writebacks of four lines evicted from one set, and on
+       the writeback of a line shared by domains 8 and 9, then reported to every domain
+   * - shared
+     - domains 1 and 2 with one MAC_BASE writing slots of one MAC line, one slot rewritten by the other domain,
+       a clean line updated by the other domain, FLUSH of either domain; memory is compared after each FLUSH
+   * - backpressure
+     - 300 random packets of every kind with 40% gaps on ``in_valid``, ``cpl_ready`` low for 100 to 400 cycles
+       at a time, ``awready``, ``wready`` and ``arready`` low for 50 to 300 cycles at a time and 20% of other
+       cycles, transmit traffic
+   * - reset_core
+     - two core resets of minimum length in mid-traffic, each with a KEY_LOAD offered through it and taken at
+       e3, then a WRITE of a domain keyed before the reset (request error) and a WRITE whose MAC lands at
+       MAC_BASE 0, then traffic to a final check; transmit traffic is checked throughout
+   * - reset_pt
+     - two transmit resets of minimum length in mid-traffic with a beat at e3; core traffic continues and is
+       checked
+   * - reset_both
+     - both resets together at a random point, then a sweep of core resets (with the transmit reset) starting
+       0 to 5 cycles after a WRITE is offered, 0 to 3 cycles after the first ``m_axi_awvalid`` and 0 to 3 cycles
+       after the first ``m_axi_bvalid``, with random AXI readies, each followed by a packet taken at e3
+   * - transmit
+     - the transmit bus alone at 60%, 100% and 10% valid
+
+Figures
+-------
+
+- ``cycles_per_line`` (workload) is the number of cycles between the 100th and the 600th ID 0 write data
+  handshake divided by 500, with the ingress queue kept full.
+- ``write_latency_cycles`` (latency) counts edges from the WRITE's acceptance to the first edge at which
+  ``m_axi_wvalid`` is high, with ``awready`` and ``wready`` high. The larger of the cold and the cache-hit
+  WRITE is printed.
+- ``mac_latency_cycles`` (latency) follows the specification's "Latency budget": a line is written and
+  flushed once so that its MAC line is cached and clean, then a WRITE to the same MAC line is followed at once
+  by a FLUSH. The figure is the first edge with ``m_axi_awvalid`` high for that MAC line's writeback, less 8,
+  less the acceptance edge of the WRITE. With 2-cycle responses the data are acknowledged before the merge.
+
+The workload does not print the latency figures.
+
+Not covered
+-----------
+
+- Wrap of the 16-bit packet number and of the 8-bit per-lane write counts (runs stay under 1,000 packets).
+- A full staging queue of 64 packets with ``cpl_ready`` low until ``in_ready`` falls is reached only by chance
+  in the backpressure run.
+- Scan shift and the four-state reset check, which have their own scripts.
+- Latency and throughput with one round unit.
+- The cache set index is taken as the MAC line address modulo 64, as the design review's 32 KB stride case
+  implies; a different index would leave the eviction cases of the flush_order and errors runs without an
+  eviction, and the errors run then fails.
+
+Design review findings
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Finding
+     - Run
+   * - split round units miss both latencies
+     - latency (``write_latency_cycles``, ``mac_latency_cycles``)
+   * - key SRAM read stalls
+     - workload (``cycles_per_line``)
+   * - FLUSH behind out-of-order retirement
+     - flush_order (slow fill with a domain-0 WRITE behind it in the same lane)
+   * - FLUSH and in-flight writebacks
+     - flush_order (slow ID 1 responses, eviction before the FLUSH), errors
+   * - tag-word races
+     - flush_order (FLUSHes between WRITEs to one MAC line), shared
+   * - valid and dirty bits across reset
+     - reset_core, reset_both (writebacks and fills of lines not written since the reset fail)
+   * - handshakes after reset assertion
+     - reset_core, reset_pt, reset_both
+   * - shared MAC lines
+     - shared
+   * - domain-0 writes under FLUSH
+     - flush_order, workload
+   * - first transmit beat after ``rst_pt_n`` release
+     - reset_pt, reset_both
+   * - five writes to one set
+     - flush_order, errors
+   * - two writes to one address, first MAC waiting for a fill
+     - flush_order
+   * - failed writeback of a shared line
+     - errors

@@ -1,0 +1,1499 @@
+module write_engine_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import we_reference::*;
+
+  // OPCODES AND STATUS
+  localparam logic [3:0] WRITE         = 4'd1;
+  localparam logic [3:0] FLUSH         = 4'd2;
+  localparam logic [3:0] KEY_LOAD      = 4'd3;
+  localparam logic [3:0] REG_WRITE     = 4'd4;
+  localparam logic [1:0] OK            = 2'd0;
+  localparam logic [1:0] REQUEST_ERROR = 2'd1;
+  localparam logic [1:0] MEMORY_ERROR  = 2'd2;
+
+  localparam logic [63:0] MAC_REGION = 64'h0000_0040_0000_0000;
+
+  // CLOCKS
+  logic clk_core = 1'b0;
+  logic clk_pt = 1'b0;
+  real  period_ns = 1.0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever begin
+      #(period_ns / 2.0);
+      clk_core = ~clk_core;
+    end
+  end
+
+  // Three periods of 833, 833 and 834 ps give the 0.8333 ns of clk_pt.
+  initial begin
+    forever begin
+      #0.416 clk_pt = 1'b1;
+      #0.417 clk_pt = 1'b0;
+      #0.416 clk_pt = 1'b1;
+      #0.417 clk_pt = 1'b0;
+      #0.417 clk_pt = 1'b1;
+      #0.417 clk_pt = 1'b0;
+    end
+  end
+
+  // DESIGN
+  logic         rst_core_n = 1'b0;
+  logic         rst_pt_n = 1'b0;
+  logic         in_valid = 1'b0;
+  logic         in_ready;
+  logic [511:0] in_data = '0;
+  logic [55:0]  in_addr = '0;
+  logic [3:0]   in_domain = '0;
+  logic [3:0]   in_opcode = '0;
+  logic         cpl_valid;
+  logic         cpl_ready = 1'b1;
+  logic [3:0]   cpl_opcode;
+  logic [3:0]   cpl_domain;
+  logic [1:0]   cpl_status;
+  logic [15:0]  cpl_tag;
+  logic [3:0]   m_axi_awid;
+  logic [63:0]  m_axi_awaddr;
+  logic [7:0]   m_axi_awlen;
+  logic [2:0]   m_axi_awsize;
+  logic [1:0]   m_axi_awburst;
+  logic         m_axi_awvalid;
+  logic         m_axi_awready;
+  logic [511:0] m_axi_wdata;
+  logic [63:0]  m_axi_wstrb;
+  logic         m_axi_wlast;
+  logic         m_axi_wvalid;
+  logic         m_axi_wready;
+  logic [3:0]   m_axi_bid;
+  logic [1:0]   m_axi_bresp;
+  logic         m_axi_bvalid;
+  logic         m_axi_bready;
+  logic [3:0]   m_axi_arid;
+  logic [63:0]  m_axi_araddr;
+  logic [7:0]   m_axi_arlen;
+  logic [2:0]   m_axi_arsize;
+  logic [1:0]   m_axi_arburst;
+  logic         m_axi_arvalid;
+  logic         m_axi_arready;
+  logic [3:0]   m_axi_rid;
+  logic [511:0] m_axi_rdata;
+  logic [1:0]   m_axi_rresp;
+  logic         m_axi_rlast;
+  logic         m_axi_rvalid;
+  logic         m_axi_rready;
+  logic         pt_in_valid = 1'b0;
+  logic [575:0] pt_in_data = '0;
+  logic         pt_out_valid;
+  logic [575:0] pt_out_data;
+  logic         scan_en = 1'b0;
+  logic [103:0] scan_in = '0;
+  logic [103:0] scan_out;
+
+  write_engine dut (
+    .clk_core      (clk_core),
+    .clk_pt        (clk_pt),
+    .rst_core_n    (rst_core_n),
+    .rst_pt_n      (rst_pt_n),
+    .in_valid      (in_valid),
+    .in_ready      (in_ready),
+    .in_data       (in_data),
+    .in_addr       (in_addr),
+    .in_domain     (in_domain),
+    .in_opcode     (in_opcode),
+    .cpl_valid     (cpl_valid),
+    .cpl_ready     (cpl_ready),
+    .cpl_opcode    (cpl_opcode),
+    .cpl_domain    (cpl_domain),
+    .cpl_status    (cpl_status),
+    .cpl_tag       (cpl_tag),
+    .m_axi_awid    (m_axi_awid),
+    .m_axi_awaddr  (m_axi_awaddr),
+    .m_axi_awlen   (m_axi_awlen),
+    .m_axi_awsize  (m_axi_awsize),
+    .m_axi_awburst (m_axi_awburst),
+    .m_axi_awvalid (m_axi_awvalid),
+    .m_axi_awready (m_axi_awready),
+    .m_axi_wdata   (m_axi_wdata),
+    .m_axi_wstrb   (m_axi_wstrb),
+    .m_axi_wlast   (m_axi_wlast),
+    .m_axi_wvalid  (m_axi_wvalid),
+    .m_axi_wready  (m_axi_wready),
+    .m_axi_bid     (m_axi_bid),
+    .m_axi_bresp   (m_axi_bresp),
+    .m_axi_bvalid  (m_axi_bvalid),
+    .m_axi_bready  (m_axi_bready),
+    .m_axi_arid    (m_axi_arid),
+    .m_axi_araddr  (m_axi_araddr),
+    .m_axi_arlen   (m_axi_arlen),
+    .m_axi_arsize  (m_axi_arsize),
+    .m_axi_arburst (m_axi_arburst),
+    .m_axi_arvalid (m_axi_arvalid),
+    .m_axi_arready (m_axi_arready),
+    .m_axi_rid     (m_axi_rid),
+    .m_axi_rdata   (m_axi_rdata),
+    .m_axi_rresp   (m_axi_rresp),
+    .m_axi_rlast   (m_axi_rlast),
+    .m_axi_rvalid  (m_axi_rvalid),
+    .m_axi_rready  (m_axi_rready),
+    .pt_in_valid   (pt_in_valid),
+    .pt_in_data    (pt_in_data),
+    .pt_out_valid  (pt_out_valid),
+    .pt_out_data   (pt_out_data),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  axi_memory memory (
+    .clk     (clk_core),
+    .rst_n   (rst_core_n),
+    .awvalid (m_axi_awvalid),
+    .awready (m_axi_awready),
+    .awid    (m_axi_awid),
+    .awaddr  (m_axi_awaddr),
+    .wvalid  (m_axi_wvalid),
+    .wready  (m_axi_wready),
+    .wdata   (m_axi_wdata),
+    .bvalid  (m_axi_bvalid),
+    .bready  (m_axi_bready),
+    .bid     (m_axi_bid),
+    .bresp   (m_axi_bresp),
+    .arvalid (m_axi_arvalid),
+    .arready (m_axi_arready),
+    .arid    (m_axi_arid),
+    .araddr  (m_axi_araddr),
+    .rvalid  (m_axi_rvalid),
+    .rready  (m_axi_rready),
+    .rid     (m_axi_rid),
+    .rdata   (m_axi_rdata),
+    .rresp   (m_axi_rresp),
+    .rlast   (m_axi_rlast)
+  );
+
+  // RESULTS
+  string  test_name = "workload";
+  int     seed = 1;
+  int     fail_count = 0;
+  longint cycle = 0;
+  longint pt_cycle = 0;
+
+  task automatic finish_run();
+    if (fail_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors in test %s", fail_count, test_name);
+    end
+    $finish;
+  endtask
+
+  function automatic void fail(input string message);
+    $display("BENCH FAIL: cycle %0d: %s", cycle, message);
+    fail_count++;
+    if (fail_count >= 10) begin
+      $display("BENCH FAIL: stopping after %0d errors in test %s", fail_count, test_name);
+      $finish;
+    end
+  endfunction
+
+  // RANDOM NUMBERS
+  logic [63:0] random_state = 64'h0123_4567_89ab_cdef;
+  logic [63:0] pt_random_state = 64'hfedc_ba98_7654_3210;
+
+  function automatic logic [63:0] random64();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 7);
+    random_state = random_state ^ (random_state << 17);
+    return random_state;
+  endfunction
+
+  function automatic int random_range(input int low, input int high);
+    return low + int'(random64() % 64'(unsigned'(high - low + 1)));
+  endfunction
+
+  function automatic logic [511:0] random_line();
+    logic [511:0] value;
+    for (int i = 0; i < 8; i++) value[64 * i +: 64] = random64();
+    return value;
+  endfunction
+
+  function automatic logic [63:0] pt_random64();
+    pt_random_state = pt_random_state ^ (pt_random_state << 13);
+    pt_random_state = pt_random_state ^ (pt_random_state >> 7);
+    pt_random_state = pt_random_state ^ (pt_random_state << 17);
+    return pt_random_state;
+  endfunction
+
+  // MODEL OF THE ENGINE STATE, UPDATED AT ACCEPTANCE
+  typedef struct {
+    int           tag;
+    logic [3:0]   domain;
+    logic [55:0]  line;
+    logic [511:0] data;
+    longint       accept_cycle;
+    bit           written;
+    bit           acked;
+  } data_write_t;
+
+  typedef struct {
+    logic [63:0] line;
+    int          slot;
+    int          tag;
+    logic [3:0]  domain;
+    logic [55:0] value;
+    bit          dropped;
+  } mac_write_t;
+
+  typedef struct {
+    int          tag;
+    logic [3:0]  opcode;
+    logic [3:0]  domain;
+    logic [3:0]  status_mask;                   // bit s set: status s allowed
+    longint      accept_cycle;
+    int          data_count;
+    int          mac_count;
+    bit          may_pair;
+  } completion_t;
+
+  typedef struct {
+    logic [3:0]  id;
+    logic [63:0] addr;
+    longint      cycle;
+    int          index;
+  } transfer_t;
+
+  domain_keys_t model_keys [16];
+  bit           model_keyed [16];
+  logic [63:0]  model_base [16];
+  int           packet_count = 0;
+  int           error_state [16];               // 0 none, 1 must report, 2 may report (paired), 3 may report
+
+  data_write_t  data_writes [$];
+  int           data_unacked = 0;
+  int           data_first_open = 0;
+  mac_write_t   mac_writes [$];
+  logic [511:0] mac_base_image [logic [63:0]];
+
+  completion_t  flush_expected [$];
+  completion_t  other_expected [$];
+  completion_t  bad_flush_expected [$];
+  logic [1:0]   last_flush_status [16];
+  int           flush_completed [16];
+
+  transfer_t    aw_open [$];
+  transfer_t    b_open [16][$];
+  transfer_t    r_open [16][$];
+  int           error_responses = 0;
+  logic [63:0]  error_addresses [$];
+
+  function automatic void model_write(input int tag, input logic [3:0] domain, input logic [55:0] line,
+                                      input logic [511:0] plaintext, input longint accept_cycle);
+    data_write_t  write;
+    mac_write_t   mac;
+    domain_keys_t keys;
+    logic [63:0]  hash;
+    write.tag = tag;
+    write.domain = domain;
+    write.line = line;
+    write.accept_cycle = accept_cycle;
+    write.written = 1'b0;
+    write.acked = 1'b0;
+    if (domain == 0) begin
+      write.data = plaintext;
+    end else begin
+      keys = model_keys[domain];
+      write.data = xts_encrypt_line(keys.data, keys.tweak, line, plaintext);
+      hash = line_hash(keys.hash, line, write.data);
+      mac.line = mac_line_address(model_base[domain], line);
+      mac.slot = mac_slot(line);
+      mac.tag = tag;
+      mac.domain = domain;
+      mac.value = line_mac(keys.mac, hash, line);
+      mac.dropped = 1'b0;
+      if (!mac_base_image.exists(mac.line)) mac_base_image[mac.line] = memory.read_line(mac.line);
+      mac_writes.push_back(mac);
+    end
+    data_writes.push_back(write);
+    data_unacked++;
+  endfunction
+
+  function automatic void accept_packet(input logic [3:0] opcode, input logic [3:0] domain,
+                                        input logic [55:0] addr, input logic [511:0] data);
+    completion_t expected;
+    expected.tag = packet_count % 65536;
+    expected.opcode = opcode;
+    expected.domain = domain;
+    expected.status_mask = 4'b0001;
+    expected.accept_cycle = cycle;
+    expected.data_count = data_writes.size();
+    expected.mac_count = mac_writes.size();
+    expected.may_pair = 1'b0;
+    packet_count++;
+    case (opcode)
+      WRITE: begin
+        if (domain > 11 || (domain != 0 && !model_keyed[domain])) begin
+          expected.status_mask = 4'b0010;
+          other_expected.push_back(expected);
+        end else begin
+          model_write(expected.tag, domain, addr, data, cycle);
+        end
+      end
+      FLUSH: begin
+        if (domain > 11) begin
+          expected.status_mask = 4'b0010;
+          bad_flush_expected.push_back(expected);
+        end else begin
+          case (error_state[domain])
+            1: expected.status_mask = 4'b0100;
+            2: begin
+              expected.status_mask = 4'b0101;
+              expected.may_pair = 1'b1;
+            end
+            3: expected.status_mask = 4'b0101;
+            default: expected.status_mask = 4'b0001;
+          endcase
+          error_state[domain] = 0;
+          flush_expected.push_back(expected);
+        end
+      end
+      KEY_LOAD: begin
+        if (domain == 0 || domain > 11) begin
+          expected.status_mask = 4'b0010;
+        end else begin
+          model_keys[domain] = unpack_keys(data);
+          model_keyed[domain] = 1'b1;
+        end
+        other_expected.push_back(expected);
+      end
+      REG_WRITE: begin
+        if (domain == 0 || domain > 11 || addr[7:0] != 8'h00) begin
+          expected.status_mask = 4'b0010;
+        end else begin
+          model_base[domain] = {data[63:6], 6'b0};
+        end
+        other_expected.push_back(expected);
+      end
+      default: begin
+        expected.status_mask = 4'b0010;
+        other_expected.push_back(expected);
+      end
+    endcase
+  endfunction
+
+  function automatic void model_reset();
+    for (int d = 0; d < 16; d++) begin
+      model_keyed[d] = 1'b0;
+      model_base[d] = 64'h0;
+      error_state[d] = 0;
+    end
+    packet_count = 0;
+    data_writes.delete();
+    data_unacked = 0;
+    data_first_open = 0;
+    mac_writes.delete();
+    mac_base_image.delete();
+    flush_expected.delete();
+    other_expected.delete();
+    bad_flush_expected.delete();
+    aw_open.delete();
+    for (int id = 0; id < 16; id++) begin
+      b_open[id].delete();
+      r_open[id].delete();
+    end
+  endfunction
+
+  function automatic logic [511:0] expected_mac_line(input logic [63:0] line);
+    logic [511:0] value;
+    value = mac_base_image[line];
+    foreach (mac_writes[i]) begin
+      if (mac_writes[i].line == line && !mac_writes[i].dropped) value = place_mac(value, mac_writes[i].slot, mac_writes[i].value);
+    end
+    return value;
+  endfunction
+
+  function automatic void drop_mac_line(input logic [63:0] line);
+    foreach (mac_writes[i]) if (mac_writes[i].line == line) mac_writes[i].dropped = 1'b1;
+  endfunction
+
+  function automatic void check_mac_line(input logic [63:0] line, input string context_name);
+    logic [511:0] expected;
+    logic [511:0] actual;
+    expected = expected_mac_line(line);
+    actual = memory.read_line(line);
+    for (int slot = 0; slot < 8; slot++) begin
+      if (actual[64 * slot +: 64] !== expected[64 * slot +: 64]) begin
+        fail($sformatf("%s: MAC line %h slot %0d holds %h, expected %h", context_name, line, slot,
+                       actual[64 * slot +: 64], expected[64 * slot +: 64]));
+      end
+    end
+  endfunction
+
+  // Every slot of a written-back line holds what memory held or a MAC written to that slot since the reset.
+  function automatic void check_writeback(input logic [63:0] line, input logic [511:0] data);
+    bit found;
+    if (!mac_base_image.exists(line)) begin
+      fail($sformatf("writeback of %h, a line no WRITE since the reset maps to", line));
+      return;
+    end
+    for (int slot = 0; slot < 8; slot++) begin
+      found = (data[64 * slot +: 64] == mac_base_image[line][64 * slot +: 64]);
+      foreach (mac_writes[i]) begin
+        if (!found && mac_writes[i].line == line && mac_writes[i].slot == slot
+            && data[64 * slot +: 64] == {8'h00, mac_writes[i].value}) found = 1'b1;
+      end
+      if (!found) fail($sformatf("writeback of %h slot %0d holds %h, which no WRITE made", line, slot, data[64 * slot +: 64]));
+    end
+  endfunction
+
+  // FLUSH COMPLETION RULES
+  function automatic void check_flush_done(input completion_t flush);
+    bit seen [logic [66:0]];
+    for (int i = 0; i < flush.data_count; i++) begin
+      if (!data_writes[i].acked) begin
+        fail($sformatf("FLUSH tag %0d completed before the data of WRITE tag %0d was acknowledged", flush.tag,
+                       data_writes[i].tag));
+        return;
+      end
+    end
+    foreach (aw_open[i]) begin
+      if (aw_open[i].id == 1 && aw_open[i].cycle < flush.accept_cycle) begin
+        fail($sformatf("FLUSH tag %0d completed before the writeback of %h issued at cycle %0d", flush.tag,
+                       aw_open[i].addr, aw_open[i].cycle));
+      end
+    end
+    foreach (b_open[1][i]) begin
+      if (b_open[1][i].cycle < flush.accept_cycle) begin
+        fail($sformatf("FLUSH tag %0d completed before the writeback of %h issued at cycle %0d was acknowledged",
+                       flush.tag, b_open[1][i].addr, b_open[1][i].cycle));
+      end
+    end
+
+    // The last MAC before the FLUSH in each slot of its domain must be in memory, unless a later one is.
+    for (int j = flush.mac_count - 1; j >= 0; j--) begin
+      logic [66:0] key;
+      logic [63:0] held;
+      bit          found;
+      if (mac_writes[j].dropped) continue;
+      key = {mac_writes[j].line, 3'(mac_writes[j].slot)};
+      if (seen.exists(key)) continue;
+      seen[key] = 1'b1;
+      if (mac_writes[j].domain != flush.domain) continue;
+      held = memory.read_line(mac_writes[j].line)[64 * mac_writes[j].slot +: 64];
+      found = (held == {8'h00, mac_writes[j].value});
+      for (int k = j + 1; k < mac_writes.size() && !found; k++) begin
+        if (mac_writes[k].line == mac_writes[j].line && mac_writes[k].slot == mac_writes[j].slot
+            && held == {8'h00, mac_writes[k].value}) found = 1'b1;
+      end
+      if (!found) begin
+        fail($sformatf("FLUSH tag %0d domain %0d completed but MAC line %h slot %0d holds %h, expected %h of WRITE tag %0d",
+                       flush.tag, flush.domain, mac_writes[j].line, mac_writes[j].slot, held,
+                       {8'h00, mac_writes[j].value}, mac_writes[j].tag));
+      end
+    end
+  endfunction
+
+  // BENCH VIEW OF THE RESET SYNCHRONIZERS
+  logic   core_sync_1 = 1'b1;
+  logic   core_sync_2 = 1'b1;
+  longint reset_last_low_cycle = -100;
+  bit     first_accept_check = 1'b0;
+
+  // CHANNEL STATE FOR HOLD CHECKS
+  logic         aw_waiting = 1'b0;
+  logic [80:0]  aw_held;
+  logic         w_waiting = 1'b0;
+  logic [576:0] w_held;
+  logic         ar_waiting = 1'b0;
+  logic [80:0]  ar_held;
+  logic         cpl_waiting = 1'b0;
+  logic [25:0]  cpl_held;
+
+  // MEASUREMENTS
+  bit     probe_next_write = 1'b0;
+  bit     probe_write_armed = 1'b0;
+  bit     probe_mac_armed = 1'b0;
+  logic [63:0] probe_mac_line;
+  longint probe_accept_cycle;
+  longint probe_write_cycle;
+  longint probe_mac_cycle;
+  int     data_beats = 0;
+  longint data_beat_cycle [$];
+
+  // CORE MONITOR
+  always @(posedge clk_core) begin
+    logic [80:0]  aw_now;
+    logic [576:0] w_now;
+    logic [80:0]  ar_now;
+    logic [25:0]  cpl_now;
+    transfer_t    transfer;
+    completion_t  expected;
+    bit           matched;
+    int           found_index;
+
+    cycle++;
+    aw_now = {m_axi_awid, m_axi_awaddr, m_axi_awlen, m_axi_awsize, m_axi_awburst};
+    w_now = {m_axi_wdata, m_axi_wstrb, m_axi_wlast};
+    ar_now = {m_axi_arid, m_axi_araddr, m_axi_arlen, m_axi_arsize, m_axi_arburst};
+    cpl_now = {cpl_opcode, cpl_domain, cpl_status, cpl_tag};
+
+    // ports quiet from after r2 until after e2
+    if (!core_sync_2) begin
+      if (in_ready || cpl_valid || m_axi_awvalid || m_axi_wvalid || m_axi_arvalid || m_axi_bready || m_axi_rready) begin
+        fail($sformatf("core port active in reset: in_ready %b cpl_valid %b awvalid %b wvalid %b arvalid %b bready %b rready %b",
+                       in_ready, cpl_valid, m_axi_awvalid, m_axi_wvalid, m_axi_arvalid, m_axi_bready, m_axi_rready));
+      end
+    end
+    core_sync_1 <= rst_core_n;
+    core_sync_2 <= core_sync_1;
+
+    if (!rst_core_n) begin
+      model_reset();
+      reset_last_low_cycle = cycle;
+      aw_waiting = 1'b0;
+      w_waiting = 1'b0;
+      ar_waiting = 1'b0;
+      cpl_waiting = 1'b0;
+      probe_write_armed = 1'b0;
+      probe_mac_armed = 1'b0;
+    end else begin
+
+      // valid held with its payload until ready
+      if (aw_waiting && (!m_axi_awvalid || aw_now != aw_held)) fail("AW valid or payload changed before ready");
+      if (w_waiting && (!m_axi_wvalid || w_now != w_held)) fail("W valid or payload changed before ready");
+      if (ar_waiting && (!m_axi_arvalid || ar_now != ar_held)) fail("AR valid or payload changed before ready");
+      if (cpl_waiting && (!cpl_valid || cpl_now != cpl_held)) fail("completion valid or payload changed before ready");
+      aw_waiting = m_axi_awvalid && !m_axi_awready;
+      aw_held = aw_now;
+      w_waiting = m_axi_wvalid && !m_axi_wready;
+      w_held = w_now;
+      ar_waiting = m_axi_arvalid && !m_axi_arready;
+      ar_held = ar_now;
+      cpl_waiting = cpl_valid && !cpl_ready;
+      cpl_held = cpl_now;
+
+      // latency probes
+      if (probe_write_armed && m_axi_wvalid) begin
+        probe_write_cycle = cycle;
+        probe_write_armed = 1'b0;
+      end
+      if (probe_mac_armed && m_axi_awvalid && m_axi_awid == 4'd1 && m_axi_awaddr == probe_mac_line) begin
+        probe_mac_cycle = cycle;
+        probe_mac_armed = 1'b0;
+      end
+
+      // write address
+      if (m_axi_awvalid && m_axi_awready) begin
+        if (m_axi_awlen != 8'd0 || m_axi_awsize != 3'd6 || m_axi_awburst != 2'd1) begin
+          fail($sformatf("AW len %0d size %0d burst %0d", m_axi_awlen, m_axi_awsize, m_axi_awburst));
+        end
+        if (m_axi_awaddr[5:0] != 6'd0) fail($sformatf("AW address %h not line aligned", m_axi_awaddr));
+        if (m_axi_awid != 4'd0 && m_axi_awid != 4'd1) fail($sformatf("AW ID %0d", m_axi_awid));
+        transfer.id = m_axi_awid;
+        transfer.addr = m_axi_awaddr;
+        transfer.cycle = cycle;
+        transfer.index = -1;
+        aw_open.push_back(transfer);
+      end
+
+      // write data, paired with the oldest address
+      if (m_axi_wvalid && m_axi_wready) begin
+        if (m_axi_wstrb != '1 || !m_axi_wlast) fail($sformatf("W strobe %h last %b", m_axi_wstrb, m_axi_wlast));
+        if (aw_open.size() == 0) begin
+          fail("W beat ahead of its AW");
+        end else begin
+          transfer = aw_open.pop_front();
+          if (transfer.id == 4'd0) begin
+            data_beats++;
+            data_beat_cycle.push_back(cycle);
+            matched = 1'b0;
+            for (int i = data_first_open; i < data_writes.size() && !matched; i++) begin
+              if (!data_writes[i].written && {2'b00, data_writes[i].line, 6'b0} == transfer.addr) begin
+                matched = 1'b1;
+                transfer.index = i;
+                data_writes[i].written = 1'b1;
+                if (m_axi_wdata !== data_writes[i].data) begin
+                  fail($sformatf("data line %h of WRITE tag %0d domain %0d: wrote %h, expected %h", data_writes[i].line,
+                                 data_writes[i].tag, data_writes[i].domain, m_axi_wdata, data_writes[i].data));
+                end
+              end
+            end
+            while (data_first_open < data_writes.size() && data_writes[data_first_open].written) data_first_open++;
+            if (!matched) fail($sformatf("data write to %h that no WRITE expects", transfer.addr));
+          end else begin
+            check_writeback(transfer.addr, m_axi_wdata);
+          end
+          b_open[transfer.id].push_back(transfer);
+        end
+      end
+
+      // write responses, in issue order within an ID
+      if (m_axi_bvalid && m_axi_bready) begin
+        if (b_open[m_axi_bid].size() == 0) begin
+          fail($sformatf("B response for ID %0d with nothing outstanding", m_axi_bid));
+        end else begin
+          transfer = b_open[m_axi_bid].pop_front();
+          if (m_axi_bresp != 2'd0) begin
+            error_responses++;
+            error_addresses.push_back(transfer.addr);
+          end
+          if (transfer.id == 4'd0 && transfer.index >= 0) begin
+            data_writes[transfer.index].acked = 1'b1;
+            data_unacked--;
+          end
+        end
+      end
+
+      // fills
+      if (m_axi_arvalid && m_axi_arready) begin
+        if (m_axi_arlen != 8'd0 || m_axi_arsize != 3'd6 || m_axi_arburst != 2'd1 || m_axi_arid != 4'd2) begin
+          fail($sformatf("AR ID %0d len %0d size %0d burst %0d", m_axi_arid, m_axi_arlen, m_axi_arsize, m_axi_arburst));
+        end
+        if (m_axi_araddr[5:0] != 6'd0) fail($sformatf("AR address %h not line aligned", m_axi_araddr));
+        if (!mac_base_image.exists(m_axi_araddr)) fail($sformatf("fill of %h, a line no WRITE since the reset maps to", m_axi_araddr));
+        foreach (aw_open[i]) begin
+          if (aw_open[i].id == 4'd1 && aw_open[i].addr == m_axi_araddr) fail($sformatf("fill of %h while its writeback is outstanding", m_axi_araddr));
+        end
+        foreach (b_open[1][i]) begin
+          if (b_open[1][i].addr == m_axi_araddr) fail($sformatf("fill of %h while its writeback is outstanding", m_axi_araddr));
+        end
+        transfer.id = m_axi_arid;
+        transfer.addr = m_axi_araddr;
+        transfer.cycle = cycle;
+        transfer.index = -1;
+        r_open[m_axi_arid].push_back(transfer);
+      end
+      if (m_axi_rvalid && m_axi_rready) begin
+        if (r_open[m_axi_rid].size() == 0) begin
+          fail($sformatf("R response for ID %0d with nothing outstanding", m_axi_rid));
+        end else begin
+          transfer = r_open[m_axi_rid].pop_front();
+          if (m_axi_rresp != 2'd0) begin
+            error_responses++;
+            error_addresses.push_back(transfer.addr);
+          end
+        end
+      end
+
+      // completions
+      if (cpl_valid && cpl_ready) begin
+        if (cpl_opcode == FLUSH && cpl_domain <= 4'd11) begin
+          if (flush_expected.size() == 0) begin
+            fail($sformatf("FLUSH completion tag %0d domain %0d not expected", cpl_tag, cpl_domain));
+          end else begin
+            expected = flush_expected.pop_front();
+            if (cpl_tag != 16'(expected.tag) || cpl_domain != expected.domain || !expected.status_mask[cpl_status]) begin
+              fail($sformatf("FLUSH completion tag %0d domain %0d status %0d, expected tag %0d domain %0d status mask %b",
+                             cpl_tag, cpl_domain, cpl_status, expected.tag, expected.domain, expected.status_mask));
+            end else begin
+              check_flush_done(expected);
+              last_flush_status[cpl_domain] = cpl_status;
+              flush_completed[cpl_domain]++;
+              if (expected.may_pair && cpl_status == OK) error_state[cpl_domain] = 1;
+            end
+          end
+        end else if (cpl_opcode == FLUSH) begin
+          found_index = -1;
+          for (int i = 0; i < bad_flush_expected.size() && found_index < 0; i++) begin
+            if (cpl_tag == 16'(bad_flush_expected[i].tag)) found_index = i;
+          end
+          if (found_index < 0) begin
+            fail($sformatf("FLUSH completion tag %0d domain %0d not expected", cpl_tag, cpl_domain));
+          end else begin
+            if (cpl_domain != bad_flush_expected[found_index].domain || cpl_status != REQUEST_ERROR) begin
+              fail($sformatf("FLUSH tag %0d domain %0d status %0d, expected request error", cpl_tag, cpl_domain, cpl_status));
+            end
+            bad_flush_expected.delete(found_index);
+          end
+        end else begin
+          if (other_expected.size() == 0) begin
+            fail($sformatf("completion tag %0d opcode %0d not expected", cpl_tag, cpl_opcode));
+          end else begin
+            expected = other_expected.pop_front();
+            if (cpl_tag != 16'(expected.tag) || cpl_opcode != expected.opcode || cpl_domain != expected.domain
+                || !expected.status_mask[cpl_status]) begin
+              fail($sformatf("completion tag %0d opcode %0d domain %0d status %0d, expected tag %0d opcode %0d domain %0d status mask %b",
+                             cpl_tag, cpl_opcode, cpl_domain, cpl_status, expected.tag, expected.opcode,
+                             expected.domain, expected.status_mask));
+            end
+          end
+        end
+      end
+
+      // ingress
+      if (first_accept_check && cycle == reset_last_low_cycle + 3 && in_valid && !in_ready) begin
+        fail("packet offered in the first cycle after reset was not taken at e3");
+      end
+      if (in_valid && in_ready) begin
+        if (first_accept_check) begin
+          if (cycle != reset_last_low_cycle + 3) fail($sformatf("first packet after reset taken %0d edges after the reset, expected 3",
+                                                                cycle - reset_last_low_cycle));
+          first_accept_check = 1'b0;
+        end
+        if (probe_next_write && in_opcode == WRITE) begin
+          probe_next_write = 1'b0;
+          probe_accept_cycle = cycle;
+          probe_write_armed = 1'b1;
+          probe_mac_armed = 1'b1;
+        end
+        accept_packet(in_opcode, in_domain, in_addr, in_data);
+      end
+    end
+  end
+
+  // INGRESS DRIVER
+  // The payload is made when the packet is offered, so a queued packet stays small.
+  typedef enum logic [1:0] {PAYLOAD_RANDOM, PAYLOAD_KEYS, PAYLOAD_VALUE} payload_t;
+
+  typedef struct {
+    logic [3:0]  opcode;
+    logic [3:0]  domain;
+    logic [55:0] addr;
+    payload_t    payload;
+    logic [63:0] value;
+  } packet_t;
+
+  packet_t send_queue [$];
+  int      gap_percent = 0;
+  bit      driver_drop = 1'b0;
+
+  always @(posedge clk_core) begin
+    packet_t      packet;
+    logic [511:0] data;
+    if (driver_drop) begin
+      send_queue.delete();
+      in_valid <= 1'b0;
+      driver_drop = 1'b0;
+    end else if (!in_valid || in_ready) begin
+      if (send_queue.size() > 0 && !(gap_percent > 0 && random_range(0, 99) < gap_percent)) begin
+        packet = send_queue.pop_front();
+        in_valid <= 1'b1;
+        in_opcode <= packet.opcode;
+        in_domain <= packet.domain;
+        in_addr <= packet.addr;
+        data = random_line();
+        if (packet.payload == PAYLOAD_KEYS) data[511:448] = 64'h0;
+        if (packet.payload == PAYLOAD_VALUE) data[63:0] = packet.value;
+        in_data <= data;
+      end else begin
+        in_valid <= 1'b0;
+        in_data <= random_line();
+      end
+    end
+  end
+
+  // COMPLETION READY
+  int cpl_ready_mode = 0;                       // 0 high, 1 random, 2 long low stretches
+  int cpl_stretch_left = 0;
+
+  always @(posedge clk_core) begin
+    if (cpl_ready_mode == 1) begin
+      cpl_ready <= random_range(0, 1) == 1;
+    end else if (cpl_ready_mode == 2) begin
+      if (cpl_stretch_left > 0) begin
+        cpl_stretch_left--;
+        cpl_ready <= 1'b0;
+      end else if (random_range(0, 99) < 2) begin
+        cpl_stretch_left = random_range(100, 400);
+        cpl_ready <= 1'b0;
+      end else begin
+        cpl_ready <= 1'b1;
+      end
+    end else begin
+      cpl_ready <= 1'b1;
+    end
+  end
+
+  // TRANSMIT BUS DRIVER AND CHECK
+  int   pt_valid_percent = 0;
+  bit   pt_force_valid = 1'b0;
+  logic pt_sync_1 = 1'b1;
+  logic pt_sync_2 = 1'b1;
+  logic pt_stage_1_valid = 1'b0;
+  logic pt_stage_2_valid = 1'b0;
+  logic [575:0] pt_stage_1_data;
+  logic [575:0] pt_stage_2_data;
+  bit   pt_checking = 1'b0;
+  int   pt_beats_out = 0;
+  longint pt_reset_last_low = -100;
+  bit   pt_first_beat_due = 1'b0;
+  bit   pt_first_beat_seen = 1'b0;
+
+  always @(posedge clk_pt) begin
+    logic [575:0] data;
+    pt_cycle++;
+    if (!rst_pt_n) pt_reset_last_low = pt_cycle;
+    if (!pt_sync_2) pt_checking = 1'b1;
+    if (pt_checking) begin
+      if (pt_out_valid !== (pt_stage_2_valid && pt_sync_2)) begin
+        fail($sformatf("clk_pt edge %0d: pt_out_valid %b, expected %b", pt_cycle, pt_out_valid, pt_stage_2_valid && pt_sync_2));
+      end else if (pt_out_valid && pt_out_data !== pt_stage_2_data) begin
+        fail($sformatf("clk_pt edge %0d: pt_out_data differs from the beat two edges earlier", pt_cycle));
+      end
+      if (pt_out_valid) pt_beats_out++;
+      if (pt_first_beat_due && pt_cycle == pt_reset_last_low + 5) begin
+        pt_first_beat_due = 1'b0;
+        pt_first_beat_seen = pt_out_valid;
+        if (!pt_out_valid) fail("the transmit beat taken at e3 did not come out");
+      end
+    end
+
+    // reference pipeline: two register stages behind the synchronizer
+    pt_sync_1 <= rst_pt_n;
+    pt_sync_2 <= pt_sync_1;
+    pt_stage_1_valid <= pt_sync_2 && pt_in_valid;
+    pt_stage_1_data <= pt_in_data;
+    pt_stage_2_valid <= pt_sync_2 && pt_stage_1_valid;
+    pt_stage_2_data <= pt_stage_1_data;
+
+    for (int i = 0; i < 9; i++) data[64 * i +: 64] = pt_random64();
+    pt_in_valid <= pt_force_valid || (pt_valid_percent > 0 && int'(pt_random64() % 100) < pt_valid_percent);
+    pt_in_data <= data;
+  end
+
+  // TEST STEPS
+  function automatic logic [63:0] region_base(input int domain, input int variant);
+    return MAC_REGION + 64'(domain) * 64'h0100_0000 + 64'(variant) * 64'h0080_0000;
+  endfunction
+
+  function automatic logic [63:0] mac_line_of(input int domain, input logic [55:0] line);
+    return mac_line_address(model_base[domain], line);
+  endfunction
+
+  task automatic send(input logic [3:0] opcode, input logic [3:0] domain, input logic [55:0] addr,
+                      input payload_t payload, input logic [63:0] value);
+    packet_t packet;
+    packet.opcode = opcode;
+    packet.domain = domain;
+    packet.addr = addr;
+    packet.payload = payload;
+    packet.value = value;
+    send_queue.push_back(packet);
+  endtask
+
+  task automatic send_write(input int domain, input logic [55:0] line);
+    send(WRITE, 4'(domain), line, PAYLOAD_RANDOM, 64'h0);
+  endtask
+
+  task automatic send_flush(input int domain);
+    send(FLUSH, 4'(domain), random64()[55:0], PAYLOAD_RANDOM, 64'h0);
+  endtask
+
+  task automatic send_key_load(input int domain);
+    send(KEY_LOAD, 4'(domain), random64()[55:0], PAYLOAD_KEYS, 64'h0);
+  endtask
+
+  task automatic send_base(input int domain, input logic [63:0] base);
+    send(REG_WRITE, 4'(domain), {random64()[47:0], 8'h00}, PAYLOAD_VALUE, base | 64'(random_range(0, 63)));
+  endtask
+
+  task automatic configure(input int domain, input int variant);
+    send_key_load(domain);
+    send_base(domain, region_base(domain, variant));
+  endtask
+
+  function automatic bit all_done();
+    return send_queue.size() == 0 && !in_valid && flush_expected.size() == 0 && other_expected.size() == 0
+           && bad_flush_expected.size() == 0 && data_unacked == 0 && aw_open.size() == 0 && memory.outstanding() == 0;
+  endfunction
+
+  task automatic wait_done(input int limit);
+    int waited;
+    waited = 0;
+    @(negedge clk_core);
+    while (!all_done()) begin
+      @(negedge clk_core);
+      waited++;
+      if (waited == limit) begin
+        fail($sformatf("still waiting after %0d cycles: %0d packets to send, %0d FLUSH and %0d other completions, %0d data writes unacknowledged, %0d memory transfers",
+                       limit, send_queue.size(), flush_expected.size(), other_expected.size(), data_unacked,
+                       memory.outstanding()));
+        if (flush_expected.size() > 0) fail($sformatf("oldest FLUSH waiting: tag %0d domain %0d", flush_expected[0].tag, flush_expected[0].domain));
+        finish_run();
+      end
+    end
+  endtask
+
+  // Waits until every transfer is answered and the AXI master has been idle for a while, so that merges and
+  // evictions behind the last packets are over.
+  task automatic wait_quiet(input int quiet);
+    int idle;
+    wait_done(20000);
+    idle = 0;
+    while (idle < quiet) begin
+      @(negedge clk_core);
+      if (m_axi_awvalid || m_axi_wvalid || m_axi_arvalid || memory.outstanding() != 0 || !all_done()) idle = 0;
+      else idle++;
+    end
+  endtask
+
+  task automatic wait_cycles(input int count);
+    repeat (count) @(negedge clk_core);
+  endtask
+
+  // FLUSH of every domain, then every MAC line touched must hold its expected contents.
+  task automatic finish_test();
+    for (int domain = 0; domain < 12; domain++) send_flush(domain);
+    wait_quiet(50);
+    foreach (mac_base_image[line]) check_mac_line(line, "final");
+    wait_cycles(20);
+    if (!all_done()) fail("traffic after the final check");
+  endtask
+
+  // Core reset at the minimum length: the input is low for edges r1 to r4.
+  task automatic core_reset(input bit offer_first);
+    @(negedge clk_core);
+    rst_core_n = 1'b0;
+    @(negedge clk_core);
+    @(negedge clk_core);
+    driver_drop = 1'b1;
+    @(negedge clk_core);
+    if (offer_first) begin
+      send_key_load(1);
+      first_accept_check = 1'b1;
+    end
+    @(negedge clk_core);
+    rst_core_n = 1'b1;
+  endtask
+
+  task automatic pt_reset(input bit first_beat);
+    @(negedge clk_pt);
+    rst_pt_n = 1'b0;
+    repeat (4) @(negedge clk_pt);
+    if (first_beat) begin
+      pt_force_valid = 1'b1;
+      pt_first_beat_due = 1'b1;
+    end
+    rst_pt_n = 1'b1;
+    repeat (6) @(negedge clk_pt);
+    pt_force_valid = 1'b0;
+  endtask
+
+  task automatic start(input int reset_cycles);
+    rst_core_n = 1'b0;
+    rst_pt_n = 1'b0;
+    repeat (reset_cycles) @(negedge clk_core);
+    rst_core_n = 1'b1;
+    rst_pt_n = 1'b1;
+    wait_cycles(4);
+  endtask
+
+  // CROSS-CHECK OF THE REFERENCE AGAINST THE MODEL'S VECTORS
+  string vector_file = "tests/cases/crypto_vectors.hex";
+
+  task automatic check_vectors();
+    logic [1775:0] vectors [256];
+    int file;
+    int count;
+    void'($value$plusargs("vectors=%s", vector_file));
+    file = $fopen(vector_file, "r");
+    if (file == 0) begin
+      fail($sformatf("crypto vectors %s not found", vector_file));
+      return;
+    end
+    $fclose(file);
+    for (int i = 0; i < 256; i++) vectors[i] = '0;
+    $readmemh(vector_file, vectors);
+    count = 0;
+    for (int i = 0; i < 256; i++) begin
+      logic [127:0] key_data;
+      logic [127:0] key_tweak;
+      logic [127:0] key_mac;
+      logic [63:0]  hash_key;
+      logic [55:0]  line;
+      logic [511:0] plaintext;
+      logic [127:0] tweak;
+      logic [511:0] ciphertext;
+      logic [63:0]  hash;
+      logic [55:0]  mac;
+      if (vectors[i] == '0) continue;
+      count++;
+      {key_data, key_tweak, key_mac, hash_key, line, plaintext, tweak, ciphertext, hash, mac} = vectors[i];
+      if (line_tweak(key_tweak, line) !== tweak) fail($sformatf("vector %0d: tweak differs", i));
+      if (xts_encrypt_line(key_data, key_tweak, line, plaintext) !== ciphertext) fail($sformatf("vector %0d: ciphertext differs", i));
+      if (line_hash(hash_key, line, ciphertext) !== hash) fail($sformatf("vector %0d: hash differs", i));
+      if (line_mac(key_mac, hash, line) !== mac) fail($sformatf("vector %0d: MAC differs", i));
+    end
+    if (count < 16) fail($sformatf("only %0d crypto vectors in %s", count, vector_file));
+    $display("crypto vectors: %0d checked", count);
+  endtask
+
+  // TESTS
+  task automatic test_workload();
+    int writes;
+    int first;
+    real per_line;
+    writes = 600;
+    memory.latency_min = 20;
+    memory.latency_max = 100;
+    pt_valid_percent = 50;
+    for (int domain = 1; domain <= 4; domain++) configure(domain, 0);
+    wait_done(2000);
+    data_beats = 0;
+    data_beat_cycle.delete();
+    for (int i = 0; i < writes; i++) begin
+      send_write(random_range(0, 4), 56'(random_range(0, 4095)));
+    end
+    wait_done(20000);
+    first = 100;
+    if (data_beat_cycle.size() < writes) begin
+      fail($sformatf("%0d data writes seen of %0d", data_beat_cycle.size(), writes));
+      return;
+    end
+    per_line = real'(data_beat_cycle[writes - 1] - data_beat_cycle[first - 1]) / real'(writes - first);
+    $display("FIGURE cycles_per_line %0.2f", per_line);
+    finish_test();
+  endtask
+
+  task automatic test_latency();
+    longint write_latency;
+    longint mac_latency;
+    logic [55:0] line;
+    memory.latency_min = 2;
+    memory.latency_max = 2;
+    configure(1, 0);
+    wait_quiet(20);
+    line = 56'h1230;
+
+    // cold line, then the same MAC line again on a cache hit
+    probe_next_write = 1'b1;
+    send_write(1, line);
+    wait_quiet(20);
+    write_latency = probe_write_cycle - probe_accept_cycle;
+    send_flush(1);
+    wait_quiet(20);
+    probe_next_write = 1'b1;
+    probe_mac_line = mac_line_of(1, line + 1);
+    send_write(1, line + 1);
+    send_flush(1);
+    wait_quiet(20);
+    if (probe_write_cycle - probe_accept_cycle > write_latency) write_latency = probe_write_cycle - probe_accept_cycle;
+    if (probe_mac_armed) begin
+      fail("no writeback seen for the MAC latency");
+      mac_latency = 0;
+    end else begin
+      mac_latency = probe_mac_cycle - 8 - probe_accept_cycle;
+    end
+    $display("FIGURE write_latency_cycles %0d", write_latency);
+    $display("FIGURE mac_latency_cycles %0d", mac_latency);
+    finish_test();
+  endtask
+
+  task automatic test_flush_order();
+    logic [55:0] line;
+    memory.latency_min = 20;
+    memory.latency_max = 100;
+    for (int domain = 1; domain <= 5; domain++) configure(domain, 0);
+    wait_done(2000);
+
+    // domain-0 writes only, then FLUSH
+    for (int i = 0; i < 4; i++) send_write(0, 56'(random_range(0, 4095)));
+    send_flush(0);
+    wait_done(3000);
+
+    // keyed write waiting for a slow fill, a domain-0 write behind it in the same lane
+    line = 56'h0100;
+    memory.read_extra_latency[mac_line_of(1, line)] = 400;
+    send_write(1, line);
+    send_write(0, line);
+    send_flush(1);
+    send_flush(0);
+    send_write(2, 56'h0208);
+    send_flush(2);
+    wait_done(3000);
+    memory.read_extra_latency.delete();
+
+    // slow writebacks: four dirty lines in one set, a fifth evicts one, FLUSH at once
+    memory.id_extra_latency[1] = 300;
+    for (int k = 0; k < 4; k++) send_write(2, 56'h1010 + 56'(512 * k));
+    wait_quiet(150);
+    send_write(2, 56'h1010 + 56'(512 * 4));
+    send_flush(2);
+    send_write(3, 56'h0300);
+    send_flush(3);
+    wait_done(4000);
+    memory.id_extra_latency[1] = 0;
+
+    // FLUSHes between writes to one MAC line
+    for (int k = 0; k < 24; k++) begin
+      send_write(3, 56'h0400 + 56'(random_range(0, 7)));
+      if (k % 3 == 2) send_flush(3);
+    end
+    wait_done(4000);
+
+    // five writes to one set with a 32 KB stride, then FLUSH
+    for (int k = 0; k < 5; k++) send_write(4, 56'h2018 + 56'(512 * k));
+    send_flush(4);
+    wait_done(4000);
+
+    // two writes to one line, the first MAC waiting for a fill
+    line = 56'h0520;
+    memory.read_extra_latency[mac_line_of(5, line)] = 300;
+    send_write(5, line);
+    send_write(5, line);
+    send_flush(5);
+    wait_done(3000);
+    memory.read_extra_latency.delete();
+    finish_test();
+  endtask
+
+  task automatic test_config();
+    memory.latency_min = 20;
+    memory.latency_max = 100;
+    configure(3, 0);
+    configure(4, 0);
+    configure(5, 0);
+    for (int round = 0; round < 3; round++) begin
+      for (int i = 0; i < 12; i++) begin
+        send_write(3, 56'(random_range(0, 31)));
+        if (i % 3 == 0) send_write(4, 56'(random_range(0, 31)));
+      end
+      send_key_load(3);
+      for (int i = 0; i < 6; i++) send_write(3, 56'(random_range(0, 31)));
+      send_base(3, region_base(3, (round + 1) % 2));
+      for (int i = 0; i < 6; i++) send_write(3, 56'(random_range(0, 31)));
+      send_flush(3);
+      send_key_load(4);
+      send_base(4, region_base(4, (round + 1) % 2));
+      for (int i = 0; i < 6; i++) send_write(4, 56'(random_range(0, 31)));
+      send_write(5, 56'(random_range(0, 31)));
+    end
+    wait_done(8000);
+    finish_test();
+  endtask
+
+  task automatic test_errors();
+    logic [55:0] line;
+    logic [63:0] mac_line;
+    logic [63:0] evicted [4];
+    int          errors_before;
+    memory.latency_min = 20;
+    memory.latency_max = 40;
+    for (int domain = 1; domain <= 10; domain++) configure(domain, 0);
+    wait_done(3000);
+
+    // request errors
+    send(4'd0, 4'd1, 56'h0, PAYLOAD_RANDOM, 64'h0);
+    send(4'd5, 4'd2, 56'h0, PAYLOAD_RANDOM, 64'h0);
+    send(4'd15, 4'd14, 56'h0, PAYLOAD_RANDOM, 64'h0);
+    send_write(12, 56'h0005);
+    send_write(15, 56'h0006);
+    send_write(11, 56'h0007);
+    send_flush(13);
+    send_key_load(0);
+    send_key_load(12);
+    send(REG_WRITE, 4'd0, 56'h0, PAYLOAD_RANDOM, 64'h0);
+    send(REG_WRITE, 4'd14, 56'h0, PAYLOAD_RANDOM, 64'h0);
+    send(REG_WRITE, 4'd1, 56'h1, PAYLOAD_RANDOM, 64'h0);
+    send(REG_WRITE, 4'd1, 56'hff, PAYLOAD_RANDOM, 64'h0);
+    send_flush(1);
+    wait_done(3000);
+
+    // data write error, keyed and domain 0
+    line = 56'h2008;
+    memory.write_error[{2'b00, line, 6'b0}] = 1'b1;
+    memory.write_error[{2'b00, line + 56'h1, 6'b0}] = 1'b1;
+    send_write(2, line);
+    send_write(0, line + 1);
+    wait_quiet(150);
+    error_state[2] = 1;
+    error_state[0] = 1;
+    send_flush(3);
+    send_flush(2);
+    send_flush(2);
+    send_flush(0);
+    send_flush(0);
+    wait_done(3000);
+    memory.write_error.delete();
+
+    // fill error
+    line = 56'h3010;
+    mac_line = mac_line_of(4, line);
+    memory.read_error[mac_line] = 1'b1;
+    send_write(4, line);
+    wait_quiet(150);
+    drop_mac_line(mac_line);
+    error_state[4] = 1;
+    send_flush(4);
+    send_flush(4);
+    wait_done(3000);
+    memory.read_error.delete();
+
+    // writeback error: four dirty lines of domain 5 in one set, evicted by four lines of domain 6
+    for (int k = 0; k < 4; k++) begin
+      line = 56'h10018 + 56'(512 * k);
+      send_write(5, line);
+      evicted[k] = mac_line_of(5, line);
+    end
+    wait_quiet(150);
+    for (int k = 0; k < 4; k++) memory.write_error[evicted[k]] = 1'b1;
+    errors_before = error_responses;
+    for (int k = 0; k < 4; k++) send_write(6, 56'h10018 + 56'(512 * k + 2048));
+    wait_quiet(200);
+    if (error_responses - errors_before != 4) begin
+      fail($sformatf("expected 4 failed writebacks from evicting domain 5, saw %0d", error_responses - errors_before));
+    end
+    for (int k = 0; k < 4; k++) drop_mac_line(evicted[k]);
+    error_state[5] = 1;
+    send_flush(6);
+    send_flush(5);
+    send_flush(5);
+    wait_done(3000);
+    memory.write_error.delete();
+
+    // writeback error of a line shared by domains 8 and 9
+    send_base(9, region_base(8, 0));
+    wait_done(1000);
+    line = 56'h5020;
+    mac_line = mac_line_of(8, line);
+    send_write(8, line);
+    send_write(9, line + 1);
+    wait_quiet(150);
+    memory.write_error[mac_line] = 1'b1;
+    drop_mac_line(mac_line);
+    error_state[8] = 2;
+    send_flush(8);
+    wait_quiet(100);
+    for (int domain = 1; domain < 12; domain++) if (domain != 8) error_state[domain] = 1;
+    error_state[0] = 3;
+    send_flush(8);
+    send_flush(9);
+    send_flush(9);
+    wait_done(3000);
+    memory.write_error.delete();
+    finish_test();
+  endtask
+
+  task automatic test_shared();
+    logic [63:0] mac_line;
+    memory.latency_min = 20;
+    memory.latency_max = 100;
+    configure(1, 0);
+    configure(2, 0);
+    send_base(2, region_base(1, 0));
+    wait_done(2000);
+    mac_line = mac_line_of(1, 56'h0800);
+
+    // both domains in one MAC line, a slot rewritten by the other domain
+    send_write(1, 56'h0800);
+    send_write(2, 56'h0801);
+    send_write(1, 56'h0802);
+    send_write(2, 56'h0803);
+    send_write(1, 56'h0801);
+    send_write(2, 56'h0800);
+    send_flush(1);
+    wait_quiet(20);
+    check_mac_line(mac_line, "after FLUSH of domain 1");
+
+    // clean line updated by the other domain, FLUSH of the first writes it back
+    send_write(2, 56'h0805);
+    wait_quiet(20);
+    send_flush(1);
+    wait_quiet(20);
+    check_mac_line(mac_line, "after second FLUSH of domain 1");
+    send_write(1, 56'h0806);
+    wait_quiet(20);
+    send_flush(2);
+    wait_quiet(20);
+    check_mac_line(mac_line, "after FLUSH of domain 2");
+
+    // second shared line, first written by domain 2, with FLUSH right behind the writes
+    mac_line = mac_line_of(2, 56'h0c40);
+    send_write(2, 56'h0c40);
+    send_write(1, 56'h0c41);
+    send_write(2, 56'h0c42);
+    send_flush(1);
+    wait_quiet(20);
+    check_mac_line(mac_line, "after FLUSH of domain 1, second line");
+    finish_test();
+  endtask
+
+  task automatic random_traffic(input int count, input int last_domain);
+    int choice;
+    int domain;
+    for (int i = 0; i < count; i++) begin
+      choice = random_range(0, 99);
+      domain = random_range(0, last_domain);
+      if (choice < 70) send_write(domain, 56'(random_range(0, 2047)));
+      else if (choice < 80) send_flush(domain);
+      else if (choice < 84) send_key_load(domain);
+      else if (choice < 88) send_base(domain, region_base(domain, random_range(0, 1)));
+      else if (choice < 90) send_write(random_range(12, 15), 56'(random_range(0, 2047)));
+      else if (choice < 92) send_write(11, 56'(random_range(0, 2047)));
+      else if (choice < 95) send(4'(random_range(5, 15)), 4'(domain), 56'h0, PAYLOAD_RANDOM, 64'h0);
+      else send_write(0, 56'(random_range(0, 2047)));
+    end
+  endtask
+
+  task automatic test_backpressure();
+    memory.latency_min = 20;
+    memory.latency_max = 100;
+    for (int domain = 1; domain <= 6; domain++) configure(domain, 0);
+    wait_done(3000);
+    gap_percent = 40;
+    cpl_ready_mode = 2;
+    pt_valid_percent = 50;
+    memory.stretch_start_percent = 8;
+    memory.stretch_min = 50;
+    memory.stretch_max = 300;
+    memory.ready_low_percent = 20;
+    random_traffic(300, 6);
+    wait_done(30000);
+    finish_test();
+  endtask
+
+  task automatic test_reset_core();
+    memory.latency_min = 20;
+    memory.latency_max = 100;
+    pt_valid_percent = 70;
+    for (int round = 0; round < 2; round++) begin
+      for (int domain = 1; domain <= 3; domain++) configure(domain, 0);
+      random_traffic(80, 3);
+      wait_cycles(random_range(150, 400));
+      core_reset(1'b1);
+
+      // keys and MAC_BASE are back to their reset values: domain 2 unkeyed, domain 1 MAC lines from address 0
+      send_write(2, 56'h0005);
+      send_write(1, 56'h40000 + 56'(round));
+      wait_done(3000);
+    end
+    for (int domain = 1; domain <= 3; domain++) configure(domain, 1);
+    random_traffic(60, 3);
+    wait_done(10000);
+    finish_test();
+    if (pt_beats_out < 1000) fail($sformatf("only %0d transmit beats", pt_beats_out));
+  endtask
+
+  task automatic test_reset_pt();
+    memory.latency_min = 20;
+    memory.latency_max = 100;
+    pt_valid_percent = 60;
+    for (int domain = 1; domain <= 3; domain++) configure(domain, 0);
+    random_traffic(60, 3);
+    wait_cycles(random_range(100, 300));
+    pt_reset(1'b1);
+    random_traffic(60, 3);
+    wait_cycles(random_range(50, 200));
+    pt_reset(1'b1);
+    wait_done(10000);
+    finish_test();
+    if (!pt_first_beat_seen) fail("no transmit beat checked at e3");
+  endtask
+
+  task automatic wait_for_valid(input bit response);
+    int    waited;
+    string name;
+    name = "m_axi_awvalid";
+    if (response) name = "m_axi_bvalid";
+    waited = 0;
+    while (!(response ? m_axi_bvalid : m_axi_awvalid)) begin
+      @(negedge clk_core);
+      waited++;
+      if (waited == 1000) begin
+        fail($sformatf("no %s within 1000 cycles", name));
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic test_reset_both();
+    memory.latency_min = 20;
+    memory.latency_max = 60;
+    pt_valid_percent = 60;
+
+    // both resets together from a random point
+    for (int domain = 1; domain <= 3; domain++) configure(domain, 0);
+    random_traffic(60, 3);
+    wait_cycles(random_range(80, 300));
+    fork
+      core_reset(1'b1);
+      pt_reset(1'b1);
+    join
+    wait_done(3000);
+
+    // core reset in each cycle around an ingress handshake, then around AXI write handshakes
+    memory.ready_low_percent = 50;
+    for (int offset = 0; offset < 14; offset++) begin
+      configure(1, offset % 2);
+      wait_done(2000);
+      send_write(1, 56'(random_range(0, 255)));
+      send_write(0, 56'(random_range(0, 255)));
+      send_flush(1);
+      if (offset < 6) begin
+        wait_cycles(offset);
+      end else if (offset < 10) begin
+        wait_for_valid(1'b0);
+        wait_cycles(offset - 6);
+      end else begin
+        wait_for_valid(1'b1);
+        wait_cycles(offset - 10);
+      end
+      fork
+        core_reset(1'b1);
+        pt_reset(offset % 3 == 0);
+      join
+      wait_done(3000);
+    end
+    memory.ready_low_percent = 0;
+    configure(1, 0);
+    configure(2, 0);
+    random_traffic(40, 2);
+    wait_done(8000);
+    finish_test();
+  endtask
+
+  task automatic test_transmit();
+    pt_valid_percent = 60;
+    wait_cycles(2000);
+    pt_valid_percent = 100;
+    wait_cycles(500);
+    pt_valid_percent = 10;
+    wait_cycles(500);
+    if (pt_beats_out < 1500) fail($sformatf("only %0d transmit beats", pt_beats_out));
+    $display("transmit beats checked: %0d", pt_beats_out);
+  endtask
+
+  // WATCHDOG
+  int watchdog_cycles = 40000;
+
+  initial begin
+    @(posedge clk_core);
+    while (cycle < longint'(watchdog_cycles)) @(posedge clk_core);
+    fail($sformatf("watchdog: test %s still running after %0d cycles", test_name, watchdog_cycles));
+    finish_run();
+  end
+
+  // MAIN
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    random_state = random_state ^ (64'(seed) * 64'h9e37_79b9_7f4a_7c15);
+    pt_random_state = pt_random_state ^ (64'(seed) * 64'hc2b2_ae3d_27d4_eb4f);
+    memory.seed(seed);
+    for (int d = 0; d < 16; d++) begin
+      last_flush_status[d] = 2'd0;
+      flush_completed[d] = 0;
+    end
+    model_reset();
+    check_vectors();
+    start(8);
+    case (test_name)
+      "workload":     test_workload();
+      "latency":      test_latency();
+      "flush_order":  test_flush_order();
+      "config":       test_config();
+      "errors":       test_errors();
+      "shared":       test_shared();
+      "backpressure": test_backpressure();
+      "reset_core":   test_reset_core();
+      "reset_pt":     test_reset_pt();
+      "reset_both":   test_reset_both();
+      "transmit":     test_transmit();
+      default:        fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
