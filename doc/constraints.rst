@@ -140,16 +140,23 @@ of 800 ps and an output delay of 600 ps:
      - 100 ps
 
 The AXI ports of ``u_mac`` face the south strip, so only the top's port buffer and about 20 um of wire lie
-between them and the top's pins. We allow 80 ps for that on top of the top's 550 ps, which gives 630 ps in
-both directions and leaves 340 ps inside ``u_mac``.
+between them and the top's pins. The inputs get 80 ps for that on top of the top's 550 ps, 630 ps in all,
+which leaves 340 ps inside ``u_mac``. The outputs get 30 ps, 580 ps in all, for the reason given below with
+the reset. At the slow corner a ``BUFx4`` driving 10 fF takes about 20 ps, and 20 um of M4 adds about 1 ps.
 
 ``rst_n`` comes from the top's core reset synchronizer, buffered but not registered again, and is an
 ordinary synchronous input at 250 ps: the synchronizer's 140 ps clock to output and about 110 ps of top-level
 buffering. The top must deliver it within that time, so its synchronizer is placed near ``u_mac`` and the
 lanes get their own branches. Inside a partition the reset then has 720 ps to fan out to every register.
-Where ``rst_n`` gates a handshake output in the same cycle (``m_axi_bready``, the AXI valids, ``ct_ready``),
-the gate has 970 - 250 - 630 = 90 ps on an AXI port and 970 - 250 - 600 = 120 ps on a link. Such a gate must
-sit next to the output pin, with the reset taken from an early branch of its tree.
+Only the engine's own handshakes are gated by the reset, so the one path from ``rst_n`` to a partition output
+runs inside ``u_mac`` to its AXI valids and readies (``m_axi_awvalid``, ``m_axi_wvalid``, ``m_axi_arvalid``,
+``m_axi_bready`` and ``m_axi_rready``). The lane and MAC links carry no such path. With an AXI output delay of
+630 ps the gate would have 970 - 250 - 630 = 90 ps for the reset's input buffer, the gate and the output
+buffer. On the placed partition that path took 235 ps after timing repair, and still 96 ps with every cell on
+it set to its fastest size and flavour (``m_axi_rready``, 6 ps short). We therefore lowered the AXI output
+delay to 580 ps, which leaves the gate 140 ps and the top 30 ps. The flow puts ``rst_n`` and the five outputs
+together in the middle of the south edge, feeds the gates from a cell of their own on the reset's port
+buffer, ahead of the reset's tree, and sizes the cells of these five paths for slack after timing repair.
 
 .. list-table::
    :header-rows: 1
@@ -165,7 +172,7 @@ sit next to the output pin, with the reset taken from an early branch of its tre
    * - ``mac_partition``
      - ``m_axi_*``
      - 630 ps
-     - 630 ps
+     - 580 ps
    * - both partitions
      - ``rst_n``
      - 250 ps

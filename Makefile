@@ -1,0 +1,89 @@
+SHELL := /bin/bash
+THREADS ?= 6
+FLOW_BUILD ?= build
+export THREADS FLOW_BUILD
+
+PARTITIONS := crypto_lane mac_partition
+LEVELS := $(PARTITIONS) write_engine
+STAGE := tclsh flow/lib/run.tcl
+
+.PHONY: place model ci ci-design ci-early ci-flow signoff
+.SECONDARY:
+
+# FLOW STAGES
+# Each stage runs only when the content of its inputs has changed (FLOW_BUILD/LEVEL/STAGE.sha256).
+synth-%:
+	@$(STAGE) $* synth
+
+# Every level's outline follows from the synthesized areas of all three.
+floorplan-%: $(addprefix synth-,$(LEVELS))
+	@$(STAGE) $* floorplan
+
+power-%: floorplan-%
+	@$(STAGE) $* power
+
+place-%: power-%
+	@$(STAGE) $* place
+
+abstract-%: place-%
+	@$(STAGE) $* abstract
+
+check-%: place-%
+	@$(STAGE) $* check
+
+# The top places the partitions as macros from their abstracts.
+floorplan-write_engine: $(addprefix abstract-,$(PARTITIONS))
+
+place: $(addprefix place-,$(LEVELS))
+
+# PROTOCOL MODELS
+model:
+	$(MAKE) -C model/protocol
+
+# CONTINUOUS INTEGRATION
+# Threads are pinned so that run times compare between runs; the two partition placements
+# run side by side with the top's bench.
+CI_THREADS ?= 6
+CI_MUTANTS ?= 0
+CI_LOGS := $(FLOW_BUILD)/ci
+comma := ,
+TOP_CHECKS := lock,design,bench$(if $(filter 1,$(CI_MUTANTS)),$(comma)mutants)
+
+ci:
+	@mkdir -p $(CI_LOGS)
+	python3 model/test_model.py
+	$(MAKE) -j3 THREADS=$(CI_THREADS) ci-design ci-flow place-mac_partition
+	$(MAKE) THREADS=$(CI_THREADS) ci-early
+	@echo "CI PASS"
+
+# signoff's last line is its verdict. FAIL, ERROR or no verdict stops CI, as does its exit code.
+define signoff_run
+	@mkdir -p $(CI_LOGS)
+	@echo "signoff run $(1)"
+	@signoff run $(1) > $(CI_LOGS)/$(2).log 2>&1 || { tail -n 40 $(CI_LOGS)/$(2).log; echo "$(2): signoff exited with an error" >&2; exit 1; }
+	@tail -n 1 $(CI_LOGS)/$(2).log | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)' || { tail -n 40 $(CI_LOGS)/$(2).log; echo "$(2): no passing verdict" >&2; exit 1; }
+	@echo "$(2): $$(tail -n 1 $(CI_LOGS)/$(2).log)"
+endef
+
+# The partitions are tested where they stand, by the top's bench.
+ci-design: $(addprefix ci-design-,$(LEVELS))
+
+ci-design-%:
+	$(call signoff_run,signoff/$*.toml --only $(if $(filter write_engine,$*),$(TOP_CHECKS),lock$(comma)design) --out $(FLOW_BUILD)/signoff/ci-$*,ci-$*)
+
+# Constraints and taps on each placed partition, and on the top's netlist.
+ci-early: $(addprefix ci-early-,$(LEVELS))
+
+ci-early-%: place-%
+	$(call signoff_run,signoff/$*.toml --early $(FLOW_BUILD)/$*/3_place.odb --out $(FLOW_BUILD)/signoff/early-$*,early-$*)
+
+ci-early-write_engine: synth-write_engine
+	$(call signoff_run,signoff/write_engine.toml --early $(FLOW_BUILD)/write_engine/synth.v --out $(FLOW_BUILD)/signoff/early-write_engine,early-write_engine)
+
+ci-flow: check-crypto_lane
+	LEVEL=crypto_lane openroad -no_splash -exit flow/checks/floorplan_check.tcl
+
+# SIGN-OFF
+signoff:
+	@echo "make signoff: the flow ends at global placement; clock tree, routing and GDS are not in place yet" >&2
+	@exit 1

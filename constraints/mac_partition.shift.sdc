@@ -1,0 +1,32 @@
+# CLOCKS
+create_clock -name clk_core -period 10000 [get_ports clk_core]
+set_clock_uncertainty -setup 300 [get_clocks clk_core]
+set_clock_uncertainty -hold 6 [get_clocks clk_core]
+
+# MODE
+# Shift mode holds scan_en high, so every scan flop takes its scan input.
+set_case_analysis 1 [get_ports scan_en]
+
+# MARGINS
+set typical_only_macros {fakeram_256x128 fakeram7_64x256}
+source [file join [file dirname [info script]] common/margins.tcl]
+
+# DRIVERS AND LOADS
+# The block's timing views are written with writing_views set, because write_timing_model
+# would otherwise fold the input driver into every arc of the view.
+if {![info exists ::writing_views]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
+set_load 10 [all_outputs]
+
+# PORT BUDGETS
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk_core]
+
+# ALL PORTS
+set inputs [all_inputs -no_clocks]
+set outputs [all_outputs]
+set_input_delay {*}$core -max 4250 $inputs
+set_input_delay {*}$core -min 0 $inputs
+set_output_delay {*}$core -max 4250 $outputs
+set_output_delay {*}$core -min 0 $outputs

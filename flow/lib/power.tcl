@@ -1,0 +1,62 @@
+source flow/lib/common.tcl
+load_stage 1_floorplan
+
+# TAPS
+# Every row segment gets taps at most 25 um apart, so no cell is over 30 um from one.
+# The rows are cut 2.16 um beside a macro and 3.0 um over it, which removes the short
+# rows over the key SRAMs that stand nearly as tall as the core.
+tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
+  -halo_width_x 2.16 -halo_width_y 3.0
+
+# SUPPLY NETS
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# STANDARD CELL GRID
+# Rails on M1 and M2, straps on M5 and M6; a partition's supply pins are its M6 straps.
+set pin_layers [expr {$max_route_layer eq "M6" ? "M6" : "M7"}]
+define_pdn_grid -name core -voltage_domains CORE -pins $pin_layers
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+if {$max_route_layer eq "M7"} {
+  add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 10.8 -offset 2.0
+  add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
+}
+
+# SRAM GRID
+# The SRAMs' supply pins are M4 bars across their whole width; the core grid's M5 straps
+# run over the SRAMs and only need vias down to those bars.
+set sram_masters {}
+foreach macro $macros {
+  if {[llength [instances_of $macro]] > 0} {
+    lappend sram_masters $macro
+  }
+}
+if {[llength $sram_masters] > 0} {
+  define_pdn_grid -name sram -voltage_domains CORE -macro -cells $sram_masters \
+    -halo {2.0 2.0 2.0 2.0}
+  add_pdn_connect -grid sram -layers {M4 M5}
+}
+
+# PARTITION GRID
+# The top's M7 straps land on each partition's M6 supply pins.
+if {[llength $partitions] > 0} {
+  define_pdn_grid -name partition -voltage_domains CORE -macro -cells $partitions \
+    -halo {0 0 0 0}
+  add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch {0.34 0.08}
+}
+
+pdngen
+
+# CHECKS
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
+save_stage 2_power

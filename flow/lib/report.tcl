@@ -1,0 +1,106 @@
+# Standard cell area over the core less the macros, in percent.
+proc utilization_pct {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set core_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
+  set macro_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      set macro_area [expr {$macro_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    }
+  }
+  return [expr {100.0 * [std_cell_area] / ($core_area - $macro_area)}]
+}
+
+proc count_cells {} {
+  set cells 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] && ![$master isEndCap] && [$master getType] ne "CORE_WELLTAP"} {
+      incr cells
+    }
+  }
+  return $cells
+}
+
+proc flavour_count {tag} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {![$master isEndCap] && [$master getType] ne "CORE_WELLTAP" &&
+        [string match *_ASAP7_75t_$tag [$master getName]]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# Timing, size and layout figures of a stage, and its worst paths.
+proc report_stage {stage seconds} {
+  global reports build level
+  report_worst_slack -max -digits 1 > $reports/${stage}_timing.txt
+  report_tns -digits 1 >> $reports/${stage}_timing.txt
+  report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} \
+    -digits 1 > $reports/${stage}_paths.txt
+  report_checks -path_delay min -group_path_count 10 -digits 1 > $reports/${stage}_hold.txt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators \
+    > $reports/${stage}_electrical.txt
+  report_design_area > $reports/${stage}_area.txt
+
+  set file [open $reports/${stage}_summary.txt w]
+  puts $file "level $level"
+  puts $file "stage $stage"
+  puts $file [format "wns_ps %.1f" [worst_slack -max]]
+  puts $file [format "tns_ps %.1f" [total_negative_slack -max]]
+  puts $file [format "hold_ps %.1f" [worst_slack -min]]
+  foreach path [find_timing_paths -path_delay max -group_path_count 1] {
+    set clock [get_name [get_property $path endpoint_clock]]
+    puts $file [format "wns_%s_ps %.1f" $clock [get_property $path slack]]
+  }
+  puts $file [format "utilization_pct %.1f" [utilization_pct]]
+  puts $file "cells [count_cells]"
+  puts $file [format "cell_area_um2 %.1f" [std_cell_area]]
+  set cells [count_cells]
+  foreach tag {R L SL} {
+    set count [flavour_count $tag]
+    puts $file [format "cells_%s %d (%.1f%%)" $tag $count [expr {100.0 * $count / $cells}]]
+  }
+  set die [[ord::get_db_block] getDieArea]
+  puts $file [format "die_um %.3f %.3f" [ord::dbu_to_microns [$die dx]] [ord::dbu_to_microns [$die dy]]]
+  puts $file "run_seconds $seconds"
+  close $file
+  puts [exec cat $reports/${stage}_summary.txt]
+}
+
+# THRESHOLD FLAVOUR SHARE
+# Cells of one flavour beyond the share are swapped to the next slower flavour, those with
+# the most setup slack first, so that the share holds with the least loss of slack.
+proc limit_flavour_share {tag cap} {
+  set slower [dict get {SL L L R} $tag]
+  set total [count_cells]
+  set members [get_cells -quiet -filter "ref_name =~ *_ASAP7_75t_$tag" *]
+  set excess [expr {[llength $members] - int(floor($cap * $total))}]
+  puts [format "Flavour %s: %d of %d cells (%.1f%%), cap %.1f%%" $tag [llength $members] $total \
+    [expr {100.0 * [llength $members] / $total}] [expr {100.0 * $cap}]]
+  if {$excess <= 0} {
+    return
+  }
+  set ranked {}
+  foreach cell $members {
+    set slack 1e30
+    foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+      set slack [expr {min($slack, [get_property $pin slack_max])}]
+    }
+    lappend ranked [list $cell $slack]
+  }
+  set ranked [lsort -real -decreasing -index 1 $ranked]
+  foreach entry [lrange $ranked 0 [expr {$excess - 1}]] {
+    lassign $entry cell slack
+    set master [get_property $cell ref_name]
+    regsub "_ASAP7_75t_$tag\$" $master "_ASAP7_75t_$slower" replacement
+    replace_cell $cell [get_lib_cells */$replacement]
+  }
+  puts [format "Flavour %s: %d cells swapped to %s, from %.1f ps of slack down; WNS now %.1f ps" $tag $excess \
+    $slower [lindex $ranked $excess-1 1] [worst_slack -max]]
+}

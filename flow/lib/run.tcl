@@ -1,0 +1,132 @@
+# Runs one stage of one level when the content of its inputs has changed.
+# Usage: tclsh flow/lib/run.tcl LEVEL STAGE
+lassign $argv level stage
+set root [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build"}]
+set build $root/$level
+set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 2}]
+
+# STAGE INPUTS
+set common {flow/lib/common.tcl flow/lib/platform.tcl}
+set stages [dict create \
+  synth     [list "" {flow/synth/synth.tcl flow/synth/clock_gate_map.v flow/lib/platform.tcl} {synth.v}] \
+  floorplan [list synth [concat $common flow/lib/floorplan.tcl flow/lib/outline.tcl flow/lib/scan.tcl flow/lib/pins.tcl flow/$level/floorplan.tcl] {1_floorplan.odb}] \
+  power     [list floorplan [concat $common flow/lib/power.tcl] {2_power.odb}] \
+  place     [list power [concat $common flow/lib/place.tcl flow/lib/scan.tcl flow/lib/report.tcl flow/lib/image.py flow/$level/clock.tcl] {3_place.odb}] \
+  abstract  [list place [concat $common flow/lib/abstract.tcl] [list abstract/$level.lef abstract/$level.SS.lib abstract/$level.TT.lib abstract/$level.FF.lib]] \
+  check     [list place [concat $common flow/lib/check.tcl] {}]]
+lassign [dict get $stages $stage] previous scripts outputs
+
+# The level's settings and constraints feed every stage; synthesis also reads the RTL.
+set inputs [concat $scripts flow/$level/setup.tcl [glob -nocomplain constraints/$level.*.sdc]]
+if {$stage eq "synth"} {
+  set rtl_files {}
+  set partitions {}
+  source flow/$level/setup.tcl
+  if {[info exists ::env(FLOW_RTL_FILES)]} {
+    set rtl_files $::env(FLOW_RTL_FILES)
+  }
+  set inputs [concat $inputs $rtl_files]
+} else {
+  lappend inputs $build/$previous.sha256
+  set partitions {}
+  source flow/$level/setup.tcl
+  foreach partition $partitions {
+    lappend inputs $root/$partition/abstract.sha256
+  }
+}
+
+# Every level's outline follows from the synthesized areas of all levels.
+if {$stage eq "floorplan"} {
+  foreach other {crypto_lane mac_partition write_engine} {
+    lappend inputs $root/$other/synth.sha256 flow/$other/setup.tcl
+  }
+}
+
+# CONTENT HASH
+set listing ""
+foreach file [lsort -unique $inputs] {
+  if {![file exists $file]} {
+    puts stderr "$level $stage: missing input $file"
+    exit 1
+  }
+  append listing [lindex [exec sha256sum $file] 0] "  " $file "\n"
+}
+set stamp $build/$stage.sha256
+file mkdir $build/logs
+set listing_file $build/logs/$stage.inputs
+set handle [open $listing_file w]
+puts -nonewline $handle $listing
+close $handle
+set digest [lindex [exec sha256sum $listing_file] 0]
+
+set current 1
+if {![file exists $stamp]} {
+  set current 0
+} else {
+  set handle [open $stamp]
+  set recorded [string trim [read $handle]]
+  close $handle
+  if {$recorded ne $digest} {
+    set current 0
+  }
+}
+foreach output $outputs {
+  if {![file exists $build/$output]} {
+    set current 0
+  }
+}
+if {$current} {
+  puts "$level $stage: up to date"
+  exit 0
+}
+
+# RUN
+file delete $stamp
+set ::env(LEVEL) $level
+set ::env(FLOW_BUILD) $root
+set ::env(BUILD_DIR) $build
+set ::env(THREADS) $threads
+set log $build/logs/$stage.log
+puts "$level $stage: running, log in $log"
+set start [clock seconds]
+# OpenROAD reads its script file as it runs, so it gets a one-line script that sources the
+# stage: an edit to the stage's script then cannot reach a run in progress.
+set script $build/logs/$stage.tcl
+set handle [open $script w]
+puts $handle "source flow/lib/$stage.tcl"
+close $handle
+set openroad [list openroad -no_init -no_splash -threads $threads -exit $script]
+switch $stage {
+  synth {
+    set runs [list [list {} [list yosys -c flow/synth/synth.tcl]]]
+  }
+  check {
+    set runs [list [list {CHECK_MODE func} $openroad] [list {CHECK_MODE shift} $openroad]]
+  }
+  abstract {
+    set runs [lmap corner {SS TT FF} {list [list VIEW_CORNER $corner] $openroad}]
+  }
+  default {
+    set runs [list [list {} $openroad]]
+  }
+}
+file delete $log
+foreach run $runs {
+  lassign $run settings command
+  dict for {name value} $settings {
+    set ::env($name) $value
+  }
+  if {[catch {exec {*}$command >>& $log} message]} {
+    puts stderr "$level $stage: failed after [expr {[clock seconds] - $start}] s, see $log"
+    exec tail -n 20 $log >@ stderr
+    exit 1
+  }
+}
+set seconds [expr {[clock seconds] - $start}]
+puts "$level $stage: done in $seconds s"
+set handle [open $build/logs/$stage.seconds w]
+puts $handle $seconds
+close $handle
+set handle [open $stamp w]
+puts $handle $digest
+close $handle

@@ -1,0 +1,247 @@
+# NETLIST TRACING
+proc is_single_input {master} {
+  return [regexp {^(BUF|INV|HB)} [$master getName]]
+}
+
+proc single_input_term {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# Driver of a net behind buffers and inverters: a port name or an instance term.
+proc net_source {net} {
+  while {$net ne "NULL" && $net ne ""} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [list port [$bterm getName]]
+      }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      return {}
+    }
+    set inst [$driver getInst]
+    if {![is_single_input [$inst getMaster]]} {
+      return [list term $driver]
+    }
+    set net [[single_input_term $inst] getNet]
+  }
+  return {}
+}
+
+proc plain_flops {} {
+  set flops {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^DFFHQNx[123]_ASAP7_75t_} [[$inst getMaster] getName]]} {
+      lappend flops $inst
+    }
+  }
+  return $flops
+}
+
+# Reset synchronizer stages: flops fed from a reset port, and flops fed by those.
+proc synchronizer_flops {reset_ports} {
+  set first {}
+  set flops [plain_flops]
+  foreach flop $flops {
+    set source [net_source [[$flop findITerm D] getNet]]
+    if {[lindex $source 0] eq "port" && [lindex $source 1] in $reset_ports} {
+      lappend first $flop
+    }
+  }
+  set second {}
+  foreach flop $flops {
+    set source [net_source [[$flop findITerm D] getNet]]
+    if {[lindex $source 0] eq "term" && [[lindex $source 1] getInst] in $first} {
+      lappend second $flop
+    }
+  }
+  return [concat $first $second]
+}
+
+# SCAN FLOP SWAP
+# SDFH has the pins of DFFHQN plus SI and SE, so each flop is rebuilt on the scan master
+# under its own name. SI stays open until the chains are stitched after placement.
+proc swap_scan_flops {scan_enable reset_ports} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set enable_net [[$block findBTerm $scan_enable] getNet]
+  set kept [synchronizer_flops $reset_ports]
+  set swapped 0
+  foreach flop [plain_flops] {
+    if {$flop in $kept} {
+      continue
+    }
+    set name [$flop getName]
+    regexp {^DFFHQNx([123])_ASAP7_75t_(.*)$} [[$flop getMaster] getName] -> drive flavour
+    set scan [odb::dbInst_create $block [$db findMaster SDFHx${drive}_ASAP7_75t_$flavour] ${name}__scan]
+    foreach pin {D CLK QN} {
+      set net [[$flop findITerm $pin] getNet]
+      if {$net ne "NULL"} {
+        [$scan findITerm $pin] connect $net
+      }
+    }
+    [$scan findITerm SE] connect $enable_net
+    odb::dbInst_destroy $flop
+    $scan rename $name
+    incr swapped
+  }
+  puts "Scan: [llength $kept] synchronizer flops kept, $swapped flops swapped to SDFH"
+}
+
+# CHAIN STITCHING
+proc clock_source {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    if {[string match ICG* [[$driver getMaster] getName]]} {
+      set net [[$driver findITerm CLK] getNet]
+    } else {
+      set net [[single_input_term $driver] getNet]
+    }
+  }
+  return ""
+}
+
+proc scan_flops {} {
+  set flops {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+      lappend flops $inst
+    }
+  }
+  return $flops
+}
+
+# Attach a port to a net, dropping a tie cell that held it.
+proc move_port {port net} {
+  set old [$port getNet]
+  $port disconnect
+  if {$old ne "NULL"} {
+    foreach iterm [$old getITerms] {
+      set inst [$iterm getInst]
+      if {[string match TIE* [[$inst getMaster] getName]] && [llength [$old getITerms]] == 1} {
+        odb::dbInst_destroy $inst
+      }
+    }
+    if {[llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} {
+      odb::dbNet_destroy $old
+    }
+  }
+  $port connect $net
+}
+
+# Order a band's flops as a loop that leaves the scan ports' edge and comes back to it:
+# away from the edge in the near half of the band, back in the far half.
+proc loop_order {flops edge} {
+  if {$edge in {east west}} {
+    set across 1
+    set along 0
+  } else {
+    set across 0
+    set along 1
+  }
+  set sorted [lsort -real -index 1 [lmap flop $flops {list $flop [lindex [$flop getLocation] $across]}]]
+  set half [expr {[llength $sorted] / 2}]
+  set out [lsort -real -index 1 [lmap entry [lrange $sorted 0 [expr {$half - 1}]] {
+    list [lindex $entry 0] [lindex [[lindex $entry 0] getLocation] $along]}]]
+  set back [lsort -real -index 1 [lmap entry [lrange $sorted $half end] {
+    list [lindex $entry 0] [lindex [[lindex $entry 0] getLocation] $along]}]]
+  if {$edge in {east north}} {
+    set out [lreverse $out]
+  } else {
+    set back [lreverse $back]
+  }
+  return [lmap entry [concat $out $back] {lindex $entry 0}]
+}
+
+proc port_edge {name} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set pin [lindex [[$block findBTerm $name] getBPins] 0]
+  set box [$pin getBBox]
+  set distances [list \
+    east [expr {[$die xMax] - [$box xMax]}] west [expr {[$box xMin] - [$die xMin]}] \
+    north [expr {[$die yMax] - [$box yMax]}] south [expr {[$box yMin] - [$die yMin]}]]
+  set nearest [lindex [lsort -integer -stride 2 -index 1 $distances] 0]
+  return $nearest
+}
+
+# Each clock's flops are cut by location into bands that run away from the scan ports'
+# edge, one chain per band; chain k takes scan_in[port] and scan_out[port], counting
+# from first_port.
+proc stitch_scan_chains {chains_per_clock first_port} {
+  set block [ord::get_db_block]
+  set domains [dict create]
+  foreach flop [scan_flops] {
+    dict lappend domains [clock_source $flop] $flop
+  }
+  set edge [port_edge "scan_in\[$first_port\]"]
+  if {$edge in {east west}} {
+    set across 1
+  } else {
+    set across 0
+  }
+  set port $first_port
+  set report {}
+  dict for {clock count} $chains_per_clock {
+    if {![dict exists $domains $clock]} {
+      utl::error FLW 10 "no scan flops on $clock"
+    }
+    set flops [lsort -real -index 1 [lmap flop [dict get $domains $clock] {
+      list $flop [lindex [$flop getLocation] $across]}]]
+    set flops [lmap entry $flops {lindex $entry 0}]
+    set total [llength $flops]
+    for {set chain 0} {$chain < $count} {incr chain} {
+      set first [expr {$chain * $total / $count}]
+      set last [expr {($chain + 1) * $total / $count - 1}]
+      set members [loop_order [lrange $flops $first $last] $edge]
+      set scan_in [$block findBTerm "scan_in\[$port\]"]
+      set scan_out [$block findBTerm "scan_out\[$port\]"]
+      if {$scan_in eq "NULL" || $scan_out eq "NULL"} {
+        utl::error FLW 11 "scan port $port missing"
+      }
+      set previous [$scan_in getNet]
+      if {$previous eq "NULL"} {
+        set previous [odb::dbNet_create $block "scan_in\[$port\]"]
+        $scan_in connect $previous
+      }
+      foreach flop $members {
+        [$flop findITerm SI] connect $previous
+        set previous [[$flop findITerm QN] getNet]
+        if {$previous eq "NULL"} {
+          set previous [odb::dbNet_create $block "[$flop getName]__scan_q"]
+          [$flop findITerm QN] connect $previous
+        }
+      }
+      move_port $scan_out $previous
+      lappend report "$clock chain $port: [llength $members] flops"
+      incr port
+    }
+    dict unset domains $clock
+  }
+  if {[dict size $domains] > 0} {
+    utl::error FLW 12 "scan flops on unplanned clocks: [dict keys $domains]"
+  }
+  return $report
+}

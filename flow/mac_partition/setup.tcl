@@ -1,0 +1,27 @@
+# DESIGN
+set design mac_partition
+set rtl_files [concat [glob rtl/common/*.sv] [glob rtl/mac/*.sv]]
+set partitions {}
+set macros {fakeram_256x128 fakeram7_64x256}
+set clock_period 1000
+
+# FLOORPLAN
+set utilization 0.52
+set placement_growth 1.40                 ;# placed cell area over the synthesized netlist's
+set max_route_layer M6
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+
+# RESET
+# The AXI valids and readies are gated by rst_n within the cycle.
+set reset_port rst_n
+set reset_gated_ports {m_axi_awvalid m_axi_wvalid m_axi_arvalid m_axi_bready m_axi_rready}
+
+# SCAN
+set scan_enable scan_en
+set reset_ports {}
+set scan_chains_per_clock {clk_core 16}
+set scan_first_port 0
+
+# PLACEMENT
+set place_density 0.65

@@ -1,0 +1,26 @@
+# DESIGN
+set design write_engine
+set rtl_files [concat [glob rtl/common/*.sv] [glob rtl/lane/*.sv rtl/mac/*.sv rtl/top/*.sv]]
+set partitions {crypto_lane mac_partition}
+set macros {fakeram7_64x256}
+set clock_period 1000
+
+# FLOORPLAN
+set utilization 0.50                      ;# of the distributor area beside the staging SRAMs
+set placement_growth 1.30                 ;# placed cell area over the synthesized netlist's
+set channel 12.0
+set south_strip 20.0
+set max_route_layer M7
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set transmit_first {u_transmit.first_*}
+set transmit_second {u_transmit.second_* pt_out_data*}   ;# the second stage drives pt_out_data directly
+
+# SCAN
+set scan_enable scan_en
+set reset_ports {rst_core_n rst_pt_n}
+set scan_chains_per_clock {clk_core 20 clk_pt 4}
+set scan_first_port 80
+
+# PLACEMENT
+set place_density 0.60

@@ -1,0 +1,77 @@
+include = "signoff/crypto_lane.limits.toml"
+design = "designs/crypto_lane.json"
+
+[files]
+synth = "build/crypto_lane/synth.v"
+odb = "build/crypto_lane/final.odb"
+gds = "build/crypto_lane/final.gds"
+
+# MACROS
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/macros/fakeram_256x128.sv"]
+
+# PORT BUDGETS, FUNCTIONAL MODE
+[[timing.port]]
+name = "rst_n"                     # from the top's core reset synchronizer
+modes = ["func"]
+input_ns = [0.0, 0.25]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "line_*"
+modes = ["func"]
+input_ns = [0.0, 0.8]
+output_ns = [0.0, 0.6]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "ct_*"
+modes = ["func"]
+input_ns = [0.0, 0.8]
+output_ns = [0.0, 0.6]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "mac_*"
+modes = ["func"]
+input_ns = [0.0, 0.8]
+output_ns = [0.0, 0.6]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "*"                         # clock and test ports
+modes = ["func"]
+input_ns = [0.0, 0.75]
+output_ns = [0.0, 0.75]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# PORT BUDGETS, SCAN SHIFT
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.25]
+output_ns = [0.0, 4.25]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/crypto_lane.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/crypto_lane.shift.sdc"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops are swapped to scan flops after the floorplan and stitched into chains after placement; scan_en is also the clock gates' test enable"

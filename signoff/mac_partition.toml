@@ -1,0 +1,117 @@
+include = "signoff/mac_partition.limits.toml"
+design = "designs/mac_partition.json"
+
+[files]
+synth = "build/mac_partition/synth.v"
+odb = "build/mac_partition/final.odb"
+gds = "build/mac_partition/final.gds"
+
+# MACROS
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/macros/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["rtl/macros/fakeram7_64x256.sv"]
+
+# PORT BUDGETS, FUNCTIONAL MODE
+[[timing.port]]
+name = "rst_n"                     # from the top's core reset synchronizer
+modes = ["func"]
+input_ns = [0.0, 0.25]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "ct_*"
+modes = ["func"]
+input_ns = [0.0, 0.8]
+output_ns = [0.0, 0.6]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "mac_*"
+modes = ["func"]
+input_ns = [0.0, 0.8]
+output_ns = [0.0, 0.6]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "hint_*"
+modes = ["func"]
+input_ns = [0.0, 0.8]
+output_ns = [0.0, 0.6]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "flush_*"
+modes = ["func"]
+input_ns = [0.0, 0.8]
+output_ns = [0.0, 0.6]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "cpl_*"
+modes = ["func"]
+input_ns = [0.0, 0.8]
+output_ns = [0.0, 0.6]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "m_axi_*"                   # top's AXI budget and the south strip; outputs carry the reset gate
+modes = ["func"]
+input_ns = [0.0, 0.63]
+output_ns = [0.0, 0.58]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "*"                         # clock and test ports
+modes = ["func"]
+input_ns = [0.0, 0.75]
+output_ns = [0.0, 0.75]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# PORT BUDGETS, SCAN SHIFT
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.25]
+output_ns = [0.0, 4.25]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/mac_partition.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mac_partition.shift.sdc"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops are swapped to scan flops after the floorplan and stitched into chains after placement; scan_en is also the clock gates' test enable"
+
+# AXI CONSTANTS
+[[allow]]
+what = "constant_output"
+names = ["m_axi_awid[1]", "m_axi_awid[2]", "m_axi_awid[3]", "m_axi_awlen", "m_axi_awsize", "m_axi_awburst",
+         "m_axi_wstrb", "m_axi_wlast", "m_axi_arid", "m_axi_arlen", "m_axi_arsize", "m_axi_arburst"]
+reason = "every transfer is a single 64-byte INCR beat with full strobes, and only IDs 0, 1 and 2 are issued"
+
+[[allow]]
+what = "unread_input"
+names = ["m_axi_bid[1]", "m_axi_bid[2]", "m_axi_bid[3]", "m_axi_rid", "m_axi_rlast"]
+reason = "write responses carry only IDs 0 and 1, and every read is a single beat with ID 2, so these bits hold no information"

@@ -1,0 +1,58 @@
+include = "signoff/write_engine.limits.toml"
+design = "designs/write_engine.json"
+
+[files]
+synth = "build/write_engine/synth.v"
+odb = "build/write_engine/final.odb"
+gds = "build/write_engine/final.gds"
+
+# MACROS
+[[macro]]
+name = "fakeram7_64x256"
+model = ["rtl/macros/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/macros/fakeram_256x128.sv"]
+
+# HARDENED PARTITIONS
+[[macro]]
+name = "crypto_lane"
+lef = "build/crypto_lane/abstract/crypto_lane.lef"
+gds = "build/crypto_lane/final.gds"
+lib = { slow = "build/crypto_lane/abstract/crypto_lane.SS.lib", typical = "build/crypto_lane/abstract/crypto_lane.TT.lib", fast = "build/crypto_lane/abstract/crypto_lane.FF.lib" }
+
+[[macro]]
+name = "mac_partition"
+lef = "build/mac_partition/abstract/mac_partition.lef"
+gds = "build/mac_partition/final.gds"
+lib = { slow = "build/mac_partition/abstract/mac_partition.SS.lib", typical = "build/mac_partition/abstract/mac_partition.TT.lib", fast = "build/mac_partition/abstract/mac_partition.FF.lib" }
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/write_engine.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/write_engine.shift.sdc"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops are swapped to scan flops after the floorplan and stitched into chains after placement; scan_en is also the clock gates' test enable"
+
+# RESET SYNCHRONIZERS
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_pt_n"]
+modes = ["func"]
+reason = "each reset input is sampled only by the two-flop synchronizer of its own clock"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_pt_n"]
+modes = ["shift"]
+reason = "the synchronizer flops stay out of the chains, so shift keeps the functional reset structure"
