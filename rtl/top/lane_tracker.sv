@@ -1,0 +1,209 @@
+// Credits, lines in flight and link reservation for one lane of the distributor.
+module lane_tracker
+  import we_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+
+  // MATCH AND HEADER ISSUE
+  input  logic [15:0] head_fold,          // folded line address of the head packet
+  input  logic [5:0]  head_index,
+  input  logic        take_queued,        // the head takes a packet from the queue at this edge
+  input  logic        take_bypass,        // the head takes a packet straight from the port
+  input  logic        refresh,            // compare the slots with the head packet
+  input  logic [15:0] compare_fold,       // head fold while refreshing, else the queued packet's
+  input  logic        fold_repeat,        // the queued packet's fold equals the head's
+  output logic        addr_match,
+  output logic        header_ready,       // header credit and link idle from the next cycle
+  input  logic        header_issue,
+
+  // DATA
+  output logic        data_request,
+  output logic [5:0]  data_index,
+  input  logic        data_grant,
+
+  // CREDIT PULSES FROM THE LANE
+  input  logic        hdr_credit,
+  input  logic        data_credit,
+
+  output logic        drained,
+  output logic [7:0]  write_count
+);
+
+  localparam int SLOTS = LANE_LINES;
+
+  // Link cycles still reserved after the next one when a header (3 beats) or
+  // a data burst (8 beats, starting 4 cycles after the grant) is started.
+  localparam logic [3:0] HEADER_TAIL = 4'd2;
+  localparam logic [3:0] DATA_TAIL   = 4'd10;
+  localparam logic [3:0] DATA_LEAD   = 4'd3;
+
+  logic [2:0]  issue_pointer;
+  logic [2:0]  credit_pointer;
+  logic [2:0]  data_pointer;
+  logic [SLOTS-1:0] slot_valid;
+  logic [2:0]  data_pending;
+  logic [1:0]  data_credits;
+  logic [3:0]  link_reserved;
+  logic [SLOTS-1:0] slot_push;
+  logic [SLOTS-1:0] slot_pop;
+  logic [SLOTS-1:0] slot_equal;
+  logic [SLOTS-1:0] next_match;
+  logic [SLOTS-1:0] slot_match;           // slot holds a line with the head packet's fold
+  logic             slot_free_next;
+
+  logic [5:0]  slot_index [SLOTS];
+
+  function automatic logic [2:0] ring_next(input logic [2:0] pointer);
+    return (pointer == 3'(SLOTS - 1)) ? 3'd0 : pointer + 3'd1;
+  endfunction
+
+  // SLOTS
+  // One slot per header in flight, in the lane's own header order. Equal
+  // addresses always have equal folds, so a match on the fold never misses an
+  // earlier line of the same address. A false match only costs lane balance.
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
+    logic        slot_clk;
+    logic [15:0] line_fold;
+    logic [5:0]  line_index;
+
+    clock_gate u_slot_gate (
+      .clk         (clk),
+      .enable      (header_issue & (issue_pointer == 3'(slot))),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      line_fold  <= head_fold;
+      line_index <= head_index;
+    end
+
+    assign slot_index[slot] = line_index;
+    assign slot_push[slot]  = header_issue & (issue_pointer == 3'(slot));
+    assign slot_pop[slot]   = hdr_credit & (credit_pointer == 3'(slot));
+    assign slot_equal[slot] = slot_valid[slot] & !slot_pop[slot] & (line_fold == compare_fold);
+    assign next_match[slot] = slot_push[slot] ? fold_repeat : slot_equal[slot];
+  end
+
+  // MATCH
+  // The compare is made when a packet is taken from the queue, so the head
+  // cycle only sees registered match bits. A packet taken from the port is
+  // compared in its first head cycle instead, to keep the port off this path.
+  // That cycle shares the comparators, since the queue was empty a cycle
+  // earlier and a packet taken at its end also comes from the port. A slot
+  // that is credited back while the packet waits stops matching.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_match <= '0;
+    end else if (take_queued) begin
+      slot_match <= next_match;
+    end else if (take_bypass) begin
+      slot_match <= '0;
+    end else if (refresh) begin
+      slot_match <= slot_equal;
+    end else begin
+      slot_match <= slot_match & ~slot_pop;
+    end
+  end
+
+  assign addr_match   = |slot_match;
+  assign data_request = (data_pending != 3'd0) & (data_credits != 2'd0) & (link_reserved <= DATA_LEAD);
+  assign data_index   = slot_index[data_pointer];
+  assign drained      = slot_valid == '0;
+
+  // RING POINTERS
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      issue_pointer  <= 3'd0;
+      credit_pointer <= 3'd0;
+      data_pointer   <= 3'd0;
+    end else begin
+      if (header_issue) begin
+        issue_pointer <= ring_next(issue_pointer);
+      end
+      if (hdr_credit) begin
+        credit_pointer <= ring_next(credit_pointer);
+      end
+      if (data_grant) begin
+        data_pointer <= ring_next(data_pointer);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_valid <= '0;
+    end else begin
+      slot_valid <= (slot_valid | slot_push) & ~slot_pop;
+    end
+  end
+
+  // DATA CREDITS
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      data_pending <= 3'd0;
+      data_credits <= 2'(LANE_DATA);
+    end else begin
+      if (header_issue && !data_grant) begin
+        data_pending <= data_pending + 3'd1;
+      end else if (data_grant && !header_issue) begin
+        data_pending <= data_pending - 3'd1;
+      end
+      if (data_credit && !data_grant) begin
+        data_credits <= data_credits + 2'd1;
+      end else if (data_grant && !data_credit) begin
+        data_credits <= data_credits - 2'd1;
+      end
+    end
+  end
+
+  // HEADER READY
+  // Registered a cycle ahead because it feeds the lane choice. The slot at the
+  // issue pointer is free unless it is valid and not credited back now.
+  assign slot_free_next = !slot_valid[issue_pointer] | (hdr_credit & (credit_pointer == issue_pointer));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      header_ready <= 1'b1;
+    end else begin
+      header_ready <= !header_issue & !data_grant & (link_reserved <= 4'd1) & slot_free_next;
+    end
+  end
+
+  // LINK RESERVATION
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      link_reserved <= 4'd0;
+    end else if (data_grant) begin
+      link_reserved <= DATA_TAIL;
+    end else if (header_issue) begin
+      link_reserved <= HEADER_TAIL;
+    end else if (link_reserved != 4'd0) begin
+      link_reserved <= link_reserved - 4'd1;
+    end
+  end
+
+  // WRITE COUNT
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_count <= 8'd0;
+    end else begin
+      if (header_issue) begin
+        write_count <= write_count + 8'd1;
+      end
+    end
+  end
+
+  // CHECKS
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      issue_needs_ready : assert (!header_issue || header_ready);
+      grant_needs_request : assert (!data_grant || data_request);
+      credit_needs_line : assert (!hdr_credit || slot_valid[credit_pointer]);
+      data_credit_bounded : assert (!data_credit || (data_credits != 2'(LANE_DATA)) || data_grant);
+    end
+  end
+
+endmodule
