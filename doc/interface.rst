@@ -99,10 +99,12 @@ Ports
 Ingress
 -------
 
-A packet is accepted at an edge with ``in_valid`` and ``in_ready`` high. The engine accepts one packet a
-cycle while its staging queue (64 packets) has room. ``in_ready`` may fall at any time and does not depend on
-``in_valid`` in the same cycle. Packets are processed strictly in acceptance order at the head of the queue,
-where each packet gets its packet number.
+A packet is accepted at an edge with ``in_valid`` and ``in_ready`` high. The engine stages up to 64 lines
+(WRITE data, KEY_LOAD and REG_WRITE payloads) in its SRAMs and holds the headers of up to 32 packets that have
+not reached the head of the queue. ``in_ready`` is low while either is full, and also in the cycle before
+each staging SRAM read, so under full load the port takes at least three packets in four cycles. ``in_ready``
+does not depend on ``in_valid`` in the same cycle. Packets are processed strictly in acceptance order at the
+head of the queue, at most one a cycle, where each packet gets its packet number.
 
 .. list-table::
    :header-rows: 1
@@ -138,7 +140,10 @@ where each packet gets its packet number.
      - dropped
      - REQUEST_ERROR, with ``cpl_opcode`` as received
 
-Keys and MAC_BASE reset to "not loaded" and 0 with the core reset.
+Keys and MAC_BASE reset to "not loaded" and 0 with the core reset. A KEY_LOAD sends 30 round keys (rounds 0
+to 9 of K_data, K_tweak and K_mac) to every lane and completes after the last one; H and the key-loaded flag
+take effect for the packets after it. A REG_WRITE completes a few cycles after it reaches the head of the
+queue. ``flush_counts`` and the FLUSH coverage include domain-0 writes.
 
 Memory traffic
 --------------

@@ -10,8 +10,7 @@ module axi_master
 
   // DATA LINES
   input  logic [LANES-1:0]      line_valid,
-  input  logic [LANES-1:0]      line_slot,
-  input  logic [LANES*1024-1:0] line_data,
+  input  logic [LANES*512-1:0]  line_data,
   input  logic [LANES*56-1:0]   line_address,
   input  logic [LANES*4-1:0]    line_domain,
   output logic [LANES-1:0]      line_grant,
@@ -82,8 +81,7 @@ module axi_master
   logic [511:0] w_data_q;
 
   // DATA RESPONSE QUEUE
-  logic [1:0]              pending_lane   [DATA_OUTSTANDING];
-  logic [3:0]              pending_domain [DATA_OUTSTANDING];
+  logic [5:0]              pending_entry [DATA_OUTSTANDING];   // domain, lane
   logic [POINTER_BITS-1:0] pending_write_pointer;
   logic [POINTER_BITS-1:0] pending_read_pointer;
   logic [POINTER_BITS:0]   pending_count;
@@ -163,8 +161,7 @@ module axi_master
     issue_lane = '0;
     issue_domain = '0;
     for (int i = 0; i < LANES; i++) begin
-      issue_data = issue_data | (line_data[1024*i +: 512] & {512{grant[i] & ~line_slot[i]}});
-      issue_data = issue_data | (line_data[1024*i+512 +: 512] & {512{grant[i] & line_slot[i]}});
+      issue_data = issue_data | (line_data[512*i +: 512] & {512{grant[i]}});
       issue_line = issue_line | ({2'b00, line_address[56*i +: 56]} & {58{grant[i]}});
       issue_lane = issue_lane | (2'(i) & {2{grant[i]}});
       issue_domain = issue_domain | (line_domain[4*i +: 4] & {4{grant[i]}});
@@ -181,23 +178,18 @@ module axi_master
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (issue) begin
-      aw_writeback_q <= grant[LANES];
-      aw_line_q <= issue_line;
-    end
-  end
+  logic issue_clock;
 
-  logic w_data_clock;
-
-  clock_gate u_w_data_gate (
+  clock_gate u_issue_gate (
     .clk         (clk),
     .enable      (issue),
     .test_enable (scan_en),
-    .gated_clk   (w_data_clock)
+    .gated_clk   (issue_clock)
   );
 
-  always_ff @(posedge w_data_clock) begin
+  always_ff @(posedge issue_clock) begin
+    aw_writeback_q <= grant[LANES];
+    aw_line_q <= issue_line;
     w_data_q <= issue_data;
   end
 
@@ -218,11 +210,22 @@ module axi_master
 
   assign lane_issue = issue & ~grant[LANES];
 
-  always_ff @(posedge clk) begin
-    if (lane_issue) begin
-      pending_lane[pending_write_pointer] <= issue_lane;
-      pending_domain[pending_write_pointer] <= issue_domain;
+  for (genvar e = 0; e < DATA_OUTSTANDING; e++) begin : g_pending
+    logic       entry_clock;
+    logic [5:0] entry_q;
+
+    clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (lane_issue & (pending_write_pointer == POINTER_BITS'(e))),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      entry_q <= {issue_domain, issue_lane};
     end
+
+    assign pending_entry[e] = entry_q;
   end
 
   always_ff @(posedge clk) begin
@@ -266,8 +269,8 @@ module axi_master
 
   assign data_pop = b_valid_q & ~b_writeback_q;
   assign data_done_valid = data_pop;
-  assign data_done_lane = pending_lane[pending_read_pointer];
-  assign data_done_domain = pending_domain[pending_read_pointer];
+  assign data_done_lane = pending_entry[pending_read_pointer][1:0];
+  assign data_done_domain = pending_entry[pending_read_pointer][5:2];
   assign data_done_error = b_error_q;
   assign writeback_done_valid = b_valid_q & b_writeback_q;
   assign writeback_done_error = b_error_q;
@@ -286,10 +289,17 @@ module axi_master
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (fill_grant) begin
-      ar_line_q <= fill_address;
-    end
+  logic ar_clock;
+
+  clock_gate u_ar_gate (
+    .clk         (clk),
+    .enable      (fill_grant),
+    .test_enable (scan_en),
+    .gated_clk   (ar_clock)
+  );
+
+  always_ff @(posedge ar_clock) begin
+    ar_line_q <= fill_address;
   end
 
   assign m_axi_arvalid = ar_valid_q & rst_n;

@@ -81,7 +81,7 @@ module input_queue #(
     end
   end
 
-  assign link_ready = ready_q & rst_n;
+  assign link_ready = ready_q;
 
   // PROTOCOL CHECKS
   property p_no_overflow;

@@ -2,9 +2,9 @@
 module mac_cache
   import we_pkg::*;
 #(
-  parameter int ENTRIES      = 32,          // ways with pending updates
+  parameter int ENTRIES      = 24,          // ways with pending updates
   parameter int TICKET_BITS  = 6,
-  parameter int TICKET_DEPTH = 16,          // hint results per lane
+  parameter int TICKET_DEPTH = 8,           // hint results per lane
   parameter int FILLS        = 16,          // allocated lines waiting for or reading a fill
   parameter int WRITEBACKS   = 16           // ID 1 writes in flight
 ) (
@@ -65,7 +65,8 @@ module mac_cache
 );
 
   localparam int ENTRY_BITS = $clog2(ENTRIES);
-  localparam int RESOURCES  = 5;            // tag SRAM, then data SRAM of way 0 to 3
+  localparam int RESOURCES  = 6;            // tag SRAM, data SRAM of way 0 to 3, writeback read
+  localparam int READ_PORT  = 5;
   localparam int HORIZON    = 8;            // reservation cycles ahead
 
   localparam logic [1:0] KIND_UPDATE = 2'd0;
@@ -82,24 +83,28 @@ module mac_cache
   genvar l;
 
   // ============================================================ INPUT QUEUES
+  // An update carries no MAC line: its hint has already placed the line in a
+  // way, and the update finds that way through its ticket.
 
-  logic [LANES-1:0]     update_head_valid;
-  logic [LANES*121-1:0] update_head;
-  logic [LANES-1:0]     update_pop;
+  localparam int UPDATE_BITS = 63;          // domain, value, slot
+
+  logic [LANES-1:0]             update_head_valid;
+  logic [LANES*UPDATE_BITS-1:0] update_head;
+  logic [LANES-1:0]             update_pop;
 
   for (l = 0; l < LANES; l++) begin : g_update_queue
     input_queue #(
-      .WIDTH (121),
+      .WIDTH (UPDATE_BITS),
       .DEPTH (4)
     ) u_update_queue (
       .clk        (clk),
       .rst_n      (rst_n),
       .scan_en    (scan_en),
       .link_valid (mac_valid[l]),
-      .link_data  ({mac_domain[4*l +: 4], mac_value[56*l +: 56], mac_slot[3*l +: 3], mac_line_addr[58*l +: 58]}),
+      .link_data  ({mac_domain[4*l +: 4], mac_value[56*l +: 56], mac_slot[3*l +: 3]}),
       .link_ready (mac_ready[l]),
       .head_valid (update_head_valid[l]),
-      .head_data  (update_head[121*l +: 121]),
+      .head_data  (update_head[UPDATE_BITS*l +: UPDATE_BITS]),
       .pop        (update_pop[l]),
       .hold       (1'b0)
     );
@@ -136,8 +141,6 @@ module mac_cache
   // ============================================================ WAY STATE FLOPS
 
   logic [255:0] way_valid_q;
-  logic [255:0] way_filled_q;
-  logic [255:0] way_failed_q;
   logic [255:0] way_dirty_q;
   logic [63:0]  set_dirty;
 
@@ -147,14 +150,16 @@ module mac_cache
 
   // ============================================================ TICKET TABLE
   // A way with pending updates holds an entry with its issued and served
-  // ticket counts. A way without one has equal counts, so only pinned ways
-  // need storage.
+  // ticket counts and its fill state. A valid way without an entry is filled
+  // and has equal counts, so only pinned ways need storage.
 
   logic [ENTRIES-1:0]     entry_valid_q;
-  logic [5:0]             entry_set_q    [ENTRIES];
-  logic [1:0]             entry_way_q    [ENTRIES];
-  logic [TICKET_BITS-1:0] entry_issued_q [ENTRIES];
-  logic [TICKET_BITS-1:0] entry_served_q [ENTRIES];
+  logic [ENTRIES-1:0]     entry_filled_q;
+  logic [ENTRIES-1:0]     entry_failed_q;
+  logic [5:0]             entry_set    [ENTRIES];
+  logic [1:0]             entry_way    [ENTRIES];
+  logic [TICKET_BITS-1:0] entry_issued [ENTRIES];
+  logic [TICKET_BITS-1:0] entry_served [ENTRIES];
   logic                   entry_free_any;
   logic [ENTRY_BITS-1:0]  entry_free_index;
 
@@ -171,19 +176,22 @@ module mac_cache
 
   // ============================================================ TICKET FIFOS
 
-  logic [LANES-1:0]                ticket_push;
-  logic [ENTRY_BITS+TICKET_BITS-1:0] ticket_push_data;
-  logic [LANES-1:0]                ticket_head_valid;
-  logic [ENTRY_BITS+TICKET_BITS-1:0] ticket_head [LANES];
-  logic [$clog2(TICKET_DEPTH):0]   ticket_count [LANES];
+  localparam int TICKET_ENTRY_BITS = ENTRY_BITS + TICKET_BITS;
+
+  logic [LANES-1:0]                 ticket_push;
+  logic [TICKET_ENTRY_BITS-1:0]     ticket_push_data;
+  logic [LANES-1:0]                 ticket_head_valid;
+  logic [TICKET_ENTRY_BITS-1:0]     ticket_head [LANES];
+  logic [$clog2(TICKET_DEPTH):0]    ticket_count [LANES];
 
   for (l = 0; l < LANES; l++) begin : g_ticket_fifo
     small_fifo #(
-      .WIDTH (ENTRY_BITS + TICKET_BITS),
+      .WIDTH (TICKET_ENTRY_BITS),
       .DEPTH (TICKET_DEPTH)
     ) u_ticket_fifo (
       .clk        (clk),
       .rst_n      (rst_n),
+      .scan_en    (scan_en),
       .push       (ticket_push[l]),
       .push_data  (ticket_push_data),
       .pop        (update_pop[l]),
@@ -198,38 +206,42 @@ module mac_cache
 
   localparam int FILL_BITS = $clog2(FILLS);
 
-  logic [5:0]           fill_set_q  [FILLS];
-  logic [1:0]           fill_way_q  [FILLS];
-  logic [57:0]          fill_line_q [FILLS];
-  logic [FILL_BITS:0]   fill_tail_q;
-  logic [FILL_BITS:0]   fill_issue_q;
-  logic [FILL_BITS:0]   fill_head_q;
-  logic                 fill_space;
-  logic                 fill_outstanding;
-  logic [5:0]           fill_head_set;
-  logic [1:0]           fill_head_way;
+  logic [57:0]           fill_line  [FILLS];
+  logic [1:0]            fill_way   [FILLS];
+  logic [ENTRY_BITS-1:0] fill_entry [FILLS];
+  logic [FILL_BITS:0]    fill_tail_q;
+  logic [FILL_BITS:0]    fill_issue_q;
+  logic [FILL_BITS:0]    fill_head_q;
+  logic                  fill_space;
+  logic                  fill_outstanding;
+  logic [5:0]            fill_head_set;
+  logic [1:0]            fill_head_way;
+  logic [ENTRY_BITS-1:0] fill_head_entry;
 
   assign fill_space = (fill_tail_q - fill_head_q) != (FILL_BITS + 1)'(FILLS);
   assign fill_outstanding = fill_issue_q != fill_head_q;
-  assign fill_head_set = fill_set_q[fill_head_q[FILL_BITS-1:0]];
-  assign fill_head_way = fill_way_q[fill_head_q[FILL_BITS-1:0]];
+  assign fill_head_set = fill_line[fill_head_q[FILL_BITS-1:0]][5:0];
+  assign fill_head_way = fill_way[fill_head_q[FILL_BITS-1:0]];
+  assign fill_head_entry = fill_entry[fill_head_q[FILL_BITS-1:0]];
 
   // ============================================================ WRITEBACKS IN FLIGHT
   // Low line bits of every ID 1 write not yet answered. A fill waits while
   // one matches, which is conservative for lines that share those bits.
 
   localparam int WRITEBACK_BITS = $clog2(WRITEBACKS);
-  localparam int MATCH_BITS = 22;
+  localparam int MATCH_BITS = 14;
 
-  logic [MATCH_BITS-1:0]   pending_line_q   [WRITEBACKS];
-  logic [3:0]              pending_domain_q [WRITEBACKS];
+  logic [MATCH_BITS-1:0]   pending_line   [WRITEBACKS];
+  logic [3:0]              pending_domain [WRITEBACKS];
   logic [WRITEBACKS-1:0]   pending_shared_q;
   logic [WRITEBACKS-1:0]   pending_valid_q;
   logic [WRITEBACK_BITS:0] pending_tail_q;
   logic [WRITEBACK_BITS:0] pending_head_q;
   logic                    pending_space;
 
-  assign pending_space = (pending_tail_q - pending_head_q) != (WRITEBACK_BITS + 1)'(WRITEBACKS);
+  // Each writeback buffer may hold an operation that has not yet pushed, so
+  // two entries stay free for them.
+  assign pending_space = (pending_tail_q - pending_head_q) <= (WRITEBACK_BITS + 1)'(WRITEBACKS - 2);
 
   // ============================================================ WRITEBACK BUFFERS
 
@@ -253,12 +265,11 @@ module mac_cache
     logic [1:0]             kind;
     logic [5:0]             set;
     logic [1:0]             way;
-    logic [51:0]            tag;
+    logic [55:0]            payload;        // hint tag, or update value
     logic [3:0]             domain;
     logic [1:0]             lane;
     logic [1:0]             quarter;
     logic                   slot_high;
-    logic [55:0]            value;
     logic [ENTRY_BITS-1:0]  entry;
     logic                   drop;           // update for a failed fill
     logic                   may_evict;      // hint in a set with a dirty way
@@ -347,6 +358,7 @@ module mac_cache
     end
     walk_pattern[0] = cycles(0, 0) | cycles(3, 3);
     walk_pattern[1 + walk_next_q[1:0]] = cycles(1, 4);
+    walk_pattern[READ_PORT] = cycles(1, 4);
   end
 
   assign walk_candidate = (walk_active_q | walk_start) & walk_fresh_q & walk_next_valid_q
@@ -362,15 +374,13 @@ module mac_cache
 
   for (l = 0; l < LANES; l++) begin : g_update_candidate
     logic [TICKET_BITS-1:0] ticket;
-    logic [7:0]             way_index;
     logic                   line_ready;
 
     assign update_entry[l] = ticket_head[l][TICKET_BITS +: ENTRY_BITS];
     assign ticket = ticket_head[l][TICKET_BITS-1:0];
-    assign update_set[l] = entry_set_q[update_entry[l]];
-    assign update_way[l] = entry_way_q[update_entry[l]];
-    assign way_index = {update_set[l], update_way[l]};
-    assign line_ready = way_filled_q[way_index] | way_failed_q[way_index];
+    assign update_set[l] = entry_set[update_entry[l]];
+    assign update_way[l] = entry_way[update_entry[l]];
+    assign line_ready = entry_filled_q[update_entry[l]] | entry_failed_q[update_entry[l]];
 
     always_comb begin
       for (int r = 0; r < RESOURCES; r++) begin
@@ -383,20 +393,35 @@ module mac_cache
     // An update waits in its queue until its hint has run, every earlier
     // ticket of its way has merged and the fill has answered.
     assign update_candidate[l] = update_head_valid[l] & ticket_head_valid[l]
-                                 & (entry_served_q[update_entry[l]] == ticket) & line_ready
+                                 & (entry_served[update_entry[l]] == ticket) & line_ready
                                  & ~set_locked(update_set[l]) & fits(update_pattern[l], reserved_q);
   end
 
-  // HINT
+  // HINT SHORTCUT
+  // A hint for the line of the last hint takes its ticket straight from the
+  // entry while that entry still pins the way. The way can then be neither
+  // evicted nor retagged, so no pass is needed and sequential writes cost
+  // one hint pass per MAC line.
+  logic                   last_valid_q;
+  logic [57:0]            last_line_q;
+  logic [ENTRY_BITS-1:0]  last_entry_q;
+  logic                   shortcut_match;
+  logic                   shortcut;
   logic                   hint_busy_q;
   logic                   hint_wait_q;
+  logic                   ticket_space;
+
+  assign ticket_space = int'(ticket_count[hint_head_lane]) < TICKET_DEPTH;
+  assign shortcut_match = hint_head_valid & ~hint_busy_q & ~hint_wait_q & last_valid_q
+                          & (hint_line == last_line_q) & ~entry_failed_q[last_entry_q];
+  assign shortcut = shortcut_match & ticket_space;
+
+  // HINT
   logic [5:0]             hint_wait_set_q;
   logic                   hint_may_evict;
   logic                   hint_candidate;
   logic [HORIZON-1:0]     hint_pattern [RESOURCES];
-  logic [1:0]             hint_lane_index;
 
-  assign hint_lane_index = hint_head_lane;
   assign hint_may_evict = set_dirty[hint_line[5:0]];
 
   always_comb begin
@@ -409,11 +434,13 @@ module mac_cache
         hint_pattern[1 + w] = cycles(3, 6);
       end
     end
+    if (hint_may_evict) begin
+      hint_pattern[READ_PORT] = cycles(3, 6);
+    end
   end
 
-  assign hint_candidate = hint_head_valid & ~hint_busy_q & ~hint_wait_q
-                          & entry_free_any & fill_space
-                          & (int'(ticket_count[hint_lane_index]) < TICKET_DEPTH)
+  assign hint_candidate = hint_head_valid & ~hint_busy_q & ~hint_wait_q & ~shortcut_match
+                          & entry_free_any & fill_space & ticket_space
                           & (~hint_may_evict | (buffer_any_free & pending_space))
                           & ~set_locked(hint_line[5:0]) & fits(hint_pattern, reserved_q);
 
@@ -464,9 +491,9 @@ module mac_cache
   end
 
   // Operation entering stage 0
-  logic [120:0] granted_update;
+  logic [UPDATE_BITS-1:0] granted_update;
 
-  assign granted_update = update_head[121*issue_lane +: 121];
+  assign granted_update = update_head[UPDATE_BITS*issue_lane +: UPDATE_BITS];
 
   always_comb begin
     issue_op = '0;
@@ -474,6 +501,7 @@ module mac_cache
       issue_op.kind = KIND_FILL;
       issue_op.set = fill_head_set;
       issue_op.way = fill_head_way;
+      issue_op.entry = fill_head_entry;
       issue_op.error = fill_error;
     end else if (issue_walk) begin
       issue_op.kind = KIND_WALK;
@@ -485,18 +513,17 @@ module mac_cache
       issue_op.kind = KIND_UPDATE;
       issue_op.set = update_set[issue_lane];
       issue_op.way = update_way[issue_lane];
-      issue_op.tag = granted_update[57:6];
-      issue_op.quarter = granted_update[60:59];
-      issue_op.slot_high = granted_update[58];
-      issue_op.value = granted_update[116:61];
-      issue_op.domain = granted_update[120:117];
+      issue_op.quarter = granted_update[2:1];
+      issue_op.slot_high = granted_update[0];
+      issue_op.payload = granted_update[58:3];
+      issue_op.domain = granted_update[62:59];
       issue_op.lane = issue_lane;
       issue_op.entry = update_entry[issue_lane];
-      issue_op.drop = way_failed_q[{update_set[issue_lane], update_way[issue_lane]}];
+      issue_op.drop = entry_failed_q[update_entry[issue_lane]];
     end else begin
       issue_op.kind = KIND_HINT;
       issue_op.set = hint_line[5:0];
-      issue_op.tag = hint_line[57:6];
+      issue_op.payload = 56'(hint_line[57:6]);
       issue_op.domain = hint_head_domain;
       issue_op.lane = hint_head_lane;
       issue_op.may_evict = hint_may_evict;
@@ -540,11 +567,11 @@ module mac_cache
   logic [3:0]   entry_shared;
   logic [2:0]   lru;
   logic [3:0]   valid4;
-  logic [3:0]   filled4;
-  logic [3:0]   failed4;
   logic [3:0]   dirty4;
   logic [3:0]   pinned4;
+  logic [3:0]   failed4;
   logic [ENTRY_BITS-1:0] pinned_entry [4];
+  logic [51:0]  stage2_tag;
 
   for (genvar w = 0; w < 4; w++) begin : g_entry_fields
     assign entry_tag[w] = tag_q[64*w +: 52];
@@ -554,19 +581,20 @@ module mac_cache
 
   assign lru = tag_q[LRU_BIT +: 3];
   assign valid4 = way_valid_q[4*stage2_q.set +: 4];
-  assign filled4 = way_filled_q[4*stage2_q.set +: 4];
-  assign failed4 = way_failed_q[4*stage2_q.set +: 4];
   assign dirty4 = way_dirty_q[4*stage2_q.set +: 4];
+  assign stage2_tag = stage2_q.payload[51:0];
 
   always_comb begin
     pinned4 = '0;
+    failed4 = '0;
     for (int w = 0; w < 4; w++) begin
       pinned_entry[w] = '0;
     end
     for (int e = 0; e < ENTRIES; e++) begin
-      if (entry_valid_q[e] && entry_set_q[e] == stage2_q.set) begin
-        pinned4[entry_way_q[e]] = 1'b1;
-        pinned_entry[entry_way_q[e]] = ENTRY_BITS'(e);
+      if (entry_valid_q[e] && entry_set[e] == stage2_q.set) begin
+        pinned4[entry_way[e]] = 1'b1;
+        failed4[entry_way[e]] = entry_failed_q[e];
+        pinned_entry[entry_way[e]] = ENTRY_BITS'(e);
       end
     end
   end
@@ -583,7 +611,7 @@ module mac_cache
   logic [1:0] chosen_way;
 
   for (genvar w = 0; w < 4; w++) begin : g_match
-    assign match4[w] = valid4[w] & (entry_tag[w] == stage2_q.tag);
+    assign match4[w] = valid4[w] & (entry_tag[w] == stage2_tag);
   end
 
   assign hint_hit = |match4;
@@ -597,9 +625,10 @@ module mac_cache
     end
   end
 
-  // Pseudo-LRU tree: bit 0 picks the pair, bits 1 and 2 the way in each pair
+  // Pseudo-LRU tree: bit 0 picks the pair, bits 1 and 2 the way in each pair.
+  // A valid way without pending updates is filled, so it may be the victim.
   assign lru_way = lru[0] ? {1'b1, lru[2]} : {1'b0, lru[1]};
-  assign victim_choices = (|(~valid4)) ? ~valid4 : (valid4 & filled4 & ~pinned4);
+  assign victim_choices = (|(~valid4)) ? ~valid4 : (valid4 & ~pinned4);
   assign victim_found = |victim_choices;
 
   always_comb begin
@@ -620,7 +649,7 @@ module mac_cache
   // Walk: the line qualifies when dirty and of the FLUSH's domain or shared
   logic walk_qualifies;
 
-  assign walk_qualifies = valid4[stage2_q.way] & filled4[stage2_q.way] & dirty4[stage2_q.way]
+  assign walk_qualifies = valid4[stage2_q.way] & dirty4[stage2_q.way]
                           & ((entry_domain[stage2_q.way] == stage2_q.domain) | entry_shared[stage2_q.way]);
 
   // Update: the shared bit is set by another domain
@@ -633,18 +662,15 @@ module mac_cache
   logic [255:0] tag_next;
   logic         tag_write_next;
   logic [2:0]   lru_next;
-  logic [1:0]   touched_way;
-
-  assign touched_way = chosen_way;
 
   always_comb begin
     lru_next = lru;
-    if (touched_way[1]) begin
+    if (chosen_way[1]) begin
       lru_next[0] = 1'b0;
-      lru_next[2] = ~touched_way[0];
+      lru_next[2] = ~chosen_way[0];
     end else begin
       lru_next[0] = 1'b1;
-      lru_next[1] = ~touched_way[0];
+      lru_next[1] = ~chosen_way[0];
     end
   end
 
@@ -657,7 +683,7 @@ module mac_cache
           tag_write_next = 1'b1;
           tag_next[LRU_BIT +: 3] = lru_next;
           if (!hint_hit) begin
-            tag_next[64*victim_way +: 52] = stage2_q.tag;
+            tag_next[64*victim_way +: 52] = stage2_tag;
             tag_next[64*victim_way + DOMAIN_BIT +: 4] = stage2_q.domain;
             tag_next[64*victim_way + SHARED_BIT] = 1'b0;
           end
@@ -701,11 +727,9 @@ module mac_cache
   logic                   stage3_buffer_q;
   logic [255:0]           tag_write_q;
   logic [127:0]           merged_q;
-  logic [MATCH_BITS-1:0] stage3_old_line_q;
+  logic [MATCH_BITS-1:0]  stage3_old_line_q;
   logic [3:0]             stage3_old_domain_q;
   logic                   stage3_old_shared_q;
-  logic [TICKET_BITS-1:0] stage3_issued_q;
-  logic [TICKET_BITS-1:0] stage3_served_q;
 
   logic [1:0] stage2_target_way;
 
@@ -732,7 +756,7 @@ module mac_cache
     stage3_kind_q <= stage2_q.kind;
     stage3_set_q <= stage2_q.set;
     stage3_way_q <= stage2_target_way;
-    stage3_tag_q <= stage2_q.tag;
+    stage3_tag_q <= stage2_tag;
     stage3_lane_q <= stage2_q.lane;
     stage3_quarter_q <= stage2_q.quarter;
     stage3_entry_q <= (stage2_q.kind == KIND_HINT) ? pinned_entry[chosen_way] : stage2_q.entry;
@@ -746,32 +770,38 @@ module mac_cache
     stage3_tag_write_q <= tag_write_next;
     stage3_buffer_q <= stage2_q.buffer;
     tag_write_q <= tag_next;
-    merged_q <= stage2_q.slot_high ? {8'h00, stage2_q.value, data_q[63:0]} : {data_q[127:64], 8'h00, stage2_q.value};
+    merged_q <= stage2_q.slot_high ? {8'h00, stage2_q.payload, data_q[63:0]} : {data_q[127:64], 8'h00, stage2_q.payload};
     stage3_old_line_q <= MATCH_BITS'({entry_tag[stage2_target_way], stage2_q.set});
     stage3_old_domain_q <= entry_domain[stage2_target_way];
     stage3_old_shared_q <= entry_shared[stage2_target_way];
-    stage3_issued_q <= entry_issued_q[(stage2_q.kind == KIND_HINT) ? pinned_entry[chosen_way] : stage2_q.entry];
-    stage3_served_q <= entry_served_q[stage2_q.entry];
   end
 
   // Stage 3 outcomes
-  logic commit_hint;
-  logic commit_hint_allocate;
-  logic commit_hint_new_entry;
-  logic commit_update;
-  logic commit_update_last;
-  logic commit_fill;
-  logic commit_walk;
-  logic commit_evict;
-  logic [7:0] stage3_index;
+  logic                   commit_hint;
+  logic                   commit_hint_allocate;
+  logic                   commit_hint_new_entry;
+  logic                   commit_update;
+  logic                   commit_update_last;
+  logic                   commit_fill;
+  logic                   commit_walk;
+  logic                   commit_evict;
+  logic [7:0]             stage3_index;
+  logic [TICKET_BITS-1:0] stage3_issued;
+  logic [TICKET_BITS-1:0] stage3_served;
+  logic                   shortcut_here;
 
   assign stage3_index = {stage3_set_q, stage3_way_q};
+  assign stage3_issued = entry_issued[stage3_entry_q];
+  assign stage3_served = entry_served[stage3_entry_q];
+  assign shortcut_here = shortcut & (last_entry_q == stage3_entry_q);
+
+  // The last update of an entry frees it unless a shortcut takes a ticket in the same cycle
   assign commit_hint = stage3_valid_q & (stage3_kind_q == KIND_HINT) & ~stage3_waits_q;
   assign commit_hint_allocate = commit_hint & ~stage3_hit_q;
   assign commit_hint_new_entry = commit_hint & ~stage3_pinned_q;
   assign commit_evict = commit_hint_allocate & stage3_evict_q;
   assign commit_update = stage3_valid_q & (stage3_kind_q == KIND_UPDATE);
-  assign commit_update_last = commit_update & ((stage3_served_q + 1'b1) == stage3_issued_q);
+  assign commit_update_last = commit_update & ((stage3_served + 1'b1) == stage3_issued) & ~shortcut_here;
   assign commit_fill = stage3_valid_q & (stage3_kind_q == KIND_FILL);
   assign commit_walk = stage3_valid_q & (stage3_kind_q == KIND_WALK) & stage3_qualifies_q;
 
@@ -817,7 +847,8 @@ module mac_cache
 
   // ============================================================ RESERVATION AND LOCK UPDATE
 
-  // A hint that evicts nothing gives back the data SRAM cycles it held
+  // A hint that evicts nothing gives back the data SRAM cycles it held. The
+  // release must not clear what the operation issued in the same cycle takes.
   always_comb begin
     for (int r = 0; r < RESOURCES; r++) begin
       release_mask[r] = '0;
@@ -827,6 +858,9 @@ module mac_cache
         if (dirty4[w] && (hint_hit || hint_waits || victim_way != 2'(w))) begin
           release_mask[1 + w] = cycles(1, 4);
         end
+      end
+      if (hint_hit || hint_waits || !dirty4[victim_way]) begin
+        release_mask[READ_PORT] = cycles(1, 4);
       end
     end
   end
@@ -838,7 +872,7 @@ module mac_cache
       end
     end else begin
       for (int r = 0; r < RESOURCES; r++) begin
-        reserved_q[r] <= ((reserved_q[r] | issue_pattern[r]) & ~release_mask[r]) >> 1;
+        reserved_q[r] <= ((reserved_q[r] & ~release_mask[r]) | issue_pattern[r]) >> 1;
       end
     end
   end
@@ -889,82 +923,183 @@ module mac_cache
     end
   end
 
-  assign hint_pop = commit_hint;
+  assign hint_pop = commit_hint | shortcut;
 
   // ============================================================ TICKET TABLE UPDATE
 
-  logic [ENTRY_BITS-1:0] hint_entry;
+  logic [ENTRY_BITS-1:0]  hint_entry;
+  logic [ENTRY_BITS-1:0]  issued_entry;
+  logic                   issued_write;
+  logic [TICKET_BITS-1:0] issued_value;
+  logic [TICKET_BITS-1:0] shortcut_ticket;
 
   assign hint_entry = stage3_pinned_q ? stage3_entry_q : entry_free_index;
+  assign shortcut_ticket = entry_issued[last_entry_q];
+  assign issued_write = commit_hint | shortcut;
+  assign issued_entry = shortcut ? last_entry_q : hint_entry;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      entry_valid_q <= '0;
-    end else begin
-      if (commit_hint_new_entry) begin
-        entry_valid_q[entry_free_index] <= 1'b1;
-      end
-      if (commit_update_last) begin
-        entry_valid_q[stage3_entry_q] <= 1'b0;
-      end
+  always_comb begin
+    issued_value = TICKET_BITS'(1);
+    if (shortcut) begin
+      issued_value = shortcut_ticket + 1'b1;
+    end else if (stage3_pinned_q) begin
+      issued_value = stage3_issued + 1'b1;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (commit_hint_new_entry) begin
-      entry_set_q[entry_free_index] <= stage3_set_q;
-      entry_way_q[entry_free_index] <= stage3_way_q;
-      entry_issued_q[entry_free_index] <= TICKET_BITS'(1);
-      entry_served_q[entry_free_index] <= '0;
-    end else if (commit_hint) begin
-      entry_issued_q[stage3_entry_q] <= stage3_issued_q + 1'b1;
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
+    logic                   new_here;
+    logic                   issued_here;
+    logic                   served_here;
+    logic                   fill_here;
+    logic                   free_here;
+    logic                   place_clock;
+    logic                   issued_clock;
+    logic                   served_clock;
+    logic [5:0]             set_q;
+    logic [1:0]             way_q;
+    logic [TICKET_BITS-1:0] issued_q;
+    logic [TICKET_BITS-1:0] served_q;
+
+    assign new_here = commit_hint_new_entry & (entry_free_index == ENTRY_BITS'(e));
+    assign issued_here = issued_write & (issued_entry == ENTRY_BITS'(e));
+    assign served_here = new_here | (commit_update & (stage3_entry_q == ENTRY_BITS'(e)));
+    assign fill_here = commit_fill & (stage3_entry_q == ENTRY_BITS'(e));
+    assign free_here = commit_update_last & (stage3_entry_q == ENTRY_BITS'(e));
+
+    clock_gate u_place_gate (
+      .clk         (clk),
+      .enable      (new_here),
+      .test_enable (scan_en),
+      .gated_clk   (place_clock)
+    );
+
+    clock_gate u_issued_gate (
+      .clk         (clk),
+      .enable      (issued_here),
+      .test_enable (scan_en),
+      .gated_clk   (issued_clock)
+    );
+
+    clock_gate u_served_gate (
+      .clk         (clk),
+      .enable      (served_here),
+      .test_enable (scan_en),
+      .gated_clk   (served_clock)
+    );
+
+    always_ff @(posedge place_clock) begin
+      set_q <= stage3_set_q;
+      way_q <= stage3_way_q;
     end
-    if (commit_update) begin
-      entry_served_q[stage3_entry_q] <= stage3_served_q + 1'b1;
+
+    always_ff @(posedge issued_clock) begin
+      issued_q <= issued_value;
     end
+
+    always_ff @(posedge served_clock) begin
+      served_q <= commit_update ? stage3_served + 1'b1 : '0;
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        entry_valid_q[e] <= 1'b0;
+      end else if (new_here) begin
+        entry_valid_q[e] <= 1'b1;
+      end else if (free_here) begin
+        entry_valid_q[e] <= 1'b0;
+      end
+    end
+
+    // A hit on a way without an entry finds the line filled
+    always_ff @(posedge clk) begin
+      if (new_here) begin
+        entry_filled_q[e] <= stage3_hit_q;
+        entry_failed_q[e] <= 1'b0;
+      end else if (fill_here) begin
+        entry_filled_q[e] <= ~stage3_error_q;
+        entry_failed_q[e] <= stage3_error_q;
+      end
+    end
+
+    assign entry_set[e] = set_q;
+    assign entry_way[e] = way_q;
+    assign entry_issued[e] = issued_q;
+    assign entry_served[e] = served_q;
   end
 
   always_comb begin
     ticket_push = '0;
-    ticket_push[stage3_lane_q] = commit_hint;
+    if (shortcut) begin
+      ticket_push[hint_head_lane] = 1'b1;
+    end else begin
+      ticket_push[stage3_lane_q] = commit_hint;
+    end
   end
 
-  assign ticket_push_data = {hint_entry, stage3_pinned_q ? stage3_issued_q : TICKET_BITS'(0)};
+  always_comb begin
+    ticket_push_data = {hint_entry, stage3_pinned_q ? stage3_issued : TICKET_BITS'(0)};
+    if (shortcut) begin
+      ticket_push_data = {last_entry_q, shortcut_ticket};
+    end
+  end
 
-  // ============================================================ WAY STATE UPDATE
+  // Last hint line, for the shortcut
+  logic last_clock;
 
-  logic stage1_merges;
+  clock_gate u_last_gate (
+    .clk         (clk),
+    .enable      (commit_hint),
+    .test_enable (scan_en),
+    .gated_clk   (last_clock)
+  );
 
-  assign stage1_merges = stage1_valid_q & (stage1_q.kind == KIND_UPDATE) & ~stage1_q.drop;
+  always_ff @(posedge last_clock) begin
+    last_line_q <= {stage3_tag_q, stage3_set_q};
+    last_entry_q <= hint_entry;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      way_valid_q <= '0;
-      way_filled_q <= '0;
-      way_failed_q <= '0;
-      way_dirty_q <= '0;
-    end else begin
-      if (commit_hint_allocate) begin
-        way_valid_q[stage3_index] <= 1'b1;
-        way_filled_q[stage3_index] <= 1'b0;
-        way_failed_q[stage3_index] <= 1'b0;
-        way_dirty_q[stage3_index] <= 1'b0;
+      last_valid_q <= 1'b0;
+    end else if (commit_hint) begin
+      last_valid_q <= 1'b1;
+    end else if (commit_update_last && stage3_entry_q == last_entry_q) begin
+      last_valid_q <= 1'b0;
+    end
+  end
+
+  // ============================================================ WAY STATE UPDATE
+
+  logic       stage1_merges;
+  logic [7:0] stage1_index;
+
+  assign stage1_merges = stage1_valid_q & (stage1_q.kind == KIND_UPDATE) & ~stage1_q.drop;
+  assign stage1_index = {stage1_q.set, stage1_q.way};
+
+  for (genvar i = 0; i < 256; i++) begin : g_way_state
+    logic at_stage3;
+
+    assign at_stage3 = stage3_index == 8'(i);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        way_valid_q[i] <= 1'b0;
+      end else if (at_stage3 && commit_hint_allocate) begin
+        way_valid_q[i] <= 1'b1;
+      end else if (at_stage3 && commit_update_last && stage3_drop_q) begin
+        way_valid_q[i] <= 1'b0;
       end
-      if (commit_fill) begin
-        way_filled_q[stage3_index] <= ~stage3_error_q;
-        way_failed_q[stage3_index] <= stage3_error_q;
-      end
-      // The last dropped update of a failed fill frees its way
-      if (commit_update_last && stage3_drop_q) begin
-        way_valid_q[stage3_index] <= 1'b0;
-        way_failed_q[stage3_index] <= 1'b0;
-      end
-      if (commit_walk) begin
-        way_dirty_q[stage3_index] <= 1'b0;
-      end
-      // Dirty as soon as the merge is certain, which the set lock allows
-      if (stage1_merges) begin
-        way_dirty_q[{stage1_q.set, stage1_q.way}] <= 1'b1;
+    end
+
+    // Dirty as soon as the merge is certain, which the set lock allows
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        way_dirty_q[i] <= 1'b0;
+      end else if (stage1_merges && stage1_index == 8'(i)) begin
+        way_dirty_q[i] <= 1'b1;
+      end else if (at_stage3 && (commit_hint_allocate || commit_walk)) begin
+        way_dirty_q[i] <= 1'b0;
       end
     end
   end
@@ -988,12 +1123,28 @@ module mac_cache
 
   // ============================================================ FILL QUEUE UPDATE
 
-  always_ff @(posedge clk) begin
-    if (commit_hint_allocate) begin
-      fill_set_q[fill_tail_q[FILL_BITS-1:0]] <= stage3_set_q;
-      fill_way_q[fill_tail_q[FILL_BITS-1:0]] <= stage3_way_q;
-      fill_line_q[fill_tail_q[FILL_BITS-1:0]] <= {stage3_tag_q, stage3_set_q};
+  for (genvar f = 0; f < FILLS; f++) begin : g_fill
+    logic                  fill_clock;
+    logic [57:0]           line_q;
+    logic [1:0]            way_q;
+    logic [ENTRY_BITS-1:0] entry_q;
+
+    clock_gate u_fill_gate (
+      .clk         (clk),
+      .enable      (commit_hint_allocate & (fill_tail_q[FILL_BITS-1:0] == FILL_BITS'(f))),
+      .test_enable (scan_en),
+      .gated_clk   (fill_clock)
+    );
+
+    always_ff @(posedge fill_clock) begin
+      line_q <= {stage3_tag_q, stage3_set_q};
+      way_q <= stage3_way_q;
+      entry_q <= entry_free_index;
     end
+
+    assign fill_line[f] = line_q;
+    assign fill_way[f] = way_q;
+    assign fill_entry[f] = entry_q;
   end
 
   always_ff @(posedge clk) begin
@@ -1018,12 +1169,12 @@ module mac_cache
   logic [57:0] fill_issue_line;
   logic        fill_blocked;
 
-  assign fill_issue_line = fill_line_q[fill_issue_q[FILL_BITS-1:0]];
+  assign fill_issue_line = fill_line[fill_issue_q[FILL_BITS-1:0]];
 
   always_comb begin
     fill_blocked = 1'b0;
     for (int k = 0; k < WRITEBACKS; k++) begin
-      if (pending_valid_q[k] && pending_line_q[k] == fill_issue_line[MATCH_BITS-1:0]) begin
+      if (pending_valid_q[k] && pending_line[k] == fill_issue_line[MATCH_BITS-1:0]) begin
         fill_blocked = 1'b1;
       end
     end
@@ -1034,22 +1185,30 @@ module mac_cache
 
   // ============================================================ WRITEBACKS IN FLIGHT UPDATE
 
-  logic                  writeback_push;
-  logic [MATCH_BITS-1:0] writeback_push_line;
-  logic [3:0]            writeback_push_domain;
-  logic                  writeback_push_shared;
+  logic writeback_push;
 
   assign writeback_push = commit_evict | commit_walk;
-  assign writeback_push_line = stage3_old_line_q;
-  assign writeback_push_domain = stage3_old_domain_q;
-  assign writeback_push_shared = stage3_old_shared_q;
   assign writeback_commit = writeback_push;
 
-  always_ff @(posedge clk) begin
-    if (writeback_push) begin
-      pending_line_q[pending_tail_q[WRITEBACK_BITS-1:0]] <= writeback_push_line;
-      pending_domain_q[pending_tail_q[WRITEBACK_BITS-1:0]] <= writeback_push_domain;
+  for (genvar k = 0; k < WRITEBACKS; k++) begin : g_pending
+    logic                  pending_clock;
+    logic [MATCH_BITS-1:0] line_q;
+    logic [3:0]            domain_q;
+
+    clock_gate u_pending_gate (
+      .clk         (clk),
+      .enable      (writeback_push & (pending_tail_q[WRITEBACK_BITS-1:0] == WRITEBACK_BITS'(k))),
+      .test_enable (scan_en),
+      .gated_clk   (pending_clock)
+    );
+
+    always_ff @(posedge pending_clock) begin
+      line_q <= stage3_old_line_q;
+      domain_q <= stage3_old_domain_q;
     end
+
+    assign pending_line[k] = line_q;
+    assign pending_domain[k] = domain_q;
   end
 
   always_ff @(posedge clk) begin
@@ -1062,7 +1221,7 @@ module mac_cache
       if (writeback_push) begin
         pending_tail_q <= pending_tail_q + 1'b1;
         pending_valid_q[pending_tail_q[WRITEBACK_BITS-1:0]] <= 1'b1;
-        pending_shared_q[pending_tail_q[WRITEBACK_BITS-1:0]] <= writeback_push_shared;
+        pending_shared_q[pending_tail_q[WRITEBACK_BITS-1:0]] <= stage3_old_shared_q;
       end
       if (writeback_done_valid) begin
         pending_head_q <= pending_head_q + 1'b1;
@@ -1072,13 +1231,17 @@ module mac_cache
   end
 
   // A failed writeback of a shared line counts against every domain
+  logic [3:0] done_domain;
+
+  assign done_domain = pending_domain[pending_head_q[WRITEBACK_BITS-1:0]];
+
   always_comb begin
     writeback_error = '0;
     if (writeback_done_valid && writeback_done_error) begin
       if (pending_shared_q[pending_head_q[WRITEBACK_BITS-1:0]]) begin
         writeback_error = '1;
-      end else if (pending_domain_q[pending_head_q[WRITEBACK_BITS-1:0]] < 4'(DOMAINS)) begin
-        writeback_error[pending_domain_q[pending_head_q[WRITEBACK_BITS-1:0]]] = 1'b1;
+      end else if (done_domain < 4'(DOMAINS)) begin
+        writeback_error[done_domain] = 1'b1;
       end
     end
   end
@@ -1086,17 +1249,13 @@ module mac_cache
   // ============================================================ DATA SEQUENCERS
   // A four-quarter read into a writeback buffer starts at stage 1 for the
   // walk and at stage 3 for an eviction. A fill writes its four quarters
-  // from stage 3.
+  // from stage 0, so its response register is free again after four cycles.
 
   logic       write_active_q;
   logic [1:0] write_way_q;
   logic [5:0] write_set_q;
   logic [1:0] write_step_q;
-
-
-  // A fill writes its quarters from stage 0, so its response register is
-  // free again after four cycles.
-  logic fill_writes_start;
+  logic       fill_writes_start;
 
   assign fill_writes_start = issue_fill & ~fill_error;
 
@@ -1170,8 +1329,8 @@ module mac_cache
     assign data_we[w] = data_write_merge[w] | write_fill;
 
     always_comb begin
-      data_addr[8*w +: 8] = (buffer_read_now[1] && buffer_read_way[1] == 2'(w))
-                            ? {buffer_read_set[1], buffer_read_step[1]} : {buffer_read_set[0], buffer_read_step[0]};
+      data_addr[8*w +: 8] = buffer_read_now[1] ? {buffer_read_set[1], buffer_read_step[1]}
+                                               : {buffer_read_set[0], buffer_read_step[0]};
       if (read_update) begin
         data_addr[8*w +: 8] = {issue_op.set, issue_op.quarter};
       end else if (write_merge) begin
@@ -1191,6 +1350,8 @@ module mac_cache
   end
 
   // ============================================================ WRITEBACK BUFFER UPDATE
+  // The read port reservation lets one buffer read at a time, so both
+  // buffers capture through one way multiplexer.
 
   logic         walk_stage2;
   logic         hint_stage2;
@@ -1200,11 +1361,19 @@ module mac_cache
   logic [511:0] buffer_data    [2];
   logic [57:0]  buffer_address [2];
   logic [1:0]   buffer_grant;
+  logic [1:0]   read_way_q;
+  logic [127:0] read_quarter;
 
   assign walk_stage2 = stage2_valid_q & (stage2_q.kind == KIND_WALK);
   assign hint_stage2 = stage2_valid_q & (stage2_q.kind == KIND_HINT) & stage2_q.may_evict;
   assign walk_read_start = stage1_valid_q & (stage1_q.kind == KIND_WALK);
   assign evict_read_start = commit_evict;
+
+  always_ff @(posedge clk) begin
+    read_way_q <= buffer_read_now[1] ? buffer_read_way[1] : buffer_read_way[0];
+  end
+
+  assign read_quarter = data_rdata[128*read_way_q +: 128];
 
   for (genvar k = 0; k < 2; k++) begin : g_buffer
     writeback_buffer u_writeback_buffer (
@@ -1223,7 +1392,7 @@ module mac_cache
       .read_way       (buffer_read_way[k]),
       .read_set       (buffer_read_set[k]),
       .read_step      (buffer_read_step[k]),
-      .data_rdata     (data_rdata),
+      .read_data      (read_quarter),
       .free           (buffer_free[k]),
       .ready          (buffer_ready[k]),
       .line_data      (buffer_data[k]),
@@ -1264,28 +1433,63 @@ module mac_cache
   assign buffer_grant = {writeback_grant & order_head, writeback_grant & ~order_head};
 
   // ============================================================ WALK CONTROL
+  // The next dirty line at or after the pointer: a way at or after the
+  // pointer's way in its own set, else the first dirty way of a later set.
 
-  logic [255:0] walk_remaining;
-  logic [7:0]   walk_first;
-  logic         walk_any;
-  logic [2:0]   walk_in_flight_q;
-  logic         walk_pass_done;
+  logic [5:0]  walk_set;
+  logic [1:0]  walk_way;
+  logic [3:0]  current_ways;
+  logic [63:0] later_sets;
+  logic [5:0]  later_set;
+  logic [3:0]  later_ways;
+  logic [1:0]  current_way;
+  logic [1:0]  later_way;
+  logic [7:0]  walk_first;
+  logic        walk_any;
+  logic [2:0]  walk_in_flight_q;
+  logic        walk_pass_done;
+
+  assign walk_set = walk_pointer_q[7:2];
+  assign walk_way = walk_pointer_q[1:0];
 
   always_comb begin
-    for (int i = 0; i < 256; i++) begin
-      walk_remaining[i] = way_dirty_q[i] & (9'(i) >= walk_pointer_q);
+    current_ways = way_dirty_q[4*walk_set +: 4];
+    for (int w = 0; w < 4; w++) begin
+      if (2'(w) < walk_way) begin
+        current_ways[w] = 1'b0;
+      end
+    end
+    for (int k = 0; k < 64; k++) begin
+      later_sets[k] = set_dirty[k] & (6'(k) > walk_set);
     end
   end
 
   always_comb begin
-    walk_first = '0;
-    walk_any = |walk_remaining;
-    for (int i = 255; i >= 0; i--) begin
-      if (walk_remaining[i]) begin
-        walk_first = 8'(i);
+    later_set = '0;
+    for (int k = 63; k >= 0; k--) begin
+      if (later_sets[k]) begin
+        later_set = 6'(k);
       end
     end
   end
+
+  assign later_ways = way_dirty_q[4*later_set +: 4];
+
+  always_comb begin
+    current_way = '0;
+    later_way = '0;
+    for (int w = 3; w >= 0; w--) begin
+      if (current_ways[w]) begin
+        current_way = 2'(w);
+      end
+      if (later_ways[w]) begin
+        later_way = 2'(w);
+      end
+    end
+  end
+
+  assign walk_first = (|current_ways) ? {walk_set, current_way} : {later_set, later_way};
+  assign walk_any = ~walk_pointer_q[8] & ((|current_ways) | (|later_sets));
 
   assign walk_pass_done = stage3_valid_q & (stage3_kind_q == KIND_WALK);
 
@@ -1321,22 +1525,36 @@ module mac_cache
 
   // ============================================================ PROTOCOL CHECKS
 
-  property p_update_set_matches_ticket;
-    @(posedge clk) disable iff (!rst_n) issue_update |-> granted_update[5:0] == update_set[issue_lane];
-  endproperty
-  assert property (p_update_set_matches_ticket);
-
   property p_update_hits_its_line;
     @(posedge clk) disable iff (!rst_n)
-      (stage2_valid_q && stage2_q.kind == KIND_UPDATE) |-> valid4[stage2_q.way] && entry_tag[stage2_q.way] == stage2_q.tag;
+      (stage2_valid_q && stage2_q.kind == KIND_UPDATE) |-> valid4[stage2_q.way] && pinned4[stage2_q.way];
   endproperty
   assert property (p_update_hits_its_line);
 
   property p_fill_for_waiting_way;
     @(posedge clk) disable iff (!rst_n)
-      (stage2_valid_q && stage2_q.kind == KIND_FILL) |-> valid4[stage2_q.way] && !filled4[stage2_q.way] && !failed4[stage2_q.way];
+      (stage2_valid_q && stage2_q.kind == KIND_FILL) |-> valid4[stage2_q.way] && pinned4[stage2_q.way]
+                                                         && !entry_filled_q[stage2_q.entry] && !entry_failed_q[stage2_q.entry];
   endproperty
   assert property (p_fill_for_waiting_way);
+
+  property p_shortcut_line_allocated;
+    @(posedge clk) disable iff (!rst_n)
+      shortcut |-> entry_valid_q[last_entry_q] && way_valid_q[{entry_set[last_entry_q], entry_way[last_entry_q]}]
+                   && entry_set[last_entry_q] == last_line_q[5:0];
+  endproperty
+  assert property (p_shortcut_line_allocated);
+
+  property p_writeback_room;
+    @(posedge clk) disable iff (!rst_n)
+      writeback_push |-> (pending_tail_q - pending_head_q) != (WRITEBACK_BITS + 1)'(WRITEBACKS);
+  endproperty
+  assert property (p_writeback_room);
+
+  property p_one_buffer_read;
+    @(posedge clk) disable iff (!rst_n) !(buffer_read_now[0] && buffer_read_now[1]);
+  endproperty
+  assert property (p_one_buffer_read);
 
   property p_one_tag_access;
     @(posedge clk) disable iff (!rst_n) !(issue_valid && issue_op.kind != KIND_FILL && stage3_valid_q && stage3_tag_write_q);

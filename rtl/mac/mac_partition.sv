@@ -85,8 +85,7 @@ module mac_partition
   logic [LANES-1:0]      arrival;
   logic [LANES-1:0]      arrival_keyed;
   logic [LANES-1:0]      line_valid;
-  logic [LANES-1:0]      line_slot;
-  logic [LANES*1024-1:0] line_data;
+  logic [LANES*512-1:0]  line_data;
   logic [LANES*56-1:0]   line_address;
   logic [LANES*4-1:0]    line_domain;
   logic [LANES-1:0]      line_grant;
@@ -106,8 +105,7 @@ module mac_partition
       .arrival       (arrival[i]),
       .arrival_keyed (arrival_keyed[i]),
       .line_valid    (line_valid[i]),
-      .line_slot     (line_slot[i]),
-      .line_data     (line_data[1024*i +: 1024]),
+      .line_data     (line_data[512*i +: 512]),
       .line_address  (line_address[56*i +: 56]),
       .line_domain   (line_domain[4*i +: 4]),
       .line_grant    (line_grant[i])
@@ -138,7 +136,6 @@ module mac_partition
     .rst_n                (rst_n),
     .scan_en              (scan_en),
     .line_valid           (line_valid),
-    .line_slot            (line_slot),
     .line_data            (line_data),
     .line_address         (line_address),
     .line_domain          (line_domain),

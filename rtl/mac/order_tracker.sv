@@ -286,7 +286,7 @@ module order_tracker
   assign walk_start = walk_start_q;
   assign walk_domain = head_domain;
 
-  assign cpl_valid = cpl_valid_q & rst_n;
+  assign cpl_valid = cpl_valid_q;
   assign cpl_tag = cpl_tag_q;
   assign cpl_domain = cpl_domain_q;
   assign cpl_status = cpl_status_q;

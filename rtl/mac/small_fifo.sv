@@ -1,10 +1,11 @@
-// Small register FIFO with a visible head.
+// Small register FIFO with a visible head and one clock gate per entry.
 module small_fifo #(
   parameter int WIDTH = 8,
   parameter int DEPTH = 8
 ) (
   input  logic                      clk,
   input  logic                      rst_n,
+  input  logic                      scan_en,
   input  logic                      push,
   input  logic [WIDTH-1:0]          push_data,
   input  logic                      pop,
@@ -15,15 +16,28 @@ module small_fifo #(
 
   localparam int POINTER_BITS = $clog2(DEPTH);
 
-  logic [WIDTH-1:0]        entry_q [DEPTH];
+  logic [WIDTH-1:0]        entry_data [DEPTH];
   logic [POINTER_BITS-1:0] write_pointer_q;
   logic [POINTER_BITS-1:0] read_pointer_q;
   logic [POINTER_BITS:0]   count_q;
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      entry_q[write_pointer_q] <= push_data;
+  // ENTRIES
+  for (genvar e = 0; e < DEPTH; e++) begin : g_entry
+    logic [WIDTH-1:0] data_q;
+    logic             entry_clock;
+
+    clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (push & (write_pointer_q == POINTER_BITS'(e))),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      data_q <= push_data;
     end
+
+    assign entry_data[e] = data_q;
   end
 
   always_ff @(posedge clk) begin
@@ -43,7 +57,7 @@ module small_fifo #(
   end
 
   assign head_valid = count_q != '0;
-  assign head_data = entry_q[read_pointer_q];
+  assign head_data = entry_data[read_pointer_q];
   assign count = count_q;
 
   // PROTOCOL CHECKS

@@ -19,7 +19,7 @@ module writeback_buffer (
   output logic [1:0]   read_way,
   output logic [5:0]   read_set,
   output logic [1:0]   read_step,
-  input  logic [511:0] data_rdata,
+  input  logic [127:0] read_data,            // quarter read one cycle earlier
 
   // AXI MASTER
   output logic         free,
@@ -64,7 +64,6 @@ module writeback_buffer (
 
   // CAPTURE
   logic         capture_valid_q;
-  logic [1:0]   capture_way_q;
   logic [1:0]   capture_quarter_q;
   logic [127:0] quarter [4];
   logic         last_capture;
@@ -78,7 +77,6 @@ module writeback_buffer (
   end
 
   always_ff @(posedge clk) begin
-    capture_way_q <= read_way;
     capture_quarter_q <= read_step;
   end
 
@@ -94,7 +92,7 @@ module writeback_buffer (
     );
 
     always_ff @(posedge quarter_clock) begin
-      quarter_q <= data_rdata[128*capture_way_q +: 128];
+      quarter_q <= read_data;
     end
 
     assign quarter[q] = quarter_q;
@@ -142,10 +140,17 @@ module writeback_buffer (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (decide) begin
-      line_q <= decide_line;
-    end
+  logic line_clock;
+
+  clock_gate u_line_gate (
+    .clk         (clk),
+    .enable      (decide),
+    .test_enable (scan_en),
+    .gated_clk   (line_clock)
+  );
+
+  always_ff @(posedge line_clock) begin
+    line_q <= decide_line;
   end
 
   assign free = state_q == BUFFER_FREE;
