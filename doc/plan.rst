@@ -37,6 +37,47 @@ The NIC has six engines behind 400 Gb/s of ports. Each engine must sustain four 
 The lane is hardened once and placed four times. Lane and MAC partition route on M1 to M6 with supply pins
 on M6. The top routes up to M7.
 
+Size
+----
+
+The first full synthesis (Yosys, ASAP7 RVT cells at SS, SRAMs and partitions as black boxes, before scan and
+placement) came out well above the estimates, so the planned sizes are corrected to these counts.
+``ROUND_UNITS`` stays 2, because the throughput target needs exactly two units a lane.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Estimate
+     - Synthesized cells
+     - Flops
+     - Main reasons
+   * - ``crypto_lane``
+     - 27,000
+     - 36,276
+     - 7,511
+     - 36 S-boxes split over two stages, a two-stage Karatsuba GF(2^64) multiplier, six header and two
+       data slots, two lines of ciphertext output
+   * - ``mac_partition``
+     - 18,000
+     - 35,058
+     - 10,952
+     - ticket table and per-lane ticket FIFOs, 16-entry fill and writeback tables, two 512-bit writeback
+       buffers, four line slots toward AXI
+   * - ``write_engine`` (own)
+     - 10,000
+     - 16,046
+     - 7,412
+     - 32 packets of metadata, four lane trackers and link registers, 1,154 transmit flops
+   * - engine
+     - 136,000
+     - 196,208
+     -
+     - four lanes, the MAC partition and the top
+
+Each count is below the ceiling of the specification's limits (1.5 times twice the estimate). The outline is
+derived from these areas in the floorplan scripts, so the partitions and the die grow with them.
+
 Packets and opcodes
 -------------------
 
@@ -338,6 +379,11 @@ other levels and the testbench rely on:
   outside the set pipeline and retries after each merge. An update that finds no allocated line waits in
   its own lane's queue and never blocks other lanes.
 - A fill with an error response installs nothing, and the updates waiting on it are dropped.
+- A hint for the MAC line of the last committed hint, while that entry still has pending updates and its
+  fill has not failed, takes the next ticket without a pass through the set pipeline. Sequential writes so
+  cost one pipeline pass per MAC line for hints, and the set pipeline keeps up with four lines per 30 cycles.
+- Updates find their way through their hint's ticket. ``mac_line_addr`` travels with the update for
+  integration checks but is not read by ``u_mac``.
 - The cache set of a MAC line is its line address modulo 64. A fill of a line is issued only after the
   responses of the earlier writebacks of that line (it may also wait for other writebacks).
 - A failed writeback leaves the line clean in the cache. The AXI slave must leave memory unchanged for a
