@@ -56,7 +56,7 @@ placement) came out well above the estimates, so the planned sizes are corrected
      - 27,000
      - 36,276
      - 7,511
-     - 36 S-boxes split over two stages, a two-stage Karatsuba GF(2^64) multiplier, six header and two
+     - 40 S-boxes (16 a round and 4 for round key 10 in each unit) split over two stages, a two-stage Karatsuba GF(2^64) multiplier, six header and two
        data slots, two lines of ciphertext output
    * - ``mac_partition``
      - 18,000
