@@ -10,6 +10,10 @@
     "rtl/mac/axi_master.sv",
     "rtl/mac/input_queue.sv",
     "rtl/mac/line_buffer.sv",
+    "rtl/mac/mac_cache.sv",
+    "rtl/mac/order_tracker.sv",
+    "rtl/mac/small_fifo.sv",
+    "rtl/mac/writeback_buffer.sv",
     "rtl/mac/mac_partition.sv"
   ],
   "inc": [],
@@ -34,6 +38,8 @@
       "rtl/lane/lane_output.sv",
       "rtl/lane/line_tracker.sv",
       "rtl/lane/round_unit.sv",
+      "rtl/lane/sbox_output.sv",
+      "rtl/lane/sbox_products.sv",
       "rtl/lane/tweak_unit.sv",
       "rtl/lane/crypto_lane.sv",
       "rtl/top/completion_arbiter.sv",

@@ -431,6 +431,32 @@ module write_engine_tb;
     end
   endfunction
 
+  // After a FLUSH of one domain, the slots whose last MAC is that domain's must hold it. Slots last written by
+  // another domain are covered only while the line is marked shared, so they may still hold an older value.
+  function automatic void check_mac_line_of_domain(input logic [63:0] line, input logic [3:0] domain,
+                                                   input string context_name);
+    logic [511:0] expected;
+    logic [511:0] actual;
+    logic [3:0]   last_domain [8];
+    bit           written [8];
+    expected = expected_mac_line(line);
+    actual = memory.read_line(line);
+    for (int slot = 0; slot < 8; slot++) written[slot] = 1'b0;
+    foreach (mac_writes[i]) begin
+      if (mac_writes[i].line == line && !mac_writes[i].dropped) begin
+        written[mac_writes[i].slot] = 1'b1;
+        last_domain[mac_writes[i].slot] = mac_writes[i].domain;
+      end
+    end
+    for (int slot = 0; slot < 8; slot++) begin
+      if (written[slot] && last_domain[slot] == domain && actual[64 * slot +: 64] !== expected[64 * slot +: 64]) begin
+        fail($sformatf("%s: MAC line %h slot %0d holds %h, expected %h", context_name, line, slot,
+                       actual[64 * slot +: 64], expected[64 * slot +: 64]));
+      end
+    end
+    check_writeback(line, actual);
+  endfunction
+
   // Every slot of a written-back line holds what memory held or a MAC written to that slot since the reset.
   function automatic void check_writeback(input logic [63:0] line, input logic [511:0] data);
     bit found;
@@ -1297,7 +1323,7 @@ module write_engine_tb;
     wait_quiet(20);
     send_flush(2);
     wait_quiet(20);
-    check_mac_line(mac_line, "after FLUSH of domain 2");
+    check_mac_line_of_domain(mac_line, 4'd2, "after FLUSH of domain 2");
 
     // second shared line, first written by domain 2, with FLUSH right behind the writes
     mac_line = mac_line_of(2, 56'h0c40);

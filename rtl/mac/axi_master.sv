@@ -134,8 +134,11 @@ module axi_master
   assign grant = (|request_after) ? grant_after : grant_any;
 
   // The ready inputs reach only this enable and the valid flops, so the
-  // arbitration and the data multiplexer stay off the port path.
-  assign issue_open = (~aw_valid_q | m_axi_awready) & (~w_valid_q | m_axi_wready);
+  // arbitration and the data multiplexer stay off the port path. W is raised
+  // only after its AW has been taken, because the interface lets no W beat
+  // complete before its address. The W data register is then busy until the
+  // W beat is taken, which allows one issue every two cycles.
+  assign issue_open = ~aw_valid_q & (~w_valid_q | m_axi_wready);
   assign issue = issue_open & (|request);
 
   assign line_grant = grant[LANES-1:0] & {LANES{issue}};
@@ -174,7 +177,7 @@ module axi_master
       w_valid_q <= 1'b0;
     end else begin
       aw_valid_q <= issue | (aw_valid_q & ~m_axi_awready);
-      w_valid_q <= issue | (w_valid_q & ~m_axi_wready);
+      w_valid_q <= (aw_valid_q & m_axi_awready) | (w_valid_q & ~m_axi_wready);
     end
   end
 

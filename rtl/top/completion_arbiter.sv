@@ -29,66 +29,96 @@ module completion_arbiter
   output logic [15:0] cpl_tag
 );
 
-  // Both readies are flops. They are raised in alternate cycles, so each
-  // promises room for one completion whatever the port does in the meantime.
-  localparam int ENTRIES = 2;
+  localparam int ENTRIES = 4;
 
-  logic [25:0] entry [ENTRIES];
-  logic        write_pointer;
-  logic        read_pointer;
-  logic [1:0]  count;
-  logic [1:0]  count_next;
-  logic        turn;                      // 1 gives the next ready to the distributor
-  logic        room_next;
-  logic        dist_push;
-  logic        mac_push;
-  logic        push;
-  logic        pop;
+  // TRACKER QUEUE
+  logic [21:0] entry [ENTRIES];
+  logic [1:0]  write_pointer;
+  logic [1:0]  read_pointer;
+  logic [2:0]  count;
+  logic        ready_1;                   // mac_ready one cycle ago
+  logic        ready_2;                   // mac_ready two cycles ago
   logic        queue_valid;
-  logic [25:0] push_entry;
+  logic        queue_pop;
 
-  assign dist_push  = dist_valid & dist_ready;
-  assign mac_push   = mac_valid & mac_ready;
-  assign push       = dist_push | mac_push;
-  assign pop        = cpl_valid & cpl_ready;
-  assign push_entry = dist_push ? {dist_opcode, dist_domain, dist_status, dist_tag} : {OP_FLUSH, mac_domain, mac_status, mac_tag};
+  // OUTPUT REGISTER
+  logic        output_valid;
+  logic        output_load;
+  logic        take_queue;
+  logic        take_dist;
+  logic        turn;                      // 1 prefers the distributor
 
-  // STORAGE
+  // Every valid cycle of the tracker's link is a completion. A ready high in
+  // cycle c lets one arrive in c + 2, so the readies of the last two cycles
+  // and the current one are counted against the free entries.
   always_ff @(posedge clk) begin
-    if (push) begin
-      entry[write_pointer] <= push_entry;
+    if (mac_valid) begin
+      entry[write_pointer] <= {mac_domain, mac_status, mac_tag};
     end
   end
 
-  // POINTERS AND READIES
-  assign count_next = count + 2'(push) - 2'(pop);
-  assign room_next  = count_next != 2'(ENTRIES);
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_pointer <= '0;
+      read_pointer  <= '0;
+      count         <= '0;
+      mac_ready     <= 1'b0;
+      ready_1       <= 1'b0;
+      ready_2       <= 1'b0;
+    end else begin
+      write_pointer <= write_pointer + 2'(mac_valid);
+      read_pointer  <= read_pointer + 2'(queue_pop);
+      count         <= count + 3'(mac_valid) - 3'(queue_pop);
+      mac_ready     <= (int'(count) + int'(mac_ready) + int'(ready_1) + int'(ready_2)) < ENTRIES;
+      ready_1       <= mac_ready;
+      ready_2       <= ready_1;
+    end
+  end
+
+  assign queue_valid = count != '0;
+
+  // ARBITRATION
+  // The two sources take turns when both wait; their relative order is free.
+  assign output_load = !output_valid | cpl_ready;
+  assign take_queue  = output_load & queue_valid & (!turn | !dist_valid);
+  assign take_dist   = output_load & dist_valid & (turn | !queue_valid);
+  assign queue_pop   = take_queue;
+  assign dist_ready  = output_load & (turn | !queue_valid);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_pointer <= 1'b0;
-      read_pointer  <= 1'b0;
-      count         <= 2'd0;
-      queue_valid   <= 1'b0;
-      turn          <= 1'b1;
-      dist_ready    <= 1'b0;
-      mac_ready     <= 1'b0;
+      output_valid <= 1'b0;
+      turn         <= 1'b1;
     end else begin
-      write_pointer <= write_pointer ^ push;
-      read_pointer  <= read_pointer ^ pop;
-      count         <= count_next;
-      queue_valid   <= count_next != 2'd0;
-      turn          <= !turn;
-      dist_ready    <= room_next & turn;
-      mac_ready     <= room_next & !turn;
+      if (output_load) begin
+        output_valid <= take_queue | take_dist;
+      end
+      if (take_queue | take_dist) begin
+        turn <= take_queue;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take_dist) begin
+      cpl_opcode <= dist_opcode;
+      cpl_domain <= dist_domain;
+      cpl_status <= dist_status;
+      cpl_tag    <= dist_tag;
+    end else if (take_queue) begin
+      cpl_opcode <= OP_FLUSH;
+      {cpl_domain, cpl_status, cpl_tag} <= entry[read_pointer];
     end
   end
 
   // PORT
-  assign cpl_valid  = queue_valid & rst_n;
-  assign cpl_opcode = entry[read_pointer][25:22];
-  assign cpl_domain = entry[read_pointer][21:18];
-  assign cpl_status = entry[read_pointer][17:16];
-  assign cpl_tag    = entry[read_pointer][15:0];
+  assign cpl_valid = output_valid & rst_n;
+
+  // CHECKS
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      tracker_queue_room : assert (!mac_valid || (count < 3'(ENTRIES)) || queue_pop);
+    end
+  end
 
 endmodule

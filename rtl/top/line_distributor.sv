@@ -215,7 +215,13 @@ module line_distributor
   logic         hint_load;
   logic         hint_free;
   logic         hint_clk;
+  logic         hint_pending;
+  logic         hint_send;
+  logic         hint_ready_seen;
   logic         flush_clk;
+  logic         flush_pending;
+  logic         flush_send;
+  logic         flush_ready_seen;
 
   // STAGING QUEUE
   packet_queue u_queue (
@@ -345,7 +351,7 @@ module line_distributor
   assign error_go  = head_valid & (head_state == HEAD_DECIDE) & request_error & cpl_free;
   assign write_go  = head_valid & (head_state == HEAD_DECIDE) & is_write & !request_error
                    & (|header_choice) & (!keyed | hint_free) & (!match_stale | (&lane_drained));
-  assign flush_go  = head_valid & (head_state == HEAD_DECIDE) & is_flush & !flush_valid;
+  assign flush_go  = head_valid & (head_state == HEAD_DECIDE) & is_flush & !flush_pending;
   assign finish_go = head_valid & (head_state == HEAD_FINISH) & cpl_free;
   assign head_done = error_go | write_go | flush_go | finish_go;
 
@@ -638,17 +644,22 @@ module line_distributor
   // HINT
   // The hint is loaded with header beat 2, when its MAC line address is
   // complete. A keyed WRITE is issued only when no earlier hint is still in
-  // the register or on its way to it, which allows one every four cycles.
+  // the register or on its way to it, which allows one every five cycles.
+  // The link counts every valid cycle as a transfer, so the hint waits in the
+  // register until the ready seen two cycles ago allows a single valid cycle.
   assign hint_load = mac_beat_valid & mac_beat_keyed;
-  assign hint_free = !hint_valid & !(hash_beat_valid & hash_beat_keyed) & !hint_load;
+  assign hint_free = !hint_pending & !hint_valid & !(hash_beat_valid & hash_beat_keyed) & !hint_load;
+  assign hint_send = hint_pending & hint_ready_seen;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      hint_valid <= 1'b0;
-    end else if (hint_load) begin
-      hint_valid <= 1'b1;
-    end else if (hint_ready) begin
-      hint_valid <= 1'b0;
+      hint_pending    <= 1'b0;
+      hint_valid      <= 1'b0;
+      hint_ready_seen <= 1'b0;
+    end else begin
+      hint_pending    <= hint_load | (hint_pending & !hint_send);
+      hint_valid      <= hint_send;
+      hint_ready_seen <= hint_ready;
     end
   end
 
@@ -666,13 +677,18 @@ module line_distributor
   end
 
   // FLUSH
+  // Sent as one valid cycle under the same rule as the hint.
+  assign flush_send = flush_pending & flush_ready_seen;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      flush_valid <= 1'b0;
-    end else if (flush_go) begin
-      flush_valid <= 1'b1;
-    end else if (flush_ready) begin
-      flush_valid <= 1'b0;
+      flush_pending    <= 1'b0;
+      flush_valid      <= 1'b0;
+      flush_ready_seen <= 1'b0;
+    end else begin
+      flush_pending    <= flush_go | (flush_pending & !flush_send);
+      flush_valid      <= flush_send;
+      flush_ready_seen <= flush_ready;
     end
   end
 
