@@ -133,12 +133,12 @@ module axi_master
 
   assign grant = (|request_after) ? grant_after : grant_any;
 
-  // The ready inputs reach only this enable and the valid flops, so the
-  // arbitration and the data multiplexer stay off the port path. W is raised
-  // only after its AW has been taken, because the interface lets no W beat
-  // complete before its address. The W data register is then busy until the
-  // W beat is taken, which allows one issue every two cycles.
-  assign issue_open = ~aw_valid_q & (~w_valid_q | m_axi_wready);
+  // The ready inputs reach only the valid flops, so the arbitration and the
+  // data multiplexer stay off the port path. W is raised only after its AW
+  // has been taken, because the interface lets no W beat complete before its
+  // address. The W data register is then busy until the cycle after the W
+  // beat is taken, which allows one issue every three cycles.
+  assign issue_open = ~aw_valid_q & ~w_valid_q;
   assign issue = issue_open & (|request);
 
   assign line_grant = grant[LANES-1:0] & {LANES{issue}};

@@ -27,14 +27,19 @@ module input_queue #(
   logic [POINTER_BITS-1:0] read_pointer_q;
   logic [POINTER_BITS:0]   count_q;
 
-  // A transfer is written from the port straight into its entry
+  logic                    full;
+
+  assign full = count_q == (POINTER_BITS + 1)'(DEPTH);
+
+  // The free entry at the write pointer takes the port in every cycle, so
+  // the late link valid reaches only the pointer and count flops.
   for (genvar e = 0; e < DEPTH; e++) begin : g_entry
     logic [WIDTH-1:0] data_q;
     logic             entry_clock;
 
     clock_gate u_entry_gate (
       .clk         (clk),
-      .enable      (link_valid & (write_pointer_q == POINTER_BITS'(e))),
+      .enable      (~full & (write_pointer_q == POINTER_BITS'(e))),
       .test_enable (scan_en),
       .gated_clk   (entry_clock)
     );
@@ -46,19 +51,25 @@ module input_queue #(
     assign entry_data[e] = data_q;
   end
 
+  logic [POINTER_BITS-1:0] write_pointer_next;
+  logic [POINTER_BITS:0]   count_kept;
+  logic [POINTER_BITS:0]   count_pushed;
+
+  assign write_pointer_next = (write_pointer_q == POINTER_BITS'(DEPTH - 1)) ? '0 : write_pointer_q + 1'b1;
+  assign count_kept = count_q - pop;
+  assign count_pushed = count_q + 1'b1 - pop;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_pointer_q <= '0;
       read_pointer_q <= '0;
       count_q <= '0;
     end else begin
-      if (link_valid) begin
-        write_pointer_q <= (write_pointer_q == POINTER_BITS'(DEPTH - 1)) ? '0 : write_pointer_q + 1'b1;
-      end
+      write_pointer_q <= link_valid ? write_pointer_next : write_pointer_q;
       if (pop) begin
         read_pointer_q <= (read_pointer_q == POINTER_BITS'(DEPTH - 1)) ? '0 : read_pointer_q + 1'b1;
       end
-      count_q <= count_q + link_valid - pop;
+      count_q <= link_valid ? count_pushed : count_kept;
     end
   end
 

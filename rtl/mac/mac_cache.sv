@@ -68,6 +68,10 @@ module mac_cache
   localparam int RESOURCES  = 6;            // tag SRAM, data SRAM of way 0 to 3, writeback read
   localparam int READ_PORT  = 5;
   localparam int HORIZON    = 8;            // reservation cycles ahead
+  localparam int SOURCES    = LANES + 3;    // lanes, hint, fill, walk
+  localparam int SOURCE_HINT = LANES;
+  localparam int SOURCE_FILL = LANES + 1;
+  localparam int SOURCE_WALK = LANES + 2;
 
   localparam logic [1:0] KIND_UPDATE = 2'd0;
   localparam logic [1:0] KIND_HINT   = 2'd1;
@@ -81,6 +85,24 @@ module mac_cache
   localparam int LRU_BIT    = 59;
 
   genvar l;
+
+  // First set bit of a vector of 64 with a three-bit value per bit, as a
+  // tree of depth six.
+  function automatic logic [9:0] first_of_64(input logic [63:0] found, input logic [191:0] values);
+    logic [63:0] any_node;
+    logic [8:0]  node [64];
+    for (int i = 0; i < 64; i++) begin
+      any_node[i] = found[i];
+      node[i] = {6'(i), values[3*i +: 3]};
+    end
+    for (int width = 64; width > 1; width = width / 2) begin
+      for (int i = 0; i < width / 2; i++) begin
+        node[i] = any_node[2*i] ? node[2*i] : node[2*i+1];
+        any_node[i] = any_node[2*i] | any_node[2*i+1];
+      end
+    end
+    return {any_node[0], node[0]};
+  endfunction
 
   // ============================================================ INPUT QUEUES
   // An update carries no MAC line: its hint has already placed the line in a
@@ -142,11 +164,6 @@ module mac_cache
 
   logic [255:0] way_valid_q;
   logic [255:0] way_dirty_q;
-  logic [63:0]  set_dirty;
-
-  for (genvar s = 0; s < 64; s++) begin : g_set_dirty
-    assign set_dirty[s] = |way_dirty_q[4*s +: 4];
-  end
 
   // ============================================================ TICKET TABLE
   // A way with pending updates holds an entry with its issued and served
@@ -163,16 +180,11 @@ module mac_cache
   logic                   entry_free_any;
   logic [ENTRY_BITS-1:0]  entry_free_index;
 
-  always_comb begin
-    entry_free_any = 1'b0;
-    entry_free_index = '0;
-    for (int e = ENTRIES - 1; e >= 0; e--) begin
-      if (!entry_valid_q[e]) begin
-        entry_free_any = 1'b1;
-        entry_free_index = ENTRY_BITS'(e);
-      end
-    end
-  end
+  logic [9:0]             entry_first_free;
+
+  assign entry_first_free = first_of_64({{(64 - ENTRIES){1'b0}}, ~entry_valid_q}, '0);
+  assign entry_free_any = entry_first_free[9];
+  assign entry_free_index = entry_first_free[3 +: ENTRY_BITS];
 
   // ============================================================ TICKET FIFOS
 
@@ -213,16 +225,27 @@ module mac_cache
   logic [FILL_BITS:0]    fill_issue_q;
   logic [FILL_BITS:0]    fill_head_q;
   logic                  fill_space;
-  logic                  fill_outstanding;
   logic [5:0]            fill_head_set;
   logic [1:0]            fill_head_way;
   logic [ENTRY_BITS-1:0] fill_head_entry;
 
+  logic                  fill_view_valid_q;
+
   assign fill_space = (fill_tail_q - fill_head_q) != (FILL_BITS + 1)'(FILLS);
-  assign fill_outstanding = fill_issue_q != fill_head_q;
-  assign fill_head_set = fill_line[fill_head_q[FILL_BITS-1:0]][5:0];
-  assign fill_head_way = fill_way[fill_head_q[FILL_BITS-1:0]];
-  assign fill_head_entry = fill_entry[fill_head_q[FILL_BITS-1:0]];
+
+  // A fill response always belongs to the head, so the head needs no check
+  // against the issue pointer. The head entry is registered so that the
+  // arbiter starts from flops. It is stale for the cycle after the head moves.
+  logic                  fill_locked_q;
+  logic [SOURCES-1:0]    fill_same_q;
+
+  always_ff @(posedge clk) begin
+    fill_locked_q <= locked_next(fill_line[fill_head_q[FILL_BITS-1:0]][5:0]);
+    fill_same_q <= same_sets(fill_line[fill_head_q[FILL_BITS-1:0]][5:0]);
+    fill_head_set <= fill_line[fill_head_q[FILL_BITS-1:0]][5:0];
+    fill_head_way <= fill_way[fill_head_q[FILL_BITS-1:0]];
+    fill_head_entry <= fill_entry[fill_head_q[FILL_BITS-1:0]];
+  end
 
   // ============================================================ WRITEBACKS IN FLIGHT
   // Low line bits of every ID 1 write not yet answered. A fill waits while
@@ -283,6 +306,47 @@ module mac_cache
   logic       stage1_valid_q;
   logic       stage2_valid_q;
   logic       issue_valid;
+  logic       stage1_clock;
+  logic       stage2_clock;
+
+  // STAGE 3 REGISTERS
+  logic                   stage3_valid_q;
+  logic [1:0]             stage3_kind_q;
+  logic [5:0]             stage3_set_q;
+  logic [1:0]             stage3_way_q;
+  logic [51:0]            stage3_tag_q;
+  logic [1:0]             stage3_lane_q;
+  logic [1:0]             stage3_quarter_q;
+  logic [ENTRY_BITS-1:0]  stage3_entry_q;
+  logic                   stage3_drop_q;
+  logic                   stage3_error_q;
+  logic                   stage3_waits_q;
+  logic                   stage3_hit_q;
+  logic                   stage3_pinned_q;
+  logic                   stage3_evict_q;
+  logic                   stage3_qualifies_q;
+  logic                   stage3_tag_write_q;
+  logic                   stage3_buffer_q;
+  logic [255:0]           tag_write_q;
+  logic [127:0]           merged_q;
+  logic [MATCH_BITS-1:0]  stage3_old_line_q;
+  logic [3:0]             stage3_old_domain_q;
+  logic                   stage3_old_shared_q;
+  logic [ENTRY_BITS-1:0]  stage3_free_q;          // free entry, for a hint that takes one
+
+  // STAGE 3 OUTCOMES
+  logic                   commit_hint;
+  logic                   commit_hint_allocate;
+  logic                   commit_hint_new_entry;
+  logic                   commit_update;
+  logic                   commit_update_last;
+  logic                   commit_fill;
+  logic                   commit_walk;
+  logic                   commit_evict;
+  logic [7:0]             stage3_index;
+  logic [TICKET_BITS-1:0] stage3_issued;
+  logic [TICKET_BITS-1:0] stage3_served;
+  logic                   shortcut_here;
 
   // ============================================================ RESERVATIONS AND LOCKS
   // Each operation reserves its SRAM cycles at issue, so no stage ever
@@ -295,16 +359,50 @@ module mac_cache
   logic [2:0] lock_last_q [1:6];           // last stage that holds the lock
   logic [6:1] lock_valid_q;
 
-  function automatic logic set_locked(input logic [5:0] set);
+  // The lock is checked in two parts. A source registers whether the
+  // operations now in stages 1 to 5 will still hold its set in the next
+  // cycle. The operation issued in the previous cycle is covered by the
+  // source's registered set matches below.
+  function automatic logic locked_next(input logic [5:0] set);
     logic locked;
     locked = 1'b0;
-    for (int k = 1; k <= 6; k++) begin
-      if (lock_valid_q[k] && lock_set_q[k] == set && lock_last_q[k] >= 3'(k)) begin
+    for (int k = 1; k <= 5; k++) begin
+      if (lock_valid_q[k] && lock_set_q[k] == set && lock_last_q[k] >= 3'(k + 1)) begin
         locked = 1'b1;
       end
     end
     return locked;
   endfunction
+
+  // Sets of the sources' heads: lanes, hint, fill and walk. Each source also
+  // registers which of these sets equal its own next one, so the live check
+  // against the operation issued in the previous cycle is a gate deep.
+  logic [5:0]         source_set [SOURCES];
+  logic [SOURCES-1:0] issued_from_q;
+
+  function automatic logic [SOURCES-1:0] same_sets(input logic [5:0] set);
+    logic [SOURCES-1:0] same;
+    for (int j = 0; j < SOURCES; j++) begin
+      same[j] = source_set[j] == set;
+    end
+    return same;
+  endfunction
+
+  function automatic logic set_locked(input logic locked_later, input logic [SOURCES-1:0] same_set);
+    return locked_later | (|(issued_from_q & same_set));
+  endfunction
+
+  // Sets that the operations in stages 1 to 5 will still hold next cycle
+  logic [63:0] sets_locked_next;
+
+  always_comb begin
+    sets_locked_next = '0;
+    for (int k = 1; k <= 5; k++) begin
+      if (lock_valid_q[k] && lock_last_q[k] >= 3'(k + 1)) begin
+        sets_locked_next[lock_set_q[k]] = 1'b1;
+      end
+    end
+  end
 
   function automatic logic [HORIZON-1:0] cycles(input int first, input int last);
     logic [HORIZON-1:0] mask;
@@ -339,8 +437,8 @@ module mac_cache
     fill_pattern[1 + fill_head_way] = cycles(0, 3);
   end
 
-  assign fill_candidate = fill_data_valid & fill_outstanding & ~fill_busy_q
-                          & ~set_locked(fill_head_set) & fits(fill_pattern, reserved_q);
+  assign fill_candidate = fill_data_valid & ~fill_busy_q & fill_view_valid_q
+                          & ~set_locked(fill_locked_q, fill_same_q) & fits(fill_pattern, reserved_q);
 
   // WALK
   logic                   walk_active_q;
@@ -349,6 +447,7 @@ module mac_cache
   logic [7:0]             walk_next_q;
   logic                   walk_next_valid_q;
   logic                   walk_fresh_q;
+  logic                   walk_locked_q;
   logic                   walk_candidate;
   logic [HORIZON-1:0]     walk_pattern [RESOURCES];
 
@@ -363,7 +462,7 @@ module mac_cache
 
   assign walk_candidate = (walk_active_q | walk_start) & walk_fresh_q & walk_next_valid_q
                           & buffer_any_free & pending_space
-                          & ~set_locked(walk_next_q[7:2]) & fits(walk_pattern, reserved_q);
+                          & ~walk_locked_q & ~(|issued_from_q) & fits(walk_pattern, reserved_q);
 
   // UPDATES
   logic [LANES-1:0]       update_candidate;
@@ -372,15 +471,63 @@ module mac_cache
   logic [1:0]             update_way   [LANES];
   logic [HORIZON-1:0]     update_pattern [LANES][RESOURCES];
 
-  for (l = 0; l < LANES; l++) begin : g_update_candidate
-    logic [TICKET_BITS-1:0] ticket;
-    logic                   line_ready;
+  logic [1:0]             update_quarter [LANES];
+  logic [LANES-1:0]       update_drop;
 
-    assign update_entry[l] = ticket_head[l][TICKET_BITS +: ENTRY_BITS];
+  for (l = 0; l < LANES; l++) begin : g_update_candidate
+    logic [ENTRY_BITS-1:0]  head_entry;
+    logic [TICKET_BITS-1:0] ticket;
+    logic [TICKET_BITS-1:0] served;
+    logic                   turn_next;
+    logic                   line_ready_next;
+    logic                   view_valid_q;
+    logic                   turn_q;
+    logic                   line_ready_q;
+    logic [ENTRY_BITS-1:0]  entry_q;
+    logic [5:0]             set_q;
+    logic [1:0]             way_q;
+    logic [1:0]             quarter_q;
+    logic                   drop_q;
+    logic                   locked_q;
+    logic [SOURCES-1:0]     same_q;
+
+    // HEAD VIEW
+    // The lane's head is looked up one cycle ahead and registered, so the
+    // arbiter starts from flops. Its state is computed as it will stand after
+    // this cycle's commit. The view is stale for the cycle after a pop.
+    assign head_entry = ticket_head[l][TICKET_BITS +: ENTRY_BITS];
     assign ticket = ticket_head[l][TICKET_BITS-1:0];
-    assign update_set[l] = entry_set[update_entry[l]];
-    assign update_way[l] = entry_way[update_entry[l]];
-    assign line_ready = entry_filled_q[update_entry[l]] | entry_failed_q[update_entry[l]];
+    assign served = entry_served[head_entry];
+    assign turn_next = (served == ticket)
+                       | (commit_update & (stage3_entry_q == head_entry) & ((served + 1'b1) == ticket));
+    assign line_ready_next = entry_filled_q[head_entry] | entry_failed_q[head_entry]
+                             | (commit_fill & (stage3_entry_q == head_entry));
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        view_valid_q <= 1'b0;
+      end else begin
+        view_valid_q <= update_head_valid[l] & ticket_head_valid[l] & ~update_pop[l];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      turn_q <= turn_next;
+      line_ready_q <= line_ready_next;
+      entry_q <= head_entry;
+      set_q <= entry_set[head_entry];
+      locked_q <= locked_next(entry_set[head_entry]);
+      same_q <= same_sets(entry_set[head_entry]);
+      way_q <= entry_way[head_entry];
+      quarter_q <= update_head[UPDATE_BITS*l + 1 +: 2];
+      drop_q <= entry_failed_q[head_entry] | (commit_fill & stage3_error_q & (stage3_entry_q == head_entry));
+    end
+
+    assign update_entry[l] = entry_q;
+    assign update_set[l] = set_q;
+    assign update_way[l] = way_q;
+    assign update_quarter[l] = quarter_q;
+    assign update_drop[l] = drop_q;
 
     always_comb begin
       for (int r = 0; r < RESOURCES; r++) begin
@@ -392,9 +539,8 @@ module mac_cache
 
     // An update waits in its queue until its hint has run, every earlier
     // ticket of its way has merged and the fill has answered.
-    assign update_candidate[l] = update_head_valid[l] & ticket_head_valid[l]
-                                 & (entry_served[update_entry[l]] == ticket) & line_ready
-                                 & ~set_locked(update_set[l]) & fits(update_pattern[l], reserved_q);
+    assign update_candidate[l] = view_valid_q & turn_q & line_ready_q
+                                 & ~set_locked(locked_q, same_q) & fits(update_pattern[l], reserved_q);
   end
 
   // HINT SHORTCUT
@@ -411,9 +557,38 @@ module mac_cache
   logic                   hint_wait_q;
   logic                   ticket_space;
 
-  assign ticket_space = int'(ticket_count[hint_head_lane]) < TICKET_DEPTH;
-  assign shortcut_match = hint_head_valid & ~hint_busy_q & ~hint_wait_q & last_valid_q
-                          & (hint_line == last_line_q) & ~entry_failed_q[last_entry_q];
+  // HINT VIEW
+  // The head hint's set state and its match with the last hint are looked
+  // up one cycle ahead. The view is stale for the cycle after a pop and
+  // while a hint pass may still write the last hint's line.
+  logic                   hint_view_valid_q;
+  logic                   hint_last_match_q;
+  logic [5:0]             hint_set_q;
+  logic [1:0]             hint_lane_q;
+  logic [3:0]             hint_dirty_q;
+  logic                   hint_locked_q;
+  logic [SOURCES-1:0]     hint_same_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hint_view_valid_q <= 1'b0;
+    end else begin
+      hint_view_valid_q <= hint_head_valid & ~hint_pop & ~hint_busy_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    hint_last_match_q <= hint_line == last_line_q;
+    hint_set_q <= hint_line[5:0];
+    hint_locked_q <= locked_next(hint_line[5:0]);
+    hint_same_q <= same_sets(hint_line[5:0]);
+    hint_lane_q <= hint_head_lane;
+    hint_dirty_q <= way_dirty_q[4*hint_line[5:0] +: 4];
+  end
+
+  assign ticket_space = int'(ticket_count[hint_lane_q]) < TICKET_DEPTH;
+  assign shortcut_match = hint_view_valid_q & ~hint_busy_q & ~hint_wait_q & last_valid_q
+                          & hint_last_match_q & ~entry_failed_q[last_entry_q];
   assign shortcut = shortcut_match & ticket_space;
 
   // HINT
@@ -422,7 +597,7 @@ module mac_cache
   logic                   hint_candidate;
   logic [HORIZON-1:0]     hint_pattern [RESOURCES];
 
-  assign hint_may_evict = set_dirty[hint_line[5:0]];
+  assign hint_may_evict = |hint_dirty_q;
 
   always_comb begin
     for (int r = 0; r < RESOURCES; r++) begin
@@ -430,7 +605,7 @@ module mac_cache
     end
     hint_pattern[0] = cycles(0, 0) | cycles(3, 3);
     for (int w = 0; w < 4; w++) begin
-      if (way_dirty_q[{hint_line[5:0], 2'(w)}]) begin
+      if (hint_dirty_q[w]) begin
         hint_pattern[1 + w] = cycles(3, 6);
       end
     end
@@ -439,10 +614,10 @@ module mac_cache
     end
   end
 
-  assign hint_candidate = hint_head_valid & ~hint_busy_q & ~hint_wait_q & ~shortcut_match
+  assign hint_candidate = hint_view_valid_q & ~hint_busy_q & ~hint_wait_q & ~shortcut_match
                           & entry_free_any & fill_space & ticket_space
                           & (~hint_may_evict | (buffer_any_free & pending_space))
-                          & ~set_locked(hint_line[5:0]) & fits(hint_pattern, reserved_q);
+                          & ~set_locked(hint_locked_q, hint_same_q) & fits(hint_pattern, reserved_q);
 
   // ============================================================ ARBITER
   // Fill, then walk, then the lanes' updates in turn, then the hint.
@@ -480,6 +655,21 @@ module mac_cache
   assign issue_hint = ~issue_fill & ~issue_walk & ~issue_update & hint_candidate;
 
   assign update_pop = update_grant & {LANES{issue_update}};
+
+  for (l = 0; l < LANES; l++) begin : g_source_set
+    assign source_set[l] = update_set[l];
+  end
+  assign source_set[SOURCE_HINT] = hint_set_q;
+  assign source_set[SOURCE_FILL] = fill_head_set;
+  assign source_set[SOURCE_WALK] = walk_next_q[7:2];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      issued_from_q <= '0;
+    end else begin
+      issued_from_q <= {issue_walk, issue_fill, issue_hint, update_pop};
+    end
+  end
   assign issue_valid = issue_fill | issue_walk | issue_update | issue_hint;
 
   always_ff @(posedge clk) begin
@@ -513,16 +703,16 @@ module mac_cache
       issue_op.kind = KIND_UPDATE;
       issue_op.set = update_set[issue_lane];
       issue_op.way = update_way[issue_lane];
-      issue_op.quarter = granted_update[2:1];
+      issue_op.quarter = update_quarter[issue_lane];
       issue_op.slot_high = granted_update[0];
       issue_op.payload = granted_update[58:3];
       issue_op.domain = granted_update[62:59];
       issue_op.lane = issue_lane;
       issue_op.entry = update_entry[issue_lane];
-      issue_op.drop = entry_failed_q[update_entry[issue_lane]];
+      issue_op.drop = update_drop[issue_lane];
     end else begin
       issue_op.kind = KIND_HINT;
-      issue_op.set = hint_line[5:0];
+      issue_op.set = hint_set_q;
       issue_op.payload = 56'(hint_line[57:6]);
       issue_op.domain = hint_head_domain;
       issue_op.lane = hint_head_lane;
@@ -580,23 +770,36 @@ module mac_cache
   end
 
   assign lru = tag_q[LRU_BIT +: 3];
-  assign valid4 = way_valid_q[4*stage2_q.set +: 4];
-  assign dirty4 = way_dirty_q[4*stage2_q.set +: 4];
   assign stage2_tag = stage2_q.payload[51:0];
 
+  // The set's way state is read at stage 1 and registered. The set lock
+  // keeps it from changing before the write stage, except for the dirty bit
+  // of an update's own way, which stage 2 does not read for updates.
+  logic [3:0]            stage1_pinned;
+  logic [3:0]            stage1_failed;
+  logic [ENTRY_BITS-1:0] stage1_pinned_entry [4];
+
   always_comb begin
-    pinned4 = '0;
-    failed4 = '0;
+    stage1_pinned = '0;
+    stage1_failed = '0;
     for (int w = 0; w < 4; w++) begin
-      pinned_entry[w] = '0;
+      stage1_pinned_entry[w] = '0;
     end
     for (int e = 0; e < ENTRIES; e++) begin
-      if (entry_valid_q[e] && entry_set[e] == stage2_q.set) begin
-        pinned4[entry_way[e]] = 1'b1;
-        failed4[entry_way[e]] = entry_failed_q[e];
-        pinned_entry[entry_way[e]] = ENTRY_BITS'(e);
+      if (entry_valid_q[e] && entry_set[e] == stage1_q.set) begin
+        stage1_pinned[entry_way[e]] = 1'b1;
+        stage1_failed[entry_way[e]] = entry_failed_q[e];
+        stage1_pinned_entry[entry_way[e]] = ENTRY_BITS'(e);
       end
     end
+  end
+
+  always_ff @(posedge stage2_clock) begin
+    valid4 <= way_valid_q[4*stage1_q.set +: 4];
+    dirty4 <= way_dirty_q[4*stage1_q.set +: 4];
+    pinned4 <= stage1_pinned;
+    failed4 <= stage1_failed;
+    pinned_entry <= stage1_pinned_entry;
   end
 
   // Hint: hit, victim or wait
@@ -708,32 +911,13 @@ module mac_cache
 
   // ============================================================ STAGE 3 REGISTERS
 
-  logic                   stage3_valid_q;
-  logic [1:0]             stage3_kind_q;
-  logic [5:0]             stage3_set_q;
-  logic [1:0]             stage3_way_q;
-  logic [51:0]            stage3_tag_q;
-  logic [1:0]             stage3_lane_q;
-  logic [1:0]             stage3_quarter_q;
-  logic [ENTRY_BITS-1:0]  stage3_entry_q;
-  logic                   stage3_drop_q;
-  logic                   stage3_error_q;
-  logic                   stage3_waits_q;
-  logic                   stage3_hit_q;
-  logic                   stage3_pinned_q;
-  logic                   stage3_evict_q;
-  logic                   stage3_qualifies_q;
-  logic                   stage3_tag_write_q;
-  logic                   stage3_buffer_q;
-  logic [255:0]           tag_write_q;
-  logic [127:0]           merged_q;
-  logic [MATCH_BITS-1:0]  stage3_old_line_q;
-  logic [3:0]             stage3_old_domain_q;
-  logic                   stage3_old_shared_q;
-
   logic [1:0] stage2_target_way;
+  logic [1:0] stage2_old_way;               // line that a writeback would take
 
   assign stage2_target_way = (stage2_q.kind == KIND_HINT) ? chosen_way : stage2_q.way;
+
+  // Only a miss evicts, so the old line is the victim's and needs no tag compare
+  assign stage2_old_way = (stage2_q.kind == KIND_HINT) ? victim_way : stage2_q.way;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -771,24 +955,11 @@ module mac_cache
     stage3_buffer_q <= stage2_q.buffer;
     tag_write_q <= tag_next;
     merged_q <= stage2_q.slot_high ? {8'h00, stage2_q.payload, data_q[63:0]} : {data_q[127:64], 8'h00, stage2_q.payload};
-    stage3_old_line_q <= MATCH_BITS'({entry_tag[stage2_target_way], stage2_q.set});
-    stage3_old_domain_q <= entry_domain[stage2_target_way];
-    stage3_old_shared_q <= entry_shared[stage2_target_way];
+    stage3_old_line_q <= MATCH_BITS'({entry_tag[stage2_old_way], stage2_q.set});
+    stage3_old_domain_q <= entry_domain[stage2_old_way];
+    stage3_old_shared_q <= entry_shared[stage2_old_way];
+    stage3_free_q <= entry_free_index;
   end
-
-  // Stage 3 outcomes
-  logic                   commit_hint;
-  logic                   commit_hint_allocate;
-  logic                   commit_hint_new_entry;
-  logic                   commit_update;
-  logic                   commit_update_last;
-  logic                   commit_fill;
-  logic                   commit_walk;
-  logic                   commit_evict;
-  logic [7:0]             stage3_index;
-  logic [TICKET_BITS-1:0] stage3_issued;
-  logic [TICKET_BITS-1:0] stage3_served;
-  logic                   shortcut_here;
 
   assign stage3_index = {stage3_set_q, stage3_way_q};
   assign stage3_issued = entry_issued[stage3_entry_q];
@@ -816,9 +987,6 @@ module mac_cache
       stage2_valid_q <= stage1_valid_q;
     end
   end
-
-  logic stage1_clock;
-  logic stage2_clock;
 
   clock_gate u_stage1_gate (
     .clk         (clk),
@@ -899,10 +1067,12 @@ module mac_cache
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fill_busy_q <= 1'b0;
+      fill_view_valid_q <= 1'b0;
       hint_busy_q <= 1'b0;
       hint_wait_q <= 1'b0;
       hint_wait_set_q <= '0;
     end else begin
+      fill_view_valid_q <= ~commit_fill;
       if (issue_fill) begin
         fill_busy_q <= 1'b1;
       end else if (fill_data_taken) begin
@@ -933,7 +1103,7 @@ module mac_cache
   logic [TICKET_BITS-1:0] issued_value;
   logic [TICKET_BITS-1:0] shortcut_ticket;
 
-  assign hint_entry = stage3_pinned_q ? stage3_entry_q : entry_free_index;
+  assign hint_entry = stage3_pinned_q ? stage3_entry_q : stage3_free_q;
   assign shortcut_ticket = entry_issued[last_entry_q];
   assign issued_write = commit_hint | shortcut;
   assign issued_entry = shortcut ? last_entry_q : hint_entry;
@@ -961,7 +1131,7 @@ module mac_cache
     logic [TICKET_BITS-1:0] issued_q;
     logic [TICKET_BITS-1:0] served_q;
 
-    assign new_here = commit_hint_new_entry & (entry_free_index == ENTRY_BITS'(e));
+    assign new_here = commit_hint_new_entry & (stage3_free_q == ENTRY_BITS'(e));
     assign issued_here = issued_write & (issued_entry == ENTRY_BITS'(e));
     assign served_here = new_here | (commit_update & (stage3_entry_q == ENTRY_BITS'(e)));
     assign fill_here = commit_fill & (stage3_entry_q == ENTRY_BITS'(e));
@@ -1139,7 +1309,7 @@ module mac_cache
     always_ff @(posedge fill_clock) begin
       line_q <= {stage3_tag_q, stage3_set_q};
       way_q <= stage3_way_q;
-      entry_q <= entry_free_index;
+      entry_q <= stage3_free_q;
     end
 
     assign fill_line[f] = line_q;
@@ -1180,8 +1350,24 @@ module mac_cache
     end
   end
 
-  assign fill_valid = (fill_issue_q != fill_tail_q) & ~fill_blocked;
-  assign fill_address = fill_issue_line;
+  // The request is registered and is stale for the cycle after a grant. A
+  // writeback of the line that is pushed meanwhile cannot precede the fill,
+  // because a line waiting for its fill is pinned.
+  logic fill_valid_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fill_valid_q <= 1'b0;
+    end else begin
+      fill_valid_q <= (fill_issue_q != fill_tail_q) & ~fill_blocked & ~fill_grant;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    fill_address <= fill_issue_line;
+  end
+
+  assign fill_valid = fill_valid_q;
 
   // ============================================================ WRITEBACKS IN FLIGHT UPDATE
 
@@ -1384,7 +1570,7 @@ module mac_cache
       .decide         ((walk_stage2 | hint_stage2) & (stage2_q.buffer == k[0])),
       .release_now    (hint_stage2 & (hint_hit | hint_waits | ~dirty4[victim_way])),
       .skip           (walk_stage2 & ~walk_qualifies),
-      .decide_line    ({entry_tag[stage2_target_way], stage2_q.set}),
+      .decide_line    ({entry_tag[stage2_old_way], stage2_q.set}),
       .read_start     ((walk_read_start & (stage1_q.buffer == k[0])) | (evict_read_start & (stage3_buffer_q == k[0]))),
       .read_start_way ((walk_read_start && stage1_q.buffer == k[0]) ? stage1_q.way : stage3_way_q),
       .read_start_set ((walk_read_start && stage1_q.buffer == k[0]) ? stage1_q.set : stage3_set_q),
@@ -1433,63 +1619,41 @@ module mac_cache
   assign buffer_grant = {writeback_grant & order_head, writeback_grant & ~order_head};
 
   // ============================================================ WALK CONTROL
-  // The next dirty line at or after the pointer: a way at or after the
-  // pointer's way in its own set, else the first dirty way of a later set.
+  // The next dirty line at or after the pointer. Each set offers its first
+  // dirty way at or after the pointer, and a tree picks the first set.
 
-  logic [5:0]  walk_set;
-  logic [1:0]  walk_way;
-  logic [3:0]  current_ways;
-  logic [63:0] later_sets;
-  logic [5:0]  later_set;
-  logic [3:0]  later_ways;
-  logic [1:0]  current_way;
-  logic [1:0]  later_way;
-  logic [7:0]  walk_first;
-  logic        walk_any;
-  logic [2:0]  walk_in_flight_q;
-  logic        walk_pass_done;
+  logic [5:0]   walk_set;
+  logic [1:0]   walk_way;
+  logic [63:0]  walk_found;
+  logic [191:0] walk_first_way;
+  logic [9:0]   walk_search;
+  logic [7:0]   walk_first;
+  logic         walk_any;
+  logic [2:0]   walk_in_flight_q;
+  logic         walk_pass_done;
 
   assign walk_set = walk_pointer_q[7:2];
   assign walk_way = walk_pointer_q[1:0];
 
-  always_comb begin
-    current_ways = way_dirty_q[4*walk_set +: 4];
-    for (int w = 0; w < 4; w++) begin
-      if (2'(w) < walk_way) begin
-        current_ways[w] = 1'b0;
+  for (genvar s = 0; s < 64; s++) begin : g_walk_set
+    logic [3:0] ways;
+
+    always_comb begin
+      ways = '0;
+      if (6'(s) > walk_set) begin
+        ways = way_dirty_q[4*s +: 4];
+      end else if (6'(s) == walk_set) begin
+        ways = way_dirty_q[4*s +: 4] & (4'hf << walk_way);
       end
     end
-    for (int k = 0; k < 64; k++) begin
-      later_sets[k] = set_dirty[k] & (6'(k) > walk_set);
-    end
+
+    assign walk_found[s] = |ways;
+    assign walk_first_way[3*s +: 3] = {sets_locked_next[s], ways[0] ? 2'd0 : ways[1] ? 2'd1 : ways[2] ? 2'd2 : 2'd3};
   end
 
-  always_comb begin
-    later_set = '0;
-    for (int k = 63; k >= 0; k--) begin
-      if (later_sets[k]) begin
-        later_set = 6'(k);
-      end
-    end
-  end
-
-  assign later_ways = way_dirty_q[4*later_set +: 4];
-
-  always_comb begin
-    current_way = '0;
-    later_way = '0;
-    for (int w = 3; w >= 0; w--) begin
-      if (current_ways[w]) begin
-        current_way = 2'(w);
-      end
-      if (later_ways[w]) begin
-        later_way = 2'(w);
-      end
-    end
-  end
-
-  assign walk_first = (|current_ways) ? {walk_set, current_way} : {later_set, later_way};
-  assign walk_any = ~walk_pointer_q[8] & ((|current_ways) | (|later_sets));
+  assign walk_search = first_of_64(walk_found, walk_first_way);
+  assign walk_first = {walk_search[8:3], walk_search[1:0]};
+  assign walk_any = ~walk_pointer_q[8] & walk_search[9];
 
   assign walk_pass_done = stage3_valid_q & (stage3_kind_q == KIND_WALK);
 
@@ -1499,11 +1663,13 @@ module mac_cache
       walk_domain_q <= '0;
       walk_pointer_q <= '0;
       walk_next_q <= '0;
+      walk_locked_q <= 1'b0;
       walk_next_valid_q <= 1'b0;
       walk_fresh_q <= 1'b0;
       walk_in_flight_q <= '0;
     end else begin
       walk_next_q <= walk_first;
+      walk_locked_q <= walk_search[2];
       walk_next_valid_q <= walk_any;
       walk_fresh_q <= ~issue_walk;
       walk_in_flight_q <= walk_in_flight_q + issue_walk - walk_pass_done;
