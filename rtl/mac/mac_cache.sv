@@ -885,10 +885,15 @@ module mac_cache
         if (!hint_waits) begin
           tag_write_next = 1'b1;
           tag_next[LRU_BIT +: 3] = lru_next;
-          if (!hint_hit) begin
-            tag_next[64*victim_way +: 52] = stage2_tag;
-            tag_next[64*victim_way + DOMAIN_BIT +: 4] = stage2_q.domain;
-            tag_next[64*victim_way + SHARED_BIT] = 1'b0;
+          // The victim's fields are written at constant offsets. Yosys turns a
+          // part-select write at a variable offset into a select at a negative
+          // offset, which Verilator simulates wrongly in the mutants check.
+          for (int w = 0; w < 4; w++) begin
+            if (!hint_hit && victim_way == 2'(w)) begin
+              tag_next[64*w +: 52] = stage2_tag;
+              tag_next[64*w + DOMAIN_BIT +: 4] = stage2_q.domain;
+              tag_next[64*w + SHARED_BIT] = 1'b0;
+            end
           end
         end
       end
