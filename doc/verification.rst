@@ -157,6 +157,33 @@ Not covered
   implies; a different index would leave the eviction cases of the flush_order and errors runs without an
   eviction, and the errors run then fails.
 
+Mutants
+-------
+
+The sign-off command's mutants check on the top level (run at commit "MAC cache: victim tag write with constant
+offsets", 623 s on four cores) caught 26 of 30 mutants drawn over all modules and 20 of 20 in control logic,
+against bars of 85% and 70%. One more mutant (a data SRAM chip enable stuck at 1) was set aside by the check
+as a RAM-pin case. The four survivors stay listed until a test catches them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - What it changes
+     - Why no run sees it
+   * - ``clock_gate``, ``enable | test_enable`` stuck at 1 in a ticket-table entry's gate
+     - the entry's issued counter is clocked every cycle
+     - a power-saving enable; the proof that it changes no output did not finish in the check's time
+   * - ``input_queue``, ``ready_history_q[1]`` stuck at 1 in the hint queue
+     - the hint ready drops one entry early
+     - costs throughput only, and the workload stays under 7.5 cycles per line
+   * - ``config_unit``, bit 19 of domain 8's hash key stuck at 1 on the header beat
+     - H of domain 8 is wrong in one bit
+     - no run uses domain 8 with that bit of H clear
+   * - ``tweak_unit``, ``front_prepare`` stuck at 1 in lane 3
+     - a data block may start without its tweak stored
+     - the runs never have a prepare without stored data in lane 3
+
 Design review findings
 ----------------------
 
