@@ -170,7 +170,7 @@ as a RAM-pin case. The four survivors stay listed until a test catches them:
 
    * - Mutant
      - What it changes
-     - Why no run sees it
+     - Likely reason no run sees it (reasoned, not checked by a run)
    * - ``clock_gate``, ``enable | test_enable`` stuck at 1 in a ticket-table entry's gate
      - the entry's issued counter is clocked every cycle
      - a power-saving enable; the proof that it changes no output did not finish in the check's time
