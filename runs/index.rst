@@ -2,8 +2,10 @@ Runs
 ====
 
 One row for each implementation run that decided something. Figures are at the SS corner (0.63 V, 100 C)
-with 5% OCV and the SDC's uncertainty, clocks ideal before the tree. Setup slack is in ps. Hold, overflow and
-DRC are not measured before routing (``-``). Area is standard-cell area in um2.
+with 5% OCV and the SDC's uncertainty, clocks ideal before the tree. Setup and hold slack are in ps (hold at SS, ideal clocks). Overflow and DRC
+are not measured before routing (``-``). Area is standard-cell area in um2. Runs L11 and M1 come from a
+clean checkout of commit "MAC cache: victim tag write with constant offsets" through ``make ci`` with four
+threads a tool.
 
 .. list-table::
    :header-rows: 1
@@ -81,4 +83,30 @@ DRC are not measured before routing (``-``). Area is standard-cell area in um2.
      - 44.1%
      - `lane_pipelining`_
 
+   * - L11
+     - crypto_lane
+     - global placement with repair, clean checkout (CI)
+     - +27.7
+     - 0
+     - +18.5
+     - -
+     - -
+     - 41,022
+     - 6,587
+     - 45.9%
+     - `first_placement`_
+   * - M1
+     - mac_partition
+     - global placement with repair, clean checkout (CI)
+     - -80.8
+     - -36,325
+     - +20.1
+     - -
+     - -
+     - 53,610
+     - 8,629
+     - 52.9%
+     - `first_placement`_
+
 .. _lane_pipelining: lane_pipelining.rst
+.. _first_placement: first_placement.rst
