@@ -44,7 +44,7 @@ model:
 # Threads are pinned so that run times compare between runs; the two partition placements
 # run side by side with the top's bench.
 CI_THREADS ?= 6
-CI_MUTANTS ?= 0
+CI_MUTANTS ?= 1
 CI_LOGS := $(FLOW_BUILD)/ci
 comma := ,
 TOP_CHECKS := lock,design,bench$(if $(filter 1,$(CI_MUTANTS)),$(comma)mutants)
