@@ -507,7 +507,7 @@ The budget is split between the levels as follows. The top drives header beat 0 
 The lane drives ciphertext beat 1 at most 46 cycles after header beat 0 is on its port, and the MAC update at
 most 78 cycles after. ``u_mac`` raises ``m_axi_wvalid`` at most 3 cycles after ciphertext beat 1 is on its
 port, and on a cache hit writes the merged slot into the MAC data SRAM at most 6 cycles after the update is
-on its port. ``u_mac`` issues at most one AXI write every two cycles and raises W only after its AW is taken.
+on its port. ``u_mac`` issues at most one AXI write every three cycles and raises W only after its AW is taken.
 
 The top-level testbench's latency run measures 52 cycles for the write data and 83 for the MAC. The write
 figure is one cycle above the 51 of the table: ``u_mac`` keeps one line slot for each lane, so under the
