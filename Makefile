@@ -42,7 +42,7 @@ model:
 
 # CONTINUOUS INTEGRATION
 # Threads are pinned so that run times compare between runs; the two partition placements
-# run side by side with the top's bench.
+# run side by side with the top's bench, and each early check starts once its input exists.
 CI_THREADS ?= 6
 CI_MUTANTS ?= 1
 CI_LOGS := $(FLOW_BUILD)/ci
@@ -52,8 +52,7 @@ TOP_CHECKS := lock,design,bench$(if $(filter 1,$(CI_MUTANTS)),$(comma)mutants)
 ci:
 	@mkdir -p $(CI_LOGS)
 	python3 model/test_model.py
-	$(MAKE) -j3 THREADS=$(CI_THREADS) ci-design ci-flow place-mac_partition
-	$(MAKE) THREADS=$(CI_THREADS) ci-early
+	$(MAKE) -j3 THREADS=$(CI_THREADS) ci-design ci-flow ci-early
 	@echo "CI PASS"
 
 # signoff's last line is its verdict. FAIL, ERROR or no verdict stops CI, as does its exit code.

@@ -142,7 +142,9 @@ of 800 ps and an output delay of 600 ps:
 The AXI ports of ``u_mac`` face the south strip, so only the top's port buffer and about 20 um of wire lie
 between them and the top's pins. The inputs get 80 ps for that on top of the top's 550 ps, 630 ps in all,
 which leaves 340 ps inside ``u_mac``. The outputs get 30 ps, 580 ps in all, for the reason given below with
-the reset. At the slow corner a ``BUFx4`` driving 10 fF takes about 20 ps, and 20 um of M4 adds about 1 ps.
+the reset. The top's AXI pins stand under the ``u_mac`` pins they connect to. At the slow corner an SLVT
+``BUFx12f`` driving 10 fF takes 19 ps on the placed partition, while the RVT ``BUFx6f`` that the first placed
+top put there took 33 ps and its wire 7 ps, so these port buffers must be of the faster kind.
 
 ``rst_n`` comes from the top's core reset synchronizer, buffered but not registered again, and is an
 ordinary synchronous input at 250 ps: the synchronizer's 140 ps clock to output and about 110 ps of top-level

@@ -26,8 +26,8 @@ proc track_positions {layer_name} {
   return [$grid getGridX]
 }
 
-# Spans along an edge (dbu) that macros within reach of it cover, with a halo.
-proc macro_shadows {edge reach halo} {
+# Spans along an edge (dbu) that macros within reach of it cover, with their halos.
+proc macro_shadows {edge reach} {
   set die [[ord::get_db_block] getDieArea]
   set shadows {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -35,6 +35,18 @@ proc macro_shadows {edge reach halo} {
       continue
     }
     set box [$inst getBBox]
+    set halo [$inst getHalo]
+    set low_halo 0
+    set high_halo 0
+    if {$halo ne "NULL"} {
+      if {$edge in {north south}} {
+        set low_halo [$halo xMin]
+        set high_halo [$halo xMax]
+      } else {
+        set low_halo [$halo yMin]
+        set high_halo [$halo yMax]
+      }
+    }
     switch $edge {
       north {set gap [expr {[$die yMax] - [$box yMax]}]}
       south {set gap [expr {[$box yMin] - [$die yMin]}]}
@@ -45,9 +57,9 @@ proc macro_shadows {edge reach halo} {
       continue
     }
     if {$edge in {north south}} {
-      lappend shadows [list [expr {[$box xMin] - $halo}] [expr {[$box xMax] + $halo}]]
+      lappend shadows [list [expr {[$box xMin] - $low_halo}] [expr {[$box xMax] + $high_halo}]]
     } else {
-      lappend shadows [list [expr {[$box yMin] - $halo}] [expr {[$box yMax] + $halo}]]
+      lappend shadows [list [expr {[$box yMin] - $low_halo}] [expr {[$box yMax] + $high_halo}]]
     }
   }
   return $shadows
@@ -67,7 +79,7 @@ proc place_pin_row {names edge layer start end} {
   if {![info exists used_tracks($edge,$layer)]} {
     set used_tracks($edge,$layer) {}
   }
-  set shadows [macro_shadows $edge [ord::microns_to_dbu 5.0] [ord::microns_to_dbu 2.0]]
+  set shadows [macro_shadows $edge [ord::microns_to_dbu 5.0]]
   set tracks {}
   foreach track [track_positions $layer] {
     set position [ord::dbu_to_microns $track]

@@ -46,10 +46,11 @@ if {[llength $sram_masters] > 0} {
 }
 
 # PARTITION GRID
-# The top's M7 straps land on each partition's M6 supply pins.
+# The top's M7 straps land on each partition's M6 supply pins. The halo keeps the top's own
+# M5 and M6 straps a strap's spacing clear of the partitions, whose layers end at M6.
 if {[llength $partitions] > 0} {
   define_pdn_grid -name partition -voltage_domains CORE -macro -cells $partitions \
-    -halo {0 0 0 0}
+    -halo {0.5 0.5 0.5 0.5}
   add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch {0.34 0.08}
 }
 

@@ -54,6 +54,8 @@ proc report_stage {stage seconds} {
   puts $file [format "wns_ps %.1f" [worst_slack -max]]
   puts $file [format "tns_ps %.1f" [total_negative_slack -max]]
   puts $file [format "hold_ps %.1f" [worst_slack -min]]
+  puts $file "slew_violations [sta::max_slew_violation_count]"
+  puts $file "capacitance_violations [sta::max_capacitance_violation_count]"
   foreach path [find_timing_paths -path_delay max -group_path_count 1] {
     set clock [get_name [get_property $path endpoint_clock]]
     puts $file [format "wns_%s_ps %.1f" $clock [get_property $path slack]]
@@ -71,36 +73,4 @@ proc report_stage {stage seconds} {
   puts $file "run_seconds $seconds"
   close $file
   puts [exec cat $reports/${stage}_summary.txt]
-}
-
-# THRESHOLD FLAVOUR SHARE
-# Cells of one flavour beyond the share are swapped to the next slower flavour, those with
-# the most setup slack first, so that the share holds with the least loss of slack.
-proc limit_flavour_share {tag cap} {
-  set slower [dict get {SL L L R} $tag]
-  set total [count_cells]
-  set members [get_cells -quiet -filter "ref_name =~ *_ASAP7_75t_$tag" *]
-  set excess [expr {[llength $members] - int(floor($cap * $total))}]
-  puts [format "Flavour %s: %d of %d cells (%.1f%%), cap %.1f%%" $tag [llength $members] $total \
-    [expr {100.0 * [llength $members] / $total}] [expr {100.0 * $cap}]]
-  if {$excess <= 0} {
-    return
-  }
-  set ranked {}
-  foreach cell $members {
-    set slack 1e30
-    foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
-      set slack [expr {min($slack, [get_property $pin slack_max])}]
-    }
-    lappend ranked [list $cell $slack]
-  }
-  set ranked [lsort -real -decreasing -index 1 $ranked]
-  foreach entry [lrange $ranked 0 [expr {$excess - 1}]] {
-    lassign $entry cell slack
-    set master [get_property $cell ref_name]
-    regsub "_ASAP7_75t_$tag\$" $master "_ASAP7_75t_$slower" replacement
-    replace_cell $cell [get_lib_cells */$replacement]
-  }
-  puts [format "Flavour %s: %d cells swapped to %s, from %.1f ps of slack down; WNS now %.1f ps" $tag $excess \
-    $slower [lindex $ranked $excess-1 1] [worst_slack -max]]
 }

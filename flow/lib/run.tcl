@@ -11,7 +11,7 @@ set stages [dict create \
   synth     [list "" {flow/synth/synth.tcl flow/synth/clock_gate_map.v flow/lib/platform.tcl} {synth.v}] \
   floorplan [list synth [concat $common flow/lib/floorplan.tcl flow/lib/outline.tcl flow/lib/scan.tcl flow/lib/pins.tcl flow/$level/floorplan.tcl] {1_floorplan.odb}] \
   power     [list floorplan [concat $common flow/lib/power.tcl] {2_power.odb}] \
-  place     [list power [concat $common flow/lib/place.tcl flow/lib/scan.tcl flow/lib/report.tcl flow/lib/image.py flow/$level/clock.tcl] {3_place.odb}] \
+  place     [list power [concat $common flow/lib/place.tcl flow/lib/repair.tcl flow/lib/scan.tcl flow/lib/report.tcl flow/lib/image.py flow/$level/clock.tcl] {3_place.odb}] \
   abstract  [list place [concat $common flow/lib/abstract.tcl] [list abstract/$level.lef abstract/$level.SS.lib abstract/$level.TT.lib abstract/$level.FF.lib]] \
   check     [list place [concat $common flow/lib/check.tcl] {}]]
 lassign [dict get $stages $stage] previous scripts outputs

@@ -7,7 +7,7 @@ set clock_period 1000
 
 # FLOORPLAN
 set utilization 0.52
-set placement_growth 1.40                 ;# placed cell area over the synthesized netlist's
+set placement_growth 1.56                 ;# placed cell area over the synthesized netlist's
 set max_route_layer M6
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
