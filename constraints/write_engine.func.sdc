@@ -50,11 +50,11 @@ set_output_delay {*}$transmit -max 450 $transmit_outputs
 set_output_delay {*}$transmit -min 0 $transmit_outputs
 
 # TEST PORTS
-# Chains 100 to 103 belong to the top's clk_pt flops, all others to clk_core.
+# Chains 108 to 111 belong to the top's clk_pt flops, all others to clk_core.
 set core_chains {}
 set transmit_chains {}
-for {set chain 0} {$chain < 104} {incr chain} {
-  if {$chain < 100} {
+for {set chain 0} {$chain < 112} {incr chain} {
+  if {$chain < 108} {
     lappend core_chains "scan_in\[$chain\]" "scan_out\[$chain\]"
   } else {
     lappend transmit_chains "scan_in\[$chain\]" "scan_out\[$chain\]"

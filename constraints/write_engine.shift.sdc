@@ -26,11 +26,11 @@ set core [at_mean_arrival clk_core]
 set transmit [at_mean_arrival clk_pt]
 
 # CORE PORTS
-# Chains 100 to 103 belong to the top's clk_pt flops, all others to clk_core.
+# Chains 108 to 111 belong to the top's clk_pt flops, all others to clk_core.
 set core_chains {}
 set transmit_chains {}
-for {set chain 0} {$chain < 104} {incr chain} {
-  if {$chain < 100} {
+for {set chain 0} {$chain < 112} {incr chain} {
+  if {$chain < 108} {
     lappend core_chains "scan_in\[$chain\]" "scan_out\[$chain\]"
   } else {
     lappend transmit_chains "scan_in\[$chain\]" "scan_out\[$chain\]"

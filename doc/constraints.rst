@@ -86,17 +86,17 @@ The budgets, drivers and loads are those of the specification's limits. All port
      - 450 ps
      - 5 fF
    * - test
-     - ``scan_en``, ``scan_in[99:0]``, ``scan_out[99:0]``
+     - ``scan_en``, ``scan_in[107:0]``, ``scan_out[107:0]``
      - ``clk_core``
      - 500 ps
      - 5 fF
    * - test
-     - ``scan_in[103:100]``, ``scan_out[103:100]``
+     - ``scan_in[111:108]``, ``scan_out[111:108]``
      - ``clk_pt``
      - 500 ps
      - 5 fF
 
-In shift mode every port has 4000 ps on its clock. The four chains 100 to 103 are the top's ``clk_pt``
+In shift mode every port has 4000 ps on its clock. The four chains 108 to 111 are the top's ``clk_pt``
 chains, following the scan port numbering of the specification.
 
 Partition port budgets

@@ -93,8 +93,8 @@ Ports
      - scan shift enable, 0 in functional operation
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 104, 104
-     - scan chains: 0 to 63 lanes 0 to 3, 64 to 79 the MAC partition, 80 to 103 the top
+     - 112, 112
+     - scan chains: 0 to 63 lanes 0 to 3, 64 to 87 the MAC partition, 88 to 111 the top
 
 Ingress
 -------

@@ -552,12 +552,12 @@ Top ports
      - ``pt_out_valid``, ``pt_out_data[575:0]``
    * - clocks, resets, test
      - north (``clk_pt`` west)
-     - ``clk_core``, ``clk_pt``, ``rst_core_n``, ``rst_pt_n``, ``scan_en``, ``scan_in[103:0]``, ``scan_out[103:0]``
+     - ``clk_core``, ``clk_pt``, ``rst_core_n``, ``rst_pt_n``, ``scan_en``, ``scan_in[111:0]``, ``scan_out[111:0]``
 
 Every AXI transfer is a single beat: ``AWLEN`` and ``ARLEN`` are 0, ``AWSIZE`` and ``ARSIZE`` are 6 (64
 bytes), ``AWBURST`` and ``ARBURST`` are 1 (INCR), ``WSTRB`` is all ones and ``WLAST`` is 1. Responses with
 one ID return in issue order. Responses with different IDs may return in any order.
 
-Scan chains: each lane has 16, ``u_mac`` 16 and the top's own logic 24 (20 on ``clk_core``, 4 on
-``clk_pt``). Top scan ports 0 to 63 belong to lanes 0 to 3 (16 each), 64 to 79 to ``u_mac`` and 80 to 103 to
+Scan chains: each lane has 16, ``u_mac`` 24 and the top's own logic 24 (20 on ``clk_core``, 4 on
+``clk_pt``). Top scan ports 0 to 63 belong to lanes 0 to 3 (16 each), 64 to 87 to ``u_mac`` and 88 to 111 to
 the top.

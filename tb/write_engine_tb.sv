@@ -90,8 +90,8 @@ module write_engine_tb;
   logic         pt_out_valid;
   logic [575:0] pt_out_data;
   logic         scan_en = 1'b0;
-  logic [103:0] scan_in = '0;
-  logic [103:0] scan_out;
+  logic [111:0] scan_in = '0;
+  logic [111:0] scan_out;
 
   write_engine dut (
     .clk_core      (clk_core),

@@ -20,7 +20,7 @@ set reset_gated_ports {m_axi_awvalid m_axi_wvalid m_axi_arvalid m_axi_bready m_a
 # SCAN
 set scan_enable scan_en
 set reset_ports {}
-set scan_chains_per_clock {clk_core 16}
+set scan_chains_per_clock {clk_core 24}
 set scan_first_port 0
 
 # PLACEMENT

@@ -20,7 +20,7 @@ set transmit_second {u_transmit.second_* pt_out_data*}   ;# the second stage dri
 set scan_enable scan_en
 set reset_ports {rst_core_n rst_pt_n}
 set scan_chains_per_clock {clk_core 20 clk_pt 4}
-set scan_first_port 80
+set scan_first_port 88
 
 # PLACEMENT
 set place_density 0.60

@@ -8,8 +8,8 @@ module write_engine
   input  logic          rst_core_n,
   input  logic          rst_pt_n,
   input  logic          scan_en,
-  input  logic [103:0]  scan_in,
-  output logic [103:0]  scan_out,
+  input  logic [111:0]  scan_in,
+  output logic [111:0]  scan_out,
 
   // INGRESS
   input  logic          in_valid,
@@ -333,8 +333,8 @@ module write_engine
     .clk_core       (clk_core),
     .rst_n          (core_rst_n),
     .scan_en        (scan_en),
-    .scan_in        (scan_in[79:64]),
-    .scan_out       (scan_out[79:64]),
+    .scan_in        (scan_in[87:64]),
+    .scan_out       (scan_out[87:64]),
     .ct_valid       (ct_valid),
     .ct_ready       (ct_ready),
     .ct_data        (ct_data),
@@ -394,6 +394,6 @@ module write_engine
   );
 
   // The top's own chains are stitched at scan insertion.
-  assign scan_out[103:80] = '0;
+  assign scan_out[111:88] = '0;
 
 endmodule
