@@ -1,21 +1,29 @@
 set level $::env(LEVEL)
 set flow_build [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build"}]
-set database $flow_build/$level/3_place.odb
+set stage [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "3_place"}]
+set database $flow_build/$level/$stage.odb
 if {[info exists ::env(ODB)]} {
   set database $::env(ODB)
 }
 
 # TARGETS
 set utilization_target [dict create crypto_lane 0.46 mac_partition 0.52]
-set utilization_tolerance 0.03                     ;# placed cells against the floorplan's figure
+# The core is sized from the synthesized area and a growth factor taken from an earlier
+# placement, so the placed figure moves by a few percent of the cell area from one netlist
+# to the next. Three points (6% of the cell area at 46%) allow that and still catch a core
+# sized for another target or a growth factor that is out of date.
+set utilization_tolerance 0.03
 set channel_limit 12.0
+set logic_density 0.05                             ;# share of cells that makes a wider gap logic area
+set hold_limit 0.10                                ;# hold repair cells, share of the cell area
+set hold_patterns {hold*}                          ;# instance names that repair_timing -hold gives its cells
 set top_layer [dict create crypto_lane M6 mac_partition M6 write_engine M7]
 set chain_limit 500
-set slvt_limit 0.28                                ;# share of cells, taps left out
+set slvt_limit 0.28                                ;# share of cells, physical-only cells left out
 set reset_ports [dict create crypto_lane {} mac_partition {} write_engine {rst_core_n rst_pt_n}]
 set partition_masters {crypto_lane mac_partition}
 
-# Pin edges by port pattern; the lane's edges are those of its R0 copy (u_lane0, inner edge east).
+# Pin edges by port pattern. The lane's edges are those of its R0 copy (u_lane0, inner edge east).
 set pin_edges [dict create \
   write_engine {
     north {in_* cpl_* clk_core rst_core_n rst_pt_n scan_en scan_in* scan_out*}
@@ -24,12 +32,23 @@ set pin_edges [dict create \
     east {pt_out_*}
   } \
   crypto_lane {
-    east {line_* ct_* mac_*}
+    east {line_* ct_* mac_* clk_core rst_n scan_en scan_in* scan_out*}
   } \
   mac_partition {
-    north {hint_* flush_* cpl_*}
+    north {hint_* flush_* cpl_* clk_core scan_en scan_in* scan_out*}
     south {m_axi_* rst_n}
   }]
+
+# Partition copies at the top: orientation, and the edge of the copy that each link faces.
+# West copies of the lane stand in R0 and east copies in MY, so that the inner edge of
+# every copy faces the distributor and u_mac.
+set partition_plan {
+  u_lane0 {R0 {line_* east ct_* east mac_* east}}
+  u_lane1 {MY {line_* west ct_* west mac_* west}}
+  u_lane2 {R0 {line_* east ct_* east mac_* east}}
+  u_lane3 {MY {line_* west ct_* west mac_* west}}
+  u_mac {R0 {hint_* north flush_* north cpl_* north m_axi_* south}}
+}
 
 # Lane links at the MAC partition arrive by lane: 0 and 1 from the north, 2 across the west channel, 3 across the east.
 set lane_link_edges {north north west east}
@@ -50,6 +69,13 @@ proc result {item ok text} {
 proc microns {value} {
   global dbu
   return [expr {double($value) / $dbu}]
+}
+
+# Taps, fillers and decaps carry no logic. They are left out of the SLVT share, the hold
+# share and the logic area between macros.
+proc physical_only {master} {
+  return [expr {[$master getType] in {CORE_WELLTAP CORE_SPACER} || [$master isEndCap]
+                || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]}]
 }
 
 # DATABASE
@@ -99,9 +125,11 @@ if {[dict exists $utilization_target $level]} {
   result utilization [expr {$flow_value ne "" && abs($flow_value - $target) < 1e-6}] \
     "flow setting is [expr {$flow_value eq "" ? "missing" : $flow_value}], target $target"
 
+  # Fillers of the final layout take the free sites and are left out.
   set cell_area 0.0
   foreach inst $cells {
     set master [$inst getMaster]
+    if {[$master getType] eq "CORE_SPACER" || [string match FILLER* [$master getName]]} continue
     set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
   }
   set macro_area 0.0
@@ -116,7 +144,7 @@ if {[dict exists $utilization_target $level]} {
       $measured $cell_area [expr {$core_area - $macro_area}] $target $utilization_tolerance]
 }
 
-# OUTLINE AND CHANNELS
+# OUTLINE
 if {$level eq "write_engine"} {
   set ratio [expr {double([$die dx]) / [$die dy]}]
   result outline [expr {abs($ratio - 2.0) <= 0.02}] [format "die %.1f x %.1f um, width over height %.3f" \
@@ -127,45 +155,141 @@ if {$level eq "write_engine"} {
     "flow setting is [expr {$flow_channel eq "" ? "missing" : $flow_channel}], limit $channel_limit um"
 
   result channels [expr {[llength $partitions] == 5}] "[llength $partitions] partition instances, 5 expected"
+}
 
-  # A gap between two facing partitions that holds no other macro is a channel.
-  set widest 0.0
-  foreach a $partitions {
-    foreach b $partitions {
-      if {[string compare [$a getName] [$b getName]] >= 0} continue
-      set boxa [$a getBBox]
-      set boxb [$b getBBox]
-      set x_overlap [expr {min([$boxa xMax], [$boxb xMax]) - max([$boxa xMin], [$boxb xMin])}]
-      set y_overlap [expr {min([$boxa yMax], [$boxb yMax]) - max([$boxa yMin], [$boxb yMin])}]
-      if {$x_overlap > 0 && $y_overlap > 0} {
-        result channels 0 "[$a getName] overlaps [$b getName]"
-        continue
+# CHANNELS
+# A gap between two facing macros that holds no other macro is measured. Between two
+# partitions it is a channel of the top and must be at most the limit. A gap beside an SRAM
+# may be wider if it is logic area, such as the distributor area between the staging SRAMs
+# and the lanes. A gap that the placer left nearly empty is a channel all the same.
+proc cell_area_in {x0 y0 x1 y1} {
+  global cells
+  set area 0.0
+  foreach cell $cells {
+    if {[physical_only [$cell getMaster]]} continue
+    set box [$cell getBBox]
+    set dx [expr {min([$box xMax], $x1) - max([$box xMin], $x0)}]
+    set dy [expr {min([$box yMax], $y1) - max([$box yMin], $y0)}]
+    if {$dx > 0 && $dy > 0} {
+      set area [expr {$area + [microns $dx] * [microns $dy]}]
+    }
+  }
+  return $area
+}
+
+set gaps 0
+foreach a $macros {
+  foreach b $macros {
+    if {[string compare [$a getName] [$b getName]] >= 0} continue
+    set boxa [$a getBBox]
+    set boxb [$b getBBox]
+    set x_overlap [expr {min([$boxa xMax], [$boxb xMax]) - max([$boxa xMin], [$boxb xMin])}]
+    set y_overlap [expr {min([$boxa yMax], [$boxb yMax]) - max([$boxa yMin], [$boxb yMin])}]
+    if {$x_overlap > 0 && $y_overlap > 0} {
+      result channels 0 "[$a getName] overlaps [$b getName]"
+      continue
+    }
+    if {$x_overlap > 0} {
+      set gap [expr {-$y_overlap}]
+      set between [list [expr {max([$boxa xMin], [$boxb xMin])}] [expr {min([$boxa yMax], [$boxb yMax])}] \
+                        [expr {min([$boxa xMax], [$boxb xMax])}] [expr {max([$boxa yMin], [$boxb yMin])}]]
+    } elseif {$y_overlap > 0} {
+      set gap [expr {-$x_overlap}]
+      set between [list [expr {min([$boxa xMax], [$boxb xMax])}] [expr {max([$boxa yMin], [$boxb yMin])}] \
+                        [expr {max([$boxa xMin], [$boxb xMin])}] [expr {min([$boxa yMax], [$boxb yMax])}]]
+    } else {
+      continue
+    }
+    lassign $between x0 y0 x1 y1
+    set blocked 0
+    foreach other $macros {
+      if {$other eq $a || $other eq $b} continue
+      set box [$other getBBox]
+      if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
+        set blocked 1
       }
-      if {$x_overlap > 0} {
-        set gap [expr {-$y_overlap}]
-        set between [list [expr {max([$boxa xMin], [$boxb xMin])}] [expr {min([$boxa yMax], [$boxb yMax])}] \
-                          [expr {min([$boxa xMax], [$boxb xMax])}] [expr {max([$boxa yMin], [$boxb yMin])}]]
-      } elseif {$y_overlap > 0} {
-        set gap [expr {-$x_overlap}]
-        set between [list [expr {min([$boxa xMax], [$boxb xMax])}] [expr {max([$boxa yMin], [$boxb yMin])}] \
-                          [expr {max([$boxa xMin], [$boxb xMin])}] [expr {min([$boxa yMax], [$boxb yMax])}]]
-      } else {
-        continue
-      }
-      lassign $between x0 y0 x1 y1
-      set blocked 0
-      foreach other $macros {
-        if {$other eq $a || $other eq $b} continue
-        set box [$other getBBox]
-        if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
-          set blocked 1
+    }
+    if {$blocked} continue
+    incr gaps
+    set width [microns $gap]
+    set pair [format "%s to %s: %.2f um" [$a getName] [$b getName] $width]
+    if {$a in $partitions && $b in $partitions} {
+      result channels [expr {$width <= $channel_limit}] "$pair between partitions, limit $channel_limit um"
+    } elseif {$width <= $channel_limit} {
+      result channels 1 "$pair, limit $channel_limit um"
+    } else {
+      set gap_area [expr {[microns [expr {$x1 - $x0}]] * [microns [expr {$y1 - $y0}]]}]
+      set density [expr {[cell_area_in $x0 $y0 $x1 $y1] / $gap_area}]
+      result channels [expr {$density >= $logic_density}] [format "%s, logic area with %.0f%% cells (at least %.0f%%)" \
+        $pair [expr {100 * $density}] [expr {100 * $logic_density}]]
+    }
+  }
+}
+if {[llength $macros] > 1 && $gaps == 0} {
+  result channels 0 "[llength $macros] macros and no gap between facing macros"
+}
+
+# PARTITION COPIES
+# Each pin of a copy is judged by the edge of the copy's outline that it is nearest to.
+proc instance_edge {inst iterm} {
+  set outline [$inst getBBox]
+  set box [$iterm getBBox]
+  set distances [dict create \
+    west [expr {[$box xMin] - [$outline xMin]}] \
+    east [expr {[$outline xMax] - [$box xMax]}] \
+    south [expr {[$box yMin] - [$outline yMin]}] \
+    north [expr {[$outline yMax] - [$box yMax]}]]
+  set nearest ""
+  dict for {edge distance} $distances {
+    if {$nearest eq "" || $distance < [dict get $distances $nearest]} {
+      set nearest $edge
+    }
+  }
+  return $nearest
+}
+
+if {$level eq "write_engine"} {
+  dict for {name plan} $partition_plan {
+    lassign $plan orientation edges
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      result partitions 0 "$name is missing"
+      continue
+    }
+    result orientation [expr {[$inst getOrient] eq $orientation}] "$name in [$inst getOrient], planned $orientation"
+    set checked 0
+    set misplaced {}
+    foreach iterm [$inst getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      foreach {pattern edge} $edges {
+        if {[string match $pattern $pin]} {
+          incr checked
+          set actual [instance_edge $inst $iterm]
+          if {$actual ne $edge} {
+            lappend misplaced "$pin on $actual, wanted $edge"
+          }
+          break
         }
       }
-      if {$blocked} continue
-      set width [microns $gap]
-      set widest [expr {max($widest, $width)}]
-      result channels [expr {$width <= $channel_limit}] \
-        [format "%s to %s: %.2f um" [$a getName] [$b getName] $width]
+    }
+    result pin-edges [expr {$checked > 0 && [llength $misplaced] == 0}] \
+      "$name: [expr {$checked - [llength $misplaced]}] of $checked link pins on their planned edge[expr {[llength $misplaced] ? ": [join [lrange $misplaced 0 4] {; }]" : ""}]"
+  }
+
+  # u_mac takes each lane's links on the edge that faces that lane.
+  set mac [$block findInst u_mac]
+  if {$mac ne "NULL"} {
+    set mac_box [$mac getBBox]
+    foreach {lane edge} {u_lane0 north u_lane1 north u_lane2 west u_lane3 east} {
+      set inst [$block findInst $lane]
+      if {$inst eq "NULL"} continue
+      set box [$inst getBBox]
+      switch $edge {
+        north {set faces [expr {[$box yMin] >= [$mac_box yMax]}]}
+        west {set faces [expr {[$box xMax] <= [$mac_box xMin] && [$box yMin] < [$mac_box yMax] && [$box yMax] > [$mac_box yMin]}]}
+        east {set faces [expr {[$box xMin] >= [$mac_box xMax] && [$box yMin] < [$mac_box yMax] && [$box yMax] > [$mac_box yMin]}]}
+      }
+      result pin-edges $faces "$lane lies beyond the $edge edge of u_mac, where its links enter"
     }
   }
 }
@@ -209,10 +333,12 @@ foreach inst $macros {
 # THRESHOLD FLAVOURS
 set logic_cells 0
 set slvt_cells 0
+set logic_area 0.0
 foreach inst $cells {
   set master [$inst getMaster]
-  if {[$master getType] eq "CORE_WELLTAP" || [$master isEndCap]} continue
+  if {[physical_only $master]} continue
   incr logic_cells
+  set logic_area [expr {$logic_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
   if {[string match *_ASAP7_75t_SL [$master getName]]} {
     incr slvt_cells
   }
@@ -220,6 +346,29 @@ foreach inst $cells {
 result flavours [expr {$logic_cells > 0 && $slvt_cells <= $slvt_limit * $logic_cells}] \
   [format "%d of %d cells SLVT (%.1f%%), limit %.0f%%" $slvt_cells $logic_cells \
     [expr {$logic_cells ? 100.0 * $slvt_cells / $logic_cells : 0}] [expr {100 * $slvt_limit}]]
+
+# HOLD REPAIR
+# repair_timing -hold names every buffer and delay cell that it inserts hold<N>.
+set hold_cells 0
+set hold_area 0.0
+set hold_masters [dict create]
+foreach inst $cells {
+  set master [$inst getMaster]
+  if {[physical_only $master]} continue
+  foreach pattern $hold_patterns {
+    if {[string match $pattern [$inst getName]]} {
+      incr hold_cells
+      set hold_area [expr {$hold_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+      dict incr hold_masters [$master getName]
+      break
+    }
+  }
+}
+set hold_share [expr {$logic_area > 0 ? $hold_area / $logic_area : 1.0}]
+set kinds [lrange [lsort -stride 2 -index 1 -integer -decreasing $hold_masters] 0 7]
+result hold-buffers [expr {$logic_area > 0 && $hold_share < $hold_limit}] \
+  [format "%d hold cells, %.1f of %.1f um2 of cell area (%.2f%%), limit %.0f%%%s" $hold_cells $hold_area $logic_area \
+    [expr {100 * $hold_share}] [expr {100 * $hold_limit}] [expr {$hold_cells ? " ([join $kinds { }])" : ""}]]
 
 # PIN EDGES
 proc edge_of {bterm} {

@@ -1,0 +1,102 @@
+# OWN SIGN-OFF CHECKS
+# Each check reads the stage CHECK_STAGE of every level: 3_place until routing is in the flow,
+# final for sign-off. Scratch goes to CHECK_WORK, and the checks use CHECK_THREADS threads.
+CHECK_STAGE ?= 3_place
+CHECK_WORK ?= $(FLOW_BUILD)/checks_work
+CHECK_THREADS ?= 2
+CHECK_LOGS := $(CHECK_WORK)/logs
+export CHECK_STAGE CHECK_WORK CHECK_THREADS
+
+# Flat timing reads signoff's layouts and parasitics from SIGNOFF_OUT where they exist, else
+# the flow's SPEF beside each netlist. With REQUIRE_SPEF=1 it fails without either.
+SIGNOFF_OUT ?= build/signoff
+REQUIRE_SPEF ?= 0
+export SIGNOFF_OUT REQUIRE_SPEF
+
+CHECK_MODES := func shift
+CHECK_CORNERS := SS FF
+FLAT_TIMING_RUNS := $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),$(mode)-$(corner)))
+
+.PHONY: signoff-scripts signoff-scripts-bad check-signoff-xcheck check-signoff-flat-timing
+
+# FLOORPLAN AND DESIGN TARGETS
+# Utilization, channels, pin edges, macro and partition orientation, SLVT share, hold repair
+# cells, routing layers and scan chains, on the level's database.
+check-signoff-floorplan-%:
+	@mkdir -p $(CHECK_LOGS)
+	@set -o pipefail; LEVEL=$* openroad -no_splash -exit flow/checks/floorplan_check.tcl 2>&1 \
+	  | tee $(CHECK_LOGS)/floorplan-$*.log | grep -E '^(FAIL|FLOORPLAN CHECK)|Error' ; \
+	  tail -n 1 $(CHECK_LOGS)/floorplan-$*.log | grep -q '^FLOORPLAN CHECK PASS'
+
+# SCAN SHIFT
+# A random pattern through every chain of the level's netlist. The top is simulated flat.
+check-signoff-scan-%:
+	@mkdir -p $(CHECK_LOGS)
+	@set -o pipefail; flow/checks/scan_shift.sh $* 2>&1 | tee $(CHECK_LOGS)/scan-$*.log | grep -E '^(FAIL|SCAN SHIFT)|chains,'
+
+# FOUR-STATE RESET
+check-signoff-xcheck:
+	@mkdir -p $(CHECK_LOGS)
+	@set -o pipefail; flow/checks/reset_xcheck.sh 2>&1 | tee $(CHECK_LOGS)/xcheck.log
+
+# FLAT TIMING
+# The top with the lanes and u_mac as their netlists, one session for each mode and corner.
+check-signoff-flat-timing: $(addprefix check-signoff-flat-timing-,$(FLAT_TIMING_RUNS))
+
+check-signoff-flat-timing-%:
+	@mkdir -p $(CHECK_LOGS)
+	@set -o pipefail; MODE=$(word 1,$(subst -, ,$*)) CORNER=$(word 2,$(subst -, ,$*)) \
+	  sta -no_splash -exit flow/checks/flat_timing.tcl > $(CHECK_LOGS)/flat-timing-$*.log 2>&1; \
+	  status=$$?; grep -E '^(u_|partition|FAIL|FLAT TIMING|Netlist|Parasitics)|Error' $(CHECK_LOGS)/flat-timing-$*.log; \
+	  tail -n 1 $(CHECK_LOGS)/flat-timing-$*.log | grep -q '^FLAT TIMING.* PASS' && [ $$status -eq 0 ]
+
+# ALL CHECKS
+# Every check runs, one after another, and the target fails at the end if any of them failed.
+SIGNOFF_SCRIPTS := $(foreach level,$(LEVELS),check-signoff-floorplan-$(level)) \
+  $(foreach level,$(LEVELS),check-signoff-scan-$(level)) \
+  check-signoff-xcheck \
+  $(addprefix check-signoff-flat-timing-,$(FLAT_TIMING_RUNS))
+
+signoff-scripts:
+	@failed=""; \
+	for target in $(SIGNOFF_SCRIPTS); do \
+	  echo "== $$target"; \
+	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	done; \
+	echo; \
+	for target in $(SIGNOFF_SCRIPTS); do \
+	  case " $$failed " in *" $$target "*) echo "FAIL  $$target";; *) echo "PASS  $$target";; esac; \
+	done; \
+	if [ -n "$$failed" ]; then echo "SIGNOFF SCRIPTS FAIL:$$failed"; exit 1; fi; \
+	echo "SIGNOFF SCRIPTS PASS ($(CHECK_STAGE))"
+
+# BAD INPUTS
+# Each check is run once on an input that it must reject, and this target fails if one passes.
+BAD_WORK := $(CHECK_WORK)/bad
+
+bad-floorplan-%:
+	@mkdir -p $(BAD_WORK)
+	BAD_DATABASE=$(BAD_WORK)/$*.odb openroad -no_splash -exit tests/cases/floorplan_damage_$*.tcl > $(BAD_WORK)/damage-$*.log 2>&1
+	! LEVEL=$* ODB=$(BAD_WORK)/$*.odb openroad -no_splash -exit flow/checks/floorplan_check.tcl > $(BAD_WORK)/floorplan-$*.log 2>&1
+	@grep -E '^FAIL|FLOORPLAN CHECK' $(BAD_WORK)/floorplan-$*.log
+
+bad-scan:
+	@mkdir -p $(BAD_WORK)
+	python3 tests/cases/scan_enable_cut.py $(FLOW_BUILD)/crypto_lane/$(CHECK_STAGE).v $(BAD_WORK)/crypto_lane_enable_cut.v
+	! SCAN_VARIANT=enable_cut flow/checks/scan_shift.sh crypto_lane $(BAD_WORK)/crypto_lane_enable_cut.v > $(BAD_WORK)/scan.log 2>&1
+	@grep -E '^FAIL|SCAN SHIFT' $(BAD_WORK)/scan.log
+
+bad-xcheck:
+	@mkdir -p $(BAD_WORK)
+	! CHECK_WORK=$(BAD_WORK) flow/checks/reset_xcheck.sh -DXCHECK_NO_CORE_RESET > $(BAD_WORK)/xcheck.log 2>&1
+	@grep -E '^FAIL' $(BAD_WORK)/xcheck.log | head -n 8
+	@grep -E '^XCHECK' $(BAD_WORK)/xcheck.log
+
+bad-flat-timing:
+	@mkdir -p $(BAD_WORK)
+	! MODE=func CORNER=SS FLAT_SDC=tests/cases/write_engine.func.tight.sdc \
+	  sta -no_splash -exit flow/checks/flat_timing.tcl > $(BAD_WORK)/flat-timing.log 2>&1
+	@grep -E '^(u_|FAIL|FLAT TIMING)' $(BAD_WORK)/flat-timing.log
+
+signoff-scripts-bad: bad-floorplan-crypto_lane bad-floorplan-write_engine bad-scan bad-xcheck bad-flat-timing
+	@echo "SIGNOFF SCRIPTS BAD INPUTS: every check failed on its bad input"
