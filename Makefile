@@ -31,8 +31,21 @@ abstract-%: place-%
 check-%: place-%
 	@$(STAGE) $* check
 
+cts-%: place-%
+	@$(STAGE) $* cts
+
+grt-%: cts-%
+	@$(STAGE) $* grt
+
+route-%: grt-%
+	@$(STAGE) $* route
+
+finish-%: route-%
+	@$(STAGE) $* finish
+
 # The top places the partitions as macros from their abstracts.
 floorplan-write_engine: $(addprefix abstract-,$(PARTITIONS))
+finish-write_engine: $(addprefix finish-,$(PARTITIONS))
 
 place: $(addprefix place-,$(LEVELS))
 
@@ -47,7 +60,8 @@ CI_THREADS ?= 6
 CI_MUTANTS ?= 1
 CI_LOGS := $(FLOW_BUILD)/ci
 comma := ,
-TOP_CHECKS := lock,design,bench$(if $(filter 1,$(CI_MUTANTS)),$(comma)mutants)
+TOP_CHECKS := lock,design,bench,coverage$(if $(filter 1,$(CI_MUTANTS)),$(comma)mutants)
+PARTITION_CHECKS := lock,design,coverage
 
 ci:
 	@mkdir -p $(CI_LOGS)
@@ -64,11 +78,11 @@ define signoff_run
 	@echo "$(2): $$(tail -n 1 $(CI_LOGS)/$(2).log)"
 endef
 
-# The partitions are tested where they stand, by the top's bench.
+# The partitions are tested where they stand, by the top's bench, which their coverage check runs.
 ci-design: $(addprefix ci-design-,$(LEVELS))
 
 ci-design-%:
-	$(call signoff_run,signoff/$*.toml --only $(if $(filter write_engine,$*),$(TOP_CHECKS),lock$(comma)design) --out $(FLOW_BUILD)/signoff/ci-$*,ci-$*)
+	$(call signoff_run,signoff/$*.toml --only $(if $(filter write_engine,$*),$(TOP_CHECKS),$(PARTITION_CHECKS)) --out $(FLOW_BUILD)/signoff/ci-$*,ci-$*)
 
 # Constraints and taps on each placed partition, and on the top's netlist.
 ci-early: $(addprefix ci-early-,$(LEVELS))
@@ -81,6 +95,9 @@ ci-early-write_engine: synth-write_engine
 
 ci-flow: check-crypto_lane
 	LEVEL=crypto_lane openroad -no_splash -exit flow/checks/floorplan_check.tcl
+
+# OWN SIGN-OFF CHECKS
+-include flow/checks/checks.mk
 
 # SIGN-OFF
 signoff:

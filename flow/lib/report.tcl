@@ -17,7 +17,7 @@ proc count_cells {} {
   set cells 0
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
-    if {![$master isBlock] && ![$master isEndCap] && [$master getType] ne "CORE_WELLTAP"} {
+    if {![$master isBlock] && ![$master isEndCap] && [$master getType] ni {CORE_WELLTAP CORE_SPACER}} {
       incr cells
     }
   }
@@ -28,7 +28,7 @@ proc flavour_count {tag} {
   set count 0
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
-    if {![$master isEndCap] && [$master getType] ne "CORE_WELLTAP" &&
+    if {![$master isEndCap] && [$master getType] ni {CORE_WELLTAP CORE_SPACER} &&
         [string match *_ASAP7_75t_$tag [$master getName]]} {
       incr count
     }

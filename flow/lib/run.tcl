@@ -13,7 +13,11 @@ set stages [dict create \
   power     [list floorplan [concat $common flow/lib/power.tcl] {2_power.odb}] \
   place     [list power [concat $common flow/lib/place.tcl flow/lib/repair.tcl flow/lib/scan.tcl flow/lib/report.tcl flow/lib/image.py flow/$level/clock.tcl] {3_place.odb}] \
   abstract  [list place [concat $common flow/lib/abstract.tcl] [list abstract/$level.lef abstract/$level.SS.lib abstract/$level.TT.lib abstract/$level.FF.lib]] \
-  check     [list place [concat $common flow/lib/check.tcl] {}]]
+  check     [list place [concat $common flow/lib/check.tcl] {}] \
+  cts       [list place [concat $common flow/lib/cts.tcl flow/lib/repair.tcl flow/lib/scan.tcl flow/lib/report.tcl flow/$level/clock.tcl] {4_cts.odb}] \
+  grt       [list cts [concat $common flow/lib/grt.tcl flow/lib/repair.tcl flow/lib/report.tcl flow/$level/clock.tcl] {5_grt.odb}] \
+  route     [list grt [concat $common flow/lib/route.tcl flow/lib/report.tcl flow/$level/clock.tcl] {5_route.odb}] \
+  finish    [list route [concat $common flow/lib/finish.tcl flow/lib/report.tcl flow/lib/image.py flow/$level/clock.tcl] {final.odb final.gds final.v final.spef}]]
 lassign [dict get $stages $stage] previous scripts outputs
 
 # The level's settings and constraints feed every stage; synthesis also reads the RTL.

@@ -1,0 +1,39 @@
+source flow/lib/common.tcl
+source flow/lib/scan.tcl
+source flow/lib/report.tcl
+source flow/lib/repair.tcl
+set start [clock seconds]
+load_stage 3_place {SS FF}
+
+# CLOCK TREE
+# Inverters on the clock are cloned next to their registers first, so that the tree
+# builder sees plain buffered nets. The tree is built of LVT buffers: the 5% derate acts
+# on the whole insertion delay, and every picosecond of it narrows the window that the
+# port budgets leave between setup and hold at a port's register.
+repair_clock_inverters
+set clock_buffers [lmap size {4 8 12} {format "BUFx%d_ASAP7_75t_L" $size}]
+clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
+  -root_buf BUFx12_ASAP7_75t_L -buf_list $clock_buffers
+detailed_placement
+estimate_parasitics -placement
+
+# PORT BUDGETS AFTER THE TREE
+# The SDC places port delays at the registers' mean clock arrival once the tree exists.
+set ::clock_tree_built 1
+apply_constraints
+report_clock_skew -digits 1
+puts [format "Setup after the tree: WNS %.1f ps, TNS %.1f ps" [worst_slack -max] [total_negative_slack -max]]
+puts [format "Hold after the tree: WNS %.1f ps" [worst_slack -min]]
+
+# TIMING REPAIR
+# Hold is repaired at both corners with 10 ps over the SDC's uncertainty, which leaves room
+# for the routed parasitics and for the flat timing of the partitions inside the top.
+repair_timing -setup -repair_tns 100 -max_utilization 90
+repair_timing -hold -hold_margin 10 -max_buffer_percent 12 -max_utilization 90
+limit_flavour_share SL $slvt_cap
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+save_stage 4_cts
+report_stage cts [expr {[clock seconds] - $start}]

@@ -1,0 +1,44 @@
+source flow/lib/common.tcl
+source flow/lib/report.tcl
+source flow/lib/repair.tcl
+set start [clock seconds]
+set ::clock_tree_built 1
+load_stage 4_cts {SS FF}
+
+# ROUTING LAYERS
+# Signals from M2, the clock from M4; M1 carries the rails and cell pins only.
+set_routing_layers -signal M2-$max_route_layer -clock M4-$max_route_layer
+set_global_routing_layer_adjustment M2-$max_route_layer 0.25
+set_global_routing_layer_adjustment M2 0.45
+
+# GLOBAL ROUTE
+pin_access
+global_route -congestion_iterations 100 -congestion_report_file $reports/grt_congestion.rpt -verbose
+estimate_parasitics -global_routing
+puts [format "Setup at global route: WNS %.1f ps, TNS %.1f ps" [worst_slack -max] [total_negative_slack -max]]
+puts [format "Hold at global route: WNS %.1f ps" [worst_slack -min]]
+
+# REPAIR WITH ROUTED WIRES
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -repair_tns 100 -max_utilization 90
+repair_timing -hold -hold_margin 10 -max_buffer_percent 12 -max_utilization 90
+limit_flavour_share SL $slvt_cap
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/grt_congestion_repair.rpt
+
+# SETUP AGAIN
+# The hold buffers and their legalization lengthen some setup paths, so setup is repaired
+# once more on the rerouted wires.
+estimate_parasitics -global_routing
+puts [format "Setup after hold repair: WNS %.1f ps, TNS %.1f ps" [worst_slack -max] [total_negative_slack -max]]
+repair_timing -setup -repair_tns 100 -max_utilization 90
+limit_flavour_share SL $slvt_cap
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/grt_congestion_final.rpt
+check_placement -verbose
+estimate_parasitics -global_routing
+
+save_stage 5_grt
+report_stage grt [expr {[clock seconds] - $start}]
