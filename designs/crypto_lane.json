@@ -6,7 +6,6 @@
     "rtl/common/clock_gate.sv",
     "rtl/common/reset_sync.sv",
     "rtl/common/sram_256x128.sv",
-    "rtl/common/sram_64x256.sv",
     "rtl/lane/gf64_multiply.sv",
     "rtl/lane/hash_unit.sv",
     "rtl/lane/lane_input.sv",
@@ -34,6 +33,7 @@
   "bench": {
     "top": "write_engine_tb",
     "files": [
+      "rtl/common/sram_64x256.sv",
       "rtl/mac/axi_master.sv",
       "rtl/mac/input_queue.sv",
       "rtl/mac/line_buffer.sv",

@@ -103,7 +103,9 @@ are kept to a few thousand cycles because gate-level and mutant runs repeat them
        stride then FLUSH; two WRITEs to one line whose first MAC waits for a slow fill
    * - config
      - KEY_LOAD and REG_WRITE among WRITEs of the same and other domains, key reload, MAC_BASE moved while
-       earlier lines are in flight, rewrites of one line across a key change
+       earlier lines are in flight, rewrites of one line across a key change; then each keyed domain 1 to 11
+       loaded with a hash key H and again with its complement, two WRITEs under each, so that every bit of
+       every domain's H is used at 0 and at 1
    * - errors
      - every request error (opcodes 0, 5 and 15, domains 11 unkeyed and 12 to 15, FLUSH of domain 13,
        KEY_LOAD and REG_WRITE to domains 0, 12 and 14, register indexes 1 and 0xff); error responses on
@@ -113,9 +115,11 @@ are kept to a few thousand cycles because gate-level and mutant runs repeat them
      - domains 1 and 2 with one MAC_BASE writing slots of one MAC line, one slot rewritten by the other domain,
        a clean line updated by the other domain, FLUSH of either domain; memory is compared after each FLUSH
    * - backpressure
-     - 300 random packets of every kind with 40% gaps on ``in_valid``, ``cpl_ready`` low for 100 to 400 cycles
-       at a time, ``awready``, ``wready`` and ``arready`` low for 50 to 300 cycles at a time and 20% of other
-       cycles, transmit traffic
+     - with ``cpl_ready`` held low, eight FLUSHes and then 120 REG_WRITEs, FLUSHes, request errors and
+       WRITEs, which must leave ``in_valid`` waiting with ``in_ready`` low after 1,000 cycles and complete once
+       ``cpl_ready`` rises; then 300 random packets of every kind with 40% gaps on ``in_valid``, ``cpl_ready``
+       low for 100 to 400 cycles at a time, ``awready``, ``wready`` and ``arready`` low for 50 to 300 cycles at
+       a time and 20% of other cycles, transmit traffic
    * - reset_core
      - two core resets of minimum length in mid-traffic, each with a KEY_LOAD offered through it and taken at
        e3, then a WRITE of a domain keyed before the reset (request error) and a WRITE whose MAC lands at
@@ -149,21 +153,96 @@ Not covered
 -----------
 
 - Wrap of the 16-bit packet number and of the 8-bit per-lane write counts (runs stay under 1,000 packets).
-- A full staging queue of 64 packets with ``cpl_ready`` low until ``in_ready`` falls is reached only by chance
-  in the backpressure run.
+- No run aims at a staging SRAM full of 64 lines as distinct from 32 staged headers; both lower ``in_ready``
+  alike at the port.
 - Scan shift and the four-state reset check, which have their own scripts.
 - Latency and throughput with one round unit.
 - The cache set index is taken as the MAC line address modulo 64, as the design review's 32 KB stride case
   implies; a different index would leave the eviction cases of the flush_order and errors runs without an
   eviction, and the errors run then fails.
 
+Coverage
+--------
+
+The sign-off command's coverage check builds the bench with Verilator line coverage, runs all eleven runs and
+holds each level to 90% of its lines and 90% of its branches (both arms of every ``if`` and ``?:``, every
+case item). The partitions are measured where they stand in the top bench: the four lanes count as one
+``crypto_lane`` and ``u_mac`` as ``mac_partition``. The top's figures count every module of the engine.
+Assertion actions and code that parameters switch off are not counted.
+
+Each figure below comes from the coverage check of ``signoff run signoff/LEVEL.toml`` with the RTL and bench
+of this revision.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Lines
+     - Branches
+     - Points excluded
+   * - ``write_engine``
+     - 1,822 of 1,822 (100%)
+     - 764 of 764 (100%)
+     - 3
+   * - ``mac_partition``
+     - 865 of 865 (100%)
+     - 343 of 343 (100%)
+     - 2
+   * - ``crypto_lane``
+     - 492 of 492 (100%)
+     - 218 of 218 (100%)
+     - 0
+
+The lane's bench instantiates the whole engine around the lanes, so it needs the model of the top's staging
+SRAM: a ``[[macro]]`` entry for ``fakeram7_64x256`` in the lane's configuration, with ``sram_64x256.sv``
+among the bench files rather than the lane's own. The lane's figures were taken that way. Without the model
+the lane's bench does not build.
+
+What the runs reach:
+
+- The workload, backpressure and each reset run reach every point of the lane alone. The transmit run
+  reaches only reset and idle logic in the core.
+- At the MAC partition and the top no run reaches everything alone. Only the errors run reaches a fill error
+  that drops updates, failed writebacks of shared and unshared lines, a failed data write and a
+  MEMORY_ERROR status.
+- Only the backpressure run reaches a FLUSH completion, a REG_WRITE completion and the completion arbiter held
+  by a low ``cpl_ready``. Its first step holds ``cpl_ready`` low until ``in_ready`` falls, so these points do
+  not rest on its random stretches.
+- Only the flush_order run reaches a hint that finds every way of its set pinned and retries after a merge.
+
+Exclusions
+~~~~~~~~~~
+
+Every exclusion stands in the ``COVERAGE EXCLUSIONS`` section of its level's configuration with its reason.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Class
+     - Point
+     - Reason
+   * - unused state codes
+     - ``line_distributor``, default arm of the ``head_state`` case (top)
+     - ``head_state`` is reset to ``HEAD_DECIDE`` and every arm moves it to one of its five named states, so
+       the three other codes of its 3-bit type can only be shifted in by scan
+   * - domain guards on keyed traffic
+     - ``mac_cache``, a failed writeback of an unshared line whose domain is 12 or more (top and MAC
+       partition)
+     - a cached line takes the domain of the hint that allocated it, and hints are sent only for WRITEs of
+       domains 1 to 11, so the false arm of ``done_domain < DOMAINS`` is never taken
+
+An exclusion selects by the text of a source line, so the second one also leaves out the true arm on the same
+line, which the errors run reaches.
+
 Mutants
 -------
 
-The sign-off command's mutants check on the top level (run at commit "MAC cache: victim tag write with constant
-offsets", 623 s on four cores) caught 26 of 30 mutants drawn over all modules and 20 of 20 in control logic,
-against bars of 85% and 70%. One more mutant (a data SRAM chip enable stuck at 1) was set aside by the check
-as a RAM-pin case. The four survivors stay listed until a test catches them:
+The sign-off command's mutants check on the top level (953 s on two threads, with the bench of this revision)
+caught 28 of 30 mutants drawn over all modules and 20 of 20 in control logic, against bars of 85% and 70%.
+One more mutant (a data SRAM chip enable stuck at 1) was set aside by the check as a RAM-pin case. The
+config run's hash-key step catches the earlier survivor in domain 8's hash key, and the earlier hint-queue
+survivor is no longer drawn. The two survivors stay listed until a test catches them:
 
 .. list-table::
    :header-rows: 1
@@ -174,12 +253,6 @@ as a RAM-pin case. The four survivors stay listed until a test catches them:
    * - ``clock_gate``, ``enable | test_enable`` stuck at 1 in a ticket-table entry's gate
      - the entry's issued counter is clocked every cycle
      - a power-saving enable; the proof that it changes no output did not finish in the check's time
-   * - ``input_queue``, ``ready_history_q[1]`` stuck at 1 in the hint queue
-     - the hint ready drops one entry early
-     - costs throughput only, and the workload stays under 7.5 cycles per line
-   * - ``config_unit``, bit 19 of domain 8's hash key stuck at 1 on the header beat
-     - H of domain 8 is wrong in one bit
-     - no run uses domain 8 with that bit of H clear
    * - ``tweak_unit``, ``front_prepare`` stuck at 1 in lane 3
      - a data block may start without its tweak stored
      - the runs never have a prepare without stored data in lane 3

@@ -56,3 +56,14 @@ scheme = "reset"
 from = ["rst_core_n", "rst_pt_n"]
 modes = ["shift"]
 reason = "the synchronizer flops stay out of the chains, so shift keeps the functional reset structure"
+
+# COVERAGE EXCLUSIONS
+[[coverage.exclude]]
+module = "line_distributor"
+text = ["default: begin"]
+reason = "head_state is reset to HEAD_DECIDE and every arm of its case moves it to one of the five named states, so the three unused codes of its 3-bit type can only be loaded by scan shift, which the functional runs hold off"
+
+[[coverage.exclude]]
+module = "mac_cache"
+text = ["done_domain < 4'(DOMAINS)"]
+reason = "a writeback carries the domain of the hint that allocated its line, and hints are sent only for WRITEs of keyed domains 1 to 11 (specification, Hint link); a domain of 12 or more, the false arm, never reaches the writeback table. The text also takes the true arm on the same line, which the errors run reaches"

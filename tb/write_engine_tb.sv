@@ -771,7 +771,7 @@ module write_engine_tb;
 
   // INGRESS DRIVER
   // The payload is made when the packet is offered, so a queued packet stays small.
-  typedef enum logic [1:0] {PAYLOAD_RANDOM, PAYLOAD_KEYS, PAYLOAD_VALUE} payload_t;
+  typedef enum logic [1:0] {PAYLOAD_RANDOM, PAYLOAD_KEYS, PAYLOAD_VALUE, PAYLOAD_HASH_KEY} payload_t;
 
   typedef struct {
     logic [3:0]  opcode;
@@ -800,7 +800,8 @@ module write_engine_tb;
         in_domain <= packet.domain;
         in_addr <= packet.addr;
         data = random_line();
-        if (packet.payload == PAYLOAD_KEYS) data[511:448] = 64'h0;
+        if (packet.payload == PAYLOAD_KEYS || packet.payload == PAYLOAD_HASH_KEY) data[511:448] = 64'h0;
+        if (packet.payload == PAYLOAD_HASH_KEY) data[447:384] = packet.value;
         if (packet.payload == PAYLOAD_VALUE) data[63:0] = packet.value;
         in_data <= data;
       end else begin
@@ -811,7 +812,7 @@ module write_engine_tb;
   end
 
   // COMPLETION READY
-  int cpl_ready_mode = 0;                       // 0 high, 1 random, 2 long low stretches
+  int cpl_ready_mode = 0;                       // 0 high, 1 random, 2 long low stretches, 3 low
   int cpl_stretch_left = 0;
 
   always @(posedge clk_core) begin
@@ -827,6 +828,8 @@ module write_engine_tb;
       end else begin
         cpl_ready <= 1'b1;
       end
+    end else if (cpl_ready_mode == 3) begin
+      cpl_ready <= 1'b0;
     end else begin
       cpl_ready <= 1'b1;
     end
@@ -909,6 +912,10 @@ module write_engine_tb;
 
   task automatic send_key_load(input int domain);
     send(KEY_LOAD, 4'(domain), random64()[55:0], PAYLOAD_KEYS, 64'h0);
+  endtask
+
+  task automatic send_key_load_hash(input int domain, input logic [63:0] hash_key);
+    send(KEY_LOAD, 4'(domain), random64()[55:0], PAYLOAD_HASH_KEY, hash_key);
   endtask
 
   task automatic send_base(input int domain, input logic [63:0] base);
@@ -1166,6 +1173,7 @@ module write_engine_tb;
   endtask
 
   task automatic test_config();
+    logic [63:0] hash_keys [12];
     memory.latency_min = 20;
     memory.latency_max = 100;
     configure(3, 0);
@@ -1185,6 +1193,18 @@ module write_engine_tb;
       send_base(4, region_base(4, (round + 1) % 2));
       for (int i = 0; i < 6; i++) send_write(4, 56'(random_range(0, 31)));
       send_write(5, 56'(random_range(0, 31)));
+    end
+    wait_done(8000);
+
+    // every keyed domain, with a hash key and then its complement
+    for (int domain = 1; domain <= 11; domain++) hash_keys[domain] = random64();
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int domain = 1; domain <= 11; domain++) begin
+        send_key_load_hash(domain, pass == 0 ? hash_keys[domain] : ~hash_keys[domain]);
+        send_base(domain, region_base(domain, 0));
+        send_write(domain, 56'(4096 + 64 * pass + 8 * domain));
+        send_write(domain, 56'(4096 + 64 * pass + 8 * domain + 5));
+      end
     end
     wait_done(8000);
     finish_test();
@@ -1354,10 +1374,35 @@ module write_engine_tb;
   endtask
 
   task automatic test_backpressure();
+    int offered;
     memory.latency_min = 20;
     memory.latency_max = 100;
     for (int domain = 1; domain <= 6; domain++) configure(domain, 0);
     wait_done(3000);
+
+    // completions held back until staging is full and in_ready falls
+    // The FLUSHes go first so that the tracker's completions wait too, not only the head of the queue.
+    cpl_ready_mode = 3;
+    for (int domain = 0; domain < 8; domain++) send_flush(domain);
+    for (int i = 0; i < 120; i++) begin
+      case (i % 8)
+        0: send_flush(i % 12);
+        3: send(REG_WRITE, 4'(1 + i % 6), 56'h1, PAYLOAD_RANDOM, 64'h0);
+        5: send(4'd9, 4'(i % 16), 56'h0, PAYLOAD_RANDOM, 64'h0);
+        6: send_write(1 + i % 6, 56'(random_range(0, 2047)));
+        default: send_base(1 + i % 6, region_base(1 + i % 6, i % 2));
+      endcase
+    end
+    offered = send_queue.size();
+    wait_cycles(1000);
+    if (send_queue.size() == 0 || !in_valid || in_ready) begin
+      fail($sformatf("completions held back: %0d of %0d packets taken, in_ready %b after 1000 cycles",
+                     offered - send_queue.size() - int'(in_valid), offered, in_ready));
+    end
+    cpl_ready_mode = 0;
+    wait_done(6000);
+
+    // random packets under backpressure
     gap_percent = 40;
     cpl_ready_mode = 2;
     pt_valid_percent = 50;
