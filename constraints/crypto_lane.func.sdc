@@ -26,17 +26,17 @@ set core [at_mean_arrival clk_core]
 # LINE LINK
 set line_inputs [get_ports -filter "direction == input" line_*]
 set line_outputs [get_ports -filter "direction == output" line_*]
-set_input_delay {*}$core -max 800 $line_inputs
+set_input_delay {*}$core -max 750 $line_inputs
 set_input_delay {*}$core -min 0 $line_inputs
-set_output_delay {*}$core -max 600 $line_outputs
+set_output_delay {*}$core -max 650 $line_outputs
 set_output_delay {*}$core -min 0 $line_outputs
 
 # CIPHERTEXT AND MAC LINKS
 set result_inputs [get_ports -filter "direction == input" {ct_* mac_*}]
 set result_outputs [get_ports -filter "direction == output" {ct_* mac_*}]
-set_input_delay {*}$core -max 800 $result_inputs
+set_input_delay {*}$core -max 750 $result_inputs
 set_input_delay {*}$core -min 0 $result_inputs
-set_output_delay {*}$core -max 600 $result_outputs
+set_output_delay {*}$core -max 650 $result_outputs
 set_output_delay {*}$core -min 0 $result_outputs
 
 # RESET

@@ -117,7 +117,7 @@ We estimate each part at the slow corner (SS, RVT) with the kit's Liberty and th
 - Inside the capturing partition, pin to register is one buffer and the setup time: about 70 ps.
 
 The longest link thus needs about 580 ps of the 970 ps. We set the partition link budgets to an input delay
-of 800 ps and an output delay of 600 ps:
+of 750 ps and an output delay of 650 ps:
 
 .. list-table::
    :header-rows: 1
@@ -127,17 +127,30 @@ of 800 ps and an output delay of 600 ps:
      - Estimate
      - Margin
    * - launch, register to pin
-     - 970 - 600 = 370 ps
+     - 970 - 650 = 320 ps
      - 200 ps
-     - 170 ps
+     - 120 ps
    * - top-level wire
-     - 800 + 600 - 970 = 430 ps
+     - 750 + 650 - 970 = 430 ps
      - 310 ps
      - 120 ps
    * - capture, pin to register
-     - 970 - 800 = 170 ps
+     - 970 - 750 = 220 ps
      - 70 ps
-     - 100 ps
+     - 150 ps
+
+The capture side needs the larger share because it must meet setup and hold in the same window. After the
+clock tree the port delays count from the registers' mean clock arrival, about 440 ps at SS in the lane, and
+the 5% derate moves that reference and the port's register 22 ps apart each, so an input register at the
+mean needs 56 ps of path for hold and allows at most 92 ps for setup when the input delay is 800 ps. On the
+first routed lane the line and MAC link registers stood up to 40 ps after the mean and could meet neither
+(``line_data`` into ``key_write_data``, -73 ps of hold with 89 ps of setup slack). An input delay of 750 ps
+widens the window to 56 to 142 ps, and the launching side keeps 120 ps over its estimate.
+
+The capture budget holds only where the capturing register stands beside its pin. ``u_mac`` takes every
+link input into a flop of its own, with no gate ahead of it. Each lane's line buffer writes the ciphertext
+beats from the pins straight into its line slot, whose outputs then cross the partition to the AXI master
+with a whole cycle, so the floorplan fences each line buffer along its lane's edge.
 
 The AXI ports of ``u_mac`` face the south strip, so only the top's port buffer and about 20 um of wire lie
 between them and the top's pins. The inputs get 80 ps for that on top of the top's 550 ps, 630 ps in all,
@@ -169,8 +182,8 @@ buffer, ahead of the reset's tree, and sizes the cells of these five paths for s
      - Output delay
    * - both partitions
      - ``line_*``, ``ct_*``, ``mac_*``, ``hint_*``, ``flush_*``, ``cpl_*``
-     - 800 ps
-     - 600 ps
+     - 750 ps
+     - 650 ps
    * - ``mac_partition``
      - ``m_axi_*``
      - 630 ps

@@ -8,6 +8,10 @@ gds = "build/crypto_lane/final.gds"
 
 # MACROS
 [[macro]]
+name = "fakeram7_64x256"            # the top's staging SRAMs, in the bench around the lanes
+model = ["rtl/macros/fakeram7_64x256.sv"]
+
+[[macro]]
 name = "fakeram_256x128"
 model = ["rtl/macros/fakeram_256x128.sv"]
 
@@ -22,24 +26,24 @@ load_ff = 10
 [[timing.port]]
 name = "line_*"
 modes = ["func"]
-input_ns = [0.0, 0.8]
-output_ns = [0.0, 0.6]
+input_ns = [0.0, 0.75]
+output_ns = [0.0, 0.65]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
 [[timing.port]]
 name = "ct_*"
 modes = ["func"]
-input_ns = [0.0, 0.8]
-output_ns = [0.0, 0.6]
+input_ns = [0.0, 0.75]
+output_ns = [0.0, 0.65]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
 [[timing.port]]
 name = "mac_*"
 modes = ["func"]
-input_ns = [0.0, 0.8]
-output_ns = [0.0, 0.6]
+input_ns = [0.0, 0.75]
+output_ns = [0.0, 0.65]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 

@@ -7,7 +7,7 @@ set clock_period 1000
 
 # FLOORPLAN
 set utilization 0.46
-set placement_growth 1.22                 ;# placed cell area over the synthesized netlist's
+set placement_growth 1.40                 ;# routed cell area over the synthesized netlist's
 set max_route_layer M6
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
