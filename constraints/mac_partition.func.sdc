@@ -26,17 +26,17 @@ set core [at_mean_arrival clk_core]
 # CIPHERTEXT AND MAC LINKS
 set lane_inputs [get_ports -filter "direction == input" {ct_* mac_*}]
 set lane_outputs [get_ports -filter "direction == output" {ct_* mac_*}]
-set_input_delay {*}$core -max 800 $lane_inputs
+set_input_delay {*}$core -max 750 $lane_inputs
 set_input_delay {*}$core -min 0 $lane_inputs
-set_output_delay {*}$core -max 600 $lane_outputs
+set_output_delay {*}$core -max 650 $lane_outputs
 set_output_delay {*}$core -min 0 $lane_outputs
 
 # HINT, FLUSH AND COMPLETION LINKS
 set top_inputs [get_ports -filter "direction == input" {hint_* flush_* cpl_*}]
 set top_outputs [get_ports -filter "direction == output" {hint_* flush_* cpl_*}]
-set_input_delay {*}$core -max 800 $top_inputs
+set_input_delay {*}$core -max 750 $top_inputs
 set_input_delay {*}$core -min 0 $top_inputs
-set_output_delay {*}$core -max 600 $top_outputs
+set_output_delay {*}$core -max 650 $top_outputs
 set_output_delay {*}$core -min 0 $top_outputs
 
 # AXI4 MASTER

@@ -60,8 +60,8 @@ placement) came out well above the estimates, so the planned sizes are corrected
        data slots, two lines of ciphertext output
    * - ``mac_partition``
      - 18,000
-     - 35,058
-     - 10,952
+     - 39,384
+     - 11,529
      - ticket table and per-lane ticket FIFOs, 16-entry fill and writeback tables, two 512-bit writeback
        buffers, four line slots toward AXI
    * - ``write_engine`` (own)
@@ -71,12 +71,14 @@ placement) came out well above the estimates, so the planned sizes are corrected
      - 32 packets of metadata, four lane trackers and link registers, 1,154 transmit flops
    * - engine
      - 136,000
-     - 196,208
+     - 200,534
      -
      - four lanes, the MAC partition and the top
 
 Each count is below the ceiling of the specification's limits (1.5 times twice the estimate). The outline is
-derived from these areas in the floorplan scripts, so the partitions and the die grow with them.
+derived from these areas in the floorplan scripts, so the partitions and the die grow with them. The MAC
+partition's counts are from its synthesis for a 650 ps delay target, which leaves a third of the period to
+its placed wires. Its 24 scan chains of at most 500 flops hold it to 12,000 flops.
 
 Packets and opcodes
 -------------------
@@ -388,6 +390,16 @@ other levels and the testbench rely on:
   responses of the earlier writebacks of that line (it may also wait for other writebacks).
 - A failed writeback leaves the line clean in the cache. The AXI slave must leave memory unchanged for a
   write that gets an error response (integration rule).
+- The AXI master serves complete lines and writebacks first. When none waited in the cycle before, a lane's
+  write is issued on AW as soon as beat 0 of its line is held, and its W follows once beat 1 is in. One
+  write is open at a time.
+
+``u_mac`` has no ports for the 39 bits that every transfer holds at 0: ``m_axi_awid[3:1]``,
+``m_axi_arid[3:2]``, ``m_axi_arid[0]``, bits 5:0 of both addresses, ``m_axi_awlen``, ``m_axi_arlen``, bit 0
+of both sizes, bit 1 of both bursts and ``cpl_status[0]`` (it reports no REQUEST_ERROR). The top ties them.
+The remaining bits keep their top-level numbering at ``u_mac`` (for example ``m_axi_awaddr[63:6]``), and those
+of them that are constant (``AWSIZE[2:1]``, ``AWBURST[0]``, ``ARID[1]``, ``WSTRB``, ``WLAST``) are driven by
+tie cells inside the partition.
 
 Ordering
 --------
@@ -505,14 +517,18 @@ Cycle 0 is the acceptance cycle of the WRITE on an idle engine with two round un
 
 The budget is split between the levels as follows. The top drives header beat 0 on the lane port in cycle 2.
 The lane drives ciphertext beat 1 at most 46 cycles after header beat 0 is on its port, and the MAC update at
-most 78 cycles after. ``u_mac`` raises ``m_axi_wvalid`` at most 3 cycles after ciphertext beat 1 is on its
-port, and on a cache hit writes the merged slot into the MAC data SRAM at most 6 cycles after the update is
-on its port. ``u_mac`` issues at most one AXI write every three cycles and raises W only after its AW is taken.
+most 78 cycles after. With its AXI master idle, ``u_mac`` raises ``m_axi_awvalid`` 2 cycles after ciphertext
+beat 0 is on its port and ``m_axi_wvalid`` 2 cycles after beat 1, and on a cache hit writes the merged slot
+into the MAC data SRAM at most 6 cycles after the update is on its port. ``u_mac`` issues at most one AXI
+write every three cycles and raises W only after its AW is taken.
 
-The top-level testbench's latency run measures 52 cycles for the write data and 83 for the MAC. The write
-figure is one cycle above the 51 of the table: ``u_mac`` keeps one line slot for each lane, so under the
-stop rule its ``ct_ready`` is high in only two cycles of three on an idle link, and ciphertext beat 1 reaches
-the port 47 cycles after header beat 0 instead of 46.
+The top-level testbench's latency run measures 52 cycles for the write data and 84 for the MAC. The write
+figure is one cycle above the 51 of the table. Every ``u_mac`` input goes straight into a flop, so a line
+buffer sees a beat one cycle after it is on the port and must count the beats permitted in the last three
+cycles against its two halves. Under the stop rule its ``ct_ready`` is then high in two cycles of four on an
+idle link, and ciphertext beat 1 reaches the port 48 cycles after header beat 0 instead of 46. ``u_mac`` wins
+one of the two cycles back by issuing a line's AW from beat 0, so that W follows beat 1 by two cycles rather
+than three.
 
 The MAC merge is not visible at the ports, so the testbench measures it through a FLUSH. When a FLUSH is
 waiting only for one write's MAC merge (its data already acknowledged) and its domain has no other dirty

@@ -26,40 +26,40 @@ load_ff = 10
 [[timing.port]]
 name = "ct_*"
 modes = ["func"]
-input_ns = [0.0, 0.8]
-output_ns = [0.0, 0.6]
+input_ns = [0.0, 0.75]
+output_ns = [0.0, 0.65]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
 [[timing.port]]
 name = "mac_*"
 modes = ["func"]
-input_ns = [0.0, 0.8]
-output_ns = [0.0, 0.6]
+input_ns = [0.0, 0.75]
+output_ns = [0.0, 0.65]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
 [[timing.port]]
 name = "hint_*"
 modes = ["func"]
-input_ns = [0.0, 0.8]
-output_ns = [0.0, 0.6]
+input_ns = [0.0, 0.75]
+output_ns = [0.0, 0.65]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
 [[timing.port]]
 name = "flush_*"
 modes = ["func"]
-input_ns = [0.0, 0.8]
-output_ns = [0.0, 0.6]
+input_ns = [0.0, 0.75]
+output_ns = [0.0, 0.65]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
 [[timing.port]]
 name = "cpl_*"
 modes = ["func"]
-input_ns = [0.0, 0.8]
-output_ns = [0.0, 0.6]
+input_ns = [0.0, 0.75]
+output_ns = [0.0, 0.65]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
@@ -107,11 +107,16 @@ reason = "flops are swapped to scan flops after the floorplan and stitched into 
 # AXI CONSTANTS
 [[allow]]
 what = "constant_output"
-names = ["m_axi_awid[1]", "m_axi_awid[2]", "m_axi_awid[3]", "m_axi_awlen", "m_axi_awsize", "m_axi_awburst",
-         "m_axi_wstrb", "m_axi_wlast", "m_axi_arid", "m_axi_arlen", "m_axi_arsize", "m_axi_arburst"]
-reason = "every transfer is a single 64-byte INCR beat with full strobes, and only IDs 0, 1 and 2 are issued"
+names = ["m_axi_awsize", "m_axi_awburst", "m_axi_wstrb", "m_axi_wlast", "m_axi_arid", "m_axi_arsize", "m_axi_arburst"]
+reason = "every transfer is a single 64-byte INCR beat with full strobes and reads carry ID 2; the bits of these fields that are 0 are tied at the top"
 
 [[allow]]
 what = "unread_input"
 names = ["m_axi_bid[1]", "m_axi_bid[2]", "m_axi_bid[3]", "m_axi_rid", "m_axi_rlast"]
 reason = "write responses carry only IDs 0 and 1, and every read is a single beat with ID 2, so these bits hold no information"
+
+# COVERAGE EXCLUSIONS
+[[coverage.exclude]]
+module = "mac_cache"
+text = ["done_domain < 4'(DOMAINS)"]
+reason = "a writeback carries the domain of the hint that allocated its line, and hints are sent only for WRITEs of keyed domains 1 to 11 (specification, Hint link); a domain of 12 or more, the false arm, never reaches the writeback table. The text also takes the true arm on the same line, which the errors run reaches"

@@ -22,12 +22,12 @@ set east_pair [round_down [expr {$core_x + $core_width - $side_share * $free_wid
 set x $west_pair
 foreach sram [lrange $data_srams 0 1] orientation {R0 MY} {
   place_macro_at $sram $x $data_y $orientation 2.0
-  set x [expr {$x + $data_width}]
+  set x [ord::dbu_to_microns [[$sram getBBox] xMax]]
 }
 set x $east_pair
 foreach sram [lrange $data_srams 2 3] orientation {R0 MY} {
   place_macro_at $sram $x $data_y $orientation 2.0
-  set x [expr {$x + $data_width}]
+  set x [ord::dbu_to_microns [[$sram getBBox] xMax]]
 }
 set middle [expr {($west_pair + $pair_width + $east_pair) / 2}]
 set tag_y [round_down [expr {$core_y + ($core_height - $tag_height) / 2}] 0.27]
@@ -55,8 +55,19 @@ set die_width [expr {$core_width + 2 * $core_x}]
 set die_height [dict get $outline row_height]
 set third [expr {$die_width / 3}]
 place_pin_row [lane_ports 0] north $pin_layer_vertical 1.0 [expr {$third - 1}]
-place_pin_row [ports_matching {hint_* flush_* cpl_* clk_core scan_*}] north \
+
+# Scan chains are cut into bands of the core by the flops' x order, and each chain loops
+# from the north edge and back. The chains' ports go in chain order across the middle
+# third, each scan_in beside its scan_out, so that a chain's ports stand nearest its band.
+set chains [dict get $scan_chains_per_clock clk_core]
+set scan_ports {}
+for {set chain 0} {$chain < $chains} {incr chain} {
+  lappend scan_ports "scan_in\[$chain\]" "scan_out\[$chain\]"
+}
+place_pin_row $scan_ports north $pin_layer_vertical [expr {$third + 1}] [expr {2 * $third - 1}]
+place_pin_row [ports_matching {hint_* flush_* cpl_* clk_core scan_en}] north \
   $pin_layer_vertical [expr {$third + 1}] [expr {2 * $third - 1}]
+
 place_pin_row [lane_ports 1] north $pin_layer_vertical [expr {2 * $third + 1}] [expr {$die_width - 1}]
 place_pin_row [lane_ports 2] west $pin_layer_horizontal 2.0 [expr {$die_height - 2}]
 place_pin_row [lane_ports 3] east $pin_layer_horizontal 2.0 [expr {$die_height - 2}]
@@ -69,3 +80,37 @@ foreach name [ports_matching {m_axi_*}] {
   }
 }
 place_pin_row $axi_ports south $pin_layer_vertical 1.0 [expr {$die_width - 1}]
+
+# LINE BUFFER FENCES
+# Each lane's line buffer takes the ciphertext beats straight from its pins, which leave it
+# 170 ps, so it is fenced along its lane's edge. The AXI master's multiplexer then reads
+# the slot across the core with a whole cycle. Lanes 0 and 1 get a band under their part
+# of the north edge, lanes 2 and 3 a strip along the west and east edges below that band.
+set core_top [expr {$core_y + $core_height}]
+set core_right [expr {$core_x + $core_width}]
+set band_depth 6.48
+set strip_width 4.32
+set fences [list \
+  0 [list $core_x [expr {$core_top - $band_depth}] $third $core_top] \
+  1 [list [expr {2 * $third}] [expr {$core_top - $band_depth}] $core_right $core_top] \
+  2 [list $core_x $core_y [expr {$core_x + $strip_width}] [expr {$core_top - $band_depth}]] \
+  3 [list [expr {$core_right - $strip_width}] $core_y $core_right [expr {$core_top - $band_depth}]]]
+set block [ord::get_db_block]
+foreach {lane box} $fences {
+  set name line_buffer_$lane
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType EXCLUSIVE
+  lassign [lmap value $box {ord::microns_to_dbu $value}] x_low y_low x_high y_high
+  odb::dbBox_create $region $x_low $y_low $x_high $y_high
+  set group [odb::dbGroup_create $region $name]
+  set prefix [format {g_lane\[%d\].u_line_buffer.} $lane]
+  set members 0
+  foreach inst [$block getInsts] {
+    if {[string first $prefix [$inst getName]] == 0} {
+      $group addInst $inst
+      incr members
+    }
+  }
+  puts [format "Fence %s: %d cells in %.1f x %.1f um" $name $members \
+    [expr {[lindex $box 2] - [lindex $box 0]}] [expr {[lindex $box 3] - [lindex $box 1]}]]
+}

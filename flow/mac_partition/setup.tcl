@@ -3,11 +3,13 @@ set design mac_partition
 set rtl_files [concat [glob rtl/common/*.sv] [glob rtl/mac/*.sv]]
 set partitions {}
 set macros {fakeram_256x128 fakeram7_64x256}
-set clock_period 1000
+# Synthesis maps the logic for 650 ps rather than the 1000 ps clock, because the wires of
+# the placed partition add about a third again to the cells' delay.
+set clock_period 650
 
 # FLOORPLAN
 set utilization 0.52
-set placement_growth 1.56                 ;# placed cell area over the synthesized netlist's
+set placement_growth 1.68                 ;# routed cell area over the synthesized netlist's
 set max_route_layer M6
 set pin_layer_horizontal M4
 set pin_layer_vertical M5

@@ -9,7 +9,8 @@ module axi_master
   input  logic                  scan_en,
 
   // DATA LINES
-  input  logic [LANES-1:0]      line_valid,
+  input  logic [LANES-1:0]      line_started,       // beat 0 held
+  input  logic [LANES-1:0]      line_valid,         // both beats held
   input  logic [LANES*512-1:0]  line_data,
   input  logic [LANES*56-1:0]   line_address,
   input  logic [LANES*4-1:0]    line_domain,
@@ -17,7 +18,8 @@ module axi_master
 
   // MAC LINE WRITEBACK
   input  logic                  writeback_valid,
-  input  logic [511:0]          writeback_data,
+  input  logic                  writeback_head,     // buffer of the next writeback
+  input  logic [1023:0]         writeback_data,     // both buffers
   input  logic [57:0]           writeback_address,
   output logic                  writeback_grant,
 
@@ -39,11 +41,10 @@ module axi_master
   input  logic                  fill_data_taken,
 
   // AXI4 MASTER
-  output logic [3:0]            m_axi_awid,
-  output logic [63:0]           m_axi_awaddr,
-  output logic [7:0]            m_axi_awlen,
-  output logic [2:0]            m_axi_awsize,
-  output logic [1:0]            m_axi_awburst,
+  output logic [0:0]            m_axi_awid,
+  output logic [63:6]           m_axi_awaddr,
+  output logic [2:1]            m_axi_awsize,
+  output logic [0:0]            m_axi_awburst,
   output logic                  m_axi_awvalid,
   input  logic                  m_axi_awready,
   output logic [511:0]          m_axi_wdata,
@@ -55,11 +56,10 @@ module axi_master
   input  logic [1:0]            m_axi_bresp,
   input  logic                  m_axi_bvalid,
   output logic                  m_axi_bready,
-  output logic [3:0]            m_axi_arid,
-  output logic [63:0]           m_axi_araddr,
-  output logic [7:0]            m_axi_arlen,
-  output logic [2:0]            m_axi_arsize,
-  output logic [1:0]            m_axi_arburst,
+  output logic [1:1]            m_axi_arid,
+  output logic [63:6]           m_axi_araddr,
+  output logic [2:1]            m_axi_arsize,
+  output logic [0:0]            m_axi_arburst,
   output logic                  m_axi_arvalid,
   input  logic                  m_axi_arready,
   input  logic [3:0]            m_axi_rid,
@@ -71,14 +71,19 @@ module axi_master
 );
 
   localparam int SOURCES = LANES + 1;      // lanes, then the writeback
+  localparam int DATA_SOURCES = LANES + 2; // lanes, then both writeback buffers
   localparam int POINTER_BITS = $clog2(DATA_OUTSTANDING);
 
   // WRITE ISSUE REGISTERS
-  logic         aw_valid_q;
-  logic         w_valid_q;
-  logic         aw_writeback_q;
-  logic [57:0]  aw_line_q;
-  logic [511:0] w_data_q;
+  logic                    aw_valid_q;
+  logic                    aw_taken_q;     // AW of the open write taken, W not yet raised
+  logic                    w_wait_q;       // open write waits for its data
+  logic                    w_loaded_q;     // data registered, W not yet raised
+  logic                    w_valid_q;
+  logic                    aw_writeback_q;
+  logic [57:0]             aw_line_q;
+  logic [DATA_SOURCES-1:0] w_source_q;
+  logic [511:0]            w_data_q;
 
   // DATA RESPONSE QUEUE
   logic [5:0]              pending_entry [DATA_OUTSTANDING];   // domain, lane
@@ -99,10 +104,31 @@ module axi_master
 
   assign pending_full = pending_count[POINTER_BITS];
 
+  // Complete lines and the writeback go first. When none waited in the last
+  // cycle, a lane may ask as soon as beat 0 of its line is held, since the
+  // address is known then. On an idle link beat 1 follows a cycle later and
+  // goes straight on to the W register. The choice is registered to keep it
+  // off the issue path; a complete line is also a started one.
+  logic [SOURCES-1:0] complete_request;
+  logic [SOURCES-1:0] started_request;
+  logic               complete_waits_q;
+
   for (genvar i = 0; i < LANES; i++) begin : g_request
-    assign request[i] = line_valid[i] & ~pending_full;
+    assign complete_request[i] = line_valid[i] & ~pending_full;
+    assign started_request[i] = line_started[i] & ~pending_full;
   end
-  assign request[LANES] = writeback_valid;
+  assign complete_request[LANES] = writeback_valid;
+  assign started_request[LANES] = writeback_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      complete_waits_q <= 1'b0;
+    end else begin
+      complete_waits_q <= |complete_request;
+    end
+  end
+
+  assign request = complete_waits_q ? complete_request : started_request;
 
   // Round robin: sources above the last grant first, then from the bottom
   always_comb begin
@@ -133,16 +159,12 @@ module axi_master
 
   assign grant = (|request_after) ? grant_after : grant_any;
 
-  // The ready inputs reach only the valid flops, so the arbitration and the
-  // data multiplexer stay off the port path. W is raised only after its AW
-  // has been taken, because the interface lets no W beat complete before its
-  // address. The W data register is then busy until the cycle after the W
-  // beat is taken, which allows one issue every three cycles.
-  assign issue_open = ~aw_valid_q & ~w_valid_q;
+  // One write is open at a time, from its issue on AW until its W beat is
+  // taken, which allows one issue every three cycles. The ready inputs reach
+  // only the valid flops. W is raised only once its AW has been taken,
+  // because the interface lets no W beat complete before its address.
+  assign issue_open = ~aw_valid_q & ~aw_taken_q & ~w_wait_q & ~w_loaded_q & ~w_valid_q;
   assign issue = issue_open & (|request);
-
-  assign line_grant = grant[LANES-1:0] & {LANES{issue}};
-  assign writeback_grant = grant[LANES] & issue;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -152,32 +174,19 @@ module axi_master
     end
   end
 
-  // WRITE CHANNELS
-  logic [511:0] issue_data;
-  logic [57:0]  issue_line;
-  logic [1:0]   issue_lane;
-  logic [3:0]   issue_domain;
+  // WRITE ADDRESS
+  logic [57:0] issue_line;
+  logic [1:0]  issue_lane;
+  logic [3:0]  issue_domain;
 
   always_comb begin
-    issue_data = writeback_data & {512{grant[LANES]}};
     issue_line = writeback_address & {58{grant[LANES]}};
     issue_lane = '0;
     issue_domain = '0;
     for (int i = 0; i < LANES; i++) begin
-      issue_data = issue_data | (line_data[512*i +: 512] & {512{grant[i]}});
       issue_line = issue_line | ({2'b00, line_address[56*i +: 56]} & {58{grant[i]}});
       issue_lane = issue_lane | (2'(i) & {2{grant[i]}});
       issue_domain = issue_domain | (line_domain[4*i +: 4] & {4{grant[i]}});
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      aw_valid_q <= 1'b0;
-      w_valid_q <= 1'b0;
-    end else begin
-      aw_valid_q <= issue | (aw_valid_q & ~m_axi_awready);
-      w_valid_q <= (aw_valid_q & m_axi_awready) | (w_valid_q & ~m_axi_wready);
     end
   end
 
@@ -193,15 +202,73 @@ module axi_master
   always_ff @(posedge issue_clock) begin
     aw_writeback_q <= grant[LANES];
     aw_line_q <= issue_line;
-    w_data_q <= issue_data;
+    w_source_q <= {grant[LANES] & writeback_head, grant[LANES] & ~writeback_head, grant[LANES-1:0]};
+  end
+
+  // WRITE DATA
+  // The source of the open write is a flop, so the data multiplexer starts
+  // from flops. Its data are taken once complete, which frees the source.
+  logic [DATA_SOURCES-1:0] source_complete;
+  logic                    w_load;
+  logic [511:0]            load_data;
+  logic                    aw_done;
+  logic                    data_ready;
+  logic                    raise_w;
+
+  assign source_complete = {2'b11, line_valid};
+  assign w_load = w_wait_q & (|(w_source_q & source_complete));
+
+  always_comb begin
+    load_data = '0;
+    for (int i = 0; i < LANES; i++) begin
+      load_data = load_data | (line_data[512*i +: 512] & {512{w_source_q[i]}});
+    end
+    for (int k = 0; k < 2; k++) begin
+      load_data = load_data | (writeback_data[512*k +: 512] & {512{w_source_q[LANES + k]}});
+    end
+  end
+
+  logic load_clock;
+
+  clock_gate u_load_gate (
+    .clk         (clk),
+    .enable      (w_load),
+    .test_enable (scan_en),
+    .gated_clk   (load_clock)
+  );
+
+  always_ff @(posedge load_clock) begin
+    w_data_q <= load_data;
+  end
+
+  assign line_grant = w_source_q[LANES-1:0] & {LANES{w_load}};
+  assign writeback_grant = w_load & (|w_source_q[LANES +: 2]);
+
+  assign aw_done = aw_taken_q | (aw_valid_q & m_axi_awready);
+  assign data_ready = w_loaded_q | w_load;
+  assign raise_w = ~w_valid_q & aw_done & data_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      aw_valid_q <= 1'b0;
+      aw_taken_q <= 1'b0;
+      w_wait_q <= 1'b0;
+      w_loaded_q <= 1'b0;
+      w_valid_q <= 1'b0;
+    end else begin
+      aw_valid_q <= issue | (aw_valid_q & ~m_axi_awready);
+      aw_taken_q <= aw_done & ~raise_w;
+      w_wait_q <= issue | (w_wait_q & ~w_load);
+      w_loaded_q <= data_ready & ~raise_w;
+      w_valid_q <= raise_w | (w_valid_q & ~m_axi_wready);
+    end
   end
 
   assign m_axi_awvalid = aw_valid_q & rst_n;
-  assign m_axi_awid = {3'b000, aw_writeback_q};
-  assign m_axi_awaddr = {aw_line_q, 6'b000000};
-  assign m_axi_awlen = 8'd0;
-  assign m_axi_awsize = 3'd6;
-  assign m_axi_awburst = 2'd1;
+  assign m_axi_awid = aw_writeback_q;
+  assign m_axi_awaddr = aw_line_q;
+  assign m_axi_awsize = 2'b11;
+  assign m_axi_awburst = 1'b1;
   assign m_axi_wvalid = w_valid_q & rst_n;
   assign m_axi_wdata = w_data_q;
   assign m_axi_wstrb = '1;
@@ -270,11 +337,31 @@ module axi_master
     end
   end
 
+  // The lane and domain of a data response are looked up at the queue head
+  // and registered before they reach the tracker's counters.
+  logic       done_valid_q;
+  logic [5:0] done_entry_q;
+  logic       done_error_q;
+
   assign data_pop = b_valid_q & ~b_writeback_q;
-  assign data_done_valid = data_pop;
-  assign data_done_lane = pending_entry[pending_read_pointer][1:0];
-  assign data_done_domain = pending_entry[pending_read_pointer][5:2];
-  assign data_done_error = b_error_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      done_valid_q <= 1'b0;
+    end else begin
+      done_valid_q <= data_pop;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    done_entry_q <= pending_entry[pending_read_pointer];
+    done_error_q <= b_error_q;
+  end
+
+  assign data_done_valid = done_valid_q;
+  assign data_done_lane = done_entry_q[1:0];
+  assign data_done_domain = done_entry_q[5:2];
+  assign data_done_error = done_error_q;
   assign writeback_done_valid = b_valid_q & b_writeback_q;
   assign writeback_done_error = b_error_q;
 
@@ -282,7 +369,9 @@ module axi_master
   logic        ar_valid_q;
   logic [57:0] ar_line_q;
 
-  assign fill_grant = fill_valid & (~ar_valid_q | m_axi_arready);
+  // A fill is granted only into an empty AR register, so ARREADY reaches the
+  // valid flop alone.
+  assign fill_grant = fill_valid & ~ar_valid_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -306,11 +395,10 @@ module axi_master
   end
 
   assign m_axi_arvalid = ar_valid_q & rst_n;
-  assign m_axi_arid = 4'd2;
-  assign m_axi_araddr = {ar_line_q, 6'b000000};
-  assign m_axi_arlen = 8'd0;
-  assign m_axi_arsize = 3'd6;
-  assign m_axi_arburst = 2'd1;
+  assign m_axi_arid = 1'b1;
+  assign m_axi_araddr = ar_line_q;
+  assign m_axi_arsize = 2'b11;
+  assign m_axi_arburst = 1'b1;
 
   // READ RESPONSE REGISTER
   logic         r_valid_q;

@@ -27,19 +27,34 @@ module input_queue #(
   logic [POINTER_BITS-1:0] read_pointer_q;
   logic [POINTER_BITS:0]   count_q;
 
+  logic                    valid_q;             // a transfer was taken last cycle
+  logic [POINTER_BITS-1:0] target;              // entry that the port writes now
+  logic [POINTER_BITS:0]   count;
   logic                    full;
 
-  assign full = count_q == (POINTER_BITS + 1)'(DEPTH);
+  // The link valid goes into its own flop alone. The transfer of the last
+  // cycle is counted from that flop, and the port then writes the next entry.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      valid_q <= 1'b0;
+    end else begin
+      valid_q <= link_valid;
+    end
+  end
 
-  // The free entry at the write pointer takes the port in every cycle, so
-  // the late link valid reaches only the pointer and count flops.
+  assign target = !valid_q ? write_pointer_q
+                : (write_pointer_q == POINTER_BITS'(DEPTH - 1)) ? '0 : write_pointer_q + 1'b1;
+  assign count = count_q + valid_q;
+  assign full = count == (POINTER_BITS + 1)'(DEPTH);
+
+  // The free entry at the target takes the port in every cycle
   for (genvar e = 0; e < DEPTH; e++) begin : g_entry
     logic [WIDTH-1:0] data_q;
     logic             entry_clock;
 
     clock_gate u_entry_gate (
       .clk         (clk),
-      .enable      (~full & (write_pointer_q == POINTER_BITS'(e))),
+      .enable      (~full & (target == POINTER_BITS'(e))),
       .test_enable (scan_en),
       .gated_clk   (entry_clock)
     );
@@ -51,29 +66,21 @@ module input_queue #(
     assign entry_data[e] = data_q;
   end
 
-  logic [POINTER_BITS-1:0] write_pointer_next;
-  logic [POINTER_BITS:0]   count_kept;
-  logic [POINTER_BITS:0]   count_pushed;
-
-  assign write_pointer_next = (write_pointer_q == POINTER_BITS'(DEPTH - 1)) ? '0 : write_pointer_q + 1'b1;
-  assign count_kept = count_q - pop;
-  assign count_pushed = count_q + 1'b1 - pop;
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_pointer_q <= '0;
       read_pointer_q <= '0;
       count_q <= '0;
     end else begin
-      write_pointer_q <= link_valid ? write_pointer_next : write_pointer_q;
+      write_pointer_q <= target;
       if (pop) begin
         read_pointer_q <= (read_pointer_q == POINTER_BITS'(DEPTH - 1)) ? '0 : read_pointer_q + 1'b1;
       end
-      count_q <= link_valid ? count_pushed : count_kept;
+      count_q <= count - pop;
     end
   end
 
-  assign head_valid = count_q != '0;
+  assign head_valid = count != '0;
   assign head_data = entry_data[read_pointer_q];
 
   // FLOW CONTROL
@@ -87,7 +94,7 @@ module input_queue #(
       ready_q <= 1'b0;
       ready_history_q <= '0;
     end else begin
-      ready_q <= ~hold & ((int'(count_q) + int'(ready_q) + int'(ready_history_q[1]) + int'(ready_history_q[2])) < DEPTH);
+      ready_q <= ~hold & ((int'(count) + int'(ready_q) + int'(ready_history_q[1]) + int'(ready_history_q[2])) < DEPTH);
       ready_history_q <= {ready_history_q[1], ready_q};
     end
   end
@@ -96,7 +103,7 @@ module input_queue #(
 
   // PROTOCOL CHECKS
   property p_no_overflow;
-    @(posedge clk) disable iff (!rst_n) link_valid |-> (count_q < (POINTER_BITS + 1)'(DEPTH)) || pop;
+    @(posedge clk) disable iff (!rst_n) link_valid |-> !full;
   endproperty
   assert property (p_no_overflow);
 

@@ -18,6 +18,7 @@ module line_buffer (
   output logic          arrival_keyed,
 
   // AXI MASTER
+  output logic          line_started,
   output logic          line_valid,
   output logic [511:0]  line_data,
   output logic [55:0]   line_address,
@@ -25,32 +26,90 @@ module line_buffer (
   input  logic          line_grant
 );
 
+  // LINK REGISTERS
+  // The link's valid and last go into their own flops and nowhere else, so
+  // every decision below starts from flops.
+  logic valid_q;                            // a beat was taken last cycle
+  logic last_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      valid_q <= 1'b0;
+    end else begin
+      valid_q <= ct_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    last_q <= ct_last;
+  end
+
+  // FLOW CONTROL
+  // A beat may arrive two cycles after each cycle with the ready high. The
+  // beat on the port is seen one cycle late, so the held beats and the beats
+  // permitted in the last three cycles are counted against the two halves.
+  logic       ready_q;
+  logic [2:1] ready_history_q;
+  logic       permitted;                    // a beat may be on the port now
+  logic       low_held;
+  logic       high_held;
+  logic       low_held_q;
+  logic       high_held_q;
+  logic [2:0] reserved_beats;
+
+  assign permitted = ready_history_q[2];
+  assign low_held = low_held_q | (valid_q & ~last_q);
+  assign high_held = high_held_q | (valid_q & last_q);
+  assign reserved_beats = 3'(low_held) + 3'(high_held) + 3'(ready_q) + 3'(ready_history_q[1]) + 3'(ready_history_q[2]);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ready_q <= 1'b0;
+      ready_history_q <= '0;
+    end else begin
+      ready_q <= ~throttle & (reserved_beats < 3'd2);
+      ready_history_q <= {ready_history_q[1], ready_q};
+    end
+  end
+
+  assign ct_ready = ready_q;
+
+  // BEAT ORDER
+  // Beats alternate between beat 0 and beat 1, so the half that the beat on
+  // the port takes is known from the beats already seen.
+  logic expect_high;
+  logic expect_high_q;
+
+  assign expect_high = valid_q ? ~last_q : expect_high_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      expect_high_q <= 1'b0;
+    end else begin
+      expect_high_q <= expect_high;
+    end
+  end
+
   // LINE SLOT
+  // A permitted beat is written from the port into the free half that it
+  // must take, whether it comes or not, since only a free half is written.
   logic [255:0] low_q;
   logic [255:0] high_q;
   logic [55:0]  address_q;
   logic [3:0]   domain_q;
-  logic         low_full_q;                 // beat 0 held
-  logic         full_q;                     // both beats held
-  logic         write_low;
-  logic         write_high;
   logic         low_clock;
   logic         high_clock;
 
-  // Beats go straight from the port into the slot
-  assign write_low = ct_valid & ~ct_last;
-  assign write_high = ct_valid & ct_last;
-
   clock_gate u_low_gate (
     .clk         (clk),
-    .enable      (write_low),
+    .enable      (permitted & ~expect_high),
     .test_enable (scan_en),
     .gated_clk   (low_clock)
   );
 
   clock_gate u_high_gate (
     .clk         (clk),
-    .enable      (write_high),
+    .enable      (permitted & expect_high),
     .test_enable (scan_en),
     .gated_clk   (high_clock)
   );
@@ -65,79 +124,44 @@ module line_buffer (
     high_q <= ct_data;
   end
 
+  // A grant takes the whole line in the cycle it is offered
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      low_full_q <= 1'b0;
-      full_q <= 1'b0;
+      low_held_q <= 1'b0;
+      high_held_q <= 1'b0;
     end else begin
-      if (write_low) begin
-        low_full_q <= 1'b1;
-      end else if (line_grant) begin
-        low_full_q <= 1'b0;
-      end
-      if (write_high) begin
-        full_q <= 1'b1;
-      end else if (line_grant) begin
-        full_q <= 1'b0;
-      end
+      low_held_q <= low_held & ~line_grant;
+      high_held_q <= high_held & ~line_grant;
     end
   end
 
-  logic arrival_q;
-  logic arrival_keyed_q;
+  assign arrival = valid_q & last_q;
+  assign arrival_keyed = domain_q != 4'd0;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      arrival_q <= 1'b0;
-    end else begin
-      arrival_q <= write_high;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (write_high) begin
-      arrival_keyed_q <= ct_domain != 4'd0;
-    end
-  end
-
-  assign arrival = arrival_q;
-  assign arrival_keyed = arrival_keyed_q;
-
-  assign line_valid = full_q;
+  assign line_started = low_held;
+  assign line_valid = high_held;
   assign line_data = {high_q, low_q};
   assign line_address = address_q;
   assign line_domain = domain_q;
 
-  // FLOW CONTROL
-  // A beat may arrive two cycles after each cycle with the ready high. The
-  // beats so permitted in the last two cycles and the beat on the port now
-  // are counted against the two halves.
-  logic       ready_q;
-  logic       ready_last_q;
-  logic [2:0] taken_beats;
-
-  assign taken_beats = 3'(low_full_q) + 3'(full_q) + 3'(ct_valid) + 3'(ready_q) + 3'(ready_last_q);
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      ready_q <= 1'b0;
-      ready_last_q <= 1'b0;
-    end else begin
-      ready_q <= ~throttle & (taken_beats < 3'd2);
-      ready_last_q <= ready_q;
-    end
-  end
-
-  assign ct_ready = ready_q;
-
   // PROTOCOL CHECKS
+  property p_beat_permitted;
+    @(posedge clk) disable iff (!rst_n) ct_valid |-> permitted;
+  endproperty
+  assert property (p_beat_permitted);
+
+  property p_beat_order;
+    @(posedge clk) disable iff (!rst_n) valid_q |-> last_q == expect_high_q;
+  endproperty
+  assert property (p_beat_order);
+
   property p_beat_has_room;
-    @(posedge clk) disable iff (!rst_n) write_low |-> !low_full_q;
+    @(posedge clk) disable iff (!rst_n) (valid_q && !last_q) |-> !low_held_q;
   endproperty
   assert property (p_beat_has_room);
 
   property p_beats_paired;
-    @(posedge clk) disable iff (!rst_n) write_high |-> low_full_q && !full_q;
+    @(posedge clk) disable iff (!rst_n) (valid_q && last_q) |-> low_held_q && !high_held_q;
   endproperty
   assert property (p_beats_paired);
 

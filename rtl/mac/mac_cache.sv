@@ -38,7 +38,8 @@ module mac_cache
 
   // AXI MASTER
   output logic                 writeback_valid,
-  output logic [511:0]         writeback_data,
+  output logic                 writeback_head,
+  output logic [1023:0]        writeback_data,
   output logic [57:0]          writeback_address,
   input  logic                 writeback_grant,
   input  logic                 writeback_done_valid,
@@ -112,7 +113,8 @@ module mac_cache
 
   logic [LANES-1:0]             update_head_valid;
   logic [LANES*UPDATE_BITS-1:0] update_head;
-  logic [LANES-1:0]             update_pop;
+  logic [LANES-1:0]             update_issue;
+  logic [LANES-1:0]             update_pop;                  // the cycle after the issue
 
   for (l = 0; l < LANES; l++) begin : g_update_queue
     input_queue #(
@@ -231,7 +233,9 @@ module mac_cache
 
   logic                  fill_view_valid_q;
 
-  assign fill_space = (fill_tail_q - fill_head_q) != (FILL_BITS + 1)'(FILLS);
+  logic                  fill_space_q;
+
+  assign fill_space = fill_space_q;
 
   // A fill response always belongs to the head, so the head needs no check
   // against the issue pointer. The head entry is registered so that the
@@ -264,7 +268,9 @@ module mac_cache
 
   // Each writeback buffer may hold an operation that has not yet pushed, so
   // two entries stay free for them.
-  assign pending_space = (pending_tail_q - pending_head_q) <= (WRITEBACK_BITS + 1)'(WRITEBACKS - 2);
+  logic                    pending_space_q;
+
+  assign pending_space = pending_space_q;
 
   // ============================================================ WRITEBACK BUFFERS
 
@@ -329,7 +335,9 @@ module mac_cache
   logic                   stage3_buffer_q;
   logic [255:0]           tag_write_q;
   logic [127:0]           merged_q;
-  logic [MATCH_BITS-1:0]  stage3_old_line_q;
+  logic [57:0]            stage3_old_line_q;
+  logic                   stage3_decide_q;        // walk or evicting hint that owns a buffer
+  logic                   stage3_drop_last_q;
   logic [3:0]             stage3_old_domain_q;
   logic                   stage3_old_shared_q;
   logic [ENTRY_BITS-1:0]  stage3_free_q;          // free entry, for a hint that takes one
@@ -434,7 +442,7 @@ module mac_cache
     for (int r = 0; r < RESOURCES; r++) begin
       fill_pattern[r] = '0;
     end
-    fill_pattern[1 + fill_head_way] = cycles(0, 3);
+    fill_pattern[1 + fill_head_way] = cycles(1, 4);
   end
 
   assign fill_candidate = fill_data_valid & ~fill_busy_q & fill_view_valid_q
@@ -494,7 +502,7 @@ module mac_cache
     // HEAD VIEW
     // The lane's head is looked up one cycle ahead and registered, so the
     // arbiter starts from flops. Its state is computed as it will stand after
-    // this cycle's commit. The view is stale for the cycle after a pop.
+    // this cycle's commit. The view is stale for the two cycles after an issue.
     assign head_entry = ticket_head[l][TICKET_BITS +: ENTRY_BITS];
     assign ticket = ticket_head[l][TICKET_BITS-1:0];
     assign served = entry_served[head_entry];
@@ -507,7 +515,7 @@ module mac_cache
       if (!rst_n) begin
         view_valid_q <= 1'b0;
       end else begin
-        view_valid_q <= update_head_valid[l] & ticket_head_valid[l] & ~update_pop[l];
+        view_valid_q <= update_head_valid[l] & ticket_head_valid[l] & ~update_issue[l] & ~update_pop[l];
       end
     end
 
@@ -654,7 +662,18 @@ module mac_cache
   assign issue_update = ~issue_fill & ~issue_walk & (|update_candidate);
   assign issue_hint = ~issue_fill & ~issue_walk & ~issue_update & hint_candidate;
 
-  assign update_pop = update_grant & {LANES{issue_update}};
+  assign update_issue = update_grant & {LANES{issue_update}};
+
+  // The issued update leaves its queues a cycle later, so that the queues'
+  // pointers and heads start from a flop rather than from the arbiter. The
+  // lane's view stays invalid until the next head is out.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      update_pop <= '0;
+    end else begin
+      update_pop <= update_issue;
+    end
+  end
 
   for (l = 0; l < LANES; l++) begin : g_source_set
     assign source_set[l] = update_set[l];
@@ -667,7 +686,7 @@ module mac_cache
     if (!rst_n) begin
       issued_from_q <= '0;
     end else begin
-      issued_from_q <= {issue_walk, issue_fill, issue_hint, update_pop};
+      issued_from_q <= {issue_walk, issue_fill, issue_hint, update_issue};
     end
   end
   assign issue_valid = issue_fill | issue_walk | issue_update | issue_hint;
@@ -960,7 +979,11 @@ module mac_cache
     stage3_buffer_q <= stage2_q.buffer;
     tag_write_q <= tag_next;
     merged_q <= stage2_q.slot_high ? {8'h00, stage2_q.payload, data_q[63:0]} : {data_q[127:64], 8'h00, stage2_q.payload};
-    stage3_old_line_q <= MATCH_BITS'({entry_tag[stage2_old_way], stage2_q.set});
+    stage3_old_line_q <= {entry_tag[stage2_old_way], stage2_q.set};
+    stage3_decide_q <= (stage2_q.kind == KIND_WALK) | ((stage2_q.kind == KIND_HINT) & stage2_q.may_evict);
+    // A dropped update's entry has a failed fill, so no hint takes a ticket of
+    // it and its last update is known here already
+    stage3_drop_last_q <= stage2_q.drop & ((entry_served[stage2_q.entry] + 1'b1) == entry_issued[stage2_q.entry]);
     stage3_old_domain_q <= entry_domain[stage2_old_way];
     stage3_old_shared_q <= entry_shared[stage2_old_way];
     stage3_free_q <= entry_free_index;
@@ -1262,7 +1285,7 @@ module mac_cache
         way_valid_q[i] <= 1'b0;
       end else if (at_stage3 && commit_hint_allocate) begin
         way_valid_q[i] <= 1'b1;
-      end else if (at_stage3 && commit_update_last && stage3_drop_q) begin
+      end else if (at_stage3 && commit_update && stage3_drop_last_q) begin
         way_valid_q[i] <= 1'b0;
       end
     end
@@ -1340,36 +1363,77 @@ module mac_cache
     end
   end
 
-  // A fill read waits for the answer to every earlier writeback of its line
-  logic [57:0] fill_issue_line;
-  logic        fill_blocked;
+  // The hint candidate reads a registered space flag. It is taken one cycle
+  // early with room for one more entry, since at most one is added a cycle.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fill_space_q <= 1'b1;
+    end else begin
+      fill_space_q <= (fill_tail_q - fill_head_q) < (FILL_BITS + 1)'(FILLS - 1);
+    end
+  end
 
-  assign fill_issue_line = fill_line[fill_issue_q[FILL_BITS-1:0]];
+  // FILL ISSUE
+  // The line at the issue pointer is picked through a one-hot copy of the
+  // pointer and registered. It is then checked against the writebacks in
+  // flight and registered again as the request. Both registers are stale for
+  // the cycle after a grant, which allows one fill every three cycles.
+  logic [FILLS-1:0] issue_select_q;
+  logic [57:0]      fill_issue_line;
+  logic [57:0]      pick_line_q;
+  logic             pick_valid_q;
+  logic             fill_blocked;
+  logic             fill_valid_q;
 
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      issue_select_q <= FILLS'(1);
+    end else if (fill_grant) begin
+      issue_select_q <= {issue_select_q[FILLS-2:0], issue_select_q[FILLS-1]};
+    end
+  end
+
+  always_comb begin
+    fill_issue_line = '0;
+    for (int f = 0; f < FILLS; f++) begin
+      fill_issue_line = fill_issue_line | (fill_line[f] & {58{issue_select_q[f]}});
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pick_valid_q <= 1'b0;
+    end else begin
+      pick_valid_q <= (fill_issue_q != fill_tail_q) & ~fill_grant;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pick_line_q <= fill_issue_line;
+  end
+
+  // A fill read waits for the answer to every earlier writeback of its line.
+  // A writeback of the line that is pushed after the check cannot precede
+  // the fill, because a line waiting for its fill is pinned.
   always_comb begin
     fill_blocked = 1'b0;
     for (int k = 0; k < WRITEBACKS; k++) begin
-      if (pending_valid_q[k] && pending_line[k] == fill_issue_line[MATCH_BITS-1:0]) begin
+      if (pending_valid_q[k] && pending_line[k] == pick_line_q[MATCH_BITS-1:0]) begin
         fill_blocked = 1'b1;
       end
     end
   end
 
-  // The request is registered and is stale for the cycle after a grant. A
-  // writeback of the line that is pushed meanwhile cannot precede the fill,
-  // because a line waiting for its fill is pinned.
-  logic fill_valid_q;
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fill_valid_q <= 1'b0;
     end else begin
-      fill_valid_q <= (fill_issue_q != fill_tail_q) & ~fill_blocked & ~fill_grant;
+      fill_valid_q <= pick_valid_q & ~fill_blocked & ~fill_grant;
     end
   end
 
   always_ff @(posedge clk) begin
-    fill_address <= fill_issue_line;
+    fill_address <= pick_line_q;
   end
 
   assign fill_valid = fill_valid_q;
@@ -1394,7 +1458,7 @@ module mac_cache
     );
 
     always_ff @(posedge pending_clock) begin
-      line_q <= stage3_old_line_q;
+      line_q <= stage3_old_line_q[MATCH_BITS-1:0];
       domain_q <= stage3_old_domain_q;
     end
 
@@ -1421,6 +1485,15 @@ module mac_cache
     end
   end
 
+  // Registered like the fill queue's space flag, one entry early
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pending_space_q <= 1'b1;
+    end else begin
+      pending_space_q <= (pending_tail_q - pending_head_q) <= (WRITEBACK_BITS + 1)'(WRITEBACKS - 3);
+    end
+  end
+
   // A failed writeback of a shared line counts against every domain
   logic [3:0] done_domain;
 
@@ -1439,14 +1512,20 @@ module mac_cache
 
   // ============================================================ DATA SEQUENCERS
   // A four-quarter read into a writeback buffer starts at stage 1 for the
-  // walk and at stage 3 for an eviction. A fill writes its four quarters
-  // from stage 0, so its response register is free again after four cycles.
+  // walk and at stage 3 for an eviction. A fill writes its four quarters in
+  // the four cycles after its issue, each from a register loaded in the cycle
+  // before, so that the SRAM write data and address come from flops. Its
+  // response register is free again once the last quarter is written.
 
-  logic       write_active_q;
-  logic [1:0] write_way_q;
-  logic [5:0] write_set_q;
-  logic [1:0] write_step_q;
-  logic       fill_writes_start;
+  logic         write_active_q;
+  logic [1:0]   write_way_q;
+  logic [5:0]   write_set_q;
+  logic [1:0]   write_step_q;
+  logic         fill_writes_start;
+  logic [1:0]   next_step;
+  logic         quarter_load;
+  logic         quarter_clock;
+  logic [127:0] fill_quarter_q;
 
   assign fill_writes_start = issue_fill & ~fill_error;
 
@@ -1457,7 +1536,7 @@ module mac_cache
     end else begin
       if (fill_writes_start) begin
         write_active_q <= 1'b1;
-        write_step_q <= 2'd1;
+        write_step_q <= 2'd0;
       end else if (write_active_q) begin
         write_active_q <= write_step_q != 2'd3;
         write_step_q <= write_step_q + 1'b1;
@@ -1472,21 +1551,31 @@ module mac_cache
     end
   end
 
+  assign next_step = write_active_q ? write_step_q + 1'b1 : 2'd0;
+  assign quarter_load = fill_writes_start | (write_active_q & (write_step_q != 2'd3));
+
+  clock_gate u_quarter_gate (
+    .clk         (clk),
+    .enable      (quarter_load),
+    .test_enable (scan_en),
+    .gated_clk   (quarter_clock)
+  );
+
+  always_ff @(posedge quarter_clock) begin
+    fill_quarter_q <= fill_data[128*next_step +: 128];
+  end
+
   logic       fill_write_now;
   logic [1:0] fill_write_way;
   logic [5:0] fill_write_set;
   logic [1:0] fill_write_step;
 
-  assign fill_write_now = fill_writes_start | write_active_q;
-  assign fill_write_way = write_active_q ? write_way_q : fill_head_way;
-  assign fill_write_set = write_active_q ? write_set_q : fill_head_set;
-  assign fill_write_step = write_active_q ? write_step_q : 2'd0;
+  assign fill_write_now = write_active_q;
+  assign fill_write_way = write_way_q;
+  assign fill_write_set = write_set_q;
+  assign fill_write_step = write_step_q;
 
   assign fill_data_taken = (write_active_q & (write_step_q == 2'd3)) | (commit_fill & stage3_error_q);
-
-  logic [127:0] fill_quarter;
-
-  assign fill_quarter = fill_data[128*fill_write_step +: 128];
 
   // ============================================================ SRAM PORTS
 
@@ -1531,7 +1620,7 @@ module mac_cache
       end
     end
 
-    assign data_wdata[128*w +: 128] = write_fill ? fill_quarter : merged_q;
+    assign data_wdata[128*w +: 128] = write_fill ? fill_quarter_q : merged_q;
 
     // PROTOCOL CHECKS
     property p_one_access;
@@ -1575,7 +1664,8 @@ module mac_cache
       .decide         ((walk_stage2 | hint_stage2) & (stage2_q.buffer == k[0])),
       .release_now    (hint_stage2 & (hint_hit | hint_waits | ~dirty4[victim_way])),
       .skip           (walk_stage2 & ~walk_qualifies),
-      .decide_line    ({entry_tag[stage2_old_way], stage2_q.set}),
+      .line_load      (stage3_valid_q & stage3_decide_q & (stage3_buffer_q == k[0])),
+      .load_line      (stage3_old_line_q),
       .read_start     ((walk_read_start & (stage1_q.buffer == k[0])) | (evict_read_start & (stage3_buffer_q == k[0]))),
       .read_start_way ((walk_read_start && stage1_q.buffer == k[0]) ? stage1_q.way : stage3_way_q),
       .read_start_set ((walk_read_start && stage1_q.buffer == k[0]) ? stage1_q.set : stage3_set_q),
@@ -1618,8 +1708,11 @@ module mac_cache
     end
   end
 
+  // Both buffers go to the AXI master, which selects by the head it registers
+  // at issue, so the head flop does not steer the 512-bit data multiplexer.
   assign writeback_valid = (order_count_q != 2'd0) & buffer_ready[order_head];
-  assign writeback_data = buffer_data[order_head];
+  assign writeback_head = order_head;
+  assign writeback_data = {buffer_data[1], buffer_data[0]};
   assign writeback_address = buffer_address[order_head];
   assign buffer_grant = {writeback_grant & order_head, writeback_grant & ~order_head};
 

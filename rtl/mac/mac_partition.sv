@@ -43,14 +43,14 @@ module mac_partition
   input  logic           cpl_ready,
   output logic [15:0]    cpl_tag,
   output logic [3:0]     cpl_domain,
-  output logic [1:0]     cpl_status,
+  output logic [1:1]     cpl_status,           // bit 0 is always 0, tied at the top
 
   // AXI4 MASTER
-  output logic [3:0]     m_axi_awid,
-  output logic [63:0]    m_axi_awaddr,
-  output logic [7:0]     m_axi_awlen,
-  output logic [2:0]     m_axi_awsize,
-  output logic [1:0]     m_axi_awburst,
+  // The bits that every transfer holds at 0 are tied at the top
+  output logic [0:0]     m_axi_awid,
+  output logic [63:6]    m_axi_awaddr,
+  output logic [2:1]     m_axi_awsize,
+  output logic [0:0]     m_axi_awburst,
   output logic           m_axi_awvalid,
   input  logic           m_axi_awready,
   output logic [511:0]   m_axi_wdata,
@@ -62,11 +62,10 @@ module mac_partition
   input  logic [1:0]     m_axi_bresp,
   input  logic           m_axi_bvalid,
   output logic           m_axi_bready,
-  output logic [3:0]     m_axi_arid,
-  output logic [63:0]    m_axi_araddr,
-  output logic [7:0]     m_axi_arlen,
-  output logic [2:0]     m_axi_arsize,
-  output logic [1:0]     m_axi_arburst,
+  output logic [1:1]     m_axi_arid,
+  output logic [63:6]    m_axi_araddr,
+  output logic [2:1]     m_axi_arsize,
+  output logic [0:0]     m_axi_arburst,
   output logic           m_axi_arvalid,
   input  logic           m_axi_arready,
   input  logic [3:0]     m_axi_rid,
@@ -84,6 +83,7 @@ module mac_partition
   logic [LANES-1:0]      throttle;
   logic [LANES-1:0]      arrival;
   logic [LANES-1:0]      arrival_keyed;
+  logic [LANES-1:0]      line_started;
   logic [LANES-1:0]      line_valid;
   logic [LANES*512-1:0]  line_data;
   logic [LANES*56-1:0]   line_address;
@@ -104,6 +104,7 @@ module mac_partition
       .throttle      (throttle[i]),
       .arrival       (arrival[i]),
       .arrival_keyed (arrival_keyed[i]),
+      .line_started  (line_started[i]),
       .line_valid    (line_valid[i]),
       .line_data     (line_data[512*i +: 512]),
       .line_address  (line_address[56*i +: 56]),
@@ -113,8 +114,9 @@ module mac_partition
   end
 
   // AXI MASTER
-  logic         writeback_valid;
-  logic [511:0] writeback_data;
+  logic          writeback_valid;
+  logic          writeback_head;
+  logic [1023:0] writeback_data;
   logic [57:0]  writeback_address;
   logic         writeback_grant;
   logic         fill_valid;
@@ -135,12 +137,14 @@ module mac_partition
     .clk                  (clk_core),
     .rst_n                (rst_n),
     .scan_en              (scan_en),
+    .line_started         (line_started),
     .line_valid           (line_valid),
     .line_data            (line_data),
     .line_address         (line_address),
     .line_domain          (line_domain),
     .line_grant           (line_grant),
     .writeback_valid      (writeback_valid),
+    .writeback_head       (writeback_head),
     .writeback_data       (writeback_data),
     .writeback_address    (writeback_address),
     .writeback_grant      (writeback_grant),
@@ -159,7 +163,6 @@ module mac_partition
     .fill_data_taken      (fill_data_taken),
     .m_axi_awid           (m_axi_awid),
     .m_axi_awaddr         (m_axi_awaddr),
-    .m_axi_awlen          (m_axi_awlen),
     .m_axi_awsize         (m_axi_awsize),
     .m_axi_awburst        (m_axi_awburst),
     .m_axi_awvalid        (m_axi_awvalid),
@@ -175,7 +178,6 @@ module mac_partition
     .m_axi_bready         (m_axi_bready),
     .m_axi_arid           (m_axi_arid),
     .m_axi_araddr         (m_axi_araddr),
-    .m_axi_arlen          (m_axi_arlen),
     .m_axi_arsize         (m_axi_arsize),
     .m_axi_arburst        (m_axi_arburst),
     .m_axi_arvalid        (m_axi_arvalid),
@@ -230,6 +232,7 @@ module mac_partition
     .walk_done            (walk_done),
     .writeback_commit     (writeback_commit),
     .writeback_valid      (writeback_valid),
+    .writeback_head       (writeback_head),
     .writeback_data       (writeback_data),
     .writeback_address    (writeback_address),
     .writeback_grant      (writeback_grant),

@@ -41,7 +41,7 @@ module order_tracker
   input  logic               cpl_ready,
   output logic [15:0]        cpl_tag,
   output logic [3:0]         cpl_domain,
-  output logic [1:0]         cpl_status
+  output logic [1:1]         cpl_status           // MEMORY_ERROR; OK and MEMORY_ERROR differ in bit 1 alone
 );
 
   localparam int INDEX_BITS = $clog2(WINDOW);
@@ -205,7 +205,7 @@ module order_tracker
   logic       cpl_valid_q;
   logic [15:0] cpl_tag_q;
   logic [3:0]  cpl_domain_q;
-  logic [1:0]  cpl_status_q;
+  logic        cpl_status_q;
 
   // Each lane's pointer has passed the FLUSH's count (modulo 256)
   always_comb begin
@@ -271,7 +271,7 @@ module order_tracker
     if (flush_state_q == FLUSH_COMPLETE && cpl_ready_q) begin
       cpl_tag_q <= head_tag;
       cpl_domain_q <= head_domain;
-      cpl_status_q <= (head_domain < 4'(DOMAINS) && error_q[head_domain]) ? STATUS_MEMORY_ERROR : STATUS_OK;
+      cpl_status_q <= (head_domain < 4'(DOMAINS) && error_q[head_domain]) ? STATUS_MEMORY_ERROR[1] : STATUS_OK[1];
     end
   end
 

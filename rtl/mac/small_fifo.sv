@@ -1,4 +1,4 @@
-// Small register FIFO with a visible head and one clock gate per entry.
+// Small register FIFO with a registered head and one clock gate per entry.
 module small_fifo #(
   parameter int WIDTH = 8,
   parameter int DEPTH = 8
@@ -56,8 +56,30 @@ module small_fifo #(
     end
   end
 
+  // HEAD REGISTER
+  // The head is kept in a register of its own, so that a reader starts from a
+  // flop. It takes a push into an empty queue, or the next entry on a pop.
+  logic [WIDTH-1:0]        head_q;
+  logic                    head_from_push;
+  logic                    head_clock;
+  logic [POINTER_BITS-1:0] next_read_pointer;
+
+  assign head_from_push = push & ((count_q == '0) | ((count_q == (POINTER_BITS + 1)'(1)) & pop));
+  assign next_read_pointer = read_pointer_q + 1'b1;
+
+  clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (head_from_push | pop),
+    .test_enable (scan_en),
+    .gated_clk   (head_clock)
+  );
+
+  always_ff @(posedge head_clock) begin
+    head_q <= head_from_push ? push_data : entry_data[next_read_pointer];
+  end
+
   assign head_valid = count_q != '0;
-  assign head_data = entry_data[read_pointer_q];
+  assign head_data = head_q;
   assign count = count_q;
 
   // PROTOCOL CHECKS

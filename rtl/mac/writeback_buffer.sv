@@ -9,7 +9,8 @@ module writeback_buffer (
   input  logic         decide,              // owner in stage 2
   input  logic         release_now,         // owner writes nothing back and reads nothing
   input  logic         skip,                // owner reads but writes nothing back
-  input  logic [57:0]  decide_line,
+  input  logic         line_load,           // owner in stage 3
+  input  logic [57:0]  load_line,
   input  logic         read_start,
   input  logic [1:0]   read_start_way,
   input  logic [5:0]   read_start_set,
@@ -142,15 +143,17 @@ module writeback_buffer (
 
   logic line_clock;
 
+  // The line is registered a cycle after the decision, which is still
+  // ahead of the first quarter capture
   clock_gate u_line_gate (
     .clk         (clk),
-    .enable      (decide),
+    .enable      (line_load),
     .test_enable (scan_en),
     .gated_clk   (line_clock)
   );
 
   always_ff @(posedge line_clock) begin
-    line_q <= decide_line;
+    line_q <= load_line;
   end
 
   assign free = state_q == BUFFER_FREE;

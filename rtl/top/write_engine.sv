@@ -361,12 +361,11 @@ module write_engine
     .cpl_ready      (mac_cpl_ready),
     .cpl_tag        (mac_cpl_tag),
     .cpl_domain     (mac_cpl_domain),
-    .cpl_status     (mac_cpl_status),
-    .m_axi_awid     (m_axi_awid),
-    .m_axi_awaddr   (m_axi_awaddr),
-    .m_axi_awlen    (m_axi_awlen),
-    .m_axi_awsize   (m_axi_awsize),
-    .m_axi_awburst  (m_axi_awburst),
+    .cpl_status     (mac_cpl_status[1:1]),
+    .m_axi_awid     (m_axi_awid[0:0]),
+    .m_axi_awaddr   (m_axi_awaddr[63:6]),
+    .m_axi_awsize   (m_axi_awsize[2:1]),
+    .m_axi_awburst  (m_axi_awburst[0:0]),
     .m_axi_awvalid  (m_axi_awvalid),
     .m_axi_awready  (m_axi_awready),
     .m_axi_wdata    (m_axi_wdata),
@@ -378,11 +377,10 @@ module write_engine
     .m_axi_bresp    (m_axi_bresp),
     .m_axi_bvalid   (m_axi_bvalid),
     .m_axi_bready   (m_axi_bready),
-    .m_axi_arid     (m_axi_arid),
-    .m_axi_araddr   (m_axi_araddr),
-    .m_axi_arlen    (m_axi_arlen),
-    .m_axi_arsize   (m_axi_arsize),
-    .m_axi_arburst  (m_axi_arburst),
+    .m_axi_arid     (m_axi_arid[1:1]),
+    .m_axi_araddr   (m_axi_araddr[63:6]),
+    .m_axi_arsize   (m_axi_arsize[2:1]),
+    .m_axi_arburst  (m_axi_arburst[0:0]),
     .m_axi_arvalid  (m_axi_arvalid),
     .m_axi_arready  (m_axi_arready),
     .m_axi_rid      (m_axi_rid),
@@ -392,6 +390,22 @@ module write_engine
     .m_axi_rvalid   (m_axi_rvalid),
     .m_axi_rready   (m_axi_rready)
   );
+
+  // CONSTANT BITS OF THE MAC PARTITION'S PORTS
+  // Every transfer is a single line-aligned 64-byte INCR beat with IDs 0 to 2,
+  // and u_mac reports no REQUEST_ERROR, so these bits are tied here.
+  assign mac_cpl_status[0] = 1'b0;
+  assign m_axi_awid[3:1] = 3'd0;
+  assign m_axi_awaddr[5:0] = 6'd0;
+  assign m_axi_awlen = 8'd0;
+  assign m_axi_awsize[0] = 1'b0;
+  assign m_axi_awburst[1] = 1'b0;
+  assign m_axi_arid[3:2] = 2'd0;
+  assign m_axi_arid[0] = 1'b0;
+  assign m_axi_araddr[5:0] = 6'd0;
+  assign m_axi_arlen = 8'd0;
+  assign m_axi_arsize[0] = 1'b0;
+  assign m_axi_arburst[1] = 1'b0;
 
   // The top's own chains are stitched at scan insertion.
   assign scan_out[111:88] = '0;
