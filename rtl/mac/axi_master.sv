@@ -275,10 +275,28 @@ module axi_master
   assign m_axi_wlast = 1'b1;
 
   // DATA RESPONSE QUEUE
-  logic lane_issue;
-  logic data_pop;
+  // A lane's write enters the queue from registers in the cycle after its
+  // issue, which keeps the entries and the count off the issue path. Its B
+  // response cannot come before its W beat, and the next issue is at least
+  // three cycles later, so the late entry and count are in time for both.
+  logic       lane_issue;
+  logic       push_q;
+  logic [5:0] push_entry_q;                // domain, lane
+  logic       data_pop;
 
   assign lane_issue = issue & ~grant[LANES];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      push_q <= 1'b0;
+    end else begin
+      push_q <= lane_issue;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    push_entry_q <= {issue_domain, issue_lane};
+  end
 
   for (genvar e = 0; e < DATA_OUTSTANDING; e++) begin : g_pending
     logic       entry_clock;
@@ -286,13 +304,13 @@ module axi_master
 
     clock_gate u_entry_gate (
       .clk         (clk),
-      .enable      (lane_issue & (pending_write_pointer == POINTER_BITS'(e))),
+      .enable      (push_q & (pending_write_pointer == POINTER_BITS'(e))),
       .test_enable (scan_en),
       .gated_clk   (entry_clock)
     );
 
     always_ff @(posedge entry_clock) begin
-      entry_q <= {issue_domain, issue_lane};
+      entry_q <= push_entry_q;
     end
 
     assign pending_entry[e] = entry_q;
@@ -304,13 +322,13 @@ module axi_master
       pending_read_pointer <= '0;
       pending_count <= '0;
     end else begin
-      if (lane_issue) begin
+      if (push_q) begin
         pending_write_pointer <= pending_write_pointer + 1'b1;
       end
       if (data_pop) begin
         pending_read_pointer <= pending_read_pointer + 1'b1;
       end
-      pending_count <= pending_count + lane_issue - data_pop;
+      pending_count <= pending_count + push_q - data_pop;
     end
   end
 
