@@ -40,7 +40,9 @@ set_output_delay {*}$core -max 650 $result_outputs
 set_output_delay {*}$core -min 0 $result_outputs
 
 # RESET
-set_input_delay {*}$core -max 250 [get_ports rst_n]
+# rst_n gets 400 ps, not 250, because the top's one core reset synchronizer stands under
+# u_mac's rst_n pin and the far lanes' pins are about 330 um of wire from it.
+set_input_delay {*}$core -max 400 [get_ports rst_n]
 set_input_delay {*}$core -min 0 [get_ports rst_n]
 
 # TEST PORTS

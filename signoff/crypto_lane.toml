@@ -19,7 +19,7 @@ model = ["rtl/macros/fakeram_256x128.sv"]
 [[timing.port]]
 name = "rst_n"                     # from the top's core reset synchronizer
 modes = ["func"]
-input_ns = [0.0, 0.25]
+input_ns = [0.0, 0.4]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 

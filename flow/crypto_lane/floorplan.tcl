@@ -13,7 +13,7 @@ set pair_width [expr {2 * $sram_width}]
 set x [round_down [expr {$core_x + $west_share * ($core_width - $pair_width)}] 0.054]
 foreach sram $srams orientation {R0 MY} {
   place_macro_at $sram $x $core_y $orientation 2.0
-  set x [expr {$x + $sram_width}]
+  set x [ord::dbu_to_microns [[$sram getBBox] xMax]]
 }
 
 # PINS

@@ -5,6 +5,17 @@ source flow/lib/repair.tcl
 set start [clock seconds]
 load_stage 3_place {SS FF}
 
+# MACRO HALOS
+# The halos kept cells off the macros' edges during placement; the rows beside and over
+# the macros are cut, so legalization still keeps that space free. The global router
+# reads a halo as a blockage on every layer, which sent nets and clock branches around
+# the key SRAMs instead of over them on M5 and M6.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock] && [$inst getHalo] ne "NULL"} {
+    odb::dbBox_destroy [$inst getHalo]
+  }
+}
+
 # CLOCK TREE
 # Inverters on the clock are cloned next to their registers first, so that the tree
 # builder sees plain buffered nets. The tree is built of LVT buffers: the 5% derate acts

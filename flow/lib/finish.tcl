@@ -5,8 +5,15 @@ set ::clock_tree_built 1
 load_stage 5_route {SS FF}
 
 # FILL
-# Plain fill only: decap cells placed after routing can break spacing to the wires.
-filler_placement [lmap name {FILLER FILLERxp5} {format "%s_ASAP7_75t_%s" $name $primary}]
+# Plain fill only, of every flavour, since the placer fills each gap with its neighbours'
+# flavour. Decap cells placed after routing can break spacing to the wires.
+set fillers {}
+foreach vt $vt_list {
+  foreach name {FILLER FILLERxp5} {
+    lappend fillers ${name}_ASAP7_75t_[vt_tag $vt]
+  }
+}
+filler_placement $fillers
 check_placement -verbose
 global_connect
 

@@ -6,13 +6,17 @@ set build $root/$level
 set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 2}]
 
 # STAGE INPUTS
+# The partitions' views come from placement while the top is planned, and from the
+# finished layout for sign-off.
 set common {flow/lib/common.tcl flow/lib/platform.tcl}
+set abstract_stage [expr {[info exists ::env(ABSTRACT_STAGE)] ? $::env(ABSTRACT_STAGE) : "place"}]
+set ::env(ABSTRACT_STAGE) $abstract_stage
 set stages [dict create \
   synth     [list "" {flow/synth/synth.tcl flow/synth/clock_gate_map.v flow/lib/platform.tcl} {synth.v}] \
   floorplan [list synth [concat $common flow/lib/floorplan.tcl flow/lib/outline.tcl flow/lib/scan.tcl flow/lib/pins.tcl flow/$level/floorplan.tcl] {1_floorplan.odb}] \
   power     [list floorplan [concat $common flow/lib/power.tcl] {2_power.odb}] \
   place     [list power [concat $common flow/lib/place.tcl flow/lib/repair.tcl flow/lib/scan.tcl flow/lib/report.tcl flow/lib/image.py flow/$level/clock.tcl] {3_place.odb}] \
-  abstract  [list place [concat $common flow/lib/abstract.tcl] [list abstract/$level.lef abstract/$level.SS.lib abstract/$level.TT.lib abstract/$level.FF.lib]] \
+  abstract  [list $abstract_stage [concat $common flow/lib/abstract.tcl] [list abstract/$level.lef abstract/$level.SS.lib abstract/$level.TT.lib abstract/$level.FF.lib]] \
   check     [list place [concat $common flow/lib/check.tcl] {}] \
   cts       [list place [concat $common flow/lib/cts.tcl flow/lib/repair.tcl flow/lib/scan.tcl flow/lib/report.tcl flow/$level/clock.tcl] {4_cts.odb}] \
   grt       [list cts [concat $common flow/lib/grt.tcl flow/lib/repair.tcl flow/lib/report.tcl flow/$level/clock.tcl] {5_grt.odb}] \
