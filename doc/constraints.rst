@@ -141,11 +141,11 @@ of 750 ps and an output delay of 650 ps:
 
 The capture side needs the larger share because it must meet setup and hold in the same window. After the
 clock tree the port delays count from the registers' mean clock arrival, about 440 ps at SS in the lane, and
-the 5% derate moves that reference and the port's register 22 ps apart each, so an input register at the
-mean needs 56 ps of path for hold and allows at most 92 ps for setup when the input delay is 800 ps. On the
-first routed lane the line and MAC link registers stood up to 40 ps after the mean and could meet neither
-(``line_data`` into ``key_write_data``, -73 ps of hold with 89 ps of setup slack). An input delay of 750 ps
-widens the window to 56 to 142 ps, and the launching side keeps 120 ps over its estimate.
+the 5% derate moves that reference and the port's register 22 ps apart each, so an input register at the mean
+needs 56 ps of path for hold and allows at most 92 ps for setup when the input delay is 800 ps. On the first
+routed lane the line and MAC link registers stood up to 40 ps after the mean and could meet neither
+(``mac_ready`` into its register, -32 ps of hold with 29 ps of setup slack on the same path). An input delay
+of 750 ps widens the window to 56 to 142 ps, and the launching side keeps 120 ps over its estimate.
 
 The capture budget holds only where the capturing register stands beside its pin. ``u_mac`` takes every
 link input into a flop of its own, with no gate ahead of it. Each lane's line buffer writes the ciphertext
@@ -160,9 +160,15 @@ the reset. The top's AXI pins stand under the ``u_mac`` pins they connect to. At
 top put there took 33 ps and its wire 7 ps, so these port buffers must be of the faster kind.
 
 ``rst_n`` comes from the top's core reset synchronizer, buffered but not registered again, and is an
-ordinary synchronous input at 250 ps: the synchronizer's 140 ps clock to output and about 110 ps of top-level
-buffering. The top must deliver it within that time, so its synchronizer is placed near ``u_mac`` and the
-lanes get their own branches. Inside a partition the reset then has 720 ps to fan out to every register.
+ordinary synchronous input. ``u_mac`` takes it at 250 ps: the synchronizer's 140 ps clock to output and about
+110 ps of top-level buffering. That holds only close to the synchronizer, so the synchronizer stands in the
+south strip under ``u_mac``'s ``rst_n`` pin, and ``u_mac`` then has 720 ps to fan the reset out. The lanes'
+pins are farther away. From the synchronizer, the wire to lane 0 or lane 1 runs along the south strip, up the
+column beside the lane and across the middle channel, about 330 um, and repeated wire costs about 0.6 ps per
+um at the slow corner. The lanes therefore take ``rst_n`` at 400 ps: 140 ps, about 200 ps of wire and 60 ps
+of margin. That leaves 570 ps inside the lane, where the placed reset tree needs 413 ps including the setup
+time.
+
 Only the engine's own handshakes are gated by the reset, so the one path from ``rst_n`` to a partition output
 runs inside ``u_mac`` to its AXI valids and readies (``m_axi_awvalid``, ``m_axi_wvalid``, ``m_axi_arvalid``,
 ``m_axi_bready`` and ``m_axi_rready``). The lane and MAC links carry no such path. With an AXI output delay of
@@ -188,9 +194,13 @@ buffer, ahead of the reset's tree, and sizes the cells of these five paths for s
      - ``m_axi_*``
      - 630 ps
      - 580 ps
-   * - both partitions
+   * - ``mac_partition``
      - ``rst_n``
      - 250 ps
+     -
+   * - ``crypto_lane``
+     - ``rst_n``
+     - 400 ps
      -
    * - both partitions
      - ``scan_en``, ``scan_in``, ``scan_out``
@@ -206,6 +216,12 @@ sign-off configurations as ``[[timing.port]]`` entries.
 The partition SDCs skip the input drivers when the Tcl variable ``writing_views`` exists. The block's
 Liberty views are written that way, because ``write_timing_model`` would otherwise count the driver into
 every arc of the view (25 ps on ASAP7), and the top would see the block faster than it is.
+
+A placed partition has no clock tree yet, and each of its clock gates drives a few hundred flops directly
+(about 1.7 ns at the slow corner). The views are timed with the ideal clock of that stage, so the flow gives
+the gates and their nets no delay while it writes them, and every view states zero clock insertion. The
+timer at the top subtracts a view's insertion from each of its clock-to-output arcs, and the gates' delay had
+made those arcs about -1400 ps, which hid every path that starts in a partition.
 
 Exceptions
 ----------

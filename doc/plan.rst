@@ -577,3 +577,28 @@ one ID return in issue order. Responses with different IDs may return in any ord
 Scan chains: each lane has 16, ``u_mac`` 24 and the top's own logic 24 (20 on ``clk_core``, 4 on
 ``clk_pt``). Top scan ports 0 to 63 belong to lanes 0 to 3 (16 each), 64 to 87 to ``u_mac`` and 88 to 111 to
 the top.
+
+Floorplan
+---------
+
+The die is twice as wide as tall and holds two rows of partitions: ``u_lane0``, the distributor and ``u_lane1``
+in the north row, ``u_lane2``, ``u_mac`` and ``u_lane3`` in the south row. Neighbours stand 12 um apart, a
+12 um middle channel separates the rows, and the south strip lies under them. The lanes east of the middle
+are mirrored (MY), so that every lane's ports face the middle. The row height and the partition widths follow
+from the synthesized areas at the utilization targets, and the strip takes the height that the outline leaves
+(25 um at the present sizes). The taps cut the rows within 3 um of a macro, so the middle channel keeps about
+6 um of rows and the strip about 21 um.
+
+- Ingress, completion, clocks, resets and test ports are on the north edge over the distributor, except
+  ``clk_pt``. The scan ports of the ``clk_pt`` chains take the two ends of that span, chains 108 and 109 the
+  west end and chains 110 and 111 the east end, because those chains hold the transmit stages under the
+  lanes.
+- Each AXI pin stands under the ``u_mac`` pin that it connects to.
+- The transmit bus is split between the middle channel (bits 0 to 186) and the south strip (bits 187 to 575
+  and the valid bit) in proportion to their heights, and every bit keeps to its part from the west pin to the
+  east pin. Stage 1 stands against the inner edge of the west lanes and stage 2 against that of the east lanes,
+  and each bit has its repeaters on its own row, about 50 um apart. No other logic stands in the middle
+  channel between the stages. The strip also holds the AXI port buffers.
+- The core reset synchronizer and the inverter on its output stand in the south strip under the ``rst_n`` pin
+  of ``u_mac``, which takes the reset at 250 ps. The lanes take it at 400 ps (Timing constraints, partition
+  port budgets).

@@ -36,17 +36,30 @@ if {[info exists reset_gated_ports]} {
 # The repair's buffers sit on straight lines between pins, over macros too. Those that landed
 # on a macro are taken off and placed again among their neighbours; the few that the placer
 # still leaves on a macro are moved off it, so that legalization finds rows within reach.
-set lifted [cells_on_macros]
-foreach entry $lifted {
-  [lindex $entry 0] setPlacementStatus NONE
+# Where the incremental placement diverges (the top, with some 25,000 repair buffers), the
+# cells taken off go back where they were and are moved off their macros like the rest.
+set lifted [lmap entry [cells_on_macros] {[lindex $entry 0] getName}]
+foreach name $lifted {
+  [[ord::get_db_block] findInst $name] setPlacementStatus NONE
 }
 puts "Cells on macros taken off for placement: [llength $lifted]"
-if {[llength $lifted] > 0} {
-  global_placement -incremental -timing_driven -density $place_density
+if {[llength $lifted] > 0 && [catch {global_placement -incremental -timing_driven -density $place_density} message]} {
+  puts "Incremental placement stopped: $message"
+  foreach name $lifted {
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst ne "NULL" && [$inst getPlacementStatus] eq "NONE"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
 }
 move_off_macros
 join_fences
-detailed_placement
+
+# Legalization searches up to 60 um from each cell, not the default 27 um, since the cells
+# moved off the top's partitions can stand that far from a free site in the channels. A cell
+# that the default search places stays where it would have been.
+set legal_reach {60 60}
+detailed_placement -max_displacement $legal_reach
 
 # SETUP REPAIR
 # At the slow corner with the SDC's derates and uncertainty. Every cell starts in the first
@@ -72,7 +85,7 @@ move_off_macros
 join_fences
 
 # LEGAL PLACEMENT
-detailed_placement
+detailed_placement -max_displacement $legal_reach
 check_placement -verbose
 global_connect
 estimate_parasitics -placement

@@ -63,6 +63,21 @@ foreach flop [synchronizer_flops {rst_core_n}] {
   set x [expr {$x + 2.0}]
 }
 
+# The inverter that turns the second stage's QN into rst_n stands beside it, fixed, with
+# room for repair to size both up. Left to the placer, it sat among its many loads in the
+# distributor, and u_mac's branch went there and back (880 ps before repair).
+set last_stage [lindex [synchronizer_flops {rst_core_n}] end]
+lassign [$last_stage getLocation] stage_x stage_y
+foreach iterm [[[$last_stage findITerm QN] getNet] getITerms] {
+  set load [$iterm getInst]
+  if {$load ne $last_stage && [string match INV* [[$load getMaster] getName]]} {
+    $load setOrient [$last_stage getOrient]
+    $load setLocation [expr {$stage_x + [[$last_stage getMaster] getWidth] + [ord::microns_to_dbu 1.512]}] $stage_y
+    $load setPlacementStatus FIRM
+    puts "Reset inverter [$load getName] beside the synchronizer"
+  }
+}
+
 # STAGING SRAMS
 # Back to back on the north edge of the distributor area, pins facing out to the
 # distributor logic on either side.
@@ -76,43 +91,207 @@ foreach sram $staging orientation {R0 MY} {
 }
 
 # TRANSMIT BUS
-# The middle channel and the south strip hold the transmit pipeline: stage 1 in the west
-# third of both, stage 2 in the east third. Each stage is fenced there. The middle third is
-# a soft blockage, which keeps the placer out and lets repair put the bus's repeaters, and
-# the AXI port buffers under u_mac, there.
-set block [ord::get_db_block]
-set third [expr {$die_width / 3}]
-set spans [list [list $margin $south_row] [list $middle_channel [expr {$middle_channel + $channel}]]]
-proc fence {name patterns spans x_low x_high} {
-  set block [ord::get_db_block]
-  set region [odb::dbRegion_create $block $name]
-  $region setRegionType EXCLUSIVE
-  foreach span $spans {
-    lassign $span y_low y_high
-    odb::dbBox_create $region [ord::microns_to_dbu $x_low] [ord::microns_to_dbu $y_low] \
-      [ord::microns_to_dbu $x_high] [ord::microns_to_dbu $y_high]
-  }
-  set group [odb::dbGroup_create $region $name]
-  set members 0
-  foreach inst [$block getInsts] {
-    foreach pattern $patterns {
-      if {[string match $pattern [$inst getName]]} {
-        $group addInst $inst
-        incr members
-        break
-      }
+# The bus is split between the middle channel and the south strip in proportion to their
+# heights, and every bit keeps to its part from the west pin to the east pin, so no bit
+# crosses u_mac between its stages. Stage 1 of each part stands against the west lanes'
+# inner edge and stage 2 against the east lanes', each flop on the row of its order among
+# the pins, and the repeaters between them take the span under u_mac and the distributor.
+# The flops and the inverters on their outputs are placed here and fixed, because a fence as
+# small as a channel defeats the placer: it counts the blocked rows of the whole core against
+# each fence.
+set channel_share [expr {$channel / ($channel + $strip)}]
+set transmit_in [ports_matching {pt_in_*}]
+set transmit_out [ports_matching {pt_out_*}]
+set channel_bits [expr {int(round([llength $transmit_in] * $channel_share))}]
+
+# The taps cut the rows within 3 um of a macro and stand every 24.948 um (tapcell -distance
+# 25) from the core's west edge, so the flops keep to the rows that remain and off the taps'
+# columns.
+set row_cut 3.24
+set tap_pitch 24.948
+lassign [master_size TAPCELL_ASAP7_75t_$primary] tap_width
+set spans [dict create \
+  channel [list [expr {$middle_channel + $row_cut}] [expr {$middle_channel + $channel - $row_cut}]] \
+  strip [list $margin [expr {$south_row - $row_cut}]]]
+
+proc tap_overlap {x width} {
+  global margin tap_pitch tap_width
+  set column [expr {floor(($x - $margin) / $tap_pitch)}]
+  set tap_low [expr {$margin + $column * $tap_pitch}]
+  return [expr {$x < $tap_low + $tap_width + 0.054 || $x + $width > $tap_low + $tap_pitch - 0.054}]
+}
+
+# Sites for count flops of the given width in the rows of a span, at most pitch apart along
+# each row, from x_start toward the west (-1) or the east (1).
+proc stage_sites {count width pitch span x_start direction} {
+  lassign $span y_low y_high
+  set rows {}
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    if {[ord::dbu_to_microns [$box yMin]] >= $y_low && [ord::dbu_to_microns [$box yMax]] <= $y_high} {
+      lappend rows [list [ord::dbu_to_microns [$box yMin]] [$row getOrient]]
     }
   }
-  puts "Fence $name: $members cells"
+  set rows [lsort -real -index 0 $rows]
+  set per_row [expr {int(ceil(double($count) / [llength $rows]))}]
+  set sites {}
+  foreach row $rows {
+    lassign $row y orientation
+    set x $x_start
+    set placed 0
+    while {$placed < $per_row} {
+      set low [expr {$direction < 0 ? $x - $width : $x}]
+      if {[tap_overlap $low $width]} {
+        set x [expr {$x + $direction * 0.054}]
+        continue
+      }
+      lappend sites [list [round_down $low 0.054] $y $orientation]
+      set x [expr {$x + $direction * $pitch}]
+      incr placed
+    }
+  }
+  return $sites
 }
-fence transmit_first $transmit_first $spans $margin $third
-fence transmit_second $transmit_second $spans [expr {2 * $third}] [expr {$die_width - $margin}]
-foreach span $spans {
-  lassign $span y_low y_high
-  set blockage [odb::dbBlockage_create $block [ord::microns_to_dbu $third] [ord::microns_to_dbu $y_low] \
-    [ord::microns_to_dbu [expr {2 * $third}]] [ord::microns_to_dbu $y_high]]
-  $blockage setSoft
+
+# Stage flops of each part in the order of their pins, the valid bit last.
+set block [ord::get_db_block]
+foreach stage {first second} {
+  set flops($stage,channel) {}
+  set flops($stage,strip) {}
+  foreach inst [$block getInsts] {
+    set matched 0
+    foreach pattern [set transmit_$stage] {
+      if {[string match $pattern [$inst getName]]} {
+        set matched 1
+      }
+    }
+    if {!$matched} {
+      continue
+    }
+    set bit [llength $transmit_in]
+    regexp {_data\\?\[(\d+)\\?\]} [$inst getName] -> bit
+    set part [expr {$bit < $channel_bits ? "channel" : "strip"}]
+    lappend flops($stage,$part) [list $bit $inst]
+  }
 }
+set east_low [expr {$die_width - $lane_width}]
+foreach stage {first second} x_start [list [expr {$lane_width - 0.5}] [expr {$east_low + 0.5}]] direction {-1 1} {
+  foreach part {channel strip} {
+    set members [lsort -integer -index 0 $flops($stage,$part)]
+    lassign [master_size [[[lindex $members 0 1] getMaster] getName]] width
+    set sites [stage_sites [llength $members] $width [expr {2 * $width}] [dict get $spans $part] $x_start $direction]
+    foreach member $members site $sites {
+      if {$member eq ""} {
+        break
+      }
+      lassign $site x y orientation
+      set inst [lindex $member 1]
+      $inst setOrient $orientation
+      $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+      $inst setPlacementStatus FIRM
+
+      # The output inverter stands in the gap beside its flop, clear of the taps' columns and
+      # 0.4 um from either flop, which repair may resize, and is of a size that drives the wire
+      # to the first repeater.
+      set gap [expr {($direction < 0 ? $x - $width : $x + $width) + 0.4}]
+      foreach iterm [[[$inst findITerm QN] getNet] getITerms] {
+        set load [$iterm getInst]
+        if {$load eq $inst || ![string match INV* [[$load getMaster] getName]]} {
+          continue
+        }
+        $load swapMaster [[ord::get_db] findMaster INVx3_ASAP7_75t_$primary]
+        lassign [master_size [[$load getMaster] getName]] load_width
+        set load_x $gap
+        while {[tap_overlap $load_x $load_width] && $load_x + $load_width < $gap + $width - 0.8} {
+          set load_x [expr {$load_x + 0.054}]
+        }
+        $load setOrient $orientation
+        $load setLocation [ord::microns_to_dbu [round_down $load_x 0.054]] [ord::microns_to_dbu $y]
+        $load setPlacementStatus FIRM
+        set gap [expr {$load_x + $load_width}]
+      }
+    }
+    set placed($stage,$part) $members
+    puts [format "Transmit %s stage, %s: %d flops, x %.1f to %.1f um" $stage $part [llength $members] \
+      [tcl::mathfunc::min {*}[lmap site $sites {lindex $site 0}]] [tcl::mathfunc::max {*}[lmap site $sites {lindex $site 0}]]]
+  }
+}
+
+# REPEATERS
+# Each bit's wires get their repeaters here, in columns about 50 um apart on the bit's own
+# row, fixed, so that no repeater leaves the bit's row. Port buffers are added at the pins by
+# placement.
+set repeater [expr {"BUFx4f_ASAP7_75t_$primary"}]
+lassign [master_size $repeater] repeater_width
+set columns [dict create \
+  in [list 45.0 90.0] \
+  middle [list 175.0 225.0 275.0 325.0 375.0] \
+  out [list 450.0 500.0]]
+
+# A chain of repeaters at the given sites from a net to one of its sinks (an instance pin,
+# or the port when the sink is empty); returns the net that now reaches the sink.
+proc repeat_net {net sink sites name} {
+  global repeater
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $repeater]
+  set index 0
+  foreach site $sites {
+    lassign $site x y orientation
+    set buffer [odb::dbInst_create $block $master ${name}_$index]
+    set output [odb::dbNet_create $block ${name}_${index}_net]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    $buffer setOrient $orientation
+    $buffer setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+    $buffer setPlacementStatus FIRM
+    set net $output
+    incr index
+  }
+  if {[llength $sink] == 2} {
+    lassign $sink kind object
+    $object disconnect
+    $object connect $net
+  }
+  return $net
+}
+
+foreach part {channel strip} {
+  set first_members $placed(first,$part)
+  set second_members $placed(second,$part)
+  set count [llength $first_members]
+  set sites [dict create]
+  dict for {segment xs} $columns {
+    foreach x $xs {
+      dict set sites $segment,$x [stage_sites $count $repeater_width [expr {2 * $repeater_width}] \
+        [dict get $spans $part] $x 1]
+    }
+  }
+  foreach first $first_members second $second_members position [lsearch -all [lrepeat $count x] x] {
+    lassign $first bit first_flop
+    lassign $second bit second_flop
+    if {$bit >= [llength $transmit_in]} {
+      continue
+    }
+    set chain {}
+    foreach segment {in middle out} {
+      set segment_sites($segment) [lmap x [dict get $columns $segment] {lindex [dict get $sites $segment,$x] $position}]
+    }
+    set first_d [$first_flop findITerm D]
+    repeat_net [$first_d getNet] [list iterm $first_d] $segment_sites(in) transmit_in_$bit
+    set second_d [$second_flop findITerm D]
+    repeat_net [$second_d getNet] [list iterm $second_d] $segment_sites(middle) transmit_middle_$bit
+    set port [$block findBTerm "pt_out_data\[$bit\]"]
+    repeat_net [$port getNet] [list bterm $port] $segment_sites(out) transmit_out_$bit
+  }
+}
+
+# The middle channel between the stages is a soft blockage, which keeps the distributor's
+# logic out of it. The strip stays open, since the placer pushes the port buffers and the
+# repair's buffers out of a blockage as well.
+lassign [dict get $spans channel] y_low y_high
+set blockage [odb::dbBlockage_create $block [ord::microns_to_dbu $lane_width] [ord::microns_to_dbu $y_low] \
+  [ord::microns_to_dbu $east_low] [ord::microns_to_dbu $y_high]]
+$blockage setSoft
 
 # PINS
 # Ingress, completion, clock, resets and scan leave north over the distributor, the AXI
@@ -120,15 +299,42 @@ foreach span $spans {
 # channel and the south strip in proportion to their heights.
 set top_area_low [expr {$lane_width + 1.0}]
 set top_area_high [expr {$die_width - $lane_width - 1.0}]
-place_pin_row [ports_matching {in_* cpl_* clk_core rst_core_n rst_pt_n scan_*}] north \
-  $pin_layer_vertical $top_area_low $top_area_high
+
+# The transmit chains are cut in four bands from west to east, so the two western chains
+# take the west end of the north edge's top area and the two eastern ones its east end.
+set first_transmit_chain [expr {$scan_first_port + [dict get $scan_chains_per_clock clk_core]}]
+set transmit_chains [dict get $scan_chains_per_clock clk_pt]
+set west_scan {}
+set east_scan {}
+for {set chain 0} {$chain < $transmit_chains} {incr chain} {
+  set port [expr {$first_transmit_chain + $chain}]
+  set side [expr {$chain < $transmit_chains / 2 ? "west_scan" : "east_scan"}]
+  lappend $side "scan_in\[$port\]" "scan_out\[$port\]"
+}
+place_pin_row $west_scan north $pin_layer_vertical $top_area_low [expr {$top_area_low + 4.0}]
+place_pin_row $east_scan north $pin_layer_vertical [expr {$top_area_high - 4.0}] $top_area_high
+set transmit_scan [concat $west_scan $east_scan]
+set north_ports {}
+foreach name [ports_matching {in_* cpl_* clk_core rst_core_n rst_pt_n scan_*}] {
+  if {$name ni $transmit_scan} {
+    lappend north_ports $name
+  }
+}
+place_pin_row $north_ports north $pin_layer_vertical $top_area_low $top_area_high
 
 # Each AXI pin stands under the u_mac pin that it connects to, on the nearest track, so that
 # the top's share of the AXI budget is its port buffer and the strip's height of wire.
 set tracks [lsort -real [lmap track [track_positions $pin_layer_vertical] {ord::dbu_to_microns $track}]]
 set pin_width [ord::dbu_to_microns [[[ord::get_db_tech] findLayer $pin_layer_vertical] getWidth]]
+set pitch [[[ord::get_db_tech] findLayer $pin_layer_vertical] getPitch]
+set constant_axi {}
 foreach name [ports_matching {m_axi_*}] {
-  set box [[[$mac getMaster] findMTerm $name] getBBox]
+  set terminal [[$mac getMaster] findMTerm $name]
+  if {$terminal eq "NULL"} {
+    lappend constant_axi $name
+    continue
+  }
+  set box [$terminal getBBox]
   set x [expr {$mac_x + [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]}]
   set index [lsearch -bisect -real $tracks $x]
   if {$index < 0 || ($index + 1 < [llength $tracks] &&
@@ -137,18 +343,21 @@ foreach name [ports_matching {m_axi_*}] {
   }
   place_pin -pin_name $name -layer $pin_layer_vertical -location [list [lindex $tracks $index] 0] \
     -pin_size [list $pin_width [expr {4 * $pin_width}]] -force_to_die_boundary
+  set track [ord::microns_to_dbu [lindex $tracks $index]]
+  lappend used_tracks(south,$pin_layer_vertical) [expr {$track - $pitch}] $track [expr {$track + $pitch}]
 }
+
+# The AXI bits that every transfer holds at 0 are tied at the top and have no u_mac pin.
+# They take the free tracks under u_mac.
+place_pin_row $constant_axi south $pin_layer_vertical [expr {$mac_x + 1.0}] [expr {$mac_x + $mac_width - 1.0}]
 
 # clk_pt takes its track first, in the middle of the strip's west edge.
 set strip_middle [expr {($margin + $south_row) / 2}]
 place_pin_row [ports_matching {clk_pt}] west $pin_layer_horizontal \
   [expr {$strip_middle - 0.5}] [expr {$strip_middle + 0.5}]
-set channel_share [expr {$channel / ($channel + $strip)}]
-foreach {edge patterns} {west {pt_in_*} east {pt_out_*}} {
-  set names [ports_matching $patterns]
-  set split [expr {int(round([llength $names] * $channel_share))}]
-  place_pin_row [lrange $names 0 [expr {$split - 1}]] $edge $pin_layer_horizontal \
+foreach edge {west east} names [list $transmit_in $transmit_out] {
+  place_pin_row [lrange $names 0 [expr {$channel_bits - 1}]] $edge $pin_layer_horizontal \
     [expr {$middle_channel + 0.5}] [expr {$middle_channel + $channel - 0.5}]
-  place_pin_row [lrange $names $split end] $edge $pin_layer_horizontal \
+  place_pin_row [lrange $names $channel_bits end] $edge $pin_layer_horizontal \
     [expr {$margin + 0.5}] [expr {$south_row - 0.5}]
 }
