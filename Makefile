@@ -1,7 +1,8 @@
 SHELL := /bin/bash
 THREADS ?= 6
 FLOW_BUILD ?= build
-export THREADS FLOW_BUILD
+ABSTRACT_STAGE ?= place
+export THREADS FLOW_BUILD ABSTRACT_STAGE
 
 PARTITIONS := crypto_lane mac_partition
 LEVELS := $(PARTITIONS) write_engine
@@ -25,7 +26,7 @@ power-%: floorplan-%
 place-%: power-%
 	@$(STAGE) $* place
 
-abstract-%: place-%
+abstract-%: $(ABSTRACT_STAGE)-%
 	@$(STAGE) $* abstract
 
 check-%: place-%
@@ -100,6 +101,22 @@ ci-flow: check-crypto_lane
 -include flow/checks/checks.mk
 
 # SIGN-OFF
+# Every level to GDS with the partitions' views taken from their finished layouts, then the
+# whole sign-off run at every level, partitions first, and the own checks on the final
+# databases. A level whose flow stops is reported and the rest go on; the target fails at
+# the end unless every verdict is a pass.
+SIGNOFF_THREADS ?= 8
+
 signoff:
-	@echo "make signoff: the flow ends at global placement; clock tree, routing and GDS are not in place yet" >&2
-	@exit 1
+	@failed=""; \
+	for level in $(LEVELS); do \
+	  if ! $(MAKE) --no-print-directory THREADS=$(SIGNOFF_THREADS) ABSTRACT_STAGE=finish finish-$$level; then \
+	    echo "$$level: the flow stopped before GDS"; failed="$$failed $$level"; continue; \
+	  fi; \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_THREADS) > $(FLOW_BUILD)/signoff-$$level.log 2>&1; \
+	  verdict=$$(tail -n 1 $(FLOW_BUILD)/signoff-$$level.log); \
+	  echo "$$level: $$verdict"; \
+	  case "$$verdict" in "SIGNOFF PASS"*) ;; *) failed="$$failed $$level";; esac; \
+	done; \
+	$(MAKE) --no-print-directory signoff-scripts CHECK_STAGE=final REQUIRE_SPEF=1 SIGNOFF_OUT=$(FLOW_BUILD)/signoff || failed="$$failed own-checks"; \
+	if [ -n "$$failed" ]; then echo "make signoff: not signed off:$$failed"; exit 1; fi
