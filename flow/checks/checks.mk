@@ -77,7 +77,7 @@ BAD_WORK := $(CHECK_WORK)/bad
 bad-floorplan-%:
 	@mkdir -p $(BAD_WORK)
 	BAD_DATABASE=$(BAD_WORK)/$*.odb openroad -no_splash -exit tests/cases/floorplan_damage_$*.tcl > $(BAD_WORK)/damage-$*.log 2>&1
-	! LEVEL=$* ODB=$(BAD_WORK)/$*.odb openroad -no_splash -exit flow/checks/floorplan_check.tcl > $(BAD_WORK)/floorplan-$*.log 2>&1
+	! LEVEL=$* CHECK_STAGE=final ODB=$(BAD_WORK)/$*.odb openroad -no_splash -exit flow/checks/floorplan_check.tcl > $(BAD_WORK)/floorplan-$*.log 2>&1
 	@grep -E '^FAIL|FLOORPLAN CHECK' $(BAD_WORK)/floorplan-$*.log
 
 bad-scan:

@@ -9,7 +9,7 @@ if {[info exists ::env(ODB)]} {
 # TARGETS
 set utilization_target [dict create crypto_lane 0.46 mac_partition 0.52]
 # The core is sized from the synthesized area and a growth factor taken from an earlier
-# placement, so the placed figure moves by a few percent of the cell area from one netlist
+# routed layout, so the final figure moves by a few percent of the cell area from one netlist
 # to the next. Three points (6% of the cell area at 46%) allow that and still catch a core
 # sized for another target or a growth factor that is out of date.
 set utilization_tolerance 0.03
@@ -139,9 +139,16 @@ if {[dict exists $utilization_target $level]} {
   }
   set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
   set measured [expr {$cell_area / ($core_area - $macro_area)}]
-  result utilization [expr {abs($measured - $target) <= $utilization_tolerance}] \
-    [format "placed %.3f (%.0f um2 of cells over %.0f um2 of core less macros), target %.2f +- %.2f" \
-      $measured $cell_area [expr {$core_area - $macro_area}] $target $utilization_tolerance]
+  set figure [format "%.3f (%.0f um2 of cells over %.0f um2 of core less macros), target %.2f +- %.2f" \
+    $measured $cell_area [expr {$core_area - $macro_area}] $target $utilization_tolerance]
+
+  # The target holds for the finished layout. The core is sized for the routed cell area, so
+  # before the clock tree and hold repair the figure is only reported.
+  if {$stage eq "final"} {
+    result utilization [expr {abs($measured - $target) <= $utilization_tolerance}] "final $figure"
+  } else {
+    puts "NOTE  utilization    $stage $figure, judged on the final layout"
+  }
 }
 
 # OUTLINE
