@@ -308,12 +308,19 @@ foreach inst $macros {
   result orientation [expr {$orientation in {R0 MY}}] "$name ([[$inst getMaster] getName]) in $orientation"
 
   if {[string match fakeram* [[$inst getMaster] getName]]} {
+    # The flow removes the halos at the clock tree, since the global router reads them as
+    # blockages, so a later layout is held to the planned 2 um on every side.
     set halo [$inst getHalo]
     if {$halo eq "NULL" || $halo eq ""} {
-      result keep-out 0 "$name has no halo"
-      continue
+      if {$stage in {1_floorplan 2_power 3_place}} {
+        result keep-out 0 "$name has no halo"
+        continue
+      }
+      set planned [expr {round(2.0 * [[ord::get_db_block] getDbUnitsPerMicron])}]
+      set sides [list $planned $planned $planned $planned]
+    } else {
+      set sides [list [$halo xMin] [$halo yMin] [$halo xMax] [$halo yMax]]
     }
-    set sides [list [$halo xMin] [$halo yMin] [$halo xMax] [$halo yMax]]
     set present 1
     foreach side $sides {
       if {$side <= 0} {
