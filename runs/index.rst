@@ -2,8 +2,9 @@ Runs
 ====
 
 One row for each implementation run that decided something. Figures are at the SS corner (0.63 V, 100 C)
-with 5% OCV and the SDC's uncertainty, clocks ideal before the tree. Setup and hold slack are in ps (hold at SS, ideal clocks). Overflow and DRC
-are not measured before routing (``-``). Area is standard-cell area in um2. Runs L11 and M1 come from a
+with 5% OCV and the SDC's uncertainty, clocks ideal before the tree and propagated after it. Setup and hold
+slack are in ps; hold is at SS before the tree and the worse of SS and FF after it. Overflow and DRC are not
+measured before routing (``-``). Area is standard-cell area in um2. Runs L11 and M1 come from a
 clean checkout of commit "MAC cache: victim tag write with constant offsets" through ``make ci`` with four
 threads a tool.
 
@@ -107,6 +108,80 @@ threads a tool.
      - 8,629
      - 52.9%
      - `first_placement`_
+   * - L12
+     - crypto_lane
+     - tree, global route; detailed route stopped (DRT-0255)
+     - -68.8
+     - -401
+     - -32.4
+     - 0
+     - stopped
+     - 50,774
+     - 7,526
+     - 52.5%
+     - `lane_route`_
+   * - L13
+     - crypto_lane
+     - tree, 800/600 ps link budgets; stopped at global route
+     - +2.0
+     - 0
+     - -73.5
+     - -
+     - -
+     - 46,998
+     - 7,233
+     - 50.4%
+     - `lane_route`_
+   * - L14
+     - crypto_lane
+     - global route, 750/650 ps, halos kept
+     - -1.0
+     - -1
+     - -62.2
+     - 0
+     - -
+     - 50,111
+     - 7,587
+     - 46.1%
+     - `lane_route`_
+   * - L15
+     - crypto_lane
+     - global route, halos removed
+     - 0.0
+     - 0
+     - +0.6
+     - 0
+     - -
+     - 48,356
+     - 7,415
+     - 45.0%
+     - `lane_route`_
+   * - M2
+     - mac_partition
+     - global placement, pipelined RTL
+     - -28.7
+     - -2,165
+     - +17.3
+     - -
+     - -
+     - 60,214
+     - 9,101
+     - 49.7%
+     - `mac_pipelining`_
+   * - M3
+     - mac_partition
+     - global placement, 750/650 ps, growth 1.68
+     - -55.1
+     - -3,572
+     - +17.5
+     - -
+     - -
+     - 62,499
+     - 9,337
+     - 47.3%
+     - `mac_pipelining`_
 
 .. _lane_pipelining: lane_pipelining.rst
 .. _first_placement: first_placement.rst
+.. _lane_route: lane_route.rst
+.. _mac_pipelining: mac_pipelining.rst

@@ -1,0 +1,65 @@
+Lane: clock tree and routing
+============================
+
+These runs carried ``crypto_lane`` from global placement through the new flow stages: the clock tree
+(``cts``), global routing with repair (``grt``), detailed routing (``route``) and fill, extraction and GDS
+(``finish``). Each stage ran at SS and FF with 5% OCV and the SDC's uncertainty, with the clocks propagated and
+the port delays taken from the registers' mean clock arrival once the tree was built. Four threads a tool
+unless stated.
+
+Run L12: the router stops at the mirrored key SRAM
+--------------------------------------------------
+
+The tree of RVT buffers reached the 7,573 clock sinks after 400 to 480 ps at SS. Hold repair added 4,926
+buffers, most of them on scan inputs, and left one port register short. Global routing ended without
+overflow (M2 54%, M3 45% of the derated resources) and with setup at -68.8 ps once hold repair had moved
+cells. Detailed routing then stopped in its first pass::
+
+   [ERROR DRT-0255] Maze Route cannot find path of net u_round1.round_key\[122\] in worker of routeBox
+   ( 79800 31920 ) ( 83790 35910 ).
+   Failed to find a path between pin u_round1.u_key_sram.u_ram/rd_out[122] and source aps
+
+Ten of the eleven failing pins belonged to the mirrored key SRAM (MY). Its pins are 24 nm squares on M4 at the
+macro's edge, and after mirroring their centres stood 8 nm off the M5 tracks, and both SRAMs' pins 12 nm off
+the M4 tracks, so the router had no via access to some of them. ``place_macro_at`` now moves every macro by
+less than one pitch so that its pin centres lie on the M4 and M5 tracks.
+
+Run L13: no window between setup and hold at the link inputs
+------------------------------------------------------------
+
+With the macros on the tracks the tree was clean for setup (+2.0 ps) but hold repair left -73.5 ps at the
+line link::
+
+   Startpoint: line_data[61] (input port clocked by clk_core)
+   Endpoint: key_write_data[125]$_DFF_P_
+    391.5  391.5   clock network delay (propagated)
+      0.0  391.5 v input external delay
+     27.1  419.9 v input17787/Y (BUFx2_ASAP7_75t_R)
+    481.6  481.6   clock network delay (propagated)
+    -73.5   slack (VIOLATED)
+
+Run L12 had shown the same pattern on ``mac_ready``, whose register missed hold by 32.4 ps with 28.5 ps of
+setup slack on the same path, so no delay could fix it. The reference register of the port delays and the
+link register stand on different branches of a 440 ps tree, and the 5% derate alone takes 44 ps of the
+200 ps that an 800 ps input delay leaves. The link budgets became 750 ps in and 650 ps out (Timing
+constraints, partition port budgets), and the tree is now built of LVT buffers, whose shorter insertion
+loses less to the derate. The run was stopped at global routing, where setup read -254.8 ps and hold
+-172.7 ps.
+
+Run L14: clock branches routed around the key SRAMs
+---------------------------------------------------
+
+With the new budgets and a core sized for the routed cell area (growth 1.40), placement gave +7.7 ps at
+40.8% and the tree +0.1 ps of setup and +5.6 ps of hold after 3,146 hold buffers. Global routing then read
+-369 ps of setup and -133 ps of hold. Repair brought setup back to -1.0 ps but stopped on hold at -62.2 ps
+with 766 endpoints, and left 263 slew violations. The worst hold path ended on a flop whose clock pin had a
+slew of 286 ps behind a leaf buffer driving 36.6 fF. Its net ran from the buffer east of the SRAM pair to
+seven flops west of it, and its global route went over the top of the SRAMs on M2 to M4 (guides from y = 24
+to 88 um and back) rather than across them on M5 and M6, which the SRAMs leave free.
+
+A global route of the same database with the SRAMs' placement halos removed put that net on M5 and M6 across
+the SRAMs. The global router reads an instance halo as a blockage on every layer. The halos now end with
+placement: the ``cts`` stage removes them, and the rows cut beside and over the macros keep legalization off
+their edges. The same run showed that the second SRAM of the pair overlapped the first by 8 nm, because the
+floorplan stepped from the first SRAM's position before its move onto the tracks; the pair is now placed from
+the first SRAM's actual edge.

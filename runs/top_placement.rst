@@ -1,0 +1,81 @@
+Top level: first placements
+===========================
+
+These runs placed ``write_engine`` on a die of 543.3 x 271.9 um with a 25 um south strip, from partition
+views written after the partitions' placement. None reached the timing marks, and the last one was stopped
+during timing repair, so no top placement is landed.
+
+Partition views
+---------------
+
+The first top placement read ``u_mac/cpl_valid`` at -1422.9 ps and ``u_mac/m_axi_wdata[490]`` at -593.1 ps,
+figures that no real path gives. A placed partition has no clock tree, so each clock gate drives a few hundred
+flops directly (one lane gate drives 276 fF, 1864 ps at 3.9 ns of slew). The views were timed with the ideal
+clock of that stage, but their ``max_clock_tree_path`` took the gates' delay (1646 ps in ``u_mac``, 1775 ps
+in the lane), and the top subtracted it from every clock-to-output arc. The abstract stage now gives the gates
+and their nets no delay in views written from placement, and stops when a view has a nonzero insertion or a
+negative delay. Both partitions' views then have zero insertion and no arc under 152 ps.
+
+Reset and transmit bus
+----------------------
+
+One core reset synchronizer cannot reach ``u_mac`` and the far lanes within 250 ps. ``u_mac`` keeps 250 ps,
+since it gates its AXI handshakes with the reset within the cycle, and the synchronizer and its inverter are
+fixed under its ``rst_n`` pin. The lanes take the reset at 400 ps (Timing constraints, partition port
+budgets). Before timing repair in run 8 the reset reached ``u_mac`` at -29 ps and the lanes at -127, -71, +8
+and +76 ps.
+
+The transmit bus keeps its two register stages. A fence around the stages covered lane 2 and made bits zig-zag
+between the channel and the strip (-169 ps on ``clk_pt``), and small fences broke the global placer (GPL-0304).
+Each bit now keeps its own row from pin to pin, bits 0 to 186 in the middle channel and the rest in the south
+strip, with the stage flops against the lanes' inner edges and fixed repeaters about 50 um apart. Before
+timing repair in run 8 no stage-to-stage path failed, and the worst ``clk_pt`` paths were the transmit reset
+into ``pt_out_valid`` (-152 ps) and stage 2 to its port (-136 ps).
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Result
+   * - T1
+     - no fences
+     - incremental placement failed (GPL-0305)
+   * - T2
+     - stage flops fixed
+     - legalization failed on 2 cells (DPL-0036)
+   * - T3
+     - incremental placement failure caught
+     - -1459 ps before repair, -1089 ps after; 77,411 cells; legalization failed on 5 cells
+   * - T4
+     - soft blockage over channel and strip
+     - port and repair buffers pushed into the columns; stopped
+   * - T5
+     - repeaters fixed
+     - transmit met; reset inverter among its loads in the distributor (884 ps before repair); stopped
+   * - T6
+     - reset inverter fixed, blockage on the channel only
+     - -1404 ps before repair, -542.4 ps after (TNS -229,468 ps); 59,940 cells, SLVT 8.0%; last legalization
+       failed (repair upsized the fixed synchronizer into its inverter, DPL-0033)
+   * - T7
+     - stage cells don't-touch
+     - repair stopped on the don't-touch load (RSZ-3006); reverted
+   * - T8
+     - 1.5 um of room beside the reset inverter
+     - -1264.9 ps and 6,391 slew violations before repair; stopped during repair
+
+Open
+----
+
+- ``clk_core`` after repair was -542 ps in T6. Distributor logic spread into the open south strip (tracker
+  cells at an average y of 72 um, hint registers near y = 9 um), and the deepest path runs about 25 gates from
+  the queue select to ``slot_match``. A soft blockage over the whole strip pushed the port and repair buffers
+  out (T4); the next step is to block the middle of the strip above its bottom rows, or to fix the AXI port
+  buffers too.
+- These views came from the MAC partition's RTL before its pipelining. That ``u_mac`` was over its own budgets
+  (AXI clock-to-output up to 466 ps against 390, ``m_axi_arready`` setup 349 ps against 340).
+- The views' clock pins still carry the unbuilt clock nets' load (600 fF in a lane, about 1.2 pF in
+  ``u_mac``) until the views come from a database with a clock tree.

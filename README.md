@@ -10,34 +10,36 @@ and the MAC partition `mac_partition`, with 15 SRAMs.
 
 <img src="runs/images/crypto_lane_place.png" alt="crypto_lane after global placement" width="360">
 
-The design is **not signed off**: the flow ends at global placement, and clock trees, routing, GDS and
-the whole sign-off run are the next stage. The open items are listed in `signoff/pending`.
+The design is **not signed off**. The lane has been taken through its clock tree and global routing with
+setup and hold met at SS and FF (run L15); its detailed routing, GDS and whole sign-off run are not recorded
+yet. The MAC partition is placed within the placement mark, and the top's placement is not closed. The open
+items are listed in `signoff/pending`, and the runs behind every figure in `runs/`.
 
 ## Targets and results
 
-Figures come from one clean-checkout run of `make ci` at commit "Verification note: survivor reasons are
-reasoned, not run" (the bench through `signoff run --only lock,design,bench`, placement through the flow), and
-the mutants figure from `signoff run --only mutants` at commit "MAC cache: victim tag write with constant
-offsets". Timing is at SS (0.63 V, 100 C) with 5% OCV and ideal clocks, after global placement only.
+Simulation figures come from `signoff run --only lock,design,bench,coverage,mutants` at commit "AXI master:
+write queue entry pushed from registers a cycle after issue". Timing is at SS (0.63 V, 100 C) with 5% OCV,
+with ideal clocks at placement and propagated clocks (hold also at FF) after the tree.
 
 | Target | Specification | Measured | Status |
 |---|---|---|---|
-| Throughput | at most 7.5 cycles per line (four lines per 30 cycles) | 6.8 (bench workload) | met in RTL simulation |
+| Throughput | at most 7.5 cycles per line (four lines per 30 cycles) | 6.94 (bench workload) | met in RTL simulation |
 | Write latency | at most 52 cycles | 52 (bench latency run) | met, no margin |
 | MAC latency, cache hit | at most 88 cycles | 84 (bench latency run) | met |
 | Top testbench | every run passes | 11 of 11 runs pass | met |
-| Mutants | 85% of 30, 70% of 20 in control | 26 of 30, 20 of 20 | met, four survivors listed in `doc/verification.rst` |
-| clk_core 1.0 GHz, lane | setup slack at least 0 at sign-off; -50 ps at placement | +27.7 ps after placement | placement mark met; no tree or routing yet |
-| clk_core 1.0 GHz, MAC partition | as above | -80.8 ps after placement | missed by 31 ps at placement (`runs/first_placement.rst`) |
-| clk_core and clk_pt, top | as above, clk_pt 1.2 GHz (-42 ps at placement) | not placed | open |
-| Utilization | 46% lanes, 52% MAC partition | 45.9%, 52.9% | met |
-| Outline, channels, edges, layers | 2:1 die, channels at most 12 um, pin edges, M6 partitions, M7 top | lane checked by the floorplan check; top not placed | open at the top |
-| SLVT share | at most 28% of cells | lane 0%, MAC partition 2.1% | met so far |
-| Max transition | 100 ps (75 ps on clock paths) | lane clean; MAC partition 173 report lines over, up to 332 ps | open on the MAC partition |
-| Hold buffers | under 10% of cell area | no clock tree yet | not measured |
+| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20 | met, two survivors listed in `doc/verification.rst` |
+| Coverage | 90% of lines and branches at every level | 100% and 100% at every level, three points excluded with reasons | met |
+| clk_core 1.0 GHz, lane | setup slack at least 0 at sign-off; -50 ps at placement | +14.6 ps placed; 0.0 ps setup, +0.6 ps hold after tree and global route (L15) | placement mark met; not routed in detail |
+| clk_core 1.0 GHz, MAC partition | as above | -28.7 ps placed (M2); -55.1 ps with the 750/650 ps link budgets (M3) | mark met in M2, missed by 5 ps in M3; the path it missed on is registered since, not re-placed |
+| clk_core and clk_pt, top | as above, clk_pt 1.2 GHz (-42 ps at placement) | -542 ps on clk_core after repair (T6); no finished run since | open (`runs/top_placement.rst`) |
+| Utilization | 46% lanes, 52% MAC partition, on the final layout | lane 45.0% after global routing (L15); MAC 47.3% placed, core sized for the routed area (M3) | lane on target so far; judged on the final layout |
+| Outline, channels, edges, layers | 2:1 die, channels at most 12 um, pin edges, M6 partitions, M7 top | floorplan check passes on the lane (L15) and the MAC partition; top not placed | open at the top |
+| SLVT share | at most 28% of cells | lane 0.8% (L15), MAC partition 2.5% (M3) | met so far |
+| Max transition | 100 ps (75 ps on clock paths) | lane 200 pins over after global routing, up to 172 ps (L15); MAC partition 7 placed (M3) | open |
+| Hold buffers | under 10% of cell area | lane 3.29% after global routing (L15) | met so far |
 | Static IR drop | 3% per rail (1% top, 2% partitions) | not run | not measured |
 | Sign-off | SIGNOFF PASS at every level, both revisions | not run | open |
-| Size | lane 27,000, MAC 18,000, top 10,000 cells (estimates) | 36,276, 35,058, 16,046 at first synthesis | planned sizes corrected in `doc/plan.rst` |
+| Size | lane 27,000, MAC 18,000, top 10,000 cells (estimates; ceilings 1.5 times twice these) | 36,276, 39,372, 20,045 synthesized | under the ceilings; planned sizes corrected in `doc/plan.rst` |
 
 ## Layout of the repository
 
@@ -55,19 +57,22 @@ offsets". Timing is at SS (0.63 V, 100 C) with 5% OCV and ideal clocks, after gl
 
 ## Tools
 
-The project needs Yosys (with `read_slang`), OpenROAD and OpenSTA, Verilator 5, Python 3, KLayout, and the
-`signoff` command, which is the project's sign-off. ASAP7 comes from the installed OpenROAD flow platform.
-`make model` also needs `rumur` (Debian package).
+The project needs Yosys (with `read_slang`), OpenROAD and OpenSTA, Verilator 5, Icarus Verilog, Python 3,
+KLayout, and the `signoff` command, which is the project's sign-off. ASAP7 comes from the installed OpenROAD
+flow platform. `make model` also needs `rumur` (Debian package).
 
 ## Commands
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: reference model checks, `signoff run --only lock,design,bench` and `--early` at every level, and the lane flow through global placement with the floorplan check |
+| `make ci` | the test command: reference model checks, `signoff run --only lock,design,bench,coverage,mutants` at the top and `lock,design,coverage` at the partitions, `--early` at every level, and the lane flow through global placement with the floorplan check |
 | `make place` | synthesis, floorplan, power grid, scan and global placement of every level, partitions first |
 | `make place-LEVEL` | the same for one level (`crypto_lane`, `mac_partition`, `write_engine`) |
+| `make cts-LEVEL`, `grt-LEVEL`, `route-LEVEL`, `finish-LEVEL` | clock tree, global route, detailed route, and fill with extraction and GDS; each saves its database |
+| `make signoff` | every level to GDS, the whole `signoff run` at every level, then the own checks on the final databases |
+| `make signoff-scripts` | the own checks: floorplan and design targets, scan flush, four-state reset, flat timing (`CHECK_STAGE` selects the database) |
+| `make signoff-scripts-bad` | each own check on the bad input that it must reject |
 | `make model` | the Murphi protocol models (outside CI) |
-| `make signoff` | not in place yet: fails with a message until routing exists |
 
 Build output goes to `build/`, which may be a link to a cache folder. A stage is rerun only when the content
 of its inputs changes.
