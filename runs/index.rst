@@ -180,6 +180,18 @@ threads a tool.
      - 9,337
      - 47.3%
      - `mac_pipelining`_
+   * - M4
+     - mac_partition
+     - global placement, registered write queue push; diverged
+     - -479.1
+     - -317,280
+     - +18.9
+     - -
+     - -
+     - 101,500
+     - 13,703
+     - 69.5%
+     - `mac_pipelining`_
 
 .. _lane_pipelining: lane_pipelining.rst
 .. _first_placement: first_placement.rst

@@ -63,3 +63,23 @@ placement: the ``cts`` stage removes them, and the rows cut beside and over the 
 their edges. The same run showed that the second SRAM of the pair overlapped the first by 8 nm, because the
 floorplan stepped from the first SRAM's position before its move onto the tracks; the pair is now placed from
 the first SRAM's actual edge.
+
+Run L15: tree and global route with the halos removed
+-----------------------------------------------------
+
+With the halos removed and the SRAM pair on the tracks without overlap, placement gave +14.6 ps at 40.9%.
+The tree left -1.3 ps of setup and +7.4 ps of hold after 2,956 hold buffers. Global routing started at
+-128.1 ps of setup and -7.4 ps of hold, against -369 ps and -133 ps in L14, and ended without overflow at
+0.0 ps of setup and +0.6 ps of hold (SS and FF) after repair, 356 more hold buffers and a second setup repair.
+The floorplan check passes on this database: no cell within 2 um of either SRAM, 0.8% SLVT cells, hold cells
+3.29% of the cell area, utilization 45.0% against the 46% that the final layout must reach.
+
+What is left after global routing is 200 pins over the 100 ps slew limit, up to 172 ps, on data nets that
+the repair after the hold fix and the last incremental route left slow (``place31705/A``, ``_37962_/A``).
+The electrical repair runs before hold repair in the ``grt`` stage, so the next change is a last
+``repair_design`` after the second setup repair, or the same repair in an ECO stage on the routed
+database.
+
+L15 ran from commit "Lane: link budgets 750/650 ps, core sized for the routed cell area" with the flow
+changes of the next commit ("Flow: halos end with placement ..."), and with the placement script as it was
+before the legalization changes made for the top.

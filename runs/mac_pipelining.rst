@@ -87,3 +87,14 @@ in the issue cycle::
 A write's B response cannot come before its W beat and the next issue is at least three cycles later, so the
 entry and the count are now loaded from registers one cycle after the issue. The bench and the mutants pass
 with that change (28 of 30, 20 of 20).
+
+The placement of that netlist (M4) diverged, at three threads and again at six in a clean-checkout CI run::
+
+   [WARNING GPL-0323] Divergence detected between consecutive iterations
+   [WARNING GPL-0998] Divergence detected, reverting to snapshot with min hpwl.
+   Cells on macros taken off for placement: 3260
+   Cells moved off macros: 8225
+
+Repair then grew the partition to 101,500 cells at 69.5% and ended at -479.1 ps (TNS -317 ns). The failure is
+in global placement, which also diverged in runs 3, 4 and 7 above with the line buffer fences. The committed state therefore has no valid placement of the MAC partition; M2 and M3 are its
+last valid ones.

@@ -12,7 +12,8 @@ and the MAC partition `mac_partition`, with 15 SRAMs.
 
 The design is **not signed off**. The lane has been taken through its clock tree and global routing with
 setup and hold met at SS and FF (run L15); its detailed routing, GDS and whole sign-off run are not recorded
-yet. The MAC partition is placed within the placement mark, and the top's placement is not closed. The open
+yet. The MAC partition was placed within the placement mark before its last RTL change, whose placement
+diverges, and the top's placement is not closed. The open
 items are listed in `signoff/pending`, and the runs behind every figure in `runs/`.
 
 ## Targets and results
@@ -30,7 +31,7 @@ with ideal clocks at placement and propagated clocks (hold also at FF) after the
 | Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20 | met, two survivors listed in `doc/verification.rst` |
 | Coverage | 90% of lines and branches at every level | 100% and 100% at every level, three points excluded with reasons | met |
 | clk_core 1.0 GHz, lane | setup slack at least 0 at sign-off; -50 ps at placement | +14.6 ps placed; 0.0 ps setup, +0.6 ps hold after tree and global route (L15) | placement mark met; not routed in detail |
-| clk_core 1.0 GHz, MAC partition | as above | -28.7 ps placed (M2); -55.1 ps with the 750/650 ps link budgets (M3) | mark met in M2, missed by 5 ps in M3; the path it missed on is registered since, not re-placed |
+| clk_core 1.0 GHz, MAC partition | as above | -28.7 ps placed (M2); -55.1 ps with the 750/650 ps link budgets (M3); the committed netlist's global placement diverges, -479.1 ps (M4) | open: no valid placement of the committed state (`runs/mac_pipelining.rst`) |
 | clk_core and clk_pt, top | as above, clk_pt 1.2 GHz (-42 ps at placement) | -542 ps on clk_core after repair (T6); no finished run since | open (`runs/top_placement.rst`) |
 | Utilization | 46% lanes, 52% MAC partition, on the final layout | lane 45.0% after global routing (L15); MAC 47.3% placed, core sized for the routed area (M3) | lane on target so far; judged on the final layout |
 | Outline, channels, edges, layers | 2:1 die, channels at most 12 um, pin edges, M6 partitions, M7 top | floorplan check passes on the lane (L15) and the MAC partition; top not placed | open at the top |
