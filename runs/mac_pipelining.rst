@@ -96,5 +96,6 @@ The placement of that netlist (M4) diverged, at three threads and again at six i
    Cells moved off macros: 8225
 
 Repair then grew the partition to 101,500 cells at 69.5% and ended at -479.1 ps (TNS -317 ns). The failure is
-in global placement, which also diverged in runs 3, 4 and 7 above with the line buffer fences. The committed state therefore has no valid placement of the MAC partition; M2 and M3 are its
-last valid ones.
+in global placement, which also diverged in runs 3, 4 and 7 above with the line buffer fences. A placement density of 0.60 instead of 0.65 diverged as well (GPL-0324, -961.5 ps, 74,757 cells), so the
+density alone is not the lever. The committed state therefore has no valid placement of the MAC partition;
+M2 and M3 are its last valid ones.
