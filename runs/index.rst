@@ -156,6 +156,18 @@ threads a tool.
      - 7,415
      - 45.0%
      - `lane_route`_
+   * - L15F
+     - crypto_lane
+     - detailed route, GDS, whole sign-off run (SIGNOFF FAIL)
+     - -17.2
+     - -196
+     - +0.1
+     - 0
+     - 0
+     - 48,356
+     - 7,345
+     - 45.0%
+     - `lane_route`_
    * - M2
      - mac_partition
      - global placement, pipelined RTL

@@ -83,3 +83,33 @@ database.
 L15 ran from commit "Lane: link budgets 750/650 ps, core sized for the routed cell area" with the flow
 changes of the next commit ("Flow: halos end with placement ..."), and with the placement script as it was
 before the legalization changes made for the top.
+
+L15 to GDS and the whole sign-off run
+-------------------------------------
+
+Detailed routing of L15 converged in seven passes (10,531, 1,220, 830, 18, 1, 1 and 0 violations after
+passes 0 to 6) and ended with no marker after 2 h 35 min on five threads. The finish stage filled the rows, extracted the
+wiring and streamed the GDS; its own timing read -0.3 ps of setup and +0.1 ps of hold. The floorplan check
+passes on the final database, now with the utilization judged: 45.0% against 46% +- 3%.
+
+The whole ``signoff run signoff/crypto_lane.toml`` on that layout, from commit "MAC record: a lower
+placement density diverges too", ended in ``SIGNOFF FAIL`` with 22 checks passed, among them drc, lvs,
+routing, grid, macros, placement, equiv, rtl, structure, crossings, power (29.8 mW), ir, sdc, constrained,
+corners, parasitics, bench, coverage and mutants. Five checks failed::
+
+   FAIL  electrical   slew/func/SS: 243 pins over; worst place31705/A 0.2022 ns (at most 0.1)
+   FAIL  slack        setup/func/SS: -0.017187 ns (at least 0), line_data[63] to key_write_data[127]$_DFF_P_/D;
+                      23 of 15360 endpoints miss
+   FAIL  clocks       slew/func/TT: 76.941 ps (at most 60), u_round1.operand[62]$_DFF_P_/CLK; 25 of 7511 pins over
+   FAIL  gatesim      synth/test=workload: fails from seed1, seed2, ones: order_tracker.sv:116: Assertion failed
+   FAIL  record       (no runs/signoff.csv)
+
+The slew misses are the ones left after global routing. The setup miss is a lane link input path at the
+750 ps input delay, 17 ps short after extraction. The SDC holds clock paths to 75 ps at every corner, while
+sign-off holds clock pins to 60 ps at TT, and 25 clock pins lie between the two. The gate-level runs start
+every register of the engine at random, and the MAC partition's protocol assertion on the write window
+(``order_tracker.sv`` line 116) fires at 1000 ps, while the core reset synchronizer still holds its random
+start value and ``rst_n`` at ``u_mac`` is not yet low. The RTL runs pass. Each miss is listed in
+``signoff/pending``.
+
+.. image:: images/crypto_lane_final.png

@@ -8,13 +8,13 @@ are in memory. The packet buffer's 576-bit transmit bus passes through on its ow
 in ASAP7 at 1.0 GHz as three levels: the top `write_engine`, four placed copies of the lane `crypto_lane`,
 and the MAC partition `mac_partition`, with 15 SRAMs.
 
-<img src="runs/images/crypto_lane_place.png" alt="crypto_lane after global placement" width="360">
+<img src="runs/images/crypto_lane_final.png" alt="crypto_lane routed" width="360">
 
-The design is **not signed off**. The lane has been taken through its clock tree and global routing with
-setup and hold met at SS and FF (run L15); its detailed routing, GDS and whole sign-off run are not recorded
-yet. The MAC partition was placed within the placement mark before its last RTL change, whose placement
-diverges, and the top's placement is not closed. The open
-items are listed in `signoff/pending`, and the runs behind every figure in `runs/`.
+The design is **not signed off**. The lane is routed to GDS and has a whole sign-off run, which fails on 17 ps
+of setup at one link input, 243 slew violations, 25 clock pin slews at the typical corner, the gate-level
+runs and the run record (run L15). The MAC partition was placed within the placement mark before its last
+RTL change, whose placement diverges, and the top's placement is not closed. The open items are listed in
+`signoff/pending`, and the runs behind every figure in `runs/`.
 
 ## Targets and results
 
@@ -30,16 +30,16 @@ with ideal clocks at placement and propagated clocks (hold also at FF) after the
 | Top testbench | every run passes | 11 of 11 runs pass | met |
 | Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20 | met, two survivors listed in `doc/verification.rst` |
 | Coverage | 90% of lines and branches at every level | 100% and 100% at every level, three points excluded with reasons | met |
-| clk_core 1.0 GHz, lane | setup slack at least 0 at sign-off; -50 ps at placement | +14.6 ps placed; 0.0 ps setup, +0.6 ps hold after tree and global route (L15) | placement mark met; not routed in detail |
+| clk_core 1.0 GHz, lane | setup slack at least 0 at sign-off; -50 ps at placement | +14.6 ps placed; after routing -17.2 ps setup (23 endpoints), +0.1 ps hold (sign-off, L15) | placement mark met; missed at sign-off |
 | clk_core 1.0 GHz, MAC partition | as above | -28.7 ps placed (M2); -55.1 ps with the 750/650 ps link budgets (M3); the committed netlist's global placement diverges, -479.1 ps (M4) | open: no valid placement of the committed state (`runs/mac_pipelining.rst`) |
 | clk_core and clk_pt, top | as above, clk_pt 1.2 GHz (-42 ps at placement) | -542 ps on clk_core after repair (T6); no finished run since | open (`runs/top_placement.rst`) |
-| Utilization | 46% lanes, 52% MAC partition, on the final layout | lane 45.0% after global routing (L15); MAC 47.3% placed, core sized for the routed area (M3) | lane on target so far; judged on the final layout |
-| Outline, channels, edges, layers | 2:1 die, channels at most 12 um, pin edges, M6 partitions, M7 top | floorplan check passes on the lane (L15) and the MAC partition; top not placed | open at the top |
-| SLVT share | at most 28% of cells | lane 0.8% (L15), MAC partition 2.5% (M3) | met so far |
-| Max transition | 100 ps (75 ps on clock paths) | lane 200 pins over after global routing, up to 172 ps (L15); MAC partition 7 placed (M3) | open |
-| Hold buffers | under 10% of cell area | lane 3.29% after global routing (L15) | met so far |
-| Static IR drop | 3% per rail (1% top, 2% partitions) | not run | not measured |
-| Sign-off | SIGNOFF PASS at every level, both revisions | not run | open |
+| Utilization | 46% lanes, 52% MAC partition, on the final layout | lane 45.0% routed (L15); MAC 47.3% placed, core sized for the routed area (M3) | met on the lane |
+| Outline, channels, edges, layers | 2:1 die, channels at most 12 um, pin edges, M6 partitions, M7 top | floorplan check passes on the routed lane (L15) and the placed MAC partition | open at the top |
+| SLVT share | at most 28% of cells | lane 0.8% routed (L15), MAC partition 2.5% (M3) | met so far |
+| Max transition | 100 ps (75 ps on clock paths; 60 ps clock pins at TT) | lane 243 pins over at SS, worst 202 ps, and 25 clock pins over 60 ps, up to 77 ps, at TT (sign-off, L15); MAC partition 7 placed (M3) | open |
+| Hold buffers | under 10% of cell area | lane 3.29% routed (L15) | met on the lane |
+| Static IR drop | 3% per rail (1% top, 2% partitions) | lane 0.61% at 29.8 mW (sign-off, L15) | met on the lane |
+| Sign-off | SIGNOFF PASS at every level, both revisions | lane SIGNOFF FAIL: 22 checks pass (drc, lvs, routing, equiv, rtl among them), 5 fail; MAC partition and top not run | open |
 | Size | lane 27,000, MAC 18,000, top 10,000 cells (estimates; ceilings 1.5 times twice these) | 36,276, 39,372, 20,045 synthesized | under the ceilings; planned sizes corrected in `doc/plan.rst` |
 
 ## Layout of the repository
