@@ -21,9 +21,13 @@ foreach inst [[ord::get_db_block] getInsts] {
 # builder sees plain buffered nets. The tree is built of LVT buffers: the 5% derate acts
 # on the whole insertion delay, and every picosecond of it narrows the window that the
 # port budgets leave between setup and hold at a port's register.
+# Leaves drive at most 12 sinks within 40 um from a BUFx8 or larger: with up to 20 sinks from
+# BUFx4 upwards, 25 clock pins of the routed lane (run L15) switched in up to 76.9 ps at the
+# typical corner, against sign-off's 60 ps.
 repair_clock_inverters
-set clock_buffers [lmap size {4 8 12} {format "BUFx%d_ASAP7_75t_L" $size}]
+set clock_buffers [lmap size {8 12} {format "BUFx%d_ASAP7_75t_L" $size}]
 clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
+  -sink_clustering_size 12 -sink_clustering_max_diameter 40 \
   -root_buf BUFx12_ASAP7_75t_L -buf_list $clock_buffers
 detailed_placement
 estimate_parasitics -placement

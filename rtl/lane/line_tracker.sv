@@ -54,6 +54,17 @@ module line_tracker #(
   output logic                  data_credit
 );
 
+  // CHECK START
+  // The checks start at the first reset, since from a random start the state before it means nothing.
+  // Synthesis drops this register with the checks that read it.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   import we_pkg::*;
 
   localparam int ENTRY_BITS = $clog2(TWEAK_ENTRIES + 1);
@@ -438,6 +449,6 @@ module line_tracker #(
   end
 
   // CHECKS
-  one_tweak_release : assert property (@(posedge clk) !rst_n || ((tweak_release_lines & (tweak_release_lines - 6'd1)) == 6'd0));
+  one_tweak_release : assert property (@(posedge clk) !rst_n || !checks_armed || ((tweak_release_lines & (tweak_release_lines - 6'd1)) == 6'd0));
 
 endmodule

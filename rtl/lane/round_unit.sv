@@ -27,6 +27,17 @@ module round_unit #(
   output logic [1:0][TAG_BITS-1:0]       slot_tag
 );
 
+  // CHECK START
+  // The checks start at the first reset, since from a random start the state before it means nothing.
+  // Synthesis drops this register with the checks that read it.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   localparam logic [7:0] RCON_LAST = 8'h36;
 
   // SLOT STATE
@@ -351,8 +362,8 @@ module round_unit #(
   assign result = shifted ^ final_base ^ {4{key_word}};
 
   // CHECKS
-  no_key_write_while_busy : assert property (@(posedge clk) !rst_n || !key_write || !datapath_enable);
-  no_late_own_tweak : assert property (@(posedge clk) !rst_n || !own_tweak_late);
-  key_read_for_every_stage : assert property (@(posedge clk) !rst_n || !(load || (current_active && current_round <= 4'd9)) || read_valid);
+  no_key_write_while_busy : assert property (@(posedge clk) !rst_n || !checks_armed || !key_write || !datapath_enable);
+  no_late_own_tweak : assert property (@(posedge clk) !rst_n || !checks_armed || !own_tweak_late);
+  key_read_for_every_stage : assert property (@(posedge clk) !rst_n || !checks_armed || !(load || (current_active && current_round <= 4'd9)) || read_valid);
 
 endmodule

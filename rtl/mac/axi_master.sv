@@ -70,6 +70,17 @@ module axi_master
   output logic                  m_axi_rready
 );
 
+  // CHECK START
+  // The checks start at the first reset, since from a random start the state before it means nothing.
+  // Synthesis drops this register with the checks that read it.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   localparam int SOURCES = LANES + 1;      // lanes, then the writeback
   localparam int DATA_SOURCES = LANES + 2; // lanes, then both writeback buffers
   localparam int POINTER_BITS = $clog2(DATA_OUTSTANDING);
@@ -462,17 +473,17 @@ module axi_master
 
   // PROTOCOL CHECKS
   property p_known_write_id;
-    @(posedge clk) disable iff (!rst_n) m_axi_bvalid |-> (m_axi_bid == 4'd0 || m_axi_bid == 4'd1);
+    @(posedge clk) disable iff (!rst_n || !checks_armed) m_axi_bvalid |-> (m_axi_bid == 4'd0 || m_axi_bid == 4'd1);
   endproperty
   assert property (p_known_write_id);
 
   property p_data_response_expected;
-    @(posedge clk) disable iff (!rst_n) data_pop |-> (pending_count != '0);
+    @(posedge clk) disable iff (!rst_n || !checks_armed) data_pop |-> (pending_count != '0);
   endproperty
   assert property (p_data_response_expected);
 
   property p_fill_id;
-    @(posedge clk) disable iff (!rst_n) r_capture |-> (m_axi_rid == 4'd2 && m_axi_rlast);
+    @(posedge clk) disable iff (!rst_n || !checks_armed) r_capture |-> (m_axi_rid == 4'd2 && m_axi_rlast);
   endproperty
   assert property (p_fill_id);
 

@@ -19,6 +19,17 @@ module input_queue #(
   input  logic             hold                 // keep the ready low
 );
 
+  // CHECK START
+  // The checks start at the first reset, since from a random start the state before it means nothing.
+  // Synthesis drops this register with the checks that read it.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   localparam int POINTER_BITS = $clog2(DEPTH);
 
   // ENTRIES
@@ -103,7 +114,7 @@ module input_queue #(
 
   // PROTOCOL CHECKS
   property p_no_overflow;
-    @(posedge clk) disable iff (!rst_n) link_valid |-> !full;
+    @(posedge clk) disable iff (!rst_n || !checks_armed) link_valid |-> !full;
   endproperty
   assert property (p_no_overflow);
 

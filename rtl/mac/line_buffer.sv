@@ -26,6 +26,17 @@ module line_buffer (
   input  logic          line_grant
 );
 
+  // CHECK START
+  // The checks start at the first reset, since from a random start the state before it means nothing.
+  // Synthesis drops this register with the checks that read it.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // LINK REGISTERS
   // The link's valid and last go into their own flops and nowhere else, so
   // every decision below starts from flops.
@@ -146,22 +157,22 @@ module line_buffer (
 
   // PROTOCOL CHECKS
   property p_beat_permitted;
-    @(posedge clk) disable iff (!rst_n) ct_valid |-> permitted;
+    @(posedge clk) disable iff (!rst_n || !checks_armed) ct_valid |-> permitted;
   endproperty
   assert property (p_beat_permitted);
 
   property p_beat_order;
-    @(posedge clk) disable iff (!rst_n) valid_q |-> last_q == expect_high_q;
+    @(posedge clk) disable iff (!rst_n || !checks_armed) valid_q |-> last_q == expect_high_q;
   endproperty
   assert property (p_beat_order);
 
   property p_beat_has_room;
-    @(posedge clk) disable iff (!rst_n) (valid_q && !last_q) |-> !low_held_q;
+    @(posedge clk) disable iff (!rst_n || !checks_armed) (valid_q && !last_q) |-> !low_held_q;
   endproperty
   assert property (p_beat_has_room);
 
   property p_beats_paired;
-    @(posedge clk) disable iff (!rst_n) (valid_q && last_q) |-> low_held_q && !high_held_q;
+    @(posedge clk) disable iff (!rst_n || !checks_armed) (valid_q && last_q) |-> low_held_q && !high_held_q;
   endproperty
   assert property (p_beats_paired);
 

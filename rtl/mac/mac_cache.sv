@@ -65,6 +65,17 @@ module mac_cache
   input  logic [511:0]         data_rdata
 );
 
+  // CHECK START
+  // The checks start at the first reset, since from a random start the state before it means nothing.
+  // Synthesis drops this register with the checks that read it.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   localparam int ENTRY_BITS = $clog2(ENTRIES);
   localparam int RESOURCES  = 6;            // tag SRAM, data SRAM of way 0 to 3, writeback read
   localparam int READ_PORT  = 5;
@@ -1624,7 +1635,7 @@ module mac_cache
 
     // PROTOCOL CHECKS
     property p_one_access;
-      @(posedge clk) disable iff (!rst_n) $onehot0({read_update, read_line, write_merge, write_fill});
+      @(posedge clk) disable iff (!rst_n || !checks_armed) $onehot0({read_update, read_line, write_merge, write_fill});
     endproperty
     assert property (p_one_access);
   end
@@ -1790,38 +1801,38 @@ module mac_cache
   // ============================================================ PROTOCOL CHECKS
 
   property p_update_hits_its_line;
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || !checks_armed)
       (stage2_valid_q && stage2_q.kind == KIND_UPDATE) |-> valid4[stage2_q.way] && pinned4[stage2_q.way];
   endproperty
   assert property (p_update_hits_its_line);
 
   property p_fill_for_waiting_way;
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || !checks_armed)
       (stage2_valid_q && stage2_q.kind == KIND_FILL) |-> valid4[stage2_q.way] && pinned4[stage2_q.way]
                                                          && !entry_filled_q[stage2_q.entry] && !entry_failed_q[stage2_q.entry];
   endproperty
   assert property (p_fill_for_waiting_way);
 
   property p_shortcut_line_allocated;
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || !checks_armed)
       shortcut |-> entry_valid_q[last_entry_q] && way_valid_q[{entry_set[last_entry_q], entry_way[last_entry_q]}]
                    && entry_set[last_entry_q] == last_line_q[5:0];
   endproperty
   assert property (p_shortcut_line_allocated);
 
   property p_writeback_room;
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || !checks_armed)
       writeback_push |-> (pending_tail_q - pending_head_q) != (WRITEBACK_BITS + 1)'(WRITEBACKS);
   endproperty
   assert property (p_writeback_room);
 
   property p_one_buffer_read;
-    @(posedge clk) disable iff (!rst_n) !(buffer_read_now[0] && buffer_read_now[1]);
+    @(posedge clk) disable iff (!rst_n || !checks_armed) !(buffer_read_now[0] && buffer_read_now[1]);
   endproperty
   assert property (p_one_buffer_read);
 
   property p_one_tag_access;
-    @(posedge clk) disable iff (!rst_n) !(issue_valid && issue_op.kind != KIND_FILL && stage3_valid_q && stage3_tag_write_q);
+    @(posedge clk) disable iff (!rst_n || !checks_armed) !(issue_valid && issue_op.kind != KIND_FILL && stage3_valid_q && stage3_tag_write_q);
   endproperty
   assert property (p_one_tag_access);
 

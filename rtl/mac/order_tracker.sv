@@ -44,6 +44,17 @@ module order_tracker
   output logic [1:1]         cpl_status           // MEMORY_ERROR; OK and MEMORY_ERROR differ in bit 1 alone
 );
 
+  // CHECK START
+  // The checks start at the first reset, since from a random start the state before it means nothing.
+  // Synthesis drops this register with the checks that read it.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   localparam int INDEX_BITS = $clog2(WINDOW);
 
   // ============================================================ RETIRE POINTERS
@@ -111,12 +122,12 @@ module order_tracker
 
     // PROTOCOL CHECKS
     property p_window;
-      @(posedge clk) disable iff (!rst_n) int'(in_flight) <= WINDOW;
+      @(posedge clk) disable iff (!rst_n || !checks_armed) int'(in_flight) <= WINDOW;
     endproperty
     assert property (p_window);
 
     property p_response_expected;
-      @(posedge clk) disable iff (!rst_n) (data_done_valid && data_done_lane == 2'(i)) |-> acknowledged_q != arrived_q;
+      @(posedge clk) disable iff (!rst_n || !checks_armed) (data_done_valid && data_done_lane == 2'(i)) |-> acknowledged_q != arrived_q;
     endproperty
     assert property (p_response_expected);
   end

@@ -14,6 +14,17 @@ module small_fifo #(
   output logic [$clog2(DEPTH):0]    count
 );
 
+  // CHECK START
+  // The checks start at the first reset, since from a random start the state before it means nothing.
+  // Synthesis drops this register with the checks that read it.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   localparam int POINTER_BITS = $clog2(DEPTH);
 
   logic [WIDTH-1:0]        entry_data [DEPTH];
@@ -84,12 +95,12 @@ module small_fifo #(
 
   // PROTOCOL CHECKS
   property p_no_overflow;
-    @(posedge clk) disable iff (!rst_n) push |-> (count_q != (POINTER_BITS + 1)'(DEPTH)) || pop;
+    @(posedge clk) disable iff (!rst_n || !checks_armed) push |-> (count_q != (POINTER_BITS + 1)'(DEPTH)) || pop;
   endproperty
   assert property (p_no_overflow);
 
   property p_no_underflow;
-    @(posedge clk) disable iff (!rst_n) pop |-> count_q != '0;
+    @(posedge clk) disable iff (!rst_n || !checks_armed) pop |-> count_q != '0;
   endproperty
   assert property (p_no_underflow);
 

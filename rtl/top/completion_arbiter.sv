@@ -29,6 +29,17 @@ module completion_arbiter
   output logic [15:0] cpl_tag
 );
 
+  // CHECK START
+  // The checks start at the first reset, since from a random start the state before it means nothing.
+  // Synthesis drops this register with the checks that read it.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   localparam int ENTRIES = 4;
 
   // TRACKER QUEUE
@@ -116,7 +127,7 @@ module completion_arbiter
 
   // CHECKS
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_armed) begin
       tracker_queue_room : assert (!mac_valid || (count < 3'(ENTRIES)) || queue_pop);
     end
   end

@@ -31,6 +31,17 @@ module lane_tracker
   output logic [7:0]  write_count
 );
 
+  // CHECK START
+  // The checks start at the first reset, since from a random start the state before it means nothing.
+  // Synthesis drops this register with the checks that read it.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   localparam int SLOTS = LANE_LINES;
 
   // Link cycles still reserved after the next one when a header (3 beats) or
@@ -198,7 +209,7 @@ module lane_tracker
 
   // CHECKS
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_armed) begin
       issue_needs_ready : assert (!header_issue || header_ready);
       grant_needs_request : assert (!data_grant || data_request);
       credit_needs_line : assert (!hdr_credit || slot_valid[credit_pointer]);

@@ -48,6 +48,17 @@ module line_distributor
   output logic [15:0]  cpl_tag
 );
 
+  // CHECK START
+  // The checks start at the first reset, since from a random start the state before it means nothing.
+  // Synthesis drops this register with the checks that read it.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   typedef enum logic [2:0] {
     HEAD_DECIDE,
     HEAD_READ,
@@ -727,7 +738,7 @@ module line_distributor
 
   // CHECKS
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_armed) begin
       key_beats_on_idle_links : assert (!key_sending || ((&lane_drained) && !low_beat_valid && !high_beat_valid));
     end
   end

@@ -28,6 +28,17 @@ module line_link
   output logic [63:0] line_data
 );
 
+  // CHECK START
+  // The checks start at the first reset, since from a random start the state before it means nothing.
+  // Synthesis drops this register with the checks that read it.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   logic [5:0]  selects;
   logic        beat_next;
   logic [1:0]  kind_next;
@@ -76,7 +87,7 @@ module line_link
 
   // CHECKS
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_armed) begin
       one_source : assert ((selects & (selects - 6'd1)) == 6'd0);
     end
   end

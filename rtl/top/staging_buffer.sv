@@ -38,6 +38,17 @@ module staging_buffer (
   output logic [5:0]   release_index
 );
 
+  // CHECK START
+  // The checks start at the first reset, since from a random start the state before it means nothing.
+  // Synthesis drops this register with the checks that read it.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // A job reads staging SRAM 0 in stage 2 and staging SRAM 1 in stage 6. Data
   // beats 0 to 3 leave in stages 3 to 6 and beats 4 to 7 in stages 7 to 10.
   localparam int STAGES = 10;
@@ -187,7 +198,7 @@ module staging_buffer (
 
   // CHECKS
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_armed) begin
       job_spacing : assert (!job_start || !job_busy);
       low_read_alone : assert (!(slice_valid && stage_valid[2] && stage_read_low[2]));
       high_read_alone : assert (!(slice_valid && stage_valid[6] && stage_read_high[6]));
