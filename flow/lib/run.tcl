@@ -43,10 +43,21 @@ if {$stage eq "synth"} {
   }
 }
 
-# Every level's outline follows from the synthesized areas of all levels.
+# Every level's outline follows from the synthesized areas of all levels and from their
+# outline settings, which are hashed by value: another level's placement settings do not
+# touch this level's outline.
+set outline_settings ""
 if {$stage eq "floorplan"} {
   foreach other {crypto_lane mac_partition write_engine} {
-    lappend inputs $root/$other/synth.sha256 flow/$other/setup.tcl
+    lappend inputs $root/$other/synth.sha256
+    set settings [interp create]
+    $settings eval [list source flow/$other/setup.tcl]
+    foreach name {utilization placement_growth channel south_strip} {
+      if {[$settings eval [list info exists $name]]} {
+        append outline_settings "$other $name [$settings eval [list set $name]]\n"
+      }
+    }
+    interp delete $settings
   }
 }
 
@@ -59,6 +70,7 @@ foreach file [lsort -unique $inputs] {
   }
   append listing [lindex [exec sha256sum $file] 0] "  " $file "\n"
 }
+append listing $outline_settings
 set stamp $build/$stage.sha256
 file mkdir $build/logs
 set listing_file $build/logs/$stage.inputs
