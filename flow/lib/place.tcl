@@ -86,6 +86,20 @@ join_fences
 
 # LEGAL PLACEMENT
 detailed_placement -max_displacement $legal_reach
+
+# SETUP REPAIR ON LEGAL CELLS
+# The second electrical repair puts its buffers on straight lines, and those moved off the
+# macros lengthen their paths: the MAC partition went from +0.1 ps after the first setup
+# repair to -93.7 ps after it (run M5), with 4,504 buffers in 1,991 nets. Setup is repaired
+# once more on the legal placement, and the few cells that it resizes are legalized again.
+estimate_parasitics -placement
+puts [format "Setup after legalization: WNS %.1f ps, TNS %.1f ps" [worst_slack -max] [total_negative_slack -max]]
+repair_timing -setup -repair_tns 100 -max_utilization 90
+limit_flavour_share SL $slvt_cap
+puts [format "Setup after the last repair: WNS %.1f ps, TNS %.1f ps" [worst_slack -max] [total_negative_slack -max]]
+move_off_macros
+join_fences
+detailed_placement -max_displacement $legal_reach
 check_placement -verbose
 global_connect
 estimate_parasitics -placement
