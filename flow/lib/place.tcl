@@ -99,6 +99,7 @@ limit_flavour_share SL $slvt_cap
 puts [format "Setup after the last repair: WNS %.1f ps, TNS %.1f ps" [worst_slack -max] [total_negative_slack -max]]
 move_off_macros
 join_fences
+release_firm_cells
 detailed_placement -max_displacement $legal_reach
 check_placement -verbose
 global_connect

@@ -276,3 +276,17 @@ proc limit_flavour_share {tag cap} {
   puts [format "Flavour %s: %d cells swapped to %s, from %.1f ps of slack down; WNS now %.1f ps" $tag $excess \
     $slower [lindex $ranked $excess-1 1] [worst_slack -max]]
 }
+
+# Cells fixed by the floorplan (FIRM: the top's reset synchronizer and transmit stages) are
+# released to the legalizer, which moves a legal cell only where it overlaps: the repair may
+# have resized one into its fixed neighbour (DPL-0033 in the top's run T6).
+proc release_firm_cells {} {
+  set released 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} {
+      $inst setPlacementStatus PLACED
+      incr released
+    }
+  }
+  puts "Fixed cells released to the legalizer: $released"
+}
