@@ -19,34 +19,28 @@ puts [format "Setup at global route: WNS %.1f ps, TNS %.1f ps" [worst_slack -max
 puts [format "Hold at global route: WNS %.1f ps" [worst_slack -min]]
 
 # REPAIR WITH ROUTED WIRES
-# Setup is repaired with 15 ps to spare: the routed and extracted lane (run L15) read 17.8 ps
-# worse than its global route.
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 15 -repair_tns 100 -max_utilization 90
-repair_timing -hold -hold_margin 10 -max_buffer_percent 12 -max_utilization 90
-limit_flavour_share SL $slvt_cap
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $reports/grt_congestion_repair.rpt
-
-# SETUP AGAIN
-# The hold buffers and their legalization lengthen some setup paths, so setup is repaired
-# once more on the rerouted wires.
-estimate_parasitics -global_routing
-puts [format "Setup after hold repair: WNS %.1f ps, TNS %.1f ps" [worst_slack -max] [total_negative_slack -max]]
-repair_timing -setup -setup_margin 15 -repair_tns 100 -max_utilization 90
-limit_flavour_share SL $slvt_cap
-
-# ELECTRICAL REPAIR LAST
-# The routed lane (run L15) left 243 pins over the slew limit (worst 202 ps) after the setup
-# and hold repairs had moved and resized cells, so the electrical repair runs once more on
-# the rerouted wires, ahead of the last legalization, with a wider margin.
-repair_design -slew_margin 20 -cap_margin 20
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $reports/grt_congestion_final.rpt
+# Two rounds, each on the wires of the last global route: slew and capacitance first, then
+# setup with 15 ps to spare (the routed and extracted lane of run L15 read 17.8 ps worse than
+# its global route), then hold at both corners, then the legalization and the incremental
+# route of what moved. The electrical repair leads each round, since in run L16 one left
+# last, after the timing repairs, turned +3.7 ps into -33.0 ps and hold into -7.2 ps.
+foreach round {1 2} {
+  if {$round > 1} {
+    estimate_parasitics -global_routing
+    puts [format "Setup before round %d: WNS %.1f ps, TNS %.1f ps" $round [worst_slack -max] [total_negative_slack -max]]
+  }
+  repair_design -slew_margin 20 -cap_margin 20
+  repair_timing -setup -setup_margin 15 -repair_tns 100 -max_utilization 90
+  repair_timing -hold -hold_margin 10 -max_buffer_percent 12 -max_utilization 90
+  limit_flavour_share SL $slvt_cap
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $reports/grt_congestion_round$round.rpt
+}
 check_placement -verbose
 estimate_parasitics -global_routing
+puts [format "Setup after repair: WNS %.1f ps, TNS %.1f ps" [worst_slack -max] [total_negative_slack -max]]
+puts [format "Hold after repair: WNS %.1f ps" [worst_slack -min]]
 
 save_stage 5_grt
 report_stage grt [expr {[clock seconds] - $start}]
