@@ -602,3 +602,70 @@ from the synthesized areas at the utilization targets, and the strip takes the h
 - The core reset synchronizer and the inverter on its output stand in the south strip under the ``rst_n`` pin
   of ``u_mac``, which takes the reset at 250 ps. The lanes take it at 400 ps (Timing constraints, partition
   port budgets).
+
+Outlines at the utilization targets
+-----------------------------------
+
+Each level's area is its synthesized standard-cell area (before scan, the synthesis report of the floorplan
+stage), times its placement growth (the routed cell area over the synthesized one), over its utilization
+target, plus its SRAMs. The partitions are one row tall; the row height is the one at which the die is twice as
+wide as tall, and each partition is as wide as its area needs over the row's core height, plus 20 sites of
+margin on either side. The figures below are from the floorplan stage of the runs at commit "Checks start at
+the first reset" (the RTL freeze), and the scripts derive the same outline from any later synthesis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cells (um2)
+     - Growth
+     - Utilization
+     - SRAMs (um2)
+     - Area needed (um2)
+     - Outline (um)
+     - Outline area (um2)
+   * - ``crypto_lane``
+     - 5,405.7
+     - 1.40
+     - 46%
+     - 2,809.0 (two ``fakeram_256x128``)
+     - 19,261
+     - 160.002 x 123.120
+     - 19,699
+   * - ``mac_partition``
+     - 6,092.3
+     - 1.68
+     - 52%
+     - 7,174.1 (four ``fakeram_256x128``, one ``fakeram7_64x256``)
+     - 26,857
+     - 222.264 x 123.120
+     - 27,365
+   * - ``write_engine`` (distributor)
+     - 3,459.6
+     - 1.30
+     - 50%
+     - 3,112.2 (two ``fakeram7_64x256``)
+     - 12,107
+     - 98.39 wide, within the ``u_mac`` column
+     -
+   * - ``write_engine`` (die)
+     -
+     -
+     -
+     -
+     -
+     - 566.268 x 283.230
+     - 160,384
+
+The die is two lanes, the wider of ``u_mac`` and the distributor, and two 12 um channels wide
+(2 x 160.002 + 222.264 + 24 = 566.268 um), and half as tall, rounded up to a row (283.230 um); the south strip
+takes the 24.99 um that two partition rows and the middle channel leave. These outlines are the goals for the
+die area of each level: 19,699 um2 for the lane, 27,365 um2 for the MAC partition and 160,384 um2 for the die.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit "Checks start at the first reset; lane tree leaves and last slew repair". That
+change made the protocol checks wait for the first reset, after the gate-level runs of the lane failed from
+random starts; it changes no synthesized logic. A later RTL change needs a reason from a report, a review
+finding or a failing test, named in its commit and in the run records.

@@ -23,4 +23,8 @@ set scan_chains_per_clock {clk_core 20 clk_pt 4}
 set scan_first_port 88
 
 # PLACEMENT
-set place_density 0.60
+# The distributor area is sized for its cells at half utilization after a growth of 1.3, so
+# they fill 65% of its free sites. At a target density of 0.60 the placer spread them into
+# the channels and the south strip, 100 um and more from the distributor (runs T6 and T9):
+# the target lies above their fill, so that they stay in their own area.
+set place_density 0.80
