@@ -99,3 +99,25 @@ Repair then grew the partition to 101,500 cells at 69.5% and ended at -479.1 ps 
 in global placement, which also diverged in runs 3, 4 and 7 above with the line buffer fences. A placement density of 0.60 instead of 0.65 diverged as well (GPL-0324, -961.5 ps, 74,757 cells), so the
 density alone is not the lever. The committed state therefore has no valid placement of the MAC partition;
 M2 and M3 are its last valid ones.
+
+Placement of the committed netlist again (M5, M6)
+-------------------------------------------------
+
+On a new machine, the committed RTL (commit "Checks start at the first reset", whose change leaves the
+synthesized logic alone) placed without divergence at three threads (M5): the global placement ended at an
+overflow of 0.0996 after 437 iterations, and the first setup repair reached +0.1 ps. The flow then lost it::
+
+   Setup after repair: WNS 0.1 ps, TNS 0.0 ps
+   [INFO RSZ-0034] Found 2067 slew violations.
+   [INFO RSZ-0038] Inserted 4504 buffers in 1991 nets.
+   Cells moved off macros: 1264
+   wns_ps -93.7
+
+The second electrical repair places its buffers on straight lines between pins, over the SRAMs too, and the
+1,264 cells moved off them lengthened the paths from ``u_mac_cache.stage3_kind_q`` into the 256 dirty bits
+(``way_dirty_q``), which fan out across the core. Placement now repairs setup once more on the legal
+placement and legalizes the few cells it resizes. Run M6 (commit "Placement: setup repaired once more on
+the legal placement", four threads) went from -93.7 ps to +0.3 ps, TNS 0, hold +17.8 ps at SS before the
+tree, 63,144 cells, 9,408 um2 of cells, 47.8% utilization, 3.1% SLVT, in 408 s. The MAC partition's
+placement therefore meets the mark of -50 ps. The divergence of M4 did not recur, and its cause is not
+known; the placement still reverts to the snapshot with the least wire length if it diverges.

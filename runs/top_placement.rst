@@ -1,9 +1,11 @@
 Top level: first placements
 ===========================
 
-These runs placed ``write_engine`` on a die of 543.3 x 271.9 um with a 25 um south strip, from partition
+Runs T1 to T8 placed ``write_engine`` on a die of 543.3 x 271.9 um with a 25 um south strip, from partition
 views written after the partitions' placement. None reached the timing marks, and the last one was stopped
-during timing repair, so no top placement is landed.
+during timing repair. Runs T9 and T10 used the die of 566.3 x 283.2 um that the MAC partition's growth of
+1.68 gives, and the views of the placed lane (L16) and MAC partition (M6); T10 is the first complete top
+placement.
 
 Partition views
 ---------------
@@ -67,8 +69,55 @@ Runs
      - 1.5 um of room beside the reset inverter
      - -1264.9 ps and 6,391 slew violations before repair; stopped during repair
 
+Runs T9 and T10
+---------------
+
+T9 placed the top at the old target density of 0.60 and was stopped after 13 minutes in its first setup
+repair, at -1413.9 ps before repair with 1,240 failing endpoints. The top's own cells fill 65% of the free
+sites of the distributor area (half utilization after a growth of 1.3), so at a target of 0.60 the placer
+spread them into the channels and the strip. T10 (commit "Specification: outlines at the utilization targets
+and the RTL freeze; top placement density 0.80", five threads, partition stages through placement at commit
+"Placement: setup repaired once more on the legal placement") placed at 0.80 and completed in 30 minutes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - WNS (ps)
+     - TNS (ps)
+   * - before setup repair
+     - -1124.8
+     - -439,810
+   * - after setup repair (13 minutes)
+     - -507.2
+     - -196,106
+   * - after the second electrical repair (10,169 buffers in 4,276 nets, 4,479 cells moved off the partitions)
+     - -740.2
+     - -243,239
+   * - placed
+     - -411.7 (``clk_pt`` -265.9)
+     - -146,317
+
+The placed top has 62,598 cells (9,385 um2, 14.4% SLVT) and 942 slew violations. Its worst path, traced
+cell by cell on the placed database, crosses the die twice::
+
+   u_distributor.hash_beat_domain[1] (south strip, x = 409 um)
+     -> east channel (402, 83) -> distributor (348, 164) ... 10 gates ... (355, 177)
+     -> place96863 (322, 203) -> place96859 (168, 51): 213 ps on one wire
+     -> line_data[9] at lane 2's inner edge                      -411.7 ps
+
+The distributor's registers are pulled toward their sinks in the partitions at all four corners of the die,
+and a path from a register beside ``u_mac`` through the distributor's logic into a lane link register in the
+west channel covers some 600 um in one cycle. The second worst group ends in the lane trackers'
+``slot_match`` (-369.2 ps), from the queue's ``next_select`` through 25 gates within the distributor.
+
 Open
 ----
+
+- The top's placement misses the mark (-411.7 ps against -50 ps on ``clk_core``, -265.9 ps against -42 ps on
+  ``clk_pt``). The causes above call for registers that stay beside their logic (fences for the distributor's
+  own registers, with only the link registers at the partitions' pins) and for the lane links to leave the
+  distributor toward the middle channel; the tracker's select path needs a pipeline stage.
 
 - ``clk_core`` after repair was -542 ps in T6. Distributor logic spread into the open south strip (tracker
   cells at an average y of 72 um, hint registers near y = 9 um), and the deepest path runs about 25 gates from

@@ -8,8 +8,19 @@ load_stage 4_cts {SS FF}
 # ROUTING LAYERS
 # Signals from M2, the clock from M4; M1 carries the rails and cell pins only.
 set_routing_layers -signal M2-$max_route_layer -clock M4-$max_route_layer
-set_global_routing_layer_adjustment M2-$max_route_layer 0.25
-set_global_routing_layer_adjustment M2 0.45
+# A level may set its own adjustments (layer_adjustment for M2 and up, m2_adjustment for M2)
+# in its routing settings.
+if {[file exists flow/$level/routing.tcl]} {
+  source flow/$level/routing.tcl
+}
+if {![info exists layer_adjustment]} {
+  set layer_adjustment 0.25
+}
+if {![info exists m2_adjustment]} {
+  set m2_adjustment 0.45
+}
+set_global_routing_layer_adjustment M2-$max_route_layer $layer_adjustment
+set_global_routing_layer_adjustment M2 $m2_adjustment
 
 # GLOBAL ROUTE
 pin_access

@@ -24,8 +24,12 @@ set stages [dict create \
   finish    [list route [concat $common flow/lib/finish.tcl flow/lib/report.tcl flow/lib/image.py flow/$level/clock.tcl] {final.odb final.gds final.v final.spef}]]
 lassign [dict get $stages $stage] previous scripts outputs
 
-# The level's settings and constraints feed every stage; synthesis also reads the RTL.
+# The level's settings and constraints feed every stage; synthesis also reads the RTL. A
+# level's routing settings, where it has them, feed the routing stages alone.
 set inputs [concat $scripts flow/$level/setup.tcl [glob -nocomplain constraints/$level.*.sdc]]
+if {$stage in {grt route}} {
+  set inputs [concat $inputs [glob -nocomplain flow/$level/routing.tcl]]
+}
 if {$stage eq "synth"} {
   set rtl_files {}
   set partitions {}
