@@ -2,6 +2,7 @@ source flow/lib/common.tcl
 source flow/lib/scan.tcl
 source flow/lib/report.tcl
 source flow/lib/repair.tcl
+source flow/lib/routing.tcl
 set start [clock seconds]
 load_stage 3_place {SS FF}
 
@@ -43,9 +44,14 @@ puts [format "Hold after the tree: WNS %.1f ps" [worst_slack -min]]
 # TIMING REPAIR
 # Hold is repaired at both corners with 10 ps over the SDC's uncertainty, which leaves room
 # for the routed parasitics and for the flat timing of the partitions inside the top.
-repair_timing -setup -repair_tns 100 -max_utilization 90
-repair_timing -hold -hold_margin 10 -max_buffer_percent 12 -max_utilization 90
-limit_flavour_share SL $slvt_cap
+load_routing_settings
+if {$repair_timing_after_tree} {
+  repair_timing -setup -repair_tns 100 -max_utilization 90
+  repair_timing -hold -hold_margin 10 -max_buffer_percent 12 -max_utilization 90
+  limit_flavour_share SL $slvt_cap
+} else {
+  puts "Timing repair after the tree: skipped (flow/$level/routing.tcl)"
+}
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -1,6 +1,7 @@
 source flow/lib/common.tcl
 source flow/lib/report.tcl
 source flow/lib/repair.tcl
+source flow/lib/routing.tcl
 set start [clock seconds]
 set ::clock_tree_built 1
 load_stage 4_cts {SS FF}
@@ -8,17 +9,8 @@ load_stage 4_cts {SS FF}
 # ROUTING LAYERS
 # Signals from M2, the clock from M4; M1 carries the rails and cell pins only.
 set_routing_layers -signal M2-$max_route_layer -clock M4-$max_route_layer
-# A level may set its own adjustments (layer_adjustment for M2 and up, m2_adjustment for M2)
-# in its routing settings.
-if {[file exists flow/$level/routing.tcl]} {
-  source flow/$level/routing.tcl
-}
-if {![info exists layer_adjustment]} {
-  set layer_adjustment 0.25
-}
-if {![info exists m2_adjustment]} {
-  set m2_adjustment 0.45
-}
+# A level may set its own adjustments in its routing settings.
+load_routing_settings
 set_global_routing_layer_adjustment M2-$max_route_layer $layer_adjustment
 set_global_routing_layer_adjustment M2 $m2_adjustment
 
@@ -41,9 +33,11 @@ foreach round {1 2} {
     puts [format "Setup before round %d: WNS %.1f ps, TNS %.1f ps" $round [worst_slack -max] [total_negative_slack -max]]
   }
   repair_design -slew_margin 20 -cap_margin 20
-  repair_timing -setup -setup_margin 15 -repair_tns 100 -max_utilization 90
-  repair_timing -hold -hold_margin 10 -max_buffer_percent 12 -max_utilization 90
-  limit_flavour_share SL $slvt_cap
+  if {$repair_timing_after_tree} {
+    repair_timing -setup -setup_margin 15 -repair_tns 100 -max_utilization 90
+    repair_timing -hold -hold_margin 10 -max_buffer_percent 12 -max_utilization 90
+    limit_flavour_share SL $slvt_cap
+  }
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $reports/grt_congestion_round$round.rpt

@@ -25,10 +25,10 @@ set stages [dict create \
 lassign [dict get $stages $stage] previous scripts outputs
 
 # The level's settings and constraints feed every stage; synthesis also reads the RTL. A
-# level's routing settings, where it has them, feed the routing stages alone.
+# level's tree and routing settings, where it has them, feed those stages alone.
 set inputs [concat $scripts flow/$level/setup.tcl [glob -nocomplain constraints/$level.*.sdc]]
-if {$stage in {grt route}} {
-  set inputs [concat $inputs [glob -nocomplain flow/$level/routing.tcl]]
+if {$stage in {cts grt route}} {
+  set inputs [concat $inputs flow/lib/routing.tcl [glob -nocomplain flow/$level/routing.tcl]]
 }
 if {$stage eq "synth"} {
   set rtl_files {}
