@@ -41,7 +41,10 @@ grt-%: cts-%
 route-%: grt-%
 	@$(STAGE) $* route
 
-finish-%: route-%
+eco-%: route-%
+	@$(STAGE) $* eco
+
+finish-%: eco-%
 	@$(STAGE) $* finish
 
 # The top places the partitions as macros from their abstracts.

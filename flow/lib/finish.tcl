@@ -2,7 +2,7 @@ source flow/lib/common.tcl
 source flow/lib/report.tcl
 set start [clock seconds]
 set ::clock_tree_built 1
-load_stage 5_route {SS FF}
+load_stage 5_eco {SS FF}
 
 # FILL
 # Plain fill only, of every flavour, since the placer fills each gap with its neighbours'

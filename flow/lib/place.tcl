@@ -11,7 +11,11 @@ set flavour_patterns [lmap vt [lrange $vt_list 1 end] {format "*_ASAP7_75t_%s" [
 set_dont_use $flavour_patterns
 
 # GLOBAL PLACEMENT
-global_placement -timing_driven -density $place_density
+# A level may add options of its own to both global placements (place_options in its setup).
+if {![info exists place_options]} {
+  set place_options {}
+}
+global_placement -timing_driven -density $place_density {*}$place_options
 
 # SCAN CHAINS
 foreach line [stitch_scan_chains $scan_chains_per_clock $scan_first_port] {
@@ -43,7 +47,7 @@ foreach name $lifted {
   [[ord::get_db_block] findInst $name] setPlacementStatus NONE
 }
 puts "Cells on macros taken off for placement: [llength $lifted]"
-if {[llength $lifted] > 0 && [catch {global_placement -incremental -timing_driven -density $place_density} message]} {
+if {[llength $lifted] > 0 && [catch {global_placement -incremental -timing_driven -density $place_density {*}$place_options} message]} {
   puts "Incremental placement stopped: $message"
   foreach name $lifted {
     set inst [[ord::get_db_block] findInst $name]

@@ -21,7 +21,8 @@ set stages [dict create \
   cts       [list place [concat $common flow/lib/cts.tcl flow/lib/repair.tcl flow/lib/scan.tcl flow/lib/report.tcl flow/$level/clock.tcl] {4_cts.odb}] \
   grt       [list cts [concat $common flow/lib/grt.tcl flow/lib/repair.tcl flow/lib/report.tcl flow/$level/clock.tcl] {5_grt.odb}] \
   route     [list grt [concat $common flow/lib/route.tcl flow/lib/report.tcl flow/$level/clock.tcl] {5_route.odb}] \
-  finish    [list route [concat $common flow/lib/finish.tcl flow/lib/report.tcl flow/lib/image.py flow/$level/clock.tcl] {final.odb final.gds final.v final.spef}]]
+  eco       [list route [concat $common flow/lib/eco.tcl flow/lib/report.tcl flow/$level/clock.tcl] {5_eco.odb}] \
+  finish    [list eco [concat $common flow/lib/finish.tcl flow/lib/report.tcl flow/lib/image.py flow/$level/clock.tcl] {final.odb final.gds final.v final.spef}]]
 lassign [dict get $stages $stage] previous scripts outputs
 
 # The level's settings and constraints feed every stage; synthesis also reads the RTL. A
@@ -129,6 +130,9 @@ switch $stage {
   }
   abstract {
     set runs [lmap corner {SS TT FF} {list [list VIEW_CORNER $corner] $openroad}]
+  }
+  eco {
+    set runs [list [list {ECO_STEP find} $openroad] [list {ECO_STEP apply} $openroad]]
   }
   default {
     set runs [list [list {} $openroad]]
