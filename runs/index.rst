@@ -204,8 +204,57 @@ threads a tool.
      - 13,703
      - 69.5%
      - `mac_pipelining`_
+   * - M5
+     - mac_partition
+     - global placement, committed RTL, new machine; converged
+     - -93.7
+     - -2,402
+     - +17.8
+     - -
+     - -
+     - 63,151
+     - 9,408
+     - 47.8%
+     - `mac_pipelining`_
+   * - M6
+     - mac_partition
+     - global placement, setup repaired on the legal placement
+     - +0.3
+     - 0
+     - +17.8
+     - -
+     - -
+     - 63,144
+     - 9,408
+     - 47.8%
+     - `mac_pipelining`_
+   * - L16
+     - crypto_lane
+     - detailed route, ECO, GDS, whole sign-off run (SIGNOFF PASS)
+     - +11.9
+     - 0
+     - +0.3
+     - 0
+     - 0
+     - 46,810
+     - 7,160
+     - 43.9%
+     - `lane_route`_
+   * - T10
+     - write_engine
+     - global placement, density 0.80, placed views of L16 and M6
+     - -411.7
+     - -146,317
+     - +23.1
+     - -
+     - -
+     - 62,598
+     - 9,385
+     - 18.7%
+     - `top_placement`_
 
 .. _lane_pipelining: lane_pipelining.rst
 .. _first_placement: first_placement.rst
 .. _lane_route: lane_route.rst
 .. _mac_pipelining: mac_pipelining.rst
+.. _top_placement: top_placement.rst

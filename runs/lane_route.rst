@@ -113,3 +113,71 @@ start value and ``rst_n`` at ``u_mac`` is not yet low. The RTL runs pass. Each m
 ``signoff/pending``.
 
 .. image:: images/crypto_lane_final.png
+
+Run L16: the lane signed off
+----------------------------
+
+On a new machine, with the RTL checks waiting for the first reset (the gate-level runs of L15 had failed on
+them) and four flow changes made from L15's misses, the lane went from synthesis to GDS with six threads,
+placement and tree at commit "Placement: setup repaired once more on the legal placement", global route at
+"Global route: two repair rounds, each led by the electrical repair" and the ECO at "Flow: ECO stage on the
+routed database ahead of fill; placement options per level"; the scripts of those stages are the ones
+committed, and the later change to the placement script (the release of fixed cells) does nothing in a
+partition, which has none.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup (ps)
+     - Hold (ps)
+     - What changed since L15
+   * - placement
+     - +5.7 (-22.6 before the last repair)
+     - +18.5
+     - setup repaired once more on the legal placement
+   * - tree
+     - -1.3
+     - +6.1
+     - leaves of at most 12 sinks within 40 um, BUFx8 and BUFx12 only
+   * - global route
+     - +4.8
+     - +0.8
+     - two repair rounds, each led by the electrical repair, setup with 15 ps to spare
+   * - detailed route
+     - 
+     - 
+     - 0 markers after 8 passes, 64 minutes
+   * - ECO and final (flow extraction)
+     - +11.9
+     - +1.9
+     - 8 drivers of pins over 95 ps moved to a faster flavour
+   * - sign-off
+     - +11.9
+     - +0.3
+     - 
+
+A first version of the global route stage repaired slew last, after the timing repairs, and its result read
+-33.0 ps and -7.2 ps of hold; the stage was stopped ahead of detailed routing and rewritten as two rounds. The
+first sign-off run of the routed lane left two pins over the slew limit (``_38039_/A2`` at 102.4 ps,
+``place29578/Y`` at 100.5 ps); every other check that L15 had failed passed. The ECO stage then moved the
+drivers of the 10 data pins that its own extraction read over 95 ps to the next faster flavour (R to L, L to
+SL), whose layout is the same. Its first version saved the database after extraction, which reorders the
+wires and drops the router's patches, and lvs failed on nine M2 patches missing from the GDS::
+
+   fail gds/wires: 9 wires, vias or pins of the database are missing from the GDS: on M2 at 9.114 7.983 um, ...
+
+The stage now lists the changes in one session and applies them to the routed database as saved in another.
+The whole sign-off run that followed, with ``--record``, passed::
+
+   SIGNOFF PASS crypto_lane: 26 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults, record
+
+Figures of that run: setup +11.9 ps, hold +0.3 ps, clock latency 331 ps, skew 74 ps, clock pin slew 56.9 ps at
+TT, power 28.8 mW, IR drop 0.43% (3.0 mV), 7,159.7 um2 of cells, wire length 374,486 um. The run was made in
+a worktree outside the project's parent folder, where the lock was not found; ``signoff run --only lock`` on
+the same build in the project's checkout passed. The own checks on the final database passed: utilization
+43.9% against 46% +- 3, SLVT 1.4%, hold cells 2.21% of the cell area, 546 of 546 ports on their edges, 16
+chains of at most 470 flops, and the scan shift through all 7,511 flops.
+
+.. image:: images/crypto_lane_final.png
+   :width: 480
