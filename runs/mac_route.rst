@@ -1,0 +1,63 @@
+MAC partition: tree and global route
+====================================
+
+These runs carried the placed MAC partition of run M6 (+0.3 ps, 63,144 cells, 47.8%) into the tree and global
+routing. None reached detailed routing: the partition's wires do not fit its routing layers at the
+specified utilization, and the global router did not converge. Four threads a tool.
+
+Run M7: tree, and a global route that does not converge
+-------------------------------------------------------
+
+The tree (commit "Placement: setup repaired once more on the legal placement") read -147.4 ps of setup and
+-62.1 ps of hold before repair. Setup repair reached -45.6 ps; hold repair stopped at -20.4 ps with 7,007
+endpoints found and one buffer inserted::
+
+   [INFO RSZ-0046] Found 7007 endpoints with hold violations.
+       final |     120 |       1 |            0 |    +4.0% | -20.352 | -1576.766 | u_mac_cache.u_hint_queue.entry_data[195]$_DFF_P_/D
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+
+The worst hold paths run from the hint link's input ports into the hint queue, whose clock arrives 62 ps
+after the registers' mean arrival (441.4 ps against 378.9 ps). Why the repair inserted one buffer and
+stopped is not known; the lane's tree stage inserted 1,863 in the same flow.
+
+The global route then ran its rip-up iterations for 45 minutes and had reached the 27th of 100 when it was
+stopped. A global route of the same database with no rip-up iterations showed the demand::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              347338        264061           76.02%             8 /  0 / 23727
+   M3              696021        418729           60.16%             1 /  9 / 1943
+   M4              533914        407639           76.35%            13 /  1 / 36663
+   M5              589377        230711           39.14%             1 /  6 / 2340
+   M6              441702        339041           76.76%            16 /  1 / 12509
+   Total          2608352       1660181           63.65%            39 / 17 / 77182
+   [INFO GRT-0018] Total wirelength: 1098721 um
+
+That is 40 um of wire per um2 of the partition (27,365 um2), against 23 in the lane (457,729 um over 19,699 um2
+in L16), and the horizontal
+layers carry it: M2, M4 and M6 are three quarters used where the vertical M5 is at 39%. Binned at 20 um, the
+overflow lies over the three SRAM columns (the west pair at x = 25 to 58 um, the tag SRAM at 94 to 127 um, the
+east pair at 164 to 197 um), where the SRAMs block M1 to M4 over 84 of the row's 123 um and only M6 runs
+east to west. Everything that passes between lane 2's links and line buffer at the west edge, the set
+pipeline and AXI master in the middle, and lane 3's at the east edge crosses a column. With the global
+route adjustments lowered from 0.25 to 0.10 (0.45 to 0.30 on M2) the first pass was 21,657 edges short
+(M4 9,173, M6 6,050, M2 4,166); the rip-up iterations with these adjustments ran 45 minutes to the 21st
+iteration and were stopped.
+
+Runs M8 and M9: routability-driven placement
+--------------------------------------------
+
+The placer's routability mode inflates cells where its own estimate is congested. At the target density of
+0.65 (M8) it spread them over the SRAMs: 23,629 cells were moved off macros and setup read -1037.9 ps after
+repair, and the run was stopped. At 0.55 (M9) placement met setup (+0.1 ps), but the tree stage read
+-90.8 ps and -34.0 ps of hold, and the first global route pass was worse than M7's: 1,453,598 um of wire and
+103,344 edges short at the same adjustments. Neither is kept; the committed flow places as in M6.
+
+Open
+----
+
+- The MAC partition is not routed. Its wires need more horizontal tracks than M2 to M6 give over its SRAM
+  columns at 52% utilization. The next step is in the floorplan: fewer signals across the SRAM columns (the
+  line buffers of lanes 2 and 3 inside the columns rather than along the edges, so that only their 390-bit
+  links cross; the pairs nearer the core's edges), and the same measurement, a first global-route pass,
+  to judge each change.
+- The tree stage's hold repair stops after one buffer (above).
