@@ -52,6 +52,21 @@ repair, and the run was stopped. At 0.55 (M9) placement met setup (+0.1 ps), but
 -90.8 ps and -34.0 ps of hold, and the first global route pass was worse than M7's: 1,453,598 um of wire and
 103,344 edges short at the same adjustments. Neither is kept; the committed flow places as in M6.
 
+Run M10: line buffers of lanes 2 and 3 inside the SRAM columns
+---------------------------------------------------------------
+
+To take the 512-bit line buffer outputs of lanes 2 and 3 off the crossings, their fences were moved from the
+west and east edges to the inner sides of the SRAM pairs, so that only the links (about 390 bits a lane)
+would cross a pair. The global placement diverged and reverted to an earlier iteration, and the electrical
+repair that followed found 14,062 slew violations and stopped::
+
+   [WARNING GPL-0999] Revert to iter:  323 overflow: 0.137 HPWL: 626676774
+   [INFO RSZ-0038] Inserted 52775 buffers in 14015 nets.
+   [CRITICAL RSZ-2008] buffering pin input58742/Y: wire step options empty
+
+The partition's global placement has diverged before whenever its fences changed (runs 3, 4 and 7 of the
+pipelining record), so the idea was not judged at global route. The flow is unchanged.
+
 Open
 ----
 
@@ -60,4 +75,9 @@ Open
   line buffers of lanes 2 and 3 inside the columns rather than along the edges, so that only their 390-bit
   links cross; the pairs nearer the core's edges), and the same measurement, a first global-route pass,
   to judge each change.
-- The tree stage's hold repair stops after one buffer (above).
+- The tree stage's hold repair stops after one buffer (above). A repair of M7's tree database at both
+  corners without the stage's utilization cap of 90% (``-max_utilization``) inserted 216 buffers and took
+  hold from -19.2 ps to -8.2 ps, where it stopped on the hint queue's registers
+  (``u_mac_cache.u_hint_queue.entry_data[221]``), whose input ports also feed paths that fail setup
+  (-50.7 ps). So the cap binds in this partition, although its cells fill 48% of the core, and the hint
+  ports' nets need their queue loads split from the rest before hold can be repaired there.

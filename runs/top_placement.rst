@@ -111,6 +111,39 @@ and a path from a register beside ``u_mac`` through the distributor's logic into
 west channel covers some 600 um in one cycle. The second worst group ends in the lane trackers'
 ``slot_match`` (-369.2 ps), from the queue's ``next_select`` through 25 gates within the distributor.
 
+Run T11: a region for the distributor
+-------------------------------------
+
+To keep the distributor's registers beside its logic, an inclusive region held the 5,356 cells of
+``u_distributor`` to the north row between the lanes (246.3 x 122.6 um), and the link and relay registers
+stayed free. At the target density of 0.80 the global placement stopped::
+
+   [ERROR GPL-0305] RePlAce diverged during gradient descent calculation, resulting in an invalid step length (Inf or NaN).
+
+At 0.65 it ran 2,920 iterations without converging: the region reached an overflow of 0.86 at once, but the
+rest of the die stayed between 0.56 and 0.73 while the density penalty grew from 1.9e-05 to 5.2e+30, and the
+run was stopped. The cells outside the region (about 14,000 link and relay registers, ``ct_data``,
+``slice_data``, ``line_data`` among them, and the transmit stages) then have only the channels and the
+strip, which the placer could not spread them into. The region is not kept.
+
+A global route of T10 after its tree (timing repair skipped, see the top's routing settings) with no rip-up
+iterations measured the routing demand::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             1025102        673965           65.75%            10 /  1 / 40830
+   M3             1799292        916287           50.92%             1 / 17 / 217185
+   M4             1378188        789396           57.28%            10 /  2 / 29985
+   M5             1355375        241992           17.85%             2 /  8 / 37754
+   M6              892632        364335           40.82%             6 /  1 / 6169
+   M7              895801         66059            7.37%             0 /  9 / 6601
+   Total          7346390       3052034           41.54%            29 / 38 / 338524
+
+Binned at 40 by 30 um, the vertical overflow lies over the south row of partitions, where only M7 runs north
+to south, and most in the column beside ``u_mac``'s west edge (x = 160 to 200 um); the horizontal overflow
+lies at the north edge over the distributor and over lane 2. The wires that cross the partitions join the
+top's cells that the placer spread to the strip with the distributor. The global route with its rip-up
+iterations ran 51 iterations in 45 minutes without converging and was stopped.
+
 Open
 ----
 
