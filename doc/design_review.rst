@@ -68,7 +68,8 @@ later stage (routing, sign-off, ECO) say so.
      - serious
      - the revision A constraints limit clock paths to 75 ps, and the transmit bus repeaters are built to 75 ps
        with hold fixed at 10 ps uncertainty
-     - the clock-slew measurement of ``make signoff`` (routing stage, not yet run)
+     - sign-off's clock-slew measurement: the routed lane's clock pins at most 56.9 ps at TT (run L16); the
+       MAC partition and the top are not routed yet
    * - Two domains with overlapping MAC regions cached one line twice, and one writeback erased the other's MAC
      - serious
      - tags match on the address alone; a shared bit marks a line updated by a second domain; a FLUSH of either
@@ -100,7 +101,8 @@ later stage (routing, sign-off, ECO) say so.
      - serious
      - lanes 0 and 1 send outputs over the distributor into ``u_mac``'s north edge, the line link is 64 bits and
        carries key words
-     - the top's global route overflow (routing stage)
+     - the top's global route: its first pass after the tree (run T10) was 338,524 gcell edges short, the
+       most in the column beside ``u_mac``'s west edge, so the finding is open (Top level: first placements)
    * - The locked cell counts are twice the estimates, so a netlist three times the estimate passes the size
        check
      - serious
@@ -114,7 +116,8 @@ later stage (routing, sign-off, ECO) say so.
    * - The registered-port rule caught ``scan_en``, ``scan_in``, ``scan_out`` and ``rst_n``
      - minor
      - they are exempt
-     - scan shift simulation (routing stage)
+     - scan shift simulation: passes on the routed lane (run L16); the MAC partition and the top are not
+       routed yet
    * - The first transmit beat after ``rst_pt_n`` release was dropped without a rule
      - minor
      - the specification gives the first edge at which ``pt_in_valid`` is taken
