@@ -27,7 +27,10 @@ puts [format "Hold at global route: WNS %.1f ps" [worst_slack -min]]
 # its global route), then hold at both corners, then the legalization and the incremental
 # route of what moved. The electrical repair leads each round, since in run L16 one left
 # last, after the timing repairs, turned +3.7 ps into -33.0 ps and hold into -7.2 ps.
-foreach round {1 2} {
+if {!$repair_at_global_route} {
+  puts "Repair at global route: skipped (flow/$level/routing.tcl)"
+}
+foreach round [expr {$repair_at_global_route ? {1 2} : {}}] {
   if {$round > 1} {
     estimate_parasitics -global_routing
     puts [format "Setup before round %d: WNS %.1f ps, TNS %.1f ps" $round [worst_slack -max] [total_negative_slack -max]]

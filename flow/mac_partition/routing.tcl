@@ -5,3 +5,11 @@
 # iterations did not converge in 45 minutes (run M7), and 6,112 at 0 (0.20 on M2).
 set layer_adjustment 0.0
 set m2_adjustment 0.20
+
+# REPAIR AT GLOBAL ROUTE
+# The global route converged (run M11), but setup read -523.1 ps and hold -309.2 ps, where
+# the tree stage had left -45.6 ps and -20.4 ps, and the electrical repair that followed
+# made no step in 25 minutes. The worst gcells of the first pass held the clock nets of a
+# crowd of clock gates at the east SRAM pair's edge. This first pass carries the routed
+# layout to GDS without repair at global route; the tree stage still repairs.
+set repair_at_global_route 0
