@@ -252,9 +252,22 @@ threads a tool.
      - 9,385
      - 18.7%
      - `top_placement`_
+   * - M12
+     - mac_partition
+     - global route, adjustments 0 (0.20 on M2), no repair
+     - -523.1
+     - -1,220,344
+     - -309.2
+     - 0
+     - -
+     - 77,917
+     - -
+     - -
+     - `mac_route`_
 
 .. _lane_pipelining: lane_pipelining.rst
 .. _first_placement: first_placement.rst
 .. _lane_route: lane_route.rst
 .. _mac_pipelining: mac_pipelining.rst
 .. _top_placement: top_placement.rst
+.. _mac_route: mac_route.rst

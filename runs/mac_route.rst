@@ -67,14 +67,43 @@ repair that followed found 14,062 slew violations and stopped::
 The partition's global placement has diverged before whenever its fences changed (runs 3, 4 and 7 of the
 pipelining record), so the idea was not judged at global route. The flow is unchanged.
 
+Run M11: a converged global route
+---------------------------------
+
+A first pass over M7's tree database with the adjustments at 0 (0.20 on M2) was 6,112 edges short, and its
+worst gcells were not spread over the columns but stacked at two SRAM edges: at x = 160.7 um, y = 77 to 80 um
+(beside the east pair) one gcell held 214 wires on 28 vertical tracks, most of them the clock nets of the
+hint queue's entry gates and of ``clk_core``'s leaves, and at x = 60.4 um (beside the west pair) the clock
+nets of the writeback buffer and the AXI issue register. Allowing the clock down to M2 moved that demand to
+M3 and left 7,734 edges short, so the clock keeps M4 and up.
+
+With these adjustments (commit "MAC partition: global-route adjustments of 0 (0.20 on M2)") the global route
+converged after 30 rip-up iterations, with 0 overflow and 1,251,324 um of wire (M2 63.7%, M3 59.1%, M4 56.2%,
+M5 32.5%, M6 50.5%). Timing on its wires read::
+
+   Setup at global route: WNS -523.1 ps, TNS -1220343.9 ps
+   Hold at global route: WNS -309.2 ps
+
+against -45.6 ps and -20.4 ps after the tree. The worst hold path shows why: the clock of
+``u_mac_cache.last_line_q`` arrives at 770.5 ps, 385 ps after that of its launching register, and the
+register's hold time on that clock's slew is 69.4 ps. Its gate's clock net (``last_clock``) was among the
+nets of the crowded gcells of the first pass, and the route that converged took it the long way. The
+electrical repair that leads the stage's repair rounds then
+made no step in 25 minutes, and the run was stopped. The partition's settings now skip the repair at global
+route for this first pass, so that its layout reaches GDS and a sign-off run with these misses. Run M12 (commit
+"Flow: a level may skip the repair at global route; the MAC partition does for its first pass", eight threads)
+repeated the converged global route exactly (1,251,324 um, -523.1 ps, -309.2 ps) and went on to detailed
+routing.
+
 Open
 ----
 
-- The MAC partition is not routed. Its wires need more horizontal tracks than M2 to M6 give over its SRAM
-  columns at 52% utilization. The next step is in the floorplan: fewer signals across the SRAM columns (the
-  line buffers of lanes 2 and 3 inside the columns rather than along the edges, so that only their 390-bit
-  links cross; the pairs nearer the core's edges), and the same measurement, a first global-route pass,
-  to judge each change.
+- The MAC partition's global route converges only with the adjustments at 0, and its timing on the routed
+  wires is far off (-523.1 ps, hold -309.2 ps). The wires need more horizontal tracks than M2 to M6 give
+  over its SRAM columns at 52% utilization, and the clock gates that crowd at two SRAM edges need room. The
+  next step is in the floorplan: fewer signals across the SRAM columns (M10's move of the line buffers
+  diverged in placement, so a placement that converges with it comes first), the clock gates spread from the
+  SRAM edges, and the same measurement, a first global-route pass, to judge each change.
 - The tree stage's hold repair stops after one buffer (above). A repair of M7's tree database at both
   corners without the stage's utilization cap of 90% (``-max_utilization``) inserted 216 buffers and took
   hold from -19.2 ps to -8.2 ps, where it stopped on the hint queue's registers

@@ -12,8 +12,10 @@ and the MAC partition `mac_partition`, with 15 SRAMs.
 
 The design is **not signed off**. The lane is routed to GDS and signed off: its whole `signoff run` ends in
 SIGNOFF PASS with setup +11.9 ps and hold +0.3 ps (run L16). The MAC partition is placed within the
-placement mark (+0.3 ps, run M6), but not routed: its wires need more horizontal tracks than M2 to M6 give
-over its SRAM columns, and its global route did not converge (runs M7 to M9). The top's first complete
+placement mark (+0.3 ps, run M6), but its wires need more horizontal tracks than M2 to M6 give over its SRAM
+columns: its global route converges only with the router's adjustments at 0, and then reads -523.1 ps of
+setup and -309.2 ps of hold, since gated clock nets take long detours (runs M7 to M12). Its detailed route
+and sign-off run are not recorded. The top's first complete
 placement misses the mark by far (-411.7 ps, run T10), and its global route is 338,524 gcell edges short. The
 RTL is frozen (Specification, RTL freeze). The open items are listed in `signoff/pending`, and the runs behind
 every figure in `runs/`.
@@ -33,7 +35,7 @@ PASS with 26 checks, run recorded", whose bench and mutants run the top's bench.
 | Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20 | met, two survivors listed in `doc/verification.rst` |
 | Coverage | 90% of lines and branches at every level | 100% and 100% at every level, three points excluded with reasons | met |
 | clk_core 1.0 GHz, lane | setup slack at least 0 at sign-off; -50 ps at placement | +5.7 ps placed; +11.9 ps setup, +0.3 ps hold at sign-off (L16) | met |
-| clk_core 1.0 GHz, MAC partition | as above | +0.3 ps placed (M6); -45.6 ps setup, -20.4 ps hold after the tree (M7); not routed | placement mark met; open after it (`runs/mac_route.rst`) |
+| clk_core 1.0 GHz, MAC partition | as above | +0.3 ps placed (M6); -45.6 ps setup, -20.4 ps hold after the tree (M7); -523.1 ps, hold -309.2 ps at global route (M12) | placement mark met; open after it (`runs/mac_route.rst`) |
 | clk_core and clk_pt, top | as above, clk_pt 1.2 GHz (-42 ps at placement) | -411.7 ps on clk_core, -265.9 ps on clk_pt placed (T10) | open (`runs/top_placement.rst`) |
 | Utilization | 46% lanes, 52% MAC partition, on the final layout | lane 43.9% routed (L16); MAC 47.8% placed (M6) | met on the lane |
 | Outline, channels, edges, layers | 2:1 die, channels at most 12 um, pin edges, M6 partitions, M7 top | floorplan check passes on the routed lane (L16) and the placed MAC partition; outlines in the specification | open at the top |
