@@ -260,9 +260,9 @@ threads a tool.
      - -309.2
      - 0
      - -
-     - 77,917
-     - -
-     - -
+     - 74,713
+     - 10,553
+     - 53.6%
      - `mac_route`_
 
 .. _lane_pipelining: lane_pipelining.rst
