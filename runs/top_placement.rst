@@ -142,7 +142,10 @@ Binned at 40 by 30 um, the vertical overflow lies over the south row of partitio
 to south, and most in the column beside ``u_mac``'s west edge (x = 160 to 200 um); the horizontal overflow
 lies at the north edge over the distributor and over lane 2. The wires that cross the partitions join the
 top's cells that the placer spread to the strip with the distributor. The global route with its rip-up
-iterations ran 51 iterations in 45 minutes without converging and was stopped.
+iterations ran 51 iterations in 45 minutes without converging and was stopped. With the adjustments at 0
+(0.20 on M2), as the MAC partition needs, the first pass was still 203,783 edges short, 167,214 of them on
+M3: the vertical wires that cross the partitions, where only M7 runs north to south, need more than M7
+gives, while M7 as a whole carries 6% of its tracks.
 
 Open
 ----
