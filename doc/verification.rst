@@ -14,8 +14,9 @@ The bench has five parts around the single instance ``dut``:
   bases and packet numbers, and records the data write, the MAC and the completion that the packet must
   produce;
 - ``axi_memory``, the AXI partner, with random latency (20 to 100 cycles by default), responses in issue order
-  within an ID and in random order across IDs, per-address error responses and extra read latency, and random
-  or long low stretches of ``awready``, ``wready`` and ``arready``;
+  within an ID and in random order across IDs, per-address error responses and extra read latency, random
+  or long low stretches of ``awready``, ``wready`` and ``arready``, and a hold of ``awready`` and ``wready``
+  that the test sets and clears;
 - a monitor of every port on ``clk_core``, which pairs W beats with AW transfers, matches responses to
   transfers and checks completions;
 - a reference pipeline of the transmit bus on ``clk_pt``, two register stages behind a two-flop model of the
@@ -100,7 +101,8 @@ are kept to a few thousand cycles because gate-level and mutant runs repeat them
      - FLUSH after domain-0 writes only; FLUSH behind a keyed WRITE whose fill takes 400 more cycles with a
        domain-0 WRITE to the same line behind it; slow writebacks (300 more cycles on ID 1) with an eviction
        right before a FLUSH; FLUSHes between WRITEs to one MAC line; five WRITEs to one cache set with a 32 KB
-       stride then FLUSH; two WRITEs to one line whose first MAC waits for a slow fill
+       stride then FLUSH; ten WRITEs to each of four lines whose fills take 600 more cycles, so that MAC
+       updates back up into every lane; two WRITEs to one line whose first MAC waits for a slow fill
    * - config
      - KEY_LOAD and REG_WRITE among WRITEs of the same and other domains, key reload, MAC_BASE moved while
        earlier lines are in flight, rewrites of one line across a key change; then each keyed domain 1 to 11
@@ -109,15 +111,18 @@ are kept to a few thousand cycles because gate-level and mutant runs repeat them
    * - errors
      - every request error (opcodes 0, 5 and 15, domains 11 unkeyed and 12 to 15, FLUSH of domain 13,
        KEY_LOAD and REG_WRITE to domains 0, 12 and 14, register indexes 1 and 0xff); error responses on
-       data writes (keyed and domain 0), on a fill, on writebacks of four lines evicted from one set, and on
-       the writeback of a line shared by domains 8 and 9, then reported to every domain
+       data writes (keyed and domain 0), on the fills of 24 MAC lines of domain 4 (after which every other
+       domain's FLUSH must report OK), on writebacks of four lines evicted from one set, and on the writeback
+       of a line shared by domains 8 and 9, then reported to every domain
    * - shared
      - domains 1 and 2 with one MAC_BASE writing slots of one MAC line, one slot rewritten by the other domain,
        a clean line updated by the other domain, FLUSH of either domain; memory is compared after each FLUSH
    * - backpressure
      - with ``cpl_ready`` held low, eight FLUSHes and then 120 REG_WRITEs, FLUSHes, request errors and
        WRITEs, which must leave ``in_valid`` waiting with ``in_ready`` low after 1,000 cycles and complete once
-       ``cpl_ready`` rises; then 300 random packets of every kind with 40% gaps on ``in_valid``, ``cpl_ready``
+       ``cpl_ready`` rises; twice, ``awready`` and ``wready`` held low for 600 cycles while every lane fills
+       its six line slots with domain-0 lines around one keyed line and one more keyed line waits for a slot;
+       then 300 random packets of every kind with 40% gaps on ``in_valid``, ``cpl_ready``
        low for 100 to 400 cycles at a time, ``awready``, ``wready`` and ``arready`` low for 50 to 300 cycles at
        a time and 20% of other cycles, transmit traffic
    * - reset_core
@@ -256,6 +261,34 @@ survivor is no longer drawn. The two survivors stay listed until a test catches 
    * - ``tweak_unit``, ``front_prepare`` stuck at 1 in lane 3
      - a data block may start without its tweak stored
      - the runs never have a prepare without stored data in lane 3
+
+The lane's own check (``signoff/crypto_lane.toml``) mutates ``u_lane0`` alone and runs the same bench around
+it. Its first run caught 29 of 30 mutants over all modules and 16 of 20 in control logic, and two more (a
+clock-gate latch stuck at 1 and one bit of a partial product in the hash multiplier) were proved to change no
+output. Three steps were added for its survivors, and the check now catches 30 of 30 and 19 of 20:
+
+- errors, fills failing on 24 MAC lines of domain 4, so that every lane slot carries one of the updates and a
+  wrong domain on any of them gives another domain's FLUSH a MEMORY_ERROR (a flipped domain bit of the MAC
+  update from lane slot 2);
+- flush_order, ten WRITEs to each of four lines behind slow fills, so that a result waits while the next hash
+  reaches its last word (a hash unit that drops that word hangs);
+- backpressure, the write channels held while all six line slots of every lane fill (hash and front pointers
+  that pass a line twice leave a keyed line behind them and hang).
+
+One lane survivor remains:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - What it changes
+     - Likely reason no run sees it (reasoned, not checked by a run)
+   * - ``line_tracker``, ``header_start`` inverted as the condition of the clear of ``mac_sent`` in lane 0
+     - a slot's MAC-sent flag is cleared in the second header beat instead of the first, and the flag of the
+       slot at the header pointer is cleared in every cycle without a header start
+     - no port can change. In the second beat the slot's data-freed flag is already clear, so the line cannot
+       be released. The slot at the header pointer is free, or with all six slots full it holds the oldest
+       line, which is released in the cycle after its MAC is issued, while the flag still reads 1
 
 Design review findings
 ----------------------

@@ -40,6 +40,7 @@ module axi_memory (
   int stretch_start_percent = 0;              // chance per cycle of starting a long low stretch
   int stretch_min = 50;
   int stretch_max = 300;
+  bit write_hold = 1'b0;                      // AW and W ready held low
   logic [63:0] random_state = 64'h9e3779b97f4a7c15;
 
   // STATE
@@ -233,8 +234,8 @@ module axi_memory (
         end
       end
 
-      awready <= next_ready(0);
-      wready <= next_ready(1);
+      awready <= next_ready(0) && !write_hold;
+      wready <= next_ready(1) && !write_hold;
       arready <= next_ready(2);
     end
   end

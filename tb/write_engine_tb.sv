@@ -1161,6 +1161,16 @@ module write_engine_tb;
     send_flush(4);
     wait_done(4000);
 
+    // four lines written ten times each behind slow fills of their MAC lines, so that the MAC updates of
+    // every lane back up into the lane
+    for (int k = 0; k < 4; k++) memory.read_extra_latency[mac_line_of(1, 56'h0600 + 56'(64 * k))] = 600;
+    for (int round = 0; round < 10; round++) begin
+      for (int k = 0; k < 4; k++) send_write(1, 56'h0600 + 56'(64 * k));
+    end
+    send_flush(1);
+    wait_done(4000);
+    memory.read_extra_latency.delete();
+
     // two writes to one line, the first MAC waiting for a fill
     line = 56'h0520;
     memory.read_extra_latency[mac_line_of(5, line)] = 300;
@@ -1254,15 +1264,17 @@ module write_engine_tb;
     wait_done(3000);
     memory.write_error.delete();
 
-    // fill error
-    line = 56'h3010;
-    mac_line = mac_line_of(4, line);
-    memory.read_error[mac_line] = 1'b1;
-    send_write(4, line);
+    // fill errors on 24 MAC lines, enough lines for every line slot of every lane
+    // Each error counts against domain 4 alone, so every other domain's FLUSH reports OK.
+    for (int k = 0; k < 24; k++) begin
+      line = 56'h3010 + 56'(8 * k);
+      memory.read_error[mac_line_of(4, line)] = 1'b1;
+      send_write(4, line);
+    end
     wait_quiet(150);
-    drop_mac_line(mac_line);
+    for (int k = 0; k < 24; k++) drop_mac_line(mac_line_of(4, 56'h3010 + 56'(8 * k)));
     error_state[4] = 1;
-    send_flush(4);
+    for (int domain = 0; domain < 12; domain++) send_flush(domain);
     send_flush(4);
     wait_done(3000);
     memory.read_error.delete();
@@ -1401,6 +1413,22 @@ module write_engine_tb;
     end
     cpl_ready_mode = 0;
     wait_done(6000);
+
+    // write channels held while every lane fills its six line slots with domain-0 lines around one keyed
+    // line, then one more keyed line waits for a slot. The lead of one or two domain-0 lines covers the
+    // lines that the write path takes in before it stops.
+    for (int lead = 1; lead <= 2; lead++) begin
+      memory.write_hold = 1'b1;
+      for (int round = 0; round < lead + 7; round++) begin
+        for (int k = 0; k < 4; k++) begin
+          send_write((round == lead + 1 || round == lead + 6) ? 1 : 0, 56'h0700 + 56'(64 * k));
+        end
+      end
+      wait_cycles(600);
+      memory.write_hold = 1'b0;
+      send_flush(1);
+      wait_done(4000);
+    end
 
     // random packets under backpressure
     gap_percent = 40;
