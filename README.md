@@ -31,7 +31,7 @@ PASS with 26 checks, run recorded", whose bench and mutants run the top's bench.
 | Write latency | at most 52 cycles | 52 (bench latency run) | met, no margin |
 | MAC latency, cache hit | at most 88 cycles | 84 (bench latency run) | met |
 | Top testbench | every run passes | 11 of 11 runs pass, and on the lane's netlists from random starts (gatesim, L16) | met |
-| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20 | met, two survivors listed in `doc/verification.rst` |
+| Mutants | 85% of 30, 70% of 20 in control | top 28 of 30, 20 of 20; lane 30 of 30, 19 of 20 | met, three survivors listed in `doc/verification.rst` |
 | Coverage | 90% of lines and branches at every level | 100% and 100% at every level, three points excluded with reasons | met |
 | clk_core 1.0 GHz, lane | setup slack at least 0 at sign-off; -50 ps at placement | +5.7 ps placed; +11.9 ps setup, +0.3 ps hold at sign-off (L16) | met |
 | clk_core 1.0 GHz, MAC partition | as above | +0.3 ps placed (M6); -45.6 ps setup, -20.4 ps hold after the tree (M7); -523.1 ps, hold -309.2 ps at global route (M12) | placement mark met; open after it (`runs/mac_route.rst`) |
