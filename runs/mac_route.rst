@@ -93,7 +93,14 @@ made no step in 25 minutes, and the run was stopped. The partition's settings no
 route for this first pass, so that its layout reaches GDS and a sign-off run with these misses. Run M12 (commit
 "Flow: a level may skip the repair at global route; the MAC partition does for its first pass", eight threads)
 repeated the converged global route exactly (1,251,324 um, -523.1 ps, -309.2 ps) and went on to detailed
-routing.
+routing. The router's first pass ended with 108,594 violations after about 55 minutes, against 11,131 at the
+same point in the lane (L16)::
+
+   Completing 100% with 100406 violations.
+   [INFO DRT-0199]   Number of violations = 108594.
+
+Its later passes had not finished when this record was written, so no routed database, GDS or sign-off run
+of the MAC partition is recorded.
 
 Open
 ----

@@ -14,8 +14,8 @@ The design is **not signed off**. The lane is routed to GDS and signed off: its 
 SIGNOFF PASS with setup +11.9 ps and hold +0.3 ps (run L16). The MAC partition is placed within the
 placement mark (+0.3 ps, run M6), but its wires need more horizontal tracks than M2 to M6 give over its SRAM
 columns: its global route converges only with the router's adjustments at 0, and then reads -523.1 ps of
-setup and -309.2 ps of hold, since gated clock nets take long detours (runs M7 to M12). Its detailed route
-and sign-off run are not recorded. The top's first complete placement misses the mark by far (-411.7 ps, run
+setup and -309.2 ps of hold, since gated clock nets take long detours (runs M7 to M12). The first pass of
+its detailed route left 108,594 violations, and no routed database or sign-off run of it is recorded. The top's first complete placement misses the mark by far (-411.7 ps, run
 T10), and its first global-route pass is 338,524 gcell edges short over the partitions. The RTL is frozen (Specification, RTL freeze). The open items are listed in `signoff/pending`, and the runs behind
 every figure in `runs/`.
 
