@@ -112,7 +112,7 @@ every register of the engine at random, and the MAC partition's protocol asserti
 start value and ``rst_n`` at ``u_mac`` is not yet low. The RTL runs pass. Each miss is listed in
 ``signoff/pending``.
 
-.. image:: images/crypto_lane_final.png
+.. image:: images/crypto_lane_final_l15.png
 
 Run L16: the lane signed off
 ----------------------------

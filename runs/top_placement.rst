@@ -98,6 +98,9 @@ and the RTL freeze; top placement density 0.80", five threads, partition stages 
      - -411.7 (``clk_pt`` -265.9)
      - -146,317
 
+.. image:: images/write_engine_place_t10.png
+   :width: 480
+
 The placed top has 62,598 cells (9,385 um2, 14.4% SLVT) and 942 slew violations. Its worst path, traced
 cell by cell on the placed database, crosses the die twice::
 
