@@ -56,6 +56,7 @@ if {[llength $lifted] > 0 && [catch {global_placement -incremental -timing_drive
     }
   }
 }
+release_global_placement_blockages
 move_off_macros
 join_fences
 

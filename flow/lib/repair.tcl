@@ -211,6 +211,26 @@ proc cells_on_macros {} {
   return $found
 }
 
+# A floorplan may keep cells out of an area during global placement alone, with blockages
+# that it lists in the block's property global_placement_blockages.
+proc release_global_placement_blockages {} {
+  set block [ord::get_db_block]
+  set property [odb::dbStringProperty_find $block global_placement_blockages]
+  if {$property eq "NULL"} {
+    return
+  }
+  set boxes [$property getValue]
+  set released 0
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {[list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] in $boxes} {
+      odb::dbBlockage_destroy $blockage
+      incr released
+    }
+  }
+  puts "Blockages released after global placement: $released"
+}
+
 # Each cell on a macro moves just past the macro's nearest edge that stays in the core.
 proc move_off_macros {} {
   set core [[ord::get_db_block] getCoreArea]

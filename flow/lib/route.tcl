@@ -1,13 +1,17 @@
 source flow/lib/common.tcl
 source flow/lib/report.tcl
+source flow/lib/routing.tcl
 set start [clock seconds]
 set ::clock_tree_built 1
 load_stage 5_grt
 
 # DETAILED ROUTE
-# The router's own checker runs after its last pass; every marker it leaves is reported.
+# The router's own checker runs after its last pass; every marker it leaves is reported. A
+# level may stop the router after fewer passes in its routing settings.
 set_routing_layers -signal M2-$max_route_layer -clock M4-$max_route_layer
-detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter 64 -verbose 1
+load_routing_settings
+puts "Detailed route: at most $route_iterations passes"
+detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter $route_iterations -verbose 1
 set markers 0
 if {[file exists $reports/route_drc.rpt]} {
   set markers [regexp -all -line {^\s*violation type:} [exec cat $reports/route_drc.rpt]]

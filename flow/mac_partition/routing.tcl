@@ -13,3 +13,11 @@ set m2_adjustment 0.20
 # crowd of clock gates at the east SRAM pair's edge. This first pass carries the routed
 # layout to GDS without repair at global route; the tree stage still repairs.
 set repair_at_global_route 0
+
+# DETAILED ROUTE
+# The first pass of the detailed router took 47 minutes on 8 threads and left 108,594
+# violations, and the second pass still held 97,205 at half its course after 35 minutes
+# (run M12). The router's demand on this floorplan is beyond what its passes clear, so this
+# first full pass stops after the router's second pass (index 1), and the routed database
+# carries its markers to GDS and sign-off as listed misses.
+set route_iterations 1

@@ -80,9 +80,14 @@ foreach iterm [[[$last_stage findITerm QN] getNet] getITerms] {
 
 # STAGING SRAMS
 # Back to back on the north edge of the distributor area, pins facing out to the
-# distributor logic on either side.
+# distributor logic on either side. The SRAM of the low half of the line stands west, on
+# the side of in_data's low bits: the other way round, every data bit crossed the pair, and
+# the first global-route pass was 8,500 gcell edges short over it (run T13).
+proc staging_order {a b} {
+  return [expr {[string match *staging_low* [$b getName]] - [string match *staging_low* [$a getName]]}]
+}
 lassign [master_size fakeram7_64x256] staging_width staging_height
-set staging [instances_of fakeram7_64x256]
+set staging [lsort -command staging_order [instances_of fakeram7_64x256]]
 set x [round_down [expr {$die_width / 2 - $staging_width}] 0.054]
 set y [round_down [expr {$die_height - $margin - $staging_height}] 0.27]
 foreach sram $staging orientation {R0 MY} {
@@ -293,6 +298,28 @@ set blockage [odb::dbBlockage_create $block [ord::microns_to_dbu $lane_width] [o
   [ord::microns_to_dbu $east_low] [ord::microns_to_dbu $y_high]]
 $blockage setSoft
 
+# The strip is kept for the transmit bus, the AXI port buffers and the reset synchronizer.
+# Left open, it took some 19,000 of the top's cells, distributor registers and repair
+# buffers among them (run T10), whose wires then crossed the south row of partitions. Hard
+# blockages cover the strip under the lanes, clear of the transmit ports' buffers at the die
+# edges, and the strip under u_mac above its lowest rows, which hold the AXI port buffers.
+# They hold for the global placements only, since the electrical repair puts the buffers of
+# the transmit bus's own wires on their rows in the strip.
+set port_rows 3.78
+set port_reach 10.0
+set mac_right [expr {$mac_x + $mac_width}]
+set strip_boxes {}
+foreach box [list \
+    [list $port_reach $margin $mac_x $south_row] \
+    [list $mac_right $margin [expr {$die_width - $port_reach}] $south_row] \
+    [list $mac_x [expr {$margin + $port_rows}] $mac_right $south_row]] {
+  lassign [lmap value $box {ord::microns_to_dbu $value}] x_low y_low x_high y_high
+  odb::dbBlockage_create $block $x_low $y_low $x_high $y_high
+  lappend strip_boxes [list $x_low $y_low $x_high $y_high]
+  puts [format "Strip blockage for global placement %.1f %.1f %.1f %.1f" {*}$box]
+}
+odb::dbStringProperty_create $block global_placement_blockages $strip_boxes
+
 # PINS
 # Ingress, completion, clock, resets and scan leave north over the distributor, the AXI
 # master south under u_mac, and the transmit bus west and east, split over the middle
@@ -314,13 +341,37 @@ for {set chain 0} {$chain < $transmit_chains} {incr chain} {
 place_pin_row $west_scan north $pin_layer_vertical $top_area_low [expr {$top_area_low + 4.0}]
 place_pin_row $east_scan north $pin_layer_vertical [expr {$top_area_high - 4.0}] $top_area_high
 set transmit_scan [concat $west_scan $east_scan]
+
+# The lanes' chains leave beside their own columns, lanes 0 and 2 at the west end of the top
+# area and lanes 1 and 3 at its east end. In the order of the port names they stood up to
+# 240 um from their lane, and lane 0's scan_out[15] missed its output budget by 588 ps
+# (run T12).
+set lane_scan [dict create west {} east {}]
+foreach name [ports_matching {scan_in* scan_out*}] {
+  if {$name in $transmit_scan} {
+    continue
+  }
+  foreach iterm [[[$block findBTerm $name] getNet] getITerms] {
+    switch [[$iterm getInst] getName] {
+      u_lane0 - u_lane2 {dict lappend lane_scan west $name}
+      u_lane1 - u_lane3 {dict lappend lane_scan east $name}
+    }
+  }
+}
+set lane_scan_span 10.0
+place_pin_row [dict get $lane_scan west] north $pin_layer_vertical [expr {$top_area_low + 4.5}] \
+  [expr {$top_area_low + 4.5 + $lane_scan_span}]
+place_pin_row [dict get $lane_scan east] north $pin_layer_vertical \
+  [expr {$top_area_high - 4.5 - $lane_scan_span}] [expr {$top_area_high - 4.5}]
+set placed_scan [concat $transmit_scan [dict get $lane_scan west] [dict get $lane_scan east]]
 set north_ports {}
 foreach name [ports_matching {in_* cpl_* clk_core rst_core_n rst_pt_n scan_*}] {
-  if {$name ni $transmit_scan} {
+  if {$name ni $placed_scan} {
     lappend north_ports $name
   }
 }
-place_pin_row $north_ports north $pin_layer_vertical $top_area_low $top_area_high
+place_pin_row $north_ports north $pin_layer_vertical [expr {$top_area_low + 5.0 + $lane_scan_span}] \
+  [expr {$top_area_high - 5.0 - $lane_scan_span}]
 
 # Each AXI pin stands under the u_mac pin that it connects to, on the nearest track, so that
 # the top's share of the AXI budget is its port buffer and the strip's height of wire.

@@ -1,0 +1,139 @@
+Top level: placement for routing
+================================
+
+Run T10 placed ``write_engine`` at -411.7 ps, and its first global-route pass after the tree was 338,524 gcell
+edges short (`top_placement`_). This record follows the top from there toward a routed database. Runs T12 to
+T14 are at the commit that adds the strip's placement blockages, with three threads.
+
+.. _top_placement: top_placement.rst
+
+Where T10's wires went
+----------------------
+
+Binned by area, T10's placed database held 18,961 of the top's cells in the south strip besides the transmit
+bus: 7,000 buffers of the timing repair, 2,900 of the electrical repair, and registers of the distributor
+(514 of the lane trackers, 302 of the domain configuration, 156 of the packet queue). 741 nets ran between
+the strip and the middle channel or the distributor across the south row of partitions, among them the
+enables of clock-gate clones that the tree had put in the strip beside the distributor's registers.
+
+The global router gives a top net no way over a partition. With M2 to M6 derated by 99%, every overflowing
+vertical gcell edge inside lane 2 read a capacity of 0, while edges in the top's own area read 11 (M7), and
+a net from the strip to the channel (``net131840``) was routed on M3 straight across the lane. The other
+global router of the tool (``global_route -use_cugr``) routed that net on M7 over the lane, but left 44,675
+of T10's nets with overflow, so it is not used. With this router the top's cells must stand in top area on
+the side of their pins, and a net between the strip and the north row has only the two 12 um columns beside
+``u_mac``.
+
+T12: the strip kept for the transmit bus
+----------------------------------------
+
+The floorplan covers the strip with hard blockages for the global placements: under the lanes, clear of the
+transmit ports' buffers within 10 um of the die edges, and under ``u_mac`` above its lowest 3.78 um, which
+hold the AXI port buffers. Placement releases them before legalization, because the electrical repair puts
+its buffers for the transmit bus's own wires on their rows in the strip. A first try released them before
+the incremental placement of the repair's buffers. That placement, timing-driven, reset its target density::
+
+   [INFO GPL-0110] Timing-driven: new target density: 0.12725341
+   [INFO RSZ-0038] Inserted 53021 buffers in 9864 nets.
+
+and spread the design over the freed strip (TNS before repair -513,766 ps), so the release now follows it.
+
+T12 placed with 48,936 cells (7,458 um2) at -588.3 ps and a TNS of only -1,141 ps. Every failing path ended
+at a lane's ``scan_out`` port on the north edge: ``u_lane0/scan_out[15]`` took 15 buffers and 900 ps to a
+port 240 um east of its lane, since the north ports stood in the order of their names. The first global-route
+pass on the placement (stock adjustments, no rip-up) was 23,285 edges short, against 338,524 for T10 after
+its tree.
+
+T13: lane scan ports beside their lanes
+---------------------------------------
+
+The lanes' chain ports now stand at the ends of the north edge's top area, lanes 0 and 2 west and lanes 1 and
+3 east, beside the columns that their wires come up.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - clk_pt (ps)
+     - Cells
+     - Area (um2)
+     - SLVT
+     - First pass short
+   * - T10
+     - -411.7
+     - -146,317
+     - +23.1
+     - -265.9
+     - 62,598
+     - 9,385
+     - 14.4%
+     - 338,524 (after the tree)
+   * - T12
+     - -588.3
+     - -1,141
+     - +22.6
+     - +1.1
+     - 48,936
+     - 7,458
+     - 6.7%
+     - 23,285
+   * - T13
+     - -1.2
+     - -1.2
+     - +22.5
+     - +1.1
+     - 46,198
+     - 7,071
+     - 9.4%
+     - 16,389
+   * - T14
+     - -34.0
+     - -87.9
+     - +22.7
+     - -4.8
+     - 45,136
+     - 7,019
+     - 8.0%
+     - 8,523
+
+T13 meets the placement mark of -50 ps on both clocks. Its first pass per layer::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             1025106        576885           56.28%             8 /  0 / 4787
+   M3             1799292        529336           29.42%             0 /  9 / 3344
+   M4             1378188        557578           40.46%            10 /  0 / 7108
+   M5             1355375        133707            9.86%             0 /  6 / 193
+   M6              892632        188278           21.09%             5 /  0 / 936
+   M7              895801         24145            2.70%             0 /  3 / 21
+   Total          7346394       2009929           27.36%            23 / 18 / 16389
+
+Binned at 40 by 20 um, 8,500 of it lies over the staging SRAMs on the north edge, 2,800 at the west end of
+the middle channel where lane 2's links, the channel's transmit stage and the distributor meet, and 3,500 is
+vertical across ``u_mac`` at capacity 0, from 22 nets: clock-gate and data nets of tracker slot and domain
+base registers that the placer put in the strip's port rows.
+
+T14: staging SRAMs by data half
+-------------------------------
+
+The two staging SRAMs stand back to back with their pins facing out, the west one in R0 and the east one in
+MY. The SRAM of the line's low half (``u_staging_low``) stood east, while ``in_data``'s low bits, in the
+order of the north ports, reach the edge west of the pair, so each half of the line crossed the pair over
+its M1 to M4 blockage. With ``u_staging_low`` west, the first pass over the pair is clear, and the pass is
+8,523 edges short in all::
+
+   M2             1019458        575060           56.41%             8 /  1 / 3273
+   M3             1799292        511302           28.42%             1 /  9 / 1198
+   M4             1377072        548246           39.81%             7 /  1 / 2579
+   M5             1355375        126032            9.30%             0 /  5 / 196
+   M6              892074        153972           17.26%             5 /  0 / 1212
+   M7              895801         18990            2.12%             0 /  2 / 65
+   Total          7339072       1933602           26.35%            21 / 18 / 8523
+
+What remains lies at the two ends of the middle channel (3,100 and 3,600 edges), where the transmit bus's
+stage flops of the channel stand against the lanes' inner edges on the 5.5 um of rows that the channel
+leaves between its macro cuts, and 1,300 vertical edges across ``u_mac`` and lane 2 from about ten nets. T14
+places at -34.0 ps (``clk_pt`` -4.8 ps), within the mark. It takes the lane's view from its finished layout
+(L16) and the MAC partition's from placement (M6).
