@@ -264,6 +264,66 @@ threads a tool.
      - 10,553
      - 53.6%
      - `mac_route`_
+   * - M13
+     - mac_partition
+     - detailed route (two passes), ECO, GDS, whole sign-off run (SIGNOFF FAIL)
+     - -750.2
+     - -1,730,001
+     - -374.2
+     - 0
+     - 42,859
+     - 74,713
+     - 10,553
+     - 53.6%
+     - `mac_route`_
+   * - T12
+     - write_engine
+     - global placement, strip blockages for global placement
+     - -588.3
+     - -1,141
+     - +22.6
+     - 23,285 (first pass)
+     - -
+     - 48,936
+     - 7,458
+     - 14.9%
+     - `top_route`_
+   * - T13
+     - write_engine
+     - global placement, lane scan ports beside their lanes
+     - -1.2
+     - -1.2
+     - +22.5
+     - 16,389 (first pass)
+     - -
+     - 46,198
+     - 7,071
+     - 14.1%
+     - `top_route`_
+   * - T14
+     - write_engine
+     - global placement, staging SRAMs by data half
+     - -34.0
+     - -87.9
+     - +22.7
+     - 8,523 (first pass)
+     - -
+     - 45,136
+     - 7,019
+     - 14.0%
+     - `top_route`_
+   * - T15
+     - write_engine
+     - global placement, reset synchronizer at the west column
+     - -32.4
+     - -89.8
+     - +22.6
+     - 1,485 (first pass after the tree, 0.10)
+     - -
+     - 45,468
+     - 7,046
+     - 14.0%
+     - `top_route`_
 
 .. _lane_pipelining: lane_pipelining.rst
 .. _first_placement: first_placement.rst
@@ -271,3 +331,4 @@ threads a tool.
 .. _mac_pipelining: mac_pipelining.rst
 .. _top_placement: top_placement.rst
 .. _mac_route: mac_route.rst
+.. _top_route: top_route.rst

@@ -99,18 +99,131 @@ same point in the lane (L16)::
    Completing 100% with 100406 violations.
    [INFO DRT-0199]   Number of violations = 108594.
 
-Its later passes had not finished when this record was written, so no routed database, GDS or sign-off run
-of the MAC partition is recorded.
+That run was stopped during the router's second pass when the session ended.
+
+Run M13: a routed database for the first sign-off run
+-----------------------------------------------------
+
+The partition's routing settings now stop the detailed router after its second pass (index 1), so that the
+layout reaches GDS and a whole sign-off run with its misses listed. M13 (commit "Top floorplan: strip kept for
+the transmit bus during global placement, ...", eight threads) took M12's global-route database through the
+router in 115 minutes, with a peak of 29 GB::
+
+   [INFO DRT-0199]   Number of violations = 108594.      (first pass, 44 minutes)
+   [INFO DRT-0199]   Number of violations = 71008.       (second pass, 67 minutes)
+   Router markers: 42859
+
+The second pass's violations by kind and layer::
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6
+   CutSpcTbl            0      0      0      0   1996      0   1927      0    354      0
+   EOL                  0   2068      0   2393      0   1648      0    665      0    101
+   Metal Spacing       65   1591      0   5655      0   1975      0    697      0    117
+   Short                0   5929    584   6080    136   4505    174   1387     67    336
+   eolKeepOut           0   8334      0   7754      0   9691      0   3484      0    549
+
+The ECO stage then swapped 3,048 drivers to faster flavours (setup -856.8 ps before it, -730.8 ps after, by its
+own extraction), and the finish stage filled, extracted and wrote the GDS (final picture below). The whole
+sign-off run (``signoff run signoff/mac_partition.toml -j 4 --record``, 50 minutes) ended::
+
+   SIGNOFF FAIL mac_partition (not signed off): 18 passed; failed: rtl, structure, routing, drc, lvs, slack,
+   clocks, electrical; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults, record
+
+It ran in a separate work tree without the locked limits beside it, so the lock check was not applicable
+there; the configuration includes the same limits file. Its figures were recorded in ``runs/signoff.csv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Figure (M13)
+   * - slack
+     - setup -750.2 ps (SS), -404.1 ps (TT), -191.5 ps (FF); hold -374.2 ps; 6,882 of 24,113 endpoints miss setup at SS
+   * - clocks
+     - clock pin slew 580.5 ps at TT (limit 60 ps); port register skew 98.4 ps (limit 50 ps)
+   * - electrical
+     - 3,672 pins over the 100 ps slew limit at SS, worst 1,676 ps
+   * - routing
+     - 63,540 violations counted, mostly end-of-line keep-out on M2 to M4, cut spacing on V3 and V4, shorts
+   * - drc
+     - 2,900 violations in 13 judged rules on 60 of 299 windows
+   * - lvs
+     - 1,753 shorts
+   * - rtl
+     - ``cpl_status`` and ``m_axi_arid``, declared [1:1], are scalars in the netlist; 1,063 of 11,487 registers'
+       next states and 43 of 821 SRAM inputs differ; 81 RTL registers have no partner
+   * - structure
+     - 234 unread inputs not listed: ``mac_line_addr`` (an update finds its way through its hint's ticket) and bit 0
+       of ``m_axi_bresp`` and ``m_axi_rresp``; they are now listed with their reasons
+   * - passed
+     - design, size, equiv, crossings, bench, placement, coverage, power (56.8 mW), parasitics, corners, grid,
+       macros, ir (0.93%), gatesim, mutants (86.7%), constrained, sdc, exceptions
+
+.. image:: images/mac_partition_route_m13.png
+   :width: 480
+
+Floorplan study after M13
+-------------------------
+
+The routing demand was then traced on the placed database of the committed floorplan (placement repeated at
++0.3 ps, 47.8%) and a first global-route pass was used to judge floorplan changes, at the stock adjustments
+(0.25, 0.45 on M2), four threads:
+
+- Two data SRAMs faced away from their logic. Way 0 (R0, pins at x = 25 um) and way 3 (MY, pins at
+  x = 197 um) faced the edge strips, so their read and write nets crossed their pair on M6, the only
+  horizontal layer over an SRAM.
+- The four line buffers send 2,048 bits to one 512-bit register beside the write-data pins. Their outputs
+  carry 195,000 um of the 816,000 um of placed wire, and the 128 write-data nets reach all four data SRAMs.
+- Counted across vertical cut lines, 1,900 to 2,400 nets cross the pairs where they stand and 3,000 to 3,500
+  the middle of the core, against 1,500 near the edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Floorplan
+     - Placed WNS (ps)
+     - Util
+     - First pass short
+     - Usage
+   * - committed, on the placement
+     - +0.3
+     - 47.8%
+     - 58,349
+     - 59.1%
+   * - committed, after the tree (M7)
+     - -45.6
+     - -
+     - 77,182
+     - 63.7%
+   * - ways 0 and 1 in MY at the west edge, 2 and 3 in R0 at the east edge, every pin face toward the middle,
+       tag SRAM in MY east of way 1, on the placement
+     - +0.1
+     - 46.4%
+     - 22,939
+     - 55.6%
+   * - the same with 14 um to the edges and 4 um halos on the pin sides, after the tree
+     - -52.6 (hold -19.6)
+     - 51.8%
+     - 61,575
+     - 59.7%
+
+A variant 9.5 um from the west edge failed at the tree stage, where 23 hold buffers found no legal site
+(DPL-0036), and one with way 0 against lane 2's line-buffer strip failed legalization at placement
+(DPL-0017). Density, cell padding and other tag positions, tried only in a quicker placement without timing,
+did not help. The corridor south of the west column and the tag SRAM still held 31,000 of the last variant's
+40,000 edges of overflow after its tree: ways 0 and 1's read data, lane 2's line data, the tag's read and
+write data and the write data all pass there, and the tag-compare logic stands below the tag rather than at
+its pins. No floorplan change is kept. The line buffers' fan-in into the AXI write register is fixed by the
+RTL and by the fences that the ciphertext ports' budget calls for.
 
 Open
 ----
 
-- The MAC partition's global route converges only with the adjustments at 0, and its timing on the routed
-  wires is far off (-523.1 ps, hold -309.2 ps). The wires need more horizontal tracks than M2 to M6 give
-  over its SRAM columns at 52% utilization, and the clock gates that crowd at two SRAM edges need room. The
-  next step is in the floorplan: fewer signals across the SRAM columns (M10's move of the line buffers
-  diverged in placement, so a placement that converges with it comes first), the clock gates spread from the
-  SRAM edges, and the same measurement, a first global-route pass, to judge each change.
+- The MAC partition is routed and has a whole sign-off verdict (M13, FAIL), but its wires need more horizontal
+  tracks than M2 to M6 give over its SRAM columns at 52% utilization. The floorplan study above cut the first
+  pass from 58,349 to 22,939 edges on the placement by turning every SRAM's pins toward the middle, but not
+  after the tree. The line buffers' fan-in of 2,048 bits into the AXI write register is the largest single
+  flow, and it is set by the RTL and by the line buffers' fences.
 - The tree stage's hold repair stops after one buffer (above). A repair of M7's tree database at both
   corners without the stage's utilization cap of 90% (``-max_utilization``) inserted 216 buffers and took
   hold from -19.2 ps to -8.2 ps, where it stopped on the hint queue's registers

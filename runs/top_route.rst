@@ -137,3 +137,17 @@ stage flops of the channel stand against the lanes' inner edges on the 5.5 um of
 leaves between its macro cuts, and 1,300 vertical edges across ``u_mac`` and lane 2 from about ten nets. T14
 places at -34.0 ps (``clk_pt`` -4.8 ps), within the mark. It takes the lane's view from its finished layout
 (L16) and the MAC partition's from placement (M6).
+
+T15: the reset synchronizer at the west column
+----------------------------------------------
+
+After T14's tree the global route's rip-up iterations did not converge, neither at the stock adjustments
+(11 iterations) nor at 0.10 (0.30 on M2, 30 iterations) or 0 (0.20, 27 iterations). At 0 the first pass held
+only three nets across ``u_mac`` at capacity 0, 648 edges between them, and all three belonged to the core
+reset synchronizer under ``u_mac``'s ``rst_n`` pin: its input from the north edge, its clock and its output
+to the north row. The router cannot take them over the partition, and the detour through a column lies
+outside its search. The synchronizer now stands at the foot of the column west of ``u_mac``, and ``u_mac``'s
+branch runs 110 um along the strip. T15 placed at -32.4 ps (``clk_pt`` 0.0 ps) with 45,468 cells, and after
+its tree the first pass at 0.10 was 1,485 edges short. Of these, 206 lie in one gcell at the corner of lane 3
+and the middle channel, and 216 belong to one net from the distributor to a lane 2 link whose repair buffer
+had been moved off ``u_mac`` to its south edge, into the strip.

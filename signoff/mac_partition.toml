@@ -115,6 +115,16 @@ what = "unread_input"
 names = ["m_axi_bid[1]", "m_axi_bid[2]", "m_axi_bid[3]", "m_axi_rid", "m_axi_rlast"]
 reason = "write responses carry only IDs 0 and 1, and every read is a single beat with ID 2, so these bits hold no information"
 
+[[allow]]
+what = "unread_input"
+names = ["m_axi_bresp[0]", "m_axi_rresp[0]"]
+reason = "the AXI master takes bit 1 of a response as its error flag (SLVERR and DECERR), and it issues no exclusive access, so bit 0 adds nothing"
+
+[[allow]]
+what = "unread_input"
+names = ["mac_line_addr"]
+reason = "a MAC update finds its way through the ticket of the hint that placed its line, so the cache does not read the line address that the MAC update link carries (Specification, MAC update link)"
+
 # COVERAGE EXCLUSIONS
 [[coverage.exclude]]
 module = "mac_cache"

@@ -41,10 +41,12 @@ place_macro_at [lindex $lanes 3] $east_lane $south_row MY
 place_macro_at $mac $mac_x $south_row R0
 
 # CORE RESET SYNCHRONIZER
-# Its two flops stand in the south strip under u_mac's rst_n pin, since rst_n gates u_mac's
-# AXI handshakes within the cycle. The lanes take their own branches of its output.
-set reset_box [[[$mac getMaster] findMTerm rst_n] getBBox]
-set reset_x [expr {$mac_x + [ord::dbu_to_microns [$reset_box xMin]]}]
+# Its two flops stand in the south strip at the foot of the column west of u_mac, so that
+# its input, its clock and its branches to the north row pass up the column, and u_mac's
+# branch runs 110 um along the strip to the rst_n pin, which gates the AXI handshakes within
+# the cycle. Under that pin (run T14) its three nets to the north row crossed u_mac, where
+# the global router has no track, and its rip-up iterations did not converge.
+set reset_x [expr {$lane_width + 1.0}]
 set reset_y [expr {$south_row - 4.0}]
 set x $reset_x
 foreach flop [synchronizer_flops {rst_core_n}] {

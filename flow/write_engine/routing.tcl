@@ -6,3 +6,17 @@
 # top's layout is therefore carried to GDS with electrical repair only, until it is planned
 # against the finished partitions' views.
 set repair_timing_after_tree 0
+
+# GLOBAL ROUTING
+# The top's wires use a fifth of its tracks, but the middle channel's ends hold the transmit
+# bus's stage flops on the 5.5 um of rows that the channel leaves between its macro cuts. At
+# the stock adjustments of 0.25 (0.45 on M2) the first global-route pass on T14's placement was
+# 8,523 gcell edges short, and the rip-up iterations after the tree did not converge in 25
+# iterations (T13) or 11 (T14). After T14's tree the first pass was 2,809 short at 0.10 (0.30).
+set layer_adjustment 0.10
+set m2_adjustment 0.30
+
+# DETAILED ROUTE
+# The first full pass carries the top to GDS and a whole sign-off run within a bounded time,
+# so the router stops after its fourth pass (index 3) and its markers are listed as misses.
+set route_iterations 3
