@@ -151,3 +151,7 @@ branch runs 110 um along the strip. T15 placed at -32.4 ps (``clk_pt`` 0.0 ps) w
 its tree the first pass at 0.10 was 1,485 edges short. Of these, 206 lie in one gcell at the corner of lane 3
 and the middle channel, and 216 belong to one net from the distributor to a lane 2 link whose repair buffer
 had been moved off ``u_mac`` to its south edge, into the strip.
+
+A try that moved the repair's buffers off a partition past the edge nearest to their nets' pins, rather than
+the edge nearest to the buffer (T16), placed at -74.7 ps and left a first pass of 2,049 edges with five nets
+across ``u_mac``, so the flow keeps the nearest edge.

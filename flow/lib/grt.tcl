@@ -16,7 +16,10 @@ set_global_routing_layer_adjustment M2 $m2_adjustment
 
 # GLOBAL ROUTE
 pin_access
-global_route -congestion_iterations 100 -congestion_report_file $reports/grt_congestion.rpt -verbose
+# A level may let the route go on with the overflow that its rip-up iterations leave.
+set congestion_options [expr {$global_route_overflow_allowed ? {-allow_congestion} : {}}]
+global_route -congestion_iterations $global_route_iterations {*}$congestion_options \
+  -congestion_report_file $reports/grt_congestion.rpt -verbose
 estimate_parasitics -global_routing
 puts [format "Setup at global route: WNS %.1f ps, TNS %.1f ps" [worst_slack -max] [total_negative_slack -max]]
 puts [format "Hold at global route: WNS %.1f ps" [worst_slack -min]]
@@ -43,7 +46,7 @@ foreach round [expr {$repair_at_global_route ? {1 2} : {}}] {
   }
   global_route -start_incremental
   detailed_placement
-  global_route -end_incremental -congestion_report_file $reports/grt_congestion_round$round.rpt
+  global_route -end_incremental {*}$congestion_options -congestion_report_file $reports/grt_congestion_round$round.rpt
 }
 check_placement -verbose
 estimate_parasitics -global_routing

@@ -16,6 +16,17 @@ set repair_timing_after_tree 0
 set layer_adjustment 0.10
 set m2_adjustment 0.30
 
+# A few top nets join cells on either side of a partition, which the global router can
+# neither take over the partition, although the top owns M7 there, nor detour through a
+# column, and its rip-up iterations then run to their limit without converging (T14 and
+# T15). The first full pass bounds the rip-up at 10 iterations and routes on with what is
+# left, which the run records with its location. After 30 iterations the router had turned
+# off the clock nets' wider rules and begun 30 more (T15), and each repair round's incremental
+# route would do the same, so the top's first pass also skips the repair at global route.
+set global_route_iterations 10
+set global_route_overflow_allowed 1
+set repair_at_global_route 0
+
 # DETAILED ROUTE
 # The first full pass carries the top to GDS and a whole sign-off run within a bounded time,
 # so the router stops after its fourth pass (index 3) and its markers are listed as misses.
