@@ -69,7 +69,8 @@ later stage (routing, sign-off, ECO) say so.
      - the revision A constraints limit clock paths to 75 ps, and the transmit bus repeaters are built to 75 ps
        with hold fixed at 10 ps uncertainty
      - sign-off's clock-slew measurement: the routed lane's clock pins at most 56.9 ps at TT (run L16); the
-       MAC partition and the top are not routed yet
+       routed MAC partition's up to 580.5 ps (run M13), on gated clock nets that detour, so the risk stands
+       there
    * - Two domains with overlapping MAC regions cached one line twice, and one writeback erased the other's MAC
      - serious
      - tags match on the address alone; a shared bit marks a line updated by a second domain; a FLUSH of either

@@ -324,6 +324,18 @@ threads a tool.
      - 7,046
      - 14.0%
      - `top_route`_
+   * - T15
+     - write_engine
+     - detailed route (four passes), ECO, GDS
+     - -550.1
+     - -143,848
+     - -474.1
+     - 787
+     - 77
+     - 47,461
+     - 7,457
+     - 14.9%
+     - `top_route`_
 
 .. _lane_pipelining: lane_pipelining.rst
 .. _first_placement: first_placement.rst

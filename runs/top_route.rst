@@ -155,3 +155,31 @@ had been moved off ``u_mac`` to its south edge, into the strip.
 A try that moved the repair's buffers off a partition past the edge nearest to their nets' pins, rather than
 the edge nearest to the buffer (T16), placed at -74.7 ps and left a first pass of 2,049 edges with five nets
 across ``u_mac``, so the flow keeps the nearest edge.
+
+T15 routed
+----------
+
+T15's tree database was taken through the rest of the flow with eight threads, at the commit "Flow: a level
+may bound the global router's rip-up ..." and with the clock nets at the default rule. The partition views
+were the lane's from its finished layout (L16) and the MAC partition's from placement (M6), whose LEF equals
+that of its finished layout (M13).
+
+- Global route (216 s): 10 rip-up iterations left 787 gcell edges short (M2 256, M3 219, M4 257, M6 53).
+  216 of them belong to the one net that still crosses ``u_mac`` (from the distributor to an inverter in the
+  west column, through a repair buffer in the strip), and 490 lie at the two ends of the middle channel.
+  Setup read -566.0 ps and hold -423.4 ps on the routed wires, against partition views without clock
+  insertion, and no repair ran at this stage.
+- Detailed route (35 minutes, 22 GB): 13,576, 1,766, 925 and 77 violations after its four passes; the 77
+  are 23 shorts, 25 end-of-line keep-out, 17 metal spacing, 5 end-of-line, 5 cut spacing and 2 rechecks, on
+  1,149,681 um of wire.
+- ECO: 384 drivers to faster flavours, setup -612.9 ps to -550.1 ps; 682 pins over the slew limit remain.
+- Finish: fill, extraction and GDS. The final database has 47,461 cells (7,457 um2, SLVT 9.7%), setup
+  -550.1 ps (``clk_pt`` -106.6 ps) and hold -474.1 ps against the same views.
+
+.. image:: images/write_engine_route_t15.png
+   :width: 480
+
+The floorplan check on the final database fails on the top's scan chains: 16 of the 20 ``clk_core`` chains
+hold one flop whose clock the check does not trace back to a port, although each chain is whole and ends at
+its ``scan_out``. Every other item passes (channels, orientation, pin edges, layers, SLVT 9.7%, hold cells
+0%). The cause is not yet traced.

@@ -14,6 +14,19 @@ load_routing_settings
 set_global_routing_layer_adjustment M2-$max_route_layer $layer_adjustment
 set_global_routing_layer_adjustment M2 $m2_adjustment
 
+# CLOCK WIRE RULES
+# A level may route its clock nets at the default width and spacing.
+if {!$clock_wide_rules} {
+  set plain 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
+      incr plain
+    }
+  }
+  puts "Clock nets at the default rule: $plain"
+}
+
 # GLOBAL ROUTE
 pin_access
 # A level may let the route go on with the overflow that its rip-up iterations leave.

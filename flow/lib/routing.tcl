@@ -4,7 +4,7 @@
 # of the detailed router's last pass, counted from 0.
 proc load_routing_settings {} {
   global level layer_adjustment m2_adjustment repair_timing_after_tree repair_at_global_route
-  global route_iterations global_route_iterations global_route_overflow_allowed
+  global route_iterations global_route_iterations global_route_overflow_allowed clock_wide_rules
   set layer_adjustment 0.25
   set m2_adjustment 0.45
   set repair_timing_after_tree 1
@@ -12,6 +12,7 @@ proc load_routing_settings {} {
   set route_iterations 64
   set global_route_iterations 100
   set global_route_overflow_allowed 0
+  set clock_wide_rules 1
   if {[file exists flow/$level/routing.tcl]} {
     uplevel #0 [list source flow/$level/routing.tcl]
   }

@@ -27,6 +27,12 @@ set global_route_iterations 10
 set global_route_overflow_allowed 1
 set repair_at_global_route 0
 
+# When its iterations end with overflow, the router turns off the wider rule of one clock
+# net in the worst gcells and starts them again. With 10 iterations, T15's global route ran
+# nine such rounds in 18 minutes, one distributor clock net each, so the top's first pass
+# routes its clock nets at the default rule from the start.
+set clock_wide_rules 0
+
 # DETAILED ROUTE
 # The first full pass carries the top to GDS and a whole sign-off run within a bounded time,
 # so the router stops after its fourth pass (index 3) and its markers are listed as misses.

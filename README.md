@@ -10,14 +10,21 @@ and the MAC partition `mac_partition`, with 15 SRAMs.
 
 <img src="runs/images/crypto_lane_final.png" alt="crypto_lane routed" width="360">
 
-The design is **not signed off**. The lane is routed to GDS and signed off: its whole `signoff run` ends in
-SIGNOFF PASS with setup +11.9 ps and hold +0.3 ps (run L16). The MAC partition is placed within the
-placement mark (+0.3 ps, run M6), but its wires need more horizontal tracks than M2 to M6 give over its SRAM
-columns: its global route converges only with the router's adjustments at 0, and then reads -523.1 ps of
-setup and -309.2 ps of hold, since gated clock nets take long detours (runs M7 to M12). The first pass of
-its detailed route left 108,594 violations, and no routed database or sign-off run of it is recorded. The top's first complete placement misses the mark by far (-411.7 ps, run
-T10), and its first global-route pass is 338,524 gcell edges short over the partitions. The RTL is frozen (Specification, RTL freeze). The open items are listed in `signoff/pending`, and the runs behind
-every figure in `runs/`.
+The design is **not signed off**. Every level is routed to GDS:
+
+- The lane ends in SIGNOFF PASS with setup +11.9 ps and hold +0.3 ps (run L16).
+- The MAC partition ends in SIGNOFF FAIL (run M13). Its wires need more horizontal tracks than M2 to M6
+  give over its SRAM columns, so its global route converges only with the router's adjustments at 0, and two
+  detailed-route passes left 42,859 markers. It reads -750.2 ps of setup and -374.2 ps of hold, since gated
+  clock nets take long detours, and its misses are listed in `signoff/pending`.
+- The top is placed within the mark (-32.4 ps, run T15), after its south strip was kept for the transmit bus
+  during global placement and its lane scan ports, staging SRAMs and reset synchronizer were placed by their
+  wires. It is routed with 77 router markers left after four passes (T15). Against partition views without
+  clock insertion it reads -550.1 ps of setup and -474.1 ps of hold, since its tree was not balanced against
+  the partitions' trees and no timing repair ran after the tree. Its whole sign-off run is not yet recorded.
+
+The RTL is frozen (Specification, RTL freeze). The open items are listed in `signoff/pending`, and the runs
+behind every figure in `runs/`.
 
 ## Targets and results
 
@@ -34,15 +41,15 @@ PASS with 26 checks, run recorded", whose bench and mutants run the top's bench.
 | Mutants | 85% of 30, 70% of 20 in control | top 28 of 30, 20 of 20; lane 30 of 30, 19 of 20 | met, three survivors listed in `doc/verification.rst` |
 | Coverage | 90% of lines and branches at every level | 100% and 100% at every level, three points excluded with reasons | met |
 | clk_core 1.0 GHz, lane | setup slack at least 0 at sign-off; -50 ps at placement | +5.7 ps placed; +11.9 ps setup, +0.3 ps hold at sign-off (L16) | met |
-| clk_core 1.0 GHz, MAC partition | as above | +0.3 ps placed (M6); -45.6 ps setup, -20.4 ps hold after the tree (M7); -523.1 ps, hold -309.2 ps at global route (M12) | placement mark met; open after it (`runs/mac_route.rst`) |
-| clk_core and clk_pt, top | as above, clk_pt 1.2 GHz (-42 ps at placement) | -411.7 ps on clk_core, -265.9 ps on clk_pt placed (T10) | open (`runs/top_placement.rst`) |
-| Utilization | 46% lanes, 52% MAC partition, on the final layout | lane 43.9% routed (L16); MAC 47.8% placed (M6) | met on the lane |
-| Outline, channels, edges, layers | 2:1 die, channels at most 12 um, pin edges, M6 partitions, M7 top | floorplan check passes on the routed lane (L16) and the placed MAC partition; outlines in the specification | open at the top |
-| SLVT share | at most 28% of cells | lane 1.4% routed (L16), MAC partition 3.1% placed (M6), top 14.4% placed (T10) | met so far |
-| Max transition | 100 ps (75 ps on clock paths; 60 ps clock pins at TT) | lane: none over at SS, clock pins at most 56.9 ps at TT (sign-off, L16) | met on the lane |
-| Hold buffers | under 10% of cell area | lane 2.21% routed (L16) | met on the lane |
-| Static IR drop | 3% per rail (1% top, 2% partitions) | lane 0.43% at 28.8 mW (sign-off, L16) | met on the lane |
-| Sign-off | SIGNOFF PASS at every level, both revisions | lane SIGNOFF PASS, 26 checks (L16); MAC partition and top not routed | open |
+| clk_core 1.0 GHz, MAC partition | as above | +0.3 ps placed (M6); -750.2 ps setup, -374.2 ps hold at sign-off (M13) | placement mark met; open at sign-off (`runs/mac_route.rst`) |
+| clk_core and clk_pt, top | as above, clk_pt 1.2 GHz (-42 ps at placement) | -32.4 ps on clk_core, 0.0 ps on clk_pt placed (T15); -550.1 ps and hold -474.1 ps routed, on partition views without insertion (T15) | placement mark met; open after it (`runs/top_route.rst`) |
+| Utilization | 46% lanes, 52% MAC partition, on the final layout | lane 43.9% routed (L16); MAC 53.6% routed (M13) | met on both partitions within the floorplan check's 3 points |
+| Outline, channels, edges, layers | 2:1 die, channels at most 12 um, pin edges, M6 partitions, M7 top | floorplan check passes on the routed lane (L16) and the routed MAC partition (M13); at the top every item but the scan chains' clock trace passes (T15); outlines in the specification | open at the top |
+| SLVT share | at most 28% of cells | lane 1.4% routed (L16), MAC partition 6.5% routed (M13), top 9.3% placed (T15) | met so far |
+| Max transition | 100 ps (75 ps on clock paths; 60 ps clock pins at TT) | lane: none over at SS, clock pins at most 56.9 ps at TT (sign-off, L16); MAC partition: 3,672 pins over at SS, clock pins up to 580.5 ps at TT (M13) | met on the lane |
+| Hold buffers | under 10% of cell area | lane 2.21% routed (L16); MAC partition 6.56% routed (M13) | met on the partitions |
+| Static IR drop | 3% per rail (1% top, 2% partitions) | lane 0.43% at 28.8 mW (L16); MAC partition 0.93% at 56.8 mW (M13) | met on the partitions |
+| Sign-off | SIGNOFF PASS at every level, both revisions | lane SIGNOFF PASS, 26 checks (L16); MAC partition SIGNOFF FAIL, 18 checks pass and 8 fail (M13); top routed, no whole run recorded | open |
 | Size | lane 27,000, MAC 18,000, top 10,000 cells (estimates; ceilings 1.5 times twice these) | 36,276, 39,372, 20,045 synthesized | under the ceilings; planned sizes corrected in `doc/plan.rst` |
 
 ## Layout of the repository
