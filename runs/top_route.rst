@@ -183,3 +183,19 @@ The floorplan check on the final database fails on the top's scan chains: 16 of 
 hold one flop whose clock the check does not trace back to a port, although each chain is whole and ends at
 its ``scan_out``. Every other item passes (channels, orientation, pin edges, layers, SLVT 9.7%, hold cells
 0%). The cause is not yet traced.
+
+Sign-off run of T15 and two netlist faults
+------------------------------------------
+
+The whole sign-off run of T15 (``signoff run signoff/write_engine.toml -j 8 --record``, with the finished
+views of the lane and the MAC partition and both partitions' GDS and run reports beside it) found two faults
+in the top's netlist early on:
+
+- ``equiv`` and ``structure``: 576 loops and 576 nets with fighting drivers on ``pt_out_data``. The floorplan
+  moves each ``pt_out_data`` port onto the net of its last repeater, but the net that it leaves behind keeps
+  the port's name, and the written netlist joins the two again. The floorplan now renames that net. On a new
+  placement from the same inputs (T17, -32.4 ps as T15) no net carries a port's name without the port.
+- ``gatesim`` and ``structure``: the constant AXI outputs, 38 ports on one net, have no driver, so every
+  gate-level test fails on an AXI read of ID 15 and length 255. Their tie cell drove the ports directly and was
+  lost during placement, which leaves no buffer at those ports either. Placement now notes such tie nets
+  before global placement and restores a tie cell and a buffer for each port if the net has lost its driver.

@@ -10,6 +10,8 @@ load_stage 2_power
 set flavour_patterns [lmap vt [lrange $vt_list 1 end] {format "*_ASAP7_75t_%s" [vt_tag $vt]}]
 set_dont_use $flavour_patterns
 
+set port_ties [tie_nets_with_ports]
+
 # GLOBAL PLACEMENT
 # A level may add options of its own to both global placements (place_options in its setup).
 if {![info exists place_options]} {
@@ -105,6 +107,7 @@ puts [format "Setup after the last repair: WNS %.1f ps, TNS %.1f ps" [worst_slac
 move_off_macros
 join_fences
 release_firm_cells
+restore_port_ties $port_ties
 detailed_placement -max_displacement $legal_reach
 check_placement -verbose
 global_connect

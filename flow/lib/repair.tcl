@@ -211,6 +211,76 @@ proc cells_on_macros {} {
   return $found
 }
 
+# PORT TIES
+# A tie cell whose net carries only ports is lost during placement (the top's constant AXI
+# outputs were left undriven in run T15), so the nets of such tie cells are noted before
+# global placement, and any of them left without a driver gets a tie cell again amid its
+# ports, with a buffer for each port, ahead of the last legalization.
+proc tie_nets_with_ports {} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match TIE* [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isOutputSignal] && $net ne "NULL" && [llength [$net getBTerms]] > 0} {
+        lappend found [list [$net getName] [[$inst getMaster] getName] [[$iterm getMTerm] getName]]
+      }
+    }
+  }
+  return $found
+}
+
+proc restore_port_ties {ties} {
+  global primary
+  set block [ord::get_db_block]
+  set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_$primary]
+  foreach tie $ties {
+    lassign $tie net_name master_name pin
+    set net [$block findNet $net_name]
+    set driven 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driven 1
+      }
+    }
+    if {$driven} {
+      continue
+    }
+    regsub -all {[^A-Za-z0-9_]} $net_name _ base
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] ${base}_tie]
+    [$inst findITerm $pin] connect $net
+    set x 0
+    set y 0
+    foreach port [$net getBTerms] {
+      set port_box [$port getBBox]
+      incr x [expr {[$port_box xMin] / [llength [$net getBTerms]]}]
+      incr y [expr {[$port_box yMin] / [llength [$net getBTerms]]}]
+    }
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+
+    # Each port takes the constant through a buffer of its own, as from synthesis, and the
+    # tie's net gives up the name of the port that it no longer carries.
+    set ports [$net getBTerms]
+    $net rename ${base}_constant
+    foreach port $ports {
+      regsub -all {[^A-Za-z0-9_]} [$port getName] _ port_base
+      set port_net [odb::dbNet_create $block ${port_base}_port]
+      set buffer [odb::dbInst_create $block $buffer_master ${port_base}_tie_buffer]
+      $port disconnect
+      $port connect $port_net
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $port_net
+      set port_box [$port getBBox]
+      $buffer setLocation [$port_box xMin] [$port_box yMin]
+      $buffer setPlacementStatus PLACED
+    }
+    puts "Tie cell [$inst getName] and [llength $ports] port buffers for $net_name"
+  }
+}
+
 # A floorplan may keep cells out of an area during global placement alone, with blockages
 # that it lists in the block's property global_placement_blockages.
 proc release_global_placement_blockages {} {

@@ -241,6 +241,7 @@ proc repeat_net {net sink sites name} {
   global repeater
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $repeater]
+  set source $net
   set index 0
   foreach site $sites {
     lassign $site x y orientation
@@ -258,6 +259,11 @@ proc repeat_net {net sink sites name} {
     lassign $sink kind object
     $object disconnect
     $object connect $net
+    # A port's net keeps the port's name, which in the written netlist would join it to
+    # the port again (576 loops at sign-off, run T15), so the net left behind is renamed.
+    if {$kind eq "bterm"} {
+      $source rename ${name}_source
+    }
   }
   return $net
 }
