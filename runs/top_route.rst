@@ -199,3 +199,12 @@ in the top's netlist early on:
   gate-level test fails on an AXI read of ID 15 and length 255. Their tie cell drove the ports directly and was
   lost during placement, which leaves no buffer at those ports either. Placement now notes such tie nets
   before global placement and restores a tie cell and a buffer for each port if the net has lost its driver.
+
+The run did not reach its verdict. After 24 minutes, with 14 checks reported (design, bench, size,
+coverage, grid, parasitics, corners and power passed; equiv, structure, crossings, gatesim, electrical and
+slack failed), the machine's memory ran out while the layout checks read the top's GDS with the partitions'
+(the top's own GDS is 404 MB), and the kernel stopped the sign-off process at 43.7 GB of its 47 GB::
+
+   Out of memory: Killed process 20425 (python3) total-vm:51250800kB, anon-rss:43718580kB
+
+Two placements ran beside it with about 1 GB each. So no verdict of the top's whole run is recorded.
