@@ -224,8 +224,12 @@ proc tie_nets_with_ports {} {
     }
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {[$iterm isOutputSignal] && $net ne "NULL" && [llength [$net getBTerms]] > 0} {
-        lappend found [list [$net getName] [[$inst getMaster] getName] [[$iterm getMTerm] getName]]
+      if {![$iterm isOutputSignal] || $net eq "NULL"} {
+        continue
+      }
+      set ports [lmap port [$net getBTerms] {$port getName}]
+      if {[llength $ports] > 0} {
+        lappend found [list [[$inst getMaster] getName] [[$iterm getMTerm] getName] $ports]
       }
     }
   }
@@ -237,47 +241,56 @@ proc restore_port_ties {ties} {
   set block [ord::get_db_block]
   set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_$primary]
   foreach tie $ties {
-    lassign $tie net_name master_name pin
-    set net [$block findNet $net_name]
-    set driven 0
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driven 1
+    lassign $tie master_name pin port_names
+    set undriven {}
+    foreach port_name $port_names {
+      set net [[$block findBTerm $port_name] getNet]
+      if {$net eq "NULL" || $net in $undriven} {
+        continue
+      }
+      set driven 0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driven 1
+        }
+      }
+      if {!$driven} {
+        lappend undriven $net
       }
     }
-    if {$driven} {
-      continue
-    }
-    regsub -all {[^A-Za-z0-9_]} $net_name _ base
-    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] ${base}_tie]
-    [$inst findITerm $pin] connect $net
-    set x 0
-    set y 0
-    foreach port [$net getBTerms] {
-      set port_box [$port getBBox]
-      incr x [expr {[$port_box xMin] / [llength [$net getBTerms]]}]
-      incr y [expr {[$port_box yMin] / [llength [$net getBTerms]]}]
-    }
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
+    foreach net $undriven {
+      regsub -all {[^A-Za-z0-9_]} [$net getName] _ base
+      set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] ${base}_tie]
+      [$inst findITerm $pin] connect $net
+      set ports [$net getBTerms]
+      set x 0
+      set y 0
+      foreach port $ports {
+        set port_box [$port getBBox]
+        incr x [expr {[$port_box xMin] / [llength $ports]}]
+        incr y [expr {[$port_box yMin] / [llength $ports]}]
+      }
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
 
-    # Each port takes the constant through a buffer of its own, as from synthesis, and the
-    # tie's net gives up the name of the port that it no longer carries.
-    set ports [$net getBTerms]
-    $net rename ${base}_constant
-    foreach port $ports {
-      regsub -all {[^A-Za-z0-9_]} [$port getName] _ port_base
-      set port_net [odb::dbNet_create $block ${port_base}_port]
-      set buffer [odb::dbInst_create $block $buffer_master ${port_base}_tie_buffer]
-      $port disconnect
-      $port connect $port_net
-      [$buffer findITerm A] connect $net
-      [$buffer findITerm Y] connect $port_net
-      set port_box [$port getBBox]
-      $buffer setLocation [$port_box xMin] [$port_box yMin]
-      $buffer setPlacementStatus PLACED
+      # Each port takes the constant through a buffer of its own, as from synthesis, and the
+      # tie's net gives up the name of the port that it no longer carries.
+      set net_name [$net getName]
+      $net rename ${base}_constant
+      foreach port $ports {
+        regsub -all {[^A-Za-z0-9_]} [$port getName] _ port_base
+        set port_net [odb::dbNet_create $block ${port_base}_port]
+        set buffer [odb::dbInst_create $block $buffer_master ${port_base}_tie_buffer]
+        $port disconnect
+        $port connect $port_net
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $port_net
+        set port_box [$port getBBox]
+        $buffer setLocation [$port_box xMin] [$port_box yMin]
+        $buffer setPlacementStatus PLACED
+      }
+      puts "Tie cell [$inst getName] and [llength $ports] port buffers for $net_name"
     }
-    puts "Tie cell [$inst getName] and [llength $ports] port buffers for $net_name"
   }
 }
 
