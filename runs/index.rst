@@ -336,6 +336,18 @@ threads a tool.
      - 7,457
      - 14.9%
      - `top_route`_
+   * - T17
+     - write_engine
+     - global placement, port nets renamed, port tie cells restored
+     - -32.4
+     - -89.8
+     - +22.6
+     - -
+     - -
+     - 45,507
+     - 7,049
+     - 14.0%
+     - `top_route`_
 
 .. _lane_pipelining: lane_pipelining.rst
 .. _first_placement: first_placement.rst

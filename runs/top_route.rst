@@ -197,8 +197,10 @@ in the top's netlist early on:
   placement from the same inputs (T17, -32.4 ps as T15) no net carries a port's name without the port.
 - ``gatesim`` and ``structure``: the constant AXI outputs, 38 ports on one net, have no driver, so every
   gate-level test fails on an AXI read of ID 15 and length 255. Their tie cell drove the ports directly and was
-  lost during placement, which leaves no buffer at those ports either. Placement now notes such tie nets
-  before global placement and restores a tie cell and a buffer for each port if the net has lost its driver.
+  lost during placement, which leaves no buffer at those ports either. Placement now notes the ports of such
+  tie cells before global placement and gives any of their nets left without a driver a tie cell and a buffer
+  for each port. T17, placed again with both changes, restored one tie cell and 38 port buffers, placed at
+  -32.4 ps with 45,507 cells, and has no output port without a driver.
 
 The run did not reach its verdict. After 24 minutes, with 14 checks reported (design, bench, size,
 coverage, grid, parasitics, corners and power passed; equiv, structure, crossings, gatesim, electrical and
