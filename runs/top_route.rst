@@ -210,3 +210,13 @@ slack failed), the machine's memory ran out while the layout checks read the top
    Out of memory: Killed process 20425 (python3) total-vm:51250800kB, anon-rss:43718580kB
 
 Two placements ran beside it with about 1 GB each. So no verdict of the top's whole run is recorded.
+
+A second whole run, alone on the machine with four jobs, reported 23 checks (12 passed, 11 failed) and 4 not applicable in 48 minutes and was stopped
+the same way at 47.8 GB, before the routing, DRC and LVS checks and the verdict::
+
+   Out of memory: Killed process 4185 (python3) total-vm:54617048kB, anon-rss:47785144kB
+
+Besides the faults above it found the top's VDD drop at 1.013% against 1% (at ``u_mac``), the clock port
+skew at 113.9 ps on ``clk_core`` and 75.0 ps on ``clk_pt``, and three lanes that end 18 nm beyond the die's
+east or north edge (``macros``); placement, sdc and exceptions passed. The sign-off command cannot finish a
+whole run of the top within this machine's memory, which is listed as a tool item.

@@ -22,8 +22,10 @@ The design is **not signed off**. Every level is routed to GDS:
   wires. It is routed with 77 router markers left after four passes (T15). Against partition views without
   clock insertion it reads -550.1 ps of setup and -474.1 ps of hold, since its tree was not balanced against
   the partitions' trees and no timing repair ran after the tree. Its first whole sign-off run found two faults
-  in its netlist (loops on `pt_out_data`, undriven constant AXI outputs), which the flow now mends, and ran out
-  of the machine's memory (43.7 GB) before its verdict, so no verdict of the top is recorded.
+  in its netlist (loops on `pt_out_data`, undriven constant AXI outputs), which the flow now mends. Two whole
+  runs of the top were stopped by the kernel when the sign-off process reached the machine's memory (47.8 GB
+  the second time, run alone), before the routing, DRC and LVS checks, so no verdict of the top is recorded.
+  This is listed as a tool item in `signoff/pending`, and no own check stands in for those checks yet.
 
 The RTL is frozen (Specification, RTL freeze). The open items are listed in `signoff/pending`, and the runs
 behind every figure in `runs/`.
@@ -51,7 +53,7 @@ PASS with 26 checks, run recorded", whose bench and mutants run the top's bench.
 | Max transition | 100 ps (75 ps on clock paths; 60 ps clock pins at TT) | lane: none over at SS, clock pins at most 56.9 ps at TT (sign-off, L16); MAC partition: 3,672 pins over at SS, clock pins up to 580.5 ps at TT (M13) | met on the lane |
 | Hold buffers | under 10% of cell area | lane 2.21% routed (L16); MAC partition 6.56% routed (M13) | met on the partitions |
 | Static IR drop | 3% per rail (1% top, 2% partitions) | lane 0.43% at 28.8 mW (L16); MAC partition 0.93% at 56.8 mW (M13) | met on the partitions |
-| Sign-off | SIGNOFF PASS at every level, both revisions | lane SIGNOFF PASS, 26 checks (L16); MAC partition SIGNOFF FAIL, 18 checks pass and 8 fail (M13); top routed, its whole run stopped on the machine's memory before its verdict (T15) | open |
+| Sign-off | SIGNOFF PASS at every level, both revisions | lane SIGNOFF PASS, 26 checks (L16); MAC partition SIGNOFF FAIL, 18 checks pass and 8 fail (M13); top routed; two whole runs stopped on the machine's memory before the verdict (T15) | open |
 | Size | lane 27,000, MAC 18,000, top 10,000 cells (estimates; ceilings 1.5 times twice these) | 36,276, 39,372, 20,045 synthesized | under the ceilings; planned sizes corrected in `doc/plan.rst` |
 
 ## Layout of the repository
