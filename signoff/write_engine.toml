@@ -57,6 +57,13 @@ from = ["rst_core_n", "rst_pt_n"]
 modes = ["shift"]
 reason = "the synchronizer flops stay out of the chains, so shift keeps the functional reset structure"
 
+[[crossing]]
+scheme = "static"
+from = ["u_mac.m_axi_arburst", "u_mac.m_axi_arid", "u_mac.m_axi_arsize[1]", "u_mac.m_axi_arsize[2]",
+        "u_mac.m_axi_awburst", "u_mac.m_axi_awsize[1]", "u_mac.m_axi_awsize[2]", "u_mac.m_axi_wlast",
+        "u_mac.m_axi_wstrb"]
+reason = "constant outputs of the MAC partition, tied inside it (fixed burst type, beat size and read ID, full write strobes, single-beat last), which its finished timing view leaves without a clock"
+
 # COVERAGE EXCLUSIONS
 [[coverage.exclude]]
 module = "line_distributor"

@@ -10,6 +10,29 @@ load_stage 5_grt
 # level may stop the router after fewer passes in its routing settings.
 set_routing_layers -signal M2-$max_route_layer -clock M4-$max_route_layer
 load_routing_settings
+
+# DECAP FILL
+# Where a level's free rows are wide, decap cells of the larger sizes take them before the
+# router runs, so that its wires keep clear of them; the finish stage's fill takes what is
+# left. Plain fill alone put 1,248,628 fill cells into the top (run T15).
+if {$decap_fill} {
+  set decaps {}
+  foreach vt $vt_list {
+    foreach size {10 6 4} {
+      lappend decaps DECAPx${size}_ASAP7_75t_[vt_tag $vt]
+    }
+  }
+  filler_placement $decaps
+  global_connect
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match DECAP* [[$inst getMaster] getName]]} {
+      incr count
+    }
+  }
+  puts "Decap fill: $count cells"
+}
+
 puts "Detailed route: at most $route_iterations passes"
 detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter $route_iterations -verbose 1
 set markers 0

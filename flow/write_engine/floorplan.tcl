@@ -40,6 +40,29 @@ place_macro_at [lindex $lanes 2] 0 $south_row R0
 place_macro_at [lindex $lanes 3] $east_lane $south_row MY
 place_macro_at $mac $mac_x $south_row R0
 
+# The track shift moves a partition up and right by under one pitch, which took the lanes at
+# the east and north edges 18 nm past the die (run T15, macros). Such a lane steps back by
+# one pitch, which keeps its pins on the tracks.
+set die [[ord::get_db_block] getDieArea]
+foreach inst [concat $lanes [list $mac]] {
+  set box [$inst getBBox]
+  set step [ord::microns_to_dbu 0.048]
+  set x [$inst getLocation]
+  lassign $x x y
+  if {[$box xMax] > [$die xMax]} {
+    set x [expr {$x - $step}]
+  }
+  if {[$box yMax] > [$die yMax]} {
+    set y [expr {$y - $step}]
+  }
+  $inst setLocation $x $y
+  set box [$inst getBBox]
+  if {[$box xMax] > [$die xMax] || [$box yMax] > [$die yMax] || [$box xMin] < 0 || [$box yMin] < 0} {
+    utl::error FLW 42 "[$inst getName] lies outside the die"
+  }
+  puts [format "Partition %s at %.3f %.3f" [$inst getName] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+}
+
 # CORE RESET SYNCHRONIZER
 # Its two flops stand in the south strip at the foot of the column west of u_mac, so that
 # its input, its clock and its branches to the north row pass up the column, and u_mac's

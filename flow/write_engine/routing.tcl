@@ -1,11 +1,11 @@
 # TIMING REPAIR AFTER THE TREE
-# The top is timed against the partitions' views, and views written from placement have no
-# clock insertion, while the routed partitions' trees are some 400 ps deep. A repair against
-# those views would buffer for hold and setup figures that the final views change entirely,
-# and at -1287 ps after the tree (run T10) the setup repair made no step in 45 minutes. The
-# top's layout is therefore carried to GDS with electrical repair only, until it is planned
-# against the finished partitions' views.
-set repair_timing_after_tree 0
+# Views written from placement have no clock insertion, while the routed partitions' trees
+# are some 250 to 790 ps deep, so the first full pass (T15) was carried to GDS with
+# electrical repair only; at -1287 ps after the tree (run T10) a setup repair against those
+# views made no step in 45 minutes. The top is now planned against the finished partitions'
+# views, written one corner a session, so its tree is balanced against their insertion and
+# its timing is repaired after the tree.
+set repair_timing_after_tree 1
 
 # GLOBAL ROUTING
 # The top's wires use a fifth of its tracks, but the middle channel's ends hold the transmit
@@ -33,7 +33,13 @@ set repair_at_global_route 0
 # routes its clock nets at the default rule from the start.
 set clock_wide_rules 0
 
+# DECAP FILL
+# The top's rows between and below the partitions are largely free: plain fill put 1,248,628
+# fill cells there (run T15), 95% of its 1.32 million instances, and both whole sign-off
+# runs of that layout were stopped at the machine's memory.
+set decap_fill 1
+
 # DETAILED ROUTE
-# The first full pass carries the top to GDS and a whole sign-off run within a bounded time,
-# so the router stops after its fourth pass (index 3) and its markers are listed as misses.
-set route_iterations 3
+# The router stops after its sixteenth pass (index 15) and its markers are listed as misses.
+# T15's fourth pass left 77 markers, falling from 925 at the third.
+set route_iterations 15
