@@ -55,7 +55,9 @@ foreach inst [concat $lanes [list $mac]] {
   if {[$box yMax] > [$die yMax]} {
     set y [expr {$y - $step}]
   }
+  $inst setPlacementStatus PLACED
   $inst setLocation $x $y
+  $inst setPlacementStatus FIRM
   set box [$inst getBBox]
   if {[$box xMax] > [$die xMax] || [$box yMax] > [$die yMax] || [$box xMin] < 0 || [$box yMin] < 0} {
     utl::error FLW 42 "[$inst getName] lies outside the die"
