@@ -595,9 +595,11 @@ result scan-flops [expr {[llength $scan_flops] > 0 && [llength $unscanned] == 0}
   "[llength $scan_flops] scan flops, [llength $plain_flops] plain of which [llength $unscanned] are no synchronizer stage[expr {[llength $unscanned] ? ": [join [lrange $unscanned 0 4] {, }]" : ""}]"
 
 # SCAN CHAINS
+# The top's tree balances its registers against the partitions' insertion with a chain of
+# some fifty delay buffers (run T15), so the trace allows 1,000 stages.
 proc clock_port {inst} {
   set net [[$inst findITerm CLK] getNet]
-  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+  for {set depth 0} {$depth < 1000 && $net ne "NULL"} {incr depth} {
     foreach bterm [$net getBTerms] {
       return [$bterm getName]
     }

@@ -48,28 +48,10 @@ if {[llength $sram_masters] > 0} {
 # PARTITION GRID
 # The top's M7 straps land on each partition's M6 supply pins. The halo keeps the top's own
 # M5 and M6 straps a strap's spacing clear of the partitions, whose layers end at M6.
-# Each partition draws its whole current through the vias where those straps cross its pins,
-# and at the core grid's pitch of 10.8 um the drop at u_mac was 1.013% of the supply, over the
-# top's share of 1% (run T15, ir). Over each partition a second set of M7 straps stands
-# halfway between the core grid's, which doubles those vias.
 if {[llength $partitions] > 0} {
-  set strap_pitch 10.8
-  set core_strap [expr {[ord::dbu_to_microns [[[ord::get_db_block] getCoreArea] xMin]] + 2.0}]
-  foreach partition $partitions {
-    foreach inst [instances_of $partition] {
-      set name [$inst getName]
-      set inst_x [ord::dbu_to_microns [[$inst getBBox] xMin]]
-      set offset [expr {fmod($core_strap + $strap_pitch / 2 - $inst_x, $strap_pitch)}]
-      if {$offset < 0} {
-        set offset [expr {$offset + $strap_pitch}]
-      }
-      define_pdn_grid -name partition_$name -voltage_domains CORE -macro -instances $name \
-        -halo {0.5 0.5 0.5 0.5}
-      add_pdn_stripe -grid partition_$name -layer M7 -width 0.544 -spacing 0.096 \
-        -pitch $strap_pitch -offset [format %.3f $offset]
-      add_pdn_connect -grid partition_$name -layers {M6 M7} -cut_pitch {0.34 0.08}
-    }
-  }
+  define_pdn_grid -name partition -voltage_domains CORE -macro -cells $partitions \
+    -halo {0.5 0.5 0.5 0.5}
+  add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch {0.34 0.08}
 }
 
 pdngen
