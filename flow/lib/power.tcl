@@ -25,8 +25,11 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
+# Each partition draws its current through the vias where the top's M7 straps cross its
+# pins. At a pitch of 10.8 um u_mac's drop was 1.013% of the supply, over the top's share of
+# 1% (run T15, ir), so the top's straps stand at 5.4 um.
 if {$max_route_layer eq "M7"} {
-  add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 10.8 -offset 2.0
+  add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 5.4 -offset 2.0
   add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 }
 
