@@ -669,3 +669,14 @@ The RTL is frozen at commit "Checks start at the first reset; lane tree leaves a
 change made the protocol checks wait for the first reset, after the gate-level runs of the lane failed from
 random starts; it changes no synthesized logic. A later RTL change needs a reason from a report, a review
 finding or a failing test, named in its commit and in the run records.
+
+Changes after the freeze:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Reason
+   * - The MAC partition's one-bit ports ``cpl_status`` and ``m_axi_arid`` are plain scalars instead of ``[1:1]``
+     - The rtl check of run M13 found them as scalars in the netlist (synthesis drops a one-bit range), so the
+       ports did not match the RTL. The top still connects them to bit 1 of its buses.

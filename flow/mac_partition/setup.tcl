@@ -6,6 +6,9 @@ set macros {fakeram_256x128 fakeram7_64x256}
 # Synthesis maps the logic for 650 ps rather than the 1000 ps clock, because the wires of
 # the placed partition add about a third again to the cells' delay.
 set clock_period 650
+# Recoded state machines left 1,063 registers unproved against the RTL (run M13, rtl); with
+# the encoding kept, the placed netlist's comparison passes.
+set keep_state_encoding 1
 
 # FLOORPLAN
 set utilization 0.52

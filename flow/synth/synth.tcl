@@ -33,7 +33,13 @@ techmap -map flow/synth/clock_gate_map.v -D CELL=$clock_gate_cell
 hierarchy -top $design
 
 # GENERIC SYNTHESIS
-synth -flatten -top $design -run :fine
+# A level may keep its state registers as written: recoded state machines have no partner
+# register in the RTL, and the registers that they feed then differ in the RTL comparison.
+set fsm_args {}
+if {[info exists keep_state_encoding] && $keep_state_encoding} {
+  set fsm_args -nofsm
+}
+synth -flatten -top $design {*}$fsm_args -run :fine
 synth -top $design -run fine:check
 opt -purge
 yosys rename -wire

@@ -56,7 +56,7 @@ module axi_master
   input  logic [1:0]            m_axi_bresp,
   input  logic                  m_axi_bvalid,
   output logic                  m_axi_bready,
-  output logic [1:1]            m_axi_arid,
+  output logic                  m_axi_arid,         // ID bit 1
   output logic [63:6]           m_axi_araddr,
   output logic [2:1]            m_axi_arsize,
   output logic [0:0]            m_axi_arburst,

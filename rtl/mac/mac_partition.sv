@@ -43,7 +43,7 @@ module mac_partition
   input  logic           cpl_ready,
   output logic [15:0]    cpl_tag,
   output logic [3:0]     cpl_domain,
-  output logic [1:1]     cpl_status,           // bit 0 is always 0, tied at the top
+  output logic           cpl_status,           // status bit 1; bit 0 is always 0, tied at the top
 
   // AXI4 MASTER
   // The bits that every transfer holds at 0 are tied at the top
@@ -62,7 +62,7 @@ module mac_partition
   input  logic [1:0]     m_axi_bresp,
   input  logic           m_axi_bvalid,
   output logic           m_axi_bready,
-  output logic [1:1]     m_axi_arid,
+  output logic           m_axi_arid,           // ID bit 1; the other bits are tied at the top
   output logic [63:6]    m_axi_araddr,
   output logic [2:1]     m_axi_arsize,
   output logic [0:0]     m_axi_arburst,

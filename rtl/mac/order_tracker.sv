@@ -41,7 +41,7 @@ module order_tracker
   input  logic               cpl_ready,
   output logic [15:0]        cpl_tag,
   output logic [3:0]         cpl_domain,
-  output logic [1:1]         cpl_status           // MEMORY_ERROR; OK and MEMORY_ERROR differ in bit 1 alone
+  output logic               cpl_status           // status bit 1: OK and MEMORY_ERROR differ in it alone
 );
 
   // CHECK START
