@@ -47,7 +47,14 @@ puts [format "Hold after the tree: WNS %.1f ps" [worst_slack -min]]
 load_routing_settings
 if {$repair_timing_after_tree} {
   repair_timing -setup -repair_tns 100 -max_utilization 90
-  repair_timing -hold -hold_margin 10 -max_buffer_percent 12 -max_utilization 90
+  # The buffer cap ends the hold repair with an error (RSZ-0060). At the top, against the MAC
+  # partition's finished view, 5,330 endpoints missed hold after the tree and the cap was
+  # reached at 6,418 buffers (run T18): the stage keeps those buffers and goes on, and the
+  # misses stand in the later reports.
+  if {[catch {repair_timing -hold -hold_margin 10 -max_buffer_percent 12 -max_utilization 90} message]} {
+    puts "Hold repair stopped: $message"
+    puts [format "Hold after the repair: WNS %.1f ps" [worst_slack -min]]
+  }
   limit_flavour_share SL $slvt_cap
 } else {
   puts "Timing repair after the tree: skipped (flow/$level/routing.tcl)"
