@@ -12,14 +12,15 @@ set_routing_layers -signal M2-$max_route_layer -clock M4-$max_route_layer
 load_routing_settings
 
 # DECAP FILL
-# Where a level's free rows are wide, decap cells of the larger sizes take them before the
-# router runs, so that its wires keep clear of them; the finish stage's fill takes what is
-# left. Plain fill alone put 1,248,628 fill cells into the top (run T15).
+# Where a level's free rows are wide, decap cells take them before the router runs, so that
+# its wires keep clear of them. Plain fill alone put 1,248,628 fill cells into the top (run
+# T15). Each gap is filled largest cell first, and plain fill completes the gaps that the
+# decap sizes cannot (DPL-0002 with decaps alone, T18).
 if {$decap_fill} {
   set decaps {}
   foreach vt $vt_list {
-    foreach size {10 6 4} {
-      lappend decaps DECAPx${size}_ASAP7_75t_[vt_tag $vt]
+    foreach name {DECAPx10 DECAPx6 DECAPx4 FILLER FILLERxp5} {
+      lappend decaps ${name}_ASAP7_75t_[vt_tag $vt]
     }
   }
   filler_placement $decaps
