@@ -216,17 +216,450 @@ write data and the write data all pass there, and the tag-compare logic stands b
 its pins. No floorplan change is kept. The line buffers' fan-in into the AXI write register is fixed by the
 RTL and by the fences that the ciphertext ports' budget calls for.
 
+Floorplan study S0 to S14
+-------------------------
+
+These runs judged floorplan changes of ``mac_partition`` by the first global-route pass, as the
+floorplan study after M13 did. Every run took M13's synthesized netlist
+through the flow's floorplan, power, place and cts stages (four threads, at most two runs at
+once), and one global-route pass without rip-up iterations (``-congestion_iterations 0``) was
+run on the placed and on the tree database, on M2 to M6 for signals and M4 to M6 for the clock.
+The passes used the stock adjustments of 0.25 (0.45 on M2), so that the figures compare with
+the earlier study's, and the tree database was also routed once at the partition's own
+adjustments of 0 (0.20 on M2). The flow is deterministic: S0, the committed floorplan,
+repeated the earlier study's placement figure exactly (58,349 edges short) and M7's tree
+(-147.4 ps and -62.1 ps before repair).
+
+Where the overflow comes from
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On the committed floorplan the overflow of the placed database sits over the SRAMs, where only
+M6 runs east to west (6 tracks a gcell at the stock adjustment), and not in the corridors. Read
+from the congestion report by gcell and source net:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Place (S0, placed)
+     - Overflow
+     - Main source nets
+   * - over the tag SRAM
+     - 6,031 H, 1,885 V
+     - ``tag_rdata`` (the compare logic stands below the tag, not at its pins), read data of ways 1
+       and 2 on their way to the way multiplexers below the tag
+   * - over ways 2 and 3
+     - 8,862 H
+     - read data of way 3, whose pins face the east edge
+   * - over ways 0 and 1
+     - 4,747 H
+     - read data of way 0, whose pins face the west edge
+   * - south corridor
+     - 3,449 H
+     - AXI write data, fill and writeback-buffer clocks
+
+Counted across vertical cut lines on the placed nets, 1,100 nets cross near the edges and up
+to 3,500 in the middle of the core, and the tag SRAM, which takes 47 of the core's 122 um, stands
+at that peak. The AXI address pins stand in the south-west corner (dictionary order puts
+``m_axi_araddr`` and ``m_axi_awaddr`` first), which pulls the AXI pending table to the west edge
+(x = 8 to 20 um) and the lanes' line addresses across the west pair. The tree adds 7.6% of wire
+(1,021,525 to 1,099,649 um) and the first pass grows from 58,349 to 75,655 edges. The stacks of
+overflow beside the SRAM edges in the tree's report (one gcell at x = 60.4 um with 204 on 12,
+three clock root nets with the tree's double-spacing rule) are not the cause: with every
+non-default rule removed the pass was 76,242 edges short. The same reading of the earlier
+study's last variant (tree pass 61,575) puts 7,726 of its 39,984 gcell overflow in the south
+corridor and most of the rest over the tag SRAM and over way 1; its 20 um bins at y = 0 to
+60 um held the SRAMs' read-pin rows as well as the corridor.
+
+Runs
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Floorplan
+     - Placed WNS / hold (ps), util
+     - Placed pass short (wire, um)
+     - Tree WNS / hold (ps), util
+     - Tree pass short (wire, um)
+     - Tree pass at 0 (0.20)
+   * - S0
+     - committed
+     - +0.3 / +17.8, 47.8%
+     - 58,349 (1,021,525)
+     - -45.6 / -20.4, 53.6%
+     - 75,655 (1,099,649)
+     - 6,072
+   * - S1
+     - S0 with the data pairs raised under the north line-buffer bands (y = 30 um), so that the
+       south corridor is 27.5 um tall
+     - -10.4 / +18.5, 52.1%
+     - 157,752 (1,268,953)
+     - stopped
+     -
+     -
+   * - S2
+     - pairs 14 um from the side edges with a 12 um channel, all data SRAM pins toward the
+       middle (MY MY, R0 R0), on the south edge of the core; tag SRAM in the middle above the
+       read pins (y = 45.4 um, R0); AXI pins in the order read data, addresses and responses,
+       write data; 4 um halos meant for the pin sides (see below)
+     - +0.8 / +17.7, 45.6%
+     - 30,523 (911,251)
+     - -31.7 / -12.7, 51.0%
+     - 38,384 (960,204)
+     - 8,038
+   * - S3
+     - S2 with the lane 2 and 3 strips 8.6 um wide at y = 76 to 116 um, their pins above
+       y = 40 um, AXI pins outside the pair channels, 2 um halos
+     - +0.3 / +17.6, 46.5%
+     - 52,507 (985,721)
+     - stopped
+     -
+     -
+   * - S4 to S6, S8
+     - S2 with blockages over the pair channels and the side gaps for global placement (hard,
+       released before legalization, or soft), with and without S3's strips and pins
+     - global placement diverged
+     -
+     -
+     -
+     -
+   * - S7
+     - S2 with the AXI pins outside the pair channels (strobes and read data in the corners),
+       2 um halos
+     - +0.7 / +18.0, 46.1%
+     - 42,261 (934,188)
+     - stopped
+     -
+     -
+   * - S9
+     - S2 with the outer SRAMs' halos widened over their channel and side gap after pin
+       placement
+     - +0.2 / +17.4, 46.1%
+     - 41,264 (938,463)
+     - stopped
+     -
+     -
+   * - S10
+     - S2 with the pairs and the tag raised 7 um, so that the AXI pins under the pairs are not
+       shaded
+     - +0.1 / +17.6, 46.1%
+     - 26,433 (934,992)
+     - stopped for S13
+     -
+     -
+   * - S11
+     - S2 with each pair back to back and no channel: the inner SRAM faces the middle, the
+       outer one its side gap (R0 MY, R0 MY)
+     - +0.1 / +17.5, 45.9%
+     - 15,618 (944,358)
+     - -42.1 / -36.2, 51.4%
+     - 22,840 (996,936)
+     - 597
+   * - S12
+     - S11 with the committed 2 um halos and 0.1 um between the SRAMs of a pair
+     - +0.2 / +18.1, 47.5%
+     - 37,842 (958,108)
+     - -40.6 / -12.0, 52.9%
+     - 44,726 (1,009,086)
+     - 7,732
+   * - S13
+     - S11 with the lane 2 and 3 strips 6.5 um wide from y = 45 um
+     - -28.1 / -, 51.0%
+     - 172,261 (1,306,247)
+     - stopped
+     -
+     -
+   * - S14
+     - S12 with S11's halos (4 um on the east side of every SRAM)
+     - 0.0 / +17.6, 45.7%
+     - 15,383 (939,407)
+     - -115.1 / -72.7 before repair
+     - not finished
+     - not finished
+
+Hold is the WNS at the fast corner, utilization the flow's figure (cells over the core less
+macros). The tree columns are after the tree stage's repair.
+
+S1: pairs under the north bands
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Raising the pairs by 10.6 um made the south corridor 27.5 um tall and unbroken, but it moved
+the data SRAMs' read pins (the lowest 37 um of their pin edge) away from the way multiplexers,
+the fill logic and the AXI master, which the AXI pins hold in the south. Wire grew by 24% and
+the repair buffers that landed on SRAMs rose from 877 to 4,486; overflow spread over the whole
+core (south corridor 9,712, over the tag 7,418, between the columns 6,136). The idea was
+stopped at placement.
+
+S2: pairs at the edges on the south edge
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+S2 puts every fix that the S0 map calls for into one floorplan:
+
+- the pairs stand where the cut demand is lowest, 14 um from the side edges (room for the lane
+  strips and their port and hold buffers, as the earlier study found), and every data SRAM's
+  pins face the middle;
+- the pairs stand on the core's south edge, so that the read pins of all four ways lie in one
+  band (y = 2.7 to 39 um) beside the AXI pins, and the way multiplexers, the fill logic and the
+  AXI master meet them there;
+- the tag SRAM stands above that band (bottom 6 um above the ways' read pins), so that no way's
+  read data crosses it, and the compare logic stands at its pins (``u_mac_cache.entry_tag`` at
+  x = 67 to 111 um, y = 37 to 57 um, in front of its west edge);
+- the AXI addresses, IDs and responses stand in the middle of the south edge (x = 100 to
+  115 um), read data west of them, write data east.
+
+The south edge in front of the pairs is shaded, so the 1,236 AXI pins take the middle, the two
+corners and the pair channels. Placed wire fell by 11% and the placed pass by half (30,523);
+after the tree the pass was 38,384 short against 75,655, WNS -31.7 ps against -45.6 ps and
+hold -12.7 ps against -20.4 ps, at 51.0% against 53.6%. The floorplan check passes on the
+tree database (channels 11.98 um, orientations R0 and MY, 3,198 ports on their edges), but not
+on the placed one, where 1,103 and 1,273 cells stand inside the 4 um halos of ways 0 and 1.
+The halo box is stored with its corners sorted, so the 4 um side of every SRAM was its east
+side (the pin side only for MY), and the taps' row cuts (2.16 um) leave rows inside it. The
+runs from S2 to S11 all carry these halos; S12 has the committed 2 um halos.
+
+What S2 leaves is concentrated over the two inner SRAMs in the read band, again on M6 alone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Place (S2, tree, stock adjustments)
+     - Overflow
+     - Main source nets
+   * - over way 2
+     - 8,834 H
+     - read data of way 3, the write multiplexer (``u_axi_master.load_data``)
+   * - over way 1
+     - 7,178 H
+     - read data of way 0, writeback-buffer read data
+   * - between the columns
+     - 5,976 V
+     - one clock root net with the double-spacing rule (``clknet_0_...g_entry[].served_clock``)
+   * - over the tag
+     - 4,582 H
+     - buffered nets of the set pipeline
+   * - between the columns
+     - 3,500 H
+     - read data of ways 1 and 2, write data of the ways
+
+Over way 1, between y = 5 and 40 um, each gcell holds 10 to 12 wires where M6 gives 9 tracks at
+no adjustment. Counted on the placed nets, 785 nets cross way 1 with both ends in that band:
+way 0's read data (128), lane 2's line data from the lower part of its strip (200), read data
+of the AXI pins in the south-west corner and the channel (97), fill and merge data for way 0's
+write pins (101), and register arrays that the placer put in the channel and the side gap
+(``u_mac_cache.way_valid_q``, 256 bits at x = 8 to 70 um). No adjustment relieves such a
+stack, so at the partition's own adjustments the tree pass is 8,038 short against 6,072 on the
+committed floorplan.
+
+Ideas that failed after S2
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- S3 moved lane 2's and 3's strips above the pairs and their pins above y = 40 um. The line
+  data then left their pair in the north corridor, which overflowed (6,901); over way 1 fell to
+  2,942, but the placed pass rose to 52,507.
+- Keep-outs as blockages (S4, S5, S6 hard and released before legalization, S8 soft) all made
+  global placement diverge (GPL-0305, GPL-0307). Global placement charges every blockage to
+  each fence region's free area: with 3,700 um2 of keep-outs the 473 um2 line-buffer bands got
+  a negative target::
+
+     [WARNING GPL-0302] Target density 0.6500 is too low for the available free area.
+     Automatically adjusting to uniform density -0.0500.
+     [INFO GPL-0025] Ideal bin area:                 -6.558 um^2
+
+- S7 kept the AXI pins out of the channels, with constant strobes and read data in the corners
+  and 2 um halos. The write register then stood at way 2's pin edge, and over way 2 rose to
+  15,500 (placed pass 42,261).
+- S9 widened the outer SRAMs' halos over their channel and gap after the pins were placed. The
+  corner and channel pins' registers were pushed out, so their pin nets crossed way 1 instead
+  (over way 1 12,922; placed pass 41,264).
+- S10 raised the pairs by 7 um so that the AXI pins under them were not shaded and their
+  registers had rows below the SRAMs. The placed pass was 26,433 short, between S2 and S11, and
+  the run was stopped to free a slot.
+- S13 started lane 2's and 3's strips above the read band, with S11's pairs. Setup read
+  -398.1 ps before the placement's repair (S11 -185.7 ps) and -28.1 ps after it, the repair
+  grew the cells to 51.0%, and the placed pass was 172,261 short.
+
+S11: pairs back to back, no channel
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+S11 is S2 with each pair's channel closed: way 0 (R0) faces the west gap beside lane 2's strip,
+way 1 (MY) the middle, way 2 (R0) the middle and way 3 (MY) the east gap. The outer ways' read
+data now cross both SRAMs of their pair on M6, but nothing else stands in their way: the
+channel's register arrays and the AXI pins in it are gone, and the south edge between the
+pairs is 24 um longer, so 1,042 of the 1,236 AXI pins stand between the pairs (x = 52.6 to
+171.7 um) and the rest in the two corners. Over the west pair, the nets with both ends in the read band fell from 785 to 496
+(way 0's read data 128, lane 2's line data 237, corner read data 49).
+
+The placed pass was 15,618 edges short and the tree pass 22,840, against 58,349 and 75,655 on
+the committed floorplan. At the partition's own adjustments of 0 (0.20 on M2), the tree pass
+was 597 short, against 6,072::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              496676        270422           54.45%             4 /  0 / 4
+   M3              928027        434621           46.83%             0 /  8 / 117
+   M4              711885        374186           52.56%             5 /  0 / 182
+   M5              785758        116725           14.85%             0 / 13 / 247
+   M6              588944        250459           42.52%             5 /  0 / 47
+   Total          3629467       1493493           41.15%             8 / 13 / 597
+
+Of that report's gcell overflow, 233 is horizontal; the rest is one clock root net with the
+tree's double-spacing rule beside way 3's east edge (``clknet_0_u_mac_cache.g_entry[].served_clock``),
+the same kind of stack that S0's report shows at x = 60.4 um. With every non-default rule
+removed the tree passes were 19,743 (stock) and 834 short. At the stock adjustments the
+remaining horizontal overflow lies over the pairs (way 0's and way 3's read data, about 2,100
+over each SRAM) and between the columns (3,193, read data of ways 1 and 2 and the ways' write
+data).
+
+Setup after the tree stage's repair was -42.1 ps (S0 -45.6 ps). Hold was -36.2 ps, against
+-20.4 ps: the tree read -88.3 ps before repair and the repair again stopped after a few
+buffers (9 inserted, 6,280 endpoints found, RSZ-0064). The worst hold paths are scan shift
+paths between registers whose clocks arrive 98 ps apart::
+
+   205.5  205.5   clock network delay (propagated)
+     0.0  205.5 ^ u_mac_cache.data_q[95]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_R)
+   ...
+   303.0  303.0   clock network delay (propagated)
+          309.0 ^ u_mac_cache.pick_line_q[7]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_R)
+          -36.2   slack (VIOLATED)
+
+S12: the same with the committed halos
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+S11 cannot be kept as it stands. Ways 2 and 3 overlapped by 8 nm, since each SRAM is shifted
+onto the M4 and M5 tracks after it is placed (floorplan check: ``g_way[2] overlaps g_way[3]``),
+and its halos fail the check on the placed database (469 and 552 cells inside the halos of
+ways 1 and 3), as S2's did. S12 leaves 0.1 um between the SRAMs of a pair and keeps the
+committed 2 um halos, and it passes the floorplan check on the placed database.
+
+These two small changes cost most of S11's gain. The placed pass was 37,842 short and the tree
+pass 44,726, still 35% and 41% below the committed floorplan, but at the partition's own
+adjustments the tree pass was 7,732 short against 6,072::
+
+   M2 56.09% 1592   M3 47.15% 51   M4 53.53% 5860   M5 14.78% 185   M6 43.03% 44
+
+The overflow lies again over both SRAMs of each pair in the read band: the outer ways' read
+data, which cross their own SRAM and its partner on M6, and the repair buffers strung along
+them (2,262 over way 3, 2,184 over way 2, 1,472 over way 0, 1,421 over way 1). Setup after the
+tree was -40.6 ps and hold -12.0 ps, at 52.9%. The same flow took S0, S2, S11 and S12 through
+placement with swings of this size for changes of a few micrometres (the earlier study saw
+22,939, 30,825 and 45,847 for three close variants), so single runs rank floorplans only
+roughly.
+
+Result
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Committed (S0)
+     - S11
+     - S12
+   * - placed WNS / hold, utilization
+     - +0.3 / +17.8 ps, 47.8%
+     - +0.1 / +17.5 ps, 45.9%
+     - +0.2 / +18.1 ps, 47.5%
+   * - placed pass, stock adjustments
+     - 58,349
+     - 15,618
+     - 37,842
+   * - placed wire (um)
+     - 1,021,525
+     - 944,358
+     - 958,108
+   * - tree WNS / hold, utilization
+     - -45.6 / -20.4 ps, 53.6%
+     - -42.1 / -36.2 ps, 51.4%
+     - -40.6 / -12.0 ps, 52.9%
+   * - tree pass, stock adjustments
+     - 75,655
+     - 22,840
+     - 44,726
+   * - tree pass at 0 (0.20 on M2)
+     - 6,072
+     - 597
+     - 7,732
+   * - floorplan check, placed database
+     - pass
+     - fail (overlap, halos)
+     - pass
+
+The best change that passes the floorplan check is S12: pairs back
+to back 14 um from the side edges on the core's south edge, inner SRAMs facing the middle,
+the tag SRAM in the middle with its lower edge 6 um above the ways' read pins, and the AXI
+pins in the order read data, addresses and responses, write data and strobes. It cuts the
+first pass at the stock adjustments by 35% placed and 41% after the tree, with 8.2% less wire
+after the tree, but at the adjustments that the partition routes with, its tree pass is no
+better than the committed floorplan's. The utilization target, the routing layers, the fences
+and the other pins are unchanged. The flow keeps the committed floorplan until one of these is
+judged after the tree and routed.
+
+The one arrangement that came near the goal (S11, 597 edges at the partition's adjustments)
+differs from S12 by 4 um halos on the east side of every SRAM and by the pair gap. S14, which
+is S12 with those halos, placed at 15,383 edges short (939,407 um), as S11 did, so the gain comes from the halos: on ways 1 and 3 the
+east side is the pin side, and 4 um there keeps the cells in front of way 1's pins (the
+middle) and way 3's pins (the east gap) clear of the pins' escape. Its tree stage read
+-115.1 ps of setup and -72.7 ps of hold before repair (S11 -180.9 ps and -88.3 ps); the repair
+and the tree passes had not finished when the study closed.
+S14 fails the floorplan check's keep-out item on the placed database, as S11
+did, since legalization and the taps (rows are cut 2.16 um beside a macro) leave cells inside
+the wider halos. To keep it, the rows beside those sides must be cut as wide as the halo, or
+the check must hold the planned halo of 2 um only.
+
+Unchecked and open
+~~~~~~~~~~~~~~~~~~
+
+- No rip-up iterations, no timing at global route and no detailed route were run, so
+  convergence after the tree and the router's markers are not measured. The routing settings
+  (adjustments of 0, repair at global route skipped, the router stopped after its second pass)
+  were set for the committed floorplan.
+- The AXI pins move along the south edge. The top places its AXI pins under u_mac's pins, so
+  its south strip follows, but the top was not rerun.
+- The outer ways' read data (128 bits each) cross their pair on M6, the only east-west layer
+  over an SRAM. The partition's M6 straps (pitch 5.4 um) take about 15% of it there; straps cut
+  back over the data SRAMs were not tried, since the M6 straps are the partition's supply pins.
+- Keep-outs for global placement cannot be drawn as blockages while the line-buffer fences
+  exist (GPL-0302, above). A halo cannot be wider on an SRAM's west side than on its east side,
+  since odb stores the halo as a box with sorted corners.
+- The tree stage's hold repair stops after a few buffers on every floorplan (RSZ-0064, 0 to 9
+  buffers for 6,280 to 7,007 endpoints), the open item of runs M7 and after.
+
+RTL comparison of M13 and its fix
+---------------------------------
+
+M13's rtl check failed on two kinds of point::
+
+   fail ports: only in the RTL: cpl_status[1], m_axi_arid[1]; only in the final netlist: cpl_status, m_axi_arid
+   fail registers: 1063 of 11487 registers' next states differ from the RTL: u_mac_cache.hint_wait_set_q, ...
+
+Synthesis writes a port declared ``[1:1]`` as a scalar, and it recodes state machines such as the
+writeback buffers', whose new registers (``u_writeback_buffer.free``, ``ready``, ``state_q[1]``) have no partner
+in the RTL, so that every register that they feed is unproved. The two ports are now scalars in the RTL (the
+top still connects them to bit 1 of its buses), and the partition's synthesis keeps the written state
+encoding (``keep_state_encoding``). The rtl check on the synthesized and scan-swapped netlist of the new
+RTL (``signoff run signoff/mac_partition.toml --only rtl`` on the floorplan database, 39,289 cells against
+39,245) then passed::
+
+   PASS  rtl          6 of 6 items passed, 140 s
+
+The partition has not been placed and routed with that netlist yet.
+
 Open
 ----
 
 - The MAC partition is routed and has a whole sign-off verdict (M13, FAIL), but its wires need more horizontal
-  tracks than M2 to M6 give over its SRAM columns at 52% utilization. The floorplan study above cut the first
-  pass from 58,349 to 22,939 edges on the placement by turning every SRAM's pins toward the middle, but not
-  after the tree. The line buffers' fan-in of 2,048 bits into the AXI write register is the largest single
-  flow, and it is set by the RTL and by the line buffers' fences.
-- The tree stage's hold repair stops after one buffer (above). A repair of M7's tree database at both
-  corners without the stage's utilization cap of 90% (``-max_utilization``) inserted 216 buffers and took
-  hold from -19.2 ps to -8.2 ps, where it stopped on the hint queue's registers
-  (``u_mac_cache.u_hint_queue.entry_data[221]``), whose input ports also feed paths that fail setup
-  (-50.7 ps). So the cap binds in this partition, although its cells fill 48% of the core, and the hint
-  ports' nets need their queue loads split from the rest before hold can be repaired there.
+  tracks than M2 to M6 give over its SRAM columns at 52% utilization. The study S0 to S14 found the overflow
+  over the SRAMs, where only M6 runs east to west, and its best arrangement (pairs back to back on the south
+  edge, 4 um in front of the pins of ways 1 and 3, S11 and S14) cut the first pass after the tree from 75,655
+  to 22,840 edges at the stock adjustments. To keep it, the rows beside those halos must be cut as wide as
+  the halo. It has not been routed.
+- The partition's next layout comes from the new netlist (scalar ports, state encodings kept), whose rtl
+  check passes before placement.
+- Its tree is 326.8 ps to 788.1 ps deep at SS in the finished view (M13), and the top's tree balances against
+  that view (T18, ``runs/top_route.rst``): the spread sets the top's worst setup and hold paths at ``u_mac``.
+- The tree stage's hold repair stops after a few buffers (above, and 0 to 9 buffers for 6,280 to 7,007
+  endpoints in the study). A repair of M7's tree database at both corners without the stage's utilization cap
+  of 90% (``-max_utilization``) inserted 216 buffers and took hold from -19.2 ps to -8.2 ps, where it stopped
+  on the hint queue's registers (``u_mac_cache.u_hint_queue.entry_data[221]``), whose input ports also feed
+  paths that fail setup (-50.7 ps). So the cap binds in this partition, although its cells fill 48% of the
+  core, and the hint ports' nets need their queue loads split from the rest before hold can be repaired there.
