@@ -309,29 +309,31 @@ foreach inst $macros {
 
   if {[string match fakeram* [[$inst getMaster] getName]]} {
     # The flow removes the halos at the clock tree, since the global router reads them as
-    # blockages, so a later layout is held to the planned 2 um on every side.
+    # blockages. A halo must give at least the planned 2 um on every side, and no cell may
+    # stand within those 2 um. A wider side only steers global placement (the MAC partition's
+    # SRAMs have 4 um on their east side), and the rows beside it are cut at 2.16 um.
+    set planned [expr {round(2.0 * [[ord::get_db_block] getDbUnitsPerMicron])}]
     set halo [$inst getHalo]
     if {$halo eq "NULL" || $halo eq ""} {
       if {$stage in {1_floorplan 2_power 3_place}} {
         result keep-out 0 "$name has no halo"
         continue
       }
-      set planned [expr {round(2.0 * [[ord::get_db_block] getDbUnitsPerMicron])}]
       set sides [list $planned $planned $planned $planned]
     } else {
       set sides [list [$halo xMin] [$halo yMin] [$halo xMax] [$halo yMax]]
     }
     set present 1
     foreach side $sides {
-      if {$side <= 0} {
+      if {$side < $planned} {
         set present 0
       }
     }
     set box [$inst getBBox]
-    set x0 [expr {[$box xMin] - [lindex $sides 0]}]
-    set y0 [expr {[$box yMin] - [lindex $sides 1]}]
-    set x1 [expr {[$box xMax] + [lindex $sides 2]}]
-    set y1 [expr {[$box yMax] + [lindex $sides 3]}]
+    set x0 [expr {[$box xMin] - $planned}]
+    set y0 [expr {[$box yMin] - $planned}]
+    set x1 [expr {[$box xMax] + $planned}]
+    set y1 [expr {[$box yMax] + $planned}]
     set intruders 0
     foreach cell $cells {
       set cell_box [$cell getBBox]
@@ -339,7 +341,7 @@ foreach inst $macros {
         incr intruders
       }
     }
-    result keep-out [expr {$present && $intruders == 0}] [format "%s halo %s um, %d cells inside it" \
+    result keep-out [expr {$present && $intruders == 0}] [format "%s halo %s um, %d cells within 2 um" \
       $name [join [lmap side $sides {format %.2f [microns $side]}] /] $intruders]
   }
 }

@@ -3,35 +3,43 @@ lassign [initialize_partition [dict get $outline mac_width] [dict get $outline r
   core_x core_y core_width core_height
 
 # SRAMS
-# The four data SRAMs stand in two back-to-back pairs, pins facing out, which splits the
-# core in three: lane 2's links in the west part, the set pipeline, tag SRAM, tracker and
-# AXI master in the middle, lane 3's links in the east part. Every SRAM is centred on the
-# core's height, so that the north and south edges stay free for the lane and AXI pins.
-# The tag SRAM faces west toward the data SRAMs of ways 0 and 1.
+# The data SRAMs stand in two back-to-back pairs near the side edges, where the fewest nets
+# cross a vertical line: the inner SRAM of each pair faces the middle and the outer one its
+# side gap. A channel between the two drew register arrays whose nets then crossed the inner
+# SRAM on M6 (run S2), so a pair has none. The pairs stand on the south edge, which puts the
+# read pins of all four ways (the lowest 37 um of each pin edge) in one band beside the AXI
+# pins, where the way multiplexers, the fill logic and the AXI master meet them. The tag SRAM
+# stands in the middle above that band and faces west, so that no way's read data crosses it
+# and its compare logic stands at its pins.
 lassign [master_size fakeram_256x128] data_width data_height
 lassign [master_size fakeram7_64x256] tag_width tag_height
 set data_srams [instances_of fakeram_256x128]
 set tag_sram [lindex [instances_of fakeram7_64x256] 0]
-set pair_width [expr {2 * $data_width}]
-set free_width [expr {$core_width - 2 * $pair_width - $tag_width}]
-set side_share 0.2
+set edge_gap 14.0                         ;# line buffer strip, then the port and hold buffers
+set pair_gap 0.108                        ;# clear of the SRAMs' shifts onto the pin tracks
+set read_band 36.624                      ;# data SRAM read pins, from its lower edge
 
-set data_y [round_down [expr {$core_y + ($core_height - $data_height) / 2}] 0.27]
-set west_pair [round_down [expr {$core_x + $side_share * $free_width}] 0.054]
-set east_pair [round_down [expr {$core_x + $core_width - $side_share * $free_width - $pair_width}] 0.054]
-set x $west_pair
-foreach sram [lrange $data_srams 0 1] orientation {R0 MY} {
+set data_y [round_up [expr {$core_y + 2.0}] 0.27]
+set west_outer [round_down [expr {$core_x + $edge_gap}] 0.054]
+set west_inner [round_down [expr {$west_outer + $data_width + $pair_gap}] 0.054]
+set east_outer [round_down [expr {$core_x + $core_width - $edge_gap - $data_width}] 0.054]
+set east_inner [round_down [expr {$east_outer - $data_width - $pair_gap}] 0.054]
+foreach sram $data_srams x [list $west_outer $west_inner $east_inner $east_outer] \
+    orientation {R0 MY R0 MY} {
   place_macro_at $sram $x $data_y $orientation 2.0
-  set x [ord::dbu_to_microns [[$sram getBBox] xMax]]
 }
-set x $east_pair
-foreach sram [lrange $data_srams 2 3] orientation {R0 MY} {
-  place_macro_at $sram $x $data_y $orientation 2.0
-  set x [ord::dbu_to_microns [[$sram getBBox] xMax]]
-}
-set middle [expr {($west_pair + $pair_width + $east_pair) / 2}]
-set tag_y [round_down [expr {$core_y + ($core_height - $tag_height) / 2}] 0.27]
+set middle [expr {($west_inner + $data_width + $east_inner) / 2}]
+set tag_y [round_up [expr {$data_y + $read_band + 6.0}] 0.27]
 place_macro_at $tag_sram [round_down [expr {$middle - $tag_width / 2}] 0.054] $tag_y R0 2.0
+
+# Halos are 4 um on the east side of every SRAM, which is the pin side of ways 1 and 3, so
+# that their pins' wires fan out before they meet the cells in front. A halo box is stored
+# with sorted corners, so it cannot be wider on the west side.
+foreach sram [concat $data_srams $tag_sram] {
+  odb::dbBox_destroy [$sram getHalo]
+  set side [ord::microns_to_dbu 2.0]
+  odb::dbBox_create $sram $side $side [ord::microns_to_dbu 4.0] $side
+}
 
 # PINS
 # Lanes 0 and 1 reach the north edge over the distributor, lanes 2 and 3 the west and east
@@ -73,12 +81,17 @@ place_pin_row [lane_ports 2] west $pin_layer_horizontal 2.0 [expr {$die_height -
 place_pin_row [lane_ports 3] east $pin_layer_horizontal 2.0 [expr {$die_height - 2}]
 place_pin_row [concat $reset_port $reset_gated_ports] south $pin_layer_vertical \
   [expr {$die_width / 2 - 1.0}] [expr {$die_width / 2 + 1.0}]
-set axi_ports {}
+# The read data lead the south row and the write data and strobes end it, so that the
+# addresses, IDs and responses stand in the middle of the edge, beside the issue logic that
+# every lane's address reaches.
+set middle_ports {}
 foreach name [ports_matching {m_axi_*}] {
-  if {$name ni $reset_gated_ports} {
-    lappend axi_ports $name
+  if {$name ni $reset_gated_ports && ![regexp {^m_axi_(rdata|wdata|wstrb)} $name]} {
+    lappend middle_ports $name
   }
 }
+set axi_ports [concat [ports_matching {m_axi_rdata*}] $middle_ports \
+  [ports_matching {m_axi_wdata* m_axi_wstrb*}]]
 place_pin_row $axi_ports south $pin_layer_vertical 1.0 [expr {$die_width - 1}]
 
 # LINE BUFFER FENCES

@@ -32,6 +32,18 @@ $sram setPlacementStatus PLACED
 $sram setOrient R180
 $sram setLocation [expr {$x + 20 * [$block getDbUnitsPerMicron]}] $y
 
+# KEEP-OUT
+# The other SRAMs get a halo of 1 um on their west side, under the planned 2 um.
+set micron [$block getDbUnitsPerMicron]
+foreach inst [$block getInsts] {
+  if {[string match fakeram* [[$inst getMaster] getName]] && $inst ne $sram} {
+    if {[$inst getHalo] ne "NULL"} {
+      odb::dbBox_destroy [$inst getHalo]
+    }
+    odb::dbBox_create $inst $micron [expr {2 * $micron}] [expr {2 * $micron}] [expr {2 * $micron}]
+  }
+}
+
 # PIN EDGE
 # line_valid moves from the inner (east) edge to the west edge.
 set die [$block getDieArea]
