@@ -348,6 +348,30 @@ threads a tool.
      - 7,049
      - 14.0%
      - `top_route`_
+   * - T18
+     - write_engine
+     - global placement, finished partition views, lanes inside the die, M7 straps at 5.4 um
+     - -43.8
+     - -69.3
+     - +23.1
+     - -
+     - -
+     - 45,263
+     - 7,013
+     - 14.0%
+     - `top_route`_
+   * - T18
+     - write_engine
+     - tree with timing repair, detailed route (16 passes), decap fill, ECO, GDS
+     - -518.7
+     - -248,792
+     - -245.9
+     - 1,459
+     - 13
+     - 53,503
+     - 7,964
+     - 15.9%
+     - `top_route`_
 
 .. _lane_pipelining: lane_pipelining.rst
 .. _first_placement: first_placement.rst

@@ -220,3 +220,94 @@ Besides the faults above it found the top's VDD drop at 1.013% against 1% (at ``
 skew at 113.9 ps on ``clk_core`` and 75.0 ps on ``clk_pt``, and three lanes that end 18 nm beyond the die's
 east or north edge (``macros``); placement, sdc and exceptions passed. The sign-off command cannot finish a
 whole run of the top within this machine's memory, which is listed as a tool item.
+
+T18: the top against the finished partitions
+--------------------------------------------
+
+T18 carried the top from floorplan to GDS against the finished views of the lane (L16) and of the MAC
+partition (M13), each view written in a session of its own corner, with eight threads (flow of commit "Top
+grid: M7 straps at 5.4 um, ...", and the tree stage's hold repair of commit "Tree stage: a hold repair stopped
+by its buffer cap ..."). Against T15 it changed five things, each from a miss of T15's sign-off run:
+
+- The lanes at the east and north edges step back one track pitch (48 nm) after the track shift, which had
+  taken them 18 nm past the die (``macros``).
+- The top's M7 straps stand at 5.4 um instead of 10.8 um. Each partition draws its current through the
+  vias where those straps cross its M6 pins, and ``u_mac``'s drop was 1.013% against the top's 1%
+  (``ir``). A first try with a second strap set in a grid of each partition's own left those straps
+  unconnected to the core grid (PSM-0069 in the grid stage), so the whole grid takes the finer pitch.
+- Decap cells take the top's free rows before detailed routing, with plain fill completing each gap:
+  113,323 decaps and 224,855 fill cells in all, against 1,270,906 fill cells in T15.
+- Timing is repaired after the tree, against views with the partitions' real insertion.
+- The router may run 16 passes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup (ps)
+     - Hold (ps)
+     - Cells
+     - Notes
+   * - placement
+     - -43.8
+     - +23.1
+     - 45,263
+     - TNS -69.3 ps; ``clk_pt`` +4.8 ps
+   * - after the tree
+     - -573.5
+     - -349.4
+     - 47,189
+     - ``clk_core`` setup skew 993.9 ps (top registers at 1,247.6 ps, ``u_mac``'s clock pin at 269.0 ps)
+   * - after repair
+     - -538.1
+     - -233.1
+     - 53,503
+     - 1,750 setup endpoints, 2,247 cells resized; 5,330 hold endpoints, 6,418 buffers until the cap (RSZ-0060)
+   * - global route
+     - -561.5
+     - -253.4
+     - 53,503
+     - 1,459 gcell edges short after 10 rip-up iterations (M3 655, M2 343, M4 293), against 787 in T15
+   * - detailed route
+     - -
+     - -
+     - 53,503
+     - 16,724, 2,196, 1,284, 257, 77, 30 ... 13 markers after 16 passes (59 minutes, 24.6 GB)
+   * - ECO and GDS
+     - -518.7
+     - -245.9
+     - 53,503
+     - 592 drivers swapped; 712 pins over the slew limit; ``clk_pt`` -94.6 ps; GDS 336 MB
+
+The tree balances the top's registers against the MAC partition's view, whose clock insertion runs from
+326.8 ps to 788.1 ps at SS (the lane's from 248.8 ps to 340.0 ps). The top's registers are therefore clocked
+about 1.2 ns after the root, so that paths into ``u_mac``, whose registers see the clock up to 460 ps earlier,
+miss setup by up to 538 ps (``u_mac/m_axi_rvalid``), and paths out of it miss hold. That spread is the MAC
+partition's own tree on its detoured clock nets (M13), so the top's timing waits on the MAC partition's next
+layout.
+
+The 13 router markers are all on one clock net of the top, ``clknet_3_0_0_clk_core_regs``, whose M6 wire runs
+along the bottom edge of ``u_lane0`` (y = 160.08 um, x = 138 to 156 um) in the middle channel: ten shorts with
+the lane's obstruction and its VDD pin and three V6 cut-spacing markers.
+
+.. image:: images/write_engine_route_t18.png
+   :width: 480
+
+Sign-off runs of T18
+--------------------
+
+The whole run of T18 (``signoff run signoff/write_engine.toml -j 3 --record``, alone on the machine but for a
+MAC synthesis in its last minutes, with both partitions' GDS and run reports beside it) reported 18 checks in
+46 minutes and was then stopped by the kernel like the two runs of T15::
+
+   Out of memory: Killed process 6077 (python3) total-vm:51283128kB, anon-rss:45154284kB
+
+The process held about 12 GB for half an hour and grew to 45 GB within five minutes. Checks of T15's layout
+run one at a time show which check it is: ``--only routing`` peaked at 14 GB (the whole process group), and
+``--only lvs`` passed 30 GB after 38 minutes and was stopped there, while the lane's LVS alone peaks at 2 GB.
+So the top's LVS, which traces the flat GDS of the top and its five partitions, needs more than this
+machine's 47 GB, with fill cells cut from 1.27 million to 225,000 as well as before. That is the third whole
+run of the top to end this way, so no verdict of the top is recorded, and it stays a tool item in
+``signoff/pending``. Every other check was run on the same layout, in the whole run up to its stop and in a
+second run with ``--only`` for the rest:
+
