@@ -599,8 +599,8 @@ from the synthesized areas at the utilization targets, and the strip takes the h
   east pin. Stage 1 stands against the inner edge of the west lanes and stage 2 against that of the east lanes,
   and each bit has its repeaters on its own row, about 50 um apart. No other logic stands in the middle
   channel between the stages. The strip also holds the AXI port buffers.
-- The core reset synchronizer and the inverter on its output stand in the south strip under the ``rst_n`` pin
-  of ``u_mac``, which takes the reset at 250 ps. The lanes take it at 400 ps (Timing constraints, partition
+- The core reset synchronizer and the inverter on its output stand in the south strip at the foot of the
+  column west of ``u_mac``, whose ``rst_n`` pin takes the reset at 250 ps. The lanes take it at 400 ps (Timing constraints, partition
   port budgets).
 
 Outlines at the utilization targets

@@ -372,6 +372,30 @@ threads a tool.
      - 7,964
      - 15.9%
      - `top_route`_
+   * - M14
+     - mac_partition
+     - global placement, scalar ports and state encodings kept, floorplan S14
+     - -4.7
+     - -5.1
+     - +17.7
+     - -
+     - -
+     - 63,171
+     - 9,504
+     - 48.2%
+     - `mac_route`_
+   * - M14
+     - mac_partition
+     - tree with timing repair
+     - -44.6
+     - -6,109
+     - -7.6
+     - -
+     - -
+     - 74,191
+     - 10,593
+     - 53.7%
+     - `mac_route`_
 
 .. _lane_pipelining: lane_pipelining.rst
 .. _first_placement: first_placement.rst

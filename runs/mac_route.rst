@@ -649,6 +649,39 @@ RTL (``signoff run signoff/mac_partition.toml --only rtl`` on the floorplan data
 
 The partition has not been placed and routed with that netlist yet.
 
+Run M14: the new netlist on floorplan S14
+-----------------------------------------
+
+M14 took the new netlist (state encodings kept, scalar ports; 39,289 cells synthesized) through the flow of
+commit "MAC floorplan S14: ..." with four threads, beside the top's sign-off runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup (ps)
+     - Hold (ps)
+     - Cells
+     - Utilization
+   * - placement
+     - -4.7 (TNS -5.1)
+     - +17.7
+     - 63,171
+     - 48.2%
+   * - tree and repair
+     - -44.6 (TNS -6,109)
+     - -7.6
+     - 74,191
+     - 53.7%
+
+After the tree, setup read -169.5 ps and hold -56.4 ps before repair; the hold repair found 6,257
+endpoints and again stopped short of its margin (RSZ-0064). The global route at the partition's adjustments
+(0, 0.20 on M2) ran 50 rip-up iterations without converging, then turned off the wider rule of one clock net
+(``clknet_0_u_mac_cache.g_entry[16].issued_clock``, GRT-0273) and began again; it was stopped at the 22nd
+iteration of that second round, after 68 minutes, so the partition has not been routed on this floorplan.
+The top's first pass met the same behaviour and now routes its clock nets at the default rule from the start
+(``clock_wide_rules``), which is the next setting to try here.
+
 Open
 ----
 

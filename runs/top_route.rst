@@ -306,8 +306,43 @@ The process held about 12 GB for half an hour and grew to 45 GB within five minu
 run one at a time show which check it is: ``--only routing`` peaked at 14 GB (the whole process group), and
 ``--only lvs`` passed 30 GB after 38 minutes and was stopped there, while the lane's LVS alone peaks at 2 GB.
 So the top's LVS, which traces the flat GDS of the top and its five partitions, needs more than this
-machine's 47 GB, with fill cells cut from 1.27 million to 225,000 as well as before. That is the third whole
+machine's 47 GB, both with T15's 1.27 million fill cells and with T18's 225,000. That is the third whole
 run of the top to end this way, so no verdict of the top is recorded, and it stays a tool item in
-``signoff/pending``. Every other check was run on the same layout, in the whole run up to its stop and in a
-second run with ``--only`` for the rest:
+``signoff/pending``. The other checks were run on the same layout, in the whole run up to its stop and in a second run
+with ``--only`` for the rest (``-j 3``, 20 GB at most):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - T18
+   * - design, size, equiv, crossings, parasitics, bench, placement, corners, grid, coverage, power, ir,
+       macros, gatesim, rtl, sdc, exceptions
+     - pass; VDD drop 0.87% and VSS 0.61% at 214 mW (T15: 1.013%), the lanes inside the die, every gate-level
+       test passes, the final netlist equals the synthesized one and the RTL
+   * - structure
+     - 38 constant AXI output bits not listed; listed since, and ``--only structure`` then passed (7 of 7)
+   * - routing
+     - the 13 router markers and one V6 short of ``clknet_3_0_0_clk_core_regs`` with VDD at (139.664,
+       166.928) um
+   * - slack
+     - setup -533.2 ps (``m_axi_rvalid`` to ``u_mac/m_axi_rvalid``), hold -245.9 ps (``u_mac/flush_ready`` to the
+       distributor), output hold -211.2 ps (``u_mac/m_axi_araddr[63]``), at SS
+   * - clocks
+     - port register skew 167.3 ps on ``clk_core`` and 76.1 ps on ``clk_pt`` at SS, clock pin slew 226.9 ps at TT
+   * - electrical
+     - 628 pins over the slew limit at SS, worst 598 ps at ``line_data[175]``
+   * - constrained
+     - 72 output ports driven by ``u_mac``'s constant outputs, which its finished view leaves without a clock
+   * - drc, mutants
+     - not finished: the drc check had judged 98 of its 331 windows after 61 minutes when the runs were
+       stopped (T15's whole run passed mutants, 2 of 2)
+   * - lvs
+     - not run: the machine's memory (above)
+   * - levels
+     - not run; ``mac_partition``'s whole run fails (M13)
+
+Both figures of the ``routing`` row are the one clock net's, whose M6 wire and V6 vias the router left on
+``u_lane0``'s VDD pin, and an ECO that reroutes that net is the next step there. The output budgets of the
+constant AXI outputs need the top to tie those ports itself or a view that times them.
 
