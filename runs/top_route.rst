@@ -286,9 +286,10 @@ miss setup by up to 538 ps (``u_mac/m_axi_rvalid``), and paths out of it miss ho
 partition's own tree on its detoured clock nets (M13), so the top's timing waits on the MAC partition's next
 layout.
 
-The 13 router markers are all on one clock net of the top, ``clknet_3_0_0_clk_core_regs``, whose M6 wire runs
-along the bottom edge of ``u_lane0`` (y = 160.08 um, x = 138 to 156 um) in the middle channel: ten shorts with
-the lane's obstruction and its VDD pin and three V6 cut-spacing markers.
+The 13 router markers are all on one clock net of the top, ``clknet_3_0_0_clk_core_regs``, which runs along
+the middle channel under ``u_lane0``: ten M6 shorts with the lane's obstruction and its VDD pin and three V6
+cut-spacing markers, at y = 166.9 um and x = 139 to 156 um, inside the lane over its lowest VDD strap. The
+net's global-route guides stay in the channel, and why the router left wire there is not yet traced.
 
 .. image:: images/write_engine_route_t18.png
    :width: 480
@@ -296,8 +297,8 @@ the lane's obstruction and its VDD pin and three V6 cut-spacing markers.
 Sign-off runs of T18
 --------------------
 
-The whole run of T18 (``signoff run signoff/write_engine.toml -j 3 --record``, alone on the machine but for a
-MAC synthesis in its last minutes, with both partitions' GDS and run reports beside it) reported 18 checks in
+The whole run of T18 (``signoff run signoff/write_engine.toml -j 3 --record``, beside a four-thread MAC floorplan
+study and, in its last minutes, a MAC synthesis, with both partitions' GDS and run reports beside it) reported 18 checks in
 46 minutes and was then stopped by the kernel like the two runs of T15::
 
    Out of memory: Killed process 6077 (python3) total-vm:51283128kB, anon-rss:45154284kB
