@@ -57,22 +57,15 @@ from = ["rst_core_n", "rst_pt_n"]
 modes = ["shift"]
 reason = "the synchronizer flops stay out of the chains, so shift keeps the functional reset structure"
 
-[[crossing]]
-scheme = "static"
-from = ["u_mac.m_axi_arburst", "u_mac.m_axi_arid", "u_mac.m_axi_arsize[1]", "u_mac.m_axi_arsize[2]",
-        "u_mac.m_axi_awburst", "u_mac.m_axi_awsize[1]", "u_mac.m_axi_awsize[2]", "u_mac.m_axi_wlast",
-        "u_mac.m_axi_wstrb"]
-reason = "constant outputs of the MAC partition, tied inside it (fixed burst type, beat size and read ID, full write strobes, single-beat last), which its finished timing view leaves without a clock"
-
 # AXI CONSTANTS
 [[allow]]
 what = "constant_output"
 names = ["m_axi_awid[1]", "m_axi_awid[2]", "m_axi_awid[3]", "m_axi_awaddr[0]", "m_axi_awaddr[1]",
          "m_axi_awaddr[2]", "m_axi_awaddr[3]", "m_axi_awaddr[4]", "m_axi_awaddr[5]", "m_axi_awlen",
-         "m_axi_awsize[0]", "m_axi_awburst[1]", "m_axi_arid[0]", "m_axi_arid[2]", "m_axi_arid[3]",
+         "m_axi_awsize", "m_axi_awburst", "m_axi_wstrb", "m_axi_wlast", "m_axi_arid",
          "m_axi_araddr[0]", "m_axi_araddr[1]", "m_axi_araddr[2]", "m_axi_araddr[3]", "m_axi_araddr[4]",
-         "m_axi_araddr[5]", "m_axi_arlen", "m_axi_arsize[0]", "m_axi_arburst[1]"]
-reason = "every transfer is one aligned 64-byte INCR beat (length 0, size 6, line-aligned address) with write ID 0 or 1 and read ID 2, so these bits are tied at the top"
+         "m_axi_araddr[5]", "m_axi_arlen", "m_axi_arsize", "m_axi_arburst"]
+reason = "every transfer is one aligned 64-byte INCR beat (length 0, size 6, line-aligned address, full strobes, last on its one beat) with write ID 0 or 1 and read ID 2, so these bits are tied at the top"
 
 # COVERAGE EXCLUSIONS
 [[coverage.exclude]]

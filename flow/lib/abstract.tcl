@@ -9,6 +9,13 @@ if {$::env(ABSTRACT_STAGE) eq "finish"} {
   set ::clock_tree_built 1
   load_stage final $corner
   read_spef $build/final.spef
+} elseif {$::env(ABSTRACT_STAGE) eq "cts"} {
+  # A view of the built tree with placement parasitics, so that the top can be planned
+  # against the partition's clock insertion while the partition is routed. Its insertion
+  # differs from the finished view's by the routed clock wires.
+  set ::clock_tree_built 1
+  load_stage 4_cts $corner
+  estimate_parasitics -placement
 } else {
   load_stage 3_place $corner
   estimate_parasitics -placement
@@ -38,7 +45,7 @@ write_timing_model -library_name ${level}_$corner $build/abstract/$level.$corner
 set handle [open $build/abstract/$level.$corner.lib]
 set text [read $handle]
 close $handle
-if {$::env(ABSTRACT_STAGE) ne "finish"} {
+if {$::env(ABSTRACT_STAGE) eq "place"} {
   foreach {match kind value} [regexp -all -inline {timing_type : (m(?:in|ax)_clock_tree_path);\s+cell_rise\(scalar\) \{\s+values\("([-0-9.]+)"} $text] {
     if {abs($value) > 0.001} {
       utl::error FLW 60 "$level $corner view: $kind of $value ps"

@@ -6,18 +6,24 @@
 set layer_adjustment 0.0
 set m2_adjustment 0.20
 
+# CLOCK WIRE RULES
+# The partition has 2,050 clock nets, most of them behind the cache entries' clock gates.
+# After M14's tree on floorplan S14, the rip-up iterations did not converge in 52
+# iterations with those nets at the tree's double spacing; the router then turned off the
+# rule of one gated clock net and began its iterations again (GRT-0273). The clock nets are
+# routed at the default rule.
+set clock_wide_rules 0
+
 # REPAIR AT GLOBAL ROUTE
-# The global route converged (run M11), but setup read -523.1 ps and hold -309.2 ps, where
-# the tree stage had left -45.6 ps and -20.4 ps, and the electrical repair that followed
-# made no step in 25 minutes. The worst gcells of the first pass held the clock nets of a
-# crowd of clock gates at the east SRAM pair's edge. This first pass carries the routed
-# layout to GDS without repair at global route; the tree stage still repairs.
-set repair_at_global_route 0
+# On floorplan M13 the global route converged (run M11), but setup read -523.1 ps and hold
+# -309.2 ps, and the electrical repair made no step in 25 minutes, over a crowd of clock
+# gates at the east SRAM pair's edge. Floorplan S14 gives those gates room (the first pass
+# after the tree was 515 edges short against 6,072), and M14's tree left -44.6 ps and hold
+# -7.6 ps, so the partition is repaired at global route like the lane.
+set repair_at_global_route 1
 
 # DETAILED ROUTE
-# The first pass of the detailed router took 47 minutes on 8 threads and left 108,594
-# violations, and the second pass still held 97,205 at half its course after 35 minutes
-# (run M12). The router's demand on this floorplan is beyond what its passes clear, so this
-# first full pass stops after the router's second pass (index 1), and the routed database
-# carries its markers to GDS and sign-off as listed misses.
-set route_iterations 1
+# On floorplan M13 the router's first pass left 108,594 violations and its second 42,859
+# markers (runs M12, M13). On S14 with the global route converged, the router runs up to its
+# sixteenth pass (index 15), as at the top.
+set route_iterations 15

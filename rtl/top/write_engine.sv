@@ -364,23 +364,23 @@ module write_engine
     .cpl_status     (mac_cpl_status[1:1]),
     .m_axi_awid     (m_axi_awid[0:0]),
     .m_axi_awaddr   (m_axi_awaddr[63:6]),
-    .m_axi_awsize   (m_axi_awsize[2:1]),
-    .m_axi_awburst  (m_axi_awburst[0:0]),
+    .m_axi_awsize   (),
+    .m_axi_awburst  (),
     .m_axi_awvalid  (m_axi_awvalid),
     .m_axi_awready  (m_axi_awready),
     .m_axi_wdata    (m_axi_wdata),
-    .m_axi_wstrb    (m_axi_wstrb),
-    .m_axi_wlast    (m_axi_wlast),
+    .m_axi_wstrb    (),
+    .m_axi_wlast    (),
     .m_axi_wvalid   (m_axi_wvalid),
     .m_axi_wready   (m_axi_wready),
     .m_axi_bid      (m_axi_bid),
     .m_axi_bresp    (m_axi_bresp),
     .m_axi_bvalid   (m_axi_bvalid),
     .m_axi_bready   (m_axi_bready),
-    .m_axi_arid     (m_axi_arid[1:1]),
+    .m_axi_arid     (),
     .m_axi_araddr   (m_axi_araddr[63:6]),
-    .m_axi_arsize   (m_axi_arsize[2:1]),
-    .m_axi_arburst  (m_axi_arburst[0:0]),
+    .m_axi_arsize   (),
+    .m_axi_arburst  (),
     .m_axi_arvalid  (m_axi_arvalid),
     .m_axi_arready  (m_axi_arready),
     .m_axi_rid      (m_axi_rid),
@@ -391,21 +391,25 @@ module write_engine
     .m_axi_rready   (m_axi_rready)
   );
 
-  // CONSTANT BITS OF THE MAC PARTITION'S PORTS
-  // Every transfer is a single line-aligned 64-byte INCR beat with IDs 0 to 2,
-  // and u_mac reports no REQUEST_ERROR, so these bits are tied here.
+  // CONSTANT BITS OF THE AXI MASTER
+  // Every transfer is a single line-aligned 64-byte INCR beat (size 6, full strobes,
+  // last on its one beat) with write IDs 0 and 1 and read ID 2, and u_mac reports no
+  // REQUEST_ERROR, so these bits are tied here. u_mac drives the same constants on its
+  // own AXI outputs, which stay open here: its finished timing view gives those outputs
+  // no clock, so driven from it the top's ports were unconstrained at sign-off (T18).
   assign mac_cpl_status[0] = 1'b0;
   assign m_axi_awid[3:1] = 3'd0;
   assign m_axi_awaddr[5:0] = 6'd0;
   assign m_axi_awlen = 8'd0;
-  assign m_axi_awsize[0] = 1'b0;
-  assign m_axi_awburst[1] = 1'b0;
-  assign m_axi_arid[3:2] = 2'd0;
-  assign m_axi_arid[0] = 1'b0;
+  assign m_axi_awsize = 3'd6;
+  assign m_axi_awburst = 2'b01;
+  assign m_axi_wstrb = '1;
+  assign m_axi_wlast = 1'b1;
+  assign m_axi_arid = 4'd2;
   assign m_axi_araddr[5:0] = 6'd0;
   assign m_axi_arlen = 8'd0;
-  assign m_axi_arsize[0] = 1'b0;
-  assign m_axi_arburst[1] = 1'b0;
+  assign m_axi_arsize = 3'd6;
+  assign m_axi_arburst = 2'b01;
 
   // The top's own chains are stitched at scan insertion.
   assign scan_out[111:88] = '0;
