@@ -680,3 +680,9 @@ Changes after the freeze:
    * - The MAC partition's one-bit ports ``cpl_status`` and ``m_axi_arid`` are plain scalars instead of ``[1:1]``
      - The rtl check of run M13 found them as scalars in the netlist (synthesis drops a one-bit range), so the
        ports did not match the RTL. The top still connects them to bit 1 of its buses.
+   * - The top drives the constant bits of its AXI master ports (beat size, burst type, read ID, write strobes
+       and last) from its own ties, and leaves ``u_mac``'s outputs of the same constants open
+     - The constrained check of run T18 found the top's 72 output ports fed by those ``u_mac`` outputs
+       unconstrained, since the partition's timing view gives a tied output no clock. The values are those
+       that ``u_mac`` drives, so the function is unchanged; the top's bench and coverage pass on it (``--only
+       design,bench,coverage``).
