@@ -31,6 +31,18 @@ clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
   -sink_clustering_size 12 -sink_clustering_max_diameter 40 \
   -root_buf BUFx12_ASAP7_75t_L -buf_list $clock_buffers
 detailed_placement
+
+# LONG CLOCK WIRES
+# A level may bound the clock wires that the tree leaves (clock_max_wire_um in its routing
+# settings). At the top, gated nets of a few registers spread along a lane's edge were left
+# as one star of up to 116 um: 428 clock pins switched in up to 226.9 ps at the typical
+# corner (T18). On T18's tree, buffering clock wires over 40 um (605 buffers on 324 nets)
+# brought every clock pin under 100 ps at the slow corner, against 141 pins over before.
+load_routing_settings
+if {$clock_max_wire_um > 0} {
+  repair_clock_nets -max_wire_length $clock_max_wire_um
+  detailed_placement
+}
 estimate_parasitics -placement
 
 # PORT BUDGETS AFTER THE TREE

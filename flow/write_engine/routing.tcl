@@ -7,6 +7,10 @@
 # its timing is repaired after the tree.
 set repair_timing_after_tree 1
 
+# LONG CLOCK WIRES
+# Clock wires over 40 um are buffered after the tree (flow/lib/cts.tcl).
+set clock_max_wire_um 40
+
 # GLOBAL ROUTING
 # The top's wires use a fifth of its tracks, but the middle channel's ends hold the transmit
 # bus's stage flops on the 5.5 um of rows that the channel leaves between its macro cuts. At
@@ -19,13 +23,18 @@ set m2_adjustment 0.30
 # A few top nets join cells on either side of a partition, which the global router can
 # neither take over the partition, although the top owns M7 there, nor detour through a
 # column, and its rip-up iterations then run to their limit without converging (T14 and
-# T15). The first full pass bounds the rip-up at 10 iterations and routes on with what is
-# left, which the run records with its location. After 30 iterations the router had turned
-# off the clock nets' wider rules and begun 30 more (T15), and each repair round's incremental
-# route would do the same, so the top's first pass also skips the repair at global route.
+# T15). The rip-up is bounded at 10 iterations and the route goes on with what is left,
+# which the run records with its location.
 set global_route_iterations 10
 set global_route_overflow_allowed 1
-set repair_at_global_route 0
+
+# REPAIR AT GLOBAL ROUTE
+# T15 and T18 skipped it, since each repair round's incremental route turned off the wider
+# rule of one clock net at a time. The clock nets now take the default rule from the start,
+# and T18 reached sign-off with 628 pins over the slew limit (worst 598 ps, on nets of up to
+# 260 um into the top's line_data registers) that only placement's repair had seen, so the
+# top is repaired on its global-route wires like the partitions.
+set repair_at_global_route 1
 
 # When its iterations end with overflow, the router turns off the wider rule of one clock
 # net in the worst gcells and starts them again. With 10 iterations, T15's global route ran
