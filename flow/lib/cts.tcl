@@ -17,6 +17,121 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
+# CLOCK LEAF SPLIT
+# The loads of a net are its registers' clock pins and the tree builder's dummy loads
+# (clkload*); a net with any other load is no leaf.
+proc clock_leaf_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    if {[string match clkload* [[$iterm getInst] getName]]} {
+      lappend loads $iterm
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    if {[[$iterm getMTerm] getName] ne "CLK" || ![regexp {^(ASYNC_)?S?DFF|^SDF|^DHL|^DLL} [$master getName]]} {
+      return {}
+    }
+    lappend loads $iterm
+  }
+  return $loads
+}
+
+proc split_clock_leaves {span buffer} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set limit [expr {$span * $dbu}]
+  set nets {}
+  set seen [dict create]
+  foreach inst [$block getInsts] {
+    if {![regexp {^(ASYNC_)?S?DFF|^SDF|^DHL|^DLL} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set iterm [$inst findITerm CLK]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {![dict exists $seen [$net getName]]} {
+      dict set seen [$net getName] 1
+      lappend nets $net
+    }
+  }
+  set split 0
+  set added 0
+  foreach net $nets {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    set loads [clock_leaf_loads $net]
+    if {$driver eq "" || [llength $loads] < 2} {
+      continue
+    }
+    set points {}
+    foreach iterm $loads {
+      lassign [$iterm getAvgXY] found x y
+      lappend points [list $iterm $x $y]
+    }
+    set xs [lmap point $points {lindex $point 1}]
+    set ys [lmap point $points {lindex $point 2}]
+    if {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] <= $limit &&
+        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] <= $limit} {
+      continue
+    }
+    # Groups within half the span of a seed; seeds farthest from the driver first.
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set left $points
+    set groups {}
+    while {[llength $left] > 0} {
+      set far -1
+      foreach point $left {
+        set distance [expr {abs([lindex $point 1] - $driver_x) + abs([lindex $point 2] - $driver_y)}]
+        if {$distance > $far} {
+          set far $distance
+          set seed $point
+        }
+      }
+      set group {}
+      set rest {}
+      foreach point $left {
+        if {abs([lindex $point 1] - [lindex $seed 1]) <= $limit / 2 &&
+            abs([lindex $point 2] - [lindex $seed 2]) <= $limit / 2} {
+          lappend group $point
+        } else {
+          lappend rest $point
+        }
+      }
+      lappend groups $group
+      set left $rest
+    }
+    incr split
+    set net_name [$net getName]
+    foreach group $groups {
+      set x 0.0
+      set y 0.0
+      set pins {}
+      foreach point $group {
+        set inst [[lindex $point 0] getInst]
+        set x [expr {$x + [lindex $point 1]}]
+        set y [expr {$y + [lindex $point 2]}]
+        set mterm [[[lindex $point 0] getMTerm] getName]
+        lappend pins [get_pins -of_objects [get_cells [$inst getName]] -filter "lib_pin_name == $mterm"]
+      }
+      set x [expr {$x / [llength $group] / $dbu}]
+      set y [expr {$y / [llength $group] / $dbu}]
+      insert_buffer -buffer_cell $buffer -net [get_nets $net_name] -load_pins $pins \
+        -location [list $x $y] -buffer_name clkleaf_$added -net_name clkleaf_${added}_net
+      incr added
+    }
+  }
+  puts "Clock leaves split: $split nets, $added buffers"
+}
+
 # CLOCK TREE
 # Inverters on the clock are cloned next to their registers first, so that the tree
 # builder sees plain buffered nets. The tree is built of LVT buffers: the 5% derate acts
@@ -32,15 +147,20 @@ clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
   -root_buf BUFx12_ASAP7_75t_L -buf_list $clock_buffers
 detailed_placement
 
-# LONG CLOCK WIRES
-# A level may bound the clock wires that the tree leaves (clock_max_wire_um in its routing
-# settings). At the top, gated nets of a few registers spread along a lane's edge were left
-# as one star of up to 116 um: 428 clock pins switched in up to 226.9 ps at the typical
-# corner (T18). On T18's tree, buffering clock wires over 40 um (605 buffers on 324 nets)
-# brought every clock pin under 100 ps at the slow corner, against 141 pins over before.
+# LONG CLOCK LEAVES
+# The tree builder clusters the registers of large clock nets, but leaves a small gated net
+# as a star over its registers' region. At the top, gated nets of a few registers spread
+# along a lane's edge were left as one star of up to 116 um, and 428 clock pins switched in
+# up to 226.9 ps at the typical corner (T18). A level may set clock_leaf_span_um: the loads
+# of a leaf net whose region is wider or taller than that are split into groups within half
+# of it, each behind a buffer at its centre. On T19's placement this split 238 nets with
+# 742 buffers, took the clock pins over 75 ps at SS from 603 to 112 (worst 238.8 ps to
+# 131.2 ps) and moved the registers' mean insertion by 8 ps. Buffering every clock wire
+# over 40 um instead (repair_clock_nets) also cleared the slew, but after the tree had been
+# balanced, and the setup skew that the tree reports grew from 543 ps to 647 ps.
 load_routing_settings
-if {$clock_max_wire_um > 0} {
-  repair_clock_nets -max_wire_length $clock_max_wire_um
+if {$clock_leaf_span_um > 0} {
+  split_clock_leaves $clock_leaf_span_um BUFx8_ASAP7_75t_L
   detailed_placement
 }
 estimate_parasitics -placement
@@ -57,6 +177,9 @@ puts [format "Hold after the tree: WNS %.1f ps" [worst_slack -min]]
 # Hold is repaired at both corners with 10 ps over the SDC's uncertainty, which leaves room
 # for the routed parasitics and for the flat timing of the partitions inside the top.
 load_routing_settings
+if {$repair_design_after_tree} {
+  repair_design -slew_margin 20 -cap_margin 20
+}
 if {$repair_timing_after_tree} {
   repair_timing -setup -repair_tns 100 -max_utilization 90
   # The buffer cap ends the hold repair with an error (RSZ-0060). At the top, against the MAC

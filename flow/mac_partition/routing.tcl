@@ -16,11 +16,15 @@ set clock_wide_rules 0
 
 # REPAIR AT GLOBAL ROUTE
 # On floorplan M13 the global route converged (run M11), but setup read -523.1 ps and hold
-# -309.2 ps, and the electrical repair made no step in 25 minutes, over a crowd of clock
-# gates at the east SRAM pair's edge. Floorplan S14 gives those gates room (the first pass
-# after the tree was 515 edges short against 6,072), and M14's tree left -44.6 ps and hold
-# -7.6 ps, so the partition is repaired at global route like the lane.
-set repair_at_global_route 1
+# -309.2 ps, and the electrical repair made no step in 25 minutes. On S14 with the clock
+# nets at the default rule the route converged in 24 iterations with no overflow (M15), and
+# setup read -489.5 ps and hold -73.3 ps; the electrical repair again made no step in 30
+# minutes. A stack trace showed why: every repeater that it inserts has the global router
+# update its dirty nets, and each update checks the usage of every edge of the grid
+# (FastRouteCore::check2DEdgesUsage), which the partition's 77,395 nets and fine grid make
+# slow. The partition goes to detailed routing without this repair; the tree stage's repair
+# and the ECO on the routed database remain.
+set repair_at_global_route 0
 
 # DETAILED ROUTE
 # On floorplan M13 the router's first pass left 108,594 violations and its second 42,859

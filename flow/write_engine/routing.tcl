@@ -7,9 +7,9 @@
 # its timing is repaired after the tree.
 set repair_timing_after_tree 1
 
-# LONG CLOCK WIRES
-# Clock wires over 40 um are buffered after the tree (flow/lib/cts.tcl).
-set clock_max_wire_um 40
+# LONG CLOCK LEAVES
+# Leaf nets whose registers spread over more than 40 um are split (flow/lib/cts.tcl).
+set clock_leaf_span_um 40
 
 # GLOBAL ROUTING
 # The top's wires use a fifth of its tracks, but the middle channel's ends hold the transmit
@@ -28,13 +28,18 @@ set m2_adjustment 0.30
 set global_route_iterations 10
 set global_route_overflow_allowed 1
 
+# ELECTRICAL REPAIR AFTER THE TREE
+# T18 reached sign-off with 628 pins over the slew limit (worst 598 ps, on nets of up to
+# 260 um into the top's line_data registers): the tree stage's hold and setup repairs had
+# taken the pins over the limit from 158 after placement to 573, and no later stage repairs
+# them with buffers. The tree stage repairs slew and capacitance first.
+set repair_design_after_tree 1
+
 # REPAIR AT GLOBAL ROUTE
-# T15 and T18 skipped it, since each repair round's incremental route turned off the wider
-# rule of one clock net at a time. The clock nets now take the default rule from the start,
-# and T18 reached sign-off with 628 pins over the slew limit (worst 598 ps, on nets of up to
-# 260 um into the top's line_data registers) that only placement's repair had seen, so the
-# top is repaired on its global-route wires like the partitions.
-set repair_at_global_route 1
+# Skipped: each repeater that the electrical repair inserts on global-route parasitics has
+# the router update its dirty nets over the whole grid, which held the MAC partition's
+# repair at its first step for 30 minutes (M15), and the top's grid is larger.
+set repair_at_global_route 0
 
 # When its iterations end with overflow, the router turns off the wider rule of one clock
 # net in the worst gcells and starts them again. With 10 iterations, T15's global route ran
