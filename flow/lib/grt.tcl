@@ -27,6 +27,23 @@ if {!$clock_wide_rules} {
   puts "Clock nets at the default rule: $plain"
 }
 
+# PARTITION BLOCKAGES
+# A level may block layers over its partitions' whole outlines. A partition's obstruction
+# starts 0.181 um inside its edge, and T18's router left a clock net's M6 wire and V6 vias in
+# that strip and on u_lane0's VDD strap (13 markers), where the global route's M6 and M7
+# overflow had sent it.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] ni $partitions || [llength $partition_blockage_layers] == 0} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach layer_name $partition_blockage_layers {
+    set layer [[ord::get_db_tech] findLayer $layer_name]
+    odb::dbObstruction_create [ord::get_db_block] $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  }
+  puts "Blockage over [$inst getName] on $partition_blockage_layers"
+}
+
 # GLOBAL ROUTE
 pin_access
 # A level may let the route go on with the overflow that its rip-up iterations leave.

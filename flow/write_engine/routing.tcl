@@ -35,6 +35,11 @@ set global_route_overflow_allowed 1
 # them with buffers. The tree stage repairs slew and capacitance first.
 set repair_design_after_tree 1
 
+# PARTITION BLOCKAGES
+# M6 is blocked over each partition's whole outline (flow/lib/grt.tcl), so that no top net
+# drops from M7 into a partition (T18's 13 markers).
+set partition_blockage_layers M6
+
 # REPAIR AT GLOBAL ROUTE
 # Skipped: each repeater that the electrical repair inserts on global-route parasitics has
 # the router update its dirty nets over the whole grid, which held the MAC partition's
