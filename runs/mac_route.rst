@@ -682,6 +682,45 @@ iteration of that second round, after 68 minutes, so the partition has not been 
 The top's first pass met the same behaviour and now routes its clock nets at the default rule from the start
 (``clock_wide_rules``), which is the next setting to try here.
 
+Run M15: routed on floorplan S14
+--------------------------------
+
+M15 takes M14's placement and tree (the same netlist and flow, the tree stage run again with four threads,
+with the same figures) with the partition's clock nets at the default rule in global routing (flow of commit
+"Top ties its constant AXI bits itself ..."). The rip-up iterations then converged after 24 iterations in 14
+minutes, with no overflow:
+
+::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              517139        319315           61.75%             0 /  0 /  0
+   M3              938642        486919           51.87%             0 /  0 /  0
+   M4              720364        394372           54.75%             0 /  0 /  0
+   M5              808962        220978           27.32%             0 /  0 /  0
+   M6              654782        326576           49.88%             0 /  0 /  0
+   Total          3639889       1748160           48.03%             0 /  0 /  0
+
+On the global route's wires setup read -489.5 ps (TNS -85,960 ps) and hold -73.3 ps, against -44.6 ps and
+-7.6 ps on the tree stage's estimates. The electrical repair that leads the repair at global route then made no
+step in 30 minutes, as in M11. A stack trace of the running process showed why::
+
+   grt::FastRouteCore::check2DEdgesUsage()
+   grt::FastRouteCore::getOverflow2Dmaze(int*, int*)
+   grt::FastRouteCore::run()
+   grt::GlobalRouter::updateDirtyRoutes(bool)
+   est::EstimateParasitics::ensureWireParasitic(sta::Pin const*, sta::Net const*)
+   rsz::Resizer::resizeToTargetSlew(sta::Pin const*)
+   rsz::RepairDesign::makeRepeater(...)
+
+Every repeater that the repair inserts has the global router route its dirty nets again, and each such update
+checks the usage of every edge of the partition's grid. The stage was stopped, and the partition now goes to
+detailed routing without repair at global route (``flow/mac_partition/routing.tcl``).
+
+The worst path on the global route's wires runs from lane 3's line buffer to the AXI write data register
+(``g_lane[3].u_line_buffer.line_data[172]`` to ``m_axi_wdata[172]``): 25 repeaters that placement's repair
+strung along the route, four of whose wires take 123 to 164 ps each, 1,250 ps of data path in all. The
+registers' clock arrival at global route runs from 363.4 ps to 521.7 ps (median 419.2 ps) at SS.
+
 Open
 ----
 

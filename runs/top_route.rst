@@ -347,3 +347,87 @@ Both figures of the ``routing`` row are the one clock net's, whose M6 wire and V
 ``u_lane0``'s VDD pin, and an ECO that reroutes that net is the next step there. The output budgets of the
 constant AXI outputs need the top to tie those ports itself or a view that times them.
 
+
+The markers' place was traced since: the net's M7 wire runs along y = 166.928 um over ``u_lane0`` and drops
+V6 vias onto M6 at six points between x = 139.6 um and 155.7 um, right on the lane's VDD strap, and some
+of its M6 pieces lie in the 0.18 um strip at the lane's south edge that the lane's obstruction leaves
+open (its obstruction begins 0.181 um above the lane's edge). The global route had left 58 gcell edges
+short on M7 and 93 on M6, and the router followed those guides into the lane.
+
+Tree study on T19's placement
+-----------------------------
+
+Run T19 placed the top against the lane's finished views (L16) and the MAC partition's views from its built
+tree (M15, insertion 283.6 ps to 405.8 ps at SS), at commit "Top ties its constant AXI bits itself ...": -75.9
+ps (``u_lane3/scan_out[0]`` to the north edge's ``scan_out[48]``), 43,265 cells. The tree stage was then run
+alone on that placement in nine variants (four threads each, scripts outside the repository), each timed at SS
+with placement parasitics before any repair:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variant
+     - Top registers' clock arrival (ps): min, mean, max
+     - Gate clock pins (ps)
+     - Setup, hold (ps)
+     - Clock pins over 75 ps
+   * - the flow's tree (as T18)
+     - 609, 733, 849
+     - about 320, with the partitions' pins (323 to 388)
+     - -623.0, -171.2
+     - 603, worst 238.8 ps
+   * - the same, long leaves split at 40 um
+     - 622, 742, 861
+     - as above
+     - -623.0, -174.7
+     - 112, worst 131.2 ps
+   * - every clock wire over 40 um buffered after the tree
+     - reported setup skew 647 ps (543 ps without)
+     - -
+     - -638.0, -247.6
+     - -
+   * - buffers every 60 um in the tree builder
+     - 564, 758, 890
+     - -
+     - -636.4, -198.1
+     - 564
+   * - balanced levels
+     - as the flow's tree
+     - -
+     - as the flow's tree
+     - -
+   * - no insertion delay
+     - 382, 580, 758
+     - -
+     - -487.2, -221.5
+     - 609
+   * - partitions off the tree
+     - 480, 609, 730
+     - 287
+     - -656.4, -153.2
+     - 612
+   * - gates cloned per 50 um group (89 gates, 429 clones), partitions off
+     - 568, 645, 760 (10% to 90%: 621 to 665)
+     - 412
+     - -983.3, -91.4
+     - 0, worst 65.6 ps
+   * - gates cloned, no insertion delay
+     - 431, 572, 641
+     - 392
+     - -863.0, -173.2
+     - 41
+
+The worst setup endpoint of every variant is the enable of a clock gate of the distributor's queue
+(``u_distributor.u_queue.g_entry[29].u_entry_gate.icg/ENA`` in the flow's tree). The tree builder puts the
+clock gates with the partitions' pins on its early tree, about 320 ps from the root, and delays the register
+tree to the deepest gated subtree and the partitions' insertion, so each gate's enable loses the 300 to 400 ps
+between its own clock pin and its launching register. The queue's 32 entry gates each clock 65 registers
+spread over up to 218 by 162 um, since each entry's bits sit beside the lane that reads them, so their subtrees
+are 4 levels deep with 153 um of average sink wire. Cloning the gates per group shortens those subtrees and
+narrows the registers' spread (10% to 90% from 133 ps to 44 ps), but the gates' clock pins stay early, and
+the longer enable nets before repair make setup worse. A tree in which the gates hang on the register tree's
+leaves was tried in two steps: with the gates taken off before the tree and hung on the nearest leaf of their
+own clock after it, the gated registers had no tree (clock pins up to 2,428 ps); a second tree run for the
+521 gated nets alone (``-clk_nets``) stopped with CTS-0065 (normalized values out of the LUT's range). The
+flow takes the leaf split (``clock_leaf_span_um``), which clears most clock pin slew without moving the
+insertion; the gate placement in the tree is the open item of the top's timing.
