@@ -431,3 +431,54 @@ own clock after it, the gated registers had no tree (clock pins up to 2,428 ps);
 521 gated nets alone (``-clk_nets``) stopped with CTS-0065 (normalized values out of the LUT's range). The
 flow takes the leaf split (``clock_leaf_span_um``), which clears most clock pin slew without moving the
 insertion; the gate placement in the tree is the open item of the top's timing.
+
+Run T19: against the MAC partition's tree-stage views
+-----------------------------------------------------
+
+T19 carries the top from synthesis to GDS against the lane's finished views (L16) and views of the MAC
+partition written from M15's built tree (``ABSTRACT_STAGE=cts``, one corner a session), so that the top could
+be planned while the partition was routed; M15's finished GDS enters the top's GDS. Against T18 it changes:
+
+- The top ties its constant AXI bits itself (``constrained`` of T18).
+- The MAC partition's views come from S14's layout, whose insertion runs from 283.6 ps to 405.8 ps at SS
+  (M13's finished view: 326.8 ps to 788.1 ps).
+- The tree stage splits long clock leaves at 40 um and repairs slew before timing (``clocks`` and
+  ``electrical`` of T18); the tree study above chose the split.
+- M6 is blocked over the partitions in global routing (T18's 13 markers).
+
+Six threads, flow of commit "Tree stage splits long clock leaves ..." up to the tree and of commit "Global
+route stage: a level may block layers ..." from the global route on (the blockage setting touches no earlier
+stage):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup (ps)
+     - Hold (ps)
+     - Cells
+     - Notes
+   * - placement
+     - -75.9
+     - +20.4
+     - 43,265
+     - TNS -126.4 ps, from ``u_lane3/scan_out[0]`` to the north edge's ``scan_out[48]``; ``clk_pt`` -38.3 ps;
+       the placement mark of -50 ps is missed
+   * - after the tree
+     - -623.0
+     - -174.9
+     - -
+     - 238 leaf nets split with 742 buffers; worst at the queue's clock gate enables
+   * - after repair
+     - -242.3
+     - +8.2
+     - 56,788
+     - slew repair 1,239 buffers on 790 nets (911 pins over); setup repair from -541.1 ps, 1,841 cells resized
+       and 768 buffers removed; hold repair 4,593 buffers (T18: 6,418, stopped at the cap); 368 pins over the
+       slew limit; ``clk_pt`` -84.7 ps
+   * - global route
+     - -427.5
+     - -59.8
+     - 56,788
+     - 2,269 gcell edges short after 10 rip-up iterations (M2 664, M3 368, M4 761, M5 195, M6 215, M7 66),
+       against T18's 1,459

@@ -9,6 +9,7 @@ export CHECK_STAGE CHECK_WORK CHECK_THREADS
 
 # Flat timing reads signoff's layouts and parasitics from SIGNOFF_OUT where they exist, else
 # the flow's SPEF beside each netlist. With REQUIRE_SPEF=1 it fails without either.
+PYTHON_EXE ?= python3
 SIGNOFF_OUT ?= build/signoff
 REQUIRE_SPEF ?= 0
 export SIGNOFF_OUT REQUIRE_SPEF
@@ -50,11 +51,24 @@ check-signoff-flat-timing-%:
 	  status=$$?; grep -E '^(u_|partition|FAIL|FLAT TIMING|Netlist|Parasitics)|Error' $(CHECK_LOGS)/flat-timing-$*.log; \
 	  tail -n 1 $(CHECK_LOGS)/flat-timing-$*.log | grep -q '^FLAT TIMING.* PASS' && [ $$status -eq 0 ]
 
+# TOP-LEVEL CONNECTIVITY
+# Stands in for the top's lvs check, which the machine's memory stops (signoff/pending): the
+# top's GDS with its blocks replaced by their pins, extracted flat, every signal pin probed.
+# It reads the final layout only.
+check-signoff-connectivity-%:
+	@mkdir -p $(CHECK_LOGS)
+	@set -o pipefail; ODB=$(FLOW_BUILD)/$*/final.odb OUT=$(CHECK_WORK)/$*.pins \
+	  openroad -python flow/checks/pin_points.py 2>&1 | tee $(CHECK_LOGS)/connectivity-$*.log | grep -E '^pin points|Error'
+	@set -o pipefail; GDS=$(FLOW_BUILD)/$*/final.gds PINS=$(CHECK_WORK)/$*.pins TOP=$* \
+	  $(PYTHON_EXE) flow/checks/connectivity.py 2>&1 | tee -a $(CHECK_LOGS)/connectivity-$*.log \
+	  | grep -E '^(FAIL|CONNECTIVITY CHECK|pins read|opens|shorts|  )'
+
 # ALL CHECKS
 # Every check runs, one after another, and the target fails at the end if any of them failed.
 SIGNOFF_SCRIPTS := $(foreach level,$(LEVELS),check-signoff-floorplan-$(level)) \
   $(foreach level,$(LEVELS),check-signoff-scan-$(level)) \
   check-signoff-xcheck \
+  check-signoff-connectivity-write_engine \
   $(addprefix check-signoff-flat-timing-,$(FLAT_TIMING_RUNS))
 
 signoff-scripts:
@@ -98,5 +112,13 @@ bad-flat-timing:
 	  sta -no_splash -exit flow/checks/flat_timing.tcl > $(BAD_WORK)/flat-timing.log 2>&1
 	@grep -E '^(u_|FAIL|FLAT TIMING)' $(BAD_WORK)/flat-timing.log
 
-signoff-scripts-bad: bad-floorplan-crypto_lane bad-floorplan-write_engine bad-scan bad-xcheck bad-flat-timing
+bad-connectivity:
+	@mkdir -p $(BAD_WORK)
+	ODB=$(FLOW_BUILD)/crypto_lane/final.odb OUT=$(BAD_WORK)/crypto_lane.pins openroad -python flow/checks/pin_points.py > $(BAD_WORK)/pins.log 2>&1
+	GDS=$(FLOW_BUILD)/crypto_lane/final.gds TOP=crypto_lane OUT=$(BAD_WORK)/crypto_lane_bar.gds $(PYTHON_EXE) tests/cases/connectivity_damage.py
+	! GDS=$(BAD_WORK)/crypto_lane_bar.gds PINS=$(BAD_WORK)/crypto_lane.pins TOP=crypto_lane \
+	  $(PYTHON_EXE) flow/checks/connectivity.py > $(BAD_WORK)/connectivity.log 2>&1
+	@grep -E '^(FAIL|CONNECTIVITY CHECK|shorts|  short)' $(BAD_WORK)/connectivity.log
+
+signoff-scripts-bad: bad-floorplan-crypto_lane bad-floorplan-write_engine bad-scan bad-xcheck bad-flat-timing bad-connectivity
 	@echo "SIGNOFF SCRIPTS BAD INPUTS: every check failed on its bad input"

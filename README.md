@@ -89,7 +89,7 @@ flow platform. `make model` also needs `rumur` (Debian package).
 | `make place-LEVEL` | the same for one level (`crypto_lane`, `mac_partition`, `write_engine`) |
 | `make cts-LEVEL`, `grt-LEVEL`, `route-LEVEL`, `eco-LEVEL`, `finish-LEVEL` | clock tree, global route, detailed route, the slew ECO on the routed database, and fill with extraction and GDS; each saves its database |
 | `make signoff` | every level to GDS, the whole `signoff run` at every level, then the own checks on the final databases |
-| `make signoff-scripts` | the own checks: floorplan and design targets, scan flush, four-state reset, flat timing (`CHECK_STAGE` selects the database) |
+| `make signoff-scripts` | the own checks: floorplan and design targets, scan flush, four-state reset, flat timing (`CHECK_STAGE` selects the database), and the top's connectivity on its final GDS, which stands in for the top's lvs check |
 | `make signoff-scripts-bad` | each own check on the bad input that it must reject |
 | `make model` | the Murphi protocol models (outside CI) |
 
