@@ -6,8 +6,10 @@
 # first shape. The check fails on an open (a net whose pins reach more than one extracted
 # net, or a pin on no metal), on a short (an extracted net reached from two database nets, or
 # from a signal net and VDD or VSS), and on a pin point that it cannot read.
-# It does not judge the blocks' insides (their own runs do), wells or supplies beyond the
-# shorts to VDD and VSS.
+# It does not judge the blocks' insides (their own runs do), a top wire that touches a
+# block's inner metal (cleared here; the routing and drc checks see it), wells, the cells'
+# own layouts, or supplies beyond the shorts to VDD and VSS, and it probes one shape of each
+# pin, taking a cell's pin shapes as joined inside the cell.
 # Usage: GDS=... PINS=... TOP=... $PYTHON_EXE flow/checks/connectivity.py
 import os
 import sys
