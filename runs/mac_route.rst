@@ -721,6 +721,36 @@ The worst path on the global route's wires runs from lane 3's line buffer to the
 strung along the route, four of whose wires take 123 to 164 ps each, 1,250 ps of data path in all. The
 registers' clock arrival at global route runs from 363.4 ps to 521.7 ps (median 419.2 ps) at SS.
 
+The detailed route was then started with sixteen passes. Its first pass took 25 minutes and left 70,324
+violations, most of them on M2 and M3 (end-of-line keep-outs 12,372 and 6,843, shorts 7,127 and 6,723), and its
+second still held 51,102 at 70% of its course after 25 more minutes, so that run was stopped and the route ran
+again with two passes (``route_iterations`` 1), as in M13. The rest of M15, eight threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup (ps)
+     - Hold (ps)
+     - Notes
+   * - detailed route, two passes
+     - -
+     - -
+     - 70,324 and 36,280 violations (M13: 108,594 and 42,859); 58 minutes, 27.4 GB at its peak; on M2 to M5:
+       end-of-line keep-outs 4,830, 4,230, 4,555 and 1,281, shorts 2,439, 4,210, 1,878 and 754
+   * - ECO and GDS
+     - -630.3 (TNS -161,133)
+     - -103.5
+     - 2,148 flavour swaps applied; 2,433 pins over the slew limit; 74,191 cells, 53.7%; 5,198 SLVT cells (7.0%)
+
+The worst setup path is the one found at global route, from lane 3's line buffer to the AXI write data
+register (-630.3 ps); the next are from the cache's read way to the write-back data (-345.6 ps) and from
+the ticket FIFOs to the update candidates (-339.2 ps). The worst hold path is between two of the cache's
+entry registers (-79.9 ps at SS).
+
+.. image:: images/mac_partition_route_m15.png
+   :width: 480
+
 Open
 ----
 
