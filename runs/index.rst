@@ -396,6 +396,30 @@ threads a tool.
      - 10,593
      - 53.7%
      - `mac_route`_
+   * - M15
+     - mac_partition
+     - global route, clock nets at the default rule, no repair
+     - -489.5
+     - -85,960
+     - -73.3
+     - 0
+     - -
+     - 74,191
+     - 10,593
+     - 53.7%
+     - `mac_route`_
+   * - M15
+     - mac_partition
+     - detailed route (two passes), ECO, GDS; sign-off FAIL (18 checks pass)
+     - -630.3
+     - -161,133
+     - -103.5
+     - 0
+     - 35,668
+     - 74,191
+     - 10,488
+     - 53.7%
+     - `mac_route`_
 
 .. _lane_pipelining: lane_pipelining.rst
 .. _first_placement: first_placement.rst

@@ -751,22 +751,62 @@ entry registers (-79.9 ps at SS).
 .. image:: images/mac_partition_route_m15.png
    :width: 480
 
+Sign-off of M15
+~~~~~~~~~~~~~~~
+
+``signoff run signoff/mac_partition.toml -j 6 --record`` on M15's layout, beside the top's detailed route, took
+42 minutes and 20 GB at its peak: SIGNOFF FAIL, 18 checks pass (M13: 18).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - M15
+     - M13
+   * - routing
+     - 35,668 router markers, 8,693 shorts traced
+     - 63,540 violations
+   * - drc
+     - 1,402 in 12 judged rules on 60 of 299 windows
+     - 2,900 in 13 rules
+   * - lvs
+     - 1,623 shorts
+     - 1,753 shorts
+   * - slack
+     - setup -630.3 ps at SS (2,936 endpoints), hold -103.5 ps at FF; no pulse-width miss
+     - -750.2 ps, -374.2 ps, pulse width -117.0 ps
+   * - clocks
+     - clock pin slew 211.4 ps at TT on 15 pins, port register skew 91.0 ps at SS on 3 registers
+     - 580.5 ps, 98.4 ps
+   * - electrical
+     - 2,433 pins over 100 ps at SS, worst 696 ps
+     - 3,672 pins, worst 1,676 ps
+   * - rtl
+     - 2,185 of 11,465 registers and 43 of 821 macro inputs differ; 109 RTL and 94 netlist registers unpaired
+     - ports as scalars, 1,063 registers unproved
+   * - structure
+     - the layout's items pass; the check fails on the pending row of M13's unread inputs, which no longer
+       fails and is removed
+     - 234 unread inputs not listed
+   * - design, size, placement, equiv, crossings, grid, bench, coverage, parasitics, corners, macros, power,
+       ir, gatesim, mutants, constrained, sdc
+     - pass; 56.0 mW
+     - pass
+
+The rtl check passed on this synthesis before placement (previous session), so a stage between placement
+and the final netlist renames or restructures registers (the unpaired ones include
+``u_mac_cache.hint_wait_set_q`` and ``u_mac_cache.update_last_q``); this is not yet traced.
+
 Open
 ----
 
-- The MAC partition is routed and has a whole sign-off verdict (M13, FAIL), but its wires need more horizontal
-  tracks than M2 to M6 give over its SRAM columns at 52% utilization. The study S0 to S14 found the overflow
-  over the SRAMs, where only M6 runs east to west, and its best arrangement (pairs back to back on the south
-  edge, 4 um in front of the pins of ways 1 and 3, S14) cut the first pass after the tree from 75,655 to
-  20,661 edges at the stock adjustments and from 6,072 to 515 at the partition's own. The flow now takes S14,
-  which has not been routed.
-- The partition's next layout comes from the new netlist (scalar ports, state encodings kept), whose rtl
-  check passes before placement.
-- Its tree is 326.8 ps to 788.1 ps deep at SS in the finished view (M13), and the top's tree balances against
-  that view (T18, ``runs/top_route.rst``): the spread sets the top's worst setup and hold paths at ``u_mac``.
-- The tree stage's hold repair stops after a few buffers (above, and 0 to 9 buffers for 6,280 to 7,007
-  endpoints in the study). A repair of M7's tree database at both corners without the stage's utilization cap
-  of 90% (``-max_utilization``) inserted 216 buffers and took hold from -19.2 ps to -8.2 ps, where it stopped
-  on the hint queue's registers (``u_mac_cache.u_hint_queue.entry_data[221]``), whose input ports also feed
-  paths that fail setup (-50.7 ps). So the cap binds in this partition, although its cells fill 48% of the
-  core, and the hint ports' nets need their queue loads split from the rest before hold can be repaired there.
+- The MAC partition is routed on S14 with its new netlist and has a whole sign-off verdict (M15, FAIL). Its
+  global route converges with no overflow, but the detailed router leaves 35,668 markers after two passes:
+  the demand on M2 to M5 where pins crowd is beyond what the router clears, and sixteen passes do not fit a
+  working session. The next step is to lower the pin density (placement padding or a lower utilization in the
+  crowded regions) and to judge it at the router's first pass.
+- Setup is set by the path from lane 3's line buffer to the AXI write data registers (1,250 ps of data path on
+  25 repeaters), which spans the partition from its line buffers to the AXI pins: a floorplan with the write
+  data registers beside the line buffers, or a register stage on that path, is needed.
+- The tree stage's hold repair stops early (RSZ-0064), and the rtl check's misses on the final netlist are
+  not yet traced.

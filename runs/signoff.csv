@@ -17,15 +17,15 @@ crypto_lane,wire_length_um,374486
 mac_partition,bench_cycles_per_line,6.94
 mac_partition,bench_mac_latency_cycles,84
 mac_partition,bench_write_latency_cycles,52
-mac_partition,cell_area_um2,10448.9
-mac_partition,core_area_um2,26861.5
-mac_partition,die_area_um2,27365.1
+mac_partition,cell_area_um2,10488.3
+mac_partition,core_area_um2,26894.4
+mac_partition,die_area_um2,27398.4
 mac_partition,excepted_endpoints,0
 mac_partition,exceptions,2
-mac_partition,hold_slack_ns,-0.374216
+mac_partition,hold_slack_ns,-0.103496
 mac_partition,period_ns,1
-mac_partition,power_mw,56.8329
-mac_partition,setup_slack_ns,-0.750175
-mac_partition,synth_cells,39240
-mac_partition,timed_endpoints,49606
-mac_partition,wire_length_um,1.09237e+06
+mac_partition,power_mw,56.0167
+mac_partition,setup_slack_ns,-0.630259
+mac_partition,synth_cells,39284
+mac_partition,timed_endpoints,49582
+mac_partition,wire_length_um,1.02432e+06
