@@ -13,14 +13,13 @@ and the MAC partition `mac_partition`, with 15 SRAMs.
 The design is **not signed off**. Every level is routed to GDS:
 
 - The lane ends in SIGNOFF PASS with setup +11.9 ps and hold +0.3 ps (run L16).
-- The MAC partition ends in SIGNOFF FAIL (run M13). Its wires need more horizontal tracks than M2 to M6
-  give over its SRAM columns, so two detailed-route passes left 42,859 markers, and it reads -750.2 ps of
-  setup and -374.2 ps of hold, since gated clock nets take long detours. Since then its synthesis keeps its
-  state encodings and two one-bit ports are plain scalars, so its rtl check passes before placement, and its
-  floorplan stands its SRAM pairs back to back on the south edge with 4 um in front of the pins (S14), which
-  cut the first global-route pass after the tree from 6,072 to 515 edges. Placed on it, the new netlist reads
-  -4.7 ps, and -44.6 ps and hold -7.6 ps after the tree (M14), but its global route did not converge in 50
-  rip-up iterations and was stopped, so it has not been routed again.
+- The MAC partition ends in SIGNOFF FAIL (run M15), now on its new netlist (state encodings kept, one-bit
+  ports as scalars) and floorplan S14 (SRAM pairs back to back on the south edge). Its global route converges
+  with no overflow, but two detailed-route passes still leave 35,668 markers (M13: 42,859) on M2 to M5, where
+  pins crowd, and it reads -630.3 ps of setup (M13: -750.2 ps), on a path of 25 repeaters from lane 3's line
+  buffer to the AXI write data, and -103.5 ps of hold (M13: -374.2 ps). Clock pin slew fell from 581 ps to
+  211 ps. Its rtl check, which passed before placement, finds 2,185 registers that differ on the final
+  netlist, not yet traced.
 - The top is routed against the finished views of both partitions (run T18): 13 router markers are left on
   one clock net beside `u_lane0`, and sign-off reads -533.2 ps of setup and -245.9 ps of hold. Its tree is
   balanced against the MAC partition's view, whose clock insertion runs from 327 to 788 ps, so the paths into
@@ -49,15 +48,15 @@ PASS with 26 checks, run recorded", whose bench and mutants run the top's bench.
 | Mutants | 85% of 30, 70% of 20 in control | top 28 of 30, 20 of 20; lane 30 of 30, 19 of 20 | met, three survivors listed in `doc/verification.rst` |
 | Coverage | 90% of lines and branches at every level | 100% and 100% at every level, three points excluded with reasons | met |
 | clk_core 1.0 GHz, lane | setup slack at least 0 at sign-off; -50 ps at placement | +5.7 ps placed; +11.9 ps setup, +0.3 ps hold at sign-off (L16) | met |
-| clk_core 1.0 GHz, MAC partition | as above | +0.3 ps placed (M6); -750.2 ps setup, -374.2 ps hold at sign-off (M13); new netlist and floorplan S14: -4.7 ps placed, -44.6 ps and hold -7.6 ps after the tree (M14) | placement mark met; open at sign-off (`runs/mac_route.rst`) |
+| clk_core 1.0 GHz, MAC partition | as above | +0.3 ps placed (M6); new netlist and floorplan S14: -4.7 ps placed, -44.6 ps and hold -7.6 ps after the tree (M14); -630.3 ps setup, -103.5 ps hold at sign-off (M15; M13: -750.2 ps, -374.2 ps) | placement mark met; open at sign-off (`runs/mac_route.rst`) |
 | clk_core and clk_pt, top | as above, clk_pt 1.2 GHz (-42 ps at placement) | -32.4 ps on clk_core, 0.0 ps on clk_pt placed (T15); -43.8 ps and +4.8 ps placed against the finished partition views (T18); -533.2 ps setup and -245.9 ps hold at sign-off (T18) | placement mark met; open after it (`runs/top_route.rst`) |
-| Utilization | 46% lanes, 52% MAC partition, on the final layout | lane 43.9% routed (L16); MAC 53.6% routed (M13) | met on both partitions within the floorplan check's 3 points |
-| Outline, channels, edges, layers | 2:1 die, channels at most 12 um, pin edges, M6 partitions, M7 top | floorplan check passes on the routed lane (L16), the routed MAC partition (M13) and the routed top (T18); outlines in the specification | met |
-| SLVT share | at most 28% of cells | lane 1.4% routed (L16), MAC partition 6.5% routed (M13), top 9.1% routed (T18) | met |
-| Max transition | 100 ps (75 ps on clock paths; 60 ps clock pins at TT) | lane: none over at SS, clock pins at most 56.9 ps at TT (sign-off, L16); MAC partition: 3,672 pins over at SS, clock pins up to 580.5 ps at TT (M13); top: 628 pins over at SS, worst 598 ps, clock pins up to 226.9 ps at TT (T18) | met on the lane |
-| Hold buffers | under 10% of cell area | lane 2.21% routed (L16); MAC partition 6.56% routed (M13); top 6.65% routed (T18) | met |
-| Static IR drop | 3% per rail (1% top, 2% partitions) | lane 0.43% at 28.8 mW (L16); MAC partition 0.93% at 56.8 mW (M13); top 0.87% on VDD at 214 mW (T18, ir run with `--only`) | met |
-| Sign-off | SIGNOFF PASS at every level, both revisions | lane SIGNOFF PASS, 26 checks (L16); MAC partition SIGNOFF FAIL, 18 checks pass and 8 fail (M13); top: three whole runs stopped on the machine's memory before the verdict (T15, T18), every other check run on T18 | open |
+| Utilization | 46% lanes, 52% MAC partition, on the final layout | lane 43.9% routed (L16); MAC 53.7% routed (M15) | met on both partitions within the floorplan check's 3 points |
+| Outline, channels, edges, layers | 2:1 die, channels at most 12 um, pin edges, M6 partitions, M7 top | floorplan check passes on the routed lane (L16), the routed MAC partition (M15) and the routed top (T18); outlines in the specification | met |
+| SLVT share | at most 28% of cells | lane 1.4% routed (L16), MAC partition 7.0% routed (M15), top 9.1% routed (T18) | met |
+| Max transition | 100 ps (75 ps on clock paths; 60 ps clock pins at TT) | lane: none over at SS, clock pins at most 56.9 ps at TT (sign-off, L16); MAC partition: 2,433 pins over at SS (worst 696 ps), clock pins up to 211.4 ps at TT (M15); top: 628 pins over at SS, worst 598 ps, clock pins up to 226.9 ps at TT (T18) | met on the lane |
+| Hold buffers | under 10% of cell area | lane 2.21% routed (L16); MAC partition 6.11% routed (M15); top 6.65% routed (T18) | met |
+| Static IR drop | 3% per rail (1% top, 2% partitions) | lane 0.43% at 28.8 mW (L16); MAC partition 1.12% at 56.0 mW (M15); top 0.87% on VDD at 214 mW (T18, ir run with `--only`) | met |
+| Sign-off | SIGNOFF PASS at every level, both revisions | lane SIGNOFF PASS, 26 checks (L16); MAC partition SIGNOFF FAIL, 18 checks pass and 8 fail (M15); top: three whole runs stopped on the machine's memory before the verdict (T15, T18), every other check run on T18 | open |
 | Size | lane 27,000, MAC 18,000, top 10,000 cells (estimates; ceilings 1.5 times twice these) | 36,276, 39,372, 20,045 synthesized | under the ceilings; planned sizes corrected in `doc/plan.rst` |
 
 ## Layout of the repository
