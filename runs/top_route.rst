@@ -482,3 +482,10 @@ stage):
      - 56,788
      - 2,269 gcell edges short after 10 rip-up iterations (M2 664, M3 368, M4 761, M5 195, M6 215, M7 66),
        against T18's 1,459
+
+The detailed route started after the MAC partition's (09:19, six threads). Its violations after each pass,
+as its log showed at 11:08: 17,221, 3,802, 2,623, 1,229, 996, 850, 720, 684, 639, 632 and 595, against
+T18's 16,724, 2,196, 1,284, 257, 77 and 30 in its first six. The router converges more slowly than in T18,
+where the global route had left 1,459 edges short against 2,269 here (M4 761 and M2 664 in the channels
+beside the lanes' corners, where the transmit bus's stage flops and the queue's gated clock nets meet).
+T19's route, ECO, GDS and sign-off run had not ended when this record was written.

@@ -28,7 +28,16 @@ The design is **not signed off**. Every level is routed to GDS:
   memory (47 GB), the last in the lvs check, which traces the flat GDS of the top and its partitions, so no
   verdict of the top is recorded. This is a tool item in `signoff/pending`. The other checks were run on
   T18's layout, in that run and in one with `--only`, except drc and mutants, which had not finished when the
-  runs were stopped (`runs/top_route.rst`), and no own check stands in for lvs yet.
+  runs were stopped (`runs/top_route.rst`). An own check stands in for the top's lvs: the top's GDS with its
+  partitions and SRAMs replaced by their pins, extracted flat in KLayout, with every signal pin probed for
+  opens and shorts (`make signoff-scripts`); on T18 it finds the one short that the routing check reports.
+
+- The top's next layout (run T19) takes the MAC partition's S14 views, ties its constant AXI bits itself,
+  splits long clock leaves and repairs slew after the tree: it reads -242.3 ps of setup and +8.2 ps of hold
+  after the tree with 4,593 hold buffers (T18: -538.1 ps, -233.1 ps, 6,418 buffers at the cap). The
+  remaining setup miss is at the enables of the distributor queue's clock gates, which the tree builder
+  clocks 300 to 400 ps before the registers that launch them (`runs/top_route.rst`). Its detailed route was
+  still running when this was written, so it has no sign-off run yet.
 
 The RTL is frozen (Specification, RTL freeze). The open items are listed in `signoff/pending`, and the runs
 behind every figure in `runs/`.
