@@ -420,6 +420,30 @@ threads a tool.
      - 10,488
      - 53.7%
      - `mac_route`_
+   * - T19
+     - write_engine
+     - global placement, MAC views from M15's tree, constant AXI bits tied at the top
+     - -75.9
+     - -126.4
+     - +20.4
+     - -
+     - -
+     - 43,265
+     - 6,720
+     - 13.3%
+     - `top_route`_
+   * - T19
+     - write_engine
+     - tree with leaf split and repair, global route (2,269 edges short), detailed route (16 passes), ECO, GDS
+     - -162.1
+     - -19,801
+     - -67.3
+     - 2,269
+     - 494
+     - 56,788
+     - 8,063
+     - 16.0%
+     - `top_route`_
 
 .. _lane_pipelining: lane_pipelining.rst
 .. _first_placement: first_placement.rst

@@ -488,4 +488,22 @@ as its log showed at 11:08: 17,221, 3,802, 2,623, 1,229, 996, 850, 720, 684, 639
 T18's 16,724, 2,196, 1,284, 257, 77 and 30 in its first six. The router converges more slowly than in T18,
 where the global route had left 1,459 edges short against 2,269 here (M4 761 and M2 664 in the channels
 beside the lanes' corners, where the transmit bus's stage flops and the queue's gated clock nets meet).
-T19's route, ECO, GDS and sign-off run had not ended when this record was written.
+The route then ran its sixteen passes (595, 570, 535, 505, 501 and 494 after the last five; 3 hours 9 minutes,
+23.6 GB at its peak) and left 494 markers: 301 shorts (M6 87, M3 83, M2 41, M4 42, M5 38, M7 10), 112
+end-of-line keep-outs on M3 and M4, and spacing and cut-spacing markers. The ECO swapped 216 cells, and the
+stage reports at SS, with the MAC partition's tree-stage views: setup -162.1 ps (TNS -19,800 ps; ``clk_pt``
+-92.9 ps), hold -67.3 ps, 449 pins over the slew limit, 56,788 cells, 9.6% SLVT. T18 read -518.7 ps and
+-245.9 ps there, with 13 markers.
+
+The connectivity check that stands in for the top's lvs (``make check-signoff-connectivity-write_engine``)
+read 164,193 pins on 61,235 signal nets and found no open and 7 shorts, among them gated clock nets of the
+distributor's queue (``clknet_3_0_0_u_distributor.u_queue.g_entry[19].entry_clk`` with ``ct_addr[13]`` and
+others), which also touch VDD and VSS: the router's unfixed shorts. T18's layout showed one short there.
+
+.. image:: images/write_engine_route_t19.png
+   :width: 480
+
+So the M6 blockage kept the top's wires out of the lanes, but with the channels' larger overflow the router
+left far more markers than T18's, in the channels beside the lanes' corners; the next top run needs the
+channels' demand lowered (the transmit bus's stage flops and the queue's gated clock nets) before its
+detailed route.

@@ -36,8 +36,10 @@ The design is **not signed off**. Every level is routed to GDS:
   splits long clock leaves and repairs slew after the tree: it reads -242.3 ps of setup and +8.2 ps of hold
   after the tree with 4,593 hold buffers (T18: -538.1 ps, -233.1 ps, 6,418 buffers at the cap). The
   remaining setup miss is at the enables of the distributor queue's clock gates, which the tree builder
-  clocks 300 to 400 ps before the registers that launch them (`runs/top_route.rst`). Its detailed route was
-  still running when this was written, so it has no sign-off run yet.
+  clocks 300 to 400 ps before the registers that launch them (`runs/top_route.rst`). Routed and extracted, it
+  reads -162.1 ps and -67.3 ps in the flow's final report, but its router left 494 markers (301 shorts) in the
+  channels beside the lanes' corners, against T18's 13, and the connectivity check finds 7 shorts there. It
+  has no whole sign-off run yet.
 
 The RTL is frozen (Specification, RTL freeze). The open items are listed in `signoff/pending`, and the runs
 behind every figure in `runs/`.
