@@ -507,3 +507,48 @@ So the M6 blockage kept the top's wires out of the lanes, but with the channels'
 left far more markers than T18's, in the channels beside the lanes' corners; the next top run needs the
 channels' demand lowered (the transmit bus's stage flops and the queue's gated clock nets) before its
 detailed route.
+
+Sign-off checks of T19
+~~~~~~~~~~~~~~~~~~~~~~
+
+With the MAC partition's finished views (M15) and its run report beside the layout, ``signoff run
+signoff/write_engine.toml -j 10 --only design,size,structure,placement,equiv,crossings,grid,routing,power,ir,
+corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions,macros,rtl,gatesim,levels`` took 24
+minutes and 17 GB at its peak (drc, lvs and the RTL-level checks were left out; no verdict):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - T19
+     - T18
+   * - design, size, placement, structure, crossings, equiv, grid, parasitics, corners, rtl, macros, gatesim,
+       power, ir, exceptions, sdc
+     - pass; VDD drop 0.80% at 212.6 mW
+     - pass (structure after the constant bits were listed)
+   * - constrained
+     - pass (19 of 19): the top's own ties time its constant AXI ports
+     - 72 unconstrained outputs
+   * - slack
+     - setup -171.7 ps at SS (``core_rst_n`` to ``u_mac/rst_n``; 200 endpoints), output setup -121.1 ps
+       (``u_mac/m_axi_awaddr[15]``), hold -67.8 ps (``in_addr[21]`` to the distributor's queue)
+     - -533.2 ps, -245.9 ps
+   * - electrical
+     - 449 pins over 100 ps at SS, worst 493 ps
+     - 628 pins, worst 598 ps
+   * - clocks
+     - port register skew 201.7 ps on ``clk_core`` (the queue's gated registers at 854.5 ps against a mean of
+       652.7 ps) and 73.5 ps on ``clk_pt`` at SS; clock pin slew 162.9 ps at TT on 192 of 7,477 pins
+     - 167.3 ps, 76.1 ps, 226.9 ps on 428 pins
+   * - routing
+     - 549 router markers, 178 shorts traced, in the channel at x = 158 to 161 um, y = 139 to 149 um
+     - 13 markers, 1 short
+   * - levels
+     - fails: the lane's passing run (L16) and M15's run were made before RTL changes that their benches read
+       (the MAC partition's scalar ports and the top's ties for the lane; the top's ties for M15), so both
+       reports are out of date, and M15's says FAIL
+     - not run
+
+The constant-output fix and the views of S14 took setup from -533.2 ps to -171.7 ps and hold from -245.9 ps
+to -67.8 ps; the clock gates' place in the tree now sets the port register skew, and the routing misses are in
+the channel at the south-west corner of ``u_mac``, beside ``u_lane0`` and ``u_lane2``.
