@@ -550,5 +550,6 @@ minutes and 17 GB at its peak (drc, lvs and the RTL-level checks were left out; 
      - not run
 
 The constant-output fix and the views of S14 took setup from -533.2 ps to -171.7 ps and hold from -245.9 ps
-to -67.8 ps; the clock gates' place in the tree now sets the port register skew, and the routing misses are in
-the channel at the south-west corner of ``u_mac``, beside ``u_lane0`` and ``u_lane2``.
+to -67.8 ps; the clock gates' place in the tree now sets the port register skew, and the routing misses are where
+the channel west of ``u_mac`` meets the middle channel (x = 158 to 161 um, y = 139 to 149 um), between
+``u_lane0`` and ``u_lane2``.

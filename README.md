@@ -36,10 +36,12 @@ The design is **not signed off**. Every level is routed to GDS:
   splits long clock leaves and repairs slew after the tree: it reads -242.3 ps of setup and +8.2 ps of hold
   after the tree with 4,593 hold buffers (T18: -538.1 ps, -233.1 ps, 6,418 buffers at the cap). The
   remaining setup miss is at the enables of the distributor queue's clock gates, which the tree builder
-  clocks 300 to 400 ps before the registers that launch them (`runs/top_route.rst`). Routed and extracted, it
-  reads -162.1 ps and -67.3 ps in the flow's final report, but its router left 494 markers (301 shorts) in the
-  channels beside the lanes' corners, against T18's 13, and the connectivity check finds 7 shorts there. It
-  has no whole sign-off run yet.
+  clocks 300 to 400 ps before the registers that launch them (`runs/top_route.rst`). Routed to GDS, its
+  layout checks with the MAC partition's finished views read -171.7 ps of setup and -67.8 ps of hold, and
+  `constrained` passes; but its router left 494 markers (301 shorts) where the channel west of `u_mac` meets
+  the middle channel, against T18's 13, and the connectivity check finds 7 shorts there. It has no whole
+  sign-off run yet, and its `levels` check finds the lane's passing run (L16) out of date, since the lane's
+  bench reads RTL files that changed after it.
 
 The RTL is frozen (Specification, RTL freeze). The open items are listed in `signoff/pending`, and the runs
 behind every figure in `runs/`.
@@ -60,13 +62,13 @@ PASS with 26 checks, run recorded", whose bench and mutants run the top's bench.
 | Coverage | 90% of lines and branches at every level | 100% and 100% at every level, three points excluded with reasons | met |
 | clk_core 1.0 GHz, lane | setup slack at least 0 at sign-off; -50 ps at placement | +5.7 ps placed; +11.9 ps setup, +0.3 ps hold at sign-off (L16) | met |
 | clk_core 1.0 GHz, MAC partition | as above | +0.3 ps placed (M6); new netlist and floorplan S14: -4.7 ps placed, -44.6 ps and hold -7.6 ps after the tree (M14); -630.3 ps setup, -103.5 ps hold at sign-off (M15; M13: -750.2 ps, -374.2 ps) | placement mark met; open at sign-off (`runs/mac_route.rst`) |
-| clk_core and clk_pt, top | as above, clk_pt 1.2 GHz (-42 ps at placement) | -32.4 ps on clk_core, 0.0 ps on clk_pt placed (T15); -43.8 ps and +4.8 ps placed against the finished partition views (T18); -533.2 ps setup and -245.9 ps hold at sign-off (T18) | placement mark met; open after it (`runs/top_route.rst`) |
+| clk_core and clk_pt, top | as above, clk_pt 1.2 GHz (-42 ps at placement) | -32.4 ps on clk_core, 0.0 ps on clk_pt placed (T15); -75.9 ps placed against the MAC partition's S14 views (T19); -171.7 ps setup and -67.8 ps hold at sign-off with `--only` (T19; T18: -533.2 ps, -245.9 ps) | placement mark missed at T19; open after it (`runs/top_route.rst`) |
 | Utilization | 46% lanes, 52% MAC partition, on the final layout | lane 43.9% routed (L16); MAC 53.7% routed (M15) | met on both partitions within the floorplan check's 3 points |
 | Outline, channels, edges, layers | 2:1 die, channels at most 12 um, pin edges, M6 partitions, M7 top | floorplan check passes on the routed lane (L16), the routed MAC partition (M15) and the routed top (T18); outlines in the specification | met |
 | SLVT share | at most 28% of cells | lane 1.4% routed (L16), MAC partition 7.0% routed (M15), top 9.1% routed (T18) | met |
-| Max transition | 100 ps (75 ps on clock paths; 60 ps clock pins at TT) | lane: none over at SS, clock pins at most 56.9 ps at TT (sign-off, L16); MAC partition: 2,433 pins over at SS (worst 696 ps), clock pins up to 211.4 ps at TT (M15); top: 628 pins over at SS, worst 598 ps, clock pins up to 226.9 ps at TT (T18) | met on the lane |
+| Max transition | 100 ps (75 ps on clock paths; 60 ps clock pins at TT) | lane: none over at SS, clock pins at most 56.9 ps at TT (sign-off, L16); MAC partition: 2,433 pins over at SS (worst 696 ps), clock pins up to 211.4 ps at TT (M15); top: 449 pins over at SS, worst 493 ps, clock pins up to 162.9 ps at TT (T19) | met on the lane |
 | Hold buffers | under 10% of cell area | lane 2.21% routed (L16); MAC partition 6.11% routed (M15); top 6.65% routed (T18) | met |
-| Static IR drop | 3% per rail (1% top, 2% partitions) | lane 0.43% at 28.8 mW (L16); MAC partition 1.12% at 56.0 mW (M15); top 0.87% on VDD at 214 mW (T18, ir run with `--only`) | met |
+| Static IR drop | 3% per rail (1% top, 2% partitions) | lane 0.43% at 28.8 mW (L16); MAC partition 1.12% at 56.0 mW (M15); top 0.80% on VDD at 212.6 mW (T19, ir run with `--only`) | met |
 | Sign-off | SIGNOFF PASS at every level, both revisions | lane SIGNOFF PASS, 26 checks (L16); MAC partition SIGNOFF FAIL, 18 checks pass and 8 fail (M15); top: three whole runs stopped on the machine's memory before the verdict (T15, T18), every other check run on T18 | open |
 | Size | lane 27,000, MAC 18,000, top 10,000 cells (estimates; ceilings 1.5 times twice these) | 36,276, 39,372, 20,045 synthesized | under the ceilings; planned sizes corrected in `doc/plan.rst` |
 
