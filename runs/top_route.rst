@@ -553,3 +553,7 @@ The constant-output fix and the views of S14 took setup from -533.2 ps to -171.7
 to -67.8 ps; the clock gates' place in the tree now sets the port register skew, and the routing misses are where
 the channel west of ``u_mac`` meets the middle channel (x = 158 to 161 um, y = 139 to 149 um), between
 ``u_lane0`` and ``u_lane2``.
+
+A whole run of the lane's layout (L16) on the current RTL, at commit "Records: T19 routed to GDS ..." (``-j 10``,
+17 minutes), ended in SIGNOFF PASS with 26 checks and the same figures (setup +11.9 ps, hold +0.3 ps), so the
+lane's report is current again; M15's run still predates the top's ties.

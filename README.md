@@ -12,9 +12,10 @@ and the MAC partition `mac_partition`, with 15 SRAMs.
 
 The design is **not signed off**. Every level is routed to GDS:
 
-- The lane ends in SIGNOFF PASS with setup +11.9 ps and hold +0.3 ps (run L16). That run predates the RTL
-  changes to the MAC partition's ports and the top's constant ties, which its bench reads, so the top's
-  `levels` check now takes its report as out of date until the lane is run again.
+- The lane ends in SIGNOFF PASS with setup +11.9 ps and hold +0.3 ps (run L16). Its bench reads the RTL of
+  every level, which changed after that run (the MAC partition's ports, the top's constant ties), so its
+  layout was judged again by a whole run at commit "Records: T19 routed to GDS ...": SIGNOFF PASS, 26
+  checks, with the same figures.
 - The MAC partition ends in SIGNOFF FAIL (run M15), now on its new netlist (state encodings kept, one-bit
   ports as scalars) and floorplan S14 (SRAM pairs back to back on the south edge). Its global route converges
   with no overflow, but two detailed-route passes still leave 35,668 markers (M13: 42,859) on M2 to M5, where
