@@ -43,8 +43,8 @@ The design is **not signed off**. Every level is routed to GDS:
   layout checks with the MAC partition's finished views read -171.7 ps of setup and -67.8 ps of hold, and
   `constrained` passes; but its router left 494 markers (301 shorts) where the channel west of `u_mac` meets
   the middle channel, against T18's 13, and the connectivity check finds 7 shorts there. It has no whole
-  sign-off run yet, and its `levels` check finds the lane's passing run (L16) out of date, since the lane's
-  bench reads RTL files that changed after it.
+  sign-off run yet; its `levels` check found the lane's and M15's reports out of date for the current RTL,
+  and the lane has since passed again on it.
 
 The RTL is frozen (Specification, RTL freeze). The open items are listed in `signoff/pending`, and the runs
 behind every figure in `runs/`.
