@@ -420,6 +420,30 @@ threads a tool.
      - 10,488
      - 53.7%
      - `mac_route`_
+   * - M15
+     - mac_partition
+     - sign-off again on the current RTL with the scan inputs held: OPEN (22 checks pass, rtl among them)
+     - -630.3
+     - -161,133
+     - -103.5
+     - 0
+     - 35,668
+     - 74,191
+     - 10,488
+     - 53.7%
+     - `mac_route`_
+   * - M16
+     - mac_partition
+     - global placement with one free site beside every cell: diverged, legalization crashed (stopped)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `mac_route`_
    * - T19
      - write_engine
      - global placement, MAC views from M15's tree, constant AXI bits tied at the top

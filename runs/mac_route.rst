@@ -793,9 +793,102 @@ Sign-off of M15
      - pass; 56.0 mW
      - pass
 
-The rtl check passed on this synthesis before placement (previous session), so a stage between placement
-and the final netlist renames or restructures registers (the unpaired ones include
-``u_mac_cache.hint_wait_set_q`` and ``u_mac_cache.update_last_q``); this is not yet traced.
+The rtl check had passed on this synthesis before placement (commit "MAC partition: one-bit ports as scalars
+and state encodings kept in synthesis ..."); the cause of the misses on the final netlist is traced below.
+
+Routing studies on M15
+~~~~~~~~~~~~~~~~~~~~~~
+
+We looked at where M15's router markers stand before changing the flow again. Of the 31,267 markers in the
+router's report, 7,488 lie in the 14 um column between the east outer SRAM and the east edge, 2,799 in the
+same column on the west side, 9,108 in the band of rows above the SRAMs and 11,872 elsewhere. The worst
+10 um squares are in the east column at y = 40 to 90 um (834 to 1,849 markers each, at 58% to 61% cell
+area), where lane 3's pins, its line buffer's fence, the port buffers and the east outer SRAM's pins (facing
+the edge, in MY) share 14 um of width. Cell area and pin count per square track the markers only loosely
+(correlation 0.30 and 0.32 over the 10 um squares), so crowding alone does not explain them.
+
+The partition's global route runs with no adjustment (0.20 on M2) so that its rip-up iterations converge.
+Routed once more on M15's tree with 0.35 on every layer and 0.50 on M2, and no rip-up iterations, it shows
+where the demand exceeds the tracks:
+
+::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              324253        293358           90.47%             9 /  1 / 43552
+   M3              581170        369330           63.55%             1 /  8 / 8290
+   M4              426686        400597           93.89%             9 /  1 / 52397
+   M5              466209        214818           46.08%             0 /  6 / 5141
+   M6              365553        323729           88.56%             7 /  0 / 13289
+
+The horizontal layers (M2, M4, M6) carry nine tenths of their tracks against two thirds and one half on the
+vertical ones. The SRAMs stand in R0 or MY with their pins along a vertical side (Specification, Floorplan),
+so their data leave them sideways; over the SRAMs, which block M1 to M4 from y = 2.7 um to 86.7 um in two
+pairs 33.5 um wide, only M6 runs east to west, and lanes 2 and 3 enter on the west and east edges. The
+overflow of this route tracks the markers no better than cell area (correlation 0.33), since it also marks
+the M6 over the SRAMs, where the router leaves few markers, so it does not serve to judge a floorplan here.
+
+Two further tries, each stopped early:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Try
+     - Result
+   * - M16: one free site beside every cell (``-pad_left 1 -pad_right 1`` in global placement and
+       ``set_placement_padding`` for legalization), from M15's floorplan
+     - global placement diverged twice (GPL-0323, reverted to overflow 0.187 and 0.204), and the detailed
+       placer then stopped with a segmentation fault in ``dpl::PlacementDRC::checkPadding``; the setting was
+       dropped
+   * - detailed route started again on M15's routed database, six passes, to carry its markers into more
+       passes across sessions
+     - the router assigns tracks and routes every net again from the guides (its first pass counted as a
+       new route), so a routed database does not shorten a later route; stopped after 9 minutes
+
+The rtl check on the placed netlist
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+M15's rtl check failed on the final netlist although it had passed on the same synthesis before
+placement. We ran ``signoff run signoff/mac_partition.toml --only rtl`` on each of M15's stage databases in
+turn: it passes on the floorplan's and the power grid's and fails from placement on, with the same 2,185
+registers and 43 SRAM inputs at every later stage.
+
+The place stage stitches the scan chains, which ties every flop's SI to the previous flop's QN. A scratch
+comparison in Yosys and ABC (outside the flow) of the placed netlist against the power grid's, with the
+flops, clock gates and SRAMs cut by instance name, scan_en at 0 and SI left out, found all 35,314 points
+equal: D, SE and CLK of the 11,530 flops, the clock gates' and SRAMs' inputs and every output but
+``scan_out``. The place stage's buffering, sizing, pin swaps and reset branches therefore do not change the
+logic. With scan_en at 0 a scan flop's SI has no effect, but the check reads it, so each register's next state
+carries its chain neighbour as a dependence, and the check reports those registers as differing. With SI open
+(the netlists before placement) or held at 0 it passes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - Hold
+     - rtl
+   * - M15 placement
+     - ``scan_en = 0``
+     - registers (2,185) and SRAM inputs (43) fail
+   * - M15 placement, every SI disconnected
+     - ``scan_en = 0``
+     - passes
+   * - M15 placement
+     - ``scan_en = 0``, ``"SDFHx1_ASAP7_75t_R/SI" = 0``
+     - passes
+
+The partition's ``[[inserted]]`` entry now holds ``SDFH*/SI`` at 0 too. This hides no fault of the
+functional logic, since a flop whose SE were not held at 0 would still load the held SI and differ.
+
+Sign-off of M15 on the current RTL
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+M15's run predated the top's constant ties, which the partition's bench reads, so the top's levels check
+found its report out of date. ``signoff run signoff/mac_partition.toml -j 6`` on M15's layout again, with the
+configuration of commit "MAC partition: scan inputs held at 0 in the rtl comparison ..." (35 minutes, 20 GB
+at its peak): SIGNOFF OPEN, 22 checks pass, and every check that fails is on the pending list (routing, drc,
+lvs, slack, clocks, electrical, with M15's figures). The rtl check now passes on the final netlist (6 of 6
+items), and the record check finds the figures within 2% of the run table.
 
 Open
 ----
@@ -803,10 +896,10 @@ Open
 - The MAC partition is routed on S14 with its new netlist and has a whole sign-off verdict (M15, FAIL). Its
   global route converges with no overflow, but the detailed router leaves 35,668 markers after two passes:
   the demand on M2 to M5 where pins crowd is beyond what the router clears, and sixteen passes do not fit a
-  working session. The next step is to lower the pin density (placement padding or a lower utilization in the
-  crowded regions) and to judge it at the router's first pass.
+  working session. A third of the markers lie in the two 14 um gaps beside the outer SRAMs, whose pins face
+  them, and the horizontal layers carry nine tenths of their tracks on a route with real adjustments; padding
+  stopped the placer. The next floorplan widens those gaps, judged at the router's first pass.
 - Setup is set by the path from lane 3's line buffer to the AXI write data registers (1,250 ps of data path on
   25 repeaters), which spans the partition from its line buffers to the AXI pins: a floorplan with the write
   data registers beside the line buffers, or a register stage on that path, is needed.
-- The tree stage's hold repair stops early (RSZ-0064), and the rtl check's misses on the final netlist are
-  not yet traced.
+- The tree stage's hold repair stops early (RSZ-0064).

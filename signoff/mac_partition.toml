@@ -99,10 +99,10 @@ sdc = ["constraints/mac_partition.shift.sdc"]
 
 # SCAN
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "SDFH*/SI" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "flops are swapped to scan flops after the floorplan and stitched into chains after placement; scan_en is also the clock gates' test enable"
+reason = "flops are swapped to scan flops after the floorplan and stitched into chains after placement; scan_en is also the clock gates' test enable. With scan_en at 0 a scan flop's SI has no effect, but the chains tie each SI to the previous flop's output; with SI free the comparison found 2,185 registers differing on M15's placed netlist, which a comparison with SI left out found equal, so SI is held at 0 and D alone is compared"
 
 # AXI CONSTANTS
 [[allow]]
