@@ -468,6 +468,19 @@ threads a tool.
      - 8,063
      - 16.0%
      - `top_route`_
+   * - T19
+     - write_engine
+     - sign-off of every check but lvs (which the machine's memory stops): drc 427 in sampled windows, 390 of
+       them inside ``u_mac``; no verdict
+     - -171.7
+     - -8,066
+     - -67.8
+     - 2,269
+     - 549
+     - 56,788
+     - 7,876
+     - 16.0%
+     - `top_route`_
 
 .. _lane_pipelining: lane_pipelining.rst
 .. _first_placement: first_placement.rst

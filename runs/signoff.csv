@@ -29,3 +29,19 @@ mac_partition,setup_slack_ns,-0.630259
 mac_partition,synth_cells,39284
 mac_partition,timed_endpoints,49582
 mac_partition,wire_length_um,1.02432e+06
+write_engine,bench_cycles_per_line,6.94
+write_engine,bench_mac_latency_cycles,84
+write_engine,bench_write_latency_cycles,52
+write_engine,cell_area_um2,7875.94
+write_engine,core_area_um2,159690
+write_engine,die_area_um2,160614
+write_engine,excepted_endpoints,8
+write_engine,exceptions,10
+write_engine,hold_slack_ns,-0.067782
+write_engine,max_delays_ns,0.8
+write_engine,period_ns,1
+write_engine,power_mw,212.557
+write_engine,setup_slack_ns,-0.171683
+write_engine,synth_cells,19690
+write_engine,timed_endpoints,38916
+write_engine,wire_length_um,1.13809e+06

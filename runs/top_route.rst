@@ -557,3 +557,45 @@ the channel west of ``u_mac`` meets the middle channel (x = 158 to 161 um, y = 1
 A whole run of the lane's layout (L16) on the current RTL, at commit "Records: T19 routed to GDS ..." (``-j 10``,
 17 minutes), ended in SIGNOFF PASS with 26 checks and the same figures (setup +11.9 ps, hold +0.3 ps), so the
 lane's report is current again; M15's run still predates the top's ties.
+
+The lvs check alone on T19
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With a newer release of the sign-off command at hand (1.6d), we ran the top's lvs check once more, alone,
+on T19's layout with the lane's current report beside it (``signoff run signoff/write_engine.toml -j 2
+--only lvs``). The process held 7 to 8 GB for half an hour and then grew to 44 GB within five minutes, when
+the kernel stopped it (exit 137, 38 minutes after the start; a 2 GB rtl check ran beside it for the last
+three minutes). Its memory follows the same course as on T15 and T18, so the top's lvs still needs more than
+this machine's 47 GB, and the row stays a tool item. The own connectivity check stands in for it.
+
+Sign-off of T19 without lvs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Since the lvs check cannot finish on this machine, we ran every other check of the top on T19's layout in
+one run, beside the MAC partition's run on the current RTL (``signoff run
+signoff/write_engine.toml -j 8 --only`` with all checks but lvs; 55 minutes, 22 GB at its peak). It ended
+in SIGNOFF FAIL with 22 checks passing: drc failed, record had no row of the top yet, and routing, slack,
+clocks, electrical and levels are on the pending list with T19's figures. Against the layout checks above,
+this run adds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - T19
+   * - lock, bench, coverage, mutants, goals
+     - pass (the top's bench: 15 of 15 items; 28 of 30 mutants killed, and 20 of 20 in control)
+   * - drc
+     - 427 violations in 17 judged rules on 331 of the die's 1,653 windows: 390 inside ``u_mac``, which are
+       the MAC partition's own (its GDS carries 1,402, M15), and 37 in the channel at x = 150 to 172 um,
+       y = 130 to 152 um, where the top's router left its markers
+   * - levels
+     - the lane's report passes; the MAC partition's was read as the earlier FAIL (the new report was put
+       in place while this run went on), and as OPEN in the second run below, which leaves the top open
+   * - record
+     - fails: the run table had no row of the top
+
+A second run, ``--only bench,size,placement,routing,power,slack,constrained,exceptions,levels,record
+--record`` (14 minutes), wrote the top's 16 figures into the run table with the same values, and its levels
+check read the MAC partition's current report as OPEN. So every check of the top now has a recorded result
+on T19 except lvs, whose row stays a tool item, and no verdict of the top's whole run exists.

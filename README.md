@@ -16,35 +16,30 @@ The design is **not signed off**. Every level is routed to GDS:
   every level, which changed after that run (the MAC partition's ports, the top's constant ties), so its
   layout was judged again by a whole run at commit "Records: T19 routed to GDS ...": SIGNOFF PASS, 26
   checks, with the same figures.
-- The MAC partition ends in SIGNOFF FAIL (run M15), now on its new netlist (state encodings kept, one-bit
-  ports as scalars) and floorplan S14 (SRAM pairs back to back on the south edge). Its global route converges
-  with no overflow, but two detailed-route passes still leave 35,668 markers (M13: 42,859) on M2 to M5, where
-  pins crowd, and it reads -630.3 ps of setup (M13: -750.2 ps), on a path of 25 repeaters from lane 3's line
-  buffer to the AXI write data, and -103.5 ps of hold (M13: -374.2 ps). Clock pin slew fell from 581 ps to
-  211 ps. Its rtl check, which passed before placement, finds 2,185 registers that differ on the final
-  netlist, not yet traced.
-- The top is routed against the finished views of both partitions (run T18): 13 router markers are left on
-  one clock net beside `u_lane0`, and sign-off reads -533.2 ps of setup and -245.9 ps of hold. Its tree is
-  balanced against the MAC partition's view, whose clock insertion runs from 327 to 788 ps, so the paths into
-  and out of `u_mac` set both figures until that partition is laid out again. The VDD drop is 0.87% and the
-  lanes lie inside the die. Three whole sign-off runs of the top were stopped by the kernel at the machine's
-  memory (47 GB), the last in the lvs check, which traces the flat GDS of the top and its partitions, so no
-  verdict of the top is recorded. This is a tool item in `signoff/pending`. The other checks were run on
-  T18's layout, in that run and in one with `--only`, except drc and mutants, which had not finished when the
-  runs were stopped (`runs/top_route.rst`). An own check stands in for the top's lvs: the top's GDS with its
-  partitions and SRAMs replaced by their pins, extracted flat in KLayout, with every signal pin probed for
-  opens and shorts (`make signoff-scripts`); on T18 it finds the one short that the routing check reports.
-
-- The top's next layout (run T19) takes the MAC partition's S14 views, ties its constant AXI bits itself,
-  splits long clock leaves and repairs slew after the tree: it reads -242.3 ps of setup and +8.2 ps of hold
-  after the tree with 4,593 hold buffers (T18: -538.1 ps, -233.1 ps, 6,418 buffers at the cap). The
-  remaining setup miss is at the enables of the distributor queue's clock gates, which the tree builder
-  clocks 300 to 400 ps before the registers that launch them (`runs/top_route.rst`). Routed to GDS, its
-  layout checks with the MAC partition's finished views read -171.7 ps of setup and -67.8 ps of hold, and
-  `constrained` passes; but its router left 494 markers (301 shorts) where the channel west of `u_mac` meets
-  the middle channel, against T18's 13, and the connectivity check finds 7 shorts there. It has no whole
-  sign-off run yet; its `levels` check found the lane's and M15's reports out of date for the current RTL,
-  and the lane has since passed again on it.
+- The MAC partition ends in SIGNOFF OPEN with 22 checks passing (run M15, judged again on the current RTL at
+  commit "MAC partition: scan inputs held at 0 in the rtl comparison ..."), on its new netlist (state
+  encodings kept, one-bit ports as scalars) and floorplan S14 (SRAM pairs back to back on the south edge).
+  Every failing check is on the pending list. Its global route converges with no overflow, but two
+  detailed-route passes still leave 35,668 markers (M13: 42,859) on M2 to M5, a third of them in the 14 um
+  gaps beside the outer SRAMs, and it reads -630.3 ps of setup (M13: -750.2 ps), on a path of 25 repeaters
+  from lane 3's line buffer to the AXI write data, and -103.5 ps of hold (M13: -374.2 ps). Its rtl check now
+  passes on the final netlist: the scan chains' SI inputs had made it report 2,185 registers as differing,
+  and they are held at 0 in the comparison (`runs/mac_route.rst`).
+- The top (run T19) is routed against the finished views of both partitions from the MAC partition's S14
+  layout, ties its constant AXI bits itself, splits long clock leaves and repairs slew after the tree. Every
+  sign-off check but lvs was run on its layout with `--only`: 22 pass, and drc, routing, slack, clocks,
+  electrical and levels fail, each on the pending list. It reads -171.7 ps of setup and -67.8 ps of hold at
+  sign-off (T18: -533.2 ps, -245.9 ps); the setup miss of the tree stage sits at the enables of the
+  distributor queue's clock gates, which the tree builder clocks 300 to 400 ps before the registers that
+  launch them. Its router left 494 markers where the channel west of `u_mac` meets the middle channel, and
+  390 of the 427 drc violations in the sampled windows lie inside `u_mac`, from the MAC partition's GDS.
+  The VDD drop is 0.80% at 212.6 mW (`runs/top_route.rst`).
+- No verdict of the top is recorded. The lvs check, which traces the flat GDS of the top and its
+  partitions, was stopped by the kernel at the machine's 47 GB in three whole runs (T15, T18) and again when
+  run alone on T19 (44 GB). This is a tool item in `signoff/pending`. An own check stands in for the top's
+  lvs: the top's GDS with its partitions and SRAMs replaced by their pins, extracted flat in KLayout, with
+  every signal pin probed for opens and shorts (`make signoff-scripts`); on T19 it finds 7 shorts in that
+  channel.
 
 The RTL is frozen (Specification, RTL freeze). The open items are listed in `signoff/pending`, and the runs
 behind every figure in `runs/`.
@@ -72,7 +67,7 @@ PASS with 26 checks, run recorded", whose bench and mutants run the top's bench.
 | Max transition | 100 ps (75 ps on clock paths; 60 ps clock pins at TT) | lane: none over at SS, clock pins at most 56.9 ps at TT (sign-off, L16); MAC partition: 2,433 pins over at SS (worst 696 ps), clock pins up to 211.4 ps at TT (M15); top: 449 pins over at SS, worst 493 ps, clock pins up to 162.9 ps at TT (T19) | met on the lane |
 | Hold buffers | under 10% of cell area | lane 2.21% routed (L16); MAC partition 6.11% routed (M15); top 6.65% routed (T18) | met |
 | Static IR drop | 3% per rail (1% top, 2% partitions) | lane 0.43% at 28.8 mW (L16); MAC partition 1.12% at 56.0 mW (M15); top 0.80% on VDD at 212.6 mW (T19, ir run with `--only`) | met |
-| Sign-off | SIGNOFF PASS at every level, both revisions | lane SIGNOFF PASS, 26 checks (L16); MAC partition SIGNOFF FAIL, 18 checks pass and 8 fail (M15); top: three whole runs stopped on the machine's memory before the verdict (T15, T18), every other check run on T18 | open |
+| Sign-off | SIGNOFF PASS at every level, both revisions | lane SIGNOFF PASS, 26 checks (L16); MAC partition SIGNOFF OPEN, 22 checks pass (M15 on the current RTL); top: every check but lvs run on T19, 22 pass and 6 fail; lvs stopped on the machine's memory, so no verdict | open |
 | Size | lane 27,000, MAC 18,000, top 10,000 cells (estimates; ceilings 1.5 times twice these) | 36,276, 39,372, 20,045 synthesized | under the ceilings; planned sizes corrected in `doc/plan.rst` |
 
 ## Layout of the repository
