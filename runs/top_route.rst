@@ -599,3 +599,75 @@ A second run, ``--only bench,size,placement,routing,power,slack,constrained,exce
 --record`` (14 minutes), wrote the top's 16 figures into the run table with the same values, and its levels
 check read the MAC partition's current report as OPEN. So every check of the top now has a recorded result
 on T19 except lvs, whose row stays a tool item, and no verdict of the top's whole run exists.
+
+Own checks on the final layouts
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff-scripts CHECK_STAGE=final REQUIRE_SPEF=1`` was run on the lane's L16, the MAC partition's M15
+and the top's T19 layouts, with each level's sign-off netlist and parasitics from the runs above (half an
+hour, four threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - floorplan and design targets, every level
+     - pass
+   * - scan flush, every level
+     - pass (the top flat: 112 chains, 49,047 flops, 1,026 shift cycles)
+   * - four-state reset
+     - pass (every control output known from the second cycle of reset)
+   * - connectivity of the top (stands in for lvs)
+     - fails: no open, 7 shorts in the channel west of ``u_mac``, where the router left its markers
+   * - flat timing, func at SS
+     - fails: worst crossing setup -218.8 ps, hold +41.7 ps
+   * - flat timing, func at FF
+     - fails: setup +44.5 ps, hold -5.0 ps
+   * - flat timing, shift at SS
+     - fails: setup -340.3 ps, hold +56.6 ps
+   * - flat timing, shift at FF
+     - pass: setup +2,506.9 ps, hold +0.6 ps
+
+The worst paths across the partitions' boundaries in flat timing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Check
+     - Slack (ps)
+     - Path
+   * - func, SS
+     - setup
+     - -218.8
+     - ``core_rst_n`` register to ``u_mac/u_mac_cache.way_valid_q[77]``
+   * - func, SS
+     - setup
+     - -189.1
+     - ``core_rst_n`` register to ``u_lane3/front_tag[5]``
+   * - func, SS
+     - setup
+     - -141.2
+     - ``u_mac/m_axi_awaddr[15]`` to the port ``m_axi_awaddr[15]``
+   * - func, SS
+     - setup
+     - -77.3
+     - ``u_lane2/ct_data[160]`` to ``scan_out[37]``
+   * - func, FF
+     - hold
+     - -5.0
+     - ``scan_in[15]`` to ``u_lane0/key_write_data[103]`` (SI)
+   * - shift, SS
+     - setup
+     - -340.3
+     - ``scan_en`` to ``u_lane2/u_round0.g_sub_bytes[15].u_products.in_byte[4]`` (SE)
+   * - shift, SS
+     - setup
+     - -206.5
+     - ``scan_en`` to ``u_mac/fill_data[20]`` (SE)
+
+The top's own timing views read -171.7 ps of setup at SS on the core reset into ``u_mac``; flat timing puts
+the same reset 47 ps further behind inside the partition and 189 ps behind inside lane 3, whose views hide
+the reset's tree inside the lane. The reset's branch from the top's synchronizer into every partition and
+the scan enable's tree into lane 2 and ``u_mac`` are the crossings to mend in the next top layout.
