@@ -444,6 +444,30 @@ threads a tool.
      - -
      - -
      - `mac_route`_
+   * - M17
+     - mac_partition
+     - side gaps 22 um: global route 919 edges short after 100 iterations (stopped)
+     - -92.2
+     - -5,840
+     - -8.2
+     - 919
+     - -
+     - 74,914
+     - 10,782
+     - 54.7%
+     - `mac_route`_
+   * - M18
+     - mac_partition
+     - M15's global route, detailed route six passes, ECO, GDS; sign-off OPEN (22 checks pass)
+     - -626.9
+     - -164,338
+     - -102.0
+     - 0
+     - 13,102
+     - 74,191
+     - 10,593
+     - 53.7%
+     - `mac_route`_
    * - T19
      - write_engine
      - global placement, MAC views from M15's tree, constant AXI bits tied at the top

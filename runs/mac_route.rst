@@ -890,15 +890,114 @@ at its peak): SIGNOFF OPEN, 22 checks pass, and every check that fails is on the
 lvs, slack, clocks, electrical, with M15's figures). The rtl check now passes on the final netlist (6 of 6
 items), and the record check finds the figures within 2% of the run table.
 
+Run M17: wider side gaps
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+M17 widens the two gaps between the outer SRAMs and the side edges from 14 um to 22 um, where a third of
+M15's markers were, and keeps the rest of M15's flow (floorplan setting ``edge_gap``; the middle between
+the pairs narrows from 125 um to 109 um). Four threads up to the global route:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - M17
+     - M15
+   * - placement
+     - -39.3 ps, hold +17.7 ps, 64,232 cells
+     - -4.7 ps, 63,151 cells (M14)
+   * - after the tree
+     - -92.2 ps, hold -8.2 ps, 74,914 cells
+     - -44.6 ps, -7.6 ps
+   * - global route
+     - 919 gcell edges short after 100 rip-up iterations (2 hours; M2 14, M3 69, M4 195, M5 157, M6 484),
+       1,400,764 um of wire; the stage stops (GRT-0116)
+     - no overflow after 24 iterations, 1,156,704 um
+
+The wider gaps cost a fifth more wire, since the cache's logic in the narrower middle reaches the outer
+SRAMs and the lanes' line buffers from further away, and the route no longer converges. The gaps alone are
+not the cause of the markers, and S14's 14 um gaps stay.
+
+Run M18: six detailed-route passes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+M18 takes M15's global route and runs the detailed router for six passes instead of two (eight threads).
+The route ran from a scratch script with the route stage's commands and settings, and its database went into
+the flow's build for the ECO, fill and GDS stages; the partition's routing setting now asks for six passes
+(``route_iterations`` 5). Its first two passes gave M15's counts again, so the router repeats at a fixed
+thread count:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+   * - Violations
+     - 70,324
+     - 36,280
+     - 34,454
+     - 17,544
+     - 14,422
+     - 13,073
+   * - Minutes
+     - 19
+     - 18
+     - 16
+     - 14
+     - 10
+     - 9
+
+The ECO swapped 4,290 cells' flavours (2,172 changes on the routed database), and the stage reports setup
+-626.9 ps and hold -102.0 ps. Of the 13,073 markers left, 7,984 stand in the 6 um between the east outer
+SRAM's 4 um halo and lane 3's line buffer fence (x = 212 to 218 um, y = 40 to 90 um), 897 in the west gap,
+2,714 in the band above the SRAMs and 1,478 elsewhere, so the west gap, built the same way, is far cleaner.
+The east column also lies between the line buffers and the AXI write data pins at the south edge's east
+end, which may add to its crowding; this is not yet traced.
+
+``signoff run signoff/mac_partition.toml -j 8`` on M18's layout (33 minutes): SIGNOFF OPEN, 22 checks pass,
+and the same six checks fail as in M15, each on the pending list:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - M18
+     - M15
+   * - routing
+     - 13,102 router markers
+     - 35,668
+   * - drc
+     - 510 in 11 judged rules on 60 of 299 windows
+     - 1,402 in 12 rules
+   * - lvs
+     - 423 shorts
+     - 1,623
+   * - slack
+     - setup -626.9 ps at SS, hold -102.0 ps at FF
+     - -630.3 ps, -103.5 ps
+   * - clocks
+     - clock pin slew 213.0 ps at TT, port register skew 90.7 ps at SS
+     - 211.4 ps, 91.0 ps
+   * - electrical
+     - 2,506 pins over 100 ps at SS, worst 728 ps
+     - 2,433 pins, worst 696 ps
+
+.. image:: images/mac_partition_route_m18.png
+   :width: 480
+
 Open
 ----
 
-- The MAC partition is routed on S14 with its new netlist and has a whole sign-off verdict (M15, FAIL). Its
-  global route converges with no overflow, but the detailed router leaves 35,668 markers after two passes:
-  the demand on M2 to M5 where pins crowd is beyond what the router clears, and sixteen passes do not fit a
-  working session. A third of the markers lie in the two 14 um gaps beside the outer SRAMs, whose pins face
-  them, and the horizontal layers carry nine tenths of their tracks on a route with real adjustments; padding
-  stopped the placer. The next floorplan widens those gaps, judged at the router's first pass.
+- The MAC partition is routed on S14 with its new netlist and has a whole sign-off verdict (M18, OPEN, 22
+  checks pass). Its global route converges with no overflow, and six detailed-route passes leave 13,102
+  markers, 61% of them in the east column between the east outer SRAM and lane 3's line buffer fence. Wider
+  side gaps (M17) made the global route overflow, and padding stopped the placer; the next floorplan must
+  relieve that column (the AXI write data's place and pins, the fence, the SRAM's pin side).
 - Setup is set by the path from lane 3's line buffer to the AXI write data registers (1,250 ps of data path on
   25 repeaters), which spans the partition from its line buffers to the AXI pins: a floorplan with the write
   data registers beside the line buffers, or a register stage on that path, is needed.

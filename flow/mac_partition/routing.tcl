@@ -28,9 +28,8 @@ set repair_at_global_route 0
 
 # DETAILED ROUTE
 # On floorplan M13 the router's first pass left 108,594 violations and its second 42,859
-# markers (runs M12, M13). On S14 with no global-route overflow (M15) its first pass took 25
-# minutes and left 70,324 (most of them on M2 and M3: end-of-line keep-outs, shorts and
-# spacing), and its second still held 51,102 at 70% of its course after 25 more minutes, so
-# sixteen passes do not fit a working session. The pass count stays at two (index 1) and
-# the routed database carries its markers to GDS and sign-off as listed misses.
-set route_iterations 1
+# markers (runs M12, M13). On S14 with no global-route overflow its passes leave 70,324,
+# 36,280, 34,454 and 17,544 violations, about 17 minutes each on eight threads (M15, M18).
+# Six passes fit a working session beside the rest of the flow; the markers left carry to
+# GDS and sign-off as listed misses.
+set route_iterations 5

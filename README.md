@@ -16,15 +16,15 @@ The design is **not signed off**. Every level is routed to GDS:
   every level, which changed after that run (the MAC partition's ports, the top's constant ties), so its
   layout was judged again by a whole run at commit "Records: T19 routed to GDS ...": SIGNOFF PASS, 26
   checks, with the same figures.
-- The MAC partition ends in SIGNOFF OPEN with 22 checks passing (run M15, judged again on the current RTL at
-  commit "MAC partition: scan inputs held at 0 in the rtl comparison ..."), on its new netlist (state
-  encodings kept, one-bit ports as scalars) and floorplan S14 (SRAM pairs back to back on the south edge).
-  Every failing check is on the pending list. Its global route converges with no overflow, but two
-  detailed-route passes still leave 35,668 markers (M13: 42,859) on M2 to M5, a third of them in the 14 um
-  gaps beside the outer SRAMs, and it reads -630.3 ps of setup (M13: -750.2 ps), on a path of 25 repeaters
-  from lane 3's line buffer to the AXI write data, and -103.5 ps of hold (M13: -374.2 ps). Its rtl check now
-  passes on the final netlist: the scan chains' SI inputs had made it report 2,185 registers as differing,
-  and they are held at 0 in the comparison (`runs/mac_route.rst`).
+- The MAC partition ends in SIGNOFF OPEN with 22 checks passing (run M18, at commit "MAC partition: six
+  detailed-route passes ..."), on its new netlist (state encodings kept, one-bit ports as scalars) and
+  floorplan S14 (SRAM pairs back to back on the south edge). Every failing check is on the pending list. Its
+  global route converges with no overflow, and six detailed-route passes leave 13,102 markers (M15 after two
+  passes: 35,668), 61% of them in the column between the east outer SRAM and lane 3's line buffer. It reads
+  -626.9 ps of setup, on a path of 25 repeaters from lane 3's line buffer to the AXI write data, and -102.0
+  ps of hold. Its rtl check passes on the final netlist: the scan chains' SI inputs had made it report 2,185
+  registers as differing, and they are held at 0 in the comparison (`runs/mac_route.rst`). The top's runs
+  below took the MAC partition's M15 layout.
 - The top (run T19) is routed against the finished views of both partitions from the MAC partition's S14
   layout, ties its constant AXI bits itself, splits long clock leaves and repairs slew after the tree. Every
   sign-off check but lvs was run on its layout with `--only`: 22 pass, and drc, routing, slack, clocks,
@@ -59,15 +59,15 @@ PASS with 26 checks, run recorded", whose bench and mutants run the top's bench.
 | Mutants | 85% of 30, 70% of 20 in control | top 28 of 30, 20 of 20; lane 30 of 30, 19 of 20 | met, three survivors listed in `doc/verification.rst` |
 | Coverage | 90% of lines and branches at every level | 100% and 100% at every level, three points excluded with reasons | met |
 | clk_core 1.0 GHz, lane | setup slack at least 0 at sign-off; -50 ps at placement | +5.7 ps placed; +11.9 ps setup, +0.3 ps hold at sign-off (L16) | met |
-| clk_core 1.0 GHz, MAC partition | as above | +0.3 ps placed (M6); new netlist and floorplan S14: -4.7 ps placed, -44.6 ps and hold -7.6 ps after the tree (M14); -630.3 ps setup, -103.5 ps hold at sign-off (M15; M13: -750.2 ps, -374.2 ps) | placement mark met; open at sign-off (`runs/mac_route.rst`) |
+| clk_core 1.0 GHz, MAC partition | as above | +0.3 ps placed (M6); new netlist and floorplan S14: -4.7 ps placed, -44.6 ps and hold -7.6 ps after the tree (M14); -626.9 ps setup, -102.0 ps hold at sign-off (M18; M15: -630.3 ps, -103.5 ps) | placement mark met; open at sign-off (`runs/mac_route.rst`) |
 | clk_core and clk_pt, top | as above, clk_pt 1.2 GHz (-42 ps at placement) | -32.4 ps on clk_core, 0.0 ps on clk_pt placed (T15); -75.9 ps placed against the MAC partition's S14 views (T19); -171.7 ps setup and -67.8 ps hold at sign-off with `--only` (T19; T18: -533.2 ps, -245.9 ps) | placement mark missed at T19; open after it (`runs/top_route.rst`) |
 | Utilization | 46% lanes, 52% MAC partition, on the final layout | lane 43.9% routed (L16); MAC 53.7% routed (M15) | met on both partitions within the floorplan check's 3 points |
 | Outline, channels, edges, layers | 2:1 die, channels at most 12 um, pin edges, M6 partitions, M7 top | floorplan check passes on the routed lane (L16), the routed MAC partition (M15) and the routed top (T19); outlines in the specification | met |
 | SLVT share | at most 28% of cells | lane 1.4% routed (L16), MAC partition 7.0% routed (M15), top 9.6% routed (T19) | met |
-| Max transition | 100 ps (75 ps on clock paths; 60 ps clock pins at TT) | lane: none over at SS, clock pins at most 56.9 ps at TT (sign-off, L16); MAC partition: 2,433 pins over at SS (worst 696 ps), clock pins up to 211.4 ps at TT (M15); top: 449 pins over at SS, worst 493 ps, clock pins up to 162.9 ps at TT (T19) | met on the lane |
+| Max transition | 100 ps (75 ps on clock paths; 60 ps clock pins at TT) | lane: none over at SS, clock pins at most 56.9 ps at TT (sign-off, L16); MAC partition: 2,506 pins over at SS (worst 728 ps), clock pins up to 213.0 ps at TT (M18); top: 449 pins over at SS, worst 493 ps, clock pins up to 162.9 ps at TT (T19) | met on the lane |
 | Hold buffers | under 10% of cell area | lane 2.21% routed (L16); MAC partition 6.11% routed (M15); top 9.46% routed (T19) | met |
-| Static IR drop | 3% per rail (1% top, 2% partitions) | lane 0.43% at 28.8 mW (L16); MAC partition 1.12% at 56.0 mW (M15); top 0.80% on VDD at 212.6 mW (T19, ir run with `--only`) | met |
-| Sign-off | SIGNOFF PASS at every level, both revisions | lane SIGNOFF PASS, 26 checks (L16); MAC partition SIGNOFF OPEN, 22 checks pass (M15 on the current RTL); top: every check but lvs run on T19, 22 pass and 6 fail; lvs stopped on the machine's memory, so no verdict | open |
+| Static IR drop | 3% per rail (1% top, 2% partitions) | lane 0.43% at 28.8 mW (L16); MAC partition 1.13% at 56.0 mW (M18); top 0.80% on VDD at 212.6 mW (T19, ir run with `--only`) | met |
+| Sign-off | SIGNOFF PASS at every level, both revisions | lane SIGNOFF PASS, 26 checks (L16); MAC partition SIGNOFF OPEN, 22 checks pass (M18; M15 on the current RTL the same); top: every check but lvs run on T19, 22 pass and 6 fail; lvs stopped on the machine's memory, so no verdict | open |
 | Size | lane 27,000, MAC 18,000, top 10,000 cells (estimates; ceilings 1.5 times twice these) | 36,276, 39,372, 20,045 synthesized | under the ceilings; planned sizes corrected in `doc/plan.rst` |
 
 ## Layout of the repository
