@@ -27,3 +27,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.006, 0.3]
+
+# OUTLINE AT THE UTILIZATION TARGET
+[[goal]]
+figure = "die_area_um2"            # 46% utilization gives 19,699 um2 (160.0 x 123.1 um at RTL freeze); 1% for row and site rounding
+max = 19900

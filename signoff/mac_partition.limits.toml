@@ -28,3 +28,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.006, 0.3]
+
+# OUTLINE AT THE UTILIZATION TARGET
+[[goal]]
+figure = "die_area_um2"            # 52% utilization gives 27,365 um2 at RTL freeze, in any shape; 1% for row and site rounding
+max = 27640

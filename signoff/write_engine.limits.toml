@@ -97,3 +97,8 @@ max = 52
 [[goal]]
 figure = "bench_mac_latency_cycles"     # acceptance to MAC merged, cache hit, no contention
 max = 88
+
+# OUTLINE AT THE UTILIZATION TARGETS
+[[goal]]
+figure = "die_area_um2"            # partitions at 46% and 52%, channels of 12 um, W = 2H: 160,384 um2 at RTL freeze; 1% for rounding
+max = 162000
