@@ -33,6 +33,7 @@
     "rtl/top/line_distributor.sv",
     "rtl/top/line_link.sv",
     "rtl/top/packet_queue.sv",
+    "rtl/top/reset_stage.sv",
     "rtl/top/staging_buffer.sv",
     "rtl/top/transmit_pipe.sv",
     "rtl/top/write_engine.sv"

@@ -66,8 +66,11 @@ module write_engine
 );
 
   // RESETS
-  logic core_rst_n;
-  logic pt_rst_n;
+  logic         core_rst_n;             // synchronizer output
+  logic         top_rst_n;
+  logic [3:0]   lane_rst_n;
+  logic         mac_rst_n;
+  logic         pt_rst_n;
 
   // INGRESS TO DISTRIBUTOR
   logic         accept;
@@ -137,10 +140,50 @@ module write_engine
     .reset_out_n (pt_rst_n)
   );
 
+  // CORE RESET STAGES
+  // The synchronized core reset passes one more flop on its way to every level: one beside
+  // each partition's rst_n pin and one for the top's own logic, so that a wire across the die
+  // gets a whole cycle and every level still leaves reset at the same edge.
+  reset_stage u_top_reset (
+    .clk         (clk_core),
+    .reset_in_n  (core_rst_n),
+    .reset_out_n (top_rst_n)
+  );
+
+  reset_stage u_lane0_reset (
+    .clk         (clk_core),
+    .reset_in_n  (core_rst_n),
+    .reset_out_n (lane_rst_n[0])
+  );
+
+  reset_stage u_lane1_reset (
+    .clk         (clk_core),
+    .reset_in_n  (core_rst_n),
+    .reset_out_n (lane_rst_n[1])
+  );
+
+  reset_stage u_lane2_reset (
+    .clk         (clk_core),
+    .reset_in_n  (core_rst_n),
+    .reset_out_n (lane_rst_n[2])
+  );
+
+  reset_stage u_lane3_reset (
+    .clk         (clk_core),
+    .reset_in_n  (core_rst_n),
+    .reset_out_n (lane_rst_n[3])
+  );
+
+  reset_stage u_mac_reset (
+    .clk         (clk_core),
+    .reset_in_n  (core_rst_n),
+    .reset_out_n (mac_rst_n)
+  );
+
   // INGRESS AND DISTRIBUTOR
   ingress_stage u_ingress (
     .clk         (clk_core),
-    .rst_n       (core_rst_n),
+    .rst_n       (top_rst_n),
     .scan_en     (scan_en),
     .in_valid    (in_valid),
     .in_ready    (in_ready),
@@ -159,7 +202,7 @@ module write_engine
 
   line_distributor u_distributor (
     .clk              (clk_core),
-    .rst_n            (core_rst_n),
+    .rst_n            (top_rst_n),
     .scan_en          (scan_en),
     .accept           (accept),
     .packet_opcode    (in_opcode),
@@ -197,7 +240,7 @@ module write_engine
   // COMPLETIONS
   completion_arbiter u_completion (
     .clk         (clk_core),
-    .rst_n       (core_rst_n),
+    .rst_n       (top_rst_n),
     .dist_valid  (dist_cpl_valid),
     .dist_ready  (dist_cpl_ready),
     .dist_opcode (dist_cpl_opcode),
@@ -230,7 +273,7 @@ module write_engine
   // CRYPTO LANES
   crypto_lane u_lane0 (
     .clk_core         (clk_core),
-    .rst_n            (core_rst_n),
+    .rst_n            (lane_rst_n[0]),
     .scan_en          (scan_en),
     .scan_in          (scan_in[15:0]),
     .scan_out         (scan_out[15:0]),
@@ -255,7 +298,7 @@ module write_engine
 
   crypto_lane u_lane1 (
     .clk_core         (clk_core),
-    .rst_n            (core_rst_n),
+    .rst_n            (lane_rst_n[1]),
     .scan_en          (scan_en),
     .scan_in          (scan_in[31:16]),
     .scan_out         (scan_out[31:16]),
@@ -280,7 +323,7 @@ module write_engine
 
   crypto_lane u_lane2 (
     .clk_core         (clk_core),
-    .rst_n            (core_rst_n),
+    .rst_n            (lane_rst_n[2]),
     .scan_en          (scan_en),
     .scan_in          (scan_in[47:32]),
     .scan_out         (scan_out[47:32]),
@@ -305,7 +348,7 @@ module write_engine
 
   crypto_lane u_lane3 (
     .clk_core         (clk_core),
-    .rst_n            (core_rst_n),
+    .rst_n            (lane_rst_n[3]),
     .scan_en          (scan_en),
     .scan_in          (scan_in[63:48]),
     .scan_out         (scan_out[63:48]),
@@ -331,7 +374,7 @@ module write_engine
   // MAC PARTITION
   mac_partition u_mac (
     .clk_core       (clk_core),
-    .rst_n          (core_rst_n),
+    .rst_n          (mac_rst_n),
     .scan_en        (scan_en),
     .scan_in        (scan_in[87:64]),
     .scan_out       (scan_out[87:64]),
