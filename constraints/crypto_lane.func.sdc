@@ -40,8 +40,8 @@ set_output_delay {*}$core -max 650 $result_outputs
 set_output_delay {*}$core -min 0 $result_outputs
 
 # RESET
-# rst_n gets 400 ps, not 250, because the top's one core reset synchronizer stands under
-# u_mac's rst_n pin and the far lanes' pins are about 330 um of wire from it.
+# rst_n gets 400 ps, not 250 as in u_mac. The top's reset stage for the lane stands at the
+# pin, but the lane keeps the budget of its signed-off layout, made for a wire across the die.
 set_input_delay {*}$core -max 400 [get_ports rst_n]
 set_input_delay {*}$core -min 0 [get_ports rst_n]
 

@@ -159,15 +159,13 @@ the reset. The top's AXI pins stand under the ``u_mac`` pins they connect to. At
 ``BUFx12f`` driving 10 fF takes 19 ps on the placed partition, while the RVT ``BUFx6f`` that the first placed
 top put there took 33 ps and its wire 7 ps, so these port buffers must be of the faster kind.
 
-``rst_n`` comes from the top's core reset synchronizer, buffered but not registered again, and is an
-ordinary synchronous input. ``u_mac`` takes it at 250 ps: the synchronizer's 140 ps clock to output and about
-110 ps of top-level buffering. That holds only close to the synchronizer, so the synchronizer stands in the
-south strip under ``u_mac``'s ``rst_n`` pin, and ``u_mac`` then has 720 ps to fan the reset out. The lanes'
-pins are farther away. From the synchronizer, the wire to lane 0 or lane 1 runs along the south strip, up the
-column beside the lane and across the middle channel, about 330 um, and repeated wire costs about 0.6 ps per
-um at the slow corner. The lanes therefore take ``rst_n`` at 400 ps: 140 ps, about 200 ps of wire and 60 ps
-of margin. That leaves 570 ps inside the lane, where the placed reset tree needs 413 ps including the setup
-time.
+``rst_n`` comes from the partition's own core reset stage, a flop of the top that stands beside the pin
+(Clocks and resets in the specification), and is an ordinary synchronous input. ``u_mac`` takes it at 250
+ps, the stage's 140 ps clock to output and about 110 ps of buffering, which leaves 720 ps to fan the reset
+out inside the partition. The lanes take it at 400 ps, which leaves 570 ps inside the lane, where the placed
+reset tree needs 413 ps including the setup time. The lanes' budget dates from a single synchronizer under
+``u_mac``'s pin, about 330 um of wire from the far lanes, and is kept, which leaves the lane's functional
+constraints as signed off. The wire from the synchronizer to each stage is a path of the top with a whole cycle.
 
 Only the engine's own handshakes are gated by the reset, so the one path from ``rst_n`` to a partition output
 runs inside ``u_mac`` to its AXI valids and readies (``m_axi_awvalid``, ``m_axi_wvalid``, ``m_axi_arvalid``,

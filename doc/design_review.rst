@@ -51,7 +51,8 @@ later stage (routing, sign-off, ECO) say so.
      - gate-level runs from random and all-ones starts; ``test=reset_core``
    * - Ports completed transfers for one or two edges after a registered reset asserted
      - serious
-     - every handshake is gated by the synchronizer output; partitions take the reset unregistered
+     - every handshake is gated within the cycle by the same reset as the logic behind it, and that reset
+       reaches every level through the same register stages
      - ``test=reset_core``, ``test=reset_pt``, ``test=reset_both`` with the bench's reset protocol assertion
    * - An asynchronously asserted reset dropped ``in_ready``, ``cpl_valid`` or ``pt_out_valid`` inside the
        neighbour's setup window

@@ -235,20 +235,26 @@ Resets
 ------
 
 Edges are counted at the reset's own clock: r1 is the first edge that samples the reset low, e1 the first
-that samples it high again. A reset must be held for at least four edges, with its clock running.
+that samples it high again. A reset must be held for at least four edges, with its clock running. The core
+reset reaches the engine's logic one edge later than the transmit reset, through a synchronizer and one more
+register stage.
 
 .. list-table::
    :header-rows: 1
 
    * - Event
-     - Edge
+     - Core reset
+     - Transmit reset
    * - last handshake that can complete before the reset
+     - r3
      - r2
    * - ``in_ready``, ``cpl_valid``, AXI valids and readies low (core); ``pt_out_valid`` low (transmit)
+     - from after r3 until after e3
      - from after r2 until after e2
-   * - first edge at which ``in_valid`` (core), ``pt_in_valid`` (transmit) and AXI responses are taken
+   * - first edge at which ``in_valid`` and AXI responses (core) or ``pt_in_valid`` (transmit) are taken
+     - e4
      - e3
 
-A core reset discards every packet accepted at r2 or earlier, all MAC cache contents and all outstanding
+A core reset discards every packet accepted at r3 or earlier, all MAC cache contents and all outstanding
 memory transfers. The AXI partner must be reset with the engine and must send no response for a transfer
 issued before the reset. The transmit bus is not affected by a core reset, nor the core by a transmit reset.

@@ -443,14 +443,40 @@ Clocks and resets
 In scan shift both clocks run at 10 ns. No functional signal crosses between the clocks.
 
 Each reset input (``rst_core_n``, ``rst_pt_n``, active low) is sampled by a two-flop synchronizer of its
-clock with no asynchronous clear, so both its assertion and its release take effect on clock edges. Every
-other flop of the domain is reset synchronously from the synchronizer output, or not at all (datapath).
-The partitions take the synchronized core reset as ``rst_n``, buffered but not registered again. Every port
-handshake of the engine (``in_ready``, ``cpl_valid``, the AXI valids and readies, ``pt_out_valid``) is gated
-by the synchronizer output, so it drops in the cycle the reset takes hold. Links between partitions are not
-gated: both ends are reset at the same edge, and a receiver in reset discards what arrives.
+clock with no asynchronous clear, so both its assertion and its release take effect on clock edges. The
+synchronized core reset then passes exactly one more register stage on its way to every level of the core
+domain: one flop for each partition, which stands beside that partition's ``rst_n`` pin, and one for the
+top's own logic. A far partition's reset therefore crosses the die in a cycle of its own, and every level
+still leaves reset at the same edge. The transmit reset reaches only the top's transmit pipeline and has no
+such stage. Every other flop of a domain is reset synchronously from its level's reset, or not at all
+(datapath), and the partitions take their stage's output as ``rst_n`` without registering it again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Drives
+     - Stands
+   * - ``u_top_reset``
+     - the ingress stage, the distributor with the configuration unit, the completion arbiter
+     - among the distributor's logic
+   * - ``u_lane0_reset`` to ``u_lane3_reset``
+     - ``rst_n`` of ``u_lane0`` to ``u_lane3``
+     - beside that lane's ``rst_n`` pin
+   * - ``u_mac_reset``
+     - ``rst_n`` of ``u_mac``
+     - beside ``u_mac``'s ``rst_n`` pin
+
+The stages are plain scan flops, like every flop but the synchronizers. Every port handshake of the engine
+is gated within the cycle by the reset of the logic behind it: ``in_ready`` and ``cpl_valid`` by
+``u_top_reset``, the AXI valids and readies by ``u_mac``'s ``rst_n``, ``pt_out_valid`` by the transmit
+synchronizer. A handshake therefore drops in the cycle the reset takes hold of the logic behind it, never
+earlier or later. Links between partitions are not gated: both ends are reset at the same edge, and a
+receiver in reset discards what arrives.
 
 - Minimum reset length: four edges of its clock with the input low. Both clocks must run during reset.
+  Each level's reset is low for as many edges as the input was, so the core's extra stage delays the reset
+  by one edge and does not shorten it.
 - A core reset clears all state of the core domain, including valid and dirty bits of the MAC cache, and
   leaves the transmit pipeline running. The engine's AXI partner must be reset with it (integration rule).
 - A transmit reset clears ``pt_out_valid`` and the pipeline's valid bits and leaves the core running.
@@ -462,16 +488,23 @@ first edge that samples it high again.
    :header-rows: 1
 
    * - Event
-     - Edge
+     - Core reset
+     - Transmit reset
    * - last handshake that can complete before the reset
+     - r3
      - r2
-   * - port valids and readies (``in_ready``, ``cpl_valid``, AXI, ``pt_out_valid``) low
+   * - reset of the top's own logic and ``rst_n`` of every partition low
+     - from after r3 until after e3
+     -
+   * - port valids and readies (``in_ready``, ``cpl_valid``, AXI; ``pt_out_valid``) low
+     - from after r3 until after e3
      - from after r2 until after e2
-   * - first edge at which ``in_valid``, ``pt_in_valid`` and AXI responses are taken
+   * - first edge at which ``in_valid`` and AXI responses (core) or ``pt_in_valid`` (transmit) are taken
+     - e4
      - e3
 
-A packet accepted at r2 or earlier is discarded by the reset. The testbench must not send an AXI response
-for a transfer that was issued before the reset.
+A packet accepted at r3 or earlier is discarded by a core reset. The testbench must not send an AXI
+response for a transfer that was issued before the reset.
 
 Latency budget
 --------------
@@ -600,8 +633,9 @@ from the synthesized areas at the utilization targets, and the strip takes the h
   and each bit has its repeaters on its own row, about 50 um apart. No other logic stands in the middle
   channel between the stages. The strip also holds the AXI port buffers.
 - The core reset synchronizer and the inverter on its output stand in the south strip at the foot of the
-  column west of ``u_mac``, whose ``rst_n`` pin takes the reset at 250 ps. The lanes take it at 400 ps (Timing constraints, partition
-  port budgets).
+  column west of ``u_mac``. Each partition's reset stage stands beside its ``rst_n`` pin, which takes the
+  reset at 250 ps in ``u_mac`` and 400 ps in the lanes (Timing constraints, partition port budgets), and the
+  top's own stage among the distributor's logic. The wires from the synchronizer to the stages have a cycle.
 
 Outlines at the utilization targets
 -----------------------------------
@@ -686,3 +720,12 @@ Changes after the freeze:
        unconstrained, since the partition's timing view gives a tied output no clock. The values are those
        that ``u_mac`` drives, so the function is unchanged; the top's bench and coverage pass on it (``--only
        design,bench,coverage``).
+   * - The synchronized core reset passes one register stage on its way to each level (``u_top_reset``,
+       ``u_lane0_reset`` to ``u_lane3_reset``, ``u_mac_reset``), so the core reset's edges move one edge
+       later: last handshake at r3, ports low until after e3, first input taken at e4 (Clocks and resets)
+     - The top's sign-off timing of layout T19 read -171.7 ps of setup at SS from the synchronizer's output
+       to ``u_mac/rst_n`` (200 endpoints), and flat timing of the same layouts -218.8 ps into ``u_mac``
+       (``u_mac_cache.way_valid_q[77]``) and -189.1 ps into lane 3 (``front_tag[5]``): one reset net from a
+       single synchronizer cannot reach every partition within the partitions' ``rst_n`` budgets. On the new
+       RTL the top's bench fails ``reset_core`` and ``reset_both`` on the old edges until the testbench takes
+       these, and the four-state reset check finds the core's control outputs unknown in the cycle after r2

@@ -17,7 +17,7 @@ model = ["rtl/macros/fakeram_256x128.sv"]
 
 # PORT BUDGETS, FUNCTIONAL MODE
 [[timing.port]]
-name = "rst_n"                     # from the top's core reset synchronizer
+name = "rst_n"                     # from the top's reset stage beside the pin
 modes = ["func"]
 input_ns = [0.0, 0.4]
 driver = "BUFx4_ASAP7_75t_R"

@@ -17,7 +17,7 @@ model = ["rtl/macros/fakeram7_64x256.sv"]
 
 # PORT BUDGETS, FUNCTIONAL MODE
 [[timing.port]]
-name = "rst_n"                     # from the top's core reset synchronizer
+name = "rst_n"                     # from the top's reset stage beside the pin
 modes = ["func"]
 input_ns = [0.0, 0.25]
 driver = "BUFx4_ASAP7_75t_R"
