@@ -7,10 +7,6 @@ create_clock -name clk_pt -period 10000 [get_ports clk_pt]
 set_clock_uncertainty -setup 300 [get_clocks clk_pt]
 set_clock_uncertainty -hold 6 [get_clocks clk_pt]
 
-# MODE
-# Shift mode holds scan_en high, so every scan flop takes its scan input.
-set_case_analysis 1 [get_ports scan_en]
-
 # MARGINS
 set typical_only_macros {fakeram7_64x256}
 source [file join [file dirname [info script]] common/margins.tcl]
@@ -26,7 +22,11 @@ set core [at_mean_arrival clk_core]
 set transmit [at_mean_arrival clk_pt]
 
 # CORE PORTS
-# Chains 108 to 111 belong to the top's clk_pt flops, all others to clk_core.
+# Chains 108 to 111 belong to the top's clk_pt flops, all others to clk_core. Shift mode
+# leaves scan_en free rather than at 1, so that its distribution is timed and the clock
+# passes every clock gate, which OpenSTA stops behind a constant SE. Its 4.0 ns outside the
+# engine leave the top 1.9 ns to each partition's scan_en pin, where the partitions take
+# it at 6.0 ns.
 set core_chains {}
 set transmit_chains {}
 for {set chain 0} {$chain < 112} {incr chain} {
