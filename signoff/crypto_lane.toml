@@ -57,6 +57,13 @@ load_ff = 10
 
 # PORT BUDGETS, SCAN SHIFT
 [[timing.port]]
+name = "scan_en"                   # after the outside's 4.0 ns and the top's 1.9 ns, with 0.1 ns between levels
+modes = ["shift"]
+input_ns = [0.0, 6.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
 name = "*"
 modes = ["shift"]
 input_ns = [0.0, 4.25]
