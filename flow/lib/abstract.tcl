@@ -35,6 +35,11 @@ if {$::env(ABSTRACT_STAGE) eq "finish"} {
   }
 }
 
+# SCAN ENABLE
+# The flow's sessions take scan_en out of timing, but the view keeps its arcs, so that the top
+# times its own share of the shift period into each partition against the partition's share.
+unset_path_exceptions -from [get_ports $scan_enable]
+
 file mkdir $build/abstract
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $build/abstract/$level.lef
