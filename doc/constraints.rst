@@ -34,7 +34,8 @@ pipeline and its four scan chains, and each chain keeps to one clock. The SDCs t
 groups and no false path between the clocks. Should a crossing ever appear, the timer will report it as a
 path between the clocks and it must be removed from the design, not excepted.
 
-``scan_en`` is held at 0 by case analysis in functional mode and at 1 in shift mode.
+``scan_en`` is held at 0 by case analysis in functional mode. In shift mode it is left free and timed as
+data (Scan enable, below).
 
 Margins
 -------
@@ -205,8 +206,8 @@ buffer, ahead of the reset's tree, and sizes the cells of these five paths for s
      - 750 ps
      - 750 ps
 
-The test ports carry the top's 500 ps and 250 ps of wire. In shift mode every partition port has the top's
-4000 ps and the same 250 ps, 4250 ps in all. Minimum delays are 0, so each partition fixes hold at its inputs
+The test ports carry the top's 500 ps and 250 ps of wire. In shift mode every partition port but
+``scan_en`` has the top's 4000 ps and the same 250 ps, 4250 ps in all. Minimum delays are 0, so each partition fixes hold at its inputs
 as if the outside path had no delay. Inputs are driven by ``BUFx4_ASAP7_75t_R`` as at the top, and outputs
 carry 10 fF (a top-level repeater and about 25 um of wire). These budgets stand in the partitions' own
 sign-off configurations as ``[[timing.port]]`` entries.
@@ -221,6 +222,91 @@ the gates and their nets no delay while it writes them, and every view states ze
 timer at the top subtracts a view's insertion from each of its clock-to-output arcs, and the gates' delay had
 made those arcs about -1400 ps, which hid every path that starts in a partition.
 
+Scan enable
+-----------
+
+``scan_en`` selects the scan input of every scan flop and is the test enable of every clock gate, so a
+change of it must reach every one of those pins within a shift cycle. It is one net from the top's port to
+the top's own loads and to the ``scan_en`` pin of each partition, and from there to the partition's loads.
+In shift mode no level holds it at 1: a constant SE stops the clock at every clock gate in OpenSTA, and the
+level's own distribution would not be timed. On the lane's layout L16 with a constant SE, ``check_setup``
+finds 9,168 unconstrained endpoints, 6,569 of them scan inputs of gated flops.
+
+We share the 9,700 ps of the shift period that the setup uncertainty leaves:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Budget
+     - ``scan_en`` due at
+   * - outside the engine, up to the top's port
+     - 4,000 ps (the top's shift port budget)
+     - 4,000 ps
+   * - top, from its port to each partition's ``scan_en`` pin
+     - 1,900 ps
+     - 5,900 ps
+   * - between the levels
+     - 100 ps
+     - 6,000 ps
+   * - partition, from its pin to its latest load, setup time included
+     - 3,700 ps
+     - 9,700 ps
+
+Times count from the mean clock arrival at the level's registers, as for every port budget. The 100 ps
+between the levels covers the difference between the top's and a partition's mean clock arrival and that
+between the slew at the pin and the slew of the ``BUFx4`` that the partition's SDC assumes. The top's own
+flops and clock gates are timed directly against the 5,700 ps after its port. Each partition's shift SDC
+gives ``scan_en`` an input delay of 6,000 ps (minimum 0), and its sign-off configuration holds that budget
+as a ``[[timing.port]]`` entry. The flow's abstract stage keeps the paths of ``scan_en``, so that each
+partition's view carries a setup and a hold arc on it and the top's own shift timing covers the partition's
+share behind the pin as well as its own. L16's slow view written that way has a setup arc of 2,256 ps and a
+hold arc of 264 ps on ``scan_en`` and is otherwise the same as before. With that view the top's shift timing
+of T19 reads -207.8 ps at SS into ``u_lane2/scan_en``, against -340.3 ps in flat timing, so the view is about
+130 ps optimistic on this path and flat timing stays the check of the sum. The views of T19 have no such arc.
+
+A buffer tree meets both shares by a wide margin: a ``BUFx5`` with 16 loads takes 60 to 80 ps at the slow
+corner, four levels of them reach some 65,000 loads, and repeated wire costs about 0.6 ps per um, about 210 ps
+from the top's north edge to the far corner of lane 2. The present layouts have chains instead, because the
+flow takes ``scan_en`` out of timing in its functional sessions and repair buffers the net for slew and fanout
+alone, so each level must build the net as a tree to its share when it is laid out again. Measured in
+OpenROAD on each level's final database and SPEF at SS, with the shift SDC and ``scan_en`` free:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level (run)
+     - Loads
+     - Own distribution
+     - Against the budget
+   * - ``crypto_lane`` (L16)
+     - 7,573
+     - 2,634 ps from the pin, 38 buffers in series
+     - meets it: setup slack +973.6 ps with the 6,000 ps input delay, so the lane takes ``scan_en`` as late
+       as 6,974 ps
+   * - ``mac_partition`` (M18)
+     - 11,755
+     - 4,395 ps from the pin, 57 buffers in series
+     - misses it: setup slack -814.7 ps with the 6,000 ps input delay
+   * - ``write_engine`` (T19), own loads
+     - 7,566
+     - 4,229 ps from the port, to the transmit pipeline's flops
+     - meets it: setup slack +1,077.1 ps
+   * - ``write_engine`` (T19), to the partitions' pins
+     - 5
+     - 650 ps (``u_lane1``), 1,361 ps (``u_mac``), 2,364 ps (``u_lane3``), 2,877 ps (``u_lane0``),
+       3,297 ps (``u_lane2``), 49 buffers in series
+     - misses it at lanes 3, 0 and 2, which get ``scan_en`` 468, 980 and 1,401 ps after 5,900 ps
+
+The two levels' figures add up to flat timing: the top delivers ``scan_en`` to lane 2 at 7,301 ps and the
+lane takes it until 6,974 ps, a slack of -327 ps, where flat timing of T19 with L16 reads -340.3 ps.
+
+Two further results of timing ``scan_en`` with a minimum input delay of 0 at a partition pin: four scan enables
+of L16 next to the pin (``mac_value[28]``, ``[33]``, ``[35]``, ``[39]``) miss hold by up to 25.7 ps at SS and
+28.1 ps at FF, and 24 of M18's 519 shift hold misses start at ``scan_en``. The other 495 are scan inputs of
+gated flops (worst -77.9 ps at SS, ``u_mac_cache.entry_served[85]``), which the constant SE had left
+untimed.
+
 Exceptions
 ----------
 
@@ -233,9 +319,6 @@ Exceptions
    * - ``set_case_analysis 0`` on ``scan_en``
      - all, func
      - functional mode never shifts, and the shift paths are timed in the shift mode
-   * - ``set_case_analysis 1`` on ``scan_en``
-     - all, shift
-     - every scan flop takes its scan input while shifting
    * - ``set_max_delay 800 -ignore_clock_latency -from rst_core_n`` and ``rst_pt_n``
      - top, both modes
      - the resets are asynchronous inputs that reach only the first stage of their two-flop synchronizers, so
