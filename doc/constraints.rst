@@ -229,8 +229,10 @@ Scan enable
 change of it must reach every one of those pins within a shift cycle. It is one net from the top's port to
 the top's own loads and to the ``scan_en`` pin of each partition, and from there to the partition's loads.
 In shift mode no level holds it at 1: a constant SE stops the clock at every clock gate in OpenSTA, and the
-level's own distribution would not be timed. On the lane's layout L16 with a constant SE, ``check_setup``
-finds 9,168 unconstrained endpoints, 6,569 of them scan inputs of gated flops.
+level's own distribution would not be timed. With a constant SE, ``check_setup`` finds 9,168 unconstrained
+endpoints on the lane's layout L16, 6,569 of them scan inputs of gated flops, and 7,425 on the top's layout
+T19. With ``scan_en`` free it finds none on L16 and M18, and on T19 only the first stages of the two reset
+synchronizers.
 
 We share the 9,700 ps of the shift period that the setup uncertainty leaves:
 
