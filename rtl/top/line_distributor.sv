@@ -238,7 +238,6 @@ module line_distributor
   packet_queue u_queue (
     .clk                (clk),
     .rst_n              (rst_n),
-    .scan_en            (scan_en),
     .accept             (accept),
     .packet_opcode      (packet_opcode),
     .packet_ok          (packet_ok),

@@ -2,7 +2,6 @@
 module packet_queue (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        scan_en,
 
   // ALLOCATION AT ACCEPTANCE
   input  logic        accept,
@@ -56,20 +55,20 @@ module packet_queue (
   logic [64:0] next_word;
 
   // ENTRY STORAGE
-  // Each entry is written at acceptance, straight from the port, behind its own clock gate.
+  // Each entry is written at acceptance, straight from the port. The entries hold their
+  // value through a load enable rather than a clock gate: the enable comes from in_valid
+  // within the cycle, and a gate for each entry stands early in the clock tree, where it
+  // loses the 300 to 400 ps that its spread registers' subtree takes.
   for (genvar entry = 0; entry < WAITING; entry++) begin : g_entry
-    logic        entry_clk;
+    logic        write;
     logic [64:0] stored;
 
-    clock_gate u_entry_gate (
-      .clk         (clk),
-      .enable      (accept & (alloc_pointer[WAITING_BITS-1:0] == WAITING_BITS'(entry))),
-      .test_enable (scan_en),
-      .gated_clk   (entry_clk)
-    );
+    assign write = accept & (alloc_pointer[WAITING_BITS-1:0] == WAITING_BITS'(entry));
 
-    always_ff @(posedge entry_clk) begin
-      stored <= {packet_opcode, packet_ok, packet_domain, packet_addr};
+    always_ff @(posedge clk) begin
+      if (write) begin
+        stored <= {packet_opcode, packet_ok, packet_domain, packet_addr};
+      end
     end
 
     assign entry_word[entry] = stored;
