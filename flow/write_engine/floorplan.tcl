@@ -105,6 +105,66 @@ foreach iterm [[[$last_stage findITerm QN] getNet] getITerms] {
   }
 }
 
+# CORE RESET STAGES
+# The stage of each partition and the inverter on its output stand fixed outside the
+# partition, beside its rst_n pin, so that the stage meets the partition's 250 ps input budget
+# and only the wire from the synchronizer crosses the die, with a whole cycle. The top's own
+# stage is left to the placer among the logic that it resets.
+proc place_in_row {inst x y} {
+  foreach row [[ord::get_db_block] getRows] {
+    set row_box [$row getBBox]
+    if {[ord::microns_to_dbu $y] >= [$row_box yMin] && [ord::microns_to_dbu $y] < [$row_box yMax]} {
+      set site [[$row getSite] getWidth]
+      set column [expr {([ord::microns_to_dbu $x] - [$row_box xMin]) / $site}]
+      $inst setOrient [$row getOrient]
+      $inst setLocation [expr {[$row_box xMin] + $column * $site}] [$row_box yMin]
+      $inst setPlacementStatus FIRM
+      return
+    }
+  }
+  utl::error FLW 43 "no row at y = $y um for [$inst getName]"
+}
+
+foreach partition [concat $lanes [list $mac]] {
+  set pin [$partition findITerm rst_n]
+  set inverter ""
+  foreach iterm [[$pin getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set inverter [$iterm getInst]
+    }
+  }
+  if {$inverter eq "" || ![string match INV* [[$inverter getMaster] getName]]} {
+    utl::error FLW 44 "rst_n of [$partition getName] is not driven by its reset stage's inverter"
+  }
+  set stage [[[$inverter findITerm A] getNet] getITerms]
+  set flop ""
+  foreach iterm $stage {
+    if {[$iterm isOutputSignal]} {
+      set flop [$iterm getInst]
+    }
+  }
+  set pin_box [$pin getBBox]
+  set box [$partition getBBox]
+  set pin_x [ord::dbu_to_microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
+  set pin_y [ord::dbu_to_microns [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
+  set flop_width [ord::dbu_to_microns [[$flop getMaster] getWidth]]
+  set inverter_width [ord::dbu_to_microns [[$inverter getMaster] getWidth]]
+  set cells_width [expr {$flop_width + $inverter_width + 1.0}]
+  if {[$pin_box yMin] <= [$box yMin]} {
+    set x [expr {$pin_x - $cells_width / 2}]
+    set y [expr {[ord::dbu_to_microns [$box yMin]] - 3.0}]
+  } elseif {[$pin_box xMax] >= [$box xMax]} {
+    set x [expr {[ord::dbu_to_microns [$box xMax]] + 1.5}]
+    set y $pin_y
+  } else {
+    set x [expr {[ord::dbu_to_microns [$box xMin]] - 1.5 - $cells_width}]
+    set y $pin_y
+  }
+  place_in_row $flop $x $y
+  place_in_row $inverter [expr {$x + $flop_width + 1.0}] $y
+  puts [format "Reset stage %s at %.3f %.3f for %s" [$flop getName] $x $y [$partition getName]]
+}
+
 # STAGING SRAMS
 # Back to back on the north edge of the distributor area, pins facing out to the
 # distributor logic on either side. The SRAM of the low half of the line stands west, on
