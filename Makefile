@@ -123,3 +123,6 @@ signoff:
 	done; \
 	$(MAKE) --no-print-directory signoff-scripts CHECK_STAGE=final REQUIRE_SPEF=1 SIGNOFF_OUT=$(FLOW_BUILD)/signoff || failed="$$failed own-checks"; \
 	if [ -n "$$failed" ]; then echo "make signoff: not signed off:$$failed"; exit 1; fi
+
+# HAND-OFF VIEWS
+include flow/handoff/handoff.mk
