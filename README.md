@@ -101,6 +101,7 @@ flow platform. `make model` also needs `rumur` (Debian package).
 | `make signoff` | every level to GDS, the whole `signoff run` at every level, then the own checks on the final databases |
 | `make signoff-scripts` | the own checks: floorplan and design targets, scan flush, four-state reset, flat timing (`CHECK_STAGE` selects the database), and the top's connectivity on its final GDS, which stands in for the top's lvs check |
 | `make signoff-scripts-bad` | each own check on the bad input that it must reject |
+| `make handoff` | the hand-off views of every level into `FLOW_BUILD/handoff/REVISION/`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF of each corner and SDC of each mode, from each level's final layout and sign-off parasitics (`doc/integration.rst`); `make handoff-bad` shows a missing input stopping it |
 | `make model` | the Murphi protocol models (outside CI) |
 
 Build output goes to `build/`, which may be a link to a cache folder. A stage is rerun only when the content
