@@ -57,7 +57,9 @@ flow's own finished views of the same layouts byte for byte.
 
 The written SDC names the port delays' reference pins as register clock pins inside the level, resolved on
 the finished tree at SS, so it needs none of the scripts that the source SDC sources. It keeps the driving
-cells and loads that the level was closed with.
+cells and loads that the level was closed with. Read alone in sta with the kit's Liberty, the lane's
+netlist, SS SPEF and functional SDC of revision A give +11.9 ps of setup at SS, the figure of L16's sign-off
+run.
 
 We build the top's Liberty too. The chip times a hardened block by its Liberty as given, and a block
 entering the chip's sign-off needs its LEF, GDS and Liberty (the sign-off command's help, "levels"). It is
