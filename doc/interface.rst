@@ -6,7 +6,7 @@ completions, and the outcome wherever two requests meet on one address or resour
 and the cryptography are in the specification (sections "Packets and opcodes" and "Cryptography"). Every
 signal but ``clk_pt``, ``rst_pt_n`` and the ``pt_`` ports is on ``clk_core``. Every transfer is a valid and
 ready handshake that completes at a rising edge with both high. A valid, once raised, stays high with its
-payload unchanged until the transfer completes.
+payload unchanged until the transfer completes or a core reset takes hold (after r3, see Resets).
 
 Ports
 -----
@@ -235,7 +235,10 @@ Resets
 ------
 
 Edges are counted at the reset's own clock: r1 is the first edge that samples the reset low, e1 the first
-that samples it high again. A reset must be held for at least four edges, with its clock running. The core
+that samples it high again. The minimum reset is four edges of its own clock that sample it low (r1 to
+r4). The input is asynchronous, so it must be held low for at least five periods of that clock (5.0 ns for
+``rst_core_n``, 4.17 ns for ``rst_pt_n``), because a pulse of exactly four periods can be sampled low at three
+edges only. Each reset needs only its own clock to run, and the other clock may be stopped. The core
 reset reaches the engine's logic one edge later than the transmit reset, through a synchronizer and one more
 register stage.
 
@@ -256,5 +259,7 @@ register stage.
      - e3
 
 A core reset discards every packet accepted at r3 or earlier, all MAC cache contents and all outstanding
-memory transfers. The AXI partner must be reset with the engine and must send no response for a transfer
-issued before the reset. The transmit bus is not affected by a core reset, nor the core by a transmit reset.
+memory transfers. The AXI partner must be in reset from no earlier than after r3 until no later than after
+e3 (for example ``rst_core_n`` through three ``clk_core`` flops of its own), so that no AXI valid of the
+engine is high during the partner's reset, and it must send no response for a transfer issued at r3 or
+earlier. The transmit bus is not affected by a core reset, nor the core by a transmit reset.

@@ -440,7 +440,12 @@ Clocks and resets
      - 0.833 ns
      - the transmit pipeline only; asynchronous to ``clk_core``
 
-In scan shift both clocks run at 10 ns. No functional signal crosses between the clocks.
+In scan shift both clocks run at 10 ns. They are driven from one tester edge and must be in phase at their
+pins within 300 ps, the setup uncertainty of the shift constraints. Those constraints give both clocks the
+same waveform, so the one path that they time between the clocks, ``scan_en`` into the top's ``clk_pt``
+loads, has only that uncertainty for the skew (Timing constraints, Clocks and modes). Its hold is checked
+with the 6 ps hold uncertainty alone, so ``scan_en`` must not change before the later of the two edges. No
+functional signal crosses between the clocks.
 
 Each reset input (``rst_core_n``, ``rst_pt_n``, active low) is sampled by a two-flop synchronizer of its
 clock with no asynchronous clear, so both its assertion and its release take effect on clock edges. The
@@ -459,13 +464,13 @@ such stage. Every other flop of a domain is reset synchronously from its level's
      - Stands
    * - ``u_top_reset``
      - the ingress stage, the distributor with the configuration unit, the completion arbiter
-     - among the distributor's logic
+     - left to the placer
    * - ``u_lane0_reset`` to ``u_lane3_reset``
      - ``rst_n`` of ``u_lane0`` to ``u_lane3``
-     - beside that lane's ``rst_n`` pin
+     - fixed beside that lane's ``rst_n`` pin (Floorplan)
    * - ``u_mac_reset``
      - ``rst_n`` of ``u_mac``
-     - beside ``u_mac``'s ``rst_n`` pin
+     - fixed beside ``u_mac``'s ``rst_n`` pin (Floorplan)
 
 The stages are plain scan flops, like every flop but the synchronizers. Every port handshake of the engine
 is gated within the cycle by the reset of the logic behind it: ``in_ready`` and ``cpl_valid`` by
@@ -474,11 +479,20 @@ synchronizer. A handshake therefore drops in the cycle the reset takes hold of t
 earlier or later. Links between partitions are not gated: both ends are reset at the same edge, and a
 receiver in reset discards what arrives.
 
-- Minimum reset length: four edges of its clock with the input low. Both clocks must run during reset.
-  Each level's reset is low for as many edges as the input was, so the core's extra stage delays the reset
-  by one edge and does not shorten it.
+- Minimum reset length: four edges of its clock that sample the input low (r1 to r4). The input is
+  asynchronous, so the integrator must hold it low for at least five periods of its clock (5.0 ns for
+  ``rst_core_n``, 4.17 ns for ``rst_pt_n``). A pulse of exactly four periods whose fall and rise both land in
+  the first stage's setup window can be sampled low at three edges only. Each level's reset is low for as
+  many edges as the input was sampled low, so the core's extra stage delays the reset by one edge and does
+  not shorten it.
+- Each reset needs only its own clock to run. The core reset touches no ``clk_pt`` logic and the transmit
+  reset no ``clk_core`` logic, so the other clock may be stopped.
 - A core reset clears all state of the core domain, including valid and dirty bits of the MAC cache, and
-  leaves the transmit pipeline running. The engine's AXI partner must be reset with it (integration rule).
+  leaves the transmit pipeline running.
+- The engine's AXI partner must be in reset from no earlier than after r3 until no later than after e3 of
+  the core reset, for example by taking ``rst_core_n`` through three ``clk_core`` flops of its own
+  (integration rule). The engine drops its AXI valids only after r3, so a partner reset earlier, such as one
+  that takes ``rst_core_n`` directly or through two flops, sees a valid high during its own reset.
 - A transmit reset clears ``pt_out_valid`` and the pipeline's valid bits and leaves the core running.
 
 Edges are counted at the clock of the reset: r1 is the first edge that samples the reset input low, e1 the
@@ -503,8 +517,8 @@ first edge that samples it high again.
      - e4
      - e3
 
-A packet accepted at r3 or earlier is discarded by a core reset. The testbench must not send an AXI
-response for a transfer that was issued before the reset.
+A packet accepted at r3 or earlier is discarded by a core reset. The testbench's AXI partner takes its
+reset by the rule above and must not send a response for a transfer issued at r3 or earlier.
 
 Latency budget
 --------------
@@ -633,9 +647,12 @@ from the synthesized areas at the utilization targets, and the strip takes the h
   and each bit has its repeaters on its own row, about 50 um apart. No other logic stands in the middle
   channel between the stages. The strip also holds the AXI port buffers.
 - The core reset synchronizer and the inverter on its output stand in the south strip at the foot of the
-  column west of ``u_mac``. Each partition's reset stage stands beside its ``rst_n`` pin, which takes the
-  reset at 250 ps in ``u_mac`` and 400 ps in the lanes (Timing constraints, partition port budgets), and the
-  top's own stage among the distributor's logic. The wires from the synchronizer to the stages have a cycle.
+  column west of ``u_mac``. Each partition's reset stage and the inverter on its output are fixed beside the
+  partition's ``rst_n`` pin, which takes the reset at 250 ps in ``u_mac`` and 400 ps in the lanes (Timing
+  constraints, partition port budgets). A lane's stage stands in the channel 1.5 um outside the lane's edge
+  at the pin's height, ``u_mac``'s in the strip 3 um below its south edge at the pin's x. The top's own stage
+  is left to the placer. The wires from the synchronizer to the stages have a cycle, and the farthest of
+  them (to ``u_lane1_reset``) is about 450 um long.
 
 Outlines at the utilization targets
 -----------------------------------
