@@ -34,6 +34,12 @@ pipeline and its four scan chains, and each chain keeps to one clock. The SDCs t
 groups and no false path between the clocks. Should a crossing ever appear, the timer will report it as a
 path between the clocks and it must be removed from the design, not excepted.
 
+In shift mode the two clocks come from one tester edge and are in phase at the pins within 300 ps
+(specification, Clocks and resets). The shift SDCs give them the same waveform, and the 300 ps setup
+uncertainty is the whole allowance for that skew. It matters on one path, ``scan_en`` into the top's
+``clk_pt`` loads, whose input delay counts from ``clk_core``. T19 meets it with +1,077.1 ps at SS (Scan
+enable, below).
+
 ``scan_en`` is held at 0 by case analysis in functional mode. In shift mode it is left free and timed as
 data (Scan enable, below).
 
@@ -231,8 +237,9 @@ the top's own loads and to the ``scan_en`` pin of each partition, and from there
 In shift mode no level holds it at 1: a constant SE stops the clock at every clock gate in OpenSTA, and the
 level's own distribution would not be timed. With a constant SE, ``check_setup`` finds 9,168 unconstrained
 endpoints on the lane's layout L16, 6,569 of them scan inputs of gated flops, and 7,425 on the top's layout
-T19. With ``scan_en`` free it finds none on L16 and M18, and on T19 only the first stages of the two reset
-synchronizers.
+T19. With ``scan_en`` free it finds none on L16 and M18, and on T19 only the D pins of the first stages of
+the two reset synchronizers (``u_core_reset.sync_stage1``, ``u_pt_reset.sync_stage1``). These two are
+timed all the same, by the 800 ps bound of the reset exceptions (Exceptions, below).
 
 We share the 9,700 ps of the shift period that the setup uncertainty leaves:
 
@@ -267,9 +274,12 @@ hold arc of 264 ps on ``scan_en`` and is otherwise the same as before. With that
 of T19 reads -207.8 ps at SS into ``u_lane2/scan_en``, against -340.3 ps in flat timing, so the view is about
 130 ps optimistic on this path and flat timing stays the check of the sum. The views of T19 have no such arc.
 
-A buffer tree meets both shares by a wide margin: a ``BUFx5`` with 16 loads takes 60 to 80 ps at the slow
-corner, four levels of them reach some 65,000 loads, and repeated wire costs about 0.6 ps per um, about 210 ps
-from the top's north edge to the far corner of lane 2. The present layouts have chains instead, because the
+A buffer tree meets both shares by a wide margin. A ``BUFx5`` with 16 loads takes 60 to 80 ps at the slow
+corner, and four levels of them reach some 65,000 loads. M4 repeated by a ``BUFx12f`` every 80 to 150 um
+costs 0.65 to 0.67 ps per um at SS with the platform's wire RC (recomputed in OpenSTA for the design
+review), about 0.7 ps per um with the 5% derate. That is faster than the ``BUFx4`` every 83 um of the link estimate above (about 1.2 ps per um). The
+farthest load, the far corner of lane 2, lies about 490 um from the west end of the top's north-edge ports
+(x 234 um), which is about 340 ps of wire. The present layouts have chains instead, because the
 flow takes ``scan_en`` out of timing in its functional sessions and repair buffers the net for slew and fanout
 alone, so each level must build the net as a tree to its share when it is laid out again. Measured in
 OpenROAD on each level's final database and SPEF at SS, with the shift SDC and ``scan_en`` free:
@@ -300,8 +310,10 @@ OpenROAD on each level's final database and SPEF at SS, with the shift SDC and `
        3,297 ps (``u_lane2``), 49 buffers in series
      - misses it at lanes 3, 0 and 2, which get ``scan_en`` 468, 980 and 1,401 ps after 5,900 ps
 
-The two levels' figures add up to flat timing: the top delivers ``scan_en`` to lane 2 at 7,301 ps and the
-lane takes it until 6,974 ps, a slack of -327 ps, where flat timing of T19 with L16 reads -340.3 ps.
+The distribution figures count from the port's own arrival, which the ``BUFx4`` driving cell of the SDC puts
+3.5 ps after the input delay (``scan_en (in)`` in the report). The arrivals against 5,900 ps include those
+3.5 ps, so lane 2 gets ``scan_en`` at 4,000 + 3.5 + 3,297 = 7,301 ps. The lane takes it until 6,974 ps, a slack of -327 ps, where flat timing of
+T19 with L16 reads -340.3 ps.
 
 Two further results of timing ``scan_en`` with a minimum input delay of 0 at a partition pin: four scan enables
 of L16 next to the pin (``mac_value[28]``, ``[33]``, ``[35]``, ``[39]``) miss hold by up to 25.7 ps at SS and
@@ -328,5 +340,11 @@ Exceptions
    * - ``set_false_path -hold -from rst_core_n`` and ``rst_pt_n``
      - top, both modes
      - the synchronizer accepts the reset at any time, so no hold relation exists
+
+The reset ports carry no input delay, so OpenSTA's ``check_setup`` lists the D pins of the two first stages
+as unconstrained endpoints although the 800 ps bound times them. ``report_checks`` shows them in its path
+delay group. On T19's layout in shift mode at SS the core one reads +42.4 ps (746.8 ps against 789.2 ps)
+and the transmit one +438.5 ps. A check of unconstrained endpoints at the top must accept exactly these two
+pins, as the sign-off's constrained check does, and no others.
 
 There are no false paths between clocks, no multicycle paths and no clock groups.
