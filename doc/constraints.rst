@@ -166,8 +166,8 @@ the reset. The top's AXI pins stand under the ``u_mac`` pins they connect to. At
 ``BUFx12f`` driving 10 fF takes 19 ps on the placed partition, while the RVT ``BUFx6f`` that the first placed
 top put there took 33 ps and its wire 7 ps, so these port buffers must be of the faster kind.
 
-``rst_n`` comes from the partition's own core reset stage, a flop of the top that stands beside the pin
-(Clocks and resets in the specification), and is an ordinary synchronous input. ``u_mac`` takes it at 250
+``rst_n`` comes from the partition's own core reset stage, a flop of the top that is fixed beside the pin
+(Clocks and resets and Floorplan in the specification), and is an ordinary synchronous input. ``u_mac`` takes it at 250
 ps, the stage's 140 ps clock to output and about 110 ps of buffering, which leaves 720 ps to fan the reset
 out inside the partition. The lanes take it at 400 ps, which leaves 570 ps inside the lane, where the placed
 reset tree needs 413 ps including the setup time. The lanes' budget dates from a single synchronizer under
