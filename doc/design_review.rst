@@ -1,9 +1,10 @@
 Design review
 =============
 
-The plan was read against the requirements by reviewers who had no part in it, once before design work and
-once more later. Each row is a fault shown by a concrete case, with the fix now in the specification and the
-test or run that covers it. Runs named ``test=...`` are testbench runs. Rows whose covering run belongs to a
+The plan was read against the requirements by reviewers who had no part in it, once before design work,
+once more later, and again after the core reset gained its register stages and the scan enable its budget
+(Core reset stages and scan enable, below). Each row is a fault shown by a concrete case, with the fix now in
+the specification and the test or run that covers it. Runs named ``test=...`` are testbench runs. Rows whose covering run belongs to a
 later stage (routing, sign-off, ECO) say so.
 
 .. list-table::
@@ -136,3 +137,86 @@ later stage (routing, sign-off, ECO) say so.
      - minor
      - fixed in the floorplan: pins run along a long side facing the logic
      - the CI floorplan check (macro orientation)
+
+Core reset stages and scan enable
+---------------------------------
+
+This review read the specification, the interface and the timing constraints after the change that put one
+register stage between the core reset synchronizer and each level. The reviewers recomputed the reset edges
+against the RTL, the wire figures in OpenSTA at SS with the platform's RC, and the distances from the
+outline. Sections are those of the specification (Clocks and resets, Floorplan), the interface (Resets) and
+the timing constraints (Clocks and modes, Scan enable, Exceptions).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - An AW held since r0 with ``m_axi_awready`` low: ``m_axi_awvalid`` falls only after r3, so an AXI
+       partner reset through two ``clk_core`` flops (in reset after r2) or by ``rst_core_n`` itself sees a
+       valid high during its own reset. The partner's reset was given only as "reset with it"
+     - medium
+     - the partner is in reset from no earlier than after r3 until no later than after e3, for example
+       ``rst_core_n`` through three flops of its own, and sends no response for a transfer issued at r3 or
+       earlier (Clocks and resets, Resets)
+     - not run yet: ``test=reset_core`` and ``test=reset_both`` at minimum length on the updated testbench,
+       whose AXI model must take its reset by the rule and assert that no valid is high while it is in reset
+   * - A pulse of exactly 4.0 ns that falls 10 ps before edge E0 and rises 10 ps before E4 can be sampled high
+       at both, so only E1 to E3 sample it low. Three edges for four periods low, where the minimum was "four
+       edges with the input low"
+     - minor
+     - the minimum stays four edges that sample the input low, and the integrator holds the asynchronous input
+       low for at least five periods (5.0 ns core, 4.17 ns transmit). The logic is not at fault, since one
+       edge of reset clears every flop (Clocks and resets, Resets)
+     - wording only. The top's bench reset tests on the updated testbench drive exactly four sampling edges
+       (not run yet)
+   * - ``scan_en`` into the top's ``clk_pt`` flops (T19: +1,077.1 ps at SS in shift) is timed with both clocks
+       aligned at the pins, which the specification did not require. A tester offset beyond the slack leaves
+       the check describing another part
+     - minor
+     - both shift clocks come from one tester edge, in phase at the pins within 300 ps, the shift setup
+       uncertainty, which is the whole allowance for skew on that path. ``scan_en`` changes no earlier than
+       the later edge, because hold there has only the 6 ps hold uncertainty (Clocks and resets, and Clocks and
+       modes)
+     - the next top layout's sign-off in shift mode. The scan shift simulation drives both clocks from one
+       clock (passes on T19)
+   * - The scan enable figures did not hold on recomputation: the 210 ps from the north edge to lane 2's far
+       corner is about 340 ps over 492 um, "0.6 ps per um" is 0.65 to 0.70 with the derate and named no
+       repeater, and T19's arrivals were 3 to 4 ps above the sum of their parts
+     - minor
+     - figures corrected, with a ``BUFx12f`` every 80 to 150 um named and the 3.5 ps of the port's driving cell
+       shown in T19's sum (Scan enable). No budget changes
+     - none needed. T19's shift report gives the 3.5 ps at ``scan_en (in)``
+   * - The partition reset stages stood "beside" their pins with no distance, and the floorplan fixed only the
+       synchronizer. ``u_lane1_reset`` left near the synchronizer puts some 446 um of wire inside the lane's
+       400 ps ``rst_n`` window
+     - minor
+     - the floorplan fixes each partition's stage and the inverter on its output in the channel 1.5 um outside
+       a lane's edge at the pin's height, and in the strip 3 um below ``u_mac``'s south edge at the pin's x.
+       The top's own stage is left to the placer (Floorplan)
+     - not run yet: the next top layout's sign-off timing from each stage to its partition's ``rst_n``
+   * - ``cpl_valid`` high from r1 with ``cpl_ready`` low falls after r3 with no handshake, against the rule that a
+       raised valid stays high until its transfer completes. The AXI valids do the same
+     - minor
+     - the rule holds until the transfer completes or a core reset takes hold (after r3), in the interface's
+       opening rules
+     - not run yet: the top's bench protocol assertions in ``test=reset_core`` on the updated testbench, off
+       from after r3 until after e3, with a completion held by ``cpl_ready``
+   * - The specification required both clocks to run during a reset and the interface only the reset's own
+       clock, so a bench that stops ``clk_pt`` during a core reset was both in and out of the specification
+     - minor
+     - both say that each reset needs only its own clock and that the other may be stopped, since no logic of
+       one domain takes the other's reset (Clocks and resets, Resets)
+     - not covered by a run: every reset test of the bench keeps both clocks running
+   * - With ``scan_en`` free, ``check_setup`` on T19 lists the D pins of both synchronizers' first stages as
+       unconstrained endpoints, with no rule for them, where the flow's checks fail on an unconstrained
+       endpoint. The functional SDC has the same reset lines
+     - minor
+     - the timing constraints state that the 800 ps bound times both pins (T19 in shift at SS: +42.4 ps core,
+       +438.5 ps transmit) and that an endpoint check at the top accepts exactly these two (Scan enable,
+       Exceptions)
+     - not run yet: the next top layout's sign-off. The flow's own endpoint check at the top still counts both
+       pins until it accepts them
