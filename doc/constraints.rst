@@ -34,7 +34,14 @@ pipeline and its four scan chains, and each chain keeps to one clock. The SDCs t
 groups and no false path between the clocks. Should a crossing ever appear, the timer will report it as a
 path between the clocks and it must be removed from the design, not excepted.
 
-``scan_en`` is held at 0 by case analysis in functional mode and at 1 in shift mode.
+In shift mode the two clocks come from one tester edge and are in phase at the pins within 300 ps
+(specification, Clocks and resets). The shift SDCs give them the same waveform, and the 300 ps setup
+uncertainty is the whole allowance for that skew. It matters on one path, ``scan_en`` into the top's
+``clk_pt`` loads, whose input delay counts from ``clk_core``. T19 meets it with +1,077.1 ps at SS (Scan
+enable, below).
+
+``scan_en`` is held at 0 by case analysis in functional mode. In shift mode it is left free and timed as
+data (Scan enable, below).
 
 Margins
 -------
@@ -159,15 +166,13 @@ the reset. The top's AXI pins stand under the ``u_mac`` pins they connect to. At
 ``BUFx12f`` driving 10 fF takes 19 ps on the placed partition, while the RVT ``BUFx6f`` that the first placed
 top put there took 33 ps and its wire 7 ps, so these port buffers must be of the faster kind.
 
-``rst_n`` comes from the top's core reset synchronizer, buffered but not registered again, and is an
-ordinary synchronous input. ``u_mac`` takes it at 250 ps: the synchronizer's 140 ps clock to output and about
-110 ps of top-level buffering. That holds only close to the synchronizer, so the synchronizer stands in the
-south strip under ``u_mac``'s ``rst_n`` pin, and ``u_mac`` then has 720 ps to fan the reset out. The lanes'
-pins are farther away. From the synchronizer, the wire to lane 0 or lane 1 runs along the south strip, up the
-column beside the lane and across the middle channel, about 330 um, and repeated wire costs about 0.6 ps per
-um at the slow corner. The lanes therefore take ``rst_n`` at 400 ps: 140 ps, about 200 ps of wire and 60 ps
-of margin. That leaves 570 ps inside the lane, where the placed reset tree needs 413 ps including the setup
-time.
+``rst_n`` comes from the partition's own core reset stage, a flop of the top that is fixed beside the pin
+(Clocks and resets and Floorplan in the specification), and is an ordinary synchronous input. ``u_mac`` takes it at 250
+ps, the stage's 140 ps clock to output and about 110 ps of buffering, which leaves 720 ps to fan the reset
+out inside the partition. The lanes take it at 400 ps, which leaves 570 ps inside the lane, where the placed
+reset tree needs 413 ps including the setup time. The lanes' budget dates from a single synchronizer under
+``u_mac``'s pin, about 330 um of wire from the far lanes, and is kept, which leaves the lane's functional
+constraints as signed off. The wire from the synchronizer to each stage is a path of the top with a whole cycle.
 
 Only the engine's own handshakes are gated by the reset, so the one path from ``rst_n`` to a partition output
 runs inside ``u_mac`` to its AXI valids and readies (``m_axi_awvalid``, ``m_axi_wvalid``, ``m_axi_arvalid``,
@@ -207,8 +212,8 @@ buffer, ahead of the reset's tree, and sizes the cells of these five paths for s
      - 750 ps
      - 750 ps
 
-The test ports carry the top's 500 ps and 250 ps of wire. In shift mode every partition port has the top's
-4000 ps and the same 250 ps, 4250 ps in all. Minimum delays are 0, so each partition fixes hold at its inputs
+The test ports carry the top's 500 ps and 250 ps of wire. In shift mode every partition port but
+``scan_en`` has the top's 4000 ps and the same 250 ps, 4250 ps in all. Minimum delays are 0, so each partition fixes hold at its inputs
 as if the outside path had no delay. Inputs are driven by ``BUFx4_ASAP7_75t_R`` as at the top, and outputs
 carry 10 fF (a top-level repeater and about 25 um of wire). These budgets stand in the partitions' own
 sign-off configurations as ``[[timing.port]]`` entries.
@@ -223,6 +228,99 @@ the gates and their nets no delay while it writes them, and every view states ze
 timer at the top subtracts a view's insertion from each of its clock-to-output arcs, and the gates' delay had
 made those arcs about -1400 ps, which hid every path that starts in a partition.
 
+Scan enable
+-----------
+
+``scan_en`` selects the scan input of every scan flop and is the test enable of every clock gate, so a
+change of it must reach every one of those pins within a shift cycle. It is one net from the top's port to
+the top's own loads and to the ``scan_en`` pin of each partition, and from there to the partition's loads.
+In shift mode no level holds it at 1: a constant SE stops the clock at every clock gate in OpenSTA, and the
+level's own distribution would not be timed. With a constant SE, ``check_setup`` finds 9,168 unconstrained
+endpoints on the lane's layout L16, 6,569 of them scan inputs of gated flops, and 7,425 on the top's layout
+T19. With ``scan_en`` free it finds none on L16 and M18, and on T19 only the D pins of the first stages of
+the two reset synchronizers (``u_core_reset.sync_stage1``, ``u_pt_reset.sync_stage1``). These two are
+timed all the same, by the 800 ps bound of the reset exceptions (Exceptions, below).
+
+We share the 9,700 ps of the shift period that the setup uncertainty leaves:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Budget
+     - ``scan_en`` due at
+   * - outside the engine, up to the top's port
+     - 4,000 ps (the top's shift port budget)
+     - 4,000 ps
+   * - top, from its port to each partition's ``scan_en`` pin
+     - 1,900 ps
+     - 5,900 ps
+   * - between the levels
+     - 100 ps
+     - 6,000 ps
+   * - partition, from its pin to its latest load, setup time included
+     - 3,700 ps
+     - 9,700 ps
+
+Times count from the mean clock arrival at the level's registers, as for every port budget. The 100 ps
+between the levels covers the difference between the top's and a partition's mean clock arrival and that
+between the slew at the pin and the slew of the ``BUFx4`` that the partition's SDC assumes. The top's own
+flops and clock gates are timed directly against the 5,700 ps after its port. Each partition's shift SDC
+gives ``scan_en`` an input delay of 6,000 ps (minimum 0), and its sign-off configuration holds that budget
+as a ``[[timing.port]]`` entry. The flow's abstract stage keeps the paths of ``scan_en``, so that each
+partition's view carries a setup and a hold arc on it and the top's own shift timing covers the partition's
+share behind the pin as well as its own. L16's slow view written that way has a setup arc of 2,256 ps and a
+hold arc of 264 ps on ``scan_en`` and is otherwise the same as before. With that view the top's shift timing
+of T19 reads -207.8 ps at SS into ``u_lane2/scan_en``, against -340.3 ps in flat timing, so the view is about
+130 ps optimistic on this path and flat timing stays the check of the sum. The views of T19 have no such arc.
+
+A buffer tree meets both shares by a wide margin. A ``BUFx5`` with 16 loads takes 60 to 80 ps at the slow
+corner, and four levels of them reach some 65,000 loads. M4 repeated by a ``BUFx12f`` every 80 to 150 um
+costs 0.65 to 0.67 ps per um at SS with the platform's wire RC (recomputed in OpenSTA for the design
+review), about 0.7 ps per um with the 5% derate. That is faster than the ``BUFx4`` every 83 um of the link estimate above (about 1.2 ps per um). The
+farthest load, the far corner of lane 2, lies about 490 um from the west end of the top's north-edge ports
+(x 234 um), which is about 340 ps of wire. The present layouts have chains instead, because the
+flow takes ``scan_en`` out of timing in its functional sessions and repair buffers the net for slew and fanout
+alone, so each level must build the net as a tree to its share when it is laid out again. Measured in
+OpenROAD on each level's final database and SPEF at SS, with the shift SDC and ``scan_en`` free:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level (run)
+     - Loads
+     - Own distribution
+     - Against the budget
+   * - ``crypto_lane`` (L16)
+     - 7,573
+     - 2,634 ps from the pin, 38 buffers in series
+     - meets it: setup slack +973.6 ps with the 6,000 ps input delay, so the lane takes ``scan_en`` as late
+       as 6,974 ps
+   * - ``mac_partition`` (M18)
+     - 11,755
+     - 4,395 ps from the pin, 57 buffers in series
+     - misses it: setup slack -814.7 ps with the 6,000 ps input delay
+   * - ``write_engine`` (T19), own loads
+     - 7,566
+     - 4,229 ps from the port, to the transmit pipeline's flops
+     - meets it: setup slack +1,077.1 ps
+   * - ``write_engine`` (T19), to the partitions' pins
+     - 5
+     - 650 ps (``u_lane1``), 1,361 ps (``u_mac``), 2,364 ps (``u_lane3``), 2,877 ps (``u_lane0``),
+       3,297 ps (``u_lane2``), 49 buffers in series
+     - misses it at lanes 3, 0 and 2, which get ``scan_en`` 468, 980 and 1,401 ps after 5,900 ps
+
+The distribution figures count from the port's own arrival, which the ``BUFx4`` driving cell of the SDC puts
+3.5 ps after the input delay (``scan_en (in)`` in the report). The arrivals against 5,900 ps include those
+3.5 ps, so lane 2 gets ``scan_en`` at 4,000 + 3.5 + 3,297 = 7,301 ps. The lane takes it until 6,974 ps, a slack of -327 ps, where flat timing of
+T19 with L16 reads -340.3 ps.
+
+Two further results of timing ``scan_en`` with a minimum input delay of 0 at a partition pin: four scan enables
+of L16 next to the pin (``mac_value[28]``, ``[33]``, ``[35]``, ``[39]``) miss hold by up to 25.7 ps at SS and
+28.1 ps at FF, and 24 of M18's 519 shift hold misses start at ``scan_en``. The other 495 are scan inputs of
+gated flops (worst -77.9 ps at SS, ``u_mac_cache.entry_served[85]``), which the constant SE had left
+untimed.
+
 Exceptions
 ----------
 
@@ -235,9 +333,6 @@ Exceptions
    * - ``set_case_analysis 0`` on ``scan_en``
      - all, func
      - functional mode never shifts, and the shift paths are timed in the shift mode
-   * - ``set_case_analysis 1`` on ``scan_en``
-     - all, shift
-     - every scan flop takes its scan input while shifting
    * - ``set_max_delay 800 -ignore_clock_latency -from rst_core_n`` and ``rst_pt_n``
      - top, both modes
      - the resets are asynchronous inputs that reach only the first stage of their two-flop synchronizers, so
@@ -245,5 +340,11 @@ Exceptions
    * - ``set_false_path -hold -from rst_core_n`` and ``rst_pt_n``
      - top, both modes
      - the synchronizer accepts the reset at any time, so no hold relation exists
+
+The reset ports carry no input delay, so OpenSTA's ``check_setup`` lists the D pins of the two first stages
+as unconstrained endpoints although the 800 ps bound times them. ``report_checks`` shows them in its path
+delay group. On T19's layout in shift mode at SS the core one reads +42.4 ps (746.8 ps against 789.2 ps)
+and the transmit one +438.5 ps. A check of unconstrained endpoints at the top must accept exactly these two
+pins, as the sign-off's constrained check does, and no others.
 
 There are no false paths between clocks, no multicycle paths and no clock groups.

@@ -6,7 +6,7 @@ completions, and the outcome wherever two requests meet on one address or resour
 and the cryptography are in the specification (sections "Packets and opcodes" and "Cryptography"). Every
 signal but ``clk_pt``, ``rst_pt_n`` and the ``pt_`` ports is on ``clk_core``. Every transfer is a valid and
 ready handshake that completes at a rising edge with both high. A valid, once raised, stays high with its
-payload unchanged until the transfer completes.
+payload unchanged until the transfer completes or a core reset takes hold (after r3, see Resets).
 
 Ports
 -----
@@ -235,20 +235,31 @@ Resets
 ------
 
 Edges are counted at the reset's own clock: r1 is the first edge that samples the reset low, e1 the first
-that samples it high again. A reset must be held for at least four edges, with its clock running.
+that samples it high again. The minimum reset is four edges of its own clock that sample it low (r1 to
+r4). The input is asynchronous, so it must be held low for at least five periods of that clock (5.0 ns for
+``rst_core_n``, 4.17 ns for ``rst_pt_n``), because a pulse of exactly four periods can be sampled low at three
+edges only. Each reset needs only its own clock to run, and the other clock may be stopped. The core
+reset reaches the engine's logic one edge later than the transmit reset, through a synchronizer and one more
+register stage.
 
 .. list-table::
    :header-rows: 1
 
    * - Event
-     - Edge
+     - Core reset
+     - Transmit reset
    * - last handshake that can complete before the reset
+     - r3
      - r2
    * - ``in_ready``, ``cpl_valid``, AXI valids and readies low (core); ``pt_out_valid`` low (transmit)
+     - from after r3 until after e3
      - from after r2 until after e2
-   * - first edge at which ``in_valid`` (core), ``pt_in_valid`` (transmit) and AXI responses are taken
+   * - first edge at which ``in_valid`` and AXI responses (core) or ``pt_in_valid`` (transmit) are taken
+     - e4
      - e3
 
-A core reset discards every packet accepted at r2 or earlier, all MAC cache contents and all outstanding
-memory transfers. The AXI partner must be reset with the engine and must send no response for a transfer
-issued before the reset. The transmit bus is not affected by a core reset, nor the core by a transmit reset.
+A core reset discards every packet accepted at r3 or earlier, all MAC cache contents and all outstanding
+memory transfers. The AXI partner must be in reset from no earlier than after r3 until no later than after
+e3 (for example ``rst_core_n`` through three ``clk_core`` flops of its own), so that no AXI valid of the
+engine is high during the partner's reset, and it must send no response for a transfer issued at r3 or
+earlier. The transmit bus is not affected by a core reset, nor the core by a transmit reset.
