@@ -524,6 +524,7 @@ module write_engine_tb;
   // BENCH VIEW OF THE RESET SYNCHRONIZERS
   logic   core_sync_1 = 1'b1;
   logic   core_sync_2 = 1'b1;
+  logic   core_stage = 1'b1;                    // register stage behind the synchronizer
   longint reset_last_low_cycle = -100;
   bit     first_accept_check = 1'b0;
 
@@ -565,8 +566,8 @@ module write_engine_tb;
     ar_now = {m_axi_arid, m_axi_araddr, m_axi_arlen, m_axi_arsize, m_axi_arburst};
     cpl_now = {cpl_opcode, cpl_domain, cpl_status, cpl_tag};
 
-    // ports quiet from after r2 until after e2
-    if (!core_sync_2) begin
+    // ports quiet from after r3 until after e3
+    if (!core_stage) begin
       if (in_ready || cpl_valid || m_axi_awvalid || m_axi_wvalid || m_axi_arvalid || m_axi_bready || m_axi_rready) begin
         fail($sformatf("core port active in reset: in_ready %b cpl_valid %b awvalid %b wvalid %b arvalid %b bready %b rready %b",
                        in_ready, cpl_valid, m_axi_awvalid, m_axi_wvalid, m_axi_arvalid, m_axi_bready, m_axi_rready));
@@ -574,6 +575,7 @@ module write_engine_tb;
     end
     core_sync_1 <= rst_core_n;
     core_sync_2 <= core_sync_1;
+    core_stage <= core_sync_2;
 
     if (!rst_core_n) begin
       model_reset();
@@ -749,12 +751,12 @@ module write_engine_tb;
       end
 
       // ingress
-      if (first_accept_check && cycle == reset_last_low_cycle + 3 && in_valid && !in_ready) begin
-        fail("packet offered in the first cycle after reset was not taken at e3");
+      if (first_accept_check && cycle == reset_last_low_cycle + 4 && in_valid && !in_ready) begin
+        fail("packet offered in the first cycle after reset was not taken at e4");
       end
       if (in_valid && in_ready) begin
         if (first_accept_check) begin
-          if (cycle != reset_last_low_cycle + 3) fail($sformatf("first packet after reset taken %0d edges after the reset, expected 3",
+          if (cycle != reset_last_low_cycle + 4) fail($sformatf("first packet after reset taken %0d edges after the reset, expected 4",
                                                                 cycle - reset_last_low_cycle));
           first_accept_check = 1'b0;
         end
