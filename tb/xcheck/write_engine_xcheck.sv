@@ -5,6 +5,8 @@ module write_engine_xcheck;
 
   localparam int CORE_HALF = 500;
   localparam int RESET_EDGES = 4;              // minimum reset length, edges of its own clock
+  localparam int CORE_STAGES = 3;              // synchronizer and reset stage
+  localparam int PT_STAGES = 2;                // synchronizer
   localparam int UNKNOWN_CYCLES = 3;           // reset inputs unknown after power-up
   localparam int IDLE_CYCLES = 200;
 
@@ -101,10 +103,10 @@ module write_engine_xcheck;
   // RESET SEQUENCES
   // Each reset goes low just after an edge of its clock, so that exactly RESET_EDGES edges
   // sample it low (r1 to r4); e1 is the next edge.
-  bit core_in_reset = 0;                       // from after r2 to after e2: handshakes low
-  bit core_checked = 0;                        // from after r2 to the end
-  bit pt_in_reset = 0;
-  bit pt_checked = 0;
+  bit core_in_reset = 0;                       // from after r3 to after e3: handshakes low
+  bit core_checked = 0;                        // from after r3 to the end
+  bit pt_in_reset = 0;                         // from after r2 to after e2
+  bit pt_checked = 0;                          // from after r2 to the end
   int core_edges_after_release = -1;
 
   initial begin
@@ -112,12 +114,12 @@ module write_engine_xcheck;
 `ifndef XCHECK_NO_CORE_RESET
     #10 rst_core_n = 1'b0;
 `endif
-    repeat (2) @(posedge clk_core);
+    repeat (CORE_STAGES) @(posedge clk_core);
     #10 core_in_reset = 1;
     core_checked = 1;
-    repeat (RESET_EDGES - 2) @(posedge clk_core);
+    repeat (RESET_EDGES - CORE_STAGES) @(posedge clk_core);
     #10 rst_core_n = 1'b1;
-    repeat (2) @(posedge clk_core);
+    repeat (CORE_STAGES) @(posedge clk_core);
     #10 core_in_reset = 0;
   end
 
@@ -126,12 +128,12 @@ module write_engine_xcheck;
 `ifndef XCHECK_NO_PT_RESET
     #10 rst_pt_n = 1'b0;
 `endif
-    repeat (2) @(posedge clk_pt);
+    repeat (PT_STAGES) @(posedge clk_pt);
     #10 pt_in_reset = 1;
     pt_checked = 1;
-    repeat (RESET_EDGES - 2) @(posedge clk_pt);
+    repeat (RESET_EDGES - PT_STAGES) @(posedge clk_pt);
     #10 rst_pt_n = 1'b1;
-    repeat (2) @(posedge clk_pt);
+    repeat (PT_STAGES) @(posedge clk_pt);
     #10 pt_in_reset = 0;
   end
 
@@ -207,8 +209,8 @@ module write_engine_xcheck;
       report_failure("no sample was taken");
     end
     if (failures == 0) begin
-      $display("XCHECK PASS: %0d core and %0d transmit samples, every control output known from r2 on and low until e2",
-               core_samples, pt_samples);
+      $display("XCHECK PASS: %0d core and %0d transmit samples, core controls known from after r%0d and low until after e%0d, pt_out_valid known from after r%0d and low until after e%0d",
+               core_samples, pt_samples, CORE_STAGES, CORE_STAGES, PT_STAGES, PT_STAGES);
     end else begin
       $display("XCHECK FAIL: %0d unknown or wrong control samples", failures);
     end
