@@ -74,6 +74,7 @@
       "+test=reset_core",
       "+test=reset_pt",
       "+test=reset_both",
+      "+test=reset_start +verilator+rand+reset+2",
       "+test=transmit"
     ],
     "instance": "dut.u_mac"

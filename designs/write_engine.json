@@ -86,6 +86,7 @@
       "+test=reset_core",
       "+test=reset_pt",
       "+test=reset_both",
+      "+test=reset_start +verilator+rand+reset+2",
       "+test=transmit"
     ]
   },

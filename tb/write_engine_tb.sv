@@ -1453,6 +1453,7 @@ module write_engine_tb;
       for (int domain = 1; domain <= 3; domain++) configure(domain, 0);
       random_traffic(80, 3);
       wait_cycles(random_range(150, 400));
+      if (all_done()) fail("no traffic in flight at the core reset");
       core_reset(1'b1);
 
       // keys and MAC_BASE are back to their reset values: domain 2 unkeyed, domain 1 MAC lines from address 0
@@ -1508,6 +1509,7 @@ module write_engine_tb;
     for (int domain = 1; domain <= 3; domain++) configure(domain, 0);
     random_traffic(60, 3);
     wait_cycles(random_range(80, 300));
+    if (all_done()) fail("no traffic in flight at the resets");
     fork
       core_reset(1'b1);
       pt_reset(1'b1);
@@ -1545,6 +1547,60 @@ module write_engine_tb;
     finish_test();
   endtask
 
+  // With +verilator+rand+reset+2 every variable that has no initial value starts at random, this one as well
+  // as the engine's registers and SRAMs, so a zero here means that the run started from zeros.
+  logic [63:0] start_pattern;
+
+  task automatic test_reset_start();
+    if (start_pattern == 64'h0) fail("the run did not start from a random state");
+    memory.latency_min = 20;
+    memory.latency_max = 100;
+    pt_valid_percent = 60;
+
+    // both resets at the minimum length from power-up, each with its first access
+    fork
+      begin
+        repeat (3) @(negedge clk_core);
+        send_key_load(1);
+        first_accept_check = 1'b1;
+        @(negedge clk_core);
+        rst_core_n = 1'b1;
+      end
+      begin
+        repeat (4) @(negedge clk_pt);
+        pt_force_valid = 1'b1;
+        pt_first_beat_due = 1'b1;
+        rst_pt_n = 1'b1;
+        repeat (6) @(negedge clk_pt);
+        pt_force_valid = 1'b0;
+      end
+    join
+    if (!pt_first_beat_seen) fail("no transmit beat checked at e3 of the power-up reset");
+
+    // keys, MAC_BASE and the cache's valid and dirty bits at their reset values
+    send_write(2, 56'h0005);
+    send_write(1, 56'h40000);
+    send_write(1, 56'h40001);
+    send_flush(1);
+    wait_done(3000);
+
+    // both resets again in mid-traffic, then traffic to the final check
+    for (int domain = 1; domain <= 3; domain++) configure(domain, 0);
+    random_traffic(80, 3);
+    wait_cycles(random_range(20, 60));
+    if (all_done()) fail("no traffic in flight at the resets");
+    pt_first_beat_seen = 1'b0;
+    fork
+      core_reset(1'b1);
+      pt_reset(1'b1);
+    join
+    for (int domain = 1; domain <= 3; domain++) configure(domain, 1);
+    random_traffic(60, 3);
+    wait_done(10000);
+    finish_test();
+    if (!pt_first_beat_seen) fail("no transmit beat checked at e3 of the second reset");
+  endtask
+
   task automatic test_transmit();
     pt_valid_percent = 60;
     wait_cycles(2000);
@@ -1579,7 +1635,7 @@ module write_engine_tb;
     end
     model_reset();
     check_vectors();
-    start(8);
+    if (test_name != "reset_start") start(8);
     case (test_name)
       "workload":     test_workload();
       "latency":      test_latency();
@@ -1591,6 +1647,7 @@ module write_engine_tb;
       "reset_core":   test_reset_core();
       "reset_pt":     test_reset_pt();
       "reset_both":   test_reset_both();
+      "reset_start":  test_reset_start();
       "transmit":     test_transmit();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
