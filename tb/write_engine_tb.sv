@@ -525,6 +525,7 @@ module write_engine_tb;
   logic   core_sync_1 = 1'b1;
   logic   core_sync_2 = 1'b1;
   logic   core_stage = 1'b1;                    // register stage behind the synchronizer
+  bit     core_reset_seen = 1'b0;
   longint reset_last_low_cycle = -100;
   bit     first_accept_check = 1'b0;
 
@@ -577,18 +578,9 @@ module write_engine_tb;
     core_sync_2 <= core_sync_1;
     core_stage <= core_sync_2;
 
-    if (!rst_core_n) begin
-      model_reset();
-      reset_last_low_cycle = cycle;
-      aw_waiting = 1'b0;
-      w_waiting = 1'b0;
-      ar_waiting = 1'b0;
-      cpl_waiting = 1'b0;
-      probe_write_armed = 1'b0;
-      probe_mac_armed = 1'b0;
-    end else begin
-
-      // valid held with its payload until ready
+    // valid held with its payload until ready, through r3 of a core reset as well
+    // Nothing is judged before the first reset has taken hold, since the start state is arbitrary.
+    if (core_stage && core_reset_seen) begin
       if (aw_waiting && (!m_axi_awvalid || aw_now != aw_held)) fail("AW valid or payload changed before ready");
       if (w_waiting && (!m_axi_wvalid || w_now != w_held)) fail("W valid or payload changed before ready");
       if (ar_waiting && (!m_axi_arvalid || ar_now != ar_held)) fail("AR valid or payload changed before ready");
@@ -601,6 +593,20 @@ module write_engine_tb;
       ar_held = ar_now;
       cpl_waiting = cpl_valid && !cpl_ready;
       cpl_held = cpl_now;
+    end else begin
+      aw_waiting = 1'b0;
+      w_waiting = 1'b0;
+      ar_waiting = 1'b0;
+      cpl_waiting = 1'b0;
+    end
+    if (!core_stage) core_reset_seen = 1'b1;
+
+    if (!rst_core_n) begin
+      model_reset();
+      reset_last_low_cycle = cycle;
+      probe_write_armed = 1'b0;
+      probe_mac_armed = 1'b0;
+    end else begin
 
       // latency probes
       if (probe_write_armed && m_axi_wvalid) begin
