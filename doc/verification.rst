@@ -18,7 +18,8 @@ The bench has five parts around the single instance ``dut``:
   or long low stretches of ``awready``, ``wready`` and ``arready``, and a hold of ``awready`` and ``wready``
   that the test sets and clears;
 - a monitor of every port on ``clk_core``, which pairs W beats with AW transfers, matches responses to
-  transfers and checks completions;
+  transfers and checks completions, with a model of the core reset's two-flop synchronizer and the register
+  stage behind it;
 - a reference pipeline of the transmit bus on ``clk_pt``, two register stages behind a two-flop model of the
   reset synchronizer.
 
@@ -63,11 +64,12 @@ Checks
      - ``AWLEN`` and ``ARLEN`` 0, size 6, burst 1, ``WSTRB`` all ones, ``WLAST`` 1, line-aligned addresses,
        AW IDs 0 and 1, AR ID 2, no W beat ahead of its AW
    * - handshakes
-     - AW, W, AR and completion valids stay high with their payload until ready
+     - AW, W, AR and completion valids stay high with their payload until ready, through r3 of a core reset
+       as well
    * - reset
-     - ``in_ready``, ``cpl_valid``, AXI valids and readies are low from after r2 until after e2 of each core
-       reset; a packet offered through the reset is taken at e3; packets taken at r2 or earlier are forgotten
-       with the rest of the scoreboard
+     - ``in_ready``, ``cpl_valid``, AXI valids and readies are low from after r3 until after e3 of each core
+       reset; a packet offered through the reset is taken exactly at e4, so a run fails if it is taken earlier
+       or is still waiting at e4; packets taken at r3 or earlier are forgotten with the rest of the scoreboard
    * - transmit bus
      - at every ``clk_pt`` edge after the first reset, ``pt_out_valid`` and (when valid) ``pt_out_data``
        equal the reference pipeline, which takes a beat at each edge out of reset and shows it after the
@@ -84,6 +86,10 @@ Each run is one plusargs entry ``+test=NAME`` (``+seed=N`` changes the random st
 the period of ``clk_core``; ``clk_pt`` runs at 0.8333 ns. A watchdog ends a run at 40,000 core cycles. Runs
 are kept to a few thousand cycles because gate-level and mutant runs repeat them; the workload needs about
 4,500 cycles at the target rate.
+
+The reset_start run also takes ``+verilator+rand+reset+2``, so every register, SRAM word and bench variable
+without an initial value starts at random. The run fails if a variable that the bench leaves uninitialised
+reads zero, because that means the run started from zeros.
 
 .. list-table::
    :header-rows: 1
@@ -126,16 +132,22 @@ are kept to a few thousand cycles because gate-level and mutant runs repeat them
        low for 100 to 400 cycles at a time, ``awready``, ``wready`` and ``arready`` low for 50 to 300 cycles at
        a time and 20% of other cycles, transmit traffic
    * - reset_core
-     - two core resets of minimum length in mid-traffic, each with a KEY_LOAD offered through it and taken at
-       e3, then a WRITE of a domain keyed before the reset (request error) and a WRITE whose MAC lands at
-       MAC_BASE 0, then traffic to a final check; transmit traffic is checked throughout
+     - two core resets of minimum length in mid-traffic (the run fails if nothing is in flight), each with a
+       KEY_LOAD offered through it and taken at e4, then a WRITE of a domain keyed before the reset (request
+       error) and a WRITE whose MAC lands at MAC_BASE 0, then traffic to a final check; transmit traffic is
+       checked throughout
    * - reset_pt
      - two transmit resets of minimum length in mid-traffic with a beat at e3; core traffic continues and is
        checked
    * - reset_both
-     - both resets together at a random point, then a sweep of core resets (with the transmit reset) starting
-       0 to 5 cycles after a WRITE is offered, 0 to 3 cycles after the first ``m_axi_awvalid`` and 0 to 3 cycles
-       after the first ``m_axi_bvalid``, with random AXI readies, each followed by a packet taken at e3
+     - both resets together at a random point in mid-traffic, then a sweep of core resets (with the transmit
+       reset) starting 0 to 5 cycles after a WRITE is offered, 0 to 3 cycles after the first ``m_axi_awvalid``
+       and 0 to 3 cycles after the first ``m_axi_bvalid``, with random AXI readies, each followed by a packet
+       taken at e4
+   * - reset_start
+     - both resets at the minimum length from a random power-up state, a KEY_LOAD taken at e4 and a
+       transmit beat taken at e3, then a WRITE of an unkeyed domain (request error) and WRITEs and a FLUSH
+       with MAC_BASE 0; both resets again in mid-traffic, then traffic to a final check
    * - transmit
      - the transmit bus alone at 60%, 100% and 10% valid
 
@@ -161,6 +173,15 @@ Not covered
 - No run aims at a staging SRAM full of 64 lines as distinct from 32 staged headers; both lower ``in_ready``
   alike at the port.
 - Scan shift and the four-state reset check, which have their own scripts.
+
+Four-state reset check
+----------------------
+
+``make check-signoff-xcheck`` simulates the RTL in Icarus, with the partitions elaborated by Yosys, both
+reset inputs unknown for three cycles of their clocks and then low for exactly four edges. Every core control
+output (``in_ready``, ``cpl_valid``, the AXI valids and readies) must be known from after r3 and low until
+after e3, and ``pt_out_valid`` known from after r2 and low until after e2. Outputs are sampled in the middle
+of each cycle. ``make bad-xcheck`` runs it with the core reset left unknown, which must fail.
 - Latency and throughput with one round unit.
 - The cache set index is taken as the MAC line address modulo 64, as the design review's 32 KB stride case
   implies; a different index would leave the eviction cases of the flush_order and errors runs without an
@@ -169,7 +190,7 @@ Not covered
 Coverage
 --------
 
-The sign-off command's coverage check builds the bench with Verilator line coverage, runs all eleven runs and
+The sign-off command's coverage check builds the bench with Verilator line coverage, runs all twelve runs and
 holds each level to 90% of its lines and 90% of its branches (both arms of every ``if`` and ``?:``, every
 case item). The partitions are measured where they stand in the top bench: the four lanes count as one
 ``crypto_lane`` and ``u_mac`` as ``mac_partition``. The top's figures count every module of the engine.
@@ -186,17 +207,20 @@ of this revision.
      - Branches
      - Points excluded
    * - ``write_engine``
-     - 1,822 of 1,822 (100%)
-     - 764 of 764 (100%)
+     - 1,888 of 1,888 (100%)
+     - 794 of 794 (100%)
      - 3
    * - ``mac_partition``
-     - 865 of 865 (100%)
-     - 343 of 343 (100%)
+     - 901 of 901 (100%)
+     - 359 of 359 (100%)
      - 2
    * - ``crypto_lane``
-     - 492 of 492 (100%)
-     - 218 of 218 (100%)
+     - 500 of 500 (100%)
+     - 222 of 222 (100%)
      - 0
+
+The partitions' figures were taken before the hold check was carried through r3 of a core reset. That change
+adds a check and drives nothing new, so it cannot move them.
 
 The lane's bench instantiates the whole engine around the lanes, so it needs the model of the top's staging
 SRAM: a ``[[macro]]`` entry for ``fakeram7_64x256`` in the lane's configuration, with ``sram_64x256.sv``
@@ -205,8 +229,9 @@ the lane's bench does not build.
 
 What the runs reach:
 
-- The workload, backpressure and each reset run reach every point of the lane alone. The transmit run
-  reaches only reset and idle logic in the core.
+- The workload, backpressure, reset_core, reset_pt and reset_start runs each reach every point of the lane
+  alone, and reset_both all but five points of ``lane_output`` and ``crypto_lane`` (read from each run's
+  data in the lane's coverage check). The transmit run reaches only reset and idle logic in the core.
 - At the MAC partition and the top no run reaches everything alone. Only the errors run reaches a fill error
   that drops updates, failed writebacks of shared and unshared lines, a failed data write and a
   MEMORY_ERROR status.
@@ -310,15 +335,16 @@ Design review findings
    * - tag-word races
      - flush_order (FLUSHes between WRITEs to one MAC line), shared
    * - valid and dirty bits across reset
-     - reset_core, reset_both (writebacks and fills of lines not written since the reset fail)
+     - reset_core, reset_both, reset_start from a random start (writebacks and fills of lines not written
+       since the reset fail)
    * - handshakes after reset assertion
-     - reset_core, reset_pt, reset_both
+     - reset_core, reset_pt, reset_both, reset_start
    * - shared MAC lines
      - shared
    * - domain-0 writes under FLUSH
      - flush_order, workload
    * - first transmit beat after ``rst_pt_n`` release
-     - reset_pt, reset_both
+     - reset_pt, reset_both, reset_start
    * - five writes to one set
      - flush_order, errors
    * - two writes to one address, first MAC waiting for a fill
