@@ -268,7 +268,7 @@ line, which the errors run reaches.
 Mutants
 -------
 
-The sign-off command's mutants check on the top level (953 s on two threads, with the bench of this revision)
+The sign-off command's mutants check on the top level (800 s on two threads, with the bench of this revision)
 caught 28 of 30 mutants drawn over all modules and 20 of 20 in control logic, against bars of 85% and 70%.
 One more mutant (a data SRAM chip enable stuck at 1) was set aside by the check as a RAM-pin case. The
 config run's hash-key step catches the earlier survivor in domain 8's hash key, and the earlier hint-queue
