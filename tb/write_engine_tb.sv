@@ -524,6 +524,8 @@ module write_engine_tb;
   // BENCH VIEW OF THE RESET SYNCHRONIZERS
   logic   core_sync_1 = 1'b1;
   logic   core_sync_2 = 1'b1;
+  logic   core_stage = 1'b1;                    // register stage behind the synchronizer
+  bit     core_reset_seen = 1'b0;
   longint reset_last_low_cycle = -100;
   bit     first_accept_check = 1'b0;
 
@@ -565,8 +567,8 @@ module write_engine_tb;
     ar_now = {m_axi_arid, m_axi_araddr, m_axi_arlen, m_axi_arsize, m_axi_arburst};
     cpl_now = {cpl_opcode, cpl_domain, cpl_status, cpl_tag};
 
-    // ports quiet from after r2 until after e2
-    if (!core_sync_2) begin
+    // ports quiet from after r3 until after e3
+    if (!core_stage) begin
       if (in_ready || cpl_valid || m_axi_awvalid || m_axi_wvalid || m_axi_arvalid || m_axi_bready || m_axi_rready) begin
         fail($sformatf("core port active in reset: in_ready %b cpl_valid %b awvalid %b wvalid %b arvalid %b bready %b rready %b",
                        in_ready, cpl_valid, m_axi_awvalid, m_axi_wvalid, m_axi_arvalid, m_axi_bready, m_axi_rready));
@@ -574,19 +576,11 @@ module write_engine_tb;
     end
     core_sync_1 <= rst_core_n;
     core_sync_2 <= core_sync_1;
+    core_stage <= core_sync_2;
 
-    if (!rst_core_n) begin
-      model_reset();
-      reset_last_low_cycle = cycle;
-      aw_waiting = 1'b0;
-      w_waiting = 1'b0;
-      ar_waiting = 1'b0;
-      cpl_waiting = 1'b0;
-      probe_write_armed = 1'b0;
-      probe_mac_armed = 1'b0;
-    end else begin
-
-      // valid held with its payload until ready
+    // valid held with its payload until ready, through r3 of a core reset as well
+    // Nothing is judged before the first reset has taken hold, since the start state is arbitrary.
+    if (core_stage && core_reset_seen) begin
       if (aw_waiting && (!m_axi_awvalid || aw_now != aw_held)) fail("AW valid or payload changed before ready");
       if (w_waiting && (!m_axi_wvalid || w_now != w_held)) fail("W valid or payload changed before ready");
       if (ar_waiting && (!m_axi_arvalid || ar_now != ar_held)) fail("AR valid or payload changed before ready");
@@ -599,6 +593,20 @@ module write_engine_tb;
       ar_held = ar_now;
       cpl_waiting = cpl_valid && !cpl_ready;
       cpl_held = cpl_now;
+    end else begin
+      aw_waiting = 1'b0;
+      w_waiting = 1'b0;
+      ar_waiting = 1'b0;
+      cpl_waiting = 1'b0;
+    end
+    if (!core_stage) core_reset_seen = 1'b1;
+
+    if (!rst_core_n) begin
+      model_reset();
+      reset_last_low_cycle = cycle;
+      probe_write_armed = 1'b0;
+      probe_mac_armed = 1'b0;
+    end else begin
 
       // latency probes
       if (probe_write_armed && m_axi_wvalid) begin
@@ -749,12 +757,12 @@ module write_engine_tb;
       end
 
       // ingress
-      if (first_accept_check && cycle == reset_last_low_cycle + 3 && in_valid && !in_ready) begin
-        fail("packet offered in the first cycle after reset was not taken at e3");
+      if (first_accept_check && cycle == reset_last_low_cycle + 4 && in_valid && !in_ready) begin
+        fail("packet offered in the first cycle after reset was not taken at e4");
       end
       if (in_valid && in_ready) begin
         if (first_accept_check) begin
-          if (cycle != reset_last_low_cycle + 3) fail($sformatf("first packet after reset taken %0d edges after the reset, expected 3",
+          if (cycle != reset_last_low_cycle + 4) fail($sformatf("first packet after reset taken %0d edges after the reset, expected 4",
                                                                 cycle - reset_last_low_cycle));
           first_accept_check = 1'b0;
         end
@@ -1451,6 +1459,7 @@ module write_engine_tb;
       for (int domain = 1; domain <= 3; domain++) configure(domain, 0);
       random_traffic(80, 3);
       wait_cycles(random_range(150, 400));
+      if (all_done()) fail("no traffic in flight at the core reset");
       core_reset(1'b1);
 
       // keys and MAC_BASE are back to their reset values: domain 2 unkeyed, domain 1 MAC lines from address 0
@@ -1506,6 +1515,7 @@ module write_engine_tb;
     for (int domain = 1; domain <= 3; domain++) configure(domain, 0);
     random_traffic(60, 3);
     wait_cycles(random_range(80, 300));
+    if (all_done()) fail("no traffic in flight at the resets");
     fork
       core_reset(1'b1);
       pt_reset(1'b1);
@@ -1543,6 +1553,60 @@ module write_engine_tb;
     finish_test();
   endtask
 
+  // With +verilator+rand+reset+2 every variable that has no initial value starts at random, this one as well
+  // as the engine's registers and SRAMs, so a zero here means that the run started from zeros.
+  logic [63:0] start_pattern;
+
+  task automatic test_reset_start();
+    if (start_pattern == 64'h0) fail("the run did not start from a random state");
+    memory.latency_min = 20;
+    memory.latency_max = 100;
+    pt_valid_percent = 60;
+
+    // both resets at the minimum length from power-up, each with its first access
+    fork
+      begin
+        repeat (3) @(negedge clk_core);
+        send_key_load(1);
+        first_accept_check = 1'b1;
+        @(negedge clk_core);
+        rst_core_n = 1'b1;
+      end
+      begin
+        repeat (4) @(negedge clk_pt);
+        pt_force_valid = 1'b1;
+        pt_first_beat_due = 1'b1;
+        rst_pt_n = 1'b1;
+        repeat (6) @(negedge clk_pt);
+        pt_force_valid = 1'b0;
+      end
+    join
+    if (!pt_first_beat_seen) fail("no transmit beat checked at e3 of the power-up reset");
+
+    // keys, MAC_BASE and the cache's valid and dirty bits at their reset values
+    send_write(2, 56'h0005);
+    send_write(1, 56'h40000);
+    send_write(1, 56'h40001);
+    send_flush(1);
+    wait_done(3000);
+
+    // both resets again in mid-traffic, then traffic to the final check
+    for (int domain = 1; domain <= 3; domain++) configure(domain, 0);
+    random_traffic(80, 3);
+    wait_cycles(random_range(20, 60));
+    if (all_done()) fail("no traffic in flight at the resets");
+    pt_first_beat_seen = 1'b0;
+    fork
+      core_reset(1'b1);
+      pt_reset(1'b1);
+    join
+    for (int domain = 1; domain <= 3; domain++) configure(domain, 1);
+    random_traffic(60, 3);
+    wait_done(10000);
+    finish_test();
+    if (!pt_first_beat_seen) fail("no transmit beat checked at e3 of the second reset");
+  endtask
+
   task automatic test_transmit();
     pt_valid_percent = 60;
     wait_cycles(2000);
@@ -1577,7 +1641,7 @@ module write_engine_tb;
     end
     model_reset();
     check_vectors();
-    start(8);
+    if (test_name != "reset_start") start(8);
     case (test_name)
       "workload":     test_workload();
       "latency":      test_latency();
@@ -1589,6 +1653,7 @@ module write_engine_tb;
       "reset_core":   test_reset_core();
       "reset_pt":     test_reset_pt();
       "reset_both":   test_reset_both();
+      "reset_start":  test_reset_start();
       "transmit":     test_transmit();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
