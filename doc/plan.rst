@@ -743,6 +743,10 @@ Changes after the freeze:
      - The top's sign-off timing of layout T19 read -171.7 ps of setup at SS from the synchronizer's output
        to ``u_mac/rst_n`` (200 endpoints), and flat timing of the same layouts -218.8 ps into ``u_mac``
        (``u_mac_cache.way_valid_q[77]``) and -189.1 ps into lane 3 (``front_tag[5]``): one reset net from a
-       single synchronizer cannot reach every partition within the partitions' ``rst_n`` budgets. On the new
-       RTL the top's bench fails ``reset_core`` and ``reset_both`` on the old edges until the testbench takes
-       these, and the four-state reset check finds the core's control outputs unknown in the cycle after r2
+       single synchronizer cannot reach every partition within the partitions' ``rst_n`` budgets. The
+       testbench and the four-state reset check take the new edges, and every bench run passes on them.
+   * - The distributor queue's 32 entries hold their value by a load enable instead of a clock gate each
+     - The top's tree stage of run T19 put every entry's clock gate on the early tree, 300 to 400 ps before
+       the registers that launch its enable from ``in_valid`` within the cycle, which set the stage's worst
+       setup and the port register skew of 201.7 ps on ``clk_core``. The function is unchanged; the bench
+       passes every run on it.
