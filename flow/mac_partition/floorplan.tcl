@@ -96,9 +96,11 @@ place_pin_row $axi_ports south $pin_layer_vertical 1.0 [expr {$die_width - 1}]
 
 # LINE BUFFER FENCES
 # Each lane's line buffer takes the ciphertext beats straight from its pins, which leave it
-# 170 ps, so it is fenced along its lane's edge. The AXI master's multiplexer then reads
-# the slot across the core with a whole cycle. Lanes 0 and 1 get a band under their part
-# of the north edge, lanes 2 and 3 a strip along the west and east edges below that band.
+# 170 ps, so its beat register and control are fenced along its lane's edge. The low half of
+# the line slot is left out of the fence, so that it stands at the AXI master's multiplexer,
+# and the beat register's outputs cross the core to both with a whole cycle. Lanes 0 and 1
+# get a band under their part of the north edge, lanes 2 and 3 a strip along the west and
+# east edges below that band.
 set core_top [expr {$core_y + $core_height}]
 set core_right [expr {$core_x + $core_width}]
 set band_depth 6.48
@@ -119,7 +121,7 @@ foreach {lane box} $fences {
   set prefix [format {g_lane\[%d\].u_line_buffer.} $lane]
   set members 0
   foreach inst [$block getInsts] {
-    if {[string first $prefix [$inst getName]] == 0} {
+    if {[string first $prefix [$inst getName]] == 0 && [string first ${prefix}low_q [$inst getName]] != 0} {
       $group addInst $inst
       incr members
     }

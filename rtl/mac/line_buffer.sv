@@ -102,37 +102,51 @@ module line_buffer (
   end
 
   // LINE SLOT
-  // A permitted beat is written from the port into the free half that it
-  // must take, whether it comes or not, since only a free half is written.
+  // Every permitted beat is written from the port into the beat register, whether it comes or
+  // not, since a permit is given only while the register is free. Beat 0 moves on to the low
+  // half in the next cycle, which stands at the AXI master's data multiplexer, and beat 1 waits
+  // in the beat register for the grant. Only one 256-bit beat per lane then crosses the
+  // partition, and the line is complete in the same cycle as before.
+  logic [255:0] beat_q;
   logic [255:0] low_q;
-  logic [255:0] high_q;
   logic [55:0]  address_q;
   logic [3:0]   domain_q;
+  logic         beat_clock;
+  logic         address_clock;
   logic         low_clock;
-  logic         high_clock;
+
+  clock_gate u_beat_gate (
+    .clk         (clk),
+    .enable      (permitted),
+    .test_enable (scan_en),
+    .gated_clk   (beat_clock)
+  );
+
+  clock_gate u_address_gate (
+    .clk         (clk),
+    .enable      (permitted & ~expect_high),
+    .test_enable (scan_en),
+    .gated_clk   (address_clock)
+  );
 
   clock_gate u_low_gate (
     .clk         (clk),
-    .enable      (permitted & ~expect_high),
+    .enable      (valid_q & ~last_q),
     .test_enable (scan_en),
     .gated_clk   (low_clock)
   );
 
-  clock_gate u_high_gate (
-    .clk         (clk),
-    .enable      (permitted & expect_high),
-    .test_enable (scan_en),
-    .gated_clk   (high_clock)
-  );
+  always_ff @(posedge beat_clock) begin
+    beat_q <= ct_data;
+  end
 
-  always_ff @(posedge low_clock) begin
-    low_q <= ct_data;
+  always_ff @(posedge address_clock) begin
     address_q <= ct_addr;
     domain_q <= ct_domain;
   end
 
-  always_ff @(posedge high_clock) begin
-    high_q <= ct_data;
+  always_ff @(posedge low_clock) begin
+    low_q <= beat_q;
   end
 
   // A grant takes the whole line in the cycle it is offered
@@ -151,7 +165,7 @@ module line_buffer (
 
   assign line_started = low_held;
   assign line_valid = high_held;
-  assign line_data = {high_q, low_q};
+  assign line_data = {beat_q, low_q};
   assign line_address = address_q;
   assign line_domain = domain_q;
 
