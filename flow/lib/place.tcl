@@ -42,23 +42,46 @@ if {[info exists reset_gated_ports]} {
 # The repair's buffers sit on straight lines between pins, over macros too. Those that landed
 # on a macro are taken off and placed again among their neighbours; the few that the placer
 # still leaves on a macro are moved off it, so that legalization finds rows within reach.
-# Where the incremental placement diverges (the top, with some 25,000 repair buffers), the
-# cells taken off go back where they were and are moved off their macros like the rest.
+# Where the incremental placement diverges (the top, with some 25,000 repair buffers), or
+# ends with far more wire than it started from, every cell goes back where it was and the
+# cells taken off are moved off their macros like the rest. A level may place them without
+# timing (incremental_timing_driven 0): on the MAC partition the timing-driven pass cut its
+# target density from 0.57 to 0.22, spread the cells to up to four times the wire and kept the
+# 31,000 buffers that its repair then added (placements J2b and J3).
+if {![info exists incremental_timing_driven]} {
+  set incremental_timing_driven 1
+}
+set incremental_options [expr {$incremental_timing_driven ? {-timing_driven} : {}}]
 set lifted [lmap entry [cells_on_macros] {[lindex $entry 0] getName}]
+set saved [saved_locations]
+set wire_before [placed_wire_length]
 foreach name $lifted {
   [[ord::get_db_block] findInst $name] setPlacementStatus NONE
 }
 puts "Cells on macros taken off for placement: [llength $lifted]"
-if {[llength $lifted] > 0 && [catch {global_placement -incremental -timing_driven -density $place_density {*}$place_options} message]} {
-  puts "Incremental placement stopped: $message"
-  foreach name $lifted {
-    set inst [[ord::get_db_block] findInst $name]
-    if {$inst ne "NULL" && [$inst getPlacementStatus] eq "NONE"} {
-      $inst setPlacementStatus PLACED
+if {[llength $lifted] > 0} {
+  if {[catch {global_placement -incremental {*}$incremental_options -density $place_density {*}$place_options} message]} {
+    puts "Incremental placement stopped: $message"
+    restore_locations $saved
+  } else {
+    set wire_after [placed_wire_length]
+    puts [format "Incremental placement: wire %.0f um before, %.0f um after" $wire_before $wire_after]
+    if {$wire_after > 1.1 * $wire_before} {
+      puts "Incremental placement discarded: wire grew by more than 10%"
+      restore_locations $saved
     }
   }
 }
 release_global_placement_blockages
+
+# SCAN ENABLE TREE
+# Built on the global placement, once the incremental placement is done, which the tree's
+# buffers at their groups' centres had made diverge on the MAC partition.
+if {[info exists scan_enable_tree_um]} {
+  build_enable_tree $scan_enable $scan_enable_tree_um
+  estimate_parasitics -placement
+  repair_design -slew_margin 10 -cap_margin 10
+}
 move_off_macros
 join_fences
 

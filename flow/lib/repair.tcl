@@ -393,3 +393,47 @@ proc release_firm_cells {} {
   }
   puts "Fixed cells released to the legalizer: $released"
 }
+
+# PLACEMENT SNAPSHOTS
+# Locations of every placed standard cell, and the half-perimeter wire of the signal nets.
+proc saved_locations {} {
+  set saved {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] ni {PLACED NONE} || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    lappend saved [list [$inst getName] {*}[$inst getLocation] [$inst getPlacementStatus]]
+  }
+  return $saved
+}
+
+# Cells are kept by name, since the timing-driven placement's repair may remove some.
+proc restore_locations {saved} {
+  set block [ord::get_db_block]
+  foreach entry $saved {
+    lassign $entry name x y status
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    $inst setLocation $x $y
+    $inst setPlacementStatus $status
+  }
+}
+
+proc placed_wire_length {} {
+  set total 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK}} {
+      continue
+    }
+    set boxes [lmap iterm [$net getITerms] {[$iterm getInst] getLocation}]
+    if {[llength $boxes] < 2} {
+      continue
+    }
+    set xs [lsort -integer [lmap point $boxes {lindex $point 0}]]
+    set ys [lsort -integer [lmap point $boxes {lindex $point 1}]]
+    incr total [expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]}]
+  }
+  return [expr {$total / double([ord::microns_to_dbu 1.0])}]
+}

@@ -245,3 +245,104 @@ proc stitch_scan_chains {chains_per_clock first_port} {
   }
   return $report
 }
+
+# SCAN ENABLE TREE
+# The flow takes the scan enable out of timing, so electrical repair strings its buffers
+# along the loads: 57 in a row and 4.4 ns in the MAC partition (run M18), against a share of
+# 3.7 ns. A level that sets scan_enable_tree_um gets a tree instead. The repair's buffers on
+# the enable come out, every load joins a buffer at the middle of its grid square, and each
+# level's buffers join the buffer of a square four times as wide, until one buffer is left
+# on the port. Electrical repair then adds repeaters where an upper level's wire is long.
+proc enable_tree_loads {net} {
+  set buffers {}
+  set loads {}
+  set nets [list $net]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        lappend buffers $inst
+        lappend nets [[$inst findITerm Y] getNet]
+      } elseif {[string match INV* [[$inst getMaster] getName]]} {
+        utl::error FLW 81 "the scan enable's net holds an inverter ([$inst getName])"
+      } else {
+        lappend loads $iterm
+      }
+    }
+  }
+  return [list $buffers $loads]
+}
+
+proc build_enable_tree {port_name leaf_um} {
+  global primary
+  set block [ord::get_db_block]
+  set port_net [[$block findBTerm $port_name] getNet]
+  lassign [enable_tree_loads $port_net] buffers loads
+
+  # The buffers are taken out parents first, so each one's loads move up to the port's net.
+  foreach buffer $buffers {
+    set out_net [[$buffer findITerm Y] getNet]
+    set in_net [[$buffer findITerm A] getNet]
+    foreach iterm [$out_net getITerms] {
+      if {[$iterm getInst] ne $buffer} {
+        $iterm disconnect
+        $iterm connect $in_net
+      }
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $out_net
+  }
+
+  set leaf_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_$primary]
+  set upper_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_$primary]
+  set pins $loads
+  set square [ord::microns_to_dbu $leaf_um]
+  set level 0
+  set created 0
+  while {1} {
+    set groups [dict create]
+    foreach iterm $pins {
+      lassign [[$iterm getInst] getLocation] x y
+      dict lappend groups "[expr {$x / $square}] [expr {$y / $square}]" $iterm
+    }
+    set master [expr {$level == 0 ? $leaf_master : $upper_master}]
+    set next {}
+    set index 0
+    dict for {key members} $groups {
+      set sum_x 0
+      set sum_y 0
+      foreach iterm $members {
+        lassign [[$iterm getInst] getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+      }
+      set name "scan_enable_tree_${level}_$index"
+      set buffer [odb::dbInst_create $block $master $name]
+      set net [odb::dbNet_create $block $name]
+      [$buffer findITerm Y] connect $net
+      [$buffer findITerm A] connect $port_net
+      foreach iterm $members {
+        $iterm disconnect
+        $iterm connect $net
+      }
+      $buffer setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+      $buffer setPlacementStatus PLACED
+      lappend next [$buffer findITerm A]
+      incr index
+      incr created
+    }
+    puts [format "Scan enable tree level %d: %d buffers over %.0f um squares" $level $index [ord::dbu_to_microns $square]]
+    if {[llength $next] == 1} {
+      break
+    }
+    set pins $next
+    set square [expr {$square * 4}]
+    incr level
+  }
+  puts "Scan enable tree: [llength $buffers] repair buffers replaced by $created, [llength $loads] loads"
+}

@@ -24,9 +24,11 @@ set reset_gated_ports {m_axi_awvalid m_axi_wvalid m_axi_arvalid m_axi_bready m_a
 
 # SCAN
 set scan_enable scan_en
+set scan_enable_tree_um 8.0                ;# leaf square of the scan enable's tree
 set reset_ports {}
 set scan_chains_per_clock {clk_core 24}
 set scan_first_port 0
 
 # PLACEMENT
 set place_density 0.65
+set incremental_timing_driven 0            ;# see the flow's timing-driven placement
