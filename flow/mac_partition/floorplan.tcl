@@ -3,33 +3,33 @@ lassign [initialize_partition [dict get $outline mac_width] [dict get $outline r
   core_x core_y core_width core_height
 
 # SRAMS
-# The data SRAMs stand in two back-to-back pairs near the side edges, where the fewest nets
-# cross a vertical line: the inner SRAM of each pair faces the middle and the outer one its
-# side gap. A channel between the two drew register arrays whose nets then crossed the inner
-# SRAM on M6 (run S2), so a pair has none. The pairs stand on the south edge, which puts the
-# read pins of all four ways (the lowest 37 um of each pin edge) in one band beside the AXI
-# pins, where the way multiplexers, the fill logic and the AXI master meet them. The tag SRAM
-# stands in the middle above that band and faces west, so that no way's read data crosses it
-# and its compare logic stands at its pins.
+# The five SRAMs stand on the north edge, so that the south band under them runs the whole
+# width for the AXI master, the write data multiplexer and the fill logic, and no AXI pin is
+# shaded. The data SRAMs stand in two back-to-back pairs, each SRAM facing out, 40 um in from
+# the side edges: the outer ways face the lane 2 and lane 3 strips across a wide gap, and the
+# inner ways face the middle. Their read pins (the lowest 37 um of each pin edge) face down
+# toward the writeback logic, and the fill data rise to their write pins. The tag SRAM stands
+# between the pairs, facing west.
 lassign [master_size fakeram_256x128] data_width data_height
 lassign [master_size fakeram7_64x256] tag_width tag_height
 set data_srams [instances_of fakeram_256x128]
 set tag_sram [lindex [instances_of fakeram7_64x256] 0]
-set edge_gap 14.0                         ;# line buffer strip, then the port and hold buffers
+set edge_gap 40.0                         ;# outer way's pin gap beside the lane strip
 set pair_gap 0.108                        ;# clear of the SRAMs' shifts onto the pin tracks
-set read_band 36.624                      ;# data SRAM read pins, from its lower edge
+set core_top [expr {$core_y + $core_height}]
+set core_right [expr {$core_x + $core_width}]
 
-set data_y [round_up [expr {$core_y + 2.0}] 0.27]
+set data_y [round_down [expr {$core_top - 2.1 - $data_height}] 0.27]
 set west_outer [round_down [expr {$core_x + $edge_gap}] 0.054]
 set west_inner [round_down [expr {$west_outer + $data_width + $pair_gap}] 0.054]
-set east_outer [round_down [expr {$core_x + $core_width - $edge_gap - $data_width}] 0.054]
+set east_outer [round_down [expr {$core_right - $edge_gap - $data_width}] 0.054]
 set east_inner [round_down [expr {$east_outer - $data_width - $pair_gap}] 0.054]
 foreach sram $data_srams x [list $west_outer $west_inner $east_inner $east_outer] \
     orientation {R0 MY R0 MY} {
   place_macro_at $sram $x $data_y $orientation 2.0
 }
 set middle [expr {($west_inner + $data_width + $east_inner) / 2}]
-set tag_y [round_up [expr {$data_y + $read_band + 6.0}] 0.27]
+set tag_y [round_down [expr {$core_top - 2.1 - $tag_height}] 0.27]
 place_macro_at $tag_sram [round_down [expr {$middle - $tag_width / 2}] 0.054] $tag_y R0 2.0
 
 # Halos are 4 um on the east side of every SRAM, which is the pin side of ways 1 and 3, so
@@ -61,53 +61,52 @@ proc lane_ports {lane} {
 
 set die_width [expr {$core_width + 2 * $core_x}]
 set die_height [dict get $outline row_height]
-set third [expr {$die_width / 3}]
-place_pin_row [lane_ports 0] north $pin_layer_vertical 1.0 [expr {$third - 1}]
+set corner [expr {$core_x + $edge_gap - 1.0}]
+place_pin_row [lane_ports 0] north $pin_layer_vertical 1.0 [expr {$corner - 1}]
 
 # Scan chains are cut into bands of the core by the flops' x order, and each chain loops
-# from the north edge and back. The chains' ports go in chain order across the middle
-# third, each scan_in beside its scan_out, so that a chain's ports stand nearest its band.
+# from the north edge and back. The chains' ports go in chain order across the middle, each
+# scan_in beside its scan_out, so that a chain's ports stand nearest its band.
 set chains [dict get $scan_chains_per_clock clk_core]
 set scan_ports {}
 for {set chain 0} {$chain < $chains} {incr chain} {
   lappend scan_ports "scan_in\[$chain\]" "scan_out\[$chain\]"
 }
-place_pin_row $scan_ports north $pin_layer_vertical [expr {$third + 1}] [expr {2 * $third - 1}]
+place_pin_row $scan_ports north $pin_layer_vertical [expr {$corner + 1}] [expr {$die_width - $corner - 1}]
 place_pin_row [ports_matching {hint_* flush_* cpl_* clk_core scan_en}] north \
-  $pin_layer_vertical [expr {$third + 1}] [expr {2 * $third - 1}]
+  $pin_layer_vertical [expr {$corner + 1}] [expr {$die_width - $corner - 1}]
 
-place_pin_row [lane_ports 1] north $pin_layer_vertical [expr {2 * $third + 1}] [expr {$die_width - 1}]
+place_pin_row [lane_ports 1] north $pin_layer_vertical [expr {$die_width - $corner + 1}] [expr {$die_width - 1}]
 place_pin_row [lane_ports 2] west $pin_layer_horizontal 2.0 [expr {$die_height - 2}]
 place_pin_row [lane_ports 3] east $pin_layer_horizontal 2.0 [expr {$die_height - 2}]
 place_pin_row [concat $reset_port $reset_gated_ports] south $pin_layer_vertical \
   [expr {$die_width / 2 - 1.0}] [expr {$die_width / 2 + 1.0}]
-# The read data lead the south row and the write data and strobes end it, so that the
-# addresses, IDs and responses stand in the middle of the edge, beside the issue logic that
-# every lane's address reaches.
-set middle_ports {}
+# The write data and strobes take the middle of the south row, so that the lanes' beats and
+# the writeback buffer meet at one write register under the middle of the partition; the
+# read data lead the row, and the addresses, IDs and responses end it.
+set other_ports {}
 foreach name [ports_matching {m_axi_*}] {
   if {$name ni $reset_gated_ports && ![regexp {^m_axi_(rdata|wdata|wstrb)} $name]} {
-    lappend middle_ports $name
+    lappend other_ports $name
   }
 }
-set axi_ports [concat [ports_matching {m_axi_rdata*}] $middle_ports \
-  [ports_matching {m_axi_wdata* m_axi_wstrb*}]]
+set axi_ports [concat [ports_matching {m_axi_rdata*}] [ports_matching {m_axi_wdata* m_axi_wstrb*}] \
+  $other_ports]
 place_pin_row $axi_ports south $pin_layer_vertical 1.0 [expr {$die_width - 1}]
 
 # LINE BUFFER FENCES
 # Each lane's line buffer takes the ciphertext beats straight from its pins, which leave it
 # 170 ps, so its beat register and control are fenced along its lane's edge. The low half of
-# the line slot is left out of the fence, so that it stands at the AXI master's multiplexer,
-# and the beat register's outputs cross the core to both with a whole cycle. Lanes 0 and 1
-# get a band under their part of the north edge, lanes 2 and 3 a strip along the west and
-# east edges below that band.
-set core_top [expr {$core_y + $core_height}]
-set core_right [expr {$core_x + $core_width}]
+# the line slot (its flops take the name of the output, line_data) and its clock gate are
+# left out of the fence, so that they stand at the AXI master's multiplexer, and the beat
+# register's outputs cross the core to both with a whole cycle. Lanes 0 and 1 get a band
+# under their part of the north edge, lanes 2 and 3 a strip along the west and east edges
+# below that band.
 set band_depth 6.48
 set strip_width 4.32
 set fences [list \
-  0 [list $core_x [expr {$core_top - $band_depth}] $third $core_top] \
-  1 [list [expr {2 * $third}] [expr {$core_top - $band_depth}] $core_right $core_top] \
+  0 [list $core_x [expr {$core_top - $band_depth}] [expr {$west_outer - 2.0}] $core_top] \
+  1 [list [expr {$east_outer + $data_width + 2.0}] [expr {$core_top - $band_depth}] $core_right $core_top] \
   2 [list $core_x $core_y [expr {$core_x + $strip_width}] [expr {$core_top - $band_depth}]] \
   3 [list [expr {$core_right - $strip_width}] $core_y $core_right [expr {$core_top - $band_depth}]]]
 set block [ord::get_db_block]
@@ -121,7 +120,9 @@ foreach {lane box} $fences {
   set prefix [format {g_lane\[%d\].u_line_buffer.} $lane]
   set members 0
   foreach inst [$block getInsts] {
-    if {[string first $prefix [$inst getName]] == 0 && [string first ${prefix}low_q [$inst getName]] != 0} {
+    set low_half [expr {[string first ${prefix}line_data [$inst getName]] == 0 ||
+                        [string first ${prefix}u_low_gate [$inst getName]] == 0}]
+    if {[string first $prefix [$inst getName]] == 0 && !$low_half} {
       $group addInst $inst
       incr members
     }
