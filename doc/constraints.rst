@@ -156,8 +156,9 @@ of 750 ps widens the window to 56 to 142 ps, and the launching side keeps 120 ps
 
 The capture budget holds only where the capturing register stands beside its pin. ``u_mac`` takes every
 link input into a flop of its own, with no gate ahead of it. Each lane's line buffer writes the ciphertext
-beats from the pins straight into its line slot, whose outputs then cross the partition to the AXI master
-with a whole cycle, so the floorplan fences each line buffer along its lane's edge.
+beats from the pins straight into its beat register, whose outputs then cross the partition to the low half
+of the line slot and to the AXI master's multiplexer with a whole cycle, so the floorplan fences the beat
+register and its control along the lane's edge.
 
 The AXI ports of ``u_mac`` face the south strip, so only the top's port buffer and about 20 um of wire lie
 between them and the top's pins. The inputs get 80 ps for that on top of the top's 550 ps, 630 ps in all,

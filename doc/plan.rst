@@ -654,6 +654,16 @@ from the synthesized areas at the utilization targets, and the strip takes the h
   is left to the placer. The wires from the synchronizer to the stages have a cycle, and the farthest of
   them (to ``u_lane1_reset``) is about 450 um long.
 
+Inside ``u_mac``, the five SRAMs stand on the north edge: the four data SRAMs in two back-to-back pairs 40 um
+in from the side edges, each facing out, and the tag SRAM between the pairs, facing west. A band of about
+34 um under them runs the whole width and holds the AXI master, the write data register and its multiplexer,
+the writeback buffer and the fill logic, so no AXI pin is shaded by an SRAM. The AXI pins take the south
+edge in the order read data, write data and strobes, then addresses, IDs and responses, with ``rst_n`` and the
+handshakes that it gates in the middle. Lanes 0 and 1 enter at the north corners beside the pairs, lanes 2
+and 3 along the west and east edges, and the hint, flush, completion, clock and scan ports in the middle of
+the north edge. Each lane's beat register and line buffer control are fenced along its lane's edge; the low
+halves of the line slots stand at the write data multiplexer.
+
 Outlines at the utilization targets
 -----------------------------------
 
@@ -750,3 +760,10 @@ Changes after the freeze:
        the registers that launch its enable from ``in_valid`` within the cycle, which set the stage's worst
        setup and the port register skew of 201.7 ps on ``clk_core``. The function is unchanged; the bench
        passes every run on it.
+   * - Each lane's line buffer in ``u_mac`` writes every permitted beat into one 256-bit beat register at the
+       pins; beat 0 moves on to the low half of the line slot in the next cycle, and beat 1 waits in the beat
+       register for the grant
+     - The placed wire of run M18, counted by the driving register, put the line slots' two halves and
+       address first (264,000 of 800,000 um), and M18's router left most of its markers where lane 3's slot
+       left its strip. Only one beat a lane now crosses the partition, and a line is complete in the same
+       cycle as before; the bench passes every run with the same figures.

@@ -47,7 +47,9 @@ if {[info exists reset_gated_ports]} {
 # cells taken off are moved off their macros like the rest. A level may place them without
 # timing (incremental_timing_driven 0): on the MAC partition the timing-driven pass cut its
 # target density from 0.57 to 0.22, spread the cells to up to four times the wire and kept the
-# 31,000 buffers that its repair then added (placements J2b and J3).
+# 31,000 buffers that its repair then added (placements J2b and J3). At the top a timing-driven
+# pass that ended with 27% more wire left 56,939 slew repairs once its cells were put back,
+# since the buffers that it kept stayed (placement T20), so the top places them without timing.
 if {![info exists incremental_timing_driven]} {
   set incremental_timing_driven 1
 }

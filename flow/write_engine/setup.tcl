@@ -29,3 +29,4 @@ set scan_first_port 88
 # the channels and the south strip, 100 um and more from the distributor (runs T6 and T9):
 # the target lies above their fill, so that they stay in their own area.
 set place_density 0.80
+set incremental_timing_driven 0            ;# see the flow's timing-driven placement
