@@ -31,5 +31,7 @@ set_output_delay {*}$core -min 0 $outputs
 # Shift mode leaves scan_en free rather than at 1, so that its distribution is timed and the
 # clock passes every clock gate, which OpenSTA stops behind a constant SE. The top's share of
 # the shift period ends 6.0 ns after the clock at this pin, which leaves the partition 3.7 ns.
+# The top's tree delivers it no earlier than 40 ps after the clock, which covers the hold of
+# the flops beside the pin.
 set_input_delay {*}$core -max 6000 [get_ports scan_en]
-set_input_delay {*}$core -min 0 [get_ports scan_en]
+set_input_delay {*}$core -min 40 [get_ports scan_en]

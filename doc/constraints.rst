@@ -267,8 +267,9 @@ Times count from the mean clock arrival at the level's registers, as for every p
 between the levels covers the difference between the top's and a partition's mean clock arrival and that
 between the slew at the pin and the slew of the ``BUFx4`` that the partition's SDC assumes. The top's own
 flops and clock gates are timed directly against the 5,700 ps after its port. Each partition's shift SDC
-gives ``scan_en`` an input delay of 6,000 ps (minimum 0), and its sign-off configuration holds that budget
-as a ``[[timing.port]]`` entry. The flow's abstract stage keeps the paths of ``scan_en``, so that each
+gives ``scan_en`` an input delay of 6,000 ps and a minimum of 40 ps, and its sign-off configuration holds
+that budget as a ``[[timing.port]]`` entry. The minimum is the top's to keep: its tree reaches no partition
+pin sooner than 40 ps after the clock, which the top's own shift hold check and flat timing judge. The flow's abstract stage keeps the paths of ``scan_en``, so that each
 partition's view carries a setup and a hold arc on it and the top's own shift timing covers the partition's
 share behind the pin as well as its own. L16's slow view written that way has a setup arc of 2,256 ps and a
 hold arc of 264 ps on ``scan_en`` and is otherwise the same as before. With that view the top's shift timing
@@ -318,7 +319,8 @@ T19 with L16 reads -340.3 ps.
 
 Two further results of timing ``scan_en`` with a minimum input delay of 0 at a partition pin: four scan enables
 of L16 next to the pin (``mac_value[28]``, ``[33]``, ``[35]``, ``[39]``) miss hold by up to 25.7 ps at SS and
-28.1 ps at FF, and 24 of M18's 519 shift hold misses start at ``scan_en``. The other 495 are scan inputs of
+28.1 ps at FF, which the 40 ps minimum turns into +14.3 ps and +11.9 ps on the same paths, and 24 of M18's
+519 shift hold misses start at ``scan_en``. The other 495 are scan inputs of
 gated flops (worst -77.9 ps at SS, ``u_mac_cache.entry_served[85]``), which the constant SE had left
 untimed.
 

@@ -83,7 +83,7 @@ load_ff = 10
 [[timing.port]]
 name = "scan_en"                   # after the outside's 4.0 ns and the top's 1.9 ns, with 0.1 ns between levels
 modes = ["shift"]
-input_ns = [0.0, 6.0]
+input_ns = [0.04, 6.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
