@@ -154,8 +154,10 @@ routed lane the line and MAC link registers stood up to 40 ps after the mean and
 (``mac_ready`` into its register, -32 ps of hold with 29 ps of setup slack on the same path). An input delay
 of 750 ps widens the window to 56 to 142 ps, and the launching side keeps 120 ps over its estimate.
 
-The capture budget holds only where the capturing register stands beside its pin. ``u_mac`` takes every
-link input into a flop of its own, with no gate ahead of it. Each lane's line buffer writes the ciphertext
+The capture budget holds only where the capturing register stands beside its pin. ``u_mac`` takes the
+ciphertext link into its line buffers' beat registers beside the pins; its MAC update, hint and flush inputs
+load queue entries of 4 to 6 flops a bit, which the present floorplan does not fence, and the design review
+lists both captures as open. Each lane's line buffer writes the ciphertext
 beats from the pins straight into its beat register, whose outputs then cross the partition to the low half
 of the line slot and to the AXI master's multiplexer with a whole cycle, so the floorplan fences the beat
 register and its control along the lane's edge.

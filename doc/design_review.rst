@@ -220,3 +220,65 @@ the timing constraints (Clocks and modes, Scan enable, Exceptions).
        Exceptions)
      - not run yet: the next top layout's sign-off. The flow's own endpoint check at the top still counts both
        pins until it accepts them
+
+MAC partition floorplan J3 and beat register
+--------------------------------------------
+
+This review read the specification, the interface and the timing constraints after the change that gave each
+lane one beat register in ``u_mac`` and put the partition's SRAMs on its north edge (Floorplan, the list of
+changes after the freeze). The reviewers rebuilt the partition through the tree stage from the same commit
+and timed its placed and tree databases in OpenSTA at SS and FF; a Verilator run of 200,000 cycles for each
+setting (a sender at the link's stop rule, random grants and throttles) checked the new line buffer against
+the frozen one. The line buffer was found sound: a line is complete in the same cycle, no beat is lost or
+overwritten, and the outputs matched cycle for cycle. The floorplan was not.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - The beat register's gated clock arrives at 369.7 ps against the 455.3 ps mean that the port delays count
+       from, so a ``ct_*`` input at 750 ps leaves about 97 ps for setup while hold at SS needs about 60 ps: a
+       window of some 37 ps, not the 56 to 142 ps that the timing constraints derive. 781 ``ct_*`` endpoints
+       miss setup after the tree, worst -71.0 ps at ``g_lane[1].beat_q[224]``, 0.3 um from its pin
+     - serious
+     - open. The capture registers' clock must reach the mean, for example by a load enable in place of the
+       beat register's clock gate, as the distributor queue got, or by a clock target for the fence branches;
+       the window is then derived from the built tree at SS and FF (Port budgets)
+     - not run yet: the next MAC partition layout's tree stage, with no ``ct_*`` path below 0 at SS and hold met
+       at SS and FF
+   * - The MAC update, hint and flush inputs load queue entries (4 flops a ``mac_*`` bit, 6 a hint bit, 4 a
+       flush bit, clock-gated and not fenced), and the valids and ``cpl_ready`` pass an AND2 first, although
+       the constraints said that every link input goes into a flop of its own beside its pin. Lane 0's queue
+       stands about 100 um from its pins; after the tree every lane's ``mac_value`` inputs miss setup (worst
+       -55.7 ps), with 264 hint and 178 flush endpoints
+     - serious
+     - open. Each of these inputs is to be captured once in a fenced flop beside its pin, with the queues
+       loaded from those flops, or the queue entries fenced at the pins with their fan-out budgeted. The
+       timing constraints now state what the netlist does (Port budgets)
+     - not run yet: the next MAC partition layout's tree stage, ``report_checks -from {mac_* hint_* flush_*}``
+   * - J3 put ``m_axi_rvalid`` and the other read response pins in the south-east corner (x 222 um), far from
+       the read data register's clock gate at x 50 um, whose clock arrives at 245.0 ps against the 455.3 ps
+       mean: -57.5 ps at the gate's enable after the tree
+     - medium
+     - open. The read response pins go beside the read data at the west end of the row, and the budget of a
+       gate enable from a port is to be derived (Port budgets)
+     - not run yet: the next MAC partition layout's tree stage, ``report_checks -to
+       u_axi_master.u_r_data_gate.icg/ENA``
+   * - The write data pins span x 92.8 to 185.3 um, centred at 139.0 um against the partition's 111.8 um,
+       since the constant strobes follow them; 379 of the 512 write data flops stand over 30 um from their
+       pins. The outputs still meet their budget (+14.1 ps after the tree)
+     - minor
+     - open. The write data are centred, with the strobes and ``m_axi_wlast`` at the end of the row
+     - not run yet: the next MAC partition layout, ``report_checks -to m_axi_wdata*``
+   * - The line buffer fences take their members by instance name, so they hold 325 scan flops and two clock
+       gates a lane but none of the control gates, and also the ordering tracker's ``throttle`` flop of that
+       lane (-46.1 ps from ``rst_n`` in lane 3); fence 1 starts inside way 3's 4 um east halo
+     - minor
+     - open. Members are to be chosen from the line buffer's own registers and their logic, and fence 1 is to
+       start at the halo's edge (Floorplan)
+     - not run yet: the next MAC partition layout's floorplan log and tree-stage timing
+
