@@ -1,0 +1,5 @@
+# REVISION A
+source [file join [file dirname [info script]] ../../constraints/crypto_lane.func.sdc]
+
+# FOUNDRY CORRELATION
+source [file join [file dirname [info script]] correlation.tcl]
