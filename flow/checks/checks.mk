@@ -18,6 +18,11 @@ CHECK_MODES := func shift
 CHECK_CORNERS := SS FF
 FLAT_TIMING_RUNS := $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),$(mode)-$(corner)))
 
+# The SDC of each mode is read from SDC_DIR: constraints for revision A, eco/constraints for
+# revision B.
+SDC_DIR ?= constraints
+export SDC_DIR
+
 .PHONY: signoff-scripts signoff-scripts-bad check-signoff-xcheck check-signoff-flat-timing
 
 # FLOORPLAN AND DESIGN TARGETS
@@ -63,13 +68,67 @@ check-signoff-connectivity-%:
 	  $(PYTHON_EXE) flow/checks/connectivity.py 2>&1 | tee -a $(CHECK_LOGS)/connectivity-$*.log \
 	  | grep -E '^(FAIL|CONNECTIVITY CHECK|pins read|opens|shorts|  )'
 
+# CLOCK TREE SLEW
+# Every pin of the level's clock tree, from its sign-off netlist and parasitics, in each mode
+# at SS, TT and FF. A pin over 75 ps at SS fails; TT and FF are reported.
+CLOCK_SLEW_CORNERS := SS TT FF
+
+check-signoff-clock-slew-%:
+	@mkdir -p $(CHECK_LOGS)
+	@failed=0; \
+	for mode in $(CHECK_MODES); do \
+	  for corner in $(CLOCK_SLEW_CORNERS); do \
+	    log=$(CHECK_LOGS)/clock-slew-$*-$$mode-$$corner.log; \
+	    LEVEL=$* MODE=$$mode CORNER=$$corner NETLIST=$(SIGNOFF_OUT)/$*/layout/final.v \
+	      SPEF=$(SIGNOFF_OUT)/$*/parasitics/$$corner.spef VIEW_DIR=$(FLOW_BUILD) \
+	      CLOCK_SLEW_LIST=$(CHECK_WORK)/clock-slew-$*-$$mode-$$corner.txt \
+	      sta -no_splash -exit flow/checks/clock_slew.tcl > $$log 2>&1 || failed=1; \
+	    grep -E '^CLOCK SLEW' $$log || { echo "CLOCK SLEW FAIL $* $$mode $$corner: no result in $$log"; failed=1; }; \
+	  done; \
+	done; \
+	[ $$failed -eq 0 ]
+
+# ECO CHECKS
+# Cells added, removed, resized or moved by the ECO against revision A, for each partition
+# copy and the level's own cells, at most 3% of the level's cells; and setup at SS and FF in
+# both modes, where every endpoint that met it in revision A must still meet it.
+REVA_BUILD ?= $(FLOW_BUILD)
+REVB_BUILD ?= $(FLOW_BUILD)_revb
+REVA_SIGNOFF ?= build/signoff
+ECO_CHECKS ?= 0
+
+check-signoff-eco-cells-%:
+	@mkdir -p $(CHECK_LOGS)
+	@set -o pipefail; LEVEL=$* REVA=$(REVA_BUILD) REVB=$(REVB_BUILD) openroad -python flow/checks/eco_cells.py 2>&1 \
+	  | tee $(CHECK_LOGS)/eco-cells-$*.log | grep -E '^(PASS|FAIL|ECO CELLS|Revision)'
+
+check-signoff-setup-kept-%:
+	@mkdir -p $(CHECK_LOGS) $(CHECK_WORK)/setup-kept
+	@failed=0; \
+	for mode in $(CHECK_MODES); do \
+	  for corner in $(CHECK_CORNERS); do \
+	    for revision in a b; do \
+	      if [ $$revision = a ]; then out=$(REVA_SIGNOFF); sdc=constraints; views=$(REVA_BUILD); else out=$(SIGNOFF_OUT); sdc=eco/constraints; views=$(REVB_BUILD); fi; \
+	      LEVEL=$* MODE=$$mode CORNER=$$corner SDC_DIR=$$sdc VIEW_DIR=$$views NETLIST=$$out/$*/layout/final.v \
+	        SPEF=$$out/$*/parasitics/$$corner.spef OUT=$(CHECK_WORK)/setup-kept/$*-$$mode-$$corner.$$revision.txt \
+	        sta -no_splash -exit flow/checks/endpoint_slack.tcl > $(CHECK_LOGS)/setup-kept-$*-$$mode-$$corner.$$revision.log 2>&1; \
+	      grep -E '^ENDPOINT SLACK' $(CHECK_LOGS)/setup-kept-$*-$$mode-$$corner.$$revision.log; \
+	    done; \
+	    python3 flow/checks/setup_kept.py "$* $$mode $$corner" $(CHECK_WORK)/setup-kept/$*-$$mode-$$corner.a.txt \
+	      $(CHECK_WORK)/setup-kept/$*-$$mode-$$corner.b.txt || failed=1; \
+	  done; \
+	done; \
+	[ $$failed -eq 0 ]
+
 # ALL CHECKS
 # Every check runs, one after another, and the target fails at the end if any of them failed.
 SIGNOFF_SCRIPTS := $(foreach level,$(LEVELS),check-signoff-floorplan-$(level)) \
   $(foreach level,$(LEVELS),check-signoff-scan-$(level)) \
   check-signoff-xcheck \
   check-signoff-connectivity-write_engine \
-  $(addprefix check-signoff-flat-timing-,$(FLAT_TIMING_RUNS))
+  $(addprefix check-signoff-flat-timing-,$(FLAT_TIMING_RUNS)) \
+  $(foreach level,$(LEVELS),check-signoff-clock-slew-$(level)) \
+  $(if $(filter 1,$(ECO_CHECKS)),$(foreach level,$(LEVELS),check-signoff-eco-cells-$(level) check-signoff-setup-kept-$(level)))
 
 signoff-scripts:
 	@failed=""; \
@@ -120,5 +179,28 @@ bad-connectivity:
 	  $(PYTHON_EXE) flow/checks/connectivity.py > $(BAD_WORK)/connectivity.log 2>&1
 	@grep -E '^(FAIL|CONNECTIVITY CHECK|shorts|  short)' $(BAD_WORK)/connectivity.log
 
-signoff-scripts-bad: bad-floorplan-crypto_lane bad-floorplan-write_engine bad-scan bad-xcheck bad-flat-timing bad-connectivity
+# The lane's clock tree with its first leaf buffer made the smallest buffer: the check must
+# fail and name a clock pin behind it.
+bad-clock-slew:
+	@mkdir -p $(BAD_WORK)
+	python3 tests/cases/clock_slew_weak_leaf.py $(SIGNOFF_OUT)/crypto_lane/layout/final.v $(BAD_WORK)/crypto_lane_weak_leaf.v
+	! LEVEL=crypto_lane MODE=func CORNER=SS NETLIST=$(BAD_WORK)/crypto_lane_weak_leaf.v \
+	  SPEF=$(SIGNOFF_OUT)/crypto_lane/parasitics/SS.spef sta -no_splash -exit flow/checks/clock_slew.tcl > $(BAD_WORK)/clock-slew.log 2>&1
+	@grep -E '^over .*/CLK ' $(BAD_WORK)/clock-slew.log | head -n 4
+	@grep -E '^CLOCK SLEW' $(BAD_WORK)/clock-slew.log
+
+# The lane's final layout with every 25th cell one site to the right (4%).
+bad-eco-cells:
+	@mkdir -p $(BAD_WORK)
+	ODB=$(FLOW_BUILD)/crypto_lane/final.odb OUT=$(BAD_WORK)/crypto_lane_shifted.odb openroad -python tests/cases/eco_cells_damage.py > $(BAD_WORK)/eco-cells-damage.log 2>&1
+	! LEVEL=crypto_lane START=$(FLOW_BUILD)/crypto_lane/final.odb FINAL=$(BAD_WORK)/crypto_lane_shifted.odb \
+	  openroad -python flow/checks/eco_cells.py > $(BAD_WORK)/eco-cells.log 2>&1
+	@grep -E '^(FAIL|ECO CELLS)' $(BAD_WORK)/eco-cells.log
+
+# Three endpoints, one of which meets setup in revision A and misses it in revision B.
+bad-setup-kept:
+	! python3 flow/checks/setup_kept.py bad tests/cases/setup_kept_reva.txt tests/cases/setup_kept_revb_lost.txt
+
+signoff-scripts-bad: bad-floorplan-crypto_lane bad-floorplan-write_engine bad-scan bad-xcheck bad-flat-timing bad-connectivity \
+  bad-clock-slew bad-eco-cells bad-setup-kept
 	@echo "SIGNOFF SCRIPTS BAD INPUTS: every check failed on its bad input"

@@ -91,7 +91,8 @@ if {$source eq "none"} {
 # so they take the same derates as in the partitions' own constraints.
 # On a layout with its clock trees, the port budgets of the SDC count from the propagated
 # clock arrival, which the SDC measures once clock_tree_built is set.
-set sdc [expr {[info exists ::env(FLAT_SDC)] ? $::env(FLAT_SDC) : "constraints/write_engine.$mode.sdc"}]
+set sdc_dir [expr {[info exists ::env(SDC_DIR)] ? $::env(SDC_DIR) : "constraints"}]
+set sdc [expr {[info exists ::env(FLAT_SDC)] ? $::env(FLAT_SDC) : "$sdc_dir/write_engine.$mode.sdc"}]
 puts "Constraints: $sdc"
 if {$source ne "none"} {
   set ::clock_tree_built 1

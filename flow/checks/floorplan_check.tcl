@@ -16,7 +16,7 @@ set utilization_tolerance 0.03
 set channel_limit 12.0
 set logic_density 0.05                             ;# share of cells that makes a wider gap logic area
 set hold_limit 0.10                                ;# hold repair cells, share of the cell area
-set hold_patterns {hold*}                          ;# instance names that repair_timing -hold gives its cells
+set hold_patterns {hold* eco_hold*}               ;# names of repair_timing -hold's cells, and the ECO's
 set top_layer [dict create crypto_lane M6 mac_partition M6 write_engine M7]
 set chain_limit 500
 set slvt_limit 0.28                                ;# share of cells, physical-only cells left out
@@ -364,7 +364,8 @@ result flavours [expr {$logic_cells > 0 && $slvt_cells <= $slvt_limit * $logic_c
     [expr {$logic_cells ? 100.0 * $slvt_cells / $logic_cells : 0}] [expr {100 * $slvt_limit}]]
 
 # HOLD REPAIR
-# repair_timing -hold names every buffer and delay cell that it inserts hold<N>.
+# repair_timing -hold names every buffer and delay cell that it inserts hold<N>; the ECO
+# prefixes its own with eco_.
 set hold_cells 0
 set hold_area 0.0
 set hold_masters [dict create]
