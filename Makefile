@@ -103,6 +103,9 @@ ci-flow: check-crypto_lane
 # OWN SIGN-OFF CHECKS
 -include flow/checks/checks.mk
 
+# REVISION B
+include eco/eco.mk
+
 # SIGN-OFF
 # Every level to GDS with the partitions' views taken from their finished layouts, then the
 # whole sign-off run at every level, partitions first, and the own checks on the final
