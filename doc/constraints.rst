@@ -48,8 +48,9 @@ Margins
 
 The 75 ps clock limit is there for revision B. That revision cuts the maximum transition to 75 ps and
 raises hold uncertainty to 10 ps by an ECO on the routed databases, with the clock tree frozen. A tree
-built to 100 ps could not be brought to 75 ps then, so revision A already builds it to the tighter limit.
-The locked limits of revision A are unchanged by this, and the data paths stay at 100 ps until the ECO.
+built to 100 ps could not be brought to 75 ps then, so revision A's constraints already give the tree the
+tighter limit. Sign-off judges the design-wide limit alone, so the clock-path limit is measured by the
+project's own clock slew check (Revision B below). The locked limits of revision A are unchanged by this, and the data paths stay at 100 ps until the ECO.
 
 Top-level port budgets
 ----------------------
@@ -247,3 +248,23 @@ Exceptions
      - the synchronizer accepts the reset at any time, so no hold relation exists
 
 There are no false paths between clocks, no multicycle paths and no clock groups.
+
+Revision B
+----------
+
+Revision B is revision A's routed layout of each level changed by the ECO in ``eco/``. Its SDCs are
+``eco/constraints/LEVEL.MODE.sdc``. Each reads revision A's SDC of the same level and mode and then
+``eco/constraints/correlation.tcl``, which sets:
+
+- hold uncertainty of 10 ps on every clock, in both modes;
+- a maximum transition of 75 ps on the design and on clock paths.
+
+Sign-off reads these SDCs through the revision B configurations (``signoff/LEVEL.revb.toml``), so its
+electrical check holds every pin to 75 ps, clock pins included.
+
+The clock tree is frozen by the ECO. On the routed lane of revision A (run L16) the own clock slew check
+finds every register and SRAM clock pin at 63.1 ps or less at SS, but 12 inputs of leaf buffers at up to
+99.7 ps (``clkbuf_leaf_1_clk_core/A``), behind branch buffers that drive long wires. The ECO cannot change
+them, so revision B of the lane misses the 75 ps limit on those pins. The routed MAC partition of run M18 has
+56 tree pins over 75 ps at SS, up to 222.4 ps at a register's clock pin.
+
