@@ -7,11 +7,10 @@ REVA_SIGNOFF ?= build/signoff
 REVB_BUILD ?= $(FLOW_BUILD)_revb
 REVB_SIGNOFF ?= $(REVB_BUILD)/signoff
 ECO_THREADS ?= $(THREADS)
-ECO_ROUTE_THREADS ?= 2
 
 .PHONY: eco-revb signoff-revb signoff-scripts-revb
 
-ECO_SCRIPTS := eco/eco.tcl $(wildcard eco/constraints/*) flow/lib/common.tcl flow/lib/finish.tcl \
+ECO_SCRIPTS := eco/eco.tcl eco/route.py $(wildcard eco/constraints/*) flow/lib/common.tcl flow/lib/finish.tcl \
   flow/lib/abstract.tcl flow/lib/routing.tcl flow/lib/report.tcl
 
 # One openroad session of a level: LEVEL, SCRIPT, STEP and the session's own settings.
@@ -25,13 +24,23 @@ define eco_session
 endef
 
 # ECO, FILL, EXTRACTION AND GDS
-# The repair and the detailed route run in two sessions; the finish and abstract stages are
-# revision A's own scripts, run on the ECO's database. Views are written for the partitions.
+# The repair and the detailed route of the changed nets run in sessions of their own. A route
+# pass that leaves markers lists their nets, and the next pass routes them again (three passes
+# at most). The finish and abstract stages are revision A's own scripts, run on the ECO's
+# database. Views are written for the partitions.
 $(REVB_BUILD)/%/final.gds: $(REVA_BUILD)/%/final.odb $(REVA_SIGNOFF)/%/parasitics/SS.spef \
     $(REVA_SIGNOFF)/%/parasitics/FF.spef $(ECO_SCRIPTS)
 	@mkdir -p $(REVB_BUILD)/$*/logs
-	$(call eco_session,$*,eco/eco.tcl,repair,ECO_STEP=repair)
-	$(call eco_session,$*,eco/eco.tcl,route,ECO_STEP=route THREADS=$(ECO_ROUTE_THREADS))
+	$(call eco_session,$*,eco/eco.tcl,repair)
+	@for pass in 1 2 3; do \
+	  echo "$* revision B: route pass $$pass, log in $(REVB_BUILD)/$*/logs/eco_route_$$pass.log"; \
+	  env LEVEL=$* BUILD_DIR=$(abspath $(REVB_BUILD))/$* FLOW_BUILD=$(abspath $(REVB_BUILD)) THREADS=$(ECO_THREADS) \
+	    openroad -python eco/route.py > $(REVB_BUILD)/$*/logs/eco_route_$$pass.log 2>&1; \
+	  status=$$?; grep -E '^(ECO route|Router markers)' $(REVB_BUILD)/$*/logs/eco_route_$$pass.log; \
+	  [ $$status -eq 0 ] && break; \
+	  [ $$status -eq 2 ] && [ $$pass -lt 3 ] || { tail -n 20 $(REVB_BUILD)/$*/logs/eco_route_$$pass.log; exit 1; }; \
+	done
+	$(call eco_session,$*,eco/eco.tcl,assemble,ECO_STEP=assemble)
 	$(call eco_session,$*,flow/lib/finish.tcl,finish)
 	$(if $(filter $*,$(PARTITIONS)),$(call eco_session,$*,flow/lib/abstract.tcl,abstract_SS,ABSTRACT_STAGE=finish VIEW_CORNER=SS))
 	$(if $(filter $*,$(PARTITIONS)),$(call eco_session,$*,flow/lib/abstract.tcl,abstract_TT,ABSTRACT_STAGE=finish VIEW_CORNER=TT))

@@ -3,38 +3,13 @@ source flow/lib/report.tcl
 source flow/lib/routing.tcl
 set start [clock seconds]
 
-# The detailed route runs in a session of its own, on the database alone and with fewer
-# threads (ECO_ROUTE_THREADS), since the router took the lane past 12 GB with four threads and
-# the timing views loaded.
-if {$::env(ECO_STEP) eq "route"} {
-  read_db $build/5_eco_placed.odb
-  set unrouted 0
-  set unguided 0
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
-      continue
-    }
-    if {[$net getWire] eq "NULL"} {
-      incr unrouted
-      if {[llength [$net getGuides]] == 0} {
-        incr unguided
-      }
-    }
-  }
-  puts "ECO route: $unrouted nets without wires, $unguided of them without guides"
-  if {$unguided > 0} {
-    utl::error FLW 81 "$unguided nets to route have no global route guides"
-  }
-  set_routing_layers -signal M2-$max_route_layer -clock M4-$max_route_layer
-  load_routing_settings
-  detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $route_iterations -verbose 1
-  set markers 0
-  if {[file exists $reports/eco_drc.rpt]} {
-    set markers [regexp -all -line {^\s*violation type:} [exec cat $reports/eco_drc.rpt]]
-  }
-  puts "Router markers: $markers"
+# ROUTED DATABASE
+# eco/route.py leaves the routed design as a DEF, which is read back into a database.
+if {[info exists ::env(ECO_STEP)] && $::env(ECO_STEP) eq "assemble"} {
+  read_views
+  read_def $build/5_eco.def
   save_stage 5_eco
-  puts "ECO route done in [expr {[clock seconds] - $start}] s"
+  puts "ECO database assembled in [expr {[clock seconds] - $start}] s"
   return
 }
 
@@ -412,6 +387,9 @@ dict for {name net} $rerouted {
 }
 puts "ECO nets to route: [dict size $rerouted]"
 global_route -end_incremental
+
+# The detailed route of the changed nets is eco/route.py's, in a session of its own.
+file delete $build/eco_rip_nets.txt
 save_stage 5_eco_placed
 
 # CHANGE LIST
