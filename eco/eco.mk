@@ -37,8 +37,9 @@ $(REVB_BUILD)/%/final.gds: $(REVA_BUILD)/%/final.odb $(REVA_SIGNOFF)/%/parasitic
 	  env LEVEL=$* BUILD_DIR=$(abspath $(REVB_BUILD))/$* FLOW_BUILD=$(abspath $(REVB_BUILD)) THREADS=$(ECO_THREADS) \
 	    openroad -python eco/route.py > $(REVB_BUILD)/$*/logs/eco_route_$$pass.log 2>&1; \
 	  status=$$?; grep -E '^(ECO route|Router markers)' $(REVB_BUILD)/$*/logs/eco_route_$$pass.log; \
-	  [ $$status -eq 0 ] && break; \
-	  [ $$status -eq 2 ] && [ $$pass -lt 3 ] || { tail -n 20 $(REVB_BUILD)/$*/logs/eco_route_$$pass.log; exit 1; }; \
+	  [ $$status -eq 0 ] || { tail -n 20 $(REVB_BUILD)/$*/logs/eco_route_$$pass.log; exit 1; }; \
+	  [ -f $(REVB_BUILD)/$*/5_eco.def ] && break; \
+	  [ $$pass -lt 3 ] || { echo "$* revision B: router markers left after three passes"; exit 1; }; \
 	done
 	$(call eco_session,$*,eco/eco.tcl,assemble,ECO_STEP=assemble)
 	$(call eco_session,$*,flow/lib/finish.tcl,finish)

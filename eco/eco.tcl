@@ -137,21 +137,17 @@ for {set round 1} {$round <= 2} {incr round} {
 eco_figures "after $swapped flavour swaps"
 global_route -start_incremental
 
-# SLEW BY BUFFERS AND SIZES
-repair_design -max_utilization 90
-eco_figures "after the electrical repair"
-
-# LONG WIRES
-# The repair times new nets without wires (EST-0027) and the others by revision A's
-# extraction, so it cannot see a net whose driver meets the limit and whose far loads do not
-# (the lane's net28765: 71.6 ps at the driver, 95.0 ps at its loads across 16.9 fF of wire).
-# Such a net gets a repeater half way from its driver to those loads.
-set repeater [lindex [get_lib_cells */BUFx4f_ASAP7_75t_L] 0]
+# SLEW BY BUFFERS
+# New nets are timed without wires (EST-0027) and the others by revision A's extraction, so
+# repair_design cannot judge the nets that it makes: its BUFx2 repeaters left 102 ps behind
+# 11 fF of wire in the lane. Each net still over the limit gets a BUFx6f of L instead: at its
+# driver where the driver itself is slow, else half way from its driver to the slow loads.
+set repeater [lindex [get_lib_cells */BUFx6f_ASAP7_75t_L] 0]
 set repeated 0
 set nets_seen [dict create]
 foreach pin_name [slew_violators] {
   set pin [get_pins -quiet $pin_name]
-  if {$pin eq "" || [get_property $pin direction] ne "input" || [is_clock_pin $pin_name]} {
+  if {$pin eq "" || [is_clock_pin $pin_name]} {
     continue
   }
   set net [get_nets -of_objects $pin]
@@ -161,16 +157,17 @@ foreach pin_name [slew_violators] {
   }
   dict set nets_seen $net_name 1
   set driver [lindex [get_pins -quiet -of_objects $net -filter "direction == output"] 0]
-  if {$driver eq "" || [get_property $driver slew_max] > $slew_target} {
+  if {$driver eq ""} {
     continue
   }
+  set driver_slow [expr {[get_property $driver slew_max] > $slew_target}]
   set loads {}
   set sum_x 0.0
   set sum_y 0.0
   foreach load [get_pins -of_objects $net -filter "direction == input"] {
-    if {[get_full_name $load] eq $pin_name || [get_property $load slew_max] > $slew_target} {
+    if {$driver_slow || [get_full_name $load] eq $pin_name || [get_property $load slew_max] > $slew_target} {
       lappend loads $load
-      lassign [[$block findInst [get_full_name [get_cells -of_objects $load]]] getLocation] x y
+      lassign [[sta::sta_to_db_inst [get_cells -of_objects $load]] getLocation] x y
       set sum_x [expr {$sum_x + $x}]
       set sum_y [expr {$sum_y + $y}]
     }
@@ -178,14 +175,19 @@ foreach pin_name [slew_violators] {
   if {[llength $loads] == 0} {
     continue
   }
-  lassign [[$block findInst [get_full_name [get_cells -of_objects $driver]]] getLocation] driver_x driver_y
-  set x [ord::dbu_to_microns [expr {round(($driver_x + $sum_x / [llength $loads]) / 2)}]]
-  set y [ord::dbu_to_microns [expr {round(($driver_y + $sum_y / [llength $loads]) / 2)}]]
+  lassign [[sta::sta_to_db_inst [get_cells -of_objects $driver]] getLocation] driver_x driver_y
+  if {$driver_slow} {
+    set x [ord::dbu_to_microns $driver_x]
+    set y [ord::dbu_to_microns $driver_y]
+  } else {
+    set x [ord::dbu_to_microns [expr {round(($driver_x + $sum_x / [llength $loads]) / 2)}]]
+    set y [ord::dbu_to_microns [expr {round(($driver_y + $sum_y / [llength $loads]) / 2)}]]
+  }
   insert_buffer -buffer_cell $repeater -load_pins $loads -location [list $x $y] \
     -buffer_name eco_slew -net_name eco_slew_net
   incr repeated
 }
-eco_figures "after $repeated repeaters on long wires"
+eco_figures "after $repeated repeaters"
 
 # HOLD
 # The SDC's 10 ps hold uncertainty applies; setup keeps 3 ps.

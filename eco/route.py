@@ -21,6 +21,8 @@ design = Design(tech)
 design.readDb(f"{build}/5_eco_placed.odb")
 block = design.getBlock()
 design.writeDef(f"{build}/5_eco_placed.def")
+if os.path.exists(f"{build}/5_eco.def"):
+    os.remove(f"{build}/5_eco.def")
 design.evalTclString(f"set_thread_count {threads}")
 design.evalTclString(f"source flow/lib/platform.tcl; source flow/{level}/setup.tcl; source flow/lib/routing.tcl")
 design.evalTclString("set_routing_layers -signal M2-$max_route_layer -clock M4-$max_route_layer")
@@ -155,13 +157,9 @@ if markers:
     with open(rip_file, "w") as handle:
         handle.write("\n".join(sorted(ripped.union(*markers))) + "\n")
     print(f"ECO route: the nets of the markers are listed in {rip_file} for the next pass")
-    sys.exit(2)
-if unrouted:
+elif unrouted:
     print("ECO route: " + " ".join(unrouted[:20]))
     sys.exit(1)
-
-# SPLICE
-design.writeDef(f"{build}/5_eco_routed.def")
 
 
 def net_entries(path):
@@ -182,19 +180,22 @@ def net_entries(path):
     return lines[:start + 1], order, entries, lines[end:]
 
 
-head, order, routed_entries, tail = net_entries(f"{build}/5_eco_routed.def")
-_, _, placed_entries, _ = net_entries(f"{build}/5_eco_placed.def")
-held_names = {net.getName() for net in held}
-spliced = 0
-with open(f"{build}/5_eco.def", "w") as out:
-    out.writelines(head)
-    for name in order:
-        plain_name = name.replace("\\", "")
-        if plain_name in held_names or name in held_names:
-            out.writelines(placed_entries[name])
-            spliced += 1
-        else:
-            out.writelines(routed_entries[name])
-    out.writelines(tail)
-print(f"ECO route: {spliced} held nets' wiring spliced back into {build}/5_eco.def")
-print("ECO route done")
+# SPLICE
+# A pass without markers writes 5_eco.def, the routed nets' wiring with the held nets' own.
+if not markers:
+    design.writeDef(f"{build}/5_eco_routed.def")
+    head, order, routed_entries, tail = net_entries(f"{build}/5_eco_routed.def")
+    _, _, placed_entries, _ = net_entries(f"{build}/5_eco_placed.def")
+    held_names = {net.getName() for net in held}
+    spliced = 0
+    with open(f"{build}/5_eco.def", "w") as out:
+        out.writelines(head)
+        for name in order:
+            if name in held_names or name.replace("\\", "") in held_names:
+                out.writelines(placed_entries[name])
+                spliced += 1
+            else:
+                out.writelines(routed_entries[name])
+        out.writelines(tail)
+    print(f"ECO route: {spliced} held nets' wiring spliced back into {build}/5_eco.def")
+    print("ECO route done")
