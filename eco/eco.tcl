@@ -8,6 +8,11 @@ set start [clock seconds]
 if {[info exists ::env(ECO_STEP)] && $::env(ECO_STEP) eq "assemble"} {
   read_views
   read_def $build/5_eco.def
+  # The DEF carries no global connection rules, so the power stage's are set again; without
+  # them every supply pin of the lane was left on no net (sign-off's grid check, run LB1).
+  add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+  add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+  global_connect
   save_stage 5_eco
   puts "ECO database assembled in [expr {[clock seconds] - $start}] s"
   return

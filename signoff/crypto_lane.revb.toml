@@ -87,14 +87,13 @@ stage = "layout"
 reason = "flops are swapped to scan flops after the floorplan and stitched into chains after placement; scan_en is also the clock gates' test enable"
 
 # REVISION B
-# The ECO may add, resize and move cells and route their nets again; it names what it adds
-# eco_*. The clock tree, pins, ports and outline stay as revision A's, and so does every
-# register's name.
+# The ECO adds buffers (named eco_*), resizes cells and routes their nets again. The clock
+# tree, pins, ports and outline stay as revision A's, no cell of revision A moves, and every
+# register keeps its name. None of the kept items is changed by the cells that the ECO adds,
+# so no exception is listed (run LB1).
 [frozen]
 start = "$reva/crypto_lane/final.odb"
 keep = ["ports", "clock_tree", "logic", "placement", "pins", "pin_order", "outline"]
-except = ["eco_*"]
-reason = "the ECO's hold and slew buffers, named eco_* by eco/eco.tcl"
 
 # HOLD UNCERTAINTY OF THE FOUNDRY CORRELATION
 [[timing.clock]]

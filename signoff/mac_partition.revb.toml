@@ -138,14 +138,13 @@ text = ["done_domain < 4'(DOMAINS)"]
 reason = "a writeback carries the domain of the hint that allocated its line, and hints are sent only for WRITEs of keyed domains 1 to 11 (specification, Hint link); a domain of 12 or more, the false arm, never reaches the writeback table. The text also takes the true arm on the same line, which the errors run reaches"
 
 # REVISION B
-# The ECO may add, resize and move cells and route their nets again; it names what it adds
-# eco_*. The clock tree, pins, ports and outline stay as revision A's, and so does every
-# register's name.
+# The ECO adds buffers (named eco_*), resizes cells and routes their nets again. The clock
+# tree, pins, ports and outline stay as revision A's, no cell of revision A moves, and every
+# register keeps its name. None of the kept items is changed by the cells that the ECO adds,
+# so no exception is listed (run LB1).
 [frozen]
 start = "$reva/mac_partition/final.odb"
 keep = ["ports", "clock_tree", "logic", "placement", "pins", "pin_order", "outline"]
-except = ["eco_*"]
-reason = "the ECO's hold and slew buffers, named eco_* by eco/eco.tcl"
 
 # HOLD UNCERTAINTY OF THE FOUNDRY CORRELATION
 [[timing.clock]]

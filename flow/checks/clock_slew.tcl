@@ -36,11 +36,12 @@ foreach partition $partitions {
 read_verilog $netlist
 link_design $design
 
-# CONSTRAINTS AND PARASITICS
-# The SPEF is read after the SDC, whose port budgets follow the clock arrival.
+# PARASITICS AND CONSTRAINTS
+# The SPEF is read first, as sign-off's timer does, since the SDC's port budgets follow the
+# clock arrival that the parasitics set.
 set ::clock_tree_built 1
-read_sdc $sdc_dir/$level.$mode.sdc
 read_spef $spef
+read_sdc $sdc_dir/$level.$mode.sdc
 report_parasitic_annotation > /dev/null
 set_propagated_clock [all_clocks]
 
