@@ -506,6 +506,21 @@ threads a tool.
      - 16.0%
      - `top_route`_
 
+   * - LB1
+     - crypto_lane
+     - revision B: ECO on L16's final layout for 10 ps hold uncertainty and 75 ps slew, GDS, sign-off by
+       groups (stopped at 12 GB as a whole run): frozen, equiv, rtl, lvs, slack pass; electrical fails on the
+       frozen tree's 12 pins and 3 data pins
+     - +3.6
+     - 0
+     - +1.3
+     - 0
+     - 0
+     - 46,910
+     - 7,169
+     - 44.0%
+     - `revb_eco`_
+
 .. _lane_pipelining: lane_pipelining.rst
 .. _first_placement: first_placement.rst
 .. _lane_route: lane_route.rst
@@ -513,3 +528,4 @@ threads a tool.
 .. _top_placement: top_placement.rst
 .. _mac_route: mac_route.rst
 .. _top_route: top_route.rst
+.. _revb_eco: revb_eco.rst

@@ -1,0 +1,189 @@
+Revision B of the lane by ECO
+=============================
+
+Revision B takes revision A's final routed lane (run L16, signed off with SIGNOFF PASS) to 10 ps of hold
+uncertainty and a 75 ps transition limit, clock paths included, by the ECO in ``eco/``. The clock tree,
+macros, pins and power grid stay as they are. The ECO read L16's ``final.odb`` and the SS and FF parasitics of
+its sign-off run, and wrote its own build folder. Four threads a tool, 12 GB at most a run.
+
+Run LB1: ECO on L16
+-------------------
+
+With the revision B constraints and sign-off's parasitics, L16 read::
+
+   ECO revision A: setup 11.9 ps, hold SS 32.1 ps, hold FF -2.1 ps, 1313 pins over the slew limit
+
+Of the 1,313 pins, 12 are inputs of leaf clock buffers at up to 99.7 ps (below). The ECO aims at 71 ps and
+3 ps of hold beyond the uncertainty, since the nets that it changes are timed without wires until they are
+routed. Its steps and what each left, from its log::
+
+   ECO after 1187 flavour swaps: setup 13.2 ps, hold SS 5.7 ps, hold FF -6.7 ps, 58 pins over the slew limit
+   ECO after 20 repeaters: setup 13.2 ps, hold SS 5.7 ps, hold FF -6.7 ps, 26 pins over the slew limit
+   ECO after hold repair: setup 6.9 ps, hold SS 15.6 ps, hold FF -2.0 ps, 26 pins over the slew limit
+   ECO after 33 slower flavours, 29 buffers and 0 faster flavours at hold endpoints: setup 4.6 ps,
+     hold SS 15.6 ps, hold FF 3.0 ps, 26 pins over the slew limit
+   ECO cells: 100 added, 774 resized, 0 moved
+
+The 26 pins left over 71 ps are the clock tree's and eight output ports at 71.1 to 73.3 ps. The hold misses
+that ``repair_timing -hold`` left (RSZ-0064) are the key registers behind ``line_data``: their clock arrives
+46 ps after the ports' mean at FF and they have 22 to 28 ps of setup, less than a BUFx2 of R costs at SS
+(24.7 ps for 13.7 ps at FF). They got one cell of their hold path a flavour slower or a BUFx2 of SL (16.2 ps
+for 10.2 ps).
+
+The detailed route took four tries:
+
+- A detailed route of the whole routed lane passed 12 GB in its first pass, with four threads and with two,
+  since that pass routes every net again (L16's own route peaked at 18.5 GB).
+- ``eco/route.py`` therefore holds every unchanged net as a special net, with its shapes near the changed
+  nets, and routes the changed nets alone. With the access points stored by L16 the router crashed writing
+  its own back (``odb::dbITerm::setAccessPoint``, signal 11), and with ``-no_pin_access`` it passed 12 GB
+  again. With the stored preferences cleared it finds its own, in 9 GB.
+- The router's write-back drops the wires of special nets, so the routed nets' wiring is spliced into the
+  DEF of the database before the route, which is read back.
+- The first ECO used ``repair_design``, whose BUFx2 repeaters left 102.1 ps behind 11 fF of wire
+  (``_33714_/B``), since it times the nets that it makes without wires (EST-0027). The ECO now puts a
+  BUFx6f of L on each net still over the limit.
+
+The incremental global route also took the nets of the flavour swaps as changed and stripped their wires
+(2,036 nets), so the swaps now come before it starts (236 nets). The route needed two passes. The loop in ``eco/eco.mk`` took the first pass's exit status for a
+failure, so the second pass was started by hand with the same script; the loop now looks for the DEF that a
+pass without markers writes::
+
+   ECO route: 46591 nets held, 656514 of their shapes kept, 232 to route
+   Router markers: 8
+   ECO route: 16 nets ripped up from the markers of earlier passes
+   ECO route: 46583 nets held, 661070 of their shapes kept, 240 to route
+   Router markers: 0
+
+Revision A's finish and abstract stages then gave fill, extraction, GDS and the views. The flow's own
+extraction read 2.0 ps of setup and 6.8 ps of hold with revision A's 6 ps, and three data pins over 75 ps
+(``_38499_/B`` and ``_38505_/A2`` at 80.7 ps behind ``place28750``, which reads 77.3 ps).
+
+Sign-off of LB1
+---------------
+
+``signoff run signoff/crypto_lane.revb.toml -j 4 --out /var/cache/revb_lane_out`` was stopped at 12 GB
+four minutes in, and again with ``-j 2`` after 24 minutes, once ``rtl`` had passed. The first try also
+failed ``frozen``, since its exception ``eco_*`` matched no change (the configuration now lists none). What
+the second try judged::
+
+   PASS  frozen       7 of 7 items passed, 133 s
+   PASS  equiv        6 of 6 items passed, 263 s
+   FAIL  grid         6 of 7 items passed, 325 s
+         fail pins: 620822 supply pins are on no net of their kind (global_connect ties cells that were
+         added late): eco_hold37015/VDD, eco_hold37015/VSS, ...
+   PASS  lvs          7 of 7 items passed, 401 s
+   FAIL  electrical   7 of 13 items passed, 889 s
+         fail slew/func/SS: 15 pins over; worst clkbuf_leaf_3_u_round1.datapath_clk/A 0.1002 ns (at most 0.075)
+   PASS  slack        36 of 36 items passed, 890 s
+   PASS  bench        14 of 14 items passed, 1325 s
+   PASS  rtl          7 of 7 items passed, 1421 s
+
+lock, design, size, structure, placement, crossings, macros, power, parasitics and corners passed too. The
+database that the ECO reads back from DEF had lost the power stage's global connection rules, so the fill
+and the ECO's cells had no supply net in the database (the GDS is not affected, and lvs passed). The rules
+are now set again when the database is read back; LB1's final database was patched the same way and
+``grid`` passed alone (``--only grid,...``, ``/var/cache/revb_lane_out_timing``).
+
+Figures of sign-off's timer, revision A (L16, hold uncertainty 6 ps) against revision B (LB1, 10 ps), in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup A
+     - Setup B
+     - Hold A
+     - Hold B
+   * - func SS
+     - 11.9
+     - 3.6
+     - 36.1
+     - 15.6
+   * - func TT
+     - 86.4
+     - 80.2
+     - 14.4
+     - 8.0
+   * - func FF
+     - 116.3
+     - 116.7
+     - 0.3
+     - 1.3
+   * - shift SS
+     - 5,007.8
+     - 5,004.8
+     - 36.1
+     - 15.6
+   * - shift FF
+     - 5,216.2
+     - 5,216.5
+     - 0.3
+     - 1.3
+
+Revision A read -2.1 ps of hold at FF with 10 ps in the ECO's own session. The own setup check compares
+every endpoint at SS and FF in both modes (``make check-signoff-setup-kept-crypto_lane``, on the two
+sign-off runs' netlists and parasitics): no endpoint that met setup in revision A misses it in revision
+B, and the worst falls from 11.9 to 3.6 ps at func SS, above the floor of 0 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Revision A (L16)
+     - Revision B (LB1)
+   * - pins over 75 ps at SS (sign-off)
+     - 1,313 (12 in the clock tree)
+     - 15 (12 in the clock tree, 3 data pins up to 80.7 ps)
+   * - clock tree pins over 75 ps at SS (own check)
+     - 12, up to 99.7 ps
+     - 12, up to 100.2 ps
+   * - register and SRAM clock pins at SS, worst
+     - 63.1 ps
+     - 63.0 ps
+   * - SLVT cells
+     - 646 of 46,810 (1.4%)
+     - 1,098 of 46,910 (2.3%)
+   * - hold cells, share of cell area
+     - 2,172, 2.21%
+     - 2,252, 2.29%
+   * - cell area
+     - 7,159.7 um2
+     - 7,168.5 um2
+
+The ECO's cells against L16 (``make check-signoff-eco-cells-crypto_lane``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Cells of revision A
+     - Added
+     - Removed
+     - Resized
+     - Moved
+     - Changed
+   * - crypto_lane (each of ``u_lane0`` to ``u_lane3``)
+     - 46,810
+     - 100
+     - 0
+     - 774
+     - 0
+     - 874 (1.87%)
+
+The 100 added cells are 51 hold buffers of ``repair_timing``, 29 hold buffers of the ECO's own and 20
+repeaters. The 774 resized cells are flavour swaps: 1,187 towards SL for slew and 33 back towards R for
+hold, some of them on the same cells. The floorplan and
+scan shift checks pass on LB1's final layout.
+
+What failed or was not checked:
+
+- The 12 clock tree pins over 75 ps are revision A's. The tree is frozen, so revision B misses the limit
+  there at SS, TT and FF (``signoff/pending``).
+- Three data pins behind ``place28750`` read up to 80.7 ps in sign-off's extraction, on a net that the ECO
+  left as it was and that read under 75 ps in revision A; the ECO did not see them in its own session.
+- No whole run reached a verdict under 12 GB. clocks, constrained, sdc, exceptions, goals, routing, drc,
+  gatesim and ir were run alone afterwards (below); mutants, coverage, record, levels and faults were not
+  run on LB1.
+- The MAC partition and the top were not run through the ECO. The scripts take any level, but the top's
+  decap fill and its partitions' views have not been tried.
