@@ -151,6 +151,14 @@ B, and the worst falls from 11.9 to 3.6 ps at func SS, above the floor of 0 ps.
      - 7,159.7 um2
      - 7,168.5 um2
 
+The checks that the second try did not reach were run afterwards by groups, each with its own output
+folder: grid, clocks, constrained, sdc and exceptions pass (``/var/cache/revb_lane_out_timing``), and
+frozen, placement and goals pass (``/var/cache/revb_lane_out_goals``), with sign-off's own count of the
+ECO::
+
+   figures: die_area_um2=19699 core_area_um2=19263 cell_area_um2=7168.5 eco_changed_pct=1.8631
+   cells_added 100, cells_removed 0, cells_resized 774, cells_moved 0, nets_rerouted 231
+
 The ECO's cells against L16 (``make check-signoff-eco-cells-crypto_lane``):
 
 .. list-table::
@@ -182,8 +190,7 @@ What failed or was not checked:
   there at SS, TT and FF (``signoff/pending``).
 - Three data pins behind ``place28750`` read up to 80.7 ps in sign-off's extraction, on a net that the ECO
   left as it was and that read under 75 ps in revision A; the ECO did not see them in its own session.
-- No whole run reached a verdict under 12 GB. clocks, constrained, sdc, exceptions, goals, routing, drc,
-  gatesim and ir were run alone afterwards (below); mutants, coverage, record, levels and faults were not
-  run on LB1.
+- No whole run reached a verdict under 12 GB. mutants, coverage, record, levels and faults were not run on
+  LB1, and neither were gatesim and ir.
 - The MAC partition and the top were not run through the ECO. The scripts take any level, but the top's
   decap fill and its partitions' views have not been tried.
