@@ -62,10 +62,11 @@ extraction read 2.0 ps of setup and 6.8 ps of hold with revision A's 6 ps, and t
 Sign-off of LB1
 ---------------
 
-``signoff run signoff/crypto_lane.revb.toml -j 4 --out /var/cache/revb_lane_out`` was stopped at 12 GB
-four minutes in, and again with ``-j 2`` after 24 minutes, once ``rtl`` had passed. The first try also
-failed ``frozen``, since its exception ``eco_*`` matched no change (the configuration now lists none). What
-the second try judged::
+The whole run, ``signoff run signoff/crypto_lane.revb.toml -j 4`` with the two build folders as ``reva`` and
+``revb``, was tried three times. The first ended four minutes in at 11 GB (terminated, exit status 143) and
+had failed ``frozen``, since its exception ``eco_*`` matched no change (the configuration now lists none).
+The second was stopped at 12 GB three minutes in, and the third, with ``-j 2``, after 24 minutes, once
+``rtl`` had passed. What the third judged::
 
    PASS  frozen       7 of 7 items passed, 133 s
    PASS  equiv        6 of 6 items passed, 263 s
@@ -83,7 +84,7 @@ lock, design, size, structure, placement, crossings, macros, power, parasitics a
 database that the ECO reads back from DEF had lost the power stage's global connection rules, so the fill
 and the ECO's cells had no supply net in the database (the GDS is not affected, and lvs passed). The rules
 are now set again when the database is read back; LB1's final database was patched the same way and
-``grid`` passed alone (``--only grid,...``, ``/var/cache/revb_lane_out_timing``).
+``grid`` passed in a run of its own (below).
 
 Figures of sign-off's timer, revision A (L16, hold uncertainty 6 ps) against revision B (LB1, 10 ps), in ps:
 
@@ -151,10 +152,9 @@ B, and the worst falls from 11.9 to 3.6 ps at func SS, above the floor of 0 ps.
      - 7,159.7 um2
      - 7,168.5 um2
 
-The checks that the second try did not reach were run afterwards by groups, each with its own output
-folder: grid, clocks, constrained, sdc and exceptions pass (``/var/cache/revb_lane_out_timing``), and
-frozen, placement and goals pass (``/var/cache/revb_lane_out_goals``), with sign-off's own count of the
-ECO::
+The checks that the third try did not reach were run afterwards by groups, each with its own output
+folder: grid, clocks, constrained, sdc and exceptions pass, and frozen, placement and goals pass, with
+sign-off's own count of the ECO::
 
    figures: die_area_um2=19699 core_area_um2=19263 cell_area_um2=7168.5 eco_changed_pct=1.8631
    cells_added 100, cells_removed 0, cells_resized 774, cells_moved 0, nets_rerouted 231
