@@ -153,8 +153,8 @@ B, and the worst falls from 11.9 to 3.6 ps at func SS, above the floor of 0 ps.
      - 7,168.5 um2
 
 The checks that the third try did not reach were run afterwards by groups, each with its own output
-folder: grid, clocks, constrained, sdc and exceptions pass, and frozen, placement and goals pass, with
-sign-off's own count of the ECO::
+folder: grid, clocks, constrained, sdc and exceptions pass; gatesim (22 items) and ir pass; and frozen,
+placement and goals pass, with sign-off's own count of the ECO::
 
    figures: die_area_um2=19699 core_area_um2=19263 cell_area_um2=7168.5 eco_changed_pct=1.8631
    cells_added 100, cells_removed 0, cells_resized 774, cells_moved 0, nets_rerouted 231
@@ -190,7 +190,9 @@ What failed or was not checked:
   there at SS, TT and FF (``signoff/pending``).
 - Three data pins behind ``place28750`` read up to 80.7 ps in sign-off's extraction, on a net that the ECO
   left as it was and that read under 75 ps in revision A; the ECO did not see them in its own session.
-- No whole run reached a verdict under 12 GB. mutants, coverage, record, levels and faults were not run on
-  LB1, and neither were gatesim and ir.
+- No whole run reached a verdict under 12 GB. The run of routing and drc ended after the first routing
+  tile without a report, so neither was judged on LB1; the ECO's router left no marker, and lvs traced the
+  GDS without an open or a short. mutants, coverage, record, levels and faults were not run on LB1 (the RTL
+  and the bench are revision A's).
 - The MAC partition and the top were not run through the ECO. The scripts take any level, but the top's
   decap fill and its partitions' views have not been tried.
