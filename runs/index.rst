@@ -510,12 +510,12 @@ threads a tool.
      - crypto_lane
      - revision B: ECO on L16's final layout for 10 ps hold uncertainty and 75 ps slew, GDS, sign-off by
        groups (stopped at 12 GB as a whole run): frozen, equiv, rtl, lvs, slack pass; electrical fails on the
-       frozen tree's 12 pins and 3 data pins; routing and drc not judged
+       frozen tree's 12 pins and 3 data pins, routing on 29 corner spacing violations; drc not judged
      - +3.6
      - 0
      - +1.3
      - 0
-     - -
+     - 29
      - 46,910
      - 7,169
      - 44.0%

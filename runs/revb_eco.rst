@@ -190,9 +190,12 @@ What failed or was not checked:
   there at SS, TT and FF (``signoff/pending``).
 - Three data pins behind ``place28750`` read up to 80.7 ps in sign-off's extraction, on a net that the ECO
   left as it was and that read under 75 ps in revision A; the ECO did not see them in its own session.
-- No whole run reached a verdict under 12 GB. The run of routing and drc ended after the first routing
-  tile without a report, so neither was judged on LB1; the ECO's router left no marker, and lvs traced the
-  GDS without an open or a short. mutants, coverage, record, levels and faults were not run on LB1 (the RTL
+- routing fails on LB1 (run alone afterwards): 29 corner spacing violations (7 on M2, 21 on M3, 1 on M4)
+  between a rerouted net and a held one, such as ``_05233_`` and ``eco_net37010`` at 93.5, 102.1 um. The
+  router, which left no marker of its own, does not hold the rerouted wires to the corner spacing of
+  wires that it takes as special. lvs traced the GDS without an open or a short. drc was not judged: its
+  run ended after the first routing tile without a report.
+- No whole run reached a verdict under 12 GB. mutants, coverage, record, levels and faults were not run on LB1 (the RTL
   and the bench are revision A's).
 - The MAC partition and the top were not run through the ECO. The scripts take any level, but the top's
   decap fill and its partitions' views have not been tried.
