@@ -505,6 +505,19 @@ threads a tool.
      - 7,876
      - 16.0%
      - `top_route`_
+   * - L17
+     - crypto_lane
+     - tree with repeaters on clock wires over 50 um, global route with M6 at 0; detailed route stopped at
+       the 12 GB memory cap
+     - +4.3
+     - 0
+     - +5.6
+     - 0
+     - -
+     - 46,365
+     - 7,182
+     - 43.7%
+     - `lane_route`_
 
 .. _lane_pipelining: lane_pipelining.rst
 .. _first_placement: first_placement.rst

@@ -181,3 +181,94 @@ chains of at most 470 flops, and the scan shift through all 7,511 flops.
 
 .. image:: images/crypto_lane_final.png
    :width: 480
+
+Run L17: a tree for 75 ps, stopped in detailed routing
+------------------------------------------------------
+
+Revision B holds clock paths to 75 ps and cannot rebuild the tree, so revision A's tree must meet that at
+SS. The own clock slew check on L16's final layout, with the parasitics of its sign-off run, finds 12 tree
+pins over the limit in both modes, every one of them the input of a leaf buffer::
+
+   over clkbuf_leaf_1_clk_core/A 99.7 ps
+   over clkbuf_leaf_3_u_round1.datapath_clk/A 99.6 ps
+   CLOCK SLEW crypto_lane func SS: 10383 tree pins (7513 clock pins), worst 99.7 ps at clkbuf_leaf_1_clk_core/A, clock pins worst 63.1 ps, 12 over 75 ps
+
+The key SRAM pair stands between x 50.8 and 84.3 um, from the bottom of the core to y 84.6 um, and the tree
+builder puts the branch buffers for the registers west of it on its east side. Ten of the pins are leaf
+buffers of ``u_round1.datapath_clk`` behind one BUFx12 at (106.0, 15.3) um, whose net crosses the pair
+on M6 for 57 um and then spreads over 79 by 27 um to its loads. The other two are leaf buffers of
+``clk_core`` at x 30 um behind a delay buffer at (87.1, 60.3) um. Their net was routed around the north
+end of the pair, over about 115 um for 57 um of distance and with 2,967 ohm. M6 is the only horizontal
+layer over the SRAMs, and at the stock adjustment of 0.25 the global router sends such nets around them.
+
+We made two changes, both in the lane's routing settings:
+
+- After the tree is balanced, ``repair_clock_nets -max_wire_length 50`` puts LVT repeaters on every longer
+  clock wire (28 buffers on 23 nets). A bound of 40 um, with buffers of any flavour, took 54 buffers on 43
+  nets for the same worst pin and left hold 23 ps further from met after the tree.
+- The global route gives M6 an adjustment of 0. Without it, the repeaters sat at the SRAMs' west edge and
+  the nets into them went around the pair again. The grt stage then started at -158.8 ps of setup and
+  -88.7 ps of hold, and after its repairs it ended at -1.0 ps and -1.3 ps.
+
+The tree was judged at the tree stage and at global route. At the tree stage the own check read the
+stage's database with its placement estimates. At global route it read the same database routed globally
+by a scratch session with the grt stage's settings, since the stage's saved database keeps no global
+route to estimate from. Both modes read alike. The global-route estimate reads high (L16's tree shows 30
+pins over there and 12 once routed), but it does show the detours. The grt stage and the check at
+global route read::
+
+   Setup at global route: WNS -27.3 ps, TNS -670.3 ps
+   Hold at global route: WNS 2.0 ps
+   Setup after repair: WNS 4.3 ps, TNS 0.0 ps
+   Hold after repair: WNS 5.6 ps
+   CLOCK SLEW crypto_lane func SS: 10439 tree pins (7513 clock pins), worst 61.8 ps at clkbuf_0_u_round0.operand_clk/A, clock pins worst 51.1 ps, 0 over 75 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - L16, routed
+     - L17, tree stage
+     - L17, global route
+   * - Tree pins over 75 ps, SS
+     - 12 (L16's tree: 10 at the tree stage, 30 at global route)
+     - 0
+     - 0
+   * - Clock pins over 75 ps, SS
+     - 0
+     - 0
+     - 0
+   * - Worst tree pin, SS / TT / FF
+     - 99.7 / 94.5 / 92.9 ps
+     - 58.3 ps at SS
+     - 61.8 / 45.6 / 43.9 ps
+   * - Worst clock pin, SS / TT
+     - 63.1 / 56.9 ps
+     - 40.5 ps at SS
+     - 51.1 / 45.6 ps
+   * - Setup, hold
+     - +11.9, +0.3 ps (sign-off)
+     - +0.2, +4.2 ps
+     - +4.3, +5.6 ps (L16: +4.8, +0.8)
+   * - Cells, area
+     - 46,810, 7,160 um2
+     - 45,468, 7,095 um2
+     - 46,365, 7,182 um2
+   * - Sign-off
+     - SIGNOFF PASS
+     - not run
+     - not run
+
+At global route the grt stage also repaired fewer cells than in L16 (148 and 12 hold buffers, against 313
+and 9), and the own floorplan check passes on its database: 43.7% utilization, 1.2% SLVT cells and hold
+cells at 2.04% of the cell area.
+
+Detailed routing did not finish. The run had a cap of 12 GB, and the router reached it in its first pass
+twice with four threads, past 20% on the first global route and past 40% on the global route above. With
+two threads it held 9.1 GB at 20%, as with four, so the thread count does not set its size, and that run
+was stopped there. L16's route, on six threads without a cap, peaked at 18.5 GB. So L17 has no final
+layout, no sign-off run and no layout picture, and the lane keeps L16's settings until a route with more
+memory confirms the tree and its sign-off. The two settings and the flow options that they use were
+committed as "Tree stage: a level may bound the tree's wires with LVT repeaters after balancing" and
+"Global route: a level may set its own adjustment for a layer", and then taken out again, so that the
+flow rebuilds L16.
