@@ -108,9 +108,9 @@ include eco/eco.mk
 
 # SIGN-OFF
 # Every level to GDS with the partitions' views taken from their finished layouts, then the
-# whole sign-off run at every level, partitions first, and the own checks on the final
-# databases. A level whose flow stops is reported and the rest go on; the target fails at
-# the end unless every verdict is a pass.
+# whole sign-off run at every level, partitions first, the own checks on the final databases,
+# and revision B by ECO on them (eco/eco.mk). A level whose flow stops is reported and the
+# rest go on; the target fails at the end unless every verdict is a pass.
 SIGNOFF_THREADS ?= 8
 
 signoff:
@@ -125,6 +125,7 @@ signoff:
 	  case "$$verdict" in "SIGNOFF PASS"*) ;; *) failed="$$failed $$level";; esac; \
 	done; \
 	$(MAKE) --no-print-directory signoff-scripts CHECK_STAGE=final REQUIRE_SPEF=1 SIGNOFF_OUT=$(FLOW_BUILD)/signoff || failed="$$failed own-checks"; \
+	$(MAKE) --no-print-directory signoff-revb || failed="$$failed revision-B"; \
 	if [ -n "$$failed" ]; then echo "make signoff: not signed off:$$failed"; exit 1; fi
 
 # HAND-OFF VIEWS

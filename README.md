@@ -10,36 +10,38 @@ and the MAC partition `mac_partition`, with 15 SRAMs.
 
 <img src="runs/images/crypto_lane_final.png" alt="crypto_lane routed" width="360">
 
-The design is **not signed off**. Every level is routed to GDS:
+The design is **not signed off**. Every level has been routed to GDS, but the MAC partition and the top are
+being laid out again after changes that their reports called for:
 
 - The lane ends in SIGNOFF PASS with setup +11.9 ps and hold +0.3 ps (run L16). Its bench reads the RTL of
-  every level, which changed after that run (the MAC partition's ports, the top's constant ties), so its
-  layout was judged again by a whole run at commit "Records: T19 routed to GDS ...": SIGNOFF PASS, 26
-  checks, with the same figures.
-- The MAC partition ends in SIGNOFF OPEN with 22 checks passing (run M18, at commit "MAC partition: six
-  detailed-route passes ..."), on its new netlist (state encodings kept, one-bit ports as scalars) and
-  floorplan S14 (SRAM pairs back to back on the south edge). Every failing check is on the pending list. Its
-  global route converges with no overflow, and six detailed-route passes leave 13,102 markers (M15 after two
-  passes: 35,668), 61% of them in the column between the east outer SRAM and lane 3's line buffer. It reads
-  -626.9 ps of setup, on a path of 25 repeaters from lane 3's line buffer to the AXI write data, and -102.0
-  ps of hold. Its rtl check passes on the final netlist: the scan chains' SI inputs had made it report 2,185
-  registers as differing, and they are held at 0 in the comparison (`runs/mac_route.rst`). The top's runs
-  below took the MAC partition's M15 layout.
-- The top (run T19) is routed against the finished views of both partitions from the MAC partition's S14
-  layout, ties its constant AXI bits itself, splits long clock leaves and repairs slew after the tree. Every
-  sign-off check but lvs was run on its layout with `--only`: 22 pass, and drc, routing, slack, clocks,
-  electrical and levels fail, each on the pending list. It reads -171.7 ps of setup and -67.8 ps of hold at
-  sign-off (T18: -533.2 ps, -245.9 ps); the setup miss of the tree stage sits at the enables of the
-  distributor queue's clock gates, which the tree builder clocks 300 to 400 ps before the registers that
-  launch them. Its router left 494 markers where the channel west of `u_mac` meets the middle channel, and
-  390 of the 427 drc violations in the sampled windows lie inside `u_mac`, from the MAC partition's GDS.
-  The VDD drop is 0.80% at 212.6 mW (`runs/top_route.rst`).
-- No verdict of the top is recorded. The lvs check, which traces the flat GDS of the top and its
+  every level, so its layout was judged again on the present RTL and constraints (whole run at commit
+  "Shift constraints of the partitions: scan_en arrives no earlier than 40 ps ..."; see the table). Its
+  clock tree has 12 tree pins over the 75 ps that revision B allows at SS (worst 99.7 ps); a tree with
+  repeaters on clock wires over 50 um clears them on the global route's estimates (run L17), but its
+  detailed route did not fit in the memory left beside the other runs, so the lane stays on L16.
+- The MAC partition's last whole run (M18, SIGNOFF OPEN, 22 checks pass; 13,102 router markers after six
+  passes, setup -626.9 ps, hold -102.0 ps) is of the earlier RTL and floorplan S14. Since then each lane's
+  line buffer keeps one 256-bit beat register at the pins, so half as many slot wires cross the partition;
+  the SRAMs stand on the north edge with the write data pins in the middle of the south edge (floorplan
+  J3); and the scan enable is built as a tree (4.4 ns from the pin in M18 to about 0.55 ns). J3 places with
+  22% less wire than S14 and reads -123.0 ps of setup at global route against M15's -489.5 ps, but its
+  detailed route's first passes leave about as many violations as S14's (67,981 and 38,232 against 70,324
+  and 36,280), mostly on M2 and M3. A review of J3 found its link captures late after the tree
+  (`doc/design_review.rst`). Run M19 routes J3 (`runs/mac_route.rst`).
+- The top's last layout (T19, every sign-off check but lvs: 22 pass; setup -171.7 ps, hold -67.8 ps) is of
+  the earlier RTL. Since then the synchronized core reset passes one register stage fixed beside each
+  partition's `rst_n` pin and one for the top's own logic (the reset edges move one edge later, and the
+  testbench checks the new ones), the distributor queue's entries hold by load enables instead of clock
+  gates on the early tree, the scan enable is built as a tree at every level within a shared budget
+  (`doc/constraints.rst`), and both changes passed a review (`doc/design_review.rst`). A placement of the
+  top against J3 (T20) was stopped to leave the machine's memory to M19's detailed route.
+- No verdict of the top is recorded. The lvs check of the top, which traces the flat GDS of the top and its
   partitions, was stopped by the kernel at the machine's 47 GB in three whole runs (T15, T18) and again when
-  run alone on T19 (44 GB). This is a tool item in `signoff/pending`. An own check stands in for the top's
-  lvs: the top's GDS with its partitions and SRAMs replaced by their pins, extracted flat in KLayout, with
-  every signal pin probed for opens and shorts (`make signoff-scripts`); on T19 it finds 7 shorts in that
-  channel.
+  run alone on T19 (44 GB). This is a tool item in `signoff/pending`. An own check stands in for it: the
+  top's GDS with its partitions and SRAMs replaced by their pins, extracted flat in KLayout, with every
+  signal pin probed for opens and shorts (`make signoff-scripts`); on T19 it finds 7 shorts.
+- `make handoff` writes the hand-off views of each level (`doc/integration.rst`); they were built from L16,
+  M18 and T19.
 
 The RTL is frozen (Specification, RTL freeze). The open items are listed in `signoff/pending`, and the runs
 behind every figure in `runs/`.
@@ -64,11 +66,30 @@ PASS with 26 checks, run recorded", whose bench and mutants run the top's bench.
 | Utilization | 46% lanes, 52% MAC partition, on the final layout | lane 43.9% routed (L16); MAC 53.7% routed (M15) | met on both partitions within the floorplan check's 3 points |
 | Outline, channels, edges, layers | 2:1 die, channels at most 12 um, pin edges, M6 partitions, M7 top | floorplan check passes on the routed lane (L16), the routed MAC partition (M15) and the routed top (T19); outlines in the specification | met |
 | SLVT share | at most 28% of cells | lane 1.4% routed (L16), MAC partition 7.0% routed (M15), top 9.6% routed (T19) | met |
-| Max transition | 100 ps (75 ps on clock paths; 60 ps clock pins at TT) | lane: none over at SS, clock pins at most 56.9 ps at TT (sign-off, L16); MAC partition: 2,506 pins over at SS (worst 728 ps), clock pins up to 213.0 ps at TT (M18); top: 449 pins over at SS, worst 493 ps, clock pins up to 162.9 ps at TT (T19) | met on the lane |
+| Max transition | 100 ps (75 ps on clock paths; 60 ps clock pins at TT) | lane: none over at SS, clock pins at most 56.9 ps at TT (sign-off, L16), but 12 clock tree pins over 75 ps at SS, worst 99.7 ps (own clock slew check, L16); MAC partition: 2,506 pins over at SS (worst 728 ps), clock pins up to 213.0 ps at TT (M18); top: 449 pins over at SS, worst 493 ps, clock pins up to 162.9 ps at TT (T19) | lane meets 100 ps; 75 ps on clock paths missed at every level |
 | Hold buffers | under 10% of cell area | lane 2.21% routed (L16); MAC partition 6.11% routed (M15); top 9.46% routed (T19) | met |
 | Static IR drop | 3% per rail (1% top, 2% partitions) | lane 0.43% at 28.8 mW (L16); MAC partition 1.13% at 56.0 mW (M18); top 0.80% on VDD at 212.6 mW (T19, ir run with `--only`) | met |
 | Sign-off | SIGNOFF PASS at every level, both revisions | lane SIGNOFF PASS, 26 checks (L16); MAC partition SIGNOFF OPEN, 22 checks pass (M18; M15 on the current RTL the same); top: every check but lvs run on T19, 22 pass and 6 fail; lvs stopped on the machine's memory, so no verdict | open |
+| Revision B: hold at 10 ps uncertainty | hold at least 0 at SS and FF | lane +1.3 ps at FF, +15.6 ps at SS (LB1) | met on the lane; MAC partition and top not run |
+| Revision B: max transition 75 ps | clock paths included | lane: 15 pins over at SS, 12 of them in the frozen tree (up to 100.2 ps) and 3 data pins (up to 80.7 ps) (LB1) | missed |
+| Revision B: no setup lost | every endpoint that met setup still meets it; worst not below revision A's or 0 | lane: no endpoint lost; worst at SS from +11.9 ps to +3.6 ps (LB1) | met on the lane |
+| Revision B: ECO share | at most 3% of cells added, resized or moved; hold cells under 10%; SLVT at most 28% | lane 874 of 46,810 cells (1.87%), hold cells 2.29%, SLVT 2.3% (LB1) | met on the lane |
+| Revision B: frozen and equivalent | clock tree, macros, pins, grid frozen; netlist equal to the RTL | lane: frozen, equiv and rtl pass (LB1) | met on the lane |
+| Revision B sign-off | SIGNOFF PASS at every level | lane: electrical (15 pins) and routing (29 spacing violations from the ECO's route) fail, drc not judged, no whole run fitted in 12 GB beside the other runs (LB1); MAC partition and top not run | open |
 | Size | lane 27,000, MAC 18,000, top 10,000 cells (estimates; ceilings 1.5 times twice these) | 36,276, 39,372, 20,045 synthesized | under the ceilings; planned sizes corrected in `doc/plan.rst` |
+
+## Revision B
+
+Revision B (hold uncertainty 10 ps, maximum transition 75 ps on every path) is reached by an ECO on each level's
+revision A routed database (`make eco-revb-LEVEL`, `eco/`), judged by its own sign-off configuration
+(`signoff/LEVEL.revb.toml`) with `[frozen]` against revision A. Cells changed by the ECO, counted against
+revision A's database (`flow/checks/eco_cells.py`):
+
+| Instance | Cells (revision A) | Added | Removed | Resized | Moved | Changed |
+|---|---|---|---|---|---|---|
+| each lane copy (`crypto_lane`, LB1 on L16) | 46,810 | 100 | 0 | 774 | 0 | 874 (1.87%) |
+| `u_mac` | not run | | | | | |
+| the top's own cells | not run | | | | | |
 
 ## Layout of the repository
 
@@ -98,10 +119,11 @@ flow platform. `make model` also needs `rumur` (Debian package).
 | `make place` | synthesis, floorplan, power grid, scan and global placement of every level, partitions first |
 | `make place-LEVEL` | the same for one level (`crypto_lane`, `mac_partition`, `write_engine`) |
 | `make cts-LEVEL`, `grt-LEVEL`, `route-LEVEL`, `eco-LEVEL`, `finish-LEVEL` | clock tree, global route, detailed route, the slew ECO on the routed database, and fill with extraction and GDS; each saves its database |
-| `make signoff` | every level to GDS, the whole `signoff run` at every level, then the own checks on the final databases |
+| `make signoff` | every level to GDS, the whole `signoff run` at every level, the own checks on the final databases, then revision B by ECO and its sign-off (`make signoff-revb`) |
 | `make signoff-scripts` | the own checks: floorplan and design targets, scan flush, four-state reset, flat timing (`CHECK_STAGE` selects the database), and the top's connectivity on its final GDS, which stands in for the top's lvs check |
 | `make signoff-scripts-bad` | each own check on the bad input that it must reject |
 | `make handoff` | the hand-off views of every level into `FLOW_BUILD/handoff/REVISION/`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF of each corner and SDC of each mode, from each level's final layout and sign-off parasitics (`doc/integration.rst`); `make handoff-bad` shows a missing input stopping it |
+| `make eco-revb-LEVEL`, `make signoff-revb`, `make signoff-scripts-revb` | revision B: the ECO on a level's revision A routed database into its own build folder, the sign-off of every level's revision B, and the own checks on it (cells changed, setup kept, clock slew) |
 | `make model` | the Murphi protocol models (outside CI) |
 
 Build output goes to `build/`, which may be a link to a cache folder. A stage is rerun only when the content
