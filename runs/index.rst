@@ -468,6 +468,69 @@ threads a tool.
      - 10,593
      - 53.7%
      - `mac_route`_
+   * - J1
+     - mac_partition
+     - beat register, floorplan S14: global placement diverged twice (stopped)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `mac_route`_
+   * - J2
+     - mac_partition
+     - beat register, SRAMs on the north edge: global placement; tree read hold -575 ps (low halves' gate in the
+       fence)
+     - 0.0
+     - 0.0
+     - +18.2
+     - -
+     - -
+     - 58,571
+     - 9,158
+     - 46.1%
+     - `mac_route`_
+   * - J3
+     - mac_partition
+     - J2 with the gate out of the fence, write data pins in the middle, scan enable tree, incremental placement
+       without timing: global placement (790,084 um, 37,649 edges short at the lane's adjustments)
+     - -0.7
+     - -1.3
+     - +20.2
+     - -
+     - -
+     - 59,337
+     - 9,188
+     - 46.3%
+     - `mac_route`_
+   * - J3
+     - mac_partition
+     - tree and repair; global route at the partition's adjustments (no overflow, 8 iterations)
+     - -123.0
+     - -96,908
+     - -119.4
+     - 0
+     - -
+     - 71,351
+     - 10,341
+     - 52.1%
+     - `mac_route`_
+   * - T20
+     - write_engine
+     - global placement against J3's placed views with the reset stages, load enables and scan enable tree;
+       stopped to leave memory to J3's detailed route
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `top_route`_
    * - T19
      - write_engine
      - global placement, MAC views from M15's tree, constant AXI bits tied at the top

@@ -671,3 +671,24 @@ The top's own timing views read -171.7 ps of setup at SS on the core reset into 
 the same reset 47 ps further behind inside the partition and 189 ps behind inside lane 3, whose views hide
 the reset's tree inside the lane. The reset's branch from the top's synchronizer into every partition and
 the scan enable's tree into lane 2 and ``u_mac`` are the crossings to mend in the next top layout.
+
+Changes after T19, and placement T20
+------------------------------------
+
+T19's reports called for three changes in the top, which are in the RTL and the flow but not yet laid out:
+
+- The synchronized core reset passes one register stage on its way to each level. The floorplan fixes each
+  partition's stage and the inverter on its output 1.5 um outside a lane's edge at the pin's height, and 3 um
+  below ``u_mac``'s south edge at the pin's x (T20's floorplan: ``u_lane0_reset`` at x = 161.5 um, y = 236.9
+  um, ``mac_rst_n`` at x = 281.6 um, y = 22.8 um). The reset edges move one edge later, and the testbench
+  checks the new ones (every bench run passes).
+- The distributor queue's 32 entries hold their value by load enables instead of clock gates, which the tree
+  builder had put on the early tree (T19's worst setup at the tree stage and its port register skew).
+- The scan enable is built as a tree (five levels at the top, 255 buffers for 642 repair buffers in a row).
+
+A placement of the top against J3's placed views (T20) showed that the incremental placement which puts back
+the cells taken off the partitions had grown the wire from 1.42 to 1.80 million um. The placement was put back
+as it was before that pass, but the buffers that the timing-driven pass had kept stayed, and the electrical
+repair then inserted 56,939 buffers on 13,435 nets (setup -3,951 ps before repair). The top now runs that
+pass without timing, as the MAC partition does. T20 was started again and stopped during placement to leave
+the machine's memory to J3's detailed route, so the top has no layout of the present RTL.
