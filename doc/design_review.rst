@@ -63,8 +63,11 @@ later stage (routing, sign-off, ECO) say so.
      - reset runs; sign-off ``crossings`` and ``timing`` on the synchronizer inputs
    * - Revision B could not be signed off through the revision A limits
      - serious
-     - revision B has its own limits, locked when the ECO starts
-     - revision B sign-off runs (ECO stage)
+     - revision B has a sign-off configuration of its own for each level, which includes the level's locked
+       limits and adds its own targets: the ECO's constraints (10 ps hold uncertainty, 75 ps transition on
+       every path), ``[frozen]`` against revision A's database and the ECO's share of changed cells
+     - revision B sign-off runs: the lane's (LB1, not yet a whole run); the MAC partition's and the top's not
+       run
    * - Revision A built to 100 ps slew leaves clock pins and transmit-bus wires at 90 ps that the frozen tree
        cannot bring to 75 ps in the ECO
      - serious
