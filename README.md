@@ -14,8 +14,8 @@ The design is **not signed off**. Every level has been routed to GDS, but the MA
 being laid out again after changes that their reports called for:
 
 - The lane ends in SIGNOFF PASS with setup +11.9 ps and hold +0.3 ps (run L16). Its bench reads the RTL of
-  every level, so its layout was judged again on the present RTL and constraints (whole run at commit
-  "Shift constraints of the partitions: scan_en arrives no earlier than 40 ps ..."; see the table). Its
+  every level, so its layout was judged again on the present RTL and constraints: SIGNOFF PASS with 28
+  checks (whole run at commit "Lane judged again on the present RTL and constraints ..."). Its
   clock tree has 12 tree pins over the 75 ps that revision B allows at SS (worst 99.7 ps); a tree with
   repeaters on clock wires over 50 um clears them on the global route's estimates (run L17), but its
   detailed route did not fit in the memory left beside the other runs, so the lane stays on L16.
@@ -48,16 +48,16 @@ behind every figure in `runs/`.
 
 ## Targets and results
 
-Simulation figures come from the lane's whole sign-off run (L16) at commit "Lane signed off (L16): SIGNOFF
-PASS with 26 checks, run recorded", whose bench and mutants run the top's bench. Timing is at SS (0.63 V,
+Simulation figures come from the lane's whole sign-off run of L16's layout at commit "Lane judged again on
+the present RTL and constraints ...", whose bench and mutants run the top's bench. Timing is at SS (0.63 V,
 100 C) with 5% OCV, with ideal clocks at placement and propagated clocks (hold also at FF) after the tree.
 
 | Target | Specification | Measured | Status |
 |---|---|---|---|
 | Throughput | at most 7.5 cycles per line (four lines per 30 cycles) | 6.94 (bench workload) | met in RTL simulation |
-| Write latency | at most 52 cycles | 52 (bench latency run) | met, no margin |
+| Write latency | at most 52 cycles | 50 (bench latency run) | met |
 | MAC latency, cache hit | at most 88 cycles | 84 (bench latency run) | met |
-| Top testbench | every run passes | 11 of 11 runs pass, and on the lane's netlists from random starts (gatesim, L16) | met |
+| Top testbench | every run passes | 12 of 12 runs pass, among them the reset runs on the new core reset edges, and on the lane's netlists from random starts (gatesim, L16) | met |
 | Mutants | 85% of 30, 70% of 20 in control | top 28 of 30, 20 of 20; lane 30 of 30, 19 of 20 | met, three survivors listed in `doc/verification.rst` |
 | Coverage | 90% of lines and branches at every level | 100% and 100% at every level, three points excluded with reasons | met |
 | clk_core 1.0 GHz, lane | setup slack at least 0 at sign-off; -50 ps at placement | +5.7 ps placed; +11.9 ps setup, +0.3 ps hold at sign-off (L16) | met |
@@ -69,7 +69,7 @@ PASS with 26 checks, run recorded", whose bench and mutants run the top's bench.
 | Max transition | 100 ps (75 ps on clock paths; 60 ps clock pins at TT) | lane: none over at SS, clock pins at most 56.9 ps at TT (sign-off, L16), but 12 clock tree pins over 75 ps at SS, worst 99.7 ps (own clock slew check, L16); MAC partition: 2,506 pins over at SS (worst 728 ps), clock pins up to 213.0 ps at TT (M18); top: 449 pins over at SS, worst 493 ps, clock pins up to 162.9 ps at TT (T19) | lane meets 100 ps; 75 ps on clock paths missed at every level |
 | Hold buffers | under 10% of cell area | lane 2.21% routed (L16); MAC partition 6.11% routed (M15); top 9.46% routed (T19) | met |
 | Static IR drop | 3% per rail (1% top, 2% partitions) | lane 0.43% at 28.8 mW (L16); MAC partition 1.13% at 56.0 mW (M18); top 0.80% on VDD at 212.6 mW (T19, ir run with `--only`) | met |
-| Sign-off | SIGNOFF PASS at every level, both revisions | lane SIGNOFF PASS, 26 checks (L16); MAC partition SIGNOFF OPEN, 22 checks pass (M18; M15 on the current RTL the same); top: every check but lvs run on T19, 22 pass and 6 fail; lvs stopped on the machine's memory, so no verdict | open |
+| Sign-off | SIGNOFF PASS at every level, both revisions | lane SIGNOFF PASS, 28 checks (L16, judged again on the present RTL); MAC partition SIGNOFF OPEN, 22 checks pass (M18, earlier RTL and floorplan); top: every check but lvs run on T19, 22 pass and 6 fail; lvs stopped on the machine's memory, so no verdict | open |
 | Revision B: hold at 10 ps uncertainty | hold at least 0 at SS and FF | lane +1.3 ps at FF, +15.6 ps at SS (LB1) | met on the lane; MAC partition and top not run |
 | Revision B: max transition 75 ps | clock paths included | lane: 15 pins over at SS, 12 of them in the frozen tree (up to 100.2 ps) and 3 data pins (up to 80.7 ps) (LB1) | missed |
 | Revision B: no setup lost | every endpoint that met setup still meets it; worst not below revision A's or 0 | lane: no endpoint lost; worst at SS from +11.9 ps to +3.6 ps (LB1) | met on the lane |
