@@ -322,8 +322,10 @@ proc build_enable_tree {port_name leaf_um} {
         incr sum_y $y
       }
       set name "scan_enable_tree_${level}_$index"
+      # A net may not share its buffer's name: the netlist then names a wire and a cell alike,
+      # and the sign-off extraction attached no parasitics to 317 such nets of run M19.
       set buffer [odb::dbInst_create $block $master $name]
-      set net [odb::dbNet_create $block $name]
+      set net [odb::dbNet_create $block ${name}_net]
       [$buffer findITerm Y] connect $net
       [$buffer findITerm A] connect $port_net
       foreach iterm $members {
