@@ -518,6 +518,18 @@ threads a tool.
      - 10,341
      - 52.1%
      - `mac_route`_
+   * - M19
+     - mac_partition
+     - J3: global route (no overflow), detailed route six passes, ECO, GDS; sign-off OPEN (22 checks pass)
+     - -199.1
+     - -130,400
+     - -125.7
+     - 0
+     - 17,505
+     - 71,351
+     - 10,237
+     - 51.6%
+     - `mac_route`_
    * - T20
      - write_engine
      - global placement against J3's placed views with the reset stages, load enables and scan enable tree;

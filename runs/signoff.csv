@@ -16,19 +16,19 @@ crypto_lane,timed_endpoints,39209
 crypto_lane,wire_length_um,374486
 mac_partition,bench_cycles_per_line,6.94
 mac_partition,bench_mac_latency_cycles,84
-mac_partition,bench_write_latency_cycles,52
-mac_partition,cell_area_um2,10488.3
-mac_partition,core_area_um2,26894.4
-mac_partition,die_area_um2,27398.4
+mac_partition,bench_write_latency_cycles,50
+mac_partition,cell_area_um2,10236.6
+mac_partition,core_area_um2,27026.2
+mac_partition,die_area_um2,27531.4
 mac_partition,excepted_endpoints,0
-mac_partition,exceptions,2
-mac_partition,hold_slack_ns,-0.103496
+mac_partition,exceptions,1
+mac_partition,hold_slack_ns,-0.12569
 mac_partition,period_ns,1
-mac_partition,power_mw,56.0167
-mac_partition,setup_slack_ns,-0.630259
-mac_partition,synth_cells,39284
-mac_partition,timed_endpoints,49582
-mac_partition,wire_length_um,1.02432e+06
+mac_partition,power_mw,55.3309
+mac_partition,setup_slack_ns,-0.199086
+mac_partition,synth_cells,40359
+mac_partition,timed_endpoints,61349
+mac_partition,wire_length_um,803087
 write_engine,bench_cycles_per_line,6.94
 write_engine,bench_mac_latency_cycles,84
 write_engine,bench_write_latency_cycles,52

@@ -19,15 +19,15 @@ being laid out again after changes that their reports called for:
   clock tree has 12 tree pins over the 75 ps that revision B allows at SS (worst 99.7 ps); a tree with
   repeaters on clock wires over 50 um clears them on the global route's estimates (run L17), but its
   detailed route did not fit in the memory left beside the other runs, so the lane stays on L16.
-- The MAC partition's last whole run (M18, SIGNOFF OPEN, 22 checks pass; 13,102 router markers after six
-  passes, setup -626.9 ps, hold -102.0 ps) is of the earlier RTL and floorplan S14. Since then each lane's
-  line buffer keeps one 256-bit beat register at the pins, so half as many slot wires cross the partition;
-  the SRAMs stand on the north edge with the write data pins in the middle of the south edge (floorplan
-  J3); and the scan enable is built as a tree (4.4 ns from the pin in M18 to about 0.55 ns). J3 places with
-  22% less wire than S14 and reads -123.0 ps of setup at global route against M15's -489.5 ps, but its
-  detailed route's first passes leave about as many violations as S14's (67,981 and 38,232 against 70,324
-  and 36,280), mostly on M2 and M3. A review of J3 found its link captures late after the tree
-  (`doc/design_review.rst`). Run M19 routes J3 (`runs/mac_route.rst`).
+- The MAC partition ends in SIGNOFF OPEN with 22 checks passing (run M19, its figures recorded in
+  `runs/signoff.csv`). Since M18 each lane's line buffer keeps one 256-bit beat register at the pins, so half
+  as many slot wires cross the partition; the SRAMs stand on the north edge with the write data pins in the
+  middle of the south edge (floorplan J3); and the scan enable is built as a tree (4.4 ns from the pin in
+  M18 to about 0.55 ns). M19 carries 22% less wire than M18 and reads setup -199.1 ps and hold -125.7 ps
+  (M18: -626.9 ps, -102.0 ps), but six detailed-route passes leave 17,505 violations (M18: 13,102), 71% of
+  them in the 14.6 um between way 1's and the tag SRAM's facing pin edges; routing, drc, lvs, slack, clocks
+  and electrical are on the pending list. A review of J3 found its link captures late after the tree and
+  four smaller faults (`doc/design_review.rst`, `runs/mac_route.rst`).
 - The top's last layout (T19, every sign-off check but lvs: 22 pass; setup -171.7 ps, hold -67.8 ps) is of
   the earlier RTL. Since then the synchronized core reset passes one register stage fixed beside each
   partition's `rst_n` pin and one for the top's own logic (the reset edges move one edge later, and the
@@ -61,15 +61,15 @@ the present RTL and constraints ...", whose bench and mutants run the top's benc
 | Mutants | 85% of 30, 70% of 20 in control | top 28 of 30, 20 of 20; lane 30 of 30, 19 of 20 | met, three survivors listed in `doc/verification.rst` |
 | Coverage | 90% of lines and branches at every level | 100% and 100% at every level, three points excluded with reasons | met |
 | clk_core 1.0 GHz, lane | setup slack at least 0 at sign-off; -50 ps at placement | +5.7 ps placed; +11.9 ps setup, +0.3 ps hold at sign-off (L16) | met |
-| clk_core 1.0 GHz, MAC partition | as above | +0.3 ps placed (M6); new netlist and floorplan S14: -4.7 ps placed, -44.6 ps and hold -7.6 ps after the tree (M14); -626.9 ps setup, -102.0 ps hold at sign-off (M18; M15: -630.3 ps, -103.5 ps) | placement mark met; open at sign-off (`runs/mac_route.rst`) |
+| clk_core 1.0 GHz, MAC partition | as above | +0.3 ps placed (M6); floorplan J3: -0.7 ps placed, -54.2 ps and hold -45.2 ps after the tree, -123.0 ps at global route; -199.1 ps setup, -125.7 ps hold at sign-off (M19; M18 on S14: -626.9 ps, -102.0 ps) | placement mark met; open at sign-off (`runs/mac_route.rst`) |
 | clk_core and clk_pt, top | as above, clk_pt 1.2 GHz (-42 ps at placement) | -32.4 ps on clk_core, 0.0 ps on clk_pt placed (T15); -75.9 ps placed against the MAC partition's S14 views (T19); -171.7 ps setup and -67.8 ps hold at sign-off with `--only` (T19; T18: -533.2 ps, -245.9 ps) | placement mark missed at T19; open after it (`runs/top_route.rst`) |
-| Utilization | 46% lanes, 52% MAC partition, on the final layout | lane 43.9% routed (L16); MAC 53.7% routed (M15) | met on both partitions within the floorplan check's 3 points |
+| Utilization | 46% lanes, 52% MAC partition, on the final layout | lane 43.9% routed (L16); MAC 51.6% routed (M19) | met on both partitions within the floorplan check's 3 points |
 | Outline, channels, edges, layers | 2:1 die, channels at most 12 um, pin edges, M6 partitions, M7 top | floorplan check passes on the routed lane (L16), the routed MAC partition (M15) and the routed top (T19); outlines in the specification | met |
 | SLVT share | at most 28% of cells | lane 1.4% routed (L16), MAC partition 7.0% routed (M15), top 9.6% routed (T19) | met |
-| Max transition | 100 ps (75 ps on clock paths; 60 ps clock pins at TT) | lane: none over at SS, clock pins at most 56.9 ps at TT (sign-off, L16), but 12 clock tree pins over 75 ps at SS, worst 99.7 ps (own clock slew check, L16); MAC partition: 2,506 pins over at SS (worst 728 ps), clock pins up to 213.0 ps at TT (M18); top: 449 pins over at SS, worst 493 ps, clock pins up to 162.9 ps at TT (T19) | lane meets 100 ps; 75 ps on clock paths missed at every level |
+| Max transition | 100 ps (75 ps on clock paths; 60 ps clock pins at TT) | lane: none over at SS, clock pins at most 56.9 ps at TT (sign-off, L16), but 12 clock tree pins over 75 ps at SS, worst 99.7 ps (own clock slew check, L16); MAC partition: 1,912 pins over at SS (worst 508 ps), clock pins up to 182.1 ps at TT (M19); top: 449 pins over at SS, worst 493 ps, clock pins up to 162.9 ps at TT (T19) | lane meets 100 ps; 75 ps on clock paths missed at every level |
 | Hold buffers | under 10% of cell area | lane 2.21% routed (L16); MAC partition 6.11% routed (M15); top 9.46% routed (T19) | met |
-| Static IR drop | 3% per rail (1% top, 2% partitions) | lane 0.43% at 28.8 mW (L16); MAC partition 1.13% at 56.0 mW (M18); top 0.80% on VDD at 212.6 mW (T19, ir run with `--only`) | met |
-| Sign-off | SIGNOFF PASS at every level, both revisions | lane SIGNOFF PASS, 28 checks (L16, judged again on the present RTL); MAC partition SIGNOFF OPEN, 22 checks pass (M18, earlier RTL and floorplan); top: every check but lvs run on T19, 22 pass and 6 fail; lvs stopped on the machine's memory, so no verdict | open |
+| Static IR drop | 3% per rail (1% top, 2% partitions) | lane 0.43% at 28.8 mW (L16); MAC partition 0.79% at 55.3 mW (M19); top 0.80% on VDD at 212.6 mW (T19, ir run with `--only`) | met |
+| Sign-off | SIGNOFF PASS at every level, both revisions | lane SIGNOFF PASS, 28 checks (L16, judged again on the present RTL); MAC partition SIGNOFF OPEN, 22 checks pass (M19); top: every check but lvs run on T19, 22 pass and 6 fail; lvs stopped on the machine's memory, so no verdict | open |
 | Revision B: hold at 10 ps uncertainty | hold at least 0 at SS and FF | lane +1.3 ps at FF, +15.6 ps at SS (LB1) | met on the lane; MAC partition and top not run |
 | Revision B: max transition 75 ps | clock paths included | lane: 15 pins over at SS, 12 of them in the frozen tree (up to 100.2 ps) and 3 data pins (up to 80.7 ps) (LB1) | missed |
 | Revision B: no setup lost | every endpoint that met setup still meets it; worst not below revision A's or 0 | lane: no endpoint lost; worst at SS from +11.9 ps to +3.6 ps (LB1) | met on the lane |
