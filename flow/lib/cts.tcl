@@ -147,6 +147,26 @@ clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
   -root_buf BUFx12_ASAP7_75t_L -buf_list $clock_buffers
 detailed_placement
 
+# LONG CLOCK WIRES
+# A level may bound the length of the tree's wires (clock_max_wire_um). Repeaters go on
+# every longer wire, after the tree has been balanced, and they are LVT like the tree. In
+# the lane, branch buffers east of the key SRAM pair fed leaf buffers west of it over up to
+# 115 um of routed wire, and 12 leaf buffer inputs switched in up to 99.7 ps at SS (L16).
+load_routing_settings
+if {$clock_max_wire_um > 0} {
+  set other_flavours {}
+  foreach vt $vt_list {
+    if {$vt ne "LVT"} {
+      lappend other_flavours *_ASAP7_75t_[vt_tag $vt]
+    }
+  }
+  set_dont_use [get_lib_cells $other_flavours]
+  repair_clock_nets -max_wire_length $clock_max_wire_um
+  unset_dont_use [get_lib_cells $other_flavours]
+  set_dont_use $::dont_use
+  detailed_placement
+}
+
 # LONG CLOCK LEAVES
 # The tree builder clusters the registers of large clock nets, but leaves a small gated net
 # as a star over its registers' region. At the top, gated nets of a few registers spread
@@ -158,7 +178,6 @@ detailed_placement
 # 131.2 ps) and moved the registers' mean insertion by 8 ps. Buffering every clock wire
 # over 40 um instead (repair_clock_nets) also cleared the slew, but after the tree had been
 # balanced, and the setup skew that the tree reports grew from 543 ps to 647 ps.
-load_routing_settings
 if {$clock_leaf_span_um > 0} {
   split_clock_leaves $clock_leaf_span_um BUFx8_ASAP7_75t_L
   detailed_placement

@@ -13,6 +13,9 @@ set_routing_layers -signal M2-$max_route_layer -clock M4-$max_route_layer
 load_routing_settings
 set_global_routing_layer_adjustment M2-$max_route_layer $layer_adjustment
 set_global_routing_layer_adjustment M2 $m2_adjustment
+dict for {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 
 # CLOCK WIRE RULES
 # A level may route its clock nets at the default width and spacing.
