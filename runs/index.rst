@@ -594,6 +594,19 @@ threads a tool.
      - 43.7%
      - `lane_route`_
 
+   * - L17
+     - crypto_lane
+     - L17's tree: detailed route (seven passes, no violation), ECO, GDS; sign-off PASS (28 checks), no tree pin
+       over 75 ps at SS
+     - +10.8
+     - 0
+     - +1.5
+     - 0
+     - 0
+     - -
+     - 7,111
+     - 43.7%
+     - `lane_route`_
    * - LB1
      - crypto_lane
      - revision B: ECO on L16's final layout for 10 ps hold uncertainty and 75 ps slew, GDS, sign-off by

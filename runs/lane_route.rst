@@ -182,8 +182,8 @@ chains of at most 470 flops, and the scan shift through all 7,511 flops.
 .. image:: images/crypto_lane_final.png
    :width: 480
 
-Run L17: a tree for 75 ps, stopped in detailed routing
-------------------------------------------------------
+Run L17: a tree for 75 ps
+-------------------------
 
 Revision B holds clock paths to 75 ps and cannot rebuild the tree, so revision A's tree must meet that at
 SS. The own clock slew check on L16's final layout, with the parasitics of its sign-off run, finds 12 tree
@@ -272,3 +272,38 @@ memory confirms the tree and its sign-off. The two settings and the flow options
 committed as "Tree stage: a level may bound the tree's wires with LVT repeaters after balancing" and
 "Global route: a level may set its own adjustment for a layer", and then taken out again, so that the
 flow rebuilds L16.
+
+The tree was then routed with the memory that the MAC partition's route had freed (six threads, a cap of 22
+GB): the route, ECO and finish stages ran on L17's tree and global route, the detailed router left no
+violation, and the lane's whole sign-off run on the present RTL and constraints (``-j 10 --record``) ended
+in SIGNOFF PASS with 28 checks. The own clock slew check on the final layout with the sign-off parasitics
+finds no tree pin over 75 ps in either mode at any corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - L16
+     - L17
+   * - tree pins over 75 ps at SS, worst (own check)
+     - 12, 99.7 ps
+     - 0, 49.2 ps
+   * - worst tree pin at TT and FF
+     - 94.5 ps, 92.9 ps
+     - 43.9 ps, 42.3 ps
+   * - setup, hold at sign-off
+     - +11.9 ps, +0.3 ps
+     - +10.8 ps, +1.5 ps
+   * - wire, cell area, power
+     - 374,486 um, 7,159.7 um2, 28.8 mW
+     - 364,717 um, 7,111.5 um2, 28.6 mW
+   * - sign-off
+     - PASS, 28 checks (on the present RTL)
+     - PASS, 28 checks
+
+The lane's revision A is now L17, with the two settings back in the flow. Revision B of the lane (LB1) was
+built on L16 and is to be built again on L17.
+
+.. image:: images/crypto_lane_route_l17.png
+   :width: 360
+

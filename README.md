@@ -8,17 +8,16 @@ are in memory. The packet buffer's 576-bit transmit bus passes through on its ow
 in ASAP7 at 1.0 GHz as three levels: the top `write_engine`, four placed copies of the lane `crypto_lane`,
 and the MAC partition `mac_partition`, with 15 SRAMs.
 
-<img src="runs/images/crypto_lane_final.png" alt="crypto_lane routed" width="360">
+<img src="runs/images/crypto_lane_route_l17.png" alt="crypto_lane routed (L17)" width="360">
 
 The design is **not signed off**. Every level has been routed to GDS, but the MAC partition and the top are
 being laid out again after changes that their reports called for:
 
-- The lane ends in SIGNOFF PASS with setup +11.9 ps and hold +0.3 ps (run L16). Its bench reads the RTL of
-  every level, so its layout was judged again on the present RTL and constraints: SIGNOFF PASS with 28
-  checks (whole run at commit "Lane judged again on the present RTL and constraints ..."). Its
-  clock tree has 12 tree pins over the 75 ps that revision B allows at SS (worst 99.7 ps); a tree with
-  repeaters on clock wires over 50 um clears them on the global route's estimates (run L17), but its
-  detailed route did not fit in the memory left beside the other runs, so the lane stays on L16.
+- The lane ends in SIGNOFF PASS with 28 checks, setup +10.8 ps and hold +1.5 ps (run L17, whole run on the
+  present RTL and constraints, figures recorded). L17 is L16's placement with a new clock tree: repeaters on
+  clock wires over 50 um after balancing and M6 free of adjustment in the global route took the 12 tree pins
+  that L16 had over 75 ps at SS (worst 99.7 ps) to none, worst 49.2 ps at SS in both modes (own clock slew
+  check), so the lane is ready for revision B's 75 ps.
 - The MAC partition ends in SIGNOFF OPEN with 22 checks passing (run M19, its figures recorded in
   `runs/signoff.csv`). Since M18 each lane's line buffer keeps one 256-bit beat register at the pins, so half
   as many slot wires cross the partition; the SRAMs stand on the north edge with the write data pins in the
@@ -48,9 +47,9 @@ behind every figure in `runs/`.
 
 ## Targets and results
 
-Simulation figures come from the lane's whole sign-off run of L16's layout at commit "Lane judged again on
-the present RTL and constraints ...", whose bench and mutants run the top's bench. Timing is at SS (0.63 V,
-100 C) with 5% OCV, with ideal clocks at placement and propagated clocks (hold also at FF) after the tree.
+Simulation figures come from the lane's whole sign-off run of L17 at commit "Lane L17 ...", whose bench and
+mutants run the top's bench. Timing is at SS (0.63 V, 100 C) with 5% OCV, with ideal clocks at placement and
+propagated clocks (hold also at FF) after the tree.
 
 | Target | Specification | Measured | Status |
 |---|---|---|---|
@@ -60,16 +59,16 @@ the present RTL and constraints ...", whose bench and mutants run the top's benc
 | Top testbench | every run passes | 12 of 12 runs pass, among them the reset runs on the new core reset edges, and on the lane's netlists from random starts (gatesim, L16) | met |
 | Mutants | 85% of 30, 70% of 20 in control | top 28 of 30, 20 of 20; lane 30 of 30, 19 of 20 | met, three survivors listed in `doc/verification.rst` |
 | Coverage | 90% of lines and branches at every level | 100% and 100% at every level, three points excluded with reasons | met |
-| clk_core 1.0 GHz, lane | setup slack at least 0 at sign-off; -50 ps at placement | +5.7 ps placed; +11.9 ps setup, +0.3 ps hold at sign-off (L16) | met |
+| clk_core 1.0 GHz, lane | setup slack at least 0 at sign-off; -50 ps at placement | +5.7 ps placed; +10.8 ps setup, +1.5 ps hold at sign-off (L17; L16: +11.9 ps, +0.3 ps) | met |
 | clk_core 1.0 GHz, MAC partition | as above | +0.3 ps placed (M6); floorplan J3: -0.7 ps placed, -54.2 ps and hold -45.2 ps after the tree, -123.0 ps at global route; -199.1 ps setup, -125.7 ps hold at sign-off (M19; M18 on S14: -626.9 ps, -102.0 ps) | placement mark met; open at sign-off (`runs/mac_route.rst`) |
 | clk_core and clk_pt, top | as above, clk_pt 1.2 GHz (-42 ps at placement) | -32.4 ps on clk_core, 0.0 ps on clk_pt placed (T15); -75.9 ps placed against the MAC partition's S14 views (T19); -171.7 ps setup and -67.8 ps hold at sign-off with `--only` (T19; T18: -533.2 ps, -245.9 ps) | placement mark missed at T19; open after it (`runs/top_route.rst`) |
 | Utilization | 46% lanes, 52% MAC partition, on the final layout | lane 43.9% routed (L16); MAC 51.6% routed (M19) | met on both partitions within the floorplan check's 3 points |
 | Outline, channels, edges, layers | 2:1 die, channels at most 12 um, pin edges, M6 partitions, M7 top | floorplan check passes on the routed lane (L16), the routed MAC partition (M15) and the routed top (T19); outlines in the specification | met |
 | SLVT share | at most 28% of cells | lane 1.4% routed (L16), MAC partition 7.0% routed (M15), top 9.6% routed (T19) | met |
-| Max transition | 100 ps (75 ps on clock paths; 60 ps clock pins at TT) | lane: none over at SS, clock pins at most 56.9 ps at TT (sign-off, L16), but 12 clock tree pins over 75 ps at SS, worst 99.7 ps (own clock slew check, L16); MAC partition: 1,912 pins over at SS (worst 508 ps), clock pins up to 182.1 ps at TT (M19); top: 449 pins over at SS, worst 493 ps, clock pins up to 162.9 ps at TT (T19) | lane meets 100 ps; 75 ps on clock paths missed at every level |
+| Max transition | 100 ps (75 ps on clock paths; 60 ps clock pins at TT) | lane: none over at SS (sign-off, L17), clock tree pins at most 49.2 ps at SS, none over 75 ps (own clock slew check, L17; L16 had 12, worst 99.7 ps); MAC partition: 1,912 pins over at SS (worst 508 ps), clock pins up to 182.1 ps at TT (M19); top: 449 pins over at SS, worst 493 ps, clock pins up to 162.9 ps at TT (T19) | met on the lane; missed on the MAC partition and the top |
 | Hold buffers | under 10% of cell area | lane 2.21% routed (L16); MAC partition 6.11% routed (M15); top 9.46% routed (T19) | met |
-| Static IR drop | 3% per rail (1% top, 2% partitions) | lane 0.43% at 28.8 mW (L16); MAC partition 0.79% at 55.3 mW (M19); top 0.80% on VDD at 212.6 mW (T19, ir run with `--only`) | met |
-| Sign-off | SIGNOFF PASS at every level, both revisions | lane SIGNOFF PASS, 28 checks (L16, judged again on the present RTL); MAC partition SIGNOFF OPEN, 22 checks pass (M19); top: every check but lvs run on T19, 22 pass and 6 fail; lvs stopped on the machine's memory, so no verdict | open |
+| Static IR drop | 3% per rail (1% top, 2% partitions) | lane 0.42% at 28.6 mW (L17); MAC partition 0.79% at 55.3 mW (M19); top 0.80% on VDD at 212.6 mW (T19, ir run with `--only`) | met |
+| Sign-off | SIGNOFF PASS at every level, both revisions | lane SIGNOFF PASS, 28 checks (L17); MAC partition SIGNOFF OPEN, 22 checks pass (M19); top: every check but lvs run on T19, 22 pass and 6 fail; lvs stopped on the machine's memory, so no verdict | open |
 | Revision B: hold at 10 ps uncertainty | hold at least 0 at SS and FF | lane +1.3 ps at FF, +15.6 ps at SS (LB1) | met on the lane; MAC partition and top not run |
 | Revision B: max transition 75 ps | clock paths included | lane: 15 pins over at SS, 12 of them in the frozen tree (up to 100.2 ps) and 3 data pins (up to 80.7 ps) (LB1) | missed |
 | Revision B: no setup lost | every endpoint that met setup still meets it; worst not below revision A's or 0 | lane: no endpoint lost; worst at SS from +11.9 ps to +3.6 ps (LB1) | met on the lane |
@@ -87,7 +86,7 @@ revision A's database (`flow/checks/eco_cells.py`):
 
 | Instance | Cells (revision A) | Added | Removed | Resized | Moved | Changed |
 |---|---|---|---|---|---|---|
-| each lane copy (`crypto_lane`, LB1 on L16) | 46,810 | 100 | 0 | 774 | 0 | 874 (1.87%) |
+| each lane copy (`crypto_lane`, LB1 on L16, the lane's earlier revision A) | 46,810 | 100 | 0 | 774 | 0 | 874 (1.87%) |
 | `u_mac` | not run | | | | | |
 | the top's own cells | not run | | | | | |
 
