@@ -199,3 +199,66 @@ What failed or was not checked:
   and the bench are revision A's).
 - The MAC partition and the top were not run through the ECO. The scripts take any level, but the top's
   decap fill and its partitions' views have not been tried.
+
+Run LB2: ECO on L17
+-------------------
+
+Revision A of the lane is now L17, whose clock tree puts repeaters on every clock wire over 50 um, so LB2 is
+the same ECO on L17's routed database (``make eco-revb-crypto_lane`` with L17's build and sign-off output as
+revision A, four threads). The ECO's own session read, with the revision B constraints and sign-off's
+parasitics::
+
+   ECO revision A: setup 9.4 ps, hold SS 25.0 ps, hold FF -3.2 ps, 1397 pins over the slew limit
+   ECO after 1170 flavour swaps: setup 9.3 ps, hold SS 1.1 ps, hold FF -7.8 ps, 70 pins over the slew limit
+   ECO after 41 repeaters: setup 9.3 ps, hold SS 1.1 ps, hold FF -7.8 ps, 12 pins over the slew limit
+   ECO after 4 slower flavours, 4 buffers and 0 faster flavours at hold endpoints: setup 8.1 ps, hold SS 5.1 ps, hold FF 3.0 ps, 12 pins over the slew limit
+   ECO cells: 124 added, 748 resized, 0 moved
+
+The first route pass left 7 router markers and the second none. The whole sign-off run, ``signoff run
+signoff/crypto_lane.revb.toml -j 4 --record`` with L17's and LB2's build folders as ``reva`` and ``revb``
+(26 minutes, 17 GB at its peak): SIGNOFF FAIL, 26 checks pass, drc fails, routing and electrical are open;
+the figures are recorded. The first run of it had also failed sdc, since revision B's configuration lacked
+the ``scan_en`` shift budget of 0.04 to 6.0 ns that revision A's has; revision B's configurations of the lane
+and the MAC partition now carry revision A's port budgets unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Revision A (L17)
+     - Revision B (LB2)
+   * - setup, func SS
+     - +10.8 ps
+     - +3.6 ps
+   * - hold, func SS and FF (6 and 10 ps of uncertainty)
+     - +1.5 ps
+     - +4.3 ps at SS, +2.8 ps at FF
+   * - pins over 75 ps at SS (sign-off, both modes)
+     - 1,397 (ECO session)
+     - 6 (worst 87.4 ps at ``eco_slew36590/A``, the input of one of the ECO's own repeaters)
+   * - clock tree pins over 75 ps at SS, TT and FF (own check, both modes)
+     - 0 of 10,439, worst 49.2 ps
+     - 0 of 10,439, worst 49.3 ps
+   * - SLVT cells (counted on the final database)
+     - 571 of 46,365 (1.2%)
+     - 1,011 of 46,489 (2.2%)
+   * - cells named as hold buffers (``hold*``), share of cell area
+     - 1,994, 2.0%
+     - 2,077, 2.1%
+   * - cell area
+     - 7,111.5 um2
+     - 7,123.5 um2
+
+The own checks on LB2 (``make check-signoff-eco-cells-crypto_lane check-signoff-setup-kept-crypto_lane
+check-signoff-clock-slew-crypto_lane`` with revision B's build and sign-off output) pass: 124 cells added,
+0 removed, 748 resized, 0 moved, 872 of 46,365 changed (1.88%, limit 3%); no endpoint that met setup in
+revision A misses it at SS or FF in either mode (func SS worst from 10.8 to 2.2 ps in the own timer, 4,514
+endpoints slower); every clock tree pin under 75 ps at every corner in both modes.
+
+What failed:
+
+- electrical: 6 pins over 75 ps at SS (1 at TT), led by the input of the ECO's repeater ``eco_slew36590``
+  at 87.4 ps and ``_37984_/A2`` at 79.1 ps. The ECO's own session ended with 12 pins over its own aim of
+  71 ps, and sign-off's extraction reads six of the level's pins over 75 ps.
+- routing: 26 corner spacing violations (8 on M2, 16 on M3, 2 on M4) between a rerouted net and a held one,
+  as in LB1 (29); drc finds 8 corner-to-corner violations (M2.S.6 3, M3.S.6 5) at the same places.

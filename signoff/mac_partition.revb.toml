@@ -23,7 +23,7 @@ model = ["rtl/macros/fakeram7_64x256.sv"]
 
 # PORT BUDGETS, FUNCTIONAL MODE
 [[timing.port]]
-name = "rst_n"                     # from the top's core reset synchronizer
+name = "rst_n"                     # from the top's reset stage beside the pin
 modes = ["func"]
 input_ns = [0.0, 0.25]
 driver = "BUFx4_ASAP7_75t_R"
@@ -86,6 +86,13 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
 # PORT BUDGETS, SCAN SHIFT
+[[timing.port]]
+name = "scan_en"                   # after the outside's 4.0 ns and the top's 1.9 ns, with 0.1 ns between levels
+modes = ["shift"]
+input_ns = [0.04, 6.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
 [[timing.port]]
 name = "*"
 modes = ["shift"]

@@ -69,12 +69,12 @@ propagated clocks (hold also at FF) after the tree.
 | Hold buffers | under 10% of cell area | lane 2.21% routed (L16); MAC partition 6.11% routed (M15); top 9.46% routed (T19) | met |
 | Static IR drop | 3% per rail (1% top, 2% partitions) | lane 0.42% at 28.6 mW (L17); MAC partition 0.79% at 55.3 mW (M19); top 0.80% on VDD at 212.6 mW (T19, ir run with `--only`) | met |
 | Sign-off | SIGNOFF PASS at every level, both revisions | lane SIGNOFF PASS, 28 checks (L17); MAC partition SIGNOFF OPEN, 22 checks pass (M19); top: every check but lvs run on T19, 22 pass and 6 fail; lvs stopped on the machine's memory, so no verdict | open |
-| Revision B: hold at 10 ps uncertainty | hold at least 0 at SS and FF | lane +1.3 ps at FF, +15.6 ps at SS (LB1, on L16) | met on the lane; MAC partition and top not run |
-| Revision B: max transition 75 ps | clock paths included | lane: 15 pins over at SS, 12 of them in the frozen tree (up to 100.2 ps) and 3 data pins (up to 80.7 ps) (LB1, on L16) | missed |
-| Revision B: no setup lost | every endpoint that met setup still meets it; worst not below revision A's or 0 | lane: no endpoint lost; worst at SS from +11.9 ps to +3.6 ps (LB1, on L16) | met on the lane |
-| Revision B: ECO share | at most 3% of cells added, resized or moved; hold cells under 10%; SLVT at most 28% | lane 874 of 46,810 cells (1.87%), hold cells 2.29%, SLVT 2.3% (LB1, on L16) | met on the lane |
-| Revision B: frozen and equivalent | clock tree, macros, pins, grid frozen; netlist equal to the RTL | lane: frozen, equiv and rtl pass (LB1, on L16) | met on the lane |
-| Revision B sign-off | SIGNOFF PASS at every level | lane: electrical (15 pins) and routing (29 spacing violations from the ECO's route) fail, drc not judged, no whole run fitted in 12 GB beside the other runs (LB1, on L16); MAC partition and top not run | open |
+| Revision B: hold at 10 ps uncertainty | hold at least 0 at SS and FF | lane +2.8 ps at FF, +4.3 ps at SS (LB2, on L17) | met on the lane; MAC partition and top not run |
+| Revision B: max transition 75 ps | clock paths included | lane: 6 data pins over at SS, worst 87.4 ps at the input of one of the ECO's repeaters; no clock tree pin over 75 ps at any corner (own check, worst 49.3 ps) (LB2, on L17) | missed on 6 data pins |
+| Revision B: no setup lost | every endpoint that met setup still meets it; worst not below revision A's or 0 | lane: no endpoint lost at SS or FF in either mode; worst at func SS from +10.8 ps to +3.6 ps (LB2, on L17) | met on the lane |
+| Revision B: ECO share | at most 3% of cells added, resized or moved; hold cells under 10%; SLVT at most 28% | lane 872 of 46,365 cells (1.88%), hold buffers 2.1% of cell area, SLVT 2.2% (LB2, on L17) | met on the lane |
+| Revision B: frozen and equivalent | clock tree, macros, pins, grid frozen; netlist equal to the RTL | lane: frozen, equiv and rtl pass (LB2, on L17) | met on the lane |
+| Revision B sign-off | SIGNOFF PASS at every level | lane: SIGNOFF FAIL, 26 checks pass; electrical (6 pins), routing (26 corner spacing violations from the ECO's route) and drc (8 corner-to-corner violations at the same places) fail (LB2, on L17, whole run recorded); MAC partition and top not run | open |
 | Size | lane 27,000, MAC 18,000, top 10,000 cells (estimates; ceilings 1.5 times twice these) | 36,276, 39,372, 20,045 synthesized | under the ceilings; planned sizes corrected in `doc/plan.rst` |
 
 ## Revision B
@@ -86,7 +86,7 @@ revision A's database (`flow/checks/eco_cells.py`):
 
 | Instance | Cells (revision A) | Added | Removed | Resized | Moved | Changed |
 |---|---|---|---|---|---|---|
-| each lane copy (`crypto_lane`, LB1 on L16, the lane's earlier revision A) | 46,810 | 100 | 0 | 774 | 0 | 874 (1.87%) |
+| each lane copy (`crypto_lane`, LB2 on L17) | 46,365 | 124 | 0 | 748 | 0 | 872 (1.88%) |
 | `u_mac` | not run | | | | | |
 | the top's own cells | not run | | | | | |
 
