@@ -163,6 +163,18 @@ beats from the pins straight into its beat register, whose outputs then cross th
 of the line slot and to the AXI master's multiplexer with a whole cycle, so the floorplan fences the beat
 register and its control along the lane's edge.
 
+The window also needs the capturing register clocked at the mean. The tree builder hangs a gated branch early
+in the tree: after M19's tree the beat registers stood at 369.7 ps against the mean of 455.3 ps. The tree
+stage therefore delays the branch behind each gate that a level names as a capture gate (``u_mac``: the line
+buffers' beat and address gates and the entries of the MAC update, hint and flush queues; the top: the
+distributor's head gate) with buffers after the gate, until its registers stand no more than 8 ps before the
+mean. At the top the same holds between levels: the partitions' registers, at their clock pins' arrival
+plus the insertion that their views give, are brought to the top's mean by buffers in front of their clock
+pins, since the port budgets of every level count from one mean (``flow/lib/capture.tcl``).
+With the gates at the mean, the beat registers still cannot meet setup and hold together at SS and FF (run
+M20 after the tree: 563 ``ct_*`` endpoints below 0 at SS once the hold repair has run); the input budgets are
+to gain a minimum delay, the sender's clock to output and link wire, as ``scan_en`` has. This is open.
+
 The AXI ports of ``u_mac`` face the south strip, so only the top's port buffer and about 20 um of wire lie
 between them and the top's pins. The inputs get 80 ps for that on top of the top's 550 ps, 630 ps in all,
 which leaves 340 ps inside ``u_mac``. The outputs get 30 ps, 580 ps in all, for the reason given below with

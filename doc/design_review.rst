@@ -248,11 +248,13 @@ overwritten, and the outputs matched cycle for cycle. The floorplan was not.
        window of some 37 ps, not the 56 to 142 ps that the timing constraints derive. 781 ``ct_*`` endpoints
        miss setup after the tree, worst -71.0 ps at ``g_lane[1].beat_q[224]``, 0.3 um from its pin
      - serious
-     - open. The capture registers' clock must reach the mean, for example by a load enable in place of the
-       beat register's clock gate, as the distributor queue got, or by a clock target for the fence branches;
-       the window is then derived from the built tree at SS and FF (Port budgets)
-     - not run yet: the next MAC partition layout's tree stage, with no ``ct_*`` path below 0 at SS and hold met
-       at SS and FF
+     - open. The tree stage now delays each named capture gate to the registers' mean (a load enable costs
+       9% of the partition's synthesized area and moves every outline); the window left by the port budgets
+       is still too narrow for setup and hold together, and the budgets need a minimum input delay (Port
+       budgets)
+     - run M20 (M19's placement, tree stage): 563 ``ct_*`` endpoints below 0 at SS, worst -47.3 ps (M19's
+       tree: 772, -71.0 ps), hold +32.9 ps at SS and -14.2 ps at FF; with the buffers after the gates, 1
+       endpoint below 0 but hold -39.4 ps at FF
    * - The MAC update, hint and flush inputs load queue entries (4 flops a ``mac_*`` bit, 6 a hint bit, 4 a
        flush bit, clock-gated and not fenced), and the valids and ``cpl_ready`` pass an AND2 first, although
        the constraints said that every link input goes into a flop of its own beside its pin. Lane 0's queue
@@ -262,15 +264,17 @@ overwritten, and the outputs matched cycle for cycle. The floorplan was not.
      - open. Each of these inputs is to be captured once in a fenced flop beside its pin, with the queues
        loaded from those flops, or the queue entries fenced at the pins with their fan-out budgeted. The
        timing constraints now state what the netlist does (Port budgets)
-     - not run yet: the next MAC partition layout's tree stage, ``report_checks -from {mac_* hint_* flush_*}``
+     - run M20 (tree stage, queue entry gates delayed to the mean, entries not fenced): ``mac_*`` 193
+       endpoints below 0 at SS (M19's tree: 634), ``hint_*`` 204 (264), ``flush_*`` 108 (178); open
    * - J3 put ``m_axi_rvalid`` and the other read response pins in the south-east corner (x 222 um), far from
        the read data register's clock gate at x 50 um, whose clock arrives at 245.0 ps against the 455.3 ps
        mean: -57.5 ps at the gate's enable after the tree
      - medium
      - open. The read response pins go beside the read data at the west end of the row, and the budget of a
        gate enable from a port is to be derived (Port budgets)
-     - not run yet: the next MAC partition layout's tree stage, ``report_checks -to
-       u_axi_master.u_r_data_gate.icg/ENA``
+     - run M20 (tree stage): the read data gate is delayed to the mean in front of its clock pin, and
+       ``m_axi_r*`` reads -28.7 ps (M19's tree: -57.5 ps); the pins have not moved, since floorplan J4, which
+       moved them, was not carried past placement; open
    * - The write data pins span x 92.8 to 185.3 um, centred at 139.0 um against the partition's 111.8 um,
        since the constant strobes follow them; 379 of the 512 write data flops stand over 30 um from their
        pins. The outputs still meet their budget (+14.1 ps after the tree)

@@ -3,6 +3,7 @@ source flow/lib/scan.tcl
 source flow/lib/report.tcl
 source flow/lib/repair.tcl
 source flow/lib/routing.tcl
+source flow/lib/capture.tcl
 set start [clock seconds]
 load_stage 3_place {SS FF}
 
@@ -188,6 +189,18 @@ estimate_parasitics -placement
 # The SDC places port delays at the registers' mean clock arrival once the tree exists.
 set ::clock_tree_built 1
 apply_constraints
+if {[info exists partition_clock_pin]} {
+  delay_partition_clocks $partitions $partition_clock_pin SS BUFx4_ASAP7_75t_L 16.0
+}
+if {[info exists capture_gates] && [llength $capture_gates] > 0} {
+  delay_capture_gates $capture_gates SS BUFx4_ASAP7_75t_L 16.0
+}
+if {[info exists partition_clock_pin] || ([info exists capture_gates] && [llength $capture_gates] > 0)} {
+  detailed_placement
+  estimate_parasitics -placement
+  # The registers' mean moved with the delayed branches, and the port delays follow it.
+  apply_constraints
+}
 report_clock_skew -digits 1
 puts [format "Setup after the tree: WNS %.1f ps, TNS %.1f ps" [worst_slack -max] [total_negative_slack -max]]
 puts [format "Hold after the tree: WNS %.1f ps" [worst_slack -min]]

@@ -18,7 +18,7 @@ set stages [dict create \
   place     [list power [concat $common flow/lib/place.tcl flow/lib/repair.tcl flow/lib/scan.tcl flow/lib/report.tcl flow/lib/image.py flow/$level/clock.tcl] {3_place.odb}] \
   abstract  [list $abstract_stage [concat $common flow/lib/abstract.tcl] [list abstract/$level.lef abstract/$level.SS.lib abstract/$level.TT.lib abstract/$level.FF.lib]] \
   check     [list place [concat $common flow/lib/check.tcl] {}] \
-  cts       [list place [concat $common flow/lib/cts.tcl flow/lib/repair.tcl flow/lib/scan.tcl flow/lib/report.tcl flow/$level/clock.tcl] {4_cts.odb}] \
+  cts       [list place [concat $common flow/lib/cts.tcl flow/lib/capture.tcl flow/lib/repair.tcl flow/lib/scan.tcl flow/lib/report.tcl flow/$level/clock.tcl] {4_cts.odb}] \
   grt       [list cts [concat $common flow/lib/grt.tcl flow/lib/repair.tcl flow/lib/report.tcl flow/$level/clock.tcl] {5_grt.odb}] \
   route     [list grt [concat $common flow/lib/route.tcl flow/lib/report.tcl flow/$level/clock.tcl] {5_route.odb}] \
   eco       [list route [concat $common flow/lib/eco.tcl flow/lib/report.tcl flow/$level/clock.tcl] {5_eco.odb}] \

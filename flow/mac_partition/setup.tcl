@@ -32,3 +32,12 @@ set scan_first_port 0
 # PLACEMENT
 set place_density 0.65
 set incremental_timing_driven 0            ;# see the flow's timing-driven placement
+
+# CLOCK TREE
+# Clock gates whose registers capture straight from the link pins: the line buffers' beat and
+# address registers, the entries of the MAC update, hint and flush queues, and the AXI read
+# data register, whose gate takes its enable from m_axi_rvalid. They are delayed to the
+# registers' mean (flow/lib/capture.tcl).
+set capture_gates {*u_line_buffer.u_beat_gate* *u_line_buffer.u_address_gate*
+  *u_update_queue.g_entry* *u_hint_queue.g_entry* *u_flush_queue.g_entry*
+  *u_axi_master.u_r_data_gate*}
