@@ -5,8 +5,25 @@ load_stage 1_floorplan
 # Every row segment gets taps at most 25 um apart, so no cell is over 30 um from one.
 # The rows are cut 2.16 um beside a macro and 3.0 um over it, which removes the short
 # rows over the key SRAMs that stand nearly as tall as the core.
+# Standard cells that the floorplan fixed are lifted while the rows are cut: a row that held
+# one was left whole, and ran on under a lane with its end cap inside it (the top's reset
+# stages, DPL-0033 in placement T21).
+set lifted {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} {
+    lappend lifted [list $inst {*}[$inst getLocation] [$inst getOrient]]
+    $inst setPlacementStatus NONE
+  }
+}
 tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x 2.16 -halo_width_y 3.0
+foreach entry $lifted {
+  lassign $entry inst x y orient
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  $inst setPlacementStatus FIRM
+}
+puts "Fixed cells lifted while the rows were cut: [llength $lifted]"
 
 # SUPPLY NETS
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power

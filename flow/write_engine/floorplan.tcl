@@ -125,6 +125,11 @@ proc place_in_row {inst x y} {
   utl::error FLW 43 "no row at y = $y um for [$inst getName]"
 }
 
+# A stage stands clear of the rows that the taps cut beside a macro (2.16 um) and under it
+# (3.0 um), since the power stage cuts the rows with the fixed cells lifted: at 1.5 um beside
+# a lane, the stage had kept its row whole, and that row ran on under the lane with its end
+# cap inside it (DPL-0033 in placement T21).
+set stage_clearance 3.6
 foreach partition [concat $lanes [list $mac]] {
   set pin [$partition findITerm rst_n]
   set inverter ""
@@ -152,12 +157,12 @@ foreach partition [concat $lanes [list $mac]] {
   set cells_width [expr {$flop_width + $inverter_width + 1.0}]
   if {[$pin_box yMin] <= [$box yMin]} {
     set x [expr {$pin_x - $cells_width / 2}]
-    set y [expr {[ord::dbu_to_microns [$box yMin]] - 3.0}]
+    set y [expr {[ord::dbu_to_microns [$box yMin]] - $stage_clearance}]
   } elseif {[$pin_box xMax] >= [$box xMax]} {
-    set x [expr {[ord::dbu_to_microns [$box xMax]] + 1.5}]
+    set x [expr {[ord::dbu_to_microns [$box xMax]] + $stage_clearance}]
     set y $pin_y
   } else {
-    set x [expr {[ord::dbu_to_microns [$box xMin]] - 1.5 - $cells_width}]
+    set x [expr {[ord::dbu_to_microns [$box xMin]] - $stage_clearance - $cells_width}]
     set y $pin_y
   }
   place_in_row $flop $x $y

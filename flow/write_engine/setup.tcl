@@ -30,3 +30,14 @@ set scan_first_port 88
 # the target lies above their fill, so that they stay in their own area.
 set place_density 0.80
 set incremental_timing_driven 0            ;# see the flow's timing-driven placement
+
+# CLOCK TREE
+# The distributor's head registers capture the ingress ports behind the head's clock gate,
+# whose branch the tree clocked at 782.7 ps against the 970.9 ps mean that the port delays
+# count from (T21 at global route: -206.8 ps from in_domain[2]). Its branch is delayed to the
+# registers' mean (flow/lib/capture.tcl).
+set capture_gates {*u_distributor.u_head_gate*}
+# Each partition's registers are brought to the top's mean clock arrival by buffers in front
+# of its clock pin (flow/lib/capture.tcl): after T21's tree the lanes' stood 88 to 100 ps and
+# u_mac's 143 ps before the top's own.
+set partition_clock_pin clk_core
