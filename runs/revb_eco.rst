@@ -262,3 +262,39 @@ What failed:
   71 ps, and sign-off's extraction reads six of the level's pins over 75 ps.
 - routing: 26 corner spacing violations (8 on M2, 16 on M3, 2 on M4) between a rerouted net and a held one,
   as in LB1 (29); drc finds 8 corner-to-corner violations (M2.S.6 3, M3.S.6 5) at the same places.
+
+Run LB3: a second ECO round on LB2
+----------------------------------
+
+LB3 is the same ECO run again with LB2 as its starting layout and LB2's sign-off parasitics (``make
+eco-revb-crypto_lane`` with LB2's build and sign-off output as revision A, three threads): 12 flavour swaps,
+2 repeaters and hold repair, 4 cells added and 8 resized; the route pass left no marker on its 8 nets. The
+whole run, ``signoff run signoff/crypto_lane.revb.toml -j 4 --record`` with L17 as ``reva`` and LB3 as ``revb``
+(21 minutes): SIGNOFF OPEN, 26 checks pass, and routing, drc and electrical are open on the pending list;
+the figures are recorded. Against L17, 883 of 46,365 cells changed (1.90%; sign-off's own count 1.8992%).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - LB2
+     - LB3
+   * - setup, func SS; hold (10 ps uncertainty)
+     - +3.6 ps; +2.8 ps
+     - +3.9 ps; +3.1 ps
+   * - pins over 75 ps (sign-off)
+     - 6 at SS, 1 at TT
+     - 2 at SS (``_57050_/A2`` 79.3 ps, ``place26804/A`` 77.3 ps), none at TT
+   * - routing: corner spacing violations
+     - 26
+     - 25 (M2 8, M3 15, M4 2), the same places
+   * - drc: corner-to-corner violations
+     - 8
+     - 8
+
+The routing and drc violations are LB2's, which LB3 did not touch. Routing the nets that the starting
+layout's sign-off names in its routing violations again was tried in the ECO (their wires destroyed, and a
+pin disconnected and connected again, inside the incremental global route), but the incremental global
+route gave them no guides, and the detailed route stopped on the first of them (``_03302_ has no global route
+guides``); that change was not kept.
+

@@ -26,7 +26,12 @@ being laid out again after changes that their reports called for:
   (M18: -626.9 ps, -102.0 ps), but six detailed-route passes leave 17,505 violations (M18: 13,102), 71% of
   them in the 14.6 um between way 1's and the tag SRAM's facing pin edges; routing, drc, lvs, slack, clocks
   and electrical are on the pending list. A review of J3 found its link captures late after the tree and
-  four smaller faults (`doc/design_review.rst`, `runs/mac_route.rst`).
+  four smaller faults (`doc/design_review.rst`, `runs/mac_route.rst`). Since then the tree stage delays the
+  clock gates of the registers that capture from the pins to the registers' mean (run M20 on M19's
+  placement: 563 `ct_*` endpoints below 0 after the tree against 772, worst -47.3 ps against -71.0 ps; not
+  routed), and three floorplans that free the tag SRAM's pin edge (J4 to J6) could not be judged: the
+  timing-driven placement changes by chance with any change of the floorplan (2,275 to 19,931 slew
+  violations after it), so a steadier placement recipe comes first.
 - The top's last layout (T19, every sign-off check but lvs: 22 pass; setup -171.7 ps, hold -67.8 ps) is of
   the earlier RTL. Since then the synchronized core reset passes one register stage fixed beside each
   partition's `rst_n` pin and one for the top's own logic (the reset edges move one edge later, and the
@@ -69,12 +74,12 @@ propagated clocks (hold also at FF) after the tree.
 | Hold buffers | under 10% of cell area | lane 2.21% routed (L16); MAC partition 6.11% routed (M15); top 9.46% routed (T19) | met |
 | Static IR drop | 3% per rail (1% top, 2% partitions) | lane 0.42% at 28.6 mW (L17); MAC partition 0.79% at 55.3 mW (M19); top 0.80% on VDD at 212.6 mW (T19, ir run with `--only`) | met |
 | Sign-off | SIGNOFF PASS at every level, both revisions | lane SIGNOFF PASS, 28 checks (L17); MAC partition SIGNOFF OPEN, 22 checks pass (M19); top: every check but lvs run on T19, 22 pass and 6 fail; lvs stopped on the machine's memory, so no verdict | open |
-| Revision B: hold at 10 ps uncertainty | hold at least 0 at SS and FF | lane +2.8 ps at FF, +4.3 ps at SS (LB2, on L17) | met on the lane; MAC partition and top not run |
-| Revision B: max transition 75 ps | clock paths included | lane: 6 data pins over at SS, worst 87.4 ps at the input of one of the ECO's repeaters; no clock tree pin over 75 ps at any corner (own check, worst 49.3 ps) (LB2, on L17) | missed on 6 data pins |
-| Revision B: no setup lost | every endpoint that met setup still meets it; worst not below revision A's or 0 | lane: no endpoint lost at SS or FF in either mode; worst at func SS from +10.8 ps to +3.6 ps (LB2, on L17) | met on the lane |
-| Revision B: ECO share | at most 3% of cells added, resized or moved; hold cells under 10%; SLVT at most 28% | lane 872 of 46,365 cells (1.88%), hold buffers 2.1% of cell area, SLVT 2.2% (LB2, on L17) | met on the lane |
-| Revision B: frozen and equivalent | clock tree, macros, pins, grid frozen; netlist equal to the RTL | lane: frozen, equiv and rtl pass (LB2, on L17) | met on the lane |
-| Revision B sign-off | SIGNOFF PASS at every level | lane: SIGNOFF FAIL, 26 checks pass; electrical (6 pins), routing (26 corner spacing violations from the ECO's route) and drc (8 corner-to-corner violations at the same places) fail (LB2, on L17, whole run recorded); MAC partition and top not run | open |
+| Revision B: hold at 10 ps uncertainty | hold at least 0 at SS and FF | lane +3.1 ps (LB3, a second ECO round on LB2, on L17) | met on the lane; MAC partition and top not run |
+| Revision B: max transition 75 ps | clock paths included | lane: 2 data pins over at SS, worst 79.3 ps (LB3; LB2: 6, worst 87.4 ps); no clock tree pin over 75 ps at any corner (own check on LB2, worst 49.3 ps) | missed on 2 data pins |
+| Revision B: no setup lost | every endpoint that met setup still meets it; worst not below revision A's or 0 | lane: no endpoint lost at SS or FF in either mode; worst at func SS from +10.8 ps to +3.9 ps (LB3, own check) | met on the lane |
+| Revision B: ECO share | at most 3% of cells added, resized or moved; hold cells under 10%; SLVT at most 28% | lane 883 of 46,365 cells (1.90%, LB3); hold buffers 2.1% of cell area, SLVT 2.2% (LB2) | met on the lane |
+| Revision B: frozen and equivalent | clock tree, macros, pins, grid frozen; netlist equal to the RTL | lane: frozen, equiv and rtl pass (LB3, on L17) | met on the lane |
+| Revision B sign-off | SIGNOFF PASS at every level | lane: SIGNOFF OPEN, 26 checks pass; electrical (2 pins), routing (25 corner spacing violations from the ECO's route) and drc (8 corner-to-corner violations at the same places) open (LB3, whole run recorded); MAC partition and top not run | open |
 | Size | lane 27,000, MAC 18,000, top 10,000 cells (estimates; ceilings 1.5 times twice these) | 36,276, 39,372, 20,045 synthesized | under the ceilings; planned sizes corrected in `doc/plan.rst` |
 
 ## Revision B
@@ -82,11 +87,13 @@ propagated clocks (hold also at FF) after the tree.
 Revision B (hold uncertainty 10 ps, maximum transition 75 ps on every path) is reached by an ECO on each level's
 revision A routed database (`make eco-revb-LEVEL`, `eco/`), judged by its own sign-off configuration
 (`signoff/LEVEL.revb.toml`) with `[frozen]` against revision A. Cells changed by the ECO, counted against
-revision A's database (`flow/checks/eco_cells.py`):
+revision A's database (`flow/checks/eco_cells.py`). `make signoff-revb` runs one ECO round; the lane's LB3 is
+a second round of the same target with LB2 as its starting layout and LB2's sign-off parasitics
+(`runs/revb_eco.rst`):
 
 | Instance | Cells (revision A) | Added | Removed | Resized | Moved | Changed |
 |---|---|---|---|---|---|---|
-| each lane copy (`crypto_lane`, LB2 on L17) | 46,365 | 124 | 0 | 748 | 0 | 872 (1.88%) |
+| each lane copy (`crypto_lane`, LB3: two ECO rounds on L17) | 46,365 | 128 | 0 | 755 | 0 | 883 (1.90%) |
 | `u_mac` | not run | | | | | |
 | the top's own cells | not run | | | | | |
 
