@@ -692,3 +692,114 @@ as it was before that pass, but the buffers that the timing-driven pass had kept
 repair then inserted 56,939 buffers on 13,435 nets (setup -3,951 ps before repair). The top now runs that
 pass without timing, as the MAC partition does. T20 was started again and stopped during placement to leave
 the machine's memory to J3's detailed route, so the top has no layout of the present RTL.
+
+Run T21: the present RTL against L17 and M19
+--------------------------------------------
+
+T21 lays out the top's present RTL (reset stages, queue load enables, scan enable tree) against the lane's
+L17 views and the MAC partition's M19 views, each written from its finished layout one corner a session.
+
+Placement. The first placement stopped with DPL-0033: each lane overlapped an end cap, in the row at its
+``rst_n`` pin's height. The reset stage, fixed 1.5 um beside the lane, had kept its row from being cut by the
+taps (which cut the rows within 2.16 um beside a macro and 3.0 um under it), so the row ran on under the lane
+with its end cap inside. The power stage now lifts the fixed standard cells while it cuts the rows and puts
+them back after, and the stages stand 3.6 um clear of the partitions (``u_lane0_reset`` at x = 163.6 um,
+``mac_rst_n`` at y = 22.2 um). The placement then passed, with setup +0.1 ps and hold +22.6 ps at SS
+(placement parasitics, ideal clocks); the incremental pass grew the wire from 1.42 to 1.80 million um and was
+put back, as the flow intends. The scan enable tree has 253 buffers in four levels (938 repair buffers
+replaced).
+
+Tree. The first tree read setup -165.0 ps and hold -81.4 ps after its repairs, with the hold repair stopped
+at its buffer cap (RSZ-0060). The worst path ran from ``u_mac``'s reset stage into ``u_mac/rst_n``: the stage
+was clocked at 1,008 ps, behind 23 delay buffers that the tree builder put at the root of the top's register
+tree, while ``u_mac``'s clock pin was reached at 257.9 ps, and its view's insertion is 370.6 to 574.6 ps at
+SS. Measured on the tree, the partitions' registers stood well before the top's own (mean 890.3 ps): lanes
+at 790 to 802 ps (pins at 451 to 463 ps, insertion 284.7 to 394.6 ps), ``u_mac`` at 747.5 ps. The tree
+stage now brings each partition's registers to the top's mean with buffers in front of its clock pin (21
+buffers; lanes within 4.8 ps, ``u_mac`` 2.6 ps before), and the distributor's head gate, whose registers
+capture ``in_*`` and whose enable comes from ``cpl_ready``, was 72 ps before the mean and is delayed as a
+capture gate (2 buffers):
+
+.. list-table::
+   :header-rows: 1
+
+   * - After the tree, SS
+     - First tree
+     - With the partition clocks and the head gate
+   * - setup, TNS
+     - -165.0 ps, -30,809 ps
+     - -133.0 ps, -18,655 ps
+   * - hold (after the repair)
+     - -81.4 ps
+     - +8.8 ps
+   * - reset stages to the partitions' ``rst_n``
+     - ``u_mac`` -165.0 ps
+     - ``u_mac`` -41.7 ps, lanes +272.9 to +338.3 ps; hold at FF at least +88.2 ps
+   * - worst paths
+     - the reset stage, ``cpl_ready`` to the head gate, ``m_axi_rvalid`` into ``u_mac``
+     - ``in_domain[3]`` to the head's ``head_mac_base`` registers (-133.0 ps), ``cpl_ready`` to the head gate
+       (-110.9 ps)
+
+The input paths stay short because the port delays count from a register near the mean taken at its late
+arrival, and the capturing registers at their early one: with about 900 ps of insertion, the 5% derate puts
+some 90 ps between them (``in_domain[3]``: reference at 920.7 ps, capture at 768.2 ps).
+
+Global route. It ran its ten extra iterations and left 1,080 gcell edges short on M3 (T19: 2,269), with
+setup -198.2 ps and hold -34.2 ps. The worst path is the scan hop from ``u_mac``'s reset stage, alone in the
+south strip, to the next flop of its chain, ``hint_line_addr[17]`` in the distributor (27 repeaters), which the
+flow times in the functional mode because it leaves ``scan_en`` free; sign-off's functional mode holds
+``scan_en`` at 0, and the shift mode has a 10 ns clock. Next come the staging buffer's ``stage_valid`` to
+``line_data`` (-127.5 ps) and ``in_domain[2]`` to the head registers (-125.1 ps).
+
+Detailed route (10 threads, 35 minutes, 23 GB at its peak): 18,643, 3,042, 2,577, 159, 21 and 0 violations
+after six passes. The finish stage's report reads setup -129.5 ps on ``clk_core`` and -43.9 ps on ``clk_pt``,
+hold -42.7 ps, and 131 slew violations at SS.
+
+.. image:: images/write_engine_route_t21.png
+   :width: 480
+
+Sign-off of T21 without lvs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/write_engine.toml -j 8 --record --only`` with every check but lvs, against the lane's
+L17 and the MAC partition's M19 sign-off reports (25 GB at its peak):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - T21
+     - T19
+   * - routing
+     - no router marker, no short or open traced; the check failed only on the pending row of T19's markers,
+       which is removed
+     - 549 markers, 178 shorts
+   * - slack
+     - setup -153.0 ps at SS (``in_domain[2]`` to the head's ``head_mac_base[48]``, 298 endpoints), output
+       setup -83.7 ps (``u_mac/m_axi_wdata[232]``, 261 endpoints), hold -23.2 ps at SS (``in_opcode[1]`` to a
+       queue entry) and -12.3 ps at FF (``slice_data[117]`` to the staging SRAM's write data, 238 endpoints)
+     - -171.7 ps, -121.1 ps, hold -67.8 ps
+   * - clocks
+     - port register skew 63.9 ps on ``clk_core`` and 70.0 ps on ``clk_pt`` at SS; clock pin slew 123.1 ps at
+       TT on 2 of 7,483 pins, the clock pins of two lanes' reset stages
+     - 201.7 ps, 73.5 ps; 162.9 ps on 192 pins
+   * - electrical
+     - 131 pins over 100 ps at SS, worst 468.1 ps at ``u_mac/scan_in[6]``
+     - 449 pins, worst 493 ps
+   * - bench, coverage, mutants, equiv, rtl, structure, crossings, macros, grid, placement, parasitics,
+       corners, power, ir, sdc, constrained, exceptions
+     - pass
+     - pass
+
+Own checks on T21's layout (``make check-signoff-flat-timing check-signoff-clock-slew-write_engine
+check-signoff-connectivity-write_engine`` with the three levels' sign-off output):
+
+- connectivity (stands in for the top's lvs): 157,679 pins on 54,609 signal nets, no open and no short
+  (T19: 7 shorts);
+- flat timing, worst crossing of a partition's pins: func SS setup -71.1 ps (``scan_in[72]`` into
+  ``u_mac``'s ``cpl_tag[2]`` scan input; ``u_mac``'s ``m_axi_wdata[232]`` out of it -70.1 ps), func FF hold
+  -2.5 ps (``m_axi_rdata[42]`` into ``u_mac``'s ``fill_data[42]``), shift SS passes (setup +1,540.6 ps, hold
+  +23.6 ps), shift FF hold -2.5 ps (the same path); T19: func SS -218.8 ps, func FF hold -5.0 ps, shift SS
+  -340.3 ps;
+- clock slew: 7 of 10,130 tree pins over 75 ps at SS, worst 159.6 ps at ``clkbuf_0_u_ingress.slice_clk/A``;
+  clock pins worst 130.7 ps.
