@@ -197,10 +197,13 @@ the timing constraints (Clocks and modes, Scan enable, Exceptions).
        synchronizer. ``u_lane1_reset`` left near the synchronizer puts some 446 um of wire inside the lane's
        400 ps ``rst_n`` window
      - minor
-     - the floorplan fixes each partition's stage and the inverter on its output in the channel 1.5 um outside
-       a lane's edge at the pin's height, and in the strip 3 um below ``u_mac``'s south edge at the pin's x.
-       The top's own stage is left to the placer (Floorplan)
-     - not run yet: the next top layout's sign-off timing from each stage to its partition's ``rst_n``
+     - the floorplan fixes each partition's stage and the inverter on its output in the channel outside a
+       lane's edge at the pin's height, and in the strip below ``u_mac``'s south edge at the pin's x, 3.6 um
+       from the partition, clear of the rows that the taps cut (1.5 um had kept a row whole under a lane in
+       placement T21). The top's own stage is left to the placer (Floorplan)
+     - run T21, sign-off timing of the routed top: each stage to its partition's ``rst_n`` meets setup at SS
+       (``u_mac`` +46.0 ps, lanes +289.9 to +359.4 ps; T19: -171.7 ps into ``u_mac``) and hold at FF
+       (``u_mac`` +34.7 ps, lanes +90.8 to +131.2 ps)
    * - ``cpl_valid`` high from r1 with ``cpl_ready`` low falls after r3 with no handshake, against the rule that a
        raised valid stays high until its transfer completes. The AXI valids do the same
      - minor

@@ -649,8 +649,9 @@ from the synthesized areas at the utilization targets, and the strip takes the h
 - The core reset synchronizer and the inverter on its output stand in the south strip at the foot of the
   column west of ``u_mac``. Each partition's reset stage and the inverter on its output are fixed beside the
   partition's ``rst_n`` pin, which takes the reset at 250 ps in ``u_mac`` and 400 ps in the lanes (Timing
-  constraints, partition port budgets). A lane's stage stands in the channel 1.5 um outside the lane's edge
-  at the pin's height, ``u_mac``'s in the strip 3 um below its south edge at the pin's x. The top's own stage
+  constraints, partition port budgets). A lane's stage stands in the channel 3.6 um outside the lane's edge
+  at the pin's height, ``u_mac``'s in the strip 3.6 um below its south edge at the pin's x, clear of the rows
+  that the taps cut beside and under a macro. The top's own stage
   is left to the placer. The wires from the synchronizer to the stages have a cycle, and the farthest of
   them (to ``u_lane1_reset``) is about 450 um long.
 
