@@ -762,7 +762,9 @@ Sign-off of T21 without lvs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``signoff run signoff/write_engine.toml -j 8 --record --only`` with every check but lvs, against the lane's
-L17 and the MAC partition's M19 sign-off reports (25 GB at its peak):
+L17 and the MAC partition's M19 sign-off reports (86 minutes, 25 GB at its peak): SIGNOFF FAIL with 22 checks
+passing, routing failed on its stale pending row, and drc, slack, clocks, electrical and levels open; gatesim
+passed (24 items); the 16 figures are recorded.
 
 .. list-table::
    :header-rows: 1
@@ -790,6 +792,10 @@ L17 and the MAC partition's M19 sign-off reports (25 GB at its peak):
        corners, power, ir, sdc, constrained, exceptions
      - pass
      - pass
+   * - drc
+     - 76 violations in 10 judged rules on 331 sampled windows, nearly all in one spot of the south strip at
+       x 233 to 239 um, y 27 to 29 um (M4 spacing and bends, M3 width, V3 to V5 spacing)
+     - 427 in 17 rules, 390 inside ``u_mac``
 
 Own checks on T21's layout (``make check-signoff-flat-timing check-signoff-clock-slew-write_engine
 check-signoff-connectivity-write_engine`` with the three levels' sign-off output):
