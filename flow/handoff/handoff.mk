@@ -1,9 +1,11 @@
 # HAND-OFF VIEWS
 # Each level is read from its final build folder and from its sign-off run's parasitics.
-# Revision B is given by its ECO's build folder, whose sign-off configurations end in _eco.
+# Revision B is given by its ECO's build folder, and its views are written with the ECO's
+# constraints, which add the correlation's hold uncertainty and transition limit.
 HANDOFF_REVISION ?= A
 HANDOFF_SOURCE ?= $(FLOW_BUILD)
 HANDOFF_DIR ?= $(FLOW_BUILD)/handoff/$(HANDOFF_REVISION)
+HANDOFF_SDC_DIR ?= $(if $(filter B,$(HANDOFF_REVISION)),eco/constraints,constraints)
 HANDOFF_THREADS ?= $(THREADS)
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift
@@ -20,7 +22,7 @@ define handoff_session
 	@mkdir -p $(@D) $(HANDOFF_DIR)/logs
 	@echo "handoff $(HANDOFF_REVISION) $(1): $(2)"
 	@LEVEL=$(1) BUILD_DIR=$(HANDOFF_SOURCE_$(1))/$(1) FLOW_BUILD=$(HANDOFF_SOURCE_$(1)) THREADS=$(HANDOFF_THREADS) \
-	  VIEW_OUT=$@.partial $(4) $(HANDOFF_SESSION) flow/handoff/$(3) > $(HANDOFF_DIR)/logs/$(1).$(2).log 2>&1 \
+	  VIEW_OUT=$@.partial VIEW_SDC_DIR=$(HANDOFF_SDC_DIR) $(4) $(HANDOFF_SESSION) flow/handoff/$(3) > $(HANDOFF_DIR)/logs/$(1).$(2).log 2>&1 \
 	  && test -s $@.partial \
 	  || { tail -n 20 $(HANDOFF_DIR)/logs/$(1).$(2).log; rm -f $@.partial; echo "handoff $(HANDOFF_REVISION) $(1): $(2) failed" >&2; exit 1; }
 	@mv $@.partial $@
@@ -37,7 +39,7 @@ endef
 # judged against.
 define handoff_level
 HANDOFF_SOURCE_$(1) ?= $$(HANDOFF_SOURCE)
-HANDOFF_PARASITICS_$(1) ?= $$(HANDOFF_SOURCE_$(1))/signoff/$(1)$$(if $$(filter B,$$(HANDOFF_REVISION)),_eco)/parasitics
+HANDOFF_PARASITICS_$(1) ?= $$(HANDOFF_SOURCE_$(1))/signoff/$(1)/parasitics
 
 $(1)_input := $$(HANDOFF_SOURCE_$(1))/$(1)
 $(1)_output := $$(HANDOFF_DIR)/$(1)
@@ -46,7 +48,7 @@ $(1)_partition_views := $$(foreach partition,$(2),$$(addprefix $$(HANDOFF_SOURCE
   .lef $$(foreach corner,$$(HANDOFF_CORNERS),.$$(corner).lib)))
 $(1)_inputs := $$(addprefix $$($(1)_input)/,final.odb final.gds final.v) $$($(1)_spefs) $$($(1)_partition_views)
 $(1)_session := $$($(1)_input)/final.odb $$($(1)_partition_views) flow/lib/common.tcl flow/lib/platform.tcl \
-  flow/$(1)/setup.tcl $$(wildcard constraints/$(1).*.sdc constraints/common/*.tcl)
+  flow/$(1)/setup.tcl $$(wildcard constraints/$(1).*.sdc constraints/common/*.tcl $$(HANDOFF_SDC_DIR)/$(1).*.sdc $$(HANDOFF_SDC_DIR)/*.tcl)
 $(1)_views := $$(addprefix $$($(1)_output)/$(1),.gds .lef .v \
   $$(foreach corner,$$(HANDOFF_CORNERS),.$$(corner).lib .$$(corner).spef) \
   $$(foreach mode,$$(HANDOFF_MODES),.$$(mode).sdc))

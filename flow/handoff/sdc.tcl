@@ -1,5 +1,10 @@
 source flow/lib/common.tcl
 
+# CONSTRAINTS
+proc sdc_file {mode} {
+  return $::env(VIEW_SDC_DIR)/$::level.$mode.sdc
+}
+
 # The mode's own SDC as the level was closed, drivers included, written out with the port
 # delays' reference pins resolved on the finished tree, so that it needs no sourced files.
 set ::clock_tree_built 1
