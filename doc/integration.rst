@@ -1,7 +1,7 @@
 Chip integration
 ================
 
-The write engine reaches the chip as one hardened block, ``write_engine``, a rectangle of 566.538 x 283.5 um
+The write engine reaches the chip as one hardened block, ``write_engine``, a rectangle of 567.618 x 284.04 um
 that holds the four lane copies and the MAC partition in its own GDS. The chip places it like a macro, from
 its LEF, GDS and Liberty, and can time it flat from the netlists and parasitics of all three levels. We
 deliver it in two revisions: revision A is the tape-in built by the flow, and revision B is the ECO on
@@ -12,9 +12,10 @@ Views
 
 ``make handoff`` writes the views of one revision into ``FLOW_BUILD/handoff/REVISION/LEVEL/``. Each level is
 read from its final build folder (``LEVEL/final.odb``, ``final.gds``, ``final.v``) and from the parasitics of
-its sign-off run (``signoff/LEVEL/parasitics`` in the same folder, or ``signoff/LEVEL_eco/parasitics`` for
-revision B). A missing or empty input stops that level before any view is written (``make handoff-bad``
-shows it on a build folder with no layout).
+its sign-off run (``signoff/LEVEL/parasitics`` in the same folder). Revision B's views are written with the
+ECO's constraints, which add the later hold uncertainty and transition limit to revision A's. A missing or
+empty input stops that level before any view is written (``make handoff-bad`` shows it on a build folder
+with no layout).
 
 .. list-table::
    :header-rows: 1
@@ -32,7 +33,7 @@ shows it on a build folder with no layout).
    * - timing model
      - ``LEVEL.SS.lib``, ``.TT.lib``, ``.FF.lib``
      - ``write_timing_model`` on the final database with that corner's SPEF, functional constraints, one
-       corner a session and no input driver
+       corner a session, no input driver, and ``scan_en`` timed
    * - netlist
      - ``LEVEL.v``
      - the finish stage's netlist, without fill, tap and decap cells and without supply pins
@@ -51,20 +52,51 @@ fast view gets the slow corner's clock to output and hides hold in the level abo
 is left out of every model, because ``write_timing_model`` folds it into every arc. The partitions' SDCs skip
 it when ``writing_views`` is set, and the top's SDC has no such switch, so the session stubs
 ``set_driving_cell`` and its log counts the calls left out (one at the top, none in the partitions). The
-sessions read the constraints as the flow's abstract stage does, with ``scan_en`` free and false from its
-port, so the scan inputs have arcs and ``scan_en`` has none. The partitions' models of revision A equal the
-flow's own finished views of the same layouts byte for byte.
+sessions read the constraints as the flow's abstract stage does, with ``scan_en`` free, and then lift the
+false path from its port, so ``scan_en`` keeps a setup and a hold arc and the level above can time its share
+of the shift period. The partitions' models equal the flow's own finished views of the same layouts byte
+for byte: those of L17 and M19 that T21 was routed and judged against, and those of LB3.
 
 The written SDC names the port delays' reference pins as register clock pins inside the level, resolved on
 the finished tree at SS, so it needs none of the scripts that the source SDC sources. It keeps the driving
-cells and loads that the level was closed with. Read alone in sta with the kit's Liberty, the lane's
-netlist, SS SPEF and functional SDC of revision A give +11.9 ps of setup at SS, the figure of L16's sign-off
-run.
+cells and loads that the level was closed with. We read the lane's hand-off netlist, SPEF and functional
+SDC alone in OpenROAD's timer with the kit's Liberty, and compared the worst slack with the lane's sign-off
+runs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Worst slack, func
+     - Setup at SS
+     - Hold at SS
+     - Hold at FF
+   * - revision A views (L17)
+     - +10.8 ps
+     - +30.2 ps
+     - +1.5 ps
+   * - L17 sign-off
+     - +10.8 ps
+     - +30.2 ps
+     - +1.5 ps
+   * - revision B views (LB3)
+     - +3.9 ps
+     - +4.6 ps
+     - +2.2 ps
+   * - LB3 sign-off
+     - +3.9 ps
+     - +4.6 ps
+     - +3.1 ps
+
+The one difference is LB3's hold at FF. There the views' worst path ends at ``key_write_data[70]``, a
+register fed from the ``line_data`` ports, while sign-off's worst is an internal scan path. The written SDC
+fixes the port delays' reference pins at their SS arrival, and sign-off resolves them at each corner. The MAC
+partition's and the top's views were not read back this way.
 
 We build the top's Liberty too. The chip times a hardened block by its Liberty as given, and a block
 entering the chip's sign-off needs its LEF, GDS and Liberty (the sign-off command's help, "levels"). It is
-cheap, because the partitions enter the top's session as their own views: each corner took under a minute
-and about 1.2 GB with two threads. Since it rests on those abstract views and on typical-only SRAM models,
+cheap, because the partitions enter the top's session as their own views: each corner of T21 took about a
+minute and under 2 GB with two threads. Since it rests on those abstract views and on typical-only SRAM models,
 its arcs through the partitions are estimates, and the reference for timing across the boundary is flat
 timing with every level's netlist and SPEF. The chip places only ``write_engine``. The partitions' views are
 there for flat timing and to rebuild the top, and are never placed by the chip.
@@ -74,34 +106,41 @@ Revisions
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 42 24 18
+   :widths: 16 14 30 14 26
 
    * - Level
-     - Revision A layout
-     - Sign-off
+     - Revision A
+     - Sign-off of revision A
      - Revision B
+     - Sign-off of revision B
    * - ``crypto_lane``
-     - L16
-     - SIGNOFF PASS, 26 checks
-     - not built
+     - L17
+     - SIGNOFF PASS, 28 checks
+     - LB3, the ECO on L17
+     - SIGNOFF OPEN, 26 checks pass (routing, drc and electrical open)
    * - ``mac_partition``
-     - M18
+     - M19
      - SIGNOFF OPEN, 22 checks pass
-     - not built
+     - no layout
+     -
    * - ``write_engine``
-     - T19, with the MAC partition of M15 in its GDS and its timing model
-     - no verdict: every check but lvs run, 22 pass and 6 fail
-     - not built
+     - T21, with L17 and M19 in its GDS and its timing model
+     - SIGNOFF FAIL with every check but lvs run: 22 pass, routing fails on a stale pending row, and drc,
+       slack, clocks, electrical and levels are open
+     - no layout
+     -
 
-Every view of revision A was built from these layouts with ``make handoff``. Their hashes in
-``inputs.sha256`` equal the databases that the sign-off runs named above read. Revision B is built by the
-same target once the ECO's databases and sign-off runs exist.
+Every view of revision A was built from these layouts with ``make handoff``, and revision B's lane views
+with ``make handoff-crypto_lane HANDOFF_REVISION=B``. The hashes in each level's ``inputs.sha256`` equal
+those of the databases that the sign-off runs named above read, and the partitions' GDS and netlists inside
+T21's build are those of L17 and M19. The MAC partition and the top have no revision B views, because no
+revision B layout of them exists.
 
 Outline and pins
 ----------------
 
 The floorplan scripts place every pin by query, on M4 on the west and east edges and on M5 on the north and
-south edges, at every level. The figures below are counted in revision A's hand-off LEF of the top (T19),
+south edges, at every level. The figures below are counted in revision A's hand-off LEF of the top (T21),
 with the origin at the lower left corner.
 
 .. list-table::
@@ -131,65 +170,66 @@ with the origin at the lower left corner.
      - north
      - M5
      - 578
-     - x 182.0 to 371.5
+     - x 182.0 to 372.5
    * - resets, scan enable
      - ``rst_core_n``, ``rst_pt_n``, ``scan_en``
      - north
      - M5
      - 3
-     - x 371.8 to 372.2
+     - x 372.7 to 373.1
    * - scan chains
      - ``scan_in[111:0]``, ``scan_out[111:0]``
      - north
      - M5
      - 224
-     - x 161.0 to 404.6
+     - x 161.0 to 405.6
    * - AXI4 master
      - ``m_axi_*``
      - south
      - M5
      - 1,274
-     - x 173.0 to 393.4
+     - x 173.0 to 394.4
    * - transmit clock
      - ``clk_pt``
      - west
      - M4
      - 1
-     - y 12.4
+     - y 12.7
    * - transmit in
-     - ``pt_in_data[185:0]``
+     - ``pt_in_data[182:0]``
      - west
      - M4
-     - 186
-     - y 148.9 to 159.8
+     - 183
+     - y 149.4 to 160.3
    * - transmit in
-     - ``pt_in_data[575:186]``, ``pt_in_valid``
+     - ``pt_in_data[575:183]``, ``pt_in_valid``
      - west
      - M4
-     - 391
-     - y 1.1 to 24.7
+     - 394
+     - y 1.1 to 25.2
    * - transmit out
-     - ``pt_out_data[185:0]``
+     - ``pt_out_data[182:0]``
      - east
      - M4
-     - 186
-     - y 148.9 to 159.8
+     - 183
+     - y 149.4 to 160.3
    * - transmit out
-     - ``pt_out_data[575:186]``, ``pt_out_valid``
+     - ``pt_out_data[575:183]``, ``pt_out_valid``
      - east
      - M4
-     - 391
-     - y 1.1 to 24.7
+     - 394
+     - y 1.1 to 25.2
 
 That is 3,263 signal pins. The north pins stand between the lanes' inner edges. The scan pins of lanes 0
-and 2 take x 165.5 to 175.4 and those of lanes 1 and 3 x 391.1 to 400.9, the four ``clk_pt`` chains the two
-ends of the span, and the MAC partition's and the top's ``clk_core`` chains x 372.4 to 390.3. Each AXI pin
-stands under the ``u_mac`` pin that it connects to, so the AXI channels interleave along the south edge, and
-the constant bits that the top ties itself take free tracks under ``u_mac``. The
-transmit bus is split between the middle channel and the south strip in proportion to their heights, and
-every bit's east pin stands within 0.1 um of the height of its west pin.
+and 2 take x 165.5 to 175.4 and those of lanes 1 and 3 x 392.1 to 402.0. The four ``clk_pt`` chains take the
+two ends of the span (x 161.0 to 164.0 and 402.6 to 405.6), and the MAC partition's and the top's
+``clk_core`` chains x 373.4 to 391.4. Each AXI pin stands under the ``u_mac`` pin that it connects to, so the
+AXI channels interleave along the south edge, and the constant bits that the top ties itself take free
+tracks under ``u_mac``. The transmit bus is split between the middle channel and the south strip, and every
+bit's east pin stands within 0.1 um of the height of its west pin.
 
-The partitions, for flat timing and the top's rebuild:
+The partitions, for flat timing and the top's rebuild, counted in the hand-off LEFs of L17 and M19. LB3's
+LEF has the same outline, pins and obstructions as L17's, in another order.
 
 .. list-table::
    :header-rows: 1
@@ -208,7 +248,7 @@ The partitions, for flat timing and the top's rebuild:
      - 546
      - every signal port; the copies east of the distributor are placed MY, so their pins face west
    * - ``mac_partition``
-     - 222.534 x 123.12
+     - 223.614 x 123.12
      - north
      - M5
      - 1,077
@@ -226,8 +266,7 @@ The partitions, for flat timing and the top's rebuild:
      - 442 each
      - links of lanes 2 and 3
 
-M18's LEF equals M15's, both the tree-stage abstract that T19 was routed against and the finished one that
-it was judged with.
+The partitions' LEFs and Liberty files equal the finished views that T21 was routed and judged against.
 
 Clocks and modes
 ----------------
@@ -247,19 +286,21 @@ Clocks and modes
      - 1000 ps
      - 10000 ps
      - 30 ps, 300 ps; 6 ps
-     - 518.9 to 854.6, 398.5 to 644.0, 331.1 to 526.5
+     - 690.7 to 1116.1, 530.0 to 816.7, 432.3 to 674.7
    * - ``clk_pt``
      - west
      - 833.3 ps
      - 10000 ps
      - 25 ps, 300 ps; 6 ps
-     - 335.9 to 464.4, 258.5 to 368.4, 215.3 to 315.6
+     - 295.6 to 490.0, 228.5 to 382.4, 190.9 to 323.4
 
-The insertion is the least and greatest clock tree path in revision A's Liberty of the top.
-The greatest ``clk_core`` path is at the distributor queue's gated registers, which stand about 200 ps after
-the mean (T19). The two clocks are asynchronous, and no path inside the block crosses between them:
-``clk_pt`` clocks only the transmit pipeline and its four scan chains. The SDCs therefore have no clock
-groups and no exceptions between the clocks.
+The insertion is the least and greatest clock latency that ``report_clock_latency -include_internal_latency``
+gives on T21 with its sign-off SPEF, over both edges and with the partitions' own insertion counted. The
+greatest ``clk_core`` latency is at the core reset's synchronizer at SS and at ``u_mac``'s registers at TT
+and FF. Revision B's constraints raise the hold uncertainty of both clocks to 10 ps and lower the
+transition limit from 100 to 75 ps, which revision A already applies to clock paths. The two clocks are asynchronous, and no path inside the block crosses
+between them: ``clk_pt`` clocks only the transmit pipeline and its four scan chains. The SDCs therefore have
+no clock groups and no exceptions between the clocks.
 
 The block has two modes. In functional mode ``scan_en`` is 0. In shift mode ``scan_en`` is 1, both clocks
 run at 10 ns, and every port has 4000 ps on its clock. ``scan_en`` is also the test enable of every clock
@@ -269,7 +310,9 @@ partition, 88 to 107 on the top's ``clk_core`` flops and 108 to 111 on its ``clk
 Resets
 ------
 
-The rows below follow the specification's section "Clocks and resets" and change with it.
+The rows below follow the specification's section "Clocks and resets" and change with it. Edges are counted
+at the clock of the reset: r1 is the first edge that samples the input low, e1 the first that samples it
+high again.
 
 .. list-table::
    :header-rows: 1
@@ -284,22 +327,28 @@ The rows below follow the specification's section "Clocks and resets" and change
    * - ``rst_core_n``
      - ``clk_core``
      - low
-     - four ``clk_core`` edges with the input low, both clocks running
-     - every core state: packets accepted up to edge r2, keys and MAC bases, the MAC cache's valid and dirty
+     - five ``clk_core`` periods (5.0 ns) with the input low, so that four edges sample it low; ``clk_pt`` may
+       be stopped
+     - every core state: packets accepted up to edge r3, keys and MAC bases, the MAC cache's valid and dirty
        bits, every outstanding AXI transfer
      - the transmit pipeline
    * - ``rst_pt_n``
      - ``clk_pt``
      - low
-     - four ``clk_pt`` edges with the input low, both clocks running
+     - five ``clk_pt`` periods (4.17 ns) with the input low; ``clk_core`` may be stopped
      - ``pt_out_valid`` and the pipeline's valid bits
      - the core
 
 Each reset is sampled by a two-flop synchronizer of its own clock with no asynchronous clear, so the chip
 may drive it from any clock. Its SDC bounds the port to the synchronizer at 800 ps and gives it no hold
-check. The engine's AXI partner must be reset with the core and must send no response for a transfer
-issued before the reset. The edges at which the ports go quiet and take transfers again are in the document
-"Write engine interface", section "Resets".
+check. The synchronized core reset passes one more register stage on its way to each level, so every level
+leaves reset at the same edge. The port handshakes drop after r3 (core) or r2 (transmit), and the engine
+takes ``in_valid`` and AXI responses again at e4, ``pt_in_valid`` at e3.
+
+The engine's AXI partner must be in reset from no earlier than after r3 until no later than after e3 of the
+core reset, for example by taking ``rst_core_n`` through three ``clk_core`` flops of its own, and must send
+no response for a transfer issued at r3 or earlier. The edges at which the ports go quiet and take
+transfers again are in the document "Write engine interface", section "Resets".
 
 Port budgets and loads
 ----------------------
@@ -354,10 +403,11 @@ The reasons for the partitions' own budgets are in the document "Timing constrai
 Supplies and IR drop
 --------------------
 
-The block has one supply (VDD) and one ground (VSS). The specification allows 3% static drop per rail, and since the
-levels' drops add, its limits give the top 1% and each partition 2%. The drops are computed with the
-specification's SRAM power (6 mW per ``fakeram_256x128``, 5 mW per ``fakeram7_64x256``) in place of a
-model, so they are estimates.
+The block has one supply (VDD) and one ground (VSS). The specification allows 3% static drop per rail, and
+since the levels' drops add, its limits give the top 1% and each partition 2%. The drops are computed with
+the specification's SRAM power (6 mW per ``fakeram_256x128``, 5 mW per ``fakeram7_64x256``) in place of a
+model, so they are estimates. The supply pins are counted in the hand-off LEFs, and the drops are those of
+each level's sign-off run.
 
 .. list-table::
    :header-rows: 1
@@ -368,21 +418,23 @@ model, so they are estimates.
      - Share
      - Measured
    * - ``write_engine``
-     - M7 straps, 106 each for VDD and VSS, 0.544 um wide at a 5.4 um pitch, running north to south
+     - M7 straps, 105 each for VDD and VSS, 0.544 um wide at a 5.4 um pitch, running north to south
      - 1%
-     - VDD 0.80% at 212.6 mW (T19); VDD 0.87% and VSS 0.61% at 214 mW (T18)
+     - VDD 0.55% (3.8 mV) and VSS 0.73% (5.1 mV) at 213.9 mW (T21)
    * - ``crypto_lane``
-     - M6 straps, 24 each, 0.288 um wide at 5.4 um, running east to west
+     - M6 straps, 23 each, 0.288 um wide at 5.4 um, running east to west
      - 2%
-     - 0.43% (3.0 mV) at 28.8 mW (L16)
+     - VDD 0.42% (2.9 mV) and VSS 0.36% at 28.6 mW (L17); VDD 0.42% and VSS 0.39% at 28.7 mW (LB3)
    * - ``mac_partition``
-     - M6 straps, 24 each, as the lane's
+     - M6 straps, 23 each, as the lane's
      - 2%
-     - ir passes (M18, no figure recorded); 0.93% at 56.8 mW (M13)
+     - VDD 0.79% (5.5 mV) and VSS 0.70% at 55.3 mW (M19)
 
 The top's configuration names no supply sources, so its sign-off feeds the grid over all of its M7 straps,
 and the figures hold for a chip grid that lands on every strap. The drop in the chip's own grid above M7 is
-not in them. Each partition is fed where the top's M7 straps cross its M6 pins.
+not in them. Each partition is fed where the top's M7 straps cross its M6 pins. The partitions' drops are
+taken with the partition fed over its own pins. Added rail by rail, the top's drop and the MAC partition's
+give VDD 1.34% and VSS 1.43%, against the 3%.
 
 Known limitations
 -----------------
@@ -391,25 +443,30 @@ The design is not signed off. Every open item stands in the pending list of the 
 (``signoff/pending``) with its figure, and the README's table of targets gives the measured results. For
 chip integration they mean:
 
-- The MAC partition's layout has 13,102 router markers, 510 drc violations and 423 shorts traced by lvs
-  (M18), so its GDS, and the top's GDS that contains it, cannot be taped out as it stands.
+- The MAC partition's layout has 17,505 router violations, 1,201 drc violations and 518 shorts traced by
+  lvs (M19), so its GDS, and the top's GDS that contains it, cannot be taped out as it stands.
 - The top has no sign-off verdict, since its lvs check needs more memory than this machine has. The own
-  connectivity check that stands in for it finds 7 shorts in the channel west of ``u_mac`` (T19).
-- The top's ports miss their budgets: output setup -121.1 ps from ``u_mac`` to ``m_axi_awaddr[15]``, hold
-  -67.8 ps from ``in_addr[21]`` into the distributor's queue, and port register skew of 201.7 ps on
-  ``clk_core`` against 50 ps (T19). The own flat timing check on L16, M15 and T19 puts the core reset into
-  ``u_mac`` at -218.8 ps of setup at SS and ``scan_en`` into lane 2 at -340.3 ps in shift mode.
-- Revision A's top carries the MAC partition of M15, in its GDS and in its timing model, while the MAC
-  partition's own views are those of M18. The two have the same outline and pins; a top rebuilt on M18 is
-  not yet run.
+  connectivity check that stands in for it finds no open or short (T21). Its drc check finds 76 violations,
+  nearly all in one spot of the south strip at x 233 to 239 um, y 27 to 29 um (T21).
+- The top's ports miss their budgets (T21): setup -153.0 ps from ``in_domain[2]`` into the distributor's head
+  registers, output setup -83.7 ps from ``u_mac`` to ``m_axi_wdata[232]``, hold -23.2 ps at SS from
+  ``in_opcode[1]`` into the distributor's queue and -12.3 ps at FF, and port register skew of 63.9 ps on
+  ``clk_core`` and 70.0 ps on ``clk_pt`` against 50 ps and 41.7 ps. 131 pins exceed the 100 ps transition
+  limit at SS, worst 468.1 ps at ``u_mac/scan_in[6]``. The own flat timing check on L17, M19 and T21 reads
+  -71.1 ps of setup at SS into ``u_mac``'s ``cpl_tag[2]`` scan input and -2.5 ps of hold at FF into its
+  ``fill_data[42]``. Shift mode passes at SS.
+- In T21's Liberty of the top, the ``clk_core`` clock tree path is taken to ``u_mac``'s clock pin without the
+  partition's own insertion, so its maximum (306.1 ps at TT, 244.0 ps at FF) reads below its minimum (557.9
+  ps, 455.1 ps). The chip must take the insertion from the table in "Clocks and modes", not from that arc.
+- Revision B of the lane (LB3) has 2 pins over the 75 ps transition limit at SS (79.3 ps worst), 25
+  corner spacing violations left by the router and 8 drc violations at the same spots.
 - The fakeram SRAMs have no layout in this kit, so every GDS holds them as empty cells
   (``fakeram_256x128``, ``fakeram7_64x256``). Their timing views are typical only and carry a 10% derate.
 - The SPEF of the three corners is one extraction, because the kit has one rule set. The files are
-  identical, and equal the flow's own extraction but for the date line.
-- The timing models list VDD and VSS as plain inputs without a ``pg_pin``, and ``scan_en`` without an arc.
-  The LEFs have no antenna data.
+  identical, and equal the flow's own extraction but for the date line (checked on L17).
+- The timing models list VDD and VSS as plain inputs without a ``pg_pin``. The LEFs have no antenna data.
 - The netlists have no supply pins.
-- Revision B has no views yet.
+- Revision B has no views of the MAC partition or the top, because neither has a revision B layout.
 
 Rebuilding the views
 --------------------
@@ -422,7 +479,8 @@ its default output folder (``build/signoff/LEVEL``):
    make handoff
 
 Each level's folder and parasitics can be named apart, as for the layouts above, which were built in
-separate folders:
+separate folders. The top's folder must also hold the partitions' ``abstract/`` views that it was routed
+against:
 
 .. code-block:: sh
 
@@ -430,11 +488,14 @@ separate folders:
      HANDOFF_SOURCE_mac_partition=MAC_BUILD HANDOFF_PARASITICS_mac_partition=MAC_SIGNOFF/parasitics \
      HANDOFF_SOURCE_write_engine=TOP_BUILD HANDOFF_PARASITICS_write_engine=TOP_SIGNOFF/parasitics
 
-For revision B, from the ECO's build folder:
+For revision B, from the ECO's build folder, whose sign-off runs stand in ``ECO_BUILD/signoff/LEVEL``. With
+only the lane's ECO built, the lane's views are written alone, as LB3's were:
 
 .. code-block:: sh
 
    make handoff HANDOFF_REVISION=B HANDOFF_SOURCE=ECO_BUILD
+   make handoff-crypto_lane HANDOFF_REVISION=B HANDOFF_SOURCE_crypto_lane=LANE_ECO_BUILD \
+     HANDOFF_PARASITICS_crypto_lane=LANE_ECO_SIGNOFF/parasitics
 
 The views are rebuilt when an input, a view script or the level's constraints are newer than the view.
 ``make handoff-LEVEL`` builds one level.

@@ -47,8 +47,9 @@ partition and the top are open:
   run alone on T19 (44 GB). This is a tool item in `signoff/pending`. An own check stands in for it: the
   top's GDS with its partitions and SRAMs replaced by their pins, extracted flat in KLayout, with every
   signal pin probed for opens and shorts (`make signoff-scripts`); on T21 it finds none (T19: 7 shorts).
-- `make handoff` writes the hand-off views of each level (`doc/integration.rst`); they were built from L16,
-  M18 and T19.
+- `make handoff` writes the hand-off views of each level (`doc/integration.rst`). Revision A's were built
+  from L17, M19 and T21, and revision B's from the lane's LB3 alone, since the MAC partition and the top
+  have no revision B layout.
 
 The RTL is frozen (Specification, RTL freeze). The open items are listed in `signoff/pending`, and the runs
 behind every figure in `runs/`.
@@ -131,7 +132,7 @@ flow platform. `make model` also needs `rumur` (Debian package).
 | `make signoff` | every level to GDS, the whole `signoff run` at every level, the own checks on the final databases, then revision B by ECO and its sign-off (`make signoff-revb`) |
 | `make signoff-scripts` | the own checks: floorplan and design targets, scan flush, four-state reset, flat timing (`CHECK_STAGE` selects the database), and the top's connectivity on its final GDS, which stands in for the top's lvs check |
 | `make signoff-scripts-bad` | each own check on the bad input that it must reject |
-| `make handoff` | the hand-off views of every level into `FLOW_BUILD/handoff/REVISION/`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF of each corner and SDC of each mode, from each level's final layout and sign-off parasitics (`doc/integration.rst`); `make handoff-bad` shows a missing input stopping it |
+| `make handoff` | the hand-off views of every level into `FLOW_BUILD/handoff/REVISION/`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF of each corner and SDC of each mode, from each level's final layout and sign-off parasitics (`doc/integration.rst`), revision B with the ECO's constraints; `make handoff-bad` shows a missing input stopping it |
 | `make eco-revb-LEVEL`, `make signoff-revb`, `make signoff-scripts-revb` | revision B: the ECO on a level's revision A routed database into its own build folder, the sign-off of every level's revision B, and the own checks on it (cells changed, setup kept, clock slew) |
 | `make model` | the Murphi protocol models (outside CI) |
 
