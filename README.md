@@ -29,9 +29,10 @@ partition and the top are open:
   four smaller faults (`doc/design_review.rst`, `runs/mac_route.rst`). Since then the tree stage delays the
   clock gates of the registers that capture from the pins to the registers' mean (run M20 on M19's
   placement: 563 `ct_*` endpoints below 0 after the tree against 772, worst -47.3 ps against -71.0 ps; not
-  routed), and three floorplans that free the tag SRAM's pin edge (J4 to J6) could not be judged: the
-  timing-driven placement changes by chance with any change of the floorplan (2,275 to 19,931 slew
-  violations after it), so a steadier placement recipe comes first.
+  routed). Floorplan J4, which gives every SRAM pin edge a gap of its own, placed with the flow's recipe
+  reads 132,030 edges short at global route at the lane's adjustments against J3's 37,649, and placing
+  without the placer's kept repairs fails legalization (runs P1 to P5). Three routed floorplans have missed
+  (M13, M18, M19), so the routing row stays pending with M18's 13,102 markers as its best figure.
 - The top is laid out on the present RTL (T21, against the lane's L17 and the MAC partition's M19 views):
   its core reset passes one register stage fixed beside each partition's `rst_n` pin, the distributor
   queue's entries hold by load enables, and the scan enable is built as a tree. The tree stage now brings
