@@ -298,3 +298,21 @@ pin disconnected and connected again, inside the incremental global route), but 
 route gave them no guides, and the detailed route stopped on the first of them (``_03302_ has no global route
 guides``); that change was not kept.
 
+
+Run MB1: ECO on the MAC partition's M19
+---------------------------------------
+
+The ECO ran on M19's routed database (SIGNOFF OPEN, 17,505 router markers) with M19's sign-off parasitics
+(``make eco-revb-mac_partition``, four threads). Revision A already reads 21,084 pins over the 75 ps limit,
+and the repair stopped in its legalization::
+
+   ECO revision A: setup -199.1 ps, hold SS -115.3 ps, hold FF -129.7 ps, 21084 pins over the slew limit
+   ECO after 7655 flavour swaps: setup -152.4 ps, hold SS -104.0 ps, hold FF -121.0 ps, 6975 pins over the slew limit
+   ECO after 3180 repeaters: setup -152.4 ps, hold SS -104.0 ps, hold FF -121.0 ps, 1504 pins over the slew limit
+   ECO after 583 slower flavours, 1019 buffers and 0 faster flavours at hold endpoints: setup -152.4 ps, hold SS -26.5 ps, hold FF -78.5 ps, 1504 pins over the slew limit
+   [INFO DPL-0034] Detailed placement failed on the following 99 instances:
+   [ERROR DPL-0036] Detailed placement failed.
+
+Its changes (7,655 swaps and 4,199 new cells before legalization) are far over the 3% of cells that
+revision B allows, because revision A is not closed at 100 ps. No revision B layout of the MAC partition or
+of the top exists. Revision B of both waits for a closed revision A.
