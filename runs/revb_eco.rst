@@ -316,3 +316,30 @@ and the repair stopped in its legalization::
 Its changes (7,655 swaps and 4,199 new cells before legalization) are far over the 3% of cells that
 revision B allows, because revision A is not closed at 100 ps. No revision B layout of the MAC partition or
 of the top exists. Revision B of both waits for a closed revision A.
+
+Run LB4: corner spacing against held nets, tried and not kept
+--------------------------------------------------------------
+
+The causes of LB3's two misses were found on LB2's and LB3's databases. On LB2's assembled route (every net
+regular) the router's own checker (``drt::check_drc``) marks all 25 corner spacing violations; with the
+held net of each pair made special, as ``eco/route.py`` holds it during the route, it marks 1 of the 25. The
+router does not check corner spacing against a special net's shapes, so the route cannot see these
+conflicts. Both slew pins lie on ``net26789``, which no ECO round changed: its wire capacitance rose from
+16.94 fF (L17, LB2) to 19.47 fF in LB3, a coupling of 4.5 fF to a repeater net that LB3 routed beside it,
+and the ECO times the nets that it does not touch with revision A's extraction.
+
+A changed route was tried: after each pass without router markers, the router's checker runs on 20 um tiles
+over the routed wires (26 markers on LB2's route, LB3's 25 and one more pair, 6.5 minutes), and the held
+nets that it marks are routed again as regular nets with guides rebuilt from their own wires; the assembly
+then extracts the route and speeds up the drivers of pins over 73 ps. Run on L17 (124 cells added, 748
+resized, as LB2), the first pass left 7 router markers and the next three passes the same one, a short on M2
+between the repeater net ``eco_slew_net36562`` and the clock net of ``u_output``'s entry 1 block 0, which the
+route never rips up::
+
+   ECO route: 13 nets ripped up from the markers of earlier passes, 6 of them held ones
+   Router markers: 1
+   crypto_lane revision B: markers left after four passes
+
+The passes repeat exactly, so a further pass needs the repeater moved or its net's access changed. The ECO
+stopped before GDS, and the change was not kept: the committed ECO still gives LB2's route, and LB3 stays the
+lane's revision B.

@@ -809,3 +809,41 @@ check-signoff-connectivity-write_engine`` with the three levels' sign-off output
   -340.3 ps;
 - clock slew: 7 of 10,130 tree pins over 75 ps at SS, worst 159.6 ps at ``clkbuf_0_u_ingress.slice_clk/A``;
   clock pins worst 130.7 ps.
+
+Run T22: balance by subtree and a new north pin order, tried and not kept
+--------------------------------------------------------------------------
+
+On T21's final layout with its SS parasitics the top's ``clk_core`` registers fall in two groups: the head
+registers, ``slice_data``, ``line_data`` and the domain keys at 767 to 827 ps, and the queue, completion and
+tracker entries at 845 to 890 ps, about a mean of 827.4 ps. The head registers capture 47 ps early, on top of
+the 5% derates on about 880 ps of insertion (T21's -153.0 ps), ``slice_data`` is the port register furthest
+from the mean, and the queue entries are the late capture of the -23.2 ps hold. The partitions end up to 42 ps
+after sign-off's mean (``u_mac`` at 868 ps). The north pins stand in name order, so ``in_domain``,
+``in_opcode`` and ``in_valid`` are at x = 371 um while the head logic is at x = 245 um (the 29 fF wire of the
+worst path), and ``u_mac``'s scan ports stand 116 um east of its pins (468 ps at ``u_mac/scan_in[6]``).
+
+T22 delayed every clock subtree whose sinks were all early to the registers' mean, counted each partition at
+its pin arrival plus the middle of its view's insertion, ordered the north pins by the logic behind them and
+buffered clock wires over 60 um. The balance aimed at the present mean, which rose with every subtree that it
+delayed: after ten rounds it had used 678 buffers and moved the ``clk_core`` mean from 899 to 949 ps, and the
+hold repair then reached its buffer limit (RSZ-0060):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (flow reports at SS)
+     - T21
+     - T22
+   * - setup after the tree, before repair
+     - -226.9 ps
+     - -391.3 ps
+   * - setup and hold after the tree's repair
+     - -133.0 ps, +8.8 ps
+     - -326.5 ps, -255.8 ps
+   * - global route: setup, hold
+     - -198.2 ps, -34.2 ps
+     - -314.4 ps, -255.8 ps
+
+T22 was not routed and its changes were not kept. A balance with a fixed target (the late group's arrival)
+and a limit on rounds comes first; the pin order and the clock wire repeaters were judged only together with
+it. The drc spot of the south strip was not looked into.
