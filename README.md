@@ -24,8 +24,10 @@ partition and the top are open:
   middle of the south edge (floorplan J3); and the scan enable is built as a tree (4.4 ns from the pin in
   M18 to about 0.55 ns). M19 carries 22% less wire than M18 and reads setup -199.1 ps and hold -125.7 ps
   (M18: -626.9 ps, -102.0 ps), but six detailed-route passes leave 17,505 violations (M18: 13,102), 71% of
-  them in the 14.6 um between way 1's and the tag SRAM's facing pin edges; routing, drc, lvs, slack, clocks
-  and electrical are on the pending list. A review of J3 found its link captures late after the tree and
+  them in front of the tag SRAM's pin edge, whose 512 data pins stand on every M4 track behind rows filled
+  to 90% or more; routing, drc, lvs, slack, clocks and electrical are on the pending list. Keeping the first
+  8 um in front of that edge free, by a blockage after global placement or by cutting the rows, failed
+  legalization or placement (runs M22 to M24), and the committed flow repeats M19's placement exactly (M21). A review of J3 found its link captures late after the tree and
   four smaller faults (`doc/design_review.rst`, `runs/mac_route.rst`). Since then the tree stage delays the
   clock gates of the registers that capture from the pins to the registers' mean (run M20 on M19's
   placement: 563 `ct_*` endpoints below 0 after the tree against 772, worst -47.3 ps against -71.0 ps; not
