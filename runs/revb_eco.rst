@@ -317,29 +317,197 @@ Its changes (7,655 swaps and 4,199 new cells before legalization) are far over t
 revision B allows, because revision A is not closed at 100 ps. No revision B layout of the MAC partition or
 of the top exists. Revision B of both waits for a closed revision A.
 
-Run LB4: corner spacing against held nets, tried and not kept
---------------------------------------------------------------
+Run LB4: causes of LB3's routing and slew misses, and an ECO changed for them, tried and not kept
+-------------------------------------------------------------------------------------------------
 
-The causes of LB3's two misses were found on LB2's and LB3's databases. On LB2's assembled route (every net
-regular) the router's own checker (``drt::check_drc``) marks all 25 corner spacing violations; with the
-held net of each pair made special, as ``eco/route.py`` holds it during the route, it marks 1 of the 25. The
-router does not check corner spacing against a special net's shapes, so the route cannot see these
-conflicts. Both slew pins lie on ``net26789``, which no ECO round changed: its wire capacitance rose from
-16.94 fF (L17, LB2) to 19.47 fF in LB3, a coupling of 4.5 fF to a repeater net that LB3 routed beside it,
-and the ECO times the nets that it does not touch with revision A's extraction.
+LB4 looked into the two open items of LB3 on LB2's and LB3's databases and changed the ECO for both, then
+ran the changed ECO on L17. The changes below are not in the committed ECO, which still gives LB2's route;
+they are kept on a branch of their own. It stopped before GDS on one short against a clock net, so there is no revision B
+layout, sign-off verdict or cell count of LB4, and LB3 stays the lane's revision B.
 
-A changed route was tried: after each pass without router markers, the router's checker runs on 20 um tiles
-over the routed wires (26 markers on LB2's route, LB3's 25 and one more pair, 6.5 minutes), and the held
-nets that it marks are routed again as regular nets with guides rebuilt from their own wires; the assembly
-then extracts the route and speeds up the drivers of pins over 73 ps. Run on L17 (124 cells added, 748
-resized, as LB2), the first pass left 7 router markers and the next three passes the same one, a short on M2
-between the repeater net ``eco_slew_net36562`` and the clock net of ``u_output``'s entry 1 block 0, which the
-route never rips up::
+Corner spacing. On LB2's assembled route (``5_eco.odb``, every net regular), the router's own checker
+(``drt::check_drc``, 1 um around each spot) marks all 25 of LB3's corner spacing violations. With the held
+net of each pair made special again, as ``eco/route.py`` holds it during the route, it marks 1 of the 25, both
+with the held net's wire kept and with the wire dropped. With the held nets kept regular and only their wire
+type set to FIXED, or marked do-not-touch, it marks all 25. So the router does not check corner spacing
+between a regular net's wires and a special net's shapes, and the route cannot see these conflicts.
+
+Keeping the held nets near the changed nets regular and FIXED during the route was tried on LB2's placed
+database (35,249 nets within 10 um of a net to route): track assignment left them alone, but the first
+detailed-route iteration took 29 minutes and 15 GB and ended with 1,130 violations (LB2's own: 3.5 minutes,
+169), so it was stopped.
+
+The changed route kept the held nets special and checked each pass that the router left without markers:
+
+- ``eco/check_route.py`` reads the spliced DEF, with every net regular, and runs the router's checker on
+  20 um tiles (1 um overlap, 2 um gcells) over every wire that the pass routed. It takes corner spacing
+  markers on a routed net, lists their nets for the next pass and drops the pass's DEF. On LB2's route it
+  took 6.5 minutes and 2 GB on 46 tiles and found 26 markers, LB3's 25 and one more pair
+  (``net27111``, ``net29942``). The same check on each routed net's own box took 14.5 minutes, and one box
+  over all of them passed 20 GB at the route's 0.57 um gcells.
+- ``eco/route.py`` routes a listed held net again as a regular net, with guides rebuilt from its own wires,
+  gcell by gcell (``odb.dbGuide.create(net, layer, via_layer, box, False)``), so that its new wiring keeps to
+  its old path and the router checks the new wires against it. Clock nets are never listed. This also
+  serves databases read back from DEF, which have no global route guides.
+- ``eco/eco.mk`` runs the check after every pass without router markers, four passes at most.
+
+Slew. Sign-off's pins are on ``net26789`` (``place26805``, a BUFx6f of R, at x 32 um, driving loads at 98 and
+117 um), which no ECO round changed. In a session like sign-off's (one corner) and in one like the ECO's
+(SS and FF), with each build's own sign-off parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Wire capacitance of ``net26789``
+     - ``_57050_/A2``
+     - ``place26804/A``
+   * - L17 (one corner and two corners)
+     - 16.94 fF
+     - 70.0 ps
+     - 68.0 ps
+   * - LB2
+     - 16.94 fF
+     - 70.0 ps
+     - 68.0 ps
+   * - LB3
+     - 19.47 fF
+     - 79.3 ps
+     - 77.3 ps
+
+The two sessions agree, so the number of corners is not the cause. LB3's extraction gives ``net26789`` a new
+4.5 fF coupling capacitance to ``eco_slew_net2``, the net of a repeater that LB3 added and routed beside it.
+The ECO times the nets that it leaves by revision A's extraction, which has no wire of its own nets, so it
+cannot see what its new wires add to their neighbours. The changed assembly step extracted the
+routed result (the platform's RCX rules, as in the finish stage), times it at SS and FF, and moves the driver
+of every pin still over 73 ps to a faster flavour (R to L, L to SL; same layout, so no wire changes). A swap
+is undone if setup falls below the lower of its value and 3 ps, hold at either corner below the lower of its
+value and 1 ps, or the slew count rises. The swaps are added to ``eco_cells.txt``.
+
+Run on L17 (124 cells added, 748 resized, as LB2), the first pass left 7 router markers and the next three
+passes the same one, a short on M2 between the repeater net ``eco_slew_net36562`` and the clock net of
+``u_output``'s entry 1 block 0, which the route never rips up::
 
    ECO route: 13 nets ripped up from the markers of earlier passes, 6 of them held ones
    Router markers: 1
    crypto_lane revision B: markers left after four passes
 
 The passes repeat exactly, so a further pass needs the repeater moved or its net's access changed. The ECO
-stopped before GDS, and the change was not kept: the committed ECO still gives LB2's route, and LB3 stays the
-lane's revision B.
+stopped before GDS, so its effect on drc, slew, setup, hold and the share of cells changed is not known.
+
+What was not done or not checked:
+
+- The assembly step was run once as a test on LB2's route (``5_eco.def``). Its extraction agrees with
+  LB2's sign-off: 8 pins over 73 ps, led by ``eco_slew36590/A`` at 87.4 ps and ``_37984_/A2`` at 79.1 ps.
+  Four flavour swaps (``place28843``, ``place28750`` and ``place26778`` to L, ``place27500`` to SL) left one
+  pin, ``eco_slew36590/A`` at 87.4 ps. That pin is the input of one of the ECO's own repeaters, where the
+  wire and not the driver sets the slew, so a flavour swap cannot fix it. The repeater's placement at the
+  repair step has to fix it, and that was not changed.
+- The route check and the rip-up with rebuilt guides were run separately (the check on LB2's route), not
+  as a whole ECO.
+
+Run LB5: a repeater moved off a clock wire, tried and not kept
+--------------------------------------------------------------
+
+LB4's last short lay under the clock wire itself. The repeater ``eco_slew36578`` (BUFx6f of L, net
+``eco_slew_net36562``) stood at (72.306, 89.640) um, and the clock net of ``u_output``'s entry 1 block 0
+crosses it on M2 from x 71.208 to 73.062 um at y 89.676 to 89.694 um, right over the lower leg of its
+``Y`` pin (M1, y 89.667 to 89.685 um). The route holds clock nets and never rips them up, so the router's
+only way out was the repeater's access, and every pass ended on the same short.
+
+The changed ECO handled such a short by rule:
+
+- ``eco/route.py`` and ``eco/check_route.py`` record every marker between a routed net and a clock net. A
+  pair that stands in two passes running lists the routed net's cells with a pin within 0.2 um of the
+  marker (no macros, no fixed cells, no cell on a clock net), and the pass loop stops.
+- ``eco/eco.mk`` then runs the repair again. After legalization ``eco/eco.tcl`` moves each listed cell to
+  the nearest free site within 10 um whose signal pins no clock wire or via on M1 or M2 comes within one M2
+  pitch of, and the route starts again (three repairs at most).
+- The route was given eight passes in place of four, since the corner spacing check needs more than four.
+
+LB5 is that ECO on L17 (``make eco-revb-crypto_lane`` with L17's build and sign-off output as revision A,
+four threads, 12 GB cap; 10 GB at its peak). The repair gave LB4's figures, 124 cells added, 748 resized,
+0 moved. The clock short was found and the repeater moved one row down::
+
+   Router markers: 1
+   ECO route: eco_slew_net36562 stays shorted to the clock net clknet_4_5_0_u_output.g_entry[1].g_block[0].block_clk at (72.643, 89.676, 72.68, 89.694), cells to move: eco_slew36578
+   ECO cell eco_slew36578 moved from (72.306, 89.640) to (72.306, 89.370) um, clear of the clock wires
+   ECO cells: 124 added, 748 resized, 0 moved
+
+After the move, the second pass left no router marker, which no pass of LB4 reached. The corner spacing
+check then took over, and it did not settle. The make target, then with four passes, stopped after pass 4
+with 10 check markers. The limit was raised to eight, and passes 5 to 9 were run by hand with the target's
+own commands on the same build folder:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass after the move
+     - Nets routed
+     - Held nets routed again
+     - Router markers
+     - Corner spacing markers (check)
+   * - 1
+     - 243
+     - 0
+     - 6
+     - not run
+   * - 2
+     - 249
+     - 6
+     - 0
+     - 24
+   * - 3
+     - 273
+     - 30
+     - 4
+     - not run
+   * - 4
+     - 274
+     - 31
+     - 0
+     - 10
+   * - 5
+     - 283
+     - 40
+     - 5
+     - not run
+   * - 6
+     - 284
+     - 41
+     - 0
+     - 4
+   * - 7
+     - 288
+     - 45
+     - 0
+     - 1
+   * - 8
+     - 289
+     - 46
+     - 0
+     - 2
+   * - 9
+     - 291
+     - 48
+     - 0
+     - 4
+
+Each pass took 10 to 12 minutes and each check 4 to 5. A held net that the check names is routed again as
+a regular net, so its new wires keep corner spacing to regular nets only. They can meet the corner of
+another held net, which is still special in that pass, and that net is named by the next check. From pass 6
+on, 10 of the 11 markers lie within x 60 to 75 um, y 88 to 94 um, around the moved repeater and its
+nets (for example ``net27260`` and ``net27874`` at (65.72, 90.31) um on M2 after pass 8,
+``_04013_`` and ``_08018_`` at (62.09, 90.36) um on M4 after pass 9). Pass 10 was stopped, since the count
+had risen twice.
+
+The ECO stopped before GDS, so LB5 has no sign-off verdict, and LB3 stays the lane's revision B. LB4's and
+LB5's changes are not in the committed ECO: with them the ECO stops in the same way on L17, where LB2's ECO
+reached GDS with 26 corner spacing violations. What was not done or not checked:
+
+- No assembly, fill, extraction or GDS, so LB5's slew, setup, hold, drc and the share of cells changed are
+  not known beyond the repair's own session above.
+- The moved repeater is 0.27 um from its place in LB4, and its effect on slew was not measured; the
+  assembly's extraction would have judged it.
+- A next attempt would route every held net within a few um of a corner spacing marker as a regular net in
+  the same pass, rather than only the pair that the check names; that was not tried.
