@@ -462,14 +462,41 @@ place_pin_row [dict get $lane_scan west] north $pin_layer_vertical [expr {$top_a
 place_pin_row [dict get $lane_scan east] north $pin_layer_vertical \
   [expr {$top_area_high - 4.5 - $lane_scan_span}] [expr {$top_area_high - 4.5}]
 set placed_scan [concat $transmit_scan [dict get $lane_scan west] [dict get $lane_scan east]]
-set north_ports {}
-foreach name [ports_matching {in_* cpl_* clk_core rst_core_n rst_pt_n scan_*}] {
-  if {$name ni $placed_scan} {
-    lappend north_ports $name
+
+# The rest stand by the logic behind them, split at the staging SRAM pair in the middle of
+# the edge. West: clock, completion, the core reset, in_data's low half, the ingress header
+# beside the head logic, and u_mac's chains whose u_mac pins lie west of the middle. East:
+# the scan enable, u_mac's other chains, in_data's high half, the transmit reset and the
+# top's own chains. In name order (T21) the header stood at x = 371 um, 125 um east of the
+# head logic, and in_domain[2] reached the head registers over a 29 fF wire (-153.0 ps at
+# SS); u_mac's chains stood 116 um east of its pins, and the setup repair left one buffer on
+# each of their 250 um nets (468 ps at u_mac/scan_in[6]).
+set edge_middle [expr {$die_width / 2}]
+set mac_chains {}
+foreach name [ports_matching {scan_in* scan_out*}] {
+  foreach iterm [[[$block findBTerm $name] getNet] getITerms] {
+    if {[$iterm getInst] eq $mac} {
+      lassign [$iterm getAvgXY] found x y
+      lappend mac_chains [list $name [ord::dbu_to_microns $x]]
+    }
   }
 }
-place_pin_row $north_ports north $pin_layer_vertical [expr {$top_area_low + 5.0 + $lane_scan_span}] \
-  [expr {$top_area_high - 5.0 - $lane_scan_span}]
+set mac_chains [lsort -real -index 1 $mac_chains]
+set mac_west [lmap entry $mac_chains {expr {[lindex $entry 1] < $edge_middle ? [lindex $entry 0] : [continue]}}]
+set mac_east [lmap entry $mac_chains {expr {[lindex $entry 1] >= $edge_middle ? [lindex $entry 0] : [continue]}}]
+set data_bits [ports_matching {in_data*}]
+set data_half [expr {[llength $data_bits] / 2}]
+set west_ports [concat [ports_matching {clk_core cpl_* rst_core_n}] [lrange $data_bits 0 $data_half-1] \
+  [ports_matching {in_addr* in_domain* in_opcode* in_valid in_ready}] $mac_west]
+set east_ports [concat [ports_matching {scan_en}] $mac_east [lrange $data_bits $data_half end] \
+  [ports_matching {rst_pt_n}]]
+foreach name [ports_matching {scan_*}] {
+  if {$name ni $placed_scan && $name ni $west_ports && $name ni $east_ports} {
+    lappend east_ports $name
+  }
+}
+place_pin_row $west_ports north $pin_layer_vertical [expr {$top_area_low + 5.0 + $lane_scan_span}] $edge_middle
+place_pin_row $east_ports north $pin_layer_vertical $edge_middle [expr {$top_area_high - 5.0 - $lane_scan_span}]
 
 # Each AXI pin stands under the u_mac pin that it connects to, on the nearest track, so that
 # the top's share of the AXI budget is its port buffer and the strip's height of wire.
