@@ -163,6 +163,10 @@ if {$clock_max_wire_um > 0} {
   }
   set_dont_use [get_lib_cells $other_flavours]
   repair_clock_nets -max_wire_length $clock_max_wire_um
+  # Repeaters go on the straight line between pins, which at a top crosses the partitions.
+  if {[llength $partitions] > 0} {
+    move_off_macros
+  }
   unset_dont_use [get_lib_cells $other_flavours]
   set_dont_use $::dont_use
   detailed_placement
@@ -189,13 +193,18 @@ estimate_parasitics -placement
 # The SDC places port delays at the registers' mean clock arrival once the tree exists.
 set ::clock_tree_built 1
 apply_constraints
-if {[info exists partition_clock_pin]} {
+set balanced [info exists clock_balance_step_ps]
+if {$balanced} {
+  balance_clock_tree $partitions $partition_clock_pin SS BUFx4_ASAP7_75t_L $clock_balance_step_ps \
+    $clock_balance_tolerance_ps $clock_balance_rounds
+}
+if {!$balanced && [info exists partition_clock_pin]} {
   delay_partition_clocks $partitions $partition_clock_pin SS BUFx4_ASAP7_75t_L 16.0
 }
-if {[info exists capture_gates] && [llength $capture_gates] > 0} {
+if {!$balanced && [info exists capture_gates] && [llength $capture_gates] > 0} {
   delay_capture_gates $capture_gates SS BUFx4_ASAP7_75t_L 16.0
 }
-if {[info exists partition_clock_pin] || ([info exists capture_gates] && [llength $capture_gates] > 0)} {
+if {$balanced || [info exists partition_clock_pin] || ([info exists capture_gates] && [llength $capture_gates] > 0)} {
   detailed_placement
   estimate_parasitics -placement
   # The registers' mean moved with the delayed branches, and the port delays follow it.
@@ -213,7 +222,17 @@ if {$repair_design_after_tree} {
   repair_design -slew_margin 20 -cap_margin 20
 }
 if {$repair_timing_after_tree} {
-  repair_timing -setup -repair_tns 100 -max_utilization 90
+  # A balanced tree is kept out of the timing repair. In T23's first tree stage the setup
+  # repair swapped 24 of the tree builder's delay buffers to SLVT, all on the branch above the
+  # distributor's head gate, and the head registers then stood 80 ps before the registers'
+  # mean (T21's stage swapped 40).
+  if {$balanced} {
+    set tree_cells [get_cells [clock_tree_cells]]
+    set_dont_touch $tree_cells
+    puts "Tree cells kept out of the repair: [llength $tree_cells]"
+  }
+  set removal [expr {$keep_repeaters_in_setup_repair ? {-skip_buffer_removal} : {}}]
+  repair_timing -setup -repair_tns 100 -max_utilization 90 {*}$removal
   # The buffer cap ends the hold repair with an error (RSZ-0060). At the top, against the MAC
   # partition's finished view, 5,330 endpoints missed hold after the tree and the cap was
   # reached at 6,418 buffers (run T18): the stage keeps those buffers and goes on, and the
@@ -223,6 +242,9 @@ if {$repair_timing_after_tree} {
     puts [format "Hold after the repair: WNS %.1f ps" [worst_slack -min]]
   }
   limit_flavour_share SL $slvt_cap
+  if {$balanced} {
+    unset_dont_touch $tree_cells
+  }
 } else {
   puts "Timing repair after the tree: skipped (flow/$level/routing.tcl)"
 }

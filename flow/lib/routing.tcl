@@ -7,7 +7,7 @@ proc load_routing_settings {} {
   global level layer_adjustment m2_adjustment repair_timing_after_tree repair_at_global_route
   global route_iterations global_route_iterations global_route_overflow_allowed clock_wide_rules
   global decap_fill clock_leaf_span_um repair_design_after_tree partition_blockage_layers
-  global clock_max_wire_um layer_adjustments
+  global clock_max_wire_um layer_adjustments keep_repeaters_in_setup_repair
   set layer_adjustment 0.25
   set m2_adjustment 0.45
   set layer_adjustments {}
@@ -22,6 +22,7 @@ proc load_routing_settings {} {
   set clock_max_wire_um 0
   set repair_design_after_tree 0
   set partition_blockage_layers {}
+  set keep_repeaters_in_setup_repair 0
   if {[file exists flow/$level/routing.tcl]} {
     uplevel #0 [list source flow/$level/routing.tcl]
   }

@@ -11,6 +11,21 @@ set repair_timing_after_tree 1
 # Leaf nets whose registers spread over more than 40 um are split (flow/lib/cts.tcl).
 set clock_leaf_span_um 40
 
+# LONG CLOCK WIRES
+# Clock wires over 60 um get repeaters before the tree is balanced. The tree builder hung
+# each lone reset stage beside a lane on a branch net 110 um away (u_lane1_reset, 123.1 ps
+# at TT on T21's layout), and a clock gate drove its subtree's first buffer over a long wire
+# (159.6 ps at SS at clkbuf_0_u_ingress.slice_clk/A).
+set clock_max_wire_um 60
+
+# SETUP REPAIR AFTER THE TREE
+# The tree stage's setup repair keeps the repeaters that placement put on long nets. In T21
+# it removed the five repeaters between scan_in[70] and u_mac/scan_in[6], 250 um apart, and
+# no later repair brought the slew back (468 ps at sign-off). With u_mac's chains beside its pins, T23's first tree stage did the same on the
+# 140 to 180 um nets down to lane 2's and lane 3's chain inputs (264.7 ps at
+# u_lane2/scan_in[0]).
+set keep_repeaters_in_setup_repair 1
+
 # GLOBAL ROUTING
 # The top's wires use a fifth of its tracks, but the middle channel's ends hold the transmit
 # bus's stage flops on the 5.5 um of rows that the channel leaves between its macro cuts. At

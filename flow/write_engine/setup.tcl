@@ -32,12 +32,14 @@ set place_density 0.80
 set incremental_timing_driven 0            ;# see the flow's timing-driven placement
 
 # CLOCK TREE
-# The distributor's head registers capture the ingress ports behind the head's clock gate,
-# whose branch the tree clocked at 782.7 ps against the 970.9 ps mean that the port delays
-# count from (T21 at global route: -206.8 ps from in_domain[2]). Its branch is delayed to the
-# registers' mean (flow/lib/capture.tcl).
-set capture_gates {*u_distributor.u_head_gate*}
-# Each partition's registers are brought to the top's mean clock arrival by buffers in front
-# of its clock pin (flow/lib/capture.tcl): after T21's tree the lanes' stood 88 to 100 ps and
-# u_mac's 143 ps before the top's own.
+# The tree builder hangs the clock gates and the partitions from its macro tree, which it
+# balances coarsely against the register tree. On T21's routed layout at SS the gated
+# registers, the head registers that capture the ingress ports among them, stood at 767 to
+# 827 ps and the queue and tracker entries at 845 to 890 ps (mean 827.4 ps), and the
+# partitions' registers up to 42 ps after the mean. Early subtrees, partitions included, are
+# delayed to the late group's arrival (flow/lib/capture.tcl); a BUFx4 in front of a
+# partition's clock pin delayed it by about 25 ps at SS in T21's tree.
 set partition_clock_pin clk_core
+set clock_balance_step_ps 25.0
+set clock_balance_tolerance_ps 10.0
+set clock_balance_rounds 8
