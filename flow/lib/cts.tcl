@@ -222,7 +222,7 @@ if {$repair_design_after_tree} {
   repair_design -slew_margin 20 -cap_margin 20
 }
 if {$repair_timing_after_tree} {
-  # A balanced tree is kept out of the timing repair. In T23's first tree stage the setup
+  # A balanced tree is kept out of the setup repair. In T23's first tree stage the setup
   # repair swapped 24 of the tree builder's delay buffers to SLVT, all on the branch above the
   # distributor's head gate, and the head registers then stood 80 ps before the registers'
   # mean (T21's stage swapped 40).
@@ -233,18 +233,18 @@ if {$repair_timing_after_tree} {
   }
   set removal [expr {$keep_repeaters_in_setup_repair ? {-skip_buffer_removal} : {}}]
   repair_timing -setup -repair_tns 100 -max_utilization 90 {*}$removal
+  if {$balanced} {
+    unset_dont_touch $tree_cells
+  }
   # The buffer cap ends the hold repair with an error (RSZ-0060). At the top, against the MAC
   # partition's finished view, 5,330 endpoints missed hold after the tree and the cap was
   # reached at 6,418 buffers (run T18): the stage keeps those buffers and goes on, and the
   # misses stand in the later reports.
-  if {[catch {repair_timing -hold -hold_margin 10 -max_buffer_percent 12 -max_utilization 90} message]} {
+  if {[catch {repair_timing -hold -hold_margin 10 -max_buffer_percent $hold_buffer_percent -max_utilization 90} message]} {
     puts "Hold repair stopped: $message"
     puts [format "Hold after the repair: WNS %.1f ps" [worst_slack -min]]
   }
   limit_flavour_share SL $slvt_cap
-  if {$balanced} {
-    unset_dont_touch $tree_cells
-  }
 } else {
   puts "Timing repair after the tree: skipped (flow/$level/routing.tcl)"
 }

@@ -7,7 +7,7 @@ proc load_routing_settings {} {
   global level layer_adjustment m2_adjustment repair_timing_after_tree repair_at_global_route
   global route_iterations global_route_iterations global_route_overflow_allowed clock_wide_rules
   global decap_fill clock_leaf_span_um repair_design_after_tree partition_blockage_layers
-  global clock_max_wire_um layer_adjustments keep_repeaters_in_setup_repair
+  global clock_max_wire_um layer_adjustments keep_repeaters_in_setup_repair hold_buffer_percent
   set layer_adjustment 0.25
   set m2_adjustment 0.45
   set layer_adjustments {}
@@ -23,6 +23,7 @@ proc load_routing_settings {} {
   set repair_design_after_tree 0
   set partition_blockage_layers {}
   set keep_repeaters_in_setup_repair 0
+  set hold_buffer_percent 12
   if {[file exists flow/$level/routing.tcl]} {
     uplevel #0 [list source flow/$level/routing.tcl]
   }

@@ -26,6 +26,13 @@ set clock_max_wire_um 60
 # u_lane2/scan_in[0]).
 set keep_repeaters_in_setup_repair 1
 
+# HOLD REPAIR AFTER THE TREE
+# The balance puts up to 130 ps of delay buffers on branches that a register's launch and
+# capture paths do not share, so the hold repair after a balanced tree needs more buffers:
+# T23b reached the cap of 12% of the instances at 5,868 buffers with hold at -33.6 ps
+# (line_kind[3] scan input), where T21 needed 4,510.
+set hold_buffer_percent 14
+
 # GLOBAL ROUTING
 # The top's wires use a fifth of its tracks, but the middle channel's ends hold the transmit
 # bus's stage flops on the 5.5 um of rows that the channel leaves between its macro cuts. At
