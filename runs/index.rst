@@ -621,6 +621,18 @@ threads a tool.
      - 7,169
      - 44.0%
      - `revb_eco`_
+   * - T23
+     - write_engine
+     - global route: balanced tree, north pins by their logic (not routed)
+     - -74.5
+     - -8,433
+     - -47.8
+     - 1,080
+     - -
+     - 49,310
+     - 7,263
+     - 14.3%
+     - `top_route`_
 
 .. _lane_pipelining: lane_pipelining.rst
 .. _first_placement: first_placement.rst
