@@ -621,6 +621,19 @@ threads a tool.
      - 7,169
      - 44.0%
      - `revb_eco`_
+   * - LB6
+     - crypto_lane
+     - revision B: LB5's ECO on L17 with every held net within 2 um of a corner spacing marker routed again;
+       24 markers, then 311 after four route passes, stopped before GDS, no sign-off (not kept)
+     - -
+     - -
+     - -
+     - -
+     - 311
+     - -
+     - -
+     - -
+     - `revb_eco`_
    * - T23
      - write_engine
      - global route: balanced tree, north pins by their logic (not routed)

@@ -511,3 +511,105 @@ reached GDS with 26 corner spacing violations. What was not done or not checked:
   assembly's extraction would have judged it.
 - A next attempt would route every held net within a few um of a corner spacing marker as a regular net in
   the same pass, rather than only the pair that the check names; that was not tried.
+
+Run LB6: held nets around each corner spacing marker routed again, tried and not kept
+-------------------------------------------------------------------------------------
+
+In LB5 each held net that the corner spacing check named was routed again as a regular net, and its new
+wires then met the corner of the next held net, which was still special in that pass. For LB6 the check
+also listed every held net with a wire within 2 um of a marker (clock nets excepted), so that the nets
+around a marker would be regular together in the next pass. Everything else was LB5's ECO: eight passes
+at most, clock nets held, the same repair.
+
+LB6 is ``make eco-revb-crypto_lane`` on L17 (L17's build and sign-off output as revision A, four threads,
+14 GB cap) in a new build folder. It repeated LB5 up to the second repair: 124 cells added, 748 resized,
+7 router markers, then the short against the clock net and ``eco_slew36578`` moved one row down. The second
+repair's database came out byte for byte the same as LB5's. To save the 24 minutes of the first repair
+and its two passes, the passes after the move had been started at the same time in a second folder from
+LB5's copy of that database, with the target's own commands. The target itself was stopped in its first
+pass after the move, when the top's detailed route had started beside it with 21 GB, and the second
+folder's passes below are LB6's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass after the move
+     - Nets routed
+     - Held nets routed again
+     - Router markers
+     - Corner spacing markers (check)
+     - Time
+   * - 1
+     - 243
+     - 0
+     - 6
+     - not run
+     - 11.5 min
+   * - 2
+     - 249
+     - 6
+     - 0
+     - 24
+     - 10 min, check 5 min
+   * - 3
+     - 2,885
+     - 2,642
+     - 5
+     - not run
+     - 18.5 min
+   * - 4
+     - 2,886
+     - 2,643
+     - 0
+     - 311
+     - 19 min, check 6.5 min
+
+Passes 1 and 2 repeat LB5's. From the check after pass 2::
+
+   Route check markers: 24
+   Route check: 2612 more held nets with a wire within 2.0 um of a marker
+
+The 24 markers are spread over the lane, and a 4 by 4 um window around each holds wires of about a hundred
+held nets. The wires of the 2,643 released nets span 15.1 um (half perimeter) at the median, and
+1,151 of them span more than 20 um. Pass 3 routed them all again and pass 4 left no
+router marker (12.7 and 12.5 GB at their peaks), but the check after it read::
+
+   Route check: 2886 routed nets in 52 tiles
+   Route check markers: 311
+   Route check: 11087 more held nets with a wire within 2.0 um of a marker
+
+Every one of LB5's 24 places was clear, and only 8 of the new markers lie within 2 um of one of them. All
+311 (M2 82, M3 205, M4 24) are between a held net routed again and a net that was still held, spread over
+the whole lane (x 19 to 158 um, y 18 to 106 um). None involves a net of the ECO's own cells. The released
+nets in them span 29.1 um at the median, and 231 of the 303 span more than 20 um. A released net is routed
+afresh along its whole length, so the boundary between regular and special wires grows with it, and the
+router misses corner spacing all along that boundary. The next pass would have routed 14,230 nets, 30% of
+the lane's, where the whole-lane route of LB1 passed 12 GB in its first pass, so it was stopped at its
+start.
+
+Verdict: none. The ECO stopped before GDS, so there is no sign-off run, cell count, slew or timing figure of
+LB6 beyond the repair's own session, which is LB5's. LB3 stays the lane's revision B.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - LB3 (kept)
+     - LB6
+   * - ECO cells
+     - 128 added, 755 resized, 0 moved (own count on the final database)
+     - 124 added, 748 resized, 0 moved (repair session, as LB5)
+   * - corner spacing violations
+     - 25 (routing), 8 corner-to-corner (drc)
+     - 311 markers of the route check after pass 4, no GDS
+   * - sign-off
+     - SIGNOFF OPEN, 26 checks pass
+     - not run
+
+What was not done or not checked:
+
+- No assembly, fill, extraction or GDS, so drc, slew, setup, hold, the hold buffer and SLVT shares and the
+  share of cells changed were not measured on LB6.
+- A rule that releases only the nets with a wire on the marker's layer, or only short nets wholly inside a
+  window, was not tried. Neither was a route of the whole lane with every net regular in one pass, which
+  passed 12 GB in LB1.
