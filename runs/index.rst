@@ -646,6 +646,45 @@ threads a tool.
      - 7,263
      - 14.3%
      - `top_route`_
+   * - T23
+     - write_engine
+     - routed and signed off without lvs: no router violation; clocks pass; setup -11.6 ps at the outputs;
+       55 slew pins; drc as T21 (u_mac's own markers)
+     - -78.2
+     - -7,918
+     - -37.1
+     - 1,080
+     - 76
+     - -
+     - 7,076
+     - -
+     - `top_route`_
+   * - M22
+     - mac_partition
+     - placement with a keep-out before the tag SRAM's pin edge laid after global placement (not kept;
+       the tree stage's legalization failed)
+     - -46.0
+     - -67.6
+     - -
+     - 183,415
+     - -
+     - -
+     - -
+     - -
+     - `mac_route`_
+   * - M23
+     - mac_partition
+     - placement with the rows cut 8 um before the tag SRAM's pin edge (not kept; 16,922 slew violations
+       after global placement, the tree stage's legalization failed)
+     - -178.6
+     - -130,338
+     - -
+     - 262,262
+     - -
+     - -
+     - -
+     - -
+     - `mac_route`_
 
 .. _lane_pipelining: lane_pipelining.rst
 .. _first_placement: first_placement.rst

@@ -8,7 +8,7 @@ are in memory. The packet buffer's 576-bit transmit bus passes through on its ow
 in ASAP7 at 1.0 GHz as three levels: the top `write_engine`, four placed copies of the lane `crypto_lane`,
 and the MAC partition `mac_partition`, with 15 SRAMs.
 
-<img src="runs/images/write_engine_route_t21.png" alt="write_engine routed (T21): four lanes at the corners, u_mac under the distributor" width="360">
+<img src="runs/images/write_engine_route_t23.png" alt="write_engine routed (T23): four lanes at the corners, u_mac under the distributor" width="360">
 
 The design is **not signed off**. Every level has been routed to GDS; the lane is signed off, and the MAC
 partition and the top are open:
@@ -35,21 +35,22 @@ partition and the top are open:
   reads 132,030 edges short at global route at the lane's adjustments against J3's 37,649, and placing
   without the placer's kept repairs fails legalization (runs P1 to P5). Three routed floorplans have missed
   (M13, M18, M19), so the routing row stays pending with M18's 13,102 markers as its best figure.
-- The top is laid out on the present RTL (T21, against the lane's L17 and the MAC partition's M19 views):
+- The top is laid out on the present RTL (T23, against the lane's L17 and the MAC partition's M19 views):
   its core reset passes one register stage fixed beside each partition's `rst_n` pin, the distributor
-  queue's entries hold by load enables, and the scan enable is built as a tree. The tree stage now brings
-  each partition's registers to the top's mean clock arrival by buffers in front of its clock pin (the
-  lanes' had stood 88 to 100 ps and `u_mac`'s 143 ps before the top's own), and delays the distributor's
-  head gate to the mean. The router left no violation (T19: 549 markers), the connectivity check finds no
-  open or short (T19: 7 shorts), and every sign-off check but lvs was run: setup -153.0 ps, output -83.7 ps
-  and hold -23.2 ps at SS (T19: -171.7, -121.1, -67.8 ps), port register skew 63.9 ps (T19: 201.7 ps),
-  clock pin slew over 60 ps at TT on 2 pins (T19: 192); flat timing reads -71.1 ps of setup and -2.5 ps of
-  hold at the partitions' pins (T19: -218.8 and -5.0 ps) (`runs/top_route.rst`).
+  queue's entries hold by load enables, and the scan enable is built as a tree. The tree stage now delays
+  every early subtree, partitions and SRAMs included, toward one fixed target per clock (the late
+  registers' arrival, taken once), the north pins stand by the logic behind them, and clock wires over
+  60 um get repeaters clear of the partitions. The router left no violation, the connectivity check finds
+  no open or short, and every sign-off check but lvs was run: setup -78.2 ps and output setup -11.6 ps at
+  SS (T21: -153.0, -83.7 ps), clocks pass (T21: port register skew 63.9 ps, 2 clock pins at 123.1 ps at TT),
+  55 pins over the slew limit (T21: 131), and hold -22.4 ps at SS and -37.1 ps at FF (T21: -23.2 and
+  -12.3 ps), worse at FF on the scan inputs of late registers; flat timing reads -53.3 ps of setup and
+  -20.4 ps of hold at the partitions' pins (T21: -71.1 and -2.5 ps) (`runs/top_route.rst`).
 - No verdict of the top is recorded. The lvs check of the top, which traces the flat GDS of the top and its
   partitions, was stopped by the kernel at the machine's 47 GB in three whole runs (T15, T18) and again when
   run alone on T19 (44 GB). This is a tool item in `signoff/pending`. An own check stands in for it: the
   top's GDS with its partitions and SRAMs replaced by their pins, extracted flat in KLayout, with every
-  signal pin probed for opens and shorts (`make signoff-scripts`); on T21 it finds none (T19: 7 shorts).
+  signal pin probed for opens and shorts (`make signoff-scripts`); on T23 and T21 it finds none (T19: 7 shorts).
 - `make handoff` writes the hand-off views of each level (`doc/integration.rst`). Revision A's were built
   from L17, M19 and T21, and revision B's from the lane's LB3 alone, since the MAC partition and the top
   have no revision B layout.
@@ -73,14 +74,14 @@ propagated clocks (hold also at FF) after the tree.
 | Coverage | 90% of lines and branches at every level | 100% and 100% at every level, three points excluded with reasons | met |
 | clk_core 1.0 GHz, lane | setup slack at least 0 at sign-off; -50 ps at placement | +5.7 ps placed; +10.8 ps setup, +1.5 ps hold at sign-off (L17; L16: +11.9 ps, +0.3 ps) | met |
 | clk_core 1.0 GHz, MAC partition | as above | +0.3 ps placed (M6); floorplan J3: -0.7 ps placed, -54.2 ps and hold -45.2 ps after the tree, -123.0 ps at global route; -199.1 ps setup, -125.7 ps hold at sign-off (M19; M18 on S14: -626.9 ps, -102.0 ps) | placement mark met; open at sign-off (`runs/mac_route.rst`) |
-| clk_core and clk_pt, top | as above, clk_pt 1.2 GHz (-42 ps at placement) | +0.1 ps on clk_core placed (T21); -153.0 ps setup, -83.7 ps output setup, -23.2 ps hold at SS and -12.3 ps at FF at sign-off with `--only` (T21; T19: -171.7 ps, -121.1 ps, -67.8 ps) | placement mark met; open after it (`runs/top_route.rst`) |
+| clk_core and clk_pt, top | as above, clk_pt 1.2 GHz (-42 ps at placement) | +0.1 ps on clk_core placed (T23); -78.2 ps setup, -11.6 ps output setup, -22.4 ps hold at SS and -37.1 ps at FF at sign-off with `--only` (T23; T21: -153.0 ps, -83.7 ps, -23.2 ps, -12.3 ps) | placement mark met; open after it (`runs/top_route.rst`) |
 | Utilization | 46% lanes, 52% MAC partition, on the final layout | lane 43.9% routed (L16); MAC 51.6% routed (M19) | met on both partitions within the floorplan check's 3 points |
 | Outline, channels, edges, layers | 2:1 die, channels at most 12 um, pin edges, M6 partitions, M7 top | floorplan check passes on the routed lane (L16), the routed MAC partition (M15) and the routed top (T19); outlines in the specification | met |
 | SLVT share | at most 28% of cells | lane 1.4% routed (L16), MAC partition 7.0% routed (M15), top 9.6% routed (T19) | met |
-| Max transition | 100 ps (75 ps on clock paths; 60 ps clock pins at TT) | lane: none over at SS (sign-off, L17), clock tree pins at most 49.2 ps at SS, none over 75 ps (own clock slew check, L17; L16 had 12, worst 99.7 ps); MAC partition: 1,912 pins over at SS (worst 508 ps), clock pins up to 182.1 ps at TT (M19); top: 131 pins over at SS, worst 468 ps at a scan input of `u_mac`, clock pins up to 123.1 ps at TT on 2 pins (T21; T19: 449 pins, 162.9 ps on 192) | met on the lane; missed on the MAC partition and the top |
+| Max transition | 100 ps (75 ps on clock paths; 60 ps clock pins at TT) | lane: none over at SS (sign-off, L17), clock tree pins at most 49.2 ps at SS, none over 75 ps (own clock slew check, L17; L16 had 12, worst 99.7 ps); MAC partition: 1,912 pins over at SS (worst 508 ps), clock pins up to 182.1 ps at TT (M19); top: 55 pins over at SS, worst 196.1 ps at the tie buffer of a constant AXI output, no clock pin over 60 ps at TT, 2 clock tree pins over 75 ps at SS (`u_mac/clk_core`, 100.7 ps) (T23; T21: 131 pins, worst 468 ps, clock pins up to 123.1 ps at TT) | met on the lane; missed on the MAC partition and the top |
 | Hold buffers | under 10% of cell area | lane 2.21% routed (L16); MAC partition 6.11% routed (M15); top 9.46% routed (T19) | met |
 | Static IR drop | 3% per rail (1% top, 2% partitions) | lane 0.42% at 28.6 mW (L17); MAC partition 0.79% at 55.3 mW (M19); top 0.80% on VDD at 212.6 mW (T19, ir run with `--only`) | met |
-| Sign-off | SIGNOFF PASS at every level, both revisions | lane SIGNOFF PASS, 28 checks (L17); MAC partition SIGNOFF OPEN, 22 checks pass (M19); top: every check but lvs run on T21 (routing clean, no open or short in the own connectivity check); lvs stopped on the machine's memory on T19, so no verdict | open |
+| Sign-off | SIGNOFF PASS at every level, both revisions | lane SIGNOFF PASS, 28 checks (L17); MAC partition SIGNOFF OPEN, 22 checks pass (M19); top: every check but lvs run on T23, 23 pass, drc, slack, electrical and levels open, clocks fail only on their stale pending row, since removed (routing clean, no open or short in the own connectivity check); lvs stopped on the machine's memory on T19 and T21, so no verdict | open |
 | Revision B: hold at 10 ps uncertainty | hold at least 0 at SS and FF | lane +3.1 ps (LB3, a second ECO round on LB2, on L17) | met on the lane; MAC partition and top not run |
 | Revision B: max transition 75 ps | clock paths included | lane: 2 data pins over at SS, worst 79.3 ps (LB3; LB2: 6, worst 87.4 ps); no clock tree pin over 75 ps at any corner (own check on LB2, worst 49.3 ps) | missed on 2 data pins |
 | Revision B: no setup lost | every endpoint that met setup still meets it; worst not below revision A's or 0 | lane: no endpoint lost at SS or FF in either mode; worst at func SS from +10.8 ps to +3.9 ps (LB3, own check) | met on the lane |
