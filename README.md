@@ -48,7 +48,7 @@ partition and the top are open:
   -20.4 ps of hold at the partitions' pins (T21: -71.1 and -2.5 ps) (`runs/top_route.rst`).
 - No verdict of the top is recorded. The lvs check of the top, which traces the flat GDS of the top and its
   partitions, was stopped by the kernel at the machine's 47 GB in three whole runs (T15, T18) and again when
-  run alone on T19 (44 GB). This is a tool item in `signoff/pending`. An own check stands in for it: the
+  run alone on T19 (44 GB) and T21 (49 GB); run alone on T23 it reached 45 GB in 35 minutes and was stopped. This is a tool item in `signoff/pending`. An own check stands in for it: the
   top's GDS with its partitions and SRAMs replaced by their pins, extracted flat in KLayout, with every
   signal pin probed for opens and shorts (`make signoff-scripts`); on T23 and T21 it finds none (T19: 7 shorts).
 - `make handoff` writes the hand-off views of each level (`doc/integration.rst`). Revision A's were built
