@@ -55,7 +55,7 @@ it when ``writing_views`` is set, and the top's SDC has no such switch, so the s
 sessions read the constraints as the flow's abstract stage does, with ``scan_en`` free, and then lift the
 false path from its port, so ``scan_en`` keeps a setup and a hold arc and the level above can time its share
 of the shift period. The partitions' models equal the flow's own finished views of the same layouts byte
-for byte: those of L17 and M19 that T21 was routed and judged against, and those of LB3.
+for byte: those of L17 and M19 that T23 (and T21 before it) was routed and judged against, and those of LB3.
 
 The written SDC names the port delays' reference pins as register clock pins inside the level, resolved on
 the finished tree at SS, so it needs none of the scripts that the source SDC sources. It keeps the driving
@@ -124,23 +124,23 @@ Revisions
      - no layout
      -
    * - ``write_engine``
-     - T21, with L17 and M19 in its GDS and its timing model
-     - SIGNOFF FAIL with every check but lvs run: 22 pass, routing fails on a stale pending row, and drc,
-       slack, clocks, electrical and levels are open
+     - T23, with L17 and M19 in its GDS and its timing model
+     - SIGNOFF FAIL with every check but lvs run: 23 pass, clocks fail only on a stale pending row, and drc,
+       slack, electrical and levels are open
      - no layout
      -
 
 Every view of revision A was built from these layouts with ``make handoff``, and revision B's lane views
 with ``make handoff-crypto_lane HANDOFF_REVISION=B``. The hashes in each level's ``inputs.sha256`` equal
 those of the databases that the sign-off runs named above read, and the partitions' GDS and netlists inside
-T21's build are those of L17 and M19. The MAC partition and the top have no revision B views, because no
+T23's build are those of L17 and M19. The MAC partition and the top have no revision B views, because no
 revision B layout of them exists.
 
 Outline and pins
 ----------------
 
 The floorplan scripts place every pin by query, on M4 on the west and east edges and on M5 on the north and
-south edges, at every level. The figures below are counted in revision A's hand-off LEF of the top (T21),
+south edges, at every level. The figures below are counted in revision A's hand-off LEF of the top (T23),
 with the origin at the lower left corner.
 
 .. list-table::
@@ -158,7 +158,7 @@ with the origin at the lower left corner.
      - north
      - M5
      - 28
-     - x 176.2 to 181.8
+     - x 176.2 to 181.4
    * - core clock
      - ``clk_core``
      - north
@@ -170,13 +170,13 @@ with the origin at the lower left corner.
      - north
      - M5
      - 578
-     - x 182.0 to 372.5
+     - x 181.8 to 382.1
    * - resets, scan enable
      - ``rst_core_n``, ``rst_pt_n``, ``scan_en``
      - north
      - M5
      - 3
-     - x 372.7 to 373.1
+     - x 181.6, 319.1, 382.4
    * - scan chains
      - ``scan_in[111:0]``, ``scan_out[111:0]``
      - north
@@ -220,10 +220,13 @@ with the origin at the lower left corner.
      - 394
      - y 1.1 to 25.2
 
-That is 3,263 signal pins. The north pins stand between the lanes' inner edges. The scan pins of lanes 0
-and 2 take x 165.5 to 175.4 and those of lanes 1 and 3 x 392.1 to 402.0. The four ``clk_pt`` chains take the
-two ends of the span (x 161.0 to 164.0 and 402.6 to 405.6), and the MAC partition's and the top's
-``clk_core`` chains x 373.4 to 391.4. Each AXI pin stands under the ``u_mac`` pin that it connects to, so the
+That is 3,263 signal pins. The north pins stand between the lanes' inner edges, by the logic behind them.
+The ingress header (``in_addr``, ``in_domain``, ``in_opcode`` and the handshake) takes x 231.1 to 243.7,
+beside the distributor's head logic, and each half of ``in_data`` stands on its staging SRAM's side
+(x 181.8 to 230.9 and 324.7 to 382.1). The scan pins of lanes 0 and 2 take x 165.5 to 175.4 and those of
+lanes 1 and 3 x 392.1 to 402.0. The four ``clk_pt`` chains take the two ends of the span (x 161.0 to 164.0
+and 402.6 to 405.6), the MAC partition's chains x 243.9 to 248.3 and 319.3 to 324.4, above its own scan pins
+at the edges of the staging SRAM pair, and the top's ``clk_core`` chains x 382.6 to 391.4. Each AXI pin stands under the ``u_mac`` pin that it connects to, so the
 AXI channels interleave along the south edge, and the constant bits that the top ties itself take free
 tracks under ``u_mac``. The transmit bus is split between the middle channel and the south strip, and every
 bit's east pin stands within 0.1 um of the height of its west pin.
@@ -266,7 +269,7 @@ LEF has the same outline, pins and obstructions as L17's, in another order.
      - 442 each
      - links of lanes 2 and 3
 
-The partitions' LEFs and Liberty files equal the finished views that T21 was routed and judged against.
+The partitions' LEFs and Liberty files equal the finished views that T23 was routed and judged against.
 
 Clocks and modes
 ----------------
@@ -286,16 +289,16 @@ Clocks and modes
      - 1000 ps
      - 10000 ps
      - 30 ps, 300 ps; 6 ps
-     - 690.7 to 1116.1, 530.0 to 816.7, 432.3 to 674.7
+     - 746.2 to 1154.2, 560.8 to 867.8, 454.3 to 710.0
    * - ``clk_pt``
      - west
      - 833.3 ps
      - 10000 ps
      - 25 ps, 300 ps; 6 ps
-     - 295.6 to 490.0, 228.5 to 382.4, 190.9 to 323.4
+     - 430.4 to 572.5, 327.9 to 428.5, 270.3 to 353.0
 
 The insertion is the least and greatest clock latency that ``report_clock_latency -include_internal_latency``
-gives on T21 with its sign-off SPEF, over both edges and with the partitions' own insertion counted. The
+gives on T23 with its sign-off SPEF, over both edges and with the partitions' own insertion counted. The
 greatest ``clk_core`` latency is at the core reset's synchronizer at SS and at ``u_mac``'s registers at TT
 and FF. Revision B's constraints raise the hold uncertainty of both clocks to 10 ps and lower the
 transition limit from 100 to 75 ps, which revision A already applies to clock paths. The two clocks are asynchronous, and no path inside the block crosses
@@ -420,7 +423,7 @@ each level's sign-off run.
    * - ``write_engine``
      - M7 straps, 105 each for VDD and VSS, 0.544 um wide at a 5.4 um pitch, running north to south
      - 1%
-     - VDD 0.55% (3.8 mV) and VSS 0.73% (5.1 mV) at 213.9 mW (T21)
+     - VDD 0.55% (3.8 mV) and VSS 0.73% (5.1 mV) at 214.0 mW (T23, as T21)
    * - ``crypto_lane``
      - M6 straps, 23 each, 0.288 um wide at 5.4 um, running east to west
      - 2%
@@ -446,18 +449,19 @@ chip integration they mean:
 - The MAC partition's layout has 17,505 router violations, 1,201 drc violations and 518 shorts traced by
   lvs (M19), so its GDS, and the top's GDS that contains it, cannot be taped out as it stands.
 - The top has no sign-off verdict, since its lvs check needs more memory than this machine has. The own
-  connectivity check that stands in for it finds no open or short (T21). Its drc check finds 76 violations,
-  nearly all in one spot of the south strip at x 233 to 239 um, y 27 to 29 um (T21).
-- The top's ports miss their budgets (T21): setup -153.0 ps from ``in_domain[2]`` into the distributor's head
-  registers, output setup -83.7 ps from ``u_mac`` to ``m_axi_wdata[232]``, hold -23.2 ps at SS from
-  ``in_opcode[1]`` into the distributor's queue and -12.3 ps at FF, and port register skew of 63.9 ps on
-  ``clk_core`` and 70.0 ps on ``clk_pt`` against 50 ps and 41.7 ps. 131 pins exceed the 100 ps transition
-  limit at SS, worst 468.1 ps at ``u_mac/scan_in[6]``. The own flat timing check on L17, M19 and T21 reads
-  -71.1 ps of setup at SS into ``u_mac``'s ``cpl_tag[2]`` scan input and -2.5 ps of hold at FF into its
-  ``fill_data[42]``. Shift mode passes at SS.
-- In T21's Liberty of the top, the ``clk_core`` clock tree path is taken to ``u_mac``'s clock pin without the
-  partition's own insertion, so its maximum (306.1 ps at TT, 244.0 ps at FF) reads below its minimum (557.9
-  ps, 455.1 ps). The chip must take the insertion from the table in "Clocks and modes", not from that arc.
+  connectivity check that stands in for it finds no open or short (T23). Its drc check finds 76 violations,
+  all in one spot of the south strip at x 233 to 239 um, y 27 to 29 um, inside ``u_mac``'s outline, where the
+  MAC partition's own drc run reports them too (T23).
+- The top misses its timing (T23): setup -78.2 ps inside the distributor, output setup -11.6 ps at
+  ``pt_out_data[111]``, and hold -22.4 ps at SS and -37.1 ps at FF on the scan inputs of the ``line_kind``
+  and ``line_data`` registers. The port register skew of both clocks is within its limit. 55 pins exceed the
+  100 ps transition limit at SS, worst 196.1 ps, 30 of them the tie buffers of constant AXI outputs. The own
+  flat timing check on L17, M19 and T23 reads -53.3 ps of setup at SS from ``m_axi_rvalid`` into ``u_mac``'s
+  read data gate and -20.4 ps of hold at FF from the top's ``hint_valid`` into ``u_mac``'s hint queue. Shift
+  mode passes at SS.
+- In T23's Liberty of the top, the ``clk_core`` clock tree path is taken to ``u_mac``'s clock pin without the
+  partition's own insertion, so its maximum (304.6 ps at TT, 244.4 ps at FF) reads below its minimum (371.3
+  ps, 301.3 ps). The chip must take the insertion from the table in "Clocks and modes", not from that arc.
 - Revision B of the lane (LB3) has 2 pins over the 75 ps transition limit at SS (79.3 ps worst), 25
   corner spacing violations left by the router and 8 drc violations at the same spots.
 - The fakeram SRAMs have no layout in this kit, so every GDS holds them as empty cells

@@ -52,7 +52,7 @@ partition and the top are open:
   top's GDS with its partitions and SRAMs replaced by their pins, extracted flat in KLayout, with every
   signal pin probed for opens and shorts (`make signoff-scripts`); on T23 and T21 it finds none (T19: 7 shorts).
 - `make handoff` writes the hand-off views of each level (`doc/integration.rst`). Revision A's were built
-  from L17, M19 and T21, and revision B's from the lane's LB3 alone, since the MAC partition and the top
+  from L17, M19 and T23, and revision B's from the lane's LB3 alone, since the MAC partition and the top
   have no revision B layout.
 
 The RTL is frozen (Specification, RTL freeze). The open items are listed in `signoff/pending`, and the runs
