@@ -659,6 +659,47 @@ threads a tool.
      - 7,076
      - -
      - `top_route`_
+   * - T24a
+     - write_engine
+     - T23's routed layout repaired in the eco stage (hold, tie cells, ``u_mac/clk_core``, setup by
+       flavour), changed nets routed again, signed off without lvs until stopped in drc: hold met at SS
+       and FF, output setup met, 23 slew pins, no clock tree pin over 75 ps; routing fails on the router's
+       patches, lost by extracting in the repair session (not kept)
+     - -46.3
+     - -1,482
+     - +3.7
+     - -
+     - -
+     - 50,175
+     - 7,139
+     - -
+     - `top_route`_
+   * - T24b
+     - write_engine
+     - T24a's repair with repeaters kept off macros and faster drivers for the hold buffers; one M5
+       spacing marker against VSS after three route passes, stopped before GDS (not kept)
+     - -
+     - -
+     - -
+     - -
+     - 1
+     - -
+     - -
+     - -
+     - `top_route`_
+   * - T24
+     - write_engine
+     - T24a's repair with the routed wires extracted in a session of their own; 24 markers left after the
+       second route pass at x 263 to 266 um, y 228 to 230 um, stopped in the third, no GDS (not kept)
+     - -
+     - -
+     - -
+     - -
+     - 24
+     - -
+     - -
+     - -
+     - `top_route`_
    * - M22
      - mac_partition
      - placement with a keep-out before the tag SRAM's pin edge laid after global placement (not kept;
