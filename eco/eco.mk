@@ -10,7 +10,7 @@ ECO_THREADS ?= $(THREADS)
 
 .PHONY: eco-revb signoff-revb signoff-scripts-revb
 
-ECO_SCRIPTS := eco/eco.tcl eco/route.py $(wildcard eco/constraints/*) flow/lib/common.tcl flow/lib/finish.tcl \
+ECO_SCRIPTS := eco/eco.tcl eco/route_all.tcl $(wildcard eco/constraints/*) flow/lib/common.tcl flow/lib/finish.tcl \
   flow/lib/abstract.tcl flow/lib/routing.tcl flow/lib/report.tcl
 
 # One openroad session of a level: LEVEL, SCRIPT, STEP and the session's own settings.
@@ -24,24 +24,15 @@ define eco_session
 endef
 
 # ECO, FILL, EXTRACTION AND GDS
-# The repair and the detailed route of the changed nets run in sessions of their own. A route
-# pass that leaves markers lists their nets, and the next pass routes them again (three passes
-# at most). The finish and abstract stages are revision A's own scripts, run on the ECO's
-# database. Views are written for the partitions.
+# The repair and the route run in sessions of their own. The route takes every signal and
+# clock net again on the ECO's placement, since an incremental route that held revision A's
+# wires left corner spacing violations against them. The finish and abstract stages are
+# revision A's own scripts, run on the ECO's database. Views are written for the partitions.
 $(REVB_BUILD)/%/final.gds: $(REVA_BUILD)/%/final.odb $(REVA_SIGNOFF)/%/parasitics/SS.spef \
     $(REVA_SIGNOFF)/%/parasitics/FF.spef $(ECO_SCRIPTS)
-	@mkdir -p $(REVB_BUILD)/$*/logs
+	@mkdir -p $(REVB_BUILD)/$*/logs $(REVB_BUILD)/$*/reports
 	$(call eco_session,$*,eco/eco.tcl,repair)
-	@for pass in 1 2 3; do \
-	  echo "$* revision B: route pass $$pass, log in $(REVB_BUILD)/$*/logs/eco_route_$$pass.log"; \
-	  env LEVEL=$* BUILD_DIR=$(abspath $(REVB_BUILD))/$* FLOW_BUILD=$(abspath $(REVB_BUILD)) THREADS=$(ECO_THREADS) \
-	    openroad -python eco/route.py > $(REVB_BUILD)/$*/logs/eco_route_$$pass.log 2>&1; \
-	  status=$$?; grep -E '^(ECO route|Router markers)' $(REVB_BUILD)/$*/logs/eco_route_$$pass.log; \
-	  [ $$status -eq 0 ] || { tail -n 20 $(REVB_BUILD)/$*/logs/eco_route_$$pass.log; exit 1; }; \
-	  [ -f $(REVB_BUILD)/$*/5_eco.def ] && break; \
-	  [ $$pass -lt 3 ] || { echo "$* revision B: router markers left after three passes"; exit 1; }; \
-	done
-	$(call eco_session,$*,eco/eco.tcl,assemble,ECO_STEP=assemble)
+	$(call eco_session,$*,eco/route_all.tcl,route)
 	$(call eco_session,$*,flow/lib/finish.tcl,finish)
 	$(if $(filter $*,$(PARTITIONS)),$(call eco_session,$*,flow/lib/abstract.tcl,abstract_SS,ABSTRACT_STAGE=finish VIEW_CORNER=SS))
 	$(if $(filter $*,$(PARTITIONS)),$(call eco_session,$*,flow/lib/abstract.tcl,abstract_TT,ABSTRACT_STAGE=finish VIEW_CORNER=TT))

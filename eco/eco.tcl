@@ -3,21 +3,6 @@ source flow/lib/report.tcl
 source flow/lib/routing.tcl
 set start [clock seconds]
 
-# ROUTED DATABASE
-# eco/route.py leaves the routed design as a DEF, which is read back into a database.
-if {[info exists ::env(ECO_STEP)] && $::env(ECO_STEP) eq "assemble"} {
-  read_views
-  read_def $build/5_eco.def
-  # The DEF carries no global connection rules, so the power stage's are set again; without
-  # them every supply pin of the lane was left on no net (sign-off's grid check, run LB1).
-  add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
-  add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
-  global_connect
-  save_stage 5_eco
-  puts "ECO database assembled in [expr {[clock seconds] - $start}] s"
-  return
-}
-
 proc sdc_file {mode} {
   global level
   return eco/constraints/$level.$mode.sdc
@@ -395,8 +380,7 @@ dict for {name net} $rerouted {
 puts "ECO nets to route: [dict size $rerouted]"
 global_route -end_incremental
 
-# The detailed route of the changed nets is eco/route.py's, in a session of its own.
-file delete $build/eco_rip_nets.txt
+# The route is eco/route_all.tcl's, in a session of its own.
 save_stage 5_eco_placed
 
 # CHANGE LIST
