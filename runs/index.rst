@@ -634,6 +634,45 @@ threads a tool.
      - -
      - -
      - `revb_eco`_
+   * - LB7
+     - crypto_lane
+     - revision B: LB3's ECO placement, every net routed again after a new global route; routing and drc
+       clean, 125 pins over 75 ps (not kept)
+     - -2.2
+     - -2.2
+     - +0.1
+     - -
+     - 0
+     - -
+     - 7,124
+     - -
+     - `revb_eco`_
+   * - LB8
+     - crypto_lane
+     - revision B: the ECO on L17, every net routed again on revision A's guides; routing and drc clean,
+       28 pins over 75 ps
+     - +2.9
+     - 0
+     - +2.2
+     - -
+     - 0
+     - -
+     - 7,124
+     - -
+     - `revb_eco`_
+   * - LB9
+     - crypto_lane
+     - revision B: a second ECO round on LB8, routed the same way; SIGNOFF OPEN, 28 checks pass,
+       2 pins over 75 ps
+     - +1.9
+     - 0
+     - +2.8
+     - -
+     - 0
+     - 46,509
+     - 7,125
+     - -
+     - `revb_eco`_
    * - T23
      - write_engine
      - global route: balanced tree, north pins by their logic (not routed)

@@ -613,3 +613,66 @@ What was not done or not checked:
 - A rule that releases only the nets with a wire on the marker's layer, or only short nets wholly inside a
   window, was not tried. Neither was a route of the whole lane with every net regular in one pass, which
   passed 12 GB in LB1.
+
+
+Runs LB7 to LB9: every net routed again on the ECO's placement
+--------------------------------------------------------------
+
+LB4 to LB6 showed that the router does not hold its new wires to the corner spacing of wires that it takes
+as special, so a route that holds revision A's wires leaves violations wherever new and held wires meet.
+The ECO's route (``eco/route_all.tcl``) now removes the wires of every signal and clock net and routes them
+all again on the ECO's placement, so that no wire is held. Revision A's global route guides stay, with the
+incremental global route's for the nets that the ECO changed, so that the new wires follow the old ones. A
+database that has lost its guides (one read back from a DEF) is routed globally again first. A round that
+only swaps flavours keeps every wire. The whole-lane route took 18 GB for 40 to 46 minutes at seven
+threads, and the route session now saves the database itself, so the DEF assembly is gone.
+
+- LB7 took LB3's ECO placement, whose guides LB3's assembly had lost, through a new global route and the
+  whole detailed route (10,057 markers after the first pass, none after the sixth). Sign-off found no
+  routing or drc violation, but 125 pins over 75 ps at SS (worst 101.3 ps at ``_37950_/A2``) and setup
+  -2.2 ps at ``ct_ready_registered``, because the new global route moved wires that the ECO had judged
+  on LB2's extraction (not kept).
+- LB8 is ``make eco-revb-crypto_lane`` on L17 (the ECO's session as in LB2: 124 cells added, 748
+  resized) with the new route on revision A's guides for all 46,159 nets: 10,997, 1,282, 619, 15 and 0
+  markers. Sign-off: routing and drc clean, setup +2.9 ps, hold +2.2 ps, 28 pins over 75 ps at SS (worst
+  88.7 ps at ``place27491/A``), none at TT.
+- LB9 is the same make target with LB8 and its sign-off as the starting layout (118 flavour swaps, 6
+  repeaters, 2 hold buffers), routed the same way (11,203 markers after the first pass, none after the
+  last). The whole run, ``signoff run signoff/crypto_lane.revb.toml -j 7 --record`` with L17 as ``reva``
+  (12 minutes): SIGNOFF OPEN, 28 checks pass, and only electrical is open::
+
+     OPEN  electrical   11 of 13 items passed
+        fail slew/func/SS: 2 pins over; worst _57050_/A2 0.0823 ns (at most 0.075), place26804/A 0.08031 ns
+     PASS  routing      6 of 6 items passed
+     PASS  drc          3 of 3 items passed
+     SIGNOFF OPEN crypto_lane-revb (not signed off): 28 passed; open: electrical
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - LB3
+     - LB9
+   * - setup, func SS; hold (10 ps uncertainty)
+     - +3.9 ps; +3.1 ps
+     - +1.9 ps; +2.8 ps
+   * - pins over 75 ps (sign-off)
+     - 2 at SS (79.3, 77.3 ps)
+     - 2 at SS (82.3, 80.3 ps), the same two pins, none at TT
+   * - routing; drc
+     - 25 corner spacing violations; 8 corner-to-corner
+     - none; none
+   * - cells changed against L17 (own count; sign-off's)
+     - 883 (1.90%); 1.8992%
+     - 956: 144 added, 812 resized, 0 moved (2.06%); 2.0555%
+   * - checks passing
+     - 26
+     - 28
+
+The own checks on LB9 (``make check-signoff-eco-cells-crypto_lane check-signoff-setup-kept-crypto_lane
+check-signoff-clock-slew-crypto_lane`` with LB9's build and sign-off output and L17 as revision A) pass for
+the cell count (2.06%, limit 3%) and setup (func SS worst from 10.8 to 1.9 ps, 0 endpoints lost). LB9
+replaces LB3 as the lane's revision B.
+
+The two pins left are the loads of ``net26789`` (driver ``place26805``, BUFx6f), which the ECO's session
+reads under its 71 ps aim with the same sign-off parasitics and sign-off reads at 80 to 82 ps.
