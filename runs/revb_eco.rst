@@ -671,7 +671,8 @@ threads, and the route session now saves the database itself, so the DEF assembl
 
 The own checks on LB9 (``make check-signoff-eco-cells-crypto_lane check-signoff-setup-kept-crypto_lane
 check-signoff-clock-slew-crypto_lane`` with LB9's build and sign-off output and L17 as revision A) pass for
-the cell count (2.06%, limit 3%) and setup (func SS worst from 10.8 to 1.9 ps, 0 endpoints lost). LB9
+the cell count (2.06%, limit 3%), setup (func SS worst from 10.8 to 1.9 ps, 0 endpoints lost in either
+mode at SS or FF) and the clock tree's slew (worst 48.4 ps at SS of 10,439 tree pins, none over 75 ps). LB9
 replaces LB3 as the lane's revision B.
 
 The two pins left are the loads of ``net26789`` (driver ``place26805``, BUFx6f), which the ECO's session
