@@ -133,9 +133,25 @@ global_route -start_incremental
 # 11 fF of wire in the lane. Each net still over the limit gets a BUFx6f of L instead: at its
 # driver where the driver itself is slow, else half way from its driver to the slow loads.
 set repeater [lindex [get_lib_cells */BUFx6f_ASAP7_75t_L] 0]
+
+# Pins that sign-off's timer read over 75 ps on the starting layout get a repeater too, since
+# this session can read them lower: net26789's two loads read under 71 ps here and 80.3 and
+# 82.3 ps in sign-off (LB9, as in LB3).
+set signoff_pins [dict create]
+foreach report [glob -nocomplain $reva_parasitics/../timing/*/SS/max_slew.rpt] {
+  set handle [open $report]
+  foreach line [split [read $handle] "\n"] {
+    if {[regexp {^\s*(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin limit slew]
+        && $slew > 0.075} {
+      dict set signoff_pins $pin 1
+    }
+  }
+  close $handle
+}
+puts "ECO: [dict size $signoff_pins] pins over 75 ps in the starting layout's sign-off"
 set repeated 0
 set nets_seen [dict create]
-foreach pin_name [slew_violators] {
+foreach pin_name [lsort -unique [concat [slew_violators] [dict keys $signoff_pins]]] {
   set pin [get_pins -quiet $pin_name]
   if {$pin eq "" || [is_clock_pin $pin_name]} {
     continue
@@ -155,7 +171,8 @@ foreach pin_name [slew_violators] {
   set sum_x 0.0
   set sum_y 0.0
   foreach load [get_pins -of_objects $net -filter "direction == input"] {
-    if {$driver_slow || [get_full_name $load] eq $pin_name || [get_property $load slew_max] > $slew_target} {
+    if {$driver_slow || [get_full_name $load] eq $pin_name || [get_property $load slew_max] > $slew_target
+        || [dict exists $signoff_pins [get_full_name $load]]} {
       lappend loads $load
       lassign [[sta::sta_to_db_inst [get_cells -of_objects $load]] getLocation] x y
       set sum_x [expr {$sum_x + $x}]

@@ -677,3 +677,28 @@ replaces LB3 as the lane's revision B.
 
 The two pins left are the loads of ``net26789`` (driver ``place26805``, BUFx6f), which the ECO's session
 reads under its 71 ps aim with the same sign-off parasitics and sign-off reads at 80 to 82 ps.
+
+Run LB10: a third round for the pins that sign-off reads over the limit
+-----------------------------------------------------------------------
+
+LB9's two pins are the loads of ``net26789`` (driver ``place26805``, BUFx6f), which the ECO's session reads
+under its 71 ps aim with the same sign-off parasitics and sign-off reads at 80 to 82 ps. The ECO now also
+reads the starting layout's sign-off slew reports (``timing/MODE/SS/max_slew.rpt`` beside its parasitics)
+and gives every net with a pin there over 75 ps a repeater toward those pins. LB10 is ``make
+eco-revb-crypto_lane`` with LB9 and its sign-off as the starting layout (67 flavour swaps, 4 repeaters, 13
+cells added and 39 resized), routed as LB9 (10,881 markers after the first pass, none at the end)::
+
+   ECO: 2 pins over 75 ps in the starting layout's sign-off
+   ECO after 4 repeaters: setup 4.1 ps, hold SS 2.2 ps, hold FF -4.7 ps, 6 pins over the slew limit
+
+Sign-off (``signoff run signoff/crypto_lane.revb.toml -j 10 --record`` with L17 as ``reva``) clears
+``net26789`` but reads two other pins just over the limit, ``place29889/A`` at 76.5 ps and ``_39602_/A`` at
+75.5 ps, at SS; slack passes. Against L17, 1,007 of 46,365 cells changed (157 added, 850 resized, 2.17%;
+own count). The pending row was taken out before the run, so electrical reads as a fail there; the row is
+back with LB10's figures.
+The whole run ended SIGNOFF FAIL with 28 checks passing, electrical failing on those two pins, setup +2.9 ps
+and hold +2.2 ps; routing and drc are clean.
+
+What was not run: the own setup and clock slew checks and the hand-off views of LB10, for lack of time, so
+LB9 stays the revision B that the README's table and the hand-off views name, and LB10, with the lower worst
+slew, is the next candidate.

@@ -83,7 +83,7 @@ propagated clocks (hold also at FF) after the tree.
 | Static IR drop | 3% per rail (1% top, 2% partitions) | lane 0.42% at 28.6 mW (L17); MAC partition 0.79% at 55.3 mW (M19); top 0.80% on VDD at 212.6 mW (T19, ir run with `--only`) | met |
 | Sign-off | SIGNOFF PASS at every level, both revisions | lane SIGNOFF PASS, 28 checks (L17); MAC partition SIGNOFF OPEN, 22 checks pass (M19); top: every check but lvs run on T23, 23 pass, drc, slack, electrical and levels open, clocks fail only on their stale pending row, since removed (routing clean, no open or short in the own connectivity check); lvs stopped on the machine's memory on T19 and T21, so no verdict | open |
 | Revision B: hold at 10 ps uncertainty | hold at least 0 at SS and FF | lane +2.8 ps (LB9, a second ECO round on LB8, on L17) | met on the lane; MAC partition and top not run |
-| Revision B: max transition 75 ps | clock paths included | lane: 2 data pins over at SS, worst 82.3 ps (LB9; LB8: 28, worst 88.7 ps); no clock tree pin over 75 ps at any corner (own check on LB9, worst 48.4 ps) | missed on 2 data pins |
+| Revision B: max transition 75 ps | clock paths included | lane: 2 data pins over at SS, worst 82.3 ps (LB9; LB8: 28, worst 88.7 ps; a third round, LB10, 2 pins, worst 76.5 ps); no clock tree pin over 75 ps at any corner (own check on LB9, worst 48.4 ps) | missed on 2 data pins |
 | Revision B: no setup lost | every endpoint that met setup still meets it; worst not below revision A's or 0 | lane: no endpoint lost at SS or FF in either mode; worst at func SS from +10.8 ps to +1.9 ps (LB9, own check) | met on the lane |
 | Revision B: ECO share | at most 3% of cells added, resized or moved; hold cells under 10%; SLVT at most 28% | lane 956 of 46,365 cells (2.06%, LB9); hold buffers 2.1% of cell area, SLVT 2.2% (LB2) | met on the lane |
 | Revision B: frozen and equivalent | clock tree, macros, pins, grid frozen; netlist equal to the RTL | lane: frozen, equiv and rtl pass (LB9, on L17) | met on the lane |
