@@ -673,6 +673,19 @@ threads a tool.
      - 7,125
      - -
      - `revb_eco`_
+   * - LB10
+     - crypto_lane
+     - revision B: a third ECO round on LB9, with the nets that sign-off reads over 75 ps repeated;
+       28 checks pass, 2 pins over 75 ps (76.5 ps worst)
+     - +2.9
+     - 0
+     - +2.2
+     - -
+     - 0
+     - 46,522
+     - 7,127
+     - -
+     - `revb_eco`_
    * - T23
      - write_engine
      - global route: balanced tree, north pins by their logic (not routed)
