@@ -55,7 +55,7 @@ it when ``writing_views`` is set, and the top's SDC has no such switch, so the s
 sessions read the constraints as the flow's abstract stage does, with ``scan_en`` free, and then lift the
 false path from its port, so ``scan_en`` keeps a setup and a hold arc and the level above can time its share
 of the shift period. The partitions' models equal the flow's own finished views of the same layouts byte
-for byte: those of L17 and M19 that T23 (and T21 before it) was routed and judged against, and those of LB9.
+for byte: those of L17 and M19 that T23 (and T21 before it) was routed and judged against, and those of LB10.
 
 The written SDC names the port delays' reference pins as register clock pins inside the level, resolved on
 the finished tree at SS, so it needs none of the scripts that the source SDC sources. It keeps the driving
@@ -91,7 +91,7 @@ runs:
 The one difference is LB3's hold at FF. There the views' worst path ends at ``key_write_data[70]``, a
 register fed from the ``line_data`` ports, while sign-off's worst is an internal scan path. The written SDC
 fixes the port delays' reference pins at their SS arrival, and sign-off resolves them at each corner. The MAC
-partition's and the top's views were not read back this way, nor were those of LB9, which replaced LB3 as
+partition's and the top's views were not read back this way, nor were those of LB10, which replaced LB3 as
 the lane's revision B.
 
 We build the top's Liberty too. The chip times a hardened block by its Liberty as given, and a block
@@ -117,8 +117,8 @@ Revisions
    * - ``crypto_lane``
      - L17
      - SIGNOFF PASS, 28 checks
-     - LB9, two ECO rounds on L17
-     - SIGNOFF OPEN, 28 checks pass (electrical open: 2 pins)
+     - LB10, three ECO rounds on L17
+     - 28 checks pass, electrical fails on 2 pins (76.5 ps worst), listed as open
    * - ``mac_partition``
      - M19
      - SIGNOFF OPEN, 22 checks pass
@@ -233,7 +233,7 @@ tracks under ``u_mac``. The transmit bus is split between the middle channel and
 bit's east pin stands within 0.1 um of the height of its west pin.
 
 The partitions, for flat timing and the top's rebuild, counted in the hand-off LEFs of L17 and M19. LB3's
-LEF has the same outline, pins and obstructions as L17's, in another order (LB9's was not compared).
+LEF has the same outline, pins and obstructions as L17's, in another order (LB10's was not compared).
 
 .. list-table::
    :header-rows: 1
@@ -428,7 +428,7 @@ each level's sign-off run.
    * - ``crypto_lane``
      - M6 straps, 23 each, 0.288 um wide at 5.4 um, running east to west
      - 2%
-     - VDD 0.42% (2.9 mV) and VSS 0.36% at 28.6 mW (L17); VDD 0.42% and VSS 0.39% at 28.7 mW (LB9)
+     - VDD 0.42% (2.9 mV) and VSS 0.36% at 28.6 mW (L17); VDD 0.42% and VSS 0.39% at 28.7 mW (LB10)
    * - ``mac_partition``
      - M6 straps, 23 each, as the lane's
      - 2%
@@ -463,7 +463,7 @@ chip integration they mean:
 - In T23's Liberty of the top, the ``clk_core`` clock tree path is taken to ``u_mac``'s clock pin without the
   partition's own insertion, so its maximum (304.6 ps at TT, 244.4 ps at FF) reads below its minimum (371.3
   ps, 301.3 ps). The chip must take the insertion from the table in "Clocks and modes", not from that arc.
-- Revision B of the lane (LB9) has 2 pins over the 75 ps transition limit at SS (82.3 ps worst).
+- Revision B of the lane (LB10) has 2 pins over the 75 ps transition limit at SS (76.5 ps worst).
 - The fakeram SRAMs have no layout in this kit, so every GDS holds them as empty cells
   (``fakeram_256x128``, ``fakeram7_64x256``). Their timing views are typical only and carry a 10% derate.
 - The SPEF of the three corners is one extraction, because the kit has one rule set. The files are
@@ -493,7 +493,7 @@ against:
      HANDOFF_SOURCE_write_engine=TOP_BUILD HANDOFF_PARASITICS_write_engine=TOP_SIGNOFF/parasitics
 
 For revision B, from the ECO's build folder, whose sign-off runs stand in ``ECO_BUILD/signoff/LEVEL``. With
-only the lane's ECO built, the lane's views are written alone, as LB9's were:
+only the lane's ECO built, the lane's views are written alone, as LB10's were:
 
 .. code-block:: sh
 

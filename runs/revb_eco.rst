@@ -699,6 +699,7 @@ back with LB10's figures.
 The whole run ended SIGNOFF FAIL with 28 checks passing, electrical failing on those two pins, setup +2.9 ps
 and hold +2.2 ps; routing and drc are clean.
 
-What was not run: the own setup and clock slew checks and the hand-off views of LB10, for lack of time, so
-LB9 stays the revision B that the README's table and the hand-off views name, and LB10, with the lower worst
-slew, is the next candidate.
+The own checks on LB10 pass: cells (2.17%), setup (func SS worst from 10.8 to 3.0 ps, no endpoint lost in
+either mode at SS or FF) and the clock tree's slew (worst 49.6 ps at SS, none over 75 ps). Its revision B
+views were written with ``make handoff-crypto_lane HANDOFF_REVISION=B``, and their Liberty equals the ECO's
+own finished views byte for byte. LB10 replaces LB9 as the lane's revision B.

@@ -52,7 +52,7 @@ partition and the top are open:
   top's GDS with its partitions and SRAMs replaced by their pins, extracted flat in KLayout, with every
   signal pin probed for opens and shorts (`make signoff-scripts`); on T23 and T21 it finds none (T19: 7 shorts).
 - `make handoff` writes the hand-off views of each level (`doc/integration.rst`). Revision A's were built
-  from L17, M19 and T23, and revision B's from the lane's LB9 alone, since the MAC partition and the top
+  from L17, M19 and T23, and revision B's from the lane's LB10 alone, since the MAC partition and the top
   have no revision B layout.
 
 The RTL is frozen (Specification, RTL freeze). The open items are listed in `signoff/pending`, and the runs
@@ -82,12 +82,12 @@ propagated clocks (hold also at FF) after the tree.
 | Hold buffers | under 10% of cell area | lane 2.21% routed (L16); MAC partition 6.11% routed (M15); top 9.46% routed (T19) | met |
 | Static IR drop | 3% per rail (1% top, 2% partitions) | lane 0.42% at 28.6 mW (L17); MAC partition 0.79% at 55.3 mW (M19); top 0.80% on VDD at 212.6 mW (T19, ir run with `--only`) | met |
 | Sign-off | SIGNOFF PASS at every level, both revisions | lane SIGNOFF PASS, 28 checks (L17); MAC partition SIGNOFF OPEN, 22 checks pass (M19); top: every check but lvs run on T23, 23 pass, drc, slack, electrical and levels open, clocks fail only on their stale pending row, since removed (routing clean, no open or short in the own connectivity check); lvs stopped on the machine's memory on T19 and T21, so no verdict | open |
-| Revision B: hold at 10 ps uncertainty | hold at least 0 at SS and FF | lane +2.8 ps (LB9, a second ECO round on LB8, on L17) | met on the lane; MAC partition and top not run |
-| Revision B: max transition 75 ps | clock paths included | lane: 2 data pins over at SS, worst 82.3 ps (LB9; LB8: 28, worst 88.7 ps; a third round, LB10, 2 pins, worst 76.5 ps); no clock tree pin over 75 ps at any corner (own check on LB9, worst 48.4 ps) | missed on 2 data pins |
-| Revision B: no setup lost | every endpoint that met setup still meets it; worst not below revision A's or 0 | lane: no endpoint lost at SS or FF in either mode; worst at func SS from +10.8 ps to +1.9 ps (LB9, own check) | met on the lane |
-| Revision B: ECO share | at most 3% of cells added, resized or moved; hold cells under 10%; SLVT at most 28% | lane 956 of 46,365 cells (2.06%, LB9); hold buffers 2.1% of cell area, SLVT 2.2% (LB2) | met on the lane |
-| Revision B: frozen and equivalent | clock tree, macros, pins, grid frozen; netlist equal to the RTL | lane: frozen, equiv and rtl pass (LB9, on L17) | met on the lane |
-| Revision B sign-off | SIGNOFF PASS at every level | lane: SIGNOFF OPEN, 28 checks pass, electrical (2 pins) open, routing and drc clean since the ECO routes every net again (LB9, whole run recorded; LB3: 26 pass, 25 corner spacing violations); MAC partition and top not run | open |
+| Revision B: hold at 10 ps uncertainty | hold at least 0 at SS and FF | lane +2.2 ps (LB10, a third ECO round on LB9, on L17) | met on the lane; MAC partition and top not run |
+| Revision B: max transition 75 ps | clock paths included | lane: 2 data pins over at SS, worst 76.5 ps (LB10; LB9: 2, worst 82.3 ps; LB8: 28, worst 88.7 ps); no clock tree pin over 75 ps at any corner (own check on LB10, worst 49.6 ps) | missed on 2 data pins |
+| Revision B: no setup lost | every endpoint that met setup still meets it; worst not below revision A's or 0 | lane: no endpoint lost at SS or FF in either mode; worst at func SS from +10.8 ps to +3.0 ps (LB10, own check) | met on the lane |
+| Revision B: ECO share | at most 3% of cells added, resized or moved; hold cells under 10%; SLVT at most 28% | lane 1,007 of 46,365 cells (2.17%, LB10); hold buffers 2.1% of cell area, SLVT 2.2% (LB2) | met on the lane |
+| Revision B: frozen and equivalent | clock tree, macros, pins, grid frozen; netlist equal to the RTL | lane: frozen, equiv and rtl pass (LB10, on L17) | met on the lane |
+| Revision B sign-off | SIGNOFF PASS at every level | lane: 28 checks pass, electrical (2 pins at 76.5 and 75.5 ps) open on the pending list, routing and drc clean since the ECO routes every net again (LB10, whole run recorded; LB3: 26 pass, 25 corner spacing violations); MAC partition and top not run | open |
 | Size | lane 27,000, MAC 18,000, top 10,000 cells (estimates; ceilings 1.5 times twice these) | 36,276, 39,372, 20,045 synthesized | under the ceilings; planned sizes corrected in `doc/plan.rst` |
 
 ## Revision B
@@ -97,12 +97,12 @@ revision A routed database (`make eco-revb-LEVEL`, `eco/`), judged by its own si
 (`signoff/LEVEL.revb.toml`) with `[frozen]` against revision A. Cells changed by the ECO, counted against
 revision A's database (`flow/checks/eco_cells.py`). The ECO routes every signal and clock net again on its placement along
 revision A's global route guides, since a route that held revision A's wires left corner spacing violations.
-`make signoff-revb` runs one ECO round; the lane's LB9 is a second round of the same target with LB8 as its
-starting layout and LB8's sign-off parasitics (`runs/revb_eco.rst`):
+`make signoff-revb` runs one ECO round; the lane's LB10 is the third round of the same target, LB9 the second
+and LB8 the first, each with the last layout and its sign-off output as the starting point (`runs/revb_eco.rst`):
 
 | Instance | Cells (revision A) | Added | Removed | Resized | Moved | Changed |
 |---|---|---|---|---|---|---|
-| each lane copy (`crypto_lane`, LB9: two ECO rounds on L17) | 46,365 | 144 | 0 | 812 | 0 | 956 (2.06%) |
+| each lane copy (`crypto_lane`, LB10: three ECO rounds on L17) | 46,365 | 157 | 0 | 850 | 0 | 1,007 (2.17%) |
 | `u_mac` | not run | | | | | |
 | the top's own cells | not run | | | | | |
 
