@@ -25,6 +25,15 @@ set stages [dict create \
   finish    [list eco [concat $common flow/lib/finish.tcl flow/lib/report.tcl flow/lib/image.py flow/$level/clock.tcl] {final.odb final.gds final.v final.spef}]]
 lassign [dict get $stages $stage] previous scripts outputs
 
+# POST-ROUTE REPAIR
+# A level with repair settings (flow/LEVEL/route_repair.tcl) repairs hold, slew and setup on its
+# routed database in the eco stage, in place of the flavour swaps alone, and routes every net again.
+set route_repair [expr {$stage eq "eco" && [file exists flow/$level/route_repair.tcl]}]
+if {$route_repair} {
+  set scripts [concat $common flow/lib/route_repair.tcl flow/lib/repair.tcl flow/lib/report.tcl flow/lib/routing.tcl \
+    eco/route_all.tcl flow/$level/route_repair.tcl flow/$level/clock.tcl [glob -nocomplain flow/$level/routing.tcl]]
+}
+
 # The level's settings and constraints feed every stage; synthesis also reads the RTL. A
 # level's tree and routing settings, where it has them, feed those stages alone.
 set inputs [concat $scripts flow/$level/setup.tcl [glob -nocomplain constraints/$level.*.sdc]]
@@ -118,7 +127,7 @@ set start [clock seconds]
 # stage: an edit to the stage's script then cannot reach a run in progress.
 set script $build/logs/$stage.tcl
 set handle [open $script w]
-puts $handle "source flow/lib/$stage.tcl"
+puts $handle "source flow/lib/[expr {$route_repair ? "route_repair" : $stage}].tcl"
 close $handle
 set openroad [list openroad -no_init -no_splash -threads $threads -exit $script]
 switch $stage {
@@ -133,6 +142,10 @@ switch $stage {
   }
   eco {
     set runs [list [list {ECO_STEP find} $openroad] [list {ECO_STEP apply} $openroad]]
+    if {$route_repair} {
+      set runs [list [list {ECO_STEP extract} $openroad] [list {ECO_STEP repair} $openroad] \
+        [list {ECO_STEP route} $openroad]]
+    }
   }
   default {
     set runs [list [list {} $openroad]]
