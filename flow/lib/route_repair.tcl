@@ -21,8 +21,11 @@ if {$::env(ECO_STEP) eq "route"} {
 # The routed wires are extracted in a session of their own, since extraction reorders the
 # database's wires and drops the router's patches: T24's repair, which extracted and saved in
 # one session, left 21,080 M2 minimum area violations in sign-off's routing check.
+# A second round starts from the first round's routed database, whose new nets the first
+# round could time only on placement estimates (REPAIR_START, set by flow/lib/run.tcl).
+set repair_start [expr {[info exists ::env(REPAIR_START)] ? $::env(REPAIR_START) : "5_route"}]
 if {$::env(ECO_STEP) eq "extract"} {
-  load_stage 5_route
+  load_stage $repair_start
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   write_spef $build/route_repair.spef
@@ -30,7 +33,8 @@ if {$::env(ECO_STEP) eq "extract"} {
   return
 }
 
-load_stage 5_route {SS FF}
+load_stage $repair_start {SS FF}
+puts "Repair round from $repair_start"
 set block [ord::get_db_block]
 file delete $build/eco_rip_nets.txt $build/5_eco.def
 foreach corner {SS FF} {
@@ -612,7 +616,7 @@ global_route -end_incremental
 save_stage 5_eco_placed
 
 # CHANGE LIST
-set handle [open $build/route_repair_cells.txt w]
+set handle [open $build/route_repair_cells_$repair_start.txt w]
 foreach kind {added resized moved} {
   foreach inst [set $kind] {
     puts $handle [list $kind [$inst getName] [[$inst getMaster] getName]]

@@ -143,8 +143,18 @@ switch $stage {
   eco {
     set runs [list [list {ECO_STEP find} $openroad] [list {ECO_STEP apply} $openroad]]
     if {$route_repair} {
-      set runs [list [list {ECO_STEP extract} $openroad] [list {ECO_STEP repair} $openroad] \
-        [list {ECO_STEP route} $openroad]]
+      # Each round extracts, repairs and routes every net again; a later round starts from the
+      # last round's routed database (repair_rounds in the level's repair settings).
+      set settings [interp create]
+      $settings eval [list source flow/$level/route_repair.tcl]
+      set rounds [expr {[$settings eval {info exists repair_rounds}] ? [$settings eval {set repair_rounds}] : 1}]
+      interp delete $settings
+      set runs {}
+      for {set round 1} {$round <= $rounds} {incr round} {
+        set from [expr {$round == 1 ? "5_route" : "5_eco"}]
+        lappend runs [list [list ECO_STEP extract REPAIR_START $from] $openroad] \
+          [list [list ECO_STEP repair REPAIR_START $from] $openroad] [list [list ECO_STEP route REPAIR_START $from] $openroad]
+      }
     }
   }
   default {

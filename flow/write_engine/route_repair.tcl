@@ -21,3 +21,10 @@ set repair_setup_margin 5
 # the flow's (run L16).
 set repair_slew_target 95
 set repair_clock_pin_slew_target 65
+
+# ROUNDS
+# The first round times its new nets on placement estimates, and T25's routed layout read 22
+# pins over 100 ps where the repair session had read 3 over 95 ps: hold buffers' inputs on the
+# nets of distributor registers, transmit bus output buffers and long repeated wires. The
+# second round repairs the first round's routed layout with its extracted wires.
+set repair_rounds 2
