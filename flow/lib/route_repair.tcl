@@ -400,25 +400,33 @@ foreach pin_name [slew_violators] {
     continue
   }
   lassign [[sta::sta_to_db_inst [get_cells -of_objects $driver]] getLocation] driver_x driver_y
-  if {$driver_slow} {
-    set x [ord::dbu_to_microns $driver_x]
-    set y [ord::dbu_to_microns $driver_y]
-  } else {
-    set x [ord::dbu_to_microns [expr {round(($driver_x + $sum_x / [llength $loads]) / 2)}]]
-    set y [ord::dbu_to_microns [expr {round(($driver_y + $sum_y / [llength $loads]) / 2)}]]
-  }
-  set over_block 0
-  foreach box $blocks {
-    set point_x [ord::microns_to_dbu $x]
-    set point_y [ord::microns_to_dbu $y]
-    if {$point_x >= [$box xMin] && $point_x <= [$box xMax] && $point_y >= [$box yMin] && $point_y <= [$box yMax]} {
-      set over_block 1
+  # The repeater stands half way from the driver to its loads, or, where that place is over a
+  # macro or partition, at the nearest fraction of the way that is clear of them (T26's second
+  # round found the middle of three wires of 86 to 130 um over one).
+  set load_x [expr {$sum_x / [llength $loads]}]
+  set load_y [expr {$sum_y / [llength $loads]}]
+  set fractions [expr {$driver_slow ? {0.0} : {0.5 0.45 0.55 0.4 0.6 0.35 0.65 0.3 0.7 0.25 0.75 0.2 0.8 0.15 0.85 0.1 0.9}}]
+  set place {}
+  foreach fraction $fractions {
+    set point_x [expr {round($driver_x + $fraction * ($load_x - $driver_x))}]
+    set point_y [expr {round($driver_y + $fraction * ($load_y - $driver_y))}]
+    set over_block 0
+    foreach box $blocks {
+      if {$point_x >= [$box xMin] && $point_x <= [$box xMax] && $point_y >= [$box yMin] && $point_y <= [$box yMax]} {
+        set over_block 1
+        break
+      }
+    }
+    if {!$over_block} {
+      set place [list [ord::dbu_to_microns $point_x] [ord::dbu_to_microns $point_y]]
+      break
     }
   }
-  if {$over_block} {
-    puts [format "Slew left at %s: its repeater would stand over a macro at %.1f %.1f um" $pin_name $x $y]
+  if {$place eq ""} {
+    puts [format "Slew left at %s: every place for its repeater between the driver and its loads is over a macro" $pin_name]
     continue
   }
+  lassign $place x y
   insert_buffer -buffer_cell $repeater -load_pins $loads -location [list $x $y] \
     -buffer_name repair_slew -net_name repair_slew_net
   incr repeated
