@@ -333,18 +333,26 @@ foreach pin_name [slew_violators] {
   }
   set pin [get_pins $pin_name]
   set setup [worst_slack -max]
+  set best $master
+  set best_slew [get_property $pin slew_max]
   foreach larger [lrange $buffer_sizes [expr {[lsearch $buffer_sizes $size] + 1}] end] {
     replace_cell $cell [lindex [get_lib_cells */${larger}_ASAP7_75t_$tag] 0]
-    if {[get_property $pin slew_max] <= $repair_slew_target} {
+    # A larger buffer loads its own driver more, so a step that costs the worst setup path
+    # does not count.
+    if {[worst_slack -max] >= $setup - 0.5 && [get_property $pin slew_max] < $best_slew - 2.0} {
+      set best ${larger}_ASAP7_75t_$tag
+      set best_slew [get_property $pin slew_max]
+    }
+    if {$best_slew <= $repair_slew_target} {
       break
     }
   }
-  # A larger buffer loads its own driver more, so a step that costs the worst setup path is undone.
-  if {[get_property $pin slew_max] > $repair_slew_target || [worst_slack -max] < $setup - 0.5} {
-    replace_cell $cell [lindex [get_lib_cells */$master] 0]
-    continue
+  # Where no size reaches the target, the size with the lowest slew stays: a wire across a
+  # partition has no place for a repeater (T25: 130 um over u_mac to wire38004).
+  replace_cell $cell [lindex [get_lib_cells */$best] 0]
+  if {$best ne $master} {
+    incr sized
   }
-  incr sized
 }
 repair_figures "after $sized buffers sized up for slew"
 
