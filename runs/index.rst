@@ -752,6 +752,34 @@ threads a tool.
      - -
      - -
      - `top_route`_
+   * - T25
+     - write_engine
+     - T23's routed layout repaired in the eco stage (T24's repair with T24b's slew steps) and every net
+       routed again along the route stage's guides: no router violation; signed off without lvs until
+       stopped before drc: hold met, 22 slew pins, setup -11.9 ps at the outputs
+     - -48.9
+     - -1,477
+     - met
+     - -
+     - -
+     - 50,177
+     - -
+     - -
+     - `top_route`_
+   * - T26
+     - write_engine
+     - T25 with the eco stage's second repair round and every net routed again: no router violation;
+       signed off without lvs (24 checks pass): hold met, 6 slew pins, setup -2.5 ps at the outputs, drc as
+       T23 (u_mac's own markers); no clock tree pin over 75 ps; flat hold met, flat setup -58.9 ps
+     - -48.5
+     - -1,359
+     - +4.0
+     - -
+     - 76
+     - 50,213
+     - 7,143
+     - -
+     - `top_route`_
    * - M22
      - mac_partition
      - placement with a keep-out before the tag SRAM's pin edge laid after global placement (not kept;

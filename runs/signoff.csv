@@ -48,16 +48,16 @@ mac_partition,wire_length_um,803087
 write_engine,bench_cycles_per_line,6.94
 write_engine,bench_mac_latency_cycles,84
 write_engine,bench_write_latency_cycles,50
-write_engine,cell_area_um2,7075.67
+write_engine,cell_area_um2,7142.55
 write_engine,core_area_um2,160301
 write_engine,die_area_um2,161226
 write_engine,excepted_endpoints,8
 write_engine,exceptions,9
-write_engine,hold_slack_ns,-0.037136
+write_engine,hold_slack_ns,0.003997
 write_engine,max_delays_ns,0.8
 write_engine,period_ns,1
-write_engine,power_mw,213.956
-write_engine,setup_slack_ns,-0.078214
+write_engine,power_mw,214.093
+write_engine,setup_slack_ns,-0.048465
 write_engine,synth_cells,24465
 write_engine,timed_endpoints,46418
-write_engine,wire_length_um,786204
+write_engine,wire_length_um,789640
