@@ -10,33 +10,22 @@ ECO_THREADS ?= $(THREADS)
 
 .PHONY: eco-revb signoff-revb signoff-scripts-revb
 
-ECO_SCRIPTS := eco/eco.tcl eco/route_all.tcl $(wildcard eco/constraints/*) flow/lib/common.tcl flow/lib/finish.tcl \
+ECO_SCRIPTS := eco/revb.sh eco/eco.tcl eco/route_all.tcl $(wildcard eco/constraints/*) flow/lib/common.tcl flow/lib/finish.tcl \
   flow/lib/abstract.tcl flow/lib/routing.tcl flow/lib/report.tcl
 
-# One openroad session of a level: LEVEL, SCRIPT, STEP and the session's own settings.
-define eco_session
-	@echo "$(1) revision B: $(3), log in $(REVB_BUILD)/$(1)/logs/eco_$(3).log"
-	@echo "source $(2)" > $(REVB_BUILD)/$(1)/logs/eco_$(3).tcl
-	@env LEVEL=$(1) BUILD_DIR=$(abspath $(REVB_BUILD))/$(1) FLOW_BUILD=$(abspath $(REVB_BUILD)) THREADS=$(ECO_THREADS) \
-	  REVA_BUILD=$(REVA_BUILD) REVA_SIGNOFF=$(REVA_SIGNOFF)/$(1) $(4) \
-	  openroad -no_init -no_splash -exit $(REVB_BUILD)/$(1)/logs/eco_$(3).tcl \
-	  > $(REVB_BUILD)/$(1)/logs/eco_$(3).log 2>&1 || { tail -n 20 $(REVB_BUILD)/$(1)/logs/eco_$(3).log; exit 1; }
-endef
+ECO_ROUNDS ?= 6
 
-# ECO, FILL, EXTRACTION AND GDS
-# The repair and the route run in sessions of their own. The route takes every signal and
+# ECO ROUNDS, FILL, EXTRACTION AND GDS
+# Each round repairs in one session and routes in another: the route takes every signal and
 # clock net again on the ECO's placement, since an incremental route that held revision A's
 # wires left corner spacing violations against them. The finish and abstract stages are
-# revision A's own scripts, run on the ECO's database. Views are written for the partitions.
+# revision A's own scripts, run on the ECO's database. A round's layout goes through sign-off's
+# parasitics and electrical checks, and the next round starts from it while pins are over the
+# limit, ECO_ROUNDS rounds at most (eco/revb.sh). Views are written for the partitions.
 $(REVB_BUILD)/%/final.gds: $(REVA_BUILD)/%/final.odb $(REVA_SIGNOFF)/%/parasitics/SS.spef \
     $(REVA_SIGNOFF)/%/parasitics/FF.spef $(ECO_SCRIPTS)
-	@mkdir -p $(REVB_BUILD)/$*/logs $(REVB_BUILD)/$*/reports
-	$(call eco_session,$*,eco/eco.tcl,repair)
-	$(call eco_session,$*,eco/route_all.tcl,route)
-	$(call eco_session,$*,flow/lib/finish.tcl,finish)
-	$(if $(filter $*,$(PARTITIONS)),$(call eco_session,$*,flow/lib/abstract.tcl,abstract_SS,ABSTRACT_STAGE=finish VIEW_CORNER=SS))
-	$(if $(filter $*,$(PARTITIONS)),$(call eco_session,$*,flow/lib/abstract.tcl,abstract_TT,ABSTRACT_STAGE=finish VIEW_CORNER=TT))
-	$(if $(filter $*,$(PARTITIONS)),$(call eco_session,$*,flow/lib/abstract.tcl,abstract_FF,ABSTRACT_STAGE=finish VIEW_CORNER=FF))
+	@env REVA_BUILD=$(REVA_BUILD) REVA_SIGNOFF=$(REVA_SIGNOFF) REVB_BUILD=$(REVB_BUILD) ECO_THREADS=$(ECO_THREADS) \
+	  ECO_ROUNDS=$(ECO_ROUNDS) SIGNOFF_THREADS=$(SIGNOFF_THREADS) PARTITIONS="$(PARTITIONS)" eco/revb.sh $*
 
 # The top's ECO reads the partitions' revision B views and streams their revision B GDS.
 $(REVB_BUILD)/write_engine/final.gds: $(REVB_BUILD)/crypto_lane/final.gds $(REVB_BUILD)/mac_partition/final.gds

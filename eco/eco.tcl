@@ -33,6 +33,18 @@ puts "ECO start: $reva_database"
 set slew_target 71
 set hold_margin 3
 
+# LATER ROUNDS
+# A later round (ECO_ROUND over 1, eco/revb.sh) starts from an ECO layout and its sign-off
+# parasitics, which this session times exactly as sign-off does (76.35 ps at LB11's one open
+# pin in both). What moves a pin over the limit between rounds is the route: every net is
+# routed again when a cell is added, and in LB11 a BUFx2's net that the round did not touch
+# went from 56.7 to 74.2 ps. A later round therefore adds cells only where it must: flavour
+# swaps keep every wire, a repeater goes only on a net still over the limit after them, and
+# hold is repaired by flavours first, with a buffer only where no flavour will do.
+set eco_round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+set repeater_target [expr {$eco_round > 1 ? 74.5 : $slew_target}]
+puts "ECO round $eco_round: repeaters over $repeater_target ps"
+
 proc eco_figures {label} {
   puts [format "ECO %s: setup %.1f ps, hold SS %.1f ps, hold FF %.1f ps, %d pins over the slew limit" \
     $label [worst_slack -max] [worst_slack -min -corner SS] [worst_slack -min -corner FF] \
@@ -125,6 +137,84 @@ for {set round 1} {$round <= 2} {incr round} {
   }
 }
 eco_figures "after $swapped flavour swaps"
+
+# HOLD PATH HELPERS
+# Used by a later round's flavours before the incremental global route and by the hold
+# leftovers below.
+set fast_buffer [lindex [get_lib_cells */BUFx2_ASAP7_75t_SL] 0]
+set buffer_cost 20.0
+set setup_floor [expr {min($wns_start, 0.0) + 3.0}]
+
+proc hold_endpoints {margin} {
+  # Path objects do not survive a timing update, so names and slacks are read out first.
+  set endpoints {}
+  foreach path [find_timing_paths -path_delay min -slack_max $margin -group_path_count 500 -endpoint_path_count 1] {
+    lappend endpoints [list [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+  }
+  return $endpoints
+}
+
+proc hold_path_cells {pin} {
+  set cells {}
+  set path [lindex [find_timing_paths -path_delay min -to $pin] 0]
+  foreach point [get_property $path points] {
+    set point_pin [get_property $point pin]
+    if {[get_property $point_pin direction] eq "output" && [get_cells -quiet -of_objects $point_pin] ne ""} {
+      lappend cells [get_full_name [get_cells -of_objects $point_pin]]
+    }
+  }
+  return $cells
+}
+
+# Moves a cell one flavour in the given direction and keeps the change if setup and slew stay
+# within their limits. Returns 1 if the cell moved.
+proc try_flavour {cell_name direction} {
+  set cell [get_cells $cell_name]
+  set master [get_property $cell ref_name]
+  set steps [dict get {slower {SL L L R} faster {R L L SL}} $direction]
+  if {![regexp {^(.*)_ASAP7_75t_(SL|L|R)$} $master -> base tag] || ![dict exists $steps $tag]} {
+    return 0
+  }
+  set slews [sta::max_slew_violation_count]
+  set setup [worst_slack -max]
+  replace_cell $cell [lindex [get_lib_cells */${base}_ASAP7_75t_[dict get $steps $tag]] 0]
+  if {[worst_slack -max] < min($setup, $::setup_floor) || [sta::max_slew_violation_count] > $slews} {
+    replace_cell $cell [lindex [get_lib_cells */$master] 0]
+    return 0
+  }
+  return 1
+}
+
+
+# HOLD BY FLAVOURS FIRST (later rounds)
+# A later round moves cells on its hold paths one flavour slower before the incremental global
+# route starts, since the global router strips the wires of every net on a cell changed after
+# that (14 nets in the first try of this order, which a round then routes again in full).
+if {$eco_round > 1} {
+  set early_slowed 0
+  for {set pass 1} {$pass <= 6} {incr pass} {
+    set changed 0
+    foreach endpoint [hold_endpoints $hold_margin] {
+      lassign $endpoint name slack
+      set pin [get_pins -quiet $name]
+      if {$pin eq ""} {
+        continue
+      }
+      foreach cell_name [hold_path_cells $pin] {
+        if {[try_flavour $cell_name slower]} {
+          incr early_slowed
+          incr changed
+          break
+        }
+      }
+    }
+    if {$changed == 0} {
+      break
+    }
+  }
+  eco_figures "after $early_slowed slower flavours at hold endpoints"
+}
+
 global_route -start_incremental
 
 # SLEW BY BUFFERS
@@ -151,7 +241,15 @@ foreach report [glob -nocomplain $reva_parasitics/../timing/*/SS/max_slew.rpt] {
 puts "ECO: [dict size $signoff_pins] pins over 75 ps in the starting layout's sign-off"
 set repeated 0
 set nets_seen [dict create]
-foreach pin_name [lsort -unique [concat [slew_violators] [dict keys $signoff_pins]]] {
+set_max_transition $repeater_target [current_design]
+set repeat_pins [slew_violators]
+set_max_transition $slew_target [current_design]
+if {$eco_round > 1} {
+  # Sign-off's pins count only while this session, which times them as sign-off does, still
+  # reads them over the limit after the swaps.
+  set signoff_pins [dict filter $signoff_pins script {pin value} {expr {$pin in $repeat_pins}}]
+}
+foreach pin_name [lsort -unique [concat $repeat_pins [dict keys $signoff_pins]]] {
   set pin [get_pins -quiet $pin_name]
   if {$pin eq "" || [is_clock_pin $pin_name]} {
     continue
@@ -198,8 +296,10 @@ eco_figures "after $repeated repeaters"
 
 # HOLD
 # The SDC's 10 ps hold uncertainty applies; setup keeps 3 ps.
-repair_timing -hold -hold_margin $hold_margin -setup_margin 3 -max_utilization 90
-eco_figures "after hold repair"
+if {$eco_round == 1} {
+  repair_timing -hold -hold_margin $hold_margin -setup_margin 3 -max_utilization 90
+  eco_figures "after hold repair"
+}
 
 # HOLD LEFTOVERS
 # repair_timing -hold leaves a few endpoints (RSZ-0064). In the lane they are the key
@@ -211,50 +311,6 @@ eco_figures "after hold repair"
 # - a BUFx2 of SL with the cells ahead of it one flavour faster, each kept while the hold
 #   holds, until setup is back over the floor.
 # A change that takes setup below the floor or adds a slew violation is undone.
-set fast_buffer [lindex [get_lib_cells */BUFx2_ASAP7_75t_SL] 0]
-set buffer_cost 20.0
-set setup_floor [expr {min($wns_start, 0.0) + 3.0}]
-
-proc hold_endpoints {margin} {
-  # Path objects do not survive a timing update, so names and slacks are read out first.
-  set endpoints {}
-  foreach path [find_timing_paths -path_delay min -slack_max $margin -group_path_count 500 -endpoint_path_count 1] {
-    lappend endpoints [list [get_full_name [get_property $path endpoint]] [get_property $path slack]]
-  }
-  return $endpoints
-}
-
-proc hold_path_cells {pin} {
-  set cells {}
-  set path [lindex [find_timing_paths -path_delay min -to $pin] 0]
-  foreach point [get_property $path points] {
-    set point_pin [get_property $point pin]
-    if {[get_property $point_pin direction] eq "output" && [get_cells -quiet -of_objects $point_pin] ne ""} {
-      lappend cells [get_full_name [get_cells -of_objects $point_pin]]
-    }
-  }
-  return $cells
-}
-
-# Moves a cell one flavour in the given direction and keeps the change if setup and slew stay
-# within their limits. Returns 1 if the cell moved.
-proc try_flavour {cell_name direction} {
-  set cell [get_cells $cell_name]
-  set master [get_property $cell ref_name]
-  set steps [dict get {slower {SL L L R} faster {R L L SL}} $direction]
-  if {![regexp {^(.*)_ASAP7_75t_(SL|L|R)$} $master -> base tag] || ![dict exists $steps $tag]} {
-    return 0
-  }
-  set slews [sta::max_slew_violation_count]
-  set setup [worst_slack -max]
-  replace_cell $cell [lindex [get_lib_cells */${base}_ASAP7_75t_[dict get $steps $tag]] 0]
-  if {[worst_slack -max] < min($setup, $::setup_floor) || [sta::max_slew_violation_count] > $slews} {
-    replace_cell $cell [lindex [get_lib_cells */$master] 0]
-    return 0
-  }
-  return 1
-}
-
 set slowed 0
 set buffered 0
 set hastened 0
