@@ -703,3 +703,70 @@ The own checks on LB10 pass: cells (2.17%), setup (func SS worst from 10.8 to 3.
 either mode at SS or FF) and the clock tree's slew (worst 49.6 ps at SS, none over 75 ps). Its revision B
 views were written with ``make handoff-crypto_lane HANDOFF_REVISION=B``, and their Liberty equals the ECO's
 own finished views byte for byte. LB10 replaces LB9 as the lane's revision B.
+
+Runs LB11 to LB13: rounds until sign-off reads no pin over the limit
+--------------------------------------------------------------------
+
+LB11 is a fourth round of ``make eco-revb-crypto_lane``, on LB10 and its sign-off (51 flavour swaps, 2
+repeaters for LB10's two pins, 5 hold buffers; 7 cells added and 28 resized). Its whole sign-off run
+(``-j 6 --record``, L17 as ``reva``) ended SIGNOFF OPEN with 28 checks passing, setup +4.0 ps, hold +2.9 ps
+and 2.24% of cells changed against L17. LB10's two pins were cleared, and one other was over the limit::
+
+   fail slew/func/SS: 1 pins over; worst u_round1.g_key_sbox[3].u_output.product[63]$_DFF_P_/SI 0.07635 ns (at most 0.075)
+
+That pin's net (driver ``place29877``, a BUFx2 of SL, and two loads) was not changed by the round. Timed in
+the ECO's own session with LB10's and LB11's sign-off parasitics, it reads 58.1 ps on LB10 and 76.35 ps on
+LB11, the figure that sign-off reads, so the session times a layout exactly as sign-off does, and what moved
+the pin is the route: a round that adds any cell routes every net again, and this net's wire came out longer.
+On LB11 the session reads 5,172 pins over 65 ps, 1,039 over 68 ps, 61 over the ECO's 71 ps aim and 1 over
+75 ps, so each full route can lift some pin of the thousand near the limit by the few ps left.
+
+The ECO therefore runs in rounds (``eco/revb.sh``, called by ``make eco-revb-LEVEL``): each round's layout
+goes through sign-off's parasitics and electrical checks (``signoff run ... --only parasitics,electrical``),
+and the next round starts from it while a pin is over the limit, six rounds at most. A round other than the
+first starts from a layout that it times exactly, and adds cells only where flavours will not do: slew by
+faster drivers as before, a repeater only on a net still over 74.5 ps after them, and hold by one cell of
+the hold path a flavour slower, before the incremental global route starts (the global router strips the
+wires of every net on a cell changed after that, which a first try of this order found on 14 nets). A round
+that adds no cell keeps every wire, and its route stage saves the database as it is.
+
+LB12 is the first round of ``eco/revb.sh`` on LB11, before that change (27 flavour swaps, 2 repeaters, hold
+buffers; 4 cells added, 15 resized, every net routed again). Its round check read four pins at 75.05 ps,
+the loads and the driver of one net (``plaintext[825]``), none of them changed by the round.
+
+LB13 is one round on LB12 with the change (``ECO_ROUND_OFFSET=1``, so that the round counts as a later one):
+18 drivers one flavour faster and 3 cells of hold paths one flavour slower, no cell added, no net routed
+again::
+
+   ECO round 2: repeaters over 74.5 ps
+   ECO after 18 flavour swaps: setup 5.3 ps, hold SS 6.4 ps, hold FF -0.6 ps, 9 pins over the slew limit
+   ECO after 3 slower flavours at hold endpoints: setup 5.3 ps, hold SS 6.4 ps, hold FF 3.1 ps, 9 pins over the slew limit
+   ECO after 0 repeaters: setup 5.3 ps, hold SS 6.4 ps, hold FF 3.1 ps, 9 pins over the slew limit
+   ECO cells: 0 added, 10 resized, 0 moved
+   ECO route: 0 nets without wires
+   ECO route: nothing to route
+
+(The session's "9 pins over the slew limit" count against its 71 ps aim.) Its round check passed every slew
+item at every corner in both modes.
+
+LB13's whole sign-off run (``signoff run signoff/crypto_lane.revb.toml -j 3 --record``, L17 as ``reva``,
+with the lane's revision B pending row taken out) ended::
+
+   SIGNOFF PASS crypto_lane-revb: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+with setup +3.3 ps and hold +3.1 ps, 2.30% of cells changed (sign-off's figure). The own checks on LB13 pass:
+cells 168 added, 903 resized, 0 moved, 1,071 changed of 46,365 (2.31%, limit 3%); setup kept at SS and FF
+in both modes (func SS worst from 10.8 to 3.3 ps, no endpoint lost); clock tree slew worst 51.3 ps at SS
+(``ciphertext[714]``'s clock pin), none over 75 ps at any corner in either mode. Its revision B views were
+written with ``make handoff-crypto_lane HANDOFF_REVISION=B`` from LB13's build and sign-off parasitics, and
+their Liberty equals the ECO's own finished views byte for byte. LB13 replaces LB10 as the lane's revision B.
+
+Run LBM: the rounds in one target from L17
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+LB8 to LB13 reached revision B by rounds started one at a time, with two versions of the ECO. LBM is
+``make eco-revb-crypto_lane`` from L17 and its sign-off (``REVA_SIGNOFF``) with the rounds in one target, as a
+clean build would run it. Its first round repeats LB8 (124 cells added, 748 resized; its round check read 28
+pins over the limit, worst 88.7 ps at ``place27491/A``). Its second, a later round, made 118 flavour swaps and
+12 slower flavours at hold endpoints, but still needed one repeater and five hold buffers (6 added, 72
+resized), so it routed every net again.
