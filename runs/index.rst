@@ -686,6 +686,45 @@ threads a tool.
      - 7,127
      - -
      - `revb_eco`_
+   * - LB11
+     - crypto_lane
+     - revision B: a fourth ECO round on LB10; 28 checks pass, 1 pin over 75 ps (76.4 ps), on a net
+       that no round changed and that the route of every net lengthened
+     - +4.0
+     - 0
+     - +2.9
+     - -
+     - 0
+     - -
+     - 7,128
+     - -
+     - `revb_eco`_
+   * - LB12
+     - crypto_lane
+     - revision B: the first round of the ECO's rounds script on LB11; its round check read 4 pins at
+       75.05 ps on one net that the round did not change
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `revb_eco`_
+   * - LB13
+     - crypto_lane
+     - revision B: a later round on LB12 with flavours only (no cell added, no net routed again):
+       SIGNOFF PASS with 29 checks, no pin over 75 ps, 2.31% of cells changed against L17
+     - +3.3
+     - 0
+     - +3.1
+     - -
+     - 0
+     - -
+     - 7,128
+     - -
+     - `revb_eco`_
    * - T23
      - write_engine
      - global route: balanced tree, north pins by their logic (not routed)
