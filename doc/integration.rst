@@ -55,7 +55,8 @@ it when ``writing_views`` is set, and the top's SDC has no such switch, so the s
 sessions read the constraints as the flow's abstract stage does, with ``scan_en`` free, and then lift the
 false path from its port, so ``scan_en`` keeps a setup and a hold arc and the level above can time its share
 of the shift period. The partitions' models equal the flow's own finished views of the same layouts byte
-for byte: those of L17 and M19 that T23 (and T21 before it) was routed and judged against, and those of LB10.
+for byte: those of L17 and M19 that T26 (and T23 and T21 before it) was routed and judged against, and those
+of LB10 and LB13.
 
 The written SDC names the port delays' reference pins as register clock pins inside the level, resolved on
 the finished tree at SS, so it needs none of the scripts that the source SDC sources. It keeps the driving
@@ -91,8 +92,8 @@ runs:
 The one difference is LB3's hold at FF. There the views' worst path ends at ``key_write_data[70]``, a
 register fed from the ``line_data`` ports, while sign-off's worst is an internal scan path. The written SDC
 fixes the port delays' reference pins at their SS arrival, and sign-off resolves them at each corner. The MAC
-partition's and the top's views were not read back this way, nor were those of LB10, which replaced LB3 as
-the lane's revision B.
+partition's and the top's views were not read back this way, nor were those of LB10 and LB13, which
+replaced LB3 as the lane's revision B in turn.
 
 We build the top's Liberty too. The chip times a hardened block by its Liberty as given, and a block
 entering the chip's sign-off needs its LEF, GDS and Liberty (the sign-off command's help, "levels"). It is
@@ -117,24 +118,24 @@ Revisions
    * - ``crypto_lane``
      - L17
      - SIGNOFF PASS, 28 checks
-     - LB10, three ECO rounds on L17
-     - 28 checks pass, electrical fails on 2 pins (76.5 ps worst), listed as open
+     - LB13, six ECO rounds on L17
+     - SIGNOFF PASS, 29 checks
    * - ``mac_partition``
      - M19
      - SIGNOFF OPEN, 22 checks pass
      - no layout
      -
    * - ``write_engine``
-     - T23, with L17 and M19 in its GDS and its timing model
-     - SIGNOFF FAIL with every check but lvs run: 23 pass, clocks fail only on a stale pending row, and drc,
-       slack, electrical and levels are open
+     - T26, with L17 and M19 in its GDS and its timing model
+     - SIGNOFF PARTIAL with every check but lvs run: 24 pass, and drc, slack, electrical and levels are
+       open
      - no layout
      -
 
 Every view of revision A was built from these layouts with ``make handoff``, and revision B's lane views
 with ``make handoff-crypto_lane HANDOFF_REVISION=B``. The hashes in each level's ``inputs.sha256`` equal
 those of the databases that the sign-off runs named above read, and the partitions' GDS and netlists inside
-T23's build are those of L17 and M19. The MAC partition and the top have no revision B views, because no
+T26's build are those of L17 and M19. The MAC partition and the top have no revision B views, because no
 revision B layout of them exists.
 
 Outline and pins
@@ -450,20 +451,20 @@ chip integration they mean:
 - The MAC partition's layout has 17,505 router violations, 1,201 drc violations and 518 shorts traced by
   lvs (M19), so its GDS, and the top's GDS that contains it, cannot be taped out as it stands.
 - The top has no sign-off verdict, since its lvs check needs more memory than this machine has. The own
-  connectivity check that stands in for it finds no open or short (T23). Its drc check finds 76 violations,
+  connectivity check that stands in for it finds no open or short (T26). Its drc check finds 76 violations,
   all in one spot of the south strip at x 233 to 239 um, y 27 to 29 um, inside ``u_mac``'s outline, where the
-  MAC partition's own drc run reports them too (T23).
-- The top misses its timing (T23): setup -78.2 ps inside the distributor, output setup -11.6 ps at
-  ``pt_out_data[111]``, and hold -22.4 ps at SS and -37.1 ps at FF on the scan inputs of the ``line_kind``
-  and ``line_data`` registers. The port register skew of both clocks is within its limit. 55 pins exceed the
-  100 ps transition limit at SS, worst 196.1 ps, 30 of them the tie buffers of constant AXI outputs. The own
-  flat timing check on L17, M19 and T23 reads -53.3 ps of setup at SS from ``m_axi_rvalid`` into ``u_mac``'s
-  read data gate and -20.4 ps of hold at FF from the top's ``hint_valid`` into ``u_mac``'s hint queue. Shift
-  mode passes at SS.
-- In T23's Liberty of the top, the ``clk_core`` clock tree path is taken to ``u_mac``'s clock pin without the
-  partition's own insertion, so its maximum (304.6 ps at TT, 244.4 ps at FF) reads below its minimum (371.3
-  ps, 301.3 ps). The chip must take the insertion from the table in "Clocks and modes", not from that arc.
-- Revision B of the lane (LB10) has 2 pins over the 75 ps transition limit at SS (76.5 ps worst).
+  MAC partition's own drc run reports them too (T26, as T23).
+- The top misses its setup timing (T26): -48.5 ps at SS on input paths to clock gate enables
+  (``m_axi_rvalid`` into ``u_mac``'s read data gate, ``cpl_ready`` into the distributor's head gate) and -2.5
+  ps at two transmit bus outputs. Hold is met at SS and FF in both modes. The port register skew of both
+  clocks is within its limit. 6 pins exceed the 100 ps transition limit at SS, worst 131.0 ps. The own flat
+  timing check on L17, M19 and T26 reads -58.9 ps of setup at SS from ``m_axi_rvalid`` into ``u_mac``'s read
+  data gate, and meets hold (+11.3 ps at FF); shift mode passes at SS and FF.
+- In the top's Liberty, the ``clk_core`` clock tree path is taken to ``u_mac``'s clock pin without the
+  partition's own insertion, so its maximum can read below its minimum: at FF 240.8 ps against 301.2 ps in
+  T26's views (T23's: 244.4 ps against 301.3 ps at FF, and 304.6 ps against 371.3 ps at TT, where T26's
+  read 300.9 ps against 295.3 ps). The chip must take the insertion from the table in "Clocks and modes",
+  not from that arc.
 - The fakeram SRAMs have no layout in this kit, so every GDS holds them as empty cells
   (``fakeram_256x128``, ``fakeram7_64x256``). Their timing views are typical only and carry a 10% derate.
 - The SPEF of the three corners is one extraction, because the kit has one rule set. The files are
@@ -493,7 +494,7 @@ against:
      HANDOFF_SOURCE_write_engine=TOP_BUILD HANDOFF_PARASITICS_write_engine=TOP_SIGNOFF/parasitics
 
 For revision B, from the ECO's build folder, whose sign-off runs stand in ``ECO_BUILD/signoff/LEVEL``. With
-only the lane's ECO built, the lane's views are written alone, as LB10's were:
+only the lane's ECO built, the lane's views are written alone, as LB13's were:
 
 .. code-block:: sh
 

@@ -8,16 +8,18 @@ are in memory. The packet buffer's 576-bit transmit bus passes through on its ow
 in ASAP7 at 1.0 GHz as three levels: the top `write_engine`, four placed copies of the lane `crypto_lane`,
 and the MAC partition `mac_partition`, with 15 SRAMs.
 
-<img src="runs/images/write_engine_route_t23.png" alt="write_engine routed (T23): four lanes at the corners, u_mac under the distributor" width="360">
+<img src="runs/images/write_engine_route_t26.png" alt="write_engine routed (T26): four lanes at the corners, u_mac under the distributor" width="360">
 
-The design is **not signed off**. Every level has been routed to GDS; the lane is signed off, and the MAC
-partition and the top are open:
+The design is **not signed off**. Every level has been routed to GDS; the lane is signed off in both
+revisions, and the MAC partition and the top are open:
 
 - The lane ends in SIGNOFF PASS with 28 checks, setup +10.8 ps and hold +1.5 ps (run L17, whole run on the
   present RTL and constraints, figures recorded). L17 is L16's placement with a new clock tree: repeaters on
   clock wires over 50 um after balancing and M6 free of adjustment in the global route took the 12 tree pins
   that L16 had over 75 ps at SS (worst 99.7 ps) to none, worst 49.2 ps at SS in both modes (own clock slew
-  check), so the lane is ready for revision B's 75 ps.
+  check), so the lane is ready for revision B's 75 ps. Its revision B, LB13, ends in SIGNOFF PASS with 29
+  checks (setup +3.3 ps, hold +3.1 ps at 10 ps of uncertainty, no pin over 75 ps, 2.31% of cells changed;
+  `runs/revb_eco.rst`).
 - The MAC partition ends in SIGNOFF OPEN with 22 checks passing (run M19, its figures recorded in
   `runs/signoff.csv`). Since M18 each lane's line buffer keeps one 256-bit beat register at the pins, so half
   as many slot wires cross the partition; the SRAMs stand on the north edge with the write data pins in the
@@ -35,25 +37,29 @@ partition and the top are open:
   reads 132,030 edges short at global route at the lane's adjustments against J3's 37,649, and placing
   without the placer's kept repairs fails legalization (runs P1 to P5). Three routed floorplans have missed
   (M13, M18, M19), so the routing row stays pending with M18's 13,102 markers as its best figure.
-- The top is laid out on the present RTL (T23, against the lane's L17 and the MAC partition's M19 views):
+- The top is laid out on the present RTL (T26, against the lane's L17 and the MAC partition's M19 views):
   its core reset passes one register stage fixed beside each partition's `rst_n` pin, the distributor
-  queue's entries hold by load enables, and the scan enable is built as a tree. The tree stage now delays
-  every early subtree, partitions and SRAMs included, toward one fixed target per clock (the late
-  registers' arrival, taken once), the north pins stand by the logic behind them, and clock wires over
-  60 um get repeaters clear of the partitions. The router left no violation, the connectivity check finds
-  no open or short, and every sign-off check but lvs was run: setup -78.2 ps and output setup -11.6 ps at
-  SS (T21: -153.0, -83.7 ps), clocks pass (T21: port register skew 63.9 ps, 2 clock pins at 123.1 ps at TT),
-  55 pins over the slew limit (T21: 131), and hold -22.4 ps at SS and -37.1 ps at FF (T21: -23.2 and
-  -12.3 ps), worse at FF on the scan inputs of late registers; flat timing reads -53.3 ps of setup and
-  -20.4 ps of hold at the partitions' pins (T21: -71.1 and -2.5 ps) (`runs/top_route.rst`).
+  queue's entries hold by load enables, and the scan enable is built as a tree. The tree stage delays every
+  early subtree, partitions and SRAMs included, toward one fixed target per clock, and clock wires over
+  60 um get repeaters clear of the partitions. Since T25 the eco stage repairs the routed layout (hold at SS
+  and FF, a tie cell per constant AXI output, a stronger driver at `u_mac/clk_core`, slew by flavour, size
+  and repeaters, setup by flavour) and routes every net again, in two rounds. T26 was signed off with every
+  check but lvs (24 pass): routing and clocks pass, hold is met at SS and FF (T23: -22.4 and -37.1 ps),
+  setup reads -48.5 ps and output setup -2.5 ps at SS (T23: -78.2 and -11.6 ps), 6 pins are over the slew
+  limit (T23: 55), drc finds u_mac's own 76 markers, and levels waits on the MAC partition. The setup left
+  is on input paths to clock gate enables (`m_axi_rvalid` into u_mac's read data gate, `cpl_ready` into the
+  distributor's head gate). No clock tree pin is over 75 ps (own check), the connectivity check finds no
+  open or short, and flat timing meets hold and reads -58.9 ps of setup at u_mac's read data gate
+  (`runs/top_route.rst`).
 - No verdict of the top is recorded. The lvs check of the top, which traces the flat GDS of the top and its
   partitions, was stopped by the kernel at the machine's 47 GB in three whole runs (T15, T18) and again when
-  run alone on T19 (44 GB) and T21 (49 GB); run alone on T23 it reached 45 GB in 35 minutes and was stopped. This is a tool item in `signoff/pending`. An own check stands in for it: the
+  run alone on T19 (44 GB) and T21 (49 GB); run alone on T23 it reached 45 GB in 35 minutes and was stopped; it
+  was not run again on T26. This is a tool item in `signoff/pending`. An own check stands in for it: the
   top's GDS with its partitions and SRAMs replaced by their pins, extracted flat in KLayout, with every
-  signal pin probed for opens and shorts (`make signoff-scripts`); on T23 and T21 it finds none (T19: 7 shorts).
+  signal pin probed for opens and shorts (`make signoff-scripts`); on T26, T23 and T21 it finds none (T19: 7 shorts).
 - `make handoff` writes the hand-off views of each level (`doc/integration.rst`). Revision A's were built
-  from L17, M19 and T23, and revision B's from the lane's LB10 alone, since the MAC partition and the top
-  have no revision B layout.
+  from L17, M19 and T23 (not yet rebuilt from T26), and revision B's from the lane's LB13 alone, since the
+  MAC partition and the top have no revision B layout.
 
 The RTL is frozen (Specification, RTL freeze). The open items are listed in `signoff/pending`, and the runs
 behind every figure in `runs/`.
@@ -74,20 +80,20 @@ propagated clocks (hold also at FF) after the tree.
 | Coverage | 90% of lines and branches at every level | 100% and 100% at every level, three points excluded with reasons | met |
 | clk_core 1.0 GHz, lane | setup slack at least 0 at sign-off; -50 ps at placement | +5.7 ps placed; +10.8 ps setup, +1.5 ps hold at sign-off (L17; L16: +11.9 ps, +0.3 ps) | met |
 | clk_core 1.0 GHz, MAC partition | as above | +0.3 ps placed (M6); floorplan J3: -0.7 ps placed, -54.2 ps and hold -45.2 ps after the tree, -123.0 ps at global route; -199.1 ps setup, -125.7 ps hold at sign-off (M19; M18 on S14: -626.9 ps, -102.0 ps) | placement mark met; open at sign-off (`runs/mac_route.rst`) |
-| clk_core and clk_pt, top | as above, clk_pt 1.2 GHz (-42 ps at placement) | +0.1 ps on clk_core placed (T23); -78.2 ps setup, -11.6 ps output setup, -22.4 ps hold at SS and -37.1 ps at FF at sign-off with `--only` (T23; T21: -153.0 ps, -83.7 ps, -23.2 ps, -12.3 ps) | placement mark met; open after it (`runs/top_route.rst`) |
+| clk_core and clk_pt, top | as above, clk_pt 1.2 GHz (-42 ps at placement) | +0.1 ps on clk_core placed (T23); -48.5 ps setup and -2.5 ps output setup at SS, hold met at SS and FF, at sign-off with `--only` (T26; T23: -78.2 ps, -11.6 ps, hold -22.4 ps at SS and -37.1 ps at FF) | placement mark met; setup open after it (`runs/top_route.rst`) |
 | Utilization | 46% lanes, 52% MAC partition, on the final layout | lane 43.9% routed (L16); MAC 51.6% routed (M19) | met on both partitions within the floorplan check's 3 points |
 | Outline, channels, edges, layers | 2:1 die, channels at most 12 um, pin edges, M6 partitions, M7 top | floorplan check passes on the routed lane (L16), the routed MAC partition (M15) and the routed top (T19); outlines in the specification | met |
 | SLVT share | at most 28% of cells | lane 1.4% routed (L16), MAC partition 7.0% routed (M15), top 9.6% routed (T19) | met |
-| Max transition | 100 ps (75 ps on clock paths; 60 ps clock pins at TT) | lane: none over at SS (sign-off, L17), clock tree pins at most 49.2 ps at SS, none over 75 ps (own clock slew check, L17; L16 had 12, worst 99.7 ps); MAC partition: 1,912 pins over at SS (worst 508 ps), clock pins up to 182.1 ps at TT (M19); top: 55 pins over at SS, worst 196.1 ps at the tie buffer of a constant AXI output, no clock pin over 60 ps at TT, 2 clock tree pins over 75 ps at SS (`u_mac/clk_core`, 100.7 ps) (T23; T21: 131 pins, worst 468 ps, clock pins up to 123.1 ps at TT) | met on the lane; missed on the MAC partition and the top |
+| Max transition | 100 ps (75 ps on clock paths; 60 ps clock pins at TT) | lane: none over at SS (sign-off, L17), clock tree pins at most 49.2 ps at SS, none over 75 ps (own clock slew check, L17; L16 had 12, worst 99.7 ps); MAC partition: 1,912 pins over at SS (worst 508 ps), clock pins up to 182.1 ps at TT (M19); top: 6 pins over at SS, worst 131.0 ps, no clock pin over 60 ps at TT, no clock tree pin over 75 ps at SS (own check, worst 71.0 ps) (T26; T23: 55 pins, worst 196.1 ps, 2 clock tree pins at 100.7 ps) | met on the lane; missed on the MAC partition and the top |
 | Hold buffers | under 10% of cell area | lane 2.21% routed (L16); MAC partition 6.11% routed (M15); top 9.46% routed (T19) | met |
 | Static IR drop | 3% per rail (1% top, 2% partitions) | lane 0.42% at 28.6 mW (L17); MAC partition 0.79% at 55.3 mW (M19); top 0.80% on VDD at 212.6 mW (T19, ir run with `--only`) | met |
-| Sign-off | SIGNOFF PASS at every level, both revisions | lane SIGNOFF PASS, 28 checks (L17); MAC partition SIGNOFF OPEN, 22 checks pass (M19); top: every check but lvs run on T23, 23 pass, drc, slack, electrical and levels open, clocks fail only on their stale pending row, since removed (routing clean, no open or short in the own connectivity check); lvs stopped on the machine's memory on T19 and T21, so no verdict | open |
-| Revision B: hold at 10 ps uncertainty | hold at least 0 at SS and FF | lane +2.2 ps (LB10, a third ECO round on LB9, on L17) | met on the lane; MAC partition and top not run |
-| Revision B: max transition 75 ps | clock paths included | lane: 2 data pins over at SS, worst 76.5 ps (LB10; LB9: 2, worst 82.3 ps; LB8: 28, worst 88.7 ps); no clock tree pin over 75 ps at any corner (own check on LB10, worst 49.6 ps) | missed on 2 data pins |
-| Revision B: no setup lost | every endpoint that met setup still meets it; worst not below revision A's or 0 | lane: no endpoint lost at SS or FF in either mode; worst at func SS from +10.8 ps to +3.0 ps (LB10, own check) | met on the lane |
-| Revision B: ECO share | at most 3% of cells added, resized or moved; hold cells under 10%; SLVT at most 28% | lane 1,007 of 46,365 cells (2.17%, LB10); hold buffers 2.1% of cell area, SLVT 2.2% (LB2) | met on the lane |
-| Revision B: frozen and equivalent | clock tree, macros, pins, grid frozen; netlist equal to the RTL | lane: frozen, equiv and rtl pass (LB10, on L17) | met on the lane |
-| Revision B sign-off | SIGNOFF PASS at every level | lane: 28 checks pass, electrical (2 pins at 76.5 and 75.5 ps) open on the pending list, routing and drc clean since the ECO routes every net again (LB10, whole run recorded; LB3: 26 pass, 25 corner spacing violations); MAC partition and top not run | open |
+| Sign-off | SIGNOFF PASS at every level, both revisions | lane SIGNOFF PASS, 28 checks (L17); MAC partition SIGNOFF OPEN, 22 checks pass (M19); top: every check but lvs run on T26, 24 pass, drc (u_mac's own markers), slack, electrical and levels open (routing clean, no open or short in the own connectivity check); lvs stopped on the machine's memory on T19, T21 and T23, so no verdict; lane revision B SIGNOFF PASS, 29 checks (LB13) | open |
+| Revision B: hold at 10 ps uncertainty | hold at least 0 at SS and FF | lane +3.1 ps (LB13, the sixth ECO round on L17) | met on the lane; MAC partition and top not run |
+| Revision B: max transition 75 ps | clock paths included | lane: no pin over at any corner (LB13; LB11: 1 pin at 76.4 ps; LB8: 28, worst 88.7 ps); no clock tree pin over 75 ps at any corner (own check on LB13, worst 51.3 ps) | met on the lane; MAC partition and top not run |
+| Revision B: no setup lost | every endpoint that met setup still meets it; worst not below revision A's or 0 | lane: no endpoint lost at SS or FF in either mode; worst at func SS from +10.8 ps to +3.3 ps (LB13, own check) | met on the lane |
+| Revision B: ECO share | at most 3% of cells added, resized or moved; hold cells under 10%; SLVT at most 28% | lane 1,071 of 46,365 cells (2.31%, LB13); hold buffers 2.1% of cell area, SLVT 2.2% (LB2) | met on the lane |
+| Revision B: frozen and equivalent | clock tree, macros, pins, grid frozen; netlist equal to the RTL | lane: frozen, equiv and rtl pass (LB13, on L17) | met on the lane |
+| Revision B sign-off | SIGNOFF PASS at every level | lane: SIGNOFF PASS, 29 checks (LB13, whole run recorded; LB10: 28 pass, 2 pins at 76.5 and 75.5 ps); MAC partition and top not run | met on the lane; open on the MAC partition and the top |
 | Size | lane 27,000, MAC 18,000, top 10,000 cells (estimates; ceilings 1.5 times twice these) | 36,276, 39,372, 20,045 synthesized | under the ceilings; planned sizes corrected in `doc/plan.rst` |
 
 ## Revision B
@@ -97,12 +103,18 @@ revision A routed database (`make eco-revb-LEVEL`, `eco/`), judged by its own si
 (`signoff/LEVEL.revb.toml`) with `[frozen]` against revision A. Cells changed by the ECO, counted against
 revision A's database (`flow/checks/eco_cells.py`). The ECO routes every signal and clock net again on its placement along
 revision A's global route guides, since a route that held revision A's wires left corner spacing violations.
-`make signoff-revb` runs one ECO round; the lane's LB10 is the third round of the same target, LB9 the second
-and LB8 the first, each with the last layout and its sign-off output as the starting point (`runs/revb_eco.rst`):
+The ECO runs in rounds (`eco/revb.sh`): each round's layout goes through sign-off's parasitics and electrical
+checks, and the next round starts from it while a pin is over the limit, six rounds at most; a round after
+the first adds cells only where flavour swaps will not do, so that a round that adds none keeps every wire.
+The lane's LB13 is the sixth round on L17: LB8 to LB11 were rounds of the single-round target, each started
+by hand from the last layout and its sign-off output, LB12 the first round of `eco/revb.sh` on LB11, and
+LB13 one later round on LB12 (18 drivers one flavour faster, 3 hold path cells one flavour slower, no cell
+added, no net routed again) (`runs/revb_eco.rst`). `make eco-revb-crypto_lane` from L17 with the rounds
+in one target was started in this form as run LBM; see the record for how far it went.
 
 | Instance | Cells (revision A) | Added | Removed | Resized | Moved | Changed |
 |---|---|---|---|---|---|---|
-| each lane copy (`crypto_lane`, LB10: three ECO rounds on L17) | 46,365 | 157 | 0 | 850 | 0 | 1,007 (2.17%) |
+| each lane copy (`crypto_lane`, LB13: six ECO rounds on L17) | 46,365 | 168 | 0 | 903 | 0 | 1,071 (2.31%) |
 | `u_mac` | not run | | | | | |
 | the top's own cells | not run | | | | | |
 
