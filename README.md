@@ -58,7 +58,7 @@ revisions, and the MAC partition and the top are open:
   top's GDS with its partitions and SRAMs replaced by their pins, extracted flat in KLayout, with every
   signal pin probed for opens and shorts (`make signoff-scripts`); on T26, T23 and T21 it finds none (T19: 7 shorts).
 - `make handoff` writes the hand-off views of each level (`doc/integration.rst`). Revision A's were built
-  from L17, M19 and T23 (not yet rebuilt from T26), and revision B's from the lane's LB13 alone, since the
+  from L17, M19 and T26, and revision B's from the lane's LB13 alone, since the
   MAC partition and the top have no revision B layout.
 
 The RTL is frozen (Specification, RTL freeze). The open items are listed in `signoff/pending`, and the runs
