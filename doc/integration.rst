@@ -56,13 +56,13 @@ sessions read the constraints as the flow's abstract stage does, with ``scan_en`
 false path from its port, so ``scan_en`` keeps a setup and a hold arc and the level above can time its share
 of the shift period. The partitions' models equal the flow's own finished views of the same layouts byte
 for byte: those of L17 and M19 that T26 (and T23 and T21 before it) was routed and judged against, and those
-of LB10 and LB13.
+of LB10, LB13 and LBM.
 
 The written SDC names the port delays' reference pins as register clock pins inside the level, resolved on
 the finished tree at SS, so it needs none of the scripts that the source SDC sources. It keeps the driving
-cells and loads that the level was closed with. We read the lane's hand-off netlist, SPEF and functional
-SDC alone in OpenROAD's timer with the kit's Liberty, and compared the worst slack with the lane's sign-off
-runs:
+cells and loads that the level was closed with. The lane's hand-off netlist, SPEF and functional SDC were
+read alone in OpenROAD's timer with the kit's Liberty, and the worst slack compared with the lane's
+sign-off runs:
 
 .. list-table::
    :header-rows: 1
@@ -92,10 +92,10 @@ runs:
 The one difference is LB3's hold at FF. There the views' worst path ends at ``key_write_data[70]``, a
 register fed from the ``line_data`` ports, while sign-off's worst is an internal scan path. The written SDC
 fixes the port delays' reference pins at their SS arrival, and sign-off resolves them at each corner. The MAC
-partition's and the top's views were not read back this way, nor were those of LB10 and LB13, which
+partition's and the top's views were not read back this way, nor were those of LB10, LB13 and LBM, which
 replaced LB3 as the lane's revision B in turn.
 
-We build the top's Liberty too. The chip times a hardened block by its Liberty as given, and a block
+The top's Liberty is built too. The chip times a hardened block by its Liberty as given, and a block
 entering the chip's sign-off needs its LEF, GDS and Liberty (the sign-off command's help, "levels"). It is
 cheap, because the partitions enter the top's session as their own views: each corner of T21 took about a
 minute and under 2 GB with two threads. Since it rests on those abstract views and on typical-only SRAM models,
@@ -118,7 +118,7 @@ Revisions
    * - ``crypto_lane``
      - L17
      - SIGNOFF PASS, 28 checks
-     - LB13, six ECO rounds on L17
+     - LBM, five ECO rounds on L17 in one target
      - SIGNOFF PASS, 29 checks
    * - ``mac_partition``
      - M19
@@ -494,7 +494,7 @@ against:
      HANDOFF_SOURCE_write_engine=TOP_BUILD HANDOFF_PARASITICS_write_engine=TOP_SIGNOFF/parasitics
 
 For revision B, from the ECO's build folder, whose sign-off runs stand in ``ECO_BUILD/signoff/LEVEL``. With
-only the lane's ECO built, the lane's views are written alone, as LB13's were:
+only the lane's ECO built, the lane's views are written alone, as LBM's were:
 
 .. code-block:: sh
 

@@ -725,6 +725,19 @@ threads a tool.
      - 7,128
      - -
      - `revb_eco`_
+   * - LBM
+     - crypto_lane
+     - revision B: ``make eco-revb-crypto_lane`` from L17 with the rounds in one target (five rounds, the
+       last with flavours only): SIGNOFF PASS with 29 checks, no pin over 75 ps, 2.20% of cells changed
+     - +3.6
+     - 0
+     - +3.2
+     - -
+     - 0
+     - -
+     - 7,125
+     - -
+     - `revb_eco`_
    * - T23
      - write_engine
      - global route: balanced tree, north pins by their logic (not routed)

@@ -770,3 +770,62 @@ clean build would run it. Its first round repeats LB8 (124 cells added, 748 resi
 pins over the limit, worst 88.7 ps at ``place27491/A``). Its second, a later round, made 118 flavour swaps and
 12 slower flavours at hold endpoints, but still needed one repeater and five hold buffers (6 added, 72
 resized), so it routed every net again.
+Its third and fourth rounds, later rounds too, each still needed one repeater (4 added and 35 resized, then 3
+and 26), so each routed every net again; their round checks read 11 pins over the limit (worst 77.1 ps at
+``place29889/A``) and 3 (worst 75.3 ps at ``place31062/A``). The fifth round needed no cell added::
+
+   ECO round 5: repeaters over 74.5 ps
+   ECO after 26 flavour swaps: setup 4.4 ps, hold SS 4.2 ps, hold FF 0.4 ps, 14 pins over the slew limit
+   ECO after 4 slower flavours at hold endpoints: setup 4.4 ps, hold SS 4.2 ps, hold FF 3.2 ps, 14 pins over the slew limit
+   ECO after 0 repeaters: setup 4.4 ps, hold SS 4.2 ps, hold FF 3.2 ps, 14 pins over the slew limit
+   ECO cells: 0 added, 18 resized, 0 moved
+   ECO route: nothing to route
+
+(the session's count is against its 71 ps aim), kept every wire, and its round check passed every slew item;
+the target then wrote the three timing views and the GDS. The round check itself printed SIGNOFF FAIL, since
+the checkout at the ECO's commit still had the lane's revision B pending row, under which nothing failed any
+more; the rounds script counts only items that are not ``pending/*``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round of LBM
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+   * - cells added, resized
+     - 124, 748
+     - 6, 72
+     - 4, 35
+     - 3, 26
+     - 0, 18
+   * - nets routed again
+     - every net
+     - every net
+     - every net
+     - every net
+     - none
+   * - round check: pins over 75 ps at SS (worst)
+     - 28 (88.7 ps)
+     - 6 (82.6 ps)
+     - 11 (77.1 ps)
+     - 3 (75.3 ps)
+     - 0
+
+LBM's whole sign-off run, ``signoff run signoff/crypto_lane.revb.toml -j 4 --record`` with L17 as ``reva``
+and LBM's build as ``revb``, from a checkout of the present main branch (16 minutes), ended::
+
+   SIGNOFF PASS crypto_lane-revb: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+with setup +3.6 ps and hold +3.2 ps at 10 ps of uncertainty, and 2.20% of cells changed (sign-off's
+``eco_changed_pct`` 2.1978). The own checks on LBM (``make check-signoff-eco-cells-crypto_lane
+check-signoff-setup-kept-crypto_lane check-signoff-clock-slew-crypto_lane ECO_CHECKS=1`` with L17 as
+revision A) pass: 137 cells added, 885 resized, 0 moved, 1,022 changed of 46,365 (2.20%, limit 3%); setup
+kept at SS and FF in both modes (func SS worst from 10.8 to 3.6 ps, no endpoint lost); clock tree slew worst
+54.3 ps at SS (``ciphertext[714]``'s clock pin), none over 75 ps at any corner in either mode.
+
+So the one target that a clean build runs gives a signed-off revision B from L17 by itself, with fewer
+changed cells than LB13 (1,022 against 1,071). LBM replaces LB13 as the lane's revision B, and its views
+are written with ``make handoff-crypto_lane HANDOFF_REVISION=B`` from its build and sign-off parasitics.

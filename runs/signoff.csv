@@ -17,19 +17,19 @@ crypto_lane,wire_length_um,364717
 crypto_lane-revb,bench_cycles_per_line,6.94
 crypto_lane-revb,bench_mac_latency_cycles,84
 crypto_lane-revb,bench_write_latency_cycles,50
-crypto_lane-revb,cell_area_um2,7127.71
+crypto_lane-revb,cell_area_um2,7124.65
 crypto_lane-revb,core_area_um2,19263
 crypto_lane-revb,die_area_um2,19699.4
-crypto_lane-revb,eco_changed_pct,2.30159
+crypto_lane-revb,eco_changed_pct,2.19775
 crypto_lane-revb,excepted_endpoints,0
 crypto_lane-revb,exceptions,1
-crypto_lane-revb,hold_slack_ns,0.003073
+crypto_lane-revb,hold_slack_ns,0.003201
 crypto_lane-revb,period_ns,1
-crypto_lane-revb,power_mw,28.7038
-crypto_lane-revb,setup_slack_ns,0.003317
+crypto_lane-revb,power_mw,28.7018
+crypto_lane-revb,setup_slack_ns,0.003579
 crypto_lane-revb,synth_cells,36242
 crypto_lane-revb,timed_endpoints,39209
-crypto_lane-revb,wire_length_um,365097
+crypto_lane-revb,wire_length_um,365118
 mac_partition,bench_cycles_per_line,6.94
 mac_partition,bench_mac_latency_cycles,84
 mac_partition,bench_write_latency_cycles,50

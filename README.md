@@ -17,9 +17,9 @@ revisions, and the MAC partition and the top are open:
   present RTL and constraints, figures recorded). L17 is L16's placement with a new clock tree: repeaters on
   clock wires over 50 um after balancing and M6 free of adjustment in the global route took the 12 tree pins
   that L16 had over 75 ps at SS (worst 99.7 ps) to none, worst 49.2 ps at SS in both modes (own clock slew
-  check), so the lane is ready for revision B's 75 ps. Its revision B, LB13, ends in SIGNOFF PASS with 29
-  checks (setup +3.3 ps, hold +3.1 ps at 10 ps of uncertainty, no pin over 75 ps, 2.31% of cells changed;
-  `runs/revb_eco.rst`).
+  check), so the lane is ready for revision B's 75 ps. Its revision B, LBM, built by `make eco-revb-crypto_lane` from L17
+  in one target (five ECO rounds), ends in SIGNOFF PASS with 29 checks (setup +3.6 ps, hold +3.2 ps at 10 ps
+  of uncertainty, no pin over 75 ps, 2.20% of cells changed; `runs/revb_eco.rst`).
 - The MAC partition ends in SIGNOFF OPEN with 22 checks passing (run M19, its figures recorded in
   `runs/signoff.csv`). Since M18 each lane's line buffer keeps one 256-bit beat register at the pins, so half
   as many slot wires cross the partition; the SRAMs stand on the north edge with the write data pins in the
@@ -58,7 +58,7 @@ revisions, and the MAC partition and the top are open:
   top's GDS with its partitions and SRAMs replaced by their pins, extracted flat in KLayout, with every
   signal pin probed for opens and shorts (`make signoff-scripts`); on T26, T23 and T21 it finds none (T19: 7 shorts).
 - `make handoff` writes the hand-off views of each level (`doc/integration.rst`). Revision A's were built
-  from L17, M19 and T26, and revision B's from the lane's LB13 alone, since the
+  from L17, M19 and T26, and revision B's from the lane's LBM alone, since the
   MAC partition and the top have no revision B layout.
 
 The RTL is frozen (Specification, RTL freeze). The open items are listed in `signoff/pending`, and the runs
@@ -88,12 +88,12 @@ propagated clocks (hold also at FF) after the tree.
 | Hold buffers | under 10% of cell area | lane 2.21% routed (L16); MAC partition 6.11% routed (M15); top 9.46% routed (T19) | met |
 | Static IR drop | 3% per rail (1% top, 2% partitions) | lane 0.42% at 28.6 mW (L17); MAC partition 0.79% at 55.3 mW (M19); top 0.80% on VDD at 212.6 mW (T19, ir run with `--only`) | met |
 | Sign-off | SIGNOFF PASS at every level, both revisions | lane SIGNOFF PASS, 28 checks (L17); MAC partition SIGNOFF OPEN, 22 checks pass (M19); top: every check but lvs run on T26, 24 pass, drc (u_mac's own markers), slack, electrical and levels open (routing clean, no open or short in the own connectivity check); lvs stopped on the machine's memory on T19, T21 and T23, so no verdict; lane revision B SIGNOFF PASS, 29 checks (LB13) | open |
-| Revision B: hold at 10 ps uncertainty | hold at least 0 at SS and FF | lane +3.1 ps (LB13, the sixth ECO round on L17) | met on the lane; MAC partition and top not run |
-| Revision B: max transition 75 ps | clock paths included | lane: no pin over at any corner (LB13; LB11: 1 pin at 76.4 ps; LB8: 28, worst 88.7 ps); no clock tree pin over 75 ps at any corner (own check on LB13, worst 51.3 ps) | met on the lane; MAC partition and top not run |
-| Revision B: no setup lost | every endpoint that met setup still meets it; worst not below revision A's or 0 | lane: no endpoint lost at SS or FF in either mode; worst at func SS from +10.8 ps to +3.3 ps (LB13, own check) | met on the lane |
-| Revision B: ECO share | at most 3% of cells added, resized or moved; hold cells under 10%; SLVT at most 28% | lane 1,071 of 46,365 cells (2.31%, LB13); hold buffers 2.1% of cell area, SLVT 2.2% (LB2) | met on the lane |
-| Revision B: frozen and equivalent | clock tree, macros, pins, grid frozen; netlist equal to the RTL | lane: frozen, equiv and rtl pass (LB13, on L17) | met on the lane |
-| Revision B sign-off | SIGNOFF PASS at every level | lane: SIGNOFF PASS, 29 checks (LB13, whole run recorded; LB10: 28 pass, 2 pins at 76.5 and 75.5 ps); MAC partition and top not run | met on the lane; open on the MAC partition and the top |
+| Revision B: hold at 10 ps uncertainty | hold at least 0 at SS and FF | lane +3.2 ps (LBM, five ECO rounds on L17 in one target) | met on the lane; MAC partition and top not run |
+| Revision B: max transition 75 ps | clock paths included | lane: no pin over at any corner (LBM; its first round: 28, worst 88.7 ps); no clock tree pin over 75 ps at any corner (own check on LBM, worst 54.3 ps) | met on the lane; MAC partition and top not run |
+| Revision B: no setup lost | every endpoint that met setup still meets it; worst not below revision A's or 0 | lane: no endpoint lost at SS or FF in either mode; worst at func SS from +10.8 ps to +3.6 ps (LBM, own check) | met on the lane |
+| Revision B: ECO share | at most 3% of cells added, resized or moved; hold cells under 10%; SLVT at most 28% | lane 1,022 of 46,365 cells (2.20%, LBM); hold buffers 2.14% of cell area, SLVT 2.4% of cells (LBM, floorplan check on its final layout) | met on the lane |
+| Revision B: frozen and equivalent | clock tree, macros, pins, grid frozen; netlist equal to the RTL | lane: frozen, equiv and rtl pass (LBM, on L17) | met on the lane |
+| Revision B sign-off | SIGNOFF PASS at every level | lane: SIGNOFF PASS, 29 checks (LBM, whole run recorded; LB13 by rounds started one at a time: the same); MAC partition and top not run | met on the lane; open on the MAC partition and the top |
 | Size | lane 27,000, MAC 18,000, top 10,000 cells (estimates; ceilings 1.5 times twice these) | 36,276, 39,372, 20,045 synthesized | under the ceilings; planned sizes corrected in `doc/plan.rst` |
 
 ## Revision B
@@ -106,15 +106,14 @@ revision A's global route guides, since a route that held revision A's wires lef
 The ECO runs in rounds (`eco/revb.sh`): each round's layout goes through sign-off's parasitics and electrical
 checks, and the next round starts from it while a pin is over the limit, six rounds at most; a round after
 the first adds cells only where flavour swaps will not do, so that a round that adds none keeps every wire.
-The lane's LB13 is the sixth round on L17: LB8 to LB11 were rounds of the single-round target, each started
-by hand from the last layout and its sign-off output, LB12 the first round of `eco/revb.sh` on LB11, and
-LB13 one later round on LB12 (18 drivers one flavour faster, 3 hold path cells one flavour slower, no cell
-added, no net routed again) (`runs/revb_eco.rst`). `make eco-revb-crypto_lane` from L17 with the rounds
-in one target was started in this form as run LBM; see the record for how far it went.
+The lane's revision B is LBM, `make eco-revb-crypto_lane` from L17 and its sign-off in one target: five
+rounds, whose round checks read 28, 6, 11, 3 and 0 pins over 75 ps, the last with 18 flavour swaps, no cell
+added and no net routed again. LB8 to LB13 reached the same verdict by rounds started one at a time
+(`runs/revb_eco.rst`).
 
 | Instance | Cells (revision A) | Added | Removed | Resized | Moved | Changed |
 |---|---|---|---|---|---|---|
-| each lane copy (`crypto_lane`, LB13: six ECO rounds on L17) | 46,365 | 168 | 0 | 903 | 0 | 1,071 (2.31%) |
+| each lane copy (`crypto_lane`, LBM: five ECO rounds on L17) | 46,365 | 137 | 0 | 885 | 0 | 1,022 (2.20%) |
 | `u_mac` | not run | | | | | |
 | the top's own cells | not run | | | | | |
 
