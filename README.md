@@ -117,6 +117,23 @@ added and no net routed again. LB8 to LB13 reached the same verdict by rounds st
 | `u_mac` | not run | | | | | |
 | the top's own cells | not run | | | | | |
 
+## Release
+
+Release 1.0 is not made. It needs both revisions closed at every level, or every remaining miss listed with
+its figure and cause, and one `make signoff` from a clean checkout that builds and judges both revisions.
+The misses are listed in `signoff/pending`, but a clean-checkout `make signoff` has not been run: it routes
+every level and the ECO rounds in one go, which takes longer than a working session here (the MAC
+partition's detailed route alone took over two hours in M19, the top's route and repair rounds about two
+hours in T26), and the top's lvs check has not finished on this machine.
+
+The release bars were run on the one level that is signed off, from a checkout with the same RTL, flow,
+constraints and sign-off configurations as commit "Run LBM: make eco-revb-crypto_lane from L17 ...":
+
+| Level | Run | Command | Verdict |
+|---|---|---|---|
+| `crypto_lane`, revision A | L17 | `signoff run signoff/crypto_lane.toml --release -j 3` | SIGNOFF PASS, 29 checks (21 minutes) |
+| `crypto_lane`, revision B | LBM | `signoff run signoff/crypto_lane.revb.toml --release -j 3 -D reva=L17 -D revb=LBM` | SIGNOFF PASS, 30 checks |
+
 ## Layout of the repository
 
 | Path | Contents |
