@@ -189,6 +189,16 @@ bad-clock-slew:
 	@grep -E '^over .*/CLK ' $(BAD_WORK)/clock-slew.log | head -n 4
 	@grep -E '^CLOCK SLEW' $(BAD_WORK)/clock-slew.log
 
+# The top's transmit bus with the middle repeaters of bit 0 made the smallest buffer: the bus
+# part of the check must fail and name a pin behind them.
+bad-bus-slew:
+	@mkdir -p $(BAD_WORK)
+	python3 tests/cases/bus_slew_weak_repeater.py $(SIGNOFF_OUT)/write_engine/layout/final.v $(BAD_WORK)/write_engine_weak_bus.v
+	! LEVEL=write_engine MODE=func CORNER=SS NETLIST=$(BAD_WORK)/write_engine_weak_bus.v VIEW_DIR=$(FLOW_BUILD) \
+	  SPEF=$(SIGNOFF_OUT)/write_engine/parasitics/SS.spef sta -no_splash -exit flow/checks/clock_slew.tcl > $(BAD_WORK)/bus-slew.log 2>&1
+	@grep -E '^over bus transmit_middle_0_' $(BAD_WORK)/bus-slew.log | head -n 4
+	@grep -E '^(CLOCK|BUS) SLEW' $(BAD_WORK)/bus-slew.log
+
 # The lane's final layout with every 25th cell one site to the right (4%).
 bad-eco-cells:
 	@mkdir -p $(BAD_WORK)
@@ -202,5 +212,5 @@ bad-setup-kept:
 	! python3 flow/checks/setup_kept.py bad tests/cases/setup_kept_reva.txt tests/cases/setup_kept_revb_lost.txt
 
 signoff-scripts-bad: bad-floorplan-crypto_lane bad-floorplan-write_engine bad-scan bad-xcheck bad-flat-timing bad-connectivity \
-  bad-clock-slew bad-eco-cells bad-setup-kept
+  bad-clock-slew bad-bus-slew bad-eco-cells bad-setup-kept
 	@echo "SIGNOFF SCRIPTS BAD INPUTS: every check failed on its bad input"

@@ -7,6 +7,9 @@ set netlist $::env(NETLIST)
 set spef $::env(SPEF)
 source flow/lib/platform.tcl
 source flow/$level/setup.tcl
+if {[file exists flow/$level/checks.tcl]} {
+  source flow/$level/checks.tcl
+}
 
 proc stop {message} {
   puts "CLOCK SLEW FAIL $::level $::mode $::corner: $message"
@@ -114,12 +117,98 @@ dict for {name pin} $tree {
     }
   }
 }
-close $handle
 if {$sink_count == 0} {
   stop "no register or macro clock pin reached"
 }
 puts [format "CLOCK SLEW %s %s %s: %d tree pins (%d clock pins), worst %.1f ps at %s, clock pins worst %.1f ps, %d over %.0f ps" \
   $level $mode $corner [dict size $tree] $sink_count $worst $worst_pin $sink_worst $over $limit]
+
+# BUSES BUILT TO THE CLOCK PATHS' LIMIT
+# A level may name a bus that revision B's ECO cannot build again (slew_bus_sources in its
+# setup: input ports and registers by pattern). Its wires are walked from those ports and from
+# the registers' outputs through single-input cells (buffers, inverters) to the next register
+# pins and the output ports, and every pin and output port on the way counts against the same
+# limit.
+if {[info exists slew_bus_sources]} {
+  set starts {}
+  foreach pattern [dict get $slew_bus_sources ports] {
+    foreach port [get_ports -quiet $pattern] {
+      if {[get_property $port direction] eq "input"} {
+        lappend starts $port
+      }
+    }
+  }
+  set registers [dict create]
+  foreach cell [all_registers -cells] {
+    dict set registers [get_full_name $cell] 1
+  }
+  foreach pattern [dict get $slew_bus_sources registers] {
+    foreach cell [get_cells -quiet $pattern] {
+      if {[dict exists $registers [get_full_name $cell]]} {
+        lappend starts {*}[get_pins -quiet -of_objects $cell -filter "direction == output"]
+      }
+    }
+  }
+  if {[llength $starts] == 0} {
+    stop "no port or register of the bus found"
+  }
+  set bus [dict create]
+  set bus_nets [dict create]
+  set frontier $starts
+  while {[llength $frontier] > 0} {
+    set next {}
+    foreach driver $frontier {
+      # A port's net bears the port's name.
+      if {[get_ports -quiet [get_full_name $driver]] ne "" && [get_property $driver direction] eq "input"} {
+        set net [get_nets -quiet [get_full_name $driver]]
+      } else {
+        set net [get_nets -quiet -of_objects $driver]
+      }
+      if {$net eq "" || [dict exists $bus_nets [get_full_name $net]]} {
+        continue
+      }
+      dict set bus_nets [get_full_name $net] 1
+      foreach port [get_ports -quiet -of_objects $net] {
+        if {[get_property $port direction] eq "output"} {
+          dict set bus "port [get_full_name $port]" $port
+        }
+      }
+      foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+        dict set bus [get_full_name $load] $load
+        set cell [get_cells -of_objects $load]
+        set inputs [get_pins -quiet -of_objects $cell -filter "direction == input"]
+        if {[llength $inputs] == 1 && ![dict exists $registers [get_full_name $cell]]} {
+          lappend next {*}[get_pins -quiet -of_objects $cell -filter "direction == output"]
+        }
+      }
+    }
+    set frontier $next
+  }
+  set bus_over 0
+  set bus_worst 0.0
+  set bus_worst_pin ""
+  dict for {name pin} $bus {
+    set slew [get_property $pin slew_max]
+    if {![string is double -strict $slew]} {
+      stop "no slew at $name"
+    }
+    puts $handle [format "bus %s %.1f" $name $slew]
+    if {$slew > $bus_worst} {
+      set bus_worst $slew
+      set bus_worst_pin $name
+    }
+    if {$slew > $limit} {
+      incr bus_over
+      if {$bus_over <= 40} {
+        puts [format "over bus %s %.1f ps" $name $slew]
+      }
+    }
+  }
+  puts [format "BUS SLEW %s %s %s: %d pins on %d nets from %d sources, worst %.1f ps at %s, %d over %.0f ps" \
+    $level $mode $corner [dict size $bus] [dict size $bus_nets] [llength $starts] $bus_worst $bus_worst_pin $bus_over $limit]
+  incr over $bus_over
+}
+close $handle
 if {$over > 0 && $corner eq "SS"} {
   puts "CLOCK SLEW FAIL $level $mode $corner"
   exit 1

@@ -34,7 +34,13 @@ if {$::env(ECO_STEP) eq "extract"} {
 }
 
 load_stage $repair_start {SS FF}
-puts "Repair round from $repair_start"
+# A level may hold a later round to a lower slew target (repair_round_slew_targets: round, then
+# target in ps); REPAIR_ROUND is set by flow/lib/run.tcl.
+set repair_round [expr {[info exists ::env(REPAIR_ROUND)] ? $::env(REPAIR_ROUND) : 1}]
+if {[info exists repair_round_slew_targets] && [dict exists $repair_round_slew_targets $repair_round]} {
+  set repair_slew_target [dict get $repair_round_slew_targets $repair_round]
+}
+puts "Repair round $repair_round from $repair_start, signal slew target $repair_slew_target ps"
 set block [ord::get_db_block]
 file delete $build/eco_rip_nets.txt $build/5_eco.def
 foreach corner {SS FF} {
@@ -451,9 +457,9 @@ repair_figures "after hold repair"
 # SLEW AFTER HOLD
 # The hold buffers load their drivers, and on routed wires T24a's repair found the
 # registers that drive them at up to 121 ps (the estimates had them under 95 ps). Their drivers
-# move to a faster flavour where a pin is over 90 ps; the repair's new nets are still timed on
-# estimates here.
-set_max_transition 90 [current_design]
+# move to a faster flavour where a pin is over 90 ps, or over the round's target where that is
+# lower; the repair's new nets are still timed on estimates here.
+set_max_transition [expr {min(90, $repair_slew_target)}] [current_design]
 set swapped 0
 foreach pin [slew_violators] {
   set cell [driver_of $pin]

@@ -152,8 +152,9 @@ switch $stage {
       set runs {}
       for {set round 1} {$round <= $rounds} {incr round} {
         set from [expr {$round == 1 ? "5_route" : "5_eco"}]
-        lappend runs [list [list ECO_STEP extract REPAIR_START $from] $openroad] \
-          [list [list ECO_STEP repair REPAIR_START $from] $openroad] [list [list ECO_STEP route REPAIR_START $from] $openroad]
+        lappend runs [list [list ECO_STEP extract REPAIR_START $from REPAIR_ROUND $round] $openroad] \
+          [list [list ECO_STEP repair REPAIR_START $from REPAIR_ROUND $round] $openroad] \
+          [list [list ECO_STEP route REPAIR_START $from REPAIR_ROUND $round] $openroad]
       }
     }
   }

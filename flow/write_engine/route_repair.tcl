@@ -27,4 +27,12 @@ set repair_clock_pin_slew_target 65
 # pins over 100 ps where the repair session had read 3 over 95 ps: hold buffers' inputs on the
 # nets of distributor registers, transmit bus output buffers and long repeated wires. The
 # second round repairs the first round's routed layout with its extracted wires.
-set repair_rounds 2
+#
+# Revision B holds every pin to 75 ps, and its ECO may change at most 3% of the cells and
+# cannot build the transmit bus again. T26's routed layout, read with its sign-off parasitics at
+# SS against 75 ps, had 2,813 pins over: 252 on the transmit bus (120 first stage D pins, worst
+# 106.7 ps, and 132 repeater inputs, 89 to 90 ps behind BUFx4f repeaters 50 um apart), 820
+# output port buffers' inputs (m_axi_wdata and pt_out_data among them), 386 in the distributor.
+# A third round holds the signal pins to 70 ps, so that revision A leaves the ECO little to do.
+set repair_rounds 3
+set repair_round_slew_targets {3 70}
