@@ -55,7 +55,7 @@ it when ``writing_views`` is set, and the top's SDC has no such switch, so the s
 sessions read the constraints as the flow's abstract stage does, with ``scan_en`` free, and then lift the
 false path from its port, so ``scan_en`` keeps a setup and a hold arc and the level above can time its share
 of the shift period. The partitions' models equal the flow's own finished views of the same layouts byte
-for byte: those of L17 and M19 that T26 (and T23 and T21 before it) was routed and judged against, and those
+for byte: those of L17 and M19 that T27 (and T26, T23 and T21 before it) was routed and judged against, and those
 of LB10, LB13 and LBM.
 
 The written SDC names the port delays' reference pins as register clock pins inside the level, resolved on
@@ -126,16 +126,16 @@ Revisions
      - no layout
      -
    * - ``write_engine``
-     - T26, with L17 and M19 in its GDS and its timing model
-     - SIGNOFF PARTIAL with every check but lvs run: 24 pass, and drc, slack, electrical and levels are
-       open
+     - T27, with L17 and M19 in its GDS and its timing model
+     - every check but lvs, bench, coverage and mutants run (those three pass on T26 with the same RTL):
+       20 pass, and drc, slack, electrical and levels are open
      - no layout
      -
 
 Every view of revision A was built from these layouts with ``make handoff``, and revision B's lane views
 with ``make handoff-crypto_lane HANDOFF_REVISION=B``. The hashes in each level's ``inputs.sha256`` equal
 those of the databases that the sign-off runs named above read, and the partitions' GDS and netlists inside
-T26's build are those of L17 and M19. The MAC partition and the top have no revision B views, because no
+T27's build are those of L17 and M19. The MAC partition and the top have no revision B views, because no
 revision B layout of them exists.
 
 Outline and pins
@@ -451,19 +451,20 @@ chip integration they mean:
 - The MAC partition's layout has 17,505 router violations, 1,201 drc violations and 518 shorts traced by
   lvs (M19), so its GDS, and the top's GDS that contains it, cannot be taped out as it stands.
 - The top has no sign-off verdict, since its lvs check needs more memory than this machine has. The own
-  connectivity check that stands in for it finds no open or short (T26). Its drc check finds 76 violations,
+  connectivity check that stands in for it finds no open or short (T27). Its drc check finds 76 violations,
   all in one spot of the south strip at x 233 to 239 um, y 27 to 29 um, inside ``u_mac``'s outline, where the
-  MAC partition's own drc run reports them too (T26, as T23).
-- The top misses its setup timing (T26): -48.5 ps at SS on input paths to clock gate enables
-  (``m_axi_rvalid`` into ``u_mac``'s read data gate, ``cpl_ready`` into the distributor's head gate) and -2.5
-  ps at two transmit bus outputs. Hold is met at SS and FF in both modes. The port register skew of both
-  clocks is within its limit. 6 pins exceed the 100 ps transition limit at SS, worst 131.0 ps. The own flat
-  timing check on L17, M19 and T26 reads -58.9 ps of setup at SS from ``m_axi_rvalid`` into ``u_mac``'s read
-  data gate, and meets hold (+11.3 ps at FF); shift mode passes at SS and FF.
+  MAC partition's own drc run reports them too (T27, as T26 and T23).
+- The top misses its setup timing (T27): -49.1 ps at SS on input paths to clock gate enables
+  (``m_axi_rvalid`` into ``u_mac``'s read data gate, ``cpl_ready`` into the distributor's head gate) and -1.0
+  ps at two outputs. Hold is met at SS and FF in both modes. The port register skew of both clocks is within
+  its limit. 5 pins exceed the 100 ps transition limit at SS, worst 116.2 ps, and 192 exceed revision B's
+  75 ps, 61 of them on the transmit bus (worst 95.3 ps). The own flat timing check on L17, M19 and T27 reads
+  -61.5 ps of setup at SS from ``m_axi_rvalid`` into ``u_mac``'s read data gate, and meets hold (+10.7 ps at
+  FF); shift mode passes at SS and FF.
 - In the top's Liberty, the ``clk_core`` clock tree path is taken to ``u_mac``'s clock pin without the
   partition's own insertion, so its maximum can read below its minimum: at FF 240.8 ps against 301.2 ps in
   T26's views (T23's: 244.4 ps against 301.3 ps at FF, and 304.6 ps against 371.3 ps at TT, where T26's
-  read 300.9 ps against 295.3 ps). The chip must take the insertion from the table in "Clocks and modes",
+  read 300.9 ps against 295.3 ps); T27's views were not read for this. The chip must take the insertion from the table in "Clocks and modes",
   not from that arc.
 - The fakeram SRAMs have no layout in this kit, so every GDS holds them as empty cells
   (``fakeram_256x128``, ``fakeram7_64x256``). Their timing views are typical only and carry a 10% derate.

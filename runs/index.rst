@@ -832,6 +832,21 @@ threads a tool.
      - 7,143
      - -
      - `top_route`_
+   * - T27
+     - write_engine
+     - T26 with a third repair round at 70 ps and every net routed again: no router violation; pins over
+       75 ps at SS from 2,813 to 192, transmit bus 61 over 75 ps (worst 95.3 ps); signed off without lvs
+       and the RTL checks (20 pass): hold met, 5 slew pins, output setup -1.0 ps, drc as T26; flat setup
+       -61.5 ps, flat hold met
+     - -49.1
+     - -1,570
+     - +2.6
+     - -
+     - 76
+     - 50,404
+     - 7,186
+     - -
+     - `top_route`_
    * - M22
      - mac_partition
      - placement with a keep-out before the tag SRAM's pin edge laid after global placement (not kept;

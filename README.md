@@ -8,7 +8,7 @@ are in memory. The packet buffer's 576-bit transmit bus passes through on its ow
 in ASAP7 at 1.0 GHz as three levels: the top `write_engine`, four placed copies of the lane `crypto_lane`,
 and the MAC partition `mac_partition`, with 15 SRAMs.
 
-<img src="runs/images/write_engine_route_t26.png" alt="write_engine routed (T26): four lanes at the corners, u_mac under the distributor" width="360">
+<img src="runs/images/write_engine_route_t27.png" alt="write_engine routed (T27): four lanes at the corners, u_mac under the distributor" width="360">
 
 The design is **not signed off**. Every level has been routed to GDS; the lane is signed off in both
 revisions, and the MAC partition and the top are open:
@@ -37,28 +37,32 @@ revisions, and the MAC partition and the top are open:
   reads 132,030 edges short at global route at the lane's adjustments against J3's 37,649, and placing
   without the placer's kept repairs fails legalization (runs P1 to P5). Three routed floorplans have missed
   (M13, M18, M19), so the routing row stays pending with M18's 13,102 markers as its best figure.
-- The top is laid out on the present RTL (T26, against the lane's L17 and the MAC partition's M19 views):
+- The top is laid out on the present RTL (T27, against the lane's L17 and the MAC partition's M19 views):
   its core reset passes one register stage fixed beside each partition's `rst_n` pin, the distributor
   queue's entries hold by load enables, and the scan enable is built as a tree. The tree stage delays every
   early subtree, partitions and SRAMs included, toward one fixed target per clock, and clock wires over
   60 um get repeaters clear of the partitions. Since T25 the eco stage repairs the routed layout (hold at SS
   and FF, a tie cell per constant AXI output, a stronger driver at `u_mac/clk_core`, slew by flavour, size
-  and repeaters, setup by flavour) and routes every net again, in two rounds. T26 was signed off with every
-  check but lvs (24 pass): routing and clocks pass, hold is met at SS and FF (T23: -22.4 and -37.1 ps),
-  setup reads -48.5 ps and output setup -2.5 ps at SS (T23: -78.2 and -11.6 ps), 6 pins are over the slew
-  limit (T23: 55), drc finds u_mac's own 76 markers, and levels waits on the MAC partition. The setup left
-  is on input paths to clock gate enables (`m_axi_rvalid` into u_mac's read data gate, `cpl_ready` into the
-  distributor's head gate). No clock tree pin is over 75 ps (own check), the connectivity check finds no
-  open or short, and flat timing meets hold and reads -58.9 ps of setup at u_mac's read data gate
-  (`runs/top_route.rst`).
+  and repeaters, setup by flavour) and routes every net again, in rounds; T27's third round holds signal
+  pins to 70 ps for revision B, which took the pins over 75 ps at SS from 2,813 (T26) to 192. T27 was signed
+  off with every check but lvs, bench, coverage and mutants (the last three judge the RTL, unchanged since
+  T26, where they pass): routing and clocks pass, hold is met at SS and FF, setup reads -49.1 ps and output
+  setup -1.0 ps at SS (T26: -48.5 and -2.5 ps), 5 pins are over the slew limit (T26: 6), drc finds u_mac's
+  own 76 markers (as T26), and levels waits on the MAC partition. The setup left is on input paths to clock
+  gate enables (`m_axi_rvalid` into u_mac's read data gate, `cpl_ready` into the distributor's head gate).
+  No clock tree pin is over 75 ps, but the transmit bus, which the own clock slew check now also walks, has
+  61 pins over 75 ps at SS (worst 95.3 ps; T26: 231, worst 106.7 ps), so it is not yet built for revision B.
+  The connectivity check finds no open or short, and flat timing meets hold and reads -61.5 ps of setup at
+  u_mac's read data gate (`runs/top_route.rst`).
 - No verdict of the top is recorded. The lvs check of the top, which traces the flat GDS of the top and its
   partitions, was stopped by the kernel at the machine's 47 GB in three whole runs (T15, T18) and again when
-  run alone on T19 (44 GB) and T21 (49 GB); run alone on T23 it reached 45 GB in 35 minutes and was stopped; it
-  was not run again on T26. This is a tool item in `signoff/pending`. An own check stands in for it: the
+  run alone on T19 (44 GB) and T21 (49 GB); run alone on T23 it reached 45 GB in 35 minutes and was stopped;
+  run on T26 with 40 GB of swap added, it was stopped by the kernel at 44 GB resident and 84.5 GB of virtual
+  memory. This is a tool item in `signoff/pending`. An own check stands in for it: the
   top's GDS with its partitions and SRAMs replaced by their pins, extracted flat in KLayout, with every
-  signal pin probed for opens and shorts (`make signoff-scripts`); on T26, T23 and T21 it finds none (T19: 7 shorts).
+  signal pin probed for opens and shorts (`make signoff-scripts`); on T27, T26, T23 and T21 it finds none (T19: 7 shorts).
 - `make handoff` writes the hand-off views of each level (`doc/integration.rst`). Revision A's were built
-  from L17, M19 and T26, and revision B's from the lane's LBM alone, since the
+  from L17, M19 and T27, and revision B's from the lane's LBM alone, since the
   MAC partition and the top have no revision B layout.
 
 The RTL is frozen (Specification, RTL freeze). The open items are listed in `signoff/pending`, and the runs
@@ -80,14 +84,14 @@ propagated clocks (hold also at FF) after the tree.
 | Coverage | 90% of lines and branches at every level | 100% and 100% at every level, three points excluded with reasons | met |
 | clk_core 1.0 GHz, lane | setup slack at least 0 at sign-off; -50 ps at placement | +5.7 ps placed; +10.8 ps setup, +1.5 ps hold at sign-off (L17; L16: +11.9 ps, +0.3 ps) | met |
 | clk_core 1.0 GHz, MAC partition | as above | +0.3 ps placed (M6); floorplan J3: -0.7 ps placed, -54.2 ps and hold -45.2 ps after the tree, -123.0 ps at global route; -199.1 ps setup, -125.7 ps hold at sign-off (M19; M18 on S14: -626.9 ps, -102.0 ps) | placement mark met; open at sign-off (`runs/mac_route.rst`) |
-| clk_core and clk_pt, top | as above, clk_pt 1.2 GHz (-42 ps at placement) | +0.1 ps on clk_core placed (T23); -48.5 ps setup and -2.5 ps output setup at SS, hold met at SS and FF, at sign-off with `--only` (T26; T23: -78.2 ps, -11.6 ps, hold -22.4 ps at SS and -37.1 ps at FF) | placement mark met; setup open after it (`runs/top_route.rst`) |
+| clk_core and clk_pt, top | as above, clk_pt 1.2 GHz (-42 ps at placement) | +0.1 ps on clk_core placed (T23); -49.1 ps setup and -1.0 ps output setup at SS, hold met at SS and FF, at sign-off with `--only` (T27; T26: -48.5 ps, -2.5 ps; T23: -78.2 ps, -11.6 ps, hold -22.4 ps at SS and -37.1 ps at FF) | placement mark met; setup open after it (`runs/top_route.rst`) |
 | Utilization | 46% lanes, 52% MAC partition, on the final layout | lane 43.9% routed (L16); MAC 51.6% routed (M19) | met on both partitions within the floorplan check's 3 points |
 | Outline, channels, edges, layers | 2:1 die, channels at most 12 um, pin edges, M6 partitions, M7 top | floorplan check passes on the routed lane (L16), the routed MAC partition (M15) and the routed top (T19); outlines in the specification | met |
 | SLVT share | at most 28% of cells | lane 1.4% routed (L16), MAC partition 7.0% routed (M15), top 9.6% routed (T19) | met |
-| Max transition | 100 ps (75 ps on clock paths; 60 ps clock pins at TT) | lane: none over at SS (sign-off, L17), clock tree pins at most 49.2 ps at SS, none over 75 ps (own clock slew check, L17; L16 had 12, worst 99.7 ps); MAC partition: 1,912 pins over at SS (worst 508 ps), clock pins up to 182.1 ps at TT (M19); top: 6 pins over at SS, worst 131.0 ps, no clock pin over 60 ps at TT, no clock tree pin over 75 ps at SS (own check, worst 71.0 ps) (T26; T23: 55 pins, worst 196.1 ps, 2 clock tree pins at 100.7 ps) | met on the lane; missed on the MAC partition and the top |
+| Max transition | 100 ps (75 ps on clock paths; 60 ps clock pins at TT) | lane: none over at SS (sign-off, L17), clock tree pins at most 49.2 ps at SS, none over 75 ps (own clock slew check, L17; L16 had 12, worst 99.7 ps); MAC partition: 1,912 pins over at SS (worst 508 ps), clock pins up to 182.1 ps at TT (M19); top: 5 pins over at SS, worst 116.2 ps, no clock pin over 60 ps at TT, no clock tree pin over 75 ps at SS (own check, worst 71.2 ps), transmit bus 61 pins over 75 ps at SS (own check, worst 95.3 ps) (T27; T26: 6 pins, worst 131.0 ps, bus 231 over 75 ps; T23: 55 pins, worst 196.1 ps) | met on the lane; missed on the MAC partition and the top |
 | Hold buffers | under 10% of cell area | lane 2.21% routed (L16); MAC partition 6.11% routed (M15); top 9.46% routed (T19) | met |
 | Static IR drop | 3% per rail (1% top, 2% partitions) | lane 0.42% at 28.6 mW (L17); MAC partition 0.79% at 55.3 mW (M19); top 0.80% on VDD at 212.6 mW (T19, ir run with `--only`) | met |
-| Sign-off | SIGNOFF PASS at every level, both revisions | lane SIGNOFF PASS, 28 checks (L17); MAC partition SIGNOFF OPEN, 22 checks pass (M19); top: every check but lvs run on T26, 24 pass, drc (u_mac's own markers), slack, electrical and levels open (routing clean, no open or short in the own connectivity check); lvs stopped on the machine's memory on T19, T21 and T23, so no verdict; lane revision B SIGNOFF PASS, 29 checks (LB13) | open |
+| Sign-off | SIGNOFF PASS at every level, both revisions | lane SIGNOFF PASS, 28 checks (L17); MAC partition SIGNOFF OPEN, 22 checks pass (M19); top: every check but lvs run on T27 (bench, coverage and mutants on T26), drc (u_mac's own markers), slack, electrical and levels open (routing clean, no open or short in the own connectivity check); lvs stopped on the machine's memory on T19, T21, T23 and T26, so no verdict; lane revision B SIGNOFF PASS, 29 checks (LBM), and the release bars pass on the lane in both revisions | open |
 | Revision B: hold at 10 ps uncertainty | hold at least 0 at SS and FF | lane +3.2 ps (LBM, five ECO rounds on L17 in one target) | met on the lane; MAC partition and top not run |
 | Revision B: max transition 75 ps | clock paths included | lane: no pin over at any corner (LBM; its first round: 28, worst 88.7 ps); no clock tree pin over 75 ps at any corner (own check on LBM, worst 54.3 ps) | met on the lane; MAC partition and top not run |
 | Revision B: no setup lost | every endpoint that met setup still meets it; worst not below revision A's or 0 | lane: no endpoint lost at SS or FF in either mode; worst at func SS from +10.8 ps to +3.6 ps (LBM, own check) | met on the lane |
