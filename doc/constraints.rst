@@ -386,7 +386,7 @@ finds every register and SRAM clock pin at 63.1 ps or less at SS, but 12 inputs 
 them, so revision B of the lane misses the 75 ps limit on those pins. The routed MAC partition of run M18 has
 56 tree pins over 75 ps at SS, up to 222.4 ps at a register's clock pin.
 Since run L17 the lane's tree is built with repeaters on long clock wires, and no tree pin of L17 is over
-75 ps at SS (worst 49.2 ps); the top's tree has none over 75 ps since T23 (T27: worst 71.2 ps).
+75 ps at SS (worst 49.2 ps); the top's tree has none over 75 ps on T26 and T27 (worst 71.2 ps on T27).
 
 The ECO cannot build the top's transmit bus again either, so the clock slew check also walks that bus at the
 top (``slew_bus_sources`` in ``flow/write_engine/checks.tcl``): from the ``pt_in_*`` ports and the outputs of
