@@ -46,7 +46,7 @@ Ports
    * - ``in_addr``
      - in
      - 56
-     - line address of a WRITE, register index of a REG_WRITE in bits 7:0
+     - line address of a WRITE, register index of a REG_WRITE in bits 7:0 (bits 55:8 ignored)
    * - ``in_domain``
      - in
      - 4
@@ -102,7 +102,7 @@ Ingress
 A packet is accepted at an edge with ``in_valid`` and ``in_ready`` high. The engine stages up to 64 lines
 (WRITE data, KEY_LOAD and REG_WRITE payloads) in its SRAMs and holds the headers of up to 32 packets that have
 not reached the head of the queue. ``in_ready`` is low while either is full, and also in the cycle before
-each staging SRAM read, so under full load the port takes at least three packets in four cycles. ``in_ready``
+each staging SRAM read, so while neither is full the port takes at least three packets in any five cycles. ``in_ready``
 does not depend on ``in_valid`` in the same cycle. Packets are processed strictly in acceptance order at the
 head of the queue, at most one a cycle, where each packet gets its packet number.
 
@@ -186,9 +186,11 @@ A FLUSH of domain *d* completes after all of the following:
 - every MAC writeback issued before that walk ended has been acknowledged.
 
 FLUSH completions leave in FLUSH order. Later packets are processed while a FLUSH waits. Its status is
-MEMORY_ERROR when an error response was seen, since the previous FLUSH of *d* completed, on a data write of
-*d*, on a writeback or fill of a line of *d*, or on any writeback of a shared line. An error response that
-comes after the FLUSH started its walk may be reported by it or by the next FLUSH of *d*.
+MEMORY_ERROR when errors were recorded against *d* after the previous FLUSH of *d* took its status. Errors
+count against *d* on a data write of *d*, on a writeback or fill of a line of *d*, and on any writeback of
+a shared line. A data write or writeback error is recorded when its response arrives, a fill error when an
+update that waited for the fill is dropped. An error response that comes after the FLUSH started its walk
+may be reported by it or by the next FLUSH of *d*.
 
 Where requests meet
 -------------------
@@ -206,7 +208,8 @@ Where requests meet
    * - Two domains whose MAC regions overlap on one MAC line
      - the line is cached once. It is marked shared when a domain other than the entry's own updates it, and
        every writeback clears the mark. A FLUSH of either domain writes a dirty shared line back with the
-       slots of both. After a FLUSH of *d*, memory holds the last MAC of every earlier WRITE of *d*; a slot of
+       slots of both. After a FLUSH of *d*, memory holds the last MAC of every earlier WRITE of *d*, unless a
+       FLUSH of *d* has reported MEMORY_ERROR since that WRITE; a slot of
        *d*'s region last written by another domain is covered only while the line is marked shared
    * - KEY_LOAD or REG_WRITE behind WRITEs in flight
      - earlier lines use the old keys and MAC_BASE, later lines the new ones
@@ -229,7 +232,8 @@ Transmit bus
 
 Every ``clk_pt`` edge out of reset samples ``pt_in_valid`` and ``pt_in_data`` into the first of two register
 stages. A beat sampled at edge *k* appears on ``pt_out_valid`` and ``pt_out_data`` just after edge *k* + 1
-and stays there until edge *k* + 2. There is no flow control.
+and stays there until edge *k* + 2. There is no flow control. ``pt_out_data`` is free while ``pt_out_valid``
+is low.
 
 Resets
 ------

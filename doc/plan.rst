@@ -8,7 +8,8 @@ lines. A FLUSH completes once every earlier write and its domain's dirty MAC lin
 memory. The transmit bus of the packet buffer (576 bits on its own clock) passes through the block.
 
 The NIC has six engines behind 400 Gb/s of ports. Each engine must sustain four lines every 30 cycles of
-``clk_core`` at 1.0 GHz. The block is built in ASAP7 as three levels:
+``clk_core`` at 1.0 GHz while AXI write responses and read data arrive within 100 cycles of their request
+(the workload run draws them from 20 to 100 cycles). The block is built in ASAP7 as three levels:
 
 .. list-table::
    :header-rows: 1
@@ -100,7 +101,7 @@ Every ingress transfer is one packet of 512 data bits and a 64-bit header (``in_
      - ``in_domain``
    * - 3
      - KEY_LOAD
-     - ``in_domain``; bytes 0 to 15 K_data, 16 to 31 K_tweak, 32 to 47 K_mac, 48 to 55 the hash key H
+     - ``in_domain``; bytes 0 to 15 K_data, 16 to 31 K_tweak, 32 to 47 K_mac, 48 to 55 the hash key H, little-endian
    * - 4
      - REG_WRITE
      - ``in_domain``; ``in_addr[7:0]`` register index; ``in_data[63:0]`` value
@@ -157,7 +158,8 @@ modulo 65,536. ``cpl_opcode`` and ``cpl_domain`` repeat the packet's fields.
      - a FLUSH whose domain saw an AXI error response (see Ordering)
 
 FLUSH completions leave in FLUSH acceptance order. All other completions leave in acceptance order among
-themselves. The order between a FLUSH completion and another completion is free. A KEY_LOAD completes once
+themselves. A dropped FLUSH completes in the order of the other completions. The order between a FLUSH
+completion and another completion is free. A KEY_LOAD completes once
 its round keys are written in every lane. A REG_WRITE completes when it is processed.
 
 Cryptography
@@ -415,13 +417,15 @@ Ordering
 4. No port accepts a transfer while its logic is in reset.
 5. Two domains may share a MAC line. The line is cached once, and its entry is marked shared when a domain
    other than the entry's own updates it. A FLUSH of either domain writes a dirty shared line back, and every
-   writeback clears the mark. A FLUSH of domain *d* so guarantees that memory holds *d*'s own MACs; a slot of
+   writeback clears the mark. A FLUSH of domain *d* so guarantees that memory holds *d*'s own MACs, unless a
+   FLUSH of *d* has reported MEMORY_ERROR since that WRITE; a slot of
    *d*'s region last written by another domain is covered only while the line is marked shared.
 
-A FLUSH reports MEMORY_ERROR if, since the previous FLUSH of its domain completed, an AXI error response was
-seen on a data write of its domain, on a writeback or fill of one of its domain's lines, or on a writeback
-of a shared line (recorded against every domain). A fill error is recorded against the domain of each
-update it drops. An error that arrives after a FLUSH has started may be reported by that FLUSH or by the
+A FLUSH reports MEMORY_ERROR if errors were recorded against its domain after the previous FLUSH of that
+domain took its status. An AXI error response is recorded against the domain of a data write, against the
+domain of a written-back line, and against every domain for a writeback of a shared line, when the response
+arrives. A fill error is recorded against the domain of each update that waited for the fill, when that
+update is dropped. An error that arrives after a FLUSH has started may be reported by that FLUSH or by the
 next one of its domain.
 
 Clocks and resets

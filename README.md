@@ -76,7 +76,7 @@ propagated clocks (hold also at FF) after the tree.
 
 | Target | Specification | Measured | Status |
 |---|---|---|---|
-| Throughput | at most 7.5 cycles per line (four lines per 30 cycles) | 6.94 (bench workload) | met in RTL simulation |
+| Throughput | at most 7.5 cycles per line (four lines per 30 cycles) with AXI responses within 100 cycles | 6.94 (bench workload) | met in RTL simulation |
 | Write latency | at most 52 cycles | 50 (bench latency run) | met |
 | MAC latency, cache hit | at most 88 cycles | 84 (bench latency run) | met |
 | Top testbench | every run passes | 12 of 12 runs pass, among them the reset runs on the new core reset edges, and on the lane's netlists from random starts (gatesim, L16) | met |
