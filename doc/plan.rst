@@ -361,6 +361,14 @@ One transfer per FLUSH: ``flush_domain[3:0]``, ``flush_tag[15:0]``, ``flush_coun
 the number of WRITEs sent to lane *i* before the FLUSH, modulo 256. A lane's writes reach ``u_mac`` in that
 same order, so ``u_mac`` numbers them by arrival on the ciphertext link.
 
+Each of the four FLUSHes that ``u_mac`` queues keeps a passed bit per lane. The bit is set once the lane's
+retire pointer reaches the count and then holds, so later writes may run any distance past a waiting FLUSH.
+Until it is set, the sign of the 8-bit difference between pointer and count decides, which is right because
+a FLUSH enters at most 64 writes ahead of the pointers. A FLUSH that finds the queue full waits in the top
+with its counts taken. While the link is stopped, each lane that the head FLUSH has passed retires at most
+63 writes, so the waiting FLUSH still enters fewer than 128 writes behind every pointer. Later WRITEs then
+wait at the ingress port until the head FLUSH completes.
+
 Completion link (``u_mac`` to top)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -768,3 +776,11 @@ Changes after the freeze:
        address first (264,000 of 800,000 um), and M18's router left most of its markers where lane 3's slot
        left its strip. Only one beat a lane now crosses the partition, and a line is complete in the same
        cycle as before; the bench passes every run with the same figures.
+   * - Every FLUSH queued in ``u_mac`` keeps a passed bit per lane, set when the lane's retire pointer reaches
+       its count, in place of the sign of the 8-bit difference between the head's counts and the pointers.
+       While the flush link is stopped, each lane that the head FLUSH has passed retires at most 63 writes
+       (Flush link)
+     - A FLUSH overtaken by more than 127 later writes of one lane never completed: with the ID 1 responses
+       held behind an earlier FLUSH, 600 WRITEs of one domain carried its lanes' pointers more than 128 past
+       its counts, and the sign then read every pointer as behind. A FLUSH waiting in the top behind a full
+       queue was exposed in the same way. The bench passes every run on the change.

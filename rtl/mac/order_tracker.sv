@@ -56,6 +56,12 @@ module order_tracker
   end
 
   localparam int INDEX_BITS = $clog2(WINDOW);
+  localparam int FLUSH_DEPTH = 4;                    // a power of two, so the entry numbers wrap
+  localparam int ENTRY_BITS = $clog2(FLUSH_DEPTH);
+  localparam int HOLD_BITS = 6;
+  localparam int HOLD_LIMIT = 2 ** HOLD_BITS - 1;
+
+  logic [LANES-1:0] head_passed;
 
   // ============================================================ RETIRE POINTERS
   // Writes are numbered by arrival. Data responses and merges come back in
@@ -78,6 +84,8 @@ module order_tracker
     logic                  head_merged;
     logic                  merge_here;
     logic                  retire;
+    logic                  hold;
+    logic [HOLD_BITS-1:0]  stopped_retired_q;    // retired while the flush link is stopped
     logic [COUNT_BITS-1:0] in_flight;
 
     assign retired_q[i] = pointer_q;
@@ -86,7 +94,7 @@ module order_tracker
     assign head_acknowledged = acknowledged_q != retired_q[i];
     assign head_keyed = keyed_q[retired_q[i][INDEX_BITS-1:0]];
     assign head_merged = (merged_q != keyed_retired_q) | merge_here;
-    assign retire = head_present & head_acknowledged & (~head_keyed | head_merged);
+    assign retire = head_present & head_acknowledged & (~head_keyed | head_merged) & ~hold;
     assign in_flight = arrived_q - retired_q[i];
 
     always_ff @(posedge clk) begin
@@ -118,6 +126,23 @@ module order_tracker
       end
     end
 
+    // RETIRE HOLD
+    // A FLUSH that meets a stopped link waits in the top with its counts taken,
+    // where no passed bit follows it. While the link is stopped, a lane that the
+    // head FLUSH has passed retires at most HOLD_LIMIT writes, so the waiting
+    // FLUSH enters less than 128 writes behind the pointer.
+    assign hold = ~flush_ready & (&stopped_retired_q) & head_passed[i];
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        stopped_retired_q <= '0;
+      end else if (flush_ready) begin
+        stopped_retired_q <= '0;
+      end else if (retire && !(&stopped_retired_q)) begin
+        stopped_retired_q <= stopped_retired_q + 1'b1;
+      end
+    end
+
     assign throttle[i] = throttle_q;
 
     // PROTOCOL CHECKS
@@ -135,18 +160,18 @@ module order_tracker
   // ============================================================ FLUSH QUEUE
 
   logic        flush_head_valid;
-  logic [51:0] flush_head;
+  logic [19:0] flush_head;
   logic        flush_pop;
 
   input_queue #(
-    .WIDTH (52),
-    .DEPTH (4)
+    .WIDTH (20),
+    .DEPTH (FLUSH_DEPTH)
   ) u_flush_queue (
     .clk        (clk),
     .rst_n      (rst_n),
     .scan_en    (scan_en),
     .link_valid (flush_valid),
-    .link_data  ({flush_counts, flush_tag, flush_domain}),
+    .link_data  ({flush_tag, flush_domain}),
     .link_ready (flush_ready),
     .head_valid (flush_head_valid),
     .head_data  (flush_head),
@@ -156,11 +181,88 @@ module order_tracker
 
   logic [3:0]  head_domain;
   logic [15:0] head_tag;
-  logic [31:0] head_counts;
 
   assign head_domain = flush_head[3:0];
   assign head_tag = flush_head[19:4];
-  assign head_counts = flush_head[51:20];
+
+  // ============================================================ COUNT ENTRIES
+  // The counts sit beside the queue, written by the queue's own rule, so that
+  // every waiting FLUSH is compared with the pointers and not the head alone.
+
+  logic                  count_valid_q;          // a FLUSH was taken last cycle
+  logic [ENTRY_BITS-1:0] count_write_q;
+  logic [ENTRY_BITS-1:0] count_read_q;
+  logic [ENTRY_BITS:0]   count_used_q;
+  logic [ENTRY_BITS-1:0] count_target;
+  logic [ENTRY_BITS:0]   count_used;
+  logic                  count_full;
+  logic [31:0]           entry_counts  [FLUSH_DEPTH];
+  logic [LANES-1:0]      entry_passed  [FLUSH_DEPTH];
+
+  assign count_target = count_write_q + count_valid_q;
+  assign count_used = count_used_q + count_valid_q;
+  assign count_full = count_used == (ENTRY_BITS + 1)'(FLUSH_DEPTH);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      count_valid_q <= 1'b0;
+      count_write_q <= '0;
+      count_read_q <= '0;
+      count_used_q <= '0;
+    end else begin
+      count_valid_q <= flush_valid;
+      count_write_q <= count_target;
+      count_read_q <= count_read_q + flush_pop;
+      count_used_q <= count_used - flush_pop;
+    end
+  end
+
+  // A passed bit is set once the lane's pointer reaches the count and then
+  // holds, however far the pointer runs on. The sign of the 8-bit difference
+  // is read only while the pointer is less than 128 from the count.
+  for (genvar e = 0; e < FLUSH_DEPTH; e++) begin : g_entry
+    logic             write_here;
+    logic             count_clock;
+    logic [31:0]      counts_q;
+    logic [LANES-1:0] reached;
+    logic [LANES-1:0] passed_q;
+
+    assign write_here = ~count_full & (count_target == ENTRY_BITS'(e));
+
+    clock_gate u_count_gate (
+      .clk         (clk),
+      .enable      (write_here),
+      .test_enable (scan_en),
+      .gated_clk   (count_clock)
+    );
+
+    always_ff @(posedge count_clock) begin
+      counts_q <= flush_counts;
+    end
+
+    always_comb begin
+      for (int i = 0; i < LANES; i++) begin
+        logic [COUNT_BITS-1:0] ahead;
+        ahead = retired_q[i] - counts_q[COUNT_BITS*i +: COUNT_BITS];
+        reached[i] = ~ahead[COUNT_BITS-1];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        passed_q <= '0;
+      end else if (write_here) begin
+        passed_q <= '0;
+      end else begin
+        passed_q <= passed_q | reached;
+      end
+    end
+
+    assign entry_counts[e] = counts_q;
+    assign entry_passed[e] = passed_q;
+  end
+
+  assign head_passed = entry_passed[count_read_q];
 
   // ============================================================ WRITEBACK COUNTS
 
@@ -218,16 +320,9 @@ module order_tracker
   logic [3:0]  cpl_domain_q;
   logic        cpl_status_q;
 
-  // Each lane's pointer has passed the FLUSH's count (modulo 256)
-  always_comb begin
-    passed = 1'b1;
-    for (int i = 0; i < LANES; i++) begin
-      logic [COUNT_BITS-1:0] ahead;
-      ahead = retired_q[i] - head_counts[8*i +: 8];
-      passed = passed & ~ahead[COUNT_BITS-1];
-    end
-  end
+  assign passed = &head_passed;
 
+  // Writebacks in flight stay far below 128, so the sign of the difference is right
   logic [COUNT_BITS-1:0] drain_left;
 
   assign drain_left = writeback_acknowledged_q - drain_target_q;
@@ -301,5 +396,53 @@ module order_tracker
   assign cpl_tag = cpl_tag_q;
   assign cpl_domain = cpl_domain_q;
   assign cpl_status = cpl_status_q;
+
+  // ============================================================ PROTOCOL CHECKS
+
+  property p_entries_follow_queue;
+    @(posedge clk) disable iff (!rst_n || !checks_armed) flush_head_valid == (count_used != '0);
+  endproperty
+  assert property (p_entries_follow_queue);
+
+  // A FLUSH enters at most 64 writes ahead of each pointer, and at most the
+  // hold limit and the link's few cycles behind it
+  for (genvar i = 0; i < LANES; i++) begin : g_count_check
+    logic [COUNT_BITS-1:0] arrival_ahead;
+
+    assign arrival_ahead = retired_q[i] - entry_counts[count_write_q][COUNT_BITS*i +: COUNT_BITS];
+
+    property p_count_in_reach;
+      @(posedge clk) disable iff (!rst_n || !checks_armed)
+        count_valid_q |-> (arrival_ahead <= COUNT_BITS'(HOLD_LIMIT + 4)) || (arrival_ahead >= COUNT_BITS'(256 - 64));
+    endproperty
+    assert property (p_count_in_reach);
+
+    // Every waiting FLUSH that has not passed a lane stays at most 64 writes
+    // ahead of its pointer, where the sign of the difference is right
+    for (genvar e = 0; e < FLUSH_DEPTH; e++) begin : g_entry_check
+      logic                  waiting;
+      logic [COUNT_BITS-1:0] entry_ahead;
+
+      assign waiting = {1'b0, ENTRY_BITS'(e) - count_read_q} < count_used
+                     && !(count_valid_q && count_write_q == ENTRY_BITS'(e));
+      assign entry_ahead = entry_counts[e][COUNT_BITS*i +: COUNT_BITS] - retired_q[i];
+
+      property p_unpassed_in_reach;
+        @(posedge clk) disable iff (!rst_n || !checks_armed)
+          (waiting && !entry_passed[e][i]) |-> entry_ahead <= COUNT_BITS'(64);
+      endproperty
+      assert property (p_unpassed_in_reach);
+    end
+  end
+
+  property p_writeback_expected;
+    @(posedge clk) disable iff (!rst_n || !checks_armed) writeback_done |-> writeback_issued_q != writeback_acknowledged_q;
+  endproperty
+  assert property (p_writeback_expected);
+
+  property p_writebacks_in_reach;
+    @(posedge clk) disable iff (!rst_n || !checks_armed) !(writeback_issued_q - writeback_acknowledged_q >= COUNT_BITS'(128));
+  endproperty
+  assert property (p_writebacks_in_reach);
 
 endmodule
