@@ -149,8 +149,9 @@ Memory traffic
 --------------
 
 Every transfer is single beat, 64 bytes: ``AWLEN``/``ARLEN`` 0, ``AWSIZE``/``ARSIZE`` 6, ``AWBURST``/
-``ARBURST`` 1, ``WSTRB`` all ones, ``WLAST`` 1. Write data of one transfer go on W in the cycle its address
-goes on AW or later, and the engine never has more W beats than AW transfers ahead.
+``ARBURST`` 1, ``WSTRB`` all ones, ``WLAST`` 1. The engine raises ``WVALID`` of a write in the cycle that it
+raises the write's ``AWVALID`` or later, and it never waits for ``AWREADY`` or ``WREADY`` before raising either
+valid. W beats follow the order of their addresses on AW. The slave may take a W beat before its address.
 
 .. list-table::
    :header-rows: 1

@@ -391,8 +391,9 @@ other levels and the testbench rely on:
 - A failed writeback leaves the line clean in the cache. The AXI slave must leave memory unchanged for a
   write that gets an error response (integration rule).
 - The AXI master serves complete lines and writebacks first. When none waited in the cycle before, a lane's
-  write is issued on AW as soon as beat 0 of its line is held, and its W follows once beat 1 is in. One
-  write is open at a time.
+  write is issued on AW as soon as beat 0 of its line is held, and its W follows once beat 1 is in, whether
+  or not the AW has been taken. One write is open at a time, until both its address and its data beat are
+  taken.
 
 ``u_mac`` has no ports for the 39 bits that every transfer holds at 0: ``m_axi_awid[3:1]``,
 ``m_axi_arid[3:2]``, ``m_axi_arid[0]``, bits 5:0 of both addresses, ``m_axi_awlen``, ``m_axi_arlen``, bit 0
@@ -567,7 +568,9 @@ The lane drives ciphertext beat 1 at most 46 cycles after header beat 0 is on it
 most 78 cycles after. With its AXI master idle, ``u_mac`` raises ``m_axi_awvalid`` 2 cycles after ciphertext
 beat 0 is on its port and ``m_axi_wvalid`` 2 cycles after beat 1, and on a cache hit writes the merged slot
 into the MAC data SRAM at most 6 cycles after the update is on its port. ``u_mac`` issues at most one AXI
-write every three cycles and raises W only after its AW is taken.
+write every three cycles and raises W as soon as the line's data are in, whether or not its AW has been
+taken. These figures are notes on the partitions. The rules at the AXI port are those of the interface
+note, Memory traffic.
 
 The top-level testbench's latency run measures 52 cycles for the write data and 84 for the MAC. The write
 figure is one cycle above the 51 of the table. Every ``u_mac`` input goes straight into a flop, so a line
@@ -767,4 +770,7 @@ Changes after the freeze:
      - The placed wire of run M18, counted by the driving register, put the line slots' two halves and
        address first (264,000 of 800,000 um), and M18's router left most of its markers where lane 3's slot
        left its strip. Only one beat a lane now crosses the partition, and a line is complete in the same
-       cycle as before; the bench passes every run with the same figures.
+       cycle as before; the bench passes every run with the same figures.   * - The AXI master raises W as soon as a write's data are in, and opens the next write once both the
+       address and the data beat are taken
+     - Item 1 of the report "Four RTL defects seen at the ports": W waited for the AW handshake, against
+       AXI4 (A3.3.1), so a slave that raises ``AWREADY`` only after it has seen ``WVALID`` hung the engine

@@ -87,9 +87,7 @@ module axi_master
 
   // WRITE ISSUE REGISTERS
   logic                    aw_valid_q;
-  logic                    aw_taken_q;     // AW of the open write taken, W not yet raised
   logic                    w_wait_q;       // open write waits for its data
-  logic                    w_loaded_q;     // data registered, W not yet raised
   logic                    w_valid_q;
   logic                    aw_writeback_q;
   logic [57:0]             aw_line_q;
@@ -170,11 +168,12 @@ module axi_master
 
   assign grant = (|request_after) ? grant_after : grant_any;
 
-  // One write is open at a time, from its issue on AW until its W beat is
-  // taken, which allows one issue every three cycles. The ready inputs reach
-  // only the valid flops. W is raised only once its AW has been taken,
-  // because the interface lets no W beat complete before its address.
-  assign issue_open = ~aw_valid_q & ~aw_taken_q & ~w_wait_q & ~w_loaded_q & ~w_valid_q;
+  // One write is open at a time, from its issue on AW until both its AW and
+  // its W beat are taken, which allows one issue every three cycles. W is
+  // raised as soon as the data are in, whatever AWREADY does, since a slave
+  // may wait for WVALID before it takes the address. The ready inputs reach
+  // only the valid flops.
+  assign issue_open = ~aw_valid_q & ~w_wait_q & ~w_valid_q;
   assign issue = issue_open & (|request);
 
   always_ff @(posedge clk) begin
@@ -222,9 +221,6 @@ module axi_master
   logic [DATA_SOURCES-1:0] source_complete;
   logic                    w_load;
   logic [511:0]            load_data;
-  logic                    aw_done;
-  logic                    data_ready;
-  logic                    raise_w;
 
   assign source_complete = {2'b11, line_valid};
   assign w_load = w_wait_q & (|(w_source_q & source_complete));
@@ -255,23 +251,15 @@ module axi_master
   assign line_grant = w_source_q[LANES-1:0] & {LANES{w_load}};
   assign writeback_grant = w_load & (|w_source_q[LANES +: 2]);
 
-  assign aw_done = aw_taken_q | (aw_valid_q & m_axi_awready);
-  assign data_ready = w_loaded_q | w_load;
-  assign raise_w = ~w_valid_q & aw_done & data_ready;
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       aw_valid_q <= 1'b0;
-      aw_taken_q <= 1'b0;
       w_wait_q <= 1'b0;
-      w_loaded_q <= 1'b0;
       w_valid_q <= 1'b0;
     end else begin
       aw_valid_q <= issue | (aw_valid_q & ~m_axi_awready);
-      aw_taken_q <= aw_done & ~raise_w;
       w_wait_q <= issue | (w_wait_q & ~w_load);
-      w_loaded_q <= data_ready & ~raise_w;
-      w_valid_q <= raise_w | (w_valid_q & ~m_axi_wready);
+      w_valid_q <= w_load | (w_valid_q & ~m_axi_wready);
     end
   end
 
@@ -481,6 +469,11 @@ module axi_master
     @(posedge clk) disable iff (!rst_n || !checks_armed) data_pop |-> (pending_count != '0);
   endproperty
   assert property (p_data_response_expected);
+
+  property p_issue_on_idle_channel;
+    @(posedge clk) disable iff (!rst_n || !checks_armed) issue |-> !aw_valid_q && !w_wait_q && !w_valid_q;
+  endproperty
+  assert property (p_issue_on_idle_channel);
 
   property p_fill_id;
     @(posedge clk) disable iff (!rst_n || !checks_armed) r_capture |-> (m_axi_rid == 4'd2 && m_axi_rlast);
