@@ -394,6 +394,9 @@ other levels and the testbench rely on:
   write is issued on AW as soon as beat 0 of its line is held, and its W follows once beat 1 is in, whether
   or not the AW has been taken. One write is open at a time, until both its address and its data beat are
   taken.
+- A line waits in its line buffer while another lane's buffer holds an older line of the same address that
+  is not yet issued on AW. A later line of an address reaches another lane only after the earlier one has
+  left its lane, so arrival order is acceptance order here.
 
 ``u_mac`` has no ports for the 39 bits that every transfer holds at 0: ``m_axi_awid[3:1]``,
 ``m_axi_arid[3:2]``, ``m_axi_arid[0]``, bits 5:0 of both addresses, ``m_axi_awlen``, ``m_axi_arlen``, bit 0
@@ -405,8 +408,9 @@ tie cells inside the partition.
 Ordering
 --------
 
-1. Two WRITEs to one line address are written to memory in acceptance order (same lane, ID 0), and the later
-   MAC is the one left in the slot.
+1. Two WRITEs to one line address are written to memory in acceptance order (ID 0), and the later MAC is the
+   one left in the slot. The later WRITE goes to the earlier one's lane while that lane holds the line, and
+   ``u_mac`` issues the lines of one address in their order of arrival.
 2. A KEY_LOAD waits until every earlier line has left the lanes, then writes the keys; later lines wait for
    it.
 3. A FLUSH of domain *d* completes after every earlier WRITE of any domain has its data acknowledged and, if
@@ -771,6 +775,10 @@ Changes after the freeze:
        address first (264,000 of 800,000 um), and M18's router left most of its markers where lane 3's slot
        left its strip. Only one beat a lane now crosses the partition, and a line is complete in the same
        cycle as before; the bench passes every run with the same figures.   * - The AXI master raises W as soon as a write's data are in, and opens the next write once both the
-       address and the data beat are taken
-     - Item 1 of the report "Four RTL defects seen at the ports": W waited for the AW handshake, against
-       AXI4 (A3.3.1), so a slave that raises ``AWREADY`` only after it has seen ``WVALID`` hung the engine
+       address and the data beat are taken. A line waits while another lane holds an older line of its
+       address that is not yet issued.
+     - Items 1 and 2 of the report "Four RTL defects seen at the ports". W waited for the AW handshake,
+       against AXI4 (A3.3.1), so a slave that raises ``AWREADY`` only after it has seen ``WVALID`` hung the
+       engine. A line that still waited in ``u_mac`` after its lane had freed the header slot could be
+       issued after a later WRITE's line of the same address in another lane, so memory kept the older
+       data while the MAC slot held the newer MAC.

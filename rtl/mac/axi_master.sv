@@ -9,6 +9,7 @@ module axi_master
   input  logic                  scan_en,
 
   // DATA LINES
+  input  logic [LANES-1:0]      line_opened,        // beat 0 arrived
   input  logic [LANES-1:0]      line_started,       // beat 0 held
   input  logic [LANES-1:0]      line_valid,         // both beats held
   input  logic [LANES*512-1:0]  line_data,
@@ -113,6 +114,47 @@ module axi_master
 
   assign pending_full = pending_count[POINTER_BITS];
 
+  // SAME-LINE ORDER
+  // Two lines of one address reach memory in acceptance order. A later line of
+  // an address goes to another lane only after the earlier one has left its
+  // lane, so it also arrives here later, and a line waits while another lane
+  // holds an older line of its address that is not yet issued. The addresses
+  // are compared in the cycle that beat 0 arrives and the result registered,
+  // so a line just arrived waits that cycle whenever another lane holds one.
+  logic [LANES-1:0] line_issued;           // source of the open write, data not yet taken
+  logic [LANES-1:0] line_blocked;
+  logic [LANES-1:0] older_same_q [LANES];  // lane j holds an older line of lane i's address
+
+  assign line_issued = w_source_q[LANES-1:0] & {LANES{w_wait_q}};
+
+  for (genvar i = 0; i < LANES; i++) begin : g_order
+    logic [LANES-1:0] others;
+
+    for (genvar j = 0; j < LANES; j++) begin : g_other
+      logic same;
+
+      if (j == i) begin : g_self
+        assign same = 1'b0;
+        assign others[j] = 1'b0;
+      end else begin : g_pair
+        assign same = line_address[56*i +: 56] == line_address[56*j +: 56];
+        assign others[j] = line_started[j];
+      end
+
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          older_same_q[i][j] <= 1'b0;
+        end else if (line_opened[i]) begin
+          older_same_q[i][j] <= same & line_started[j] & ~line_opened[j] & ~line_issued[j] & ~(issue & grant[j]);
+        end else if (issue & grant[j]) begin
+          older_same_q[i][j] <= 1'b0;
+        end
+      end
+    end
+
+    assign line_blocked[i] = (|older_same_q[i]) | (line_opened[i] & (|others));
+  end
+
   // Complete lines and the writeback go first. When none waited in the last
   // cycle, a lane may ask as soon as beat 0 of its line is held, since the
   // address is known then. On an idle link beat 1 follows a cycle later and
@@ -123,8 +165,8 @@ module axi_master
   logic               complete_waits_q;
 
   for (genvar i = 0; i < LANES; i++) begin : g_request
-    assign complete_request[i] = line_valid[i] & ~pending_full;
-    assign started_request[i] = line_started[i] & ~pending_full;
+    assign complete_request[i] = line_valid[i] & ~pending_full & ~line_blocked[i];
+    assign started_request[i] = line_started[i] & ~pending_full & ~line_blocked[i];
   end
   assign complete_request[LANES] = writeback_valid;
   assign started_request[LANES] = writeback_valid;
@@ -474,6 +516,20 @@ module axi_master
     @(posedge clk) disable iff (!rst_n || !checks_armed) issue |-> !aw_valid_q && !w_wait_q && !w_valid_q;
   endproperty
   assert property (p_issue_on_idle_channel);
+
+  property p_line_in_order;
+    @(posedge clk) disable iff (!rst_n || !checks_armed) issue |-> !(|(grant[LANES-1:0] & line_blocked));
+  endproperty
+  assert property (p_line_in_order);
+
+  for (genvar i = 0; i < LANES; i++) begin : g_order_check
+    for (genvar j = i + 1; j < LANES; j++) begin : g_pair_check
+      property p_order_acyclic;
+        @(posedge clk) disable iff (!rst_n || !checks_armed) !(older_same_q[i][j] && older_same_q[j][i]);
+      endproperty
+      assert property (p_order_acyclic);
+    end
+  end
 
   property p_fill_id;
     @(posedge clk) disable iff (!rst_n || !checks_armed) r_capture |-> (m_axi_rid == 4'd2 && m_axi_rlast);

@@ -18,6 +18,7 @@ module line_buffer (
   output logic          arrival_keyed,
 
   // AXI MASTER
+  output logic          line_opened,
   output logic          line_started,
   output logic          line_valid,
   output logic [511:0]  line_data,
@@ -163,6 +164,7 @@ module line_buffer (
   assign arrival = valid_q & last_q;
   assign arrival_keyed = domain_q != 4'd0;
 
+  assign line_opened = valid_q & ~last_q;
   assign line_started = low_held;
   assign line_valid = high_held;
   assign line_data = {beat_q, low_q};

@@ -83,6 +83,7 @@ module mac_partition
   logic [LANES-1:0]      throttle;
   logic [LANES-1:0]      arrival;
   logic [LANES-1:0]      arrival_keyed;
+  logic [LANES-1:0]      line_opened;
   logic [LANES-1:0]      line_started;
   logic [LANES-1:0]      line_valid;
   logic [LANES*512-1:0]  line_data;
@@ -104,6 +105,7 @@ module mac_partition
       .throttle      (throttle[i]),
       .arrival       (arrival[i]),
       .arrival_keyed (arrival_keyed[i]),
+      .line_opened   (line_opened[i]),
       .line_started  (line_started[i]),
       .line_valid    (line_valid[i]),
       .line_data     (line_data[512*i +: 512]),
@@ -137,6 +139,7 @@ module mac_partition
     .clk                  (clk_core),
     .rst_n                (rst_n),
     .scan_en              (scan_en),
+    .line_opened          (line_opened),
     .line_started         (line_started),
     .line_valid           (line_valid),
     .line_data            (line_data),
