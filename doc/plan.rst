@@ -390,10 +390,10 @@ other levels and the testbench rely on:
   responses of the earlier writebacks of that line (it may also wait for other writebacks).
 - A failed writeback leaves the line clean in the cache. The AXI slave must leave memory unchanged for a
   write that gets an error response (integration rule).
-- The AXI master serves complete lines and writebacks first. When none waited in the cycle before, a lane's
-  write is issued on AW as soon as beat 0 of its line is held, and its W follows once beat 1 is in, whether
-  or not the AW has been taken. One write is open at a time, until both its address and its data beat are
-  taken.
+- The AXI master issues complete lines and ready writebacks only, in round robin, into a free AW register,
+  so at most one write every two cycles. Up to two issued writes wait in AW order for their W beat, and W is
+  raised whether or not the AW has been taken. With none waiting, the data select points at a lane whose
+  beat 0 is held, and once that line is complete it is issued on AW and loaded for W in the same cycle.
 - A line waits in its line buffer while another lane's buffer holds an older line of the same address that
   is not yet issued on AW. A later line of an address reaches another lane only after the earlier one has
   left its lane, so arrival order is acceptance order here.
@@ -569,20 +569,19 @@ Cycle 0 is the acceptance cycle of the WRITE on an idle engine with two round un
 
 The budget is split between the levels as follows. The top drives header beat 0 on the lane port in cycle 2.
 The lane drives ciphertext beat 1 at most 46 cycles after header beat 0 is on its port, and the MAC update at
-most 78 cycles after. With its AXI master idle, ``u_mac`` raises ``m_axi_awvalid`` 2 cycles after ciphertext
-beat 0 is on its port and ``m_axi_wvalid`` 2 cycles after beat 1, and on a cache hit writes the merged slot
-into the MAC data SRAM at most 6 cycles after the update is on its port. ``u_mac`` issues at most one AXI
-write every three cycles and raises W as soon as the line's data are in, whether or not its AW has been
-taken. These figures are notes on the partitions. The rules at the AXI port are those of the interface
-note, Memory traffic.
+most 78 cycles after. With its AXI master idle, ``u_mac`` raises ``m_axi_awvalid`` and ``m_axi_wvalid`` 2 cycles
+after ciphertext beat 1 is on its port, and on a cache hit writes the merged slot into the MAC data SRAM at
+most 6 cycles after the update is on its port. ``u_mac`` issues at most one AXI write every two cycles and
+raises W as soon as the line's data are in, whether or not its AW has been taken. These figures are notes
+on the partitions. The rules at the AXI port are those of the interface note, Memory traffic.
 
 The top-level testbench's latency run measures 52 cycles for the write data and 84 for the MAC. The write
 figure is one cycle above the 51 of the table. Every ``u_mac`` input goes straight into a flop, so a line
 buffer sees a beat one cycle after it is on the port and must count the beats permitted in the last three
 cycles against its two halves. Under the stop rule its ``ct_ready`` is then high in two cycles of four on an
 idle link, and ciphertext beat 1 reaches the port 48 cycles after header beat 0 instead of 46. ``u_mac`` wins
-one of the two cycles back by issuing a line's AW from beat 0, so that W follows beat 1 by two cycles rather
-than three.
+one of the two cycles back by pointing its data select at a line once beat 0 is held, so that AW and W
+follow beat 1 by two cycles rather than three.
 
 The MAC merge is not visible at the ports, so the testbench measures it through a FLUSH. When a FLUSH is
 waiting only for one write's MAC merge (its data already acknowledged) and its domain has no other dirty
@@ -774,11 +773,14 @@ Changes after the freeze:
      - The placed wire of run M18, counted by the driving register, put the line slots' two halves and
        address first (264,000 of 800,000 um), and M18's router left most of its markers where lane 3's slot
        left its strip. Only one beat a lane now crosses the partition, and a line is complete in the same
-       cycle as before; the bench passes every run with the same figures.   * - The AXI master raises W as soon as a write's data are in, and opens the next write once both the
-       address and the data beat are taken. A line waits while another lane holds an older line of its
+       cycle as before; the bench passes every run with the same figures.   * - The AXI master raises W as soon as a write's data are in, issues complete lines and writebacks only,
+       one every two cycles, with up to two writes waiting for W in AW order, and loads an idle channel's
+       line for W in the cycle it issues it. A line waits while another lane holds an older line of its
        address that is not yet issued.
      - Items 1 and 2 of the report "Four RTL defects seen at the ports". W waited for the AW handshake,
        against AXI4 (A3.3.1), so a slave that raises ``AWREADY`` only after it has seen ``WVALID`` hung the
        engine. A line that still waited in ``u_mac`` after its lane had freed the header slot could be
        issued after a later WRITE's line of the same address in another lane, so memory kept the older
-       data while the MAC slot held the newer MAC.
+       data while the MAC slot held the newer MAC. Item 4, input A: one write was open at a time, and a
+       lane's write opened on beat 0 held the channel until beat 1 came, so WRITEs to scattered lines
+       (a data write and a writeback each) ran at 9.0 to 9.3 cycles per line; they now run at 7.50.

@@ -88,11 +88,12 @@ module axi_master
 
   // WRITE ISSUE REGISTERS
   logic                    aw_valid_q;
-  logic                    w_wait_q;       // open write waits for its data
   logic                    w_valid_q;
   logic                    aw_writeback_q;
   logic [57:0]             aw_line_q;
-  logic [DATA_SOURCES-1:0] w_source_q;
+  logic [DATA_SOURCES-1:0] w_source_q;     // data multiplexer select: order head, else the next lane
+  logic [DATA_SOURCES-1:0] order_next_q;   // second write waiting for W
+  logic [1:0]              order_count_q;  // writes issued on AW whose data are not yet taken
   logic [511:0]            w_data_q;
 
   // DATA RESPONSE QUEUE
@@ -109,36 +110,44 @@ module axi_master
   logic [SOURCES-1:0] request_after;
   logic [SOURCES-1:0] grant_after;
   logic [SOURCES-1:0] grant_any;
-  logic               issue_open;
+  logic               issue_free;
+  logic               direct;
   logic               issue;
 
   assign pending_full = pending_count[POINTER_BITS];
+
+  // ISSUED WRITES
+  // Up to two writes may wait on AW order for their W beat. Each source has
+  // at most one of them, because a line slot or a writeback buffer is freed
+  // only when its data are taken.
+  logic                    order_empty;
+  logic                    order_full;
+  logic [DATA_SOURCES-1:0] ordered;        // sources of the waiting writes
+  logic [LANES-1:0]        line_issued;
+
+  assign order_empty = order_count_q == 2'd0;
+  assign order_full = order_count_q == 2'd2;
+  assign ordered = (w_source_q & {DATA_SOURCES{~order_empty}}) | (order_next_q & {DATA_SOURCES{order_full}});
+  assign line_issued = ordered[LANES-1:0];
 
   // SAME-LINE ORDER
   // Two lines of one address reach memory in acceptance order. A later line of
   // an address goes to another lane only after the earlier one has left its
   // lane, so it also arrives here later, and a line waits while another lane
   // holds an older line of its address that is not yet issued. The addresses
-  // are compared in the cycle that beat 0 arrives and the result registered,
-  // so a line just arrived waits that cycle whenever another lane holds one.
-  logic [LANES-1:0] line_issued;           // source of the open write, data not yet taken
+  // are compared in the cycle that beat 0 arrives, and the result is
+  // registered before the line can be complete.
   logic [LANES-1:0] line_blocked;
   logic [LANES-1:0] older_same_q [LANES];  // lane j holds an older line of lane i's address
 
-  assign line_issued = w_source_q[LANES-1:0] & {LANES{w_wait_q}};
-
   for (genvar i = 0; i < LANES; i++) begin : g_order
-    logic [LANES-1:0] others;
-
     for (genvar j = 0; j < LANES; j++) begin : g_other
       logic same;
 
       if (j == i) begin : g_self
         assign same = 1'b0;
-        assign others[j] = 1'b0;
       end else begin : g_pair
         assign same = line_address[56*i +: 56] == line_address[56*j +: 56];
-        assign others[j] = line_started[j];
       end
 
       always_ff @(posedge clk) begin
@@ -152,34 +161,16 @@ module axi_master
       end
     end
 
-    assign line_blocked[i] = (|older_same_q[i]) | (line_opened[i] & (|others));
+    assign line_blocked[i] = |older_same_q[i];
   end
 
-  // Complete lines and the writeback go first. When none waited in the last
-  // cycle, a lane may ask as soon as beat 0 of its line is held, since the
-  // address is known then. On an idle link beat 1 follows a cycle later and
-  // goes straight on to the W register. The choice is registered to keep it
-  // off the issue path; a complete line is also a started one.
-  logic [SOURCES-1:0] complete_request;
-  logic [SOURCES-1:0] started_request;
-  logic               complete_waits_q;
-
+  // REQUESTS
+  // Only complete lines and ready writebacks ask, so an issued write never
+  // holds the channel while it waits for data.
   for (genvar i = 0; i < LANES; i++) begin : g_request
-    assign complete_request[i] = line_valid[i] & ~pending_full & ~line_blocked[i];
-    assign started_request[i] = line_started[i] & ~pending_full & ~line_blocked[i];
+    assign request[i] = line_valid[i] & ~pending_full & ~line_blocked[i] & ~line_issued[i];
   end
-  assign complete_request[LANES] = writeback_valid;
-  assign started_request[LANES] = writeback_valid;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      complete_waits_q <= 1'b0;
-    end else begin
-      complete_waits_q <= |complete_request;
-    end
-  end
-
-  assign request = complete_waits_q ? complete_request : started_request;
+  assign request[LANES] = writeback_valid & ~(|ordered[LANES +: 2]);
 
   // Round robin: sources above the last grant first, then from the bottom
   always_comb begin
@@ -208,15 +199,20 @@ module axi_master
     end
   end
 
-  assign grant = (|request_after) ? grant_after : grant_any;
+  // ISSUE
+  // A write is issued into a free AW register, which allows one every two
+  // cycles with the ready inputs reaching only the valid flops. With nothing
+  // waiting for W, the select flop already points at a lane whose beat 0 is
+  // held, and once that line is complete it is issued on AW and loaded into
+  // the W register in the same cycle (direct), so that both follow beat 1 by
+  // two cycles. Any other write enters the order and is loaded from its head.
+  logic [LANES-1:0] next_lane;
 
-  // One write is open at a time, from its issue on AW until both its AW and
-  // its W beat are taken, which allows one issue every three cycles. W is
-  // raised as soon as the data are in, whatever AWREADY does, since a slave
-  // may wait for WVALID before it takes the address. The ready inputs reach
-  // only the valid flops.
-  assign issue_open = ~aw_valid_q & ~w_wait_q & ~w_valid_q;
-  assign issue = issue_open & (|request);
+  assign issue_free = ~aw_valid_q & ~order_full;
+  assign direct = ~aw_valid_q & ~w_valid_q & order_empty & ~pending_full
+                & (|(w_source_q[LANES-1:0] & line_valid & ~line_blocked));
+  assign grant = direct ? {1'b0, w_source_q[LANES-1:0]} : ((|request_after) ? grant_after : grant_any);
+  assign issue = direct | (issue_free & (|request));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -254,18 +250,23 @@ module axi_master
   always_ff @(posedge issue_clock) begin
     aw_writeback_q <= grant[LANES];
     aw_line_q <= issue_line;
-    w_source_q <= {grant[LANES] & writeback_head, grant[LANES] & ~writeback_head, grant[LANES-1:0]};
   end
 
   // WRITE DATA
-  // The source of the open write is a flop, so the data multiplexer starts
-  // from flops. Its data are taken once complete, which frees the source.
+  // The data multiplexer starts from the select flop. A source's data are
+  // taken when they are loaded into the W register, which frees the source.
   logic [DATA_SOURCES-1:0] source_complete;
+  logic [DATA_SOURCES-1:0] issue_source;
+  logic                    order_push;
+  logic                    order_pop;
   logic                    w_load;
   logic [511:0]            load_data;
 
   assign source_complete = {2'b11, line_valid};
-  assign w_load = w_wait_q & (|(w_source_q & source_complete));
+  assign issue_source = {grant[LANES] & writeback_head, grant[LANES] & ~writeback_head, grant[LANES-1:0]};
+  assign order_pop = ~w_valid_q & ~order_empty & (|(w_source_q & source_complete));
+  assign w_load = direct | order_pop;
+  assign order_push = issue & ~direct;
 
   always_comb begin
     load_data = '0;
@@ -291,16 +292,85 @@ module axi_master
   end
 
   assign line_grant = w_source_q[LANES-1:0] & {LANES{w_load}};
-  assign writeback_grant = w_load & (|w_source_q[LANES +: 2]);
+  assign writeback_grant = order_pop & (|w_source_q[LANES +: 2]);
+
+  // ORDER
+  // The next lane is chosen among held lines in round robin order, leaving
+  // out lines already issued or leaving the slot now.
+  logic [LANES-1:0] lane_candidate;
+  logic [LANES-1:0] lane_after;
+  logic [1:0]       order_count_next;
+  logic [DATA_SOURCES-1:0] source_next;
+
+  assign lane_candidate = line_started & ~line_issued & ~line_grant & ~(grant[LANES-1:0] & {LANES{issue}});
+
+  always_comb begin
+    lane_after = '0;
+    for (int i = 0; i < LANES; i++) begin
+      for (int j = 0; j < i; j++) begin
+        if (last_grant_q[j]) begin
+          lane_after[i] = lane_candidate[i];
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    logic [LANES-1:0] first_after;
+    logic [LANES-1:0] first_any;
+    first_after = '0;
+    first_any = '0;
+    for (int i = LANES - 1; i >= 0; i--) begin
+      if (lane_after[i]) begin
+        first_after = '0;
+        first_after[i] = 1'b1;
+      end
+      if (lane_candidate[i]) begin
+        first_any = '0;
+        first_any[i] = 1'b1;
+      end
+    end
+    next_lane = (|lane_after) ? first_after : first_any;
+  end
+
+  assign order_count_next = order_count_q + 2'(order_push) - 2'(order_pop);
+
+  always_comb begin
+    if (order_count_next == 2'd0) begin
+      source_next = {2'b00, next_lane};
+    end else if (order_pop) begin
+      source_next = (order_count_q == 2'd2) ? order_next_q : issue_source;
+    end else if (order_empty) begin
+      source_next = issue_source;
+    end else begin
+      source_next = w_source_q;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      order_count_q <= 2'd0;
+      w_source_q <= '0;
+    end else begin
+      order_count_q <= order_count_next;
+      w_source_q <= source_next;
+    end
+  end
+
+  // The second entry is written only while it is empty or moving to the head
+  always_ff @(posedge clk) begin
+    if (order_push) begin
+      order_next_q <= issue_source;
+    end
+  end
+
+  // VALIDS
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       aw_valid_q <= 1'b0;
-      w_wait_q <= 1'b0;
       w_valid_q <= 1'b0;
     end else begin
       aw_valid_q <= issue | (aw_valid_q & ~m_axi_awready);
-      w_wait_q <= issue | (w_wait_q & ~w_load);
       w_valid_q <= w_load | (w_valid_q & ~m_axi_wready);
     end
   end
@@ -318,8 +388,9 @@ module axi_master
   // DATA RESPONSE QUEUE
   // A lane's write enters the queue from registers in the cycle after its
   // issue, which keeps the entries and the count off the issue path. Its B
-  // response cannot come before its W beat, and the next issue is at least
-  // three cycles later, so the late entry and count are in time for both.
+  // response comes at least a cycle after its W beat, which leaves with its
+  // AW at the earliest, and the next issue is at least two cycles later, so
+  // the late entry and count are in time for both.
   logic       lane_issue;
   logic       push_q;
   logic [5:0] push_entry_q;                // domain, lane
@@ -512,10 +583,26 @@ module axi_master
   endproperty
   assert property (p_data_response_expected);
 
-  property p_issue_on_idle_channel;
-    @(posedge clk) disable iff (!rst_n || !checks_armed) issue |-> !aw_valid_q && !w_wait_q && !w_valid_q;
+  property p_issue_into_free_address;
+    @(posedge clk) disable iff (!rst_n || !checks_armed) issue |-> !aw_valid_q && !order_full;
   endproperty
-  assert property (p_issue_on_idle_channel);
+  assert property (p_issue_into_free_address);
+
+  property p_source_ordered_once;
+    @(posedge clk) disable iff (!rst_n || !checks_armed) order_push |-> !(|(issue_source & ordered));
+  endproperty
+  assert property (p_source_ordered_once);
+
+  property p_load_complete;
+    @(posedge clk) disable iff (!rst_n || !checks_armed) w_load |-> !w_valid_q && (|(w_source_q & source_complete));
+  endproperty
+  assert property (p_load_complete);
+
+  // The same-line compare is registered in time only because of this
+  property p_compare_before_complete;
+    @(posedge clk) disable iff (!rst_n || !checks_armed) !(|(line_opened & line_valid));
+  endproperty
+  assert property (p_compare_before_complete);
 
   property p_line_in_order;
     @(posedge clk) disable iff (!rst_n || !checks_armed) issue |-> !(|(grant[LANES-1:0] & line_blocked));
