@@ -374,7 +374,7 @@ other levels and the testbench rely on:
 
 - Updates to one MAC line merge in the acceptance order of their WRITEs. Arrival order at ``u_mac`` is not
   enough: a WRITE's update can wait for a fill in one lane's queue while a later WRITE to the same line,
-  sent to another lane once the first lane freed the line, arrives too. Each hint therefore takes a ticket
+  sent to another lane once the first lane has sent its ciphertext, arrives too. Each hint therefore takes a ticket
   of its way, and an update merges only when the way has served every earlier ticket (the protocol models'
   rules for the RTL, which are part of this specification).
 - Hints allocate in acceptance order. A hint that finds every way of its set pinned by pending updates waits
@@ -409,8 +409,8 @@ Ordering
 --------
 
 1. Two WRITEs to one line address are written to memory in acceptance order (ID 0), and the later MAC is the
-   one left in the slot. The later WRITE goes to the earlier one's lane while that lane holds the line, and
-   ``u_mac`` issues the lines of one address in their order of arrival.
+   one left in the slot. The later WRITE goes to the earlier one's lane until that lane has sent the earlier
+   line's ciphertext, and ``u_mac`` issues the lines of one address in their order of arrival.
 2. A KEY_LOAD waits until every earlier line has left the lanes, then writes the keys; later lines wait for
    it.
 3. A FLUSH of domain *d* completes after every earlier WRITE of any domain has its data acknowledged and, if
@@ -773,14 +773,19 @@ Changes after the freeze:
      - The placed wire of run M18, counted by the driving register, put the line slots' two halves and
        address first (264,000 of 800,000 um), and M18's router left most of its markers where lane 3's slot
        left its strip. Only one beat a lane now crosses the partition, and a line is complete in the same
-       cycle as before; the bench passes every run with the same figures.   * - The AXI master raises W as soon as a write's data are in, issues complete lines and writebacks only,
+       cycle as before; the bench passes every run with the same figures.
+   * - The AXI master raises W as soon as a write's data are in, issues complete lines and writebacks only,
        one every two cycles, with up to two writes waiting for W in AW order, and loads an idle channel's
        line for W in the cycle it issues it. A line waits while another lane holds an older line of its
-       address that is not yet issued.
-     - Items 1 and 2 of the report "Four RTL defects seen at the ports". W waited for the AW handshake,
+       address that is not yet issued. In the distributor a line matches its lane only until the lane has
+       sent its ciphertext, a line that matches no lane goes to a ready lane with the fewest headers and two
+       free header slots, and two hints may be on their way at once.
+     - Items 1, 2 and 4 of the report "Four RTL defects seen at the ports". W waited for the AW handshake,
        against AXI4 (A3.3.1), so a slave that raises ``AWREADY`` only after it has seen ``WVALID`` hung the
        engine. A line that still waited in ``u_mac`` after its lane had freed the header slot could be
        issued after a later WRITE's line of the same address in another lane, so memory kept the older
-       data while the MAC slot held the newer MAC. Item 4, input A: one write was open at a time, and a
-       lane's write opened on beat 0 held the channel until beat 1 came, so WRITEs to scattered lines
-       (a data write and a writeback each) ran at 9.0 to 9.3 cycles per line; they now run at 7.50.
+       data while the MAC slot held the newer MAC. One write was open at a time, and a lane's write opened
+       on beat 0 held the channel until beat 1 came, so WRITEs to scattered lines (a data write and a
+       writeback each) ran at 9.0 to 9.3 cycles per line; they now run at 7.50. WRITEs to 24 hot lines ran
+       at 7.99 to 8.17, the head waiting for a matched lane's header slot; they now run at 7.57 to 7.60,
+       still above the 7.5 of the target.

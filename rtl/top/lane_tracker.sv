@@ -16,6 +16,7 @@ module lane_tracker
   input  logic        fold_repeat,        // the queued packet's fold equals the head's
   output logic        addr_match,
   output logic        header_ready,       // header credit and link idle from the next cycle
+  output logic        header_spare,       // a second header slot is free from the next cycle
   input  logic        header_issue,
 
   // DATA
@@ -26,8 +27,10 @@ module lane_tracker
   // CREDIT PULSES FROM THE LANE
   input  logic        hdr_credit,
   input  logic        data_credit,
+  input  logic        line_sent,          // ciphertext beat 1 of the oldest unsent line left the lane
 
   output logic        drained,
+  output logic [2:0]  line_count,         // headers in the lane
   output logic [7:0]  write_count
 );
 
@@ -53,7 +56,12 @@ module lane_tracker
   logic [2:0]  issue_pointer;
   logic [2:0]  credit_pointer;
   logic [2:0]  data_pointer;
+  logic [2:0]  sent_pointer;
   logic [SLOTS-1:0] slot_valid;
+  logic [SLOTS-1:0] slot_valid_next;
+  logic [2:0]       lines_next;
+  logic [SLOTS-1:0] slot_sent;            // line's ciphertext has left the lane
+  logic [SLOTS-1:0] slot_leaving;
   logic [2:0]  data_pending;
   logic [1:0]  data_credits;
   logic [3:0]  link_reserved;
@@ -74,6 +82,9 @@ module lane_tracker
   // One slot per header in flight, in the lane's own header order. Equal
   // addresses always have equal folds, so a match on the fold never misses an
   // earlier line of the same address. A false match only costs lane balance.
+  // A slot stops matching once its ciphertext has left the lane, although the
+  // header stays until the MAC update is taken, because u_mac keeps the lines
+  // of one address in their order of arrival from there on.
   for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
     logic        slot_clk;
     logic [15:0] line_fold;
@@ -94,7 +105,9 @@ module lane_tracker
     assign slot_index[slot] = line_index;
     assign slot_push[slot]  = header_issue & (issue_pointer == 3'(slot));
     assign slot_pop[slot]   = hdr_credit & (credit_pointer == 3'(slot));
-    assign slot_equal[slot] = slot_valid[slot] & !slot_pop[slot] & (line_fold == compare_fold);
+    assign slot_leaving[slot] = line_sent & (sent_pointer == 3'(slot));
+    assign slot_equal[slot] = slot_valid[slot] & !slot_pop[slot] & !slot_sent[slot] & !slot_leaving[slot]
+                            & (line_fold == compare_fold);
     assign next_match[slot] = slot_push[slot] ? fold_repeat : slot_equal[slot];
   end
 
@@ -104,7 +117,8 @@ module lane_tracker
   // compared in its first head cycle instead, to keep the port off this path.
   // That cycle shares the comparators, since the queue was empty a cycle
   // earlier and a packet taken at its end also comes from the port. A slot
-  // that is credited back while the packet waits stops matching.
+  // that is credited back or sends its line while the packet waits stops
+  // matching.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       slot_match <= '0;
@@ -115,7 +129,7 @@ module lane_tracker
     end else if (refresh) begin
       slot_match <= slot_equal;
     end else begin
-      slot_match <= slot_match & ~slot_pop;
+      slot_match <= slot_match & ~slot_pop & ~slot_leaving;
     end
   end
 
@@ -124,12 +138,20 @@ module lane_tracker
   assign data_index   = slot_index[data_pointer];
   assign drained      = slot_valid == '0;
 
+  always_comb begin
+    line_count = '0;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      line_count = line_count + 3'(slot_valid[slot]);
+    end
+  end
+
   // RING POINTERS
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       issue_pointer  <= 3'd0;
       credit_pointer <= 3'd0;
       data_pointer   <= 3'd0;
+      sent_pointer   <= 3'd0;
     end else begin
       if (header_issue) begin
         issue_pointer <= ring_next(issue_pointer);
@@ -140,14 +162,19 @@ module lane_tracker
       if (data_grant) begin
         data_pointer <= ring_next(data_pointer);
       end
+      if (line_sent) begin
+        sent_pointer <= ring_next(sent_pointer);
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       slot_valid <= '0;
+      slot_sent  <= '0;
     end else begin
-      slot_valid <= (slot_valid | slot_push) & ~slot_pop;
+      slot_valid <= slot_valid_next;
+      slot_sent  <= (slot_sent | slot_leaving) & ~slot_push;
     end
   end
 
@@ -175,11 +202,22 @@ module lane_tracker
   // issue pointer is free unless it is valid and not credited back now.
   assign slot_free_next = !slot_valid[issue_pointer] | (hdr_credit & (credit_pointer == issue_pointer));
 
+  assign slot_valid_next = (slot_valid | slot_push) & ~slot_pop;
+
+  always_comb begin
+    lines_next = '0;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      lines_next = lines_next + 3'(slot_valid_next[slot]);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       header_ready <= 1'b1;
+      header_spare <= 1'b1;
     end else begin
       header_ready <= !header_issue & !data_grant & (link_reserved <= 4'd1) & slot_free_next;
+      header_spare <= lines_next <= 3'(SLOTS - 2);
     end
   end
 
@@ -213,6 +251,7 @@ module lane_tracker
       issue_needs_ready : assert (!header_issue || header_ready);
       grant_needs_request : assert (!data_grant || data_request);
       credit_needs_line : assert (!hdr_credit || slot_valid[credit_pointer]);
+      sent_once : assert (!line_sent || !slot_sent[sent_pointer]);
       data_credit_bounded : assert (!data_credit || (data_credits != 2'(LANE_DATA)) || data_grant);
     end
   end

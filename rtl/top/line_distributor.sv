@@ -25,6 +25,10 @@ module line_distributor
   input  logic [3:0]   line_hdr_credit,
   input  logic [3:0]   line_data_credit,
 
+  // CIPHERTEXT LINKS, SEEN ON THEIR WAY TO U_MAC
+  input  logic [3:0]   ct_valid,
+  input  logic [3:0]   ct_last,
+
   // HINTS
   output logic         hint_valid,
   input  logic         hint_ready,
@@ -147,9 +151,12 @@ module line_distributor
   // LANES
   logic [3:0]  lane_match;
   logic [3:0]  lane_header_ready;
+  logic [3:0]  lane_header_spare;
   logic [3:0]  lane_data_request;
   logic [5:0]  lane_data_index [LANES];
   logic [3:0]  lane_drained;
+  logic [2:0]  lane_line_count [LANES];
+  logic [3:0]  lane_fewest;               // lanes holding the fewest headers, a cycle old
   logic [7:0]  lane_write_count [LANES];
   logic [3:0]  header_choice;
   logic [3:0]  header_issue;
@@ -412,6 +419,18 @@ module line_distributor
   end
 
   // LANE CHOICE
+  // A transfer with ct_last is the last ciphertext beat of a lane's oldest
+  // unsent line. It is registered here, since the links cross from the lanes.
+  logic [3:0] lane_sent;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lane_sent <= '0;
+    end else begin
+      lane_sent <= ct_valid & ct_last;
+    end
+  end
+
   for (genvar lane = 0; lane < LANES; lane++) begin : g_tracker
     lane_tracker u_tracker (
       .clk          (clk),
@@ -426,20 +445,23 @@ module line_distributor
       .head_index   (head_index),
       .addr_match   (lane_match[lane]),
       .header_ready (lane_header_ready[lane]),
+      .header_spare (lane_header_spare[lane]),
       .header_issue (header_issue[lane]),
       .data_request (lane_data_request[lane]),
       .data_index   (lane_data_index[lane]),
       .data_grant   (data_grant[lane]),
       .hdr_credit   (line_hdr_credit[lane]),
       .data_credit  (line_data_credit[lane]),
+      .line_sent    (lane_sent[lane]),
       .drained      (lane_drained[lane]),
+      .line_count   (lane_line_count[lane]),
       .write_count  (lane_write_count[lane])
     );
   end
 
-  // A line whose address is still held by a lane goes to that lane, so two
-  // writes to one line leave the engine in acceptance order. The lanes compare
-  // a 16-bit fold of the address instead of all 56 bits to save area.
+  // A line whose address a lane holds and has not yet sent goes to that lane,
+  // so two writes to one line reach u_mac in acceptance order. The lanes
+  // compare a 16-bit fold of the address instead of all 56 bits to save area.
   assign next_fold   = next_addr[15:0] ^ next_addr[31:16] ^ next_addr[47:32] ^ {8'd0, next_addr[55:48]};
   assign queued_fold = queued_addr[15:0] ^ queued_addr[31:16] ^ queued_addr[47:32] ^ {8'd0, queued_addr[55:48]};
   assign fold_repeat  = queued_fold == head_fold;
@@ -457,7 +479,33 @@ module line_distributor
     end
   end
 
-  assign header_choice = (|lane_match) ? (lane_match & lane_header_ready) : round_robin(lane_header_ready, header_pointer);
+  // A line that matches no lane goes to a ready lane with two free header
+  // slots, the one holding the fewest headers where it can. The last slot of
+  // a lane is so kept for WRITEs to lines that it holds, and lanes that keep
+  // getting those take fewer new lines. The counts are compared a cycle
+  // ahead, off the issue path.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lane_fewest <= '1;
+    end else begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        lane_fewest[lane] <= 1'b1;
+        for (int other = 0; other < LANES; other++) begin
+          if (lane_line_count[other] < lane_line_count[lane]) begin
+            lane_fewest[lane] <= 1'b0;
+          end
+        end
+      end
+    end
+  end
+
+  logic [3:0] ready_spare;
+  logic [3:0] ready_fewest;
+
+  assign ready_spare   = lane_header_ready & lane_header_spare;
+  assign ready_fewest  = ready_spare & lane_fewest;
+  assign header_choice = (|lane_match) ? (lane_match & lane_header_ready)
+                       : round_robin((|ready_fewest) ? ready_fewest : ready_spare, header_pointer);
   assign header_issue  = {LANES{write_go}} & header_choice;
   assign header_lane   = lane_number(header_choice);
 
@@ -652,38 +700,69 @@ module line_distributor
 
   // HINT, FLUSH AND COMPLETION REGISTERS
   // HINT
-  // The hint is loaded with header beat 2, when its MAC line address is
-  // complete. A keyed WRITE is issued only when no earlier hint is still in
-  // the register or on its way to it, which allows one every five cycles.
-  // The link counts every valid cycle as a transfer, so the hint waits in the
-  // register until the ready seen two cycles ago allows a single valid cycle.
-  assign hint_load = mac_beat_valid & mac_beat_keyed;
-  assign hint_free = !hint_pending & !hint_valid & !(hash_beat_valid & hash_beat_keyed) & !hint_load;
-  assign hint_send = hint_pending & hint_ready_seen;
+  // The hint is made with header beat 2, when its MAC line address is
+  // complete, and waits in the output register or, behind it, in the spare
+  // register. A keyed WRITE is issued only while at most one other hint is
+  // in the registers or on its way to them, so two hints can be on their way
+  // at once. The link counts every valid cycle as a transfer, so a hint waits
+  // in the output register until the ready seen two cycles ago allows a
+  // single valid cycle. The register is free again in that cycle.
+  logic        hint_move;
+  logic        hint_direct;
+  logic        hint_to_spare;
+  logic        spare_full;
+  logic        spare_clk;
+  logic [57:0] spare_line_addr;
+  logic [3:0]  spare_domain;
+  logic [1:0]  spare_lane;
+  logic [1:0]  hints_held;
+
+  assign hint_load     = mac_beat_valid & mac_beat_keyed;
+  assign hint_move     = spare_full & !hint_pending;
+  assign hint_direct   = hint_load & !hint_pending & !spare_full;
+  assign hint_to_spare = hint_load & !hint_direct;
+  assign hints_held    = 2'(hash_beat_valid & hash_beat_keyed) + 2'(hint_load) + 2'(spare_full) + 2'(hint_pending);
+  assign hint_free     = hints_held < 2'd2;
+  assign hint_send     = hint_pending & hint_ready_seen;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       hint_pending    <= 1'b0;
       hint_valid      <= 1'b0;
       hint_ready_seen <= 1'b0;
+      spare_full      <= 1'b0;
     end else begin
-      hint_pending    <= hint_load | (hint_pending & !hint_send);
+      hint_pending    <= hint_direct | hint_move | (hint_pending & !hint_send);
       hint_valid      <= hint_send;
       hint_ready_seen <= hint_ready;
+      spare_full      <= hint_to_spare | (spare_full & !hint_move);
     end
+  end
+
+  clock_gate u_spare_gate (
+    .clk         (clk),
+    .enable      (hint_to_spare),
+    .test_enable (scan_en),
+    .gated_clk   (spare_clk)
+  );
+
+  always_ff @(posedge spare_clk) begin
+    spare_line_addr <= mac_beat_mac_line;
+    spare_domain    <= mac_beat_domain;
+    spare_lane      <= mac_beat_lane;
   end
 
   clock_gate u_hint_gate (
     .clk         (clk),
-    .enable      (hint_load),
+    .enable      (hint_direct | hint_move),
     .test_enable (scan_en),
     .gated_clk   (hint_clk)
   );
 
   always_ff @(posedge hint_clk) begin
-    hint_line_addr <= mac_beat_mac_line;
-    hint_domain    <= mac_beat_domain;
-    hint_lane      <= mac_beat_lane;
+    hint_line_addr <= hint_move ? spare_line_addr : mac_beat_mac_line;
+    hint_domain    <= hint_move ? spare_domain : mac_beat_domain;
+    hint_lane      <= hint_move ? spare_lane : mac_beat_lane;
   end
 
   // FLUSH
@@ -738,6 +817,8 @@ module line_distributor
   // CHECKS
   always_ff @(posedge clk) begin
     if (rst_n && checks_armed) begin
+      hint_has_room : assert (!hint_to_spare || !spare_full || hint_move);
+      new_line_leaves_a_slot : assert (!write_go || (|lane_match) || (|(header_choice & lane_header_spare)));
       key_beats_on_idle_links : assert (!key_sending || ((&lane_drained) && !low_beat_valid && !high_beat_valid));
     end
   end

@@ -219,6 +219,8 @@ module write_engine
     .line_data        (line_data),
     .line_hdr_credit  (line_hdr_credit),
     .line_data_credit (line_data_credit),
+    .ct_valid         (ct_valid),
+    .ct_last          (ct_last),
     .hint_valid       (hint_valid),
     .hint_ready       (hint_ready),
     .hint_line_addr   (hint_line_addr),
