@@ -374,9 +374,9 @@ other levels and the testbench rely on:
 
 - Updates to one MAC line merge in the acceptance order of their WRITEs. Arrival order at ``u_mac`` is not
   enough: a WRITE's update can wait for a fill in one lane's queue while a later WRITE to the same line,
-  sent to another lane once the first lane has sent its ciphertext, arrives too. Each hint therefore takes a ticket
-  of its way, and an update merges only when the way has served every earlier ticket (the protocol models'
-  rules for the RTL, which are part of this specification).
+  sent to another lane once the first lane has sent its ciphertext, arrives too. Each hint therefore takes
+  a ticket of its way, and an update merges only when the way has served every earlier ticket (the protocol
+  models' rules for the RTL, which are part of this specification).
 - Hints allocate in acceptance order. A hint that finds every way of its set pinned by pending updates waits
   outside the set pipeline and retries after each merge. An update that finds no allocated line waits in
   its own lane's queue and never blocks other lanes.
