@@ -186,7 +186,8 @@ A FLUSH of domain *d* completes after all of the following:
   written back and acknowledged;
 - every MAC writeback issued before that walk ended has been acknowledged.
 
-FLUSH completions leave in FLUSH order. Later packets are processed while a FLUSH waits. Its status is
+FLUSH completions leave in FLUSH order. Later packets are processed while a FLUSH waits, but while five
+FLUSHes wait, later WRITEs may stop at the head of the queue until the oldest completes. A FLUSH of *d* reports
 MEMORY_ERROR when errors were recorded against *d* after the previous FLUSH of *d* took its status. Errors
 count against *d* on a data write of *d*, on a writeback or fill of a line of *d*, and on any writeback of
 a shared line. A data write or writeback error is recorded when its response arrives, a fill error when an
