@@ -81,13 +81,13 @@
       "+test=flush_order",
       "+test=config",
       "+test=errors",
-      "+test=shared",
       "+test=backpressure",
       "+test=reset_core",
       "+test=reset_pt",
       "+test=reset_both",
       "+test=reset_start +verilator+rand+reset+2",
-      "+test=transmit"
+      "+test=throughput",
+      "+test=pending_ways"
     ]
   },
   "spec": "doc/plan.rst",

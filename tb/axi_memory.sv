@@ -41,6 +41,12 @@ module axi_memory (
   int stretch_min = 50;
   int stretch_max = 300;
   bit write_hold = 1'b0;                      // AW and W ready held low
+  bit address_hold = 1'b0;                    // AW ready held low
+  bit address_after_data = 1'b0;              // AW ready only while a W beat waits for its address
+  bit fill_hold = 1'b0;                       // AR ready held low
+  bit response_hold [16];                     // B responses of an ID held back
+  int read_latency_min = -1;                  // fills, when not negative
+  int read_latency_max = -1;
   logic [63:0] random_state = 64'h9e3779b97f4a7c15;
 
   // STATE
@@ -54,6 +60,7 @@ module axi_memory (
 
   logic [511:0] lines [logic [63:0]];
   response_t    aw_waiting [$];
+  logic [511:0] w_early [$];                  // W beats taken ahead of their AW
   response_t    b_queue [16][$];
   response_t    r_queue [16][$];
   response_t    b_current;
@@ -100,7 +107,7 @@ module axi_memory (
 
   function automatic int outstanding();
     int count;
-    count = aw_waiting.size() + int'(bvalid) + int'(rvalid);
+    count = aw_waiting.size() + w_early.size() + int'(bvalid) + int'(rvalid);
     for (int id = 0; id < 16; id++) count += b_queue[id].size() + r_queue[id].size();
     return count;
   endfunction
@@ -114,7 +121,9 @@ module axi_memory (
 
   function automatic longint response_due(input logic [63:0] addr, input logic [3:0] id, input bit read);
     longint due;
-    due = now + longint'(random_range(latency_min, latency_max)) + longint'(id_extra_latency[id]);
+    if (read && read_latency_min >= 0) due = now + longint'(random_range(read_latency_min, read_latency_max));
+    else due = now + longint'(random_range(latency_min, latency_max));
+    due += longint'(id_extra_latency[id]);
     if (read && read_extra_latency.exists({addr[63:6], 6'b0})) due += longint'(read_extra_latency[{addr[63:6], 6'b0}]);
     return due;
   endfunction
@@ -124,7 +133,7 @@ module axi_memory (
     int candidates [$];
     for (int id = 0; id < 16; id++) begin
       if (read && r_queue[id].size() > 0 && r_queue[id][0].due <= now) candidates.push_back(id);
-      if (!read && b_queue[id].size() > 0 && b_queue[id][0].due <= now) candidates.push_back(id);
+      if (!read && !response_hold[id] && b_queue[id].size() > 0 && b_queue[id][0].due <= now) candidates.push_back(id);
     end
     if (candidates.size() == 0) return -1;
     return candidates[random_range(0, candidates.size() - 1)];
@@ -142,6 +151,35 @@ module axi_memory (
     return !(ready_low_percent > 0 && random_range(0, 99) < ready_low_percent);
   endfunction
 
+  function automatic void defaults();
+    latency_min = 20;
+    latency_max = 100;
+    read_latency_min = -1;
+    read_latency_max = -1;
+    for (int i = 0; i < 16; i++) begin
+      id_extra_latency[i] = 0;
+      response_hold[i] = 1'b0;
+    end
+    read_extra_latency.delete();
+    write_error.delete();
+    read_error.delete();
+    ready_low_percent = 0;
+    stretch_start_percent = 0;
+    stretch_min = 50;
+    stretch_max = 300;
+    for (int i = 0; i < 3; i++) stretch_left[i] = 0;
+    write_hold = 1'b0;
+    address_hold = 1'b0;
+    address_after_data = 1'b0;
+    fill_hold = 1'b0;
+  endfunction
+
+  function automatic void queue_write(input response_t entry);
+    entry.due = response_due(entry.addr, entry.id, 1'b0);
+    if (b_queue[entry.id].size() > 0 && b_queue[entry.id][$].due > entry.due) entry.due = b_queue[entry.id][$].due;
+    b_queue[entry.id].push_back(entry);
+  endfunction
+
   initial begin
     awready = 1'b0;
     wready = 1'b0;
@@ -154,7 +192,10 @@ module axi_memory (
     rdata = '0;
     rresp = 2'd0;
     rlast = 1'b1;
-    for (int i = 0; i < 16; i++) id_extra_latency[i] = 0;
+    for (int i = 0; i < 16; i++) begin
+      id_extra_latency[i] = 0;
+      response_hold[i] = 1'b0;
+    end
     for (int i = 0; i < 3; i++) stretch_left[i] = 0;
   end
 
@@ -163,6 +204,7 @@ module axi_memory (
     now <= now + 1;
     if (!rst_n) begin
       aw_waiting.delete();
+      w_early.delete();
       for (int id = 0; id < 16; id++) begin
         b_queue[id].delete();
         r_queue[id].delete();
@@ -177,20 +219,28 @@ module axi_memory (
       int pick;
 
       // requests
+      // W beats pair with addresses in order, whichever of the two comes first.
       if (awvalid && awready) begin
         entry.id = awid;
         entry.addr = awaddr;
         entry.data = '0;
         entry.due = 0;
         entry.error = write_error.exists({awaddr[63:6], 6'b0});
-        aw_waiting.push_back(entry);
+        if (w_early.size() > 0) begin
+          entry.data = w_early.pop_front();
+          queue_write(entry);
+        end else begin
+          aw_waiting.push_back(entry);
+        end
       end
-      if (wvalid && wready && aw_waiting.size() > 0) begin
-        entry = aw_waiting.pop_front();
-        entry.data = wdata;
-        entry.due = response_due(entry.addr, entry.id, 1'b0);
-        if (b_queue[entry.id].size() > 0 && b_queue[entry.id][$].due > entry.due) entry.due = b_queue[entry.id][$].due;
-        b_queue[entry.id].push_back(entry);
+      if (wvalid && wready) begin
+        if (aw_waiting.size() > 0) begin
+          entry = aw_waiting.pop_front();
+          entry.data = wdata;
+          queue_write(entry);
+        end else begin
+          w_early.push_back(wdata);
+        end
       end
       if (arvalid && arready) begin
         entry.id = arid;
@@ -234,9 +284,10 @@ module axi_memory (
         end
       end
 
-      awready <= next_ready(0) && !write_hold;
+      awready <= next_ready(0) && !write_hold && !address_hold
+                 && !(address_after_data && w_early.size() == 0);
       wready <= next_ready(1) && !write_hold;
-      arready <= next_ready(2);
+      arready <= next_ready(2) && !fill_hold;
     end
   end
 

@@ -220,6 +220,13 @@ module write_engine_tb;
     return value;
   endfunction
 
+  // Both streams and the memory's start as in a run of that seed.
+  function automatic void reseed(input int value);
+    random_state = 64'h0123_4567_89ab_cdef ^ (64'(value) * 64'h9e37_79b9_7f4a_7c15);
+    pt_random_state = 64'hfedc_ba98_7654_3210 ^ (64'(value) * 64'hc2b2_ae3d_27d4_eb4f);
+    memory.seed(value);
+  endfunction
+
   function automatic logic [63:0] pt_random64();
     pt_random_state = pt_random_state ^ (pt_random_state << 13);
     pt_random_state = pt_random_state ^ (pt_random_state >> 7);
@@ -284,6 +291,7 @@ module write_engine_tb;
   int           flush_completed [16];
 
   transfer_t    aw_open [$];
+  logic [511:0] w_ahead [$];                    // W beats taken ahead of their AW
   transfer_t    b_open [16][$];
   transfer_t    r_open [16][$];
   int           error_responses = 0;
@@ -399,6 +407,7 @@ module write_engine_tb;
     other_expected.delete();
     bad_flush_expected.delete();
     aw_open.delete();
+    w_ahead.delete();
     for (int id = 0; id < 16; id++) begin
       b_open[id].delete();
       r_open[id].delete();
@@ -549,6 +558,33 @@ module write_engine_tb;
   longint probe_mac_cycle;
   int     data_beats = 0;
   longint data_beat_cycle [$];
+  longint write_accept_cycle [$];
+
+  // WRITE PAIRING
+  function automatic void pair_write(input transfer_t transfer, input logic [511:0] data);
+    bit matched;
+    if (transfer.id == 4'd0) begin
+      data_beats++;
+      data_beat_cycle.push_back(cycle);
+      matched = 1'b0;
+      for (int i = data_first_open; i < data_writes.size() && !matched; i++) begin
+        if (!data_writes[i].written && {2'b00, data_writes[i].line, 6'b0} == transfer.addr) begin
+          matched = 1'b1;
+          transfer.index = i;
+          data_writes[i].written = 1'b1;
+          if (data !== data_writes[i].data) begin
+            fail($sformatf("data line %h of WRITE tag %0d domain %0d: wrote %h, expected %h", data_writes[i].line,
+                           data_writes[i].tag, data_writes[i].domain, data, data_writes[i].data));
+          end
+        end
+      end
+      while (data_first_open < data_writes.size() && data_writes[data_first_open].written) data_first_open++;
+      if (!matched) fail($sformatf("data write to %h that no WRITE expects", transfer.addr));
+    end else begin
+      check_writeback(transfer.addr, data);
+    end
+    b_open[transfer.id].push_back(transfer);
+  endfunction
 
   // CORE MONITOR
   always @(posedge clk_core) begin
@@ -558,7 +594,6 @@ module write_engine_tb;
     logic [25:0]  cpl_now;
     transfer_t    transfer;
     completion_t  expected;
-    bit           matched;
     int           found_index;
 
     cycle++;
@@ -629,37 +664,17 @@ module write_engine_tb;
         transfer.addr = m_axi_awaddr;
         transfer.cycle = cycle;
         transfer.index = -1;
-        aw_open.push_back(transfer);
+        if (w_ahead.size() > 0) pair_write(transfer, w_ahead.pop_front());
+        else aw_open.push_back(transfer);
       end
 
-      // write data, paired with the oldest address
+      // write data, paired with the oldest address; a beat may come ahead of its address
       if (m_axi_wvalid && m_axi_wready) begin
         if (m_axi_wstrb != '1 || !m_axi_wlast) fail($sformatf("W strobe %h last %b", m_axi_wstrb, m_axi_wlast));
         if (aw_open.size() == 0) begin
-          fail("W beat ahead of its AW");
+          w_ahead.push_back(m_axi_wdata);
         end else begin
-          transfer = aw_open.pop_front();
-          if (transfer.id == 4'd0) begin
-            data_beats++;
-            data_beat_cycle.push_back(cycle);
-            matched = 1'b0;
-            for (int i = data_first_open; i < data_writes.size() && !matched; i++) begin
-              if (!data_writes[i].written && {2'b00, data_writes[i].line, 6'b0} == transfer.addr) begin
-                matched = 1'b1;
-                transfer.index = i;
-                data_writes[i].written = 1'b1;
-                if (m_axi_wdata !== data_writes[i].data) begin
-                  fail($sformatf("data line %h of WRITE tag %0d domain %0d: wrote %h, expected %h", data_writes[i].line,
-                                 data_writes[i].tag, data_writes[i].domain, m_axi_wdata, data_writes[i].data));
-                end
-              end
-            end
-            while (data_first_open < data_writes.size() && data_writes[data_first_open].written) data_first_open++;
-            if (!matched) fail($sformatf("data write to %h that no WRITE expects", transfer.addr));
-          end else begin
-            check_writeback(transfer.addr, m_axi_wdata);
-          end
-          b_open[transfer.id].push_back(transfer);
+          pair_write(aw_open.pop_front(), m_axi_wdata);
         end
       end
 
@@ -772,6 +787,7 @@ module write_engine_tb;
           probe_write_armed = 1'b1;
           probe_mac_armed = 1'b1;
         end
+        if (in_opcode == WRITE) write_accept_cycle.push_back(cycle);
         accept_packet(in_opcode, in_domain, in_addr, in_data);
       end
     end
@@ -937,12 +953,15 @@ module write_engine_tb;
 
   function automatic bit all_done();
     return send_queue.size() == 0 && !in_valid && flush_expected.size() == 0 && other_expected.size() == 0
-           && bad_flush_expected.size() == 0 && data_unacked == 0 && aw_open.size() == 0 && memory.outstanding() == 0;
+           && bad_flush_expected.size() == 0 && data_unacked == 0 && aw_open.size() == 0 && w_ahead.size() == 0
+           && memory.outstanding() == 0;
   endfunction
 
-  task automatic wait_done(input int limit);
+  // A stall is reported and left to the caller, which ends the run or resets the core and goes on.
+  task automatic wait_until_done(input int limit, output bit done);
     int waited;
     waited = 0;
+    done = 1'b1;
     @(negedge clk_core);
     while (!all_done()) begin
       @(negedge clk_core);
@@ -952,6 +971,29 @@ module write_engine_tb;
                        limit, send_queue.size(), flush_expected.size(), other_expected.size(), data_unacked,
                        memory.outstanding()));
         if (flush_expected.size() > 0) fail($sformatf("oldest FLUSH waiting: tag %0d domain %0d", flush_expected[0].tag, flush_expected[0].domain));
+        done = 1'b0;
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_done(input int limit);
+    bit done;
+    wait_until_done(limit, done);
+    if (!done) finish_run();
+  endtask
+
+  // Every queued packet accepted
+  task automatic wait_sent(input int limit);
+    int waited;
+    waited = 0;
+    @(negedge clk_core);
+    while (send_queue.size() > 0 || in_valid) begin
+      @(negedge clk_core);
+      waited++;
+      if (waited == limit) begin
+        fail($sformatf("%0d packets still to send after %0d cycles, in_ready %b", send_queue.size() + int'(in_valid),
+                       limit, in_ready));
         finish_run();
       end
     end
@@ -1062,29 +1104,137 @@ module write_engine_tb;
   endtask
 
   // TESTS
+  // Every seed starts from a core reset, and the figure is the worst seed's.
+  int workload_seeds = 4;
+
   task automatic test_workload();
-    int writes;
-    int first;
+    int  writes;
+    int  first;
     real per_line;
+    real worst;
     writes = 600;
-    memory.latency_min = 20;
-    memory.latency_max = 100;
-    pt_valid_percent = 50;
-    for (int domain = 1; domain <= 4; domain++) configure(domain, 0);
-    wait_done(2000);
-    data_beats = 0;
-    data_beat_cycle.delete();
-    for (int i = 0; i < writes; i++) begin
-      send_write(random_range(0, 4), 56'(random_range(0, 4095)));
-    end
-    wait_done(20000);
     first = 100;
-    if (data_beat_cycle.size() < writes) begin
-      fail($sformatf("%0d data writes seen of %0d", data_beat_cycle.size(), writes));
-      return;
+    worst = 0.0;
+    pt_valid_percent = 50;
+    for (int round = 0; round < workload_seeds; round++) begin
+      if (round > 0) core_reset(1'b0);
+      reseed(seed + round);
+      memory.defaults();
+      for (int domain = 1; domain <= 4; domain++) configure(domain, 0);
+      wait_done(2000);
+      data_beat_cycle.delete();
+      for (int i = 0; i < writes; i++) begin
+        send_write(random_range(1, 4), 56'(random_range(0, 4095)));
+      end
+      wait_done(20000);
+      if (data_beat_cycle.size() < writes) begin
+        fail($sformatf("%0d data writes seen of %0d", data_beat_cycle.size(), writes));
+        return;
+      end
+      per_line = real'(data_beat_cycle[writes - 1] - data_beat_cycle[first - 1]) / real'(writes - first);
+      $display("workload seed %0d: %0.2f cycles per line", seed + round, per_line);
+      if (per_line > worst) worst = per_line;
+      finish_test();
     end
-    per_line = real'(data_beat_cycle[writes - 1] - data_beat_cycle[first - 1]) / real'(writes - first);
-    $display("FIGURE cycles_per_line %0.2f", per_line);
+    $display("FIGURE cycles_per_line %0.2f", worst);
+  endtask
+
+  // STREAMS OF WRITES AT FULL RATE
+  // Cycles per line between two acceptances, counted from the start of the stream.
+  function automatic real accept_rate(input int first, input int last);
+    return real'(write_accept_cycle[last - 1] - write_accept_cycle[first - 1]) / real'(last - first);
+  endfunction
+
+  int throughput_seeds = 3;
+
+  task automatic test_throughput();
+    real         per_line;
+    real         worst_scattered;
+    real         worst_hot;
+    logic [55:0] window;
+    logic [55:0] hot_lines [24];
+    bit          fresh;
+    worst_scattered = 0.0;
+    worst_hot = 0.0;
+
+    // random lines below 2^40, so that every hint misses and evicts, memory answering at once
+    for (int round = 0; round < throughput_seeds; round++) begin
+      core_reset(1'b0);
+      reseed(seed + round);
+      memory.defaults();
+      memory.latency_min = 0;
+      memory.latency_max = 0;
+      configure(1, 0);
+      wait_done(2000);
+      write_accept_cycle.delete();
+      for (int i = 0; i < 1200; i++) send_write(1, {16'h0, random64()[39:0]});
+      wait_done(30000);
+      per_line = accept_rate(200, 1000);
+      $display("throughput scattered lines, seed %0d: %0.2f cycles per line", seed + round, per_line);
+      if (per_line > worst_scattered) worst_scattered = per_line;
+      finish_test();
+    end
+
+    // 24 lines of one 4,096-line window, domains 1 and 2
+    for (int round = 0; round < throughput_seeds; round++) begin
+      core_reset(1'b0);
+      reseed(seed + round);
+      memory.defaults();
+      memory.latency_min = 2;
+      memory.latency_max = 8;
+      memory.read_latency_min = 10;
+      memory.read_latency_max = 20;
+      configure(1, 0);
+      configure(2, 0);
+      wait_done(2000);
+      window = {random64()[55:12], 12'h000} & 56'h00ff_ffff_ffff;
+      for (int k = 0; k < 24; k++) begin
+        do begin
+          hot_lines[k] = window | 56'(random_range(0, 4095));
+          fresh = 1'b1;
+          for (int j = 0; j < k; j++) if (hot_lines[j] == hot_lines[k]) fresh = 1'b0;
+        end while (!fresh);
+      end
+      write_accept_cycle.delete();
+      for (int i = 0; i < 1600; i++) send_write(random_range(1, 2), hot_lines[random_range(0, 23)]);
+      wait_done(30000);
+      per_line = accept_rate(200, 1400);
+      $display("throughput 24 lines, seed %0d: %0.2f cycles per line", seed + round, per_line);
+      if (per_line > worst_hot) worst_hot = per_line;
+      finish_test();
+    end
+
+    $display("throughput worst: %0.2f cycles per line on scattered lines, %0.2f on 24 lines", worst_scattered, worst_hot);
+    if (worst_scattered > 7.5) fail($sformatf("scattered lines: %0.2f cycles per line, over 7.5", worst_scattered));
+    if (worst_hot > 7.5) fail($sformatf("24 lines in one window: %0.2f cycles per line, over 7.5", worst_hot));
+  endtask
+
+  // TICKET TABLE FULL
+  // Each round puts 24 MAC lines in 24 sets, so that with their fills held every entry of the ticket table is
+  // taken, lowest first, in the order of the lines. Four of the lines get a second WRITE, so those entries
+  // count two tickets. Even rounds send the second WRITE right behind the first, odd rounds after all 24.
+  task automatic test_pending_ways();
+    logic [55:0] line;
+    memory.latency_min = 10;
+    memory.latency_max = 40;
+    configure(1, 0);
+    wait_done(2000);
+    for (int round = 0; round < 6; round++) begin
+      memory.fill_hold = 1'b1;
+      for (int k = 0; k < 24; k++) begin
+        line = 56'h8000 * 56'(round + 1) + 56'(8 * k);
+        send_write(1, line);
+        if (k % 6 == round && round % 2 == 0) send_write(1, line + 1);
+      end
+      for (int k = 0; k < 24; k++) begin
+        line = 56'h8000 * 56'(round + 1) + 56'(8 * k);
+        if (k % 6 == round && round % 2 == 1) send_write(1, line + 1);
+      end
+      wait_sent(2000);
+      wait_cycles(150);
+      memory.fill_hold = 1'b0;
+      wait_done(4000);
+    end
     finish_test();
   endtask
 
@@ -1188,6 +1338,9 @@ module write_engine_tb;
     wait_done(3000);
     memory.read_extra_latency.delete();
     finish_test();
+
+    // write counts far past a waiting FLUSH
+    step_flush_behind_writes();
   endtask
 
   task automatic test_config();
@@ -1225,6 +1378,9 @@ module write_engine_tb;
       end
     end
     wait_done(8000);
+
+    // domains 1 and 2 on one MAC region
+    shared_steps();
     finish_test();
   endtask
 
@@ -1332,7 +1488,7 @@ module write_engine_tb;
     finish_test();
   endtask
 
-  task automatic test_shared();
+  task automatic shared_steps();
     logic [63:0] mac_line;
     memory.latency_min = 20;
     memory.latency_max = 100;
@@ -1373,7 +1529,6 @@ module write_engine_tb;
     send_flush(1);
     wait_quiet(20);
     check_mac_line(mac_line, "after FLUSH of domain 1, second line");
-    finish_test();
   endtask
 
   task automatic random_traffic(input int count, input int last_domain);
@@ -1391,6 +1546,106 @@ module write_engine_tb;
       else if (choice < 95) send(4'(random_range(5, 15)), 4'(domain), 56'h0, PAYLOAD_RANDOM, 64'h0);
       else send_write(0, 56'(random_range(0, 2047)));
     end
+  endtask
+
+  // STEPS FROM A CORE RESET
+  // Each ends by itself after a stall, so that the steps behind it still run.
+  task automatic fresh_core();
+    core_reset(1'b0);
+    memory.defaults();
+    gap_percent = 0;
+    cpl_ready_mode = 0;
+    data_beats = 0;
+  endtask
+
+  // A legal slave that raises AWREADY only once it has taken the W beat of the address
+  task automatic step_address_after_data();
+    bit done;
+    fresh_core();
+    memory.latency_min = 1;
+    memory.latency_max = 5;
+    memory.address_after_data = 1'b1;
+    configure(1, 0);
+    for (int i = 0; i < 40; i++) send_write(i % 2, 56'h1000 + 56'(i));
+    send_flush(1);
+    wait_until_done(3000, done);
+    if (!done) begin
+      fail($sformatf("slave with AWREADY after WVALID: awvalid %b wvalid %b, %0d of 40 data writes taken",
+                     m_axi_awvalid, m_axi_wvalid, data_beats));
+      return;
+    end
+    finish_test();
+    $display("slave with AWREADY after WVALID: %0d data writes taken", data_beats);
+  endtask
+
+  // Two WRITEs to one line far apart, the first one's data held in the engine by a low AWREADY. The lanes
+  // that the two take move on with every round. In the second half a FLUSH leads each round, so that a
+  // writeback is the write open on AW when AWREADY rises and the master's round robin starts from lane 0.
+  task automatic step_same_line_held();
+    logic [55:0] line;
+    bit          done;
+    int          errors_before;
+    line = 56'h250_5000;
+    fresh_core();
+    memory.latency_min = 0;
+    memory.latency_max = 0;
+    configure(1, 0);
+    wait_done(2000);
+    for (int round = 1; round <= 16; round++) begin
+      errors_before = fail_count;
+      memory.address_hold = 1'b1;
+      if (round > 8) send_flush(1);
+      send_write(1, line + 56'h64);
+      send_write(1, line);
+      wait_sent(1000);
+      wait_cycles(100);
+      send_write(1, line);
+      wait_sent(1000);
+      wait_cycles(200);
+      memory.address_hold = 1'b0;
+      wait_until_done(3000, done);
+      if (!done || fail_count != errors_before) begin
+        fail($sformatf("two WRITEs to line %h with AWREADY held: round %0d of 16%s", line, round,
+                       round > 8 ? ", behind a FLUSH" : ""));
+        return;
+      end
+    end
+    finish_test();
+    $display("two WRITEs to one line with AWREADY held: 16 rounds in order");
+  endtask
+
+  // A FLUSH held behind another while its lanes' write counts run more than 128 past its own
+  task automatic step_flush_behind_writes();
+    bit done;
+    fresh_core();
+    memory.latency_min = 0;
+    memory.latency_max = 0;
+    configure(1, 0);
+    configure(2, 0);
+    for (int k = 0; k < 32; k++) send_write(2, 56'h5000 + 56'(k));
+    send_write(1, 56'h9_0000);
+    wait_done(3000);
+    memory.response_hold[1] = 1'b1;
+    send_flush(1);
+    send_flush(2);
+    for (int i = 0; i < 600; i++) send_write(2, 56'h5000 + 56'(random_range(0, 31)));
+    wait_sent(8000);
+    for (int waited = 0; data_unacked > 0; waited++) begin
+      if (waited == 2000) begin
+        fail($sformatf("%0d data writes unacknowledged 2000 cycles after the last WRITE", data_unacked));
+        return;
+      end
+      @(negedge clk_core);
+    end
+    wait_cycles(300);
+    memory.response_hold[1] = 1'b0;
+    wait_until_done(5000, done);
+    if (!done) begin
+      fail("FLUSH behind 600 later WRITEs of its domain: not complete 5000 cycles after the ID 1 responses were released");
+      return;
+    end
+    finish_test();
+    $display("FLUSH behind 600 later WRITEs: complete");
   endtask
 
   task automatic test_backpressure();
@@ -1449,6 +1704,10 @@ module write_engine_tb;
     random_traffic(300, 6);
     wait_done(30000);
     finish_test();
+
+    // legal slaves and same-line order
+    step_address_after_data();
+    step_same_line_held();
   endtask
 
   task automatic test_reset_core();
@@ -1475,6 +1734,7 @@ module write_engine_tb;
   endtask
 
   task automatic test_reset_pt();
+    transmit_steps();
     memory.latency_min = 20;
     memory.latency_max = 100;
     pt_valid_percent = 60;
@@ -1607,7 +1867,7 @@ module write_engine_tb;
     if (!pt_first_beat_seen) fail("no transmit beat checked at e3 of the second reset");
   endtask
 
-  task automatic test_transmit();
+  task automatic transmit_steps();
     pt_valid_percent = 60;
     wait_cycles(2000);
     pt_valid_percent = 100;
@@ -1632,29 +1892,33 @@ module write_engine_tb;
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
-    random_state = random_state ^ (64'(seed) * 64'h9e37_79b9_7f4a_7c15);
-    pt_random_state = pt_random_state ^ (64'(seed) * 64'hc2b2_ae3d_27d4_eb4f);
-    memory.seed(seed);
+    reseed(seed);
     for (int d = 0; d < 16; d++) begin
       last_flush_status[d] = 2'd0;
       flush_completed[d] = 0;
     end
     model_reset();
     check_vectors();
+    case (test_name)
+      "workload":     watchdog_cycles = 80000;
+      "backpressure": watchdog_cycles = 60000;
+      "throughput":   watchdog_cycles = 100000;
+      default:        watchdog_cycles = 40000;
+    endcase
     if (test_name != "reset_start") start(8);
     case (test_name)
       "workload":     test_workload();
+      "throughput":   test_throughput();
       "latency":      test_latency();
       "flush_order":  test_flush_order();
       "config":       test_config();
       "errors":       test_errors();
-      "shared":       test_shared();
+      "pending_ways": test_pending_ways();
       "backpressure": test_backpressure();
       "reset_core":   test_reset_core();
       "reset_pt":     test_reset_pt();
       "reset_both":   test_reset_both();
       "reset_start":  test_reset_start();
-      "transmit":     test_transmit();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
