@@ -1235,6 +1235,22 @@ module write_engine_tb;
       memory.fill_hold = 1'b0;
       wait_done(4000);
     end
+
+    // A stream of groups of WRITEs: one to a MAC line not cached, whose fill takes 400 to 600 cycles, two to
+    // some of 32 cached MAC lines, and in every other group a second WRITE to the first MAC line. The ticket
+    // table stays full, so a hint waits for every entry that is freed and takes it again at once. The cached
+    // lines are in sets 40 to 63, apart from the others, so that they stay cached.
+    for (int k = 0; k < 32; k++) send_write(1, 56'(8 * (40 + k % 24 + 64 * (k / 24))));
+    wait_done(4000);
+    memory.read_latency_min = 400;
+    memory.read_latency_max = 600;
+    for (int group = 0; group < 300; group++) begin
+      line = 56'(8 * (64 * (256 + group) + group % 40));
+      send_write(1, line);
+      for (int k = 2 * group; k < 2 * group + 2; k++) send_write(1, 56'(8 * (40 + k % 24 + 64 * ((k / 24) % 2)) + group % 8));
+      if (group % 2 == 0) send_write(1, line + 1);
+    end
+    wait_done(30000);
     finish_test();
   endtask
 
