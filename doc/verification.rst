@@ -13,13 +13,16 @@ The bench has five parts around the single instance ``dut``:
 - a scoreboard that replays each accepted packet, in acceptance order, against its own state of keys, MAC
   bases and packet numbers, and records the data write, the MAC and the completion that the packet must
   produce;
-- ``axi_memory``, the AXI partner, with random latency (20 to 100 cycles by default), responses in issue order
-  within an ID and in random order across IDs, per-address error responses and extra read latency, random
-  or long low stretches of ``awready``, ``wready`` and ``arready``, and a hold of ``awready`` and ``wready``
-  that the test sets and clears;
-- a monitor of every port on ``clk_core``, which pairs W beats with AW transfers, matches responses to
-  transfers and checks completions, with a model of the core reset's two-flop synchronizer and the register
-  stage behind it;
+- ``axi_memory``, the AXI partner, with random latency (20 to 100 cycles by default, and optionally another
+  range for fills), responses in issue order within an ID and in random order across IDs, per-address error
+  responses and extra read latency, random or long low stretches of ``awready``, ``wready`` and ``arready``,
+  and holds that the test sets and clears: ``awready`` and ``wready`` together, ``awready`` alone,
+  ``arready``, and the B responses of one ID. It takes a W beat ahead of its address and pairs beats with
+  addresses in order. In one mode it raises ``awready`` only while it holds a W beat whose address has not
+  come, a slave that AXI4 allows (it may wait for WVALID before asserting AWREADY);
+- a monitor of every port on ``clk_core``, which pairs W beats with AW transfers in order, whichever comes
+  first, matches responses to transfers and checks completions, with a model of the core reset's two-flop
+  synchronizer and the register stage behind it;
 - a reference pipeline of the transmit bus on ``clk_pt``, two register stages behind a two-flop model of the
   reset synchronizer.
 
@@ -45,7 +48,8 @@ Checks
      - Rule
    * - data lines
      - each ID 0 write goes to ``L x 64`` and carries the expected ciphertext (plaintext in domain 0); writes
-       to one address come in acceptance order; no write appears that no WRITE expects
+       to one address come in acceptance order, so a later WRITE's data in the earlier one's place fails; no
+       write appears that no WRITE expects
    * - MAC lines at the end
      - after a FLUSH of every domain, each MAC line touched since the reset equals its memory contents before
        the first write with every written slot replaced by the last MAC for it (byte 7 of the slot zero)
@@ -62,7 +66,7 @@ Checks
        FLUSHes of domains 0 to 11 in order, all others in order among themselves, nothing extra
    * - AXI fields
      - ``AWLEN`` and ``ARLEN`` 0, size 6, burst 1, ``WSTRB`` all ones, ``WLAST`` 1, line-aligned addresses,
-       AW IDs 0 and 1, AR ID 2, no W beat ahead of its AW
+       AW IDs 0 and 1, AR ID 2
    * - handshakes
      - AW, W, AR and completion valids stay high with their payload until ready, through r3 of a core reset
        as well
@@ -83,9 +87,12 @@ Runs
 ----
 
 Each run is one plusargs entry ``+test=NAME`` (``+seed=N`` changes the random streams). ``+period_ns`` sets
-the period of ``clk_core``; ``clk_pt`` runs at 0.8333 ns. A watchdog ends a run at 40,000 core cycles. Runs
-are kept to a few thousand cycles because gate-level and mutant runs repeat them; the workload needs about
-4,500 cycles at the target rate.
+the period of ``clk_core``; ``clk_pt`` runs at 0.8333 ns. A watchdog ends a run at 40,000 core cycles, or at
+60,000 (backpressure), 80,000 (workload) and 100,000 (throughput). The sign-off command allows twelve runs,
+so steps that need a fresh engine start from a core reset inside a run. Such a step ends by itself when the
+engine stalls, with the state of the engine in the message, and the steps behind it still run. Runs are kept
+short because gate-level and mutant runs repeat them. On the RTL of this revision the twelve runs take about
+20 s of simulation together, of which the throughput run takes 8 s.
 
 The reset_start run also takes ``+verilator+rand+reset+2``, so every register, SRAM word and bench variable
 without an initial value starts at random. The run fails if a variable that the bench leaves uninitialised
@@ -98,8 +105,16 @@ reads zero, because that means the run started from zeros.
    * - Run
      - Covers
    * - workload
-     - 600 random WRITEs over domains 0 to 4 and 4,096 line addresses with random AXI latency and response
-       order, transmit traffic; prints ``cycles_per_line``
+     - 600 random WRITEs over keyed domains 1 to 4 and 4,096 line addresses with random AXI latency and
+       response order, transmit traffic, then a FLUSH of every domain and the final check; repeated for seeds
+       N to N + 3, each from a core reset; prints ``cycles_per_line``
+   * - throughput
+     - streams of WRITEs offered back to back with every ready high, each from a core reset and repeated for
+       seeds N to N + 2: 1,200 WRITEs of domain 1 to random lines below 2^40 with memory answering at once, so
+       that every hint misses and, once the sets are full, evicts a dirty MAC line; 1,600 WRITEs of domains
+       1 and 2 at random to 24 lines in one window of 4,096 lines, with writes answered in 2 to 8 cycles and
+       fills in 10 to 20. Prints each seed's cycles per line between the 200th and the 1,000th (1,400th)
+       acceptance and fails when the worst seed of either stream is over 7.5
    * - latency
      - one WRITE on an idle engine with memory answering in 2 cycles, then a WRITE to the same MAC line and a
        FLUSH; prints ``write_latency_cycles`` and ``mac_latency_cycles``
@@ -108,21 +123,26 @@ reads zero, because that means the run started from zeros.
        domain-0 WRITE to the same line behind it; slow writebacks (300 more cycles on ID 1) with an eviction
        right before a FLUSH; FLUSHes between WRITEs to one MAC line; five WRITEs to one cache set with a 32 KB
        stride then FLUSH; ten WRITEs to each of four lines whose fills take 600 more cycles, so that MAC
-       updates back up into every lane; two WRITEs to one line whose first MAC waits for a slow fill
+       updates back up into every lane; two WRITEs to one line whose first MAC waits for a slow fill. Then,
+       from a core reset with memory answering at once: 32 WRITEs of domain 2 to lines 0x5000 to 0x501F and
+       one of domain 1 to line 0x90000, all answered; the B responses of ID 1 held; FLUSH of domain 1 and
+       FLUSH of domain 2; 600 WRITEs of domain 2 to those 32 lines, all written and acknowledged; the ID 1
+       responses released 300 cycles later. Both FLUSHes must complete within 5,000 cycles, so the per-lane
+       write counts run about 150 past the second FLUSH's counts while it waits
    * - config
      - KEY_LOAD and REG_WRITE among WRITEs of the same and other domains, key reload, MAC_BASE moved while
        earlier lines are in flight, rewrites of one line across a key change; then each keyed domain 1 to 11
        loaded with a hash key H and again with its complement, two WRITEs under each, so that every bit of
-       every domain's H is used at 0 and at 1
+       every domain's H is used at 0 and at 1; then the steps below for shared MAC lines
+   * - (config, shared steps)
+     - domains 1 and 2 with one MAC_BASE writing slots of one MAC line, one slot rewritten by the other domain,
+       a clean line updated by the other domain, FLUSH of either domain; memory is compared after each FLUSH
    * - errors
      - every request error (opcodes 0, 5 and 15, domains 11 unkeyed and 12 to 15, FLUSH of domain 13,
        KEY_LOAD and REG_WRITE to domains 0, 12 and 14, register indexes 1 and 0xff); error responses on
        data writes (keyed and domain 0), on the fills of 24 MAC lines of domain 4 (after which every other
        domain's FLUSH must report OK), on writebacks of four lines evicted from one set, and on the writeback
        of a line shared by domains 8 and 9, then reported to every domain
-   * - shared
-     - domains 1 and 2 with one MAC_BASE writing slots of one MAC line, one slot rewritten by the other domain,
-       a clean line updated by the other domain, FLUSH of either domain; memory is compared after each FLUSH
    * - backpressure
      - with ``cpl_ready`` held low, eight FLUSHes and then 120 REG_WRITEs, FLUSHes, request errors and
        WRITEs, which must leave ``in_valid`` waiting with ``in_ready`` low after 1,000 cycles and complete once
@@ -130,15 +150,23 @@ reads zero, because that means the run started from zeros.
        its six line slots with domain-0 lines around one keyed line and one more keyed line waits for a slot;
        then 300 random packets of every kind with 40% gaps on ``in_valid``, ``cpl_ready``
        low for 100 to 400 cycles at a time, ``awready``, ``wready`` and ``arready`` low for 50 to 300 cycles at
-       a time and 20% of other cycles, transmit traffic
+       a time and 20% of other cycles, transmit traffic. Then two steps from a core reset: a slave that raises
+       ``awready`` only while it holds a W beat without its address, with B responses in 1 to 5 cycles, under
+       KEY_LOAD and REG_WRITE of domain 1, 40 WRITEs alternately of domains 0 and 1 to lines 0x1000 to 0x1027
+       and a FLUSH of domain 1, which must all complete within 3,000 cycles; and 16 rounds, with memory
+       answering at once and ``awready`` held low, of a WRITE of domain 1 to line 0x2505064, one to line
+       0x2505000 in the next cycle, a third to 0x2505000 100 cycles later and ``awready`` raised 200 cycles
+       after that. The two writes to 0x2505000 go to different lanes, because the first lane has freed the
+       line's header slot, and must reach memory in acceptance order. The last eight rounds start with a
+       FLUSH of domain 1, so that a writeback is the write open on AW when ``awready`` rises
    * - reset_core
      - two core resets of minimum length in mid-traffic (the run fails if nothing is in flight), each with a
        KEY_LOAD offered through it and taken at e4, then a WRITE of a domain keyed before the reset (request
        error) and a WRITE whose MAC lands at MAC_BASE 0, then traffic to a final check; transmit traffic is
        checked throughout
    * - reset_pt
-     - two transmit resets of minimum length in mid-traffic with a beat at e3; core traffic continues and is
-       checked
+     - the transmit bus alone at 60%, 100% and 10% valid, then two transmit resets of minimum length in
+       mid-traffic with a beat at e3; core traffic continues and is checked
    * - reset_both
      - both resets together at a random point in mid-traffic, then a sweep of core resets (with the transmit
        reset) starting 0 to 5 cycles after a WRITE is offered, 0 to 3 cycles after the first ``m_axi_awvalid``
@@ -148,14 +176,23 @@ reads zero, because that means the run started from zeros.
      - both resets at the minimum length from a random power-up state, a KEY_LOAD taken at e4 and a
        transmit beat taken at e3, then a WRITE of an unkeyed domain (request error) and WRITEs and a FLUSH
        with MAC_BASE 0; both resets again in mid-traffic, then traffic to a final check
-   * - transmit
-     - the transmit bus alone at 60%, 100% and 10% valid
+   * - pending_ways
+     - six rounds, each of 24 WRITEs of domain 1 to 24 MAC lines in sets 0 to 23 with ``arready`` held low
+       until 150 cycles after the last is taken, four of the lines with a second WRITE to another slot (right
+       behind the first in even rounds, after all 24 in odd rounds); then 32 MAC lines in sets 40 to 63 made
+       cached, and a stream of 200 groups, each a WRITE to a MAC line not cached whose fill takes 200 to 300
+       cycles, two WRITEs to cached lines and, in every other group, a second WRITE to the first MAC line. The
+       stream is meant to keep the ticket table full (24 ways with pending updates) with hints waiting for
+       each entry that is freed. The bench cannot see the table, so the issued-gate mutants under Mutants are
+       the evidence that every entry is reached with two tickets open
 
 Figures
 -------
 
 - ``cycles_per_line`` (workload) is the number of cycles between the 100th and the 600th ID 0 write data
-  handshake divided by 500, with the ingress queue kept full.
+  handshake divided by 500, with the ingress queue kept full. Each of the four seeds is measured alone, and
+  the run prints the worst as the figure, after a line for each seed. Every line is keyed, so each one takes
+  the round units, a key read and a MAC.
 - ``write_latency_cycles`` (latency) counts edges from the WRITE's acceptance to the first edge at which
   ``m_axi_wvalid`` is high, with ``awready`` and ``wready`` high. The larger of the cold and the cache-hit
   WRITE is printed.
@@ -164,12 +201,38 @@ Figures
   by a FLUSH. The figure is the first edge with ``m_axi_awvalid`` high for that MAC line's writeback, less 8,
   less the acceptance edge of the WRITE. With 2-cycle responses the data are acknowledged before the merge.
 
-The workload does not print the latency figures.
+The workload does not print the latency figures. The throughput run prints its rates as plain lines, not as
+a figure, and fails on them itself.
+
+Figures on the RTL of this revision (seed 1):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Seeds
+     - Cycles per line
+     - Worst
+   * - workload
+     - 1, 2, 3, 4
+     - 8.89, 8.72, 9.30, 9.51
+     - 9.51
+   * - throughput, random lines below 2^40
+     - 1, 2, 3
+     - 8.84, 9.46, 9.12
+     - 9.46
+   * - throughput, 24 lines in one window
+     - 1, 2, 3
+     - 8.10, 8.02, 7.97
+     - 8.10
 
 Not covered
 -----------
 
-- Wrap of the 16-bit packet number and of the 8-bit per-lane write counts (runs stay under 1,000 packets).
+- Wrap of the 16-bit packet number (runs stay under 2,000 packets between core resets). The 8-bit per-lane
+  write counts wrap in the throughput run, 1,200 WRITEs from a reset before its FLUSHes.
+- The interface note's limit on W beats ahead of AW transfers is not checked, since the monitor and the
+  memory model accept a W beat ahead of its address as AXI4 does.
 - No run aims at a staging SRAM full of 64 lines as distinct from 32 staged headers; both lower ``in_ready``
   alike at the port.
 - Scan shift and the four-state reset check, which have their own scripts.
@@ -220,7 +283,10 @@ of this revision.
      - 0
 
 The partitions' figures were taken before the hold check was carried through r3 of a core reset. That change
-adds a check and drives nothing new, so it cannot move them.
+adds a check and drives nothing new, so it cannot move them. All three were taken with the earlier set of
+runs, in which shared and transmit were runs of their own and the workload sent a fifth of its lines in
+domain 0. The present runs drive everything that those did, and more, but the coverage check has not been
+run on them.
 
 The lane's bench instantiates the whole engine around the lanes, so it needs the model of the top's staging
 SRAM: a ``[[macro]]`` entry for ``fakeram7_64x256`` in the lane's configuration, with ``sram_64x256.sv``
@@ -231,7 +297,7 @@ What the runs reach:
 
 - The workload, backpressure, reset_core, reset_pt and reset_start runs each reach every point of the lane
   alone, and reset_both all but five points of ``lane_output`` and ``crypto_lane`` (read from each run's
-  data in the lane's coverage check). The transmit run reaches only reset and idle logic in the core.
+  data in the lane's coverage check).
 - At the MAC partition and the top no run reaches everything alone. Only the errors run reaches a fill error
   that drops updates, failed writebacks of shared and unshared lines, a failed data write and a
   MEMORY_ERROR status.
@@ -268,11 +334,25 @@ line, which the errors run reaches.
 Mutants
 -------
 
-The sign-off command's mutants check on the top level (800 s on two threads, with the bench of this revision)
-caught 28 of 30 mutants drawn over all modules and 20 of 20 in control logic, against bars of 85% and 70%.
-One more mutant (a data SRAM chip enable stuck at 1) was set aside by the check as a RAM-pin case. The
-config run's hash-key step catches the earlier survivor in domain 8's hash key, and the earlier hint-queue
-survivor is no longer drawn. The two survivors stay listed until a test catches them:
+The sign-off command's mutants check on the top level (800 s on two threads, with the bench of the previous
+revision) caught 28 of 30 mutants drawn over all modules and 20 of 20 in control logic, against bars of 85%
+and 70%. One more mutant (a data SRAM chip enable stuck at 1) was set aside by the check as a RAM-pin case.
+The config run's hash-key step catches the earlier survivor in domain 8's hash key, and the earlier
+hint-queue survivor is no longer drawn. The check has not been run with the present runs, and it cannot judge
+while runs fail without a mutant.
+
+One of its two survivors was the clock gate of a ticket-table entry's issued count with ``enable |
+test_enable`` stuck at 1, so that the count is loaded in every cycle. It was listed as a power-saving enable,
+which is wrong: a loaded count frees the entry before its last update merges, or never, and the runs missed
+it only because no run took the upper entries with two tickets open. The pending_ways run now keeps the table
+full. ``tests/cases/ticket_gate_mutants.sh`` builds a copy of the RTL for each entry N with
+``u_issued_gate``'s enable ORed with ``e == N``, without assertions as the mutants check builds it, and
+expects pending_ways to fail. Run for every entry, it catches 21 of the 24: with entries 0, 2 to 8 and 12
+to 23 the stream stalls with 34 data writes unacknowledged, and with entry 9 a writeback holds a MAC that no
+WRITE made to that slot. With entries 1, 10 and 11 the run passes, so the script fails and the mutant stays
+listed for those entries.
+
+The survivors stay listed until a test catches them:
 
 .. list-table::
    :header-rows: 1
@@ -280,9 +360,12 @@ survivor is no longer drawn. The two survivors stay listed until a test catches 
    * - Mutant
      - What it changes
      - Likely reason no run sees it (reasoned, not checked by a run)
-   * - ``clock_gate``, ``enable | test_enable`` stuck at 1 in a ticket-table entry's gate
-     - the entry's issued counter is clocked every cycle
-     - a power-saving enable; the proof that it changes no output did not finish in the check's time
+   * - ``clock_gate``, ``enable | test_enable`` stuck at 1 in the issued-count gate of ticket-table entry 1,
+       10 or 11
+     - the entry's issued count is loaded in every cycle, with 1 or with the count of the hint committed in
+       that cycle
+     - not harmless. pending_ways catches the same mutant on the other 21 entries, so the stream takes these
+       three too, but a wrong count there has not yet freed an entry early while a hint waited for it
    * - ``tweak_unit``, ``front_prepare`` stuck at 1 in lane 3
      - a data block may start without its tweak stored
      - the runs never have a prepare without stored data in lane 3
@@ -333,16 +416,16 @@ Design review findings
    * - FLUSH and in-flight writebacks
      - flush_order (slow ID 1 responses, eviction before the FLUSH), errors
    * - tag-word races
-     - flush_order (FLUSHes between WRITEs to one MAC line), shared
+     - flush_order (FLUSHes between WRITEs to one MAC line), config (shared steps)
    * - valid and dirty bits across reset
      - reset_core, reset_both, reset_start from a random start (writebacks and fills of lines not written
        since the reset fail)
    * - handshakes after reset assertion
      - reset_core, reset_pt, reset_both, reset_start
    * - shared MAC lines
-     - shared
+     - config (shared steps)
    * - domain-0 writes under FLUSH
-     - flush_order, workload
+     - flush_order, backpressure
    * - first transmit beat after ``rst_pt_n`` release
      - reset_pt, reset_both, reset_start
    * - five writes to one set
