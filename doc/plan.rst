@@ -808,3 +808,10 @@ Changes after the freeze:
        writeback each) ran at 9.0 to 9.3 cycles per line; they now run at 7.50. WRITEs to 24 hot lines ran
        at 7.99 to 8.17, the head waiting for a matched lane's header slot; they now run at 7.57 to 7.60,
        still above the 7.5 of the target.
+   * - A fill in ``u_mac`` waits for the writebacks in flight whose line address has the same 14-bit fold of
+       all 58 bits as its own, in place of the same low 14 bits
+     - Keyed WRITEs of domains 1 to 4 to 4,096 lines, with memory answering in 20 to 100 cycles, ran at 8.33
+       to 8.90 cycles per line. Their MAC regions lie 2^18 lines apart, so lines of two domains at one offset
+       share the low 14 bits, and a fill often waited for the writeback of another domain's line at its
+       offset, with the fills behind it in issue order. The fill table then stayed full, hints stopped,
+       and the distributor waited for a free hint in 74% of the cycles. The same WRITEs now run at 7.48.

@@ -263,11 +263,18 @@ module mac_cache
   end
 
   // ============================================================ WRITEBACKS IN FLIGHT
-  // Low line bits of every ID 1 write not yet answered. A fill waits while
-  // one matches, which is conservative for lines that share those bits.
+  // A 14-bit fold of the line of every ID 1 write not yet answered. A fill
+  // waits while one matches, which is conservative for lines of equal fold.
+  // The fold takes in the high line bits, since the MAC regions of two
+  // domains often differ only there, and with the low bits alone a fill of
+  // one domain waited for a writeback at the same offset in another.
 
   localparam int WRITEBACK_BITS = $clog2(WRITEBACKS);
   localparam int MATCH_BITS = 14;
+
+  function automatic logic [MATCH_BITS-1:0] line_fold(input logic [57:0] line);
+    return line[13:0] ^ line[27:14] ^ line[41:28] ^ line[55:42] ^ {12'd0, line[57:56]};
+  endfunction
 
   logic [MATCH_BITS-1:0]   pending_line   [WRITEBACKS];
   logic [3:0]              pending_domain [WRITEBACKS];
@@ -1392,6 +1399,7 @@ module mac_cache
   logic [FILLS-1:0] issue_select_q;
   logic [57:0]      fill_issue_line;
   logic [57:0]      pick_line_q;
+  logic [MATCH_BITS-1:0] pick_fold_q;
   logic             pick_valid_q;
   logic             fill_blocked;
   logic             fill_valid_q;
@@ -1421,6 +1429,7 @@ module mac_cache
 
   always_ff @(posedge clk) begin
     pick_line_q <= fill_issue_line;
+    pick_fold_q <= line_fold(fill_issue_line);
   end
 
   // A fill read waits for the answer to every earlier writeback of its line.
@@ -1429,7 +1438,7 @@ module mac_cache
   always_comb begin
     fill_blocked = 1'b0;
     for (int k = 0; k < WRITEBACKS; k++) begin
-      if (pending_valid_q[k] && pending_line[k] == pick_line_q[MATCH_BITS-1:0]) begin
+      if (pending_valid_q[k] && pending_line[k] == pick_fold_q) begin
         fill_blocked = 1'b1;
       end
     end
@@ -1469,7 +1478,7 @@ module mac_cache
     );
 
     always_ff @(posedge pending_clock) begin
-      line_q <= stage3_old_line_q[MATCH_BITS-1:0];
+      line_q <= line_fold(stage3_old_line_q);
       domain_q <= stage3_old_domain_q;
     end
 
@@ -1825,6 +1834,26 @@ module mac_cache
       writeback_push |-> (pending_tail_q - pending_head_q) != (WRITEBACK_BITS + 1)'(WRITEBACKS);
   endproperty
   assert property (p_writeback_room);
+
+  // Full lines of the writebacks in flight, read by the check alone, so
+  // synthesis drops them
+  logic [57:0]           pending_full_q [WRITEBACKS];
+  logic [WRITEBACKS-1:0] pending_full_match;
+
+  always_ff @(posedge clk) begin
+    if (writeback_push) begin
+      pending_full_q[pending_tail_q[WRITEBACK_BITS-1:0]] <= stage3_old_line_q;
+    end
+  end
+
+  for (genvar k = 0; k < WRITEBACKS; k++) begin : g_full_match
+    assign pending_full_match[k] = pending_valid_q[k] & (pending_full_q[k] == fill_address);
+  end
+
+  property p_fill_after_line_writebacks;
+    @(posedge clk) disable iff (!rst_n || !checks_armed) (fill_valid && fill_grant) |-> pending_full_match == '0;
+  endproperty
+  assert property (p_fill_after_line_writebacks);
 
   property p_one_buffer_read;
     @(posedge clk) disable iff (!rst_n || !checks_armed) !(buffer_read_now[0] && buffer_read_now[1]);
