@@ -1257,31 +1257,55 @@ module write_engine_tb;
   task automatic test_latency();
     longint write_latency;
     longint mac_latency;
+    longint cold_latency;
+    longint hit_latency;
+    longint phase_mac_latency;
+    longint cold_phase;
     logic [55:0] line;
     memory.latency_min = 2;
     memory.latency_max = 2;
     configure(1, 0);
     wait_quiet(20);
-    line = 56'h1230;
+    write_latency = 0;
+    mac_latency = 0;
 
-    // cold line, then the same MAC line again on a cache hit
-    probe_next_write = 1'b1;
-    send_write(1, line);
-    wait_quiet(20);
-    write_latency = probe_write_cycle - probe_accept_cycle;
-    send_flush(1);
-    wait_quiet(20);
-    probe_next_write = 1'b1;
-    probe_mac_line = mac_line_of(1, line + 1);
-    send_write(1, line + 1);
-    send_flush(1);
-    wait_quiet(20);
-    if (probe_write_cycle - probe_accept_cycle > write_latency) write_latency = probe_write_cycle - probe_accept_cycle;
-    if (probe_mac_armed) begin
-      fail("no writeback seen for the MAC latency");
-      mac_latency = 0;
-    end else begin
-      mac_latency = probe_mac_cycle - 8 - probe_accept_cycle;
+    // A line buffer's ct_ready is high in two cycles of four on an idle link, so both figures are taken after
+    // idle gaps of 0 to 3 cycles and the worst is kept. Each phase takes a fresh MAC line, cold and then hit.
+    for (int phase = 0; phase < 4; phase++) begin
+      line = 56'h1230 + 56'h1000 * 56'(phase);
+
+      // cold line
+      wait_cycles(phase);
+      probe_next_write = 1'b1;
+      send_write(1, line);
+      wait_quiet(20);
+      if (probe_write_armed) fail($sformatf("no data write seen for the cold latency in phase %0d", phase));
+      cold_latency = probe_write_cycle - probe_accept_cycle;
+      cold_phase = probe_accept_cycle % 4;
+      send_flush(1);
+      wait_quiet(20);
+
+      // cache hit, FLUSH right behind it
+      wait_cycles(phase);
+      probe_next_write = 1'b1;
+      probe_mac_line = mac_line_of(1, line + 1);
+      send_write(1, line + 1);
+      send_flush(1);
+      wait_quiet(20);
+      if (probe_write_armed) fail($sformatf("no data write seen for the hit latency in phase %0d", phase));
+      hit_latency = probe_write_cycle - probe_accept_cycle;
+      if (probe_mac_armed) begin
+        fail($sformatf("no writeback seen for the MAC latency in phase %0d", phase));
+        phase_mac_latency = 0;
+      end else begin
+        phase_mac_latency = probe_mac_cycle - 8 - probe_accept_cycle;
+      end
+
+      $display("latency phase %0d: cold write %0d (accepted at %0d modulo 4), hit write %0d (at %0d), MAC %0d",
+               phase, cold_latency, cold_phase, hit_latency, probe_accept_cycle % 4, phase_mac_latency);
+      if (cold_latency > write_latency) write_latency = cold_latency;
+      if (hit_latency > write_latency) write_latency = hit_latency;
+      if (phase_mac_latency > mac_latency) mac_latency = phase_mac_latency;
     end
     $display("FIGURE write_latency_cycles %0d", write_latency);
     $display("FIGURE mac_latency_cycles %0d", mac_latency);
