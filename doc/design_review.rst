@@ -80,7 +80,7 @@ later stage (routing, sign-off, ECO) say so.
      - serious
      - tags match on the address alone; a shared bit marks a line updated by a second domain; a FLUSH of either
        domain writes it back
-     - ``test=shared``
+     - ``test=config`` (its shared MAC line steps)
    * - A failed writeback of a shared line was recorded only against the entry's domain, so the other domain's
        FLUSH reported success
      - serious
