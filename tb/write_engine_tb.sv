@@ -1236,16 +1236,21 @@ module write_engine_tb;
       wait_done(4000);
 
       // A count loaded too high keeps an entry, and its way pinned, after the last update. Only a later hint to
-      // that MAC line reads the count again, so every MAC line of the round is written twice more.
-      for (int pass = 2; pass < 4; pass++) begin
-        for (int k = 0; k < 24; k++) send_write(1, 56'h8000 * 56'(round + 1) + 56'(8 * k + pass));
+      // that MAC line reads the count again, so every MAC line of the round is written again in two passes,
+      // each with two WRITEs back to back, the second taking its ticket by the shortcut.
+      for (int pass = 0; pass < 2; pass++) begin
+        for (int k = 0; k < 24; k++) begin
+          line = 56'h8000 * 56'(round + 1) + 56'(8 * k + 2 + 2 * pass);
+          send_write(1, line);
+          send_write(1, line + 1);
+        end
       end
       wait_done(4000);
     end
 
     // A stream of groups of WRITEs: one to a MAC line not cached, whose fill takes 400 to 600 cycles, two to
     // some of 32 cached MAC lines, in every other group a second WRITE to the first MAC line, and from group 48
-    // on a WRITE to the first MAC line of the group 48 before, so that a way left pinned is hinted again. The
+    // on two WRITEs to the first MAC line of the group 48 before, so that a way left pinned is hinted again. The
     // ticket table stays full, so a hint waits for every entry that is freed and takes it again at once. The
     // cached lines are in sets 40 to 63, apart from the others, so that they stay cached.
     for (int k = 0; k < 32; k++) send_write(1, 56'(8 * (40 + k % 24 + 64 * (k / 24))));
@@ -1257,7 +1262,10 @@ module write_engine_tb;
       send_write(1, line);
       for (int k = 2 * group; k < 2 * group + 2; k++) send_write(1, 56'(8 * (40 + k % 24 + 64 * ((k / 24) % 2)) + group % 8));
       if (group % 2 == 0) send_write(1, line + 1);
-      if (group >= 48) send_write(1, 56'(8 * (64 * (256 + group - 48) + (group - 48) % 40)) + 2);
+      if (group >= 48) begin
+        send_write(1, 56'(8 * (64 * (256 + group - 48) + (group - 48) % 40)) + 2);
+        send_write(1, 56'(8 * (64 * (256 + group - 48) + (group - 48) % 40)) + 3);
+      end
     end
     wait_done(30000);
     finish_test();
@@ -1951,6 +1959,7 @@ module write_engine_tb;
     case (test_name)
       "workload":     watchdog_cycles = 80000;
       "backpressure": watchdog_cycles = 60000;
+      "pending_ways": watchdog_cycles = 60000;
       "throughput":   watchdog_cycles = 100000;
       default:        watchdog_cycles = 40000;
     endcase
