@@ -1250,9 +1250,10 @@ module write_engine_tb;
 
     // A stream of groups of WRITEs: one to a MAC line not cached, whose fill takes 400 to 600 cycles, two to
     // some of 32 cached MAC lines, in every other group a second WRITE to the first MAC line, and from group 48
-    // on two WRITEs to the first MAC line of the group 48 before, so that a way left pinned is hinted again. The
-    // ticket table stays full, so a hint waits for every entry that is freed and takes it again at once. The
-    // cached lines are in sets 40 to 63, apart from the others, so that they stay cached.
+    // on two WRITEs to the first MAC line of the group 48 before, so that a way left pinned is hinted again. Each
+    // group also writes the previous group's first cached MAC line again, so that an entry holds two tickets
+    // whose updates come apart. Hints wait for free entries much of the time, so a freed entry is taken again
+    // soon. The cached lines are in sets 40 to 63, apart from the others, so that they stay cached.
     for (int k = 0; k < 32; k++) send_write(1, 56'(8 * (40 + k % 24 + 64 * (k / 24))));
     wait_done(4000);
     memory.read_latency_min = 400;
@@ -1266,8 +1267,9 @@ module write_engine_tb;
         send_write(1, 56'(8 * (64 * (256 + group - 48) + (group - 48) % 40)) + 2);
         send_write(1, 56'(8 * (64 * (256 + group - 48) + (group - 48) % 40)) + 3);
       end
+      if (group > 0) send_write(1, 56'(8 * (40 + (2 * group - 2) % 24 + 64 * (((2 * group - 2) / 24) % 2)) + (group + 3) % 8));
     end
-    wait_done(30000);
+    wait_done(45000);
     finish_test();
   endtask
 
