@@ -88,11 +88,11 @@ Runs
 
 Each run is one plusargs entry ``+test=NAME`` (``+seed=N`` changes the random streams). ``+period_ns`` sets
 the period of ``clk_core``; ``clk_pt`` runs at 0.8333 ns. A watchdog ends a run at 40,000 core cycles, or at
-60,000 (backpressure), 80,000 (workload) and 100,000 (throughput). The sign-off command allows twelve runs,
-so steps that need a fresh engine start from a core reset inside a run. Such a step ends by itself when the
+60,000 (backpressure and pending_ways), 80,000 (workload) and 100,000 (throughput). The sign-off command
+allows twelve runs, so steps that need a fresh engine start from a core reset inside a run. Such a step ends by itself when the
 engine stalls, with the state of the engine in the message, and the steps behind it still run. Runs are kept
 short because gate-level and mutant runs repeat them. On the RTL of this revision the twelve runs take about
-20 s of simulation together, of which the throughput run takes 8 s.
+29 s of simulation together, of which the throughput run takes 12 s and pending_ways 5 s.
 
 The reset_start run also takes ``+verilator+rand+reset+2``, so every register, SRAM word and bench variable
 without an initial value starts at random. The run fails if a variable that the bench leaves uninitialised
@@ -116,8 +116,10 @@ reads zero, because that means the run started from zeros.
        fills in 10 to 20. Prints each seed's cycles per line between the 200th and the 1,000th (1,400th)
        acceptance and fails when the worst seed of either stream is over 7.5
    * - latency
-     - one WRITE on an idle engine with memory answering in 2 cycles, then a WRITE to the same MAC line and a
-       FLUSH; prints ``write_latency_cycles`` and ``mac_latency_cycles``
+     - four phases on an idle engine with memory answering in 2 cycles, each after an idle gap of 0, 1, 2 or 3
+       cycles and on a MAC line of its own: a cold WRITE, a FLUSH, then a WRITE to the same MAC line (a cache
+       hit) with a FLUSH right behind it; prints each phase's measurements and the worst as
+       ``write_latency_cycles`` and ``mac_latency_cycles``
    * - flush_order
      - FLUSH after domain-0 writes only; FLUSH behind a keyed WRITE whose fill takes 400 more cycles with a
        domain-0 WRITE to the same line behind it; slow writebacks (300 more cycles on ID 1) with an eviction
@@ -179,12 +181,16 @@ reads zero, because that means the run started from zeros.
    * - pending_ways
      - six rounds, each of 24 WRITEs of domain 1 to 24 MAC lines in sets 0 to 23 with ``arready`` held low
        until 150 cycles after the last is taken, four of the lines with a second WRITE to another slot (right
-       behind the first in even rounds, after all 24 in odd rounds); then 32 MAC lines in sets 40 to 63 made
-       cached, and a stream of 200 groups, each a WRITE to a MAC line not cached whose fill takes 200 to 300
-       cycles, two WRITEs to cached lines and, in every other group, a second WRITE to the first MAC line. The
-       stream is meant to keep the ticket table full (24 ways with pending updates) with hints waiting for
-       each entry that is freed. The bench cannot see the table, so the issued-gate mutants under Mutants are
-       the evidence that every entry is reached with two tickets open
+       behind the first in even rounds, after all 24 in odd rounds), and once the round is done two passes
+       over its 24 MAC lines, each with two WRITEs back to back; then 32 MAC lines in sets 40 to 63 made
+       cached, and a stream of 300 groups, each a WRITE to a MAC line not cached whose fill takes 400 to 600
+       cycles, two WRITEs to cached lines, in every other group a second WRITE to the first MAC line, from
+       group 48 on two WRITEs back to back to the first MAC line of the group 48 before, and a WRITE to the
+       previous group's first cached line. Hints wait for a free entry much of the time, and most MAC lines
+       are hinted again after their updates. Every hint needs one of the 16 fill slots, so the table is
+       seldom full (with a probe in a copy of the RTL, entry 22 was taken 5 times in the run and entry 23
+       once). The bench cannot see the table, so the issued-gate mutants under Mutants are the evidence of
+       which entries are reached
 
 Figures
 -------
@@ -194,12 +200,14 @@ Figures
   the run prints the worst as the figure, after a line for each seed. Every line is keyed, so each one takes
   the round units, a key read and a MAC.
 - ``write_latency_cycles`` (latency) counts edges from the WRITE's acceptance to the first edge at which
-  ``m_axi_wvalid`` is high, with ``awready`` and ``wready`` high. The larger of the cold and the cache-hit
-  WRITE is printed.
+  ``m_axi_wvalid`` is high, with ``awready`` and ``wready`` high. A line buffer's ``ct_ready`` is high in two
+  cycles of four on an idle link, so the count depends on the acceptance cycle. The run measures a cold and a
+  cache-hit WRITE after idle gaps of 0 to 3 cycles and prints the worst of the eight.
 - ``mac_latency_cycles`` (latency) follows the specification's "Latency budget": a line is written and
   flushed once so that its MAC line is cached and clean, then a WRITE to the same MAC line is followed at once
   by a FLUSH. The figure is the first edge with ``m_axi_awvalid`` high for that MAC line's writeback, less 8,
   less the acceptance edge of the WRITE. With 2-cycle responses the data are acknowledged before the merge.
+  The worst of the four phases is printed.
 
 The workload does not print the latency figures. The throughput run prints its rates as plain lines, not as
 a figure, and fails on them itself.
@@ -215,16 +223,46 @@ Figures on the RTL of this revision (seed 1):
      - Worst
    * - workload
      - 1, 2, 3, 4
-     - 8.89, 8.72, 9.30, 9.51
-     - 9.51
+     - 8.33, 8.43, 8.90, 8.77
+     - 8.90
    * - throughput, random lines below 2^40
      - 1, 2, 3
-     - 8.84, 9.46, 9.12
-     - 9.46
+     - 7.50, 7.50, 7.50
+     - 7.50
    * - throughput, 24 lines in one window
      - 1, 2, 3
-     - 8.10, 8.02, 7.97
-     - 8.10
+     - 7.58, 7.58, 7.56
+     - 7.58
+
+The latency run's phases on the same RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Idle gap
+     - Cold write
+     - Hit write
+     - MAC
+   * - 0
+     - 50
+     - 50
+     - 84
+   * - 1
+     - 52
+     - 52
+     - 84
+   * - 2
+     - 52
+     - 50
+     - 84
+   * - 3
+     - 50
+     - 52
+     - 84
+
+The figures are 52 and 84. The gap is counted from the end of 20 idle cycles at the AXI ports. The bench
+cannot see the link's own phase or the lane that a line takes, so the four gaps are not shown to reach every
+phase of the link.
 
 Not covered
 -----------
@@ -236,6 +274,10 @@ Not covered
 - No run aims at a staging SRAM full of 64 lines as distinct from 32 staged headers; both lower ``in_ready``
   alike at the port.
 - Scan shift and the four-state reset check, which have their own scripts.
+- Latency and throughput with one round unit.
+- The cache set index is taken as the MAC line address modulo 64, as the design review's 32 KB stride case
+  implies; a different index would leave the eviction cases of the flush_order and errors runs without an
+  eviction, and the errors run then fails.
 
 Four-state reset check
 ----------------------
@@ -245,10 +287,6 @@ reset inputs unknown for three cycles of their clocks and then low for exactly f
 output (``in_ready``, ``cpl_valid``, the AXI valids and readies) must be known from after r3 and low until
 after e3, and ``pt_out_valid`` known from after r2 and low until after e2. Outputs are sampled in the middle
 of each cycle. ``make bad-xcheck`` runs it with the core reset left unknown, which must fail.
-- Latency and throughput with one round unit.
-- The cache set index is taken as the MAC line address modulo 64, as the design review's 32 KB stride case
-  implies; a different index would leave the eviction cases of the flush_order and errors runs without an
-  eviction, and the errors run then fails.
 
 Coverage
 --------
@@ -285,8 +323,8 @@ of this revision.
 The partitions' figures were taken before the hold check was carried through r3 of a core reset. That change
 adds a check and drives nothing new, so it cannot move them. All three were taken with the earlier set of
 runs, in which shared and transmit were runs of their own and the workload sent a fifth of its lines in
-domain 0. The present runs drive everything that those did, and more, but the coverage check has not been
-run on them.
+domain 0. The present runs, with the four phases of the latency run and the revisits of the pending_ways
+run, drive everything that those did, and more, but the coverage check has not been run on them.
 
 The lane's bench instantiates the whole engine around the lanes, so it needs the model of the top's staging
 SRAM: a ``[[macro]]`` entry for ``fakeram7_64x256`` in the lane's configuration, with ``sram_64x256.sv``
@@ -342,15 +380,36 @@ hint-queue survivor is no longer drawn. The check has not been run with the pres
 while runs fail without a mutant.
 
 One of its two survivors was the clock gate of a ticket-table entry's issued count with ``enable |
-test_enable`` stuck at 1, so that the count is loaded in every cycle. It was listed as a power-saving enable,
-which is wrong: a loaded count frees the entry before its last update merges, or never, and the runs missed
-it only because no run took the upper entries with two tickets open. The pending_ways run now keeps the table
-full. ``tests/cases/ticket_gate_mutants.sh`` builds a copy of the RTL for each entry N with
-``u_issued_gate``'s enable ORed with ``e == N``, without assertions as the mutants check builds it, and
-expects pending_ways to fail. Run for every entry, it catches 21 of the 24: with entries 0, 2 to 8 and 12
-to 23 the stream stalls with 34 data writes unacknowledged, and with entry 9 a writeback holds a MAC that no
-WRITE made to that slot. With entries 1, 10 and 11 the run passes, so the script fails and the mutant stays
-listed for those entries.
+test_enable`` stuck at 1. ``tests/cases/ticket_gate_mutants.sh`` builds a copy of the RTL for each entry N
+with ``u_issued_gate``'s enable ORed with ``e == N``, without assertions as the mutants check builds it, and
+expects pending_ways to fail.
+
+With the gate held open, the entry's count is loaded in every cycle with the value meant for the entry that
+the table writes, which is 1 in a quiet cycle and one more than another entry's count while a pinned hint
+sits in the last stage. The count is read when an update of the entry merges, to decide whether it frees the
+entry, and when a later hint to the same MAC line takes a ticket. A wrong count reaches the ports in two ways:
+
+- Loaded low while two tickets are open, it frees the entry after the first update. A hint must take the
+  entry before the second update merges, and updates win the arbiter over hints, so the two updates must
+  come some cycles apart. The second update then merges into another line's way or waits for a turn that
+  never comes.
+- Loaded high at the last update, it keeps the entry valid and its way pinned. A later hint to that MAC line
+  then takes a ticket from the wrong count, and its update never gets its turn.
+
+The pending_ways run therefore hints MAC lines again after their updates, in pairs back to back, and writes
+a cached MAC line again one group after the first WRITE to it. Run for every entry, the script catches 21
+of the 24. The failures looked at were stall reports. Entries 15, 22 and 23 survive, so the script fails and the mutant stays
+listed for them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Entries
+     - Result
+   * - 0 to 14, 16 to 21
+     - caught
+   * - 15, 22, 23
+     - pass (survivors)
 
 The survivors stay listed until a test catches them:
 
@@ -360,12 +419,14 @@ The survivors stay listed until a test catches them:
    * - Mutant
      - What it changes
      - Likely reason no run sees it (reasoned, not checked by a run)
-   * - ``clock_gate``, ``enable | test_enable`` stuck at 1 in the issued-count gate of ticket-table entry 1,
-       10 or 11
-     - the entry's issued count is loaded in every cycle, with 1 or with the count of the hint committed in
-       that cycle
-     - not harmless. pending_ways catches the same mutant on the other 21 entries, so the stream takes these
-       three too, but a wrong count there has not yet freed an entry early while a hint waited for it
+   * - ``clock_gate``, ``enable | test_enable`` stuck at 1 in the issued-count gate of ticket-table entry
+       15, 22 or 23
+     - the entry's issued count is loaded in every cycle, with 1 or with one more than the count of the
+       entry in the last stage
+     - not harmless. In a copy with a probe on the entry, pending_ways took entry 15 18 times. It freed it
+       early twice, with no hint taking it before the second update, and left it valid at the end on a MAC
+       line that was not hinted again. Entries 22 and 23 were taken 5 times and once, and their counts were
+       right whenever they were read
    * - ``tweak_unit``, ``front_prepare`` stuck at 1 in lane 3
      - a data block may start without its tweak stored
      - the runs never have a prepare without stored data in lane 3
