@@ -89,10 +89,11 @@ Runs
 Each run is one plusargs entry ``+test=NAME`` (``+seed=N`` changes the random streams). ``+period_ns`` sets
 the period of ``clk_core``; ``clk_pt`` runs at 0.8333 ns. A watchdog ends a run at 40,000 core cycles, or at
 60,000 (backpressure and pending_ways), 80,000 (workload) and 100,000 (throughput). The sign-off command
-allows twelve runs, so steps that need a fresh engine start from a core reset inside a run. Such a step ends by itself when the
-engine stalls, with the state of the engine in the message, and the steps behind it still run. Runs are kept
-short because gate-level and mutant runs repeat them. On the RTL of this revision the twelve runs take about
-29 s of simulation together, of which the throughput run takes 12 s and pending_ways 5 s.
+allows twelve runs, so steps that need a fresh engine start from a core reset inside a run. Such a step ends
+by itself when the engine stalls, with the state of the engine in the message, and the steps behind it still
+run. Runs are kept short because gate-level and mutant runs repeat them. On the RTL of this revision the
+twelve runs take about 29 s of simulation together, of which the throughput run takes 12 s and pending_ways 5
+s.
 
 The reset_start run also takes ``+verilator+rand+reset+2``, so every register, SRAM word and bench variable
 without an initial value starts at random. The run fails if a variable that the bench leaves uninitialised
@@ -396,10 +397,10 @@ entry, and when a later hint to the same MAC line takes a ticket. A wrong count 
 - Loaded high at the last update, it keeps the entry valid and its way pinned. A later hint to that MAC line
   then takes a ticket from the wrong count, and its update never gets its turn.
 
-The pending_ways run therefore hints MAC lines again after their updates, in pairs back to back, and writes
-a cached MAC line again one group after the first WRITE to it. Run for every entry, the script catches 21
-of the 24. The failures looked at were stall reports. Entries 15, 22 and 23 survive, so the script fails and the mutant stays
-listed for them.
+The pending_ways run therefore hints MAC lines again after their updates, in pairs back to back, and writes a
+cached MAC line again one group after the first WRITE to it. Run for every entry, the script catches 21 of the
+24. The failures looked at were stall reports. Entries 15, 22 and 23 survive, so the script fails and the
+mutant stays listed for them.
 
 .. list-table::
    :header-rows: 1
