@@ -1234,12 +1234,26 @@ module write_engine_tb;
       wait_cycles(150);
       memory.fill_hold = 1'b0;
       wait_done(4000);
+
+      // A count loaded too high keeps an entry, and its way pinned, after the last update. Only a later hint to
+      // that MAC line reads the count again, so every MAC line of the round is written again in two passes,
+      // each with two WRITEs back to back, the second taking its ticket by the shortcut.
+      for (int pass = 0; pass < 2; pass++) begin
+        for (int k = 0; k < 24; k++) begin
+          line = 56'h8000 * 56'(round + 1) + 56'(8 * k + 2 + 2 * pass);
+          send_write(1, line);
+          send_write(1, line + 1);
+        end
+      end
+      wait_done(4000);
     end
 
     // A stream of groups of WRITEs: one to a MAC line not cached, whose fill takes 400 to 600 cycles, two to
-    // some of 32 cached MAC lines, and in every other group a second WRITE to the first MAC line. The ticket
-    // table stays full, so a hint waits for every entry that is freed and takes it again at once. The cached
-    // lines are in sets 40 to 63, apart from the others, so that they stay cached.
+    // some of 32 cached MAC lines, in every other group a second WRITE to the first MAC line, and from group 48
+    // on two WRITEs to the first MAC line of the group 48 before, so that a way left pinned is hinted again. Each
+    // group also writes the previous group's first cached MAC line again, so that an entry holds two tickets
+    // whose updates come apart. Hints wait for free entries much of the time, so a freed entry is taken again
+    // soon. The cached lines are in sets 40 to 63, apart from the others, so that they stay cached.
     for (int k = 0; k < 32; k++) send_write(1, 56'(8 * (40 + k % 24 + 64 * (k / 24))));
     wait_done(4000);
     memory.read_latency_min = 400;
@@ -1249,39 +1263,68 @@ module write_engine_tb;
       send_write(1, line);
       for (int k = 2 * group; k < 2 * group + 2; k++) send_write(1, 56'(8 * (40 + k % 24 + 64 * ((k / 24) % 2)) + group % 8));
       if (group % 2 == 0) send_write(1, line + 1);
+      if (group >= 48) begin
+        send_write(1, 56'(8 * (64 * (256 + group - 48) + (group - 48) % 40)) + 2);
+        send_write(1, 56'(8 * (64 * (256 + group - 48) + (group - 48) % 40)) + 3);
+      end
+      if (group > 0) send_write(1, 56'(8 * (40 + (2 * group - 2) % 24 + 64 * (((2 * group - 2) / 24) % 2)) + (group + 3) % 8));
     end
-    wait_done(30000);
+    wait_done(45000);
     finish_test();
   endtask
 
   task automatic test_latency();
     longint write_latency;
     longint mac_latency;
+    longint cold_latency;
+    longint hit_latency;
+    longint phase_mac_latency;
+    longint cold_phase;
     logic [55:0] line;
     memory.latency_min = 2;
     memory.latency_max = 2;
     configure(1, 0);
     wait_quiet(20);
-    line = 56'h1230;
+    write_latency = 0;
+    mac_latency = 0;
 
-    // cold line, then the same MAC line again on a cache hit
-    probe_next_write = 1'b1;
-    send_write(1, line);
-    wait_quiet(20);
-    write_latency = probe_write_cycle - probe_accept_cycle;
-    send_flush(1);
-    wait_quiet(20);
-    probe_next_write = 1'b1;
-    probe_mac_line = mac_line_of(1, line + 1);
-    send_write(1, line + 1);
-    send_flush(1);
-    wait_quiet(20);
-    if (probe_write_cycle - probe_accept_cycle > write_latency) write_latency = probe_write_cycle - probe_accept_cycle;
-    if (probe_mac_armed) begin
-      fail("no writeback seen for the MAC latency");
-      mac_latency = 0;
-    end else begin
-      mac_latency = probe_mac_cycle - 8 - probe_accept_cycle;
+    // A line buffer's ct_ready is high in two cycles of four on an idle link, so both figures are taken after
+    // idle gaps of 0 to 3 cycles and the worst is kept. Each phase takes a fresh MAC line, cold and then hit.
+    for (int phase = 0; phase < 4; phase++) begin
+      line = 56'h1230 + 56'h1000 * 56'(phase);
+
+      // cold line
+      wait_cycles(phase);
+      probe_next_write = 1'b1;
+      send_write(1, line);
+      wait_quiet(20);
+      if (probe_write_armed) fail($sformatf("no data write seen for the cold latency in phase %0d", phase));
+      cold_latency = probe_write_cycle - probe_accept_cycle;
+      cold_phase = probe_accept_cycle % 4;
+      send_flush(1);
+      wait_quiet(20);
+
+      // cache hit, FLUSH right behind it
+      wait_cycles(phase);
+      probe_next_write = 1'b1;
+      probe_mac_line = mac_line_of(1, line + 1);
+      send_write(1, line + 1);
+      send_flush(1);
+      wait_quiet(20);
+      if (probe_write_armed) fail($sformatf("no data write seen for the hit latency in phase %0d", phase));
+      hit_latency = probe_write_cycle - probe_accept_cycle;
+      if (probe_mac_armed) begin
+        fail($sformatf("no writeback seen for the MAC latency in phase %0d", phase));
+        phase_mac_latency = 0;
+      end else begin
+        phase_mac_latency = probe_mac_cycle - 8 - probe_accept_cycle;
+      end
+
+      $display("latency phase %0d: cold write %0d (accepted at %0d modulo 4), hit write %0d (at %0d), MAC %0d",
+               phase, cold_latency, cold_phase, hit_latency, probe_accept_cycle % 4, phase_mac_latency);
+      if (cold_latency > write_latency) write_latency = cold_latency;
+      if (hit_latency > write_latency) write_latency = hit_latency;
+      if (phase_mac_latency > mac_latency) mac_latency = phase_mac_latency;
     end
     $display("FIGURE write_latency_cycles %0d", write_latency);
     $display("FIGURE mac_latency_cycles %0d", mac_latency);
@@ -1918,6 +1961,7 @@ module write_engine_tb;
     case (test_name)
       "workload":     watchdog_cycles = 80000;
       "backpressure": watchdog_cycles = 60000;
+      "pending_ways": watchdog_cycles = 60000;
       "throughput":   watchdog_cycles = 100000;
       default:        watchdog_cycles = 40000;
     endcase
