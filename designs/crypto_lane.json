@@ -69,13 +69,13 @@
       "+test=flush_order",
       "+test=config",
       "+test=errors",
-      "+test=shared",
       "+test=backpressure",
       "+test=reset_core",
       "+test=reset_pt",
       "+test=reset_both",
       "+test=reset_start +verilator+rand+reset+2",
-      "+test=transmit"
+      "+test=throughput",
+      "+test=pending_ways"
     ],
     "instance": "dut.u_lane0"
   },

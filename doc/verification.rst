@@ -213,7 +213,7 @@ Figures
 The workload does not print the latency figures. The throughput run prints its rates as plain lines, not as
 a figure, and fails on them itself.
 
-Figures on the RTL of this revision (seed 1):
+Figures on the present RTL (``signoff run signoff/write_engine.toml --only bench`` and the runs' logs):
 
 .. list-table::
    :header-rows: 1
@@ -224,8 +224,8 @@ Figures on the RTL of this revision (seed 1):
      - Worst
    * - workload
      - 1, 2, 3, 4
-     - 8.33, 8.43, 8.90, 8.77
-     - 8.90
+     - 7.48, 7.48, 7.48, 7.48
+     - 7.48
    * - throughput, random lines below 2^40
      - 1, 2, 3
      - 7.50, 7.50, 7.50
@@ -377,8 +377,8 @@ The sign-off command's mutants check on the top level (800 s on two threads, wit
 revision) caught 28 of 30 mutants drawn over all modules and 20 of 20 in control logic, against bars of 85%
 and 70%. One more mutant (a data SRAM chip enable stuck at 1) was set aside by the check as a RAM-pin case.
 The config run's hash-key step catches the earlier survivor in domain 8's hash key, and the earlier
-hint-queue survivor is no longer drawn. The check has not been run with the present runs, and it cannot judge
-while runs fail without a mutant.
+hint-queue survivor is no longer drawn. On the present RTL the check stops with an error before drawing a
+mutant, because the throughput run fails without one, and the coverage check stops in the same way.
 
 One of its two survivors was the clock gate of a ticket-table entry's issued count with ``enable |
 test_enable`` stuck at 1. ``tests/cases/ticket_gate_mutants.sh`` builds a copy of the RTL for each entry N

@@ -873,6 +873,32 @@ threads a tool.
      - -
      - -
      - `mac_route`_
+   * - L18
+     - crypto_lane
+     - mended RTL's outline (159.30 x 123.66 um), L17's recipe: tree built; global route stopped at its 32nd
+       extra iteration after 114 minutes, still removing overflow
+     - -2.3
+     - -2.9
+     - 0.0
+     - -
+     - -
+     - 50,764
+     - 7,663
+     - 46.6%
+     - `rtl_mend`_
+   * - M25
+     - mac_partition
+     - mended RTL, M19's recipe on five threads: placement stopped after two hours in legalization (4,599
+       cells moved off the SRAMs)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `rtl_mend`_
 
 .. _lane_pipelining: lane_pipelining.rst
 .. _first_placement: first_placement.rst
@@ -882,3 +908,4 @@ threads a tool.
 .. _mac_route: mac_route.rst
 .. _top_route: top_route.rst
 .. _revb_eco: revb_eco.rst
+.. _rtl_mend: rtl_mend.rst

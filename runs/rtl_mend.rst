@@ -1,0 +1,104 @@
+RTL mend: AXI write order, same-line order, FLUSH counts and throughput
+=======================================================================
+
+Four defects were seen at the ports of ``write_engine`` on the RTL that L17, M19 and T27 were built from.
+Each got a testbench step that drives the input at the ports and fails on that RTL, and each was mended at
+its cause in ``u_mac`` or the top's own logic. The lane's RTL and the shared package did not change.
+
+Causes and changes
+------------------
+
+- W waited for the AW handshake (``raise_w`` needed ``aw_done``), which AXI4 does not allow (A3.3.1). A slave
+  that raises AWREADY only after it has seen WVALID hung the engine with AWVALID high and no transfer. W is
+  now raised once the write's data are registered.
+- The top kept a line's address match only while the lane held its header, and the lane frees the header
+  once the MAC update is taken. The ciphertext could still wait in ``u_mac``'s line buffer, and the AXI
+  master's round robin could then issue a later WRITE's line of the same address, from another lane, first.
+  Each line buffer now flags the cycle in which beat 0 arrives, the AXI master compares that address with
+  the lines held in the other buffers, and a line waits while an older line of its address is not issued.
+  The MAC updates of one line already merge in ticket order, whatever their lanes.
+- The order tracker read "passed" from the sign of the 8-bit difference between a retire pointer and a
+  FLUSH's count, right only while the pointer is less than 128 past the count. Every flush queue entry now
+  keeps a passed bit per lane, and while the flush link is stopped a lane that the head FLUSH has passed
+  retires at most 63 writes, so that a FLUSH waiting in the top enters the queue within range.
+- One write was open at a time, and a lane's write opened on beat 0 held the channel until beat 1 came.
+  Scattered lines, each with a data write and an eviction writeback, then ran at 9.0 to 9.3 cycles per line.
+  Only complete lines and ready writebacks now ask; AW issues into a free register every two cycles and W
+  follows in AW order with up to two writes waiting. The lane match now ends once the lane has sent the
+  ciphertext, new lines go to the ready lane with the fewest headers and two free slots, and two hints may
+  be in flight.
+- With the keyed workload, 74% of the head's waiting cycles were for the hint link, because a fill waited
+  for every writeback in flight with the same low 14 bits of its MAC line address, and the domains' MAC
+  regions (2^18 lines apart) share those bits. Fills now compare a 14-bit fold of the whole address.
+
+Testbench runs
+--------------
+
+Figures from ``signoff run signoff/write_engine.toml --only bench`` and the runs' own logs. "Before" is the RTL of
+commit "Documents: ingress rate while neither store is full ...", "after" the RTL of commit "Merge the fill
+fold ...".
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run and step
+     - Before
+     - After
+   * - ``backpressure``, slave with AWREADY after WVALID
+     - fail: 0 of 40 data writes taken in 3,000 cycles
+     - pass
+   * - ``backpressure``, same-line rounds behind a FLUSH
+     - fail: round 11 of 16 wrote the later data first
+     - pass
+   * - ``flush_order``, FLUSH behind 600 later WRITEs
+     - fail: not complete 5,000 cycles after the release
+     - pass
+   * - ``throughput``, scattered lines (seeds 1 to 3)
+     - 8.84, 9.46, 9.12
+     - 7.50, 7.50, 7.50
+   * - ``throughput``, 24 hot lines (seeds 1 to 3)
+     - 8.10, 8.02, 7.97
+     - 7.58, 7.58, 7.56 (fails against 7.5)
+   * - ``workload``, keyed lines (seeds 1 to 4)
+     - 8.89, 8.72, 9.30, 9.51
+     - 7.48, 7.48, 7.48, 7.48
+   * - ``latency``, worst of four phases
+     - 50 and 84 at one phase
+     - 52 and 84
+
+The hot-line miss has three changes behind it (shorter match 8.06, lane choice 7.79, second hint register
+7.67, a slot kept for matched lines 7.58, seed 1). In the cycles left the head, which works in acceptance
+order, waits for a matched lane whose six header slots are full (44% of cycles). Deeper header queues are
+in the lane, whose layout is signed off. Workload seeds outside the run's four, built outside the sign-off,
+read 7.48 to 7.60 (seeds 8, 10, 11, 14 and 16 over 7.5), with the round units 99% busy.
+
+Synthesis
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cells before
+     - Cells after
+     - Area before (um2)
+     - Area after (um2)
+   * - ``mac_partition``
+     - 40,364
+     - 41,341
+     - 6,144.2
+     - 6,281.4
+   * - ``write_engine`` (own logic)
+     - 24,472
+     - 25,445
+     - 3,794.6
+     - 3,902.9
+
+Layout
+------
+
+The new areas give a row height of 123.66 um (L17: 123.12 um), a lane of 159.30 um and a die of 568.86 x
+284.58 um. The lane (L18, six threads) reached -2.3 ps of setup after the tree, but its global route was
+still removing overflow at its 32nd extra iteration after 114 minutes. The MAC partition's placement (M25, five
+threads) was still legalizing after two hours, with 4,599 cells moved off the SRAMs. Both were stopped, and
+no level of the mended RTL has a layout.

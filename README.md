@@ -10,11 +10,31 @@ and the MAC partition `mac_partition`, with 15 SRAMs.
 
 <img src="runs/images/write_engine_route_t27.png" alt="write_engine routed (T27): four lanes at the corners, u_mac under the distributor" width="360">
 
-The design is **not signed off**. Every level has been routed to GDS; the lane is signed off in both
-revisions, and the MAC partition and the top are open:
+The design is **not signed off**. The RTL was mended after the layouts below were made (merges from "Merge the
+FLUSH count mend ..." to "Merge the fill fold ..."), and the mended RTL has not been laid out:
+
+- Five RTL changes, each with a testbench step that failed before it: W no longer waits for the AW handshake
+  (a slave that raises AWREADY only after WVALID hung the engine); lines of one address leave `u_mac`'s line
+  buffers in arrival order (a later WRITE's data could reach memory first); every queued FLUSH keeps a passed
+  bit per lane (a FLUSH overtaken by more than 127 writes of one lane never completed); AW and W overlap with
+  one issue every two cycles, the lane match ends once the lane has sent the ciphertext and new lines go to
+  the emptiest lane (scattered lines from 9.0 to 9.3 cycles per line to 7.50); fills wait only for
+  writebacks of their own line's address fold (keyed workload from 8.90 to 7.48). `runs/rtl_mend.rst`
+  has the runs.
+- The testbench's twelve runs pass but `throughput`, whose 24 hot lines read 7.58 cycles per line against
+  7.5 (the in-order head waits for a matched lane's six header slots; three changes took it from 8.10).
+  The ticket-table gate mutants script (`tests/cases/ticket_gate_mutants.sh`) catches 21 of 24 entries.
+- The mended RTL's layout runs did not complete: the lane (L18, outline 159.30 x 123.66 um from the new
+  synthesized areas, L17 was 160.00 x 123.12 um) met setup after the tree (-2.3 ps) but its global route
+  was still removing overflow after 32 extra iterations and two hours, and the MAC partition's placement (M25)
+  was still legalizing after two hours. Both were stopped. The figures below are of the layouts of the RTL at
+  commit "Documents: ingress rate while neither store is full ...", the last before the mend.
+
+Every level of that RTL was routed to GDS; the lane was signed off in both revisions, and the MAC partition
+and the top are open:
 
 - The lane ends in SIGNOFF PASS with 28 checks, setup +10.8 ps and hold +1.5 ps (run L17, whole run on the
-  present RTL and constraints, figures recorded). L17 is L16's placement with a new clock tree: repeaters on
+  RTL before the mend and the present constraints, figures recorded). L17 is L16's placement with a new clock tree: repeaters on
   clock wires over 50 um after balancing and M6 free of adjustment in the global route took the 12 tree pins
   that L16 had over 75 ps at SS (worst 99.7 ps) to none, worst 49.2 ps at SS in both modes (own clock slew
   check), so the lane is ready for revision B's 75 ps. Its revision B, LBM, built by `make eco-revb-crypto_lane` from L17
@@ -37,7 +57,7 @@ revisions, and the MAC partition and the top are open:
   reads 132,030 edges short at global route at the lane's adjustments against J3's 37,649, and placing
   without the placer's kept repairs fails legalization (runs P1 to P5). Three routed floorplans have missed
   (M13, M18, M19), so the routing row stays pending with M18's 13,102 markers as its best figure.
-- The top is laid out on the present RTL (T27, against the lane's L17 and the MAC partition's M19 views):
+- The top was laid out on the RTL before the mend (T27, against the lane's L17 and the MAC partition's M19 views):
   its core reset passes one register stage fixed beside each partition's `rst_n` pin, the distributor
   queue's entries hold by load enables, and the scan enable is built as a tree. The tree stage delays every
   early subtree, partitions and SRAMs included, toward one fixed target per clock, and clock wires over
@@ -45,7 +65,7 @@ revisions, and the MAC partition and the top are open:
   and FF, a tie cell per constant AXI output, a stronger driver at `u_mac/clk_core`, slew by flavour, size
   and repeaters, setup by flavour) and routes every net again, in rounds; T27's third round holds signal
   pins to 70 ps for revision B, which took the pins over 75 ps at SS from 2,813 (T26) to 192. T27 was signed
-  off with every check but lvs, bench, coverage and mutants (the last three judge the RTL, unchanged since
+  off with every check but lvs, bench, coverage and mutants (the last three judge the RTL, then unchanged since
   T26, where they pass): routing and clocks pass, hold is met at SS and FF, setup reads -49.1 ps and output
   setup -1.0 ps at SS (T26: -48.5 and -2.5 ps), 5 pins are over the slew limit (T26: 6), drc finds u_mac's
   own 76 markers (as T26), and levels waits on the MAC partition. The setup left is on input paths to clock
@@ -70,18 +90,20 @@ behind every figure in `runs/`.
 
 ## Targets and results
 
-Simulation figures come from the lane's whole sign-off run of L17 at commit "Lane L17 ...", whose bench and
-mutants run the top's bench. Timing is at SS (0.63 V, 100 C) with 5% OCV, with ideal clocks at placement and
+Simulation figures of the mended RTL come from `signoff run signoff/write_engine.toml --only
+lock,design,bench,coverage,mutants` at commit "Merge the testbench follow-up ..." (the runs' own logs for the
+per-seed figures); figures marked L17 come from the lane's whole sign-off run of L17, on the RTL before the
+mend. Layout figures are of the RTL before the mend. Timing is at SS (0.63 V, 100 C) with 5% OCV, with ideal clocks at placement and
 propagated clocks (hold also at FF) after the tree.
 
 | Target | Specification | Measured | Status |
 |---|---|---|---|
-| Throughput | at most 7.5 cycles per line (four lines per 30 cycles) with AXI responses within 100 cycles | 6.94 (bench workload) | met in RTL simulation |
-| Write latency | at most 52 cycles | 50 (bench latency run) | met |
-| MAC latency, cache hit | at most 88 cycles | 84 (bench latency run) | met |
-| Top testbench | every run passes | 12 of 12 runs pass, among them the reset runs on the new core reset edges, and on the lane's netlists from random starts (gatesim, L16) | met |
-| Mutants | 85% of 30, 70% of 20 in control | top 28 of 30, 20 of 20; lane 30 of 30, 19 of 20 | met, three survivors listed in `doc/verification.rst` |
-| Coverage | 90% of lines and branches at every level | 100% and 100% at every level, three points excluded with reasons | met |
+| Throughput | at most 7.5 cycles per line (four lines per 30 cycles) with AXI responses within 100 cycles | keyed workload 7.48 (worst of seeds 1 to 4; seeds 8, 10, 11, 14 and 16 outside the sign-off read 7.55 to 7.60); scattered lines 7.50; 24 hot lines 7.58 (throughput run) | met on the workload's seeds; missed on 24 hot lines and on 5 of 12 further seeds |
+| Write latency | at most 52 cycles | 52 (latency run, worst of four phases) | met |
+| MAC latency, cache hit | at most 88 cycles | 84 (latency run, worst of four phases) | met |
+| Top testbench | every run passes | 11 of 12 runs pass; `throughput` fails on 24 hot lines (7.58). On the RTL before the mend, the lane's netlists passed from random starts (gatesim, L16) | missed |
+| Mutants | 85% of 30, 70% of 20 in control | not judged on the mended RTL, since the throughput run fails without a mutant; before the mend top 28 of 30, 20 of 20, lane 30 of 30, 19 of 20 (L17). Own ticket table gate script: 21 of 24 entries caught | open |
+| Coverage | 90% of lines and branches at every level | not judged on the mended RTL (the throughput run fails); before the mend 100% and 100% at every level, three points excluded with reasons (L17) | open |
 | clk_core 1.0 GHz, lane | setup slack at least 0 at sign-off; -50 ps at placement | +5.7 ps placed; +10.8 ps setup, +1.5 ps hold at sign-off (L17; L16: +11.9 ps, +0.3 ps) | met |
 | clk_core 1.0 GHz, MAC partition | as above | +0.3 ps placed (M6); floorplan J3: -0.7 ps placed, -54.2 ps and hold -45.2 ps after the tree, -123.0 ps at global route; -199.1 ps setup, -125.7 ps hold at sign-off (M19; M18 on S14: -626.9 ps, -102.0 ps) | placement mark met; open at sign-off (`runs/mac_route.rst`) |
 | clk_core and clk_pt, top | as above, clk_pt 1.2 GHz (-42 ps at placement) | +0.1 ps on clk_core placed (T23); -49.1 ps setup and -1.0 ps output setup at SS, hold met at SS and FF, at sign-off with `--only` (T27; T26: -48.5 ps, -2.5 ps; T23: -78.2 ps, -11.6 ps, hold -22.4 ps at SS and -37.1 ps at FF) | placement mark met; setup open after it (`runs/top_route.rst`) |
@@ -110,7 +132,8 @@ revision A's global route guides, since a route that held revision A's wires lef
 The ECO runs in rounds (`eco/revb.sh`): each round's layout goes through sign-off's parasitics and electrical
 checks, and the next round starts from it while a pin is over the limit, six rounds at most; a round after
 the first adds cells only where flavour swaps will not do, so that a round that adds none keeps every wire.
-The lane's revision B is LBM, `make eco-revb-crypto_lane` from L17 and its sign-off in one target: five
+The ECO scripts are unchanged by the RTL mend and were last run at commit "Constraints notes: the top's tree
+figure names T26 and T27", on L17. The lane's revision B is LBM, `make eco-revb-crypto_lane` from L17 and its sign-off in one target: five
 rounds, whose round checks read 28, 6, 11, 3 and 0 pins over 75 ps, the last with 18 flavour swaps, no cell
 added and no net routed again. LB8 to LB13 reached the same verdict by rounds started one at a time
 (`runs/revb_eco.rst`).
@@ -130,8 +153,9 @@ every level and the ECO rounds in one go, which takes longer than a working sess
 partition's detailed route alone took over two hours in M19, the top's route and repair rounds about two
 hours in T26), and the top's lvs check has not finished on this machine.
 
-The release bars were run on the one level that is signed off, from a checkout with the same RTL, flow,
-constraints and sign-off configurations as commit "Run LBM: make eco-revb-crypto_lane from L17 ...":
+The release bars were run on the lane, then signed off, from a checkout with the same RTL, flow,
+constraints and sign-off configurations as commit "Run LBM: make eco-revb-crypto_lane from L17 ...". That
+RTL is the one before the mend, and no level of the present RTL is signed off:
 
 | Level | Run | Command | Verdict |
 |---|---|---|---|
