@@ -102,3 +102,18 @@ The new areas give a row height of 123.66 um (L17: 123.12 um), a lane of 159.30 
 still removing overflow at its 32nd extra iteration after 114 minutes. The MAC partition's placement (M25, five
 threads) was still legalizing after two hours, with 4,599 cells moved off the SRAMs. Both were stopped, and
 no level of the mended RTL has a layout.
+
+The placement that stopped M25 is the partition's known instability. The log of the same stage in a clean
+checkout on six threads::
+
+   [INFO RSZ-0034] Found 23363 slew violations.
+   [INFO RSZ-0038] Inserted 73336 buffers in 22663 nets.
+   [ERROR GPL-0301] Utilization 105.805 % exceeds 100%.
+   Incremental placement stopped: GPL-0301
+   [INFO DPL-0005] Max displacement: +/- 1111 sites horizontally, +/- 222 rows vertically.
+
+Legalization then made no progress in 20 minutes and was stopped. One trial kept no resizing from the
+timing-driven global placement (``-keep_resize_below_overflow 0``, the cause named for J4): its repairs fell to
+27,251 buffers at the first virtual repair, but the placer diverged at iteration 3,140 (GPL-0305), so the
+setting was not kept. The test command now checks the partition's constraints and taps on its power grid
+database.

@@ -186,7 +186,7 @@ flow platform. `make model` also needs `rumur` (Debian package).
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: reference model checks, `signoff run --only lock,design,bench,coverage,mutants` at the top and `lock,design,coverage` at the partitions, `--early` at every level, and the lane flow through global placement with the floorplan check |
+| `make ci` | the test command: reference model checks, `signoff run --only lock,design,bench,coverage,mutants` at the top and `lock,design,coverage` at the partitions, `--early` at every level (the MAC partition on its power grid database, since its placement does not finish on the present RTL), and the lane flow through global placement with the floorplan check |
 | `make place` | synthesis, floorplan, power grid, scan and global placement of every level, partitions first |
 | `make place-LEVEL` | the same for one level (`crypto_lane`, `mac_partition`, `write_engine`) |
 | `make cts-LEVEL`, `grt-LEVEL`, `route-LEVEL`, `eco-LEVEL`, `finish-LEVEL` | clock tree, global route, detailed route, the slew ECO on the routed database, and fill with extraction and GDS; each saves its database |
