@@ -1209,10 +1209,11 @@ module write_engine_tb;
     if (worst_hot > 7.5) fail($sformatf("24 lines in one window: %0.2f cycles per line, over 7.5", worst_hot));
   endtask
 
-  // TICKET TABLE FULL
-  // Each round puts 24 MAC lines in 24 sets, so that with their fills held every entry of the ticket table is
-  // taken, lowest first, in the order of the lines. Four of the lines get a second WRITE, so those entries
-  // count two tickets. Even rounds send the second WRITE right behind the first, odd rounds after all 24.
+  // PENDING WAYS
+  // Each round puts 24 MAC lines in 24 sets with their fills held. Only 15 of them find a fill slot before the
+  // fills are released, so the other nine take entries as the first ones free. Four of the lines get a second
+  // WRITE, so those entries count two tickets. Even rounds send the second WRITE right behind the first, odd
+  // rounds after all 24.
   task automatic test_pending_ways();
     logic [55:0] line;
     memory.latency_min = 10;
@@ -1270,7 +1271,51 @@ module write_engine_tb;
       if (group > 0) send_write(1, 56'(8 * (40 + (2 * group - 2) % 24 + 64 * (((2 * group - 2) / 24) % 2)) + (group + 3) % 8));
     end
     wait_done(45000);
+
     finish_test();
+
+    table_full_rounds();
+    finish_test();
+  endtask
+
+  // TICKET TABLE FULL
+  // With the fills held, 12 MAC lines that miss and then 12 cached ones take the 24 entries in that order, and
+  // no update merges, because the oldest update of every lane waits for a fill. Round r writes the MAC lines of
+  // entries r and r + 12 three more times right behind the first WRITE, so each takes three tickets by the
+  // shortcut, 30 tickets in all against the 32 of the four lanes. Three are needed: an issued count reloaded
+  // in every cycle still hands out the second ticket right, and one repeated ticket can slip through at the
+  // merge. A FLUSH ends each round, so that the round's MAC lines are checked in memory and every entry is
+  // free for the next. The step starts from a core reset, because an entry left valid by a wrong count in the
+  // steps before would be passed over in every round.
+  localparam logic [55:0] TABLE_LINES = 56'h10_0000;
+
+  function automatic logic [55:0] table_line(input int round, input int position);
+    if (position < 12) return TABLE_LINES + 56'(8 * (64 * (round + 1) + 12 + position));
+    return TABLE_LINES + 56'(8 * (position - 12));
+  endfunction
+
+  task automatic table_full_rounds();
+    fresh_core();
+    memory.latency_min = 10;
+    memory.latency_max = 40;
+    configure(1, 0);
+    for (int position = 12; position < 24; position++) send_write(1, table_line(0, position));
+    send_flush(1);
+    wait_done(4000);
+    for (int round = 0; round < 12; round++) begin
+      memory.fill_hold = 1'b1;
+      for (int position = 0; position < 24; position++) begin
+        send_write(1, table_line(round, position));
+        if (position % 12 == round) begin
+          for (int slot = 1; slot < 4; slot++) send_write(1, table_line(round, position) + 56'(slot));
+        end
+      end
+      wait_sent(2000);
+      wait_cycles(300);
+      memory.fill_hold = 1'b0;
+      send_flush(1);
+      wait_done(4000);
+    end
   endtask
 
   task automatic test_latency();
@@ -1961,7 +2006,7 @@ module write_engine_tb;
     case (test_name)
       "workload":     watchdog_cycles = 80000;
       "backpressure": watchdog_cycles = 60000;
-      "pending_ways": watchdog_cycles = 60000;
+      "pending_ways": watchdog_cycles = 70000;
       "throughput":   watchdog_cycles = 100000;
       default:        watchdog_cycles = 40000;
     endcase
