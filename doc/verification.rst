@@ -88,12 +88,12 @@ Runs
 
 Each run is one plusargs entry ``+test=NAME`` (``+seed=N`` changes the random streams). ``+period_ns`` sets
 the period of ``clk_core``; ``clk_pt`` runs at 0.8333 ns. A watchdog ends a run at 40,000 core cycles, or at
-60,000 (backpressure and pending_ways), 80,000 (workload) and 100,000 (throughput). The sign-off command
-allows twelve runs, so steps that need a fresh engine start from a core reset inside a run. Such a step ends
-by itself when the engine stalls, with the state of the engine in the message, and the steps behind it still
-run. Runs are kept short because gate-level and mutant runs repeat them. On the RTL of this revision the
-twelve runs take about 29 s of simulation together, of which the throughput run takes 12 s and pending_ways 5
-s.
+60,000 (backpressure), 70,000 (pending_ways), 80,000 (workload) and 100,000 (throughput). The sign-off
+command allows twelve runs, so steps that need a fresh engine start from a core reset inside a run. Such a
+step ends by itself when the engine stalls, with the state of the engine in the message, and the steps behind
+it still run. Runs are kept short because gate-level and mutant runs repeat them. On the RTL of this
+revision the twelve runs take about 29 s of simulation together in the sign-off command's bench check on four
+threads, of which the throughput run takes 11 s and pending_ways 6.5 s (50,000 cycles).
 
 The reset_start run also takes ``+verilator+rand+reset+2``, so every register, SRAM word and bench variable
 without an initial value starts at random. The run fails if a variable that the bench leaves uninitialised
@@ -187,11 +187,17 @@ reads zero, because that means the run started from zeros.
        cached, and a stream of 300 groups, each a WRITE to a MAC line not cached whose fill takes 400 to 600
        cycles, two WRITEs to cached lines, in every other group a second WRITE to the first MAC line, from
        group 48 on two WRITEs back to back to the first MAC line of the group 48 before, and a WRITE to the
-       previous group's first cached line. Hints wait for a free entry much of the time, and most MAC lines
-       are hinted again after their updates. Every hint needs one of the 16 fill slots, so the table is
-       seldom full (with a probe in a copy of the RTL, entry 22 was taken 5 times in the run and entry 23
-       once). The bench cannot see the table, so the issued-gate mutants under Mutants are the evidence of
-       which entries are reached
+       previous group's first cached line, then the final check. Then, from a core reset, 12 MAC lines in
+       sets 0 to 11 made cached, and 12 rounds, each with ``arready`` held low until 300 cycles after the
+       last WRITE is taken: WRITEs to 12 MAC lines not cached in sets 12 to 23, then to the 12 cached ones,
+       the two MAC lines in places r and r + 12 of round r each with three more WRITEs to other slots right
+       behind the first, and a FLUSH of domain 1 once ``arready`` rises. The oldest update of every lane
+       waits for a fill, so the 24 MAC lines hold 24 ways with pending updates at once, two of them with
+       four tickets each. In the earlier steps at most 15 entries are taken while the fills are held,
+       because every hint that allocates needs a fill slot. The bench cannot see the table. With a probe
+       in a copy of the RTL, every entry was taken in every round, lowest first in the order of the MAC
+       lines, and entries r and r + 12 held four tickets in round r. The issued-gate mutants under Mutants
+       are the evidence from the ports
 
 Figures
 -------
@@ -388,7 +394,8 @@ expects pending_ways to fail.
 With the gate held open, the entry's count is loaded in every cycle with the value meant for the entry that
 the table writes, which is 1 in a quiet cycle and one more than another entry's count while a pinned hint
 sits in the last stage. The count is read when an update of the entry merges, to decide whether it frees the
-entry, and when a later hint to the same MAC line takes a ticket. A wrong count reaches the ports in two ways:
+entry, and when a later hint to the same MAC line takes a ticket. A wrong count reaches the ports in three
+ways:
 
 - Loaded low while two tickets are open, it frees the entry after the first update. A hint must take the
   entry before the second update merges, and updates win the arbiter over hints, so the two updates must
@@ -396,23 +403,40 @@ entry, and when a later hint to the same MAC line takes a ticket. A wrong count 
   never comes.
 - Loaded high at the last update, it keeps the entry valid and its way pinned. A later hint to that MAC line
   then takes a ticket from the wrong count, and its update never gets its turn.
+- Read by a hint while the entry has tickets open, it repeats or skips a ticket. The second ticket comes out
+  right after a quiet cycle, since the count then holds 1 as it should. A third that repeats the second can
+  merge through a turn read one cycle early, but a fourth cannot, and its update waits for ever.
 
-The pending_ways run therefore hints MAC lines again after their updates, in pairs back to back, and writes a
-cached MAC line again one group after the first WRITE to it. Run for every entry, the script catches 21 of the
-24. The failures looked at were stall reports. Entries 15, 22 and 23 survive, so the script fails and the
-mutant stays listed for them.
+The six rounds and the stream of pending_ways hint MAC lines again after their updates, in pairs back to
+back, and write a cached MAC line again one group after the first WRITE to it. They catch the fault on 21 of
+the 24 entries. Entries 22 and 23 were seldom taken there, since at most 15 entries are live while the fills
+are held, and entry 15 was left valid in the stream on a MAC line that was not hinted again, so it was never
+taken after that. The table-full rounds give every entry four tickets from a core reset, and the fault then
+stops the round's FLUSH, which the bench reports as a stall.
+
+Run for every entry (``MUTANT_JOBS=2 MUTANT_THREADS=2 tests/cases/ticket_gate_mutants.sh``), the script
+passes the unchanged RTL and catches all 24 entries. Each mutant run fails on the bench's own checks:
 
 .. list-table::
    :header-rows: 1
 
    * - Entries
-     - Result
-   * - 0 to 14, 16 to 21
-     - caught
+     - First failure
+   * - 0 to 4, 12 to 14, 16, 17, 19 to 21
+     - stall in the stream, with WRITEs still to send
+   * - 5 to 11
+     - stall in the first six rounds, with data writes unacknowledged
+   * - 18
+     - a writeback slot holding a MAC that no WRITE made, then a FLUSH completion and the final check of
+       the MAC lines before the table-full rounds
    * - 15, 22, 23
-     - pass (survivors)
+     - stall of the FLUSH in table-full rounds 3, 10 and 11
 
-The survivors stay listed until a test catches them:
+The first failures come from a copy of the bench and RTL that selects the entry at run time, whose verdicts
+matched the script's. Run alone in that copy, the table-full rounds catch every entry in its own round on
+seeds 1 to 5.
+
+The survivor that stays listed until a test catches it:
 
 .. list-table::
    :header-rows: 1
@@ -420,14 +444,6 @@ The survivors stay listed until a test catches them:
    * - Mutant
      - What it changes
      - Likely reason no run sees it (reasoned, not checked by a run)
-   * - ``clock_gate``, ``enable | test_enable`` stuck at 1 in the issued-count gate of ticket-table entry
-       15, 22 or 23
-     - the entry's issued count is loaded in every cycle, with 1 or with one more than the count of the
-       entry in the last stage
-     - not harmless. In a copy with a probe on the entry, pending_ways took entry 15 18 times. It freed it
-       early twice, with no hint taking it before the second update, and left it valid at the end on a MAC
-       line that was not hinted again. Entries 22 and 23 were taken 5 times and once, and their counts were
-       right whenever they were read
    * - ``tweak_unit``, ``front_prepare`` stuck at 1 in lane 3
      - a data block may start without its tweak stored
      - the runs never have a prepare without stored data in lane 3
