@@ -194,12 +194,3 @@ proc initialize_partition {die_width row_height} {
   puts [format "Outline %.3f x %.3f um, core %.3f x %.3f um" $die_width $row_height $core_width $core_height]
   return [list $partition_margin_x $partition_margin_y $core_width $core_height]
 }
-
-# Round a length up to a whole number of steps.
-proc round_up {value step} {
-  return [expr {ceil($value / $step - 1e-9) * $step}]
-}
-
-proc round_down {value step} {
-  return [expr {floor($value / $step + 1e-9) * $step}]
-}

@@ -9,7 +9,7 @@ proc level_settings {level} {
   $settings eval [list cd [pwd]]
   $settings eval [list source flow/$level/setup.tcl]
   set values [dict create]
-  foreach name {utilization placement_growth channel south_strip} {
+  foreach name {utilization placement_growth channel south_strip row_height} {
     if {[$settings eval [list info exists $name]]} {
       dict set values $name [$settings eval [list set $name]]
     }
@@ -61,16 +61,34 @@ proc placement_area {level} {
 }
 
 # OUTLINE
-# A partition of row height h is as wide as its area needs over its core height.
-proc partition_width {area row_height} {
+# A partition of row height h is as wide as its area needs over its core height, and no
+# wider than its die area goal allows (a higher utilization where the area needs more).
+proc die_area_goal {level} {
+  set handle [open signoff/$level.limits.toml]
+  set text [read $handle]
+  close $handle
+  if {![regexp {figure = "die_area_um2"[^\n]*\nmax = ([0-9.]+)} $text -> goal]} {
+    utl::error FLW 53 "signoff/$level.limits.toml gives no die area goal"
+  }
+  return $goal
+}
+
+proc partition_width {level area row_height} {
   global partition_margin_x partition_margin_y
   set core_height [round_down [expr {$row_height - 2 * $partition_margin_y}] 0.27]
-  return [expr {[round_up [expr {$area / $core_height}] 0.054] + 2 * $partition_margin_x}]
+  set width [expr {[round_up [expr {$area / $core_height}] 0.054] + 2 * $partition_margin_x}]
+  set widest [round_down [expr {[die_area_goal $level] / $row_height}] 0.054]
+  if {$width > $widest} {
+    puts [format "Outline: %s held to %.2f um by its die area goal (%.2f um at its utilization)" $level $widest $width]
+    set width $widest
+  }
+  return $width
 }
 
 # Lanes at both ends of two rows, u_mac under the distributor, 12 um channels, a middle
 # channel between the rows and the south strip under them. The row height is the one at
-# which the die is twice as wide as tall.
+# which the die is twice as wide as tall, unless the top's settings fix it, and the south
+# strip then takes the height that the 2:1 die leaves.
 proc plan_outline {} {
   set lane_area [placement_area crypto_lane]
   set mac_area [placement_area mac_partition]
@@ -93,15 +111,21 @@ proc plan_outline {} {
     }
   }
   set row_height [round_up $row_height 0.27]
+  if {[dict exists $top row_height]} {
+    set row_height [dict get $top row_height]
+  }
 
-  set lane_width [partition_width $lane_area $row_height]
-  set mac_width [partition_width $mac_area $row_height]
+  set lane_width [partition_width crypto_lane $lane_area $row_height]
+  set mac_width [partition_width mac_partition $mac_area $row_height]
   set distributor_width [round_up [expr {$distributor_area / $row_height}] 0.054]
   if {$distributor_width > $mac_width} {
-    set mac_width [partition_width $distributor_area $row_height]
+    set mac_width [partition_width mac_partition $distributor_area $row_height]
   }
   set die_width [expr {2 * $lane_width + $mac_width + 2 * $channel}]
   set die_height [round_up [expr {$die_width / 2}] 0.27]
+  if {$die_height < 2 * $row_height + $channel + $strip} {
+    utl::error FLW 54 [format "die of %.2f um is too low for two rows of %.2f um, the middle channel and the south strip" $die_height $row_height]
+  }
   set outline [dict create row_height $row_height lane_width $lane_width mac_width $mac_width \
     distributor_width $distributor_width die_width $die_width die_height $die_height \
     lane_area $lane_area mac_area $mac_area distributor_area $distributor_area]

@@ -12,12 +12,57 @@ set_dont_use $flavour_patterns
 
 set port_ties [tie_nets_with_ports]
 
+# FENCES
+# A level may keep its fences out of the global placement (fences_at_legalization in its
+# setup). On the MAC partition the placer's spreading ran away once the fenced groups were
+# placed: the wire rose from 0.53 to 5.7 million um with the overflow held at 0.33 until the
+# placer diverged, timing-driven or not, and without the fences it converged. The fenced cells
+# are then put into their fences after the global placement, and the fences come back for
+# legalization.
+if {![info exists fences_at_legalization]} {
+  set fences_at_legalization 0
+}
+set fences {}
+if {$fences_at_legalization} {
+  set block [ord::get_db_block]
+  foreach region [$block getRegions] {
+    set boxes [lmap box [$region getBoundaries] {list [$box xMin] [$box yMin] [$box xMax] [$box yMax]}]
+    set group [lindex [$region getGroups] 0]
+    set members [lmap inst [$group getInsts] {$inst getName}]
+    lappend fences [list [$region getName] [$region getRegionType] $boxes $members]
+    foreach inst [$group getInsts] {
+      $group removeInst $inst
+    }
+    odb::dbGroup_destroy $group
+    odb::dbRegion_destroy $region
+  }
+  puts "Fences held back for legalization: [llength $fences]"
+}
+
 # GLOBAL PLACEMENT
-# A level may add options of its own to both global placements (place_options in its setup).
+# A level may add options of its own to both global placements (place_options in its setup)
+# and place without timing (global_timing_driven 0).
 if {![info exists place_options]} {
   set place_options {}
 }
-global_placement -timing_driven -density $place_density {*}$place_options
+if {![info exists global_timing_driven]} {
+  set global_timing_driven 1
+}
+global_placement {*}[expr {$global_timing_driven ? {-timing_driven} : {}}] -density $place_density {*}$place_options
+
+# Each fenced cell moves to the nearest point of its fence's first box.
+foreach fence $fences {
+  lassign $fence name type boxes members
+  lassign [lindex $boxes 0] x_low y_low x_high y_high
+  foreach member $members {
+    set inst [[ord::get_db_block] findInst $member]
+    set box [$inst getBBox]
+    lassign [$inst getLocation] x y
+    set x [expr {min(max($x, $x_low), $x_high - [$box getDX])}]
+    set y [expr {min(max($y, $y_low), $y_high - [$box getDY])}]
+    $inst setLocation $x $y
+  }
+}
 
 # SCAN CHAINS
 foreach line [stitch_scan_chains $scan_chains_per_clock $scan_first_port] {
@@ -86,6 +131,56 @@ if {[info exists scan_enable_tree_um]} {
 }
 move_off_macros
 join_fences
+
+# The fences come back after join_fences, and the other cells that the global placement
+# left in them move just past the fence's nearest edge inside the core.
+set core [[ord::get_db_block] getCoreArea]
+foreach fence $fences {
+  lassign $fence name type boxes members
+  set block [ord::get_db_block]
+  set member_names [dict create]
+  foreach member $members {
+    dict set member_names $member 1
+  }
+  foreach inst [$block getInsts] {
+    if {[$inst isFixed] || [[$inst getMaster] isBlock] || [dict exists $member_names [$inst getName]]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set box [$inst getBBox]
+    foreach fence_box $boxes {
+      lassign $fence_box x_low y_low x_high y_high
+      if {$x < $x_low || $x >= $x_high || $y < $y_low || $y >= $y_high} {
+        continue
+      }
+      set moves {}
+      if {$x_low - [$box getDX] >= [$core xMin]} {
+        lappend moves [list [expr {$x - $x_low + [$box getDX]}] [expr {$x_low - [$box getDX]}] $y]
+      }
+      if {$x_high + [$box getDX] <= [$core xMax]} {
+        lappend moves [list [expr {$x_high - $x}] $x_high $y]
+      }
+      if {$y_low - [$box getDY] >= [$core yMin]} {
+        lappend moves [list [expr {$y - $y_low + [$box getDY]}] $x [expr {$y_low - [$box getDY]}]]
+      }
+      if {$y_high + [$box getDY] <= [$core yMax]} {
+        lappend moves [list [expr {$y_high - $y}] $x $y_high]
+      }
+      lassign [lindex [lsort -real -index 0 $moves] 0] distance x y
+      $inst setLocation $x $y
+      break
+    }
+  }
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType $type
+  foreach box $boxes {
+    odb::dbBox_create $region {*}$box
+  }
+  set group [odb::dbGroup_create $region $name]
+  foreach member $members {
+    $group addInst [$block findInst $member]
+  }
+}
 
 # Legalization searches up to 60 um from each cell, not the default 27 um, since the cells
 # moved off the top's partitions can stand that far from a free site in the channels. A cell

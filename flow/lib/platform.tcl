@@ -66,3 +66,12 @@ set clock_gate_cell ICGx1_ASAP7_75t_$primary
 # DFFHQx4 has no scan twin, so flops map to DFFHQN and are swapped to SDFH after the floorplan.
 # Scan flops and clock gates enter by the flow only.
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN*}
+
+# Round a length up to a whole number of steps.
+proc round_up {value step} {
+  return [expr {ceil($value / $step - 1e-9) * $step}]
+}
+
+proc round_down {value step} {
+  return [expr {floor($value / $step + 1e-9) * $step}]
+}

@@ -57,21 +57,35 @@ if {$stage eq "synth"} {
   }
 }
 
-# Every level's outline follows from the synthesized areas of all levels and from their
-# outline settings, which are hashed by value: another level's placement settings do not
-# touch this level's outline.
+# OUTLINE
+# A level's floorplan follows from the outline that the synthesized areas and outline
+# settings of all levels give it. The outline is planned here and hashed by value, so that
+# a change elsewhere that leaves this level's outline as it was does not lay it out again.
 set outline_settings ""
 if {$stage eq "floorplan"} {
-  foreach other {crypto_lane mac_partition write_engine} {
-    lappend inputs $root/$other/synth.sha256
-    set settings [interp create]
-    $settings eval [list source flow/$other/setup.tcl]
-    foreach name {utilization placement_growth channel south_strip} {
-      if {[$settings eval [list info exists $name]]} {
-        append outline_settings "$other $name [$settings eval [list set $name]]\n"
-      }
+  set planner [interp create]
+  $planner eval {
+    namespace eval utl {}
+    proc utl::error {tool code message} {
+      return -code error "$tool-$code $message"
     }
-    interp delete $settings
+  }
+  $planner eval [list set flow_build $root]
+  if {[catch {$planner eval {
+    source flow/lib/platform.tcl
+    source flow/lib/outline.tcl
+    plan_outline
+  }} outline]} {
+    puts stderr "$level $stage: no outline: $outline"
+    exit 1
+  }
+  interp delete $planner
+  set outline_keys [dict create \
+    crypto_lane {row_height lane_width} \
+    mac_partition {row_height mac_width} \
+    write_engine {row_height lane_width mac_width distributor_width die_width die_height}]
+  foreach key [dict get $outline_keys $level] {
+    append outline_settings [format "outline %s %.3f\n" $key [dict get $outline $key]]
   }
 }
 

@@ -30,7 +30,12 @@ set scan_chains_per_clock {clk_core 24}
 set scan_first_port 0
 
 # PLACEMENT
+# The global placement runs without timing and without the fences. With timing, its kept
+# repairs diverged the placer with the fences or without them (M25 and the probes after it),
+# while the wire-driven placement converged at 0.41 million um.
 set place_density 0.65
+set global_timing_driven 0
+set fences_at_legalization 1
 set incremental_timing_driven 0            ;# see the flow's timing-driven placement
 
 # CLOCK TREE

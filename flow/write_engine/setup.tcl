@@ -9,7 +9,10 @@ set clock_period 1000
 set utilization 0.50                      ;# of the distributor area beside the staging SRAMs
 set placement_growth 1.30                 ;# placed cell area over the synthesized netlist's
 set channel 12.0
-set south_strip 20.0
+set south_strip 20.0                      ;# least height, the 2:1 die gives the rest
+# The rows keep the lane's height of its signed-off layout, since the lane's RTL has not
+# changed since. The MAC partition and the distributor take their growth in width.
+set row_height 123.12
 set max_route_layer M7
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
