@@ -30,11 +30,13 @@ set scan_chains_per_clock {clk_core 24}
 set scan_first_port 0
 
 # PLACEMENT
-# The global placement runs without timing and without the fences. With timing, its kept
-# repairs diverged the placer with the fences or without them (M25 and the probes after it),
-# while the wire-driven placement converged at 0.41 million um.
+# The fences are held back to legalization, since with them the placer ran away (M25). Only
+# repairs made below 30% overflow are kept, because those made with the cells still gathered
+# at the centre buffer every pin and SRAM net into chains that the spread placement does not
+# fit. The placer still reverts at 0.195 overflow, and legalization takes the rest (M29).
 set place_density 0.65
-set global_timing_driven 0
+set global_timing_driven 1
+set place_options {-keep_resize_below_overflow 0.3}
 set fences_at_legalization 1
 set incremental_timing_driven 0            ;# see the flow's timing-driven placement
 
