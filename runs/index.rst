@@ -900,6 +900,44 @@ threads a tool.
      - -
      - `rtl_mend`_
 
+   * - L19
+     - crypto_lane
+     - L17's outline (160.00 x 123.12 um), present flow: tree built; global route stopped at its 44th extra
+       iteration, still removing overflow
+     - -5.0
+     - -
+     - +8.0
+     - -
+     - -
+     - 51,536
+     - 7,708
+     - 46.8%
+     - `rtl_mend`_
+   * - M28
+     - mac_partition
+     - mended RTL, outline 224.48 x 123.12 um, placement without timing and fences held back to legalization
+     - -438.6
+     - -447,784
+     - +17.7
+     - -
+     - -
+     - 85,807
+     - 11,893
+     - 59.6%
+     - `rtl_mend`_
+   * - M29
+     - mac_partition
+     - as M28 with timing and the repairs kept below 30% overflow: placement
+     - -176.4
+     - -918
+     - -
+     - -
+     - -
+     - 69,777
+     - 10,471
+     - 52.5%
+     - `rtl_mend`_
+
 .. _lane_pipelining: lane_pipelining.rst
 .. _first_placement: first_placement.rst
 .. _lane_route: lane_route.rst

@@ -117,3 +117,75 @@ timing-driven global placement (``-keep_resize_below_overflow 0``, the cause nam
 27,251 buffers at the first virtual repair, but the placer diverged at iteration 3,140 (GPL-0305), so the
 setting was not kept. The test command now checks the partition's constraints and taps on its power grid
 database.
+
+Outline kept and MAC placement mended
+-------------------------------------
+
+The lane's RTL did not change, so the rows now keep its height of 123.12 um, the lane keeps L17's outline
+(160.00 x 123.12 um) and the MAC partition is held to its die area goal of 27,640 um2 (224.48 um wide, 227.23
+um at 52%). The die is 568.48 x 284.31 um, with a south strip of 26.07 um. A floorplan stage now hashes its
+own outline, not the other levels' netlists.
+
+Probes of the MAC partition's global placement on the new outline (two threads each, from the power grid
+database, judged by the wire after global placement and the electrical repair that follows it):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Probe
+     - Global placement
+     - Wire after it
+     - Repair after it
+   * - A, the flow's recipe
+     - finished, HPWL up from 0.53 to 2.27 million um after the fences' groups were placed
+     - 2,163,496 um
+     - 20,361 slew violations, 68,068 buffers
+   * - B, no timing
+     - overflow held at 0.33 from iteration 520, HPWL 5.7 million um, stopped
+     - -
+     - -
+   * - C, timing, repairs kept below 30% overflow
+     - reverted at 0.133 overflow (GPL-0999)
+     - 579,959 um
+     - 1,907 violations, 4,713 buffers
+   * - D, no timing, no fences
+     - converged at iteration 501
+     - 414,621 um
+     - 6,431 violations, 29,376 buffers
+   * - F, timing, no fences
+     - reverted at 0.195 overflow
+     - 566,543 um
+     - not read
+
+The placer runs away once the fenced groups are placed, with or without timing, so the flow now holds a
+level's fences back from the global placement (``fences_at_legalization``), puts each fenced cell at the
+nearest point of its fence, moves the other cells out of the fences and restores them for legalization.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Recipe
+     - Setup after placement
+     - Utilization, cells
+   * - M28
+     - no timing, fences held back (five threads, 38 minutes)
+     - -438.6 ps, TNS -447,783.9 ps
+     - 59.6%, 85,807
+   * - M29
+     - timing, repairs kept below 30% overflow, fences held back (four threads, 50 minutes)
+     - -176.4 ps, TNS -917.6 ps
+     - 52.5%, 69,777
+
+M29's placer still reverts at 0.195 overflow and legalization takes the rest. An early sign-off run on M28's
+placement passed (lock, placement, exceptions, constrained, sdc); M29 was not given one. Neither was routed.
+M29's recipe is the flow's; M29 ran in its own build with the settings committed after it, which differ from
+it only in the setup's comment.
+
+.. image:: images/mac_partition_place_m29.png
+   :width: 360
+
+The lane's run L19 on L17's outline (five threads) met setup after the tree (-5.0 ps, hold +8.0 ps,
+51,536 cells at 46.8%), but its global route was still removing overflow at its 44th extra iteration and was
+stopped. L17 had 46,365 cells, so the present flow no longer repeats L17's placement of the same netlist, and
+the cause (a change to the shared placement or repair scripts since L17) was not traced.

@@ -23,12 +23,16 @@ FLUSH count mend ..." to "Merge the fill fold ..."), and the mended RTL has not 
   has the runs.
 - The testbench's twelve runs pass but `throughput`, whose 24 hot lines read 7.58 cycles per line against
   7.5 (the in-order head waits for a matched lane's six header slots; three changes took it from 8.10).
-  The ticket-table gate mutants script (`tests/cases/ticket_gate_mutants.sh`) catches 21 of 24 entries.
-- The mended RTL's layout runs did not complete: the lane (L18, outline 159.30 x 123.66 um from the new
-  synthesized areas, L17 was 160.00 x 123.12 um) met setup after the tree (-2.3 ps) but its global route
-  was still removing overflow after 32 extra iterations and two hours, and the MAC partition's placement (M25)
-  was still legalizing after two hours. Both were stopped. The figures below are of the layouts of the RTL at
-  commit "Documents: ingress rate while neither store is full ...", the last before the mend.
+  The ticket-table gate mutants script (`tests/cases/ticket_gate_mutants.sh`) catches all 24 entries.
+- No level of the mended RTL is routed. The rows now keep the lane's height of 123.12 um and the lane
+  its outline of L17 (160.00 x 123.12 um), since the lane's RTL did not change, and the MAC partition is
+  held to its die area goal (224.48 um). The lane's run L19 met setup after the tree (-5.0 ps) with
+  51,536 cells against L17's 46,365, and its global route was still removing overflow after 44 extra
+  iterations (L18 on the outline of 159.30 x 123.66 um: 32), so the flow no longer repeats L17's
+  placement. The MAC partition's placement of the mended RTL now finishes (M29: -176.4 ps, 52.5%), with
+  its fences held back to legalization and only the placer's repairs below 30% overflow kept; it is not
+  routed. The figures below are of the layouts of the RTL at commit "Documents: ingress rate while
+  neither store is full ...", the last before the mend.
 
 Every level of that RTL was routed to GDS; the lane was signed off in both revisions, and the MAC partition
 and the top are open:
@@ -102,7 +106,7 @@ propagated clocks (hold also at FF) after the tree.
 | Write latency | at most 52 cycles | 52 (latency run, worst of four phases) | met |
 | MAC latency, cache hit | at most 88 cycles | 84 (latency run, worst of four phases) | met |
 | Top testbench | every run passes | 11 of 12 runs pass; `throughput` fails on 24 hot lines (7.58). On the RTL before the mend, the lane's netlists passed from random starts (gatesim, L16) | missed |
-| Mutants | 85% of 30, 70% of 20 in control | not judged on the mended RTL, since the throughput run fails without a mutant; before the mend top 28 of 30, 20 of 20, lane 30 of 30, 19 of 20 (L17). Own ticket table gate script: 21 of 24 entries caught | open |
+| Mutants | 85% of 30, 70% of 20 in control | not judged on the mended RTL, since the throughput run fails without a mutant; before the mend top 28 of 30, 20 of 20, lane 30 of 30, 19 of 20 (L17). Own ticket table gate script: 24 of 24 entries caught | open |
 | Coverage | 90% of lines and branches at every level | not judged on the mended RTL (the throughput run fails); before the mend 100% and 100% at every level, three points excluded with reasons (L17) | open |
 | clk_core 1.0 GHz, lane | setup slack at least 0 at sign-off; -50 ps at placement | +5.7 ps placed; +10.8 ps setup, +1.5 ps hold at sign-off (L17; L16: +11.9 ps, +0.3 ps) | met |
 | clk_core 1.0 GHz, MAC partition | as above | +0.3 ps placed (M6); floorplan J3: -0.7 ps placed, -54.2 ps and hold -45.2 ps after the tree, -123.0 ps at global route; -199.1 ps setup, -125.7 ps hold at sign-off (M19; M18 on S14: -626.9 ps, -102.0 ps) | placement mark met; open at sign-off (`runs/mac_route.rst`) |
@@ -186,7 +190,7 @@ flow platform. `make model` also needs `rumur` (Debian package).
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: reference model checks, `signoff run --only lock,design,bench,coverage,mutants` at the top and `lock,design,coverage` at the partitions, `--early` at every level (the MAC partition on its power grid database, since its placement does not finish on the present RTL), and the lane flow through global placement with the floorplan check |
+| `make ci` | the test command: reference model checks, `signoff run --only lock,design,bench,coverage,mutants` at the top and `lock,design,coverage` at the partitions, `--early` at every level (the MAC partition on its power grid database, since its placement takes some 50 minutes), and the lane flow through global placement with the floorplan check |
 | `make place` | synthesis, floorplan, power grid, scan and global placement of every level, partitions first |
 | `make place-LEVEL` | the same for one level (`crypto_lane`, `mac_partition`, `write_engine`) |
 | `make cts-LEVEL`, `grt-LEVEL`, `route-LEVEL`, `eco-LEVEL`, `finish-LEVEL` | clock tree, global route, detailed route, the slew ECO on the routed database, and fill with extraction and GDS; each saves its database |
