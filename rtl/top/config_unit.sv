@@ -9,6 +9,7 @@ module config_unit
   // READS FOR THE NEXT AND THE HEAD PACKET
   input  logic [3:0]  next_domain,
   output logic [57:0] next_mac_base,      // byte address bits 63:6
+  output logic        next_key_loaded,
   input  logic [3:0]  head_domain,
   output logic        head_key_loaded,
 
@@ -91,10 +92,12 @@ module config_unit
   // Domain 0 and the invalid domains select nothing and read as zero.
   always_comb begin
     next_mac_base   = '0;
+    next_key_loaded = 1'b0;
     head_key_loaded = 1'b0;
     beat_hash_key   = '0;
     for (int domain = 1; domain <= LAST_DOMAIN; domain++) begin
       next_mac_base   = next_mac_base | ({58{next_select[domain] & base_written[domain]}} & mac_base[domain]);
+      next_key_loaded = next_key_loaded | (next_select[domain] & key_loaded[domain]);
       head_key_loaded = head_key_loaded | (head_select[domain] & key_loaded[domain]);
       beat_hash_key   = beat_hash_key | ({64{beat_select[domain]}} & hash_key[domain]);
     end

@@ -7,14 +7,18 @@ module lane_tracker
   input  logic        scan_en,
 
   // MATCH AND HEADER ISSUE
-  input  logic [15:0] head_fold,          // folded line address of the head packet
-  input  logic [5:0]  head_index,
+  input  logic [15:0] issue_fold,         // folded line address of the packet issued now
+  input  logic [5:0]  issue_index,
   input  logic        take_queued,        // the head takes a packet from the queue at this edge
   input  logic        take_bypass,        // the head takes a packet straight from the port
+  input  logic        take_second,        // the second WRITE takes a packet from the queue at this edge
+  input  logic        promote,            // the second WRITE becomes the head at this edge
   input  logic        refresh,            // compare the slots with the head packet
   input  logic [15:0] compare_fold,       // head fold while refreshing, else the queued packet's
-  input  logic        fold_repeat,        // the queued packet's fold equals the head's
+  input  logic        fold_repeat,        // the queued packet's fold equals the issued one's
+  input  logic        second_repeat,      // the second WRITE's fold equals the issued one's
   output logic        addr_match,
+  output logic        second_match,
   output logic        header_ready,       // header credit and link idle from the next cycle
   output logic        header_spare,       // a second header slot is free from the next cycle
   input  logic        header_issue,
@@ -70,6 +74,8 @@ module lane_tracker
   logic [SLOTS-1:0] slot_equal;
   logic [SLOTS-1:0] next_match;
   logic [SLOTS-1:0] slot_match;           // slot holds a line with the head packet's fold
+  logic [SLOTS-1:0] second_slots;         // slot holds a line with the second WRITE's fold
+  logic [SLOTS-1:0] second_next;
   logic             slot_free_next;
 
   logic [5:0]  slot_index [SLOTS];
@@ -98,8 +104,8 @@ module lane_tracker
     );
 
     always_ff @(posedge slot_clk) begin
-      line_fold  <= head_fold;
-      line_index <= head_index;
+      line_fold  <= issue_fold;
+      line_index <= issue_index;
     end
 
     assign slot_index[slot] = line_index;
@@ -118,10 +124,17 @@ module lane_tracker
   // That cycle shares the comparators, since the queue was empty a cycle
   // earlier and a packet taken at its end also comes from the port. A slot
   // that is credited back or sends its line while the packet waits stops
-  // matching.
+  // matching. The second WRITE also picks up a slot that is pushed with its
+  // fold while it waits, and hands its bits to the head when it moves up.
+  // The head needs no such update, because the second WRITE issues only with
+  // another fold.
+  assign second_next = (second_slots & ~slot_pop & ~slot_leaving) | (slot_push & {SLOTS{second_repeat}});
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       slot_match <= '0;
+    end else if (promote) begin
+      slot_match <= second_next;
     end else if (take_queued) begin
       slot_match <= next_match;
     end else if (take_bypass) begin
@@ -133,7 +146,18 @@ module lane_tracker
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      second_slots <= '0;
+    end else if (take_second) begin
+      second_slots <= next_match;
+    end else begin
+      second_slots <= second_next;
+    end
+  end
+
   assign addr_match   = |slot_match;
+  assign second_match = |second_slots;
   assign data_request = (data_pending != 3'd0) & (data_credits != 2'd0) & (link_reserved <= DATA_LEAD);
   assign data_index   = slot_index[data_pointer];
   assign drained      = slot_valid == '0;

@@ -93,6 +93,7 @@ module line_distributor
 
   // NEXT PACKET
   logic        take;
+  logic        take_head;
   logic        next_available;
   logic [3:0]  next_opcode;
   logic        next_ok;
@@ -138,9 +139,41 @@ module line_distributor
   logic        take_queued;
   logic        take_bypass;
   logic        match_stale;               // head packet came from the port, match bits follow
+  logic        next_key_loaded;
+  logic        next_plain;                // a stored WRITE that will not be dropped
   logic [57:0] head_mac_base;
-  logic [20:0] head_low_sum;              // carry and MAC line address bits 19:0
+  logic [20:0] issue_low_sum;             // carry and MAC line address bits 19:0
   logic [15:0] head_fold;
+
+  // SECOND WRITE
+  // The WRITE right behind a head WRITE, which may issue first while the
+  // head waits for its lane.
+  logic        second_valid;
+  logic        second_clk;
+  logic [3:0]  second_domain;
+  logic [55:0] second_addr;
+  logic [5:0]  second_index;
+  logic [9:0]  second_pass;
+  logic [57:0] second_mac_base;
+  logic [15:0] second_fold;
+  logic        second_keyed;
+  logic        second_go;
+  logic        second_apart;              // no line or MAC slot shared with the head
+  logic        second_repeat;
+  logic        take_second;
+  logic        promote;
+  logic        head_blocked;              // head WRITE waits for a matched lane
+  logic        head_plain;
+  logic        second_room;
+
+  // ISSUED PACKET
+  logic        issue_go;
+  logic [3:0]  issue_domain;
+  logic [55:0] issue_addr;
+  logic [5:0]  issue_index;
+  logic [57:0] issue_mac_base;
+  logic [15:0] issue_fold;
+  logic        issue_keyed;
 
   logic        error_go;
   logic        write_go;
@@ -150,6 +183,7 @@ module line_distributor
 
   // LANES
   logic [3:0]  lane_match;
+  logic [3:0]  lane_second_match;
   logic [3:0]  lane_header_ready;
   logic [3:0]  lane_header_spare;
   logic [3:0]  lane_data_request;
@@ -159,6 +193,9 @@ module line_distributor
   logic [3:0]  lane_fewest;               // lanes holding the fewest headers, a cycle old
   logic [7:0]  lane_write_count [LANES];
   logic [3:0]  header_choice;
+  logic [3:0]  head_choice;
+  logic [3:0]  second_choice;
+  logic [3:0]  spare_choice;
   logic [3:0]  header_issue;
   logic [1:0]  header_lane;
   logic [1:0]  header_pointer;
@@ -300,14 +337,18 @@ module line_distributor
   assign ready_next = space_next & !read_ahead;
 
   // HEAD PACKET
+  // A waiting second WRITE moves up when the head leaves, else the head takes
+  // the next packet.
   assign head_load = !head_valid | head_done;
-  assign take      = head_load & next_available;
+  assign promote   = head_load & second_valid;
+  assign take_head = head_load & !second_valid & next_available;
+  assign take      = take_head | take_second;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       head_valid <= 1'b0;
     end else if (head_load) begin
-      head_valid <= next_available;
+      head_valid <= second_valid | next_available;
     end
   end
 
@@ -331,7 +372,7 @@ module line_distributor
 
   clock_gate u_head_gate (
     .clk         (clk),
-    .enable      (take),
+    .enable      (take_head | promote),
     .test_enable (scan_en),
     .gated_clk   (head_clk)
   );
@@ -339,15 +380,52 @@ module line_distributor
   // The MAC base is read when the packet is taken, so the add below starts
   // from a register. A REG_WRITE finishes before the next packet is taken.
   always_ff @(posedge head_clk) begin
-    head_opcode   <= next_opcode;
-    head_ok       <= next_ok;
-    head_domain   <= next_domain;
-    head_addr     <= next_addr;
-    head_index    <= next_index;
-    head_pass     <= staging_pass_now;
-    head_mac_base <= next_mac_base;
-    head_fold     <= next_fold;
+    head_opcode   <= promote ? OP_WRITE : next_opcode;
+    head_ok       <= promote | next_ok;
+    head_domain   <= promote ? second_domain : next_domain;
+    head_addr     <= promote ? second_addr : next_addr;
+    head_index    <= promote ? second_index : next_index;
+    head_pass     <= promote ? second_pass : staging_pass_now;
+    head_mac_base <= promote ? second_mac_base : next_mac_base;
+    head_fold     <= promote ? second_fold : next_fold;
   end
+
+  // SECOND WRITE
+  // Only a stored WRITE that will not be dropped is taken behind a head WRITE
+  // that will not be dropped, so no packet of another kind is ever passed and
+  // the two WRITEs give no completion. Its key flag and MAC base are read as
+  // it is taken, which is final, since no KEY_LOAD or REG_WRITE stands ahead
+  // of it.
+  assign head_plain  = head_valid & is_write & !request_error;
+  assign next_plain  = next_queued & (next_opcode == OP_WRITE) & next_ok & ((next_domain == 4'd0) | next_key_loaded);
+  assign second_room = !second_valid | second_go | promote;
+  assign take_second = second_room & next_plain & (promote | (head_plain & !head_done));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      second_valid <= 1'b0;
+    end else if (second_room) begin
+      second_valid <= take_second;
+    end
+  end
+
+  clock_gate u_second_gate (
+    .clk         (clk),
+    .enable      (take_second),
+    .test_enable (scan_en),
+    .gated_clk   (second_clk)
+  );
+
+  always_ff @(posedge second_clk) begin
+    second_domain   <= next_domain;
+    second_addr     <= next_addr;
+    second_index    <= next_index;
+    second_pass     <= staging_pass_now;
+    second_mac_base <= next_mac_base;
+    second_fold     <= next_fold;
+  end
+
+  assign second_keyed = second_domain != 4'd0;
 
   // DECODE
   assign is_write      = head_ok & (head_opcode == OP_WRITE);
@@ -361,13 +439,13 @@ module line_distributor
   // Base in byte address bits 63:6 plus L div 8, modulo 2^64 as a byte address.
   // The 58-bit add is spread over the issue cycle and the two header beat
   // stages, about 20 bits each, because header beat 2 is the first user.
-  assign head_low_sum = {1'b0, head_mac_base[19:0]} + {1'b0, head_addr[22:3]};
+  assign issue_low_sum = {1'b0, issue_mac_base[19:0]} + {1'b0, issue_addr[22:3]};
 
   // ACTIONS
   assign cpl_free  = !cpl_valid | cpl_ready;
   assign error_go  = head_valid & (head_state == HEAD_DECIDE) & request_error & cpl_free;
   assign write_go  = head_valid & (head_state == HEAD_DECIDE) & is_write & !request_error
-                   & (|header_choice) & (!keyed | hint_free) & (!match_stale | (&lane_drained));
+                   & (|head_choice) & (!keyed | hint_free) & (!match_stale | (&lane_drained));
   assign flush_go  = head_valid & (head_state == HEAD_DECIDE) & is_flush & !flush_pending;
   assign finish_go = head_valid & (head_state == HEAD_FINISH) & cpl_free;
   assign head_done = error_go | write_go | flush_go | finish_go;
@@ -433,29 +511,33 @@ module line_distributor
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_tracker
     lane_tracker u_tracker (
-      .clk          (clk),
-      .rst_n        (rst_n),
-      .scan_en      (scan_en),
-      .head_fold    (head_fold),
-      .take_queued  (take_queued),
-      .take_bypass  (take_bypass),
-      .refresh      (match_stale),
-      .compare_fold (compare_fold),
-      .fold_repeat  (fold_repeat),
-      .head_index   (head_index),
-      .addr_match   (lane_match[lane]),
-      .header_ready (lane_header_ready[lane]),
-      .header_spare (lane_header_spare[lane]),
-      .header_issue (header_issue[lane]),
-      .data_request (lane_data_request[lane]),
-      .data_index   (lane_data_index[lane]),
-      .data_grant   (data_grant[lane]),
-      .hdr_credit   (line_hdr_credit[lane]),
-      .data_credit  (line_data_credit[lane]),
-      .line_sent    (lane_sent[lane]),
-      .drained      (lane_drained[lane]),
-      .line_count   (lane_line_count[lane]),
-      .write_count  (lane_write_count[lane])
+      .clk           (clk),
+      .rst_n         (rst_n),
+      .scan_en       (scan_en),
+      .issue_fold    (issue_fold),
+      .issue_index   (issue_index),
+      .take_queued   (take_queued),
+      .take_bypass   (take_bypass),
+      .take_second   (take_second),
+      .promote       (promote),
+      .refresh       (match_stale),
+      .compare_fold  (compare_fold),
+      .fold_repeat   (fold_repeat),
+      .second_repeat (second_repeat),
+      .addr_match    (lane_match[lane]),
+      .second_match  (lane_second_match[lane]),
+      .header_ready  (lane_header_ready[lane]),
+      .header_spare  (lane_header_spare[lane]),
+      .header_issue  (header_issue[lane]),
+      .data_request  (lane_data_request[lane]),
+      .data_index    (lane_data_index[lane]),
+      .data_grant    (data_grant[lane]),
+      .hdr_credit    (line_hdr_credit[lane]),
+      .data_credit   (line_data_credit[lane]),
+      .line_sent     (lane_sent[lane]),
+      .drained       (lane_drained[lane]),
+      .line_count    (lane_line_count[lane]),
+      .write_count   (lane_write_count[lane])
     );
   end
 
@@ -464,10 +546,11 @@ module line_distributor
   // compare a 16-bit fold of the address instead of all 56 bits to save area.
   assign next_fold   = next_addr[15:0] ^ next_addr[31:16] ^ next_addr[47:32] ^ {8'd0, next_addr[55:48]};
   assign queued_fold = queued_addr[15:0] ^ queued_addr[31:16] ^ queued_addr[47:32] ^ {8'd0, queued_addr[55:48]};
-  assign fold_repeat  = queued_fold == head_fold;
-  assign compare_fold = match_stale ? head_fold : queued_fold;
-  assign take_queued = take & next_queued;
-  assign take_bypass = take & !next_queued;
+  assign fold_repeat   = queued_fold == issue_fold;
+  assign second_repeat = second_fold == issue_fold;
+  assign compare_fold  = match_stale ? head_fold : queued_fold;
+  assign take_queued   = take_head & next_queued;
+  assign take_bypass   = take_head & !next_queued;
 
   // A packet from the port waits one cycle for its match bits, unless no
   // lane holds a line, which keeps the idle-engine latency.
@@ -504,15 +587,39 @@ module line_distributor
 
   assign ready_spare   = lane_header_ready & lane_header_spare;
   assign ready_fewest  = ready_spare & lane_fewest;
-  assign header_choice = (|lane_match) ? (lane_match & lane_header_ready)
-                       : round_robin((|ready_fewest) ? ready_fewest : ready_spare, header_pointer);
-  assign header_issue  = {LANES{write_go}} & header_choice;
-  assign header_lane   = lane_number(header_choice);
+  assign spare_choice  = round_robin((|ready_fewest) ? ready_fewest : ready_spare, header_pointer);
+  assign head_choice   = (|lane_match) ? (lane_match & lane_header_ready) : spare_choice;
+  assign second_choice = (|lane_second_match) ? (lane_second_match & lane_header_ready) : spare_choice;
+
+  // SECOND WRITE FIRST
+  // While the head WRITE waits for a matched lane, which frees a slot within
+  // a line time, the second WRITE may take another lane. It must not share a
+  // line or a MAC slot with the head. Equal addresses have equal folds. Two
+  // lines share a slot only with equal low address bits, and under one MAC
+  // base only with equal addresses, so the low bits must differ only for two
+  // keyed WRITEs under different bases (overlapping regions of two domains).
+  assign head_blocked = head_plain & (head_state == HEAD_DECIDE) & !match_stale
+                      & (|lane_match) & !(|(lane_match & lane_header_ready));
+  assign second_apart = (second_fold != head_fold)
+                      & (!keyed | !second_keyed | (second_mac_base == head_mac_base) | (second_addr[2:0] != head_addr[2:0]));
+  assign second_go    = second_valid & head_blocked & second_apart & (|second_choice) & (!second_keyed | hint_free);
+
+  // ISSUE
+  assign issue_go       = write_go | second_go;
+  assign header_choice  = second_go ? second_choice : head_choice;
+  assign header_issue   = {LANES{issue_go}} & header_choice;
+  assign header_lane    = lane_number(header_choice);
+  assign issue_domain   = second_go ? second_domain : head_domain;
+  assign issue_addr     = second_go ? second_addr : head_addr;
+  assign issue_index    = second_go ? second_index : head_index;
+  assign issue_mac_base = second_go ? second_mac_base : head_mac_base;
+  assign issue_fold     = second_go ? second_fold : head_fold;
+  assign issue_keyed    = issue_domain != 4'd0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       header_pointer <= 2'd0;
-    end else if (write_go) begin
+    end else if (issue_go) begin
       header_pointer <= header_lane + 2'd1;
     end
   end
@@ -523,25 +630,25 @@ module line_distributor
       hash_beat_valid <= 1'b0;
       mac_beat_valid  <= 1'b0;
     end else begin
-      hash_beat_valid <= write_go;
+      hash_beat_valid <= issue_go;
       mac_beat_valid  <= hash_beat_valid;
     end
   end
 
   clock_gate u_hash_beat_gate (
     .clk         (clk),
-    .enable      (write_go),
+    .enable      (issue_go),
     .test_enable (scan_en),
     .gated_clk   (hash_beat_clk)
   );
 
   always_ff @(posedge hash_beat_clk) begin
     hash_beat_lane    <= header_lane;
-    hash_beat_domain  <= head_domain;
-    hash_beat_keyed   <= keyed;
-    hash_beat_low_sum <= head_low_sum;
-    hash_beat_base    <= head_mac_base[57:20];
-    hash_beat_addr    <= head_addr[55:23];
+    hash_beat_domain  <= issue_domain;
+    hash_beat_keyed   <= issue_keyed;
+    hash_beat_low_sum <= issue_low_sum;
+    hash_beat_base    <= issue_mac_base[57:20];
+    hash_beat_addr    <= issue_addr[55:23];
   end
 
   assign hash_beat_middle_sum = {1'b0, hash_beat_base[18:0]} + {1'b0, hash_beat_addr[18:0]} + 20'(hash_beat_low_sum[20]);
@@ -659,6 +766,7 @@ module line_distributor
     .scan_en         (scan_en),
     .next_domain     (next_domain),
     .next_mac_base   (next_mac_base),
+    .next_key_loaded (next_key_loaded),
     .head_domain     (head_domain),
     .head_key_loaded (head_key_loaded),
     .beat_domain     (hash_beat_domain),
@@ -672,7 +780,7 @@ module line_distributor
   );
 
   // LINE LINKS
-  assign address_word  = {4'd0, head_domain, head_addr};
+  assign address_word  = {4'd0, issue_domain, issue_addr};
   assign mac_line_word = {6'd0, mac_beat_mac_line};
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_link
@@ -815,11 +923,28 @@ module line_distributor
   end
 
   // CHECKS
+  logic [15:0] second_age;
+  logic [57:0] head_mac_line;
+  logic [57:0] second_mac_line;
+
+  assign second_age      = {second_pass, second_index} - head_tag;
+  assign head_mac_line   = head_mac_base + 58'(head_addr[55:3]);
+  assign second_mac_line = second_mac_base + 58'(second_addr[55:3]);
+
   always_ff @(posedge clk) begin
     if (rst_n && checks_armed) begin
       hint_has_room : assert (!hint_to_spare || !spare_full || hint_move);
-      new_line_leaves_a_slot : assert (!write_go || (|lane_match) || (|(header_choice & lane_header_spare)));
+      new_line_leaves_a_slot : assert (!issue_go || (second_go ? (|lane_second_match) : (|lane_match))
+                                       || (|(header_choice & lane_header_spare)));
       key_beats_on_idle_links : assert (!key_sending || ((&lane_drained) && !low_beat_valid && !high_beat_valid));
+      second_behind_write : assert (!second_valid || head_plain);
+      second_is_younger : assert (!second_valid || ((second_age != 16'd0) && (second_age < 16'd64)));
+      second_alone : assert (!(write_go && second_go));
+      second_moves_up_after_write : assert (!promote || write_go);
+      second_taken_from_queue : assert (!take_second || (next_queued && !match_stale && !take_head));
+      second_other_line : assert (!second_go || (second_addr != head_addr));
+      second_other_slot : assert (!second_go || !keyed || !second_keyed || (second_mac_line != head_mac_line)
+                                  || (second_addr[2:0] != head_addr[2:0]));
     end
   end
 
