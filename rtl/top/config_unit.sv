@@ -8,14 +8,15 @@ module config_unit
 
   // READS FOR THE NEXT AND THE HEAD PACKET
   input  logic [3:0]  next_domain,
-  output logic [57:0] next_mac_base,      // byte address bits 63:6
+  output logic [8:0]  next_base_low,      // MAC base bits 8:0, for the slot compare
   output logic        next_key_loaded,
   input  logic [3:0]  head_domain,
   output logic        head_key_loaded,
 
-  // READ FOR HEADER BEAT 1
+  // READS FOR HEADER BEAT 1
   input  logic [3:0]  beat_domain,
   output logic [63:0] beat_hash_key,
+  output logic [57:0] beat_mac_base,      // byte address bits 63:6
 
   // WRITES
   input  logic        base_write,
@@ -91,15 +92,17 @@ module config_unit
   // READ PORTS
   // Domain 0 and the invalid domains select nothing and read as zero.
   always_comb begin
-    next_mac_base   = '0;
+    next_base_low   = '0;
     next_key_loaded = 1'b0;
     head_key_loaded = 1'b0;
     beat_hash_key   = '0;
+    beat_mac_base   = '0;
     for (int domain = 1; domain <= LAST_DOMAIN; domain++) begin
-      next_mac_base   = next_mac_base | ({58{next_select[domain] & base_written[domain]}} & mac_base[domain]);
+      next_base_low   = next_base_low | ({9{next_select[domain] & base_written[domain]}} & mac_base[domain][8:0]);
       next_key_loaded = next_key_loaded | (next_select[domain] & key_loaded[domain]);
       head_key_loaded = head_key_loaded | (head_select[domain] & key_loaded[domain]);
       beat_hash_key   = beat_hash_key | ({64{beat_select[domain]}} & hash_key[domain]);
+      beat_mac_base   = beat_mac_base | ({58{beat_select[domain] & base_written[domain]}} & mac_base[domain]);
     end
   end
 

@@ -1,7 +1,9 @@
 // Credits, lines in flight and link reservation for one lane of the distributor.
 module lane_tracker
   import we_pkg::*;
-(
+#(
+  parameter int BEHIND = 4                // WRITEs waiting behind the head
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
@@ -11,14 +13,15 @@ module lane_tracker
   input  logic [5:0]  issue_index,
   input  logic        take_queued,        // the head takes a packet from the queue at this edge
   input  logic        take_bypass,        // the head takes a packet straight from the port
-  input  logic        take_second,        // the second WRITE takes a packet from the queue at this edge
-  input  logic        promote,            // the second WRITE becomes the head at this edge
+  input  logic [BEHIND-1:0] behind_load,  // a WRITE behind the head takes a packet from the queue at this edge
+  input  logic [BEHIND-1:0] behind_moves, // a WRITE behind the head takes the one behind it
+  input  logic        promote,            // the first WRITE behind the head becomes the head at this edge
   input  logic        refresh,            // compare the slots with the head packet
   input  logic [15:0] compare_fold,       // head fold while refreshing, else the queued packet's
   input  logic        fold_repeat,        // the queued packet's fold equals the issued one's
-  input  logic        second_repeat,      // the second WRITE's fold equals the issued one's
+  input  logic [BEHIND-1:0] behind_repeat, // a WRITE behind the head has the issued one's fold
   output logic        addr_match,
-  output logic        second_match,
+  output logic [BEHIND-1:0] behind_match,
   output logic        header_ready,       // header credit and link idle from the next cycle
   output logic        header_spare,       // a second header slot is free from the next cycle
   input  logic        header_issue,
@@ -74,8 +77,8 @@ module lane_tracker
   logic [SLOTS-1:0] slot_equal;
   logic [SLOTS-1:0] next_match;
   logic [SLOTS-1:0] slot_match;           // slot holds a line with the head packet's fold
-  logic [SLOTS-1:0] second_slots;         // slot holds a line with the second WRITE's fold
-  logic [SLOTS-1:0] second_next;
+  logic [SLOTS-1:0] behind_slots [BEHIND]; // slot holds a line with a waiting WRITE's fold
+  logic [SLOTS-1:0] behind_next  [BEHIND];
   logic             slot_free_next;
 
   logic [5:0]  slot_index [SLOTS];
@@ -124,17 +127,20 @@ module lane_tracker
   // That cycle shares the comparators, since the queue was empty a cycle
   // earlier and a packet taken at its end also comes from the port. A slot
   // that is credited back or sends its line while the packet waits stops
-  // matching. The second WRITE also picks up a slot that is pushed with its
-  // fold while it waits, and hands its bits to the head when it moves up.
-  // The head needs no such update, because the second WRITE issues only with
-  // another fold.
-  assign second_next = (second_slots & ~slot_pop & ~slot_leaving) | (slot_push & {SLOTS{second_repeat}});
+  // matching. A WRITE behind the head also picks up a slot that is pushed
+  // with its fold while it waits, and its bits move up with it. The head needs
+  // no such update, because a WRITE behind it issues only with another fold.
+  always_comb begin
+    for (int entry = 0; entry < BEHIND; entry++) begin
+      behind_next[entry] = (behind_slots[entry] & ~slot_pop & ~slot_leaving) | (slot_push & {SLOTS{behind_repeat[entry]}});
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       slot_match <= '0;
     end else if (promote) begin
-      slot_match <= second_next;
+      slot_match <= behind_next[0];
     end else if (take_queued) begin
       slot_match <= next_match;
     end else if (take_bypass) begin
@@ -146,18 +152,38 @@ module lane_tracker
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      second_slots <= '0;
-    end else if (take_second) begin
-      second_slots <= next_match;
-    end else begin
-      second_slots <= second_next;
+  for (genvar entry = 0; entry < BEHIND; entry++) begin : g_behind
+    logic [SLOTS-1:0] slots;
+
+    if (entry + 1 < BEHIND) begin : g_moves
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          slots <= '0;
+        end else if (behind_load[entry]) begin
+          slots <= next_match;
+        end else if (behind_moves[entry]) begin
+          slots <= behind_next[entry+1];
+        end else begin
+          slots <= behind_next[entry];
+        end
+      end
+    end else begin : g_last
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          slots <= '0;
+        end else if (behind_load[entry]) begin
+          slots <= next_match;
+        end else begin
+          slots <= behind_next[entry];
+        end
+      end
     end
+
+    assign behind_slots[entry] = slots;
+    assign behind_match[entry] = |slots;
   end
 
   assign addr_match   = |slot_match;
-  assign second_match = |second_slots;
   assign data_request = (data_pending != 3'd0) & (data_credits != 2'd0) & (link_reserved <= DATA_LEAD);
   assign data_index   = slot_index[data_pointer];
   assign drained      = slot_valid == '0;

@@ -91,6 +91,21 @@ module line_distributor
     return {onehot[3] | onehot[2], onehot[3] | onehot[1]};
   endfunction
 
+  // Two WRITEs may change order unless they share a line or a MAC slot. Equal
+  // addresses have equal folds. A keyed line's slot, counted in slots from
+  // address zero, is base x 8 + L, so two keyed lines whose slot numbers
+  // differ in the low bits never share a slot, even where two domains'
+  // regions overlap.
+  function automatic logic apart(input logic [15:0] fold, input logic [15:0] other_fold,
+                                 input logic keyed, input logic other_keyed,
+                                 input logic [11:0] slot, input logic [11:0] other_slot);
+    return (fold != other_fold) & (!keyed | !other_keyed | (slot != other_slot));
+  endfunction
+
+  function automatic logic [11:0] slot_number(input logic [8:0] base_low, input logic [11:0] addr_low);
+    return {base_low, 3'd0} + addr_low;
+  endfunction
+
   // NEXT PACKET
   logic        take;
   logic        take_head;
@@ -129,7 +144,7 @@ module line_distributor
   logic        keyed;
   logic        head_key_loaded;
   logic        request_error;
-  logic [57:0] next_mac_base;
+  logic [8:0]  next_base_low;             // MAC base bits 8:0
   logic [15:0] next_fold;
   logic        next_queued;
   logic [55:0] queued_addr;
@@ -141,37 +156,48 @@ module line_distributor
   logic        match_stale;               // head packet came from the port, match bits follow
   logic        next_key_loaded;
   logic        next_plain;                // a stored WRITE that will not be dropped
-  logic [57:0] head_mac_base;
-  logic [20:0] issue_low_sum;             // carry and MAC line address bits 19:0
   logic [15:0] head_fold;
 
-  // SECOND WRITE
-  // The WRITE right behind a head WRITE, which may issue first while the
-  // head waits for its lane.
-  logic        second_valid;
-  logic        second_clk;
-  logic [3:0]  second_domain;
-  logic [55:0] second_addr;
-  logic [5:0]  second_index;
-  logic [9:0]  second_pass;
-  logic [57:0] second_mac_base;
-  logic [15:0] second_fold;
-  logic        second_keyed;
-  logic        second_go;
-  logic        second_apart;              // no line or MAC slot shared with the head
-  logic        second_repeat;
-  logic        take_second;
-  logic        promote;
-  logic        head_blocked;              // head WRITE waits for a matched lane
-  logic        head_plain;
-  logic        second_room;
+  // WRITES BEHIND THE HEAD
+  // Up to BEHIND WRITEs that follow a head WRITE in acceptance order, oldest
+  // first. Any of them may issue ahead of the head while it waits for its lane.
+  localparam int BEHIND = 4;
+
+  logic [BEHIND-1:0] behind_valid;
+  logic [BEHIND:1]   follower_valid;        // valid bit of the entry behind each one
+  logic [BEHIND:0]   leave_chain;
+  logic [BEHIND-1:0] kept_ahead;            // every entry ahead stays valid
+  logic [BEHIND-1:0] behind_leave;          // this entry or one ahead of it leaves
+  logic [BEHIND-1:0] behind_kept;           // valid once the leaving entry has closed up
+  logic [BEHIND-1:0] behind_moves;          // takes the entry behind it
+  logic [BEHIND-1:0] behind_load;           // takes the next packet from the queue
+  logic [BEHIND-1:0] behind_keyed;
+  logic [BEHIND-1:0] behind_ready;
+  logic [BEHIND-1:0] behind_go;
+  logic [BEHIND-1:0] behind_repeat;
+  logic [3:0]        behind_domain   [BEHIND];
+  logic [55:0]       behind_addr     [BEHIND];
+  logic [5:0]        behind_index    [BEHIND];
+  logic [15:0]       behind_fold     [BEHIND];
+  logic [3:0]        behind_choice   [BEHIND];
+  logic [11:0]       behind_slot     [BEHIND];   // low bits of the MAC slot number
+  logic [11:0]       head_slot;
+  logic [11:0]       next_slot;
+  logic [BEHIND-1:0] behind_apart;          // no line or MAC slot shared with an older WRITE
+  logic [3:0]        behind_lanes    [BEHIND];   // lanes that hold the entry's line
+  logic [BEHIND-1:0] lane_behind_match [LANES];
+  logic              behind_issue;
+  logic              take_behind;
+  logic              promote;
+  logic              head_blocked;           // head WRITE waits for a matched lane
+  logic              head_plain;
+  logic              head_stays_plain;
 
   // ISSUED PACKET
   logic        issue_go;
   logic [3:0]  issue_domain;
   logic [55:0] issue_addr;
   logic [5:0]  issue_index;
-  logic [57:0] issue_mac_base;
   logic [15:0] issue_fold;
   logic        issue_keyed;
 
@@ -183,7 +209,6 @@ module line_distributor
 
   // LANES
   logic [3:0]  lane_match;
-  logic [3:0]  lane_second_match;
   logic [3:0]  lane_header_ready;
   logic [3:0]  lane_header_spare;
   logic [3:0]  lane_data_request;
@@ -194,7 +219,6 @@ module line_distributor
   logic [7:0]  lane_write_count [LANES];
   logic [3:0]  header_choice;
   logic [3:0]  head_choice;
-  logic [3:0]  second_choice;
   logic [3:0]  spare_choice;
   logic [3:0]  header_issue;
   logic [1:0]  header_lane;
@@ -205,19 +229,17 @@ module line_distributor
   logic [1:0]  hash_beat_lane;
   logic [3:0]  hash_beat_domain;
   logic        hash_beat_keyed;
-  logic [20:0] hash_beat_low_sum;
-  logic [37:0] hash_beat_base;            // base bits 57:20
-  logic [32:0] hash_beat_addr;            // line address bits 55:23
-  logic [19:0] hash_beat_middle_sum;      // carry and MAC line address bits 38:20
+  logic [52:0] hash_beat_addr;            // line address bits 55:3
+  logic [57:0] beat_mac_base;
+  logic [20:0] hash_beat_low_sum;         // carry and MAC line address bits 19:0
   logic        mac_beat_valid;
   logic [1:0]  mac_beat_lane;
   logic [3:0]  mac_beat_domain;
   logic        mac_beat_keyed;
-  logic [19:0] mac_beat_low_sum;
-  logic [19:0] mac_beat_middle_sum;
-  logic [18:0] mac_beat_base;             // base bits 57:39
-  logic [13:0] mac_beat_addr;             // line address bits 55:42
-  logic [18:0] mac_beat_high_sum;
+  logic [20:0] mac_beat_low_sum;
+  logic [37:0] mac_beat_base;             // base bits 57:20
+  logic [32:0] mac_beat_addr;             // line address bits 55:23
+  logic [37:0] mac_beat_high_sum;
   logic [57:0] mac_beat_mac_line;
   logic        hash_beat_clk;
   logic        mac_beat_clk;
@@ -337,18 +359,18 @@ module line_distributor
   assign ready_next = space_next & !read_ahead;
 
   // HEAD PACKET
-  // A waiting second WRITE moves up when the head leaves, else the head takes
-  // the next packet.
+  // The oldest WRITE behind the head moves up when the head leaves, else the
+  // head takes the next packet.
   assign head_load = !head_valid | head_done;
-  assign promote   = head_load & second_valid;
-  assign take_head = head_load & !second_valid & next_available;
-  assign take      = take_head | take_second;
+  assign promote   = head_load & behind_valid[0];
+  assign take_head = head_load & !behind_valid[0] & next_available;
+  assign take      = take_head | take_behind;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       head_valid <= 1'b0;
     end else if (head_load) begin
-      head_valid <= second_valid | next_available;
+      head_valid <= behind_valid[0] | next_available;
     end
   end
 
@@ -377,55 +399,93 @@ module line_distributor
     .gated_clk   (head_clk)
   );
 
-  // The MAC base is read when the packet is taken, so the add below starts
-  // from a register. A REG_WRITE finishes before the next packet is taken.
+  // A WRITE that moves up is less than 64 packets younger than the head, so
+  // its pass follows from the wrap of the staging index.
   always_ff @(posedge head_clk) begin
     head_opcode   <= promote ? OP_WRITE : next_opcode;
     head_ok       <= promote | next_ok;
-    head_domain   <= promote ? second_domain : next_domain;
-    head_addr     <= promote ? second_addr : next_addr;
-    head_index    <= promote ? second_index : next_index;
-    head_pass     <= promote ? second_pass : staging_pass_now;
-    head_mac_base <= promote ? second_mac_base : next_mac_base;
-    head_fold     <= promote ? second_fold : next_fold;
+    head_domain   <= promote ? behind_domain[0] : next_domain;
+    head_addr     <= promote ? behind_addr[0] : next_addr;
+    head_index    <= promote ? behind_index[0] : next_index;
+    head_pass     <= promote ? (head_pass + 10'(behind_index[0] < head_index)) : staging_pass_now;
+    head_slot     <= promote ? behind_slot[0] : next_slot;
+    head_fold     <= promote ? behind_fold[0] : next_fold;
   end
 
-  // SECOND WRITE
+  // WRITES BEHIND THE HEAD
   // Only a stored WRITE that will not be dropped is taken behind a head WRITE
   // that will not be dropped, so no packet of another kind is ever passed and
-  // the two WRITEs give no completion. Its key flag and MAC base are read as
-  // it is taken, which is final, since no KEY_LOAD or REG_WRITE stands ahead
-  // of it.
-  assign head_plain  = head_valid & is_write & !request_error;
-  assign next_plain  = next_queued & (next_opcode == OP_WRITE) & next_ok & ((next_domain == 4'd0) | next_key_loaded);
-  assign second_room = !second_valid | second_go | promote;
-  assign take_second = second_room & next_plain & (promote | (head_plain & !head_done));
+  // none of these WRITEs gives a completion. Its key flag and the low bits of
+  // its MAC base are read as it is taken, which is final, since no KEY_LOAD or
+  // REG_WRITE stands ahead of it. The entries close up behind one that
+  // leaves, and the queue fills the first free one.
+  assign next_slot = slot_number(next_base_low, next_addr[11:0]);
+
+  assign head_plain         = head_valid & is_write & !request_error;
+  assign head_stays_plain   = promote | (head_plain & !head_done);
+  assign next_plain         = next_queued & (next_opcode == OP_WRITE) & next_ok & ((next_domain == 4'd0) | next_key_loaded);
+  assign follower_valid     = {1'b0, behind_valid[BEHIND-1:1]};
+  assign kept_ahead         = {behind_kept[BEHIND-2:0], 1'b1};
+  assign take_behind        = next_plain & head_stays_plain & !(&behind_kept);
+
+  assign leave_chain[0] = promote;
+
+  for (genvar entry = 0; entry < BEHIND; entry++) begin : g_close_up
+    assign leave_chain[entry+1] = leave_chain[entry] | behind_go[entry];
+    assign behind_leave[entry]  = leave_chain[entry+1];
+    assign behind_kept[entry]   = behind_leave[entry] ? follower_valid[entry+1] : behind_valid[entry];
+    assign behind_moves[entry]  = behind_leave[entry] & follower_valid[entry+1];
+    assign behind_load[entry]   = take_behind & !behind_kept[entry] & kept_ahead[entry];
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      second_valid <= 1'b0;
-    end else if (second_room) begin
-      second_valid <= take_second;
+      behind_valid <= '0;
+    end else begin
+      behind_valid <= behind_kept | behind_load;
     end
   end
 
-  clock_gate u_second_gate (
-    .clk         (clk),
-    .enable      (take_second),
-    .test_enable (scan_en),
-    .gated_clk   (second_clk)
-  );
+  for (genvar entry = 0; entry < BEHIND; entry++) begin : g_behind
+    logic        entry_clk;
+    logic [3:0]  domain;
+    logic [55:0] addr;
+    logic [5:0]  index;
+    logic [11:0] slot;
+    logic [15:0] fold;
 
-  always_ff @(posedge second_clk) begin
-    second_domain   <= next_domain;
-    second_addr     <= next_addr;
-    second_index    <= next_index;
-    second_pass     <= staging_pass_now;
-    second_mac_base <= next_mac_base;
-    second_fold     <= next_fold;
+    clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (behind_load[entry] | behind_moves[entry]),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    if (entry + 1 < BEHIND) begin : g_moves
+      always_ff @(posedge entry_clk) begin
+        domain   <= behind_load[entry] ? next_domain : behind_domain[entry+1];
+        addr     <= behind_load[entry] ? next_addr : behind_addr[entry+1];
+        index    <= behind_load[entry] ? next_index : behind_index[entry+1];
+        slot     <= behind_load[entry] ? next_slot : behind_slot[entry+1];
+        fold     <= behind_load[entry] ? next_fold : behind_fold[entry+1];
+      end
+    end else begin : g_last
+      always_ff @(posedge entry_clk) begin
+        domain   <= next_domain;
+        addr     <= next_addr;
+        index    <= next_index;
+        slot     <= next_slot;
+        fold     <= next_fold;
+      end
+    end
+
+    assign behind_domain[entry]   = domain;
+    assign behind_addr[entry]     = addr;
+    assign behind_index[entry]    = index;
+    assign behind_fold[entry]     = fold;
+    assign behind_keyed[entry]    = domain != 4'd0;
+    assign behind_slot[entry]     = slot;
   end
-
-  assign second_keyed = second_domain != 4'd0;
 
   // DECODE
   assign is_write      = head_ok & (head_opcode == OP_WRITE);
@@ -434,12 +494,6 @@ module line_distributor
   assign is_reg_write  = head_ok & (head_opcode == OP_REG_WRITE);
   assign keyed         = head_domain != 4'd0;
   assign request_error = !head_ok | (is_write & keyed & !head_key_loaded);
-
-  // MAC LINE ADDRESS
-  // Base in byte address bits 63:6 plus L div 8, modulo 2^64 as a byte address.
-  // The 58-bit add is spread over the issue cycle and the two header beat
-  // stages, about 20 bits each, because header beat 2 is the first user.
-  assign issue_low_sum = {1'b0, issue_mac_base[19:0]} + {1'b0, issue_addr[22:3]};
 
   // ACTIONS
   assign cpl_free  = !cpl_valid | cpl_ready;
@@ -510,7 +564,9 @@ module line_distributor
   end
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_tracker
-    lane_tracker u_tracker (
+    lane_tracker #(
+      .BEHIND (BEHIND)
+    ) u_tracker (
       .clk           (clk),
       .rst_n         (rst_n),
       .scan_en       (scan_en),
@@ -518,14 +574,15 @@ module line_distributor
       .issue_index   (issue_index),
       .take_queued   (take_queued),
       .take_bypass   (take_bypass),
-      .take_second   (take_second),
+      .behind_load   (behind_load),
+      .behind_moves  (behind_moves),
       .promote       (promote),
       .refresh       (match_stale),
       .compare_fold  (compare_fold),
       .fold_repeat   (fold_repeat),
-      .second_repeat (second_repeat),
+      .behind_repeat (behind_repeat),
       .addr_match    (lane_match[lane]),
-      .second_match  (lane_second_match[lane]),
+      .behind_match  (lane_behind_match[lane]),
       .header_ready  (lane_header_ready[lane]),
       .header_spare  (lane_header_spare[lane]),
       .header_issue  (header_issue[lane]),
@@ -547,7 +604,6 @@ module line_distributor
   assign next_fold   = next_addr[15:0] ^ next_addr[31:16] ^ next_addr[47:32] ^ {8'd0, next_addr[55:48]};
   assign queued_fold = queued_addr[15:0] ^ queued_addr[31:16] ^ queued_addr[47:32] ^ {8'd0, queued_addr[55:48]};
   assign fold_repeat   = queued_fold == issue_fold;
-  assign second_repeat = second_fold == issue_fold;
   assign compare_fold  = match_stale ? head_fold : queued_fold;
   assign take_queued   = take_head & next_queued;
   assign take_bypass   = take_head & !next_queued;
@@ -563,10 +619,13 @@ module line_distributor
   end
 
   // A line that matches no lane goes to a ready lane with two free header
-  // slots, the one holding the fewest headers where it can. The last slot of
-  // a lane is so kept for WRITEs to lines that it holds, and lanes that keep
-  // getting those take fewer new lines. The counts are compared a cycle
-  // ahead, off the issue path.
+  // slots, the one holding the fewest headers where it can. A keyed line that
+  // matches a lane also waits for two free slots there, so keyed lines hold
+  // at most five slots a lane whatever their addresses. The backlog between
+  // the ingress and the lanes then stays level, and the MAC partition never
+  // has more hints pending than the lines of five slots a lane. Only a
+  // domain-0 line that matches a lane takes its last slot. The counts are
+  // compared a cycle ahead, off the issue path.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       lane_fewest <= '1;
@@ -588,33 +647,63 @@ module line_distributor
   assign ready_spare   = lane_header_ready & lane_header_spare;
   assign ready_fewest  = ready_spare & lane_fewest;
   assign spare_choice  = round_robin((|ready_fewest) ? ready_fewest : ready_spare, header_pointer);
-  assign head_choice   = (|lane_match) ? (lane_match & lane_header_ready) : spare_choice;
-  assign second_choice = (|lane_second_match) ? (lane_second_match & lane_header_ready) : spare_choice;
+  assign head_choice   = (|lane_match) ? (lane_match & (keyed ? ready_spare : lane_header_ready)) : spare_choice;
 
-  // SECOND WRITE FIRST
+  // WRITES BEHIND THE HEAD FIRST
   // While the head WRITE waits for a matched lane, which frees a slot within
-  // a line time, the second WRITE may take another lane. It must not share a
-  // line or a MAC slot with the head. Equal addresses have equal folds. Two
-  // lines share a slot only with equal low address bits, and under one MAC
-  // base only with equal addresses, so the low bits must differ only for two
-  // keyed WRITEs under different bases (overlapping regions of two domains).
-  assign head_blocked = head_plain & (head_state == HEAD_DECIDE) & !match_stale
-                      & (|lane_match) & !(|(lane_match & lane_header_ready));
-  assign second_apart = (second_fold != head_fold)
-                      & (!keyed | !second_keyed | (second_mac_base == head_mac_base) | (second_addr[2:0] != head_addr[2:0]));
-  assign second_go    = second_valid & head_blocked & second_apart & (|second_choice) & (!second_keyed | hint_free);
+  // a line time, the oldest WRITE behind it that is apart from every older
+  // waiting WRITE and has a lane may issue.
+  assign head_blocked = head_plain & (head_state == HEAD_DECIDE) & !match_stale & (|lane_match) & !(|head_choice);
+
+  always_comb begin
+    for (int entry = 0; entry < BEHIND; entry++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        behind_lanes[entry][lane] = lane_behind_match[lane][entry];
+      end
+      behind_choice[entry] = (|behind_lanes[entry]) ? (behind_lanes[entry] & (behind_keyed[entry] ? ready_spare : lane_header_ready))
+                           : spare_choice;
+      behind_apart[entry] = apart(behind_fold[entry], head_fold, behind_keyed[entry], keyed, behind_slot[entry], head_slot);
+      for (int older = 0; older < entry; older++) begin
+        behind_apart[entry] = behind_apart[entry]
+                            & apart(behind_fold[entry], behind_fold[older], behind_keyed[entry], behind_keyed[older],
+                                    behind_slot[entry], behind_slot[older]);
+      end
+      behind_ready[entry] = behind_valid[entry] & head_blocked & behind_apart[entry] & (|behind_choice[entry])
+                          & (!behind_keyed[entry] | hint_free);
+    end
+    for (int entry = 0; entry < BEHIND; entry++) begin
+      behind_go[entry] = behind_ready[entry];
+      for (int older = 0; older < entry; older++) begin
+        behind_go[entry] = behind_go[entry] & !behind_ready[older];
+      end
+    end
+  end
 
   // ISSUE
-  assign issue_go       = write_go | second_go;
-  assign header_choice  = second_go ? second_choice : head_choice;
-  assign header_issue   = {LANES{issue_go}} & header_choice;
-  assign header_lane    = lane_number(header_choice);
-  assign issue_domain   = second_go ? second_domain : head_domain;
-  assign issue_addr     = second_go ? second_addr : head_addr;
-  assign issue_index    = second_go ? second_index : head_index;
-  assign issue_mac_base = second_go ? second_mac_base : head_mac_base;
-  assign issue_fold     = second_go ? second_fold : head_fold;
-  assign issue_keyed    = issue_domain != 4'd0;
+  assign behind_issue = |behind_go;
+  assign issue_go     = write_go | behind_issue;
+
+  always_comb begin
+    header_choice  = behind_issue ? '0 : head_choice;
+    issue_domain   = behind_issue ? '0 : head_domain;
+    issue_addr     = behind_issue ? '0 : head_addr;
+    issue_index    = behind_issue ? '0 : head_index;
+    issue_fold     = behind_issue ? '0 : head_fold;
+    for (int entry = 0; entry < BEHIND; entry++) begin
+      header_choice  = header_choice | ({4{behind_go[entry]}} & behind_choice[entry]);
+      issue_domain   = issue_domain | ({4{behind_go[entry]}} & behind_domain[entry]);
+      issue_addr     = issue_addr | ({56{behind_go[entry]}} & behind_addr[entry]);
+      issue_index    = issue_index | ({6{behind_go[entry]}} & behind_index[entry]);
+      issue_fold     = issue_fold | ({16{behind_go[entry]}} & behind_fold[entry]);
+    end
+    for (int entry = 0; entry < BEHIND; entry++) begin
+      behind_repeat[entry] = behind_fold[entry] == issue_fold;
+    end
+  end
+
+  assign header_issue = {LANES{issue_go}} & header_choice;
+  assign header_lane  = lane_number(header_choice);
+  assign issue_keyed  = issue_domain != 4'd0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -646,12 +735,17 @@ module line_distributor
     hash_beat_lane    <= header_lane;
     hash_beat_domain  <= issue_domain;
     hash_beat_keyed   <= issue_keyed;
-    hash_beat_low_sum <= issue_low_sum;
-    hash_beat_base    <= issue_mac_base[57:20];
-    hash_beat_addr    <= issue_addr[55:23];
+    hash_beat_addr    <= issue_addr[55:3];
   end
 
-  assign hash_beat_middle_sum = {1'b0, hash_beat_base[18:0]} + {1'b0, hash_beat_addr[18:0]} + 20'(hash_beat_low_sum[20]);
+  // MAC LINE ADDRESS
+  // Base in byte address bits 63:6 plus L div 8, modulo 2^64 as a byte address.
+  // The base is read with the hash key in the cycle of header beat 1, and the
+  // 58-bit add is split between that cycle and the next, because header beat 2
+  // is the first user. A REG_WRITE behind the line writes the base no earlier
+  // than four cycles after the line's beat 1, so the line still reads the
+  // base that stood when it was processed.
+  assign hash_beat_low_sum = {1'b0, beat_mac_base[19:0]} + {1'b0, hash_beat_addr[19:0]};
 
   clock_gate u_mac_beat_gate (
     .clk         (clk),
@@ -664,14 +758,13 @@ module line_distributor
     mac_beat_lane       <= hash_beat_lane;
     mac_beat_domain     <= hash_beat_domain;
     mac_beat_keyed      <= hash_beat_keyed;
-    mac_beat_low_sum    <= hash_beat_low_sum[19:0];
-    mac_beat_middle_sum <= hash_beat_middle_sum;
-    mac_beat_base       <= hash_beat_base[37:19];
-    mac_beat_addr       <= hash_beat_addr[32:19];
+    mac_beat_low_sum    <= hash_beat_low_sum;
+    mac_beat_base       <= beat_mac_base[57:20];
+    mac_beat_addr       <= hash_beat_addr[52:20];
   end
 
-  assign mac_beat_high_sum = mac_beat_base + 19'(mac_beat_addr) + 19'(mac_beat_middle_sum[19]);
-  assign mac_beat_mac_line = mac_beat_keyed ? {mac_beat_high_sum, mac_beat_middle_sum[18:0], mac_beat_low_sum} : 58'd0;
+  assign mac_beat_high_sum = mac_beat_base + 38'(mac_beat_addr) + 38'(mac_beat_low_sum[20]);
+  assign mac_beat_mac_line = mac_beat_keyed ? {mac_beat_high_sum, mac_beat_low_sum[19:0]} : 58'd0;
 
   // STAGING READ JOBS
   // Head reads (REG_WRITE value, KEY_LOAD keys) go before line data.
@@ -765,12 +858,13 @@ module line_distributor
     .rst_n           (rst_n),
     .scan_en         (scan_en),
     .next_domain     (next_domain),
-    .next_mac_base   (next_mac_base),
+    .next_base_low   (next_base_low),
     .next_key_loaded (next_key_loaded),
     .head_domain     (head_domain),
     .head_key_loaded (head_key_loaded),
     .beat_domain     (hash_beat_domain),
     .beat_hash_key   (beat_hash_key),
+    .beat_mac_base   (beat_mac_base),
     .base_write      (base_write),
     .hash_key_write  (hash_key_write),
     .key_loaded_set  (key_loaded_set),
@@ -923,28 +1017,40 @@ module line_distributor
   end
 
   // CHECKS
-  logic [15:0] second_age;
-  logic [57:0] head_mac_line;
-  logic [57:0] second_mac_line;
+  logic [5:0]      behind_age [BEHIND];
+  logic [BEHIND:0] issues;
 
-  assign second_age      = {second_pass, second_index} - head_tag;
-  assign head_mac_line   = head_mac_base + 58'(head_addr[55:3]);
-  assign second_mac_line = second_mac_base + 58'(second_addr[55:3]);
+  assign issues = {behind_go, write_go};
+
+  for (genvar entry = 0; entry < BEHIND; entry++) begin : g_behind_check
+    assign behind_age[entry] = behind_index[entry] - head_index;
+
+    always_ff @(posedge clk) begin
+      if (rst_n && checks_armed) begin
+        behind_only_a_write : assert (!behind_valid[entry] || head_plain);
+        behind_in_order : assert (!behind_valid[entry] || (behind_age[entry] != 6'd0));
+        for (int older = 0; older < entry; older++) begin
+          behind_after_older : assert (!behind_valid[entry] || (behind_valid[older] && (behind_age[entry] > behind_age[older])));
+        end
+        behind_keyed_line_leaves_a_slot : assert (!behind_go[entry] || (!behind_keyed[entry] && (|behind_lanes[entry]))
+                                                  || (|(header_choice & lane_header_spare)));
+        behind_other_line : assert (!behind_go[entry] || (behind_addr[entry] != head_addr));
+        for (int older = 0; older < entry; older++) begin
+          behind_passes_other_line : assert (!behind_go[entry] || (behind_addr[entry] != behind_addr[older]));
+        end
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst_n && checks_armed) begin
       hint_has_room : assert (!hint_to_spare || !spare_full || hint_move);
-      new_line_leaves_a_slot : assert (!issue_go || (second_go ? (|lane_second_match) : (|lane_match))
-                                       || (|(header_choice & lane_header_spare)));
+      keyed_line_leaves_a_slot : assert (!write_go || (!keyed && (|lane_match)) || (|(header_choice & lane_header_spare)));
       key_beats_on_idle_links : assert (!key_sending || ((&lane_drained) && !low_beat_valid && !high_beat_valid));
-      second_behind_write : assert (!second_valid || head_plain);
-      second_is_younger : assert (!second_valid || ((second_age != 16'd0) && (second_age < 16'd64)));
-      second_alone : assert (!(write_go && second_go));
-      second_moves_up_after_write : assert (!promote || write_go);
-      second_taken_from_queue : assert (!take_second || (next_queued && !match_stale && !take_head));
-      second_other_line : assert (!second_go || (second_addr != head_addr));
-      second_other_slot : assert (!second_go || !keyed || !second_keyed || (second_mac_line != head_mac_line)
-                                  || (second_addr[2:0] != head_addr[2:0]));
+      one_issue : assert ((issues & (issues - 1'b1)) == '0);
+      behind_moves_up_after_write : assert (!promote || write_go);
+      base_written_after_beats : assert (!base_write || (!hash_beat_valid && !issue_go));
+      behind_taken_from_queue : assert (!take_behind || (next_queued && !match_stale && !take_head));
     end
   end
 
