@@ -107,7 +107,10 @@ Every ingress transfer is one packet of 512 data bits and a 64-bit header (``in_
      - ``in_domain``; ``in_addr[7:0]`` register index; ``in_data[63:0]`` value
 
 Any other opcode is dropped with a request error. Packets are processed in acceptance order at the head of
-the staging queue, so a KEY_LOAD or REG_WRITE takes effect for every later packet and for no earlier one.
+the staging queue, so a KEY_LOAD or REG_WRITE takes effect for every later packet and for no earlier one. While
+the head WRITE waits for the lane that holds its line, the oldest of the next four WRITEs that has a lane and
+shares no line and no MAC slot with a WRITE ahead of it may leave first. Only WRITEs that will not be dropped
+take part, so no other packet changes order.
 
 Domains
 ~~~~~~~
@@ -382,12 +385,13 @@ MAC partition
 The MAC cache, the ordering tracker and the AXI master follow the plan of the architecture. The rules that
 other levels and the testbench rely on:
 
-- Updates to one MAC line merge in the acceptance order of their WRITEs. Arrival order at ``u_mac`` is not
+- Updates to one MAC slot merge in the acceptance order of their WRITEs. Arrival order at ``u_mac`` is not
   enough: a WRITE's update can wait for a fill in one lane's queue while a later WRITE to the same line,
   sent to another lane once the first lane has sent its ciphertext, arrives too. Each hint therefore takes
   a ticket of its way, and an update merges only when the way has served every earlier ticket (the protocol
   models' rules for the RTL, which are part of this specification).
-- Hints allocate in acceptance order. A hint that finds every way of its set pinned by pending updates waits
+- Hints allocate in the order in which their WRITEs leave the head, which is acceptance order for WRITEs
+  that share a MAC slot. A hint that finds every way of its set pinned by pending updates waits
   outside the set pipeline and retries after each merge. An update that finds no allocated line waits in
   its own lane's queue and never blocks other lanes.
 - A fill with an error response installs nothing, and the updates waiting on it are dropped.

@@ -230,16 +230,16 @@ Figures on the present RTL (``signoff run signoff/write_engine.toml --only bench
      - Worst
    * - workload
      - 1, 2, 3, 4
-     - 7.48, 7.48, 7.48, 7.48
-     - 7.48
+     - 7.49, 7.48, 7.48, 7.48
+     - 7.49
    * - throughput, random lines below 2^40
      - 1, 2, 3
      - 7.50, 7.50, 7.50
      - 7.50
    * - throughput, 24 lines in one window
      - 1, 2, 3
-     - 7.58, 7.58, 7.56
-     - 7.58
+     - 7.50, 7.50, 7.50
+     - 7.50
 
 The latency run's phases on the same RTL:
 
@@ -383,10 +383,12 @@ The sign-off command's mutants check on the top level (800 s on two threads, wit
 revision) caught 28 of 30 mutants drawn over all modules and 20 of 20 in control logic, against bars of 85%
 and 70%. One more mutant (a data SRAM chip enable stuck at 1) was set aside by the check as a RAM-pin case.
 The config run's hash-key step catches the earlier survivor in domain 8's hash key, and the earlier
-hint-queue survivor is no longer drawn. On the present RTL the check stops with an error before drawing a
-mutant, because the throughput run fails without one, and the coverage check stops in the same way.
+hint-queue survivor is no longer drawn. On the present RTL, with the distributor's passing WRITEs, the check
+(``--only lock,design,bench,coverage,mutants``, 609 s on six threads) catches 28 of 30 over all modules and
+19 of 20 in control logic, and one more was set aside as a scan or RAM-pin case. Its survivors are listed
+below.
 
-One of its two survivors was the clock gate of a ticket-table entry's issued count with ``enable |
+One of the earlier survivors was the clock gate of a ticket-table entry's issued count with ``enable |
 test_enable`` stuck at 1. ``tests/cases/ticket_gate_mutants.sh`` builds a copy of the RTL for each entry N
 with ``u_issued_gate``'s enable ORed with ``e == N``, without assertions as the mutants check builds it, and
 expects pending_ways to fail.
@@ -436,7 +438,7 @@ The first failures come from a copy of the bench and RTL that selects the entry 
 matched the script's. Run alone in that copy, the table-full rounds catch every entry in its own round on
 seeds 1 to 5.
 
-The survivor that stays listed until a test catches it:
+The survivors that stay listed until a test catches them:
 
 .. list-table::
    :header-rows: 1
@@ -447,6 +449,12 @@ The survivor that stays listed until a test catches it:
    * - ``tweak_unit``, ``front_prepare`` stuck at 1 in lane 3
      - a data block may start without its tweak stored
      - the runs never have a prepare without stored data in lane 3
+   * - ``lane_tracker``, bit 5 of ``~slot_leaving`` inverted in lane 2's tracker (``behind_next``)
+     - the order kept among lines waiting behind a leaving header slot of lane 2
+     - not analysed
+   * - ``config_unit``, ``next_select[5]`` inverted (control)
+     - the selection of the next configuration word
+     - not analysed
 
 The lane's own check (``signoff/crypto_lane.toml``) mutates ``u_lane0`` alone and runs the same bench around
 it. Its first run caught 29 of 30 mutants over all modules and 16 of 20 in control logic, and two more (a

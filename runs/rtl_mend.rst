@@ -72,6 +72,19 @@ order, waits for a matched lane whose six header slots are full (44% of cycles).
 in the lane, whose layout is signed off. Workload seeds outside the run's four, built outside the sign-off,
 read 7.48 to 7.60 (seeds 8, 10, 11, 14 and 16 over 7.5), with the round units 99% busy.
 
+Distributor passing
+-------------------
+
+The distributor now keeps up to four WRITEs behind a head WRITE, and while the head waits for the lane that
+holds its line, the oldest of them that has a lane and shares no line and no MAC slot with a WRITE ahead of
+it leaves first. Only WRITEs that will not be dropped are taken behind the head, so no other packet changes
+order. A keyed line takes a lane only with two free header slots there, matched or not, and the MAC base is
+read with the hash key at header beat 1. From ``signoff run signoff/write_engine.toml --only lock,design,bench``
+on the merged RTL: 24 hot lines 7.50 on seeds 1 to 3 (7.58, 7.58, 7.56 before), scattered lines 7.50,
+workload 7.49, 7.48, 7.48, 7.48, latency 52 and 84, and all twelve runs pass. Coverage passes at every level
+(lane and MAC partition 100% of lines and branches, ``--only lock,design,coverage``). The top's cells after
+the change were not counted, and the layouts above are of the RTL before it.
+
 Synthesis
 ---------
 

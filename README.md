@@ -21,9 +21,10 @@ FLUSH count mend ..." to "Merge the fill fold ..."), and the mended RTL has not 
   the emptiest lane (scattered lines from 9.0 to 9.3 cycles per line to 7.50); fills wait only for
   writebacks of their own line's address fold (keyed workload from 8.90 to 7.48). `runs/rtl_mend.rst`
   has the runs.
-- The testbench's twelve runs pass but `throughput`, whose 24 hot lines read 7.58 cycles per line against
-  7.5 (the in-order head waits for a matched lane's six header slots; three changes took it from 8.10).
-  The ticket-table gate mutants script (`tests/cases/ticket_gate_mutants.sh`) catches all 24 entries.
+- The distributor now lets one of the next four WRITEs leave ahead of a head WRITE that waits for the lane
+  holding its line, if it shares no line and no MAC slot with a WRITE ahead of it (24 hot lines from 7.58 to
+  7.50 cycles per line). The testbench's twelve runs pass, and the ticket-table gate mutants script
+  (`tests/cases/ticket_gate_mutants.sh`) catches all 24 entries.
 - No level of the mended RTL is routed. The rows now keep the lane's height of 123.12 um and the lane
   its outline of L17 (160.00 x 123.12 um), since the lane's RTL did not change, and the MAC partition is
   held to its die area goal (224.48 um). The lane's run L19 met setup after the tree (-5.0 ps) with
@@ -102,12 +103,12 @@ propagated clocks (hold also at FF) after the tree.
 
 | Target | Specification | Measured | Status |
 |---|---|---|---|
-| Throughput | at most 7.5 cycles per line (four lines per 30 cycles) with AXI responses within 100 cycles | keyed workload 7.48 (worst of seeds 1 to 4; seeds 8, 10, 11, 14 and 16 outside the sign-off read 7.55 to 7.60); scattered lines 7.50; 24 hot lines 7.58 (throughput run) | met on the workload's seeds; missed on 24 hot lines and on 5 of 12 further seeds |
+| Throughput | at most 7.5 cycles per line (four lines per 30 cycles) with AXI responses within 100 cycles | keyed workload 7.49 (worst of seeds 1 to 4; before the distributor change, seeds 8, 10, 11, 14 and 16 outside the sign-off read 7.55 to 7.60); scattered lines 7.50; 24 hot lines 7.50 (throughput run, seeds 1 to 3) | met on the bench's seeds; seeds outside it not measured again |
 | Write latency | at most 52 cycles | 52 (latency run, worst of four phases) | met |
 | MAC latency, cache hit | at most 88 cycles | 84 (latency run, worst of four phases) | met |
-| Top testbench | every run passes | 11 of 12 runs pass; `throughput` fails on 24 hot lines (7.58). On the RTL before the mend, the lane's netlists passed from random starts (gatesim, L16) | missed |
-| Mutants | 85% of 30, 70% of 20 in control | not judged on the mended RTL, since the throughput run fails without a mutant; before the mend top 28 of 30, 20 of 20, lane 30 of 30, 19 of 20 (L17). Own ticket table gate script: 24 of 24 entries caught | open |
-| Coverage | 90% of lines and branches at every level | not judged on the mended RTL (the throughput run fails); before the mend 100% and 100% at every level, three points excluded with reasons (L17) | open |
+| Top testbench | every run passes | 12 of 12 runs pass. On the RTL before the mend, the lane's netlists passed from random starts (gatesim, L16) | met on RTL |
+| Mutants | 85% of 30, 70% of 20 in control | top 28 of 30, 19 of 20 (three survivors listed in the verification notes; `--only lock,design,bench,coverage,mutants` on the present RTL); lane 30 of 30, 19 of 20 before the mend (L17). Own ticket table gate script: 24 of 24 entries caught | met |
+| Coverage | 90% of lines and branches at every level | 100% and 100% at every level (`--only` runs on the present RTL), three points excluded with reasons | met |
 | clk_core 1.0 GHz, lane | setup slack at least 0 at sign-off; -50 ps at placement | +5.7 ps placed; +10.8 ps setup, +1.5 ps hold at sign-off (L17; L16: +11.9 ps, +0.3 ps) | met |
 | clk_core 1.0 GHz, MAC partition | as above | +0.3 ps placed (M6); floorplan J3: -0.7 ps placed, -54.2 ps and hold -45.2 ps after the tree, -123.0 ps at global route; -199.1 ps setup, -125.7 ps hold at sign-off (M19; M18 on S14: -626.9 ps, -102.0 ps) | placement mark met; open at sign-off (`runs/mac_route.rst`) |
 | clk_core and clk_pt, top | as above, clk_pt 1.2 GHz (-42 ps at placement) | +0.1 ps on clk_core placed (T23); -49.1 ps setup and -1.0 ps output setup at SS, hold met at SS and FF, at sign-off with `--only` (T27; T26: -48.5 ps, -2.5 ps; T23: -78.2 ps, -11.6 ps, hold -22.4 ps at SS and -37.1 ps at FF) | placement mark met; setup open after it (`runs/top_route.rst`) |
