@@ -103,7 +103,7 @@ propagated clocks (hold also at FF) after the tree.
 
 | Target | Specification | Measured | Status |
 |---|---|---|---|
-| Throughput | at most 7.5 cycles per line (four lines per 30 cycles) with AXI responses within 100 cycles | keyed workload 7.49 (worst of seeds 1 to 4; before the distributor change, seeds 8, 10, 11, 14 and 16 outside the sign-off read 7.55 to 7.60); scattered lines 7.50; 24 hot lines 7.50 (throughput run, seeds 1 to 3) | met on the bench's seeds; seeds outside it not measured again |
+| Throughput | at most 7.5 cycles per line (four lines per 30 cycles) with AXI responses within 100 cycles | keyed workload 7.49 (worst of seeds 1 to 4; seeds 5 to 16 outside the sign-off read up to 7.69, nine of them over 7.5); scattered lines 7.50; 24 hot lines 7.50 (throughput run, seeds 1 to 3) | met on the bench's seeds; missed on nine further seeds |
 | Write latency | at most 52 cycles | 52 (latency run, worst of four phases) | met |
 | MAC latency, cache hit | at most 88 cycles | 84 (latency run, worst of four phases) | met |
 | Top testbench | every run passes | 12 of 12 runs pass. On the RTL before the mend, the lane's netlists passed from random starts (gatesim, L16) | met on RTL |
