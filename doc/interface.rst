@@ -100,8 +100,8 @@ Ingress
 -------
 
 A packet is accepted at an edge with ``in_valid`` and ``in_ready`` high. The engine stages up to 64 lines
-(WRITE data, KEY_LOAD and REG_WRITE payloads) in its SRAMs and holds the headers of up to 32 packets that have
-not reached the head of the queue. ``in_ready`` is low while either is full, and also in the cycle before
+(WRITE data, KEY_LOAD and REG_WRITE payloads) in its SRAMs and holds the headers of up to 32 packets in its
+queue, besides the head and up to four WRITEs waiting behind it. ``in_ready`` is low while either is full, and also in the cycle before
 each staging SRAM read, so while neither is full the port takes at least three packets in any five cycles. ``in_ready``
 does not depend on ``in_valid`` in the same cycle. Packets are processed in acceptance order at the
 head of the queue, at most one a cycle, where each packet gets its packet number. One exception: while the

@@ -819,3 +819,15 @@ Changes after the freeze:
        share the low 14 bits, and a fill often waited for the writeback of another domain's line at its
        offset, with the fills behind it in issue order. The fill table then stayed full, hints stopped,
        and the distributor waited for a free hint in 74% of the cycles. The same WRITEs now run at 7.48.
+   * - The distributor holds up to four WRITEs behind a head WRITE that waits for the lane holding its line,
+       and the oldest of them that has a lane and shares no line or MAC slot with a WRITE ahead of it is
+       processed first (Ordering). A keyed line takes a lane only with two free header slots,
+       matched or not. Each waiting packet keeps the low 20 bits of its MAC base for the slot compare, the
+       rest of the base is read with the hash key at header beat 1, and the drop decision is registered as
+       the packet is taken
+     - WRITEs to 24 hot lines ran at 7.57 to 7.60 cycles per line, over the 7.5 of the target, because the
+       head waited in acceptance order for a matched lane whose header slots were full while the other lanes
+       ran dry. They now run at 7.50, scattered lines stay at 7.50 and the latency run reads 52 and 84. The
+       full MAC base compare and the drop decision in the cycle that takes a packet made the top's own logic
+       the slowest part of the level, so they moved out of it. The top's own logic grows from 25,445 to
+       30,433 synthesized cells (3,902.9 to 4,505.0 um2).

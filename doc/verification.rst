@@ -383,10 +383,9 @@ The sign-off command's mutants check on the top level (800 s on two threads, wit
 revision) caught 28 of 30 mutants drawn over all modules and 20 of 20 in control logic, against bars of 85%
 and 70%. One more mutant (a data SRAM chip enable stuck at 1) was set aside by the check as a RAM-pin case.
 The config run's hash-key step catches the earlier survivor in domain 8's hash key, and the earlier
-hint-queue survivor is no longer drawn. On the present RTL, with the distributor's passing WRITEs, the check
-(``--only lock,design,bench,coverage,mutants``, 609 s on six threads) catches 28 of 30 over all modules and
-19 of 20 in control logic, and one more was set aside as a scan or RAM-pin case. Its survivors are listed
-below.
+hint-queue survivor is no longer drawn. On the present RTL, with the distributor's waiting WRITEs keeping
+the low bits of their MAC bases, the check (``--only lock,design,bench,coverage,mutants``, 950 s on three
+threads) catches 28 of 30 over all modules and 20 of 20 in control logic. Its survivors are listed below.
 
 One of the earlier survivors was the clock gate of a ticket-table entry's issued count with ``enable |
 test_enable`` stuck at 1. ``tests/cases/ticket_gate_mutants.sh`` builds a copy of the RTL for each entry N
@@ -451,9 +450,6 @@ The survivors that stay listed until a test catches them:
      - the runs never have a prepare without stored data in lane 3
    * - ``lane_tracker``, bit 5 of ``~slot_leaving`` inverted in lane 2's tracker (``behind_next``)
      - the order kept among lines waiting behind a leaving header slot of lane 2
-     - not analysed
-   * - ``config_unit``, ``next_select[5]`` inverted (control)
-     - the selection of the next configuration word
      - not analysed
 
 The lane's own check (``signoff/crypto_lane.toml``) mutates ``u_lane0`` alone and runs the same bench around

@@ -6,17 +6,15 @@ module config_unit
   input  logic        rst_n,
   input  logic        scan_en,
 
-  // READS FOR THE NEXT AND THE HEAD PACKET
+  // READS FOR THE NEXT PACKET
   input  logic [3:0]  next_domain,
-  output logic [8:0]  next_base_low,      // MAC base bits 8:0, for the slot compare
+  output logic [19:0] next_base_low,      // MAC base bits 19:0 (byte address bits 25:6)
   output logic        next_key_loaded,
-  input  logic [3:0]  head_domain,
-  output logic        head_key_loaded,
 
   // READS FOR HEADER BEAT 1
   input  logic [3:0]  beat_domain,
   output logic [63:0] beat_hash_key,
-  output logic [57:0] beat_mac_base,      // byte address bits 63:6
+  output logic [37:0] beat_base_high,     // MAC base bits 57:20 (byte address bits 63:26)
 
   // WRITES
   input  logic        base_write,
@@ -30,7 +28,6 @@ module config_unit
   logic [LAST_DOMAIN:1] key_loaded;
   logic [LAST_DOMAIN:1] base_written;
   logic [LAST_DOMAIN:1] next_select;
-  logic [LAST_DOMAIN:1] head_select;
   logic [LAST_DOMAIN:1] beat_select;
   logic [LAST_DOMAIN:1] write_select;
   logic [57:0]          mac_base [1:LAST_DOMAIN];
@@ -43,7 +40,6 @@ module config_unit
     logic [63:0] key;
 
     assign next_select[domain]  = next_domain == 4'(domain);
-    assign head_select[domain]  = head_domain == 4'(domain);
     assign beat_select[domain]  = beat_domain == 4'(domain);
     assign write_select[domain] = write_domain == 4'(domain);
 
@@ -94,15 +90,13 @@ module config_unit
   always_comb begin
     next_base_low   = '0;
     next_key_loaded = 1'b0;
-    head_key_loaded = 1'b0;
     beat_hash_key   = '0;
-    beat_mac_base   = '0;
+    beat_base_high  = '0;
     for (int domain = 1; domain <= LAST_DOMAIN; domain++) begin
-      next_base_low   = next_base_low | ({9{next_select[domain] & base_written[domain]}} & mac_base[domain][8:0]);
+      next_base_low   = next_base_low | ({20{next_select[domain] & base_written[domain]}} & mac_base[domain][19:0]);
       next_key_loaded = next_key_loaded | (next_select[domain] & key_loaded[domain]);
-      head_key_loaded = head_key_loaded | (head_select[domain] & key_loaded[domain]);
       beat_hash_key   = beat_hash_key | ({64{beat_select[domain]}} & hash_key[domain]);
-      beat_mac_base   = beat_mac_base | ({58{beat_select[domain] & base_written[domain]}} & mac_base[domain]);
+      beat_base_high  = beat_base_high | ({38{beat_select[domain] & base_written[domain]}} & mac_base[domain][57:20]);
     end
   end
 

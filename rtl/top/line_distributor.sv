@@ -96,10 +96,9 @@ module line_distributor
   // address zero, is base x 8 + L, so two keyed lines whose slot numbers
   // differ in the low bits never share a slot, even where two domains'
   // regions overlap.
-  function automatic logic apart(input logic [15:0] fold, input logic [15:0] other_fold,
-                                 input logic keyed, input logic other_keyed,
+  function automatic logic apart(input logic same_fold, input logic keyed, input logic other_keyed,
                                  input logic [11:0] slot, input logic [11:0] other_slot);
-    return (fold != other_fold) & (!keyed | !other_keyed | (slot != other_slot));
+    return !same_fold & (!keyed | !other_keyed | (slot != other_slot));
   endfunction
 
   function automatic logic [11:0] slot_number(input logic [8:0] base_low, input logic [11:0] addr_low);
@@ -142,9 +141,12 @@ module line_distributor
   logic        is_key_load;
   logic        is_reg_write;
   logic        keyed;
-  logic        head_key_loaded;
   logic        request_error;
-  logic [8:0]  next_base_low;             // MAC base bits 8:0
+  logic        head_error;
+  logic        next_error;
+  logic [19:0] next_base_low;             // MAC base bits 19:0
+  logic [19:0] head_base_low;
+  logic [20:0] head_low_sum;              // carry and MAC line address bits 19:0
   logic [15:0] next_fold;
   logic        next_queued;
   logic [55:0] queued_addr;
@@ -181,9 +183,17 @@ module line_distributor
   logic [15:0]       behind_fold     [BEHIND];
   logic [3:0]        behind_choice   [BEHIND];
   logic [11:0]       behind_slot     [BEHIND];   // low bits of the MAC slot number
+  logic [19:0]       behind_base_low [BEHIND];
+  logic [20:0]       behind_low_sum  [BEHIND];
   logic [11:0]       head_slot;
   logic [11:0]       next_slot;
   logic [BEHIND-1:0] behind_apart;          // no line or MAC slot shared with an older WRITE
+  logic [BEHIND-1:0] behind_has_lane;
+  logic [BEHIND-1:0] head_fold_equal;       // fold equals the head's
+  logic [BEHIND-1:0] fold_equal [BEHIND];   // fold equals that of another entry
+  logic [BEHIND-1:0] queued_fold_equal;     // fold equals the queued packet's
+  logic              queued_head_equal;
+  logic [3:0]        behind_room [BEHIND];
   logic [3:0]        behind_lanes    [BEHIND];   // lanes that hold the entry's line
   logic [BEHIND-1:0] lane_behind_match [LANES];
   logic              behind_issue;
@@ -198,6 +208,7 @@ module line_distributor
   logic [3:0]  issue_domain;
   logic [55:0] issue_addr;
   logic [5:0]  issue_index;
+  logic [20:0] issue_low_sum;
   logic [15:0] issue_fold;
   logic        issue_keyed;
 
@@ -219,6 +230,8 @@ module line_distributor
   logic [7:0]  lane_write_count [LANES];
   logic [3:0]  header_choice;
   logic [3:0]  head_choice;
+  logic [3:0]  head_room;
+  logic        head_has_lane;
   logic [3:0]  spare_choice;
   logic [3:0]  header_issue;
   logic [1:0]  header_lane;
@@ -229,17 +242,19 @@ module line_distributor
   logic [1:0]  hash_beat_lane;
   logic [3:0]  hash_beat_domain;
   logic        hash_beat_keyed;
-  logic [52:0] hash_beat_addr;            // line address bits 55:3
-  logic [57:0] beat_mac_base;
-  logic [20:0] hash_beat_low_sum;         // carry and MAC line address bits 19:0
+  logic [20:0] hash_beat_low_sum;
+  logic [32:0] hash_beat_addr;            // line address bits 55:23
+  logic [37:0] beat_base_high;            // base bits 57:20
+  logic [19:0] hash_beat_middle_sum;      // carry and MAC line address bits 38:20
   logic        mac_beat_valid;
   logic [1:0]  mac_beat_lane;
   logic [3:0]  mac_beat_domain;
   logic        mac_beat_keyed;
-  logic [20:0] mac_beat_low_sum;
-  logic [37:0] mac_beat_base;             // base bits 57:20
-  logic [32:0] mac_beat_addr;             // line address bits 55:23
-  logic [37:0] mac_beat_high_sum;
+  logic [19:0] mac_beat_low_sum;
+  logic [19:0] mac_beat_middle_sum;
+  logic [18:0] mac_beat_base;             // base bits 57:39
+  logic [13:0] mac_beat_addr;             // line address bits 55:42
+  logic [18:0] mac_beat_high_sum;
   logic [57:0] mac_beat_mac_line;
   logic        hash_beat_clk;
   logic        mac_beat_clk;
@@ -408,6 +423,8 @@ module line_distributor
     head_addr     <= promote ? behind_addr[0] : next_addr;
     head_index    <= promote ? behind_index[0] : next_index;
     head_pass     <= promote ? (head_pass + 10'(behind_index[0] < head_index)) : staging_pass_now;
+    head_error    <= !promote & next_error;
+    head_base_low <= promote ? behind_base_low[0] : next_base_low;
     head_slot     <= promote ? behind_slot[0] : next_slot;
     head_fold     <= promote ? behind_fold[0] : next_fold;
   end
@@ -419,7 +436,7 @@ module line_distributor
   // its MAC base are read as it is taken, which is final, since no KEY_LOAD or
   // REG_WRITE stands ahead of it. The entries close up behind one that
   // leaves, and the queue fills the first free one.
-  assign next_slot = slot_number(next_base_low, next_addr[11:0]);
+  assign next_slot = slot_number(next_base_low[8:0], next_addr[11:0]);
 
   assign head_plain         = head_valid & is_write & !request_error;
   assign head_stays_plain   = promote | (head_plain & !head_done);
@@ -452,6 +469,7 @@ module line_distributor
     logic [55:0] addr;
     logic [5:0]  index;
     logic [11:0] slot;
+    logic [19:0] base_low;
     logic [15:0] fold;
 
     clock_gate u_entry_gate (
@@ -467,6 +485,7 @@ module line_distributor
         addr     <= behind_load[entry] ? next_addr : behind_addr[entry+1];
         index    <= behind_load[entry] ? next_index : behind_index[entry+1];
         slot     <= behind_load[entry] ? next_slot : behind_slot[entry+1];
+        base_low <= behind_load[entry] ? next_base_low : behind_base_low[entry+1];
         fold     <= behind_load[entry] ? next_fold : behind_fold[entry+1];
       end
     end else begin : g_last
@@ -475,6 +494,7 @@ module line_distributor
         addr     <= next_addr;
         index    <= next_index;
         slot     <= next_slot;
+        base_low <= next_base_low;
         fold     <= next_fold;
       end
     end
@@ -485,21 +505,27 @@ module line_distributor
     assign behind_fold[entry]     = fold;
     assign behind_keyed[entry]    = domain != 4'd0;
     assign behind_slot[entry]     = slot;
+    assign behind_base_low[entry] = base_low;
+    assign behind_low_sum[entry]  = {1'b0, base_low} + {1'b0, addr[22:3]};
   end
 
   // DECODE
+  // The drop decision is made as the packet is taken. The key flags change
+  // only while a KEY_LOAD is the head, and it finishes before the next packet
+  // is taken.
+  assign next_error    = !next_ok | ((next_opcode == OP_WRITE) & (next_domain != 4'd0) & !next_key_loaded);
   assign is_write      = head_ok & (head_opcode == OP_WRITE);
   assign is_flush      = head_ok & (head_opcode == OP_FLUSH);
   assign is_key_load   = head_ok & (head_opcode == OP_KEY_LOAD);
   assign is_reg_write  = head_ok & (head_opcode == OP_REG_WRITE);
   assign keyed         = head_domain != 4'd0;
-  assign request_error = !head_ok | (is_write & keyed & !head_key_loaded);
+  assign request_error = head_error;
 
   // ACTIONS
   assign cpl_free  = !cpl_valid | cpl_ready;
   assign error_go  = head_valid & (head_state == HEAD_DECIDE) & request_error & cpl_free;
   assign write_go  = head_valid & (head_state == HEAD_DECIDE) & is_write & !request_error
-                   & (|head_choice) & (!keyed | hint_free) & (!match_stale | (&lane_drained));
+                   & head_has_lane & (!keyed | hint_free) & (!match_stale | (&lane_drained));
   assign flush_go  = head_valid & (head_state == HEAD_DECIDE) & is_flush & !flush_pending;
   assign finish_go = head_valid & (head_state == HEAD_FINISH) & cpl_free;
   assign head_done = error_go | write_go | flush_go | finish_go;
@@ -603,7 +629,6 @@ module line_distributor
   // compare a 16-bit fold of the address instead of all 56 bits to save area.
   assign next_fold   = next_addr[15:0] ^ next_addr[31:16] ^ next_addr[47:32] ^ {8'd0, next_addr[55:48]};
   assign queued_fold = queued_addr[15:0] ^ queued_addr[31:16] ^ queued_addr[47:32] ^ {8'd0, queued_addr[55:48]};
-  assign fold_repeat   = queued_fold == issue_fold;
   assign compare_fold  = match_stale ? head_fold : queued_fold;
   assign take_queued   = take_head & next_queued;
   assign take_bypass   = take_head & !next_queued;
@@ -647,28 +672,47 @@ module line_distributor
   assign ready_spare   = lane_header_ready & lane_header_spare;
   assign ready_fewest  = ready_spare & lane_fewest;
   assign spare_choice  = round_robin((|ready_fewest) ? ready_fewest : ready_spare, header_pointer);
-  assign head_choice   = (|lane_match) ? (lane_match & (keyed ? ready_spare : lane_header_ready)) : spare_choice;
+  assign head_room     = keyed ? ready_spare : lane_header_ready;
+  assign head_choice   = (|lane_match) ? (lane_match & head_room) : spare_choice;
+  assign head_has_lane = (|lane_match) ? (|(lane_match & head_room)) : (|ready_spare);
 
   // WRITES BEHIND THE HEAD FIRST
   // While the head WRITE waits for a matched lane, which frees a slot within
   // a line time, the oldest WRITE behind it that is apart from every older
   // waiting WRITE and has a lane may issue.
-  assign head_blocked = head_plain & (head_state == HEAD_DECIDE) & !match_stale & (|lane_match) & !(|head_choice);
+  // The fold compares and the room in a lane come from registers, so that the
+  // issue decision stays short. The compares also give each waiting packet
+  // whether the issued line has its fold.
+  assign head_blocked = head_plain & (head_state == HEAD_DECIDE) & !match_stale & (|lane_match) & !head_has_lane;
+
+  always_comb begin
+    queued_head_equal = queued_fold == head_fold;
+    for (int entry = 0; entry < BEHIND; entry++) begin
+      head_fold_equal[entry]   = behind_fold[entry] == head_fold;
+      queued_fold_equal[entry] = queued_fold == behind_fold[entry];
+      fold_equal[entry][entry] = 1'b1;
+      for (int older = 0; older < entry; older++) begin
+        fold_equal[entry][older] = behind_fold[entry] == behind_fold[older];
+        fold_equal[older][entry] = fold_equal[entry][older];
+      end
+    end
+  end
 
   always_comb begin
     for (int entry = 0; entry < BEHIND; entry++) begin
       for (int lane = 0; lane < LANES; lane++) begin
         behind_lanes[entry][lane] = lane_behind_match[lane][entry];
       end
-      behind_choice[entry] = (|behind_lanes[entry]) ? (behind_lanes[entry] & (behind_keyed[entry] ? ready_spare : lane_header_ready))
-                           : spare_choice;
-      behind_apart[entry] = apart(behind_fold[entry], head_fold, behind_keyed[entry], keyed, behind_slot[entry], head_slot);
+      behind_room[entry]     = behind_keyed[entry] ? ready_spare : lane_header_ready;
+      behind_choice[entry]   = (|behind_lanes[entry]) ? (behind_lanes[entry] & behind_room[entry]) : spare_choice;
+      behind_has_lane[entry] = (|behind_lanes[entry]) ? (|(behind_lanes[entry] & behind_room[entry])) : (|ready_spare);
+      behind_apart[entry]    = apart(head_fold_equal[entry], behind_keyed[entry], keyed, behind_slot[entry], head_slot);
       for (int older = 0; older < entry; older++) begin
         behind_apart[entry] = behind_apart[entry]
-                            & apart(behind_fold[entry], behind_fold[older], behind_keyed[entry], behind_keyed[older],
+                            & apart(fold_equal[entry][older], behind_keyed[entry], behind_keyed[older],
                                     behind_slot[entry], behind_slot[older]);
       end
-      behind_ready[entry] = behind_valid[entry] & head_blocked & behind_apart[entry] & (|behind_choice[entry])
+      behind_ready[entry] = behind_valid[entry] & head_blocked & behind_apart[entry] & behind_has_lane[entry]
                           & (!behind_keyed[entry] | hint_free);
     end
     for (int entry = 0; entry < BEHIND; entry++) begin
@@ -688,16 +732,23 @@ module line_distributor
     issue_domain   = behind_issue ? '0 : head_domain;
     issue_addr     = behind_issue ? '0 : head_addr;
     issue_index    = behind_issue ? '0 : head_index;
+    issue_low_sum  = behind_issue ? '0 : head_low_sum;
     issue_fold     = behind_issue ? '0 : head_fold;
     for (int entry = 0; entry < BEHIND; entry++) begin
       header_choice  = header_choice | ({4{behind_go[entry]}} & behind_choice[entry]);
       issue_domain   = issue_domain | ({4{behind_go[entry]}} & behind_domain[entry]);
       issue_addr     = issue_addr | ({56{behind_go[entry]}} & behind_addr[entry]);
       issue_index    = issue_index | ({6{behind_go[entry]}} & behind_index[entry]);
+      issue_low_sum  = issue_low_sum | ({21{behind_go[entry]}} & behind_low_sum[entry]);
       issue_fold     = issue_fold | ({16{behind_go[entry]}} & behind_fold[entry]);
     end
+    fold_repeat = write_go & queued_head_equal;
     for (int entry = 0; entry < BEHIND; entry++) begin
-      behind_repeat[entry] = behind_fold[entry] == issue_fold;
+      fold_repeat          = fold_repeat | (behind_go[entry] & queued_fold_equal[entry]);
+      behind_repeat[entry] = write_go & head_fold_equal[entry];
+      for (int other = 0; other < BEHIND; other++) begin
+        behind_repeat[entry] = behind_repeat[entry] | (behind_go[other] & fold_equal[entry][other]);
+      end
     end
   end
 
@@ -735,17 +786,21 @@ module line_distributor
     hash_beat_lane    <= header_lane;
     hash_beat_domain  <= issue_domain;
     hash_beat_keyed   <= issue_keyed;
-    hash_beat_addr    <= issue_addr[55:3];
+    hash_beat_low_sum <= issue_low_sum;
+    hash_beat_addr    <= issue_addr[55:23];
   end
 
   // MAC LINE ADDRESS
   // Base in byte address bits 63:6 plus L div 8, modulo 2^64 as a byte address.
-  // The base is read with the hash key in the cycle of header beat 1, and the
-  // 58-bit add is split between that cycle and the next, because header beat 2
-  // is the first user. A REG_WRITE behind the line writes the base no earlier
-  // than four cycles after the line's beat 1, so the line still reads the
-  // base that stood when it was processed.
-  assign hash_beat_low_sum = {1'b0, beat_mac_base[19:0]} + {1'b0, hash_beat_addr[19:0]};
+  // The 58-bit add is spread over the issue cycle and the two header beat
+  // stages, about 20 bits each, because header beat 2 is the first user.
+  // Every waiting packet keeps the low 20 bits of its base and makes its own
+  // low sum, so the issue cycle only selects one. The rest of the base is
+  // read with the hash key at header beat 1. A REG_WRITE behind the line
+  // writes the base no earlier than four cycles after that, so the line
+  // still reads the base that stood when it was processed.
+  assign head_low_sum         = {1'b0, head_base_low} + {1'b0, head_addr[22:3]};
+  assign hash_beat_middle_sum = {1'b0, beat_base_high[18:0]} + {1'b0, hash_beat_addr[18:0]} + 20'(hash_beat_low_sum[20]);
 
   clock_gate u_mac_beat_gate (
     .clk         (clk),
@@ -758,13 +813,14 @@ module line_distributor
     mac_beat_lane       <= hash_beat_lane;
     mac_beat_domain     <= hash_beat_domain;
     mac_beat_keyed      <= hash_beat_keyed;
-    mac_beat_low_sum    <= hash_beat_low_sum;
-    mac_beat_base       <= beat_mac_base[57:20];
-    mac_beat_addr       <= hash_beat_addr[52:20];
+    mac_beat_low_sum    <= hash_beat_low_sum[19:0];
+    mac_beat_middle_sum <= hash_beat_middle_sum;
+    mac_beat_base       <= beat_base_high[37:19];
+    mac_beat_addr       <= hash_beat_addr[32:19];
   end
 
-  assign mac_beat_high_sum = mac_beat_base + 38'(mac_beat_addr) + 38'(mac_beat_low_sum[20]);
-  assign mac_beat_mac_line = mac_beat_keyed ? {mac_beat_high_sum, mac_beat_low_sum[19:0]} : 58'd0;
+  assign mac_beat_high_sum = mac_beat_base + 19'(mac_beat_addr) + 19'(mac_beat_middle_sum[19]);
+  assign mac_beat_mac_line = mac_beat_keyed ? {mac_beat_high_sum, mac_beat_middle_sum[18:0], mac_beat_low_sum} : 58'd0;
 
   // STAGING READ JOBS
   // Head reads (REG_WRITE value, KEY_LOAD keys) go before line data.
@@ -860,11 +916,9 @@ module line_distributor
     .next_domain     (next_domain),
     .next_base_low   (next_base_low),
     .next_key_loaded (next_key_loaded),
-    .head_domain     (head_domain),
-    .head_key_loaded (head_key_loaded),
     .beat_domain     (hash_beat_domain),
     .beat_hash_key   (beat_hash_key),
-    .beat_mac_base   (beat_mac_base),
+    .beat_base_high  (beat_base_high),
     .base_write      (base_write),
     .hash_key_write  (hash_key_write),
     .key_loaded_set  (key_loaded_set),

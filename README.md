@@ -23,7 +23,9 @@ FLUSH count mend ..." to "Merge the fill fold ..."), and the mended RTL has not 
   has the runs.
 - The distributor now lets one of the next four WRITEs leave ahead of a head WRITE that waits for the lane
   holding its line, if it shares no line and no MAC slot with a WRITE ahead of it (24 hot lines from 7.58 to
-  7.50 cycles per line). The testbench's twelve runs pass, and the ticket-table gate mutants script
+  7.50 cycles per line). Each waiting WRITE keeps only the low 20 bits of its MAC base for the slot
+  compare, and the drop decision is registered as a packet is taken, which keeps those compares out of the
+  cycle that takes a packet. The testbench's twelve runs pass, and the ticket-table gate mutants script
   (`tests/cases/ticket_gate_mutants.sh`) catches all 24 entries.
 - No level of the mended RTL is routed. The rows now keep the lane's height of 123.12 um and the lane
   its outline of L17 (160.00 x 123.12 um), since the lane's RTL did not change, and the MAC partition is
@@ -96,7 +98,7 @@ behind every figure in `runs/`.
 ## Targets and results
 
 Simulation figures of the mended RTL come from `signoff run signoff/write_engine.toml --only
-lock,design,bench,coverage,mutants` at commit "Merge the testbench follow-up ..." (the runs' own logs for the
+lock,design,bench,coverage,mutants` at commit "Distributor: waiting WRITEs keep the low 20 bits ..." (the runs' own logs for the
 per-seed figures); figures marked L17 come from the lane's whole sign-off run of L17, on the RTL before the
 mend. Layout figures are of the RTL before the mend. Timing is at SS (0.63 V, 100 C) with 5% OCV, with ideal clocks at placement and
 propagated clocks (hold also at FF) after the tree.
@@ -107,7 +109,7 @@ propagated clocks (hold also at FF) after the tree.
 | Write latency | at most 52 cycles | 52 (latency run, worst of four phases) | met |
 | MAC latency, cache hit | at most 88 cycles | 84 (latency run, worst of four phases) | met |
 | Top testbench | every run passes | 12 of 12 runs pass. On the RTL before the mend, the lane's netlists passed from random starts (gatesim, L16) | met on RTL |
-| Mutants | 85% of 30, 70% of 20 in control | top 28 of 30, 19 of 20 (three survivors listed in the verification notes; `--only lock,design,bench,coverage,mutants` on the present RTL); lane 30 of 30, 19 of 20 before the mend (L17). Own ticket table gate script: 24 of 24 entries caught | met |
+| Mutants | 85% of 30, 70% of 20 in control | top 28 of 30, 20 of 20 (two survivors listed in the verification notes; `--only lock,design,bench,coverage,mutants` on the present RTL); lane 30 of 30, 19 of 20 before the mend (L17). Own ticket table gate script: 24 of 24 entries caught | met |
 | Coverage | 90% of lines and branches at every level | 100% and 100% at every level (`--only` runs on the present RTL), three points excluded with reasons | met |
 | clk_core 1.0 GHz, lane | setup slack at least 0 at sign-off; -50 ps at placement | +5.7 ps placed; +10.8 ps setup, +1.5 ps hold at sign-off (L17; L16: +11.9 ps, +0.3 ps) | met |
 | clk_core 1.0 GHz, MAC partition | as above | +0.3 ps placed (M6); floorplan J3: -0.7 ps placed, -54.2 ps and hold -45.2 ps after the tree, -123.0 ps at global route; -199.1 ps setup, -125.7 ps hold at sign-off (M19; M18 on S14: -626.9 ps, -102.0 ps) | placement mark met; open at sign-off (`runs/mac_route.rst`) |
