@@ -20,3 +20,7 @@ set scan_first_port 0
 
 # PLACEMENT
 set place_density 0.60
+# The incremental placement of the buffers taken off the key SRAMs is kept, although it adds
+# about a fifth to the wire. Put back, its repair buffers stayed on the SRAMs, 1,496 cells were
+# moved off them and legalization lost 189 ps (placement L19).
+set incremental_wire_growth 1.5

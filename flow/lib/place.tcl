@@ -95,6 +95,10 @@ if {[info exists reset_gated_ports]} {
 # 31,000 buffers that its repair then added (placements J2b and J3). At the top a timing-driven
 # pass that ended with 27% more wire left 56,939 slew repairs once its cells were put back,
 # since the buffers that it kept stayed (placement T20), so the top places them without timing.
+# A level may allow more growth (incremental_wire_growth, the largest wire ratio kept).
+if {![info exists incremental_wire_growth]} {
+  set incremental_wire_growth 1.1
+}
 if {![info exists incremental_timing_driven]} {
   set incremental_timing_driven 1
 }
@@ -113,8 +117,8 @@ if {[llength $lifted] > 0} {
   } else {
     set wire_after [placed_wire_length]
     puts [format "Incremental placement: wire %.0f um before, %.0f um after" $wire_before $wire_after]
-    if {$wire_after > 1.1 * $wire_before} {
-      puts "Incremental placement discarded: wire grew by more than 10%"
+    if {$wire_after > $incremental_wire_growth * $wire_before} {
+      puts [format "Incremental placement discarded: wire grew by more than %.0f%%" [expr {100 * ($incremental_wire_growth - 1)}]]
       restore_locations $saved
     }
   }
