@@ -1,5 +1,6 @@
 # DESIGN
 set design crypto_lane
+set stage_threads {default 6}             ;# L16's placement and L17's tree
 set rtl_files [concat [glob rtl/common/*.sv] [glob rtl/lane/*.sv]]
 set partitions {}
 set macros {fakeram_256x128}

@@ -232,7 +232,11 @@ if {$repair_timing_after_tree} {
     puts "Tree cells kept out of the repair: [llength $tree_cells]"
   }
   set removal [expr {$keep_repeaters_in_setup_repair ? {-skip_buffer_removal} : {}}]
-  repair_timing -setup -repair_tns 100 -max_utilization 90 {*}$removal
+  if {$setup_repair_after_tree} {
+    repair_timing -setup -repair_tns 100 -max_utilization 90 {*}$removal
+  } else {
+    puts "Setup repair after the tree: skipped (flow/$level/routing.tcl)"
+  }
   if {$balanced} {
     unset_dont_touch $tree_cells
   }

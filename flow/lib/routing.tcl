@@ -8,10 +8,12 @@ proc load_routing_settings {} {
   global route_iterations global_route_iterations global_route_overflow_allowed clock_wide_rules
   global decap_fill clock_leaf_span_um repair_design_after_tree partition_blockage_layers
   global clock_max_wire_um layer_adjustments keep_repeaters_in_setup_repair hold_buffer_percent
+  global setup_repair_after_tree
   set layer_adjustment 0.25
   set m2_adjustment 0.45
   set layer_adjustments {}
   set repair_timing_after_tree 1
+  set setup_repair_after_tree 1
   set repair_at_global_route 1
   set route_iterations 64
   set global_route_iterations 100

@@ -133,9 +133,18 @@ file delete $stamp
 set ::env(LEVEL) $level
 set ::env(FLOW_BUILD) $root
 set ::env(BUILD_DIR) $build
+# A level may pin the thread count of its stages (stage_threads in its setup, with a default
+# entry), since a placement repeats exactly only on the thread count that made it.
+if {[info exists stage_threads]} {
+  if {[dict exists $stage_threads $stage]} {
+    set threads [dict get $stage_threads $stage]
+  } elseif {[dict exists $stage_threads default]} {
+    set threads [dict get $stage_threads default]
+  }
+}
 set ::env(THREADS) $threads
 set log $build/logs/$stage.log
-puts "$level $stage: running, log in $log"
+puts "$level $stage: running on $threads threads, log in $log"
 set start [clock seconds]
 # OpenROAD reads its script file as it runs, so it gets a one-line script that sources the
 # stage: an edit to the stage's script then cannot reach a run in progress.

@@ -14,6 +14,13 @@ set m2_adjustment 0.20
 # routed at the default rule.
 set clock_wide_rules 0
 
+# SETUP REPAIR AFTER THE TREE
+# On M29's placement the tree stage's setup repair (1,193 endpoints, -223.9 ps) had not ended
+# its first iteration after 95 minutes, and a stack of the process showed it in the timer's
+# arrival updates. The tree stage repairs hold alone; the ECO on the routed database repairs
+# setup by flavour.
+set setup_repair_after_tree 0
+
 # REPAIR AT GLOBAL ROUTE
 # On floorplan M13 the global route converged (run M11), but setup read -523.1 ps and hold
 # -309.2 ps, and the electrical repair made no step in 25 minutes. On S14 with the clock
