@@ -937,6 +937,43 @@ threads a tool.
      - 10,471
      - 52.5%
      - `rtl_mend`_
+   * - L20
+     - crypto_lane
+     - mended RTL, the flow from synthesis on six threads with the lane's incremental placement kept:
+       L16's placement and L17's tree, detailed route (seven passes, no violation), ECO and GDS
+     - +9.4
+     - 0
+     - +0.8
+     - 0
+     - 0
+     - 46,365
+     - 7,111
+     - 43.7%
+     - `rtl_mend`_
+   * - T28
+     - write_engine
+     - mended RTL against the placed views of L20 and M29: placement
+     - -35.7
+     - -2,290
+     - +26.4
+     - -
+     - -
+     - 49,223
+     - -
+     - 14.5%
+     - `rtl_mend`_
+   * - M30
+     - mac_partition
+     - M29's placement: tree with hold repair alone (its buffer cap reached)
+     - -223.9
+     - -42,467
+     - -33.9
+     - -
+     - -
+     - 79,428
+     - -
+     - -
+     - `rtl_mend`_
 
 .. _lane_pipelining: lane_pipelining.rst
 .. _first_placement: first_placement.rst

@@ -200,5 +200,54 @@ it only in the setup's comment.
 
 The lane's run L19 on L17's outline (five threads) met setup after the tree (-5.0 ps, hold +8.0 ps,
 51,536 cells at 46.8%), but its global route was still removing overflow at its 44th extra iteration and was
-stopped. L17 had 46,365 cells, so the present flow no longer repeats L17's placement of the same netlist, and
-the cause (a change to the shared placement or repair scripts since L17) was not traced.
+stopped. L17 had 46,365 cells, so the flow of that commit no longer repeated L17's placement of the same
+netlist.
+
+Lane layout of the mended RTL
+-----------------------------
+
+L19's placement log showed the cause. The incremental placement that puts back the cells taken off the key
+SRAMs grew the wire from 267,078 to 322,611 um, and the rule that discards an incremental placement with more
+than 10% more wire, which came in for the MAC partition after L17, put those cells back::
+
+   Incremental placement discarded: wire grew by more than 10%
+   Cells moved off macros: 1496
+   Setup after legalization: WNS -189.3 ps, TNS -17339.8 ps
+
+The repair buffers of the timing-driven pass stayed where it had put them, on the SRAMs, and legalization
+paid for it. The lane now keeps its incremental placement up to 50% more wire, and every level pins its
+stages' thread counts, since L16 ran on six threads and L19 on five. Run L20 is the committed flow from
+synthesis on six threads in the project's build:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - L20
+     - L16 and L17
+   * - placement
+     - +5.7 ps (-22.6 ps before the last repair), 41,977 cells, 40.4%
+     - +5.7 ps (-22.6 ps), L16
+   * - tree
+     - 45,468 cells, 43.1%
+     - 45,468 cells, L17
+   * - global route
+     - +4.3 ps, hold +5.6 ps, 46,365 cells, 43.7%
+     - +4.3 ps, +5.6 ps, 46,365 cells, L17
+   * - detailed route
+     - 10,962, 1,199, 599, 11, 5, 5 and 0 violations in seven passes, 18.0 GB at the peak (2 h 3 min beside
+       two other runs)
+     - seven passes, no violation, L17
+   * - ECO
+     - 44 flavour swaps, setup +9.4 ps, hold +0.8 ps (flow extraction)
+     - 
+
+The finish stage's layout picture is byte for byte the picture of L17 (``images/crypto_lane_route_l17.png``).
+The lane's whole sign-off run on L20 and the present RTL (``signoff run signoff/crypto_lane.toml -j 8
+--record``, 21 minutes beside the MAC partition's global route) ended::
+
+   SIGNOFF PASS crypto_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its figures are L17's but for power (29.7 mW against 28.6 mW), whose activity comes from the bench of the
+present RTL: setup +10.8 ps, hold +1.5 ps, 7,111.5 um2 of cells, 364,720 um of wire, 39,209 timed endpoints,
+36,242 synthesized cells.
