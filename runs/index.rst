@@ -964,7 +964,8 @@ threads a tool.
      - `rtl_mend`_
    * - M30
      - mac_partition
-     - M29's placement: tree with hold repair alone (its buffer cap reached)
+     - M29's placement: tree with hold repair alone (its buffer cap reached); global route stopped at its
+       45th extra iteration, still removing overflow
      - -223.9
      - -42,467
      - -33.9

@@ -251,3 +251,38 @@ The lane's whole sign-off run on L20 and the present RTL (``signoff run signoff/
 Its figures are L17's but for power (29.7 mW against 28.6 mW), whose activity comes from the bench of the
 present RTL: setup +10.8 ps, hold +1.5 ps, 7,111.5 um2 of cells, 364,720 um of wire, 39,209 timed endpoints,
 36,242 synthesized cells.
+
+MAC partition tree and global route
+-----------------------------------
+
+Run M30 built the tree on M29's placement (six threads). Setup read -223.9 ps after the tree (1,193
+endpoints, worst at ``ct_ready[0]``), and the stage's setup repair had not finished its first iteration
+after 95 minutes; a stack of the process showed the timer's arrival updates. The stage was stopped, the
+partition's routing settings now skip the setup repair after the tree, and the stage ran again in 11 minutes:
+the hold repair reached its buffer cap (RSZ-0060) at -33.9 ps, with 79,428 cells.
+
+The flow's global route was still removing overflow at its 45th extra iteration, after 95 minutes, and was
+stopped (M19 on J3 needed 8). A probe on the same tree database, with the partition's adjustments and ten iterations that
+allow congestion, shows why:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - M30 probe
+     - M19 (J3)
+   * - wire at global route
+     - 1,222,974 um
+     - 790,084 um
+   * - overflow after the iterations
+     - 1,328 edges (M3 450, M5 472, M4 179, M6 168, M2 59)
+     - none after 8
+
+Of the 851 overflowing gcells, 859 units of overflow lie in one window, x 180 to 224 um and y 103 to 113 um,
+under lane 1's line buffer band at the north-east corner, and all but 26 of them are vertical. The nets
+through them are mostly the ``ct_data`` nets of lane 1's pins and the beat register's outputs on their way
+south to the low half of the line slot and the AXI master. The rest lie along the west SRAM column (x 40 to
+80 um). The whole placement carries half again as much wire as J3's, which points at the fences that are
+held back to legalization: the fenced cells are put into their thin bands only after the global placement,
+so the cells around them were placed for other positions. M30 was not routed, and the probe's figures are
+its only global route.
