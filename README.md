@@ -10,8 +10,9 @@ and the MAC partition `mac_partition`, with 15 SRAMs.
 
 <img src="runs/images/write_engine_route_t27.png" alt="write_engine routed (T27): four lanes at the corners, u_mac under the distributor" width="360">
 
-The design is **not signed off**. The RTL was mended after the layouts below were made (merges from "Merge the
-FLUSH count mend ..." to "Merge the fill fold ..."), and the mended RTL has not been laid out:
+The design is **not signed off**. The RTL was mended after most of the layouts below were made (merges from
+"Merge the FLUSH count mend ..." to "Merge the fill fold ..."). Of the mended RTL, the lane is routed and
+signed off, and the MAC partition and the top are not:
 
 - Five RTL changes, each with a testbench step that failed before it: W no longer waits for the AW handshake
   (a slave that raises AWREADY only after WVALID hung the engine); lines of one address leave `u_mac`'s line
@@ -27,15 +28,24 @@ FLUSH count mend ..." to "Merge the fill fold ..."), and the mended RTL has not 
   compare, and the drop decision is registered as a packet is taken, which keeps those compares out of the
   cycle that takes a packet. The testbench's twelve runs pass, and the ticket-table gate mutants script
   (`tests/cases/ticket_gate_mutants.sh`) catches all 24 entries.
-- No level of the mended RTL is routed. The rows now keep the lane's height of 123.12 um and the lane
-  its outline of L17 (160.00 x 123.12 um), since the lane's RTL did not change, and the MAC partition is
-  held to its die area goal (224.48 um). The lane's run L19 met setup after the tree (-5.0 ps) with
-  51,536 cells against L17's 46,365, and its global route was still removing overflow after 44 extra
-  iterations (L18 on the outline of 159.30 x 123.66 um: 32), so the flow no longer repeats L17's
-  placement. The MAC partition's placement of the mended RTL now finishes (M29: -176.4 ps, 52.5%), with
-  its fences held back to legalization and only the placer's repairs below 30% overflow kept; it is not
-  routed. The figures below are of the layouts of the RTL at commit "Documents: ingress rate while
-  neither store is full ...", the last before the mend.
+- The lane's RTL did not change, and the lane keeps L17's outline (160.00 x 123.12 um). Run L20, the
+  committed flow from synthesis on six threads, repeats L16's placement and L17's tree and routes clean
+  in seven passes; its whole sign-off run on the present RTL ends in SIGNOFF PASS with 28 checks (setup
+  +10.8 ps, hold +1.5 ps, figures recorded), and its layout picture is byte for byte L17's. The flow
+  had stopped repeating L17 (L19) because an incremental placement with more than 10% more wire was put
+  back, which left the lane's repair buffers on its SRAMs; the lane now keeps it, and every level pins
+  its stages' thread counts. The own checks on L20's final database pass (floorplan and design targets,
+  scan shift through 7,511 flops, clock tree pins at most 49.2 ps at SS). `make eco-revb-crypto_lane` on
+  L20 made LBM's first-round changes (124 cells added, 748 resized) but did not finish, so the lane's
+  revision B of the present RTL has no sign-off run; LBM, from L17, is the record below.
+- The MAC partition is placed (M29: -176.4 ps, 52.5%) and its tree is built (M30: hold repaired to
+  -33.9 ps, setup -223.9 ps, which the tree stage no longer repairs after its repair made no step in 95
+  minutes). Its global route carries 1.22 million um of wire against J3's 0.79 and was stopped at its
+  45th extra iteration; a probe's overflow lies mostly under lane 1's line buffer band. It is not routed.
+- The top is placed against the placed views of L20 and M29 (T28: -35.7 ps on `clk_core`, -20.8 ps on
+  `clk_pt`, 49,223 cells); its tree needs the partitions' finished views, which the MAC partition lacks.
+- The figures below for the MAC partition and the top are of the layouts of the RTL at commit "Documents:
+  ingress rate while neither store is full ...", the last before the mend.
 
 Every level of that RTL was routed to GDS; the lane was signed off in both revisions, and the MAC partition
 and the top are open:
@@ -99,8 +109,9 @@ behind every figure in `runs/`.
 
 Simulation figures of the mended RTL come from `signoff run signoff/write_engine.toml --only
 lock,design,bench,coverage,mutants` at commit "Distributor: waiting WRITEs keep the low 20 bits ..." (the runs' own logs for the
-per-seed figures); figures marked L17 come from the lane's whole sign-off run of L17, on the RTL before the
-mend. Layout figures are of the RTL before the mend. Timing is at SS (0.63 V, 100 C) with 5% OCV, with ideal clocks at placement and
+per-seed figures); figures marked L20 come from the lane's whole sign-off run of L20, on the mended RTL, and
+those marked L17 from L17's, on the RTL before the mend. Other layout figures are of the RTL before the
+mend. Timing is at SS (0.63 V, 100 C) with 5% OCV, with ideal clocks at placement and
 propagated clocks (hold also at FF) after the tree.
 
 | Target | Specification | Measured | Status |
@@ -111,16 +122,16 @@ propagated clocks (hold also at FF) after the tree.
 | Top testbench | every run passes | 12 of 12 runs pass. On the RTL before the mend, the lane's netlists passed from random starts (gatesim, L16) | met on RTL |
 | Mutants | 85% of 30, 70% of 20 in control | top 28 of 30, 20 of 20 (two survivors listed in the verification notes; `--only lock,design,bench,coverage,mutants` on the present RTL); lane 30 of 30, 19 of 20 before the mend (L17). Own ticket table gate script: 24 of 24 entries caught | met |
 | Coverage | 90% of lines and branches at every level | 100% and 100% at every level (`--only` runs on the present RTL), three points excluded with reasons | met |
-| clk_core 1.0 GHz, lane | setup slack at least 0 at sign-off; -50 ps at placement | +5.7 ps placed; +10.8 ps setup, +1.5 ps hold at sign-off (L17; L16: +11.9 ps, +0.3 ps) | met |
+| clk_core 1.0 GHz, lane | setup slack at least 0 at sign-off; -50 ps at placement | +5.7 ps placed (L20); +10.8 ps setup, +1.5 ps hold at sign-off (L20 on the mended RTL, L17 the same; L16: +11.9 ps, +0.3 ps) | met |
 | clk_core 1.0 GHz, MAC partition | as above | +0.3 ps placed (M6); floorplan J3: -0.7 ps placed, -54.2 ps and hold -45.2 ps after the tree, -123.0 ps at global route; -199.1 ps setup, -125.7 ps hold at sign-off (M19; M18 on S14: -626.9 ps, -102.0 ps) | placement mark met; open at sign-off (`runs/mac_route.rst`) |
 | clk_core and clk_pt, top | as above, clk_pt 1.2 GHz (-42 ps at placement) | +0.1 ps on clk_core placed (T23); -49.1 ps setup and -1.0 ps output setup at SS, hold met at SS and FF, at sign-off with `--only` (T27; T26: -48.5 ps, -2.5 ps; T23: -78.2 ps, -11.6 ps, hold -22.4 ps at SS and -37.1 ps at FF) | placement mark met; setup open after it (`runs/top_route.rst`) |
 | Utilization | 46% lanes, 52% MAC partition, on the final layout | lane 43.9% routed (L16); MAC 51.6% routed (M19) | met on both partitions within the floorplan check's 3 points |
 | Outline, channels, edges, layers | 2:1 die, channels at most 12 um, pin edges, M6 partitions, M7 top | floorplan check passes on the routed lane (L16), the routed MAC partition (M15) and the routed top (T19); outlines in the specification | met |
 | SLVT share | at most 28% of cells | lane 1.4% routed (L16), MAC partition 7.0% routed (M15), top 9.6% routed (T19) | met |
-| Max transition | 100 ps (75 ps on clock paths; 60 ps clock pins at TT) | lane: none over at SS (sign-off, L17), clock tree pins at most 49.2 ps at SS, none over 75 ps (own clock slew check, L17; L16 had 12, worst 99.7 ps); MAC partition: 1,912 pins over at SS (worst 508 ps), clock pins up to 182.1 ps at TT (M19); top: 5 pins over at SS, worst 116.2 ps, no clock pin over 60 ps at TT, no clock tree pin over 75 ps at SS (own check, worst 71.2 ps), transmit bus 61 pins over 75 ps at SS (own check, worst 95.3 ps) (T27; T26: 6 pins, worst 131.0 ps, bus 231 over 75 ps; T23: 55 pins, worst 196.1 ps) | met on the lane; missed on the MAC partition and the top |
+| Max transition | 100 ps (75 ps on clock paths; 60 ps clock pins at TT) | lane: none over at SS (sign-off, L20), clock tree pins at most 49.2 ps at SS, none over 75 ps (own clock slew check, L20 and L17; L16 had 12, worst 99.7 ps); MAC partition: 1,912 pins over at SS (worst 508 ps), clock pins up to 182.1 ps at TT (M19); top: 5 pins over at SS, worst 116.2 ps, no clock pin over 60 ps at TT, no clock tree pin over 75 ps at SS (own check, worst 71.2 ps), transmit bus 61 pins over 75 ps at SS (own check, worst 95.3 ps) (T27; T26: 6 pins, worst 131.0 ps, bus 231 over 75 ps; T23: 55 pins, worst 196.1 ps) | met on the lane; missed on the MAC partition and the top |
 | Hold buffers | under 10% of cell area | lane 2.21% routed (L16); MAC partition 6.11% routed (M15); top 9.46% routed (T19) | met |
-| Static IR drop | 3% per rail (1% top, 2% partitions) | lane 0.42% at 28.6 mW (L17); MAC partition 0.79% at 55.3 mW (M19); top 0.80% on VDD at 212.6 mW (T19, ir run with `--only`) | met |
-| Sign-off | SIGNOFF PASS at every level, both revisions | lane SIGNOFF PASS, 28 checks (L17); MAC partition SIGNOFF OPEN, 22 checks pass (M19); top: every check but lvs run on T27 (bench, coverage and mutants on T26), drc (u_mac's own markers), slack, electrical and levels open (routing clean, no open or short in the own connectivity check); lvs stopped on the machine's memory on T19, T21, T23 and T26, so no verdict; lane revision B SIGNOFF PASS, 29 checks (LBM), and the release bars pass on the lane in both revisions | open |
+| Static IR drop | 3% per rail (1% top, 2% partitions) | lane 0.42% at 29.7 mW (L20; L17: 28.6 mW); MAC partition 0.79% at 55.3 mW (M19); top 0.80% on VDD at 212.6 mW (T19, ir run with `--only`) | met |
+| Sign-off | SIGNOFF PASS at every level, both revisions | lane SIGNOFF PASS, 28 checks (L20, the mended RTL; L17 before it); MAC partition SIGNOFF OPEN, 22 checks pass (M19); top: every check but lvs run on T27 (bench, coverage and mutants on T26), drc (u_mac's own markers), slack, electrical and levels open (routing clean, no open or short in the own connectivity check); lvs stopped on the machine's memory on T19, T21, T23 and T26, so no verdict; lane revision B SIGNOFF PASS, 29 checks (LBM), and the release bars pass on the lane in both revisions | open |
 | Revision B: hold at 10 ps uncertainty | hold at least 0 at SS and FF | lane +3.2 ps (LBM, five ECO rounds on L17 in one target) | met on the lane; MAC partition and top not run |
 | Revision B: max transition 75 ps | clock paths included | lane: no pin over at any corner (LBM; its first round: 28, worst 88.7 ps); no clock tree pin over 75 ps at any corner (own check on LBM, worst 54.3 ps) | met on the lane; MAC partition and top not run |
 | Revision B: no setup lost | every endpoint that met setup still meets it; worst not below revision A's or 0 | lane: no endpoint lost at SS or FF in either mode; worst at func SS from +10.8 ps to +3.6 ps (LBM, own check) | met on the lane |
