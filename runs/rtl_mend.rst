@@ -282,7 +282,32 @@ Of the 851 overflowing gcells, 859 units of overflow lie in one window, x 180 to
 under lane 1's line buffer band at the north-east corner, and all but 26 of them are vertical. The nets
 through them are mostly the ``ct_data`` nets of lane 1's pins and the beat register's outputs on their way
 south to the low half of the line slot and the AXI master. The rest lie along the west SRAM column (x 40 to
-80 um). The whole placement carries half again as much wire as J3's, which points at the fences that are
-held back to legalization: the fenced cells are put into their thin bands only after the global placement,
-so the cells around them were placed for other positions. M30 was not routed, and the probe's figures are
-its only global route.
+80 um). The whole placement carries half again as much wire as J3's, but not in the fences that are held
+back to legalization. The half-perimeter wire of M29's placement, counted by each net's driver, is
+835,752 um, of which the nets of the 1,886 fenced cells hold 57,547 um (6.9%) and the nets driven by
+buffers hold most:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Driver
+     - Nets
+     - Wire (um)
+   * - placement repair buffers (``place*``)
+     - 12,774
+     - 322,351
+   * - long-wire buffers (``wire*``)
+     - 14,592
+     - 248,658
+   * - synthesized cells (``_*_``)
+     - 26,282
+     - 86,726
+   * - input ports
+     - 2,194
+     - 28,593
+   * - data SRAM outputs
+     - 512
+     - 27,887
+
+Where those buffered nets run, and why they are longer than J3's, was not traced. M30 was not routed, and the
+probe's figures are its only global route.
