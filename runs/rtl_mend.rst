@@ -282,10 +282,9 @@ Of the 851 overflowing gcells, 859 units of overflow lie in one window, x 180 to
 under lane 1's line buffer band at the north-east corner, and all but 26 of them are vertical. The nets
 through them are mostly the ``ct_data`` nets of lane 1's pins and the beat register's outputs on their way
 south to the low half of the line slot and the AXI master. The rest lie along the west SRAM column (x 40 to
-80 um). The whole placement carries half again as much wire as J3's, but not in the fences that are held
-back to legalization. The half-perimeter wire of M29's placement, counted by each net's driver, is
-835,752 um, of which the nets of the 1,886 fenced cells hold 57,547 um (6.9%) and the nets driven by
-buffers hold most:
+80 um). The whole placement carries half again as much wire as J3's. The half-perimeter wire of M29's
+placement, counted by each net's driver, is 835,752 um, of which the nets that touch the 1,886 fenced cells
+hold 57,547 um (6.9%) and the nets driven by buffers hold most:
 
 .. list-table::
    :header-rows: 1
@@ -309,5 +308,8 @@ buffers hold most:
      - 512
      - 27,887
 
-Where those buffered nets run, and why they are longer than J3's, was not traced. M30 was not routed, and the
-probe's figures are its only global route.
+Followed back through the buffers to the cell that drives them, the buffered nets come mostly from
+synthesized cells (207,538 um) and from the line buffers (204,631 um, the beat registers' outputs on their
+way from the fenced bands to the low half of the line slots and the AXI master), then from the ``ct_data``
+ports (31,598 um) and ``ct_addr`` ports (16,913 um). No such count was made on J3, so which of these grew
+was not traced. M30 was not routed, and the probe's figures are its only global route.

@@ -42,7 +42,8 @@ signed off, and the MAC partition and the top are not:
   -33.9 ps, setup -223.9 ps, which the tree stage no longer repairs after its repair made no step in 95
   minutes). Its global route carries 1.22 million um of wire against J3's 0.79 and was stopped at its
   45th extra iteration; a probe's overflow lies mostly under lane 1's line buffer band, and two thirds of
-  the placed wire is on nets driven by repair buffers. It is not routed.
+  the placed wire is on nets driven by buffers, a third of that from the line buffers' beat registers. It
+  is not routed.
 - The top is placed against the placed views of L20 and M29 (T28: -35.7 ps on `clk_core`, -20.8 ps on
   `clk_pt`, 49,223 cells); its tree needs the partitions' finished views, which the MAC partition lacks.
 - The figures below for the MAC partition and the top are of the layouts of the RTL at commit "Documents:
