@@ -313,3 +313,8 @@ synthesized cells (207,538 um) and from the line buffers (204,631 um, the beat r
 way from the fenced bands to the low half of the line slots and the AXI master), then from the ``ct_data``
 ports (31,598 um) and ``ct_addr`` ports (16,913 um). No such count was made on J3, so which of these grew
 was not traced. M30 was not routed, and the probe's figures are its only global route.
+
+``make eco-revb-crypto_lane`` was then started on L20 and its sign-off (six threads). Its first round made
+the changes of LBM's first round on L17 (124 cells added, 748 resized, 237 nets to route) and its route
+passes read 10,997 and 1,282 violations, as LBM's did. It was stopped in the third pass of that route, so
+revision B has no sign-off run on L20's build and LBM stays the lane's revision B record.

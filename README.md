@@ -36,8 +36,9 @@ signed off, and the MAC partition and the top are not:
   back, which left the lane's repair buffers on its SRAMs; the lane now keeps it, and every level pins
   its stages' thread counts. The own checks on L20's final database pass (floorplan and design targets,
   scan shift through 7,511 flops, clock tree pins at most 49.2 ps at SS). `make eco-revb-crypto_lane` on
-  L20 made LBM's first-round changes (124 cells added, 748 resized) but did not finish, so the lane's
-  revision B of the present RTL has no sign-off run; LBM, from L17, is the record below.
+  L20 made LBM's first-round changes (124 cells added, 748 resized) and route passes (10,997 and 1,282
+  violations) but was stopped in its first round, so the lane's revision B of the present RTL has no
+  sign-off run; LBM, from L17, is the record below.
 - The MAC partition is placed (M29: -176.4 ps, 52.5%) and its tree is built (M30: hold repaired to
   -33.9 ps, setup -223.9 ps, which the tree stage no longer repairs after its repair made no step in 95
   minutes). Its global route carries 1.22 million um of wire against J3's 0.79 and was stopped at its
