@@ -5,8 +5,8 @@ module mac_cache
   parameter int ENTRIES      = 24,          // ways with pending updates
   parameter int TICKET_BITS  = 6,
   parameter int TICKET_DEPTH = 8,           // hint results per lane
-  parameter int FILLS        = 16,          // allocated lines waiting for or reading a fill
-  parameter int WRITEBACKS   = 16           // ID 1 writes in flight
+  parameter int FILLS        = 32,          // allocated lines waiting for or reading a fill
+  parameter int WRITEBACKS   = 32           // ID 1 writes in flight
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
@@ -453,6 +453,7 @@ module mac_cache
 
   // FILL
   logic                   fill_busy_q;
+  logic                   fill_done;              // last quarter written or error committed
   logic                   fill_candidate;
   logic [HORIZON-1:0]     fill_pattern [RESOURCES];
 
@@ -1121,7 +1122,7 @@ module mac_cache
       fill_view_valid_q <= ~commit_fill;
       if (issue_fill) begin
         fill_busy_q <= 1'b1;
-      end else if (fill_data_taken) begin
+      end else if (fill_done) begin
         fill_busy_q <= 1'b0;
       end
       if (issue_hint) begin
@@ -1532,20 +1533,20 @@ module mac_cache
 
   // ============================================================ DATA SEQUENCERS
   // A four-quarter read into a writeback buffer starts at stage 1 for the
-  // walk and at stage 3 for an eviction. A fill writes its four quarters in
-  // the four cycles after its issue, each from a register loaded in the cycle
-  // before, so that the SRAM write data and address come from flops. Its
-  // response register is free again once the last quarter is written.
+  // walk and at stage 3 for an eviction. A fill takes its whole line into a
+  // register at issue and writes its four quarters in the four cycles after,
+  // each from the register's low quarter, so that the SRAM write data and
+  // address come from flops. The response register is free again at issue,
+  // so the next fill's data can arrive while the quarters are written.
 
   logic         write_active_q;
   logic [1:0]   write_way_q;
   logic [5:0]   write_set_q;
   logic [1:0]   write_step_q;
   logic         fill_writes_start;
-  logic [1:0]   next_step;
   logic         quarter_load;
   logic         quarter_clock;
-  logic [127:0] fill_quarter_q;
+  logic [511:0] fill_line_q;
 
   assign fill_writes_start = issue_fill & ~fill_error;
 
@@ -1571,7 +1572,6 @@ module mac_cache
     end
   end
 
-  assign next_step = write_active_q ? write_step_q + 1'b1 : 2'd0;
   assign quarter_load = fill_writes_start | (write_active_q & (write_step_q != 2'd3));
 
   clock_gate u_quarter_gate (
@@ -1582,7 +1582,7 @@ module mac_cache
   );
 
   always_ff @(posedge quarter_clock) begin
-    fill_quarter_q <= fill_data[128*next_step +: 128];
+    fill_line_q <= fill_writes_start ? fill_data : {128'd0, fill_line_q[511:128]};
   end
 
   logic       fill_write_now;
@@ -1595,7 +1595,8 @@ module mac_cache
   assign fill_write_set = write_set_q;
   assign fill_write_step = write_step_q;
 
-  assign fill_data_taken = (write_active_q & (write_step_q == 2'd3)) | (commit_fill & stage3_error_q);
+  assign fill_done = (write_active_q & (write_step_q == 2'd3)) | (commit_fill & stage3_error_q);
+  assign fill_data_taken = fill_writes_start | (commit_fill & stage3_error_q);
 
   // ============================================================ SRAM PORTS
 
@@ -1640,7 +1641,7 @@ module mac_cache
       end
     end
 
-    assign data_wdata[128*w +: 128] = write_fill ? fill_quarter_q : merged_q;
+    assign data_wdata[128*w +: 128] = write_fill ? fill_line_q[127:0] : merged_q;
 
     // PROTOCOL CHECKS
     property p_one_access;
