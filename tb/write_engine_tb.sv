@@ -282,6 +282,7 @@ module write_engine_tb;
   int           data_unacked = 0;
   int           data_first_open = 0;
   mac_write_t   mac_writes [$];
+  int           mac_writes_of_line [logic [63:0]][$];   // indexes into mac_writes, oldest first
   logic [511:0] mac_base_image [logic [63:0]];
 
   completion_t  flush_expected [$];
@@ -322,6 +323,7 @@ module write_engine_tb;
       mac.value = line_mac(keys.mac, hash, line);
       mac.dropped = 1'b0;
       if (!mac_base_image.exists(mac.line)) mac_base_image[mac.line] = memory.read_line(mac.line);
+      mac_writes_of_line[mac.line].push_back(mac_writes.size());
       mac_writes.push_back(mac);
     end
     data_writes.push_back(write);
@@ -402,6 +404,7 @@ module write_engine_tb;
     data_unacked = 0;
     data_first_open = 0;
     mac_writes.delete();
+    mac_writes_of_line.delete();
     mac_base_image.delete();
     flush_expected.delete();
     other_expected.delete();
@@ -414,17 +417,27 @@ module write_engine_tb;
     end
   endfunction
 
+  // The MAC writes of one line, oldest first
+  function automatic void line_writes(input logic [63:0] line, output int indexes [$]);
+    indexes.delete();
+    if (mac_writes_of_line.exists(line)) indexes = mac_writes_of_line[line];
+  endfunction
+
   function automatic logic [511:0] expected_mac_line(input logic [63:0] line);
     logic [511:0] value;
+    int           indexes [$];
     value = mac_base_image[line];
-    foreach (mac_writes[i]) begin
-      if (mac_writes[i].line == line && !mac_writes[i].dropped) value = place_mac(value, mac_writes[i].slot, mac_writes[i].value);
+    line_writes(line, indexes);
+    foreach (indexes[k]) begin
+      if (!mac_writes[indexes[k]].dropped) value = place_mac(value, mac_writes[indexes[k]].slot, mac_writes[indexes[k]].value);
     end
     return value;
   endfunction
 
   function automatic void drop_mac_line(input logic [63:0] line);
-    foreach (mac_writes[i]) if (mac_writes[i].line == line) mac_writes[i].dropped = 1'b1;
+    int indexes [$];
+    line_writes(line, indexes);
+    foreach (indexes[k]) mac_writes[indexes[k]].dropped = 1'b1;
   endfunction
 
   function automatic void check_mac_line(input logic [63:0] line, input string context_name);
@@ -448,13 +461,15 @@ module write_engine_tb;
     logic [511:0] actual;
     logic [3:0]   last_domain [8];
     bit           written [8];
+    int           indexes [$];
     expected = expected_mac_line(line);
     actual = memory.read_line(line);
     for (int slot = 0; slot < 8; slot++) written[slot] = 1'b0;
-    foreach (mac_writes[i]) begin
-      if (mac_writes[i].line == line && !mac_writes[i].dropped) begin
-        written[mac_writes[i].slot] = 1'b1;
-        last_domain[mac_writes[i].slot] = mac_writes[i].domain;
+    line_writes(line, indexes);
+    foreach (indexes[k]) begin
+      if (!mac_writes[indexes[k]].dropped) begin
+        written[mac_writes[indexes[k]].slot] = 1'b1;
+        last_domain[mac_writes[indexes[k]].slot] = mac_writes[indexes[k]].domain;
       end
     end
     for (int slot = 0; slot < 8; slot++) begin
@@ -469,15 +484,17 @@ module write_engine_tb;
   // Every slot of a written-back line holds what memory held or a MAC written to that slot since the reset.
   function automatic void check_writeback(input logic [63:0] line, input logic [511:0] data);
     bit found;
+    int indexes [$];
     if (!mac_base_image.exists(line)) begin
       fail($sformatf("writeback of %h, a line no WRITE since the reset maps to", line));
       return;
     end
+    line_writes(line, indexes);
     for (int slot = 0; slot < 8; slot++) begin
       found = (data[64 * slot +: 64] == mac_base_image[line][64 * slot +: 64]);
-      foreach (mac_writes[i]) begin
-        if (!found && mac_writes[i].line == line && mac_writes[i].slot == slot
-            && data[64 * slot +: 64] == {8'h00, mac_writes[i].value}) found = 1'b1;
+      foreach (indexes[k]) begin
+        if (!found && mac_writes[indexes[k]].slot == slot
+            && data[64 * slot +: 64] == {8'h00, mac_writes[indexes[k]].value}) found = 1'b1;
       end
       if (!found) fail($sformatf("writeback of %h slot %0d holds %h, which no WRITE made", line, slot, data[64 * slot +: 64]));
     end
@@ -1104,16 +1121,19 @@ module write_engine_tb;
   endtask
 
   // TESTS
-  // Every seed starts from a core reset, and the figure is the worst seed's.
+  // Every seed starts from a core reset, and the figure is the worst seed's. The throughput run takes few seeds,
+  // because gate-level and mutant checks repeat every run.
   int workload_seeds = 4;
 
+  // The 4,096 lines of four domains fall in 2,048 MAC lines, and the 256-line cache starts to evict at about the
+  // 300th WRITE. Timing starts at the 1,000th data write, so that every seed is measured with the cache full.
   task automatic test_workload();
     int  writes;
     int  first;
     real per_line;
     real worst;
-    writes = 600;
-    first = 100;
+    writes = 3000;
+    first = 1000;
     worst = 0.0;
     pt_valid_percent = 50;
     for (int round = 0; round < workload_seeds; round++) begin
@@ -1126,17 +1146,17 @@ module write_engine_tb;
       for (int i = 0; i < writes; i++) begin
         send_write(random_range(1, 4), 56'(random_range(0, 4095)));
       end
-      wait_done(20000);
+      wait_done(40000);
       if (data_beat_cycle.size() < writes) begin
         fail($sformatf("%0d data writes seen of %0d", data_beat_cycle.size(), writes));
         return;
       end
       per_line = real'(data_beat_cycle[writes - 1] - data_beat_cycle[first - 1]) / real'(writes - first);
-      $display("workload seed %0d: %0.2f cycles per line", seed + round, per_line);
+      $display("workload seed %0d: %0.4f cycles per line", seed + round, per_line);
       if (per_line > worst) worst = per_line;
       finish_test();
     end
-    $display("FIGURE cycles_per_line %0.2f", worst);
+    $display("FIGURE cycles_per_line %0.4f", worst);
   endtask
 
   // STREAMS OF WRITES AT FULL RATE
@@ -1145,20 +1165,26 @@ module write_engine_tb;
     return real'(write_accept_cycle[last - 1] - write_accept_cycle[first - 1]) / real'(last - first);
   endfunction
 
-  int throughput_seeds = 3;
+  int scattered_seeds = 1;
+  int slow_memory_seeds = 2;
+  int hot_line_seeds = 1;
 
   task automatic test_throughput();
     real         per_line;
     real         worst_scattered;
+    real         worst_window;
+    real         worst_far;
     real         worst_hot;
     logic [55:0] window;
     logic [55:0] hot_lines [24];
     bit          fresh;
     worst_scattered = 0.0;
+    worst_window = 0.0;
+    worst_far = 0.0;
     worst_hot = 0.0;
 
     // random lines below 2^40, so that every hint misses and evicts, memory answering at once
-    for (int round = 0; round < throughput_seeds; round++) begin
+    for (int round = 0; round < scattered_seeds; round++) begin
       core_reset(1'b0);
       reseed(seed + round);
       memory.defaults();
@@ -1170,13 +1196,38 @@ module write_engine_tb;
       for (int i = 0; i < 1200; i++) send_write(1, {16'h0, random64()[39:0]});
       wait_done(30000);
       per_line = accept_rate(200, 1000);
-      $display("throughput scattered lines, seed %0d: %0.2f cycles per line", seed + round, per_line);
+      $display("throughput scattered lines, seed %0d: %0.4f cycles per line", seed + round, per_line);
       if (per_line > worst_scattered) worst_scattered = per_line;
       finish_test();
     end
 
+    // memory answering in 20 to 100 cycles, domains 1 to 4 on 4,096 lines and then on random lines below 2^40
+    // The memory counts a write's latency from the later of its AW and W beats, which is the W beat here.
+    for (int round = 0; round < slow_memory_seeds; round++) begin
+      core_reset(1'b0);
+      reseed(seed + round);
+      memory.defaults();
+      memory.latency_min = 20;
+      memory.latency_max = 96;
+      memory.read_latency_min = 20;
+      memory.read_latency_max = 100;
+      for (int domain = 1; domain <= 4; domain++) configure(domain, 0);
+      wait_done(2000);
+      write_accept_cycle.delete();
+      for (int i = 0; i < 4000; i++) send_write(random_range(1, 4), 56'(random_range(0, 4095)));
+      for (int i = 0; i < 4000; i++) send_write(random_range(1, 4), {16'h0, random64()[39:0]});
+      wait_done(80000);
+      per_line = accept_rate(500, 3500);
+      $display("throughput memory at 20 to 100 cycles, 4,096 lines, seed %0d: %0.4f cycles per line", seed + round, per_line);
+      if (per_line > worst_window) worst_window = per_line;
+      per_line = accept_rate(4500, 7500);
+      $display("throughput memory at 20 to 100 cycles, lines below 2^40, seed %0d: %0.4f cycles per line", seed + round, per_line);
+      if (per_line > worst_far) worst_far = per_line;
+      finish_test();
+    end
+
     // 24 lines of one 4,096-line window, domains 1 and 2
-    for (int round = 0; round < throughput_seeds; round++) begin
+    for (int round = 0; round < hot_line_seeds; round++) begin
       core_reset(1'b0);
       reseed(seed + round);
       memory.defaults();
@@ -1196,17 +1247,20 @@ module write_engine_tb;
         end while (!fresh);
       end
       write_accept_cycle.delete();
-      for (int i = 0; i < 1600; i++) send_write(random_range(1, 2), hot_lines[random_range(0, 23)]);
-      wait_done(30000);
-      per_line = accept_rate(200, 1400);
-      $display("throughput 24 lines, seed %0d: %0.2f cycles per line", seed + round, per_line);
+      for (int i = 0; i < 4000; i++) send_write(random_range(1, 2), hot_lines[random_range(0, 23)]);
+      wait_done(45000);
+      per_line = accept_rate(500, 3500);
+      $display("throughput 24 lines, seed %0d: %0.4f cycles per line", seed + round, per_line);
       if (per_line > worst_hot) worst_hot = per_line;
       finish_test();
     end
 
-    $display("throughput worst: %0.2f cycles per line on scattered lines, %0.2f on 24 lines", worst_scattered, worst_hot);
-    if (worst_scattered > 7.5) fail($sformatf("scattered lines: %0.2f cycles per line, over 7.5", worst_scattered));
-    if (worst_hot > 7.5) fail($sformatf("24 lines in one window: %0.2f cycles per line, over 7.5", worst_hot));
+    $display("throughput worst: %0.4f cycles per line on scattered lines, %0.4f and %0.4f with memory at 20 to 100 cycles, %0.4f on 24 lines",
+             worst_scattered, worst_window, worst_far, worst_hot);
+    if (worst_scattered > 7.5) fail($sformatf("scattered lines: %0.4f cycles per line, over 7.5", worst_scattered));
+    if (worst_window > 7.5) fail($sformatf("memory at 20 to 100 cycles, 4,096 lines: %0.4f cycles per line, over 7.5", worst_window));
+    if (worst_far > 7.5) fail($sformatf("memory at 20 to 100 cycles, lines below 2^40: %0.4f cycles per line, over 7.5", worst_far));
+    if (worst_hot > 7.5) fail($sformatf("24 lines in one window: %0.4f cycles per line, over 7.5", worst_hot));
   endtask
 
   // PENDING WAYS
@@ -2004,10 +2058,10 @@ module write_engine_tb;
     model_reset();
     check_vectors();
     case (test_name)
-      "workload":     watchdog_cycles = 80000;
+      "workload":     watchdog_cycles = 45000 * workload_seeds;
       "backpressure": watchdog_cycles = 60000;
       "pending_ways": watchdog_cycles = 70000;
-      "throughput":   watchdog_cycles = 100000;
+      "throughput":   watchdog_cycles = 15000 * scattered_seeds + 90000 * slow_memory_seeds + 45000 * hot_line_seeds;
       default:        watchdog_cycles = 40000;
     endcase
     if (test_name != "reset_start") start(8);
