@@ -61,9 +61,9 @@ placement) came out well above the estimates, so the planned sizes are corrected
        data slots, two lines of ciphertext output
    * - ``mac_partition``
      - 18,000
-     - 45,444
-     - 13,372
-     - ticket table and per-lane ticket FIFOs, 32-entry fill and writeback tables, a 512-bit fill line
+     - 48,141
+     - 13,557
+     - 32-entry ticket table and per-lane ticket FIFOs, 32-entry fill and writeback tables, a 512-bit fill line
        register, two 512-bit writeback buffers, four line slots toward AXI
    * - ``write_engine`` (own)
      - 10,000
@@ -832,14 +832,19 @@ Changes after the freeze:
        the slowest part of the level, so they moved out of it. The top's own logic grows from 25,445 to
        30,433 synthesized cells (3,902.9 to 4,505.0 um2).
    * - A fill in ``u_mac`` takes its whole line into a register at issue, so the AXI read response register is
-       free again at issue rather than after the fourth quarter is written. The fill and writeback tables
-       have 32 entries each instead of 16
+       free again at issue rather than after the fourth quarter is written. The fill, writeback and ticket
+       tables have 32 entries each (16, 16 and 24 before). The hint view is taken from the hint behind the
+       head in a cycle that pops the head, so a hint can issue in the cycle after the one ahead of it commits
+       (one cycle sooner), and four writeback entries stay free instead of three. The hint and the lanes'
+       updates take turns in the arbiter, where the hint came last
      - Keyed WRITEs of domains 1 to 4 to 4,096 lines, and then to random lines below 2^40, with B presented 20
        to 96 cycles after its W beat and R 20 to 100 cycles after its AR, ran at 7.72 to 7.90 cycles per line
        in the steady state. The read response register held each fill's data through its four SRAM writes,
        so ``m_axi_rready`` was low with data waiting in most cycles and fills left the fill table late. The
        table then filled, hints waited, and the distributor waited for a free hint. With the register free at
        issue alone, random lines ran at 7.56 and the 4,096 lines at 7.55, the fill table still full in 8% of
-       the cycles and the writeback table in 7%. With both tables at 32 entries the two streams run at 7.500
-       on ten seeds, and the latency run reads 52 and 84. The MAC partition grows from 41,341 to 45,444
-       synthesized cells (6,281.4 to 7,043.7 um2), 1,765 of them flops.
+       the cycles and the writeback table in 7%. With both tables at 32 entries most windows read 7.500, but
+       bursts of slow fills pinned every ticket entry, and a hint that lost the arbiter to updates fell
+       behind, for some 80 cycles at a time, until the lanes ran dry (7.503 on one seed). With all four
+       changes the throughput run's steps read 7.5000 and the latency run 52 and 84. The MAC partition grows
+       from 41,341 to 48,141 synthesized cells (6,281.4 to 7,337.5 um2), 1,950 of them flops.

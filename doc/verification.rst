@@ -399,7 +399,7 @@ entry, and when a later hint to the same MAC line takes a ticket. A wrong count 
 ways:
 
 - Loaded low while two tickets are open, it frees the entry after the first update. A hint must take the
-  entry before the second update merges, and updates win the arbiter over hints, so the two updates must
+  entry before the second update merges, and hints and updates take turns in the arbiter, so the two updates must
   come some cycles apart. The second update then merges into another line's way or waits for a turn that
   never comes.
 - Loaded high at the last update, it keeps the entry valid and its way pinned. A later hint to that MAC line

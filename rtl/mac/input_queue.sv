@@ -15,6 +15,8 @@ module input_queue #(
   // QUEUE HEAD
   output logic             head_valid,
   output logic [WIDTH-1:0] head_data,
+  output logic             next_valid,          // an entry behind the head
+  output logic [WIDTH-1:0] next_data,
   input  logic             pop,
   input  logic             hold                 // keep the ready low
 );
@@ -93,6 +95,8 @@ module input_queue #(
 
   assign head_valid = count != '0;
   assign head_data = entry_data[read_pointer_q];
+  assign next_valid = count > (POINTER_BITS + 1)'(1);
+  assign next_data = entry_data[(read_pointer_q == POINTER_BITS'(DEPTH - 1)) ? '0 : read_pointer_q + 1'b1];
 
   // FLOW CONTROL
   // A transfer may arrive two cycles after each cycle with the ready high,

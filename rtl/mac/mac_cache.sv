@@ -2,7 +2,7 @@
 module mac_cache
   import we_pkg::*;
 #(
-  parameter int ENTRIES      = 24,          // ways with pending updates
+  parameter int ENTRIES      = 32,          // ways with pending updates
   parameter int TICKET_BITS  = 6,
   parameter int TICKET_DEPTH = 8,           // hint results per lane
   parameter int FILLS        = 32,          // allocated lines waiting for or reading a fill
@@ -140,6 +140,8 @@ module mac_cache
       .link_ready (mac_ready[l]),
       .head_valid (update_head_valid[l]),
       .head_data  (update_head[UPDATE_BITS*l +: UPDATE_BITS]),
+      .next_valid (),
+      .next_data  (),
       .pop        (update_pop[l]),
       .hold       (1'b0)
     );
@@ -147,6 +149,8 @@ module mac_cache
 
   logic        hint_head_valid;
   logic [63:0] hint_head;
+  logic        hint_next_valid;
+  logic [63:0] hint_next;
   logic        hint_pop;
 
   input_queue #(
@@ -161,6 +165,8 @@ module mac_cache
     .link_ready (hint_ready),
     .head_valid (hint_head_valid),
     .head_data  (hint_head),
+    .next_valid (hint_next_valid),
+    .next_data  (hint_next),
     .pop        (hint_pop),
     .hold       (1'b0)
   );
@@ -284,8 +290,9 @@ module mac_cache
   logic [WRITEBACK_BITS:0] pending_head_q;
   logic                    pending_space;
 
-  // Each writeback buffer may hold an operation that has not yet pushed, so
-  // two entries stay free for them.
+  // Each writeback buffer may hold an operation that has not yet pushed, and
+  // a hint may issue before the push of the hint ahead of it is counted, so
+  // three entries stay free for them.
   logic                    pending_space_q;
 
   assign pending_space = pending_space_q;
@@ -586,8 +593,12 @@ module mac_cache
 
   // HINT VIEW
   // The head hint's set state and its match with the last hint are looked
-  // up one cycle ahead. The view is stale for the cycle after a pop and
-  // while a hint pass may still write the last hint's line.
+  // up one cycle ahead, from the hint behind the head in a cycle that pops
+  // the head, so that a hint can issue in the cycle after its predecessor
+  // commits. A committing hint is compared as the last hint already. The
+  // view is stale while a hint pass may still write the last hint's line.
+  logic [63:0]            view_hint;
+  logic [57:0]            view_line;
   logic                   hint_view_valid_q;
   logic                   hint_last_match_q;
   logic [5:0]             hint_set_q;
@@ -600,17 +611,20 @@ module mac_cache
     if (!rst_n) begin
       hint_view_valid_q <= 1'b0;
     end else begin
-      hint_view_valid_q <= hint_head_valid & ~hint_pop & ~hint_busy_q;
+      hint_view_valid_q <= hint_pop ? hint_next_valid : (hint_head_valid & ~hint_busy_q);
     end
   end
 
+  assign view_hint = hint_pop ? hint_next : hint_head;
+  assign view_line = view_hint[57:0];
+
   always_ff @(posedge clk) begin
-    hint_last_match_q <= hint_line == last_line_q;
-    hint_set_q <= hint_line[5:0];
-    hint_locked_q <= locked_next(hint_line[5:0]);
-    hint_same_q <= same_sets(hint_line[5:0]);
-    hint_lane_q <= hint_head_lane;
-    hint_dirty_q <= way_dirty_q[4*hint_line[5:0] +: 4];
+    hint_last_match_q <= view_line == (commit_hint ? {stage3_tag_q, stage3_set_q} : last_line_q);
+    hint_set_q <= view_line[5:0];
+    hint_locked_q <= locked_next(view_line[5:0]);
+    hint_same_q <= same_sets(view_line[5:0]);
+    hint_lane_q <= view_hint[63:62];
+    hint_dirty_q <= way_dirty_q[4*view_line[5:0] +: 4];
   end
 
   assign ticket_space = int'(ticket_count[hint_lane_q]) < TICKET_DEPTH;
@@ -647,7 +661,7 @@ module mac_cache
                           & ~set_locked(hint_locked_q, hint_same_q) & fits(hint_pattern, reserved_q);
 
   // ============================================================ ARBITER
-  // Fill, then walk, then the lanes' updates in turn, then the hint.
+  // Fill, then walk, then the hint and the lanes' updates.
 
   logic [1:0]       update_last_q;
   logic [LANES-1:0] update_grant;
@@ -678,8 +692,22 @@ module mac_cache
 
   assign issue_fill = fill_candidate;
   assign issue_walk = ~issue_fill & walk_candidate;
-  assign issue_update = ~issue_fill & ~issue_walk & (|update_candidate);
-  assign issue_hint = ~issue_fill & ~issue_walk & ~issue_update & hint_candidate;
+  // The hint and the updates take turns: the hint goes first after an
+  // update has issued, the updates after a hint.
+  logic hint_first_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hint_first_q <= 1'b0;
+    end else if (issue_hint) begin
+      hint_first_q <= 1'b0;
+    end else if (issue_update) begin
+      hint_first_q <= 1'b1;
+    end
+  end
+
+  assign issue_hint = ~issue_fill & ~issue_walk & hint_candidate & (hint_first_q | ~(|update_candidate));
+  assign issue_update = ~issue_fill & ~issue_walk & ~issue_hint & (|update_candidate);
 
   assign update_issue = update_grant & {LANES{issue_update}};
 
@@ -1382,8 +1410,9 @@ module mac_cache
     end
   end
 
-  // The hint candidate reads a registered space flag. It is taken one cycle
-  // early with room for one more entry, since at most one is added a cycle.
+  // The hint candidate reads a registered space flag, which leaves room for
+  // two entries: the allocation of the hint ahead, not yet counted in the
+  // flag, and the candidate's own.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fill_space_q <= 1'b1;
@@ -1511,7 +1540,7 @@ module mac_cache
     if (!rst_n) begin
       pending_space_q <= 1'b1;
     end else begin
-      pending_space_q <= (pending_tail_q - pending_head_q) <= (WRITEBACK_BITS + 1)'(WRITEBACKS - 3);
+      pending_space_q <= (pending_tail_q - pending_head_q) <= (WRITEBACK_BITS + 1)'(WRITEBACKS - 4);
     end
   end
 

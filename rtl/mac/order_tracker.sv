@@ -175,6 +175,8 @@ module order_tracker
     .link_ready (flush_ready),
     .head_valid (flush_head_valid),
     .head_data  (flush_head),
+    .next_valid (),
+    .next_data  (),
     .pop        (flush_pop),
     .hold       (1'b0)
   );

@@ -5,11 +5,11 @@
 # testbench, and +test=pending_ways must fail on it. The unchanged RTL must pass first.
 # Assertions are left out of the build, as in the sign-off mutants check, so the bench must
 # catch each mutant by its own checks (MUTANT_ASSERTIONS=1 keeps them).
-# Usage, from the project's root: tests/cases/ticket_gate_mutants.sh [N ...]   (default 0 to 23)
+# Usage, from the project's root: tests/cases/ticket_gate_mutants.sh [N ...]   (default 0 to 31)
 # MUTANT_JOBS builds run side by side, each with MUTANT_THREADS compile threads.
 set -u
 root=$(pwd)
-entries=${*:-$(seq 0 23)}
+entries=${*:-$(seq 0 31)}
 jobs=${MUTANT_JOBS:-2}
 threads=${MUTANT_THREADS:-2}
 run_seconds=${MUTANT_RUN_SECONDS:-120}
