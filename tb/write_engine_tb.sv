@@ -1127,13 +1127,18 @@ module write_engine_tb;
 
   // The 4,096 lines of four domains fall in 2,048 MAC lines, and the 256-line cache starts to evict at about the
   // 300th WRITE. Timing starts at the 1,000th data write, so that every seed is measured with the cache full.
+  // The data writes leave in groups of four, one per lane, with gaps that repeat over eight writes, so a single
+  // window reads long or short by where its ends fall. The figure is the mean of the 2,000-line windows from the
+  // 1,000th to the 1,007th data write, whose starts cover one period of that pattern.
   task automatic test_workload();
     int  writes;
     int  first;
+    int  span;
     real per_line;
     real worst;
-    writes = 3000;
     first = 1000;
+    span = 2000;
+    writes = first + span + 7;
     worst = 0.0;
     pt_valid_percent = 50;
     for (int round = 0; round < workload_seeds; round++) begin
@@ -1151,7 +1156,11 @@ module write_engine_tb;
         fail($sformatf("%0d data writes seen of %0d", data_beat_cycle.size(), writes));
         return;
       end
-      per_line = real'(data_beat_cycle[writes - 1] - data_beat_cycle[first - 1]) / real'(writes - first);
+      per_line = 0.0;
+      for (int k = first - 1; k < first + 7; k++) begin
+        per_line += real'(data_beat_cycle[k + span] - data_beat_cycle[k]);
+      end
+      per_line = per_line / real'(8 * span);
       $display("workload seed %0d: %0.4f cycles per line", seed + round, per_line);
       if (per_line > worst) worst = per_line;
       finish_test();
