@@ -318,3 +318,59 @@ was not traced. M30 was not routed, and the probe's figures are its only global 
 the changes of LBM's first round on L17 (124 cells added, 748 resized, 237 nets to route) and its route
 passes read 10,997 and 1,282 violations, as LBM's did. It was stopped in the third pass of that route, so
 revision B has no sign-off run on L20's build and LBM stays the lane's revision B record.
+
+Throughput with memory at 20 to 100 cycles
+------------------------------------------
+
+The workload's figure was read over the 100th to the 600th data write after a core reset. The 4,096 lines
+of four domains fall in 2,048 MAC lines against 256 cached ones, so the cache only begins to evict at
+about the 300th WRITE, and half the window was easier than the steady state. The workload now times 2,000
+lines from the 1,000th data write (the mean of eight windows whose starts cover one period of the lanes'
+data write pattern, since a single window read up to 0.005 long or short by where its ends fell), and the
+throughput run has a step with B presented 20 to 96 cycles after the W beat and R 20 to 100 cycles after
+the AR: 4,000 keyed WRITEs on 4,096 lines and then 4,000 on random lines below 2^40, timed from the 500th
+to the 3,500th acceptance of each stream, which fails above 7.5.
+
+A probe of ``u_mac`` on that input (a scratch copy of the bench, 2,000 lines from the 1,000th acceptance)
+showed the hint path carrying one hint per 7.58 cycles. ``m_axi_rready`` was low with data waiting in 58%
+of the cycles, since the read response register held each fill's data until its fourth quarter was
+written, so a fill left the fill table at best six cycles after the previous one. With that register
+freed at issue, the fill table was still full in 8% of the cycles, the hint did not fit the SRAM
+reservations in 7% and waited for writeback space in 7%. In the bursts that still lost lines, the ticket table was full
+and the hint lost the arbiter to updates, for some 80 cycles at a time, until every lane was down to two
+or three headers and one of them ran dry.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - Step, 4,096 lines (seeds 1, 2)
+     - Step, random lines (seeds 1, 2)
+     - Workload (seeds 1 to 4)
+   * - before ("Testbench: the workload figure is read in the steady state ...")
+     - 7.6290, 7.5853
+     - 7.7793, 7.7530
+     - 7.5950, 7.6145, 7.5655, 7.5865 (single window)
+   * - fill line register
+     - 7.556, 7.549 (scratch probe)
+     - 7.561, 7.564 (scratch probe)
+     - -
+   * - and 32-entry fill and writeback tables
+     - 7.5000, 7.5030
+     - 7.5000, 7.5000
+     - 7.4980, 7.5015, 7.4980, 7.5010 (single window)
+   * - and 32 ticket entries, the hint view behind a popped head, hints and updates in turn
+     - 7.5000, 7.5000
+     - 7.5000, 7.5000
+     - 7.5000, 7.5000, 7.5000, 7.5000
+
+The last row comes from ``signoff run signoff/write_engine.toml --only lock,design,bench,coverage,mutants``
+on commit "MAC cache: 32 ticket entries ..." (bench 16 of 16, coverage passes, mutants 28 of 30 and 19 of
+20, latency 52 and 84) and from the bench with the workload's eight windows (``--only bench``). Scratch runs
+of the same step on 16,000 WRITEs read 7.5000 over the 1,000th to the 15,000th acceptance on seeds 1 to 6,
+with no 1,000-line window over 7.5; without the turns in the arbiter, seed 6 lost 10 cycles. With the fill
+line register and 32 writeback entries but 16 fill entries, the 4,096-line stream read 7.504 to 7.540 on
+eight seeds (scratch). The MAC partition grows
+from 41,341 to 48,141 synthesized cells (6,281.4 to 7,337.5 um2), and the runs of the bench take 58 s in
+all, against 26 s before. The 24 hot lines with fast memory read 7.5000 over 3,000 acceptances (seed 1); scratch runs of 7,000 lines read 7.4993 to 7.5020 on eight
+seeds before the ticket and arbiter changes and were not repeated after them.
