@@ -39,6 +39,111 @@ if {$fences_at_legalization} {
   puts "Fences held back for legalization: [llength $fences]"
 }
 
+# A level may put its fenced cells into their fences ahead of the global placement and hold
+# them there until the fences come back (fence_cells_fixed in its setup). Moved in only after
+# the global placement, the MAC partition's line buffers left the repairs of the timing-driven
+# placement on their old positions, up to 200 um from the fences. Each cell goes to the mean
+# of the pins that it reaches, or else of its fenced neighbours.
+if {![info exists fence_cells_fixed]} {
+  set fence_cells_fixed 0
+}
+if {$fence_cells_fixed} {
+  set block [ord::get_db_block]
+  foreach fence $fences {
+    lassign $fence name type boxes members
+    lassign [lindex $boxes 0] x_low y_low x_high y_high
+    set targets [dict create]
+    foreach member $members {
+      set inst [$block findInst $member]
+      set xs {}
+      set ys {}
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 20} {
+          continue
+        }
+        foreach bterm [$net getBTerms] {
+          set pin [$bterm getBBox]
+          lappend xs [expr {([$pin xMin] + [$pin xMax]) / 2}]
+          lappend ys [expr {([$pin yMin] + [$pin yMax]) / 2}]
+        }
+      }
+      if {[llength $xs] > 0} {
+        dict set targets $member [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \
+          [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+      }
+    }
+    for {set pass 0} {$pass < 4} {incr pass} {
+      foreach member $members {
+        if {[dict exists $targets $member]} {
+          continue
+        }
+        set inst [$block findInst $member]
+        set xs {}
+        set ys {}
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 20} {
+            continue
+          }
+          foreach other [$net getITerms] {
+            set other_name [[$other getInst] getName]
+            if {[dict exists $targets $other_name]} {
+              lassign [dict get $targets $other_name] x y
+              lappend xs $x
+              lappend ys $y
+            }
+          }
+        }
+        if {[llength $xs] > 0} {
+          dict set targets $member [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \
+            [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+        }
+      }
+    }
+    # Fence rows, in order of the targets' x, each cell at the free place nearest its target
+    set site [[lindex [$block getRows] 0] getSite]
+    set site_width [$site getWidth]
+    set row_height [$site getHeight]
+    set order {}
+    foreach member $members {
+      if {![dict exists $targets $member]} {
+        dict set targets $member [list [expr {($x_low + $x_high) / 2}] [expr {($y_low + $y_high) / 2}]]
+      }
+      lappend order [list $member {*}[dict get $targets $member]]
+    }
+    set cursors {}
+    for {set row_y $y_low} {$row_y + $row_height <= $y_high} {incr row_y $row_height} {
+      dict set cursors $row_y $x_low
+    }
+    set moved 0.0
+    foreach entry [lsort -real -index 1 $order] {
+      lassign $entry member target_x target_y
+      set inst [$block findInst $member]
+      set width [[$inst getBBox] getDX]
+      set best {}
+      dict for {row_y cursor} $cursors {
+        set x [expr {int(($target_x - $width / 2 - $x_low) / $site_width) * $site_width + $x_low}]
+        set x [expr {max($cursor, min($x, $x_high - $width))}]
+        if {$x + $width > $x_high} {
+          continue
+        }
+        set cost [expr {abs($x + $width / 2 - $target_x) + abs($row_y + $row_height / 2 - $target_y)}]
+        if {$best eq {} || $cost < [lindex $best 2]} {
+          set best [list $x $row_y $cost]
+        }
+      }
+      lassign $best x row_y cost
+      $inst setLocation $x $row_y
+      $inst setPlacementStatus FIRM
+      dict set cursors $row_y [expr {$x + (($width + $site_width - 1) / $site_width) * $site_width}]
+      set moved [expr {$moved + $cost}]
+    }
+    puts [format "Fence %s: %d cells fixed, %.0f um from their targets in all" $name [llength $members] \
+      [expr {$moved / [ord::microns_to_dbu 1.0]}]]
+  }
+}
+
 # GLOBAL PLACEMENT
 # A level may add options of its own to both global placements (place_options in its setup)
 # and place without timing (global_timing_driven 0).
@@ -142,6 +247,11 @@ set core [[ord::get_db_block] getCoreArea]
 foreach fence $fences {
   lassign $fence name type boxes members
   set block [ord::get_db_block]
+  if {$fence_cells_fixed} {
+    foreach member $members {
+      [$block findInst $member] setPlacementStatus PLACED
+    }
+  }
   set member_names [dict create]
   foreach member $members {
     dict set member_names $member 1

@@ -35,10 +35,13 @@ set scan_first_port 0
 # repairs made below 30% overflow are kept, because those made with the cells still gathered
 # at the centre buffer every pin and SRAM net into chains that the spread placement does not
 # fit. The placer still reverts at 0.195 overflow, and legalization takes the rest (M29).
+# The fenced cells stand fixed in their fences through the global placement, since moved in
+# after it they left 10,547 repair buffers on the beat registers' nets (M29, 69,777 cells).
 set place_density 0.65
 set global_timing_driven 1
 set place_options {-keep_resize_below_overflow 0.3}
 set fences_at_legalization 1
+set fence_cells_fixed 1
 set incremental_timing_driven 0            ;# see the flow's timing-driven placement
 
 # CLOCK TREE
