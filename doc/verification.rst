@@ -88,12 +88,16 @@ Runs
 
 Each run is one plusargs entry ``+test=NAME`` (``+seed=N`` changes the random streams). ``+period_ns`` sets
 the period of ``clk_core``; ``clk_pt`` runs at 0.8333 ns. A watchdog ends a run at 40,000 core cycles, or at
-60,000 (backpressure), 70,000 (pending_ways), 80,000 (workload) and 100,000 (throughput). The sign-off
-command allows twelve runs, so steps that need a fresh engine start from a core reset inside a run. Such a
-step ends by itself when the engine stalls, with the state of the engine in the message, and the steps behind
-it still run. Runs are kept short because gate-level and mutant runs repeat them. On the RTL of this
-revision the twelve runs take about 29 s of simulation together in the sign-off command's bench check on four
-threads, of which the throughput run takes 11 s and pending_ways 6.5 s (50,000 cycles).
+60,000 (backpressure), 70,000 (pending_ways), 180,000 (workload, 45,000 a seed) and 240,000 (throughput).
+The sign-off command allows twelve runs, so steps that need a fresh engine start from a core reset inside a
+run. Such a step ends by itself when the engine stalls, with the state of the engine in the message, and the
+steps behind it still run. Runs are kept short because gate-level and mutant runs repeat them. In the bench check of
+``signoff run signoff/write_engine.toml --only lock,design,bench,coverage,mutants -j 4`` on the present RTL
+the twelve runs take 58 s of simulation together, which is over the 40 s that the sign-off suggests. The
+throughput run takes 29 s of that, the workload 14 s and pending_ways 6.2 s. That check ran the bench
+before the workload's eight windows and the 32-entry table-full rounds. Built with the options of
+``tests/cases/ticket_gate_mutants.sh`` on the unchanged RTL, the pending_ways run of this revision ends at
+54 us (49 us with the 24-entry rounds) and takes 4.8 s alone.
 
 The reset_start run also takes ``+verilator+rand+reset+2``, so every register, SRAM word and bench variable
 without an initial value starts at random. The run fails if a variable that the bench leaves uninitialised
@@ -106,16 +110,18 @@ reads zero, because that means the run started from zeros.
    * - Run
      - Covers
    * - workload
-     - 600 random WRITEs over keyed domains 1 to 4 and 4,096 line addresses with random AXI latency and
+     - 3,007 random WRITEs over keyed domains 1 to 4 and 4,096 line addresses with random AXI latency and
        response order, transmit traffic, then a FLUSH of every domain and the final check; repeated for seeds
        N to N + 3, each from a core reset; prints ``cycles_per_line``
    * - throughput
-     - streams of WRITEs offered back to back with every ready high, each from a core reset and repeated for
-       seeds N to N + 2: 1,200 WRITEs of domain 1 to random lines below 2^40 with memory answering at once, so
-       that every hint misses and, once the sets are full, evicts a dirty MAC line; 1,600 WRITEs of domains
-       1 and 2 at random to 24 lines in one window of 4,096 lines, with writes answered in 2 to 8 cycles and
-       fills in 10 to 20. Prints each seed's cycles per line between the 200th and the 1,000th (1,400th)
-       acceptance and fails when the worst seed of either stream is over 7.5
+     - streams of WRITEs offered back to back with every ready high, each from a core reset. With memory
+       answering at once (seed N): 1,200 WRITEs of domain 1 to random lines below 2^40, so that every hint
+       misses and, once the sets are full, evicts a dirty MAC line. With B 20 to 96 cycles after its W beat
+       and R 20 to 100 cycles after its AR (seeds N and N + 1): 4,000 WRITEs of domains 1 to 4 to 4,096
+       lines, then 4,000 to random lines below 2^40. With writes answered in 2 to 8 cycles and fills in 10 to
+       20 (seed N): 4,000 WRITEs of domains 1 and 2 at random to 24 lines in one window of 4,096 lines. Prints
+       the cycles per line between two acceptances (the 200th and 1,000th at once, the 500th and 3,500th,
+       and the 4,500th and 7,500th) and fails when the worst seed of any step is over 7.5
    * - latency
      - four phases on an idle engine with memory answering in 2 cycles, each after an idle gap of 0, 1, 2 or 3
        cycles and on a MAC line of its own: a cold WRITE, a FLUSH, then a WRITE to the same MAC line (a cache
@@ -187,25 +193,26 @@ reads zero, because that means the run started from zeros.
        cached, and a stream of 300 groups, each a WRITE to a MAC line not cached whose fill takes 400 to 600
        cycles, two WRITEs to cached lines, in every other group a second WRITE to the first MAC line, from
        group 48 on two WRITEs back to back to the first MAC line of the group 48 before, and a WRITE to the
-       previous group's first cached line, then the final check. Then, from a core reset, 12 MAC lines in
-       sets 0 to 11 made cached, and 12 rounds, each with ``arready`` held low until 300 cycles after the
-       last WRITE is taken: WRITEs to 12 MAC lines not cached in sets 12 to 23, then to the 12 cached ones,
-       the two MAC lines in places r and r + 12 of round r each with three more WRITEs to other slots right
-       behind the first, and a FLUSH of domain 1 once ``arready`` rises. The oldest update of every lane
-       waits for a fill, so the 24 MAC lines hold 24 ways with pending updates at once, two of them with
-       four tickets each. In the earlier steps at most 15 entries are taken while the fills are held,
-       because every hint that allocates needs a fill slot. The bench cannot see the table. With a probe
-       in a copy of the RTL, every entry was taken in every round, lowest first in the order of the MAC
-       lines, and entries r and r + 12 held four tickets in round r. The issued-gate mutants under Mutants
-       are the evidence from the ports
+       previous group's first cached line, then the final check. Then the table-full rounds below
+   * - (pending_ways, table-full rounds)
+     - from a core reset, 20 MAC lines in sets 12 to 31 made cached, then 16 rounds, each with ``arready``
+       held low until 300 cycles after the last WRITE is taken and a FLUSH of domain 1 at its end. Round r
+       writes the MAC lines of places 0 to r + 16 in that order. Places 0 to 11, r + 16 and, from round 12,
+       r are not cached (sets 32 to 63) and the others are. The lines in places r and r + 16 each get three
+       more WRITEs to other slots. Those of place r come right behind its first WRITE in rounds 0 to 11, and
+       the others after the last first WRITE. The fills of place r + 16, and of place r from round 12, are
+       answered 200 cycles late
 
 Figures
 -------
 
-- ``cycles_per_line`` (workload) is the number of cycles between the 100th and the 600th ID 0 write data
-  handshake divided by 500, with the ingress queue kept full. Each of the four seeds is measured alone, and
-  the run prints the worst as the figure, after a line for each seed. Every line is keyed, so each one takes
-  the round units, a key read and a MAC.
+- ``cycles_per_line`` (workload) is measured in the steady state, with the ingress queue kept full and the
+  cache full (it starts to evict at about the 300th WRITE). The data writes leave in groups of four, one per
+  lane, with gaps that repeat over eight writes, so a single window reads long or short by where its ends
+  fall. The figure for a seed is therefore the mean of eight 2,000-line windows of ID 0 write data
+  handshakes, starting at the 1,000th to the 1,007th. Each of the four seeds is measured alone, and the run
+  prints the worst as the figure, after a line for each seed. Every line is keyed, so each one takes the
+  round units, a key read and a MAC.
 - ``write_latency_cycles`` (latency) counts edges from the WRITE's acceptance to the first edge at which
   ``m_axi_wvalid`` is high, with ``awready`` and ``wready`` high. A line buffer's ``ct_ready`` is high in two
   cycles of four on an idle link, so the count depends on the acceptance cycle. The run measures a cold and a
@@ -219,7 +226,8 @@ Figures
 The workload does not print the latency figures. The throughput run prints its rates as plain lines, not as
 a figure, and fails on them itself.
 
-Figures on the present RTL (``signoff run signoff/write_engine.toml --only bench`` and the runs' logs):
+Figures on the present RTL. The workload figures come from ``+test=workload`` of this revision's bench, the
+others from the bench check of the sign-off run named under Runs, whose throughput run is unchanged since.
 
 .. list-table::
    :header-rows: 1
@@ -230,16 +238,24 @@ Figures on the present RTL (``signoff run signoff/write_engine.toml --only bench
      - Worst
    * - workload
      - 1, 2, 3, 4
-     - 7.49, 7.48, 7.48, 7.48
-     - 7.49
-   * - throughput, random lines below 2^40
-     - 1, 2, 3
-     - 7.50, 7.50, 7.50
-     - 7.50
+     - 7.5000, 7.5000, 7.5000, 7.5000
+     - 7.5000
+   * - throughput, memory at once, random lines below 2^40
+     - 1
+     - 7.5000
+     - 7.5000
+   * - throughput, memory at 20 to 100 cycles, 4,096 lines
+     - 1, 2
+     - 7.5000, 7.5000
+     - 7.5000
+   * - throughput, memory at 20 to 100 cycles, random lines below 2^40
+     - 1, 2
+     - 7.5000, 7.5000
+     - 7.5000
    * - throughput, 24 lines in one window
-     - 1, 2, 3
-     - 7.50, 7.50, 7.50
-     - 7.50
+     - 1
+     - 7.5000
+     - 7.5000
 
 The latency run's phases on the same RTL:
 
@@ -379,18 +395,15 @@ line, which the errors run reaches.
 Mutants
 -------
 
-The sign-off command's mutants check on the top level (800 s on two threads, with the bench of the previous
-revision) caught 28 of 30 mutants drawn over all modules and 20 of 20 in control logic, against bars of 85%
-and 70%. One more mutant (a data SRAM chip enable stuck at 1) was set aside by the check as a RAM-pin case.
-The config run's hash-key step catches the earlier survivor in domain 8's hash key, and the earlier
-hint-queue survivor is no longer drawn. On the present RTL, with the distributor's waiting WRITEs keeping
-the low bits of their MAC bases, the check (``--only lock,design,bench,coverage,mutants``, 950 s on three
-threads) catches 28 of 30 over all modules and 20 of 20 in control logic. Its survivors are listed below.
+The sign-off command's mutants check on the top level, in ``signoff run signoff/write_engine.toml --only
+lock,design,bench,coverage,mutants -j 4`` on the present RTL (854 s), catches 28 of 30 mutants drawn over all
+modules and 19 of 20 in control logic, against bars of 85% and 70%. One more control mutant was set aside by
+the check as a RAM-pin case. The survivors are listed below.
 
-One of the earlier survivors was the clock gate of a ticket-table entry's issued count with ``enable |
-test_enable`` stuck at 1. ``tests/cases/ticket_gate_mutants.sh`` builds a copy of the RTL for each entry N
-with ``u_issued_gate``'s enable ORed with ``e == N``, without assertions as the mutants check builds it, and
-expects pending_ways to fail.
+The check can draw the clock gate of a ticket-table entry's issued count with ``enable | test_enable``
+stuck at 1, and only one of the 32 entries is then mutated. ``tests/cases/ticket_gate_mutants.sh`` builds a
+copy of the RTL for each entry N with ``u_issued_gate``'s enable ORed with ``e == N``, without assertions as
+the mutants check builds it, and expects pending_ways to fail.
 
 With the gate held open, the entry's count is loaded in every cycle with the value meant for the entry that
 the table writes, which is 1 in a quiet cycle and one more than another entry's count while a pinned hint
@@ -409,33 +422,35 @@ ways:
   merge through a turn read one cycle early, but a fourth cannot, and its update waits for ever.
 
 The six rounds and the stream of pending_ways hint MAC lines again after their updates, in pairs back to
-back, and write a cached MAC line again one group after the first WRITE to it. They catch the fault on 21 of
-the 24 entries. Entries 22 and 23 were seldom taken there, since at most 15 entries are live while the fills
-are held, and entry 15 was left valid in the stream on a MAC line that was not hinted again, so it was never
-taken after that. The table-full rounds give every entry four tickets from a core reset, and the fault then
-stops the round's FLUSH, which the bench reports as a stall.
+back, and write a cached MAC line again one group after the first WRITE to it. With 32 fill entries the
+rounds take entries 0 to 23 at most, and the stream is not shown to reach the others. The table-full rounds
+give every entry four tickets from a core reset, and on most entries the fault then stops the round's FLUSH,
+which the bench reports as a stall. In round r the oldest update of every lane waits for a fill, so the MAC lines of places
+0 to r + 16 hold entries 0 to r + 16 at once, and entries r and r + 16 take the extra tickets. The four lanes
+hold 32 tickets, so entry 31 is taken with every ticket in use. The extra WRITEs that do not fit wait until
+the other fills let the lanes drain, and the late fills of places r + 16 (and r from round 12) keep those
+entries open until they have their tickets. The bench cannot see the table, so these mutants are the
+evidence from the ports.
 
-Run for every entry (``MUTANT_JOBS=2 MUTANT_THREADS=2 tests/cases/ticket_gate_mutants.sh``), the script
-passes the unchanged RTL and catches all 24 entries. Each mutant run fails on the bench's own checks:
+Run for entries 0 to 23 (``MUTANT_JOBS=3 MUTANT_THREADS=2 tests/cases/ticket_gate_mutants.sh 0 ... 23``) and
+for entries 24 to 31 (``MUTANT_JOBS=2 MUTANT_THREADS=2``), the script passes the unchanged RTL and catches 24
+of 24 and 5 of 8 entries, 29 of 32 in all, so it fails.
 
 .. list-table::
    :header-rows: 1
 
    * - Entries
-     - First failure
-   * - 0 to 4, 12 to 14, 16, 17, 19 to 21
-     - stall in the stream, with WRITEs still to send
-   * - 5 to 11
-     - stall in the first six rounds, with data writes unacknowledged
-   * - 18
-     - a writeback slot holding a MAC that no WRITE made, then a FLUSH completion and the final check of
-       the MAC lines before the table-full rounds
-   * - 15, 22, 23
-     - stall of the FLUSH in table-full rounds 3, 10 and 11
+     - Result
+   * - 0 to 23
+     - caught
+   * - 24, 26, 27, 29, 30
+     - caught, stall of the FLUSH in a table-full round (cycles 51,817 to 56,548)
+   * - 25, 28, 31
+     - not caught, the run passes
 
-The first failures come from a copy of the bench and RTL that selects the entry at run time, whose verdicts
-matched the script's. Run alone in that copy, the table-full rounds catch every entry in its own round on
-seeds 1 to 5.
+Why entries 25, 28 and 31 survive has not been analysed. A likely cause (reasoned, not checked by a run) is
+that their extra hints take their tickets in consecutive cycles, so the count is right until the first
+merge, and that nothing takes the entry between that merge and the round's FLUSH.
 
 The survivors that stay listed until a test catches them:
 
@@ -451,6 +466,16 @@ The survivors that stay listed until a test catches them:
    * - ``lane_tracker``, bit 5 of ``~slot_leaving`` inverted in lane 2's tracker (``behind_next``)
      - the order kept among lines waiting behind a leaving header slot of lane 2
      - not analysed
+   * - ``mac_cache``, bit 5 of ``fill_head_q``'s next value inverted (the reset multiplexer's other input,
+       so in every cycle out of reset)
+     - the fill head's wrap bit is wrong in every other cycle, and in those cycles tail minus head reads 32
+       or more, so the registered fill-space flag is low in every other cycle whatever the table holds
+     - no port can show it by the specification's rules. The flag gates only a hint pass, so a hint that
+       would start in such a cycle starts a cycle or more later. Every hint still runs, in order, the fill
+       table holds as many lines, and the head's low five bits, which index the table, are right. Only the
+       cycle of a hint pass moves, and through it perhaps the order of merges and a victim way, which the
+       specification leaves free. The throughput run reads 7.5000 in every step on the mutant (the mutants
+       check's own run of it)
 
 The lane's own check (``signoff/crypto_lane.toml``) mutates ``u_lane0`` alone and runs the same bench around
 it. Its first run caught 29 of 30 mutants over all modules and 16 of 20 in control logic, and two more (a

@@ -1273,10 +1273,9 @@ module write_engine_tb;
   endtask
 
   // PENDING WAYS
-  // Each round puts 24 MAC lines in 24 sets with their fills held. Only 15 of them find a fill slot before the
-  // fills are released, so the other nine take entries as the first ones free. Four of the lines get a second
-  // WRITE, so those entries count two tickets. Even rounds send the second WRITE right behind the first, odd
-  // rounds after all 24.
+  // Each round puts 24 MAC lines in 24 sets with their fills held. Four of the lines get a second WRITE, so
+  // those entries count two tickets. Even rounds send the second WRITE right behind the first, odd rounds after
+  // all 24.
   task automatic test_pending_ways();
     logic [55:0] line;
     memory.latency_min = 10;
@@ -1342,42 +1341,60 @@ module write_engine_tb;
   endtask
 
   // TICKET TABLE FULL
-  // With the fills held, 12 MAC lines that miss and then 12 cached ones take the 24 entries in that order, and
-  // no update merges, because the oldest update of every lane waits for a fill. Round r writes the MAC lines of
-  // entries r and r + 12 three more times right behind the first WRITE, so each takes three tickets by the
-  // shortcut, 30 tickets in all against the 32 of the four lanes. Three are needed: an issued count reloaded
-  // in every cycle still hands out the second ticket right, and one repeated ticket can slip through at the
-  // merge. A FLUSH ends each round, so that the round's MAC lines are checked in memory and every entry is
-  // free for the next. The step starts from a core reset, because an entry left valid by a wrong count in the
-  // steps before would be passed over in every round.
+  // With the fills held, the MAC lines of a round take entries 0 to r + 16 in order, and no update merges,
+  // because 12 MAC lines that miss come first and the oldest update of every lane waits for a fill. The lines
+  // in places r and r + 16 of round r each get three more WRITEs, which take three tickets of the entry by the
+  // shortcut or a hint pass. Three are needed: an issued count reloaded in every cycle still hands out the
+  // second ticket right, and one repeated ticket can slip through at the merge. A FLUSH ends each round, so
+  // that the round's MAC lines are checked in memory and every entry is free for the next. The step starts from
+  // a core reset, because an entry left valid by a wrong count in the steps before would be passed over in
+  // every round.
+  //
+  // The four lanes hold 32 tickets, so entry 31 is taken only with every ticket in use, and from entry 26 on
+  // some extra tickets wait for the lanes to drain. The lines in place r + 16, and in place r from round 12 on,
+  // therefore miss and are answered 200 cycles after the other fills, so that their entries are still open when
+  // the waiting hints take their tickets. From round 12 on the extra WRITEs of place r come last, since three
+  // tickets ahead of the last entry would not fit.
   localparam logic [55:0] TABLE_LINES = 56'h10_0000;
+  localparam int          TABLE_ROUNDS = 16;
 
   function automatic logic [55:0] table_line(input int round, input int position);
-    if (position < 12) return TABLE_LINES + 56'(8 * (64 * (round + 1) + 12 + position));
-    return TABLE_LINES + 56'(8 * (position - 12));
+    if (position < 12 || position == round || position == round + 16) begin
+      return TABLE_LINES + 56'(8 * (64 * (round + 1) + 32 + position));
+    end
+    return TABLE_LINES + 56'(8 * position);
   endfunction
 
+  task automatic table_extra_writes(input int round, input int position);
+    for (int slot = 1; slot < 4; slot++) send_write(1, table_line(round, position) + 56'(slot));
+  endtask
+
   task automatic table_full_rounds();
+    int last;
     fresh_core();
     memory.latency_min = 10;
     memory.latency_max = 40;
     configure(1, 0);
-    for (int position = 12; position < 24; position++) send_write(1, table_line(0, position));
+    for (int position = 12; position < 32; position++) send_write(1, TABLE_LINES + 56'(8 * position));
     send_flush(1);
     wait_done(4000);
-    for (int round = 0; round < 12; round++) begin
+    for (int round = 0; round < TABLE_ROUNDS; round++) begin
+      last = round + 16;
+      if (round >= 12) memory.read_extra_latency[mac_line_of(1, table_line(round, round))] = 200;
+      memory.read_extra_latency[mac_line_of(1, table_line(round, last))] = 200;
       memory.fill_hold = 1'b1;
-      for (int position = 0; position < 24; position++) begin
+      for (int position = 0; position <= last; position++) begin
         send_write(1, table_line(round, position));
-        if (position % 12 == round) begin
-          for (int slot = 1; slot < 4; slot++) send_write(1, table_line(round, position) + 56'(slot));
-        end
+        if (position == round && round < 12) table_extra_writes(round, position);
       end
+      table_extra_writes(round, last);
+      if (round >= 12) table_extra_writes(round, round);
       wait_sent(2000);
       wait_cycles(300);
       memory.fill_hold = 1'b0;
       send_flush(1);
       wait_done(4000);
+      memory.read_extra_latency.delete();
     end
   endtask
 
