@@ -976,6 +976,20 @@ threads a tool.
      - -
      - `rtl_mend`_
 
+   * - M32
+     - mac_partition
+     - present RTL (48,141 cells), fenced cells fixed through the global placement: global placement ran
+       away, 120,766 buffers in the second timing-driven pass, 131.9% at the incremental placement; stopped
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `rtl_mend`_
+
 .. _lane_pipelining: lane_pipelining.rst
 .. _first_placement: first_placement.rst
 .. _lane_route: lane_route.rst

@@ -374,3 +374,73 @@ eight seeds (scratch). The MAC partition grows
 from 41,341 to 48,141 synthesized cells (6,281.4 to 7,337.5 um2), and the runs of the bench take 58 s in
 all, against 26 s before. The 24 hot lines with fast memory read 7.5000 over 3,000 acceptances (seed 1); scratch runs of 7,000 lines read 7.4993 to 7.5020 on eight
 seeds before the ticket and arbiter changes and were not repeated after them.
+
+MAC partition placement on the present RTL
+------------------------------------------
+
+M29's extra wire was traced on placed databases by following each buffered net back to its root driver
+(probes P1 to P6, two to four threads, with global-route probes of ten iterations at the partition's
+adjustments). M29's recipe on the RTL before the mend (P3) repeats M29 step for step: 27,350 buffers kept at
+0.194 overflow, 11,537 more once the fenced cells were moved into their fences, 70,278 cells and -110.2 ps.
+The line buffers' beat registers and low halves are pulled to the write data pins while the fences are
+held back, the repairs are built for those places, and the cells then move up to 200 um. The RTL's new
+same-line compare in ``axi_master`` (689 cells, the address bits' loads from 448 to 1,251) adds about 1% of
+logical wire. M19's own recipe, with the fences in the global placement, runs away on both netlists once
+the last fence region is placed (P1: 0.60 to 1.52 million um, then the divergence check went back to
+iteration 313, which is M19's placement; P2: 2.41 million um and still falling in overflow, stopped).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Netlist and recipe
+     - Cells
+     - Utilization
+     - Setup
+     - Global-route probe
+   * - P1
+     - RTL of M19, fences in the global placement
+     - 59,337
+     - 46.3%
+     - +0.2 ps
+     - 810,296 um, no overflow
+   * - M29
+     - RTL before the MAC cache change, fences held back
+     - 69,777
+     - 52.5%
+     - -176.4 ps
+     - 1,098,645 um, 107 edges
+   * - P6
+     - as M29, fenced cells fixed in their fences through the global placement
+     - 57,042
+     - 44.9%
+     - -36.8 ps
+     - 916,703 um, 282 edges (way 1 to tag SRAM gap)
+
+The flow now fixes the fenced cells in their fences for the global placement (``fence_cells_fixed``). Run
+M32 is that recipe on the present RTL (48,141 synthesized cells, four threads). Its global placement ran
+away as P2's did (1.98 million um at 0.199 overflow, iteration 426), and the second timing-driven pass
+inserted 120,766 buffers; the incremental placement stopped at 131.9% utilization (GPL-0301) and the run was
+stopped in legalization. Two probes on the same netlist ended the global placement earlier:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Probe
+     - End of global placement
+     - Repair after it
+     - Outcome
+   * - ``-overflow 0.2``
+     - iteration 426, 1.98 million um (ran away)
+     - 139,355 buffers in 19,611 nets
+     - 131.0% at the incremental placement, stopped
+   * - ``-overflow 0.25``
+     - iteration 350, 557,568 um
+     - 46,781 buffers in 5,977 nets
+     - 77.1% at the incremental placement, whose wire grew from 690,962 to 1,047,134 um and was discarded;
+       22,352 cells moved off the SRAMs at legalization
+
+Ending at 0.25 overflow avoids the runaway, but the electrical repair that follows still buffers a
+placement that the incremental placement cannot spread. Why the new netlist needs so many more buffers
+than P6's was not traced, and no placement of the present RTL was finished, so the partition has no tree,
+route or sign-off run, and the top was not placed again.

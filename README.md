@@ -11,8 +11,9 @@ and the MAC partition `mac_partition`, with 15 SRAMs.
 <img src="runs/images/write_engine_route_t27.png" alt="write_engine routed (T27): four lanes at the corners, u_mac under the distributor" width="360">
 
 The design is **not signed off**. The RTL was mended after most of the layouts below were made (merges from
-"Merge the FLUSH count mend ..." to "Merge the fill fold ..."). Of the mended RTL, the lane is routed and
-signed off, and the MAC partition and the top are not:
+"Merge the FLUSH count mend ..." to "Merge the fill fold ...", and the MAC cache commits "MAC cache: a fill
+takes its line into a register ..." and "MAC cache: 32 ticket entries ..."). Of the present RTL, the lane is
+routed and signed off, and the MAC partition and the top are not:
 
 - Five RTL changes, each with a testbench step that failed before it: W no longer waits for the AW handshake
   (a slave that raises AWREADY only after WVALID hung the engine); lines of one address leave `u_mac`'s line
@@ -26,8 +27,18 @@ signed off, and the MAC partition and the top are not:
   holding its line, if it shares no line and no MAC slot with a WRITE ahead of it (24 hot lines from 7.58 to
   7.50 cycles per line). Each waiting WRITE keeps only the low 20 bits of its MAC base for the slot
   compare, and the drop decision is registered as a packet is taken, which keeps those compares out of the
-  cycle that takes a packet. The testbench's twelve runs pass, and the ticket-table gate mutants script
-  (`tests/cases/ticket_gate_mutants.sh`) catches all 24 entries.
+  cycle that takes a packet.
+- The MAC cache carries a line every 7.5 cycles with memory answering in 20 to 100 cycles: a fill takes its
+  line into a register at issue, which frees the AXI read response register, the fill, writeback and ticket
+  tables hold 32 entries, a hint can issue in the cycle after the one ahead of it commits, and hints and
+  updates take turns in the arbiter. Keyed WRITEs on 4,096 lines and on random lines with B 20 to 96 and R
+  20 to 100 cycles after their requests ran at 7.55 to 7.90 cycles per line in the steady state and now
+  run at 7.5000 (throughput run, seeds 1 and 2). The workload's figure is now read in the steady state
+  (2,000 lines from the 1,000th data write, the mean of eight windows over one period of the lanes' data
+  write pattern): 7.5000 on seeds 1 to 4, where the old RTL reads 7.5636 to 7.6085. The MAC partition grows
+  to 48,141 synthesized cells. The testbench's twelve runs pass, and take 58 s together. The ticket-table
+  gate mutants script (`tests/cases/ticket_gate_mutants.sh`) catches 29 of the 32 entries (entries 25, 28
+  and 31 survive, a listed miss).
 - The lane's RTL did not change, and the lane keeps L17's outline (160.00 x 123.12 um). Run L20, the
   committed flow from synthesis on six threads, repeats L16's placement and L17's tree and routes clean
   in seven passes; its whole sign-off run on the present RTL ends in SIGNOFF PASS with 28 checks (setup
@@ -39,12 +50,16 @@ signed off, and the MAC partition and the top are not:
   L20 made LBM's first-round changes (124 cells added, 748 resized) and route passes (10,997 and 1,282
   violations) but was stopped in its first round, so the lane's revision B of the present RTL has no
   sign-off run; LBM, from L17, is the record below.
-- The MAC partition is placed (M29: -176.4 ps, 52.5%) and its tree is built (M30: hold repaired to
-  -33.9 ps, setup -223.9 ps, which the tree stage no longer repairs after its repair made no step in 95
-  minutes). Its global route carries 1.22 million um of wire against J3's 0.79 and was stopped at its
-  45th extra iteration; a probe's overflow lies mostly under lane 1's line buffer band, and two thirds of
-  the placed wire is on nets driven by buffers, a third of that from the line buffers' beat registers. It
-  is not routed.
+- The MAC partition of the present RTL is not placed. Its global placement runs away late (half-perimeter
+  wire from about 0.6 to 2 million um while the overflow falls below 0.2), with the fences in it or held back
+  to legalization, and the timing-driven repair at that point buffers the runaway placement. Held back, the
+  fences moved their cells up to 200 um after the repairs had been built for other places (M29 and M30 on
+  the RTL before the MAC cache change: 69,777 cells, 1.22 million um of wire at global route, not
+  converged). The fenced cells now stand fixed in their fences through the global placement, which on the
+  RTL before the MAC cache change gave 57,042 cells at 44.9% and -36.8 ps (probe P6, four threads). On the
+  present RTL the same recipe ran away and its repair added 120,766 buffers (M32, 131.9% utilization),
+  and ending the global placement at 0.2 or 0.25 overflow did not avoid it (139,355 and 46,781 buffers).
+  `runs/rtl_mend.rst` has the runs.
 - The top is placed against the placed views of L20 and M29 (T28: -35.7 ps on `clk_core`, -20.8 ps on
   `clk_pt`, 49,223 cells); its tree needs the partitions' finished views, which the MAC partition lacks.
 - The figures below for the MAC partition and the top are of the layouts of the RTL at commit "Documents:
@@ -110,20 +125,20 @@ behind every figure in `runs/`.
 
 ## Targets and results
 
-Simulation figures of the mended RTL come from `signoff run signoff/write_engine.toml --only
-lock,design,bench,coverage,mutants` at commit "Distributor: waiting WRITEs keep the low 20 bits ..." (the runs' own logs for the
-per-seed figures); figures marked L20 come from the lane's whole sign-off run of L20, on the mended RTL, and
+Simulation figures of the present RTL come from `signoff run signoff/write_engine.toml --only
+lock,design,bench,coverage,mutants` at commit "MAC cache: 32 ticket entries ..." and from `--only bench` with
+the workload's eight windows (the runs' own logs for the per-seed figures); figures marked L20 come from the lane's whole sign-off run of L20, on the mended RTL, and
 those marked L17 from L17's, on the RTL before the mend. Other layout figures are of the RTL before the
 mend. Timing is at SS (0.63 V, 100 C) with 5% OCV, with ideal clocks at placement and
 propagated clocks (hold also at FF) after the tree.
 
 | Target | Specification | Measured | Status |
 |---|---|---|---|
-| Throughput | at most 7.5 cycles per line (four lines per 30 cycles) with AXI responses within 100 cycles | keyed workload 7.49 (worst of seeds 1 to 4; seeds 5 to 16 outside the sign-off read up to 7.69, nine of them over 7.5); scattered lines 7.50; 24 hot lines 7.50 (throughput run, seeds 1 to 3) | met on the bench's seeds; missed on nine further seeds |
+| Throughput | at most 7.5 cycles per line (four lines per 30 cycles) with AXI responses within 100 cycles | keyed workload 7.5000 in the steady state (worst of seeds 1 to 4; seeds 5 to 15 outside the sign-off read 7.4995 to 7.5000, seed 16 7.5001); throughput run 7.5000 on every step: memory at 20 to 100 cycles on 4,096 lines and random lines (seeds 1 and 2), scattered lines, 24 hot lines | met on the bench's seeds; seed 16 reads 7.5001 |
 | Write latency | at most 52 cycles | 52 (latency run, worst of four phases) | met |
 | MAC latency, cache hit | at most 88 cycles | 84 (latency run, worst of four phases) | met |
 | Top testbench | every run passes | 12 of 12 runs pass. On the RTL before the mend, the lane's netlists passed from random starts (gatesim, L16) | met on RTL |
-| Mutants | 85% of 30, 70% of 20 in control | top 28 of 30, 20 of 20 (two survivors listed in the verification notes; `--only lock,design,bench,coverage,mutants` on the present RTL); lane 30 of 30, 19 of 20 before the mend (L17). Own ticket table gate script: 24 of 24 entries caught | met |
+| Mutants | 85% of 30, 70% of 20 in control | top 28 of 30, 19 of 20 (three survivors listed in the verification notes; `--only lock,design,bench,coverage,mutants` on commit "MAC cache: 32 ticket entries ..."); lane 30 of 30, 19 of 20 before the mend (L17). Own ticket table gate script: 29 of 32 entries caught | met; the gate script misses entries 25, 28 and 31 |
 | Coverage | 90% of lines and branches at every level | 100% and 100% at every level (`--only` runs on the present RTL), three points excluded with reasons | met |
 | clk_core 1.0 GHz, lane | setup slack at least 0 at sign-off; -50 ps at placement | +5.7 ps placed (L20); +10.8 ps setup, +1.5 ps hold at sign-off (L20 on the mended RTL, L17 the same; L16: +11.9 ps, +0.3 ps) | met |
 | clk_core 1.0 GHz, MAC partition | as above | +0.3 ps placed (M6); floorplan J3: -0.7 ps placed, -54.2 ps and hold -45.2 ps after the tree, -123.0 ps at global route; -199.1 ps setup, -125.7 ps hold at sign-off (M19; M18 on S14: -626.9 ps, -102.0 ps) | placement mark met; open at sign-off (`runs/mac_route.rst`) |
@@ -141,7 +156,7 @@ propagated clocks (hold also at FF) after the tree.
 | Revision B: ECO share | at most 3% of cells added, resized or moved; hold cells under 10%; SLVT at most 28% | lane 1,022 of 46,365 cells (2.20%, LBM); hold buffers 2.14% of cell area, SLVT 2.4% of cells (LBM, floorplan check on its final layout) | met on the lane |
 | Revision B: frozen and equivalent | clock tree, macros, pins, grid frozen; netlist equal to the RTL | lane: frozen, equiv and rtl pass (LBM, on L17) | met on the lane |
 | Revision B sign-off | SIGNOFF PASS at every level | lane: SIGNOFF PASS, 29 checks (LBM, whole run recorded; LB13 by rounds started one at a time: the same); MAC partition and top not run | met on the lane; open on the MAC partition and the top |
-| Size | lane 27,000, MAC 18,000, top 10,000 cells (estimates; ceilings 1.5 times twice these) | 36,276, 39,372, 20,045 synthesized | under the ceilings; planned sizes corrected in `doc/plan.rst` |
+| Size | lane 27,000, MAC 18,000, top 10,000 cells (estimates; ceilings 1.5 times twice these) | 36,276, 48,141, 20,045 synthesized (MAC partition of the present RTL; the others as first synthesized) | under the ceilings; planned sizes corrected in `doc/plan.rst` |
 
 ## Revision B
 
