@@ -256,7 +256,8 @@ Set pipeline
   An operation for a locked set waits at the arbiter. There is no bypass.
 - No operation enters the read stage in a cycle in which another is in the write stage, because the
   tag and data SRAMs have one port.
-- The arbiter takes fill, then walk, then update, then hint.
+- The arbiter takes fill, then walk, then the update and the hint in turn: the hint goes first after an
+  update has issued, the update after a hint.
 - Hint, update, fill install, eviction and walk all use this pass. The walk of a set is one pass: it
   reads all ways, selects at compare, and at the write stage clears dirty and shared and queues the
   writebacks with the data read in the same pass. The first seeded fault shows the race this prevents.

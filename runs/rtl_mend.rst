@@ -433,12 +433,12 @@ stopped in legalization. Two probes on the same netlist ended the global placeme
    * - ``-overflow 0.2``
      - iteration 426, 1.98 million um (ran away)
      - 139,355 buffers in 19,611 nets
-     - 131.0% at the incremental placement, stopped
+     - 131.0% at the incremental placement, 22,352 cells moved off the SRAMs, stopped in legalization
    * - ``-overflow 0.25``
      - iteration 350, 557,568 um
      - 46,781 buffers in 5,977 nets
      - 77.1% at the incremental placement, whose wire grew from 690,962 to 1,047,134 um and was discarded;
-       22,352 cells moved off the SRAMs at legalization
+       11,333 cells moved off the SRAMs, stopped in legalization
 
 Ending at 0.25 overflow avoids the runaway, but the electrical repair that follows still buffers a
 placement that the incremental placement cannot spread. Why the new netlist needs so many more buffers

@@ -61,6 +61,7 @@ var
   hint_valid: boolean;
   hint_line: Line;
   hint_waiting: boolean;      -- no victim, retried after the next merge in its set
+  hint_first: boolean;        -- the hint's turn ahead of the update
   update_valid: boolean;
   update_line: Line;
   update_slot: Slot;
@@ -119,7 +120,7 @@ begin
 end;
 
 -- ARBITER
--- Fixed priority: fill, walk, update, hint. A request waits while its set is
+-- Fill, then walk, then the update and the hint in turn. A request waits while its set is
 -- locked, and none enters the read stage while an operation is in the write
 -- stage, because tag and data SRAMs have one port.
 
@@ -135,6 +136,9 @@ begin
   endif;
   if walk_valid then
     if (!WALK_LOCKS & !busy[3]) | may_issue(walk_set) then return 1; endif;
+  endif;
+  if hint_first & hint_valid & !hint_waiting then
+    if may_issue(set_of(hint_line)) then return 3; endif;
   endif;
   if update_valid then
     if may_issue(set_of(update_line)) then return 2; endif;
@@ -335,8 +339,10 @@ begin
         undefine update_line;
         undefine update_slot;
         undefine update_value;
+        hint_first := true;
       case 3:
         op.kind := HINT;
+        hint_first := false;
         op.line := hint_line;
         op.set := set_of(hint_line);
       endswitch;
@@ -439,6 +445,7 @@ begin
   for i: StageIndex do busy[i] := false; end;
   hint_valid := false;
   hint_waiting := false;
+  hint_first := false;
   undefine hint_line;
   update_valid := false;
   undefine update_line;
