@@ -36,7 +36,7 @@ routed and signed off, and the MAC partition and the top are not:
   run at 7.5000 (throughput run, seeds 1 and 2). The workload's figure is now read in the steady state
   (2,000 lines from the 1,000th data write, the mean of eight windows over one period of the lanes' data
   write pattern): 7.5000 on seeds 1 to 4, where the old RTL reads 7.5636 to 7.6085. The MAC partition grows
-  to 48,141 synthesized cells. The testbench's twelve runs pass, and take 58 s together. The ticket-table
+  to 48,141 synthesized cells. The testbench's twelve runs pass, and take 58 to 68 s together in the sign-off runs, over the 40 s that the sign-off suggests. The ticket-table
   gate mutants script (`tests/cases/ticket_gate_mutants.sh`) catches 29 of the 32 entries (entries 25, 28
   and 31 survive, a listed miss).
 - The lane's RTL did not change, and the lane keeps L17's outline (160.00 x 123.12 um). Run L20, the
