@@ -37,9 +37,12 @@ set scan_first_port 0
 # fit. The placer still reverts at 0.195 overflow, and legalization takes the rest (M29).
 # The fenced cells stand fixed in their fences through the global placement, since moved in
 # after it they left 10,547 repair buffers on the beat registers' nets (M29, 69,777 cells).
+# Below 0.25 overflow the placement ran away (M32), so it ends there, and its kept timing-driven
+# pass runs at 0.27, before the end, because the plain repair after it put a repeater on every
+# 9 um of long wire (46,781 buffers against 18,785 with the pass's rebuffer).
 set place_density 0.65
 set global_timing_driven 1
-set place_options {-keep_resize_below_overflow 0.3}
+set place_options {-keep_resize_below_overflow 0.3 -overflow 0.25 -timing_driven_net_reweight_overflow {64 27}}
 set fences_at_legalization 1
 set fence_cells_fixed 1
 set incremental_timing_driven 0            ;# see the flow's timing-driven placement
