@@ -97,7 +97,8 @@ the twelve runs take 58 s of simulation together, which is over the 40 s that th
 throughput run takes 29 s of that, the workload 14 s and pending_ways 6.2 s. That check ran the bench
 before the workload's eight windows and the 32-entry table-full rounds. Built with the options of
 ``tests/cases/ticket_gate_mutants.sh`` on the unchanged RTL, the pending_ways run of this revision ends at
-54 us (49 us with the 24-entry rounds) and takes 4.8 s alone.
+54 us, as it did with the extra WRITEs of a place sent together, and takes 4.5 s alone in that script's
+32-entry run (4.8 s before).
 
 The reset_start run also takes ``+verilator+rand+reset+2``, so every register, SRAM word and bench variable
 without an initial value starts at random. The run fails if a variable that the bench leaves uninitialised
@@ -424,33 +425,49 @@ ways:
 The six rounds and the stream of pending_ways hint MAC lines again after their updates, in pairs back to
 back, and write a cached MAC line again one group after the first WRITE to it. With 32 fill entries the
 rounds take entries 0 to 23 at most, and the stream is not shown to reach the others. The table-full rounds
-give every entry four tickets from a core reset, and on most entries the fault then stops the round's FLUSH,
-which the bench reports as a stall. In round r the oldest update of every lane waits for a fill, so the MAC lines of places
-0 to r + 16 hold entries 0 to r + 16 at once, and entries r and r + 16 take the extra tickets. The four lanes
-hold 32 tickets, so entry 31 is taken with every ticket in use. The extra WRITEs that do not fit wait until
-the other fills let the lanes drain, and the late fills of places r + 16 (and r from round 12) keep those
+give every entry four tickets from a core reset. In round r the oldest update of every lane waits for a fill,
+so the MAC lines of places 0 to r + 16 hold entries 0 to r + 16 at once, and entries r and r + 16 take the
+extra tickets. Their extra WRITEs come after the last place and alternate between the two places, so every
+extra ticket is taken by a hint pass behind one of the other entry, never by the shortcut in the cycle after
+the entry's previous ticket. A count reloaded in every cycle then reads 1 or the other entry's count plus
+one. The four lanes hold 32 tickets, so entry 31 is taken with every ticket in use. The extra WRITEs that do
+not fit wait until the other fills let the lanes drain, and the late fills of places r and r + 16 keep those
 entries open until they have their tickets. The bench cannot see the table, so these mutants are the
 evidence from the ports.
 
-Run for entries 0 to 23 (``MUTANT_JOBS=3 MUTANT_THREADS=2 tests/cases/ticket_gate_mutants.sh 0 ... 23``) and
-for entries 24 to 31 (``MUTANT_JOBS=2 MUTANT_THREADS=2``), the script passes the unchanged RTL and catches 24
-of 24 and 5 of 8 entries, 29 of 32 in all, so it fails.
+Before the WRITEs alternated, the three extra WRITEs of a place were sent together, and entries 25, 28 and 31
+survived. We traced them with a ``$display`` probe on a scratch copy of the RTL (the entry's issued and
+served counts, its table write, the committing hint and the shortcut), with the entry chosen at run time:
+
+- Entries 25 and 28 took their four tickets in four consecutive cycles, the last three by the shortcut. The
+  table writes the entry in each of those cycles, so the held-open gate changes nothing and the tickets are
+  0 to 3.
+- Entry 31 took tickets 0, 1, 1 and 2. The repeated ticket merged through the turn read one cycle early.
+- In all three the count, reloaded to 1, freed the entry at its first merge. The other three updates merged
+  within 12 cycles into the same way, and no hint was left to take the entry in between, so the round's
+  FLUSH completed and the memory held the right MAC line.
+
+Entry 24 was caught then because its shortcuts came two cycles apart, so it took tickets 0, 1, 1 and 1. With
+the alternating WRITEs the same probe shows entry 25 taking tickets 0, 1, 3 and 4 (entry 9's count plus
+one), entry 31 taking 0, 1, 1 and 1, and every one of the 32 entries failing the run.
+
+Run first for entries 25, 28 and 31 (``MUTANT_JOBS=2 MUTANT_THREADS=2 tests/cases/ticket_gate_mutants.sh
+25 28 31``) and then for all 32 (``MUTANT_JOBS=2 MUTANT_THREADS=2 tests/cases/ticket_gate_mutants.sh``), the
+script passes the unchanged RTL and catches 3 of 3 and 32 of 32, so it passes. The cycles in the table are
+from the run logs of the 32-entry run, and for entries 30 and 31, whose logs were not kept, from the probe
+copy, which stopped in the same cycle as the script's copies for entries 0 to 29.
 
 .. list-table::
    :header-rows: 1
 
    * - Entries
      - Result
-   * - 0 to 23
-     - caught
-   * - 24, 26, 27, 29, 30
-     - caught, stall of the FLUSH in a table-full round (cycles 51,817 to 56,548)
-   * - 25, 28, 31
-     - not caught, the run passes
-
-Why entries 25, 28 and 31 survive has not been analysed. A likely cause (reasoned, not checked by a run) is
-that their extra hints take their tickets in consecutive cycles, so the count is right until the first
-merge, and that nothing takes the entry between that merge and the round's FLUSH.
+   * - 0, 1, 3 to 11, 13 to 15, 17, 19, 21, 23
+     - caught, stall in the six rounds (cycles 5,583 to 10,125)
+   * - 2, 12, 16, 20
+     - caught, stall at the end of the stream (cycle 52,223)
+   * - 18, 22, 24 to 31
+     - caught, stall of the FLUSH in a table-full round (cycles 47,890 to 57,875)
 
 The survivors that stay listed until a test catches them:
 

@@ -990,6 +990,20 @@ threads a tool.
      - -
      - `rtl_mend`_
 
+   * - M33
+     - mac_partition
+     - present RTL, global placement ended at 0.25 overflow with its kept timing-driven pass at 0.27
+       (four threads, 18 minutes)
+     - -73.8
+     - -87.8
+     - +20.0
+     - -
+     - -
+     - 66,573
+     - 10,510.9
+     - 52.7%
+     - `rtl_mend`_
+
 .. _lane_pipelining: lane_pipelining.rst
 .. _first_placement: first_placement.rst
 .. _lane_route: lane_route.rst

@@ -444,3 +444,32 @@ Ending at 0.25 overflow avoids the runaway, but the electrical repair that follo
 placement that the incremental placement cannot spread. Why the new netlist needs so many more buffers
 than P6's was not traced, and no placement of the present RTL was finished, so the partition has no tree,
 route or sign-off run, and the top was not placed again.
+
+The repair after a placement that ends at 0.25 overflow was traced on a copy of the placement stage (probe,
+two and three threads). The placement had stopped before its second, kept timing-driven pass, so only the
+plain electrical repair ran, and it puts a repeater on about every 9 um of long wire: 46,781 buffers, of
+which the line buffers' beat and address registers take 19,384. The netlist before the MAC cache change
+gives 43,358 at the same recipe, so the change costs about 8% of them. P6 had reached that timing-driven
+pass, whose rebuffer leaves a fraction of its buffers. The pass now runs at 0.27 overflow, before the
+placement ends at 0.25 (``-timing_driven_net_reweight_overflow {64 27}``). Run M33 is the committed flow on
+four threads with that setting:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - M33
+   * - timing-driven pass at 0.264 overflow
+     - 38,909 buffers inserted, most removed again by its rebuffer
+   * - end of global placement
+     - iteration 353, 0.2375 overflow
+   * - setup after the repair, after legalization, after the last repair
+     - -72.3 ps, -93.5 ps, -72.0 ps (stage report -73.8 ps, TNS -87.8 ps)
+   * - cells, utilization, hold
+     - 66,573, 52.7%, +20.0 ps (69 slew violations)
+
+.. image:: images/mac_partition_place_m33.png
+   :width: 360
+
+M33 misses the placement mark of -50 ps by 24 ps. Its tree was started; no global route, detailed route or
+sign-off of it was run, and the top was not placed against it.

@@ -1343,18 +1343,21 @@ module write_engine_tb;
   // TICKET TABLE FULL
   // With the fills held, the MAC lines of a round take entries 0 to r + 16 in order, and no update merges,
   // because 12 MAC lines that miss come first and the oldest update of every lane waits for a fill. The lines
-  // in places r and r + 16 of round r each get three more WRITEs, which take three tickets of the entry by the
-  // shortcut or a hint pass. Three are needed: an issued count reloaded in every cycle still hands out the
-  // second ticket right, and one repeated ticket can slip through at the merge. A FLUSH ends each round, so
-  // that the round's MAC lines are checked in memory and every entry is free for the next. The step starts from
-  // a core reset, because an entry left valid by a wrong count in the steps before would be passed over in
-  // every round.
+  // in places r and r + 16 of round r each get three more WRITEs, which take three tickets of the entry. Three
+  // are needed: an issued count reloaded in every cycle still hands out the second ticket right, and one
+  // repeated ticket can slip through at the merge. A FLUSH ends each round, so that the round's MAC lines are
+  // checked in memory and every entry is free for the next. The step starts from a core reset, because an
+  // entry left valid by a wrong count in the steps before would be passed over in every round.
+  //
+  // The extra WRITEs come after the last place and alternate between the two places. Sent together, three
+  // tickets taken by the shortcut in consecutive cycles come out right even from a count reloaded in every
+  // cycle, and the entry that the count frees at its first merge is not taken again before its last.
+  // Alternating, every extra ticket is taken by a hint pass behind one of the other entry.
   //
   // The four lanes hold 32 tickets, so entry 31 is taken only with every ticket in use, and from entry 26 on
-  // some extra tickets wait for the lanes to drain. The lines in place r + 16, and in place r from round 12 on,
-  // therefore miss and are answered 200 cycles after the other fills, so that their entries are still open when
-  // the waiting hints take their tickets. From round 12 on the extra WRITEs of place r come last, since three
-  // tickets ahead of the last entry would not fit.
+  // some extra tickets wait for the lanes to drain. The lines in places r and r + 16 therefore miss and are
+  // answered 200 cycles after the other fills, so that their entries are still open when the waiting hints
+  // take their tickets.
   localparam logic [55:0] TABLE_LINES = 56'h10_0000;
   localparam int          TABLE_ROUNDS = 16;
 
@@ -1364,10 +1367,6 @@ module write_engine_tb;
     end
     return TABLE_LINES + 56'(8 * position);
   endfunction
-
-  task automatic table_extra_writes(input int round, input int position);
-    for (int slot = 1; slot < 4; slot++) send_write(1, table_line(round, position) + 56'(slot));
-  endtask
 
   task automatic table_full_rounds();
     int last;
@@ -1380,15 +1379,14 @@ module write_engine_tb;
     wait_done(4000);
     for (int round = 0; round < TABLE_ROUNDS; round++) begin
       last = round + 16;
-      if (round >= 12) memory.read_extra_latency[mac_line_of(1, table_line(round, round))] = 200;
+      memory.read_extra_latency[mac_line_of(1, table_line(round, round))] = 200;
       memory.read_extra_latency[mac_line_of(1, table_line(round, last))] = 200;
       memory.fill_hold = 1'b1;
-      for (int position = 0; position <= last; position++) begin
-        send_write(1, table_line(round, position));
-        if (position == round && round < 12) table_extra_writes(round, position);
+      for (int position = 0; position <= last; position++) send_write(1, table_line(round, position));
+      for (int slot = 1; slot < 4; slot++) begin
+        send_write(1, table_line(round, last) + 56'(slot));
+        send_write(1, table_line(round, round) + 56'(slot));
       end
-      table_extra_writes(round, last);
-      if (round >= 12) table_extra_writes(round, round);
       wait_sent(2000);
       wait_cycles(300);
       memory.fill_hold = 1'b0;

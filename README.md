@@ -37,8 +37,7 @@ routed and signed off, and the MAC partition and the top are not:
   (2,000 lines from the 1,000th data write, the mean of eight windows over one period of the lanes' data
   write pattern): 7.5000 on seeds 1 to 4, where the old RTL reads 7.5636 to 7.6085. The MAC partition grows
   to 48,141 synthesized cells. The testbench's twelve runs pass, and take 58 to 68 s together in the sign-off runs, over the 40 s that the sign-off suggests. The ticket-table
-  gate mutants script (`tests/cases/ticket_gate_mutants.sh`) catches 29 of the 32 entries (entries 25, 28
-  and 31 survive, a listed miss).
+  gate mutants script (`tests/cases/ticket_gate_mutants.sh`) catches all 32 entries.
 - The lane's RTL did not change, and the lane keeps L17's outline (160.00 x 123.12 um). Run L20, the
   committed flow from synthesis on six threads, repeats L16's placement and L17's tree and routes clean
   in seven passes; its whole sign-off run on the present RTL ends in SIGNOFF PASS with 28 checks (setup
@@ -50,16 +49,14 @@ routed and signed off, and the MAC partition and the top are not:
   L20 made LBM's first-round changes (124 cells added, 748 resized) and route passes (10,997 and 1,282
   violations) but was stopped in its first round, so the lane's revision B of the present RTL has no
   sign-off run; LBM, from L17, is the record below.
-- The MAC partition of the present RTL is not placed. Its global placement runs away late (half-perimeter
-  wire from about 0.6 to 2 million um while the overflow falls below 0.2), with the fences in it or held back
-  to legalization, and the timing-driven repair at that point buffers the runaway placement. Held back, the
-  fences moved their cells up to 200 um after the repairs had been built for other places (M29 and M30 on
-  the RTL before the MAC cache change: 69,777 cells, 1.22 million um of wire at global route, not
-  converged). The fenced cells now stand fixed in their fences through the global placement, which on the
-  RTL before the MAC cache change gave 57,042 cells at 44.9% and -36.8 ps (probe P6, four threads). On the
-  present RTL the same recipe ran away and its repair added 120,766 buffers (M32, 131.9% utilization),
-  and ending the global placement at 0.2 or 0.25 overflow did not avoid it (139,355 and 46,781 buffers).
-  `runs/rtl_mend.rst` has the runs.
+- The MAC partition of the present RTL is placed (M33: -73.8 ps against the -50 ps mark, 52.7%, 66,573
+  cells, hold +20.0 ps) and not routed. Its global placement ran away late (half-perimeter wire from about
+  0.6 to 2 million um as the overflow fell below 0.2) and the timing-driven repair then buffered that
+  placement (M32: 120,766 buffers). It now ends at 0.25 overflow, with its kept timing-driven pass at 0.27,
+  whose rebuffer leaves a fraction of the buffers that the plain repair would insert (46,781), and the
+  fenced line-buffer cells stand fixed in their fences through it, since moved in afterwards they left the
+  repairs on the wrong places (M29 on the RTL before the MAC cache change: 69,777 cells, a global route of
+  1.22 million um that did not converge). `runs/rtl_mend.rst` has the runs.
 - The top is placed against the placed views of L20 and M29 (T28: -35.7 ps on `clk_core`, -20.8 ps on
   `clk_pt`, 49,223 cells); its tree needs the partitions' finished views, which the MAC partition lacks.
 - The figures below for the MAC partition and the top are of the layouts of the RTL at commit "Documents:
@@ -138,10 +135,10 @@ propagated clocks (hold also at FF) after the tree.
 | Write latency | at most 52 cycles | 52 (latency run, worst of four phases) | met |
 | MAC latency, cache hit | at most 88 cycles | 84 (latency run, worst of four phases) | met |
 | Top testbench | every run passes | 12 of 12 runs pass. On the RTL before the mend, the lane's netlists passed from random starts (gatesim, L16) | met on RTL |
-| Mutants | 85% of 30, 70% of 20 in control | top 28 of 30, 19 of 20 (three survivors listed in the verification notes; `--only lock,design,bench,coverage,mutants` on commit "MAC cache: 32 ticket entries ..."); lane 30 of 30, 19 of 20 before the mend (L17). Own ticket table gate script: 29 of 32 entries caught | met; the gate script misses entries 25, 28 and 31 |
+| Mutants | 85% of 30, 70% of 20 in control | top 28 of 30, 19 of 20 (three survivors listed in the verification notes; `--only lock,design,bench,coverage,mutants` on commit "MAC cache: 32 ticket entries ..."); lane 30 of 30, 19 of 20 before the mend (L17). Own ticket table gate script: 32 of 32 entries caught | met |
 | Coverage | 90% of lines and branches at every level | 100% and 100% at every level (`--only` runs on the present RTL), three points excluded with reasons | met |
 | clk_core 1.0 GHz, lane | setup slack at least 0 at sign-off; -50 ps at placement | +5.7 ps placed (L20); +10.8 ps setup, +1.5 ps hold at sign-off (L20 on the mended RTL, L17 the same; L16: +11.9 ps, +0.3 ps) | met |
-| clk_core 1.0 GHz, MAC partition | as above | +0.3 ps placed (M6); floorplan J3: -0.7 ps placed, -54.2 ps and hold -45.2 ps after the tree, -123.0 ps at global route; -199.1 ps setup, -125.7 ps hold at sign-off (M19; M18 on S14: -626.9 ps, -102.0 ps) | placement mark met; open at sign-off (`runs/mac_route.rst`) |
+| clk_core 1.0 GHz, MAC partition | as above | present RTL: -73.8 ps placed (M33); RTL before the MAC cache change and the mend: +0.3 ps placed (M6); floorplan J3: -0.7 ps placed, -54.2 ps and hold -45.2 ps after the tree, -123.0 ps at global route; -199.1 ps setup, -125.7 ps hold at sign-off (M19; M18 on S14: -626.9 ps, -102.0 ps) | placement mark missed on the present RTL by 24 ps (M33); open at sign-off (`runs/mac_route.rst`) |
 | clk_core and clk_pt, top | as above, clk_pt 1.2 GHz (-42 ps at placement) | +0.1 ps on clk_core placed (T23); -49.1 ps setup and -1.0 ps output setup at SS, hold met at SS and FF, at sign-off with `--only` (T27; T26: -48.5 ps, -2.5 ps; T23: -78.2 ps, -11.6 ps, hold -22.4 ps at SS and -37.1 ps at FF) | placement mark met; setup open after it (`runs/top_route.rst`) |
 | Utilization | 46% lanes, 52% MAC partition, on the final layout | lane 43.9% routed (L16); MAC 51.6% routed (M19) | met on both partitions within the floorplan check's 3 points |
 | Outline, channels, edges, layers | 2:1 die, channels at most 12 um, pin edges, M6 partitions, M7 top | floorplan check passes on the routed lane (L16), the routed MAC partition (M15) and the routed top (T19); outlines in the specification | met |
