@@ -1004,6 +1004,19 @@ threads a tool.
      - 52.7%
      - `rtl_mend`_
 
+   * - M33 tree
+     - mac_partition
+     - M33's placement: tree with hold repair alone (buffer cap reached at 8,769 hold buffers)
+     - -160.6
+     - -41,265.5
+     - -52.0
+     - -
+     - -
+     - 78,266
+     - 11,728.5
+     - 58.8%
+     - `rtl_mend`_
+
 .. _lane_pipelining: lane_pipelining.rst
 .. _first_placement: first_placement.rst
 .. _lane_route: lane_route.rst

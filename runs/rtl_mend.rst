@@ -471,5 +471,8 @@ four threads with that setting:
 .. image:: images/mac_partition_place_m33.png
    :width: 360
 
-M33 misses the placement mark of -50 ps by 24 ps. Its tree was started; no global route, detailed route or
-sign-off of it was run, and the top was not placed against it.
+M33 misses the placement mark of -50 ps by 24 ps. Its tree stage (six threads, 11 minutes, hold repair
+alone) read setup -160.2 ps after the tree (TNS -31,791.2 ps) and stopped its hold repair at the buffer cap
+(RSZ-0060) with 8,769 hold buffers, at -62.7 ps (stage report: setup -160.6 ps, hold -52.0 ps, 78,266
+cells, 58.8%, 592 slew violations). No global route, detailed route or sign-off of it was run, and the top
+was not placed against it.

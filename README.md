@@ -50,7 +50,7 @@ routed and signed off, and the MAC partition and the top are not:
   violations) but was stopped in its first round, so the lane's revision B of the present RTL has no
   sign-off run; LBM, from L17, is the record below.
 - The MAC partition of the present RTL is placed (M33: -73.8 ps against the -50 ps mark, 52.7%, 66,573
-  cells, hold +20.0 ps) and not routed. Its global placement ran away late (half-perimeter wire from about
+  cells, hold +20.0 ps) and its tree is built (setup -160.2 ps, hold -62.7 ps after the hold repair reached its buffer cap, 78,266 cells); it is not routed. Its global placement ran away late (half-perimeter wire from about
   0.6 to 2 million um as the overflow fell below 0.2) and the timing-driven repair then buffered that
   placement (M32: 120,766 buffers). It now ends at 0.25 overflow, with its kept timing-driven pass at 0.27,
   whose rebuffer leaves a fraction of the buffers that the plain repair would insert (46,781), and the
