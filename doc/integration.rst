@@ -309,8 +309,8 @@ no clock groups and no exceptions between the clocks.
 
 The block has two modes. In functional mode ``scan_en`` is 0. In shift mode ``scan_en`` is 1, both clocks
 run at 10 ns, and every port has 4000 ps on its clock. ``scan_en`` is also the test enable of every clock
-gate. There are 112 chains, none mixing clocks: 0 to 63 in lanes 0 to 3 (16 each), 64 to 87 in the MAC
-partition, 88 to 107 on the top's ``clk_core`` flops and 108 to 111 on its ``clk_pt`` flops.
+gate. There are 112 chains, none mixing clocks: 0 to 63 in lanes 0 to 3 (16 each), 64 to 91 in the MAC
+partition, 92 to 107 on the top's ``clk_core`` flops and 108 to 111 on its ``clk_pt`` flops.
 
 Resets
 ------

@@ -94,7 +94,7 @@ Ports
    * - ``scan_in``, ``scan_out``
      - in, out
      - 112, 112
-     - scan chains: 0 to 63 lanes 0 to 3, 64 to 87 the MAC partition, 88 to 111 the top
+     - scan chains: 0 to 63 lanes 0 to 3, 64 to 91 the MAC partition, 92 to 111 the top
 
 Ingress
 -------

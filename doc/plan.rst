@@ -79,7 +79,7 @@ placement) came out well above the estimates, so the planned sizes are corrected
 Each count is below the ceiling of the specification's limits (1.5 times twice the estimate). The outline is
 derived from these areas in the floorplan scripts, so the partitions and the die grow with them. The MAC
 partition's counts are from its synthesis for a 650 ps delay target, which leaves a third of the period to
-its placed wires. Its 24 scan chains of at most 500 flops hold it to 12,000 flops.
+its placed wires. Its 28 scan chains of at most 500 flops hold it to 14,000 flops.
 
 Packets and opcodes
 -------------------
@@ -643,8 +643,8 @@ Every AXI transfer is a single beat: ``AWLEN`` and ``ARLEN`` are 0, ``AWSIZE`` a
 bytes), ``AWBURST`` and ``ARBURST`` are 1 (INCR), ``WSTRB`` is all ones and ``WLAST`` is 1. Responses with
 one ID return in issue order. Responses with different IDs may return in any order.
 
-Scan chains: each lane has 16, ``u_mac`` 24 and the top's own logic 24 (20 on ``clk_core``, 4 on
-``clk_pt``). Top scan ports 0 to 63 belong to lanes 0 to 3 (16 each), 64 to 87 to ``u_mac`` and 88 to 111 to
+Scan chains: each lane has 16, ``u_mac`` 28 and the top's own logic 20 (16 on ``clk_core``, 4 on
+``clk_pt``). Top scan ports 0 to 63 belong to lanes 0 to 3 (16 each), 64 to 91 to ``u_mac`` and 92 to 111 to
 the top.
 
 Floorplan
@@ -848,3 +848,9 @@ Changes after the freeze:
        behind, for some 80 cycles at a time, until the lanes ran dry (7.503 on one seed). With all four
        changes the throughput run's steps read 7.5000 and the latency run 52 and 84. The MAC partition grows
        from 41,341 to 48,141 synthesized cells (6,281.4 to 7,337.5 um2), 1,950 of them flops.
+   * - ``u_mac`` has 28 scan chains on top ports 64 to 91 (24 on 64 to 87 before), and the top's own
+       ``clk_core`` flops have 16 chains on ports 92 to 107 (20 on 88 to 107 before). The top keeps its 112
+       scan ports
+     - The MAC partition's 13,557 flops filled its 24 chains with up to 567 flops, over the plan's 500 (run
+       M34's stitching). Its 28 chains hold about 485 each, and the top's 6,916 ``clk_core`` flops about 433
+       in 16 chains.

@@ -133,6 +133,92 @@ proc split_clock_leaves {span buffer} {
   puts "Clock leaves split: $split nets, $added buffers"
 }
 
+# CLOCK GATE CLONES
+# The tree builder hangs each clock gate on the macros' tree and builds the gate's own subtree
+# below it, so a gate of many registers is clocked as early as its subtree is deep. In M33's
+# tree the line buffers' and MAC cache's gates of 128 to 528 registers were clocked at 238 ps
+# against the registers' mean of 439 ps at SS, which cost their enables up to 300 ps of
+# setup (-160.2 ps), and the subtrees' unequal depths spread the registers over 110 ps,
+# which left 7,022 hold misses, most on the scan inputs. A level may set clock_gate_sinks:
+# the registers of a gate with more are split by location into groups of at most that many,
+# by halving the group along its longer side, and each group gets a copy of the gate at its
+# centre, on the same clock, enable and test enable nets, whose enables are then buffered.
+proc clock_gate_groups {points limit} {
+  if {[llength $points] <= $limit} {
+    return [list $points]
+  }
+  set xs [lmap point $points {lindex $point 1}]
+  set ys [lmap point $points {lindex $point 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $points]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [clock_gate_groups [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+    [clock_gate_groups [lrange $sorted $half end] $limit]]
+}
+
+proc clone_clock_gates {limit} {
+  set block [ord::get_db_block]
+  set gates {}
+  foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      lappend gates $inst
+    }
+  }
+  set cloned 0
+  set added 0
+  foreach gate $gates {
+    set output [$gate findITerm GCLK]
+    set net [$output getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set points {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [$iterm getAvgXY] found x y
+        lappend points [list $iterm $x $y]
+      }
+    }
+    if {[llength $points] <= $limit} {
+      continue
+    }
+    incr cloned
+    set groups [clock_gate_groups $points $limit]
+    set master [$gate getMaster]
+    set index 0
+    foreach group $groups {
+      set x [expr {round([tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap point $group {lindex $point 1}]]] / [llength $group])}]
+      set y [expr {round([tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap point $group {lindex $point 2}]]] / [llength $group])}]
+      if {$index == 0} {
+        # The gate itself keeps the first group and moves to its centre.
+        $gate setLocation $x $y
+      } else {
+        set copy [odb::dbInst_create $block $master "[$gate getName]_copy$index"]
+        foreach mterm {CLK ENA SE} {
+          set source [[$gate findITerm $mterm] getNet]
+          if {$source ne "NULL"} {
+            [$copy findITerm $mterm] connect $source
+          }
+        }
+        set copy_net [odb::dbNet_create $block "[$net getName]_copy$index"]
+        $copy_net setSigType CLOCK
+        [$copy findITerm GCLK] connect $copy_net
+        foreach point $group {
+          set iterm [lindex $point 0]
+          $iterm disconnect
+          $iterm connect $copy_net
+        }
+        $copy setLocation $x $y
+        $copy setPlacementStatus PLACED
+        incr added
+      }
+      incr index
+    }
+  }
+  puts "Clock gates copied: $cloned gates, $added copies"
+}
+
 # CLOCK TREE
 # Inverters on the clock are cloned next to their registers first, so that the tree
 # builder sees plain buffered nets. The tree is built of LVT buffers: the 5% derate acts
@@ -141,6 +227,15 @@ proc split_clock_leaves {span buffer} {
 # Leaves drive at most 12 sinks within 40 um from a BUFx8 or larger: with up to 20 sinks from
 # BUFx4 upwards, 25 clock pins of the routed lane (run L15) switched in up to 76.9 ps at the
 # typical corner, against sign-off's 60 ps.
+load_routing_settings
+if {$clock_gate_sinks > 0} {
+  clone_clock_gates $clock_gate_sinks
+  detailed_placement
+  # The enable nets now reach every copy, and are buffered before the tree.
+  estimate_parasitics -placement
+  repair_design -slew_margin 20 -cap_margin 20
+  detailed_placement
+}
 repair_clock_inverters
 set clock_buffers [lmap size {8 12} {format "BUFx%d_ASAP7_75t_L" $size}]
 clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \

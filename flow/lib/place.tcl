@@ -201,6 +201,15 @@ if {[info exists reset_gated_ports]} {
 # pass that ended with 27% more wire left 56,939 slew repairs once its cells were put back,
 # since the buffers that it kept stayed (placement T20), so the top places them without timing.
 # A level may allow more growth (incremental_wire_growth, the largest wire ratio kept).
+# A level may also give the incremental placement options of its own (incremental_place_options,
+# in place of place_options) and run it whether or not cells lie on macros
+# (incremental_always), so that it spreads what the repair added.
+if {![info exists incremental_place_options]} {
+  set incremental_place_options $place_options
+}
+if {![info exists incremental_always]} {
+  set incremental_always 0
+}
 if {![info exists incremental_wire_growth]} {
   set incremental_wire_growth 1.1
 }
@@ -215,8 +224,8 @@ foreach name $lifted {
   [[ord::get_db_block] findInst $name] setPlacementStatus NONE
 }
 puts "Cells on macros taken off for placement: [llength $lifted]"
-if {[llength $lifted] > 0} {
-  if {[catch {global_placement -incremental {*}$incremental_options -density $place_density {*}$place_options} message]} {
+if {[llength $lifted] > 0 || $incremental_always} {
+  if {[catch {global_placement -incremental {*}$incremental_options -density $place_density {*}$incremental_place_options} message]} {
     puts "Incremental placement stopped: $message"
     restore_locations $saved
   } else {

@@ -190,7 +190,64 @@ proc port_edge {name} {
 # Each clock's flops are cut by location into bands that run away from the scan ports'
 # edge, one chain per band; chain k takes scan_in[port] and scan_out[port], counting
 # from first_port.
+# PORT END FLOPS
+# A band that lies under an SRAM ends 50 to 90 um from its ports in the gaps between the SRAMs,
+# and its scan_out port path then missed its functional budget by up to 82 ps after the tree
+# (run M33). A level may set port_end_flops: each chain then starts at the free flop nearest
+# its scan_in port and ends at the one nearest its scan_out port, taken from whichever band
+# holds them, so that the long wire lies on a flop-to-flop shift path with a whole cycle.
+proc nearest_free_flop {flops taken bterm} {
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set port_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set port_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best ""
+  foreach flop $flops {
+    if {[dict exists $taken $flop]} {
+      continue
+    }
+    lassign [$flop getLocation] x y
+    set distance [expr {abs($x - $port_x) + abs($y - $port_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $flop
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+proc chain_port_ends {chains first_port} {
+  set block [ord::get_db_block]
+  set all [concat {*}$chains]
+  set taken [dict create]
+  set ends {}
+  set port $first_port
+  foreach members $chains {
+    set start [nearest_free_flop $all $taken [$block findBTerm "scan_in\[$port\]"]]
+    dict set taken $start 1
+    set end [nearest_free_flop $all $taken [$block findBTerm "scan_out\[$port\]"]]
+    dict set taken $end 1
+    lappend ends [list $start $end]
+    incr port
+  }
+  set result {}
+  foreach members $chains pair $ends {
+    lassign $pair start end
+    set inner {}
+    foreach flop $members {
+      if {![dict exists $taken $flop]} {
+        lappend inner $flop
+      }
+    }
+    lappend result [concat [list $start] $inner [list $end]]
+  }
+  return $result
+}
+
 proc stitch_scan_chains {chains_per_clock first_port} {
+  global port_end_flops
+  if {![info exists port_end_flops]} {
+    set port_end_flops 0
+  }
   set block [ord::get_db_block]
   set domains [dict create]
   foreach flop [scan_flops] {
@@ -212,10 +269,16 @@ proc stitch_scan_chains {chains_per_clock first_port} {
       list $flop [lindex [$flop getLocation] $across]}]]
     set flops [lmap entry $flops {lindex $entry 0}]
     set total [llength $flops]
+    set chains {}
     for {set chain 0} {$chain < $count} {incr chain} {
       set first [expr {$chain * $total / $count}]
       set last [expr {($chain + 1) * $total / $count - 1}]
-      set members [loop_order [lrange $flops $first $last] $edge]
+      lappend chains [loop_order [lrange $flops $first $last] $edge]
+    }
+    if {$port_end_flops} {
+      set chains [chain_port_ends $chains $port]
+    }
+    foreach members $chains {
       set scan_in [$block findBTerm "scan_in\[$port\]"]
       set scan_out [$block findBTerm "scan_out\[$port\]"]
       if {$scan_in eq "NULL" || $scan_out eq "NULL"} {

@@ -14,12 +14,19 @@ set m2_adjustment 0.20
 # routed at the default rule.
 set clock_wide_rules 0
 
+# CLOCK GATE COPIES
+# Gates of more than 16 registers get a copy for each group of up to 16 (flow/lib/cts.tcl). On
+# M33's placement the registers' arrivals then spread over 90 ps instead of 110 ps at SS, the
+# gates stood 82 ps before the registers' mean instead of up to 200 ps, and the hold repair
+# ended at -13.2 ps instead of -62.7 ps at its buffer cap.
+set clock_gate_sinks 16
+set hold_buffer_percent 14
+
 # SETUP REPAIR AFTER THE TREE
 # On M29's placement the tree stage's setup repair (1,193 endpoints, -223.9 ps) had not ended
-# its first iteration after 95 minutes, and a stack of the process showed it in the timer's
-# arrival updates. The tree stage repairs hold alone; the ECO on the routed database repairs
-# setup by flavour.
-set setup_repair_after_tree 0
+# its first iteration after 95 minutes. With the gate copies on M33's placement it took 25
+# minutes from -219.2 ps to -57.6 ps, so the tree stage repairs setup again.
+set setup_repair_after_tree 1
 
 # REPAIR AT GLOBAL ROUTE
 # On floorplan M13 the global route converged (run M11), but setup read -523.1 ps and hold

@@ -27,8 +27,9 @@ set reset_gated_ports {m_axi_awvalid m_axi_wvalid m_axi_arvalid m_axi_bready m_a
 set scan_enable scan_en
 set scan_enable_tree_um 8.0                ;# leaf square of the scan enable's tree
 set reset_ports {}
-set scan_chains_per_clock {clk_core 24}
+set scan_chains_per_clock {clk_core 28}
 set scan_first_port 0
+set port_end_flops 1                       ;# chains start and end beside their ports
 
 # PLACEMENT
 # The fences are held back to legalization, since with them the placer ran away (M25). Only
@@ -46,6 +47,16 @@ set place_options {-keep_resize_below_overflow 0.3 -overflow 0.25 -timing_driven
 set fences_at_legalization 1
 set fence_cells_fixed 1
 set incremental_timing_driven 0            ;# see the flow's timing-driven placement
+# The placement ends at 0.25 overflow and its repair adds some 19,000 buffers, after which the
+# incremental placement began at 0.333 overflow with its density penalty started afresh at
+# 4.4e-11, and ended its 300 iterations at 0.326 (M33). Legalization then packed the update
+# queues and the line buffers under lane 0's pins at up to 97% of the area, and the global
+# route of M33's tree was 2,436 edges short, 2,331 of them vertical at x 0 to 40 um, y 95 to
+# 111 um. The incremental placement runs whether or not cells lie on macros, starts at the
+# density penalty that the global placement ended with, and spreads to 0.10 overflow.
+set incremental_always 1
+set incremental_place_options {-overflow 0.1 -init_density_penalty 5e-6}
+set incremental_wire_growth 1.3
 
 # CLOCK TREE
 # Clock gates whose registers capture straight from the link pins: the line buffers' beat and

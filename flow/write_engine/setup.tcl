@@ -23,8 +23,8 @@ set transmit_second {u_transmit.second_* pt_out_data*}   ;# the second stage dri
 set scan_enable scan_en
 set scan_enable_tree_um 8.0                ;# leaf square of the scan enable's tree
 set reset_ports {rst_core_n rst_pt_n}
-set scan_chains_per_clock {clk_core 20 clk_pt 4}
-set scan_first_port 88
+set scan_chains_per_clock {clk_core 16 clk_pt 4}
+set scan_first_port 92
 
 # PLACEMENT
 # The distributor area is sized for its cells at half utilization after a growth of 1.3, so

@@ -5,8 +5,8 @@ module mac_partition
   input  logic           clk_core,
   input  logic           rst_n,
   input  logic           scan_en,
-  input  logic [23:0]    scan_in,
-  output logic [23:0]    scan_out,
+  input  logic [27:0]    scan_in,
+  output logic [27:0]    scan_out,
 
   // CIPHERTEXT LINKS
   input  logic [3:0]     ct_valid,

@@ -378,8 +378,8 @@ module write_engine
     .clk_core       (clk_core),
     .rst_n          (mac_rst_n),
     .scan_en        (scan_en),
-    .scan_in        (scan_in[87:64]),
-    .scan_out       (scan_out[87:64]),
+    .scan_in        (scan_in[91:64]),
+    .scan_out       (scan_out[91:64]),
     .ct_valid       (ct_valid),
     .ct_ready       (ct_ready),
     .ct_data        (ct_data),
@@ -457,6 +457,6 @@ module write_engine
   assign m_axi_arburst = 2'b01;
 
   // The top's own chains are stitched at scan insertion.
-  assign scan_out[111:88] = '0;
+  assign scan_out[111:92] = '0;
 
 endmodule
