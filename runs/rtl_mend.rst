@@ -476,3 +476,142 @@ alone) read setup -160.2 ps after the tree (TNS -31,791.2 ps) and stopped its ho
 (RSZ-0060) with 8,769 hold buffers, at -62.7 ps (stage report: setup -160.6 ps, hold -52.0 ps, 78,266
 cells, 58.8%, 592 slew violations). No global route, detailed route or sign-off of it was run, and the top
 was not placed against it.
+
+MAC partition tree with clock gate copies
+-----------------------------------------
+
+M33's tree missed setup at the clock gates' enables and hold at the scan inputs for one reason. The
+tree builder hangs every clock gate on the macros' tree and builds the gate's own subtree below it, so a
+gate of many registers is clocked as early as that subtree is deep. Latencies at SS on M33's tree
+database (placement parasitics):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock pins
+     - M33
+     - Copies of at most 16 registers (probe A)
+   * - registers, mean
+     - 438.6 ps
+     - 411.1 ps
+   * - registers, range
+     - 379.9 to 490.2 ps
+     - 354.5 to 444.6 ps
+   * - clock gates
+     - 289, 237.9 to 399.5 ps
+     - 904, 269.6 to 360.5 ps
+
+The worst setup path after M33's tree ran from a line buffer register clocked at 521.7 ps to the low
+slot's gate clocked at 225.2 ps (326.5 ps of setup skew). Hold after the tree read -91.1 ps at 7,022
+endpoints, most of them scan inputs fed by a neighbour on another gate's subtree, and the repair reached
+its buffer cap at -62.7 ps.
+
+The tree stage now copies every gate of more than 16 registers, one copy for each group of up to 16
+registers (cut by halving along the group's longer side), on the same clock, enable and test enable,
+and buffers the enables before the tree. Probes on M33's placement, six threads each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Probe
+     - Setup after the tree
+     - Hold after the repair
+     - Setup after its repair
+   * - M33 tree (no copies)
+     - -160.2 ps
+     - -62.7 ps (cap, 8,769 buffers)
+     - not run
+   * - A, copies, enables not buffered
+     - -409.0 ps (enable of 20 copies on one INVx1, 942 ps slew)
+     - -16.4 ps (cap, 8,974)
+     - not run
+   * - B, as A with the gates clustered by 12 within 40 um
+     - -442.9 ps
+     - not read
+     - not run
+   * - C, copies, enables buffered (1,680 buffers)
+     - -219.2 ps (AXI load gate's enable through four buffers)
+     - -13.2 ps (cap, 9,175)
+     - not run
+   * - A2, as C with the setup repair after the tree
+     - -219.2 ps
+     - -16.7 ps (cap, 9,173)
+     - -57.6 ps, TNS -1,278.5 ps, in 25 minutes (worst ``scan_out[11]``)
+
+Copies make the enables longer, which the setup repair takes back, and they take most of the hold
+misses away. The setup repair after the tree, left out since M30, runs again. B's clustering is not kept.
+The tree of the sign-off run has not been read yet, and none of these probes was routed.
+
+A global-route probe of probe A's tree database (ten iterations allowing congestion, three threads, nine
+minutes) left 2,436 gcell edges short, 1,216,829 um of wire, 2,331 of the edges vertical and nearly all at
+x 0 to 40 um, y 95 to 111 um, under lane 0's line buffer band. Cell area per 10 um square there was 85 to
+97%, against the placement's density target of 0.65: 284 flops of the update queues and 78 of the order
+tracker's lane entries sit under lane 0's pins. The placement had not spread them. Its global placement
+ends at 0.25 overflow, the repair after it adds some 19,000 buffers, and the incremental placement then
+began at 0.333 overflow with its density penalty started afresh at 4.4e-11, so it ended its 300 iterations
+at 0.326::
+
+       0 |   0.3329 |  6.641058e+05 |   +0.00% |  4.42e-11 |
+     290 |   0.3259 |  6.727706e+05 |   +0.67% |  3.34e-06 |
+   [WARNING GPL-1010] GPL reached the maximum number of iterations for nesterov 300.
+
+The incremental placement now always runs on the partition, starts from the penalty at which the global
+placement ended (``-init_density_penalty 5e-6``) and stops at 0.10 overflow. On the same netlist (probe P1,
+four threads) it went on past its first 300 iterations and reached 0.099 at iteration 507, with 1% more
+wire (712,723 to 719,971 um). Setup after the placement's repair read -110.5 ps and after legalization
+-220.7 ps, against M33's -72.3 and -93.5 ps, since the spread cells stand further apart.
+
+The scan stitching cut the 13,557 flops into 24 chains of 566 or 567, over the plan's 500 a chain, so the
+partition now has 28 chains. Chains also start and end at the flops nearest their own ports: a band under
+an SRAM ended 50 to 90 um from its ports in the gaps between the SRAMs, and its ``scan_out`` path missed the
+functional budget (-73.8 ps after M33's placement at ``scan_out[11]``, whose last flop stood at x 127.6,
+y 69.9 um under the tag SRAM).
+
+P1's placement ended at -50.3 ps (TNS -889.2 ps, hold +17.4 ps, 69,625 cells, 54.6%) after the
+placement's last setup repair, against M33's -73.8 ps and 66,573 cells. Global-route probes of the two
+placements (ten iterations allowing congestion, four threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Placement
+     - Overflow
+     - Wire
+   * - M33
+     - 84 edges (M5 42, M3 34)
+     - 1,018,433 um
+   * - P1
+     - none
+     - 992,713 um
+
+P1's tree stage (copies of every gate, six threads) read -207.3 ps after the tree, and its setup repair
+spent 30 minutes on its first endpoint, the enable of the AXI read data gate's 32 copies, which is fed by
+``m_axi_rvalid`` (RSZ-2021, no viable buffering), so it was stopped. The capture gates, whose enables come
+straight from the pins, are no longer copied.
+
+.. image:: images/mac_partition_place_p1.png
+   :width: 360
+
+RTL comparison of the present netlist
+-------------------------------------
+
+The ``rtl`` check failed on M33's tree database, and on a floorplan database of the same netlist::
+
+   fail registers: 2865 of 13490 registers' next states differ from the RTL: u_mac_cache.hint_wait_set_q,
+   u_mac_cache.issued_from_q, u_mac_cache.lock_valid_q, cpl_domain[0], cpl_domain[1] and 2860 more
+   note: 118 registers of the RTL have no partner: u_mac_cache.lock_valid_q[5], ...
+
+Synthesis merges equal flop bits of different registers: ``lock_valid_q[1]`` to ``[3]`` into the stage
+valid registers, ``issued_from_q`` into the ticket queues' pop, ``stage3_set_q`` into the writeback
+buffer's line address and the flush queue's valid into the tracker's count valid. The holes they leave in
+their vectors are then taken for recoded state machines, and every register that they feed goes unproved,
+the SRAM address inputs among them. The RTL of commit "MAC cache: 32 ticket entries ..." (``ENTRIES`` 24
+to 32) is the first that fails; with 24 entries the same merges passed. The partition's synthesis now keeps
+every register bit as a flop of its own (``keep_register_bits``), which adds the 13 merged flops (47,936
+cells, 13,570 flops). On its floorplan database::
+
+   PASS  size         2 of 2 items passed, 19 s
+   PASS  equiv        6 of 6 items passed, 34 s
+   PASS  rtl          6 of 6 items passed, 180 s
+
+The lane's and the top's synthesized netlists are unchanged by it (same sha256).

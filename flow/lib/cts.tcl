@@ -143,6 +143,9 @@ proc split_clock_leaves {span buffer} {
 # the registers of a gate with more are split by location into groups of at most that many,
 # by halving the group along its longer side, and each group gets a copy of the gate at its
 # centre, on the same clock, enable and test enable nets, whose enables are then buffered.
+# The capture gates are not copied: their enables come straight from a pin with a fixed
+# budget, and on a spread placement the setup repair spent 30 minutes on its first endpoint,
+# the enable of the AXI read data gate's 32 copies (RSZ-2021), before it was stopped (P1).
 proc clock_gate_groups {points limit} {
   if {[llength $points] <= $limit} {
     return [list $points]
@@ -158,10 +161,20 @@ proc clock_gate_groups {points limit} {
 }
 
 proc clone_clock_gates {limit} {
+  global capture_gates
   set block [ord::get_db_block]
   set gates {}
   foreach inst [$block getInsts] {
-    if {[string match ICG* [[$inst getMaster] getName]]} {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set captured 0
+    foreach pattern [expr {[info exists capture_gates] ? $capture_gates : {}}] {
+      if {[string match $pattern [$inst getName]]} {
+        set captured 1
+      }
+    }
+    if {!$captured} {
       lappend gates $inst
     }
   }

@@ -10,6 +10,9 @@ set clock_period 650
 # Recoded state machines left 1,063 registers unproved against the RTL (run M13, rtl); with
 # the encoding kept, the placed netlist's comparison passes.
 set keep_state_encoding 1
+# Merged flops, such as stage1_valid_q with lock_valid_q[1] or update_pop with issued_from_q[3:0],
+# left 2,865 registers unproved in the same comparison (run M33), so no register bit is merged.
+set keep_register_bits 1
 
 # FLOORPLAN
 set utilization 0.52

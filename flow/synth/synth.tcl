@@ -40,8 +40,28 @@ if {[info exists keep_state_encoding] && $keep_state_encoding} {
   set fsm_args -nofsm
 }
 synth -flatten -top $design {*}$fsm_args -run :fine
+
+# A level may also keep every register bit as a flop of its own. A bit merged into an equal
+# bit of another register leaves a hole in its vector, which the RTL comparison then takes
+# for a recoded state machine. The fine stage is opened up to the gate-level flops, which are
+# held from merging until the generic optimization is over, and flops left unread are then
+# removed as before.
+set keep_bits [expr {[info exists keep_register_bits] && $keep_register_bits}]
+if {$keep_bits} {
+  opt -fast -full
+  memory_map
+  opt -full
+  techmap
+  opt_expr
+  opt_clean
+  setattr -set keep 1 {t:$_*DFF*}
+}
 synth -top $design -run fine:check
 opt -purge
+if {$keep_bits} {
+  setattr -unset keep {t:$_*DFF*}
+  opt_clean
+}
 yosys rename -wire
 
 # FLOPS
