@@ -26,9 +26,9 @@ set hold_buffer_percent 14
 # On M29's placement the tree stage's setup repair (1,193 endpoints, -223.9 ps) had not ended
 # its first iteration after 95 minutes. With the gate copies on M33's placement it took 25
 # minutes from -219.2 ps to -57.6 ps, so the tree stage repairs setup again. On the spread
-# placement (P1) it stalled in its first endpoint for 30 minutes, twice, in the estimates of
-# buffer removal on the AXI load gate's enable tree; without buffer removal it took 5 minutes
-# from -178.0 ps to -62.5 ps (TNS -852.4 ps).
+# placement (P1) it stalled in its first endpoint, in the estimates of buffer removal on the
+# AXI load gate's enable tree (stopped after 30 and 16 minutes); without buffer removal it
+# took 5 minutes from -178.0 ps to -62.5 ps (TNS -852.4 ps).
 set setup_repair_after_tree 1
 set keep_repeaters_in_setup_repair 1
 
