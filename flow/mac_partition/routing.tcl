@@ -26,8 +26,8 @@ set hold_buffer_percent 14
 # The link inputs' registers have little room between their setup at SS and their hold at FF.
 # On M36's tree the hold repair put 3,828 buffers on those inputs, three on some, and setup
 # there fell from about 0 to -108.6 ps (ct_addr[56] into lane 1's address register). With
-# setup guarded at 0 the same repair on that database left the links at -17.2 ps of setup
-# and -16.7 ps of hold, with 4,198 buffers.
+# setup guarded at 0 the same repair on that database left the links at -28.5 ps of setup
+# and -16.7 ps of hold, with 4,684 buffers.
 set hold_setup_margin 0
 
 # SETUP REPAIR AFTER THE TREE
