@@ -615,3 +615,43 @@ cells, 13,570 flops). On its floorplan database::
    PASS  rtl          6 of 6 items passed, 180 s
 
 The lane's and the top's synthesized netlists are unchanged by it (same sha256).
+
+Run M36: the present RTL with copies, guarded repairs and 28 chains
+-------------------------------------------------------------------
+
+M36 is the committed flow from synthesis (six threads, the placement on four) at commit "Tree stage: the
+MAC partition's setup repair keeps the repeaters ...", on the RTL with 28 MAC scan chains and the
+synthesis that keeps every register bit (47,936 cells). The chains hold 486 or 487 flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - M36
+   * - incremental placement
+     - 684,649 to 721,380 um of wire, stopped at 0.10 overflow
+   * - setup after the repair, after legalization, after the last repair
+     - -84.4 ps, -107.1 ps, -37.5 ps (stage report -37.6 ps, TNS -59.6 ps)
+   * - cells, utilization, hold after placement
+     - 68,806, 54.1%, +17.6 ps
+   * - tree: copies
+     - 90 gates, 448 copies
+   * - setup after the tree, after its setup repair
+     - -232.8 ps (the AXI load gate's enable), -33.3 ps (TNS -74.1 ps, five endpoints, worst ``m_axi_wvalid``)
+   * - hold after the tree, after its repair
+     - -64.3 ps, -12.7 ps
+   * - tree stage report
+     - setup -108.6 ps, TNS -33,260.7 ps, hold -12.7 ps, 85,698 cells, 63.5%, 574 slew violations
+
+.. image:: images/mac_partition_place_m36.png
+   :width: 360
+
+The hold repair after the tree took the link inputs' setup from about 0 to -108.6 ps. Their registers
+capture straight from the pins, whose input delays lie between 0 and 750 ps of the registers' mean
+arrival, so at SS their setup has little room and at FF their hold has little: without the repair's 3,828
+buffers on those inputs the links read -0.4 ps of setup at SS and -64.4 ps of hold at FF (lane 2's
+``last_q``), and the repair put up to three BUFx2 on one input, each about 50 ps at SS. On a copy of M36's
+tree database with those buffers removed, the flow's hold repair (10 ps margin) with setup guarded at 0 ps
+(``-setup_margin 0``) left the links at -28.5 ps of setup and -16.7 ps of hold with 4,684 buffers, and
+with no hold margin at -17.2 ps and -16.7 ps with 4,198. The tree stage now guards setup in the hold
+repair on the partition. M36's tree was built before that change.

@@ -36,7 +36,7 @@ routed and signed off, and the MAC partition and the top are not:
   run at 7.5000 (throughput run, seeds 1 and 2). The workload's figure is now read in the steady state
   (2,000 lines from the 1,000th data write, the mean of eight windows over one period of the lanes' data
   write pattern): 7.5000 on seeds 1 to 4, where the old RTL reads 7.5636 to 7.6085. The MAC partition grows
-  to 48,141 synthesized cells. The testbench's twelve runs pass, and take 58 to 68 s together in the sign-off runs, over the 40 s that the sign-off suggests. The ticket-table
+  to 48,141 synthesized cells (47,936 since every register bit is kept). The testbench's twelve runs pass, and take 58 to 68 s together in the sign-off runs, over the 40 s that the sign-off suggests. The ticket-table
   gate mutants script (`tests/cases/ticket_gate_mutants.sh`) catches all 32 entries.
 - The lane's RTL did not change, and the lane keeps L17's outline (160.00 x 123.12 um). Run L20, the
   committed flow from synthesis on six threads, repeats L16's placement and L17's tree and routes clean
@@ -49,16 +49,24 @@ routed and signed off, and the MAC partition and the top are not:
   L20 made LBM's first-round changes (124 cells added, 748 resized) and route passes (10,997 and 1,282
   violations) but was stopped in its first round, so the lane's revision B of the present RTL has no
   sign-off run; LBM, from L17, is the record below.
-- The MAC partition of the present RTL is placed (M33: -73.8 ps against the -50 ps mark, 52.7%, 66,573
-  cells, hold +20.0 ps) and its tree is built (setup -160.2 ps, hold -62.7 ps after the hold repair reached its buffer cap, 78,266 cells); it is not routed. Its global placement ran away late (half-perimeter wire from about
-  0.6 to 2 million um as the overflow fell below 0.2) and the timing-driven repair then buffered that
-  placement (M32: 120,766 buffers). It now ends at 0.25 overflow, with its kept timing-driven pass at 0.27,
-  whose rebuffer leaves a fraction of the buffers that the plain repair would insert (46,781), and the
-  fenced line-buffer cells stand fixed in their fences through it, since moved in afterwards they left the
-  repairs on the wrong places (M29 on the RTL before the MAC cache change: 69,777 cells, a global route of
-  1.22 million um that did not converge). `runs/rtl_mend.rst` has the runs.
-- The top is placed against the placed views of L20 and M29 (T28: -35.7 ps on `clk_core`, -20.8 ps on
-  `clk_pt`, 49,223 cells); its tree needs the partitions' finished views, which the MAC partition lacks.
+- The MAC partition of the present RTL is placed and its tree is built (run M36); it is not routed. Its
+  placement ends at -37.6 ps against the -50 ps mark (TNS -59.6 ps, hold +17.6 ps, 68,806 cells at 54.1%).
+  The incremental placement after the placement's repair now spreads the cells to 0.10 overflow: it used
+  to keep the global placement's 0.33, which packed the cells under the lanes' pins at up to 97% and left
+  M33's tree 2,436 gcell edges short at global route. The tree stage copies every clock gate of more than
+  16 registers except the capture gates (the big gates were clocked up to 200 ps before the registers'
+  mean) and repairs setup again, without buffer removal, which had stalled it: M36 reads -33.3 ps after
+  that repair, and -108.6 ps at the stage's end, since the hold repair then took the link inputs' setup
+  from about 0 to -108.6 ps (hold -12.7 ps, 85,698 cells at 63.5%). The hold repair now guards setup at
+  0 ps, which on a copy of M36's tree left the links at -28.5 ps of setup and -16.7 ps of hold; M36's tree
+  was built before that change. Synthesis keeps every register bit as its own flop (47,936 cells), since
+  merged bits left 2,865 registers unproved in the `rtl` check, which now passes with `equiv` and `size` on
+  the partition's floorplan database. The partition has 28 scan chains of at most 487 flops (24 of up to
+  567 before, over the plan's 500), and the top's own `clk_core` flops 16. `runs/rtl_mend.rst` has the
+  runs.
+- The top was placed against the placed views of L20 and M29 (T28: -35.7 ps on `clk_core`, -20.8 ps on
+  `clk_pt`, 49,223 cells), before the scan ports moved; its tree needs the partitions' finished views,
+  which the MAC partition lacks.
 - The figures below for the MAC partition and the top are of the layouts of the RTL at commit "Documents:
   ingress rate while neither store is full ...", the last before the mend.
 
@@ -138,7 +146,7 @@ propagated clocks (hold also at FF) after the tree.
 | Mutants | 85% of 30, 70% of 20 in control | top 28 of 30, 19 of 20 (three survivors listed in the verification notes; `--only lock,design,bench,coverage,mutants` on commit "MAC cache: 32 ticket entries ..."); lane 30 of 30, 19 of 20 before the mend (L17). Own ticket table gate script: 32 of 32 entries caught | met |
 | Coverage | 90% of lines and branches at every level | 100% and 100% at every level (`--only` runs on the present RTL), three points excluded with reasons | met |
 | clk_core 1.0 GHz, lane | setup slack at least 0 at sign-off; -50 ps at placement | +5.7 ps placed (L20); +10.8 ps setup, +1.5 ps hold at sign-off (L20 on the mended RTL, L17 the same; L16: +11.9 ps, +0.3 ps) | met |
-| clk_core 1.0 GHz, MAC partition | as above | present RTL: -73.8 ps placed (M33); RTL before the MAC cache change and the mend: +0.3 ps placed (M6); floorplan J3: -0.7 ps placed, -54.2 ps and hold -45.2 ps after the tree, -123.0 ps at global route; -199.1 ps setup, -125.7 ps hold at sign-off (M19; M18 on S14: -626.9 ps, -102.0 ps) | placement mark missed on the present RTL by 24 ps (M33); open at sign-off (`runs/mac_route.rst`) |
+| clk_core 1.0 GHz, MAC partition | as above | present RTL: -37.6 ps placed, -108.6 ps and hold -12.7 ps after the tree (M36); RTL before the MAC cache change and the mend: +0.3 ps placed (M6); floorplan J3: -0.7 ps placed, -54.2 ps and hold -45.2 ps after the tree, -123.0 ps at global route; -199.1 ps setup, -125.7 ps hold at sign-off (M19; M18 on S14: -626.9 ps, -102.0 ps) | placement mark met on the present RTL (M36); open at sign-off (`runs/mac_route.rst`, `runs/rtl_mend.rst`) |
 | clk_core and clk_pt, top | as above, clk_pt 1.2 GHz (-42 ps at placement) | +0.1 ps on clk_core placed (T23); -49.1 ps setup and -1.0 ps output setup at SS, hold met at SS and FF, at sign-off with `--only` (T27; T26: -48.5 ps, -2.5 ps; T23: -78.2 ps, -11.6 ps, hold -22.4 ps at SS and -37.1 ps at FF) | placement mark met; setup open after it (`runs/top_route.rst`) |
 | Utilization | 46% lanes, 52% MAC partition, on the final layout | lane 43.9% routed (L16); MAC 51.6% routed (M19) | met on both partitions within the floorplan check's 3 points |
 | Outline, channels, edges, layers | 2:1 die, channels at most 12 um, pin edges, M6 partitions, M7 top | floorplan check passes on the routed lane (L16), the routed MAC partition (M15) and the routed top (T19); outlines in the specification | met |
@@ -153,7 +161,7 @@ propagated clocks (hold also at FF) after the tree.
 | Revision B: ECO share | at most 3% of cells added, resized or moved; hold cells under 10%; SLVT at most 28% | lane 1,022 of 46,365 cells (2.20%, LBM); hold buffers 2.14% of cell area, SLVT 2.4% of cells (LBM, floorplan check on its final layout) | met on the lane |
 | Revision B: frozen and equivalent | clock tree, macros, pins, grid frozen; netlist equal to the RTL | lane: frozen, equiv and rtl pass (LBM, on L17) | met on the lane |
 | Revision B sign-off | SIGNOFF PASS at every level | lane: SIGNOFF PASS, 29 checks (LBM, whole run recorded; LB13 by rounds started one at a time: the same); MAC partition and top not run | met on the lane; open on the MAC partition and the top |
-| Size | lane 27,000, MAC 18,000, top 10,000 cells (estimates; ceilings 1.5 times twice these) | 36,276, 48,141, 20,045 synthesized (MAC partition of the present RTL; the others as first synthesized) | under the ceilings; planned sizes corrected in `doc/plan.rst` |
+| Size | lane 27,000, MAC 18,000, top 10,000 cells (estimates; ceilings 1.5 times twice these) | 36,276, 47,936, 20,045 synthesized (MAC partition of the present RTL, size check passes on its floorplan database; the others as first synthesized) | under the ceilings; planned sizes corrected in `doc/plan.rst` |
 
 ## Revision B
 
