@@ -1016,6 +1016,57 @@ threads a tool.
      - 11,728.5
      - 58.8%
      - `rtl_mend`_
+   * - P1
+     - mac_partition
+     - probe: M33's netlist, incremental placement spread to 0.10 overflow (four threads, 45 minutes);
+       global-route probe of the placement has no overflow (M33's: 84 edges)
+     - -50.3
+     - -889.2
+     - +17.4
+     - -
+     - -
+     - 69,625
+     - 10,887.1
+     - 54.6%
+     - `rtl_mend`_
+   * - M36
+     - mac_partition
+     - present RTL with 28 chains and every register bit kept: placement spread to 0.10 overflow, chains
+       ending beside their ports (four threads, 31 minutes)
+     - -37.6
+     - -59.6
+     - +17.6
+     - -
+     - -
+     - 68,806
+     - 10,791.9
+     - 54.1%
+     - `rtl_mend`_
+   * - M36 tree
+     - mac_partition
+     - tree with clock gate copies, setup repair without buffer removal (-33.3 ps), then hold repair
+       (links' setup to -108.6 ps)
+     - -108.6
+     - -33,260.7
+     - -12.7
+     - -
+     - -
+     - 85,698
+     - 12,681.1
+     - 63.5%
+     - `rtl_mend`_
+   * - M36 grt
+     - mac_partition
+     - global route converged after 21 iterations, 1,210,876 um, detours in the north-east corner
+     - -343.2
+     - -85,691.7
+     - -200.0
+     - 0
+     - -
+     - 85,698
+     - 12,681.1
+     - 63.5%
+     - `rtl_mend`_
 
 .. _lane_pipelining: lane_pipelining.rst
 .. _first_placement: first_placement.rst

@@ -655,3 +655,21 @@ tree database with those buffers removed, the flow's hold repair (10 ps margin) 
 (``-setup_margin 0``) left the links at -28.5 ps of setup and -16.7 ps of hold with 4,684 buffers, and
 with no hold margin at -17.2 ps and -16.7 ps with 4,198. The tree stage now guards setup in the hold
 repair on the partition. M36's tree was built before that change.
+
+M36's global route (six threads, 31 minutes with pin access) converged after 21 rip-up iterations with no
+overflow and 1,210,876 um of wire (M2 62.0%, M3 52.5%, M4 57.4%, M5 29.8%, M6 49.0%), the first converged
+global route of the present RTL. A probe of the same tree database after ten iterations had left 65 edges
+short, 55 of them at x 180 to 210 um, y 100 to 110 um under lane 1's band. Timing on the routed guides is
+far from the tree's::
+
+   Setup at global route: WNS -343.2 ps, TNS -85691.7 ps
+   Hold at global route: WNS -200.0 ps
+
+Two paths show the causes. The worst setup path, ``ct_data[475]`` into lane 1's beat register, carries a
+hold buffer that drives 42.8 fF at 355.6 ps of slew into the fenced register (122.6 ps and 131.7 ps at
+SS). The worst hold path, ``mac_value[75]`` into lane 1's update queue, is clocked at 675.9 ps against
+414 ps after the tree: the leaf buffer ``clkbuf_leaf_37_clk_core`` takes 263.6 ps on 18.0 fF. Its sinks
+lie within 9 um of it, but its route guides run 43 um, and the hold buffer's sink stands 31 um away while
+its guides run 292 um. Both nets lie in the north-east corner, where the lane 1 band, lane 3's strip and
+the two lanes' pins meet and where the rip-up iterations removed the last overflow by detours. M36's tree
+was built before the hold repair's setup guard.
