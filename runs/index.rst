@@ -1067,6 +1067,18 @@ threads a tool.
      - 12,681.1
      - 63.5%
      - `rtl_mend`_
+   * - M37 tree
+     - mac_partition
+     - M36's placement: tree stage with setup guarded at 0 ps in the hold repair; the same as M36
+     - -108.6
+     - -33,260.7
+     - -12.7
+     - -
+     - -
+     - 85,698
+     - 12,681.1
+     - 63.5%
+     - `rtl_mend`_
 
 .. _lane_pipelining: lane_pipelining.rst
 .. _first_placement: first_placement.rst

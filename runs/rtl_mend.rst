@@ -651,10 +651,11 @@ capture straight from the pins, whose input delays lie between 0 and 750 ps of t
 arrival, so at SS their setup has little room and at FF their hold has little: without the repair's 3,828
 buffers on those inputs the links read -0.4 ps of setup at SS and -64.4 ps of hold at FF (lane 2's
 ``last_q``), and the repair put up to three BUFx2 on one input, each about 50 ps at SS. On a copy of M36's
-tree database with those buffers removed, the flow's hold repair (10 ps margin) with setup guarded at 0 ps
-(``-setup_margin 0``) left the links at -28.5 ps of setup and -16.7 ps of hold with 4,684 buffers, and
-with no hold margin at -17.2 ps and -16.7 ps with 4,198. The tree stage now guards setup in the hold
-repair on the partition. M36's tree was built before that change.
+tree database with only those buffers removed, a second hold repair (10 ps margin, ``-setup_margin 0``)
+left the links at -28.5 ps of setup and -16.7 ps of hold with 4,684 buffers, and with no hold margin at
+-17.2 ps and -16.7 ps with 4,198. The whole tree stage with the same guard (run M37 on M36's placement,
+six threads) ended exactly as M36 (-108.6 ps, hold -12.7 ps, 85,698 cells), so the guard is not kept,
+and why the second repair on the links alone did better was not traced.
 
 M36's global route (six threads, 31 minutes with pin access) converged after 21 rip-up iterations with no
 overflow and 1,210,876 um of wire (M2 62.0%, M3 52.5%, M4 57.4%, M5 29.8%, M6 49.0%), the first converged
@@ -671,5 +672,4 @@ SS). The worst hold path, ``mac_value[75]`` into lane 1's update queue, is clock
 414 ps after the tree: the leaf buffer ``clkbuf_leaf_37_clk_core`` takes 263.6 ps on 18.0 fF. Its sinks
 lie within 9 um of it, but its route guides run 43 um, and the hold buffer's sink stands 31 um away while
 its guides run 292 um. Both nets lie in the north-east corner, where the lane 1 band, lane 3's strip and
-the two lanes' pins meet and where the rip-up iterations removed the last overflow by detours. M36's tree
-was built before the hold repair's setup guard.
+the two lanes' pins meet and where the rip-up iterations removed the last overflow by detours.

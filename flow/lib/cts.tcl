@@ -352,9 +352,7 @@ if {$repair_timing_after_tree} {
   # partition's finished view, 5,330 endpoints missed hold after the tree and the cap was
   # reached at 6,418 buffers (run T18): the stage keeps those buffers and goes on, and the
   # misses stand in the later reports.
-  # A level may keep the hold repair from taking setup below a margin (hold_setup_margin).
-  set setup_guard [expr {$hold_setup_margin ne "" ? [list -setup_margin $hold_setup_margin] : {}}]
-  if {[catch {repair_timing -hold -hold_margin 10 {*}$setup_guard -max_buffer_percent $hold_buffer_percent -max_utilization 90} message]} {
+  if {[catch {repair_timing -hold -hold_margin 10 -max_buffer_percent $hold_buffer_percent -max_utilization 90} message]} {
     puts "Hold repair stopped: $message"
     puts [format "Hold after the repair: WNS %.1f ps" [worst_slack -min]]
   }

@@ -22,14 +22,6 @@ set clock_wide_rules 0
 set clock_gate_sinks 16
 set hold_buffer_percent 14
 
-# HOLD REPAIR AND THE LINK WINDOWS
-# The link inputs' registers have little room between their setup at SS and their hold at FF.
-# On M36's tree the hold repair put 3,828 buffers on those inputs, three on some, and setup
-# there fell from about 0 to -108.6 ps (ct_addr[56] into lane 1's address register). With
-# setup guarded at 0 the same repair on that database left the links at -28.5 ps of setup
-# and -16.7 ps of hold, with 4,684 buffers.
-set hold_setup_margin 0
-
 # SETUP REPAIR AFTER THE TREE
 # On M29's placement the tree stage's setup repair (1,193 endpoints, -223.9 ps) had not ended
 # its first iteration after 95 minutes. With the gate copies on M33's placement it took 25

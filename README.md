@@ -57,9 +57,9 @@ routed and signed off, and the MAC partition and the top are not:
   16 registers except the capture gates (the big gates were clocked up to 200 ps before the registers'
   mean) and repairs setup again, without buffer removal, which had stalled it: M36 reads -33.3 ps after
   that repair, and -108.6 ps at the stage's end, since the hold repair then took the link inputs' setup
-  from about 0 to -108.6 ps (hold -12.7 ps, 85,698 cells at 63.5%). The hold repair now guards setup at
-  0 ps, which on a copy of M36's tree left the links at -28.5 ps of setup and -16.7 ps of hold; M36's tree
-  was built before that change. Synthesis keeps every register bit as its own flop (47,936 cells), since
+  from about 0 to -108.6 ps (hold -12.7 ps, 85,698 cells at 63.5%); a guard on setup in that repair
+  changed nothing (M37). Its global route converges with no overflow, but nets in the north-east corner
+  take long detours, and setup reads -343.2 ps and hold -200.0 ps on its guides. Synthesis keeps every register bit as its own flop (47,936 cells), since
   merged bits left 2,865 registers unproved in the `rtl` check, which now passes with `equiv` and `size` on
   the partition's floorplan database. The partition has 28 scan chains of at most 487 flops (24 of up to
   567 before, over the plan's 500), and the top's own `clk_core` flops 16. `runs/rtl_mend.rst` has the
