@@ -673,3 +673,35 @@ SS). The worst hold path, ``mac_value[75]`` into lane 1's update queue, is clock
 lie within 9 um of it, but its route guides run 43 um, and the hold buffer's sink stands 31 um away while
 its guides run 292 um. Both nets lie in the north-east corner, where the lane 1 band, lane 3's strip and
 the two lanes' pins meet and where the rip-up iterations removed the last overflow by detours.
+
+M36's detailed route (six threads) ended its first pass after 66 minutes with 135,502 violations and a
+peak of 26.8 GB, against 67,981 in M19's first pass on the RTL before the mend. With passes of that
+length it could not finish in the session and was stopped in its second pass, so no marker report was
+written and the violations were not located.
+
+Probe P2: corner density
+------------------------
+
+P2 is M36's netlist and flow with two placement blockages of 50% density, 30 um deep under the north
+bands of lanes 0 and 1 between the side edges and the outer ways, held through the global and
+incremental placements and released before legalization (a scratch floorplan, four and six threads).
+Cell area per 10 um square there fell from 55 to 81% (M36) to 30 to 50% at placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - M36
+     - P2
+   * - setup after placement
+     - -37.6 ps (TNS -59.6 ps)
+     - -48.5 ps (TNS -74.7 ps)
+   * - tree stage: setup, TNS, hold
+     - -108.6 ps, -33,260.7 ps, -12.7 ps
+     - -72.8 ps, -9,347.9 ps, -20.4 ps
+   * - cells, utilization after the tree
+     - 85,698, 63.5%
+     - 84,892, 63.2%
+   * - global-route probe of the tree (ten iterations)
+     - 65 edges, 1,193,789 um, at x 180 to 210 um, y 100 to 110 um
+     - 73 edges, 1,094,514 um, along x 60 to 70 um in the south half
