@@ -1079,6 +1079,42 @@ threads a tool.
      - 12,681.1
      - 63.5%
      - `rtl_mend`_
+   * - M36 route
+     - mac_partition
+     - M36's global route: first detailed-route pass (66 minutes, six threads), stopped in the second
+     - -
+     - -
+     - -
+     - -
+     - 135,502
+     - 85,698
+     - 12,681.1
+     - 63.5%
+     - `rtl_mend`_
+   * - P2
+     - mac_partition
+     - probe: M36's netlist with the north corners at half density; placement
+     - -48.4
+     - -75.3
+     - +17.7
+     - -
+     - -
+     - 68,070
+     - 10,735.7
+     - 53.8%
+     - `rtl_mend`_
+   * - P2 grt
+     - mac_partition
+     - P2's tree (-72.8 ps, hold -20.4 ps) and global route, converged after 15 iterations, 1,095,321 um
+     - -178.7
+     - -42,731.6
+     - -76.3
+     - 0
+     - -
+     - 84,892
+     - 12,616.8
+     - 63.2%
+     - `rtl_mend`_
 
 .. _lane_pipelining: lane_pipelining.rst
 .. _first_placement: first_placement.rst

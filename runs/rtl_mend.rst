@@ -693,9 +693,9 @@ Cell area per 10 um square there fell from 55 to 81% (M36) to 30 to 50% at place
    * - Figure
      - M36
      - P2
-   * - setup after placement
+   * - setup after placement (stage report)
      - -37.6 ps (TNS -59.6 ps)
-     - -48.5 ps (TNS -74.7 ps)
+     - -48.4 ps (TNS -75.3 ps)
    * - tree stage: setup, TNS, hold
      - -108.6 ps, -33,260.7 ps, -12.7 ps
      - -72.8 ps, -9,347.9 ps, -20.4 ps
@@ -705,3 +705,15 @@ Cell area per 10 um square there fell from 55 to 81% (M36) to 30 to 50% at place
    * - global-route probe of the tree (ten iterations)
      - 65 edges, 1,193,789 um, at x 180 to 210 um, y 100 to 110 um
      - 73 edges, 1,094,514 um, along x 60 to 70 um in the south half
+   * - global route
+     - converged after 21 iterations, 1,210,876 um, setup -343.2 ps (TNS -85,691.7 ps), hold -200.0 ps,
+       2,134 slew violations
+     - converged after 15 iterations, 1,095,321 um, setup -178.7 ps (TNS -42,731.6 ps), hold -76.3 ps,
+       741 slew violations
+
+The corner blockages are now part of the partition's floorplan. P2's worst setup path at global route runs
+from lane 2's ``high_held_q`` at the west strip to the AXI master's ``w_source_q``, and its worst hold path
+from ``mac_value[136]`` into lane 2's update queue. P2 was not routed.
+
+.. image:: images/mac_partition_place_p2.png
+   :width: 360

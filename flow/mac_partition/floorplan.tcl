@@ -130,3 +130,22 @@ foreach {lane box} $fences {
   puts [format "Fence %s: %d cells in %.1f x %.1f um" $name $members \
     [expr {[lindex $box 2] - [lindex $box 0]}] [expr {[lindex $box 3] - [lindex $box 1]}]]
 }
+
+# CORNER DENSITY
+# Under the north bands, between the side edges and the outer ways, the lanes' pins, the side
+# strips and the outer ways' pins meet. M36 placed cells there at 55 to 81% of the area, and
+# its global route removed its last overflow by detours (setup -343.2 ps, hold -200.0 ps on
+# its guides). The global and incremental placements keep those corners at half density
+# (probe P2: -178.7 ps, hold -76.3 ps, 1,095,321 um of wire against 1,210,876 um).
+set corner_depth 30.0
+set screens [list \
+  [list $core_x [expr {$core_top - $band_depth - $corner_depth}] [expr {$west_outer - 2.0}] [expr {$core_top - $band_depth}]] \
+  [list [expr {$east_outer + $data_width + 2.0}] [expr {$core_top - $band_depth - $corner_depth}] $core_right [expr {$core_top - $band_depth}]]]
+set screen_boxes {}
+foreach box $screens {
+  lassign [lmap value $box {ord::microns_to_dbu $value}] x_low y_low x_high y_high
+  set blockage [odb::dbBlockage_create $block $x_low $y_low $x_high $y_high]
+  $blockage setMaxDensity 50
+  lappend screen_boxes [list $x_low $y_low $x_high $y_high]
+}
+odb::dbStringProperty_create $block global_placement_blockages $screen_boxes
