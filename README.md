@@ -49,7 +49,7 @@ routed and signed off, and the MAC partition and the top are not:
   L20 made LBM's first-round changes (124 cells added, 748 resized) and route passes (10,997 and 1,282
   violations) but was stopped in its first round, so the lane's revision B of the present RTL has no
   sign-off run; LBM, from L17, is the record below.
-- The MAC partition of the present RTL is placed and its tree is built (run M36); it is not routed. Its
+- The MAC partition of the present RTL is placed and its tree is built (run M36); its route is not finished. Its
   placement ends at -37.6 ps against the -50 ps mark (TNS -59.6 ps, hold +17.6 ps, 68,806 cells at 54.1%).
   The incremental placement after the placement's repair now spreads the cells to 0.10 overflow: it used
   to keep the global placement's 0.33, which packed the cells under the lanes' pins at up to 97% and left
