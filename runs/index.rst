@@ -1115,6 +1115,19 @@ threads a tool.
      - 12,616.8
      - 63.2%
      - `rtl_mend`_
+   * - M38
+     - mac_partition
+     - committed flow with the corner density, floorplan to global route; repeats P2 (placement -48.4 ps,
+       tree -72.8 ps, converged after 15 iterations, 1,095,321 um)
+     - -178.7
+     - -42,731.6
+     - -76.3
+     - 0
+     - -
+     - 84,892
+     - 12,616.8
+     - 63.2%
+     - `rtl_mend`_
 
 .. _lane_pipelining: lane_pipelining.rst
 .. _first_placement: first_placement.rst

@@ -717,3 +717,11 @@ from ``mac_value[136]`` into lane 2's update queue. P2 was not routed.
 
 .. image:: images/mac_partition_place_p2.png
    :width: 360
+
+Run M38 is the committed flow at commit "README: M36's route is not finished" from the floorplan through
+the global route (four threads for the placement, six for the rest). It repeats P2 at every stage:
+placement -48.4 ps (TNS -75.3 ps), tree -72.8 ps and hold -20.4 ps, global route converged after 15
+iterations with 1,095,321 um, -178.7 ps and hold -76.3 ps. Both worst paths at global route come from the
+clock: lane 2's ``high_held_q`` at the west strip is clocked at 570.1 ps at SS against the AXI master's
+434.3 ps, and lane 2's update queue at 351.5 ps at FF against the input delay's 240.0 ps. M38 was not
+routed.

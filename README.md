@@ -62,8 +62,8 @@ routed and signed off, and the MAC partition and the top are not:
   take long detours, and setup reads -343.2 ps and hold -200.0 ps on its guides; its first detailed-route
   pass left 135,502 violations and the route was stopped. The placement now holds the north corners at
   half density: on M36's netlist (probe P2) the tree reads -72.8 ps (TNS -9,347.9 ps against -33,260.7
-  ps) and the global route -178.7 ps and hold -76.3 ps with 8% less wire; P2 was not routed, and no run
-  of the committed flow has been made since. Synthesis keeps every register bit as its own flop (47,936 cells), since
+  ps) and the global route -178.7 ps and hold -76.3 ps with 8% less wire. Run M38, the committed flow
+  from the floorplan through the global route, repeats those figures exactly; it is not routed. Synthesis keeps every register bit as its own flop (47,936 cells), since
   merged bits left 2,865 registers unproved in the `rtl` check, which now passes with `equiv` and `size` on
   the partition's floorplan database. The partition has 28 scan chains of at most 487 flops (24 of up to
   567 before, over the plan's 500), and the top's own `clk_core` flops 16. `runs/rtl_mend.rst` has the
