@@ -1174,9 +1174,31 @@ module write_engine_tb;
     return real'(write_accept_cycle[last - 1] - write_accept_cycle[first - 1]) / real'(last - first);
   endfunction
 
+  // Cycles lost over a window of acceptances. The lanes take four lines in a pattern that repeats every 30
+  // cycles, so a single gap says little. Each acceptance is held against a grid of 7.5 cycles, and the least lag
+  // over the last 200 is compared with the least over the first 200.
+  function automatic real cycles_lost(input int first, input int last);
+    real lag;
+    real first_lag;
+    real last_lag;
+    first_lag = 1.0e12;
+    last_lag = 1.0e12;
+    for (int i = first - 1; i < first + 199; i++) begin
+      lag = real'(write_accept_cycle[i]) - 7.5 * real'(i);
+      if (lag < first_lag) first_lag = lag;
+    end
+    for (int i = last - 200; i < last; i++) begin
+      lag = real'(write_accept_cycle[i]) - 7.5 * real'(i);
+      if (lag < last_lag) last_lag = lag;
+    end
+    return last_lag - first_lag;
+  endfunction
+
   int scattered_seeds = 1;
   int slow_memory_seeds = 2;
   int hot_line_seeds = 1;
+  int few_line_sets [4] = '{1, 4, 8, 16};
+  int bounded_memory_offsets [] = '{0, 2};        // added to the run's seed
 
   task automatic test_throughput();
     real         per_line;
@@ -1184,9 +1206,12 @@ module write_engine_tb;
     real         worst_window;
     real         worst_far;
     real         worst_hot;
+    real         lost;
     logic [55:0] window;
     logic [55:0] hot_lines [24];
     bit          fresh;
+    int          writes;
+    string       set_name;
     worst_scattered = 0.0;
     worst_window = 0.0;
     worst_far = 0.0;
@@ -1227,11 +1252,17 @@ module write_engine_tb;
       for (int i = 0; i < 4000; i++) send_write(random_range(1, 4), {16'h0, random64()[39:0]});
       wait_done(80000);
       per_line = accept_rate(500, 3500);
-      $display("throughput memory at 20 to 100 cycles, 4,096 lines, seed %0d: %0.4f cycles per line", seed + round, per_line);
+      lost = cycles_lost(500, 3500);
+      $display("throughput memory at 20 to 100 cycles, 4,096 lines, seed %0d: %0.4f cycles per line, %0.1f cycles lost",
+               seed + round, per_line, lost);
       if (per_line > worst_window) worst_window = per_line;
+      if (lost > 0.0) fail($sformatf("memory at 20 to 100 cycles, 4,096 lines, seed %0d: %0.1f cycles lost", seed + round, lost));
       per_line = accept_rate(4500, 7500);
-      $display("throughput memory at 20 to 100 cycles, lines below 2^40, seed %0d: %0.4f cycles per line", seed + round, per_line);
+      lost = cycles_lost(4500, 7500);
+      $display("throughput memory at 20 to 100 cycles, lines below 2^40, seed %0d: %0.4f cycles per line, %0.1f cycles lost",
+               seed + round, per_line, lost);
       if (per_line > worst_far) worst_far = per_line;
+      if (lost > 0.0) fail($sformatf("memory at 20 to 100 cycles, lines below 2^40, seed %0d: %0.1f cycles lost", seed + round, lost));
       finish_test();
     end
 
@@ -1259,8 +1290,68 @@ module write_engine_tb;
       for (int i = 0; i < 4000; i++) send_write(random_range(1, 2), hot_lines[random_range(0, 23)]);
       wait_done(45000);
       per_line = accept_rate(500, 3500);
-      $display("throughput 24 lines, seed %0d: %0.4f cycles per line", seed + round, per_line);
+      lost = cycles_lost(500, 3500);
+      $display("throughput 24 lines, seed %0d: %0.4f cycles per line, %0.1f cycles lost", seed + round, per_line, lost);
       if (per_line > worst_hot) worst_hot = per_line;
+      if (lost > 0.0) fail($sformatf("24 lines in one window, seed %0d: %0.1f cycles lost", seed + round, lost));
+      finish_test();
+    end
+
+    // 1, 4, 8 and 16 lines of one 4,096-line window, domains 1 and 2, one stream after another
+    // The single line gets 800 WRITEs instead of 2,000, so that a stream at one lane's rate ends by measurement
+    // and well inside the watchdog.
+    core_reset(1'b0);
+    reseed(seed);
+    memory.defaults();
+    memory.latency_min = 2;
+    memory.latency_max = 8;
+    memory.read_latency_min = 10;
+    memory.read_latency_max = 20;
+    configure(1, 0);
+    configure(2, 0);
+    wait_done(2000);
+    foreach (few_line_sets[set]) begin
+      window = {random64()[55:12], 12'h000} & 56'h00ff_ffff_ffff;
+      for (int k = 0; k < few_line_sets[set]; k++) begin
+        do begin
+          hot_lines[k] = window | 56'(random_range(0, 4095));
+          fresh = 1'b1;
+          for (int j = 0; j < k; j++) if (hot_lines[j] == hot_lines[k]) fresh = 1'b0;
+        end while (!fresh);
+      end
+      writes = (few_line_sets[set] == 1) ? 800 : 2000;
+      set_name = $sformatf("%0d lines", few_line_sets[set]);
+      if (few_line_sets[set] == 1) set_name = "1 line";
+      write_accept_cycle.delete();
+      for (int i = 0; i < writes; i++) send_write(random_range(1, 2), hot_lines[random_range(0, few_line_sets[set] - 1)]);
+      wait_done(40000);
+      per_line = accept_rate(200, writes - 200);
+      lost = cycles_lost(200, writes - 200);
+      $display("throughput %s, seed %0d: %0.4f cycles per line, %0.1f cycles lost", set_name, seed, per_line, lost);
+      if (lost > 0.0) fail($sformatf("%s in one window: %0.1f cycles lost", set_name, lost));
+    end
+    finish_test();
+
+    // memory at the 100-cycle bound, every B 96 cycles after its W beat and every R 100 cycles after its AR
+    foreach (bounded_memory_offsets[round]) begin
+      core_reset(1'b0);
+      reseed(seed + bounded_memory_offsets[round]);
+      memory.defaults();
+      memory.latency_min = 96;
+      memory.latency_max = 96;
+      memory.read_latency_min = 100;
+      memory.read_latency_max = 100;
+      for (int domain = 1; domain <= 4; domain++) configure(domain, 0);
+      wait_done(2000);
+      write_accept_cycle.delete();
+      for (int i = 0; i < 12000; i++) send_write(random_range(1, 4), 56'(random_range(0, 4095)));
+      wait_done(100000);
+      per_line = accept_rate(1000, 11000);
+      lost = cycles_lost(1000, 11000);
+      $display("throughput memory with B at 96 and R at 100 cycles, seed %0d: %0.4f cycles per line, %0.1f cycles lost",
+               seed + bounded_memory_offsets[round], per_line, lost);
+      if (lost > 0.0) fail($sformatf("memory with B at 96 and R at 100 cycles, seed %0d: %0.1f cycles lost",
+                                     seed + bounded_memory_offsets[round], lost));
       finish_test();
     end
 
@@ -2085,7 +2176,8 @@ module write_engine_tb;
       "workload":     watchdog_cycles = 45000 * workload_seeds;
       "backpressure": watchdog_cycles = 60000;
       "pending_ways": watchdog_cycles = 70000;
-      "throughput":   watchdog_cycles = 15000 * scattered_seeds + 90000 * slow_memory_seeds + 45000 * hot_line_seeds;
+      "throughput":   watchdog_cycles = 15000 * scattered_seeds + 90000 * slow_memory_seeds + 45000 * hot_line_seeds
+                                        + 22500 * $size(few_line_sets) + 100000 * bounded_memory_offsets.size();
       default:        watchdog_cycles = 40000;
     endcase
     if (test_name != "reset_start") start(8);
