@@ -101,13 +101,11 @@ Ingress
 
 A packet is accepted at an edge with ``in_valid`` and ``in_ready`` high. The engine stages up to 64 lines
 (WRITE data, KEY_LOAD and REG_WRITE payloads) in its SRAMs and holds the headers of up to 32 packets in its
-queue, besides the head and up to four WRITEs waiting behind it. ``in_ready`` is low while either is full, and also in the cycle before
+queue, besides the head. ``in_ready`` is low while either is full, and also in the cycle before
 each staging SRAM read, so while neither is full the port takes at least three packets in any five cycles. ``in_ready``
 does not depend on ``in_valid`` in the same cycle. Packets are processed in acceptance order at the
-head of the queue, at most one a cycle, where each packet gets its packet number. One exception: while the
-head WRITE waits for the lane that holds its line, one of the next four WRITEs may leave first, if it shares
-neither its line nor its MAC slot with any WRITE ahead of it. Only WRITEs that will not be dropped pass or are
-passed, so FLUSH, KEY_LOAD, REG_WRITE and every completion keep acceptance order.
+head of the queue, at most one a cycle, where each packet gets its packet number. Any number of WRITEs to one
+line may be in flight at once, and their outcome is given in "Where requests meet".
 
 .. list-table::
    :header-rows: 1

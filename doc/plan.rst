@@ -107,10 +107,7 @@ Every ingress transfer is one packet of 512 data bits and a 64-bit header (``in_
      - ``in_domain``; ``in_addr[7:0]`` register index; ``in_data[63:0]`` value
 
 Any other opcode is dropped with a request error. Packets are processed in acceptance order at the head of
-the staging queue, so a KEY_LOAD or REG_WRITE takes effect for every later packet and for no earlier one. While
-the head WRITE waits for the lane that holds its line, the oldest of the next four WRITEs that has a lane and
-shares no line and no MAC slot with a WRITE ahead of it may leave first. Only WRITEs that will not be dropped
-take part, so no other packet changes order.
+the staging queue, so a KEY_LOAD or REG_WRITE takes effect for every later packet and for no earlier one.
 
 Domains
 ~~~~~~~
@@ -343,6 +340,10 @@ Two beats a line in line order: beat 0 is bytes 0 to 31 of the line, beat 1 byte
 (``ct_last`` high). ``ct_addr[55:0]`` and ``ct_domain[3:0]`` are valid on both beats. A line's MAC update is
 never sent before its ciphertext beat 1.
 
+The top passes ``u_mac``'s ``ct_ready`` to a lane only in cycles where the beat that the lane could send two
+cycles later is not beat 0 of a line that must wait for a line in another lane (Ordering). ``u_mac`` can
+therefore see its ready high with no beat two cycles later.
+
 MAC update link (each lane to ``u_mac``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -387,12 +388,11 @@ other levels and the testbench rely on:
 
 - Updates to one MAC slot merge in the acceptance order of their WRITEs. Arrival order at ``u_mac`` is not
   enough: a WRITE's update can wait for a fill in one lane's queue while a later WRITE to the same line,
-  sent to another lane once the first lane has sent its ciphertext, arrives too. Each hint therefore takes
-  a ticket of its way, and an update merges only when the way has served every earlier ticket (the protocol
-  models' rules for the RTL, which are part of this specification).
-- Hints allocate in the order in which their WRITEs leave the head, which is acceptance order for WRITEs
-  that share a MAC slot. A hint that finds every way of its set pinned by pending updates waits
-  outside the set pipeline and retries after each merge. An update that finds no allocated line waits in
+  sent to another lane, arrives too. Each hint therefore takes a ticket of its way, and an update merges
+  only when the way has served every earlier ticket (the protocol models' rules for the RTL, which are part
+  of this specification).
+- Hints allocate in the acceptance order of their WRITEs. A hint that finds every way of its set pinned by
+  pending updates waits outside the set pipeline and retries after each merge. An update that finds no allocated line waits in
   its own lane's queue and never blocks other lanes.
 - A fill with an error response installs nothing, and the updates waiting on it are dropped.
 - A hint for the MAC line of the last committed hint, while that entry still has pending updates and its
@@ -409,8 +409,9 @@ other levels and the testbench rely on:
   raised whether or not the AW has been taken. With none waiting, the data select points at a lane whose
   beat 0 is held, and once that line is complete it is issued on AW and loaded for W in the same cycle.
 - A line waits in its line buffer while another lane's buffer holds an older line of the same address that
-  is not yet issued on AW. A later line of an address reaches another lane only after the earlier one has
-  left its lane, so arrival order is acceptance order here.
+  is not yet issued on AW. Older means that its beat 0 arrived first. The top lets beat 0 of a later line of
+  an address leave its lane only after beat 0 of every earlier one has left (Ordering), so beat 0 of the
+  lines of one address arrives in acceptance order.
 
 ``u_mac`` has no ports for the 39 bits that every transfer holds at 0: ``m_axi_awid[3:1]``,
 ``m_axi_arid[3:2]``, ``m_axi_arid[0]``, bits 5:0 of both addresses, ``m_axi_awlen``, ``m_axi_arlen``, bit 0
@@ -423,8 +424,9 @@ Ordering
 --------
 
 1. Two WRITEs to one line address are written to memory in acceptance order (ID 0), and the later MAC is the
-   one left in the slot. The later WRITE goes to the earlier one's lane until that lane has sent the earlier
-   line's ciphertext, and ``u_mac`` issues the lines of one address in their order of arrival.
+   one left in the slot. The two lines may go to different lanes. The later line's ciphertext beat 0 leaves
+   its lane only after the earlier line's beat 0 has left, and ``u_mac`` issues the lines of one address in
+   the order in which their beat 0 arrives. The MAC updates merge in ticket order (MAC partition).
 2. A KEY_LOAD waits until every earlier line has left the lanes, then writes the keys; later lines wait for
    it.
 3. A FLUSH of domain *d* completes after every earlier WRITE of any domain has its data acknowledged and, if
@@ -854,3 +856,18 @@ Changes after the freeze:
      - The MAC partition's 13,557 flops filled its 24 chains with up to 567 flops, over the plan's 500 (run
        M34's stitching). Its 28 chains hold about 485 each, and the top's 6,916 ``clk_core`` flops about 433
        in 16 chains.
+   * - Every WRITE goes to a ready lane with two free header slots, the one holding the fewest headers where
+       it can, whatever lines the lanes hold, and no WRITE waits behind the head any more. A line issued to a
+       lane records the header slots of the other lanes that hold a line of its address fold whose ciphertext
+       beat 0 has not left, and the top passes ``u_mac``'s ``ct_ready`` to the lane only while no beat that
+       a permit can carry is beat 0 of a line with an open record (Ordering)
+     - WRITEs of domains 1 and 2 to 1, 4, 8 and 16 lines of one 4,096-line window, with B 2 to 8 and R 10 to
+       20 cycles after their requests, ran at 30.0, 8.45 to 8.89, 7.80 to 8.02 and 7.50 to 7.51 cycles per
+       line, because a line that a lane still held went to that lane, which takes one line every 30 cycles.
+       The throughput run's steps on these sets lost 4,528.5, 2,035.0, 484.5 and 14.5 cycles and now lose
+       none. Over 2,000 WRITEs to a single line, 81 to 172 cycles are still lost from about the 600th on,
+       with ``u_mac``'s MAC update links stopped in 77 to 79% of the cycles (seed 1), and none with domain 1
+       alone. A record is closed by beat 0 rather than beat 1 of the earlier line, since ``u_mac`` orders the
+       lines of one address by the arrival of beat 0. Closed by beat 1, the writes of one domain-0 line
+       followed each other every 6.99 cycles, against 5.50 now. The latency run reads 52 and 84. The top's
+       own logic shrinks from 30,429 to 27,601 synthesized cells (4,504.7 to 4,169.8 um2).

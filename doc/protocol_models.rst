@@ -18,9 +18,10 @@ Message model
 ``model/protocol/messages.m`` contains:
 
 - the top, which accepts WRITEs and FLUSHes in any order, sends one hint per keyed WRITE at acceptance
-  and sends a line to the lane of any earlier line with the same address that the lane still holds;
+  and sends each line to either lane;
 - two lanes, each sending its ciphertext (the data write on ID 0) and then its MAC update in line
-  order, and freeing a line when its last output is taken;
+  order, and freeing a line when its last output is taken. A line's ciphertext leaves only after that of
+  every earlier line of its address, in either lane;
 - one cache set of two ways with tag, domain, shared, dirty, state and two MAC slots per line;
 - hint allocation, update merge, fill issue and install, eviction writeback and the FLUSH walk;
 - the in-order retire pointer of each lane and the per-domain error flags;
@@ -136,7 +137,7 @@ and eviction, tickets, fill errors and AXI errors.
 Results
 -------
 
-Last run of ``make model`` (rumur 2025.02.02, two threads, 3 minutes 53 seconds in all):
+Last run of ``make model`` (rumur 2025.02.02, two threads, 4 minutes 20 seconds in all):
 
 .. list-table::
    :header-rows: 1
@@ -148,19 +149,19 @@ Last run of ``make model`` (rumur 2025.02.02, two threads, 3 minutes 53 seconds 
      - Time
    * - ``messages``
      - no error
-     - 4,818,973
-     - 19,013,588
-     - 131 s
+     - 5,290,736
+     - 21,240,750
+     - 148 s
    * - ``messages-flushes``
      - no error
-     - 3,487,282
-     - 12,816,236
-     - 73 s
+     - 3,622,864
+     - 13,415,731
+     - 80 s
    * - ``pipeline``
      - no error
-     - 589,960
-     - 1,263,264
-     - 8 s
+     - 656,560
+     - 1,403,658
+     - 10 s
 
 Seeded faults, each run once on a copy of the model and then removed:
 
@@ -183,6 +184,10 @@ Seeded faults, each run once on a copy of the model and then removed:
      - ``messages``
      - ``MAC slot overwritten by an older value`` after 29 steps
      - 4,974,889, 230 s (one thread)
+   * - a line's ciphertext leaves its lane before that of an earlier line of its address in the other lane
+     - ``messages``
+     - ``data lines written out of acceptance order`` after 9 steps
+     - 11,231, 0 s
    * - FLUSH waits for one ID 1 response more than it issued
      - ``messages``
      - deadlock after 23 steps

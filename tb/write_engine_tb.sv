@@ -1298,8 +1298,6 @@ module write_engine_tb;
     end
 
     // 1, 4, 8 and 16 lines of one 4,096-line window, domains 1 and 2, one stream after another
-    // The single line gets 800 WRITEs instead of 2,000, so that a stream at one lane's rate ends by measurement
-    // and well inside the watchdog.
     core_reset(1'b0);
     reseed(seed);
     memory.defaults();
@@ -1319,12 +1317,12 @@ module write_engine_tb;
           for (int j = 0; j < k; j++) if (hot_lines[j] == hot_lines[k]) fresh = 1'b0;
         end while (!fresh);
       end
-      writes = (few_line_sets[set] == 1) ? 800 : 2000;
+      writes = 2000;
       set_name = $sformatf("%0d lines", few_line_sets[set]);
       if (few_line_sets[set] == 1) set_name = "1 line";
       write_accept_cycle.delete();
       for (int i = 0; i < writes; i++) send_write(random_range(1, 2), hot_lines[random_range(0, few_line_sets[set] - 1)]);
-      wait_done(40000);
+      wait_done(70000);
       per_line = accept_rate(200, writes - 200);
       lost = cycles_lost(200, writes - 200);
       $display("throughput %s, seed %0d: %0.4f cycles per line, %0.1f cycles lost", set_name, seed, per_line, lost);
@@ -2177,7 +2175,7 @@ module write_engine_tb;
       "backpressure": watchdog_cycles = 60000;
       "pending_ways": watchdog_cycles = 70000;
       "throughput":   watchdog_cycles = 15000 * scattered_seeds + 90000 * slow_memory_seeds + 45000 * hot_line_seeds
-                                        + 22500 * $size(few_line_sets) + 100000 * bounded_memory_offsets.size();
+                                        + 30000 * $size(few_line_sets) + 100000 * bounded_memory_offsets.size();
       default:        watchdog_cycles = 40000;
     endcase
     if (test_name != "reset_start") start(8);

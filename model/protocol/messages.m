@@ -132,25 +132,6 @@ begin
   return writes[w].update_done;
 end;
 
--- A lane keeps a line until its last output is taken.
-function held(w: WriteIndex): boolean;
-begin
-  if keyed(w) then return !writes[w].update_sent; endif;
-  return !writes[w].data_sent;
-end;
-
-function lane_allowed(t: Target; l: Lane): boolean;
-begin
-  for w: WriteIndex do
-    if w <= write_count then
-      if target_line(writes[w].target) = target_line(t) & held(w) & writes[w].lane != l then
-        return false;
-      endif;
-    endif;
-  end;
-  return true;
-end;
-
 function lane_writes(l: Lane): WriteCount;
 var n: WriteCount;
 begin
@@ -278,7 +259,7 @@ end;
 
 ruleset t: Target; l: Lane do
   rule "accept write"
-    write_count < WRITES & lane_allowed(t, l)
+    write_count < WRITES
   ==>
   begin
     write_count := write_count + 1;
@@ -315,9 +296,23 @@ end;
 
 -- LANE OUTPUTS
 
+-- A line of any address may go to any lane. Its ciphertext leaves only after
+-- that of every earlier line of its address, whatever their lanes.
+function data_order_kept(w: WriteIndex): boolean;
+begin
+  for v: WriteIndex do
+    if v < w then
+      if target_line(writes[v].target) = target_line(writes[w].target) & !writes[v].data_sent then
+        return false;
+      endif;
+    endif;
+  end;
+  return true;
+end;
+
 ruleset l: Lane do
   rule "ciphertext to u_mac, data write on ID 0"
-    next_data(l) != 0
+    next_data(l) != 0 & data_order_kept(next_data(l))
   ==>
   var w: WriteIndex;
   begin

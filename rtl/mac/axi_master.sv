@@ -131,12 +131,13 @@ module axi_master
   assign line_issued = ordered[LANES-1:0];
 
   // SAME-LINE ORDER
-  // Two lines of one address reach memory in acceptance order. A later line of
-  // an address goes to another lane only after the earlier one has left its
-  // lane, so it also arrives here later, and a line waits while another lane
-  // holds an older line of its address that is not yet issued. The addresses
-  // are compared in the cycle that beat 0 arrives, and the result is
-  // registered before the line can be complete.
+  // Two lines of one address reach memory in acceptance order. They may come
+  // from different lanes, but the distributor lets beat 0 of a later line
+  // leave its lane only after beat 0 of every earlier one has left, so beat 0
+  // arrives here in acceptance order. A line waits while another lane holds
+  // an older line of its address that is not yet issued. The addresses are
+  // compared in the cycle that beat 0 arrives, and the result is registered
+  // before the line can be complete.
   logic [LANES-1:0] line_blocked;
   logic [LANES-1:0] older_same_q [LANES];  // lane j holds an older line of lane i's address
 

@@ -28,6 +28,8 @@ module line_distributor
   // CIPHERTEXT LINKS, SEEN ON THEIR WAY TO U_MAC
   input  logic [3:0]   ct_valid,
   input  logic [3:0]   ct_last,
+  input  logic [3:0]   ct_ready,            // u_mac's ready
+  output logic [3:0]   ct_allow,            // ready may pass to the lane
 
   // HINTS
   output logic         hint_valid,
@@ -91,23 +93,8 @@ module line_distributor
     return {onehot[3] | onehot[2], onehot[3] | onehot[1]};
   endfunction
 
-  // Two WRITEs may change order unless they share a line or a MAC slot. Equal
-  // addresses have equal folds. A keyed line's slot, counted in slots from
-  // address zero, is base x 8 + L, so two keyed lines whose slot numbers
-  // differ in the low bits never share a slot, even where two domains'
-  // regions overlap.
-  function automatic logic apart(input logic same_fold, input logic keyed, input logic other_keyed,
-                                 input logic [11:0] slot, input logic [11:0] other_slot);
-    return !same_fold & (!keyed | !other_keyed | (slot != other_slot));
-  endfunction
-
-  function automatic logic [11:0] slot_number(input logic [8:0] base_low, input logic [11:0] addr_low);
-    return {base_low, 3'd0} + addr_low;
-  endfunction
-
   // NEXT PACKET
   logic        take;
-  logic        take_head;
   logic        next_available;
   logic [3:0]  next_opcode;
   logic        next_ok;
@@ -157,60 +144,7 @@ module line_distributor
   logic        take_bypass;
   logic        match_stale;               // head packet came from the port, match bits follow
   logic        next_key_loaded;
-  logic        next_plain;                // a stored WRITE that will not be dropped
   logic [15:0] head_fold;
-
-  // WRITES BEHIND THE HEAD
-  // Up to BEHIND WRITEs that follow a head WRITE in acceptance order, oldest
-  // first. Any of them may issue ahead of the head while it waits for its lane.
-  localparam int BEHIND = 4;
-
-  logic [BEHIND-1:0] behind_valid;
-  logic [BEHIND:1]   follower_valid;        // valid bit of the entry behind each one
-  logic [BEHIND:0]   leave_chain;
-  logic [BEHIND-1:0] kept_ahead;            // every entry ahead stays valid
-  logic [BEHIND-1:0] behind_leave;          // this entry or one ahead of it leaves
-  logic [BEHIND-1:0] behind_kept;           // valid once the leaving entry has closed up
-  logic [BEHIND-1:0] behind_moves;          // takes the entry behind it
-  logic [BEHIND-1:0] behind_load;           // takes the next packet from the queue
-  logic [BEHIND-1:0] behind_keyed;
-  logic [BEHIND-1:0] behind_ready;
-  logic [BEHIND-1:0] behind_go;
-  logic [BEHIND-1:0] behind_repeat;
-  logic [3:0]        behind_domain   [BEHIND];
-  logic [55:0]       behind_addr     [BEHIND];
-  logic [5:0]        behind_index    [BEHIND];
-  logic [15:0]       behind_fold     [BEHIND];
-  logic [3:0]        behind_choice   [BEHIND];
-  logic [11:0]       behind_slot     [BEHIND];   // low bits of the MAC slot number
-  logic [19:0]       behind_base_low [BEHIND];
-  logic [20:0]       behind_low_sum  [BEHIND];
-  logic [11:0]       head_slot;
-  logic [11:0]       next_slot;
-  logic [BEHIND-1:0] behind_apart;          // no line or MAC slot shared with an older WRITE
-  logic [BEHIND-1:0] behind_has_lane;
-  logic [BEHIND-1:0] head_fold_equal;       // fold equals the head's
-  logic [BEHIND-1:0] fold_equal [BEHIND];   // fold equals that of another entry
-  logic [BEHIND-1:0] queued_fold_equal;     // fold equals the queued packet's
-  logic              queued_head_equal;
-  logic [3:0]        behind_room [BEHIND];
-  logic [3:0]        behind_lanes    [BEHIND];   // lanes that hold the entry's line
-  logic [BEHIND-1:0] lane_behind_match [LANES];
-  logic              behind_issue;
-  logic              take_behind;
-  logic              promote;
-  logic              head_blocked;           // head WRITE waits for a matched lane
-  logic              head_plain;
-  logic              head_stays_plain;
-
-  // ISSUED PACKET
-  logic        issue_go;
-  logic [3:0]  issue_domain;
-  logic [55:0] issue_addr;
-  logic [5:0]  issue_index;
-  logic [20:0] issue_low_sum;
-  logic [15:0] issue_fold;
-  logic        issue_keyed;
 
   logic        error_go;
   logic        write_go;
@@ -219,7 +153,10 @@ module line_distributor
   logic        cpl_free;
 
   // LANES
-  logic [3:0]  lane_match;
+  logic [23:0] match_lines;               // lane i in bits 6i+5:6i
+  logic [23:0] opened_lines;
+  logic [3:0]  lane_opened;
+  logic [3:0]  lane_sent;
   logic [3:0]  lane_header_ready;
   logic [3:0]  lane_header_spare;
   logic [3:0]  lane_data_request;
@@ -229,10 +166,7 @@ module line_distributor
   logic [3:0]  lane_fewest;               // lanes holding the fewest headers, a cycle old
   logic [7:0]  lane_write_count [LANES];
   logic [3:0]  header_choice;
-  logic [3:0]  head_choice;
-  logic [3:0]  head_room;
   logic        head_has_lane;
-  logic [3:0]  spare_choice;
   logic [3:0]  header_issue;
   logic [1:0]  header_lane;
   logic [1:0]  header_pointer;
@@ -374,18 +308,14 @@ module line_distributor
   assign ready_next = space_next & !read_ahead;
 
   // HEAD PACKET
-  // The oldest WRITE behind the head moves up when the head leaves, else the
-  // head takes the next packet.
   assign head_load = !head_valid | head_done;
-  assign promote   = head_load & behind_valid[0];
-  assign take_head = head_load & !behind_valid[0] & next_available;
-  assign take      = take_head | take_behind;
+  assign take      = head_load & next_available;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       head_valid <= 1'b0;
     end else if (head_load) begin
-      head_valid <= behind_valid[0] | next_available;
+      head_valid <= next_available;
     end
   end
 
@@ -409,104 +339,21 @@ module line_distributor
 
   clock_gate u_head_gate (
     .clk         (clk),
-    .enable      (take_head | promote),
+    .enable      (take),
     .test_enable (scan_en),
     .gated_clk   (head_clk)
   );
 
-  // A WRITE that moves up is less than 64 packets younger than the head, so
-  // its pass follows from the wrap of the staging index.
   always_ff @(posedge head_clk) begin
-    head_opcode   <= promote ? OP_WRITE : next_opcode;
-    head_ok       <= promote | next_ok;
-    head_domain   <= promote ? behind_domain[0] : next_domain;
-    head_addr     <= promote ? behind_addr[0] : next_addr;
-    head_index    <= promote ? behind_index[0] : next_index;
-    head_pass     <= promote ? (head_pass + 10'(behind_index[0] < head_index)) : staging_pass_now;
-    head_error    <= !promote & next_error;
-    head_base_low <= promote ? behind_base_low[0] : next_base_low;
-    head_slot     <= promote ? behind_slot[0] : next_slot;
-    head_fold     <= promote ? behind_fold[0] : next_fold;
-  end
-
-  // WRITES BEHIND THE HEAD
-  // Only a stored WRITE that will not be dropped is taken behind a head WRITE
-  // that will not be dropped, so no packet of another kind is ever passed and
-  // none of these WRITEs gives a completion. Its key flag and the low bits of
-  // its MAC base are read as it is taken, which is final, since no KEY_LOAD or
-  // REG_WRITE stands ahead of it. The entries close up behind one that
-  // leaves, and the queue fills the first free one.
-  assign next_slot = slot_number(next_base_low[8:0], next_addr[11:0]);
-
-  assign head_plain         = head_valid & is_write & !request_error;
-  assign head_stays_plain   = promote | (head_plain & !head_done);
-  assign next_plain         = next_queued & (next_opcode == OP_WRITE) & next_ok & ((next_domain == 4'd0) | next_key_loaded);
-  assign follower_valid     = {1'b0, behind_valid[BEHIND-1:1]};
-  assign kept_ahead         = {behind_kept[BEHIND-2:0], 1'b1};
-  assign take_behind        = next_plain & head_stays_plain & !(&behind_kept);
-
-  assign leave_chain[0] = promote;
-
-  for (genvar entry = 0; entry < BEHIND; entry++) begin : g_close_up
-    assign leave_chain[entry+1] = leave_chain[entry] | behind_go[entry];
-    assign behind_leave[entry]  = leave_chain[entry+1];
-    assign behind_kept[entry]   = behind_leave[entry] ? follower_valid[entry+1] : behind_valid[entry];
-    assign behind_moves[entry]  = behind_leave[entry] & follower_valid[entry+1];
-    assign behind_load[entry]   = take_behind & !behind_kept[entry] & kept_ahead[entry];
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      behind_valid <= '0;
-    end else begin
-      behind_valid <= behind_kept | behind_load;
-    end
-  end
-
-  for (genvar entry = 0; entry < BEHIND; entry++) begin : g_behind
-    logic        entry_clk;
-    logic [3:0]  domain;
-    logic [55:0] addr;
-    logic [5:0]  index;
-    logic [11:0] slot;
-    logic [19:0] base_low;
-    logic [15:0] fold;
-
-    clock_gate u_entry_gate (
-      .clk         (clk),
-      .enable      (behind_load[entry] | behind_moves[entry]),
-      .test_enable (scan_en),
-      .gated_clk   (entry_clk)
-    );
-
-    if (entry + 1 < BEHIND) begin : g_moves
-      always_ff @(posedge entry_clk) begin
-        domain   <= behind_load[entry] ? next_domain : behind_domain[entry+1];
-        addr     <= behind_load[entry] ? next_addr : behind_addr[entry+1];
-        index    <= behind_load[entry] ? next_index : behind_index[entry+1];
-        slot     <= behind_load[entry] ? next_slot : behind_slot[entry+1];
-        base_low <= behind_load[entry] ? next_base_low : behind_base_low[entry+1];
-        fold     <= behind_load[entry] ? next_fold : behind_fold[entry+1];
-      end
-    end else begin : g_last
-      always_ff @(posedge entry_clk) begin
-        domain   <= next_domain;
-        addr     <= next_addr;
-        index    <= next_index;
-        slot     <= next_slot;
-        base_low <= next_base_low;
-        fold     <= next_fold;
-      end
-    end
-
-    assign behind_domain[entry]   = domain;
-    assign behind_addr[entry]     = addr;
-    assign behind_index[entry]    = index;
-    assign behind_fold[entry]     = fold;
-    assign behind_keyed[entry]    = domain != 4'd0;
-    assign behind_slot[entry]     = slot;
-    assign behind_base_low[entry] = base_low;
-    assign behind_low_sum[entry]  = {1'b0, base_low} + {1'b0, addr[22:3]};
+    head_opcode   <= next_opcode;
+    head_ok       <= next_ok;
+    head_domain   <= next_domain;
+    head_addr     <= next_addr;
+    head_index    <= next_index;
+    head_pass     <= staging_pass_now;
+    head_error    <= next_error;
+    head_base_low <= next_base_low;
+    head_fold     <= next_fold;
   end
 
   // DECODE
@@ -578,60 +425,64 @@ module line_distributor
 
   // LANE CHOICE
   // A transfer with ct_last is the last ciphertext beat of a lane's oldest
-  // unsent line. It is registered here, since the links cross from the lanes.
-  logic [3:0] lane_sent;
-
+  // unsent line, one without it the first. They are registered here, since
+  // the links cross from the lanes.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      lane_sent <= '0;
+      lane_opened <= '0;
+      lane_sent   <= '0;
     end else begin
-      lane_sent <= ct_valid & ct_last;
+      lane_opened <= ct_valid & ~ct_last;
+      lane_sent   <= ct_valid & ct_last;
     end
   end
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_tracker
     lane_tracker #(
-      .BEHIND (BEHIND)
+      .LANE (lane)
     ) u_tracker (
-      .clk           (clk),
-      .rst_n         (rst_n),
-      .scan_en       (scan_en),
-      .issue_fold    (issue_fold),
-      .issue_index   (issue_index),
-      .take_queued   (take_queued),
-      .take_bypass   (take_bypass),
-      .behind_load   (behind_load),
-      .behind_moves  (behind_moves),
-      .promote       (promote),
-      .refresh       (match_stale),
-      .compare_fold  (compare_fold),
-      .fold_repeat   (fold_repeat),
-      .behind_repeat (behind_repeat),
-      .addr_match    (lane_match[lane]),
-      .behind_match  (lane_behind_match[lane]),
-      .header_ready  (lane_header_ready[lane]),
-      .header_spare  (lane_header_spare[lane]),
-      .header_issue  (header_issue[lane]),
-      .data_request  (lane_data_request[lane]),
-      .data_index    (lane_data_index[lane]),
-      .data_grant    (data_grant[lane]),
-      .hdr_credit    (line_hdr_credit[lane]),
-      .data_credit   (line_data_credit[lane]),
-      .line_sent     (lane_sent[lane]),
-      .drained       (lane_drained[lane]),
-      .line_count    (lane_line_count[lane]),
-      .write_count   (lane_write_count[lane])
+      .clk          (clk),
+      .rst_n        (rst_n),
+      .scan_en      (scan_en),
+      .issue_fold   (head_fold),
+      .issue_index  (head_index),
+      .take_queued  (take_queued),
+      .take_bypass  (take_bypass),
+      .refresh      (match_stale),
+      .compare_fold (compare_fold),
+      .fold_repeat  (fold_repeat),
+      .match_slots  (match_lines[6*lane +: 6]),
+      .header_ready (lane_header_ready[lane]),
+      .header_spare (lane_header_spare[lane]),
+      .header_issue (header_issue[lane]),
+      .match_lines  (match_lines),
+      .opened_lines (opened_lines),
+      .opened_slots (opened_lines[6*lane +: 6]),
+      .data_request (lane_data_request[lane]),
+      .data_index   (lane_data_index[lane]),
+      .data_grant   (data_grant[lane]),
+      .hdr_credit   (line_hdr_credit[lane]),
+      .data_credit  (line_data_credit[lane]),
+      .line_opened  (lane_opened[lane]),
+      .line_sent    (lane_sent[lane]),
+      .ct_ready     (ct_ready[lane]),
+      .ct_allow     (ct_allow[lane]),
+      .drained      (lane_drained[lane]),
+      .line_count   (lane_line_count[lane]),
+      .write_count  (lane_write_count[lane])
     );
   end
 
-  // A line whose address a lane holds and has not yet sent goes to that lane,
-  // so two writes to one line reach u_mac in acceptance order. The lanes
+  // Two writes to one line may go to different lanes. The lane of the later
+  // one holds back its ciphertext beat 0 until that of the earlier one has
+  // left, so beat 0 of each reaches u_mac in acceptance order. The lanes
   // compare a 16-bit fold of the address instead of all 56 bits to save area.
-  assign next_fold   = next_addr[15:0] ^ next_addr[31:16] ^ next_addr[47:32] ^ {8'd0, next_addr[55:48]};
-  assign queued_fold = queued_addr[15:0] ^ queued_addr[31:16] ^ queued_addr[47:32] ^ {8'd0, queued_addr[55:48]};
-  assign compare_fold  = match_stale ? head_fold : queued_fold;
-  assign take_queued   = take_head & next_queued;
-  assign take_bypass   = take_head & !next_queued;
+  assign next_fold    = next_addr[15:0] ^ next_addr[31:16] ^ next_addr[47:32] ^ {8'd0, next_addr[55:48]};
+  assign queued_fold  = queued_addr[15:0] ^ queued_addr[31:16] ^ queued_addr[47:32] ^ {8'd0, queued_addr[55:48]};
+  assign compare_fold = match_stale ? head_fold : queued_fold;
+  assign fold_repeat  = write_go & (queued_fold == head_fold);
+  assign take_queued  = take & next_queued;
+  assign take_bypass  = take & !next_queued;
 
   // A packet from the port waits one cycle for its match bits, unless no
   // lane holds a line, which keeps the idle-engine latency.
@@ -643,14 +494,11 @@ module line_distributor
     end
   end
 
-  // A line that matches no lane goes to a ready lane with two free header
-  // slots, the one holding the fewest headers where it can. A keyed line that
-  // matches a lane also waits for two free slots there, so keyed lines hold
-  // at most five slots a lane whatever their addresses. The backlog between
-  // the ingress and the lanes then stays level, and the MAC partition never
-  // has more hints pending than the lines of five slots a lane. Only a
-  // domain-0 line that matches a lane takes its last slot. The counts are
-  // compared a cycle ahead, off the issue path.
+  // Every line goes to a ready lane with two free header slots, the one
+  // holding the fewest headers where it can, so a lane holds at most five
+  // headers. The backlog between the ingress and the lanes then stays level,
+  // and the MAC partition never has more hints pending than the lines of five
+  // slots a lane. The counts are compared a cycle ahead, off the issue path.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       lane_fewest <= '1;
@@ -671,95 +519,15 @@ module line_distributor
 
   assign ready_spare   = lane_header_ready & lane_header_spare;
   assign ready_fewest  = ready_spare & lane_fewest;
-  assign spare_choice  = round_robin((|ready_fewest) ? ready_fewest : ready_spare, header_pointer);
-  assign head_room     = keyed ? ready_spare : lane_header_ready;
-  assign head_choice   = (|lane_match) ? (lane_match & head_room) : spare_choice;
-  assign head_has_lane = (|lane_match) ? (|(lane_match & head_room)) : (|ready_spare);
-
-  // WRITES BEHIND THE HEAD FIRST
-  // While the head WRITE waits for a matched lane, which frees a slot within
-  // a line time, the oldest WRITE behind it that is apart from every older
-  // waiting WRITE and has a lane may issue.
-  // The fold compares and the room in a lane come from registers, so that the
-  // issue decision stays short. The compares also give each waiting packet
-  // whether the issued line has its fold.
-  assign head_blocked = head_plain & (head_state == HEAD_DECIDE) & !match_stale & (|lane_match) & !head_has_lane;
-
-  always_comb begin
-    queued_head_equal = queued_fold == head_fold;
-    for (int entry = 0; entry < BEHIND; entry++) begin
-      head_fold_equal[entry]   = behind_fold[entry] == head_fold;
-      queued_fold_equal[entry] = queued_fold == behind_fold[entry];
-      fold_equal[entry][entry] = 1'b1;
-      for (int older = 0; older < entry; older++) begin
-        fold_equal[entry][older] = behind_fold[entry] == behind_fold[older];
-        fold_equal[older][entry] = fold_equal[entry][older];
-      end
-    end
-  end
-
-  always_comb begin
-    for (int entry = 0; entry < BEHIND; entry++) begin
-      for (int lane = 0; lane < LANES; lane++) begin
-        behind_lanes[entry][lane] = lane_behind_match[lane][entry];
-      end
-      behind_room[entry]     = behind_keyed[entry] ? ready_spare : lane_header_ready;
-      behind_choice[entry]   = (|behind_lanes[entry]) ? (behind_lanes[entry] & behind_room[entry]) : spare_choice;
-      behind_has_lane[entry] = (|behind_lanes[entry]) ? (|(behind_lanes[entry] & behind_room[entry])) : (|ready_spare);
-      behind_apart[entry]    = apart(head_fold_equal[entry], behind_keyed[entry], keyed, behind_slot[entry], head_slot);
-      for (int older = 0; older < entry; older++) begin
-        behind_apart[entry] = behind_apart[entry]
-                            & apart(fold_equal[entry][older], behind_keyed[entry], behind_keyed[older],
-                                    behind_slot[entry], behind_slot[older]);
-      end
-      behind_ready[entry] = behind_valid[entry] & head_blocked & behind_apart[entry] & behind_has_lane[entry]
-                          & (!behind_keyed[entry] | hint_free);
-    end
-    for (int entry = 0; entry < BEHIND; entry++) begin
-      behind_go[entry] = behind_ready[entry];
-      for (int older = 0; older < entry; older++) begin
-        behind_go[entry] = behind_go[entry] & !behind_ready[older];
-      end
-    end
-  end
-
-  // ISSUE
-  assign behind_issue = |behind_go;
-  assign issue_go     = write_go | behind_issue;
-
-  always_comb begin
-    header_choice  = behind_issue ? '0 : head_choice;
-    issue_domain   = behind_issue ? '0 : head_domain;
-    issue_addr     = behind_issue ? '0 : head_addr;
-    issue_index    = behind_issue ? '0 : head_index;
-    issue_low_sum  = behind_issue ? '0 : head_low_sum;
-    issue_fold     = behind_issue ? '0 : head_fold;
-    for (int entry = 0; entry < BEHIND; entry++) begin
-      header_choice  = header_choice | ({4{behind_go[entry]}} & behind_choice[entry]);
-      issue_domain   = issue_domain | ({4{behind_go[entry]}} & behind_domain[entry]);
-      issue_addr     = issue_addr | ({56{behind_go[entry]}} & behind_addr[entry]);
-      issue_index    = issue_index | ({6{behind_go[entry]}} & behind_index[entry]);
-      issue_low_sum  = issue_low_sum | ({21{behind_go[entry]}} & behind_low_sum[entry]);
-      issue_fold     = issue_fold | ({16{behind_go[entry]}} & behind_fold[entry]);
-    end
-    fold_repeat = write_go & queued_head_equal;
-    for (int entry = 0; entry < BEHIND; entry++) begin
-      fold_repeat          = fold_repeat | (behind_go[entry] & queued_fold_equal[entry]);
-      behind_repeat[entry] = write_go & head_fold_equal[entry];
-      for (int other = 0; other < BEHIND; other++) begin
-        behind_repeat[entry] = behind_repeat[entry] | (behind_go[other] & fold_equal[entry][other]);
-      end
-    end
-  end
-
-  assign header_issue = {LANES{issue_go}} & header_choice;
-  assign header_lane  = lane_number(header_choice);
-  assign issue_keyed  = issue_domain != 4'd0;
+  assign header_choice = round_robin((|ready_fewest) ? ready_fewest : ready_spare, header_pointer);
+  assign head_has_lane = |ready_spare;
+  assign header_issue  = {LANES{write_go}} & header_choice;
+  assign header_lane   = lane_number(header_choice);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       header_pointer <= 2'd0;
-    end else if (issue_go) begin
+    end else if (write_go) begin
       header_pointer <= header_lane + 2'd1;
     end
   end
@@ -770,35 +538,35 @@ module line_distributor
       hash_beat_valid <= 1'b0;
       mac_beat_valid  <= 1'b0;
     end else begin
-      hash_beat_valid <= issue_go;
+      hash_beat_valid <= write_go;
       mac_beat_valid  <= hash_beat_valid;
     end
   end
 
   clock_gate u_hash_beat_gate (
     .clk         (clk),
-    .enable      (issue_go),
+    .enable      (write_go),
     .test_enable (scan_en),
     .gated_clk   (hash_beat_clk)
   );
 
   always_ff @(posedge hash_beat_clk) begin
     hash_beat_lane    <= header_lane;
-    hash_beat_domain  <= issue_domain;
-    hash_beat_keyed   <= issue_keyed;
-    hash_beat_low_sum <= issue_low_sum;
-    hash_beat_addr    <= issue_addr[55:23];
+    hash_beat_domain  <= head_domain;
+    hash_beat_keyed   <= keyed;
+    hash_beat_low_sum <= head_low_sum;
+    hash_beat_addr    <= head_addr[55:23];
   end
 
   // MAC LINE ADDRESS
   // Base in byte address bits 63:6 plus L div 8, modulo 2^64 as a byte address.
   // The 58-bit add is spread over the issue cycle and the two header beat
   // stages, about 20 bits each, because header beat 2 is the first user.
-  // Every waiting packet keeps the low 20 bits of its base and makes its own
-  // low sum, so the issue cycle only selects one. The rest of the base is
-  // read with the hash key at header beat 1. A REG_WRITE behind the line
-  // writes the base no earlier than four cycles after that, so the line
-  // still reads the base that stood when it was processed.
+  // The head keeps the low 20 bits of its base, read as it is taken, so the
+  // low sum starts from registers. The rest of the base is read with the hash
+  // key at header beat 1. A REG_WRITE behind the line writes the base no
+  // earlier than four cycles after that, so the line still reads the base
+  // that stood when it was processed.
   assign head_low_sum         = {1'b0, head_base_low} + {1'b0, head_addr[22:3]};
   assign hash_beat_middle_sum = {1'b0, beat_base_high[18:0]} + {1'b0, hash_beat_addr[18:0]} + 20'(hash_beat_low_sum[20]);
 
@@ -928,7 +696,7 @@ module line_distributor
   );
 
   // LINE LINKS
-  assign address_word  = {4'd0, issue_domain, issue_addr};
+  assign address_word  = {4'd0, head_domain, head_addr};
   assign mac_line_word = {6'd0, mac_beat_mac_line};
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_link
@@ -1071,40 +839,12 @@ module line_distributor
   end
 
   // CHECKS
-  logic [5:0]      behind_age [BEHIND];
-  logic [BEHIND:0] issues;
-
-  assign issues = {behind_go, write_go};
-
-  for (genvar entry = 0; entry < BEHIND; entry++) begin : g_behind_check
-    assign behind_age[entry] = behind_index[entry] - head_index;
-
-    always_ff @(posedge clk) begin
-      if (rst_n && checks_armed) begin
-        behind_only_a_write : assert (!behind_valid[entry] || head_plain);
-        behind_in_order : assert (!behind_valid[entry] || (behind_age[entry] != 6'd0));
-        for (int older = 0; older < entry; older++) begin
-          behind_after_older : assert (!behind_valid[entry] || (behind_valid[older] && (behind_age[entry] > behind_age[older])));
-        end
-        behind_keyed_line_leaves_a_slot : assert (!behind_go[entry] || (!behind_keyed[entry] && (|behind_lanes[entry]))
-                                                  || (|(header_choice & lane_header_spare)));
-        behind_other_line : assert (!behind_go[entry] || (behind_addr[entry] != head_addr));
-        for (int older = 0; older < entry; older++) begin
-          behind_passes_other_line : assert (!behind_go[entry] || (behind_addr[entry] != behind_addr[older]));
-        end
-      end
-    end
-  end
-
   always_ff @(posedge clk) begin
     if (rst_n && checks_armed) begin
       hint_has_room : assert (!hint_to_spare || !spare_full || hint_move);
-      keyed_line_leaves_a_slot : assert (!write_go || (!keyed && (|lane_match)) || (|(header_choice & lane_header_spare)));
+      line_leaves_a_slot : assert (!write_go || (|(header_choice & lane_header_spare)));
       key_beats_on_idle_links : assert (!key_sending || ((&lane_drained) && !low_beat_valid && !high_beat_valid));
-      one_issue : assert ((issues & (issues - 1'b1)) == '0);
-      behind_moves_up_after_write : assert (!promote || write_go);
-      base_written_after_beats : assert (!base_write || (!hash_beat_valid && !issue_go));
-      behind_taken_from_queue : assert (!take_behind || (next_queued && !match_stale && !take_head));
+      base_written_after_beats : assert (!base_write || (!hash_beat_valid && !write_go));
     end
   end
 

@@ -90,7 +90,9 @@ module write_engine
 
   // LANES TO MAC PARTITION
   logic [3:0]    ct_valid;
-  logic [3:0]    ct_ready;
+  logic [3:0]    ct_ready;              // at the lanes
+  logic [3:0]    mac_ct_ready;
+  logic [3:0]    ct_allow;
   logic [1023:0] ct_data;
   logic [3:0]    ct_last;
   logic [223:0]  ct_addr;
@@ -221,6 +223,8 @@ module write_engine
     .line_data_credit (line_data_credit),
     .ct_valid         (ct_valid),
     .ct_last          (ct_last),
+    .ct_ready         (mac_ct_ready),
+    .ct_allow         (ct_allow),
     .hint_valid       (hint_valid),
     .hint_ready       (hint_ready),
     .hint_line_addr   (hint_line_addr),
@@ -273,6 +277,10 @@ module write_engine
   );
 
   // CRYPTO LANES
+  // The distributor holds back the ready of a lane whose next beat could be
+  // beat 0 of a line that must wait for another lane.
+  assign ct_ready = mac_ct_ready & ct_allow;
+
   crypto_lane u_lane0 (
     .clk_core         (clk_core),
     .rst_n            (lane_rst_n[0]),
@@ -381,7 +389,7 @@ module write_engine
     .scan_in        (scan_in[91:64]),
     .scan_out       (scan_out[91:64]),
     .ct_valid       (ct_valid),
-    .ct_ready       (ct_ready),
+    .ct_ready       (mac_ct_ready),
     .ct_data        (ct_data),
     .ct_last        (ct_last),
     .ct_addr        (ct_addr),
