@@ -401,7 +401,11 @@ other levels and the testbench rely on:
 - Updates find their way through their hint's ticket. ``mac_line_addr`` travels with the update for
   integration checks but is not read by ``u_mac``.
 - The cache set of a MAC line is its line address modulo 64. A fill of a line is issued only after the
-  responses of the earlier writebacks of that line (it may also wait for other writebacks).
+  responses of the earlier writebacks of that line (it may also wait for other writebacks). Whether a fill
+  waits, and for which writeback, is decided when its line is allocated. Fills are not issued in allocation
+  order: the oldest fill that is allocated, not yet issued and not waiting goes next, so a fill that waits
+  for a writeback holds back no other fill. The read responses return in issue order on their one ID and are
+  matched to their fills in that order.
 - A failed writeback leaves the line clean in the cache. The AXI slave must leave memory unchanged for a
   write that gets an error response (integration rule).
 - The AXI master issues complete lines and ready writebacks only, in round robin, into a free AW register,
@@ -871,3 +875,13 @@ Changes after the freeze:
        lines of one address by the arrival of beat 0. Closed by beat 1, the writes of one domain-0 line
        followed each other every 6.99 cycles, against 5.50 now. The latency run reads 52 and 84. The top's
        own logic shrinks from 30,429 to 27,601 synthesized cells (4,504.7 to 4,169.8 um2).
+   * - A fill's wait for writebacks is decided when its line is allocated, and the oldest allocated fill that is
+       neither issued nor waiting is issued next. Each ticket entry holds its own fill, and a FIFO of issued
+       entries matches the read responses, which return in issue order
+     - With every B 96 cycles after its W beat and every R 100 cycles after its AR, 12,000 WRITEs of domains 1
+       to 4 to 4,096 lines lost 3 to 111 cycles on 11 of 12 seeds, because fills issued in allocation order
+       and the fill at the issue pointer waited for the writeback of its line with up to 14 fills behind it.
+       20 of 22 seeds now lose none; seeds 10 and 12 lose 11 and 2 cycles while a hint waits for a set whose
+       four ways all wait for updates. ``m_axi_rready`` is low with read data waiting in about 5,000 of
+       90,000 cycles, against 17,000 to 20,000. The partition grows from 47,941 to 50,514 synthesized cells
+       (13,570 to 13,989 flops), most of it the fills' age matrix.

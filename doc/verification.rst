@@ -489,19 +489,6 @@ The survivors that stay listed until a test catches them:
    * - ``tweak_unit``, ``front_prepare`` stuck at 1 in lane 3
      - a data block may start without its tweak stored
      - the runs never have a prepare without stored data in lane 3
-   * - ``lane_tracker``, bit 5 of ``~slot_leaving`` inverted in lane 2's tracker (``behind_next``)
-     - the order kept among lines waiting behind a leaving header slot of lane 2
-     - not analysed
-   * - ``mac_cache``, bit 5 of ``fill_head_q``'s next value inverted (the reset multiplexer's other input,
-       so in every cycle out of reset)
-     - the fill head's wrap bit is wrong in every other cycle, and in those cycles tail minus head reads 32
-       or more, so the registered fill-space flag is low in every other cycle whatever the table holds
-     - no port can show it by the specification's rules. The flag gates only a hint pass, so a hint that
-       would start in such a cycle starts a cycle or more later. Every hint still runs, in order, the fill
-       table holds as many lines, and the head's low five bits, which index the table, are right. Only the
-       cycle of a hint pass moves, and through it perhaps the order of merges and a victim way, which the
-       specification leaves free. The throughput run reads 7.5000 in every step on the mutant (the mutants
-       check's own run of it)
 
 The lane's own check (``signoff/crypto_lane.toml``) mutates ``u_lane0`` alone and runs the same bench around
 it. Its first run caught 29 of 30 mutants over all modules and 16 of 20 in control logic, and two more (a

@@ -5,7 +5,6 @@ module mac_cache
   parameter int ENTRIES      = 32,          // ways with pending updates
   parameter int TICKET_BITS  = 6,
   parameter int TICKET_DEPTH = 8,           // hint results per lane
-  parameter int FILLS        = 32,          // allocated lines waiting for or reading a fill
   parameter int WRITEBACKS   = 32           // ID 1 writes in flight
 ) (
   input  logic                 clk,
@@ -232,45 +231,44 @@ module mac_cache
     );
   end
 
-  // ============================================================ FILL QUEUE
-  // Allocated lines in allocation order: issue pointer for AR, head for R.
+  // ============================================================ FILL TABLE
+  // A miss keeps its fill in the ticket entry that it takes, so a fill has a
+  // place whenever its entry has. Fills issue out of allocation order, and
+  // the read responses, which return in issue order, are matched through a
+  // queue of issued entries.
 
-  localparam int FILL_BITS = $clog2(FILLS);
-
-  logic [57:0]           fill_line  [FILLS];
-  logic [1:0]            fill_way   [FILLS];
-  logic [ENTRY_BITS-1:0] fill_entry [FILLS];
-  logic [FILL_BITS:0]    fill_tail_q;
-  logic [FILL_BITS:0]    fill_issue_q;
-  logic [FILL_BITS:0]    fill_head_q;
-  logic                  fill_space;
+  logic [51:0]           fill_tag [ENTRIES];
+  logic [ENTRIES-1:0]    fill_wanted_q;               // allocated, not yet issued
+  logic [ENTRIES-1:0]    fill_wait_q;                 // behind a writeback of its line
+  logic [ENTRIES-1:0]    fill_ready;
+  logic [ENTRIES-1:0]    fill_older [ENTRIES];        // bit j of row i: entry j allocated first
+  logic [ENTRIES-1:0]    fill_allocate;
+  logic [ENTRY_BITS-1:0] fill_request_entry_q;
+  logic [ENTRY_BITS-1:0] fill_order_head;
   logic [5:0]            fill_head_set;
   logic [1:0]            fill_head_way;
   logic [ENTRY_BITS-1:0] fill_head_entry;
 
   logic                  fill_view_valid_q;
 
-  logic                  fill_space_q;
-
-  assign fill_space = fill_space_q;
-
-  // A fill response always belongs to the head, so the head needs no check
-  // against the issue pointer. The head entry is registered so that the
-  // arbiter starts from flops. It is stale for the cycle after the head moves.
+  // A fill response always belongs to the head of the issue order. The head
+  // entry is registered so that the arbiter starts from flops. It is stale
+  // for the cycle after the head moves.
   logic                  fill_locked_q;
   logic [SOURCES-1:0]    fill_same_q;
 
   always_ff @(posedge clk) begin
-    fill_locked_q <= locked_next(fill_line[fill_head_q[FILL_BITS-1:0]][5:0]);
-    fill_same_q <= same_sets(fill_line[fill_head_q[FILL_BITS-1:0]][5:0]);
-    fill_head_set <= fill_line[fill_head_q[FILL_BITS-1:0]][5:0];
-    fill_head_way <= fill_way[fill_head_q[FILL_BITS-1:0]];
-    fill_head_entry <= fill_entry[fill_head_q[FILL_BITS-1:0]];
+    fill_locked_q <= locked_next(entry_set[fill_order_head]);
+    fill_same_q <= same_sets(entry_set[fill_order_head]);
+    fill_head_set <= entry_set[fill_order_head];
+    fill_head_way <= entry_way[fill_order_head];
+    fill_head_entry <= fill_order_head;
   end
 
   // ============================================================ WRITEBACKS IN FLIGHT
   // A 14-bit fold of the line of every ID 1 write not yet answered. A fill
-  // waits while one matches, which is conservative for lines of equal fold.
+  // waits from its allocation until the youngest of them that matches is
+  // answered, which is conservative for lines of equal fold.
   // The fold takes in the high line bits, since the MAC regions of two
   // domains often differ only there, and with the low bits alone a fill of
   // one domain waited for a writeback at the same offset in another.
@@ -366,6 +364,8 @@ module mac_cache
   logic [3:0]             stage3_old_domain_q;
   logic                   stage3_old_shared_q;
   logic [ENTRY_BITS-1:0]  stage3_free_q;          // free entry, for a hint that takes one
+  logic                   stage3_wait_q;          // writeback of the missed line in flight
+  logic [WRITEBACK_BITS-1:0] stage3_wait_slot_q;  // its youngest slot
 
   // STAGE 3 OUTCOMES
   logic                   commit_hint;
@@ -656,7 +656,7 @@ module mac_cache
   end
 
   assign hint_candidate = hint_view_valid_q & ~hint_busy_q & ~hint_wait_q & ~shortcut_match
-                          & entry_free_any & fill_space & ticket_space
+                          & entry_free_any & ticket_space
                           & (~hint_may_evict | (buffer_any_free & pending_space))
                           & ~set_locked(hint_locked_q, hint_same_q) & fits(hint_pattern, reserved_q);
 
@@ -915,6 +915,30 @@ module mac_cache
   assign hint_waits = hint_hit ? failed4[hit_way] : ~victim_found;
   assign chosen_way = hint_hit ? hit_way : victim_way;
 
+  // Hint: writebacks in flight of the missed line
+  // The youngest writeback of equal fold is found for the fill. Slots below
+  // the tail's slot are the younger ones, and a slot that the head answers
+  // in this cycle is left out. A writeback of the line pushed after this
+  // cannot precede the fill, because the line stays pinned and clean until
+  // its fill is written.
+  logic [MATCH_BITS-1:0]     stage2_fold_q;
+  logic [WRITEBACKS-1:0]     stage2_matches;
+  logic [63:0]               stage2_match_order;  // youngest first
+  logic [9:0]                stage2_youngest;
+  logic                      stage2_wait;
+  logic [WRITEBACK_BITS-1:0] stage2_wait_slot;
+
+  for (genvar k = 0; k < WRITEBACKS; k++) begin : g_writeback_match
+    assign stage2_matches[k] = pending_valid_q[k] & (pending_line[k] == stage2_fold_q)
+                               & ~(writeback_done_valid & (pending_head_q[WRITEBACK_BITS-1:0] == WRITEBACK_BITS'(k)));
+    assign stage2_match_order[WRITEBACKS - 1 - k] = stage2_matches[k] & (WRITEBACK_BITS'(k) < pending_tail_q[WRITEBACK_BITS-1:0]);
+    assign stage2_match_order[2*WRITEBACKS - 1 - k] = stage2_matches[k] & (WRITEBACK_BITS'(k) >= pending_tail_q[WRITEBACK_BITS-1:0]);
+  end
+
+  assign stage2_youngest = first_of_64(stage2_match_order, '0);
+  assign stage2_wait = stage2_youngest[9];
+  assign stage2_wait_slot = WRITEBACK_BITS'(WRITEBACKS - 1) - stage2_youngest[3 +: WRITEBACK_BITS];
+
   // Walk: the line qualifies when dirty and of the FLUSH's domain or shared
   logic walk_qualifies;
 
@@ -1034,6 +1058,8 @@ module mac_cache
     stage3_old_domain_q <= entry_domain[stage2_old_way];
     stage3_old_shared_q <= entry_shared[stage2_old_way];
     stage3_free_q <= entry_free_index;
+    stage3_wait_q <= stage2_wait;
+    stage3_wait_slot_q <= stage2_wait_slot;
   end
 
   assign stage3_index = {stage3_set_q, stage3_way_q};
@@ -1084,6 +1110,7 @@ module mac_cache
   // SRAM outputs are registered before the compare
   always_ff @(posedge stage2_clock) begin
     stage2_q <= stage1_q;
+    stage2_fold_q <= line_fold({stage1_q.payload[51:0], stage1_q.set});
     tag_q <= tag_rdata;
     data_q <= data_rdata[128*stage1_q.way +: 128];
   end
@@ -1366,111 +1393,118 @@ module mac_cache
 
   assign error_domains = drop_error | writeback_error;
 
-  // ============================================================ FILL QUEUE UPDATE
+  // ============================================================ FILL TABLE UPDATE
 
-  for (genvar f = 0; f < FILLS; f++) begin : g_fill
-    logic                  fill_clock;
-    logic [57:0]           line_q;
-    logic [1:0]            way_q;
-    logic [ENTRY_BITS-1:0] entry_q;
+  logic allocate_wait;
+
+  // The youngest matching writeback may be answered in the allocation cycle itself
+  assign allocate_wait = stage3_wait_q
+                         & ~(writeback_done_valid & (pending_head_q[WRITEBACK_BITS-1:0] == stage3_wait_slot_q));
+
+  for (genvar f = 0; f < ENTRIES; f++) begin : g_fill
+    logic                      allocate_here;
+    logic                      fill_clock;
+    logic [51:0]               line_tag_q;
+    logic [WRITEBACK_BITS-1:0] wait_slot_q;
+
+    assign allocate_here = commit_hint_allocate & (stage3_free_q == ENTRY_BITS'(f));
+    assign fill_allocate[f] = allocate_here;
 
     clock_gate u_fill_gate (
       .clk         (clk),
-      .enable      (commit_hint_allocate & (fill_tail_q[FILL_BITS-1:0] == FILL_BITS'(f))),
+      .enable      (allocate_here),
       .test_enable (scan_en),
       .gated_clk   (fill_clock)
     );
 
     always_ff @(posedge fill_clock) begin
-      line_q <= {stage3_tag_q, stage3_set_q};
-      way_q <= stage3_way_q;
-      entry_q <= stage3_free_q;
+      line_tag_q <= stage3_tag_q;
+      wait_slot_q <= stage3_wait_slot_q;
     end
 
-    assign fill_line[f] = line_q;
-    assign fill_way[f] = way_q;
-    assign fill_entry[f] = entry_q;
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      fill_tail_q <= '0;
-      fill_issue_q <= '0;
-      fill_head_q <= '0;
-    end else begin
-      if (commit_hint_allocate) begin
-        fill_tail_q <= fill_tail_q + 1'b1;
-      end
-      if (fill_grant) begin
-        fill_issue_q <= fill_issue_q + 1'b1;
-      end
-      if (commit_fill) begin
-        fill_head_q <= fill_head_q + 1'b1;
+    // The wait ends at the first answer of its slot, which is the youngest
+    // match, so a later pass of the ring's head cannot block the fill again.
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        fill_wanted_q[f] <= 1'b0;
+        fill_wait_q[f] <= 1'b0;
+      end else begin
+        if (allocate_here) begin
+          fill_wanted_q[f] <= 1'b1;
+        end else if (fill_grant && fill_request_entry_q == ENTRY_BITS'(f)) begin
+          fill_wanted_q[f] <= 1'b0;
+        end
+        if (allocate_here) begin
+          fill_wait_q[f] <= allocate_wait;
+        end else if (writeback_done_valid && pending_head_q[WRITEBACK_BITS-1:0] == wait_slot_q) begin
+          fill_wait_q[f] <= 1'b0;
+        end
       end
     end
+
+    assign fill_tag[f] = line_tag_q;
+    assign fill_ready[f] = fill_wanted_q[f] & ~fill_wait_q[f];
   end
 
-  // The hint candidate reads a registered space flag, which leaves room for
-  // two entries: the allocation of the hint ahead, not yet counted in the
-  // flag, and the candidate's own.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      fill_space_q <= 1'b1;
-    end else begin
-      fill_space_q <= (fill_tail_q - fill_head_q) < (FILL_BITS + 1)'(FILLS - 1);
+  // ALLOCATION ORDER
+  // One flop per pair of entries, written at every allocation of either. It
+  // is read only while both entries hold a fill, so it needs no reset.
+  for (genvar i = 0; i < ENTRIES; i++) begin : g_age_row
+    assign fill_older[i][i] = 1'b0;
+
+    for (genvar j = i + 1; j < ENTRIES; j++) begin : g_age
+      logic first_q;                        // entry i allocated before entry j
+
+      always_ff @(posedge clk) begin
+        if (fill_allocate[j]) begin
+          first_q <= 1'b1;
+        end else if (fill_allocate[i]) begin
+          first_q <= 1'b0;
+        end
+      end
+
+      assign fill_older[j][i] = first_q;
+      assign fill_older[i][j] = ~first_q;
     end
   end
 
   // FILL ISSUE
-  // The line at the issue pointer is picked through a one-hot copy of the
-  // pointer and registered. It is then checked against the writebacks in
-  // flight and registered again as the request. Both registers are stale for
-  // the cycle after a grant, which allows one fill every three cycles.
-  logic [FILLS-1:0] issue_select_q;
-  logic [57:0]      fill_issue_line;
-  logic [57:0]      pick_line_q;
-  logic [MATCH_BITS-1:0] pick_fold_q;
-  logic             pick_valid_q;
-  logic             fill_blocked;
-  logic             fill_valid_q;
+  // The oldest fill that is neither issued nor waiting is picked as a one-hot
+  // select and registered. Its line is then registered as the request. Both
+  // registers are stale for the cycle after a grant, which allows one fill
+  // every three cycles.
+  logic [ENTRIES-1:0]    fill_pick;
+  logic [ENTRIES-1:0]    pick_select_q;
+  logic                  pick_valid_q;
+  logic [51:0]           pick_tag;
+  logic [5:0]            pick_set;
+  logic [ENTRY_BITS-1:0] pick_entry;
+  logic                  fill_valid_q;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      issue_select_q <= FILLS'(1);
-    end else if (fill_grant) begin
-      issue_select_q <= {issue_select_q[FILLS-2:0], issue_select_q[FILLS-1]};
-    end
-  end
-
-  always_comb begin
-    fill_issue_line = '0;
-    for (int f = 0; f < FILLS; f++) begin
-      fill_issue_line = fill_issue_line | (fill_line[f] & {58{issue_select_q[f]}});
-    end
+  for (genvar f = 0; f < ENTRIES; f++) begin : g_fill_pick
+    assign fill_pick[f] = fill_ready[f] & ~(|(fill_ready & fill_older[f]));
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pick_valid_q <= 1'b0;
     end else begin
-      pick_valid_q <= (fill_issue_q != fill_tail_q) & ~fill_grant;
+      pick_valid_q <= (|fill_ready) & ~fill_grant;
     end
   end
 
   always_ff @(posedge clk) begin
-    pick_line_q <= fill_issue_line;
-    pick_fold_q <= line_fold(fill_issue_line);
+    pick_select_q <= fill_pick;
   end
 
-  // A fill read waits for the answer to every earlier writeback of its line.
-  // A writeback of the line that is pushed after the check cannot precede
-  // the fill, because a line waiting for its fill is pinned.
   always_comb begin
-    fill_blocked = 1'b0;
-    for (int k = 0; k < WRITEBACKS; k++) begin
-      if (pending_valid_q[k] && pending_line[k] == pick_fold_q) begin
-        fill_blocked = 1'b1;
-      end
+    pick_tag = '0;
+    pick_set = '0;
+    pick_entry = '0;
+    for (int f = 0; f < ENTRIES; f++) begin
+      pick_tag = pick_tag | (fill_tag[f] & {52{pick_select_q[f]}});
+      pick_set = pick_set | (entry_set[f] & {6{pick_select_q[f]}});
+      pick_entry = pick_entry | (ENTRY_BITS'(f) & {ENTRY_BITS{pick_select_q[f]}});
     end
   end
 
@@ -1478,15 +1512,32 @@ module mac_cache
     if (!rst_n) begin
       fill_valid_q <= 1'b0;
     end else begin
-      fill_valid_q <= pick_valid_q & ~fill_blocked & ~fill_grant;
+      fill_valid_q <= pick_valid_q & ~fill_grant;
     end
   end
 
   always_ff @(posedge clk) begin
-    fill_address <= pick_line_q;
+    fill_address <= {pick_tag, pick_set};
+    fill_request_entry_q <= pick_entry;
   end
 
   assign fill_valid = fill_valid_q;
+
+  // ISSUE ORDER
+  small_fifo #(
+    .WIDTH (ENTRY_BITS),
+    .DEPTH (ENTRIES)
+  ) u_fill_order (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .scan_en    (scan_en),
+    .push       (fill_grant),
+    .push_data  (fill_request_entry_q),
+    .pop        (commit_fill),
+    .head_valid (),
+    .head_data  (fill_order_head),
+    .count      ()
+  );
 
   // ============================================================ WRITEBACKS IN FLIGHT UPDATE
 
@@ -1884,6 +1935,12 @@ module mac_cache
     @(posedge clk) disable iff (!rst_n || !checks_armed) (fill_valid && fill_grant) |-> pending_full_match == '0;
   endproperty
   assert property (p_fill_after_line_writebacks);
+
+  property p_fill_issued_once_ready;
+    @(posedge clk) disable iff (!rst_n || !checks_armed)
+      fill_grant |-> fill_wanted_q[fill_request_entry_q] && !fill_wait_q[fill_request_entry_q];
+  endproperty
+  assert property (p_fill_issued_once_ready);
 
   property p_one_buffer_read;
     @(posedge clk) disable iff (!rst_n || !checks_armed) !(buffer_read_now[0] && buffer_read_now[1]);
