@@ -88,7 +88,7 @@ Runs
 
 Each run is one plusargs entry ``+test=NAME`` (``+seed=N`` changes the random streams). ``+period_ns`` sets
 the period of ``clk_core``; ``clk_pt`` runs at 0.8333 ns. A watchdog ends a run at 40,000 core cycles, or at
-60,000 (backpressure), 70,000 (pending_ways), 180,000 (workload, 45,000 a seed) and 560,000 (throughput).
+60,000 (backpressure), 70,000 (pending_ways), 180,000 (workload, 45,000 a seed) and 660,000 (throughput).
 The sign-off command allows twelve runs, so steps that need a fresh engine start from a core reset inside a
 run. Such a step ends by itself when the engine stalls, with the state of the engine in the message, and the
 steps behind it still run. Runs are kept short because gate-level and mutant runs repeat them. In the bench check of
@@ -123,7 +123,7 @@ reads zero, because that means the run started from zeros.
        20 (seed N): 4,000 WRITEs of domains 1 and 2 at random to 24 lines in one window of 4,096 lines, and
        then, from one core reset, streams to sets of 1, 4, 8 and 16 lines, each set in a window of its own
        (2,000 WRITEs each). With every B 96 cycles after its W beat and every
-       R 100 cycles after its AR (seeds N and N + 2): 12,000 WRITEs of domains 1 to 4 to 4,096 lines. Prints
+       R 100 cycles after its AR (seeds N, N + 2 and N + 9): 12,000 WRITEs of domains 1 to 4 to 4,096 lines. Prints
        the cycles per line between two acceptances (the 200th and 1,000th at once, the 500th and 3,500th, the
        4,500th and 7,500th, the 200th and the 200th before the last, and the 1,000th and 11,000th) and the
        cycles lost over the same window, and fails when the worst seed of a step is over 7.5 or when a stream

@@ -1198,7 +1198,7 @@ module write_engine_tb;
   int slow_memory_seeds = 2;
   int hot_line_seeds = 1;
   int few_line_sets [4] = '{1, 4, 8, 16};
-  int bounded_memory_offsets [] = '{0, 2};        // added to the run's seed
+  int bounded_memory_offsets [] = '{0, 2, 9};     // added to the run's seed
 
   task automatic test_throughput();
     real         per_line;
