@@ -391,13 +391,23 @@ other levels and the testbench rely on:
   sent to another lane, arrives too. Each hint therefore takes a ticket of its way, and an update merges
   only when the way has served every earlier ticket (the protocol models' rules for the RTL, which are part
   of this specification).
-- Hints allocate in the acceptance order of their WRITEs. A hint that finds every way of its set pinned by
-  pending updates waits outside the set pipeline and retries after each merge. An update that finds no allocated line waits in
-  its own lane's queue and never blocks other lanes.
+- Hints of one cache set allocate in the acceptance order of their WRITEs. A hint that finds every way of its
+  set pinned by pending updates steps aside into a parking register outside the set pipeline and retries
+  after each merge or drop in its set. Hints of other sets go on meanwhile, and later hints of its set wait
+  in the hint queue. As it parks, the hint reserves a ticket entry and puts that entry with ticket 0 into
+  its lane's FIFO of hint results, so the lane's updates still take their entries in acceptance order. One
+  hint parks at a time. A second hint that must wait stays at the head of the hint queue and stops the
+  hints behind it. An update that finds no allocated line waits in its own lane's queue and never blocks
+  other lanes.
 - A fill with an error response installs nothing, and the updates waiting on it are dropped.
 - A hint for the MAC line of the last committed hint, while that entry still has pending updates and its
   fill has not failed, takes the next ticket without a pass through the set pipeline. Sequential writes so
   cost one pipeline pass per MAC line for hints, and the set pipeline keeps up with four lines per 30 cycles.
+- A hint pass in a set with a dirty way locks the set until its eviction read could end. Once the compare
+  shows that the hint hits, waits or takes a clean victim, the lock ends with the write stage, as for an
+  update, so the set takes its next operation four cycles after the hint. This matters where the MAC lines
+  of several domains share a set, because their hints alternate between the lines and most of them then
+  take a pass.
 - Updates find their way through their hint's ticket. ``mac_line_addr`` travels with the update for
   integration checks but is not read by ``u_mac``.
 - The cache set of a MAC line is its line address modulo 64. A fill of a line is issued only after the
@@ -885,3 +895,14 @@ Changes after the freeze:
        four ways all wait for updates. ``m_axi_rready`` is low with read data waiting in about 5,000 of
        90,000 cycles, against 17,000 to 20,000. The partition grows from 47,941 to 50,514 synthesized cells
        (13,570 to 13,989 flops), most of it the fills' age matrix.
+   * - A hint that finds every way of its set pinned parks in a register of its own while hints of other sets
+       go on, and a hint pass that shows a hit, a wait or a clean victim releases its set's lock at the write
+       stage
+     - The stream of 2,000 WRITEs of domains 1 and 2 to one line lost 172.0 cycles: the two domains' MAC lines
+       share a cache set, so their hints alternate and take a pass each, and a hint in a set with a dirty way
+       held the set for seven cycles, which with an update's four left no margin. With every B 96 cycles
+       after its W beat and every R 100 cycles after its AR, seeds 10 and 12 lost 11.5 and 2.0 cycles while
+       one hint waited for a full set and stopped every later hint. Both now lose none. On a scratch copy of
+       the run, one line written by three domains loses none, by four domains 1.0 cycle on one of six seeds,
+       and by five or more domains thousands of cycles, since their MAC lines then share a set of four
+       ways. The partition grows from 50,514 to 51,394 synthesized cells (13,989 to 14,062 flops).

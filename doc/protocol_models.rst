@@ -222,11 +222,15 @@ statement that updates to one MAC line merge in arrival order needs a mechanism,
 Allocation and fills
 ~~~~~~~~~~~~~~~~~~~~
 
-- Hints allocate in acceptance order. A hit takes a ticket. A miss takes an invalid way, else a way
-  with no pending update, and writes a dirty victim back on ID 1 with its domain and shared bit.
-- A hint that finds every way of its set pending waits at the head of the hint queue, outside the
-  pipeline, and retries after the next merge or drop in that set. With three MAC lines in two ways
-  this wait never deadlocks.
+- Hints of one set allocate in acceptance order. A hit takes a ticket. A miss takes an invalid way, else
+  a way with no pending update, and writes a dirty victim back on ID 1 with its domain and shared bit.
+- A hint that finds every way of its set pending leaves the pipeline and retries after the next merge or
+  drop in that set. In the models it waits at the head of the hint queue, and with three MAC lines in two
+  ways this wait never deadlocks. The RTL parks one such hint in a register of its own, so that hints of
+  other sets go on while later hints of its set wait in the queue. The parked hint reserves a ticket
+  entry and writes that entry with ticket 0 into its lane's FIFO as it parks, not when its pass writes.
+  Neither model contains the parking register, so this order of hints across sets and the early FIFO
+  write are checked by the bench only.
 - A fill read (ID 2) of a line is issued only after the B response of every writeback of that line that
   was issued before it. Without this rule memory lost a MAC (third seeded fault).
 - A fill error leaves the way allocated in a failed state with its tag and pending count. Each update

@@ -199,8 +199,9 @@ module mac_cache
   logic [ENTRY_BITS-1:0]  entry_free_index;
 
   logic [9:0]             entry_first_free;
+  logic [ENTRIES-1:0]     entry_parked;
 
-  assign entry_first_free = first_of_64({{(64 - ENTRIES){1'b0}}, ~entry_valid_q}, '0);
+  assign entry_first_free = first_of_64({{(64 - ENTRIES){1'b0}}, ~entry_valid_q & ~entry_parked}, '0);
   assign entry_free_any = entry_first_free[9];
   assign entry_free_index = entry_first_free[3 +: ENTRY_BITS];
 
@@ -591,6 +592,22 @@ module mac_cache
   logic                   hint_wait_q;
   logic                   ticket_space;
 
+  // PARKED HINT
+  // A hint from the queue that finds every way of its set pinned steps aside
+  // into one parking register, so that the hints behind it go on. It keeps
+  // its place in its lane's ticket FIFO through an entry reserved as it
+  // parks. Hints of its set stay behind it in the queue.
+  logic                   park_valid_q;
+  logic                   park_wait_q;            // no merge in its set since the last try
+  logic [63:0]            park_hint_q;
+  logic [ENTRY_BITS-1:0]  park_entry_q;
+  logic                   hint_from_park_q;       // the hint in flight is the parked one
+  logic                   parking;
+  logic                   park_done;
+  logic                   park_valid_next;
+  logic [5:0]             park_set_next;
+  logic                   park_view;
+
   // HINT VIEW
   // The head hint's set state and its match with the last hint are looked
   // up one cycle ahead, from the hint behind the head in a cycle that pops
@@ -599,7 +616,9 @@ module mac_cache
   // view is stale while a hint pass may still write the last hint's line.
   logic [63:0]            view_hint;
   logic [57:0]            view_line;
+  logic                   queue_view_valid;
   logic                   hint_view_valid_q;
+  logic                   view_park_q;
   logic                   hint_last_match_q;
   logic [5:0]             hint_set_q;
   logic [1:0]             hint_lane_q;
@@ -607,15 +626,23 @@ module mac_cache
   logic                   hint_locked_q;
   logic [SOURCES-1:0]     hint_same_q;
 
+  // The parked hint is viewed once a merge in its set may have freed a way.
+  // A queued hint of the parked hint's set is not viewed.
+  assign park_view = park_valid_q & ~park_wait_q & ~(hint_busy_q & hint_from_park_q);
+  assign queue_view_valid = (hint_pop ? hint_next_valid : (hint_head_valid & ~hint_busy_q))
+                            & ~(park_valid_next & (view_line[5:0] == park_set_next));
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       hint_view_valid_q <= 1'b0;
+      view_park_q <= 1'b0;
     end else begin
-      hint_view_valid_q <= hint_pop ? hint_next_valid : (hint_head_valid & ~hint_busy_q);
+      hint_view_valid_q <= park_view | queue_view_valid;
+      view_park_q <= park_view;
     end
   end
 
-  assign view_hint = hint_pop ? hint_next : hint_head;
+  assign view_hint = park_view ? park_hint_q : (hint_pop ? hint_next : hint_head);
   assign view_line = view_hint[57:0];
 
   always_ff @(posedge clk) begin
@@ -628,7 +655,7 @@ module mac_cache
   end
 
   assign ticket_space = int'(ticket_count[hint_lane_q]) < TICKET_DEPTH;
-  assign shortcut_match = hint_view_valid_q & ~hint_busy_q & ~hint_wait_q & last_valid_q
+  assign shortcut_match = hint_view_valid_q & ~view_park_q & ~hint_busy_q & ~hint_wait_q & last_valid_q
                           & hint_last_match_q & ~entry_failed_q[last_entry_q];
   assign shortcut = shortcut_match & ticket_space;
 
@@ -655,8 +682,9 @@ module mac_cache
     end
   end
 
-  assign hint_candidate = hint_view_valid_q & ~hint_busy_q & ~hint_wait_q & ~shortcut_match
-                          & entry_free_any & ticket_space
+  // The parked hint holds its entry and its ticket FIFO place already
+  assign hint_candidate = hint_view_valid_q & ~hint_busy_q & (view_park_q | ~hint_wait_q) & ~shortcut_match
+                          & (view_park_q | (entry_free_any & ticket_space))
                           & (~hint_may_evict | (buffer_any_free & pending_space))
                           & ~set_locked(hint_locked_q, hint_same_q) & fits(hint_pattern, reserved_q);
 
@@ -748,6 +776,11 @@ module mac_cache
 
   // Operation entering stage 0
   logic [UPDATE_BITS-1:0] granted_update;
+  logic [57:0]            issue_hint_line;
+  logic [3:0]             issue_hint_domain;
+
+  assign issue_hint_line = view_park_q ? park_hint_q[57:0] : hint_line;
+  assign issue_hint_domain = view_park_q ? park_hint_q[61:58] : hint_head_domain;
 
   assign granted_update = update_head[UPDATE_BITS*issue_lane +: UPDATE_BITS];
 
@@ -779,9 +812,9 @@ module mac_cache
     end else begin
       issue_op.kind = KIND_HINT;
       issue_op.set = hint_set_q;
-      issue_op.payload = 56'(hint_line[57:6]);
-      issue_op.domain = hint_head_domain;
-      issue_op.lane = hint_head_lane;
+      issue_op.payload = 56'(issue_hint_line[57:6]);
+      issue_op.domain = issue_hint_domain;
+      issue_op.lane = hint_lane_q;
       issue_op.may_evict = hint_may_evict;
       issue_op.buffer = buffer_pick;
     end
@@ -1155,12 +1188,23 @@ module mac_cache
     end
   end
 
+  // A hint that evicts nothing gives back its set after the write stage,
+  // like an update. Hints in a set with dirty ways mostly hit, and held for
+  // the eviction read they locked the set seven cycles instead of four.
+  logic hint_keeps_line;
+
+  assign hint_keeps_line = stage2_valid_q & (stage2_q.kind == KIND_HINT)
+                           & (hint_hit | hint_waits | ~dirty4[victim_way]);
+
   always_ff @(posedge clk) begin
     lock_set_q[1] <= issue_op.set;
     lock_last_q[1] <= issue_lock_last;
     for (int k = 2; k <= 6; k++) begin
       lock_set_q[k] <= lock_set_q[k-1];
       lock_last_q[k] <= lock_last_q[k-1];
+    end
+    if (hint_keeps_line) begin
+      lock_last_q[3] <= 3'd3;
     end
   end
 
@@ -1186,7 +1230,7 @@ module mac_cache
         hint_busy_q <= 1'b0;
       end
       // A waiting hint retries after the next merge or drop in its set
-      if (stage3_valid_q && stage3_kind_q == KIND_HINT && stage3_waits_q) begin
+      if (stage3_valid_q && stage3_kind_q == KIND_HINT && stage3_waits_q && !hint_from_park_q && !parking) begin
         hint_wait_q <= 1'b1;
         hint_wait_set_q <= stage3_set_q;
       end else if (commit_update && stage3_set_q == hint_wait_set_q) begin
@@ -1195,7 +1239,46 @@ module mac_cache
     end
   end
 
-  assign hint_pop = commit_hint | shortcut;
+  // HINT PARKING
+  assign parking = stage3_valid_q & (stage3_kind_q == KIND_HINT) & stage3_waits_q & ~hint_from_park_q & ~park_valid_q;
+  assign park_done = commit_hint & hint_from_park_q;
+  assign park_valid_next = parking | (park_valid_q & ~park_done);
+  assign park_set_next = parking ? stage3_set_q : park_hint_q[5:0];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      park_valid_q <= 1'b0;
+      park_wait_q <= 1'b0;
+      hint_from_park_q <= 1'b0;
+    end else begin
+      if (parking) begin
+        park_valid_q <= 1'b1;
+      end else if (park_done) begin
+        park_valid_q <= 1'b0;
+      end
+      if (parking || (stage3_valid_q && stage3_kind_q == KIND_HINT && stage3_waits_q && hint_from_park_q)) begin
+        park_wait_q <= 1'b1;
+      end else if (commit_update && stage3_set_q == park_hint_q[5:0]) begin
+        park_wait_q <= 1'b0;
+      end
+      if (issue_hint) begin
+        hint_from_park_q <= view_park_q;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (parking) begin
+      park_hint_q <= hint_head;
+      park_entry_q <= stage3_free_q;
+    end
+  end
+
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_entry_parked
+    assign entry_parked[e] = park_valid_q & (park_entry_q == ENTRY_BITS'(e));
+  end
+
+  assign hint_pop = (commit_hint & ~hint_from_park_q) | shortcut | parking;
 
   // ============================================================ TICKET TABLE UPDATE
 
@@ -1205,7 +1288,11 @@ module mac_cache
   logic [TICKET_BITS-1:0] issued_value;
   logic [TICKET_BITS-1:0] shortcut_ticket;
 
-  assign hint_entry = stage3_pinned_q ? stage3_entry_q : stage3_free_q;
+  logic [ENTRY_BITS-1:0]  new_entry;
+
+  // A parked hint that allocates takes the entry that it reserved
+  assign new_entry = hint_from_park_q ? park_entry_q : stage3_free_q;
+  assign hint_entry = stage3_pinned_q ? stage3_entry_q : new_entry;
   assign shortcut_ticket = entry_issued[last_entry_q];
   assign issued_write = commit_hint | shortcut;
   assign issued_entry = shortcut ? last_entry_q : hint_entry;
@@ -1225,6 +1312,7 @@ module mac_cache
     logic                   served_here;
     logic                   fill_here;
     logic                   free_here;
+    logic                   park_here;
     logic                   place_clock;
     logic                   issued_clock;
     logic                   served_clock;
@@ -1233,7 +1321,8 @@ module mac_cache
     logic [TICKET_BITS-1:0] issued_q;
     logic [TICKET_BITS-1:0] served_q;
 
-    assign new_here = commit_hint_new_entry & (stage3_free_q == ENTRY_BITS'(e));
+    assign new_here = commit_hint_new_entry & (new_entry == ENTRY_BITS'(e));
+    assign park_here = parking & (stage3_free_q == ENTRY_BITS'(e));
     assign issued_here = issued_write & (issued_entry == ENTRY_BITS'(e));
     assign served_here = new_here | (commit_update & (stage3_entry_q == ENTRY_BITS'(e)));
     assign fill_here = commit_fill & (stage3_entry_q == ENTRY_BITS'(e));
@@ -1283,10 +1372,14 @@ module mac_cache
       end
     end
 
-    // A hit on a way without an entry finds the line filled
+    // A hit on a way without an entry finds the line filled. A reserved entry
+    // holds its lane's updates until its hint has run.
     always_ff @(posedge clk) begin
       if (new_here) begin
         entry_filled_q[e] <= stage3_hit_q;
+        entry_failed_q[e] <= 1'b0;
+      end else if (park_here) begin
+        entry_filled_q[e] <= 1'b0;
         entry_failed_q[e] <= 1'b0;
       end else if (fill_here) begin
         entry_filled_q[e] <= ~stage3_error_q;
@@ -1305,7 +1398,7 @@ module mac_cache
     if (shortcut) begin
       ticket_push[hint_head_lane] = 1'b1;
     end else begin
-      ticket_push[stage3_lane_q] = commit_hint;
+      ticket_push[stage3_lane_q] = (commit_hint & ~hint_from_park_q) | parking;
     end
   end
 
@@ -1313,6 +1406,8 @@ module mac_cache
     ticket_push_data = {hint_entry, stage3_pinned_q ? stage3_issued : TICKET_BITS'(0)};
     if (shortcut) begin
       ticket_push_data = {last_entry_q, shortcut_ticket};
+    end else if (parking) begin
+      ticket_push_data = {stage3_free_q, TICKET_BITS'(0)};
     end
   end
 
@@ -1407,7 +1502,7 @@ module mac_cache
     logic [51:0]               line_tag_q;
     logic [WRITEBACK_BITS-1:0] wait_slot_q;
 
-    assign allocate_here = commit_hint_allocate & (stage3_free_q == ENTRY_BITS'(f));
+    assign allocate_here = commit_hint_allocate & (new_entry == ENTRY_BITS'(f));
     assign fill_allocate[f] = allocate_here;
 
     clock_gate u_fill_gate (
@@ -1909,6 +2004,11 @@ module mac_cache
                    && entry_set[last_entry_q] == last_line_q[5:0];
   endproperty
   assert property (p_shortcut_line_allocated);
+
+  property p_parked_hint_allocates;
+    @(posedge clk) disable iff (!rst_n || !checks_armed) park_done |-> !stage3_pinned_q;
+  endproperty
+  assert property (p_parked_hint_allocates);
 
   property p_writeback_room;
     @(posedge clk) disable iff (!rst_n || !checks_armed)
