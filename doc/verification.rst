@@ -92,13 +92,12 @@ the period of ``clk_core``; ``clk_pt`` runs at 0.8333 ns. A watchdog ends a run 
 The sign-off command allows twelve runs, so steps that need a fresh engine start from a core reset inside a
 run. Such a step ends by itself when the engine stalls, with the state of the engine in the message, and the
 steps behind it still run. Runs are kept short because gate-level and mutant runs repeat them. In the bench check of
-``signoff run signoff/write_engine.toml --only lock,design,bench,coverage,mutants -j 4`` on the present RTL
-the twelve runs take 58 s of simulation together, which is over the 40 s that the sign-off suggests. The
-throughput run takes 29 s of that, the workload 14 s and pending_ways 6.2 s. That check ran the bench
-before the workload's eight windows and the 32-entry table-full rounds. Built with the options of
-``tests/cases/ticket_gate_mutants.sh`` on the unchanged RTL, the pending_ways run of this revision ends at
-54 us, as it did with the extra WRITEs of a place sent together, and takes 4.5 s alone in that script's
-32-entry run (4.8 s before).
+``signoff run signoff/write_engine.toml --only lock,design,bench,coverage,mutants`` on commit "MAC cache: a
+hint that finds its set full parks ..." the twelve runs take 135 s of simulation together on a loaded machine,
+which is over the 40 s that the sign-off suggests. The throughput run takes 98 s of that (521 us of
+simulated time), the workload 27 s and pending_ways 7.5 s. Built with the options of
+``tests/cases/ticket_gate_mutants.sh`` on the RTL before the fill change, the pending_ways run ends at 54 us and
+takes 4.5 s alone in that script's 32-entry run.
 
 The reset_start run also takes ``+verilator+rand+reset+2``, so every register, SRAM word and bench variable
 without an initial value starts at random. The run fails if a variable that the bench leaves uninitialised
@@ -406,9 +405,9 @@ Mutants
 -------
 
 The sign-off command's mutants check on the top level, in ``signoff run signoff/write_engine.toml --only
-lock,design,bench,coverage,mutants -j 4`` on the present RTL (854 s), catches 28 of 30 mutants drawn over all
-modules and 19 of 20 in control logic, against bars of 85% and 70%. One more control mutant was set aside by
-the check as a RAM-pin case. The survivors are listed below.
+lock,design,bench,coverage,mutants`` on commit "MAC cache: a hint that finds its set full parks ..." (848 s),
+catches 29 of 30 mutants drawn over all modules and 19 of 20 in control logic, against bars of 85% and 70%.
+One more control mutant was set aside by the check as a RAM-pin case. The survivors are listed below.
 
 The check can draw the clock gate of a ticket-table entry's issued count with ``enable | test_enable``
 stuck at 1, and only one of the 32 entries is then mutated. ``tests/cases/ticket_gate_mutants.sh`` builds a
@@ -489,6 +488,13 @@ The survivors that stay listed until a test catches them:
    * - ``tweak_unit``, ``front_prepare`` stuck at 1 in lane 3
      - a data block may start without its tweak stored
      - the runs never have a prepare without stored data in lane 3
+   * - ``mac_cache``, ``stage3_valid_q && stage3_kind_q == KIND_HINT`` inverted in the condition that sets
+       ``park_wait_q``
+     - a parked hint whose retry finds its set still full does not wait for the next merge in its set and
+       retries at once, and a stale ``stage3_waits_q`` under another operation can make it wait
+     - in the bench a parked hint's retry is not seen to find its set full again, and a retry at once only
+       costs set-pipeline passes; a wait set when no merge of its set is left to come would hang, which no
+       run reaches
 
 The lane's own check (``signoff/crypto_lane.toml``) mutates ``u_lane0`` alone and runs the same bench around
 it. Its first run caught 29 of 30 mutants over all modules and 16 of 20 in control logic, and two more (a

@@ -725,3 +725,141 @@ iterations with 1,095,321 um, -178.7 ps and hold -76.3 ps. Both worst paths at g
 clock: lane 2's ``high_held_q`` at the west strip is clocked at 570.1 ps at SS against the AXI master's
 434.3 ps, and lane 2's update queue at 351.5 ps at FF against the input delay's 240.0 ps. M38 was not
 routed.
+
+Lines of one address in any lane
+--------------------------------
+
+WRITEs to a few lines ran at one lane's rate. A WRITE to a line that a lane still held went to that lane,
+and the match lasted until the lane had sent the ciphertext, so the WRITEs of one line were served at one
+line per 30 cycles and the other lanes ran dry. The throughput run now counts cycles lost against a grid of
+7.5 cycles (the least lag behind the grid among the last 200 acceptances of a window, less the least among
+the first 200), since the lanes take four lines in a pattern that repeats every 30 cycles and one gap can
+read a cycle long with nothing lost. Its new streams (seed 1, writes in 2 to 8 cycles, fills in 10 to 20,
+domains 1 and 2, 200th to 1,800th acceptance) read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lines in the set
+     - Before, cycles lost
+     - After, cycles lost
+   * - 1
+     - 4,528.5 (800 WRITEs; 30.0 cycles per line)
+     - 172.0 (2,000 WRITEs), then 0 after the MAC cache change below
+   * - 4
+     - 2,035.0
+     - 0
+   * - 8
+     - 484.5
+     - 0
+   * - 16
+     - 14.5
+     - 0
+   * - 24 (the older step, 500th to 3,500th)
+     - 0
+     - 0
+
+Every WRITE now goes to a ready lane with two free header slots, the one with the fewest headers where it
+can. A line issued to a lane records the header slots of the other lanes that hold a line of its address
+fold whose ciphertext beat 0 has not left, and the top passes ``u_mac``'s ``ct_ready`` to the lane only
+while no beat that a permit can carry is beat 0 of a line with an open record. ``u_mac``'s AXI master
+orders the lines of one address by the arrival of beat 0, so a record closes on the earlier line's beat 0.
+Closed on beat 1, the writes of one domain-0 line followed each other every 6.99 cycles (gaps of 13 cycles
+180 times); closed on beat 0, every 5.50. The passing of up to four WRITEs behind a waiting head can no
+longer fire and was taken out, and the top's own logic goes from 30,429 to 27,601 synthesized cells. With
+the gate forced open, the assertion ``beat_zero_waits_for_order`` fired and the bench's data checks failed
+on lines of one address written out of order. The message model now sends a line to either lane and lets
+its ciphertext leave only after every earlier line of its address; ``make model`` finds no error, and with
+that guard taken out it stops after 9 steps with "data lines written out of acceptance order".
+
+Fills out of allocation order
+-----------------------------
+
+With every B presented 96 cycles after its W beat and every R 100 cycles after its AR, 12,000 WRITEs of
+domains 1 to 4 to 4,096 lines lost cycles on most seeds. Fills issued in allocation order, and the fill at
+the issue pointer waited for the writeback of its own line, which had just been evicted and was hit again,
+with up to 14 fills behind it. The updates that waited for those fills then stood at the heads of all four
+lanes' update queues, the header slots stayed full and the head WRITE waited. A fill's wait is now decided
+when its line is allocated (the youngest pending writeback of its address fold), each ticket entry holds
+its own fill, an age matrix picks the oldest fill that is neither issued nor waiting, and a FIFO of issued
+entries matches the read responses. Scratch copies of the step (1,000th to 11,000th acceptance):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seeds
+     - Before, cycles lost
+     - After, cycles lost
+     - ``m_axi_rready`` low with data waiting, before and after
+   * - 1 to 6
+     - 11.0, 3.5, 111.0, 3.0, 35.5, 29.0
+     - 0 on each
+     - 17,014 to 19,915 and 4,865 to 5,566 cycles of about 90,135
+   * - 7 to 12
+     - 51.5, 0.0, 66.5, 61.5, 46.5, 39.5
+     - 0, 0, 0, 11.0, 0, 2.0
+     - the same ranges
+   * - 13 to 22
+     - not run
+     - 0 on each
+     - 4,802 to 6,408 after
+
+Only 227 of about 10,500 fills waited for a writeback on seed 12. The losses left on seeds 10 and 12 came
+from a hint that waited 65 to 82 cycles for a set whose four ways all held lines waiting for fills or
+updates (set 54 on seed 10: three misses allocated within 36 cycles). The synthesized partition grows from
+47,941 to 50,514 cells (13,570 to 13,989 flops), most of it the age matrix. The
+assertion ``p_fill_issued_once_ready`` and the bench's own check fired with the wait forced off.
+
+Hints on a shared set
+---------------------
+
+Two causes were left in ``u_mac``. Domains 1 and 2 writing one line have MAC lines in one cache set, since
+the bases lie 2^18 lines apart, so their hints alternate between two MAC lines and the shortcut for the
+last committed hint's line does not apply. A hint pass in a set with a dirty way held the set lock through
+stage 6 even when the compare showed a hit, so a line cost an update of four cycles and half a hint pass of
+seven, exactly 7.5 cycles. A hint that found its set full waited at the head of the hint queue and stopped
+every later hint. Once the compare shows a hit, a wait or a clean victim, the lock now ends at the write
+stage, and a hint that finds every way pinned parks in a register of its own, with a reserved ticket entry,
+while the hints of other sets go on. Scratch copies of the run (cycles lost, seeds as listed):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stream
+     - Before
+     - Lock change only
+     - Both changes
+   * - 1 line, 2 domains, seeds 1 to 3
+     - 84.5, 4.0, 77.0
+     - 0, 0, 0
+     - 0, 0, 0
+   * - 1 line, 3 domains, seeds 1 to 3
+     - 1,585.5, 1,688.0, 1,821.0
+     - 0, 0, 0
+     - 0, 0, 0
+   * - 1 line, 4 domains, seeds 1 to 6
+     - 2,358.0 to 2,496.5 (seeds 1 to 3)
+     - 1.0, 0, 0 (seeds 1 to 3)
+     - 1.0 on seed 1, 0 on seeds 2 to 6
+   * - 1 line, 5, 8 and 11 domains, seed 1
+     - 5,958.0, not run, 8,472.5
+     - not run
+     - 2,171.0, 5,327.5, 6,777.5
+   * - B 96 and R 100, seeds 10 and 12
+     - 11.5, 2.0
+     - 11.5, 2.0
+     - 0, 0
+   * - B 60 and R 100, seed 10; B 96 and R 80, seed 10
+     - 7.5; 5.0
+     - 7.5; 5.0
+     - 0; 0
+
+Five or more MAC lines in one set do not fit its four ways, so a line written by five or more domains whose
+MAC lines share a set keeps missing and evicting, and its stream loses cycles. Four domains on one line
+need about 7 of every 7.5 cycles of the set, and one seed of six loses a cycle. Both stay listed. The
+partition grows from 50,514 to 51,394 synthesized cells. Neither protocol model contains the parking
+register.
+
+From ``signoff run signoff/write_engine.toml --only bench`` on commit "MAC cache: a hint that finds its set
+full parks ...", the bench passes all twelve runs: every throughput step reads 7.5000 cycles per line with
+no cycle lost, the workload 7.5000, and the latency run 52 and 84.
