@@ -329,8 +329,9 @@ case item). The partitions are measured where they stand in the top bench: the f
 ``crypto_lane`` and ``u_mac`` as ``mac_partition``. The top's figures count every module of the engine.
 Assertion actions and code that parameters switch off are not counted.
 
-Each figure below comes from the coverage check of ``signoff run signoff/LEVEL.toml`` with the RTL and bench
-of this revision.
+Each figure below comes from the coverage check of ``signoff run signoff/LEVEL.toml --only
+lock,design,coverage`` (the top with bench and mutants as well) on commit "MAC cache: a hint that finds its
+set full parks ...".
 
 .. list-table::
    :header-rows: 1
@@ -340,23 +341,21 @@ of this revision.
      - Branches
      - Points excluded
    * - ``write_engine``
-     - 1,888 of 1,888 (100%)
-     - 794 of 794 (100%)
+     - 2,064 of 2,067 (99.9%)
+     - 876 of 877 (99.9%)
      - 3
    * - ``mac_partition``
-     - 901 of 901 (100%)
-     - 359 of 359 (100%)
+     - 1,005 of 1,008 (99.7%)
+     - 417 of 418 (99.8%)
      - 2
    * - ``crypto_lane``
      - 500 of 500 (100%)
      - 222 of 222 (100%)
      - 0
 
-The partitions' figures were taken before the hold check was carried through r3 of a core reset. That change
-adds a check and drives nothing new, so it cannot move them. All three were taken with the earlier set of
-runs, in which shared and transmit were runs of their own and the workload sent a fifth of its lines in
-domain 0. The present runs, with the four phases of the latency run and the revisits of the pending_ways
-run, drive everything that those did, and more, but the coverage check has not been run on them.
+The points not covered are the three lines and the branch in ``mac_cache`` where a second hint that must wait
+for its set stops at the head of the hint queue while another hint is parked. No run makes two sets full at
+once.
 
 The lane's bench instantiates the whole engine around the lanes, so it needs the model of the top's staging
 SRAM: a ``[[macro]]`` entry for ``fakeram7_64x256`` in the lane's configuration, with ``sram_64x256.sv``
