@@ -202,7 +202,8 @@ reads zero, because that means the run started from zeros.
        cached, and a stream of 300 groups, each a WRITE to a MAC line not cached whose fill takes 400 to 600
        cycles, two WRITEs to cached lines, in every other group a second WRITE to the first MAC line, from
        group 48 on two WRITEs back to back to the first MAC line of the group 48 before, and a WRITE to the
-       previous group's first cached line, then the final check. Then the table-full rounds below
+       previous group's first cached line, then the final check. Then the table-full rounds and the
+       parked-hint step below
    * - (pending_ways, table-full rounds)
      - from a core reset, 20 MAC lines in sets 12 to 31 made cached, then 16 rounds, each with ``arready``
        held low until 300 cycles after the last WRITE is taken and a FLUSH of domain 1 at its end. Round r
@@ -211,6 +212,16 @@ reads zero, because that means the run started from zeros.
        more WRITEs to other slots. Those of place r come right behind its first WRITE in rounds 0 to 11, and
        the others after the last first WRITE. The fills of place r + 16, and of place r from round 12, are
        answered 200 cycles late
+   * - (pending_ways, parked hint)
+     - from a core reset, with memory answering in 10 to 20 cycles and ``arready`` held low, a WRITE of
+       domain 1 to a MAC line of set 9 and, 60 cycles later, one to another slot of that line, then one
+       WRITE to each of three more MAC lines of set 9 and four of set 10, and one to a fifth MAC line of
+       each set. The fifth hint of set 9 parks, and that of set 10 waits at the head of the hint queue while
+       the other is parked. ``arready`` rises 25 cycles after the last WRITE is taken, and the fills of the
+       three other lines of set 9 and the first four of set 10 are answered 1,500 cycles late. The first update of the first line merges and
+       leaves its way pinned, so the parked hint retries into a full set, and the second update frees the
+       way. The fill of the parked hint's MAC line must be issued before any late fill is answered, then the
+       final check
 
 Figures
 -------
@@ -353,9 +364,10 @@ set full parks ...".
      - 222 of 222 (100%)
      - 0
 
-The points not covered are the three lines and the branch in ``mac_cache`` where a second hint that must wait
-for its set stops at the head of the hint queue while another hint is parked. No run makes two sets full at
-once.
+The points not covered there were the three lines and the branch in ``mac_cache`` where a second hint that
+must wait for its set stops at the head of the hint queue while another hint is parked. The pending_ways
+run's parked-hint step reaches them: the top's coverage check of ``--only coverage`` with that step reads
+2,067 of 2,067 lines and 877 of 877 branches (the partitions' checks were not run again).
 
 The lane's bench instantiates the whole engine around the lanes, so it needs the model of the top's staging
 SRAM: a ``[[macro]]`` entry for ``fakeram7_64x256`` in the lane's configuration, with ``sram_64x256.sv``
@@ -406,7 +418,13 @@ Mutants
 The sign-off command's mutants check on the top level, in ``signoff run signoff/write_engine.toml --only
 lock,design,bench,coverage,mutants`` on commit "MAC cache: a hint that finds its set full parks ..." (848 s),
 catches 29 of 30 mutants drawn over all modules and 19 of 20 in control logic, against bars of 85% and 70%.
-One more control mutant was set aside by the check as a RAM-pin case. The survivors are listed below.
+One more control mutant was set aside by the check as a RAM-pin case. Its control survivor, the term
+``stage3_valid_q && stage3_kind_q == KIND_HINT`` inverted in the condition that sets ``park_wait_q``, lost
+the merge that frees a parked hint's set, and the parked hint then waited for unrelated fills. The
+pending_ways run's parked-hint step was added for it: on a copy of the RTL with that mutation the run fails
+with "parked hint: no fill of 0000004002804240 in 1525 cycles after ARREADY rose" on seeds 1 to 9, where it
+passed before the step, and the unchanged RTL passes the step on the same seeds. The mutants check has not
+been run again since. The other survivor is listed below.
 
 The check can draw the clock gate of a ticket-table entry's issued count with ``enable | test_enable``
 stuck at 1, and only one of the 32 entries is then mutated. ``tests/cases/ticket_gate_mutants.sh`` builds a
@@ -487,13 +505,6 @@ The survivors that stay listed until a test catches them:
    * - ``tweak_unit``, ``front_prepare`` stuck at 1 in lane 3
      - a data block may start without its tweak stored
      - the runs never have a prepare without stored data in lane 3
-   * - ``mac_cache``, ``stage3_valid_q && stage3_kind_q == KIND_HINT`` inverted in the condition that sets
-       ``park_wait_q``
-     - a parked hint whose retry finds its set still full does not wait for the next merge in its set and
-       retries at once, and a stale ``stage3_waits_q`` under another operation can make it wait
-     - in the bench a parked hint's retry is not seen to find its set full again, and a retry at once only
-       costs set-pipeline passes; a wait set when no merge of its set is left to come would hang, which no
-       run reaches
 
 The lane's own check (``signoff/crypto_lane.toml``) mutates ``u_lane0`` alone and runs the same bench around
 it. Its first run caught 29 of 30 mutants over all modules and 16 of 20 in control logic, and two more (a

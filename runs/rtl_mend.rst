@@ -863,3 +863,35 @@ register.
 From ``signoff run signoff/write_engine.toml --only bench`` on commit "MAC cache: a hint that finds its set
 full parks ...", the bench passes all twelve runs: every throughput step reads 7.5000 cycles per line with
 no cycle lost, the workload 7.5000, and the latency run 52 and 84.
+
+Run M38's detailed route
+------------------------
+
+M38's global route (the committed flow before the RTL changes above, whose MAC netlist they change) was
+routed on six threads in a folder of its own, to see whether the router converges on the present floorplan.
+Its first three passes took about an hour each at 26 to 28 GB, and the route was stopped after the third:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Violations
+     - Shorts (M2, M3, M4)
+     - End-of-line keep-out (M2, M3, M4)
+   * - 0
+     - 87,306
+     - 9,389, 7,150, 4,672
+     - 15,321, 7,563, 8,829
+   * - 1
+     - 52,938
+     - 4,455, 5,114, 3,489
+     - 6,627, 5,356, 7,929
+   * - 2
+     - 50,400
+     - 4,066, 4,889, 3,287
+     - 5,959, 4,848, 7,926
+
+M36's first pass had left 135,502. The markers fall as M19's did on the RTL before the mend (67,981, 38,232,
+36,878, 22,419, 19,522 and 17,564 in six passes), and the third pass gained 5%. The route's wire is 950,968 um
+against the global route's 1,095,321 um. Where the markers lie was not read. The partition's routing row stays
+open with M18's 13,102 markers as its best figure.

@@ -576,6 +576,7 @@ module write_engine_tb;
   int     data_beats = 0;
   longint data_beat_cycle [$];
   longint write_accept_cycle [$];
+  int     fill_answers = 0;
 
   // WRITE PAIRING
   function automatic void pair_write(input transfer_t transfer, input logic [511:0] data);
@@ -732,6 +733,7 @@ module write_engine_tb;
         r_open[m_axi_arid].push_back(transfer);
       end
       if (m_axi_rvalid && m_axi_rready) begin
+        fill_answers++;
         if (r_open[m_axi_rid].size() == 0) begin
           fail($sformatf("R response for ID %0d with nothing outstanding", m_axi_rid));
         end else begin
@@ -1427,6 +1429,9 @@ module write_engine_tb;
 
     table_full_rounds();
     finish_test();
+
+    parked_hint_round();
+    finish_test();
   endtask
 
   // TICKET TABLE FULL
@@ -1483,6 +1488,74 @@ module write_engine_tb;
       wait_done(4000);
       memory.read_extra_latency.delete();
     end
+  endtask
+
+  // PARKED HINT
+  // Sets 9 and 10 each take four MAC lines with their fills held, and then a fifth. The hint of set 9 parks,
+  // and that of set 10 waits at the head of the hint queue, which stops every later hint. When ARREADY rises
+  // only the first line of set 9 is answered at once. It has two WRITEs 60 cycles apart, so its first merge
+  // leaves the way pinned and the parked hint retries into a full set, and its second merge frees the way.
+  // No other merge reaches the set before the late fills are answered, so the parked line's fill must be
+  // issued ahead of them.
+  localparam logic [55:0] PARK_LINES = 56'h30_0000;
+  localparam int          PARK_SET = 9;
+  localparam int          PARK_LATE = 1500;
+
+  function automatic logic [55:0] park_line(input int set, input int line, input int slot);
+    return PARK_LINES + 56'(8 * (64 * line + set) + slot);
+  endfunction
+
+  task automatic parked_hint_round();
+    logic [63:0] parked;
+    int          answers;
+    int          waited;
+    fresh_core();
+    memory.latency_min = 10;
+    memory.latency_max = 20;
+    configure(1, 0);
+    wait_done(2000);
+    for (int line = 1; line < 4; line++) begin
+      memory.read_extra_latency[mac_line_of(1, park_line(PARK_SET, line, 0))] = PARK_LATE;
+    end
+    for (int line = 0; line < 4; line++) begin
+      memory.read_extra_latency[mac_line_of(1, park_line(PARK_SET + 1, line, 0))] = PARK_LATE;
+    end
+    parked = mac_line_of(1, park_line(PARK_SET, 4, 0));
+
+    // Both sets full, one hint parked and one waiting
+    // The WRITEs that pin the other ways are taken after the first line's second WRITE, so in every lane
+    // their updates, which wait for late fills, queue behind its update.
+    memory.fill_hold = 1'b1;
+    send_write(1, park_line(PARK_SET, 0, 0));
+    wait_sent(200);
+    wait_cycles(60);
+    send_write(1, park_line(PARK_SET, 0, 1));
+    for (int line = 1; line < 4; line++) send_write(1, park_line(PARK_SET, line, 0));
+    for (int line = 0; line < 4; line++) send_write(1, park_line(PARK_SET + 1, line, 0));
+    send_write(1, park_line(PARK_SET, 4, 0));
+    send_write(1, park_line(PARK_SET + 1, 4, 0));
+    wait_sent(200);
+
+    // The first merge and the retry must fall between the parking and the arrival of the second update,
+    // about 85 cycles after its WRITE.
+    wait_cycles(25);
+
+    // Parked fill ahead of the late ones
+    answers = fill_answers;
+    memory.fill_hold = 1'b0;
+    waited = 0;
+    while (!(m_axi_arvalid && m_axi_araddr == parked) && fill_answers <= answers + 1 && waited < 2 * PARK_LATE) begin
+      @(negedge clk_core);
+      waited++;
+    end
+    if (m_axi_arvalid && m_axi_araddr == parked) begin
+      $display("parked hint: fill of %h issued %0d cycles after ARREADY rose", parked, waited);
+    end else begin
+      fail($sformatf("parked hint: no fill of %h in %0d cycles after ARREADY rose, %0d late fills answered", parked,
+                     waited, fill_answers - answers - 1));
+    end
+    wait_done(4000);
+    memory.read_extra_latency.delete();
   endtask
 
   task automatic test_latency();
