@@ -367,7 +367,8 @@ set full parks ...".
 The points not covered there were the three lines and the branch in ``mac_cache`` where a second hint that
 must wait for its set stops at the head of the hint queue while another hint is parked. The pending_ways
 run's parked-hint step reaches them: the top's coverage check of ``--only coverage`` with that step reads
-2,067 of 2,067 lines and 877 of 877 branches (the partitions' checks were not run again).
+2,067 of 2,067 lines and 877 of 877 branches, and the MAC partition's 1,008 of 1,008 and 418 of 418. The
+lane's check was not run again.
 
 The lane's bench instantiates the whole engine around the lanes, so it needs the model of the top's staging
 SRAM: a ``[[macro]]`` entry for ``fakeram7_64x256`` in the lane's configuration, with ``sram_64x256.sv``
