@@ -1128,6 +1128,66 @@ threads a tool.
      - 12,616.8
      - 63.2%
      - `rtl_mend`_
+   * - M38 route
+     - mac_partition
+     - M38's global route, detailed route stopped after three passes (87,306, 52,938 and 50,400 violations)
+     - -
+     - -
+     - -
+     - 0
+     - 50,400
+     - 84,892
+     - 12,616.8
+     - 63.2%
+     - `rtl_mend`_
+   * - M40
+     - mac_partition
+     - present RTL (51,394 synthesized cells), committed flow: placement
+     - 0.0
+     - 0.0
+     - +17.4
+     - -
+     - -
+     - 72,079
+     - 11,259.6
+     - 56.4%
+     - `rtl_mend`_
+   * - M40 tree
+     - mac_partition
+     - tree; hold repair stopped at its buffer cap (11,443 buffers)
+     - -90.6
+     - -14,448.0
+     - -23.6
+     - -
+     - -
+     - 89,605
+     - 13,189.0
+     - 66.1%
+     - `rtl_mend`_
+   * - M40 grt
+     - mac_partition
+     - global route, converged after 11 extra iterations, 1,213,636 um
+     - -169.2
+     - -57,988.2
+     - -121.1
+     - 0
+     - -
+     - 89,605
+     - 13,189.0
+     - 66.1%
+     - `rtl_mend`_
+   * - T29
+     - write_engine
+     - present RTL against the placed views of the lane and M40: placement (clk_pt +3.6 ps)
+     - +0.3
+     - 0.0
+     - +22.6
+     - -
+     - -
+     - 45,000
+     - 6,960.5
+     - 13.6%
+     - `rtl_mend`_
 
 .. _lane_pipelining: lane_pipelining.rst
 .. _first_placement: first_placement.rst

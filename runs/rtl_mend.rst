@@ -895,3 +895,61 @@ M36's first pass had left 135,502. The markers fall as M19's did on the RTL befo
 36,878, 22,419, 19,522 and 17,564 in six passes), and the third pass gained 5%. The route's wire is 950,968 um
 against the global route's 1,095,321 um. Where the markers lie was not read. The partition's routing row stays
 open with M18's 13,102 markers as its best figure.
+
+Run M40: the present RTL through the global route
+-------------------------------------------------
+
+Run M40 is the committed flow at commit "MAC cache: a hint that finds its set full parks ..." from synthesis
+through the global route (four threads for the placement, six for the rest). The partition synthesizes to
+51,394 cells (14,062 flops) against 47,936, and its outline stays held to the die area goal: 224.48 um wide,
+57.4% at the floorplan, where the 52% target would need 266.81 um. On its placement database the ``size``,
+``equiv`` and ``rtl`` checks pass (``--only size,equiv,rtl`` on a copy of the configuration that names
+``3_place.odb``; one of 43,761 compare points, ``hint_last_match_q``, rests on 20,000 random cycles).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup (TNS)
+     - Hold
+     - Cells, utilization
+     - Notes
+   * - placement
+     - 0.0 ps (0.0 ps)
+     - +17.4 ps
+     - 72,079, 56.4%
+     - M38: -48.4 ps
+   * - tree
+     - -90.6 ps (-14,448.0 ps)
+     - -23.6 ps
+     - 89,605, 66.1%
+     - the hold repair began at -73.5 ps (TNS -83,929.1 ps) and stopped at its buffer cap after 11,443
+       buffers (+4.3% area); M38: -72.8 ps, hold -20.4 ps, 84,892 cells
+   * - global route
+     - -169.2 ps (-57,988.2 ps)
+     - -121.1 ps
+     - 89,605, 66.1%
+     - converged after 11 extra iterations with no overflow, 1,213,636 um (M38: 1,095,321 um), 1,841 slew
+       violations
+
+After the tree the worst paths are link inputs into lane 2's beat register, each with two hold buffers,
+whose clock arrives at 385.7 ps against the 446.5 ps that the input delay counts from. At global route the
+worst setup path again starts at lane 2's line buffer, clocked at 591.0 ps, and ends at ``m_axi_awaddr`` of the AXI master, clocked at 407.5 ps,
+and the worst hold path runs from lane 2's update queue to its update candidate at FF. These are M38's two
+faults, and more cells make them worse. M40 was started into the detailed route; it is not recorded here.
+
+.. image:: images/mac_partition_place_m40.png
+   :width: 360
+
+Run T29: the top placed against the present partitions
+------------------------------------------------------
+
+Run T29 is the committed flow of the top at the same commit through placement, against the placed views
+of the lane (placed again, since the outline's inputs changed, and at L20's +5.7 ps) and of M40
+(``ABSTRACT_STAGE=place``). The top's own logic synthesizes to 27,601 cells against 30,429. Its placement
+reads +0.3 ps on ``clk_core`` and +3.6 ps on ``clk_pt``, hold +22.6 ps, with 45,000 cells at 13.6% (T28:
+-35.7 ps, -20.8 ps, 49,223 cells). Its tree needs the partitions' finished views, which the MAC partition
+lacks.
+
+.. image:: images/write_engine_place_t29.png
+   :width: 360

@@ -10,69 +10,62 @@ and the MAC partition `mac_partition`, with 15 SRAMs.
 
 <img src="runs/images/write_engine_route_t27.png" alt="write_engine routed (T27): four lanes at the corners, u_mac under the distributor" width="360">
 
-The design is **not signed off**. The RTL was mended after most of the layouts below were made (merges from
-"Merge the FLUSH count mend ..." to "Merge the fill fold ...", and the MAC cache commits "MAC cache: a fill
-takes its line into a register ..." and "MAC cache: 32 ticket entries ..."). Of the present RTL, the lane is
-routed and signed off, and the MAC partition and the top are not:
+The design is **not signed off**. The RTL was changed after most of the layouts below were made, by the
+merges from "Merge the FLUSH count mend ..." to "Merge the fill fold ...", the MAC cache commits "MAC
+cache: a fill takes its line into a register ..." and "MAC cache: 32 ticket entries ...", and the commits
+from "Distributor: a WRITE goes to any ready lane ..." to "MAC cache: a hint that finds its set full parks
+...". Of the present RTL, the lane is routed and signed off, and the MAC partition and the top are not:
 
-- Five RTL changes, each with a testbench step that failed before it: W no longer waits for the AW handshake
-  (a slave that raises AWREADY only after WVALID hung the engine); lines of one address leave `u_mac`'s line
-  buffers in arrival order (a later WRITE's data could reach memory first); every queued FLUSH keeps a passed
-  bit per lane (a FLUSH overtaken by more than 127 writes of one lane never completed); AW and W overlap with
-  one issue every two cycles, the lane match ends once the lane has sent the ciphertext and new lines go to
-  the emptiest lane (scattered lines from 9.0 to 9.3 cycles per line to 7.50); fills wait only for
-  writebacks of their own line's address fold (keyed workload from 8.90 to 7.48). `runs/rtl_mend.rst`
-  has the runs.
-- The distributor now lets one of the next four WRITEs leave ahead of a head WRITE that waits for the lane
-  holding its line, if it shares no line and no MAC slot with a WRITE ahead of it (24 hot lines from 7.58 to
-  7.50 cycles per line). Each waiting WRITE keeps only the low 20 bits of its MAC base for the slot
-  compare, and the drop decision is registered as a packet is taken, which keeps those compares out of the
-  cycle that takes a packet.
-- The MAC cache carries a line every 7.5 cycles with memory answering in 20 to 100 cycles: a fill takes its
-  line into a register at issue, which frees the AXI read response register, the fill, writeback and ticket
-  tables hold 32 entries, a hint can issue in the cycle after the one ahead of it commits, and hints and
-  updates take turns in the arbiter. Keyed WRITEs on 4,096 lines and on random lines with B 20 to 96 and R
-  20 to 100 cycles after their requests ran at 7.55 to 7.90 cycles per line in the steady state and now
-  run at 7.5000 (throughput run, seeds 1 and 2). The workload's figure is now read in the steady state
-  (2,000 lines from the 1,000th data write, the mean of eight windows over one period of the lanes' data
-  write pattern): 7.5000 on seeds 1 to 4, where the old RTL reads 7.5636 to 7.6085. The MAC partition grows
-  to 48,141 synthesized cells (47,936 since every register bit is kept). The testbench's twelve runs pass, and take 58 to 68 s together in the sign-off runs, over the 40 s that the sign-off suggests. The ticket-table
-  gate mutants script (`tests/cases/ticket_gate_mutants.sh`) catches all 32 entries.
+- Eight RTL changes, each with a testbench step that failed before it: W no longer waits for the AW
+  handshake (a slave that raises AWREADY only after WVALID hung the engine); lines of one address reach
+  memory in acceptance order (a later WRITE's data could reach memory first); every queued FLUSH keeps a
+  passed bit per lane (a FLUSH overtaken by more than 127 writes of one lane never completed); AW and W
+  overlap with one issue every two cycles and new lines go to the emptiest lane (scattered lines from 9.0
+  to 9.3 cycles per line to 7.50); fills wait only for writebacks of their own line's address fold (keyed
+  workload from 8.90 to 7.48); the MAC cache carries a line every 7.5 cycles with memory answering in 20 to
+  100 cycles (7.55 to 7.90 cycles per line to 7.5000); WRITEs of one line may go to any lane (streams to 1,
+  4, 8 and 16 lines lost 4,528.5, 2,035.0, 484.5 and 14.5 cycles and now lose none); fills issue oldest
+  ready first and a hint that finds its set full parks while hints of other sets go on (with every B at 96
+  cycles and R at 100, up to 111 cycles lost, now none). `runs/rtl_mend.rst` has the runs.
+- A line issued to a lane records the other lanes' header slots that hold an unsent line of its address
+  fold, and the top passes `u_mac`'s `ct_ready` to a lane only while its next beat cannot be beat 0 of a
+  line that must wait, so beat 0 of the lines of one address reaches `u_mac` in acceptance order, where the
+  AXI master issues them in that order. The WRITEs that could pass a head waiting for its lane are gone,
+  since no head waits for one lane, and the top's own logic shrinks from 30,429 to 27,601 synthesized
+  cells. The MAC partition grows to 51,394 synthesized cells (14,062 flops), most of it the fills' age
+  matrix.
+- The testbench's twelve runs pass (16 of 16 items), and take about 135 s together on a loaded machine,
+  over the 40 s that the sign-off suggests. The throughput run counts cycles lost against a 7.5-cycle grid,
+  and every step loses none. Coverage is 100% of lines and branches at every level, and
+  the mutants check catches 29 of 30 and 19 of 20; its control survivor got a step that catches it. One
+  line written by five or more keyed domains whose MAC lines share a cache set still loses cycles, since
+  five MAC lines do not fit a set's four ways, and neither protocol model contains the parked hint; both
+  are listed in `signoff/pending`.
 - The lane's RTL did not change, and the lane keeps L17's outline (160.00 x 123.12 um). Run L20, the
   committed flow from synthesis on six threads, repeats L16's placement and L17's tree and routes clean
-  in seven passes; its whole sign-off run on the present RTL ends in SIGNOFF PASS with 28 checks (setup
-  +10.8 ps, hold +1.5 ps, figures recorded), and its layout picture is byte for byte L17's. The flow
-  had stopped repeating L17 (L19) because an incremental placement with more than 10% more wire was put
-  back, which left the lane's repair buffers on its SRAMs; the lane now keeps it, and every level pins
-  its stages' thread counts. The own checks on L20's final database pass (floorplan and design targets,
-  scan shift through 7,511 flops, clock tree pins at most 49.2 ps at SS). `make eco-revb-crypto_lane` on
-  L20 made LBM's first-round changes (124 cells added, 748 resized) and route passes (10,997 and 1,282
-  violations) but was stopped in its first round, so the lane's revision B of the present RTL has no
-  sign-off run; LBM, from L17, is the record below.
-- The MAC partition of the present RTL is placed and its tree is built (run M36); its route is not finished. Its
-  placement ends at -37.6 ps against the -50 ps mark (TNS -59.6 ps, hold +17.6 ps, 68,806 cells at 54.1%).
-  The incremental placement after the placement's repair now spreads the cells to 0.10 overflow: it used
-  to keep the global placement's 0.33, which packed the cells under the lanes' pins at up to 97% and left
-  M33's tree 2,436 gcell edges short at global route. The tree stage copies every clock gate of more than
-  16 registers except the capture gates (the big gates were clocked up to 200 ps before the registers'
-  mean) and repairs setup again, without buffer removal, which had stalled it: M36 reads -33.3 ps after
-  that repair, and -108.6 ps at the stage's end, since the hold repair then took the link inputs' setup
-  from about 0 to -108.6 ps (hold -12.7 ps, 85,698 cells at 63.5%); a guard on setup in that repair
-  changed nothing (M37). Its global route converges with no overflow, but nets in the north-east corner
-  take long detours, and setup reads -343.2 ps and hold -200.0 ps on its guides; its first detailed-route
-  pass left 135,502 violations and the route was stopped. The placement now holds the north corners at
-  half density: on M36's netlist (probe P2) the tree reads -72.8 ps (TNS -9,347.9 ps against -33,260.7
-  ps) and the global route -178.7 ps and hold -76.3 ps with 8% less wire. Run M38, the committed flow
-  from the floorplan through the global route, repeats those figures exactly; it is not routed. Synthesis keeps every register bit as its own flop (47,936 cells), since
-  merged bits left 2,865 registers unproved in the `rtl` check, which now passes with `equiv` and `size` on
-  the partition's floorplan database. The partition has 28 scan chains of at most 487 flops (24 of up to
-  567 before, over the plan's 500), and the top's own `clk_core` flops 16. `runs/rtl_mend.rst` has the
-  runs.
-- The top was placed against the placed views of L20 and M29 (T28: -35.7 ps on `clk_core`, -20.8 ps on
-  `clk_pt`, 49,223 cells), before the scan ports moved; its tree needs the partitions' finished views,
-  which the MAC partition lacks.
+  in seven passes; its whole sign-off run ends in SIGNOFF PASS with 28 checks (setup +10.8 ps, hold +1.5
+  ps, figures recorded), and its layout picture is byte for byte L17's. The own checks on L20's final
+  database pass (floorplan and design targets, scan shift through 7,511 flops, clock tree pins at most
+  49.2 ps at SS). `make eco-revb-crypto_lane` on L20 made LBM's first-round changes (124 cells added, 748
+  resized) and route passes (10,997 and 1,282 violations) but was stopped in its first round, so the
+  lane's revision B of the present RTL has no sign-off run; LBM, from L17, is the record below.
+- The MAC partition of the present RTL is placed, its tree is built and its global route converges (run
+  M40); it is not routed. Its outline is held to the die area goal (224.48 um wide, 57.4% at the
+  floorplan against the 52% target, which would take 266.81 um). The placement meets setup (0.0 ps, hold
+  +17.4 ps, 72,079 cells at 56.4%); the tree reads -90.6 ps (TNS -14,448.0 ps) and hold -23.6 ps with
+  89,605 cells at 66.1%, its worst paths the link inputs, on which the hold repair put two buffers each
+  (lane 2's beat register is clocked 61 ps before the input delay's reference); its global route converges with no overflow (1,213,636 um) but reads setup -169.2 ps and hold
+  -121.1 ps: lane 2's line buffer is clocked at 591.0 ps at SS against the AXI master's 407.5 ps, and
+  lane 2's update queue early at FF, which M38, on the netlist before the last changes, showed too. The previous
+  netlist's global route (M38) was routed for three passes (87,306, 52,938 and 50,400 violations, an
+  hour each) and stopped, so the router does not converge on this floorplan in a working session. `rtl`,
+  `equiv` and `size` pass on M40's placement database. The partition has 28 scan chains of at most 487 flops, and the top's
+  own `clk_core` flops 16.
+- The top is placed against the placed views of the lane and M40 (T29: +0.3 ps on `clk_core`, +3.6 ps on
+  `clk_pt`, hold +22.6 ps, 45,000 cells); its tree needs the partitions' finished views, which the MAC
+  partition lacks.
 - The figures below for the MAC partition and the top are of the layouts of the RTL at commit "Documents:
-  ingress rate while neither store is full ...", the last before the mend.
+  ingress rate while neither store is full ...", the last before the first mend.
 
 Every level of that RTL was routed to GDS; the lane was signed off in both revisions, and the MAC partition
 and the top are open:
@@ -135,23 +128,23 @@ behind every figure in `runs/`.
 ## Targets and results
 
 Simulation figures of the present RTL come from `signoff run signoff/write_engine.toml --only
-lock,design,bench,coverage,mutants` at commit "MAC cache: 32 ticket entries ..." and from `--only bench` with
-the workload's eight windows (the runs' own logs for the per-seed figures); figures marked L20 come from the lane's whole sign-off run of L20, on the mended RTL, and
+lock,design,bench,coverage,mutants` at commit "MAC cache: a hint that finds its set full parks ..." and from
+`--only bench,coverage` after the parked-hint step (the runs' own logs for the per-seed figures); figures marked L20 come from the lane's whole sign-off run of L20, on the mended RTL, and
 those marked L17 from L17's, on the RTL before the mend. Other layout figures are of the RTL before the
 mend. Timing is at SS (0.63 V, 100 C) with 5% OCV, with ideal clocks at placement and
 propagated clocks (hold also at FF) after the tree.
 
 | Target | Specification | Measured | Status |
 |---|---|---|---|
-| Throughput | at most 7.5 cycles per line (four lines per 30 cycles) with AXI responses within 100 cycles | keyed workload 7.5000 in the steady state (worst of seeds 1 to 4; seeds 5 to 15 outside the sign-off read 7.4995 to 7.5000, seed 16 7.5001); throughput run 7.5000 on every step: memory at 20 to 100 cycles on 4,096 lines and random lines (seeds 1 and 2), scattered lines, 24 hot lines | met on the bench's seeds; seed 16 reads 7.5001 |
+| Throughput | at most 7.5 cycles per line (four lines per 30 cycles) with AXI responses within 100 cycles | keyed workload 7.5000 in the steady state (worst of seeds 1 to 4; seeds 5 to 15 outside the sign-off read 7.4995 to 7.5000 and seed 16 7.5001, before the last three RTL changes); throughput run 7.5000 and no cycle lost on every step: memory at 20 to 100 cycles on 4,096 lines and random lines (seeds 1 and 2), B at 96 and R at 100 cycles (seeds 1, 3 and 10), scattered lines, 24 hot lines, sets of 1, 4, 8 and 16 lines | met on the bench's seeds; seed 16 read 7.5001; one line written by five or more domains whose MAC lines share a set loses cycles (scratch runs) |
 | Write latency | at most 52 cycles | 52 (latency run, worst of four phases) | met |
 | MAC latency, cache hit | at most 88 cycles | 84 (latency run, worst of four phases) | met |
-| Top testbench | every run passes | 12 of 12 runs pass. On the RTL before the mend, the lane's netlists passed from random starts (gatesim, L16) | met on RTL |
-| Mutants | 85% of 30, 70% of 20 in control | top 28 of 30, 19 of 20 (three survivors listed in the verification notes; `--only lock,design,bench,coverage,mutants` on commit "MAC cache: 32 ticket entries ..."); lane 30 of 30, 19 of 20 before the mend (L17). Own ticket table gate script: 32 of 32 entries caught | met |
-| Coverage | 90% of lines and branches at every level | 100% and 100% at every level (`--only` runs on the present RTL), three points excluded with reasons | met |
+| Top testbench | every run passes | 12 of 12 runs pass (16 of 16 items). On the RTL before the mend, the lane's netlists passed from random starts (gatesim, L16) | met on RTL |
+| Mutants | 85% of 30, 70% of 20 in control | top 29 of 30, 19 of 20 (`--only lock,design,bench,coverage,mutants` on commit "MAC cache: a hint that finds its set full parks ..."; the control survivor is caught by a step added since, the other listed in the verification notes); lane 30 of 30, 19 of 20 before the mend (L17). Own ticket table gate script: 32 of 32 entries caught on the RTL before the fill change, and 3 of 3 on the present RTL | met |
+| Coverage | 90% of lines and branches at every level | 100% and 100% at every level (`--only` runs on the present RTL; the lane's before the parked-hint step), three points excluded with reasons | met |
 | clk_core 1.0 GHz, lane | setup slack at least 0 at sign-off; -50 ps at placement | +5.7 ps placed (L20); +10.8 ps setup, +1.5 ps hold at sign-off (L20 on the mended RTL, L17 the same; L16: +11.9 ps, +0.3 ps) | met |
-| clk_core 1.0 GHz, MAC partition | as above | present RTL: -37.6 ps placed, -108.6 ps and hold -12.7 ps after the tree (M36); RTL before the MAC cache change and the mend: +0.3 ps placed (M6); floorplan J3: -0.7 ps placed, -54.2 ps and hold -45.2 ps after the tree, -123.0 ps at global route; -199.1 ps setup, -125.7 ps hold at sign-off (M19; M18 on S14: -626.9 ps, -102.0 ps) | placement mark met on the present RTL (M36); open at sign-off (`runs/mac_route.rst`, `runs/rtl_mend.rst`) |
-| clk_core and clk_pt, top | as above, clk_pt 1.2 GHz (-42 ps at placement) | +0.1 ps on clk_core placed (T23); -49.1 ps setup and -1.0 ps output setup at SS, hold met at SS and FF, at sign-off with `--only` (T27; T26: -48.5 ps, -2.5 ps; T23: -78.2 ps, -11.6 ps, hold -22.4 ps at SS and -37.1 ps at FF) | placement mark met; setup open after it (`runs/top_route.rst`) |
+| clk_core 1.0 GHz, MAC partition | as above | present RTL: 0.0 ps placed, -90.6 ps and hold -23.6 ps after the tree, -169.2 ps and hold -121.1 ps at global route (M40); before the last three RTL changes: -37.6 ps placed, -108.6 ps and hold -12.7 ps after the tree (M36); RTL before the MAC cache change and the mend: +0.3 ps placed (M6); floorplan J3: -0.7 ps placed, -54.2 ps and hold -45.2 ps after the tree, -123.0 ps at global route; -199.1 ps setup, -125.7 ps hold at sign-off (M19; M18 on S14: -626.9 ps, -102.0 ps) | placement mark met on the present RTL (M40); open at sign-off (`runs/mac_route.rst`, `runs/rtl_mend.rst`) |
+| clk_core and clk_pt, top | as above, clk_pt 1.2 GHz (-42 ps at placement) | present RTL: +0.3 ps on clk_core and +3.6 ps on clk_pt placed (T29); before the mend: +0.1 ps on clk_core placed (T23); -49.1 ps setup and -1.0 ps output setup at SS, hold met at SS and FF, at sign-off with `--only` (T27; T26: -48.5 ps, -2.5 ps; T23: -78.2 ps, -11.6 ps, hold -22.4 ps at SS and -37.1 ps at FF) | placement mark met; setup open after it (`runs/top_route.rst`) |
 | Utilization | 46% lanes, 52% MAC partition, on the final layout | lane 43.9% routed (L16); MAC 51.6% routed (M19) | met on both partitions within the floorplan check's 3 points |
 | Outline, channels, edges, layers | 2:1 die, channels at most 12 um, pin edges, M6 partitions, M7 top | floorplan check passes on the routed lane (L16), the routed MAC partition (M15) and the routed top (T19); outlines in the specification | met |
 | SLVT share | at most 28% of cells | lane 1.4% routed (L16), MAC partition 7.0% routed (M15), top 9.6% routed (T19) | met |
@@ -165,7 +158,7 @@ propagated clocks (hold also at FF) after the tree.
 | Revision B: ECO share | at most 3% of cells added, resized or moved; hold cells under 10%; SLVT at most 28% | lane 1,022 of 46,365 cells (2.20%, LBM); hold buffers 2.14% of cell area, SLVT 2.4% of cells (LBM, floorplan check on its final layout) | met on the lane |
 | Revision B: frozen and equivalent | clock tree, macros, pins, grid frozen; netlist equal to the RTL | lane: frozen, equiv and rtl pass (LBM, on L17) | met on the lane |
 | Revision B sign-off | SIGNOFF PASS at every level | lane: SIGNOFF PASS, 29 checks (LBM, whole run recorded; LB13 by rounds started one at a time: the same); MAC partition and top not run | met on the lane; open on the MAC partition and the top |
-| Size | lane 27,000, MAC 18,000, top 10,000 cells (estimates; ceilings 1.5 times twice these) | 36,276, 47,936, 20,045 synthesized (MAC partition of the present RTL, size check passes on its floorplan database; the others as first synthesized) | under the ceilings; planned sizes corrected in `doc/plan.rst` |
+| Size | lane 27,000, MAC 18,000, top 10,000 cells (estimates; ceilings 1.5 times twice these) | 36,276, 51,394, 20,045 synthesized (MAC partition of the present RTL, size check passes on M40's placement database; the others as first synthesized; the top's own logic of the present RTL synthesizes to 27,601) | under the ceilings; planned sizes corrected in `doc/plan.rst` |
 
 ## Revision B
 
