@@ -292,3 +292,37 @@ overwritten, and the outputs matched cycle for cycle. The floorplan was not.
        start at the halo's edge (Floorplan)
      - not run yet: the next MAC partition layout's floorplan log and tree-stage timing
 
+
+Lines in any lane, fill order and parked hints
+----------------------------------------------
+
+The three changes that let a line of any address go to any lane, issue fills oldest ready first and park a
+hint that finds its set full were read against the requirements and the specification by a reviewer who
+had no part in them, with the RTL. The reviewer worked through three or more WRITEs to one line across
+lanes, a packet taken from the port, a record pointing at a slot that leaves in the same cycle, unused
+permits and the ``ct_allow`` enumeration, u_mac's flow control and throttle, a writeback pushed in the
+allocation cycle, the pending ring's wrap, the age matrix, fill errors, a FLUSH and a fill error while a
+hint is parked, a second hint that must wait, and deadlock. A stress run on a copy of the bench (domains 1
+to 6 with six MAC lines in one set, memory in 2 to 120 cycles with readies dropped in 20% of cycles, three
+seeds of two rounds of 2,500 packets) passed with no assertion firing; whether a hint parked in it was not
+probed. No fault was shown. Two cases were suspected and not shown, and stay open:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Suspected case
+     - Severity
+     - Fix
+     - Covered by
+   * - The shortcut may take a ticket on the last committed hint's entry in the cycle that its fill commits
+       with an error, since it reads ``entry_failed_q`` before the flag is set; that WRITE's MAC would then
+       be dropped with MEMORY_ERROR, where a hint pass a cycle later would fetch the line again
+     - minor
+     - none yet; within the rule that a failed fill drops the updates that waited for it
+     - not run
+   * - A parked hint that is ready to retry but cannot issue (no free writeback buffer or pending space)
+       holds the hint view, so hints of other sets wait too
+     - minor (throughput only)
+     - none yet
+     - not measured
