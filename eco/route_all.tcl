@@ -6,8 +6,8 @@ read_db $build/5_eco_placed.odb
 set block [ord::get_db_block]
 
 # ROUTING SETTINGS
-set_routing_layers -signal M2-$max_route_layer -clock M4-$max_route_layer
 load_routing_settings
+set_routing_layers -signal M2-$max_route_layer -clock $clock_bottom_layer-$max_route_layer
 set_global_routing_layer_adjustment M2-$max_route_layer $layer_adjustment
 set_global_routing_layer_adjustment M2 $m2_adjustment
 dict for {layer adjustment} $layer_adjustments {

@@ -7,10 +7,10 @@ set ::clock_tree_built 1
 load_stage 4_cts {SS FF}
 
 # ROUTING LAYERS
-# Signals from M2, the clock from M4; M1 carries the rails and cell pins only.
-set_routing_layers -signal M2-$max_route_layer -clock M4-$max_route_layer
-# A level may set its own adjustments in its routing settings.
+# Signals from M2, the clock from M4 unless a level's routing settings name another layer;
+# M1 carries the rails and cell pins only. A level may set its own adjustments there too.
 load_routing_settings
+set_routing_layers -signal M2-$max_route_layer -clock $clock_bottom_layer-$max_route_layer
 set_global_routing_layer_adjustment M2-$max_route_layer $layer_adjustment
 set_global_routing_layer_adjustment M2 $m2_adjustment
 dict for {layer adjustment} $layer_adjustments {

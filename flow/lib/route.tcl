@@ -8,8 +8,8 @@ load_stage 5_grt
 # DETAILED ROUTE
 # The router's own checker runs after its last pass; every marker it leaves is reported. A
 # level may stop the router after fewer passes in its routing settings.
-set_routing_layers -signal M2-$max_route_layer -clock M4-$max_route_layer
 load_routing_settings
+set_routing_layers -signal M2-$max_route_layer -clock $clock_bottom_layer-$max_route_layer
 
 # DECAP FILL
 # Where a level's free rows are wide, decap cells take them before the router runs, so that

@@ -197,8 +197,8 @@ limit_flavour_share SL $slvt_cap
 
 # From here every change moves or adds cells, and the global router takes their nets as
 # changed.
-set_routing_layers -signal M2-$max_route_layer -clock M4-$max_route_layer
 load_routing_settings
+set_routing_layers -signal M2-$max_route_layer -clock $clock_bottom_layer-$max_route_layer
 set_global_routing_layer_adjustment M2-$max_route_layer $layer_adjustment
 set_global_routing_layer_adjustment M2 $m2_adjustment
 dict for {layer adjustment} $layer_adjustments {

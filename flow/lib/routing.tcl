@@ -8,7 +8,7 @@ proc load_routing_settings {} {
   global route_iterations global_route_iterations global_route_overflow_allowed clock_wide_rules
   global decap_fill clock_leaf_span_um repair_design_after_tree partition_blockage_layers
   global clock_max_wire_um layer_adjustments keep_repeaters_in_setup_repair hold_buffer_percent
-  global setup_repair_after_tree clock_gate_sinks
+  global setup_repair_after_tree clock_gate_sinks clock_bottom_layer
   set layer_adjustment 0.25
   set m2_adjustment 0.45
   set layer_adjustments {}
@@ -27,6 +27,7 @@ proc load_routing_settings {} {
   set keep_repeaters_in_setup_repair 0
   set hold_buffer_percent 12
   set clock_gate_sinks 0
+  set clock_bottom_layer M4
   if {[file exists flow/$level/routing.tcl]} {
     uplevel #0 [list source flow/$level/routing.tcl]
   }

@@ -14,6 +14,14 @@ set m2_adjustment 0.20
 # routed at the default rule.
 set clock_wide_rules 0
 
+# CLOCK LAYERS
+# The tree is built on M5's wire resistance (clock.tcl), but the global route of M40 took the
+# clock nets down to M4, where the signals use 57% of the tracks against M5's 29%. Lane 2's
+# line buffer then read 591.0 ps at SS against 459.5 ps after the tree, and the route -169.2
+# ps and hold -121.1 ps. With the clock on M5 and M6 the same tree read -160.2 ps (TNS
+# -42,862.0 ps against -57,988.2 ps) and hold -84.8 ps, with lane 2's line buffer at 559.6 ps.
+set clock_bottom_layer M5
+
 # CLOCK GATE COPIES
 # Gates of more than 16 registers get a copy for each group of up to 16 (flow/lib/cts.tcl). On
 # M33's placement the registers' arrivals then spread over 90 ps instead of 110 ps at SS, the
