@@ -1176,6 +1176,18 @@ threads a tool.
      - 13,189.0
      - 66.1%
      - `rtl_mend`_
+   * - M41 grt
+     - mac_partition
+     - M40's tree, global route with the clock on M5 and M6, converged, 1,208,797 um
+     - -160.2
+     - -42,862.0
+     - -84.8
+     - 0
+     - -
+     - 89,605
+     - 13,189.0
+     - 66.1%
+     - `rtl_mend`_
    * - T29
      - write_engine
      - present RTL against the placed views of the lane and M40: placement (clk_pt +3.6 ps)

@@ -953,3 +953,40 @@ lacks.
 
 .. image:: images/write_engine_place_t29.png
    :width: 360
+
+Run M41: the clock on M5 and M6
+-------------------------------
+
+The tree is estimated on M5's wire resistance, but M40's global route took the clock nets down to M4, where
+the signals use 57% of the tracks against M5's 29%, and lane 2's line buffer was clocked at 591.0 ps at SS
+at global route against 459.5 ps after the tree. A probe of the global route on M40's tree with the clock
+nets held to M5 and M6 gave the figures below, and the partition's routing settings now name M5 as the
+lowest clock layer (the global route, the detailed route, the route repair and the revision B ECO's route
+read it). Run M41, the committed flow at commit "Flow: a level may name the lowest layer of its clock nets
+...", repeats M40's tree exactly (the tree stage reruns because it reads the routing settings) and the
+probe's global route exactly:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global route
+     - M40 (clock from M4)
+     - M41 (clock from M5)
+   * - setup, TNS
+     - -169.2 ps, -57,988.2 ps
+     - -160.2 ps, -42,862.0 ps
+   * - hold
+     - -121.1 ps
+     - -84.8 ps
+   * - slew violations
+     - 1,841
+     - 1,725
+   * - wire
+     - 1,213,636 um
+     - 1,208,797 um
+   * - lane 2's ``last_q`` clock at SS
+     - 591.0 ps
+     - 559.6 ps
+
+Lane 2's line buffer is still clocked some 100 ps later than the tree's estimate, so the clock's own
+wires are not the whole cause; the route of its branch to the west strip was not read. M41 is not routed.

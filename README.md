@@ -49,14 +49,16 @@ from "Distributor: a WRITE goes to any ready lane ..." to "MAC cache: a hint tha
   49.2 ps at SS). `make eco-revb-crypto_lane` on L20 made LBM's first-round changes (124 cells added, 748
   resized) and route passes (10,997 and 1,282 violations) but was stopped in its first round, so the
   lane's revision B of the present RTL has no sign-off run; LBM, from L17, is the record below.
-- The MAC partition of the present RTL is placed, its tree is built and its global route converges (run
-  M40); it is not routed. Its outline is held to the die area goal (224.48 um wide, 57.4% at the
+- The MAC partition of the present RTL is placed, its tree is built and its global route converges (runs
+  M40 and M41); it is not routed. Its outline is held to the die area goal (224.48 um wide, 57.4% at the
   floorplan against the 52% target, which would take 266.81 um). The placement meets setup (0.0 ps, hold
   +17.4 ps, 72,079 cells at 56.4%); the tree reads -90.6 ps (TNS -14,448.0 ps) and hold -23.6 ps with
   89,605 cells at 66.1%, its worst paths the link inputs, on which the hold repair put two buffers each
   (lane 2's beat register is clocked 61 ps before the input delay's reference); its global route converges with no overflow (1,213,636 um) but reads setup -169.2 ps and hold
   -121.1 ps: lane 2's line buffer is clocked at 591.0 ps at SS against the AXI master's 407.5 ps, and
-  lane 2's update queue early at FF, which M38, on the netlist before the last changes, showed too. The previous
+  lane 2's update queue early at FF, which M38, on the netlist before the last changes, showed too. With
+  the clock nets held to M5 and M6, the layer the tree is estimated on, the same tree's global route reads
+  -160.2 ps (TNS -42,862.0 ps against -57,988.2 ps) and hold -84.8 ps (run M41, the committed flow). The previous
   netlist's global route (M38) was routed for three passes (87,306, 52,938 and 50,400 violations, an
   hour each) and stopped, so the router does not converge on this floorplan in a working session. `rtl`,
   `equiv` and `size` pass on M40's placement database. The partition has 28 scan chains of at most 487 flops, and the top's
@@ -143,7 +145,7 @@ propagated clocks (hold also at FF) after the tree.
 | Mutants | 85% of 30, 70% of 20 in control | top 29 of 30, 19 of 20 (`--only lock,design,bench,coverage,mutants` on commit "MAC cache: a hint that finds its set full parks ..."; the control survivor is caught by a step added since, the other listed in the verification notes); lane 30 of 30, 19 of 20 before the mend (L17). Own ticket table gate script: 32 of 32 entries caught on the RTL before the fill change, and 3 of 3 on the present RTL | met |
 | Coverage | 90% of lines and branches at every level | 100% and 100% at every level (`--only` runs on the present RTL; the lane's before the parked-hint step), three points excluded with reasons | met |
 | clk_core 1.0 GHz, lane | setup slack at least 0 at sign-off; -50 ps at placement | +5.7 ps placed (L20); +10.8 ps setup, +1.5 ps hold at sign-off (L20 on the mended RTL, L17 the same; L16: +11.9 ps, +0.3 ps) | met |
-| clk_core 1.0 GHz, MAC partition | as above | present RTL: 0.0 ps placed, -90.6 ps and hold -23.6 ps after the tree, -169.2 ps and hold -121.1 ps at global route (M40); before the last three RTL changes: -37.6 ps placed, -108.6 ps and hold -12.7 ps after the tree (M36); RTL before the MAC cache change and the mend: +0.3 ps placed (M6); floorplan J3: -0.7 ps placed, -54.2 ps and hold -45.2 ps after the tree, -123.0 ps at global route; -199.1 ps setup, -125.7 ps hold at sign-off (M19; M18 on S14: -626.9 ps, -102.0 ps) | placement mark met on the present RTL (M40); open at sign-off (`runs/mac_route.rst`, `runs/rtl_mend.rst`) |
+| clk_core 1.0 GHz, MAC partition | as above | present RTL: 0.0 ps placed, -90.6 ps and hold -23.6 ps after the tree, -169.2 ps and hold -121.1 ps at global route (M40), -160.2 ps and hold -84.8 ps with the clock on M5 and M6 (M41); before the last three RTL changes: -37.6 ps placed, -108.6 ps and hold -12.7 ps after the tree (M36); RTL before the MAC cache change and the mend: +0.3 ps placed (M6); floorplan J3: -0.7 ps placed, -54.2 ps and hold -45.2 ps after the tree, -123.0 ps at global route; -199.1 ps setup, -125.7 ps hold at sign-off (M19; M18 on S14: -626.9 ps, -102.0 ps) | placement mark met on the present RTL (M40); open at sign-off (`runs/mac_route.rst`, `runs/rtl_mend.rst`) |
 | clk_core and clk_pt, top | as above, clk_pt 1.2 GHz (-42 ps at placement) | present RTL: +0.3 ps on clk_core and +3.6 ps on clk_pt placed (T29); before the mend: +0.1 ps on clk_core placed (T23); -49.1 ps setup and -1.0 ps output setup at SS, hold met at SS and FF, at sign-off with `--only` (T27; T26: -48.5 ps, -2.5 ps; T23: -78.2 ps, -11.6 ps, hold -22.4 ps at SS and -37.1 ps at FF) | placement mark met; setup open after it (`runs/top_route.rst`) |
 | Utilization | 46% lanes, 52% MAC partition, on the final layout | lane 43.9% routed (L16); MAC 51.6% routed (M19) | met on both partitions within the floorplan check's 3 points |
 | Outline, channels, edges, layers | 2:1 die, channels at most 12 um, pin edges, M6 partitions, M7 top | floorplan check passes on the routed lane (L16), the routed MAC partition (M15) and the routed top (T19); outlines in the specification | met |
