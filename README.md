@@ -147,7 +147,7 @@ propagated clocks (hold also at FF) after the tree.
 | clk_core 1.0 GHz, lane | setup slack at least 0 at sign-off; -50 ps at placement | +5.7 ps placed (L20); +10.8 ps setup, +1.5 ps hold at sign-off (L20 on the mended RTL, L17 the same; L16: +11.9 ps, +0.3 ps) | met |
 | clk_core 1.0 GHz, MAC partition | as above | present RTL: 0.0 ps placed, -90.6 ps and hold -23.6 ps after the tree, -169.2 ps and hold -121.1 ps at global route (M40), -160.2 ps and hold -84.8 ps with the clock on M5 and M6 (M41); before the last three RTL changes: -37.6 ps placed, -108.6 ps and hold -12.7 ps after the tree (M36); RTL before the MAC cache change and the mend: +0.3 ps placed (M6); floorplan J3: -0.7 ps placed, -54.2 ps and hold -45.2 ps after the tree, -123.0 ps at global route; -199.1 ps setup, -125.7 ps hold at sign-off (M19; M18 on S14: -626.9 ps, -102.0 ps) | placement mark met on the present RTL (M40); open at sign-off (`runs/mac_route.rst`, `runs/rtl_mend.rst`) |
 | clk_core and clk_pt, top | as above, clk_pt 1.2 GHz (-42 ps at placement) | present RTL: +0.3 ps on clk_core and +3.6 ps on clk_pt placed (T29); before the mend: +0.1 ps on clk_core placed (T23); -49.1 ps setup and -1.0 ps output setup at SS, hold met at SS and FF, at sign-off with `--only` (T27; T26: -48.5 ps, -2.5 ps; T23: -78.2 ps, -11.6 ps, hold -22.4 ps at SS and -37.1 ps at FF) | placement mark met; setup open after it (`runs/top_route.rst`) |
-| Utilization | 46% lanes, 52% MAC partition, on the final layout | lane 43.9% routed (L16); MAC 51.6% routed (M19) | met on both partitions within the floorplan check's 3 points |
+| Utilization | 46% lanes, 52% MAC partition, on the final layout | lane 43.9% routed (L16); MAC 51.6% routed (M19); present MAC RTL 57.4% at the floorplan, whose outline is held to the die area goal (M40) | met on both partitions within the floorplan check's 3 points on the RTL before the mend; the present MAC RTL misses it, since 52% would need 266.81 um of width against the die area goal's 224.48 um |
 | Outline, channels, edges, layers | 2:1 die, channels at most 12 um, pin edges, M6 partitions, M7 top | floorplan check passes on the routed lane (L16), the routed MAC partition (M15) and the routed top (T19); outlines in the specification | met |
 | SLVT share | at most 28% of cells | lane 1.4% routed (L16), MAC partition 7.0% routed (M15), top 9.6% routed (T19) | met |
 | Max transition | 100 ps (75 ps on clock paths; 60 ps clock pins at TT) | lane: none over at SS (sign-off, L20), clock tree pins at most 49.2 ps at SS, none over 75 ps (own clock slew check, L20 and L17; L16 had 12, worst 99.7 ps); MAC partition: 1,912 pins over at SS (worst 508 ps), clock pins up to 182.1 ps at TT (M19); top: 5 pins over at SS, worst 116.2 ps, no clock pin over 60 ps at TT, no clock tree pin over 75 ps at SS (own check, worst 71.2 ps), transmit bus 61 pins over 75 ps at SS (own check, worst 95.3 ps) (T27; T26: 6 pins, worst 131.0 ps, bus 231 over 75 ps; T23: 55 pins, worst 196.1 ps) | met on the lane; missed on the MAC partition and the top |
