@@ -1188,6 +1188,18 @@ threads a tool.
      - 13,189.0
      - 66.1%
      - `rtl_mend`_
+   * - P7 grt
+     - mac_partition
+     - M41's flow with clock repeaters on wires over 50 um (tree -128.4 ps), global route, 1,212,775 um
+     - -131.8
+     - -37,630.4
+     - -41.8
+     - 0
+     - -
+     - 89,737
+     - -
+     - 66.2%
+     - `rtl_mend`_
    * - T29
      - write_engine
      - present RTL against the placed views of the lane and M40: placement (clk_pt +3.6 ps)

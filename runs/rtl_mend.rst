@@ -990,3 +990,33 @@ probe's global route exactly:
 
 Lane 2's line buffer is still clocked some 100 ps later than the tree's estimate, so the clock's own
 wires are not the whole cause; the route of its branch to the west strip was not read. M41 is not routed.
+
+Probe P7: clock repeaters on long wires
+---------------------------------------
+
+On M41's global route the clock path to lane 2's line buffer runs through ``clkbuf_4_5_0_clk_core_regs``,
+which drives 19 loads (57.3 fF); its wire reaches ``clkbuf_leaf_45_clk_core_regs`` at the west edge with
+298.8 ps of slew and 98.5 ps of wire delay, and the leaf buffer then takes 70.6 ps. Probe P7 is M41's flow
+in a scratch checkout with repeaters on clock wires over 50 um after balancing (``clock_max_wire_um``, as
+in the lane), from M40's placement through the global route on six threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - M41
+     - P7
+   * - tree: setup (TNS), hold
+     - -90.6 ps (-14,448.0 ps), -23.6 ps
+     - -128.4 ps (-14,641.1 ps), -22.2 ps
+   * - global route: setup (TNS), hold
+     - -160.2 ps (-42,862.0 ps), -84.8 ps
+     - -131.8 ps (-37,630.4 ps), -41.8 ps
+   * - global route: wire, slew violations
+     - 1,208,797 um, 1,725
+     - 1,212,775 um, 1,759
+
+At P7's global route the worst setup and hold paths are link inputs (``ct_data`` into lane 2's beat
+register, ``ct_last`` into lane 0's), no longer paths inside the partition. The partition's routing settings
+now bound its clock wires at 50 um. The committed flow has not been run with it, and build/mac_partition
+still holds M41.

@@ -22,6 +22,14 @@ set clock_wide_rules 0
 # -42,862.0 ps against -57,988.2 ps) and hold -84.8 ps, with lane 2's line buffer at 559.6 ps.
 set clock_bottom_layer M5
 
+# CLOCK WIRE LENGTH
+# On M41's global route, clkbuf_4_5_0_clk_core_regs drove 19 loads (57.3 fF), and its wire
+# reached lane 2's leaf buffer at the west edge with 298.8 ps of slew and 98.5 ps of delay.
+# With repeaters on clock wires over 50 um, as in the lane, the tree read -128.4 ps against
+# -90.6 ps, but the global route -131.8 ps (TNS -37,630.4 ps against -42,862.0 ps) and hold
+# -41.8 ps against -84.8 ps (probe P7).
+set clock_max_wire_um 50
+
 # CLOCK GATE COPIES
 # Gates of more than 16 registers get a copy for each group of up to 16 (flow/lib/cts.tcl). On
 # M33's placement the registers' arrivals then spread over 90 ps instead of 110 ps at SS, the

@@ -58,7 +58,9 @@ from "Distributor: a WRITE goes to any ready lane ..." to "MAC cache: a hint tha
   -121.1 ps: lane 2's line buffer is clocked at 591.0 ps at SS against the AXI master's 407.5 ps, and
   lane 2's update queue early at FF, which M38, on the netlist before the last changes, showed too. With
   the clock nets held to M5 and M6, the layer the tree is estimated on, the same tree's global route reads
-  -160.2 ps (TNS -42,862.0 ps against -57,988.2 ps) and hold -84.8 ps (run M41, the committed flow). The previous
+  -160.2 ps (TNS -42,862.0 ps against -57,988.2 ps) and hold -84.8 ps (run M41). With repeaters on
+  clock wires over 50 um as well, a probe reads -131.8 ps and hold -41.8 ps (P7); the flow now sets
+  that bound, and the committed flow has not been run with it. The previous
   netlist's global route (M38) was routed for three passes (87,306, 52,938 and 50,400 violations, an
   hour each) and stopped, so the router does not converge on this floorplan in a working session. `rtl`,
   `equiv` and `size` pass on M40's placement database. The partition has 28 scan chains of at most 487 flops, and the top's
