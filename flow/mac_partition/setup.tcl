@@ -1,6 +1,8 @@
 # DESIGN
 set design mac_partition
-set stage_threads {default 6 place 4}     ;# M29's placement, M30's tree and routes
+# The detailed route of the present netlist took about an hour a pass on six threads (M38), so
+# it runs on twelve.
+set stage_threads {default 6 place 4 route 12}     ;# M29's placement, M30's tree and routes
 set rtl_files [concat [glob rtl/common/*.sv] [glob rtl/mac/*.sv]]
 set partitions {}
 set macros {fakeram_256x128 fakeram7_64x256}
