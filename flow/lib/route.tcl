@@ -6,8 +6,9 @@ set ::clock_tree_built 1
 load_stage 5_grt
 
 # DETAILED ROUTE
-# The router's own checker runs after its last pass; every marker it leaves is reported. A
-# level may stop the router after fewer passes in its routing settings.
+# The router's own checker runs after its last pass; every marker it leaves is reported, and
+# each pass writes its markers too, so that a route stopped early still shows where they lie.
+# A level may stop the router after fewer passes in its routing settings.
 load_routing_settings
 set_routing_layers -signal M2-$max_route_layer -clock $clock_bottom_layer-$max_route_layer
 
@@ -35,7 +36,7 @@ if {$decap_fill} {
 }
 
 puts "Detailed route: at most $route_iterations passes"
-detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter $route_iterations -verbose 1
+detailed_route -output_drc $reports/route_drc.rpt -drc_report_iter_step 1 -droute_end_iter $route_iterations -verbose 1
 set markers 0
 if {[file exists $reports/route_drc.rpt]} {
   set markers [regexp -all -line {^\s*violation type:} [exec cat $reports/route_drc.rpt]]
