@@ -165,7 +165,7 @@ valid. W beats follow the order of their addresses on AW. The slave may take a W
      - data lines, address ``L x 64``
    * - 1
      - AW, W, B
-     - MAC line writebacks (evictions and FLUSH)
+     - MAC line writebacks (evictions, FLUSH and reclaims of lines held in their alternate set)
    * - 2
      - AR, R
      - MAC line fills
@@ -174,7 +174,9 @@ Memory must return the responses of one ID in issue order. Responses of differen
 A response of 2 or 3 (SLVERR, DECERR) is an error, and memory must leave its contents unchanged for a write
 that gets one. A failed data write is still counted as written for ordering. A failed fill installs nothing
 and drops the MAC updates that waited for it. A failed writeback leaves the line clean in the cache. A MAC
-line is cached in set (line address modulo 64), four ways.
+line is cached once, in four ways of its home set (line address modulo 64) or, while every way there is
+pinned by pending updates, of its alternate set (MAC partition rules in the specification). A line held in
+its alternate set is written back, if dirty, and dropped once its last pending update has merged.
 
 Flush
 -----
@@ -223,7 +225,8 @@ Where requests meet
    * - Fill of a MAC line whose writeback is outstanding
      - the fill is issued after the writeback's response
    * - More lines pending in one cache set than it has ways
-     - the later allocations wait, in acceptance order, until a pending line merges; nothing deadlocks
+     - a line that finds its home set pinned takes a way of its alternate set where it can; otherwise the
+       later allocations of its set wait, in acceptance order, until a pending line merges; nothing deadlocks
    * - Completion of a FLUSH and another packet at the same time
      - the order between them is free
    * - Completions while ``cpl_ready`` is low

@@ -391,31 +391,43 @@ other levels and the testbench rely on:
   sent to another lane, arrives too. Each hint therefore takes a ticket of its way, and an update merges
   only when the way has served every earlier ticket (the protocol models' rules for the RTL, which are part
   of this specification).
-- Hints of one cache set allocate in the acceptance order of their WRITEs. A hint that finds every way of its
-  set pinned by pending updates steps aside into a parking register outside the set pipeline and retries
-  after each merge or drop in its set. Hints of other sets go on meanwhile, and later hints of its set wait
-  in the hint queue. As it parks, the hint reserves a ticket entry and puts that entry with ticket 0 into
-  its lane's FIFO of hint results, so the lane's updates still take their entries in acceptance order. One
-  hint parks at a time. A second hint that must wait stays at the head of the hint queue and stops the
-  hints behind it. An update that finds no allocated line waits in its own lane's queue and never blocks
-  other lanes.
+- Hints of one cache set allocate in the acceptance order of their WRITEs. A hint that misses in its home
+  set while every way there is pinned by pending updates makes a second pass in the line's alternate set
+  (below) and allocates there, if one of ticket entries 0 to 7 is free. A hint that cannot allocate in
+  either set steps aside into a parking register outside the set pipeline and retries its home set alone
+  after each merge, drop or reclaim there. Hints of other sets go on meanwhile, and a later hint whose home
+  or alternate set is the parked hint's home set waits in the hint queue. As it parks, the hint reserves a
+  ticket entry and puts that entry with ticket 0 into its lane's FIFO of hint results, so the lane's updates
+  still take their entries in acceptance order. One hint parks at a time. A second hint that must wait
+  stays at the head of the hint queue and stops the hints behind it. An update that finds no allocated line
+  waits in its own lane's queue and never blocks other lanes.
 - A fill with an error response installs nothing, and the updates waiting on it are dropped.
 - A hint for the MAC line of the last committed hint, while that entry still has pending updates and its
-  fill has not failed, takes the next ticket without a pass through the set pipeline. Sequential writes so
-  cost one pipeline pass per MAC line for hints, and the set pipeline keeps up with four lines per 30 cycles.
-- A hint pass in a set with a dirty way locks the set until its eviction read could end. Once the compare
-  shows that the hint hits, waits or takes a clean victim, the lock ends with the write stage, as for an
-  update, so the set takes its next operation four cycles after the hint. This matters where the MAC lines
-  of several domains share a set, because their hints alternate between the lines and most of them then
-  take a pass.
+  fill has not failed, takes the next ticket without a pass through the set pipeline. So does a hint for a
+  line held in its alternate set, which is found by its entry, never by a pass in its home set. Sequential
+  writes so cost one pipeline pass per MAC line for hints. A hint for a line in its alternate set waits,
+  without a pass, while that line's fill has failed or its reclaim pass is in the pipeline.
+- An operation holds its set in the cycle it issues and the next, so a set takes an operation every two
+  cycles, the rate of the tag SRAM's one port. The next operation of the set then reads the tag word before
+  the write stage of the one ahead has written it. Its stage 1 therefore takes the tag word and the valid,
+  dirty, pinned and failed state of the ways from that write stage in place of the SRAM and the flops. A
+  WRITE whose hint takes a pass costs four cycles in its set, so WRITEs whose MAC lines share a set keep
+  four lines per 30 cycles. A walk pass holds its set until the end of its line read, four cycles after it
+  issues, so that the walk of a FLUSH stays atomic for the set.
 - Updates find their way through their hint's ticket. ``mac_line_addr`` travels with the update for
   integration checks but is not read by ``u_mac``.
-- The cache set of a MAC line is its line address modulo 64. A fill of a line is issued only after the
-  responses of the earlier writebacks of that line (it may also wait for other writebacks). Whether a fill
-  waits, and for which writeback, is decided when its line is allocated. Fills are not issued in allocation
-  order: the oldest fill that is allocated, not yet issued and not waiting goes next, so a fill that waits
-  for a writeback holds back no other fill. The read responses return in issue order on their one ID and are
-  matched to their fills in that order.
+- The home set of a MAC line is its line address modulo 64. Its alternate set differs from the home set in
+  bit 0 and in bits 5:1, which are XORed with a five-bit fold of address bits 57:6. Bit *j* of the fold is
+  the XOR of the address bits 6 + *i* for every *i* from 0 to 51 with *i* modulo 5 equal to *j*. A line is
+  cached once, in one of the two sets, and stays in its alternate set only until its reclaim. Once its last
+  pending update has merged, a reclaim pass writes the line back on ID 1 if it is dirty and drops it, unless
+  a hint has taken a ticket of it meanwhile. Entries 0 to 7 alone hold such lines, and lines in their home
+  set take the highest free entry. A reclaim pass issues only while no FLUSH walks.
+- A fill of a line is issued only after the responses of the earlier writebacks of that line (it may also
+  wait for other writebacks). Whether a fill waits, and for which writeback, is decided when its line is
+  allocated. Fills are not issued in allocation order: the oldest fill that is allocated, not yet issued and
+  not waiting goes next, so a fill that waits for a writeback holds back no other fill. The read responses
+  return in issue order on their one ID and are matched to their fills in that order.
 - A failed writeback leaves the line clean in the cache. The AXI slave must leave memory unchanged for a
   write that gets an error response (integration rule).
 - The AXI master issues complete lines and ready writebacks only, in round robin, into a free AW register,
@@ -906,3 +918,12 @@ Changes after the freeze:
        the run, one line written by three domains loses none, by four domains 1.0 cycle on one of six seeds,
        and by five or more domains thousands of cycles, since their MAC lines then share a set of four
        ways. The partition grows from 50,514 to 51,394 synthesized cells (13,989 to 14,062 flops).
+   * - A set takes an operation every two cycles, its stage 1 taking the tag word and way state from the
+       write stage ahead, and a hint that finds every way of its home set pinned allocates in the line's
+       alternate set, which holds the line until its last pending update has merged
+     - WRITEs whose MAC lines share a set took a hint and an update pass of four cycles each, 8 cycles a
+       line, and five or more such MAC lines pinned all four ways and ran at four lines per 60 cycles. With
+       writes answered in 2 to 8 cycles and reads in 10 to 20, lines L and L + 512 of one domain in turn, and
+       one line of domains 1 and 2 in turn, read 8.0006 cycles per line, five lines 512 apart 14.9975, and
+       one line of a domain drawn from five 9.10 to 9.14. All now read 7.5000 with no cycle lost (the
+       throughput run). The partition grows from 51,394 to 53,489 synthesized cells (14,062 to 14,084 flops).

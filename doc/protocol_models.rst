@@ -231,6 +231,12 @@ Allocation and fills
   entry and writes that entry with ticket 0 into its lane's FIFO as it parks, not when its pass writes.
   Neither model contains the parking register, so this order of hints across sets and the early FIFO
   write are checked by the bench only.
+- Where every way of its home set is pending, the RTL first gives the hint a second pass in the line's
+  alternate set, and a line held there is written back and dropped by a reclaim pass once its last update
+  has merged. The RTL's set also takes an operation every two cycles, stage 1 taking the tag word and way
+  state from the write stage ahead, where the pipeline model locks the set from its read to its write stage.
+  Neither model contains the alternate set, the reclaim pass or that forwarding, which the bench alone
+  checks.
 - A fill read (ID 2) of a line is issued only after the B response of every writeback of that line that
   was issued before it. Without this rule memory lost a MAC (third seeded fault).
 - A fill error leaves the way allocated in a failed state with its tag and pending count. Each update

@@ -88,14 +88,14 @@ Runs
 
 Each run is one plusargs entry ``+test=NAME`` (``+seed=N`` changes the random streams). ``+period_ns`` sets
 the period of ``clk_core``; ``clk_pt`` runs at 0.8333 ns. A watchdog ends a run at 40,000 core cycles, or at
-60,000 (backpressure), 70,000 (pending_ways), 180,000 (workload, 45,000 a seed) and 660,000 (throughput).
+60,000 (backpressure), 70,000 (pending_ways), 180,000 (workload, 45,000 a seed) and 1,060,000 (throughput).
 The sign-off command allows twelve runs, so steps that need a fresh engine start from a core reset inside a
 run. Such a step ends by itself when the engine stalls, with the state of the engine in the message, and the
 steps behind it still run. Runs are kept short because gate-level and mutant runs repeat them. In the bench check of
-``signoff run signoff/write_engine.toml --only lock,design,bench,coverage,mutants`` on commit "MAC cache: a
-hint that finds its set full parks ..." the twelve runs take 135 s of simulation together on a loaded machine,
-which is over the 40 s that the sign-off suggests. The throughput run takes 98 s of that (521 us of
-simulated time), the workload 27 s and pending_ways 7.5 s. Built with the options of
+``signoff run signoff/write_engine.toml --only lock,design,bench,coverage`` on the commit that added the
+shared-set streams, the twelve runs take 160 s of simulation together on a loaded machine, which is over
+the 40 s that the sign-off suggests. The throughput run takes 128 s of that (676 us of simulated time),
+the workload 22 s and pending_ways 10 s. Built with the options of
 ``tests/cases/ticket_gate_mutants.sh`` on the RTL before the fill change, the pending_ways run ends at 54 us and
 takes 4.5 s alone in that script's 32-entry run.
 
@@ -122,7 +122,11 @@ reads zero, because that means the run started from zeros.
        20 (seed N): 4,000 WRITEs of domains 1 and 2 at random to 24 lines in one window of 4,096 lines, and
        then, from one core reset, streams to sets of 1, 4, 8 and 16 lines, each set in a window of its own
        (2,000 WRITEs each). With every B 96 cycles after its W beat and every
-       R 100 cycles after its AR (seeds N, N + 2 and N + 9): 12,000 WRITEs of domains 1 to 4 to 4,096 lines. Prints
+       R 100 cycles after its AR (seeds N, N + 2 and N + 9): 12,000 WRITEs of domains 1 to 4 to 4,096 lines.
+       With writes answered in 2 to 8 cycles and reads in 10 to 20 (seeds N and N + 1), each from a core reset,
+       2,000 WRITEs whose MAC lines fall in one cache set, since the MAC bases are 4 KB aligned: lines L and
+       L + 512 of domain 1 in turn, one line of domains 1 and 2 in turn, five lines 512 apart in turn, and one
+       line of a domain drawn from 1 to 5; and, as a control, five lines 8 apart in turn. Prints
        the cycles per line between two acceptances (the 200th and 1,000th at once, the 500th and 3,500th, the
        4,500th and 7,500th, the 200th and the 200th before the last, and the 1,000th and 11,000th) and the
        cycles lost over the same window, and fails when the worst seed of a step is over 7.5 or when a stream
@@ -340,9 +344,10 @@ case item). The partitions are measured where they stand in the top bench: the f
 ``crypto_lane`` and ``u_mac`` as ``mac_partition``. The top's figures count every module of the engine.
 Assertion actions and code that parameters switch off are not counted.
 
-Each figure below comes from the coverage check of ``signoff run signoff/LEVEL.toml --only
-lock,design,coverage`` (the top with bench and mutants as well) on commit "MAC cache: a hint that finds its
-set full parks ...".
+The top's figures come from the coverage check of ``signoff run signoff/write_engine.toml --only
+lock,design,bench,coverage`` on the commit that added the shared-set streams and the alternate set, the MAC
+partition's from ``signoff run signoff/mac_partition.toml --only lock,design,coverage`` on the same RTL, and
+the lane's from its run on commit "MAC cache: a hint that finds its set full parks ...".
 
 .. list-table::
    :header-rows: 1
@@ -352,23 +357,22 @@ set full parks ...".
      - Branches
      - Points excluded
    * - ``write_engine``
-     - 2,064 of 2,067 (99.9%)
-     - 876 of 877 (99.9%)
+     - 2,149 of 2,166 (99.2%)
+     - 921 of 930 (99.0%)
      - 3
    * - ``mac_partition``
-     - 1,005 of 1,008 (99.7%)
-     - 417 of 418 (99.8%)
+     - 1,090 of 1,107 (98.5%)
+     - 462 of 471 (98.1%)
      - 2
    * - ``crypto_lane``
      - 500 of 500 (100%)
      - 222 of 222 (100%)
      - 0
 
-The points not covered there were the three lines and the branch in ``mac_cache`` where a second hint that
-must wait for its set stops at the head of the hint queue while another hint is parked. The pending_ways
-run's parked-hint step reaches them: the top's coverage check of ``--only coverage`` with that step reads
-2,067 of 2,067 lines and 877 of 877 branches, and the MAC partition's 1,008 of 1,008 and 418 of 418. The
-lane's check was not run again.
+Every point not covered is in ``mac_cache``'s parking register and in the wait of a second hint at the head of
+the hint queue while one is parked. The pending_ways run's parked-hint step, five WRITEs to one set, reached
+them before the alternate set came in; its fifth hint now takes a way of its line's alternate set and does
+not park.
 
 The lane's bench instantiates the whole engine around the lanes, so it needs the model of the top's staging
 SRAM: a ``[[macro]]`` entry for ``fakeram7_64x256`` in the lane's configuration, with ``sram_64x256.sv``

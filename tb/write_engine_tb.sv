@@ -1201,6 +1201,47 @@ module write_engine_tb;
   int hot_line_seeds = 1;
   int few_line_sets [4] = '{1, 4, 8, 16};
   int bounded_memory_offsets [] = '{0, 2, 9};     // added to the run's seed
+  int one_set_seeds = 2;
+
+  // WRITE i of a stream goes to line first + step x (i mod lines), in domain 1 + (i mod domains) or in a domain
+  // drawn from 1 to domains. The MAC regions are 4 KB aligned, so lines 512 apart in one domain, or one line in
+  // several domains, have their MAC lines in one cache set.
+  task automatic one_set_stream(input string stream_name, input int lines, input int step, input int domains,
+                                input bit random_domain, input int stream_seed);
+    logic [55:0] first;
+    int          domain;
+    int          writes;
+    real         per_line;
+    real         lost;
+    core_reset(1'b0);
+    reseed(stream_seed);
+    memory.defaults();
+    memory.latency_min = 2;
+    memory.latency_max = 8;
+    memory.read_latency_min = 10;
+    memory.read_latency_max = 20;
+    for (int d = 1; d <= domains; d++) configure(d, 0);
+    wait_done(2000);
+
+    first = 56'(random_range(0, 1 << 20));
+    writes = 2000;
+    write_accept_cycle.delete();
+    for (int i = 0; i < writes; i++) begin
+      domain = random_domain ? random_range(1, domains) : 1 + i % domains;
+      send_write(domain, first + 56'(step * (i % lines)));
+    end
+    wait_done(40000);
+
+    per_line = accept_rate(200, writes - 200);
+    lost = cycles_lost(200, writes - 200);
+    $display("throughput %s, seed %0d: %0.4f cycles per line, %0.1f cycles lost", stream_name, stream_seed,
+             per_line, lost);
+    if (per_line > 7.5 || lost > 0.0) begin
+      fail($sformatf("%s, seed %0d: %0.4f cycles per line, %0.1f cycles lost", stream_name, stream_seed, per_line,
+                     lost));
+    end
+    finish_test();
+  endtask
 
   task automatic test_throughput();
     real         per_line;
@@ -1353,6 +1394,15 @@ module write_engine_tb;
       if (lost > 0.0) fail($sformatf("memory with B at 96 and R at 100 cycles, seed %0d: %0.1f cycles lost",
                                      seed + bounded_memory_offsets[round], lost));
       finish_test();
+    end
+
+    // MAC lines in one cache set, and five sets as a control
+    for (int round = 0; round < one_set_seeds; round++) begin
+      one_set_stream("2 lines 512 apart", 2, 512, 1, 1'b0, seed + round);
+      one_set_stream("1 line, domains 1 and 2", 1, 0, 2, 1'b0, seed + round);
+      one_set_stream("5 lines 512 apart", 5, 512, 1, 1'b0, seed + round);
+      one_set_stream("1 line, domains 1 to 5 at random", 1, 0, 5, 1'b1, seed + round);
+      one_set_stream("5 lines 8 apart", 5, 8, 1, 1'b0, seed + round);
     end
 
     $display("throughput worst: %0.4f cycles per line on scattered lines, %0.4f and %0.4f with memory at 20 to 100 cycles, %0.4f on 24 lines",
@@ -2248,7 +2298,8 @@ module write_engine_tb;
       "backpressure": watchdog_cycles = 60000;
       "pending_ways": watchdog_cycles = 70000;
       "throughput":   watchdog_cycles = 15000 * scattered_seeds + 90000 * slow_memory_seeds + 45000 * hot_line_seeds
-                                        + 30000 * $size(few_line_sets) + 100000 * bounded_memory_offsets.size();
+                                        + 30000 * $size(few_line_sets) + 100000 * bounded_memory_offsets.size()
+                                        + 5 * 40000 * one_set_seeds;
       default:        watchdog_cycles = 40000;
     endcase
     if (test_name != "reset_start") start(8);

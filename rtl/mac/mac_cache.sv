@@ -3,6 +3,7 @@ module mac_cache
   import we_pkg::*;
 #(
   parameter int ENTRIES      = 32,          // ways with pending updates
+  parameter int ALTERNATES   = 8,           // low entries that may hold a line outside its home set
   parameter int TICKET_BITS  = 6,
   parameter int TICKET_DEPTH = 8,           // hint results per lane
   parameter int WRITEBACKS   = 32           // ID 1 writes in flight
@@ -89,11 +90,13 @@ module mac_cache
   localparam logic [1:0] KIND_FILL   = 2'd2;
   localparam logic [1:0] KIND_WALK   = 2'd3;
 
-  // Tag word entry of way w: bits 64w+51:64w tag, +55:+52 domain, +56 shared.
+  // Tag word entry of way w: bits 64w+51:64w tag, +55:+52 domain, +56 shared,
+  // +57 alternate.
   // Bits 61:59 of way 0 hold the pseudo-LRU tree.
-  localparam int DOMAIN_BIT = 52;
-  localparam int SHARED_BIT = 56;
-  localparam int LRU_BIT    = 59;
+  localparam int DOMAIN_BIT    = 52;
+  localparam int SHARED_BIT    = 56;
+  localparam int ALTERNATE_BIT = 57;       // line held in its alternate set
+  localparam int LRU_BIT       = 59;
 
   genvar l;
 
@@ -113,6 +116,19 @@ module mac_cache
       end
     end
     return {any_node[0], node[0]};
+  endfunction
+
+  // The alternate set of a line differs from its home set in bit 0 and in a
+  // fold of the tag, so that lines 64 apart, or the same offset in regions of
+  // other domains, spread over different sets. Applied to the alternate set
+  // it gives the home set back.
+  function automatic logic [5:0] other_set(input logic [51:0] tag, input logic [5:0] set);
+    logic [4:0] fold;
+    fold = '0;
+    for (int i = 0; i < 52; i++) begin
+      fold[i % 5] = fold[i % 5] ^ tag[i];
+    end
+    return set ^ {fold, 1'b1};
   endfunction
 
   // ============================================================ INPUT QUEUES
@@ -191,6 +207,8 @@ module mac_cache
   logic [ENTRIES-1:0]     entry_valid_q;
   logic [ENTRIES-1:0]     entry_filled_q;
   logic [ENTRIES-1:0]     entry_failed_q;
+  logic [ENTRIES-1:0]     entry_alternate_q;      // line in its alternate set
+  logic [ENTRIES-1:0]     entry_reclaim_q;        // alternate line with nothing pending
   logic [5:0]             entry_set    [ENTRIES];
   logic [1:0]             entry_way    [ENTRIES];
   logic [TICKET_BITS-1:0] entry_issued [ENTRIES];
@@ -200,10 +218,34 @@ module mac_cache
 
   logic [9:0]             entry_first_free;
   logic [ENTRIES-1:0]     entry_parked;
+  logic [ENTRIES-1:0]     entry_free;
+  logic [ENTRIES-1:0]     entry_free_reversed;
+  logic                   alternate_free_any;
+  logic [ENTRY_BITS-1:0]  alternate_free_index;
 
-  assign entry_first_free = first_of_64({{(64 - ENTRIES){1'b0}}, ~entry_valid_q & ~entry_parked}, '0);
+  assign entry_free = ~entry_valid_q & ~entry_parked;
+
+  // Lines in their home set take the highest free entry, so that the low
+  // entries, the only ones that can hold a line in its alternate set, stay
+  // free for it.
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_free_reversed
+    assign entry_free_reversed[e] = entry_free[ENTRIES - 1 - e];
+  end
+
+  assign entry_first_free = first_of_64({{(64 - ENTRIES){1'b0}}, entry_free_reversed}, '0);
   assign entry_free_any = entry_first_free[9];
-  assign entry_free_index = entry_first_free[3 +: ENTRY_BITS];
+  assign entry_free_index = ENTRY_BITS'(ENTRIES - 1) - entry_first_free[3 +: ENTRY_BITS];
+
+  always_comb begin
+    alternate_free_any = 1'b0;
+    alternate_free_index = '0;
+    for (int e = ALTERNATES - 1; e >= 0; e--) begin
+      if (entry_free[e]) begin
+        alternate_free_any = 1'b1;
+        alternate_free_index = ENTRY_BITS'(e);
+      end
+    end
+  end
 
   // ============================================================ TICKET FIFOS
 
@@ -312,7 +354,10 @@ module mac_cache
   // ============================================================ PIPELINE REGISTERS
   // Stage 0 reads the SRAMs, stage 1 registers their outputs, stage 2
   // compares and merges, stage 3 writes the tag word, the merged data word
-  // and the flops. A set stays locked until its operation's last SRAM access.
+  // and the flops. A set takes its next operation two cycles after the last,
+  // which then reads the tag word before the write stage of the last. Stage 1
+  // therefore registers what the write stage writes in its set, in place of
+  // the SRAM word and the flops.
 
   typedef struct packed {
     logic [1:0]             kind;
@@ -328,6 +373,8 @@ module mac_cache
     logic                   may_evict;      // hint in a set with a dirty way
     logic                   error;          // fill response error
     logic                   buffer;         // writeback buffer owned
+    logic                   alternate;      // hint pass in the line's alternate set
+    logic                   reclaim;        // walk pass that drops an alternate line
   } operation_t;
 
   operation_t stage1_q;
@@ -338,6 +385,8 @@ module mac_cache
   logic       issue_valid;
   logic       stage1_clock;
   logic       stage2_clock;
+  logic       stage1_merges;                // update in stage 1 that will merge
+  logic [7:0] stage1_index;
 
   // STAGE 3 REGISTERS
   logic                   stage3_valid_q;
@@ -365,6 +414,14 @@ module mac_cache
   logic [3:0]             stage3_old_domain_q;
   logic                   stage3_old_shared_q;
   logic [ENTRY_BITS-1:0]  stage3_free_q;          // free entry, for a hint that takes one
+  logic [ENTRY_BITS-1:0]  stage3_alternate_free_q;
+  logic                   stage3_alternate_q;
+  logic [5:0]             stage3_home_q;          // home set of the hint's line
+  logic                   stage3_reclaim_q;
+  logic                   stage3_idle_q;          // reclaimed entry still has nothing pending
+  logic                   stage3_last_q;          // update of the last ticket issued so far
+  logic                   stage3_entry_moved_q;   // update of an alternate line
+  logic                   stage3_alternate_free_any_q;
   logic                   stage3_wait_q;          // writeback of the missed line in flight
   logic [WRITEBACK_BITS-1:0] stage3_wait_slot_q;  // its youngest slot
 
@@ -374,8 +431,14 @@ module mac_cache
   logic                   commit_hint_new_entry;
   logic                   commit_update;
   logic                   commit_update_last;
+  logic                   commit_free;            // entry released by its last update or a reclaim
+  logic                   commit_idle;            // last update of an alternate line
+  logic                   issued_write;           // a ticket issued by a hint pass or a shortcut
+  logic [ENTRY_BITS-1:0]  issued_entry;
+  logic [ENTRY_BITS-1:0]  new_entry;
   logic                   commit_fill;
   logic                   commit_walk;
+  logic                   commit_reclaim;
   logic                   commit_evict;
   logic [7:0]             stage3_index;
   logic [TICKET_BITS-1:0] stage3_issued;
@@ -389,19 +452,22 @@ module mac_cache
   logic [HORIZON-1:0] reserved_q [RESOURCES];
   logic [HORIZON-1:0] release_mask [RESOURCES];
 
-  logic [5:0] lock_set_q  [1:6];
-  logic [2:0] lock_last_q [1:6];           // last stage that holds the lock
-  logic [6:1] lock_valid_q;
+  // Every operation holds its set in stages 0 and 1, and the next operation
+  // of the set takes the write stage's results at stage 1. A walk pass holds
+  // its set to the end of its line read in stage 4, so that a FLUSH stays
+  // atomic for the set.
+  logic [5:0] lock_set_q [1:3];             // walk in stage k
+  logic [3:1] lock_valid_q;
 
-  // The lock is checked in two parts. A source registers whether the
-  // operations now in stages 1 to 5 will still hold its set in the next
-  // cycle. The operation issued in the previous cycle is covered by the
-  // source's registered set matches below.
+  // The lock is checked in two parts. A source registers whether a walk now
+  // in stages 1 to 3 will still hold its set in the next cycle. The
+  // operation issued in the previous cycle is covered by the source's
+  // registered set matches below.
   function automatic logic locked_next(input logic [5:0] set);
     logic locked;
     locked = 1'b0;
-    for (int k = 1; k <= 5; k++) begin
-      if (lock_valid_q[k] && lock_set_q[k] == set && lock_last_q[k] >= 3'(k + 1)) begin
+    for (int k = 1; k <= 3; k++) begin
+      if (lock_valid_q[k] && lock_set_q[k] == set) begin
         locked = 1'b1;
       end
     end
@@ -426,13 +492,13 @@ module mac_cache
     return locked_later | (|(issued_from_q & same_set));
   endfunction
 
-  // Sets that the operations in stages 1 to 5 will still hold next cycle
+  // Sets that a walk will still hold next cycle
   logic [63:0] sets_locked_next;
 
   always_comb begin
     sets_locked_next = '0;
-    for (int k = 1; k <= 5; k++) begin
-      if (lock_valid_q[k] && lock_last_q[k] >= 3'(k + 1)) begin
+    for (int k = 1; k <= 3; k++) begin
+      if (lock_valid_q[k]) begin
         sets_locked_next[lock_set_q[k]] = 1'b1;
       end
     end
@@ -483,8 +549,17 @@ module mac_cache
   logic                   walk_next_valid_q;
   logic                   walk_fresh_q;
   logic                   walk_locked_q;
+  logic                   walk_ready;
   logic                   walk_candidate;
   logic [HORIZON-1:0]     walk_pattern [RESOURCES];
+
+  // RECLAIM
+  // An alternate line whose last update has merged is written back and
+  // dropped by a walk pass of its own, while no FLUSH walks. Its entry
+  // stays valid until then, so a hint still finds the line.
+  logic                   reclaim_view_q;
+  logic [ENTRY_BITS-1:0]  reclaim_entry_q;
+  logic                   reclaim_candidate;
 
   always_comb begin
     for (int r = 0; r < RESOURCES; r++) begin
@@ -495,9 +570,10 @@ module mac_cache
     walk_pattern[READ_PORT] = cycles(1, 4);
   end
 
-  assign walk_candidate = (walk_active_q | walk_start) & walk_fresh_q & walk_next_valid_q
-                          & buffer_any_free & pending_space
-                          & ~walk_locked_q & ~(|issued_from_q) & fits(walk_pattern, reserved_q);
+  assign walk_ready = walk_fresh_q & walk_next_valid_q & buffer_any_free & pending_space
+                      & ~walk_locked_q & ~(|issued_from_q) & fits(walk_pattern, reserved_q);
+  assign walk_candidate = (walk_active_q | walk_start) & ~reclaim_view_q & walk_ready;
+  assign reclaim_candidate = reclaim_view_q & ~walk_active_q & ~walk_start & walk_ready;
 
   // UPDATES
   logic [LANES-1:0]       update_candidate;
@@ -582,21 +658,28 @@ module mac_cache
   // A hint for the line of the last hint takes its ticket straight from the
   // entry while that entry still pins the way. The way can then be neither
   // evicted nor retagged, so no pass is needed and sequential writes cost
-  // one hint pass per MAC line.
+  // one hint pass per MAC line. A line held in its alternate set takes its
+  // ticket the same way, found among the low entries, and never has a pass
+  // in its home set, which would place it twice.
   logic                   last_valid_q;
   logic [57:0]            last_line_q;
   logic [ENTRY_BITS-1:0]  last_entry_q;
   logic                   shortcut_match;
+  logic                   shortcut_usable;
+  logic [ENTRY_BITS-1:0]  shortcut_entry;
   logic                   shortcut;
+  logic                   moved_found;
+  logic [ENTRY_BITS-1:0]  moved_entry;
   logic                   hint_busy_q;
   logic                   hint_wait_q;
   logic                   ticket_space;
 
   // PARKED HINT
-  // A hint from the queue that finds every way of its set pinned steps aside
-  // into one parking register, so that the hints behind it go on. It keeps
-  // its place in its lane's ticket FIFO through an entry reserved as it
-  // parks. Hints of its set stay behind it in the queue.
+  // A hint from the queue that can allocate in neither of its sets steps
+  // aside into one parking register, so that the hints behind it go on. It
+  // keeps its place in its lane's ticket FIFO through an entry reserved as it
+  // parks. Hints that could take a way of its home set stay behind it in the
+  // queue.
   logic                   park_valid_q;
   logic                   park_wait_q;            // no merge in its set since the last try
   logic [63:0]            park_hint_q;
@@ -608,6 +691,13 @@ module mac_cache
   logic [5:0]             park_set_next;
   logic                   park_view;
 
+  // ALTERNATE PASS
+  // A queued hint that misses in its home set with every way pinned has a
+  // second pass in its alternate set while a low entry is free. Only a hint
+  // that fails there too parks, and a parked hint tries its home set alone.
+  logic                   hint_alternate_q;       // the head's next pass is in its alternate set
+  logic                   moves_next;
+
   // HINT VIEW
   // The head hint's set state and its match with the last hint are looked
   // up one cycle ahead, from the hint behind the head in a cycle that pops
@@ -616,10 +706,19 @@ module mac_cache
   // view is stale while a hint pass may still write the last hint's line.
   logic [63:0]            view_hint;
   logic [57:0]            view_line;
+  logic [5:0]             head_other_set;
+  logic [5:0]             next_other_set;
+  logic [5:0]             park_other_set;
+  logic [5:0]             view_other_set;
+  logic                   view_alternate;
+  logic [5:0]             view_set;
+  logic [3:0]             view_merging;
   logic                   queue_view_valid;
   logic                   hint_view_valid_q;
   logic                   view_park_q;
   logic                   hint_last_match_q;
+  logic [ALTERNATES-1:0]  hint_moved_q;           // low entries holding the line in its alternate set
+  logic                   hint_alternate_view_q;
   logic [5:0]             hint_set_q;
   logic [1:0]             hint_lane_q;
   logic [3:0]             hint_dirty_q;
@@ -627,10 +726,11 @@ module mac_cache
   logic [SOURCES-1:0]     hint_same_q;
 
   // The parked hint is viewed once a merge in its set may have freed a way.
-  // A queued hint of the parked hint's set is not viewed.
+  // A queued hint that could take a way of the parked hint's set is not
+  // viewed.
   assign park_view = park_valid_q & ~park_wait_q & ~(hint_busy_q & hint_from_park_q);
   assign queue_view_valid = (hint_pop ? hint_next_valid : (hint_head_valid & ~hint_busy_q))
-                            & ~(park_valid_next & (view_line[5:0] == park_set_next));
+                            & ~(park_valid_next & ((view_line[5:0] == park_set_next) | (view_other_set == park_set_next)));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -642,22 +742,81 @@ module mac_cache
     end
   end
 
+  // The alternate sets are folded before the late select by the pop
+  assign head_other_set = other_set(hint_head[57:6], hint_head[5:0]);
+  assign next_other_set = other_set(hint_next[57:6], hint_next[5:0]);
+  assign park_other_set = other_set(park_hint_q[57:6], park_hint_q[5:0]);
+
   assign view_hint = park_view ? park_hint_q : (hint_pop ? hint_next : hint_head);
   assign view_line = view_hint[57:0];
+  assign view_other_set = park_view ? park_other_set : (hint_pop ? next_other_set : head_other_set);
+  assign view_alternate = ~park_view & ~hint_pop & hint_alternate_q;
+  assign view_set = park_view ? park_hint_q[5:0] : (hint_pop ? hint_next[5:0] : (hint_alternate_q ? head_other_set : hint_head[5:0]));
+
+  // An update in stage 1 sets its dirty bit at the end of this cycle
+  always_comb begin
+    view_merging = '0;
+    if (stage1_merges && stage1_q.set == view_set) begin
+      view_merging[stage1_q.way] = 1'b1;
+    end
+  end
 
   always_ff @(posedge clk) begin
-    hint_last_match_q <= view_line == (commit_hint ? {stage3_tag_q, stage3_set_q} : last_line_q);
-    hint_set_q <= view_line[5:0];
-    hint_locked_q <= locked_next(view_line[5:0]);
-    hint_same_q <= same_sets(view_line[5:0]);
+    hint_last_match_q <= view_line == (commit_hint ? {stage3_tag_q, stage3_home_q} : last_line_q);
+    hint_alternate_view_q <= view_alternate;
+    hint_set_q <= view_set;
+    hint_locked_q <= locked_next(view_set);
+    hint_same_q <= same_sets(view_set);
     hint_lane_q <= view_hint[63:62];
-    hint_dirty_q <= way_dirty_q[4*view_line[5:0] +: 4];
+    hint_dirty_q <= way_dirty_q[4*view_set +: 4] | view_merging;
+  end
+
+  for (genvar e = 0; e < ALTERNATES; e++) begin : g_moved
+    always_ff @(posedge clk) begin
+      hint_moved_q[e] <= entry_valid_q[e] & entry_alternate_q[e] & (fill_tag[e] == view_line[57:6])
+                         & (entry_set[e] == view_other_set);
+    end
+  end
+
+  always_comb begin
+    moved_entry = '0;
+    for (int e = ALTERNATES - 1; e >= 0; e--) begin
+      if (hint_moved_q[e]) begin
+        moved_entry = ENTRY_BITS'(e);
+      end
+    end
+  end
+
+  assign moved_found = |hint_moved_q;
+
+  // The ticket of a found alternate line is selected by the one-hot match
+  logic [TICKET_BITS-1:0] moved_issued;
+
+  always_comb begin
+    moved_issued = '0;
+    for (int e = 0; e < ALTERNATES; e++) begin
+      moved_issued = moved_issued | (entry_issued[e] & {TICKET_BITS{hint_moved_q[e]}});
+    end
+  end
+
+  // A found alternate line whose entry has since failed, been freed or gone
+  // to a reclaim pass holds the hint until a fresh view, and gives it no pass.
+  logic                  last_found;
+  logic [ALTERNATES-1:0] moved_usable;
+
+  for (genvar e = 0; e < ALTERNATES; e++) begin : g_moved_usable
+    assign moved_usable[e] = entry_valid_q[e] & ~entry_failed_q[e]
+                             & ~(stage1_valid_q & stage1_q.reclaim & (stage1_q.entry == ENTRY_BITS'(e)))
+                             & ~(stage2_valid_q & stage2_q.reclaim & (stage2_q.entry == ENTRY_BITS'(e)))
+                             & ~(stage3_valid_q & stage3_reclaim_q & (stage3_entry_q == ENTRY_BITS'(e)));
   end
 
   assign ticket_space = int'(ticket_count[hint_lane_q]) < TICKET_DEPTH;
-  assign shortcut_match = hint_view_valid_q & ~view_park_q & ~hint_busy_q & ~hint_wait_q & last_valid_q
-                          & hint_last_match_q & ~entry_failed_q[last_entry_q];
-  assign shortcut = shortcut_match & ticket_space;
+  assign last_found = last_valid_q & hint_last_match_q & ~entry_failed_q[last_entry_q];
+  assign shortcut_entry = (last_valid_q & hint_last_match_q) ? last_entry_q : moved_entry;
+  assign shortcut_match = hint_view_valid_q & ~view_park_q & ~hint_busy_q & ~hint_wait_q & (last_found | moved_found);
+  assign shortcut_usable = last_found | (|(hint_moved_q & moved_usable));
+  assign shortcut = shortcut_match & shortcut_usable & ticket_space;
 
   // HINT
   logic [5:0]             hint_wait_set_q;
@@ -684,7 +843,7 @@ module mac_cache
 
   // The parked hint holds its entry and its ticket FIFO place already
   assign hint_candidate = hint_view_valid_q & ~hint_busy_q & (view_park_q | ~hint_wait_q) & ~shortcut_match
-                          & (view_park_q | (entry_free_any & ticket_space))
+                          & (view_park_q | ((hint_alternate_view_q ? alternate_free_any : entry_free_any) & ticket_space))
                           & (~hint_may_evict | (buffer_any_free & pending_space))
                           & ~set_locked(hint_locked_q, hint_same_q) & fits(hint_pattern, reserved_q);
 
@@ -719,7 +878,7 @@ module mac_cache
   end
 
   assign issue_fill = fill_candidate;
-  assign issue_walk = ~issue_fill & walk_candidate;
+  assign issue_walk = ~issue_fill & (walk_candidate | reclaim_candidate);
   // The hint and the updates take turns: the hint goes first after an
   // update has issued, the updates after a hint.
   logic hint_first_q;
@@ -798,6 +957,8 @@ module mac_cache
       issue_op.way = walk_next_q[1:0];
       issue_op.domain = walk_active_q ? walk_domain_q : walk_domain;
       issue_op.buffer = buffer_pick;
+      issue_op.entry = reclaim_entry_q;
+      issue_op.reclaim = reclaim_view_q;
     end else if (issue_update) begin
       issue_op.kind = KIND_UPDATE;
       issue_op.set = update_set[issue_lane];
@@ -817,11 +978,11 @@ module mac_cache
       issue_op.lane = hint_lane_q;
       issue_op.may_evict = hint_may_evict;
       issue_op.buffer = buffer_pick;
+      issue_op.alternate = hint_alternate_view_q;
     end
   end
 
   logic [HORIZON-1:0] issue_pattern [RESOURCES];
-  logic [2:0]         issue_lock_last;
 
   always_comb begin
     for (int r = 0; r < RESOURCES; r++) begin
@@ -838,15 +999,6 @@ module mac_cache
     end
   end
 
-  always_comb begin
-    issue_lock_last = 3'd3;
-    if (issue_walk) begin
-      issue_lock_last = 3'd4;
-    end else if (issue_hint && hint_may_evict) begin
-      issue_lock_last = 3'd6;
-    end
-  end
-
   // ============================================================ STAGE 2 DECISIONS
 
   logic [255:0] tag_q;
@@ -854,6 +1006,7 @@ module mac_cache
   logic [51:0]  entry_tag    [4];
   logic [3:0]   entry_domain [4];
   logic [3:0]   entry_shared;
+  logic [3:0]   entry_moved;                // line held in its alternate set
   logic [2:0]   lru;
   logic [3:0]   valid4;
   logic [3:0]   dirty4;
@@ -866,18 +1019,21 @@ module mac_cache
     assign entry_tag[w] = tag_q[64*w +: 52];
     assign entry_domain[w] = tag_q[64*w + DOMAIN_BIT +: 4];
     assign entry_shared[w] = tag_q[64*w + SHARED_BIT];
+    assign entry_moved[w] = tag_q[64*w + ALTERNATE_BIT];
   end
 
   assign lru = tag_q[LRU_BIT +: 3];
   assign stage2_tag = stage2_q.payload[51:0];
 
-  // The set's way state is read at stage 1 and registered. The set lock
-  // keeps it from changing before the write stage, except for the dirty bit
-  // of an update's own way, which stage 2 does not read for updates.
+  // The set's way state is read at stage 1 and registered, with the results
+  // of an operation of the same set in the write stage. Nothing else changes
+  // it before the write stage, except the dirty bit of an update's own way,
+  // which stage 2 does not read for updates.
   logic [3:0]            stage1_pinned;
   logic [3:0]            stage1_failed;
   logic [ENTRY_BITS-1:0] stage1_pinned_entry [4];
 
+  // At most one valid entry holds a way, so the scan is an OR tree
   always_comb begin
     stage1_pinned = '0;
     stage1_failed = '0;
@@ -885,20 +1041,70 @@ module mac_cache
       stage1_pinned_entry[w] = '0;
     end
     for (int e = 0; e < ENTRIES; e++) begin
-      if (entry_valid_q[e] && entry_set[e] == stage1_q.set) begin
-        stage1_pinned[entry_way[e]] = 1'b1;
-        stage1_failed[entry_way[e]] = entry_failed_q[e];
-        stage1_pinned_entry[entry_way[e]] = ENTRY_BITS'(e);
+      for (int w = 0; w < 4; w++) begin
+        if (entry_valid_q[e] && entry_set[e] == stage1_q.set && entry_way[e] == 2'(w)) begin
+          stage1_pinned[w] = 1'b1;
+          stage1_failed[w] = stage1_failed[w] | entry_failed_q[e];
+          stage1_pinned_entry[w] = stage1_pinned_entry[w] | ENTRY_BITS'(e);
+        end
+      end
+    end
+  end
+
+  // WRITE STAGE FORWARDING
+  logic                  forward;
+  logic                  forward_free;
+  logic [3:0]            forward_valid;
+  logic [3:0]            forward_dirty;
+  logic [3:0]            forward_pinned;
+  logic [3:0]            forward_failed;
+  logic [ENTRY_BITS-1:0] forward_entry [4];
+
+  assign forward = stage3_valid_q & (stage3_set_q == stage1_q.set);
+
+  // A shortcut in this cycle is left out, since no hint takes one while a
+  // hint pass is in flight, and only hints read the pinned state
+  assign forward_free = (commit_update & stage3_last_q & ~(stage3_entry_moved_q & ~stage3_drop_q)) | commit_reclaim;
+
+  always_comb begin
+    forward_valid = way_valid_q[4*stage1_q.set +: 4];
+    forward_dirty = way_dirty_q[4*stage1_q.set +: 4];
+    forward_pinned = stage1_pinned;
+    forward_failed = stage1_failed;
+    forward_entry = stage1_pinned_entry;
+    for (int w = 0; w < 4; w++) begin
+      if (forward && stage3_way_q == 2'(w)) begin
+        if (commit_hint_allocate) begin
+          forward_valid[w] = 1'b1;
+          forward_dirty[w] = 1'b0;
+        end
+        if (commit_walk || commit_reclaim) begin
+          forward_dirty[w] = 1'b0;
+        end
+        if (commit_reclaim || (commit_update && stage3_drop_last_q)) begin
+          forward_valid[w] = 1'b0;
+        end
+        if (commit_hint_new_entry) begin
+          forward_pinned[w] = 1'b1;
+          forward_failed[w] = 1'b0;
+          forward_entry[w] = new_entry;
+        end
+        if (forward_free) begin
+          forward_pinned[w] = 1'b0;
+        end
+        if (commit_fill) begin
+          forward_failed[w] = stage3_error_q;
+        end
       end
     end
   end
 
   always_ff @(posedge stage2_clock) begin
-    valid4 <= way_valid_q[4*stage1_q.set +: 4];
-    dirty4 <= way_dirty_q[4*stage1_q.set +: 4];
-    pinned4 <= stage1_pinned;
-    failed4 <= stage1_failed;
-    pinned_entry <= stage1_pinned_entry;
+    valid4 <= forward_valid;
+    dirty4 <= forward_dirty;
+    pinned4 <= forward_pinned;
+    failed4 <= forward_failed;
+    pinned_entry <= forward_entry;
   end
 
   // Hint: hit, victim or wait
@@ -913,7 +1119,7 @@ module mac_cache
   logic [1:0] chosen_way;
 
   for (genvar w = 0; w < 4; w++) begin : g_match
-    assign match4[w] = valid4[w] & (entry_tag[w] == stage2_tag);
+    assign match4[w] = valid4[w] & (entry_tag[w] == stage2_tag) & (entry_moved[w] == stage2_q.alternate);
   end
 
   assign hint_hit = |match4;
@@ -972,11 +1178,16 @@ module mac_cache
   assign stage2_wait = stage2_youngest[9];
   assign stage2_wait_slot = WRITEBACK_BITS'(WRITEBACKS - 1) - stage2_youngest[3 +: WRITEBACK_BITS];
 
-  // Walk: the line qualifies when dirty and of the FLUSH's domain or shared
+  // Walk: the line qualifies when dirty and of the FLUSH's domain or shared.
+  // A reclaim drops its line unless a hint has taken a ticket of it since
+  // the last update, and writes it back if dirty.
+  logic reclaim_idle;
   logic walk_qualifies;
 
+  assign reclaim_idle = entry_issued[stage2_q.entry] == entry_served[stage2_q.entry];
   assign walk_qualifies = valid4[stage2_q.way] & dirty4[stage2_q.way]
-                          & ((entry_domain[stage2_q.way] == stage2_q.domain) | entry_shared[stage2_q.way]);
+                          & (stage2_q.reclaim ? reclaim_idle
+                                              : ((entry_domain[stage2_q.way] == stage2_q.domain) | entry_shared[stage2_q.way]));
 
   // Update: the shared bit is set by another domain
   logic update_sets_shared;
@@ -1016,6 +1227,7 @@ module mac_cache
               tag_next[64*w +: 52] = stage2_tag;
               tag_next[64*w + DOMAIN_BIT +: 4] = stage2_q.domain;
               tag_next[64*w + SHARED_BIT] = 1'b0;
+              tag_next[64*w + ALTERNATE_BIT] = stage2_q.alternate;
             end
           end
         end
@@ -1046,6 +1258,13 @@ module mac_cache
 
   // Only a miss evicts, so the old line is the victim's and needs no tag compare
   assign stage2_old_way = (stage2_q.kind == KIND_HINT) ? victim_way : stage2_q.way;
+
+  // A written-back line held in its alternate set goes to its home address
+  logic [5:0] stage2_old_set;
+  logic [5:0] stage2_home;
+
+  assign stage2_old_set = entry_moved[stage2_old_way] ? other_set(entry_tag[stage2_old_way], stage2_q.set) : stage2_q.set;
+  assign stage2_home = stage2_q.alternate ? other_set(stage2_tag, stage2_q.set) : stage2_q.set;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -1083,7 +1302,7 @@ module mac_cache
     stage3_buffer_q <= stage2_q.buffer;
     tag_write_q <= tag_next;
     merged_q <= stage2_q.slot_high ? {8'h00, stage2_q.payload, data_q[63:0]} : {data_q[127:64], 8'h00, stage2_q.payload};
-    stage3_old_line_q <= {entry_tag[stage2_old_way], stage2_q.set};
+    stage3_old_line_q <= {entry_tag[stage2_old_way], stage2_old_set};
     stage3_decide_q <= (stage2_q.kind == KIND_WALK) | ((stage2_q.kind == KIND_HINT) & stage2_q.may_evict);
     // A dropped update's entry has a failed fill, so no hint takes a ticket of
     // it and its last update is known here already
@@ -1091,6 +1310,16 @@ module mac_cache
     stage3_old_domain_q <= entry_domain[stage2_old_way];
     stage3_old_shared_q <= entry_shared[stage2_old_way];
     stage3_free_q <= entry_free_index;
+    stage3_alternate_free_q <= alternate_free_index;
+    stage3_alternate_q <= stage2_q.alternate;
+    stage3_home_q <= stage2_home;
+    stage3_reclaim_q <= stage2_q.reclaim;
+    stage3_idle_q <= reclaim_idle;
+    // A ticket issued in this cycle is counted as well
+    stage3_last_q <= ((entry_served[stage2_q.entry] + 1'b1) == entry_issued[stage2_q.entry])
+                     & ~(issued_write & (issued_entry == stage2_q.entry));
+    stage3_entry_moved_q <= entry_alternate_q[stage2_q.entry];
+    stage3_alternate_free_any_q <= alternate_free_any;
     stage3_wait_q <= stage2_wait;
     stage3_wait_slot_q <= stage2_wait_slot;
   end
@@ -1098,17 +1327,21 @@ module mac_cache
   assign stage3_index = {stage3_set_q, stage3_way_q};
   assign stage3_issued = entry_issued[stage3_entry_q];
   assign stage3_served = entry_served[stage3_entry_q];
-  assign shortcut_here = shortcut & (last_entry_q == stage3_entry_q);
+  assign shortcut_here = shortcut & (shortcut_entry == stage3_entry_q);
 
-  // The last update of an entry frees it unless a shortcut takes a ticket in the same cycle
+  // The last update of an entry frees it unless a shortcut takes a ticket in
+  // the same cycle. An alternate line keeps its entry until its reclaim pass.
   assign commit_hint = stage3_valid_q & (stage3_kind_q == KIND_HINT) & ~stage3_waits_q;
   assign commit_hint_allocate = commit_hint & ~stage3_hit_q;
   assign commit_hint_new_entry = commit_hint & ~stage3_pinned_q;
   assign commit_evict = commit_hint_allocate & stage3_evict_q;
   assign commit_update = stage3_valid_q & (stage3_kind_q == KIND_UPDATE);
-  assign commit_update_last = commit_update & ((stage3_served + 1'b1) == stage3_issued) & ~shortcut_here;
+  assign commit_update_last = commit_update & stage3_last_q & ~shortcut_here;
   assign commit_fill = stage3_valid_q & (stage3_kind_q == KIND_FILL);
   assign commit_walk = stage3_valid_q & (stage3_kind_q == KIND_WALK) & stage3_qualifies_q;
+  assign commit_reclaim = stage3_valid_q & (stage3_kind_q == KIND_WALK) & stage3_reclaim_q & stage3_idle_q;
+  assign commit_idle = commit_update_last & stage3_entry_moved_q & ~stage3_drop_q;
+  assign commit_free = (commit_update_last & ~commit_idle) | commit_reclaim;
 
   // ============================================================ STAGES 0 TO 2
 
@@ -1143,8 +1376,9 @@ module mac_cache
   // SRAM outputs are registered before the compare
   always_ff @(posedge stage2_clock) begin
     stage2_q <= stage1_q;
-    stage2_fold_q <= line_fold({stage1_q.payload[51:0], stage1_q.set});
-    tag_q <= tag_rdata;
+    stage2_fold_q <= line_fold({stage1_q.payload[51:0],
+                                stage1_q.alternate ? other_set(stage1_q.payload[51:0], stage1_q.set) : stage1_q.set});
+    tag_q <= (forward && stage3_tag_write_q) ? tag_write_q : tag_rdata;
     data_q <= data_rdata[128*stage1_q.way +: 128];
   end
 
@@ -1184,31 +1418,36 @@ module mac_cache
     if (!rst_n) begin
       lock_valid_q <= '0;
     end else begin
-      lock_valid_q <= {lock_valid_q[5:1], issue_valid};
+      lock_valid_q <= {lock_valid_q[2:1], issue_walk};
     end
   end
 
-  // A hint that evicts nothing gives back its set after the write stage,
-  // like an update. Hints in a set with dirty ways mostly hit, and held for
-  // the eviction read they locked the set seven cycles instead of four.
-  logic hint_keeps_line;
-
-  assign hint_keeps_line = stage2_valid_q & (stage2_q.kind == KIND_HINT)
-                           & (hint_hit | hint_waits | ~dirty4[victim_way]);
-
   always_ff @(posedge clk) begin
     lock_set_q[1] <= issue_op.set;
-    lock_last_q[1] <= issue_lock_last;
-    for (int k = 2; k <= 6; k++) begin
+    for (int k = 2; k <= 3; k++) begin
       lock_set_q[k] <= lock_set_q[k-1];
-      lock_last_q[k] <= lock_last_q[k-1];
-    end
-    if (hint_keeps_line) begin
-      lock_last_q[3] <= 3'd3;
     end
   end
 
   // ============================================================ SOURCE STATE
+
+  logic hint_passed;                        // a hint pass in the write stage
+  logic set_retry;                          // a way of stage 3's set may have been released
+
+  assign hint_passed = stage3_valid_q & (stage3_kind_q == KIND_HINT);
+  assign set_retry = commit_update | commit_reclaim;
+  assign moves_next = hint_passed & stage3_waits_q & ~stage3_hit_q & ~stage3_alternate_q & ~hint_from_park_q
+                      & stage3_alternate_free_any_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hint_alternate_q <= 1'b0;
+    end else if (moves_next) begin
+      hint_alternate_q <= 1'b1;
+    end else if (hint_passed || hint_pop) begin
+      hint_alternate_q <= 1'b0;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -1229,21 +1468,22 @@ module mac_cache
       end else if (stage3_valid_q && stage3_kind_q == KIND_HINT) begin
         hint_busy_q <= 1'b0;
       end
-      // A waiting hint retries after the next merge or drop in its set
-      if (stage3_valid_q && stage3_kind_q == KIND_HINT && stage3_waits_q && !hint_from_park_q && !parking) begin
+      // A waiting hint retries after the next merge, drop or reclaim in its
+      // home set
+      if (hint_passed && stage3_waits_q && !hint_from_park_q && !parking && !moves_next) begin
         hint_wait_q <= 1'b1;
-        hint_wait_set_q <= stage3_set_q;
-      end else if (commit_update && stage3_set_q == hint_wait_set_q) begin
+        hint_wait_set_q <= stage3_home_q;
+      end else if (set_retry && stage3_set_q == hint_wait_set_q) begin
         hint_wait_q <= 1'b0;
       end
     end
   end
 
   // HINT PARKING
-  assign parking = stage3_valid_q & (stage3_kind_q == KIND_HINT) & stage3_waits_q & ~hint_from_park_q & ~park_valid_q;
+  assign parking = hint_passed & stage3_waits_q & ~hint_from_park_q & ~park_valid_q & ~moves_next;
   assign park_done = commit_hint & hint_from_park_q;
   assign park_valid_next = parking | (park_valid_q & ~park_done);
-  assign park_set_next = parking ? stage3_set_q : park_hint_q[5:0];
+  assign park_set_next = parking ? stage3_home_q : park_hint_q[5:0];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -1256,9 +1496,9 @@ module mac_cache
       end else if (park_done) begin
         park_valid_q <= 1'b0;
       end
-      if (parking || (stage3_valid_q && stage3_kind_q == KIND_HINT && stage3_waits_q && hint_from_park_q)) begin
+      if (parking || (hint_passed && stage3_waits_q && hint_from_park_q)) begin
         park_wait_q <= 1'b1;
-      end else if (commit_update && stage3_set_q == park_hint_q[5:0]) begin
+      end else if (set_retry && stage3_set_q == park_hint_q[5:0]) begin
         park_wait_q <= 1'b0;
       end
       if (issue_hint) begin
@@ -1283,19 +1523,16 @@ module mac_cache
   // ============================================================ TICKET TABLE UPDATE
 
   logic [ENTRY_BITS-1:0]  hint_entry;
-  logic [ENTRY_BITS-1:0]  issued_entry;
-  logic                   issued_write;
   logic [TICKET_BITS-1:0] issued_value;
   logic [TICKET_BITS-1:0] shortcut_ticket;
 
-  logic [ENTRY_BITS-1:0]  new_entry;
-
-  // A parked hint that allocates takes the entry that it reserved
-  assign new_entry = hint_from_park_q ? park_entry_q : stage3_free_q;
+  // A parked hint that allocates takes the entry that it reserved, and a
+  // line placed in its alternate set takes a low one
+  assign new_entry = hint_from_park_q ? park_entry_q : (stage3_alternate_q ? stage3_alternate_free_q : stage3_free_q);
   assign hint_entry = stage3_pinned_q ? stage3_entry_q : new_entry;
-  assign shortcut_ticket = entry_issued[last_entry_q];
+  assign shortcut_ticket = (last_valid_q & hint_last_match_q) ? entry_issued[last_entry_q] : moved_issued;
   assign issued_write = commit_hint | shortcut;
-  assign issued_entry = shortcut ? last_entry_q : hint_entry;
+  assign issued_entry = shortcut ? shortcut_entry : hint_entry;
 
   always_comb begin
     issued_value = TICKET_BITS'(1);
@@ -1326,7 +1563,7 @@ module mac_cache
     assign issued_here = issued_write & (issued_entry == ENTRY_BITS'(e));
     assign served_here = new_here | (commit_update & (stage3_entry_q == ENTRY_BITS'(e)));
     assign fill_here = commit_fill & (stage3_entry_q == ENTRY_BITS'(e));
-    assign free_here = commit_update_last & (stage3_entry_q == ENTRY_BITS'(e));
+    assign free_here = commit_free & (stage3_entry_q == ENTRY_BITS'(e));
 
     clock_gate u_place_gate (
       .clk         (clk),
@@ -1387,6 +1624,33 @@ module mac_cache
       end
     end
 
+    // An alternate line asks for its reclaim pass when its last update
+    // merges, and a ticket taken before the pass issues withdraws the request
+    if (e < ALTERNATES) begin : g_alternate
+      logic alternate_q;
+      logic reclaim_q;
+
+      always_ff @(posedge place_clock) begin
+        alternate_q <= stage3_alternate_q;
+      end
+
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          reclaim_q <= 1'b0;
+        end else if (commit_idle && stage3_entry_q == ENTRY_BITS'(e)) begin
+          reclaim_q <= 1'b1;
+        end else if ((shortcut && shortcut_entry == ENTRY_BITS'(e)) || (issue_walk && reclaim_view_q && reclaim_entry_q == ENTRY_BITS'(e))) begin
+          reclaim_q <= 1'b0;
+        end
+      end
+
+      assign entry_alternate_q[e] = alternate_q;
+      assign entry_reclaim_q[e] = reclaim_q;
+    end else begin : g_home
+      assign entry_alternate_q[e] = 1'b0;
+      assign entry_reclaim_q[e] = 1'b0;
+    end
+
     assign entry_set[e] = set_q;
     assign entry_way[e] = way_q;
     assign entry_issued[e] = issued_q;
@@ -1405,7 +1669,7 @@ module mac_cache
   always_comb begin
     ticket_push_data = {hint_entry, stage3_pinned_q ? stage3_issued : TICKET_BITS'(0)};
     if (shortcut) begin
-      ticket_push_data = {last_entry_q, shortcut_ticket};
+      ticket_push_data = {shortcut_entry, shortcut_ticket};
     end else if (parking) begin
       ticket_push_data = {stage3_free_q, TICKET_BITS'(0)};
     end
@@ -1422,7 +1686,7 @@ module mac_cache
   );
 
   always_ff @(posedge last_clock) begin
-    last_line_q <= {stage3_tag_q, stage3_set_q};
+    last_line_q <= {stage3_tag_q, stage3_home_q};
     last_entry_q <= hint_entry;
   end
 
@@ -1438,9 +1702,6 @@ module mac_cache
 
   // ============================================================ WAY STATE UPDATE
 
-  logic       stage1_merges;
-  logic [7:0] stage1_index;
-
   assign stage1_merges = stage1_valid_q & (stage1_q.kind == KIND_UPDATE) & ~stage1_q.drop;
   assign stage1_index = {stage1_q.set, stage1_q.way};
 
@@ -1454,18 +1715,18 @@ module mac_cache
         way_valid_q[i] <= 1'b0;
       end else if (at_stage3 && commit_hint_allocate) begin
         way_valid_q[i] <= 1'b1;
-      end else if (at_stage3 && commit_update && stage3_drop_last_q) begin
+      end else if (at_stage3 && (commit_reclaim || (commit_update && stage3_drop_last_q))) begin
         way_valid_q[i] <= 1'b0;
       end
     end
 
-    // Dirty as soon as the merge is certain, which the set lock allows
+    // Dirty from stage 1, as soon as the merge is certain
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         way_dirty_q[i] <= 1'b0;
       end else if (stage1_merges && stage1_index == 8'(i)) begin
         way_dirty_q[i] <= 1'b1;
-      end else if (at_stage3 && (commit_hint_allocate || commit_walk)) begin
+      end else if (at_stage3 && (commit_hint_allocate || commit_walk || commit_reclaim)) begin
         way_dirty_q[i] <= 1'b0;
       end
     end
@@ -1573,6 +1834,7 @@ module mac_cache
   logic                  pick_valid_q;
   logic [51:0]           pick_tag;
   logic [5:0]            pick_set;
+  logic                  pick_alternate;
   logic [ENTRY_BITS-1:0] pick_entry;
   logic                  fill_valid_q;
 
@@ -1595,10 +1857,12 @@ module mac_cache
   always_comb begin
     pick_tag = '0;
     pick_set = '0;
+    pick_alternate = 1'b0;
     pick_entry = '0;
     for (int f = 0; f < ENTRIES; f++) begin
       pick_tag = pick_tag | (fill_tag[f] & {52{pick_select_q[f]}});
       pick_set = pick_set | (entry_set[f] & {6{pick_select_q[f]}});
+      pick_alternate = pick_alternate | (entry_alternate_q[f] & pick_select_q[f]);
       pick_entry = pick_entry | (ENTRY_BITS'(f) & {ENTRY_BITS{pick_select_q[f]}});
     end
   end
@@ -1611,10 +1875,19 @@ module mac_cache
     end
   end
 
+  // The request keeps the entry's set, and the home set is folded after the register
+  logic [51:0] request_tag_q;
+  logic [5:0]  request_set_q;
+  logic        request_alternate_q;
+
   always_ff @(posedge clk) begin
-    fill_address <= {pick_tag, pick_set};
+    request_tag_q <= pick_tag;
+    request_set_q <= pick_set;
+    request_alternate_q <= pick_alternate;
     fill_request_entry_q <= pick_entry;
   end
+
+  assign fill_address = {request_tag_q, request_alternate_q ? other_set(request_tag_q, request_set_q) : request_set_q};
 
   assign fill_valid = fill_valid_q;
 
@@ -1949,7 +2222,41 @@ module mac_cache
   assign walk_first = {walk_search[8:3], walk_search[1:0]};
   assign walk_any = ~walk_pointer_q[8] & walk_search[9];
 
-  assign walk_pass_done = stage3_valid_q & (stage3_kind_q == KIND_WALK);
+  assign walk_pass_done = stage3_valid_q & (stage3_kind_q == KIND_WALK) & ~stage3_reclaim_q;
+
+  // RECLAIM VIEW
+  // While no FLUSH walks, the walk's view holds the lowest entry that asks
+  // for a reclaim pass.
+  logic                  reclaim_any;
+  logic [ENTRY_BITS-1:0] reclaim_index;
+  logic                  reclaim_view;
+  logic                  walk_issue;                // a FLUSH walk pass issues
+
+  always_comb begin
+    reclaim_any = 1'b0;
+    reclaim_index = '0;
+    for (int e = ALTERNATES - 1; e >= 0; e--) begin
+      if (entry_reclaim_q[e]) begin
+        reclaim_any = 1'b1;
+        reclaim_index = ENTRY_BITS'(e);
+      end
+    end
+  end
+
+  assign reclaim_view = reclaim_any & ~walk_active_q;
+  assign walk_issue = issue_walk & ~reclaim_view_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reclaim_view_q <= 1'b0;
+    end else begin
+      reclaim_view_q <= reclaim_view;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    reclaim_entry_q <= reclaim_index;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -1962,18 +2269,18 @@ module mac_cache
       walk_fresh_q <= 1'b0;
       walk_in_flight_q <= '0;
     end else begin
-      walk_next_q <= walk_first;
-      walk_locked_q <= walk_search[2];
-      walk_next_valid_q <= walk_any;
+      walk_next_q <= reclaim_view ? {entry_set[reclaim_index], entry_way[reclaim_index]} : walk_first;
+      walk_locked_q <= reclaim_view ? sets_locked_next[entry_set[reclaim_index]] : walk_search[2];
+      walk_next_valid_q <= reclaim_view | walk_any;
       walk_fresh_q <= ~issue_walk;
-      walk_in_flight_q <= walk_in_flight_q + issue_walk - walk_pass_done;
+      walk_in_flight_q <= walk_in_flight_q + walk_issue - walk_pass_done;
       if (walk_start) begin
         walk_active_q <= 1'b1;
         walk_domain_q <= walk_domain;
       end else if (walk_done) begin
         walk_active_q <= 1'b0;
       end
-      if (issue_walk) begin
+      if (walk_issue) begin
         walk_pointer_q <= {1'b0, walk_next_q} + 1'b1;
       end else if (walk_done) begin
         walk_pointer_q <= '0;
@@ -2000,10 +2307,31 @@ module mac_cache
 
   property p_shortcut_line_allocated;
     @(posedge clk) disable iff (!rst_n || !checks_armed)
-      shortcut |-> entry_valid_q[last_entry_q] && way_valid_q[{entry_set[last_entry_q], entry_way[last_entry_q]}]
-                   && entry_set[last_entry_q] == last_line_q[5:0];
+      shortcut |-> entry_valid_q[shortcut_entry] && way_valid_q[{entry_set[shortcut_entry], entry_way[shortcut_entry]}]
+                   && entry_set[shortcut_entry] == (entry_alternate_q[shortcut_entry] ? other_set(hint_line[57:6], hint_line[5:0]) : hint_line[5:0]);
   endproperty
   assert property (p_shortcut_line_allocated);
+
+  // Two updates of one way are a ticket apart, so an update never reads a
+  // quarter that the write stage is still to write
+  for (genvar w = 0; w < 4; w++) begin : g_one_holder
+    logic [ENTRIES-1:0] holders;
+
+    for (genvar e = 0; e < ENTRIES; e++) begin : g_holder
+      assign holders[e] = entry_valid_q[e] & (entry_set[e] == stage1_q.set) & (entry_way[e] == 2'(w));
+    end
+
+    property p_one_entry_per_way;
+      @(posedge clk) disable iff (!rst_n || !checks_armed) stage1_valid_q |-> $onehot0(holders);
+    endproperty
+    assert property (p_one_entry_per_way);
+  end
+
+  property p_no_stale_quarter;
+    @(posedge clk) disable iff (!rst_n || !checks_armed)
+      (stage1_merges && commit_update && forward) |-> stage3_way_q != stage1_q.way;
+  endproperty
+  assert property (p_no_stale_quarter);
 
   property p_parked_hint_allocates;
     @(posedge clk) disable iff (!rst_n || !checks_armed) park_done |-> !stage3_pinned_q;
