@@ -7,7 +7,8 @@ load_stage 5_grt
 
 # DETAILED ROUTE
 # The router's own checker runs after its last pass; every marker it leaves is reported, and
-# each pass writes its markers too, so that a route stopped early still shows where they lie.
+# each pass after the first writes its markers too (at most 10,000 of a kind), so that a route
+# stopped early still shows where they lie.
 # A level may stop the router after fewer passes in its routing settings.
 load_routing_settings
 set_routing_layers -signal M2-$max_route_layer -clock $clock_bottom_layer-$max_route_layer
