@@ -217,15 +217,18 @@ reads zero, because that means the run started from zeros.
        the others after the last first WRITE. The fills of place r + 16, and of place r from round 12, are
        answered 200 cycles late
    * - (pending_ways, parked hint)
-     - from a core reset, with memory answering in 10 to 20 cycles and ``arready`` held low, a WRITE of
-       domain 1 to a MAC line of set 9 and, 60 cycles later, one to another slot of that line, then one
-       WRITE to each of three more MAC lines of set 9 and four of set 10, and one to a fifth MAC line of
-       each set. The fifth hint of set 9 parks, and that of set 10 waits at the head of the hint queue while
-       the other is parked. ``arready`` rises 25 cycles after the last WRITE is taken, and the fills of the
-       three other lines of set 9 and the first four of set 10 are answered 1,500 cycles late. The first update of the first line merges and
-       leaves its way pinned, so the parked hint retries into a full set, and the second update frees the
-       way. The fill of the parked hint's MAC line must be issued before any late fill is answered, then the
-       final check
+     - from a core reset, with memory answering in 10 to 20 cycles and ``arready`` held low, four MAC lines
+       of domain 1 in each of sets 9 and 10 and in the alternate sets of their fifth lines (16 and 19), the
+       first line of set 9 written twice, 60 cycles apart. The fifth line of set 9 finds both its sets full
+       and parks; a line of set 16 whose alternate set is 9 waits at the head of the hint queue and parks once
+       the first has allocated; a fifth line of set 10 takes its free alternate set and a later WRITE to it
+       finds the line through its entry; a sixth line of set 10 and a line of set 19 whose alternate set is
+       10 find both their sets full while the parking register is taken, so one of them waits at the head;
+       a line of the free set 40 comes last. ``arready`` rises 10 cycles after the last WRITE is taken, and
+       the fills of the lines that fill the four sets are answered 1,500 cycles late. The first line's first
+       merge leaves its way pinned, so the parked hint retries into a full set, and its second merge frees
+       the way. The parked line's fill must be issued before any late fill is answered, the fill of the line
+       of set 40 only after one of them, then the final check
 
 Figures
 -------
@@ -344,9 +347,9 @@ case item). The partitions are measured where they stand in the top bench: the f
 ``crypto_lane`` and ``u_mac`` as ``mac_partition``. The top's figures count every module of the engine.
 Assertion actions and code that parameters switch off are not counted.
 
-The top's figures come from the coverage check of ``signoff run signoff/write_engine.toml --only
-lock,design,bench,coverage`` on the commit that added the shared-set streams and the alternate set, the MAC
-partition's from ``signoff run signoff/mac_partition.toml --only lock,design,coverage`` on the same RTL, and
+The top's and the MAC partition's figures come from the coverage checks of ``signoff run
+signoff/write_engine.toml --only bench,coverage`` and ``signoff run signoff/mac_partition.toml --only
+coverage`` on the commit that rewrote the pending_ways run's parked-hint step for the alternate set, and
 the lane's from its run on commit "MAC cache: a hint that finds its set full parks ...".
 
 .. list-table::
@@ -357,22 +360,22 @@ the lane's from its run on commit "MAC cache: a hint that finds its set full par
      - Branches
      - Points excluded
    * - ``write_engine``
-     - 2,149 of 2,166 (99.2%)
-     - 921 of 930 (99.0%)
+     - 2,166 of 2,166 (100%)
+     - 930 of 930 (100%)
      - 3
    * - ``mac_partition``
-     - 1,090 of 1,107 (98.5%)
-     - 462 of 471 (98.1%)
+     - 1,107 of 1,107 (100%)
+     - 471 of 471 (100%)
      - 2
    * - ``crypto_lane``
      - 500 of 500 (100%)
      - 222 of 222 (100%)
      - 0
 
-Every point not covered is in ``mac_cache``'s parking register and in the wait of a second hint at the head of
-the hint queue while one is parked. The pending_ways run's parked-hint step, five WRITEs to one set, reached
-them before the alternate set came in; its fifth hint now takes a way of its line's alternate set and does
-not park.
+With the alternate set in, the step's old five WRITEs to one set no longer parked, since the fifth hint took
+a way of its line's alternate set, and coverage fell to 99.2% of lines and 99.0% of branches at the top, every
+miss in the parking register and in the wait of a second hint at the head of the queue. The step now fills
+both sets of its parked lines and reaches both cases again.
 
 The lane's bench instantiates the whole engine around the lanes, so it needs the model of the top's staging
 SRAM: a ``[[macro]]`` entry for ``fakeram7_64x256`` in the lane's configuration, with ``sram_64x256.sv``
@@ -420,16 +423,15 @@ line, which the errors run reaches.
 Mutants
 -------
 
-The sign-off command's mutants check on the top level, in ``signoff run signoff/write_engine.toml --only
-lock,design,bench,coverage,mutants`` on commit "MAC cache: a hint that finds its set full parks ..." (848 s),
-catches 29 of 30 mutants drawn over all modules and 19 of 20 in control logic, against bars of 85% and 70%.
-One more control mutant was set aside by the check as a RAM-pin case. Its control survivor, the term
-``stage3_valid_q && stage3_kind_q == KIND_HINT`` inverted in the condition that sets ``park_wait_q``, lost
-the merge that frees a parked hint's set, and the parked hint then waited for unrelated fills. The
-pending_ways run's parked-hint step was added for it: on a copy of the RTL with that mutation the run fails
-with "parked hint: no fill of 0000004002804240 in 1525 cycles after ARREADY rose" on seeds 1 to 9, where it
-passed before the step, and the unchanged RTL passes the step on the same seeds. The mutants check has not
-been run again since. The other survivor is listed below.
+The sign-off command's mutants check on the top level, in the ``make ci`` run of a clean checkout of the
+commit after the alternate set came in (1,070 s), catches 29 of 30 mutants drawn over all modules and 20 of
+20 in control logic, against bars of 85% and 70%; one more control mutant was set aside by the check as a
+RAM-pin case. On commit "MAC cache: a hint that finds its set full parks ..." it caught 29 of 30 and 19 of
+20. Its control survivor there, the term ``stage3_valid_q && stage3_kind_q == KIND_HINT`` inverted in the
+condition that sets ``park_wait_q``, lost the merge that frees a parked hint's set, and the parked hint then
+waited for unrelated fills. The pending_ways run's parked-hint step was added for it: on a copy of the RTL
+with that mutation the run failed with "parked hint: no fill of 0000004002804240 in 1525 cycles after
+ARREADY rose" on seeds 1 to 9. The survivor of both runs is listed below.
 
 The check can draw the clock gate of a ticket-table entry's issued count with ``enable | test_enable``
 stuck at 1, and only one of the 32 entries is then mutated. ``tests/cases/ticket_gate_mutants.sh`` builds a

@@ -1541,22 +1541,54 @@ module write_engine_tb;
   endtask
 
   // PARKED HINT
-  // Sets 9 and 10 each take four MAC lines with their fills held, and then a fifth. The hint of set 9 parks,
-  // and that of set 10 waits at the head of the hint queue, which stops every later hint. When ARREADY rises
-  // only the first line of set 9 is answered at once. It has two WRITEs 60 cycles apart, so its first merge
-  // leaves the way pinned and the parked hint retries into a full set, and its second merge frees the way.
-  // No other merge reaches the set before the late fills are answered, so the parked line's fill must be
-  // issued ahead of them.
+  // Sets 9 and 10 each take four MAC lines with their fills held, and so do the alternate sets of the fifth
+  // line of each (16 and 19). The WRITEs come in this order:
+  // - four lines each of sets 9 and 16
+  // - the fifth line of set 9, whose hint finds both of its sets full and parks
+  // - a line of set 16 whose alternate set is 9, which waits at the head of the hint queue while set 9 has a
+  //   parked hint, and parks in turn once the first has taken its way
+  // - four lines each of sets 10 and 19
+  // - a fifth line of set 10 whose alternate set is free, so it takes that set, and after a line of free set
+  //   41 a second WRITE to it, whose hint finds the line by its entry
+  // - a sixth line of set 10 and a line of set 19 whose alternate set is 10, which find both of their sets
+  //   full while the parking register is taken, so one of them waits at the head of the hint queue
+  // - a line of free set 40, behind them
+  // When ARREADY rises only the first line of set 9 is answered at once. It has two WRITEs 60 cycles apart, so
+  // its first merge leaves the way pinned and the parked hint retries into a full set, and its second merge
+  // frees the way. No other merge reaches the set before the late fills are answered, so the parked line's
+  // fill must be issued ahead of them, and the fill of the line of set 40 only after one of them.
   localparam logic [55:0] PARK_LINES = 56'h30_0000;
   localparam int          PARK_SET = 9;
+  localparam int          PARK_FREE_SET = 40;
   localparam int          PARK_LATE = 1500;
 
   function automatic logic [55:0] park_line(input int set, input int line, input int slot);
     return PARK_LINES + 56'(8 * (64 * line + set) + slot);
   endfunction
 
+  // Alternate set of a MAC line, given by its byte address
+  function automatic int alternate_set(input logic [63:0] mac_line);
+    logic [57:0] line_address;
+    logic [4:0]  fold;
+    line_address = mac_line[63:6];
+    fold = '0;
+    for (int i = 0; i < 52; i++) fold[i % 5] = fold[i % 5] ^ line_address[6 + i];
+    return int'(line_address[5:0] ^ {fold, 1'b1});
+  endfunction
+
+  // First line from 4 on of a set whose alternate set is the one given
+  function automatic logic [55:0] park_line_with_alternate(input int set, input int alternate);
+    int line;
+    line = 4;
+    while (alternate_set(mac_line_of(1, park_line(set, line, 0))) != alternate) line++;
+    return park_line(set, line, 0);
+  endfunction
+
   task automatic parked_hint_round();
+    int          full_sets [4];
+    logic [55:0] queued [8];
     logic [63:0] parked;
+    logic [63:0] behind;
     int          answers;
     int          waited;
     fresh_core();
@@ -1564,15 +1596,29 @@ module write_engine_tb;
     memory.latency_max = 20;
     configure(1, 0);
     wait_done(2000);
-    for (int line = 1; line < 4; line++) begin
-      memory.read_extra_latency[mac_line_of(1, park_line(PARK_SET, line, 0))] = PARK_LATE;
+    full_sets[0] = PARK_SET;
+    full_sets[1] = alternate_set(mac_line_of(1, park_line(PARK_SET, 4, 0)));
+    full_sets[2] = PARK_SET + 1;
+    full_sets[3] = alternate_set(mac_line_of(1, park_line(PARK_SET + 1, 4, 0)));
+    queued[0] = park_line(PARK_SET, 4, 0);
+    queued[1] = park_line_with_alternate(full_sets[1], PARK_SET);
+    queued[2] = park_line(PARK_SET + 1, 5, 0);
+    queued[3] = park_line(PARK_FREE_SET + 1, 0, 0);
+    queued[4] = park_line(PARK_SET + 1, 5, 1);
+    queued[5] = park_line(PARK_SET + 1, 4, 0);
+    queued[6] = park_line_with_alternate(full_sets[3], PARK_SET + 1);
+    queued[7] = park_line(PARK_FREE_SET, 0, 0);
+    foreach (full_sets[k]) begin
+      for (int line = (k == 0) ? 1 : 0; line < 4; line++) begin
+        memory.read_extra_latency[mac_line_of(1, park_line(full_sets[k], line, 0))] = PARK_LATE;
+      end
     end
-    for (int line = 0; line < 4; line++) begin
-      memory.read_extra_latency[mac_line_of(1, park_line(PARK_SET + 1, line, 0))] = PARK_LATE;
-    end
-    parked = mac_line_of(1, park_line(PARK_SET, 4, 0));
+    memory.read_extra_latency[mac_line_of(1, queued[2])] = PARK_LATE;
+    memory.read_extra_latency[mac_line_of(1, queued[3])] = PARK_LATE;
+    parked = mac_line_of(1, queued[0]);
+    behind = mac_line_of(1, queued[7]);
 
-    // Both sets full, one hint parked and one waiting
+    // Four sets full, hints parked and waiting
     // The WRITEs that pin the other ways are taken after the first line's second WRITE, so in every lane
     // their updates, which wait for late fills, queue behind its update.
     memory.fill_hold = 1'b1;
@@ -1580,15 +1626,20 @@ module write_engine_tb;
     wait_sent(200);
     wait_cycles(60);
     send_write(1, park_line(PARK_SET, 0, 1));
-    for (int line = 1; line < 4; line++) send_write(1, park_line(PARK_SET, line, 0));
-    for (int line = 0; line < 4; line++) send_write(1, park_line(PARK_SET + 1, line, 0));
-    send_write(1, park_line(PARK_SET, 4, 0));
-    send_write(1, park_line(PARK_SET + 1, 4, 0));
+    foreach (full_sets[k]) begin
+      for (int line = (k == 0) ? 1 : 0; line < 4; line++) send_write(1, park_line(full_sets[k], line, 0));
+      if (k == 1) begin
+        send_write(1, queued[0]);
+        send_write(1, queued[1]);
+      end
+    end
+    for (int k = 2; k < $size(queued); k++) send_write(1, queued[k]);
     wait_sent(200);
 
-    // The first merge and the retry must fall between the parking and the arrival of the second update,
-    // about 85 cycles after its WRITE.
-    wait_cycles(25);
+    // Hint passes take four cycles each, so the parking comes about 45 cycles after the second WRITE. The
+    // first merge and the retry must fall between the parking and the arrival of the second update, about 85
+    // cycles after its WRITE.
+    wait_cycles(10);
 
     // Parked fill ahead of the late ones
     answers = fill_answers;
@@ -1603,6 +1654,20 @@ module write_engine_tb;
     end else begin
       fail($sformatf("parked hint: no fill of %h in %0d cycles after ARREADY rose, %0d late fills answered", parked,
                      waited, fill_answers - answers - 1));
+    end
+
+    // Fill behind the waiting hint after a late one
+    while (!(m_axi_arvalid && m_axi_araddr == behind) && waited < 3 * PARK_LATE) begin
+      @(negedge clk_core);
+      waited++;
+    end
+    if (!(m_axi_arvalid && m_axi_araddr == behind)) begin
+      fail($sformatf("parked hint: no fill of %h in %0d cycles after ARREADY rose", behind, waited));
+    end else if (waited < PARK_LATE) begin
+      fail($sformatf("parked hint: fill of %h, behind a waiting hint, issued %0d cycles after ARREADY rose", behind,
+                     waited));
+    end else begin
+      $display("parked hint: fill of %h, behind a waiting hint, issued %0d cycles after ARREADY rose", behind, waited);
     end
     wait_done(4000);
     memory.read_extra_latency.delete();
