@@ -326,3 +326,62 @@ probed. No fault was shown. Two cases were suspected and not shown, and stay ope
      - minor (throughput only)
      - none yet
      - not measured
+
+Two-cycle set operations and the alternate set
+----------------------------------------------
+
+The change that lets a set take an operation every two cycles and gives a hint whose home set is pinned a
+pass in its line's alternate set was read against the specification and the interface by a reviewer who had
+no part in it, with the RTL, and worked through with copies of the bench: a random stress with lines crowded
+into a few sets, three domains (one region shared) and random fill latencies over 134 seeds, a sweep of 400
+one-cycle gaps between a reclaim and a new hint with fast and slow ID 1 responses, FLUSH walks meeting
+alternate lines at 58 gaps, fill errors of alternate lines at 30 gaps, and core resets at 100 offsets during
+placement in the alternate set and reclaim. All of these passed. One fault was shown:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A hint misses in its home set, whose every way is pinned, and its pass in the alternate set, which has
+       a dirty way, waits for the full writeback table. The merges that free the home set commit in that
+       window, when no hint waits for the set, so they are lost. The pass in the alternate set then fails,
+       the hint parks for its home set, and no later event reaches that set: the hint never allocates and a
+       later FLUSH never completes
+     - serious
+     - none in this RTL yet; listed as open in ``signoff/pending`` (``mac_cache-retry-window``)
+     - a copy of the pending_ways run with the reviewer's step; the step is not in the bench, which it would fail
+   * - The protocol models' set pipeline locks a set from its read stage to its write stage with no bypass,
+       which the two-cycle operations contradict, and neither model contains the alternate set or the
+       reclaim pass
+     - moderate
+     - the protocol models' notes say so; the bench alone checks the forwarding and the alternate set
+     - not run in the models
+
+Three cases were suspected and not shown, and stay open:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Suspected case
+     - Severity
+     - Fix
+     - Covered by
+   * - A reclaim pass needs a cycle with no issue just before it and waits during any FLUSH walk, so under
+       sustained traffic idle alternate lines could keep their low entries and pinned ways
+     - minor (throughput only)
+     - none yet
+     - not measured
+   * - Any pass of the parked hint clears the flag that sends the queue head to its alternate set, so a
+       parked hint that retries often could make the head repeat its pass in its home set
+     - minor (throughput only)
+     - none yet
+     - not built
+   * - A stress seed with 2,500 WRITEs to crowded sets ran at about 15.6 cycles per line and completed
+     - minor (throughput only)
+     - none yet; listed with the remaining losses on MAC lines of one set
+     - not compared with the RTL before the change

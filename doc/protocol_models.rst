@@ -233,10 +233,7 @@ Allocation and fills
   write are checked by the bench only.
 - Where every way of its home set is pending, the RTL first gives the hint a second pass in the line's
   alternate set, and a line held there is written back and dropped by a reclaim pass once its last update
-  has merged. The RTL's set also takes an operation every two cycles, stage 1 taking the tag word and way
-  state from the write stage ahead, where the pipeline model locks the set from its read to its write stage.
-  Neither model contains the alternate set, the reclaim pass or that forwarding, which the bench alone
-  checks.
+  has merged. Neither model contains the alternate set or the reclaim pass, which the bench alone checks.
 - A fill read (ID 2) of a line is issued only after the B response of every writeback of that line that
   was issued before it. Without this rule memory lost a MAC (third seeded fault).
 - A fill error leaves the way allocated in a failed state with its tag and pending count. Each update
@@ -277,6 +274,11 @@ Set pipeline
   reads all ways, selects at compare, and at the write stage clears dirty and shared and queues the
   writebacks with the data read in the same pass. The first seeded fault shows the race this prevents.
 - The tag word, with LRU, is written only by the write stage of the pass that read it.
+
+These are the model's rules. The RTL holds a set for two cycles only, except for a walk, and the next
+operation of the set takes the tag word and the ways' state from the write stage ahead at its stage 1
+(specification, MAC partition), so the operation behind reads the set before the one ahead has written it.
+The model keeps the lock above, and that forwarding is checked by the bench alone.
 
 Throughput
 ~~~~~~~~~~

@@ -1212,6 +1212,57 @@ threads a tool.
      - 6,960.5
      - 13.6%
      - `rtl_mend`_
+   * - M42 route
+     - mac_partition
+     - committed flow from synthesis on the netlist before the alternate set (repeats M40's placement and P7's
+       tree and global route); detailed route on twelve threads stopped after three passes (141,563, 109,589
+       and 112,124 violations)
+     - -
+     - -
+     - -
+     - 0
+     - 112,124
+     - 89,737
+     - -
+     - 66.2%
+     - `rtl_mend`_
+   * - P8
+     - mac_partition
+     - M42's netlist with the outline at the 52% target (266.81 um): tree (10,870 hold buffers); global route
+       stopped at its 25th extra iteration
+     - -124.2
+     - -7,719.7
+     - -26.9
+     - -
+     - -
+     - 97,859
+     - -
+     - 56.2%
+     - `rtl_mend`_
+   * - M43
+     - mac_partition
+     - the alternate set (53,484 cells), committed flow: placement
+     - 0.0
+     - 0.0
+     - +17.5
+     - -
+     - -
+     - 74,141
+     - -
+     - 57.7%
+     - `rtl_mend`_
+   * - M43 tree
+     - mac_partition
+     - tree; 11,010 hold buffers; global route not converged after 23 extra iterations
+     - -158.6
+     - -16,504.0
+     - -50.0
+     - -
+     - -
+     - 91,488
+     - -
+     - 67.4%
+     - `rtl_mend`_
 
 .. _lane_pipelining: lane_pipelining.rst
 .. _first_placement: first_placement.rst
