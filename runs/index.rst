@@ -1263,6 +1263,19 @@ threads a tool.
      - -
      - 67.4%
      - `rtl_mend`_
+   * - P9
+     - mac_partition
+     - M42's netlist with 50% screens over the south corners and the way 1 to tag gap: tree (12,004 hold
+       buffers); global route stopped at its 21st extra iteration
+     - -140.7
+     - -20,940.6
+     - -33.2
+     - -
+     - -
+     - 94,172
+     - -
+     - 68.2%
+     - `rtl_mend`_
 
 .. _lane_pipelining: lane_pipelining.rst
 .. _first_placement: first_placement.rst
