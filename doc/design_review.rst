@@ -352,8 +352,9 @@ placement in the alternate set and reclaim. All of these passed. One fault was s
        the hint parks for its home set, and no later event reaches that set: the hint never allocates and a
        later FLUSH never completes
      - serious
-     - none in this RTL yet; listed as open in ``signoff/pending`` (``mac_cache-retry-window``)
-     - a copy of the pending_ways run with the reviewer's step; the step is not in the bench, which it would fail
+     - a merge, drop or reclaim in the home set between the two passes is recorded, and a hint whose pass in
+       the alternate set fails then retries its home set at once
+     - the pending_ways run's step "retry after the second pass", which fails on the RTL before the fix
    * - The protocol models' set pipeline locks a set from its read stage to its write stage with no bypass,
        which the two-cycle operations contradict, and neither model contains the alternate set or the
        reclaim pass
@@ -361,7 +362,7 @@ placement in the alternate set and reclaim. All of these passed. One fault was s
      - the protocol models' notes say so; the bench alone checks the forwarding and the alternate set
      - not run in the models
 
-Three cases were suspected and not shown, and stay open:
+Three cases were suspected and not shown, and a fourth came with the fix; they stay open:
 
 .. list-table::
    :header-rows: 1
@@ -379,8 +380,13 @@ Three cases were suspected and not shown, and stay open:
    * - Any pass of the parked hint clears the flag that sends the queue head to its alternate set, so a
        parked hint that retries often could make the head repeat its pass in its home set
      - minor (throughput only)
-     - none yet
-     - not built
+     - the flag is now cleared only by the head's own pass or its pop
+     - no run reaches a parked hint's pass while the head waits for its alternate pass
+   * - The fix's other new case, a failed pass in the alternate set while the parking register is taken and
+       a retry in the home set has been recorded, is reached by no run
+     - minor
+     - none
+     - not reached; both cases are expressions, so line and branch coverage do not show them
    * - A stress seed with 2,500 WRITEs to crowded sets ran at about 15.6 cycles per line and completed
      - minor (throughput only)
      - none yet; listed with the remaining losses on MAC lines of one set

@@ -401,6 +401,9 @@ other levels and the testbench rely on:
   still take their entries in acceptance order. One hint parks at a time. A second hint that must wait
   stays at the head of the hint queue and stops the hints behind it. An update that finds no allocated line
   waits in its own lane's queue and never blocks other lanes.
+  A merge, drop or reclaim in the home set between a hint's pass there and its pass in the alternate set
+  is recorded, and a hint whose pass in the alternate set then fails retries its home set at once rather than
+  wait for the next such event.
 - A fill with an error response installs nothing, and the updates waiting on it are dropped.
 - A hint for the MAC line of the last committed hint, while that entry still has pending updates and its
   fill has not failed, takes the next ticket without a pass through the set pipeline. So does a hint for a

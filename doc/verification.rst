@@ -88,7 +88,7 @@ Runs
 
 Each run is one plusargs entry ``+test=NAME`` (``+seed=N`` changes the random streams). ``+period_ns`` sets
 the period of ``clk_core``; ``clk_pt`` runs at 0.8333 ns. A watchdog ends a run at 40,000 core cycles, or at
-60,000 (backpressure), 70,000 (pending_ways), 180,000 (workload, 45,000 a seed) and 1,060,000 (throughput).
+60,000 (backpressure), 90,000 (pending_ways), 180,000 (workload, 45,000 a seed) and 1,060,000 (throughput).
 The sign-off command allows twelve runs, so steps that need a fresh engine start from a core reset inside a
 run. Such a step ends by itself when the engine stalls, with the state of the engine in the message, and the
 steps behind it still run. Runs are kept short because gate-level and mutant runs repeat them. In the bench check of
@@ -229,6 +229,13 @@ reads zero, because that means the run started from zeros.
        merge leaves its way pinned, so the parked hint retries into a full set, and its second merge frees
        the way. The parked line's fill must be issued before any late fill is answered, the fill of the line
        of set 40 only after one of them, then the final check
+   * - (pending_ways, retry after the second pass)
+     - from a core reset, domains 1 and 2 keyed: set 20 pinned by four lines whose fills are held, and the
+       alternate set of a line X pinned by a dirty line whose updates wait behind late fills and by three
+       late lines; a FLUSH of domain 2 fills the writeback table while the ID 1 responses are held, so that
+       X's pass in its alternate set, which may evict, waits after its pass in set 20 has missed. The four
+       lines of set 20 merge meanwhile, and X then fails in its alternate set. No later merge comes to set
+       20, so X must still allocate there, and a FLUSH of domain 1 must complete within 8,000 cycles
 
 Figures
 -------
@@ -349,7 +356,7 @@ Assertion actions and code that parameters switch off are not counted.
 
 The top's and the MAC partition's figures come from the coverage checks of ``signoff run
 signoff/write_engine.toml --only bench,coverage`` and ``signoff run signoff/mac_partition.toml --only
-coverage`` on the commit that rewrote the pending_ways run's parked-hint step for the alternate set, and
+coverage`` on the commit that mended the retry after a hint's second pass, and
 the lane's from its run on commit "MAC cache: a hint that finds its set full parks ...".
 
 .. list-table::
@@ -360,12 +367,12 @@ the lane's from its run on commit "MAC cache: a hint that finds its set full par
      - Branches
      - Points excluded
    * - ``write_engine``
-     - 2,166 of 2,166 (100%)
-     - 930 of 930 (100%)
+     - 2,171 of 2,171 (100%)
+     - 932 of 932 (100%)
      - 3
    * - ``mac_partition``
-     - 1,107 of 1,107 (100%)
-     - 471 of 471 (100%)
+     - 1,112 of 1,112 (100%)
+     - 473 of 473 (100%)
      - 2
    * - ``crypto_lane``
      - 500 of 500 (100%)

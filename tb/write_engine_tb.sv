@@ -1482,6 +1482,9 @@ module write_engine_tb;
 
     parked_hint_round();
     finish_test();
+
+    step_retry_after_second_pass();
+    finish_test();
   endtask
 
   // TICKET TABLE FULL
@@ -1670,6 +1673,94 @@ module write_engine_tb;
       $display("parked hint: fill of %h, behind a waiting hint, issued %0d cycles after ARREADY rose", behind, waited);
     end
     wait_done(4000);
+    memory.read_extra_latency.delete();
+  endtask
+
+  // ALTERNATE SET, RETRY AFTER THE SECOND PASS
+  // Bit j of the fold is the XOR of line address bits 6 + i with i mod 5 equal to j, and the alternate set
+  // differs from the home set in bit 0 and in bits 5:1 by that fold.
+  function automatic logic [5:0] alternate_set_of_line(input logic [57:0] mac_line);
+    logic [4:0] fold;
+    fold = '0;
+    for (int i = 0; i < 52; i++) fold[i % 5] = fold[i % 5] ^ mac_line[6 + i];
+    return mac_line[5:0] ^ {fold, 1'b1};
+  endfunction
+
+  // Slot 0 of the MAC line at offset 64 x row + set in a domain's region
+  function automatic logic [55:0] region_line(input int row, input int set);
+    return 56'(8 * (64 * row + set));
+  endfunction
+
+  // Set 20 is pinned by four lines whose fills are held. The alternate set of line X is pinned by a dirty
+  // line whose updates wait behind late fills, and by three late lines. A FLUSH of domain 2 fills the
+  // writeback table while the ID 1 responses are held, so that X's pass in its alternate set, which may
+  // evict, waits after its pass in set 20 has missed. The four lines of set 20 merge meanwhile, and X then
+  // fails in its alternate set. No later merge comes to set 20, so X must still allocate there.
+  task automatic step_retry_after_second_pass();
+    localparam int HOME = 20;
+    logic [55:0] x_line;
+    logic [5:0]  alternate;
+    logic [55:0] y_line [4];
+    int          other;
+    int          first;
+    int          count;
+    bit          done;
+    fresh_core();
+    memory.latency_min = 10;
+    memory.latency_max = 20;
+    configure(1, 0);
+    configure(2, 0);
+    wait_done(2000);
+    x_line = region_line(100, HOME);
+    alternate = alternate_set_of_line(mac_line_of(1, x_line) >> 6);
+    for (int k = 0; k < 4; k++) y_line[k] = region_line(200 + k, alternate);
+    other = 0;
+    while (other == HOME || other == alternate) other++;
+
+    // the first alternate line dirty, forty dirty lines of domain 2 in other sets
+    send_write(1, y_line[0]);
+    count = 0;
+    for (int set = 0; set < 64 && count < 40; set++) begin
+      if (set != HOME && set != alternate && set != other) begin
+        if (count == 0) first = set;
+        send_write(2, region_line(500, set));
+        count++;
+      end
+    end
+    wait_done(4000);
+
+    // a FLUSH of domain 2 behind a data write held by the memory, then both sets pinned
+    memory.response_hold[0] = 1'b1;
+    send_write(2, region_line(500, first) + 1);
+    send_flush(2);
+    memory.fill_hold = 1'b1;
+    for (int k = 0; k < 4; k++) send_write(1, region_line(300 + k, HOME));
+    for (int k = 1; k < 4; k++) begin
+      memory.read_extra_latency[mac_line_of(1, y_line[k])] = 3000;
+      send_write(1, y_line[k]);
+    end
+    memory.read_extra_latency[mac_line_of(1, region_line(400, other))] = 3000;
+    send_write(1, region_line(400, other));
+    for (int slot = 1; slot < 5; slot++) send_write(1, y_line[0] + 56'(slot));
+    wait_sent(2000);
+    wait_cycles(300);
+
+    // the walk stops with the writeback table full
+    memory.response_hold[1] = 1'b1;
+    memory.response_hold[0] = 1'b0;
+    wait_cycles(800);
+
+    // X misses in set 20, whose lines then merge, and its writebacks are answered
+    send_write(1, x_line);
+    wait_sent(200);
+    wait_cycles(200);
+    memory.fill_hold = 1'b0;
+    wait_cycles(300);
+    memory.response_hold[1] = 1'b0;
+
+    send_flush(1);
+    wait_until_done(8000, done);
+    if (!done) fail("retry after the second pass: the WRITE to X never merged, with every way of its home set free");
     memory.read_extra_latency.delete();
   endtask
 
@@ -2361,7 +2452,7 @@ module write_engine_tb;
     case (test_name)
       "workload":     watchdog_cycles = 45000 * workload_seeds;
       "backpressure": watchdog_cycles = 60000;
-      "pending_ways": watchdog_cycles = 70000;
+      "pending_ways": watchdog_cycles = 90000;
       "throughput":   watchdog_cycles = 15000 * scattered_seeds + 90000 * slow_memory_seeds + 45000 * hot_line_seeds
                                         + 30000 * $size(few_line_sets) + 100000 * bounded_memory_offsets.size()
                                         + 5 * 40000 * one_set_seeds;

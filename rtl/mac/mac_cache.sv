@@ -696,6 +696,7 @@ module mac_cache
   // second pass in its alternate set while a low entry is free. Only a hint
   // that fails there too parks, and a parked hint tries its home set alone.
   logic                   hint_alternate_q;       // the head's next pass is in its alternate set
+  logic                   home_retry_q;           // merge, drop or reclaim in the head's home set since its pass
   logic                   moves_next;
 
   // HINT VIEW
@@ -1444,8 +1445,20 @@ module mac_cache
       hint_alternate_q <= 1'b0;
     end else if (moves_next) begin
       hint_alternate_q <= 1'b1;
-    end else if (hint_passed || hint_pop) begin
+    end else if ((hint_passed && !hint_from_park_q) || hint_pop) begin
       hint_alternate_q <= 1'b0;
+    end
+  end
+
+  // Merges, drops and reclaims in the home set are recorded between the home
+  // pass's write stage and the alternate pass's, which may wait long for a
+  // writeback buffer or the read port. A failed alternate pass then retries
+  // at once, since the merge that would wake it may already have passed.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      home_retry_q <= 1'b0;
+    end else begin
+      home_retry_q <= hint_alternate_q & (home_retry_q | (set_retry & (stage3_set_q == hint_head[5:0])));
     end
   end
 
@@ -1471,7 +1484,7 @@ module mac_cache
       // A waiting hint retries after the next merge, drop or reclaim in its
       // home set
       if (hint_passed && stage3_waits_q && !hint_from_park_q && !parking && !moves_next) begin
-        hint_wait_q <= 1'b1;
+        hint_wait_q <= ~home_retry_q;
         hint_wait_set_q <= stage3_home_q;
       end else if (set_retry && stage3_set_q == hint_wait_set_q) begin
         hint_wait_q <= 1'b0;
@@ -1497,7 +1510,7 @@ module mac_cache
         park_valid_q <= 1'b0;
       end
       if (parking || (hint_passed && stage3_waits_q && hint_from_park_q)) begin
-        park_wait_q <= 1'b1;
+        park_wait_q <= ~(parking & home_retry_q);
       end else if (set_retry && stage3_set_q == park_hint_q[5:0]) begin
         park_wait_q <= 1'b0;
       end

@@ -52,9 +52,9 @@ reads 7.5000 on each of them with no cycle lost. Other inputs of this kind still
 copies of the throughput run): 8.38 to 8.42 cycles per line where every WRITE brings a new MAC line of one
 set, 8.26 to 8.36 for 16 lines of one set in random order with memory answering in 20 to 100 cycles, and
 35.5 to 69.5 cycles lost by eight lines of one set with a FLUSH every 50 WRITEs. The design review of the
-alternate set (`doc/design_review.rst`) showed a serious fault that the present RTL still has: a hint whose
-pass in the alternate set waits for a full writeback table can lose the merges that free its home set, and
-then parks for good, so a later FLUSH never completes.
+alternate set (`doc/design_review.rst`) showed a serious fault, mended since: a hint whose pass in the
+alternate set waited for a full writeback table could lose the merges that free its home set and then park
+for good, so a later FLUSH never completed.
 
 Layout of the present RTL:
 
@@ -85,7 +85,7 @@ signoff-scripts`). It finds none on T27.
 ## Targets and results
 
 Simulation figures of the present RTL come from `signoff run signoff/write_engine.toml --only
-lock,design,bench,coverage` at commit 4692d06 and from the mutants check named in the row. Layout figures
+lock,design,bench,coverage` at commit 4692d06 and later runs named in the rows. Layout figures
 name their run; M42 is of the RTL before commit 4692d06, and M19 and T27 of the RTL at commit a63c22f.
 Timing is at SS (0.63 V, 100 C) with 5% OCV, with ideal clocks at placement and propagated clocks (hold also
 at FF) after the tree.
