@@ -97,13 +97,13 @@ at FF) after the tree.
 | MAC latency, cache hit | at most 88 cycles | 84 (latency run, worst of four phases) | met |
 | Top testbench | every run passes | 12 of 12 runs pass (16 of 16 items). On the RTL of commit a63c22f the lane's netlists passed from random starts (gatesim, L16) | met on RTL |
 | Mutants | 85% of 30, 70% of 20 in control | top 29 of 30 and 20 of 20 in control, one control mutant set aside as a RAM pin case (the `make ci` run of a clean checkout of the commit after 4692d06; the survivor is listed in the verification notes); lane 30 of 30 and 19 of 20 (L17) | met |
-| Coverage | 90% of lines and branches at every level | 100% and 100% at every level (the top and the MAC partition at the commit after 4692d06 that rewrote the parked-hint step, the lane at commit "MAC cache: a hint that finds its set full parks ..."), three points excluded with reasons | met |
+| Coverage | 90% of lines and branches at every level | 100% and 100% at every level (the top and the MAC partition at commit 8653381, the lane at commit "MAC cache: a hint that finds its set full parks ..."), three points excluded with reasons | met |
 | clk_core 1.0 GHz, lane | setup slack at least 0 at sign-off; -50 ps at placement | +5.7 ps placed, +10.8 ps setup and +1.5 ps hold at sign-off (L20) | met |
 | clk_core 1.0 GHz, MAC partition | as above | commit 4692d06: 0.0 ps placed, -158.6 ps and hold -50.0 ps after the tree (M43); the netlist before it: 0.0 ps placed, -128.4 ps and hold -22.2 ps after the tree, -131.8 ps and hold -41.8 ps at the global route, detailed route not converged (M42); commit a63c22f: -199.1 ps setup and -125.7 ps hold at sign-off (M19) | open |
 | clk_core and clk_pt, top | as above, clk_pt 1.2 GHz (-42 ps at placement) | +0.3 ps on clk_core and +3.6 ps on clk_pt placed (T29); -49.1 ps setup and -1.0 ps output setup at SS, hold met at SS and FF, with `--only` (T27) | placement mark met; open after it |
-| Utilization | 46% lanes, 52% MAC partition, on the final layout | lane 43.9% routed (L20); MAC partition 57.7% placed and 67.4% after the tree (M43; no routed layout of the present RTL), its outline held to the die area goal (52% would need 266.81 um of width against 224.48 um) | met on the lane; missed on the MAC partition |
-| Outline, channels, edges, layers | 2:1 die, channels at most 12 um, pin edges, M6 partitions, M7 top | floorplan check passes on the routed lane (L20), the routed MAC partition (M15) and the routed top (T19) | met |
-| SLVT share | at most 28% of cells | lane 1.2% routed (L20), MAC partition 3.5% of cells after the tree (M43), 7.0% routed (M15) (M42), top 9.6% routed (T19) | met |
+| Utilization | 46% lanes, 52% MAC partition, on the final layout | lane 43.9% routed (L16); MAC partition 57.7% placed and 67.4% after the tree (M43; no routed layout of the present RTL), its outline held to the die area goal (52% would need 266.81 um of width against 224.48 um) | met on the lane; missed on the MAC partition |
+| Outline, channels, edges, layers | 2:1 die, channels at most 12 um, pin edges, M6 partitions, M7 top | floorplan check passes on the routed lane (L16), the routed MAC partition (M15) and the routed top (T19) | met |
+| SLVT share | at most 28% of cells | lane 1.4% routed (L16), MAC partition 3.5% of cells after the tree (M43) and 7.0% routed (M15), top 9.6% routed (T19) | met |
 | Max transition | 100 ps (75 ps on clock paths; 60 ps clock pins at TT) | lane: none over at SS, clock tree pins at most 49.2 ps at SS (L20); MAC partition: 1,912 pins over at SS, worst 508 ps, clock pins up to 182.1 ps at TT (M19); top: 5 pins over at SS, worst 116.2 ps, transmit bus 61 pins over 75 ps at SS (T27) | met on the lane; missed on the MAC partition and the top |
 | Hold buffers | under 10% of cell area | lane 2.21% routed (L16); MAC partition 6.11% routed (M15); the tree stage of M43 adds 11,010 hold buffers, 4.0% of the cell area; top 9.46% routed (T19) | met where routed; the present MAC partition is not routed |
 | Static IR drop | 3% per rail (1% top, 2% partitions) | lane 0.42% at 29.7 mW (L20); MAC partition 0.79% at 55.3 mW (M19); top 0.80% on VDD at 212.6 mW (T19) | met on the last finished layouts |
