@@ -1253,7 +1253,7 @@ threads a tool.
      - `rtl_mend`_
    * - M43 tree
      - mac_partition
-     - tree; 11,010 hold buffers; global route not converged after 23 extra iterations
+     - tree; 11,010 hold buffers; global route stopped unconverged at its 44th extra iteration
      - -158.6
      - -16,504.0
      - -50.0

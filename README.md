@@ -68,7 +68,7 @@ Layout of the present RTL:
   corners and between way 1 and the tag SRAM. The outline at the 52% target (probe P8) placed 7,509 more cells
   and its global route did not converge sooner. The netlist of commit 4692d06 is placed with setup met (M43:
   0.0 ps, hold +17.5 ps, 74,141 cells at 57.7%) and its tree reads -158.6 ps and hold -50.0 ps (91,488 cells
-  at 67.4%).
+  at 67.4%), but its global route had not converged after 44 extra iterations when it was stopped.
 - The top is placed against the placed views of the lane and M40 (T29: +0.3 ps on `clk_core`, +3.6 ps on
   `clk_pt`, hold +22.6 ps, 45,000 cells). Its tree needs the MAC partition's finished views.
 
